@@ -1,0 +1,471 @@
+// ============================================================================
+// serow_model.sv
+// Reference model of the slice
+// ============================================================================
+
+package serow_model;
+
+  localparam int MACROPIXELS = 4;
+  localparam int PERIODS     = 3;
+  localparam int BANKS       = 12;
+  localparam int BINS        = 1024;
+  localparam int TAPS        = 8;
+  localparam int PEAKS       = 4;
+  localparam int MAX_COUNT   = 65535;
+  localparam int MAX_DROPS   = 255;
+
+  // Register addresses
+  localparam bit [7:0] REG_COEF_LO  = 8'h00;
+  localparam bit [7:0] REG_COEF_HI  = 8'h01;
+  localparam bit [7:0] REG_DELAY    = 8'h02;
+  localparam bit [7:0] REG_NBINS0   = 8'h04;
+  localparam bit [7:0] REG_NBINS1   = 8'h05;
+  localparam bit [7:0] REG_NBINS2   = 8'h06;
+  localparam bit [7:0] REG_THRESH0  = 8'h08;
+  localparam bit [7:0] REG_THRESH1  = 8'h09;
+  localparam bit [7:0] REG_THRESH2  = 8'h0A;
+  localparam bit [7:0] REG_TOL      = 8'h0C;
+  localparam bit [7:0] REG_HYP      = 8'h0D;
+  localparam bit [7:0] REG_MINSCORE = 8'h0E;
+  localparam bit [7:0] REG_CONTROL  = 8'h10;
+  localparam bit [7:0] REG_FRAMES   = 8'h11;
+  localparam bit [7:0] REG_DROPS_A  = 8'h12;
+  localparam bit [7:0] REG_DROPS_B  = 8'h13;
+  localparam bit [7:0] REG_BIST     = 8'h14;
+  localparam bit [7:0] REG_STATE    = 8'h15;
+
+  // Event kinds
+  localparam bit [1:0] KIND_PHOTON   = 2'd0;
+  localparam bit [1:0] KIND_START    = 2'd1;
+  localparam bit [1:0] KIND_END      = 2'd2;
+  localparam bit [1:0] KIND_RESERVED = 2'd3;
+
+  // Outcome of one event at the port
+  typedef enum int {
+    TAKE_COUNTED,
+    TAKE_OPENED,
+    TAKE_CLOSED,
+    TAKE_DROP_KIND,
+    TAKE_DROP_OUTSIDE,
+    TAKE_DROP_PERIOD,
+    TAKE_DROP_BIN,
+    TAKE_DROP_START,
+    TAKE_DROP_END
+  } take_t;
+
+  typedef struct packed {
+    int bin;
+    int value;
+    int position;
+  } peak_t;
+
+  typedef struct packed {
+    int rank;
+    int range;
+    int score;
+    int amplitude;
+  } return_t;
+
+  // Event word
+  function automatic bit [31:0] photon_event(int macropixel, int period, int bin);
+    return {KIND_PHOTON, 2'(macropixel), 2'(period), 10'(bin), 16'd0};
+  endfunction
+
+  function automatic bit [31:0] start_event(int frame);
+    return {KIND_START, 14'd0, 16'(frame)};
+  endfunction
+
+  function automatic bit [31:0] end_event();
+    return {KIND_END, 30'd0};
+  endfunction
+
+  function automatic int saturate_drop(int count);
+    return (count < MAX_DROPS) ? count + 1 : MAX_DROPS;
+  endfunction
+
+  // ==========================================================================
+  // Configuration registers
+  // ==========================================================================
+
+  class serow_config;
+    int coef[TAPS];
+    int delay;
+    int nbins[PERIODS];
+    int thresh[PERIODS];
+    int tol;
+    int hyp;
+    int min_score;
+
+    function new();
+      set_defaults();
+    endfunction
+
+    function void set_defaults();
+      write(REG_COEF_LO, 32'h0806_0301);
+      write(REG_COEF_HI, 32'h0103_0608);
+      write(REG_DELAY, 4);
+      write(REG_NBINS0, 1024);
+      write(REG_NBINS1, 1000);
+      write(REG_NBINS2, 900);
+      write(REG_THRESH0, 512);
+      write(REG_THRESH1, 512);
+      write(REG_THRESH2, 512);
+      write(REG_TOL, 2);
+      write(REG_HYP, 7);
+      write(REG_MINSCORE, 1);
+    endfunction
+
+    static function bit writable(bit [7:0] address);
+      case (address)
+        REG_COEF_LO, REG_COEF_HI, REG_DELAY, REG_NBINS0, REG_NBINS1, REG_NBINS2,
+        REG_THRESH0, REG_THRESH1, REG_THRESH2, REG_TOL, REG_HYP, REG_MINSCORE: return 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function bit [31:0] read(bit [7:0] address);
+      bit [31:0] value;
+      value = 0;
+      case (address)
+        REG_COEF_LO: for (int k = 0; k < 4; k++) value[8*k +: 8] = 8'(coef[k]);
+        REG_COEF_HI: for (int k = 0; k < 4; k++) value[8*k +: 8] = 8'(coef[k+4]);
+        REG_DELAY:    value[3:0]  = 4'(delay);
+        REG_NBINS0:   value[10:0] = 11'(nbins[0]);
+        REG_NBINS1:   value[10:0] = 11'(nbins[1]);
+        REG_NBINS2:   value[10:0] = 11'(nbins[2]);
+        REG_THRESH0:  value[25:0] = 26'(thresh[0]);
+        REG_THRESH1:  value[25:0] = 26'(thresh[1]);
+        REG_THRESH2:  value[25:0] = 26'(thresh[2]);
+        REG_TOL:      value[7:0]  = 8'(tol);
+        REG_HYP:      value[2:0]  = 3'(hyp);
+        REG_MINSCORE: value[1:0]  = 2'(min_score);
+        default:      value = 0;
+      endcase
+      return value;
+    endfunction
+
+    function void write(bit [7:0] address, bit [31:0] data);
+      case (address)
+        REG_COEF_LO: for (int k = 0; k < 4; k++) coef[k]   = int'($signed(data[8*k +: 8]));
+        REG_COEF_HI: for (int k = 0; k < 4; k++) coef[k+4] = int'($signed(data[8*k +: 8]));
+        REG_DELAY:    delay     = int'(data[3:0]);
+        REG_NBINS0:   nbins[0]  = int'(data[10:0]);
+        REG_NBINS1:   nbins[1]  = int'(data[10:0]);
+        REG_NBINS2:   nbins[2]  = int'(data[10:0]);
+        REG_THRESH0:  thresh[0] = int'(data[25:0]);
+        REG_THRESH1:  thresh[1] = int'(data[25:0]);
+        REG_THRESH2:  thresh[2] = int'(data[25:0]);
+        REG_TOL:      tol       = int'(data[7:0]);
+        REG_HYP:      hyp       = int'(data[2:0]);
+        REG_MINSCORE: min_score = int'(data[1:0]);
+        default: ;
+      endcase
+    endfunction
+
+    function serow_config clone();
+      serow_config copy;
+      copy = new();
+      copy.coef      = coef;
+      copy.delay     = delay;
+      copy.nbins     = nbins;
+      copy.thresh    = thresh;
+      copy.tol       = tol;
+      copy.hyp       = hyp;
+      copy.min_score = min_score;
+      return copy;
+    endfunction
+
+    function bit same(serow_config other);
+      for (int address = 0; address < 16; address++)
+        if (read(8'(address)) != other.read(8'(address)))
+          return 0;
+      return 1;
+    endfunction
+
+    function string image();
+      return $sformatf("coef %0d %0d %0d %0d %0d %0d %0d %0d delay %0d nbins %0d/%0d/%0d thresh %0d/%0d/%0d tol %0d hyp %0d minscore %0d",
+                       coef[0], coef[1], coef[2], coef[3], coef[4], coef[5], coef[6], coef[7], delay,
+                       nbins[0], nbins[1], nbins[2], thresh[0], thresh[1], thresh[2], tol, hyp, min_score);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Histograms of one frame and its results
+  // ==========================================================================
+
+  class serow_frame;
+    int number;
+    int count[BANKS][BINS];
+    int photons;
+    longint y[BINS];
+    peak_t peaks[BANKS][$];
+    return_t returns[MACROPIXELS][$];
+    bit [63:0] words[8];
+
+    function new(int number = 0);
+      this.number = number;
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (count[h, n])
+        count[h][n] = 0;
+      photons = 0;
+    endfunction
+
+    // Counting, bins beyond any supported bin count are kept for the drop test
+    function void add(int h, int bin);
+      if (count[h][bin] < MAX_COUNT)
+        count[h][bin]++;
+      photons++;
+    endfunction
+
+    // Circular filter over the period's bins
+    function void filter(int h, serow_config cfg);
+      int period;
+      int size;
+      period = h % PERIODS;
+      size = cfg.nbins[period];
+      for (int n = 0; n < BINS; n++) begin
+        y[n] = 0;
+        if (n < size)
+          for (int k = 0; k < TAPS; k++)
+            y[n] += longint'(cfg.coef[k]) * longint'(count[h][(n - k + size) % size]);
+      end
+    endfunction
+
+    // Local maxima above the threshold, four largest kept in rank order
+    function void pick(int h, serow_config cfg);
+      int period;
+      int size;
+      longint left;
+      longint right;
+      peak_t candidate;
+      int place;
+      period = h % PERIODS;
+      size = cfg.nbins[period];
+      peaks[h].delete();
+      for (int n = 0; n < size; n++) begin
+        left  = y[(n + size - 1) % size];
+        right = y[(n + 1) % size];
+        if (y[n] > longint'(cfg.thresh[period]) && y[n] > left && y[n] >= right) begin
+          candidate.bin      = n;
+          candidate.value    = int'(y[n]);
+          candidate.position = (n - cfg.delay + size) % size;
+          place = peaks[h].size();
+          for (int k = 0; k < peaks[h].size(); k++)
+            if (candidate.value > peaks[h][k].value) begin
+              place = k;
+              break;
+            end
+          if (place < PEAKS) begin
+            peaks[h].insert(place, candidate);
+            if (peaks[h].size() > PEAKS)
+              void'(peaks[h].pop_back());
+          end
+        end
+      end
+    endfunction
+
+    // Score of one candidate range against the peaks of one period
+    function bit hits_period(int range, int h, serow_config cfg);
+      int size;
+      int residue;
+      int distance;
+      size = cfg.nbins[h % PERIODS];
+      residue = range % size;
+      foreach (peaks[h][k]) begin
+        distance = residue - peaks[h][k].position;
+        if (distance < 0)
+          distance = -distance;
+        if (size - distance < distance)
+          distance = size - distance;
+        if (distance <= cfg.tol)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // Wrap hypotheses, scores and the best two returns
+    function void pair(int m, serow_config cfg);
+      return_t candidate;
+      return_t found[$];
+      int score;
+      int best_score;
+      int best_range;
+      int place;
+      returns[m].delete();
+      foreach (peaks[3*m][i]) begin
+        best_score = -1;
+        best_range = 0;
+        for (int j = 0; j <= cfg.hyp; j++) begin
+          int range;
+          range = peaks[3*m][i].position + j * cfg.nbins[0];
+          score = int'(hits_period(range, 3*m + 1, cfg)) + int'(hits_period(range, 3*m + 2, cfg));
+          if (score > best_score) begin
+            best_score = score;
+            best_range = range;
+          end
+        end
+        candidate.rank      = i;
+        candidate.range     = best_range;
+        candidate.score     = best_score;
+        candidate.amplitude = peaks[3*m][i].value;
+        if (best_score >= cfg.min_score) begin
+          place = found.size();
+          for (int k = 0; k < found.size(); k++)
+            if (candidate.score > found[k].score ||
+                (candidate.score == found[k].score && candidate.amplitude > found[k].amplitude)) begin
+              place = k;
+              break;
+            end
+          found.insert(place, candidate);
+        end
+      end
+      for (int k = 0; k < found.size() && k < 2; k++)
+        returns[m].push_back(found[k]);
+    endfunction
+
+    static function bit [63:0] pack(int frame, int m, int index, bit empty, return_t value);
+      bit [63:0] word;
+      word = 0;
+      word[63:48] = 16'(frame);
+      word[47:46] = 2'(m);
+      word[45]    = index[0];
+      word[44]    = empty;
+      if (!empty) begin
+        word[43:42] = 2'(value.score);
+        word[38:26] = 13'(value.range);
+        word[25:0]  = 26'(value.amplitude);
+      end
+      return word;
+    endfunction
+
+    // Eight result words of the frame on one configuration
+    function void compute(serow_config cfg);
+      return_t none;
+      none = '0;
+      for (int h = 0; h < BANKS; h++) begin
+        filter(h, cfg);
+        pick(h, cfg);
+      end
+      for (int m = 0; m < MACROPIXELS; m++) begin
+        pair(m, cfg);
+        for (int index = 0; index < 2; index++)
+          if (index < returns[m].size())
+            words[2*m + index] = pack(number, m, index, 0, returns[m][index]);
+          else
+            words[2*m + index] = pack(number, m, index, 1, none);
+      end
+    endfunction
+
+    function string peak_image(int h);
+      string text;
+      text = $sformatf("h%0d:", h);
+      foreach (peaks[h][k])
+        text = {text, $sformatf(" n%0d/b%0d/y%0d", peaks[h][k].bin, peaks[h][k].position, peaks[h][k].value)};
+      return text;
+    endfunction
+  endclass
+
+  function automatic string word_image(bit [63:0] word);
+    return $sformatf("%016h (frame %0d mp %0d idx %0d empty %0d conf %0d range %0d amp %0d)", word,
+                     word[63:48], word[47:46], word[45], word[44], word[43:42], word[38:26], word[25:0]);
+  endfunction
+
+  // ==========================================================================
+  // Frame state, drop counters and frame counter
+  // ==========================================================================
+
+  class serow_slice;
+    serow_config working;
+    bit          in_frame;
+    serow_frame  open;
+    int          frames;
+    int          drop_outside;
+    int          drop_period;
+    int          drop_bin;
+    int          drop_kind;
+    int          drop_start;
+    int          drop_end;
+
+    function new();
+      working = new();
+      reset();
+    endfunction
+
+    // Core reset, configuration handled by the caller
+    function void reset();
+      in_frame     = 0;
+      open         = null;
+      frames       = 0;
+      drop_outside = 0;
+      drop_period  = 0;
+      drop_bin     = 0;
+      drop_kind    = 0;
+      drop_start   = 0;
+      drop_end     = 0;
+    endfunction
+
+    // One transferred event, in the order of Table 3
+    function take_t take(bit [31:0] event_word, output serow_frame closed);
+      bit [1:0] kind;
+      int period;
+      int bin;
+      closed = null;
+      kind   = event_word[31:30];
+      period = int'(event_word[27:26]);
+      bin    = int'(event_word[25:16]);
+      if (kind == KIND_RESERVED) begin
+        drop_kind = saturate_drop(drop_kind);
+        return TAKE_DROP_KIND;
+      end
+      if (kind == KIND_PHOTON) begin
+        if (!in_frame) begin
+          drop_outside = saturate_drop(drop_outside);
+          return TAKE_DROP_OUTSIDE;
+        end
+        if (period == 3) begin
+          drop_period = saturate_drop(drop_period);
+          return TAKE_DROP_PERIOD;
+        end
+        if (bin >= working.nbins[period]) begin
+          drop_bin = saturate_drop(drop_bin);
+          return TAKE_DROP_BIN;
+        end
+        open.add(3 * int'(event_word[29:28]) + period, bin);
+        return TAKE_COUNTED;
+      end
+      if (kind == KIND_START) begin
+        if (in_frame) begin
+          drop_start = saturate_drop(drop_start);
+          return TAKE_DROP_START;
+        end
+        in_frame = 1;
+        open = new(int'(event_word[15:0]));
+        return TAKE_OPENED;
+      end
+      if (!in_frame) begin
+        drop_end = saturate_drop(drop_end);
+        return TAKE_DROP_END;
+      end
+      in_frame = 0;
+      closed = open;
+      open = null;
+      return TAKE_CLOSED;
+    endfunction
+
+    function void frame_done();
+      frames = (frames + 1) % 65536;
+    endfunction
+
+    function bit [31:0] drops_a();
+      return {8'(drop_kind), 8'(drop_bin), 8'(drop_period), 8'(drop_outside)};
+    endfunction
+
+    function bit [15:0] drops_b_core();
+      return {8'(drop_end), 8'(drop_start)};
+    endfunction
+  endclass
+
+endpackage
