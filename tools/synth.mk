@@ -1,0 +1,67 @@
+# ==============================================================================
+#  synth.mk                    Synthesis and equivalence targets
+# ==============================================================================
+
+SYNTH_DIR     ?= build/serow_rue
+SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
+SYNTH_SDC     ?= constraints/serow_rue.func.sdc
+SYNTH_PARAMS  ?=
+
+# RTL in tool order, the package first until rtl/files.f exists
+ifneq ($(wildcard rtl/files.f),)
+SYNTH_RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f)
+else
+SYNTH_RTL := $(wildcard rtl/serow_pkg.sv) $(filter-out rtl/serow_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+# ------------------------------------------------------------------------------
+#  Content stamp
+# ------------------------------------------------------------------------------
+# The stamp is rewritten only when the hash of the inputs changes, so a touched
+# but unchanged file does not start a new synthesis.
+SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
+
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS); gatesyn --version; cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	@mkdir -p $(@D)
+	printf '%s\n' $(SYNTH_RTL) > $(SYNTH_DIR)/synth_files.f
+	start=$$(date +%s); \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/synth_files.f $(SYNTH_SDC) $(SYNTH_PARAMS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/synth_time.txt
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@test -s $@
+
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+#  Equivalence with the RTL
+# ------------------------------------------------------------------------------
+# EQ_NETLIST is the synthesized netlist by default; the layout flow passes its
+# own. The checker refuses links and inputs in its working folder, so each run
+# works in a real folder of its own with copies one level below.
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_DIR     ?= $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
+EQ_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQ_LIBS    := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top serow_rue $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
+	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
+	    -f $(SYNTH_DIR)/synth_files.f > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
+	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
+
+.PHONY: synth eqcheck FORCE
+FORCE:
