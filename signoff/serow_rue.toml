@@ -1,0 +1,61 @@
+# ==============================================================================
+#  serow_rue.toml              Sign-off configuration of serow_rue
+# ==============================================================================
+
+include = "signoff/serow_rue.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/serow_rue/synth.v"
+def   = "build/serow_rue/final.def"
+gds   = "build/serow_rue/final.gds"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/serow_rue.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/serow_rue.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the port resets straight to the registers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each port reset is taken by a two-flop reset synchronizer on its own clock"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+#  Power
+# ------------------------------------------------------------------------------
+# The window covers the sustained part of the peak-load run, one event a cycle.
+[power]
+workload = "test=workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
