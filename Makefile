@@ -1,0 +1,114 @@
+# ==============================================================================
+#  Makefile                    Build, layout and checks of serow_rue
+# ==============================================================================
+
+DESIGN    := serow_rue
+BUILD_DIR := build/$(DESIGN)
+LOG_DIR   := $(BUILD_DIR)/logs
+FUNC_SDC  := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+SIGNOFF   := signoff/$(DESIGN).toml
+
+include tools/synth.mk
+include tools/pnr.mk
+
+export DESIGN_NAME := $(DESIGN)
+export RESULTS_DIR := $(BUILD_DIR)
+export NETLIST     := $(SYNTH_NETLIST)
+export SDC_FILE    := $(FUNC_SDC)
+export THREADS     := $(PNR_THREADS)
+export PDK_ROOT    ?= /opt/pdk
+export FLOW_HOME   ?= /opt/orfs/flow
+
+.DEFAULT_GOAL := place
+
+# ------------------------------------------------------------------------------
+#  Content stamps
+# ------------------------------------------------------------------------------
+# A stage is redone when the content of its inputs changes, not their dates:
+# its stamp is rewritten only when the hash of the inputs differs.
+define content_stamp
+	@mkdir -p $(@D) $(LOG_DIR)
+	@{ echo $(PNR_VERSION); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	$(PNR_RUN) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+endef
+
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/pnr.mk
+
+# ------------------------------------------------------------------------------
+#  Floorplan: scan swap, outline, macros, pins, power grid
+# ------------------------------------------------------------------------------
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_COMMON) flow/2_floorplan.tcl \
+                    flow/scan_swap.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
+
+$(BUILD_DIR)/2_floorplan.stamp: $(FLOORPLAN_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
+	$(call run_stage,flow/2_floorplan.tcl,2_floorplan)
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# ------------------------------------------------------------------------------
+#  Placement: scan chains, global and detailed placement
+# ------------------------------------------------------------------------------
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
+                flow/scan_stitch.tcl
+
+$(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
+	$(call run_stage,flow/3_place.tcl,3_place)
+	@grep -h '^place:' $(LOG_DIR)/3_place.log
+
+$(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb
+
+$(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/3_place_picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/3_place_picture.log; exit 1; }
+
+place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
+
+# ------------------------------------------------------------------------------
+#  Checks
+# ------------------------------------------------------------------------------
+# The flow's own checks on the placed design: constraints that match nothing,
+# unconstrained endpoints, illegal macros and unconnected supplies.
+ci-flow: place
+	@status=0; \
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    log=$(LOG_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+	    SDC_FILE=$$sdc $(PNR_RUN) flow/check_flow.tcl > $$log 2>&1 || status=1; \
+	    grep -h '^check_flow:' $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# The placed design against the floorplan and scan targets. Every case under
+# tests/cases/ spoils one target and must be rejected.
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(call run_stage,flow/check_floorplan.tcl,check_floorplan)
+	@grep -h '^check_floorplan:' $(LOG_DIR)/check_floorplan.log
+	@for case in tests/cases/floorplan_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if CHECK_CASE=$$case $(PNR_RUN) flow/check_floorplan.tcl > $(LOG_DIR)/$$name.log 2>&1; then \
+	        echo "check_floorplan: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_floorplan: FAIL' $(LOG_DIR)/$$name.log \
+	        || { echo "check_floorplan: $$name did not run"; tail -5 $(LOG_DIR)/$$name.log; exit 1; }; \
+	    echo "check_floorplan: $$name rejected, $$(grep -m1 '^check_floorplan: FAIL' $(LOG_DIR)/$$name.log | cut -c24-)"; \
+	done
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck EQ_NETLIST=$(BUILD_DIR)/3_place.v
+	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
+	$(MAKE) check-floorplan
+
+.PHONY: floorplan place ci-flow check-floorplan ci

@@ -1,0 +1,46 @@
+# ==============================================================================
+#  3_place.tcl                 Placement stage
+# ==============================================================================
+
+set flow_dir [file dirname [info script]]
+set ::env(INPUT_DB) $::env(RESULTS_DIR)/2_floorplan.odb
+source $flow_dir/setup.tcl
+
+# First placement, to order the scan chains
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+global_connect
+
+# Placement with the chains in
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# Electrical repair, scan enable tree included. The functional constraints
+# hold scan_en and test_mode by case analysis, which leaves their nets
+# unbuffered, so the analysis is lifted for this repair and read back after.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_sdc $::env(SDC_FILE)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $results_dir/3_place.odb
+write_def $results_dir/3_place.def
+write_verilog $results_dir/3_place.v
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+  > $reports_dir/3_place_setup.rpt
+report_tns -digits 3 >> $reports_dir/3_place_setup.rpt
+report_wns -digits 3 >> $reports_dir/3_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_place_electrical.rpt
+report_design_area > $reports_dir/3_place_area.rpt
+puts "place: [exec cat $reports_dir/3_place_area.rpt]"
+puts "place: wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max]"

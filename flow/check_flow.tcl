@@ -1,0 +1,98 @@
+# ==============================================================================
+#  check_flow.tcl              Constraints, macros and supplies of the placed design
+# ==============================================================================
+
+set flow_dir [file dirname [info script]]
+set ::env(INPUT_DB) $::env(RESULTS_DIR)/3_place.odb
+source $flow_dir/setup.tcl
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "check_flow: FAIL $text"
+  incr failures
+}
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+
+# Constraints that match nothing
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {not found|does nothing|matches nothing|is empty} $line]} {
+    fail "$mode constraint: $line"
+  }
+}
+
+# Unconstrained endpoints
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set setup_report [sta::redirect_string_end]
+if {[regexp {There are ([0-9]+) unconstrained endpoints} $setup_report -> count]} {
+  set names [lrange [regexp -all -inline {\n  (\S+)} $setup_report] 0 19]
+  fail "$mode: $count unconstrained endpoints, such as [join [lmap {all name} $names {set name}] {, }]"
+}
+
+# Macros: fixed, inside the core, on the manufacturing grid, apart
+set grid  [$tech getManufacturingGrid]
+set core  [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    fail "macro $name at ($x, $y) is off the manufacturing grid"
+  }
+  foreach other $boxes {
+    lassign $other other_name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      fail "macro $name overlaps $other_name"
+    }
+  }
+  lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+if {![llength $boxes]} {
+  fail "no macros found"
+}
+
+# Legal placement
+if {[catch {check_placement} message]} {
+  fail "placement: $message"
+}
+
+# Supplies: every supply pin on its net, and each net one connected grid
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$net getSigType] != $type} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose]} {
+  fail "[llength $loose] supply pins unconnected, such as [lrange $loose 0 4]"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "supply $net: $message"
+  }
+}
+
+if {$failures} {
+  puts "check_flow: $failures failures in $mode"
+  exit 1
+}
+puts "check_flow: PASS in $mode, [llength $boxes] macros, constraints and supplies clean"

@@ -1,0 +1,75 @@
+# ==============================================================================
+#  macros.tcl                  Histogram SRAMs in two columns of three pairs
+# ==============================================================================
+
+set core        [$block getCoreArea]
+set core_x0     [expr {double([$core xMin]) / $dbu}]
+set core_y0     [expr {double([$core yMin]) / $dbu}]
+set core_x1     [expr {double([$core xMax]) / $dbu}]
+set core_y1     [expr {double([$core yMax]) / $dbu}]
+set row_height  [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set site_width  [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+# Banks by index
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $sram_master} {
+    continue
+  }
+  if {![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+    error "macros: no bank index in [$inst getName]"
+  }
+  dict set banks $bank $inst
+}
+if {[lsort -integer [dict keys $banks]] != {0 1 2 3 4 5 6 7 8 9 10 11}} {
+  error "macros: expected banks 0 to 11, found [lsort -integer [dict keys $banks]]"
+}
+
+set macro_master [[dict get $banks 0] getMaster]
+set macro_width  [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+
+# Channel height from what the core leaves
+set core_height [expr {$core_y1 - $core_y0}]
+set channel [expr {($core_height - 2 * $edge_gap - 2 * $back_gap - 6 * $macro_height) / 3.0}]
+if {$channel < $channel_min || $channel > $channel_max} {
+  error [format "macros: channel of %.1f um is outside %.0f to %.0f um" $channel $channel_min $channel_max]
+}
+set spine [expr {$core_x1 - $core_x0 - 2 * ($zone_width + 2 * $macro_halo + $macro_width)}]
+puts [format "macros: channels %.1f um high, spine %.1f um wide" $channel $spine]
+
+# Column and pair origins on the site and row grid
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+set column_x [list \
+  [snap [expr {$core_x0 + $zone_width + $macro_halo}] $core_x0 $site_width] \
+  [snap [expr {$core_x1 - $zone_width - $macro_halo - $macro_width}] $core_x0 $site_width]]
+
+# Bank b sits in channel (b / 2) mod 3 of column b / 6, even banks below the
+# channel (MX, pins up) and odd banks above it (R0, pins down).
+dict for {bank inst} $banks {
+  set pair   [expr {($bank / 2) % 3}]
+  set column [expr {$bank / 6}]
+  set lower  [expr {$core_y0 + $edge_gap + $pair * (2 * $macro_height + $channel + $back_gap)}]
+  if {$bank % 2 == 0} {
+    set y           [snap $lower $core_y0 $row_height]
+    set orientation MX
+  } else {
+    set y           [snap [expr {$lower + $macro_height + $channel}] $core_y0 $row_height]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
+    -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Keep-outs
+foreach inst [dict values $banks] {
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

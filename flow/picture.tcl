@@ -1,0 +1,17 @@
+# ==============================================================================
+#  picture.tcl                 Layout picture of a stage DEF
+# ==============================================================================
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros without the supply wires, which would hide them
+foreach net [[ord::get_db_block] getNets] {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+save_image -width 1600 $::env(PICTURE_PNG)

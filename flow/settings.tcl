@@ -1,0 +1,83 @@
+# ==============================================================================
+#  settings.tcl                Flow settings by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+#  Kit
+# ------------------------------------------------------------------------------
+set kit_dir          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master      RM_IHPSG13_1P_256x64_c2_bm_bist
+set site_name        CoreSite
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+set target_utilization   0.54
+set utilization_margin   0.03      ;# placed utilization may differ by this much
+set aspect_ratio         2.0       ;# width over height, long axis west to east
+
+# Room around the core for the die's own core ring (two 10 um rings 2 um
+# apart, 4 um clear on each side), rounded up to the Metal1 and Metal2 pitches.
+set die_margin           30.24
+
+set track_x_pitch        0.48
+set track_y_pitch        0.42
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+set macro_halo           12.0      ;# keep-out around every macro
+set back_gap             24.0      ;# between back-to-back macros of two pairs
+set edge_gap             24.0      ;# between the outer macros and the core edge
+set zone_width           60.48     ;# west (ingress) and east (egress) zones
+set channel_min          120.0
+set channel_max          220.0
+
+# ------------------------------------------------------------------------------
+#  Pins
+# ------------------------------------------------------------------------------
+set pin_layer_ns         Metal2
+set pin_layer_we         Metal3
+set south_pin_window     40.0      ;# core_clk and core_rst_n around the centre
+
+# ------------------------------------------------------------------------------
+#  Power grid
+# ------------------------------------------------------------------------------
+set rail_width           0.44
+set m5_width             1.2
+set m5_pitch             15.12     ;# four rows, so a macro's VDD! and VDDARRAY! each see two straps
+set top_width            10.0
+set top_pitch            60.0      ;# per rail, as the grid was sized
+set tap_width            20.0
+set tap_depth            20.0      ;# overlap of a tap with its TopMetal1 strap inside the core
+set tap_fractions_north  {0.1667 0.5 0.8333}
+set tap_fractions_south  {0.25 0.75}
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+set scan_chains          8
+set lockup_master        sg13g2_dllrq_1
+set tie_high_master      sg13g2_tiehi
+set scan_strip_width     40.0      ;# strip width of the snake order inside a chain's region
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+set place_density        0.62
+set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+                          sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+set cts_buffer           sg13g2_buf_8
+set cts_cluster_size     8
+set macro_clock_advance  0.7
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+set min_routing_layer    Metal2
+set max_routing_layer    Metal5
+set clock_min_layer      Metal3
