@@ -1,0 +1,626 @@
+..
+   ===========================================================================
+   spec.rst
+   Serow-RUE specification, floorplan and clocking
+   ===========================================================================
+
+============================
+Serow-RUE specification
+============================
+
+1. Design
+=========
+
+Serow-RUE (level ``serow_rue``) is one of the sixteen identical slices of the SPAD lidar receiver. A slice serves
+four macropixels. It builds a photon-arrival histogram for each macropixel at each of the three interleaved laser
+periods, and at frame end it filters each histogram with a programmable pulse shape, picks the peaks and resolves
+range from the residues of the peak positions across the three periods.
+
+The slice is built in IHP SG13G2 at 133.3 MHz as one flat block of about 32,000 standard cells and twelve
+single-port SRAMs (RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um). Nothing inside it is hardened separately,
+and timing, power and IR drop are signed off on the whole block at one level. Ports, fields, registers and outcomes
+are given in the Serow-RUE interface and are not repeated here.
+
+2. Units and data flow
+======================
+
+Events enter on the west edge and are dispatched to the bank of their macropixel and period, where a
+read-modify-write adds one to the addressed bin. A frame end starts the frame scan, which reads and clears the
+histograms and streams the bins through the filter lanes and peak pickers. The pairing unit takes four peaks per
+histogram and sends two results per macropixel to the east edge. A register ring on the north edge configures the
+slice through a copy held in the ring clock domain.
+
+Table 1 lists the units. Each module is in a file of its name, ``rtl/NAME.sv``.
+
+.. table:: Table 1. Units
+
+   ==========================  ==============  ======  ==========================================================
+   Unit                        Module          Count   Function
+   ==========================  ==============  ======  ==========================================================
+   Ingress                     ingress         1       Port register, two-entry skid buffer, field checks and
+                                                       drop counters, frame state, dispatch to the bank queues
+   Histogram bank              hist_bank       12      Event queue, read-modify-write with same-word forwarding,
+                                                       scan read and clear, BIST port
+   SRAM wrapper                sram_256x64     12      The kit macro, A_DLY tied high
+   Scan sequencer              scan_seq        1       Frame scan timing, histogram-to-lane assignment,
+                                                       wrap-around read-ahead
+   Read path                   read_mux        1       Channel mouth registers and the word select of each lane
+   Filter lane                 filter_lane     LANES   Bin serializer and circular 8-tap FIR, one bin per cycle
+   Peak picker                 peak_picker     LANES   Local maxima above the period's threshold, four largest
+   Pairing unit                pairing         1       Residue stepping, matching, scoring, best two returns
+   Egress                      egress          1       Result FIFO of eight words and registered output stage
+   Ring node                   ring_node       1       Ring stage, packet decode, master and applied copies
+   Configuration crossing      cfg_sync        1       Working copy, BIST request, status holding register and
+                                                       mirror
+   Memory BIST                 mbist_ctrl      1       Clear after reset and at-speed March test, two macros at a
+                                                       time
+   Wrappers                    clock_gate,             Clock gate, test clock mux, reset synchronizer and two-flop
+                               clock_mux,              synchronizer, each a kit cell or a pair of flops
+                               reset_sync,
+                               sync_2ff
+   ==========================  ==============  ======  ==========================================================
+
+The filter lane count ``LANES`` is 1 or 2 (section 7) and is set by the first synthesis (section 16).
+
+3. Histogram banks
+==================
+
+3.1 Bank contents
+-----------------
+
+Bank ``b = 3 x macropixel + period`` holds histogram b. Word w holds bins 4w to 4w + 3, with bin k of the word in
+bits 16k + 15 to 16k. Only bins 0 to N - 1 of the period's bin count N are ever written.
+
+3.2 Read-modify-write
+---------------------
+
+An event reads its word, registers the read data beside the macro, takes the count of an in-flight write into the
+word, selects its own count, increments it with saturation at 65,535, and writes the one count back through the bit
+mask (A_BM). Table 2 gives the edges of one event, with the macro sampling the read at edge E.
+
+.. table:: Table 2. Edges of one event
+
+   ======  ==================================================================
+   Edge    Step
+   ======  ==================================================================
+   E       Read sampled by the macro (A_ADDR, A_MEN, A_REN)
+   E + 1   Read data registered beside the macro
+   E + 2   Write of the incremented count sampled by the macro (A_DIN, A_BM)
+   ======  ==================================================================
+
+The port takes one access per edge and a write follows its read by two edges, so a bank takes one event every two
+cycles, with two events interleaved (reads at E and E + 1, writes at E + 2 and E + 3). The second event reads before
+the first one writes. When both are in one word, the count that the first event writes replaces its stale copy in
+the second event's registered read word, and only then does the second event select its own count. This holds for
+two events on one bin and for two bins of one word, in either order.
+
+3.3 Queues and clearing
+-----------------------
+
+Each bank has a queue of four events. Ingress holds ``ev_ready`` low only while the event at the head of its skid
+buffer is for a bank whose queue is full, which gives the rates of the Serow-RUE interface, section 3.4.
+
+After a core reset and after a memory BIST the banks are cleared through their BIST ports, two at a time, one word
+per cycle each, in 6 x 256 = 1,536 cycles. Two writes a cycle cost 2 x 63.4 = 126.9 pJ in the macros, against 113 pJ
+in the peak load (section 14.4). Clearing all twelve at once would cost 761 pJ a cycle.
+
+4. Frame scan
+=============
+
+4.1 Start
+---------
+
+The scan starts at S = T + K with K = 32, or later while the egress FIFO is not empty (Serow-RUE interface, section
+4.2). K covers the drain of the events taken before the frame end and the read-ahead of the wrap-around bins of the
+first slot, which must come after the last photon write, because a late photon into bins N - 7 to N - 1 would
+otherwise be missing from the filter's delay line. Table 3 gives the budget.
+
+.. table:: Table 3. Budget of K
+
+   ===========================================================================  ================
+   Step                                                                         Edges after T
+   ===========================================================================  ================
+   Last write of a photon taken at or before T, at most                         16
+   Read-ahead of the first slot, three words per lane, one every four cycles    20 to 31
+   First read of the scan, S                                                    32
+   ===========================================================================  ================
+
+The drain bound follows from the queues. After T at most five photons remain for one bank (four queued and one in
+the skid buffer), and at one read every two cycles the last of them is written no later than T + 16. The sequencer
+asserts that all banks are idle at each first-slot read-ahead, which leaves four cycles of margin.
+
+4.2 Slots
+---------
+
+Histogram h is scanned by lane ``h mod LANES`` in slot ``floor(h / LANES)`` of 1,024 cycles. In a slot each lane
+reads one word every four cycles, writes zero to it within the same four cycles and feeds its four bins to the
+filter. A frame scan therefore takes 12,288 / LANES cycles. The read edges are those of the Serow-RUE interface,
+section 4.2.
+
+4.3 Wrap-around read-ahead
+--------------------------
+
+Because the histogram is circular, the filter's delay line must hold bins N - 7 to N - 1 before bin 0 enters. Each
+lane reads the three words that hold them from its next histogram without clearing them. For the first slot this is
+done within K (Table 3). For later slots it is done during the previous slot, in read cycles that the lane leaves
+free, while the bank of the next histogram is idle.
+
+5. Filter and peaks
+===================
+
+The filter is the circular 8-tap FIR of the Serow-RUE interface, section 5.2, with eight signed 8-bit coefficients
+shared by all lanes and periods. A lane serializes each word into four bins, one per cycle, and registers the
+products and the sum in two stages. Products of a 16-bit count and a signed 8-bit coefficient fit in 25 bits, and
+the largest sum magnitude is 8 x 65,535 x 128 = 67,107,840, below 2^26. The 27-bit signed output cannot overflow.
+
+The picker decides bin n once y[n + 1] is known. It stores y[0] and y[1], so that bin N - 1 is tested against y[0]
+and bin 0 is decided last against y[N - 1] and y[1]. It keeps the four largest peaks of the histogram in rank order
+(Serow-RUE interface, section 5.3).
+
+6. Pairing
+==========
+
+6.1 Residue stepping
+--------------------
+
+For each of the four period-0 peaks ``a_i`` the pairing unit steps the residues of ``a_i + j x N0`` modulo N1 and N2
+for j = 0 to H - 1, with H at most 8. The start residue is ``a_i`` mod ``Np`` and the step is N0 mod ``Np``. Each
+needs at most one subtraction, because every N lies between 512 and 1,024. A residue below ``Np`` plus a step below
+``Np`` stays below ``2 Np``, so one conditional subtraction closes a step. All four peaks are stepped at once, one
+hypothesis per cycle. The store holds 4 x 8 x 2 residues of 10 bits, 640 bits in all.
+
+6.2 Matching
+------------
+
+Matching is done as peaks are found. Each period-1 or period-2 peak that enters a top-four list is tested against
+the 32 stored residues of its period in one cycle, and keeps a 32-bit match mask with its entry. One matcher of 32
+circular-distance comparisons serves each lane. At the end of a macropixel the masks are combined into a score for
+each (i, j), and the best hypothesis of each period-0 peak and the two returns are selected as the Serow-RUE
+interface, section 5.4, defines them.
+
+6.3 Stale entries
+-----------------
+
+A peak can enter its list before the residue store of its macropixel is complete. Its mask is then stale. Such an
+entry is marked stale, and once the store is complete all stale entries are retested and their masks replaced. Two
+peaks are not in adjacent bins, which leaves the matcher free in at least one cycle of two. A list that outlives its
+lane's slot moves into the pairing unit with its masks and stale marks, and is retested there.
+
+The store of macropixel m is complete about 20 cycles after the last read of its period-0 histogram (list final at
+cycle 11 of Table 5, eight steps after it). Table 4 gives the histograms whose entries can be stale at each lane
+count. The store is complete long before the macropixel's last histogram ends, and retests stay off the latency
+path.
+
+.. table:: Table 4. Entries found before the residue store is complete
+
+   =======  =====================================================  ==============================================
+   LANES    Histograms whose peaks are all stale                   Histograms whose first peaks can be stale
+   =======  =====================================================  ==============================================
+   2        Period 1 of macropixels 0 and 2 (same slot as          Period 2 of macropixels 0 and 2, periods 1 and
+            period 0)                                              2 of macropixels 1 and 3
+   1        None                                                   Period 1 of each macropixel
+   =======  =====================================================  ==============================================
+
+7. Latency budget
+=================
+
+The specification's bound is 21 cycles from the read of a macropixel's last histogram word to its last result word
+at the east edge, without back-pressure (Serow-RUE interface, section 4.3). Table 5 gives the cycle of each step,
+counting the read as cycle 0.
+
+.. table:: Table 5. Latency budget
+
+   ============================================  ==========
+   Step                                          Cycle
+   ============================================  ==========
+   SRAM read sampled                             0
+   Read data registered beside the macro         1
+   Channel mouth register                        2
+   Lane word register                            3
+   Last bin into the filter delay line           7
+   Products and sum                              8, 9
+   Last peak decision and top-four update        10, 11
+   Match masks combined                          12
+   Scores                                        13
+   Best-two selection                            14, 15
+   Transport register in the east channel        16
+   Result words at the east edge                 17, 18
+   ============================================  ==========
+
+Three cycles remain, and a pipeline stage can be added only by taking one of them. With LANES of 3 or 4 the period-0
+histogram of some macropixel ends in the same slot as its last histogram, the eight stepping cycles fall on this
+path, and the last word reaches the east edge at about cycle 26. LANES is therefore 1 or 2.
+
+8. Clocks and modes
+===================
+
+Table 6 lists the clocks. The SDC names each clock after its port.
+
+.. table:: Table 6. Clocks
+
+   ==========  =======  ==========================================  =================================
+   Clock       Period   Source                                      Registers
+   ==========  =======  ==========================================  =================================
+   core_clk    7.5 ns   400 MHz TDC reference divided by three      All but the ring domain
+   ring_clk    40 ns    Ring controller, asynchronous to core_clk   Ring node, master and applied
+                                                                    copies, status mirror
+   test_clk    50 ns    Tester                                      All registers, in scan shift
+   ==========  =======  ==========================================  =================================
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are low, both functional clocks run freely and the
+memory BIST runs at speed. In ``shift``, ``test_mode`` is high and ``scan_en`` is a timed input. In test mode both
+clock muxes select ``test_clk``, the reset synchronizers pass their port resets, and the macros are disabled.
+
+Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The bank
+logic is gated while its queue is empty, and the lanes, pickers and pairing unit outside the frame scan. The macro
+clock pins (A_CLK and A_BIST_CLK) are clocked about 0.7 ns ahead of the registers at the slow corner, from an early
+branch of the tree, which moves slack from the macro inputs to the read capture (section 12.2).
+
+9. Crossings
+============
+
+Table 7 lists the paths between the two functional clock domains. Each multi-bit value is held still while its
+request passes a two-flop synchronizer. Its paths are therefore bounded to one core period (7.5 ns) and left without
+a hold check.
+
+.. table:: Table 7. Crossings
+
+   ================================  ===============================  =============================================
+   From                              To                               Scheme
+   ================================  ===============================  =============================================
+   Applied copy (ring_clk)           Working copy (core_clk)          Four-phase request and acknowledge. The core
+                                                                      loads the whole copy at once, only between
+                                                                      frames and outside a BIST.
+   Valid flag (ring_clk)             Reload after a core reset        Level through sync_2ff. Set by apply, cleared
+                                     (core_clk)                       only while both resets are active.
+   BIST request (ring_clk)           mbist_ctrl start (core_clk)      Its own four-phase request and acknowledge,
+                                                                      cleared when the core accepts it.
+   Status holding (core_clk)         Status mirror (ring_clk)         Four-phase request and acknowledge. Status is
+                                                                      captured into the holding register when the
+                                                                      request is raised.
+   core_rst_n                        Ring domain                      sync_2ff, for the valid flag only
+   core_rst_n, ring_rst_n            Their own domains                reset_sync, assertion and release on the
+                                                                      domain's clock
+   ================================  ===============================  =============================================
+
+Apply copies the master copy into the applied copy, which has no reset and is never written while a transfer is
+pending. Because only the applied copy crosses, a ring reset or a ring write during a transfer cannot tear it. The
+BIST request is not part of the applied copy, and a reload after a core reset cannot start a BIST.
+
+The valid flag tells a core reset whether the applied copy has ever been written since power-up. The ring domain
+clears it only while the ring reset and the synchronized core reset are both active. A reset of one domain alone
+keeps it.
+
+One status round trip takes two synchronizer passes each way, about 2 x (2 ring + 2 core) cycles plus a cycle at
+each end, or about 6 ring cycles. The mirror is therefore at most two round trips behind the core, well inside the
+40 ring cycles of the Serow-RUE interface, section 7.
+
+10. Resets
+==========
+
+Each reset port enters a ``reset_sync`` in its domain, whose output drives the asynchronous reset pins of the
+domain. Assertion and release both take effect on a clock edge, and a port's valid or ready falls on the same edge
+as the logic behind it. Both clocks run freely during reset. The outcome of each reset at the ports is given in the
+Serow-RUE interface, section 8. Table 8 gives what each reset does inside.
+
+.. table:: Table 8. Reset actions
+
+   ================  ==============================================================================================
+   Reset             Actions
+   ================  ==============================================================================================
+   core_rst_n alone  The working copy takes its reset values. After the release mbist_ctrl clears all banks, and
+                     cfg_sync reloads the working copy from the applied copy if the synchronized valid flag is set.
+                     ev_ready rises when both are done. A BIST request in flight is cancelled on both sides.
+   ring_rst_n alone  The master copy takes its reset values. The applied copy and the valid flag are kept. An apply
+                     or BIST request that the core has not yet seen is withdrawn, and one it has seen completes.
+   Both              The valid flag is cleared as well, so the core runs on its reset values until the first apply.
+   ================  ==============================================================================================
+
+11. Test
+========
+
+Every register is a scan register. Eight chains of about equal length are stitched by placement from ``scan_in[i]``
+to ``scan_out[i]``. No chain ends on the first stage of a synchronizer, and a chain that passes from one clock tree
+to the other does so through a lockup latch. In shift both trees run from ``test_clk``, and the clock gates are held
+open by ``scan_en``.
+
+The memory BIST runs at speed in ``func``. It is requested from the ring (Serow-RUE interface, section 6.4), starts
+only between frames and drives the macros through their BIST ports, two at a time in six passes. A March C- test of
+ten operations per word takes 2,560 cycles a pass and 15,360 cycles in all, and it ends with a read of zero from
+each word, which leaves the banks cleared.
+
+12. Timing budgets
+==================
+
+12.1 Ports
+----------
+
+Every data port is registered at the block edge, and port budgets count from the mean clock arrival at those
+registers. Table 9 gives the setup budget at the slow corner, with the specification's outside delays and 0.25 ns of
+uncertainty. An inside path is a pin buffer, up to 100 um of wire and a flop setup of 0.39 ns, or a clock-to-output
+of 0.43 ns and an output buffer.
+
+.. table:: Table 9. Port budgets
+
+   ====================================  ======  =======  ========  ============  ========
+   Ports                                 Clock   Period   Outside   Inside path   Margin
+   ====================================  ======  =======  ========  ============  ========
+   ev_valid, ev_data (in)                core    7.5      2.7       0.7           3.8
+   ev_ready (out)                        core    7.5      2.7       0.9           3.6
+   res_ready (in)                        core    7.5      3.4       0.7           3.1
+   res_valid, res_data (out)             core    7.5      3.4       0.9           2.9
+   ring_in_* (in), ring_out_* (out)      ring    40       16        1.5           22
+   scan_in, scan_en (in), scan_out       test    50       20        3.0           27
+   ====================================  ======  =======  ========  ============  ========
+
+All figures are in ns. The scan inside path allows for a chain end anywhere in the core. Hold at the ports is met by
+the pin-to-register and register-to-pin delays, because the minimum outside delays are zero and the registers' hold
+times are negative at both corners.
+
+12.2 SRAM read capture
+----------------------
+
+The macro's read access is 5.15 to 5.46 ns at the slow corner, so only a register may follow A_DOUT in its cycle.
+Table 10 gives the capture into the register beside the macro.
+
+.. table:: Table 10. Read capture at the slow corner
+
+   ==============================================  =========================  =========================
+   Item                                            Without clock advance      With 0.7 ns advance
+   ==============================================  =========================  =========================
+   Period less uncertainty                         7.25                       7.25
+   Macro clock advance                             0                          +0.70
+   A_DOUT access, worst slew and load, +5% OCV     -5.73                      -5.73
+   Wire to the capture register                    -0.05                      -0.05
+   Setup                                           -0.39                      -0.39
+   Slack                                           1.08                       1.78
+   ==============================================  =========================  =========================
+
+12.3 SRAM inputs and hold
+-------------------------
+
+The advance costs the paths into the macro 0.7 ns, which leaves them 6.55 ns against setups of at most 0.97 ns
+(A_MEN). It also helps hold. The hold on A_DIN and A_BM is up to 1.22 ns and on A_ADDR up to 1.38 ns at the slow
+corner, and 0.48 and 0.64 ns at the fast one. At the slow corner A_ADDR needs its data held 1.38 - 0.70 + 0.05 =
+0.73 ns after the register's edge, against 0.43 ns of clock-to-output and 0.30 ns of mux, which the 5% early derate
+brings to 0.69 ns. That shortfall, and the larger one at the fast corner, where the advance shrinks with the buffer
+delays, are made up with delay cells.
+
+12.4 Read-modify-write loop
+---------------------------
+
+The loop runs from the registered read data through forwarding and increment to the macro's write pins in one cycle.
+Table 11 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
+
+.. table:: Table 11. Read-modify-write loop at the slow corner
+
+   ===========================================================  =======
+   Step                                                         ns
+   ===========================================================  =======
+   Clock to output of the read data register                    0.43
+   Forwarding mux, select decoded in the cycle before           0.30
+   Count select, one of four                                    0.60
+   16-bit increment                                             1.50
+   Saturation mux                                               0.30
+   Drive of A_DIN, the count on all four slots                  0.35
+   A_DIN setup (negative in the kit's view)                     0
+   Total with 5% OCV                                            3.65
+   Slack                                                        2.90
+   ===========================================================  =======
+
+12.5 Residue loop
+-----------------
+
+Each residue step (12-bit add, compare and conditional subtraction) is a one-cycle loop. With the sum r + s and the
+difference r + s - N formed in parallel from a carry-save stage, and the sign of the difference selecting between
+them, the path is 0.43 + 0.55 + 1.60 + 0.35 + 0.39 = 3.32 ns, or 3.49 ns with OCV, against 7.25 ns. A serial add
+then subtract takes about 4.6 ns with OCV and still closes.
+
+12.6 Sign-off timing
+--------------------
+
+The block is flat, and its sign-off timing is flat timing. One netlist with its extracted parasitics is timed in
+both modes, setup at the slow corner with 5% OCV and hold at the slow and fast corners, with the twelve SRAMs by the
+kit's Liberty views and no partition read from an abstract. Should a partition ever be hardened, this level must be
+timed flat again with the partition's netlist and parasitics in place of its view.
+
+13. Floorplan
+=============
+
+13.1 Outline
+------------
+
+The die is 2:1 with its long axis west to east. Utilization, standard cells and macros over the core area at global
+placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 12 gives the outline.
+
+.. table:: Table 12. Outline
+
+   ======================  ========================================  =====================================
+   Quantity                Formula                                   Value
+   ======================  ========================================  =====================================
+   Cell area A_cells       Standard cells after scan insertion       To be set at the first synthesis
+   Macro area A_macros     12 x 784.48 x 118.78 um                   1.118 mm2
+   Core area A_core        (A_cells + A_macros) / 0.54               To be set at the first synthesis
+   Core width W            sqrt(2 x A_core)                          To be set at the first synthesis
+   Core height H           W / 2                                     To be set at the first synthesis
+   ======================  ========================================  =====================================
+
+At the planned 0.80 mm2 of cells (32,000 cells at about 25 um2) the core would be 3.55 mm2, or about
+2,665 x 1,333 um. This estimate is used below to check the channels. Buffers added by the clock tree and repair
+raise the final utilization above 54%.
+
+13.2 Macros and channels
+------------------------
+
+The macros stand in two columns of six, long axis west to east, in pairs whose pin edges face a shared channel (the
+lower macro MX with its pins up, the upper R0 with its pins down). Each column has three channels, A to C from the
+south, each holding the logic of its two banks under their pins. A spine between the columns holds the read path,
+lanes, pickers, pairing unit, scan sequencer, BIST controller, ring node and configuration. A west zone holds the
+ingress and an east zone the egress.
+
+.. code-block:: text
+
+                    north: ring_*, test_clk, test_mode, scan_*
+         +---------------------------------------------------------+
+         |      | R0  pins down |         | R0  pins down |        |
+         |      |   channel C   |         |   channel C   |        |
+         |      | MX  pins up   |  spine  | MX  pins up   |        |
+   ev_* >| west | R0            |  lanes  | R0            |  east  |> res_*
+         | zone |   channel B   |  peaks  |   channel B   |  zone  |
+         |      | MX            | pairing | MX            |        |
+         |      | R0            |  ring   | R0            |        |
+         |      |   channel A   |  BIST   |   channel A   |        |
+         |      | MX            |         | MX            |        |
+         +---------------------------------------------------------+
+                    south: core_clk, core_rst_n (centre)
+
+A column stacks six macros, three channels, two back-to-back gaps g and two edge margins e. Each channel is
+therefore ``(H - 6 x 118.78 - 2g - 2e) / 3`` high. With g = e = 20 um and H = 1,333 um that is 180 um. A channel
+then has 784 x 180 = 0.14 mm2 for the logic of two banks, about 2,000 cells or 0.05 mm2. The spine takes the width
+that is left, ``W - 2 x 784.48`` less the west and east zones and the halos.
+
+The ingress fan-out runs east along the channels, and the read data runs from each channel's inner end into the
+spine. Results reach the east zone through channel B of the east column. No bus has to cross a macro, so Metal5 over
+the macros is left to the supply straps and to a few signals.
+
+13.3 Pins
+---------
+
+Table 13 gives the pins of each edge.
+
+.. table:: Table 13. Pins per edge
+
+   ======  ======  =========  ==========================================================
+   Edge    Pins    Layer      Position
+   ======  ======  =========  ==========================================================
+   West    34      Metal3     ev_*, at the height of channel B
+   East    66      Metal3     res_*, at the height of channel B
+   North   41      Metal2     ring_*, test_clk, test_mode, scan_*
+   South   2       Metal2     core_clk, core_rst_n, at the centre
+   ======  ======  =========  ==========================================================
+
+At the Metal3 pitch of 0.42 um the 66 east pins need 28 um at the least and fit well within channel B.
+
+13.4 Layers
+-----------
+
+Signal routing uses Metal1 to Metal5. The supply grid uses Metal1 rails, Metal5, TopMetal1 and TopMetal2. The macro
+strips block Metal1 to Metal4.
+
+14. Power grid and IR drop
+==========================
+
+14.1 Grid
+---------
+
+Table 14 lists the layers of the grid.
+
+.. table:: Table 14. Supply grid
+
+   ===========  =========  ======================  =================================================
+   Layer        Direction  Width and pitch a rail  Use
+   ===========  =========  ======================  =================================================
+   Metal1       W-E        Followpin rails         Standard-cell rows
+   Metal5       W-E        Straps                  Over the rows and across the macros' Metal4
+                                                   supply pins (VDD!, VDDARRAY!, VSS!)
+   TopMetal1    N-S        10 um at 60 um          Spreading north to south
+   TopMetal2    W-E        10 um at 60 um          Spreading west to east, and the taps
+   ===========  =========  ======================  =================================================
+
+Each rail is fed at five taps on TopMetal2 from the die's core ring, three on the north edge at 1/6, 1/2 and 5/6 of
+the width, and two on the south edge at 1/4 and 3/4. A tap is a 20 um pin, with VDD and VSS side by side. The taps
+are the block's only supply pins. At TopMetal2's 16 mA/um a tap can carry 320 mA, over six times the whole rail.
+
+14.2 Limits
+-----------
+
+The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the peak-load power, and to 1.5% at
+each clock-tree buffer. Power is taken at the peak load, and static drop is linear in current, so the limits are
+divided by 1.25. Table 15 gives them.
+
+.. table:: Table 15. Drop limits
+
+   ======================  =====================  =====================  =====================
+   Limit                   At 1.25 x peak load    At peak load           Share of 1.2 V
+   ======================  =====================  =====================  =====================
+   Each rail               24.0 mV                19.2 mV                1.6%
+   Clock-tree buffers      18.0 mV                14.4 mV                1.2%
+   ======================  =====================  =====================  =====================
+
+These are the block's share, measured from the taps held at 1.2 V. The drop of the die from its supply to the core
+ring at the taps adds to them and is budgeted by the chip.
+
+14.3 Strap sizing
+-----------------
+
+Spreading from five point feeds dominates the drop. A strap mesh acts as a sheet of resistance R_sq x pitch / width
+in its direction. Table 16 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
+of the 2,665 x 1,333 um core with 50 mA spread evenly and fed at the five taps, and is an estimate.
+
+.. table:: Table 16. Top-metal straps
+
+   =================  ============  ==========  ==========  ===============  ===============
+   Straps a rail      TopMetal1     TopMetal2   TopMetal1   TopMetal2        Drop at 50 mA
+                      R_sq          R_sq        sheet       sheet
+   =================  ============  ==========  ==========  ===============  ===============
+   2.2 um at 75.6 um  0.021         0.0145      0.72        0.50             8.7 mV
+   5 um at 60 um      0.021         0.0145      0.25        0.17             3.0 mV
+   10 um at 60 um     0.021         0.0145      0.13        0.09             1.5 mV
+   =================  ============  ==========  ==========  ===============  ===============
+
+Resistances are in ohm per square. The 10 um straps leave about 17 mV of the rail limit, and about 13 mV of the
+clock-buffer limit, for the uneven load, the via stacks and the Metal5 and Metal1 segments. They take a third of the
+top-metal tracks, which carry no signals. Each macro is crossed by about thirteen TopMetal1 straps a rail, so no
+Metal5 path to a macro pin is longer than 30 um. The expected hot spots are the clock buffers at the macro clock
+pins beside the read-modify-write logic in the channels.
+
+14.4 Peak load
+--------------
+
+The peak load is estimated at 60 mW, 50 mA a rail. The macros take 15.1 mW of it, one 49.6 pJ read and one 63.4 pJ
+write a cycle. The clear and the BIST work on two macros at a time, 126.9 pJ a cycle in the macros with the rest of
+the slice quiet. The peak load is therefore the largest that the slice draws. The power of a frame scan, a clear and
+a BIST run is measured with the same flow to confirm it.
+
+15. Peak-load activity
+======================
+
+The power behind the IR check comes from the testbench run ``workload``, and an IR result is only as good as the
+activity behind it (CMOS Circuit Power Analysis, section 6.4). The run transfers one photon at each edge, with the
+twelve banks taken in turn so that no queue fills. It is written to toggle the most bits:
+
+- consecutive events differ in macropixel, period and most bin bits, and each bank alternates between two words
+  whose numbers are complements (for example 0x55 and 0xAA),
+- the counts of the bins used are first built up so that the two words that a bank alternates between differ in
+  most of their bits, and each read and write then toggles the read data register, the macro data pins and the
+  increment.
+
+The power window is the sustained part of the run. It starts after the counts are built up and ends before the frame
+end. It leaves out reset, configuration, the clear after reset, the build-up and the frame scan. A photon is
+transferred in each cycle of the window, and the testbench checks this rate over that same window. The window is at
+least 1,024 cycles long. The run prints its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and
+the power analysis averages over it alone.
+
+16. Size
+========
+
+Table 17 gives the planned cell counts. A lane with its peak picker is 6,750 cells, and with its matcher in the
+pairing unit about 7,000.
+
+.. table:: Table 17. Planned size
+
+   ==============================================================  ========  ==============================
+   Unit                                                            Copies    Cells
+   ==============================================================  ========  ==============================
+   Histogram banks                                                 12        12,000
+   Filter lanes                                                    LANES     5,750 each
+   Peak pickers                                                    LANES     1,000 each
+   Pairing unit (residue store, steppers, matchers, scoring)       1         8,000
+   Read path, ingress, egress                                      1         3,000
+   Ring node, configuration copies, BIST                           1         2,500
+   Total                                                                     25,500 + 6,750 x LANES
+   LANES                                                           1 or 2    Set by the first synthesis
+   ==============================================================  ========  ==============================
+
+The total is about 32,250 cells at LANES = 1 and 39,000 at LANES = 2. LANES takes the value whose synthesized count
+comes nearest 32,000. All counts are estimates until that synthesis.
