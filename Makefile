@@ -101,7 +101,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	    fi; \
 	    grep -q '^check_floorplan: FAIL' $(LOG_DIR)/$$name.log \
 	        || { echo "check_floorplan: $$name did not run"; tail -5 $(LOG_DIR)/$$name.log; exit 1; }; \
-	    echo "check_floorplan: $$name rejected, $$(grep -m1 '^check_floorplan: FAIL' $(LOG_DIR)/$$name.log | cut -c24-)"; \
+	    echo "check_floorplan: $$name rejected: $$(grep -m1 '^check_floorplan: FAIL' $(LOG_DIR)/$$name.log | sed 's/^check_floorplan: FAIL //')"; \
 	done
 
 ci:

@@ -128,7 +128,7 @@ foreach {edge fractions} [list north $tap_fractions_north south $tap_fractions_s
   foreach fraction $fractions {
     set target [expr {round($fraction * $die_width * $dbu)}]
     set vdd_x  [nearest $vdd_straps $target]
-    set vss_x  [nearest $vss_straps $vdd_x]
+    set vss_x  [nearest $vss_straps [expr {2 * $target - $vdd_x}]]
     foreach {net x} [list $vdd $vdd_x $vss $vss_x] {
       if {$edge == "north"} {
         add_tap $block $net $x [expr {[$core yMax] - $depth}] [$die yMax] [expr {[$core yMax] - $depth}] [$core yMax]

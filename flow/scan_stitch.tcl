@@ -56,10 +56,14 @@ foreach inst [$block getInsts] {
   set domain_of([$inst getName]) $domain
 }
 
-# A chain may end only where its last register is no synchronizer stage (a
-# register fed by a tie cell, a port or another clock tree) and drives no port.
+# A chain may end only where its last register is no synchronizer stage (by
+# name, or a register fed by a tie cell, a port or another clock tree) and
+# drives no port.
 proc may_end {inst} {
-  global domain_of
+  global domain_of synchronizer_names
+  if {[regexp $synchronizer_names [$inst getName]]} {
+    return 0
+  }
   set q [[$inst findITerm Q] getNet]
   if {$q != "NULL" && [llength [$q getBTerms]]} {
     return 0

@@ -13,7 +13,11 @@ set site_name        CoreSite
 #  Floorplan
 # ------------------------------------------------------------------------------
 set target_utilization   0.54
-set utilization_margin   0.03      ;# placed utilization may differ by this much
+# The outline is sized at exactly the target from the netlist after the scan
+# swap. Placement then adds repair buffers, the scan enable tree and lockup
+# latches, up to about 8% of the cell area or 2 points of utilization, and
+# snapping moves it by a few tenths, so the placed design is held to 3 points.
+set utilization_margin   0.03
 set aspect_ratio         2.0       ;# width over height, long axis west to east
 
 # Room around the core for the die's own core ring (two 10 um rings 2 um
@@ -60,6 +64,8 @@ set scan_chains          8
 set lockup_master        sg13g2_dllrq_1
 set tie_high_master      sg13g2_tiehi
 set scan_strip_width     40.0      ;# strip width of the snake order inside a chain's region
+set scan_balance         1         ;# most registers by which two chains may differ
+set synchronizer_names   {sync_first|sync_second}   ;# stages inside sync_2ff and reset_sync
 
 # ------------------------------------------------------------------------------
 #  Placement

@@ -1,0 +1,420 @@
+# ==============================================================================
+#  check_floorplan.tcl         Placed design against floorplan and scan targets
+# ==============================================================================
+
+set flow_dir [file dirname [info script]]
+set ::env(INPUT_DB) $::env(RESULTS_DIR)/3_place.odb
+source $flow_dir/setup.tcl
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) != ""} {
+  puts "check_floorplan: case $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+set failures 0
+proc fail {text} {
+  global failures
+  puts "check_floorplan: FAIL $text"
+  incr failures
+}
+proc microns {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+set core    [$block getCoreArea]
+set die     [$block getDieArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# ------------------------------------------------------------------------------
+#  Outline and utilization
+# ------------------------------------------------------------------------------
+set ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+if {abs($ratio - $aspect_ratio) > 0.01} {
+  fail [format "core aspect ratio %.3f, not %.1f" $ratio $aspect_ratio]
+}
+foreach side {xMin yMin} {
+  if {abs([microns [$core $side]] - [microns [$die $side]] - $die_margin) > 0.001} {
+    fail "core margin at $side is not $die_margin um"
+  }
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set cells      {}
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    lappend cells $inst
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+if {abs($utilization - $target_utilization) > $utilization_margin} {
+  fail [format "utilization %.1f %%, outside %.0f +- %.0f %%" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
+}
+
+# ------------------------------------------------------------------------------
+#  Macros: columns, pairs, orientation, grid
+# ------------------------------------------------------------------------------
+set grid  [$tech getManufacturingGrid]
+set banks {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] != $sram_master ||
+      ![regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+    fail "unexpected macro [$inst getName]"
+    continue
+  }
+  dict set banks $bank $inst
+}
+if {[lsort -integer [dict keys $banks]] != {0 1 2 3 4 5 6 7 8 9 10 11}} {
+  fail "banks found: [lsort -integer [dict keys $banks]]"
+}
+
+dict for {bank inst} $banks {
+  set box    [$inst getBBox]
+  set column [expr {$bank / 6}]
+  set pair   [expr {($bank / 2) % 3}]
+  set wanted [expr {$bank % 2 ? "R0" : "MX"}]
+  if {[$inst getOrient] != $wanted} {
+    fail "bank $bank is [$inst getOrient], not $wanted"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "bank $bank is [$inst getPlacementStatus], not fixed"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    fail "bank $bank is off the manufacturing grid"
+  }
+  set centre_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {($centre_x > ($core_x0 + $core_x1) / 2) != $column} {
+    fail "bank $bank is in the wrong column"
+  }
+  set bottom($bank) [microns [$box yMin]]
+  set top($bank)    [microns [$box yMax]]
+  set left($bank)   [microns [$box xMin]]
+  set right($bank)  [microns [$box xMax]]
+}
+
+# Each pair faces its own channel, pairs rise from A to C
+foreach lower {0 2 4 6 8 10} {
+  if {![info exists top($lower)] || ![info exists bottom([expr {$lower + 1}])]} {
+    continue
+  }
+  set channel [expr {$bottom([expr {$lower + 1}]) - $top($lower)}]
+  if {$channel < $channel_min || $channel > $channel_max} {
+    fail [format "channel of banks %d and %d is %.1f um" $lower [expr {$lower + 1}] $channel]
+  }
+  if {$lower % 6 && $bottom($lower) < $top([expr {$lower - 1}])} {
+    fail "pair of bank $lower is not above the pair below it"
+  }
+}
+
+# Zones and spine
+if {[info exists left(0)] && [info exists right(0)] && [info exists left(6)] && [info exists right(6)]} {
+  set west  [expr {$left(0) - $core_x0 - $macro_halo}]
+  set east  [expr {$core_x1 - $right(6) - $macro_halo}]
+  set spine [expr {$left(6) - $right(0) - 2 * $macro_halo}]
+  if {$west < $zone_width - 1 || $east < $zone_width - 1} {
+    fail [format "west zone %.1f um, east zone %.1f um, less than %.1f" $west $east $zone_width]
+  }
+  if {$spine < $west || $spine < $east} {
+    fail [format "spine of %.1f um is narrower than a zone" $spine]
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Keep-outs
+# ------------------------------------------------------------------------------
+set halo    [expr {round($macro_halo * $dbu)}]
+set keepout {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set x0  [expr {[$box xMin] - $halo}]
+  set y0  [expr {[$box yMin] - $halo}]
+  set x1  [expr {[$box xMax] + $halo}]
+  set y1  [expr {[$box yMax] + $halo}]
+  lappend keepout [list [$inst getName] $x0 $y0 $x1 $y1]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$area xMin] <= $x0 && [$area yMin] <= $y0 && [$area xMax] >= $x1 && [$area yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no placement blockage covers the halo of [$inst getName]"
+  }
+}
+set intruders {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  foreach area $keepout {
+    lassign $area name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+      lappend intruders "[$inst getName] at $name"
+    }
+  }
+}
+if {[llength $intruders]} {
+  fail "[llength $intruders] cells inside macro halos, such as [lrange $intruders 0 2]"
+}
+
+# ------------------------------------------------------------------------------
+#  Pins
+# ------------------------------------------------------------------------------
+set channel_b_bottom [expr {[info exists top(2)] ? $top(2) : 0}]
+set channel_b_top    [expr {[info exists bottom(3)] ? $bottom(3) : 0}]
+set die_width        [microns [$die xMax]]
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  switch -regexp -- $name {
+    {^ev_}                      {set edge west;  set layer $pin_layer_we}
+    {^res_}                     {set edge east;  set layer $pin_layer_we}
+    {^(ring_|test_|scan_)}      {set edge north; set layer $pin_layer_ns}
+    {^core_(clk|rst_n)$}        {set edge south; set layer $pin_layer_ns}
+    default                     {fail "port $name has no edge"; continue}
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] != 1} {
+    fail "port $name has [llength $bpins] pins"
+    continue
+  }
+  foreach box [[lindex $bpins 0] getBoxes] {
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set on_edge [dict create \
+      west  [expr {[$box xMin] == [$die xMin]}] \
+      east  [expr {[$box xMax] == [$die xMax]}] \
+      north [expr {[$box yMax] == [$die yMax]}] \
+      south [expr {[$box yMin] == [$die yMin]}]]
+    if {![dict get $on_edge $edge]} {
+      fail "port $name is not on the $edge edge"
+    }
+    if {[[$box getTechLayer] getName] != $layer} {
+      fail "port $name is on [[$box getTechLayer] getName], not $layer"
+    }
+    if {$edge in {west east} && ($y < $channel_b_bottom || $y > $channel_b_top)} {
+      fail [format "port %s at y %.1f is outside channel B" $name $y]
+    }
+    if {$edge == "south" && abs($x - $die_width / 2) > $south_pin_window / 2} {
+      fail [format "port %s at x %.1f is off the south centre" $name $x]
+    }
+  }
+}
+
+# Supply taps: five a rail on TopMetal2, three north and two south
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  if {$bterm == "NULL"} {
+    fail "no $net pin"
+    continue
+  }
+  set north {}
+  set south {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set width [microns [expr {[$box xMax] - [$box xMin]}]]
+      set x     [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] / $die_width}]
+      if {[[$box getTechLayer] getName] != "TopMetal2" || abs($width - $tap_width) > 0.01} {
+        fail [format "%s tap of %.1f um on %s" $net $width [[$box getTechLayer] getName]]
+      }
+      if {[$box yMax] == [$die yMax]} {
+        lappend north $x
+      } elseif {[$box yMin] == [$die yMin]} {
+        lappend south $x
+      } else {
+        fail "$net tap not on the north or south edge"
+      }
+    }
+  }
+  foreach {edge wanted found} [list north $tap_fractions_north $north south $tap_fractions_south $south] {
+    set found [lsort -real $found]
+    if {[llength $found] != [llength $wanted]} {
+      fail "$net has [llength $found] taps on the $edge edge, not [llength $wanted]"
+      continue
+    }
+    foreach fraction $wanted place $found {
+      if {abs($fraction - $place) * $die_width > $top_pitch / 2 + $tap_width} {
+        fail [format "%s tap at %.3f of the width on the %s edge, not %.3f" $net $place $edge $fraction]
+      }
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+#  Scan chains
+# ------------------------------------------------------------------------------
+proc root_of {net} {
+  foreach bterm [$net getBTerms] {
+    return "port:[$bterm getName]"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    foreach {pattern pin} {{^sg13g2_(buf|inv)_} A {^sg13g2_s?lgcp_} CLK} {
+      if {[regexp $pattern $master] && [[$driver findITerm $pin] getNet] != "NULL"} {
+        return [root_of [[$driver findITerm $pin] getNet]]
+      }
+    }
+    return "inst:[$driver getName]"
+  }
+  return "net:[$net getName]"
+}
+
+# Pins reached from a net through buffers and inverters, with the number of
+# inversions on the way; repairs may have put either on a scan path.
+proc reached_pins {net pins {end_net ""}} {
+  set found   {}
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending net parity]
+    if {$net == $end_net && $parity == 0} {
+      lappend found end 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        lappend pending [[$inst findITerm X] getNet] $parity
+      } elseif {[regexp {^sg13g2_inv_} $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {1 - $parity}]
+      } elseif {"$master/$pin" in $pins || "*/$pin" in $pins} {
+        lappend found $iterm $parity
+      }
+    }
+  }
+  return $found
+}
+
+set registers {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_df} $master]} {
+    fail "register [$inst getName] ($master) has no scan"
+  }
+  if {[$inst findITerm SCD] != "NULL"} {
+    dict set registers [$inst getName] 0
+  }
+}
+
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set scan_in  [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in == "NULL" || $scan_out == "NULL" || [$scan_in getNet] == "NULL" || [$scan_out getNet] == "NULL"} {
+    fail "chain $chain has no scan ports"
+    continue
+  }
+  set end_net  [$scan_out getNet]
+  set net      [$scan_in getNet]
+  set length   0
+  set previous ""
+  set last     ""
+  while 1 {
+    set next {}
+    foreach {iterm parity} [reached_pins $net [list */SCD $lockup_master/D] $end_net] {
+      if {$parity == 0} {
+        lappend next $iterm
+      }
+    }
+    if {$next == "end"} {
+      break
+    }
+    if {[llength $next] != 1 || "end" in $next} {
+      fail "chain $chain breaks after [expr {$last == "" ? "scan_in" : $last}] ([llength $next] successors)"
+      break
+    }
+    set inst [[lindex $next 0] getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] == $lockup_master} {
+      set previous ""
+    } else {
+      if {![dict exists $registers $name] || [dict get $registers $name]} {
+        fail "chain $chain passes $name twice or through a register without scan"
+        break
+      }
+      dict set registers $name 1
+      set root [root_of [[$inst findITerm CLK] getNet]]
+      if {$previous != "" && $previous != $root} {
+        fail "chain $chain crosses from $previous to $root without a lockup latch at $name"
+      }
+      set previous $root
+      set last     $name
+      incr length
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net == "NULL"} {
+      fail "chain $chain ends in $name"
+      break
+    }
+  }
+  if {$last != "" && [regexp $synchronizer_names $last]} {
+    fail "chain $chain ends on the synchronizer stage $last"
+  }
+  lappend lengths $length
+}
+set missing [dict size [dict filter $registers value 0]]
+if {$missing} {
+  fail "$missing scan registers are in no chain"
+}
+if {[llength $lengths] == $scan_chains &&
+    [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > $scan_balance} {
+  fail "chain lengths [join $lengths {, }] differ by more than $scan_balance"
+}
+
+# Scan enable reaches every scan register through buffers and inverter pairs
+set reached 0
+foreach {iterm parity} [reached_pins [[$block findBTerm scan_en] getNet] {*/SCE}] {
+  if {$parity == 0 && [dict exists $registers [[$iterm getInst] getName]]} {
+    incr reached
+  }
+}
+if {$reached != [dict size $registers]} {
+  fail "scan_en reaches $reached of [dict size $registers] scan registers"
+}
+
+# ------------------------------------------------------------------------------
+#  Routing layers
+# ------------------------------------------------------------------------------
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+if {$min_routing_layer ni $signal_layers || $max_routing_layer != "Metal5"} {
+  fail "signal routing on $min_routing_layer to $max_routing_layer, not within Metal1 to Metal5"
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] ni {POWER GROUND} && $layer ni $signal_layers} {
+        fail "port [$bterm getName] is on $layer"
+      }
+    }
+  }
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts [format "check_floorplan: PASS, utilization %.1f %%, %d macros, %d ports, %d chains of %s" \
+  [expr {100 * $utilization}] [llength $macros] [llength [$block getBTerms]] $scan_chains [join $lengths {, }]]
