@@ -21,6 +21,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -43,4 +45,5 @@ report_wns -digits 3 >> $reports_dir/3_place_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_place_electrical.rpt
 report_design_area > $reports_dir/3_place_area.rpt
 puts "place: [exec cat $reports_dir/3_place_area.rpt]"
-puts "place: wns [sta::worst_slack_cmd max] tns [sta::total_negative_slack_cmd max]"
+puts [format "place: setup wns %.3f ns, tns %.3f ns" \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
