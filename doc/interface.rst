@@ -287,7 +287,7 @@ bit 16. Both applies and BIST requests are held during a BIST, and BIST requests
 7. Registers
 ============
 
-Table 7 lists the registers. Reset values of the master, applied and working copies are equal.
+Table 7 lists the registers. The master and working copies have the same reset values.
 
 .. table:: Table 7. Registers
 
@@ -356,7 +356,9 @@ Table 8 gives the outcome of each reset.
                                    seen is cancelled, one it has seen completes. A pending BIST
                                    request that the core has not yet taken is cancelled. The core
                                    keeps running on its working copy until the next apply.
-   both (power-up)                 All copies take their reset values and STATE[2] is cleared.
+   both (power-up)                 The master and working copies take their reset values and
+                                   STATE[2] is cleared, so the core keeps its reset values until
+                                   the first apply. The applied copy has no reset.
    ==============================  ===============================================================
 
 A BIST request pending when the core is reset is cancelled. A core reset never repeats a BIST, because the
