@@ -2,10 +2,10 @@
 #  picture.tcl                 Layout picture of a stage DEF
 # ==============================================================================
 
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros without the supply wires, which would hide them

@@ -5,7 +5,8 @@
 # ------------------------------------------------------------------------------
 #  Kit
 # ------------------------------------------------------------------------------
-set kit_dir          $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The kit's views as the flow installation and the sign-off command read them
+set platform_dir     $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master      RM_IHPSG13_1P_256x64_c2_bm_bist
 set site_name        CoreSite
 

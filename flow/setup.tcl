@@ -9,16 +9,16 @@ set results_dir  $::env(RESULTS_DIR)
 set_thread_count $::env(THREADS)
 
 # Physical views
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-read_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/$sram_master.lef
 
 # Timing views
 define_corners slow fast
-read_liberty -corner slow $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty -corner fast $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib
+read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib
 
 # Design
 if {[info exists ::env(INPUT_DB)]} {
@@ -38,6 +38,6 @@ set sdc_messages [sta::redirect_string_end]
 puts -nonewline $sdc_messages
 
 # Wire parasitics
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $platform_dir/setRC.tcl
 
 set_dont_use $dont_use_cells
