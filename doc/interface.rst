@@ -136,8 +136,9 @@ period's bin count stay zero.
 4.2 Scan timing
 ---------------
 
-The scan starts at edge S = T + K with K = 32, or at the first later edge at which the egress FIFO is empty, if
-it is not empty at T + K. The FIFO can be non-empty then only under result back-pressure. With ``LANES`` filter
+The scan starts at edge S = T + K with K = 32 when the egress FIFO is empty by then. Under result back-pressure
+the FIFO can still hold words of the previous frame at that time, and the scan then starts within two edges after
+the FIFO has emptied. Latency is specified only without back-pressure. With ``LANES`` filter
 lanes, histogram h is scanned in slot ``s = floor(h / LANES)``. The read of word w (bins 4w to 4w + 3) of
 histogram h is issued at edge
 
