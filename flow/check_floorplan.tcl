@@ -81,10 +81,10 @@ if {[lsort -integer [dict keys $banks]] != {0 1 2 3 4 5 6 7 8 9 10 11}} {
 }
 
 dict for {bank inst} $banks {
-  set box    [$inst getBBox]
-  set column [expr {$bank / 6}]
-  set pair   [expr {($bank / 2) % 3}]
-  set wanted [expr {$bank % 2 ? "R0" : "MX"}]
+  set box        [$inst getBBox]
+  set macropixel [expr {$bank / 3}]
+  set column     [expr {$macropixel / 2}]
+  set wanted     [expr {$macropixel % 2 ? "R0" : "MX"}]
   if {[$inst getOrient] != $wanted} {
     fail "bank $bank is [$inst getOrient], not $wanted"
   }
@@ -103,19 +103,51 @@ dict for {bank inst} $banks {
   set top($bank)    [microns [$box yMax]]
   set left($bank)   [microns [$box xMin]]
   set right($bank)  [microns [$box xMax]]
+  lappend column_banks($column) [list $bank $bottom($bank)]
+}
+
+# Channel of each bank from its place: the six banks of a column, counted from
+# the south, face channels A, A, B, B, C, C. Bank 3m + p belongs in channel p,
+# below it for even m.
+foreach column [array names column_banks] {
+  set rank 0
+  foreach item [lsort -real -index 1 $column_banks($column)] {
+    set bank [lindex $item 0]
+    set channel_of($bank) [list $column [expr {$rank / 2}]]
+    if {$rank / 2 != $bank % 3 || $rank % 2 != ($bank / 3) % 2} {
+      fail [format "bank %d faces channel %s from %s, not channel %s from %s" $bank \
+        [string index ABC [expr {$rank / 2}]] [expr {$rank % 2 ? "above" : "below"}] \
+        [string index ABC [expr {$bank % 3}]] [expr {($bank / 3) % 2 ? "above" : "below"}]]
+    }
+    incr rank
+  }
+}
+
+# Banks read in the same cycle must not share a channel.
+foreach even {0 2 4 6 8 10} {
+  set odd [expr {$even + 1}]
+  if {[info exists channel_of($even)] && [info exists channel_of($odd)] &&
+      $channel_of($even) == $channel_of($odd)} {
+    fail "banks $even and $odd, read in the same cycle, share a channel"
+  }
 }
 
 # Each pair faces its own channel, pairs rise from A to C
-foreach lower {0 2 4 6 8 10} {
-  if {![info exists top($lower)] || ![info exists bottom([expr {$lower + 1}])]} {
-    continue
-  }
-  set channel [expr {$bottom([expr {$lower + 1}]) - $top($lower)}]
-  if {$channel < $channel_min || $channel > $channel_max} {
-    fail [format "channel of banks %d and %d is %.1f um" $lower [expr {$lower + 1}] $channel]
-  }
-  if {$lower % 6 && $bottom($lower) < $top([expr {$lower - 1}])} {
-    fail "pair of bank $lower is not above the pair below it"
+foreach column {0 1} {
+  foreach pair {0 1 2} {
+    set lower [expr {6 * $column + $pair}]
+    set upper [expr {$lower + 3}]
+    if {![info exists top($lower)] || ![info exists bottom($upper)]} {
+      continue
+    }
+    set channel [expr {$bottom($upper) - $top($lower)}]
+    if {$channel < $channel_min || $channel > $channel_max} {
+      fail [format "channel of banks %d and %d is %.1f um" $lower $upper $channel]
+    }
+    set below [expr {$upper - 1}]
+    if {$pair && [info exists top($below)] && $bottom($lower) < $top($below)} {
+      fail "pair of bank $lower is not above the pair below it"
+    }
   }
 }
 
@@ -172,8 +204,8 @@ if {[llength $intruders]} {
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
-set channel_b_bottom [expr {[info exists top(2)] ? $top(2) : 0}]
-set channel_b_top    [expr {[info exists bottom(3)] ? $bottom(3) : 0}]
+set channel_b_bottom [expr {[info exists top(1)] ? $top(1) : 0}]
+set channel_b_top    [expr {[info exists bottom(4)] ? $bottom(4) : 0}]
 set die_width        [microns [$die xMax]]
 
 foreach bterm [$block getBTerms] {

@@ -46,13 +46,16 @@ set column_x [list \
   [snap [expr {$core_x0 + $zone_width + $macro_halo}] $core_x0 $site_width] \
   [snap [expr {$core_x1 - $zone_width - $macro_halo - $macro_width}] $core_x0 $site_width]]
 
-# Bank b sits in channel (b / 2) mod 3 of column b / 6, even banks below the
-# channel (MX, pins up) and odd banks above it (R0, pins down).
+# Bank 3m + p sits in channel p (A to C from the south) of column m / 2, below
+# the channel (MX, pins up) for even m and above it (R0, pins down) for odd m.
+# Banks 2s and 2s + 1, which the read path takes in the same cycle, thus face
+# different channels.
 dict for {bank inst} $banks {
-  set pair   [expr {($bank / 2) % 3}]
-  set column [expr {$bank / 6}]
-  set lower  [expr {$core_y0 + $edge_gap + $pair * (2 * $macro_height + $channel + $back_gap)}]
-  if {$bank % 2 == 0} {
+  set macropixel [expr {$bank / 3}]
+  set pair       [expr {$bank % 3}]
+  set column     [expr {$macropixel / 2}]
+  set lower      [expr {$core_y0 + $edge_gap + $pair * (2 * $macro_height + $channel + $back_gap)}]
+  if {$macropixel % 2 == 0} {
     set y           [snap $lower $core_y0 $row_height]
     set orientation MX
   } else {

@@ -5,7 +5,7 @@
 set die        [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 
-# Channel B of the west column lies between banks 2 and 3, and the spine
+# Channel B of the west column lies between banks 1 and 4, and the spine
 # between banks 0 to 5 (west column) and 6 to 11 (east column).
 set spine_x0 0
 set spine_x1 $die_width
@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
   regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank
   set box [$inst getBBox]
   switch $bank {
-    2 {set channel_b_bottom [expr {double([$box yMax]) / $dbu}]}
-    3 {set channel_b_top    [expr {double([$box yMin]) / $dbu}]}
+    1 {set channel_b_bottom [expr {double([$box yMax]) / $dbu}]}
+    4 {set channel_b_top    [expr {double([$box yMin]) / $dbu}]}
   }
   if {$bank < 6} {
     set spine_x0 [expr {max($spine_x0, double([$box xMax]) / $dbu)}]
