@@ -24,6 +24,7 @@ module cfg_sync
   input  logic    core_clk,
   input  logic    core_rst_n,
   input  logic    frame_open,
+  input  logic    frame_end,
   input  logic    mbist_busy,
   input  logic    clear_done,
   input  status_t status,
@@ -328,26 +329,42 @@ module cfg_sync
   // Hold, load and BIST start
   // ==========================================================================
   // The hold closes the event port first. A load or BIST start follows once the
-  // hold has stood for a full cycle and no frame is open.
+  // hold has stood for a full cycle and no frame is open. The hold rises only
+  // between frames or after the frame end, when the port is closed anyway, so
+  // it never stops a frame, and a pending load or BIST goes ahead of the next
+  // frame. A frame start taken as the hold rises drops it again.
   logic bist_due;
   logic hold_wanted;
+  logic hold_allowed;
   logic hold;
   logic hold_armed;
   logic bist_launch;
+  logic frame_closing;
 
-  assign bist_due    = bist_request_core && !bist_ack && core_ready;
-  assign hold_wanted = load_pending || bist_due;
-  assign fire        = hold && hold_armed && !frame_open && !mbist_busy;
-  assign fire_load   = fire && load_pending;
-  assign fire_bist   = fire && !load_pending && bist_due;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_closing <= 1'b0;
+    end else if (frame_end) begin
+      frame_closing <= 1'b1;
+    end else if (!frame_open) begin
+      frame_closing <= 1'b0;
+    end
+  end
+
+  assign bist_due     = bist_request_core && !bist_ack && core_ready;
+  assign hold_wanted  = load_pending || bist_due;
+  assign hold_allowed = !frame_open || frame_closing;
+  assign fire         = hold && hold_armed && !frame_open && !mbist_busy;
+  assign fire_load    = fire && load_pending;
+  assign fire_bist    = fire && !load_pending && bist_due;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       hold       <= 1'b0;
       hold_armed <= 1'b0;
     end else begin
-      hold       <= hold_wanted && !fire;
-      hold_armed <= hold && hold_wanted && !fire;
+      hold       <= hold_wanted && hold_allowed && !fire;
+      hold_armed <= hold && hold_wanted && hold_allowed && !fire;
     end
   end
 

@@ -98,6 +98,7 @@ module serow_rue
   logic    cfg_hold;
   logic    bist_start;
   logic    frame_open;
+  logic    frame_end;
   logic    mbist_busy;
   logic    clear_done;
 
@@ -136,6 +137,7 @@ module serow_rue
     .core_clk          (core_clock),
     .core_rst_n        (core_reset_n),
     .frame_open        (frame_open),
+    .frame_end         (frame_end),
     .mbist_busy        (mbist_busy),
     .clear_done        (clear_done),
     .status            (status),
@@ -154,7 +156,6 @@ module serow_rue
   logic [BIN_W-1:0]     push_bin;
   logic [BANKS-1:0]     bank_full;
   logic [BANKS-1:0]     bank_idle;
-  logic                 frame_end;
   logic [FRAME_W-1:0]   frame_number;
   logic [FRAME_W-1:0]   frames;
   logic [BANKS-1:0]     bist_fail;
