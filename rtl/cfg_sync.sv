@@ -25,6 +25,7 @@ module cfg_sync
   input  logic    core_rst_n,
   input  logic    frame_open,
   input  logic    frame_end,
+  input  logic    scan_busy,
   input  logic    mbist_busy,
   input  logic    clear_done,
   input  status_t status,
@@ -329,10 +330,13 @@ module cfg_sync
   // Hold, load and BIST start
   // ==========================================================================
   // The hold closes the event port first. A load or BIST start follows once the
-  // hold has stood for a full cycle and no frame is open. The hold rises only
+  // hold has stood for a full cycle, no frame is open and the scan has ended.
+  // The scan can still be clearing the tail of a bank with fewer than 1,024
+  // bins when the last result of the frame is out. The hold rises only
   // between frames or after the frame end, when the port is closed anyway, so
   // it never stops a frame, and a pending load or BIST goes ahead of the next
-  // frame. A frame start taken as the hold rises drops it again.
+  // frame. A frame start taken as the hold rises drops it again. A BIST due
+  // after a load keeps the hold, so that no frame starts in between.
   logic bist_due;
   logic hold_wanted;
   logic hold_allowed;
@@ -346,15 +350,15 @@ module cfg_sync
       frame_closing <= 1'b0;
     end else if (frame_end) begin
       frame_closing <= 1'b1;
-    end else if (!frame_open) begin
+    end else if (!frame_open && !scan_busy) begin
       frame_closing <= 1'b0;
     end
   end
 
   assign bist_due     = bist_request_core && !bist_ack && core_ready;
   assign hold_wanted  = load_pending || bist_due;
-  assign hold_allowed = !frame_open || frame_closing;
-  assign fire         = hold && hold_armed && !frame_open && !mbist_busy;
+  assign hold_allowed = (!frame_open && !scan_busy) || frame_closing;
+  assign fire         = hold && hold_armed && !frame_open && !scan_busy && !mbist_busy;
   assign fire_load    = fire && load_pending;
   assign fire_bist    = fire && !load_pending && bist_due;
 
@@ -363,7 +367,7 @@ module cfg_sync
       hold       <= 1'b0;
       hold_armed <= 1'b0;
     end else begin
-      hold       <= hold_wanted && hold_allowed && !fire;
+      hold       <= hold_allowed && (fire ? (fire_load && bist_due) : hold_wanted);
       hold_armed <= hold && hold_wanted && hold_allowed && !fire;
     end
   end
@@ -443,10 +447,10 @@ module cfg_sync
   // ==========================================================================
   // Rules
   // ==========================================================================
-  // The working copy changes only between frames and outside a BIST.
+  // The working copy changes only between frames, outside the scan and a BIST.
   always_ff @(posedge core_clk) begin
     if (core_running && fire_load) begin
-      assert (!frame_open && !mbist_busy);
+      assert (!frame_open && !scan_busy && !mbist_busy);
     end
   end
 

@@ -99,6 +99,7 @@ module serow_rue
   logic    bist_start;
   logic    frame_open;
   logic    frame_end;
+  logic    scan_busy;
   logic    mbist_busy;
   logic    clear_done;
 
@@ -138,6 +139,7 @@ module serow_rue
     .core_rst_n        (core_reset_n),
     .frame_open        (frame_open),
     .frame_end         (frame_end),
+    .scan_busy         (scan_busy),
     .mbist_busy        (mbist_busy),
     .clear_done        (clear_done),
     .status            (status),
@@ -253,7 +255,6 @@ module serow_rue
   // Frame scan and read path
   // ==========================================================================
   logic                   fifo_empty;
-  logic                   scan_busy;
   logic [LANES-1:0]       lane_read;
   logic [LANES-1:0]       lane_wrap;
   logic [LANES-1:0]       lane_first;
@@ -316,13 +317,11 @@ module serow_rue
   logic [LANES-1:0][1:0]                             list_period;
   logic [LANES-1:0][PEAKS-1:0]                       peak_valid;
   logic [LANES-1:0][PEAKS-1:0]                       peak_stale;
+  logic [LANES-1:0][PEAKS-1:0][1:0]                  peak_rank;
   logic [LANES-1:0][PEAKS-1:0][FIR_W-2:0]            peak_amplitude;
   logic [LANES-1:0][PEAKS-1:0][BIN_W-1:0]            peak_position;
   logic [LANES-1:0][PEAKS-1:0][PEAKS*HYPOTHESES-1:0] peak_mask;
-  // Only the first lane's match request is taken, by the shared matcher
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0]                                  match_request;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][BIN_W-1:0]                       match_lower;
   logic [LANES-1:0][BIN_W-1:0]                       match_upper;
   logic [LANES-1:0]                                  match_wrap;
@@ -374,6 +373,7 @@ module serow_rue
       .list_period     (list_period[lane]),
       .peak_valid      (peak_valid[lane]),
       .peak_stale      (peak_stale[lane]),
+      .peak_rank       (peak_rank[lane]),
       .peak_amplitude  (peak_amplitude[lane]),
       .peak_position   (peak_position[lane]),
       .peak_mask       (peak_mask[lane]),
@@ -389,8 +389,8 @@ module serow_rue
   // ==========================================================================
   // Pairing and egress
   // ==========================================================================
-  logic        push_valid;
-  logic [63:0] push_data;
+  logic                     push_valid;
+  logic [RANGE_W+FIR_W+1:0] push_data;
 
   pairing #(
     .LANES (LANES)
@@ -402,16 +402,16 @@ module serow_rue
     .tol             (cfg.tol),
     .hyp             (cfg.hyp),
     .min_score       (cfg.min_score),
-    .frame_number    (frame_number),
     .list_done       (list_done),
     .list_macropixel (list_macropixel),
     .list_period     (list_period),
     .peak_valid      (peak_valid),
     .peak_stale      (peak_stale),
+    .peak_rank       (peak_rank),
     .peak_amplitude  (peak_amplitude),
     .peak_position   (peak_position),
     .peak_mask       (peak_mask),
-    .shared_request  (match_request[0]),
+    .match_request   (match_request),
     .match_lower     (match_lower),
     .match_upper     (match_upper),
     .match_wrap      (match_wrap),
@@ -422,16 +422,18 @@ module serow_rue
   );
 
   egress u_egress (
-    .clk        (core_clock),
-    .rst_n      (core_reset_n),
-    .push_valid (push_valid),
-    .push_data  (push_data),
-    .res_valid  (res_valid),
-    .res_data   (res_data),
-    .res_ready  (res_ready),
-    .fifo_empty (fifo_empty),
-    .frame_done (frame_done),
-    .frames     (frames)
+    .clk          (core_clock),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .frame_number (frame_number),
+    .push_valid   (push_valid),
+    .push_data    (push_data),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .res_ready    (res_ready),
+    .fifo_empty   (fifo_empty),
+    .frame_done   (frame_done),
+    .frames       (frames)
   );
 
 endmodule
