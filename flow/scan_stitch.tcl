@@ -120,6 +120,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set ordered_domains [lmap item [lsort -integer -decreasing -index 1 $sizes] {lindex $item 0}]
 
+  # The chain ends in the smallest segment that holds a register it may end
+  # on; a slice of the ring domain can hold synchronizer stages alone.
+  for {set index [expr {[llength $ordered_domains] - 1}]} {$index >= 0} {incr index -1} {
+    set domain [lindex $ordered_domains $index]
+    if {[llength [lsearch -all -inline -exact [lmap member [dict get $segments $domain] {may_end [lindex $member 0]}] 1]]} {
+      set ordered_domains [concat [lreplace $ordered_domains $index $index] [list $domain]]
+      break
+    }
+  }
+
   set order {}
   foreach domain $ordered_domains {
     set segment [snake [dict get $segments $domain] $scan_strip_width]
