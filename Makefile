@@ -34,8 +34,11 @@ define content_stamp
 endef
 
 define run_stage
-	$(PNR_RUN) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
+	$(3) $(PNR_RUN) $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -30 $(LOG_DIR)/$(2).log; exit 1; }
 endef
+
+# From the clock tree on, every stage times both modes together.
+BOTH_MODES := SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)"
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/pnr.mk
 
@@ -76,6 +79,23 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
 
 # ------------------------------------------------------------------------------
+#  Clock tree: register trees, SRAM branch, repair at both corners
+# ------------------------------------------------------------------------------
+STAGE_REPORTS := flow/report_stage.tcl flow/clock_report.tcl
+
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/4_cts.tcl \
+              flow/macro_clock.tcl $(STAGE_REPORTS)
+
+$(BUILD_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
+	$(call run_stage,flow/4_cts.tcl,4_cts,$(BOTH_MODES))
+	@grep -h '^4_cts:' $(LOG_DIR)/4_cts.log
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
 # The flow's own checks on the placed design: constraints that match nothing,
@@ -111,4 +131,4 @@ ci:
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place ci-flow check-floorplan ci
+.PHONY: floorplan place cts ci-flow check-floorplan ci

@@ -78,9 +78,29 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfr
 # ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
-set cts_buffer           sg13g2_buf_8
-set cts_cluster_size     8
-set macro_clock_advance  0.7
+# No distance between buffers is given: bounds of 160 to 400 um were not kept
+# on these rows and made the tree deeper (3.3 ns of latency against 2.0).
+set cts_root_buffer      sg13g2_buf_16
+set cts_cluster_size     8         ;# the Liberty fanout limit binds the tree too
+set cts_max_skew         0.15
+set cts_max_slew         0.18      ;# slow corner, about 0.12 ns at typical
+
+# SRAM clock pins hang on an early branch of their own from the tree's root:
+# a trunk buffer there, one at the spine end of each column and one in each
+# channel between the facing pins. Delay cells ahead of the channel buffers set
+# the advance over the registers at the slow corner; delay cells on the data
+# then meet the rest of the SRAM input hold.
+set macro_clock_buffer    sg13g2_buf_8
+set macro_trunk_buffer    sg13g2_buf_16
+set macro_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+set macro_clock_advance   0.7
+set macro_clock_tolerance 0.08
+
+# ------------------------------------------------------------------------------
+#  Timing repair
+# ------------------------------------------------------------------------------
+set setup_margin         0.0
+set hold_margin          0.1
 
 # ------------------------------------------------------------------------------
 #  Routing

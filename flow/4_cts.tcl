@@ -1,0 +1,69 @@
+# ==============================================================================
+#  4_cts.tcl                   Clock tree stage
+# ==============================================================================
+
+set flow_dir [file dirname [info script]]
+set ::env(INPUT_DB) $::env(RESULTS_DIR)/3_place.odb
+source $flow_dir/setup.tcl
+
+# ------------------------------------------------------------------------------
+#  Register trees
+# ------------------------------------------------------------------------------
+# The SRAM clock pins leave the tree while it is built, or the builder
+# balances them against the registers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $sram_master} {
+    continue
+  }
+  foreach pin {A_CLK A_BIST_CLK} {
+    set iterm [$inst findITerm $pin]
+    set net   [$iterm getNet]
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set macro_clock_root $driver
+      }
+    }
+    lappend macro_clock_pins $iterm $net
+    $iterm disconnect
+  }
+}
+
+# The root of the core tree goes to the centre of the core, where its
+# registers and the SRAM channels are nearest. Placement leaves it wherever
+# test_clk, its other input, pulls it.
+set root_inst [$macro_clock_root getInst]
+set core      [$block getCoreArea]
+$root_inst setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$root_inst setPlacementStatus PLACED
+detailed_placement
+$root_inst setPlacementStatus FIRM
+
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# ------------------------------------------------------------------------------
+#  SRAM branch
+# ------------------------------------------------------------------------------
+source $flow_dir/macro_clock.tcl
+
+# ------------------------------------------------------------------------------
+#  Timing repair at both corners
+# ------------------------------------------------------------------------------
+# Port delays now count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $results_dir/4_cts.odb
+
+set stage 4_cts
+estimate_parasitics -placement
+source $flow_dir/report_stage.tcl
