@@ -87,8 +87,9 @@ The slice is either between frames or in a frame. A frame start taken between fr
 its frame number. Photons taken in a frame are counted into histogram ``(macropixel, period)`` at bin ``bin``.
 A frame end taken in a frame closes it. The edge at which the frame end is transferred is called T below.
 
-From edge T + 1, ``ev_ready`` is low until the last of the frame's eight result words has entered the egress
-FIFO. The slice is then between frames again. Events that the arbiter offers meanwhile wait at the port.
+From edge T + 1, ``ev_ready`` is low until the scan has written its last word and the last of the frame's eight
+result words has entered the egress FIFO. The slice is then between frames again. With bin counts below 1,024
+the results can be complete before the scan has cleared the last words of a bank, so both conditions count. Events that the arbiter offers meanwhile wait at the port.
 
 3.3 Malformed events
 --------------------
@@ -330,11 +331,11 @@ STATE[2:0] are held in the ring domain.
 8.1 Reset of one domain
 -----------------------
 
-Each reset input passes a synchronizer in its own domain. Its assertion and its release each take effect on
-the third rising edge of the domain's clock after the edge that first samples the new level. From that edge on
-the domain's outputs ``ev_ready`` and ``res_valid``, or ``ring_out_valid``, are low, and no transfer is taken
-until the release has taken effect. Transfers taken on the two edges before the reset takes effect are lost
-with the rest of the domain's state. In test mode both synchronizers pass the reset inputs straight through.
+Each reset input passes a synchronizer in its own domain. Counting the rising edge of the domain's clock that
+first samples the new level as the first, the assertion and the release each take effect at the third edge. From
+the assertion's third edge on, the domain's outputs ``ev_ready`` and ``res_valid``, or ``ring_out_valid``, are
+sampled low, and no transfer is taken until the release has taken effect. Transfers taken at the first two edges
+are lost with the rest of the domain's state. In test mode both synchronizers pass the reset inputs straight through.
 
 Table 8 gives the outcome of each reset.
 
