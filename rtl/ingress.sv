@@ -20,6 +20,7 @@ module ingress
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   port_block,
   input  logic                   frame_done,
+  input  logic                   scan_busy,
 
   // Bank queues
   output logic [BANKS-1:0]       bank_push,
@@ -155,6 +156,8 @@ module ingress
   // Frame state
   // ==========================================================================
 
+  logic results_done;
+
   always_comb begin
     state_next = state;
     if (start_accept) begin
@@ -163,8 +166,21 @@ module ingress
     if (end_accept) begin
       state_next = AWAIT_RESULTS;
     end
-    if (state == AWAIT_RESULTS && frame_done) begin
+    if (state == AWAIT_RESULTS && (frame_done || results_done) && !scan_busy) begin
       state_next = BETWEEN_FRAMES;
+    end
+  end
+
+  // Results ahead of the scan
+  // With bin counts below 1,024 the last result can enter the FIFO while the
+  // scan still clears the top words of a bank, so the port waits for both.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      results_done <= 1'b0;
+    end else if (state_next == BETWEEN_FRAMES) begin
+      results_done <= 1'b0;
+    end else if (state == AWAIT_RESULTS && frame_done) begin
+      results_done <= 1'b1;
     end
   end
 

@@ -174,6 +174,7 @@ module serow_rue
     .cfg          (cfg),
     .port_block   (port_block),
     .frame_done   (frame_done),
+    .scan_busy    (scan_busy),
     .bank_push    (bank_push),
     .push_bin     (push_bin),
     .bank_full    (bank_full),
