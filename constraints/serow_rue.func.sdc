@@ -52,6 +52,16 @@ set_input_delay  {*}$outside -min 0.000 [get_ports res_ready]
 set_output_delay {*}$outside -max 3.400 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0.000 [get_ports {res_valid res_data[*]}]
 
+# North edge, scan chains
+# The chains are static while scan_en is low, so their ports are bounded to one core period instead of being timed.
+set_max_delay 7.500 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+# The chains are static while scan_en is low, so their ports are bounded to one core period instead of being timed.
+set_max_delay 7.500 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# No hold check on the scan inputs, because they do not move in this mode.
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# No hold check on the scan outputs, because they do not move in this mode.
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
 # Reset
 # core_rst_n is asynchronous and enters through its reset synchronizer, so its delay is bounded, not timed.
 set_max_delay 7.500 -ignore_clock_latency -from [get_ports core_rst_n]
