@@ -42,6 +42,27 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each port reset is taken by a two-flop reset synchronizer on its own clock"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.cfg_request", "u_cfg_sync.applied_valid", "u_cfg_sync.bist_request", "u_cfg_sync.status_ack"]
+reason = "apply, applied-copy valid, BIST and status acknowledge lines from the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.core_running", "u_cfg_sync.cfg_ack", "u_cfg_sync.reload_want", "u_cfg_sync.bist_ack",
+          "u_cfg_sync.status_request"]
+reason = "core running, apply and BIST acknowledge, reload and status request lines from the core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.applied"]
+reason = "the applied copy is held still while a transfer is pending, and the working copy loads it through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.status_hold", "u_cfg_sync.core_ready_hold"]
+reason = "the status holding register is captured before its request rises, and the mirror loads it through a clock gate opened by the synchronized request"
+
 # ------------------------------------------------------------------------------
 #  Scan
 # ------------------------------------------------------------------------------
