@@ -28,15 +28,20 @@ set core_height [expr {$core_y1 - $core_y0}]
 set row_height  [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 
 # Metal5 straps sit in the middle of a row, clear of the rail vias, with the
-# ground strap two rows above the supply strap.
-set m5_offset  [expr {$row_height / 2 - $m5_width / 2}]
+# ground strap two rows above the supply strap. Offsets place a strap's centre.
+set m5_offset  [expr {$row_height / 2}]
 set m5_spacing [expr {2 * $row_height - $m5_width}]
 
 # TopMetal2 straps are centred so that a tap reaches into the core past the
-# outermost strap without touching it.
+# outermost strap without touching it. The grid lays straps up to the core
+# edge, so the margin must stay under one step, or a further strap would land
+# under the taps.
 set top_step   [expr {$top_pitch / 2}]
 set top_count  [expr {int(floor(($core_height - 2 * ($tap_depth + 2.0) - $top_width) / $top_step)) + 1}]
-set top_offset [expr {($core_height - $top_width - ($top_count - 1) * $top_step) / 2}]
+set top_offset [expr {($core_height - ($top_count - 1) * $top_step) / 2}]
+if {$top_offset - $top_width / 2 >= $top_step} {
+  error "grid: a margin of [expr {$top_offset - $top_width / 2}] um leaves room for a TopMetal2 strap under the taps"
+}
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
@@ -62,13 +67,25 @@ pdngen -dont_add_pins
 # ------------------------------------------------------------------------------
 
 # A tap is a TopMetal2 pin from the die edge into the core over a TopMetal1
-# strap of its net, joined to it by a via array.
+# strap of its net, joined to it by the via arrays that the grid uses where
+# its TopMetal1 and TopMetal2 straps cross. Single cuts at the least pitch
+# would leave slivers between their enclosures.
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 set top2       [$tech findLayer TopMetal2]
 set top1       [$tech findLayer TopMetal1]
-set tap_via    [$tech findVia TopVia2EWNS]
-set via_pitch  1.96
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] && [$box getBlockVia] != "NULL" &&
+        [[$box getBlockVia] getBottomLayer] == $top1 && [[$box getBlockVia] getTopLayer] == $top2} {
+      set tap_via      [$box getBlockVia]
+      set tap_via_size [expr {[$box yMax] - [$box yMin]}]
+    }
+  }
+}
+if {![info exists tap_via]} {
+  error "grid: no via between the TopMetal1 and TopMetal2 straps"
+}
 
 proc strap_centres {net layer} {
   set centres {}
@@ -93,7 +110,7 @@ proc nearest {values target} {
 }
 
 proc add_tap {block net x_centre y0 y1 via_y0 via_y1} {
-  global dbu top2 tap_via tap_width via_pitch top_width
+  global dbu top2 tap_via tap_via_size tap_width
   set half  [expr {round($tap_width * $dbu / 2)}]
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire $top2 [expr {$x_centre - $half}] $y0 [expr {$x_centre + $half}] $y1 STRIPE
@@ -108,13 +125,8 @@ proc add_tap {block net x_centre y0 y1 via_y0 via_y1} {
   odb::dbBox_create $bpin $top2 [expr {$x_centre - $half}] $y0 [expr {$x_centre + $half}] $y1
   $bpin setPlacementStatus FIRM
 
-  set step   [expr {round($via_pitch * $dbu)}]
-  set margin [expr {round(1.0 * $dbu)}]
-  set strap  [expr {round($top_width * $dbu / 2) - $margin}]
-  for {set x [expr {$x_centre - $strap}]} {$x <= $x_centre + $strap} {incr x $step} {
-    for {set y [expr {$via_y0 + $margin}]} {$y <= $via_y1 - $margin} {incr y $step} {
-      odb::dbSBox_create $swire $tap_via $x $y STRIPE
-    }
+  for {set y [expr {$via_y0 + $tap_via_size / 2}]} {$y + $tap_via_size / 2 <= $via_y1} {incr y $tap_via_size} {
+    odb::dbSBox_create $swire $tap_via $x_centre $y STRIPE
   }
 }
 

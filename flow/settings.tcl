@@ -54,7 +54,7 @@ set m5_pitch             15.12     ;# four rows, so a macro's VDD! and VDDARRAY!
 set top_width            10.0
 set top_pitch            60.0      ;# per rail, as the grid was sized
 set tap_width            20.0
-set tap_depth            20.0      ;# overlap of a tap with its TopMetal1 strap inside the core
+set tap_depth            10.0      ;# into the core, over one via array to its TopMetal1 strap
 set tap_fractions_north  {0.1667 0.5 0.8333}
 set tap_fractions_south  {0.25 0.75}
 
