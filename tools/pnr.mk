@@ -8,3 +8,6 @@ PNR_THREADS ?= 8
 PNR         ?= laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_RUN      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# Options and messages of the tool that the layout scripts read
+export PNR_HOOKS := tools/pnr_hooks.tcl

@@ -1,0 +1,31 @@
+# ==============================================================================
+#  pnr_hooks.tcl               Router options and messages the layout reads
+# ==============================================================================
+
+# The layout scripts keep to OpenROAD's commands. What only this place-and-
+# route tool takes, or only it prints, is set here and reached through
+# PNR_HOOKS.
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+# Without a skew bound the tree builder spends skew on timing.
+set cts_options [list -max_skew $cts_max_skew -max_slew $cts_max_slew]
+
+# ------------------------------------------------------------------------------
+#  Extraction
+# ------------------------------------------------------------------------------
+set extract_options {-for_timing}
+
+# ------------------------------------------------------------------------------
+#  Global route overflow
+# ------------------------------------------------------------------------------
+# GRT-9010 gives the overflow against the adjusted capacity and whether every
+# such edge still has free tracks; without it there is none.
+proc route_overflow {messages} {
+  if {![regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks;( all have free tracks)?} \
+        $messages -> adjusted free]} {
+    return {0 0}
+  }
+  return [list $adjusted [expr {$free == "" ? $adjusted : 0}]]
+}
