@@ -19,6 +19,7 @@ export SDC_FILE    := $(FUNC_SDC)
 export THREADS     := $(PNR_THREADS)
 export PDK_ROOT    ?= /opt/pdk
 export FLOW_HOME   ?= /opt/orfs/flow
+export PYTHON_EXE  ?= python3
 
 .DEFAULT_GOAL := place
 
@@ -40,7 +41,7 @@ endef
 # From the clock tree on, every stage times both modes together.
 BOTH_MODES := SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)"
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/pnr.mk
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
 
 # ------------------------------------------------------------------------------
 #  Floorplan: scan swap, outline, macros, pins, power grid
@@ -96,6 +97,72 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 cts: $(BUILD_DIR)/4_cts.odb
 
 # ------------------------------------------------------------------------------
+#  Routing: global route and its verdict, then fill and detailed route
+# ------------------------------------------------------------------------------
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/5_1_grt.tcl $(STAGE_REPORTS)
+
+$(BUILD_DIR)/5_1_grt.stamp: $(GRT_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
+	$(call run_stage,flow/5_1_grt.tcl,5_1_grt,$(BOTH_MODES))
+	@grep -h '^5_1_grt:' $(LOG_DIR)/5_1_grt.log
+
+grt: $(BUILD_DIR)/5_1_grt.odb
+
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/5_2_route.tcl $(STAGE_REPORTS)
+
+$(BUILD_DIR)/5_2_route.stamp: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
+	$(call run_stage,flow/5_2_route.tcl,5_2_route,$(BOTH_MODES))
+	@grep -h '^5_2_route:' $(LOG_DIR)/5_2_route.log
+
+route: $(BUILD_DIR)/5_2_route.odb
+
+# ------------------------------------------------------------------------------
+#  ECO: repairs on the routed database, final views
+# ------------------------------------------------------------------------------
+ECO_INPUTS := $(BUILD_DIR)/5_2_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/eco.tcl $(STAGE_REPORTS)
+
+$(BUILD_DIR)/6_final.stamp: $(ECO_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
+	$(call run_stage,flow/eco.tcl,6_final,$(BOTH_MODES))
+	@grep -h '^eco:\|^6_final:' $(LOG_DIR)/6_final.log
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/6_final.odb
+
+eco: $(BUILD_DIR)/6_final.odb
+
+# ------------------------------------------------------------------------------
+#  GDS and the layout picture
+# ------------------------------------------------------------------------------
+KIT_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+VIEWS_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+GDS_LEFS  := $(VIEWS_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/lef/sg13g2_stdcell.lef \
+             $(VIEWS_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --map $(VIEWS_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --cells ,$(GDS_CELLS)) --top $(DESIGN) --output $@ > $(LOG_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@grep -h '^gds:' $(LOG_DIR)/gds.log
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }
+
+gds: $(BUILD_DIR)/final.gds
+
+layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+
+# ------------------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------------------
 # The flow's own checks on the placed design: constraints that match nothing,
@@ -131,4 +198,4 @@ ci:
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place cts ci-flow check-floorplan ci
+.PHONY: floorplan place cts grt route eco gds layout ci-flow check-floorplan ci

@@ -40,8 +40,7 @@ detailed_placement
 $root_inst setPlacementStatus FIRM
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size {*}$cts_options
 
 # ------------------------------------------------------------------------------
 #  SRAM branch

@@ -14,4 +14,4 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $swire
   }
 }
-save_image -width 1600 $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] $::env(PICTURE_PNG)

@@ -85,6 +85,11 @@ set cts_cluster_size     8         ;# the Liberty fanout limit binds the tree to
 set cts_max_skew         0.15
 set cts_max_slew         0.18      ;# slow corner, about 0.12 ns at typical
 
+# Clock wires are estimated as Metal4, where the trunks are routed. The
+# platform's clock wire has three times Metal4's resistance, which left the
+# tree with 0.5 ns of skew once it was routed and extracted.
+set cts_wire_layer       Metal4
+
 # SRAM clock pins hang on an early branch of their own from the tree's root:
 # a trunk buffer there, one at the spine end of each column and one in each
 # channel between the facing pins. Delay cells ahead of the channel buffers set
@@ -108,3 +113,24 @@ set hold_margin          0.1
 set min_routing_layer    Metal2
 set max_routing_layer    Metal5
 set clock_min_layer      Metal3
+
+# Global routing capacity kept back by layer. Metal2 and Metal3 carry the pin
+# access of the dense rows, and detailed routing slows down most when they are
+# crowded.
+set layer_adjustments    {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+set antenna_cell         sg13g2_antennanp
+set antenna_margin       30        ;# percent below the antenna ratio limits
+set fill_cells           {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}   ;# no decap: rule M1.b
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack misses by no more than this at the slow corner.
+set route_setup_floor    -0.1
+
+# ------------------------------------------------------------------------------
+#  ECO
+# ------------------------------------------------------------------------------
+# Sign-off extracts the fast corner with less capacitance than the flow's
+# rules, so hold is repaired with some margin on the routed design.
+set eco_setup_margin     0.0
+set eco_hold_margin      0.05

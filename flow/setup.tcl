@@ -103,5 +103,8 @@ proc clock_arrival {pin clock scene} {
 
 # Wire parasitics
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+
+source $::env(PNR_HOOKS)
 
 set_dont_use $dont_use_cells

@@ -1,0 +1,67 @@
+# ==============================================================================
+#  5_1_grt.tcl                 Global routing stage
+# ==============================================================================
+
+set flow_dir [file dirname [info script]]
+set ::env(INPUT_DB)         $::env(RESULTS_DIR)/4_cts.odb
+set ::env(CLOCK_TREE_BUILT) 1
+source $flow_dir/setup.tcl
+
+set reports_dir $results_dir/reports
+file mkdir $reports_dir
+
+# ------------------------------------------------------------------------------
+#  Layers and capacity
+# ------------------------------------------------------------------------------
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ------------------------------------------------------------------------------
+#  Global route and repair on its wires
+# ------------------------------------------------------------------------------
+# A route that leaves any edge short of tracks stops the stage here.
+sta::redirect_string_begin
+global_route -verbose -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
+set route_messages [sta::redirect_string_end]
+puts -nonewline $route_messages
+lassign [route_overflow $route_messages] adjusted_overflow tracks_short
+puts "5_1_grt: overflow $adjusted_overflow tracks over the adjusted capacity, $tracks_short beyond the real tracks"
+estimate_parasitics -global_routing
+puts [format "5_1_grt: before repair, setup wns %.3f ns, hold wns %.3f ns" \
+  [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+#  Antennas
+# ------------------------------------------------------------------------------
+global_route -start_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+write_db $results_dir/5_1_grt.odb
+write_guides $results_dir/5_1_grt.guide
+
+set stage 5_1_grt
+source $flow_dir/report_stage.tcl
+puts "5_1_grt: [check_antennas -report_file $reports_dir/5_1_grt_antenna.rpt] antenna violations"
+
+# ------------------------------------------------------------------------------
+#  Figures for detailed routing
+# ------------------------------------------------------------------------------
+set summary [open $results_dir/5_1_grt.summary w]
+puts $summary "adjusted_overflow $adjusted_overflow"
+puts $summary "tracks_short      $tracks_short"
+puts $summary [format "setup_wns_ns      %.3f" [expr {1e9 * [sta::worst_slack_scene [sta::find_scene [lindex $scenes 0]] max]}]]
+close $summary
