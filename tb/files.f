@@ -1,0 +1,3 @@
+model/serow_model.sv
++incdir+tb
+tb/serow_tb.sv
