@@ -41,7 +41,8 @@ endef
 # From the clock tree on, every stage times both modes together.
 BOTH_MODES := SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)"
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
+FLOW_COMMON   := flow/settings.tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
+STAGE_REPORTS := flow/report_stage.tcl flow/clock_report.tcl
 
 # ------------------------------------------------------------------------------
 #  Floorplan: scan swap, outline, macros, pins, power grid
@@ -61,14 +62,14 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 #  Placement: scan chains, global and detailed placement
 # ------------------------------------------------------------------------------
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
-                flow/scan_stitch.tcl
+                flow/scan_stitch.tcl $(STAGE_REPORTS)
 
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_place.stamp
 	$(call run_stage,flow/3_place.tcl,3_place)
-	@grep -h '^place:' $(LOG_DIR)/3_place.log
+	@grep -h '^place:\|^3_place:' $(LOG_DIR)/3_place.log
 
 $(BUILD_DIR)/3_place.def $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb
 
@@ -82,8 +83,6 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
 # ------------------------------------------------------------------------------
 #  Clock tree: register trees, SRAM branch, repair at both corners
 # ------------------------------------------------------------------------------
-STAGE_REPORTS := flow/report_stage.tcl flow/clock_report.tcl
-
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/4_cts.tcl \
               flow/macro_clock.tcl $(STAGE_REPORTS)
 

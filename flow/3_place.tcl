@@ -35,15 +35,8 @@ write_verilog $results_dir/3_place.v
 # ------------------------------------------------------------------------------
 #  Reports
 # ------------------------------------------------------------------------------
-set reports_dir $results_dir/reports
-file mkdir $reports_dir
 estimate_parasitics -placement
-report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded \
-  > $reports_dir/3_place_setup.rpt
-report_tns -digits 3 >> $reports_dir/3_place_setup.rpt
-report_wns -digits 3 >> $reports_dir/3_place_setup.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/3_place_electrical.rpt
-report_design_area > $reports_dir/3_place_area.rpt
-puts "place: [exec cat $reports_dir/3_place_area.rpt]"
+set stage 3_place
+source $flow_dir/report_stage.tcl
 puts [format "place: setup wns %.3f ns, tns %.3f ns" \
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]

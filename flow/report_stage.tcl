@@ -52,4 +52,7 @@ puts "$stage: $violations slew, capacitance or fanout violations"
 report_design_area > $reports_dir/${stage}_area.rpt
 puts "$stage: [string trim [exec cat $reports_dir/${stage}_area.rpt]]"
 
-source [file join [file dirname [info script]] clock_report.tcl]
+# Clock figures only once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  source [file join [file dirname [info script]] clock_report.tcl]
+}
