@@ -48,13 +48,26 @@
   "bench": {
     "top": "serow_tb",
     "files": [
+      "model/serow_model.sv",
       "tb/serow_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturate",
+      "+test=same_word",
+      "+test=wrap",
+      "+test=pairing",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=ring",
+      "+test=resets",
+      "+test=bist",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",
