@@ -25,9 +25,20 @@ foreach line [split $sdc_messages "\n"] {
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set setup_report [sta::redirect_string_end]
-if {[regexp {There are ([0-9]+) unconstrained endpoints} $setup_report -> count]} {
-  set names [lrange [regexp -all -inline {\n  (\S+)} $setup_report] 0 19]
-  fail "$mode: $count unconstrained endpoints, such as [join [lmap {all name} $names {set name}] {, }]"
+# The timer lists endpoints that only a set_max_delay bounds (the reset
+# synchronizers' first stages, the scan inputs); those with a timed path pass.
+set unbounded {}
+foreach {all name} [regexp -all -inline {\n  (\S+)} $setup_report] {
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {![llength $endpoint] || ![llength [find_timing_paths -to $endpoint -path_delay max]]} {
+    lappend unbounded $name
+  }
+}
+if {[llength $unbounded]} {
+  fail "$mode: [llength $unbounded] unconstrained endpoints, such as [join [lrange $unbounded 0 19] {, }]"
 }
 
 # Macros: fixed, inside the core, on the manufacturing grid, apart
