@@ -92,12 +92,14 @@ module peak_picker
   // ==========================================================================
   // Clock gate
   // ==========================================================================
-  logic       gated_clk;
-  logic [1:0] closing;
+  logic             gated_clk;
+  logic [BIN_W-1:0] elapsed;
+  logic             last_seen;
+  logic [1:0]       closing;
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (fir_valid || closing != '0 || list_done),
+    .enable      (fir_valid || elapsed != '0 || last_seen || closing != '0 || list_done),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -169,12 +171,23 @@ module peak_picker
     tail_first <= first_peak && !wraps_over;
   end
 
+  // The list closes 1,024 cycles after bin 0 for every bin count, when bin
+  // 1,023 would have passed. Its results then never overtake the scan of the
+  // bank, so no event taken after the frame's last result can meet the scan.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
+      elapsed   <= '0;
+      last_seen <= 1'b0;
       closing   <= '0;
       list_done <= 1'b0;
     end else begin
-      closing   <= {closing[0], fir_valid && fir_last};
+      if (fir_valid && fir_bin == '0) begin
+        elapsed <= BIN_W'(1);
+      end else if (elapsed != '0) begin
+        elapsed <= elapsed + BIN_W'(1);
+      end
+      last_seen <= fir_valid && fir_last;
+      closing   <= {closing[0], elapsed == '1};
       list_done <= closing[1];
     end
   end
@@ -189,19 +202,19 @@ module peak_picker
   window_t                candidate_window;
   logic [BIN_W-1:0]       next_position;
 
-  assign next_position = closing[0] && tail_first ? first_position : sample_position;
+  assign next_position = last_seen && tail_first ? first_position : sample_position;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= closing[0] ? tail_peak : decide;
+      candidate_valid <= last_seen ? tail_peak : decide;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    candidate_first     <= closing[0] && tail_first;
-    candidate_amplitude <= closing[0] && tail_first ? first_y[AMPLITUDE_W-1:0] : sample_y[AMPLITUDE_W-1:0];
+    candidate_first     <= last_seen && tail_first;
+    candidate_amplitude <= last_seen && tail_first ? first_y[AMPLITUDE_W-1:0] : sample_y[AMPLITUDE_W-1:0];
     candidate_position  <= next_position;
     candidate_window    <= window_of(next_position, sample_bins, tol);
   end
@@ -378,6 +391,17 @@ module peak_picker
     assign peak_amplitude[slot] = amplitude;
     assign peak_position[slot]  = position;
     assign peak_mask[slot]      = mask;
+  end
+
+  // ==========================================================================
+  // Rules
+  // ==========================================================================
+  // Histograms of one lane start at least 1,024 cycles apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
+      slot_overlap: assert (!(fir_valid && fir_bin == '0 && elapsed != '0));
+    end
   end
 
 endmodule
