@@ -261,7 +261,7 @@ package serow_model;
           if (place < PEAKS) begin
             peaks[h].insert(place, candidate);
             if (peaks[h].size() > PEAKS)
-              void'(peaks[h].pop_back());
+              peaks[h] = peaks[h][0:PEAKS-1];
           end
         end
       end
