@@ -34,6 +34,15 @@ module serow_tb;
   logic [7:0]  scan_in       = '0;
   wire  [7:0]  scan_out;
 
+  logic        want_core_rst_n    = 1'b0;
+  logic        want_ev_valid      = 1'b0;
+  logic [31:0] want_ev_data       = '0;
+  logic        want_res_ready     = 1'b1;
+  logic        want_ring_rst_n    = 1'b0;
+  logic        want_ring_in_valid = 1'b0;
+  logic        want_ring_in_first = 1'b0;
+  logic [7:0]  want_ring_in_data  = '0;
+
   serow_rue dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -120,39 +129,14 @@ module serow_tb;
     $error("cycle %0d ring %0d: %s", core_cycle, ring_cycle, text);
   endfunction
 
-  task automatic core_step(int count = 1);
-    repeat (count) @(posedge core_clk);
-    #1;
-  endtask
-
-  task automatic ring_step(int count = 1);
-    repeat (count) @(posedge ring_clk);
-    #1;
-  endtask
-
   // Drivers start one nanosecond after an edge of their own clock
   real core_edge_ns = -100.0;
   real ring_edge_ns = -100.0;
-
   always @(posedge core_clk)
     core_edge_ns = $realtime;
 
   always @(posedge ring_clk)
     ring_edge_ns = $realtime;
-
-  task automatic core_align();
-    real offset;
-    offset = $realtime - core_edge_ns - 1.0;
-    if (offset > 0.01 || offset < -0.01)
-      core_step();
-  endtask
-
-  task automatic ring_align();
-    real offset;
-    offset = $realtime - ring_edge_ns - 1.0;
-    if (offset > 0.01 || offset < -0.01)
-      ring_step();
-  endtask
 
   // ==========================================================================
   // Expected frames
@@ -361,6 +345,32 @@ module serow_tb;
     last_e7 = check.arrival[7];
   endfunction
 
+  // Model view of one macropixel, printed with a mismatch
+  function automatic void explain(frame_check check, int m);
+    foreach (check.alive[k])
+      if (check.alive[k]) begin
+        check.frame.compute(check.configs[k]);
+        $display("    model, configuration %0d of %0d: %s", k + 1, check.configs.size(), check.configs[k].image());
+        for (int h = 3 * m; h < 3 * m + 3; h++) begin
+          int photons;
+          int used;
+          int top;
+          photons = 0;
+          used = 0;
+          top = 0;
+          for (int n = 0; n < BINS; n++) begin
+            photons += check.frame.count[h][n];
+            if (check.frame.count[h][n] > 0)
+              used++;
+            if (check.frame.count[h][n] > check.frame.count[h][top])
+              top = n;
+          end
+          $display("    %0d photons in %0d bins, largest %0d at bin %0d, peaks %s", photons, used,
+                   check.frame.count[h][top], top, check.frame.peak_image(h));
+        end
+      end
+  endfunction
+
   function automatic void take_result(bit [63:0] word);
     frame_check check;
     int  index;
@@ -382,6 +392,7 @@ module serow_tb;
         if (check.alive[k])
           text = {text, $sformatf(", expected %s", word_image(check.words[k][index]))};
       fail(text);
+      explain(check, index / 2);
     end else begin
       foreach (check.alive[k])
         check.alive[k] = check.alive[k] && (check.words[k][index] == word);
@@ -683,337 +694,415 @@ module serow_tb;
       node_take(ring_in_valid, ring_in_first, ring_in_data);
   endfunction
 
-  // ==========================================================================
-  // Event and result drivers
-  // ==========================================================================
-
+  // Drivers shared by the tests
   longint last_transfer = 0;
   real    last_transfer_ns = 0.0;
-
-  // Offers one event and returns one nanosecond after the edge that takes it
-  task automatic send(bit [31:0] word);
-    core_align();
-    ev_data  = word;
-    ev_valid = 1'b1;
-    forever begin
-      @(core_sample);
-      if (ev_ready === 1'b1)
-        break;
-    end
-    last_transfer    = core_cycle;
-    last_transfer_ns = $realtime + 0.25;
-    @(posedge core_clk);
-    #1;
-    ev_valid = 1'b0;
-  endtask
-
   bit abort_traffic = 0;
-
-  task automatic send_all(bit [31:0] words[$], int gap_percent = 0, int gap_max = 0);
-    foreach (words[k]) begin
-      if (abort_traffic)
-        return;
-      send(words[k]);
-      if (gap_percent > 0 && $urandom_range(99) < gap_percent)
-        core_step($urandom_range(gap_max, 1));
-    end
-  endtask
-
-  task automatic start_frame(int number);
-    send(start_event(number));
-  endtask
-
-  task automatic end_frame();
-    send(end_event());
-  endtask
-
-  task automatic wait_results(longint limit = 40000);
-    longint start;
-    start = core_cycle;
-    while (expected.size() > 0 || slice.in_frame) begin
-      core_step();
-      if (core_cycle - start > limit) begin
-        fail($sformatf("time-out: %0d frames still waiting for results", expected.size()));
-        return;
-      end
-    end
-  endtask
-
-  task automatic wait_ready(longint limit = 40000);
-    longint start;
-    start = core_cycle;
-    while (ev_ready !== 1'b1) begin
-      core_step();
-      if (core_cycle - start > limit) begin
-        fail("time-out waiting for ev_ready");
-        return;
-      end
-    end
-  endtask
-
   // Result ready: 0 always high, 1 random, 2 set by the test
   int res_mode    = 0;
   int res_percent = 50;
-
   initial forever begin
     @(posedge core_clk);
     #1;
     if (res_mode == 1)
-      res_ready = ($urandom_range(99) < res_percent);
+      want_res_ready = ($urandom_range(99) < res_percent);
     else if (res_mode == 0)
-      res_ready = 1'b1;
+      want_res_ready = 1'b1;
+  end
+
+  // Inputs as the tests want them, copied onto the ports two nanoseconds after
+  // an edge. Only these processes write the ports: a port written straight from
+  // a class method was seen to leave combinational logic behind it stale in one
+  // simulator.
+  always @(posedge core_clk) begin
+    #2;
+    ev_valid   = want_ev_valid;
+    ev_data    = want_ev_data;
+    res_ready  = want_res_ready;
+    core_rst_n = want_core_rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    #2;
+    ring_in_valid = want_ring_in_valid;
+    ring_in_first = want_ring_in_first;
+    ring_in_data  = want_ring_in_data;
+    ring_rst_n    = want_ring_rst_n;
   end
 
   // ==========================================================================
-  // Ring drivers
+  // Drivers and tests
   // ==========================================================================
 
-  // Drives the first bytes of a packet, with random gaps between them
-  task automatic ring_drive(bit [47:0] packet, int length = 6, int gap_max = 0);
-    ring_align();
-    for (int k = 0; k < length; k++) begin
-      ring_in_valid = 1'b1;
-      ring_in_first = (k == 0);
-      ring_in_data  = packet[8*(5 - k) +: 8];
-      ring_step();
-      ring_in_valid = 1'b0;
-      ring_in_first = 1'b0;
-      if (gap_max > 0 && k < length - 1)
-        ring_step($urandom_range(gap_max));
-    end
-  endtask
+  // The drivers and tests are methods of a class, so that each is compiled once
+  // rather than copied into every call site.
+  class serow_bench;
 
-  // Sends one packet and returns what left the node
-  task automatic ring_packet(bit [47:0] packet, output bit [47:0] back, input int gap_max = 0);
-    int waited;
-    returned.delete();
-    ring_drive(packet, 6, gap_max);
-    ring_step();
-    waited = 0;
-    while (returned.size() == 0 && waited < 4) begin
-      ring_step();
-      waited++;
-    end
-    if (returned.size() == 0) begin
-      fail($sformatf("ring packet %012h did not come back", packet));
-      back = 0;
-      return;
-    end
-    back = returned.pop_front();
-  endtask
-
-  task automatic ring_write_reg(bit [7:0] address, bit [31:0] data, int hop = 0, int gap_max = 0);
-    bit [47:0] back;
-    ring_packet({4'(hop), 4'h1, address, data}, back, gap_max);
-  endtask
-
-  task automatic ring_read_reg(bit [7:0] address, output bit [31:0] data, input int hop = 0, input int gap_max = 0);
-    bit [47:0] back;
-    ring_packet({4'(hop), 4'h2, address, 32'h0}, back, gap_max);
-    data = back[31:0];
-    if (hop == 0 && back[47:40] != 8'h0A)
-      fail($sformatf("read of %02h came back with byte 0 %02h, not 0A", address, back[47:40]));
-    if (hop == 0 && address == REG_STATE)
-      note_state(data);
-  endtask
-
-  // A STATE read shows when a pending transfer has ended
-  function automatic void note_state(bit [31:0] value);
-    if (apply_pending && !value[0]) begin
-      serow_config kept[$];
-      apply_pending = 0;
-      kept.push_back(applied);
-      set_possible(kept);
-    end
-    if (bist_pending && !value[1])
-      bist_pending = 0;
-  endfunction
-
-  task automatic poll_state(int bit_index, longint limit_ring = 2000);
-    bit [31:0] value;
-    longint start;
-    start = ring_cycle;
-    forever begin
-      ring_read_reg(REG_STATE, value);
-      if (!value[bit_index])
+    task automatic core_step(int count = 1);
+      if (count <= 0)
         return;
-      if (ring_cycle - start > limit_ring) begin
-        fail($sformatf("STATE bit %0d still set after %0d ring cycles", bit_index, limit_ring));
+      repeat (count) @(posedge core_clk);
+      #1;
+    endtask
+
+    task automatic ring_step(int count = 1);
+      if (count <= 0)
+        return;
+      repeat (count) @(posedge ring_clk);
+      #1;
+    endtask
+
+
+    task automatic core_align();
+      real offset;
+      offset = $realtime - core_edge_ns - 1.0;
+      if (offset > 0.01 || offset < -0.01)
+        core_step();
+    endtask
+
+    task automatic ring_align();
+      real offset;
+      offset = $realtime - ring_edge_ns - 1.0;
+      if (offset > 0.01 || offset < -0.01)
+        ring_step();
+    endtask
+
+
+    // ==========================================================================
+    // Event and result drivers
+    // ==========================================================================
+
+
+    // Offers one event and returns one nanosecond after the edge that takes it
+    task automatic send(bit [31:0] word);
+      core_align();
+      want_ev_data  = word;
+      want_ev_valid = 1'b1;
+      forever begin
+        @(core_sample);
+        if (ev_ready === 1'b1)
+          break;
+      end
+      last_transfer    = core_cycle;
+      last_transfer_ns = $realtime + 0.25;
+      @(posedge core_clk);
+      #1;
+      want_ev_valid = 1'b0;
+    endtask
+
+
+    task automatic send_all(bit [31:0] words[$], int gap_percent = 0, int gap_max = 0);
+      foreach (words[k]) begin
+        if (abort_traffic)
+          return;
+        send(words[k]);
+        if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+          core_step($urandom_range(gap_max, 1));
+      end
+    endtask
+
+    task automatic start_frame(int number);
+      send(start_event(number));
+    endtask
+
+    task automatic end_frame();
+      send(end_event());
+    endtask
+
+    task automatic wait_results(longint limit = 40000);
+      longint start;
+      start = core_cycle;
+      while (expected.size() > 0 || slice.in_frame) begin
+        core_step();
+        if (core_cycle - start > limit) begin
+          fail($sformatf("time-out: %0d frames still waiting for results", expected.size()));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_ready(longint limit = 40000);
+      longint start;
+      start = core_cycle;
+      while (ev_ready !== 1'b1) begin
+        core_step();
+        if (core_cycle - start > limit) begin
+          fail("time-out waiting for ev_ready");
+          return;
+        end
+      end
+    endtask
+
+
+
+    // ==========================================================================
+    // Ring drivers
+    // ==========================================================================
+
+    // Drives the first bytes of a packet, with random gaps between them
+    task automatic ring_drive(bit [47:0] packet, int length = 6, int gap_max = 0);
+      ring_align();
+      for (int k = 0; k < length; k++) begin
+        want_ring_in_valid = 1'b1;
+        want_ring_in_first = (k == 0);
+        want_ring_in_data  = packet[8*(5 - k) +: 8];
+        ring_step();
+        want_ring_in_valid = 1'b0;
+        want_ring_in_first = 1'b0;
+        if (gap_max > 0 && k < length - 1)
+          ring_step($urandom_range(gap_max));
+      end
+    endtask
+
+    // Sends one packet and returns what left the node
+    task automatic ring_packet(bit [47:0] packet, output bit [47:0] back, input int gap_max = 0);
+      int waited;
+      returned.delete();
+      ring_drive(packet, 6, gap_max);
+      ring_step();
+      waited = 0;
+      while (returned.size() == 0 && waited < 4) begin
+        ring_step();
+        waited++;
+      end
+      if (returned.size() == 0) begin
+        fail($sformatf("ring packet %012h did not come back", packet));
+        back = 0;
         return;
       end
-    end
-  endtask
+      back = returned.pop_front();
+    endtask
 
-  // Writes the registers that differ, applies and waits for the core to load
-  task automatic configure(serow_config target, bit wait_load = 1);
-    for (int address = 0; address < 16; address++)
-      if (serow_config::writable(8'(address)) && master.read(8'(address)) != target.read(8'(address)))
-        ring_write_reg(8'(address), target.read(8'(address)));
-    ring_write_reg(REG_CONTROL, 32'h1);
-    if (wait_load)
-      poll_state(0);
-  endtask
+    task automatic ring_write_reg(bit [7:0] address, bit [31:0] data, int hop = 0, int gap_max = 0);
+      bit [47:0] back;
+      ring_packet({4'(hop), 4'h1, address, data}, back, gap_max);
+    endtask
 
-  task automatic expect_register(bit [7:0] address, bit [31:0] value, string where);
-    bit [31:0] data;
-    ring_read_reg(address, data);
-    if (data !== value)
-      fail($sformatf("%s: register %02h reads %08h, expected %08h", where, address, data, value));
-  endtask
+    task automatic ring_read_reg(bit [7:0] address, output bit [31:0] data, input int hop = 0, input int gap_max = 0);
+      bit [47:0] back;
+      ring_packet({4'(hop), 4'h2, address, 32'h0}, back, gap_max);
+      data = back[31:0];
+      if (hop == 0 && back[47:40] != 8'h0A)
+        fail($sformatf("read of %02h came back with byte 0 %02h, not 0A", address, back[47:40]));
+      if (hop == 0 && address == REG_STATE)
+        note_state(data);
+    endtask
 
-  // Status counted in the core, read once the mirror has followed
-  task automatic check_status(string where);
-    bit [31:0] data;
-    ring_step(MIRROR_CYCLES + 8);
-    expect_register(REG_FRAMES, 32'(slice.frames), where);
-    expect_register(REG_DROPS_A, slice.drops_a(), where);
-    expect_register(REG_DROPS_B, {8'(drops_bist), 8'(drops_apply), slice.drops_b_core()}, where);
-    expect_register(REG_BIST, {14'd0, 1'b0, bist_done, 16'd0}, where);
-    ring_read_reg(REG_STATE, data);
-    if (data !== {28'd0, core_ready_model, applied_valid, bist_pending, apply_pending})
-      fail($sformatf("%s: STATE reads %08h, expected %08h", where, data,
-                     {28'd0, core_ready_model, applied_valid, bist_pending, apply_pending}));
-  endtask
+    // A STATE read shows when a pending transfer has ended
+    function automatic void note_state(bit [31:0] value);
+      if (apply_pending && !value[0]) begin
+        serow_config kept[$];
+        apply_pending = 0;
+        kept.push_back(applied);
+        set_possible(kept);
+      end
+      if (bist_pending && !value[1])
+        bist_pending = 0;
+    endfunction
 
-  // ==========================================================================
-  // Resets
-  // ==========================================================================
-
-  task automatic power_up();
-    core_rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    ring_step(4);
-    ring_rst_n = 1'b1;
-    core_step(8);
-    core_rst_n = 1'b1;
-    core_step(4);
-    wait_ready(CLEAR_CYCLES + 4000);
-    core_step();
-  endtask
-
-  // Asserts the core reset between edges, holds it for some cycles and releases it
-  task automatic core_reset(int hold = 6);
-    core_align();
-    #1;
-    core_rst_n = 1'b0;
-    core_step(hold);
-    #1;
-    core_rst_n = 1'b1;
-    core_step();
-  endtask
-
-  // Returns where a byte driven next is sampled at the edge on which the release takes effect
-  task automatic ring_reset(int hold = 3);
-    ring_align();
-    #4;
-    ring_rst_n = 1'b0;
-    ring_step(hold);
-    #4;
-    ring_rst_n = 1'b1;
-    ring_step(2);
-  endtask
-
-  // ==========================================================================
-  // Traffic helpers
-  // ==========================================================================
-
-  typedef bit [31:0] word_queue[$];
-
-  function automatic void add_pulse(ref bit [31:0] words[$], input int h, input int centre, input int size,
-                                    input int scale = 1, input int shape_kind = 0);
-    int shape[4];
-    if (shape_kind == 0)
-      shape = '{10, 40, 40, 10};
-    else
-      shape = '{20, 40, 20, 0};
-    for (int k = 0; k < 4; k++)
-      for (int c = 0; c < shape[k] * scale; c++)
-        words.push_back(photon_event(h / 3, h % 3, (centre - 1 + k + size) % size));
-  endfunction
-
-  function automatic void add_noise(ref bit [31:0] words[$], input int count, input serow_config cfg,
-                                    input int limit = 1024);
-    for (int k = 0; k < count; k++) begin
-      int h;
-      int size;
-      h = $urandom_range(BANKS - 1);
-      size = cfg.nbins[h % 3];
-      if (size > limit)
-        size = limit;
-      words.push_back(photon_event(h / 3, h % 3, $urandom_range(size - 1)));
-    end
-  endfunction
-
-  function automatic void shuffle(ref bit [31:0] words[$]);
-    for (int k = words.size() - 1; k > 0; k--) begin
-      int other;
-      bit [31:0] swap;
-      other = $urandom_range(k);
-      swap = words[k];
-      words[k] = words[other];
-      words[other] = swap;
-    end
-  endfunction
-
-  // Reorders photons so that consecutive events go to different banks where possible
-  function automatic void interleave(ref bit [31:0] words[$]);
-    bit [31:0] by_bank[BANKS][$];
-    int left;
-    foreach (words[k])
-      by_bank[3 * int'(words[k][29:28]) + int'(words[k][27:26])].push_back(words[k]);
-    words.delete();
-    left = 1;
-    while (left) begin
-      left = 0;
-      for (int h = 0; h < BANKS; h++)
-        if (by_bank[h].size() > 0) begin
-          words.push_back(by_bank[h].pop_front());
-          left = 1;
+    task automatic poll_state(int bit_index, longint limit_ring = 2000);
+      bit [31:0] value;
+      longint start;
+      start = ring_cycle;
+      forever begin
+        ring_read_reg(REG_STATE, value);
+        if (!value[bit_index])
+          return;
+        if (ring_cycle - start > limit_ring) begin
+          fail($sformatf("STATE bit %0d still set after %0d ring cycles", bit_index, limit_ring));
+          return;
         end
-    end
-  endfunction
+      end
+    endtask
 
-  task automatic run_frame(int number, bit [31:0] words[$], int gap_percent = 0, int gap_max = 0);
-    start_frame(number);
-    send_all(words, gap_percent, gap_max);
-    end_frame();
-  endtask
+    // Writes the registers that differ, applies and waits for the core to load
+    task automatic configure(serow_config target, bit wait_load = 1);
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)) && master.read(8'(address)) != target.read(8'(address)))
+          ring_write_reg(8'(address), target.read(8'(address)));
+      ring_write_reg(REG_CONTROL, 32'h1);
+      if (wait_load)
+        poll_state(0);
+    endtask
 
-  function automatic serow_config random_config();
-    serow_config cfg;
-    int pool[$];
-    cfg = new();
-    for (int k = 0; k < TAPS; k++)
-      cfg.coef[k] = $urandom_range(12) - 2;
-    cfg.coef[3] = $urandom_range(20, 8);
-    cfg.coef[4] = $urandom_range(20, 8);
-    cfg.delay = $urandom_range(15);
-    while (pool.size() < 3) begin
-      int size;
-      bit fresh;
-      size = $urandom_range(1024, 512);
-      fresh = 1;
+    task automatic expect_register(bit [7:0] address, bit [31:0] value, string where);
+      bit [31:0] data;
+      ring_read_reg(address, data);
+      if (data !== value)
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", where, address, data, value));
+    endtask
+
+    // Status counted in the core, read once the mirror has followed
+    task automatic check_status(string where);
+      bit [31:0] data;
+      ring_step(MIRROR_CYCLES + 8);
+      expect_register(REG_FRAMES, 32'(slice.frames), where);
+      expect_register(REG_DROPS_A, slice.drops_a(), where);
+      expect_register(REG_DROPS_B, {8'(drops_bist), 8'(drops_apply), slice.drops_b_core()}, where);
+      expect_register(REG_BIST, {14'd0, 1'b0, bist_done, 16'd0}, where);
+      ring_read_reg(REG_STATE, data);
+      if (data !== {28'd0, core_ready_model, applied_valid, bist_pending, apply_pending})
+        fail($sformatf("%s: STATE reads %08h, expected %08h", where, data,
+                       {28'd0, core_ready_model, applied_valid, bist_pending, apply_pending}));
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    task automatic power_up();
+      want_core_rst_n = 1'b0;
+      want_ring_rst_n = 1'b0;
+      ring_step(4);
+      want_ring_rst_n = 1'b1;
+      core_step(8);
+      want_core_rst_n = 1'b1;
+      core_step(4);
+      wait_ready(CLEAR_CYCLES + 4000);
+      core_step();
+    endtask
+
+    // Asserts the core reset between edges, holds it for some cycles and releases it
+    task automatic core_reset(int hold = 6);
+      core_align();
+      want_core_rst_n = 1'b0;
+      core_step(hold);
+      want_core_rst_n = 1'b1;
+      core_step();
+    endtask
+
+    // Returns where a byte driven next is sampled at the edge on which the release takes effect
+    task automatic ring_reset(int hold = 3);
+      ring_align();
+      want_ring_rst_n = 1'b0;
+      ring_step(hold);
+      want_ring_rst_n = 1'b1;
+      ring_step(2);
+    endtask
+
+    // ==========================================================================
+    // Traffic helpers
+    // ==========================================================================
+
+    typedef bit [31:0] word_queue[$];
+
+    function automatic void add_pulse(ref bit [31:0] words[$], input int h, input int centre, input int size,
+                                      input int scale = 1, input int shape_kind = 0);
+      int shape[4];
+      if (shape_kind == 0)
+        shape = '{10, 40, 40, 10};
+      else
+        shape = '{20, 40, 20, 0};
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < shape[k] * scale; c++)
+          words.push_back(photon_event(h / 3, h % 3, (centre - 1 + k + size) % size));
+    endfunction
+
+    function automatic void add_noise(ref bit [31:0] words[$], input int count, input serow_config cfg,
+                                      input int limit = 1024);
+      for (int k = 0; k < count; k++) begin
+        int h;
+        int size;
+        h = $urandom_range(BANKS - 1);
+        size = cfg.nbins[h % 3];
+        if (size > limit)
+          size = limit;
+        words.push_back(photon_event(h / 3, h % 3, $urandom_range(size - 1)));
+      end
+    endfunction
+
+    function automatic void shuffle(ref bit [31:0] words[$]);
+      for (int k = words.size() - 1; k > 0; k--) begin
+        int other;
+        bit [31:0] swap;
+        other = $urandom_range(k);
+        swap = words[k];
+        words[k] = words[other];
+        words[other] = swap;
+      end
+    endfunction
+
+    // Reorders photons so that consecutive events go to different banks where possible
+    function automatic void interleave(ref bit [31:0] words[$]);
+      bit [31:0] by_bank[BANKS][$];
+      int left;
+      foreach (words[k])
+        by_bank[3 * int'(words[k][29:28]) + int'(words[k][27:26])].push_back(words[k]);
+      words.delete();
+      left = 1;
+      while (left) begin
+        left = 0;
+        for (int h = 0; h < BANKS; h++)
+          if (by_bank[h].size() > 0) begin
+            words.push_back(by_bank[h].pop_front());
+            left = 1;
+          end
+      end
+    endfunction
+
+    task automatic run_frame(int number, bit [31:0] words[$], int gap_percent = 0, int gap_max = 0);
+      start_frame(number);
+      send_all(words, gap_percent, gap_max);
+      end_frame();
+    endtask
+
+    function automatic serow_config random_config();
+      serow_config cfg;
+      int pool[$];
+      cfg = new();
+      for (int k = 0; k < TAPS; k++)
+        cfg.coef[k] = $urandom_range(12) - 2;
+      cfg.coef[3] = $urandom_range(20, 8);
+      cfg.coef[4] = $urandom_range(20, 8);
+      cfg.delay = $urandom_range(15);
+      while (pool.size() < 3) begin
+        int size;
+        bit fresh;
+        size = $urandom_range(1024, 512);
+        fresh = 1;
+        foreach (pool[k])
+          if (pool[k] == size)
+            fresh = 0;
+        if (fresh)
+          pool.push_back(size);
+      end
       foreach (pool[k])
-        if (pool[k] == size)
-          fresh = 0;
-      if (fresh)
-        pool.push_back(size);
-    end
-    foreach (pool[k])
-      cfg.nbins[k] = pool[k];
-    for (int p = 0; p < PERIODS; p++)
-      cfg.thresh[p] = $urandom_range(1500, 200);
-    cfg.tol = $urandom_range(6);
-    cfg.hyp = $urandom_range(7);
-    cfg.min_score = $urandom_range(2);
-    return cfg;
-  endfunction
+        cfg.nbins[k] = pool[k];
+      for (int p = 0; p < PERIODS; p++)
+        cfg.thresh[p] = $urandom_range(1500, 200);
+      cfg.tol = $urandom_range(6);
+      cfg.hyp = $urandom_range(7);
+      cfg.min_score = $urandom_range(2);
+      return cfg;
+    endfunction
 
-  // ==========================================================================
-  // Tests
-  // ==========================================================================
+    // ==========================================================================
+    // Tests
+    // ==========================================================================
 
-`include "serow_tests.svh"
+  `include "serow_tests.svh"
+
+    task automatic finish_run();
+      if (expected.size() > 0)
+        fail($sformatf("%0d frames still expected at the end of the run", expected.size()));
+      if (ring_bytes_checked == 0)
+        fail("no ring byte was checked");
+      $display("[%0d] %0d frames checked, %0d photons taken, %0d ring bytes checked", core_cycle, frames_checked,
+               photons_taken, ring_bytes_checked);
+      if (min_rate >= 0)
+        $display("FIGURE events_per_kcycle %0d", min_rate);
+      if (latency_valid && max_latency >= 0)
+        $display("FIGURE latency_cycles %0d", max_latency);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    endtask
+
+  endclass
+
+  serow_bench bench;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1029,26 +1118,10 @@ module serow_tb;
       set_possible(kept);
     end
     $display("serow_tb: test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
-    run_test();
-    finish_run();
+    bench = new();
+    bench.run_test();
+    bench.finish_run();
   end
 
-  task automatic finish_run();
-    if (expected.size() > 0)
-      fail($sformatf("%0d frames still expected at the end of the run", expected.size()));
-    if (ring_bytes_checked == 0)
-      fail("no ring byte was checked");
-    $display("[%0d] %0d frames checked, %0d photons taken, %0d ring bytes checked", core_cycle, frames_checked,
-             photons_taken, ring_bytes_checked);
-    if (min_rate >= 0)
-      $display("FIGURE events_per_kcycle %0d", min_rate);
-    if (latency_valid && max_latency >= 0)
-      $display("FIGURE latency_cycles %0d", max_latency);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
-  endtask
 
 endmodule

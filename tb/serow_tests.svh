@@ -3,941 +3,943 @@
 // Test sequences of the serow_rue testbench
 // ============================================================================
 
-  // ==========================================================================
-  // Traffic patterns
-  // ==========================================================================
+    // ==========================================================================
+    // Traffic patterns
+    // ==========================================================================
 
-  // Pulse whose filter peak lands at position b under the reset coefficients
-  function automatic void plant(ref bit [31:0] words[$], input int h, input int position, input serow_config cfg,
-                                input int scale = 1);
-    int size;
-    size = cfg.nbins[h % 3];
-    add_pulse(words, h, (position + cfg.delay - 4 + 2 * size) % size, size, scale);
-  endfunction
+    // Pulse whose filter peak lands at position b under the reset coefficients
+    function automatic void plant(ref bit [31:0] words[$], input int h, input int position, input serow_config cfg,
+                                  input int scale = 1);
+      int size;
+      size = cfg.nbins[h % 3];
+      add_pulse(words, h, (position + cfg.delay - 4 + 2 * size) % size, size, scale);
+    endfunction
 
-  function automatic void plant_target(ref bit [31:0] words[$], input int m, input int range, input serow_config cfg,
-                                       input int scale = 1, input int periods = 3'b111);
-    for (int p = 0; p < PERIODS; p++)
-      if (periods[p])
-        plant(words, 3 * m + p, range % cfg.nbins[p], cfg, scale);
-  endfunction
-
-  function automatic void random_traffic(ref bit [31:0] words[$], input serow_config cfg, input int targets,
-                                         input int noise, input int limit = 1024);
-    for (int t = 0; t < targets; t++) begin
-      int m;
-      int range;
-      int periods;
-      int scale;
-      m = $urandom_range(MACROPIXELS - 1);
-      range = $urandom_range((cfg.hyp + 1) * cfg.nbins[0] - 1);
-      periods = $urandom_range(7) | 1;
-      scale = $urandom_range(3, 1);
+    function automatic void plant_target(ref bit [31:0] words[$], input int m, input int range, input serow_config cfg,
+                                         input int scale = 1, input int periods = 3'b111);
       for (int p = 0; p < PERIODS; p++)
-        if (periods[p]) begin
-          int size;
-          int centre;
-          size = cfg.nbins[p];
-          centre = (range % size + cfg.delay - 4 + 2 * size) % size;
-          if (size <= limit || (centre >= 1 && centre + 2 < limit))
-            add_pulse(words, 3 * m + p, centre, (size < limit) ? size : limit, scale);
-        end
-    end
-    add_noise(words, noise, cfg, limit);
-    shuffle(words);
-  endfunction
+        if (periods[p])
+          plant(words, 3 * m + p, range % cfg.nbins[p], cfg, scale);
+    endfunction
 
-  // Peak-load event: every bank in turn, alternating two words whose bins differ in most bits
-  function automatic bit [31:0] workload_event(int index, int word_a, int word_b, bit only_b);
-    int order[BANKS];
-    int h;
-    int word;
-    order = '{0, 7, 2, 9, 4, 11, 6, 1, 8, 3, 10, 5};
-    h = order[index % BANKS];
-    if (only_b)
-      return photon_event(h / 3, h % 3, 4 * word_b + (index / BANKS) % 4);
-    word = ((index % 2) ^ ((index / BANKS) % 2)) ? word_b : word_a;
-    return photon_event(h / 3, h % 3, 4 * word + (index / (2 * BANKS)) % 4);
-  endfunction
-
-  // ==========================================================================
-  // workload: one photon a cycle over all banks, high-toggle counts
-  // ==========================================================================
-
-  task automatic test_workload();
-    watchdog_cycles = 90000;
-    power_up();
-    measure_rate = 1;
-    for (int frame = 0; frame < 2; frame++) begin
-      int     word_a;
-      int     word_b;
-      longint first_edge;
-      longint last_edge;
-      real    first_ns;
-      real    last_ns;
-      word_a = (frame == 0) ? 'h55 : 'h33;
-      word_b = (frame == 0) ? 'hAA : 'hCC;
-      start_frame(frame + 1);
-
-      // Build-up: both words to 205 a bin, then word B to 256 a bin
-      for (int g = 0; g < 19680; g++)
-        send(workload_event(g, word_a, word_b, 0));
-      for (int g = 0; g < 2448; g++)
-        send(workload_event(g, word_a, word_b, 1));
-
-      // Sustained part: word A counts 205 to 255 against word B counts 256 to 306
-      for (int g = 0; g < 4800; g++) begin
-        send(workload_event(g, word_a, word_b, 0));
-        if (g == 0) begin
-          first_edge = last_transfer;
-          first_ns   = last_transfer_ns;
-        end
-      end
-      last_edge = last_transfer;
-      last_ns   = last_transfer_ns;
-      end_frame();
-
-      if (last_edge - first_edge + 1 != 4800)
-        fail($sformatf("sustained part took %0d cycles for 4800 photons", last_edge - first_edge + 1));
-      if (frame == 0) begin
-        $display("FIGURE power_from_ns %0d", longint'($floor(first_ns)));
-        $display("FIGURE power_to_ns %0d", longint'($ceil(last_ns)));
-      end
-    end
-    wait_results();
-    if (min_rate != 1000)
-      fail($sformatf("workload took %0d photons per 1,000 cycles, not 1,000", min_rate));
-    check_status("workload");
-  endtask
-
-  // ==========================================================================
-  // saturate: one bank at its limit, frame ends behind full and idle banks
-  // ==========================================================================
-
-  task automatic test_saturate();
-    serow_config cfg;
-    bit [31:0] words[$];
-    bit [31:0] burst[$];
-    watchdog_cycles = 60000;
-    power_up();
-    measure_rate = 1;
-    cfg = new();
-
-    // Frame 1: bank 0 takes every photon after a few others, frame end behind its full queue
-    step("Frame 1: bank 0 takes every photon after a few others, frame end behind its full queue");
-    plant(words, 1, 3372 % 1000, cfg);
-    plant(words, 2, 3372 % 900, cfg);
-    interleave(words);
-    plant(burst, 0, 300, cfg, 10);
-    plant(burst, 0, 700, cfg, 5);
-    for (int k = 0; k < 1000; k++)
-      burst.push_back(photon_event(0, 0, $urandom_range(1023)));
-    shuffle(burst);
-    words = {words, burst};
-    run_frame(1, words);
-    wait_results();
-
-    // Frame 2: N0 = 1001, late bursts into bins N-7 to N-1 of both first-slot histograms
-    step("Frame 2: N0 = 1001, late bursts into bins N-7 to N-1 of both first-slot histograms");
-    cfg.nbins[0] = 1001;
-    configure(cfg);
-    words.delete();
-    burst.delete();
-    for (int m = 1; m < MACROPIXELS; m++)
-      plant_target(words, m, 1500 * m + 77, cfg, m);
-    add_noise(words, 400, cfg);
-    interleave(words);
-    add_pulse(burst, 1, 997, 1000, 3);
-    add_pulse(burst, 0, 998, 1001, 4);
-    add_pulse(burst, 0, 1000 - 4, 1001, 1);
-    words = {words, burst};
-    run_frame(2, words);
-    wait_results();
-
-    // Frame 3: every bank idle when the frame end is taken
-    step("Frame 3: every bank idle when the frame end is taken");
-    words.delete();
-    random_traffic(words, cfg, 6, 300);
-    start_frame(3);
-    send_all(words);
-    core_step(300);
-    end_frame();
-    wait_results();
-    check_status("saturate");
-  endtask
-
-  // ==========================================================================
-  // same_word: back-to-back events on one bin and one word, and at saturation
-  // ==========================================================================
-
-  task automatic test_same_word();
-    bit [31:0] words[$];
-    watchdog_cycles = 160000;
-    power_up();
-    measure_rate = 1;
-    start_frame(9);
-
-    // Small counts: bursts into one word of each bank, at distances 1 to 4
-    step("Small counts: bursts into one word of each bank, at distances 1 to 4");
-    for (int h = 0; h < BANKS; h++) begin
-      int base;
-      int other;
-      base = 4 * $urandom_range(120, 2);
-      other = (h + 5) % BANKS;
-      words = '{photon_event(h/3, h%3, base), photon_event(h/3, h%3, base),
-                photon_event(h/3, h%3, base + 1), photon_event(h/3, h%3, base),
-                photon_event(h/3, h%3, base), photon_event(h/3, h%3, base + 1),
-                photon_event(h/3, h%3, base + 3), photon_event(h/3, h%3, base + 2),
-                photon_event(h/3, h%3, base + 1), photon_event(h/3, h%3, base),
-                photon_event(h/3, h%3, base + 4), photon_event(h/3, h%3, base),
-                photon_event(h/3, h%3, base + 4)};
-      send_all(words);
-      for (int distance = 1; distance <= 4; distance++)
-        for (int k = 0; k < 6; k++) begin
-          send(photon_event(h/3, h%3, base + $urandom_range(3)));
-          for (int gap = 1; gap < distance; gap++)
-            send(photon_event(other/3, other%3, 4 * $urandom_range(100, 10)));
-        end
-      words.delete();
-      for (int k = 0; k < 40; k++)
-        words.push_back(photon_event(h/3, h%3, base + $urandom_range(7)));
-      send_all(words);
-    end
-
-    // Counts up to 65,533 in one bin of banks 5 and 8, each at its own limit
-    step("Counts up to 65,533 in one bin of banks 5 and 8, each at its own limit");
-    for (int k = 0; k < 65533; k++) begin
-      send(photon_event(1, 2, 400));
-      send(photon_event(2, 2, 601));
-    end
-
-    // Across saturation, back to back in both orders
-    step("Across saturation, back to back in both orders");
-    words = '{photon_event(1, 2, 400), photon_event(1, 2, 401), photon_event(1, 2, 400),
-              photon_event(1, 2, 400), photon_event(1, 2, 401), photon_event(1, 2, 400),
-              photon_event(1, 2, 400), photon_event(1, 2, 401)};
-    send_all(words);
-    words = '{photon_event(2, 2, 601), photon_event(2, 2, 601), photon_event(2, 2, 601),
-              photon_event(2, 2, 600), photon_event(2, 2, 601), photon_event(2, 2, 600),
-              photon_event(2, 2, 601), photon_event(2, 2, 601)};
-    send_all(words);
-    for (int k = 0; k < 8; k++) begin
-      send(photon_event(1, 2, 400 + (k % 2)));
-      send(photon_event(2, 2, 601 - (k % 2)));
-    end
-    end_frame();
-    wait_results();
-    check_status("same_word");
-  endtask
-
-  // ==========================================================================
-  // wrap: returns at bins 0, 1, N-2 and N-1 of every period
-  // ==========================================================================
-
-  function automatic int wrap_position(int size, int index);
-    case (index % 4)
-      0: return 0;
-      1: return 1;
-      2: return size - 2;
-      default: return size - 1;
-    endcase
-  endfunction
-
-  function automatic int circular_distance(int a, int b, int size);
-    int d;
-    d = (a > b) ? a - b : b - a;
-    return (size - d < d) ? size - d : d;
-  endfunction
-
-  task automatic test_wrap();
-    serow_config cfg;
-    watchdog_cycles = 60000;
-    power_up();
-    measure_rate = 0;
-    for (int frame = 0; frame < 3; frame++) begin
-      bit [31:0] words[$];
-      cfg = new();
-      if (frame == 1) begin
-        cfg.nbins = '{1000, 1024, 513};
-        cfg.delay = 0;
-      end
-      if (frame == 2) begin
-        cfg.nbins = '{1001, 997, 512};
-        cfg.delay = 7;
-        cfg.coef  = '{1, 2, 5, 9, 9, 5, 2, 1};
-        cfg.tol   = 3;
-      end
-      configure(cfg);
-
-      // Filter review case: 20/40/20 returns centred at bins 998 and 999 of N0 = 1000
-      if (frame == 1) begin
-        add_pulse(words, 6, 998, 1000, 2, 1);
-        add_pulse(words, 9, 999, 1000, 2, 1);
-      end
-      for (int m = 0; m < MACROPIXELS; m++) begin
+    function automatic void random_traffic(ref bit [31:0] words[$], input serow_config cfg, input int targets,
+                                           input int noise, input int limit = 1024);
+      for (int t = 0; t < targets; t++) begin
+        int m;
         int range;
-        range = wrap_position(cfg.nbins[0], m + frame) + ((m + 2 * frame) % 8) * cfg.nbins[0];
-        plant_target(words, m, range, cfg, 2, (frame == 1 && m >= 2) ? 3'b110 : 3'b111);
-        // Positions at the wrap, or with DELAY 7 peak bins N-1 and 0, in periods 1 and 2
-        for (int p = 1; p < PERIODS; p++) begin
-          int size;
-          int spot;
-          size = cfg.nbins[p];
-          if (frame == 2)
-            spot = (size - 1 - cfg.delay + (m + p) % 2) % size;
-          else
-            spot = wrap_position(size, m + frame + p);
-          if (circular_distance(spot, range % size, size) > 12)
-            plant(words, 3 * m + p, spot, cfg, 1);
-        end
+        int periods;
+        int scale;
+        m = $urandom_range(MACROPIXELS - 1);
+        range = $urandom_range((cfg.hyp + 1) * cfg.nbins[0] - 1);
+        periods = $urandom_range(7) | 1;
+        scale = $urandom_range(3, 1);
+        for (int p = 0; p < PERIODS; p++)
+          if (periods[p]) begin
+            int size;
+            int centre;
+            size = cfg.nbins[p];
+            centre = (range % size + cfg.delay - 4 + 2 * size) % size;
+            if (size <= limit || (centre >= 1 && centre + 2 < limit))
+              add_pulse(words, 3 * m + p, centre, (size < limit) ? size : limit, scale);
+          end
       end
-      add_noise(words, 200, cfg);
+      add_noise(words, noise, cfg, limit);
       shuffle(words);
-      run_frame(20 + frame, words);
-      wait_results();
-    end
-    check_status("wrap");
-  endtask
+    endfunction
 
-  // ==========================================================================
-  // pairing: several candidate returns, scores, MINSCORE, TOL and HYP
-  // ==========================================================================
+    // Peak-load event: every bank in turn, alternating two words whose bins differ in most bits
+    function automatic bit [31:0] workload_event(int index, int word_a, int word_b, bit only_b);
+      int order[BANKS];
+      int h;
+      int word;
+      order = '{0, 7, 2, 9, 4, 11, 6, 1, 8, 3, 10, 5};
+      h = order[index % BANKS];
+      if (only_b)
+        return photon_event(h / 3, h % 3, 4 * word_b + (index / BANKS) % 4);
+      word = ((index % 2) ^ ((index / BANKS) % 2)) ? word_b : word_a;
+      return photon_event(h / 3, h % 3, 4 * word + (index / (2 * BANKS)) % 4);
+    endfunction
 
-  task automatic test_pairing();
-    serow_config cfg;
-    serow_config base;
-    bit [31:0] words[$];
-    watchdog_cycles = 60000;
-    power_up();
-    base = new();
+    // ==========================================================================
+    // workload: one photon a cycle over all banks, high-toggle counts
+    // ==========================================================================
 
-    // Macropixel 0: 5,403 bins (residues 283, 403, 3, j = 5), a one-period match, an
-    // unmatched strong peak and two weak ones, so that five peaks compete for four places
-    plant_target(words, 0, 5403, base);
-    plant_target(words, 0, 100 + 2 * 1024, base, 2, 3'b011);
-    plant(words, 0, 500, base, 3);
-    plant(words, 0, 700, base, 1);
-    plant(words, 0, 900, base, 1);
-    // Macropixel 1: two full matches, the second one stronger; residue 0 of period 1 wraps
-    plant_target(words, 1, 3000, base, 1);
-    plant_target(words, 1, 6500, base, 2);
-    // Macropixel 2: residues 2 and 3 bins off, and a circular distance across bin 0 of period 1
-    plant(words, 6, 4100 % 1024, base, 1);
-    plant(words, 7, 4100 % 1000 + 2, base, 1);
-    plant(words, 8, 4100 % 900 + 3, base, 1);
-    plant(words, 6, 975, base, 2);
-    plant(words, 7, 1, base, 1);
-    plant(words, 8, 1999 % 900, base, 1);
-    // Macropixel 3: no period-0 return, one below the threshold
-    plant(words, 10, 250, base, 2);
-    plant(words, 11, 640, base, 2);
-    for (int k = 0; k < 4; k++)
-      for (int c = 0; c < ((k == 1 || k == 2) ? 8 : 2); c++)
-        words.push_back(photon_event(3, 0, 299 + k));
-    shuffle(words);
+    task automatic test_workload();
+      watchdog_cycles = 90000;
+      power_up();
+      measure_rate = 1;
+      for (int frame = 0; frame < 2; frame++) begin
+        int     word_a;
+        int     word_b;
+        longint first_edge;
+        longint last_edge;
+        real    first_ns;
+        real    last_ns;
+        word_a = (frame == 0) ? 'h55 : 'h33;
+        word_b = (frame == 0) ? 'hAA : 'hCC;
+        start_frame(frame + 1);
 
-    for (int variant = 0; variant < 4; variant++) begin
-      cfg = new();
-      case (variant)
-        1: begin cfg.min_score = 2; cfg.tol = 3; end
-        2: begin cfg.min_score = 0; cfg.tol = 0; cfg.hyp = 3; end
-        3: begin cfg.thresh[0] = 1000; cfg.delay = 2; cfg.tol = 5; end
-        default: ;
-      endcase
-      configure(cfg);
-      run_frame(100 + variant, words);
-      wait_results();
-    end
-    check_status("pairing");
-  endtask
+        // Build-up: both words to 205 a bin, then word B to 256 a bin
+        for (int g = 0; g < 19680; g++)
+          send(workload_event(g, word_a, word_b, 0));
+        for (int g = 0; g < 2448; g++)
+          send(workload_event(g, word_a, word_b, 1));
 
-  // ==========================================================================
-  // backpressure: random and long result stalls, delayed scan start
-  // ==========================================================================
+        // Sustained part: word A counts 205 to 255 against word B counts 256 to 306
+        for (int g = 0; g < 4800; g++) begin
+          send(workload_event(g, word_a, word_b, 0));
+          if (g == 0) begin
+            first_edge = last_transfer;
+            first_ns   = last_transfer_ns;
+          end
+        end
+        last_edge = last_transfer;
+        last_ns   = last_transfer_ns;
+        end_frame();
 
-  task automatic test_backpressure();
-    serow_config cfg;
-    bit [31:0] words[$];
-    watchdog_cycles = 80000;
-    latency_valid = 0;
-    power_up();
-    cfg = new();
-
-    // Frame 0 without back-pressure
-    step("Frame 0 without back-pressure");
-    random_traffic(words, cfg, 8, 300);
-    run_frame(1, words);
-    wait_results();
-
-    // Frame 1: random ready
-    step("Frame 1: random ready");
-    res_mode = 1;
-    res_percent = 40;
-    words.delete();
-    random_traffic(words, cfg, 8, 300);
-    run_frame(2, words);
-    wait_results();
-
-    // Frames 2 and 3: results of frame 2 held in the FIFO while frame 3 ends
-    step("Frames 2 and 3: results of frame 2 held in the FIFO while frame 3 ends");
-    res_mode = 2;
-    res_ready = 1'b0;
-    words.delete();
-    random_traffic(words, cfg, 8, 300);
-    run_frame(3, words);
-    words.delete();
-    random_traffic(words, cfg, 3, 50);
-    run_frame(4, words);
-    core_step(600);
-    if (expected.size() != 2 || expected[0].received != 0)
-      fail("bench: frames 3 and 4 not both waiting behind the stalled result port");
-    res_ready = 1'b1;
-    core_step(3);
-    res_ready = 1'b0;
-    core_step(200);
-    res_mode = 1;
-    res_percent = 60;
-    wait_results();
-
-    // Frame 5: long stalls
-    step("Frame 5: long stalls");
-    res_mode = 2;
-    words.delete();
-    random_traffic(words, cfg, 8, 300);
-    fork
-      run_frame(5, words);
-      begin
-        while (expected.size() == 0 || expected[0].frame.number != 5)
-          core_step();
-        for (int k = 0; k < 20 && expected.size() > 0; k++) begin
-          res_ready = 1'b0;
-          core_step($urandom_range(400, 50));
-          res_ready = 1'b1;
-          core_step($urandom_range(3, 1));
+        if (last_edge - first_edge + 1 != 4800)
+          fail($sformatf("sustained part took %0d cycles for 4800 photons", last_edge - first_edge + 1));
+        if (frame == 0) begin
+          $display("FIGURE power_from_ns %0d", longint'($floor(first_ns)));
+          $display("FIGURE power_to_ns %0d", longint'($ceil(last_ns)));
         end
       end
-    join
-    res_mode = 0;
-    wait_results();
-    check_status("backpressure");
-  endtask
+      wait_results();
+      if (min_rate != 1000)
+        fail($sformatf("workload took %0d photons per 1,000 cycles, not 1,000", min_rate));
+      check_status("workload");
+    endtask
 
-  // ==========================================================================
-  // malformed: every case of the drop table, and counter saturation
-  // ==========================================================================
+    // ==========================================================================
+    // saturate: one bank at its limit, frame ends behind full and idle banks
+    // ==========================================================================
 
-  task automatic test_malformed();
-    serow_config cfg;
-    bit [31:0] words[$];
-    watchdog_cycles = 60000;
-    power_up();
-    cfg = new();
-
-    // Between frames
-    step("Between frames");
-    send(photon_event(1, 1, 10));
-    send(photon_event(2, 3, 1020));
-    send({2'd3, 30'h1234567});
-    send(end_event());
-    check_status("drops between frames");
-
-    // In a frame, mixed with good photons
-    step("In a frame, mixed with good photons");
-    random_traffic(words, cfg, 6, 200);
-    for (int k = 0; k < 12; k++)
-      words.insert($urandom_range(words.size()), photon_event(k % 4, 3, $urandom_range(1023)));
-    for (int k = 0; k < 10; k++)
-      words.insert($urandom_range(words.size()), photon_event(k % 4, 1, $urandom_range(1023, 1000)));
-    for (int k = 0; k < 10; k++)
-      words.insert($urandom_range(words.size()), photon_event(k % 4, 2, $urandom_range(1023, 900)));
-    for (int k = 0; k < 5; k++)
-      words.insert($urandom_range(words.size()), {2'd3, 30'($urandom)});
-    for (int k = 0; k < 3; k++)
-      words.insert($urandom_range(words.size()), start_event(500 + k));
-    run_frame(77, words);
-    send(end_event());
-    wait_results();
-    check_status("drops in a frame");
-
-    // Period-0 bins beyond N0 = 700
-    step("Period-0 bins beyond N0 = 700");
-    cfg.nbins[0] = 700;
-    configure(cfg);
-    words.delete();
-    random_traffic(words, cfg, 6, 100);
-    for (int k = 0; k < 40; k++)
-      words.insert($urandom_range(words.size()), photon_event(k % 4, 0, $urandom_range(1023, 700)));
-    run_frame(78, words);
-    wait_results();
-    check_status("bins beyond N0");
-
-    // Every counter to saturation
-    step("Every counter to saturation");
-    for (int k = 0; k < 300; k++)
-      send({2'd3, 30'(k)});
-    for (int k = 0; k < 260; k++)
-      send(photon_event(0, 0, 5));
-    for (int k = 0; k < 260; k++)
-      send(end_event());
-    words.delete();
-    for (int k = 0; k < 260; k++) begin
-      words.push_back(photon_event(k % 4, 3, k));
-      words.push_back(photon_event(k % 4, 0, 700 + k % 300));
-      words.push_back(start_event(k));
-    end
-    random_traffic(words, cfg, 4, 50);
-    run_frame(79, words);
-    wait_results();
-    check_status("saturated counters");
-  endtask
-
-  // ==========================================================================
-  // ring: reads, writes, hops, pass-through, apply, meeting requests
-  // ==========================================================================
-
-  task automatic test_ring();
-    serow_config cfg;
-    serow_config other;
-    bit [31:0] words[$];
-    bit [31:0] value;
-    bit [47:0] back;
-    watchdog_cycles = 80000;
-    power_up();
-
-    // Reset values and unlisted addresses
-    step("Reset values and unlisted addresses");
-    for (int address = 0; address < 24; address++) begin
-      ring_read_reg(8'(address), value, 0, address % 3);
-      if (serow_config::writable(8'(address)) && value !== defaults.read(8'(address)))
-        fail($sformatf("register %02h reads %08h after reset, expected %08h", address, value,
-                       defaults.read(8'(address))));
-    end
-    expect_register(8'hFF, 0, "unlisted address");
-    expect_register(8'h80, 0, "unlisted address");
-    check_status("after reset");
-
-    // Writes of every writable register with random data, read back masked
-    step("Writes of every writable register with random data, read back masked");
-    cfg = new();
-    for (int round = 0; round < 3; round++)
-      for (int address = 0; address < 17; address++) begin
-        bit [31:0] data;
-        data = $urandom;
-        if (address == REG_CONTROL)
-          continue;
-        ring_write_reg(8'(address), data, 0, round);
-        ring_read_reg(8'(address), value, 0, round);
-        if (serow_config::writable(8'(address)))
-          cfg.write(8'(address), data);
-        if (value !== cfg.read(8'(address)))
-          fail($sformatf("register %02h reads %08h after writing %08h", address, value, data));
-      end
-    // Status registers are not writable
-    step("Status registers are not writable");
-    ring_write_reg(REG_FRAMES, 32'hFFFF_FFFF);
-    ring_write_reg(REG_DROPS_A, 32'hFFFF_FFFF);
-    ring_write_reg(REG_DROPS_B, 32'hFFFF_FFFF);
-    ring_write_reg(REG_BIST, 32'hFFFF_FFFF);
-    ring_write_reg(REG_STATE, 32'hFFFF_FFFF);
-    ring_write_reg(8'h03, 32'hFFFF_FFFF);
-    check_status("writes to read-only registers");
-
-    // Other nodes' packets: hop counts, done commands and unknown commands pass unchanged
-    step("Other nodes' packets: hop counts, done commands and unknown commands pass unchanged");
-    for (int hop = 1; hop < 16; hop++) begin
-      ring_packet({4'(hop), 4'h1, REG_TOL, 32'h0000_00AB}, back, hop % 3);
-      ring_packet({4'(hop), 4'h2, REG_TOL, 32'h1234_5678}, back, 0);
-      if (back[31:0] !== 32'h1234_5678)
-        fail($sformatf("read with hop count %0d changed its data to %08h", hop, back[31:0]));
-    end
-    for (int command = 0; command < 16; command++)
-      if (command != 1 && command != 2) begin
-        ring_packet({4'h0, 4'(command), REG_HYP, 32'h0000_0005}, back, 1);
-        if (back !== {4'h0, 4'(command), REG_HYP, 32'h0000_0005})
-          fail($sformatf("packet with command %0d changed to %012h", command, back));
-      end
-    expect_register(REG_TOL, 32'(cfg.tol), "after other nodes' packets");
-    expect_register(REG_HYP, 32'(cfg.hyp), "after other nodes' packets");
-
-    // Packets cut short by a new first byte have no effect
-    step("Packets cut short by a new first byte have no effect");
-    for (int length = 1; length < 6; length++) begin
-      ring_drive({4'h0, 4'h1, REG_DELAY, 32'h0000_000F}, length);
-      ring_drive({4'h0, 4'h1, REG_MINSCORE, 32'h0000_0003}, length, 1);
-    end
-    expect_register(REG_DELAY, 32'(cfg.delay), "after cut packets");
-    expect_register(REG_MINSCORE, 32'(cfg.min_score), "after cut packets");
-
-    // Legal configuration, applied and used
-    step("Legal configuration, applied and used");
-    cfg = new();
-    cfg.coef  = '{2, 4, 7, 9, 9, 7, 4, 2};
-    cfg.delay = 5;
-    cfg.nbins = '{990, 1013, 871};
-    cfg.thresh = '{900, 700, 800};
-    cfg.tol = 3;
-    cfg.hyp = 6;
-    for (int address = 0; address < 16; address++)
-      if (serow_config::writable(8'(address)))
-        ring_write_reg(8'(address), cfg.read(8'(address)), 0, 2);
-    ring_write_reg(REG_CONTROL, 32'h1);
-    poll_state(0);
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(31, words);
-    wait_results();
-    check_status("after apply");
-
-    // Second apply and ring writes while a transfer waits for the frame to end
-    step("Second apply and ring writes while a transfer waits for the frame to end");
-    other = cfg.clone();
-    other.tol = 0;
-    other.min_score = 2;
-    other.nbins = '{1024, 600, 777};
-    words.delete();
-    random_traffic(words, other, 8, 200, 512);
-    start_frame(32);
-    core_step(20);
-    for (int address = 0; address < 16; address++)
-      if (serow_config::writable(8'(address)) && master.read(8'(address)) != other.read(8'(address)))
-        ring_write_reg(8'(address), other.read(8'(address)));
-    ring_write_reg(REG_CONTROL, 32'h1);
-    ring_read_reg(REG_STATE, value);
-    if (!value[0])
-      fail("STATE shows no apply pending during a frame");
-    ring_write_reg(REG_TOL, 32'd6);
-    ring_write_reg(REG_CONTROL, 32'h1);
-    ring_write_reg(REG_HYP, 32'd1);
-    expect_register(REG_DROPS_B, {8'd0, 8'd1, slice.drops_b_core()}, "second apply dropped");
-    send_all(words);
-    end_frame();
-    wait_results();
-    poll_state(0);
-    words.delete();
-    random_traffic(words, other, 8, 200, 512);
-    run_frame(33, words);
-    wait_results();
-    expect_register(REG_TOL, 32'd6, "master copy after writes during a pending apply");
-
-    // Apply written during the scan, frame start offered when ev_ready rises:
-    // the frame runs wholly on one configuration
-    step("Apply written during the scan, frame start offered when ev_ready rises");
-    cfg = defaults.clone();
-    cfg.thresh = '{600, 600, 600};
-    cfg.min_score = 0;
-    for (int address = 0; address < 16; address++)
-      if (serow_config::writable(8'(address)) && master.read(8'(address)) != cfg.read(8'(address)))
-        ring_write_reg(8'(address), cfg.read(8'(address)));
-    words.delete();
-    random_traffic(words, other, 8, 200, 512);
-    run_frame(34, words);
-    core_step(1000);
-    ring_write_reg(REG_CONTROL, 32'h1);
-    words.delete();
-    random_traffic(words, cfg, 8, 200, 512);
-    run_frame(35, words);
-    wait_results();
-    poll_state(0);
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(36, words);
-    wait_results();
-    check_status("ring");
-  endtask
-
-  // ==========================================================================
-  // resets: each domain alone in mid-traffic, first access after, reloads
-  // ==========================================================================
-
-  task automatic test_resets();
-    serow_config cfg;
-    bit [31:0] words[$];
-    bit [31:0] value;
-    bit [47:0] back;
-    longint taken;
-    watchdog_cycles = 90000;
-    power_up();
-    check_status("power-up");
-
-    // Power-up without an apply runs on the reset values
-    step("Power-up without an apply runs on the reset values");
-    cfg = new();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(1, words);
-    wait_results();
-    send(end_event());
-
-    // Core reset alone in the middle of a frame's photons; the ring keeps its registers
-    step("Core reset alone in the middle of a frame's photons; the ring keeps its registers");
-    ring_write_reg(REG_TOL, 32'd5);
-    cfg.tol = 5;
-    words.delete();
-    random_traffic(words, cfg, 8, 400);
-    abort_traffic = 0;
-    fork
-      begin
-        start_frame(2);
-        send_all(words);
-      end
-      begin
-        core_step(150);
-        core_reset(5);
-        abort_traffic = 1;
-      end
-    join
-    // The event left at the port is taken at the first edge with ev_ready high
-    if (last_transfer != core_first_ready)
-      fail($sformatf("first event after the core reset taken at %0d, ev_ready first high at %0d",
-                     last_transfer, core_first_ready));
-    abort_traffic = 0;
-    start_frame(3);
-    if (last_transfer != core_first_ready + 1)
-      fail("frame start offered after the reset not taken at once");
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    send_all(words);
-    end_frame();
-    wait_results();
-    expect_register(REG_TOL, 32'd5, "master copy after a core reset");
-
-    // Applied configuration, then a core reset while results leave: reload from the applied copy
-    step("Applied configuration, then a core reset while results leave: reload from the applied copy");
-    cfg.nbins = '{1020, 1003, 905};
-    cfg.delay = 3;
-    cfg.tol = 4;
-    configure(cfg);
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(4, words);
-    while (expected.size() > 0 && expected[0].received < 3)
-      core_step();
-    core_reset(3);
-    wait_ready(CLEAR_CYCLES + 400);
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(5, words);
-    wait_results();
-    check_status("core reset with an applied copy");
-
-    // Ring reset alone in the middle of a frame and of a packet; first packet after it
-    step("Ring reset alone in the middle of a frame and of a packet; first packet after it");
-    words.delete();
-    random_traffic(words, cfg, 8, 600);
-    fork
-      run_frame(6, words);
-      begin
-        ring_step(10);
-        ring_in_valid = 1'b1;
-        ring_in_first = 1'b1;
-        ring_in_data  = 8'h01;
-        ring_step();
-        ring_in_first = 1'b0;
-        ring_in_data  = REG_TOL;
-        ring_step();
-        ring_in_data  = 8'h00;
-        ring_reset(3);
-        ring_in_valid = 1'b0;
-        ring_packet({8'h02, REG_NBINS0, 32'h0}, back);
-        if (back !== {8'h0A, REG_NBINS0, 32'd1024})
-          fail($sformatf("first packet after the ring reset came back as %012h", back));
-      end
-    join
-    wait_results();
-    check_status("ring reset");
-
-    // Ring reset one ring cycle after an apply: old or new configuration, never a mix
-    step("Ring reset one ring cycle after an apply: old or new configuration, never a mix");
-    cfg = defaults.clone();
-    cfg.thresh = '{700, 800, 900};
-    cfg.nbins = '{1024, 999, 901};
-    for (int address = 0; address < 16; address++)
-      if (serow_config::writable(8'(address)) && master.read(8'(address)) != cfg.read(8'(address)))
-        ring_write_reg(8'(address), cfg.read(8'(address)));
-    ring_drive({8'h01, REG_CONTROL, 32'h1});
-    ring_reset(2);
-    ring_step(60);
-    words.delete();
-    random_traffic(words, cfg, 8, 200, 512);
-    run_frame(7, words);
-    wait_results();
-    check_status("ring reset after apply");
-
-    // Core reset during a status read: old or zero counts, then zero
-    step("Core reset during a status read: old or zero counts, then zero");
-    send(end_event());
-    ring_step(MIRROR_CYCLES + 8);
-    fork
-      begin
-        bit [31:0] frames_before;
-        frames_before = 32'(slice.frames);
-        ring_read_reg(REG_FRAMES, value);
-        if (value !== frames_before && value !== 0)
-          fail($sformatf("FRAMES read during a core reset gave %08h, neither %08h nor zero", value, frames_before));
-      end
-      begin
-        ring_step(2);
-        core_reset(4);
-      end
-    join
-    wait_ready(CLEAR_CYCLES + 400);
-    check_status("core reset during a status read");
-    words.delete();
-    random_traffic(words, cfg, 8, 200, 512);
-    run_frame(8, words);
-    wait_results();
-    check_status("resets");
-  endtask
-
-  // ==========================================================================
-  // bist: from the ring, during a frame, while one runs, and a reset after it
-  // ==========================================================================
-
-  task automatic wait_bist_done(longint started, string where);
-    bit [31:0] value;
-    bit seen_running;
-    seen_running = 0;
-    ring_step(MIRROR_CYCLES + 8);
-    forever begin
-      ring_read_reg(REG_BIST, value);
-      if (value[17])
-        seen_running = 1;
-      if (!value[17] && value[16])
-        break;
-      if (core_cycle - started > BIST_LIMIT + 2000) begin
-        fail($sformatf("%s: BIST still running after %0d cycles", where, core_cycle - started));
-        return;
-      end
-    end
-    if (value !== 32'h0001_0000)
-      fail($sformatf("%s: BIST reads %08h after the test", where, value));
-    if (!seen_running)
-      $display("[%0d] %s: BIST ended before the mirror showed it running", core_cycle, where);
-    bist_done = 1;
-  endtask
-
-  task automatic test_bist();
-    serow_config cfg;
-    bit [31:0] words[$];
-    bit [31:0] value;
-    longint requested;
-    watchdog_cycles = 90000;
-    power_up();
-    cfg = new();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(1, words);
-    wait_results();
-
-    // BIST from the ring between frames, a frame offered as soon as it runs
-    step("BIST from the ring between frames, a frame offered as soon as it runs");
-    ring_write_reg(REG_CONTROL, 32'h2);
-    requested = core_cycle;
-    poll_state(1);
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    fork
-      run_frame(2, words);
-      wait_bist_done(requested, "first BIST");
-    join
-    wait_results();
-    check_status("first BIST");
-
-    // BIST requested during a frame, a second request dropped; the frame is unaffected
-    step("BIST requested during a frame, a second request dropped; the frame is unaffected");
-    words.delete();
-    random_traffic(words, cfg, 8, 300);
-    start_frame(3);
-    send_all(words[0:99]);
-    ring_write_reg(REG_CONTROL, 32'h2);
-    ring_write_reg(REG_CONTROL, 32'h2);
-    ring_read_reg(REG_STATE, value);
-    if (!value[1])
-      fail("STATE shows no BIST request pending during a frame");
-    send_all(words[100:$]);
-    end_frame();
-    wait_results();
-    expect_register(REG_DROPS_B, {8'd1, 8'd0, slice.drops_b_core()}, "second BIST request dropped");
-
-    // A request while that BIST runs waits for it, then runs
-    step("A request while that BIST runs waits for it, then runs");
-    poll_state(1);
-    requested = core_cycle;
-    ring_write_reg(REG_CONTROL, 32'h2);
-    ring_read_reg(REG_STATE, value);
-    if (!value[1])
-      fail("STATE shows no BIST request pending while a BIST runs");
-    poll_state(1, 4500);
-    if (core_cycle - requested > BIST_LIMIT + 600)
-      fail($sformatf("BIST after a frame took %0d cycles", core_cycle - requested));
-    requested = core_cycle;
-    wait_bist_done(requested, "BIST requested while one ran");
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(4, words);
-    wait_results();
-    check_status("third BIST");
-
-    // Core reset after a BIST: the clear alone, no second BIST
-    step("Core reset after a BIST: the clear alone, no second BIST");
-    core_reset(4);
-    wait_ready(CLEAR_CYCLES + 400);
-    check_status("core reset after a BIST");
-    words.delete();
-    random_traffic(words, cfg, 8, 200);
-    run_frame(5, words);
-    wait_results();
-  endtask
-
-  // ==========================================================================
-  // random: random legal configurations and traffic over several frames
-  // ==========================================================================
-
-  task automatic test_random();
-    watchdog_cycles = 100000;
-    latency_valid = 0;
-    power_up();
-    res_mode = 1;
-    res_percent = 80;
-    for (int frame = 0; frame < 5; frame++) begin
+    task automatic test_saturate();
       serow_config cfg;
       bit [31:0] words[$];
-      int limit;
-      cfg = random_config();
-      limit = 1024;
-      if (apply_pending)
-        poll_state(0);
-      if ($urandom_range(2) == 0) begin
-        configure(cfg, 0);
-        limit = 512;
-      end else
-        configure(cfg, 1);
-      random_traffic(words, cfg, $urandom_range(12, 2), $urandom_range(400, 20), limit);
-      for (int k = 0; k < 6; k++)
-        words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 3, $urandom_range(1023)));
-      if (limit == 1024)
-        for (int k = 0; k < 6; k++)
-          words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 1, $urandom_range(1023, cfg.nbins[1])));
-      run_frame($urandom_range(65535), words, 20, 8);
-      if ($urandom_range(1) == 1)
-        wait_results();
-    end
-    wait_results();
-    poll_state(0);
-    check_status("random");
-  endtask
+      bit [31:0] burst[$];
+      watchdog_cycles = 60000;
+      power_up();
+      measure_rate = 1;
+      cfg = new();
 
-  task automatic run_test();
-    case (test_name)
-      "workload":     test_workload();
-      "saturate":     test_saturate();
-      "same_word":    test_same_word();
-      "wrap":         test_wrap();
-      "pairing":      test_pairing();
-      "backpressure": test_backpressure();
-      "malformed":    test_malformed();
-      "ring":         test_ring();
-      "resets":       test_resets();
-      "bist":         test_bist();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
-  endtask
+      // Frame 1: bank 0 takes every photon after a few others, frame end behind its full queue
+      step("Frame 1: bank 0 takes every photon after a few others, frame end behind its full queue");
+      plant(words, 1, 3372 % 1000, cfg);
+      plant(words, 2, 3372 % 900, cfg);
+      interleave(words);
+      plant(burst, 0, 300, cfg, 10);
+      plant(burst, 0, 700, cfg, 5);
+      for (int k = 0; k < 1000; k++)
+        burst.push_back(photon_event(0, 0, $urandom_range(1023)));
+      shuffle(burst);
+      words = {words, burst};
+      run_frame(1, words);
+      wait_results();
+
+      // Frame 2: N0 = 1001, late bursts into bins N-7 to N-1 of both first-slot histograms
+      step("Frame 2: N0 = 1001, late bursts into bins N-7 to N-1 of both first-slot histograms");
+      cfg.nbins[0] = 1001;
+      configure(cfg);
+      words.delete();
+      burst.delete();
+      for (int m = 1; m < MACROPIXELS; m++)
+        plant_target(words, m, 1500 * m + 77, cfg, m);
+      add_noise(words, 400, cfg);
+      interleave(words);
+      add_pulse(burst, 1, 997, 1000, 3);
+      add_pulse(burst, 0, 998, 1001, 4);
+      add_pulse(burst, 0, 1000 - 4, 1001, 1);
+      words = {words, burst};
+      run_frame(2, words);
+      wait_results();
+
+      // Frame 3: every bank idle when the frame end is taken
+      step("Frame 3: every bank idle when the frame end is taken");
+      words.delete();
+      random_traffic(words, cfg, 6, 300);
+      start_frame(3);
+      send_all(words);
+      core_step(300);
+      end_frame();
+      wait_results();
+      check_status("saturate");
+    endtask
+
+    // ==========================================================================
+    // same_word: back-to-back events on one bin and one word, and at saturation
+    // ==========================================================================
+
+    task automatic test_same_word();
+      bit [31:0] words[$];
+      watchdog_cycles = 160000;
+      power_up();
+      measure_rate = 1;
+      start_frame(9);
+
+      // Small counts: bursts into one word of each bank, at distances 1 to 4
+      step("Small counts: bursts into one word of each bank, at distances 1 to 4");
+      for (int h = 0; h < BANKS; h++) begin
+        int base;
+        int other;
+        base = 4 * $urandom_range(120, 2);
+        other = (h + 5) % BANKS;
+        words = '{photon_event(h/3, h%3, base), photon_event(h/3, h%3, base),
+                  photon_event(h/3, h%3, base + 1), photon_event(h/3, h%3, base),
+                  photon_event(h/3, h%3, base), photon_event(h/3, h%3, base + 1),
+                  photon_event(h/3, h%3, base + 3), photon_event(h/3, h%3, base + 2),
+                  photon_event(h/3, h%3, base + 1), photon_event(h/3, h%3, base),
+                  photon_event(h/3, h%3, base + 4), photon_event(h/3, h%3, base),
+                  photon_event(h/3, h%3, base + 4)};
+        send_all(words);
+        for (int distance = 1; distance <= 4; distance++)
+          for (int k = 0; k < 6; k++) begin
+            send(photon_event(h/3, h%3, base + $urandom_range(3)));
+            for (int gap = 1; gap < distance; gap++)
+              send(photon_event(other/3, other%3, 4 * $urandom_range(100, 10)));
+          end
+        words.delete();
+        for (int k = 0; k < 40; k++)
+          words.push_back(photon_event(h/3, h%3, base + $urandom_range(7)));
+        send_all(words);
+      end
+
+      // Counts up to 65,533 in one bin of banks 5 and 8, each at its own limit
+      step("Counts up to 65,533 in one bin of banks 5 and 8, each at its own limit");
+      for (int k = 0; k < 65533; k++) begin
+        send(photon_event(1, 2, 400));
+        send(photon_event(2, 2, 601));
+      end
+
+      // Across saturation, back to back in both orders
+      step("Across saturation, back to back in both orders");
+      words = '{photon_event(1, 2, 400), photon_event(1, 2, 401), photon_event(1, 2, 400),
+                photon_event(1, 2, 400), photon_event(1, 2, 401), photon_event(1, 2, 400),
+                photon_event(1, 2, 400), photon_event(1, 2, 401)};
+      send_all(words);
+      words = '{photon_event(2, 2, 601), photon_event(2, 2, 601), photon_event(2, 2, 601),
+                photon_event(2, 2, 600), photon_event(2, 2, 601), photon_event(2, 2, 600),
+                photon_event(2, 2, 601), photon_event(2, 2, 601)};
+      send_all(words);
+      for (int k = 0; k < 8; k++) begin
+        send(photon_event(1, 2, 400 + (k % 2)));
+        send(photon_event(2, 2, 601 - (k % 2)));
+      end
+      end_frame();
+      wait_results();
+      check_status("same_word");
+    endtask
+
+    // ==========================================================================
+    // wrap: returns at bins 0, 1, N-2 and N-1 of every period
+    // ==========================================================================
+
+    function automatic int wrap_position(int size, int index);
+      case (index % 4)
+        0: return 0;
+        1: return 1;
+        2: return size - 2;
+        default: return size - 1;
+      endcase
+    endfunction
+
+    function automatic int circular_distance(int a, int b, int size);
+      int d;
+      d = (a > b) ? a - b : b - a;
+      return (size - d < d) ? size - d : d;
+    endfunction
+
+    task automatic test_wrap();
+      serow_config cfg;
+      watchdog_cycles = 60000;
+      power_up();
+      measure_rate = 0;
+      for (int frame = 0; frame < 3; frame++) begin
+        bit [31:0] words[$];
+        cfg = new();
+        if (frame == 1) begin
+          cfg.nbins = '{1000, 1024, 513};
+          cfg.delay = 0;
+        end
+        if (frame == 2) begin
+          cfg.nbins = '{1001, 997, 512};
+          cfg.delay = 7;
+          cfg.coef  = '{1, 2, 5, 9, 9, 5, 2, 1};
+          cfg.tol   = 3;
+        end
+        configure(cfg);
+
+        // Filter review case: 20/40/20 returns centred at bins 998 and 999 of N0 = 1000
+        if (frame == 1) begin
+          add_pulse(words, 6, 998, 1000, 2, 1);
+          add_pulse(words, 9, 999, 1000, 2, 1);
+        end
+        for (int m = 0; m < MACROPIXELS; m++) begin
+          int range;
+          range = wrap_position(cfg.nbins[0], m + frame) + ((m + 2 * frame) % 8) * cfg.nbins[0];
+          plant_target(words, m, range, cfg, 2, (frame == 1 && m >= 2) ? 3'b110 : 3'b111);
+          // Positions at the wrap, or with DELAY 7 peak bins N-1 and 0, in periods 1 and 2
+          for (int p = 1; p < PERIODS; p++) begin
+            int size;
+            int spot;
+            size = cfg.nbins[p];
+            if (frame == 2)
+              spot = (size - 1 - cfg.delay + (m + p) % 2) % size;
+            else
+              spot = wrap_position(size, m + frame + p);
+            if (circular_distance(spot, range % size, size) > 12)
+              plant(words, 3 * m + p, spot, cfg, 1);
+          end
+        end
+        add_noise(words, 200, cfg);
+        shuffle(words);
+        run_frame(20 + frame, words);
+        wait_results();
+      end
+      check_status("wrap");
+    endtask
+
+    // ==========================================================================
+    // pairing: several candidate returns, scores, MINSCORE, TOL and HYP
+    // ==========================================================================
+
+    task automatic test_pairing();
+      serow_config cfg;
+      serow_config base;
+      bit [31:0] words[$];
+      watchdog_cycles = 60000;
+      power_up();
+      base = new();
+
+      // Macropixel 0: 5,403 bins (residues 283, 403, 3, j = 5), a one-period match, an
+      // unmatched strong peak and two weak ones, so that five peaks compete for four places
+      plant_target(words, 0, 5403, base);
+      plant_target(words, 0, 100 + 2 * 1024, base, 2, 3'b011);
+      plant(words, 0, 500, base, 3);
+      plant(words, 0, 700, base, 1);
+      plant(words, 0, 900, base, 1);
+      // Macropixel 1: two full matches, the second one stronger; residue 0 of period 1 wraps
+      plant_target(words, 1, 3000, base, 1);
+      plant_target(words, 1, 6500, base, 2);
+      // Macropixel 2: residues 2 and 3 bins off, and a circular distance across bin 0 of period 1
+      plant(words, 6, 4100 % 1024, base, 1);
+      plant(words, 7, 4100 % 1000 + 2, base, 1);
+      plant(words, 8, 4100 % 900 + 3, base, 1);
+      plant(words, 6, 975, base, 2);
+      plant(words, 7, 1, base, 1);
+      plant(words, 8, 1999 % 900, base, 1);
+      // Macropixel 3: no period-0 return, one below the threshold
+      plant(words, 10, 250, base, 2);
+      plant(words, 11, 640, base, 2);
+      for (int k = 0; k < 4; k++)
+        for (int c = 0; c < ((k == 1 || k == 2) ? 8 : 2); c++)
+          words.push_back(photon_event(3, 0, 299 + k));
+      shuffle(words);
+
+      // The last variant leaves no period-0 peak, so every word is empty
+      for (int variant = 0; variant < 5; variant++) begin
+        cfg = new();
+        case (variant)
+          1: begin cfg.min_score = 2; cfg.tol = 3; end
+          2: begin cfg.min_score = 0; cfg.tol = 0; cfg.hyp = 3; end
+          3: begin cfg.thresh[0] = 1000; cfg.delay = 2; cfg.tol = 5; end
+          4: begin cfg.thresh[0] = 3000; cfg.min_score = 0; end
+          default: ;
+        endcase
+        configure(cfg);
+        run_frame(100 + variant, words);
+        wait_results();
+      end
+      check_status("pairing");
+    endtask
+
+    // ==========================================================================
+    // backpressure: random and long result stalls, delayed scan start
+    // ==========================================================================
+
+    task automatic test_backpressure();
+      serow_config cfg;
+      bit [31:0] words[$];
+      watchdog_cycles = 80000;
+      latency_valid = 0;
+      power_up();
+      cfg = new();
+
+      // Frame 0 without back-pressure
+      step("Frame 0 without back-pressure");
+      random_traffic(words, cfg, 8, 300);
+      run_frame(1, words);
+      wait_results();
+
+      // Frame 1: random ready
+      step("Frame 1: random ready");
+      res_mode = 1;
+      res_percent = 40;
+      words.delete();
+      random_traffic(words, cfg, 8, 300);
+      run_frame(2, words);
+      wait_results();
+
+      // Frames 2 and 3: results of frame 2 held in the FIFO while frame 3 ends
+      step("Frames 2 and 3: results of frame 2 held in the FIFO while frame 3 ends");
+      res_mode = 2;
+      want_res_ready = 1'b0;
+      words.delete();
+      random_traffic(words, cfg, 8, 300);
+      run_frame(3, words);
+      words.delete();
+      random_traffic(words, cfg, 3, 50);
+      run_frame(4, words);
+      core_step(600);
+      if (expected.size() != 2 || expected[0].received != 0)
+        fail("bench: frames 3 and 4 not both waiting behind the stalled result port");
+      want_res_ready = 1'b1;
+      core_step(3);
+      want_res_ready = 1'b0;
+      core_step(200);
+      res_mode = 1;
+      res_percent = 60;
+      wait_results();
+
+      // Frame 5: long stalls
+      step("Frame 5: long stalls");
+      res_mode = 2;
+      words.delete();
+      random_traffic(words, cfg, 8, 300);
+      fork
+        run_frame(5, words);
+        begin
+          while (expected.size() == 0 || expected[0].frame.number != 5)
+            core_step();
+          for (int k = 0; k < 20 && expected.size() > 0; k++) begin
+            want_res_ready = 1'b0;
+            core_step($urandom_range(400, 50));
+            want_res_ready = 1'b1;
+            core_step($urandom_range(3, 1));
+          end
+        end
+      join
+      res_mode = 0;
+      wait_results();
+      check_status("backpressure");
+    endtask
+
+    // ==========================================================================
+    // malformed: every case of the drop table, and counter saturation
+    // ==========================================================================
+
+    task automatic test_malformed();
+      serow_config cfg;
+      bit [31:0] words[$];
+      watchdog_cycles = 60000;
+      power_up();
+      cfg = new();
+
+      // Between frames
+      step("Between frames");
+      send(photon_event(1, 1, 10));
+      send(photon_event(2, 3, 1020));
+      send({2'd3, 30'h1234567});
+      send(end_event());
+      check_status("drops between frames");
+
+      // In a frame, mixed with good photons
+      step("In a frame, mixed with good photons");
+      random_traffic(words, cfg, 6, 200);
+      for (int k = 0; k < 12; k++)
+        words.insert($urandom_range(words.size()), photon_event(k % 4, 3, $urandom_range(1023)));
+      for (int k = 0; k < 10; k++)
+        words.insert($urandom_range(words.size()), photon_event(k % 4, 1, $urandom_range(1023, 1000)));
+      for (int k = 0; k < 10; k++)
+        words.insert($urandom_range(words.size()), photon_event(k % 4, 2, $urandom_range(1023, 900)));
+      for (int k = 0; k < 5; k++)
+        words.insert($urandom_range(words.size()), {2'd3, 30'($urandom)});
+      for (int k = 0; k < 3; k++)
+        words.insert($urandom_range(words.size()), start_event(500 + k));
+      run_frame(77, words);
+      send(end_event());
+      wait_results();
+      check_status("drops in a frame");
+
+      // Period-0 bins beyond N0 = 700
+      step("Period-0 bins beyond N0 = 700");
+      cfg.nbins[0] = 700;
+      configure(cfg);
+      words.delete();
+      random_traffic(words, cfg, 6, 100);
+      for (int k = 0; k < 40; k++)
+        words.insert($urandom_range(words.size()), photon_event(k % 4, 0, $urandom_range(1023, 700)));
+      run_frame(78, words);
+      wait_results();
+      check_status("bins beyond N0");
+
+      // Every counter to saturation
+      step("Every counter to saturation");
+      for (int k = 0; k < 300; k++)
+        send({2'd3, 30'(k)});
+      for (int k = 0; k < 260; k++)
+        send(photon_event(0, 0, 5));
+      for (int k = 0; k < 260; k++)
+        send(end_event());
+      words.delete();
+      for (int k = 0; k < 260; k++) begin
+        words.push_back(photon_event(k % 4, 3, k));
+        words.push_back(photon_event(k % 4, 0, 700 + k % 300));
+        words.push_back(start_event(k));
+      end
+      random_traffic(words, cfg, 4, 50);
+      run_frame(79, words);
+      wait_results();
+      check_status("saturated counters");
+    endtask
+
+    // ==========================================================================
+    // ring: reads, writes, hops, pass-through, apply, meeting requests
+    // ==========================================================================
+
+    task automatic test_ring();
+      serow_config cfg;
+      serow_config other;
+      bit [31:0] words[$];
+      bit [31:0] value;
+      bit [47:0] back;
+      watchdog_cycles = 80000;
+      power_up();
+
+      // Reset values and unlisted addresses
+      step("Reset values and unlisted addresses");
+      for (int address = 0; address < 24; address++) begin
+        ring_read_reg(8'(address), value, 0, address % 3);
+        if (serow_config::writable(8'(address)) && value !== defaults.read(8'(address)))
+          fail($sformatf("register %02h reads %08h after reset, expected %08h", address, value,
+                         defaults.read(8'(address))));
+      end
+      expect_register(8'hFF, 0, "unlisted address");
+      expect_register(8'h80, 0, "unlisted address");
+      check_status("after reset");
+
+      // Writes of every writable register with random data, read back masked
+      step("Writes of every writable register with random data, read back masked");
+      cfg = new();
+      for (int round = 0; round < 3; round++)
+        for (int address = 0; address < 17; address++) begin
+          bit [31:0] data;
+          data = $urandom;
+          if (address == REG_CONTROL)
+            continue;
+          ring_write_reg(8'(address), data, 0, round);
+          ring_read_reg(8'(address), value, 0, round);
+          if (serow_config::writable(8'(address)))
+            cfg.write(8'(address), data);
+          if (value !== cfg.read(8'(address)))
+            fail($sformatf("register %02h reads %08h after writing %08h", address, value, data));
+        end
+      // Status registers are not writable
+      step("Status registers are not writable");
+      ring_write_reg(REG_FRAMES, 32'hFFFF_FFFF);
+      ring_write_reg(REG_DROPS_A, 32'hFFFF_FFFF);
+      ring_write_reg(REG_DROPS_B, 32'hFFFF_FFFF);
+      ring_write_reg(REG_BIST, 32'hFFFF_FFFF);
+      ring_write_reg(REG_STATE, 32'hFFFF_FFFF);
+      ring_write_reg(8'h03, 32'hFFFF_FFFF);
+      check_status("writes to read-only registers");
+
+      // Other nodes' packets: hop counts, done commands and unknown commands pass unchanged
+      step("Other nodes' packets: hop counts, done commands and unknown commands pass unchanged");
+      for (int hop = 1; hop < 16; hop++) begin
+        ring_packet({4'(hop), 4'h1, REG_TOL, 32'h0000_00AB}, back, hop % 3);
+        ring_packet({4'(hop), 4'h2, REG_TOL, 32'h1234_5678}, back, 0);
+        if (back[31:0] !== 32'h1234_5678)
+          fail($sformatf("read with hop count %0d changed its data to %08h", hop, back[31:0]));
+      end
+      for (int command = 0; command < 16; command++)
+        if (command != 1 && command != 2) begin
+          ring_packet({4'h0, 4'(command), REG_HYP, 32'h0000_0005}, back, 1);
+          if (back !== {4'h0, 4'(command), REG_HYP, 32'h0000_0005})
+            fail($sformatf("packet with command %0d changed to %012h", command, back));
+        end
+      expect_register(REG_TOL, 32'(cfg.tol), "after other nodes' packets");
+      expect_register(REG_HYP, 32'(cfg.hyp), "after other nodes' packets");
+
+      // Packets cut short by a new first byte have no effect
+      step("Packets cut short by a new first byte have no effect");
+      for (int length = 1; length < 6; length++) begin
+        ring_drive({4'h0, 4'h1, REG_DELAY, 32'h0000_000F}, length);
+        ring_drive({4'h0, 4'h1, REG_MINSCORE, 32'h0000_0003}, length, 1);
+      end
+      expect_register(REG_DELAY, 32'(cfg.delay), "after cut packets");
+      expect_register(REG_MINSCORE, 32'(cfg.min_score), "after cut packets");
+
+      // Legal configuration, applied and used
+      step("Legal configuration, applied and used");
+      cfg = new();
+      cfg.coef  = '{2, 4, 7, 9, 9, 7, 4, 2};
+      cfg.delay = 5;
+      cfg.nbins = '{990, 1013, 871};
+      cfg.thresh = '{900, 700, 800};
+      cfg.tol = 3;
+      cfg.hyp = 6;
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)))
+          ring_write_reg(8'(address), cfg.read(8'(address)), 0, 2);
+      ring_write_reg(REG_CONTROL, 32'h1);
+      poll_state(0);
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(31, words);
+      wait_results();
+      check_status("after apply");
+
+      // Second apply and ring writes while a transfer waits for the frame to end
+      step("Second apply and ring writes while a transfer waits for the frame to end");
+      other = cfg.clone();
+      other.tol = 0;
+      other.min_score = 2;
+      other.nbins = '{1024, 600, 777};
+      words.delete();
+      random_traffic(words, other, 8, 200, 512);
+      start_frame(32);
+      core_step(20);
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)) && master.read(8'(address)) != other.read(8'(address)))
+          ring_write_reg(8'(address), other.read(8'(address)));
+      ring_write_reg(REG_CONTROL, 32'h1);
+      ring_read_reg(REG_STATE, value);
+      if (!value[0])
+        fail("STATE shows no apply pending during a frame");
+      ring_write_reg(REG_TOL, 32'd6);
+      ring_write_reg(REG_CONTROL, 32'h1);
+      ring_write_reg(REG_HYP, 32'd1);
+      expect_register(REG_DROPS_B, {8'd0, 8'd1, slice.drops_b_core()}, "second apply dropped");
+      send_all(words);
+      end_frame();
+      wait_results();
+      poll_state(0);
+      words.delete();
+      random_traffic(words, other, 8, 200, 512);
+      run_frame(33, words);
+      wait_results();
+      expect_register(REG_TOL, 32'd6, "master copy after writes during a pending apply");
+
+      // Apply written during the scan, frame start offered when ev_ready rises:
+      // the frame runs wholly on one configuration
+      step("Apply written during the scan, frame start offered when ev_ready rises");
+      cfg = defaults.clone();
+      cfg.thresh = '{600, 600, 600};
+      cfg.min_score = 0;
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)) && master.read(8'(address)) != cfg.read(8'(address)))
+          ring_write_reg(8'(address), cfg.read(8'(address)));
+      words.delete();
+      random_traffic(words, other, 8, 200, 512);
+      run_frame(34, words);
+      core_step(1000);
+      ring_write_reg(REG_CONTROL, 32'h1);
+      words.delete();
+      random_traffic(words, cfg, 8, 200, 512);
+      run_frame(35, words);
+      wait_results();
+      poll_state(0);
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(36, words);
+      wait_results();
+      check_status("ring");
+    endtask
+
+    // ==========================================================================
+    // resets: each domain alone in mid-traffic, first access after, reloads
+    // ==========================================================================
+
+    task automatic test_resets();
+      serow_config cfg;
+      bit [31:0] words[$];
+      bit [31:0] value;
+      bit [47:0] back;
+      longint taken;
+      watchdog_cycles = 90000;
+      power_up();
+      check_status("power-up");
+
+      // Power-up without an apply runs on the reset values
+      step("Power-up without an apply runs on the reset values");
+      cfg = new();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(1, words);
+      wait_results();
+      send(end_event());
+
+      // Core reset alone in the middle of a frame's photons; the ring keeps its registers
+      step("Core reset alone in the middle of a frame's photons; the ring keeps its registers");
+      ring_write_reg(REG_TOL, 32'd5);
+      cfg.tol = 5;
+      words.delete();
+      random_traffic(words, cfg, 8, 400);
+      abort_traffic = 0;
+      fork
+        begin
+          start_frame(2);
+          send_all(words);
+        end
+        begin
+          core_step(150);
+          core_reset(5);
+          abort_traffic = 1;
+        end
+      join
+      // The event left at the port is taken at the first edge with ev_ready high
+      if (last_transfer != core_first_ready)
+        fail($sformatf("first event after the core reset taken at %0d, ev_ready first high at %0d",
+                       last_transfer, core_first_ready));
+      abort_traffic = 0;
+      start_frame(3);
+      if (last_transfer != core_first_ready + 1)
+        fail("frame start offered after the reset not taken at once");
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      send_all(words);
+      end_frame();
+      wait_results();
+      expect_register(REG_TOL, 32'd5, "master copy after a core reset");
+
+      // Applied configuration, then a core reset while results leave: reload from the applied copy
+      step("Applied configuration, then a core reset while results leave: reload from the applied copy");
+      cfg.nbins = '{1020, 1003, 905};
+      cfg.delay = 3;
+      cfg.tol = 4;
+      configure(cfg);
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(4, words);
+      while (expected.size() > 0 && expected[0].received < 3)
+        core_step();
+      core_reset(3);
+      wait_ready(CLEAR_CYCLES + 400);
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(5, words);
+      wait_results();
+      check_status("core reset with an applied copy");
+
+      // Ring reset alone in the middle of a frame and of a packet; first packet after it
+      step("Ring reset alone in the middle of a frame and of a packet; first packet after it");
+      words.delete();
+      random_traffic(words, cfg, 8, 600);
+      fork
+        run_frame(6, words);
+        begin
+          ring_step(10);
+          want_ring_in_valid = 1'b1;
+          want_ring_in_first = 1'b1;
+          want_ring_in_data  = 8'h01;
+          ring_step();
+          want_ring_in_first = 1'b0;
+          want_ring_in_data  = REG_TOL;
+          ring_step();
+          want_ring_in_data  = 8'h00;
+          ring_reset(3);
+          want_ring_in_valid = 1'b0;
+          ring_packet({8'h02, REG_NBINS0, 32'h0}, back);
+          if (back !== {8'h0A, REG_NBINS0, 32'd1024})
+            fail($sformatf("first packet after the ring reset came back as %012h", back));
+        end
+      join
+      wait_results();
+      check_status("ring reset");
+
+      // Ring reset one ring cycle after an apply: old or new configuration, never a mix
+      step("Ring reset one ring cycle after an apply: old or new configuration, never a mix");
+      cfg = defaults.clone();
+      cfg.thresh = '{700, 800, 900};
+      cfg.nbins = '{1024, 999, 901};
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)) && master.read(8'(address)) != cfg.read(8'(address)))
+          ring_write_reg(8'(address), cfg.read(8'(address)));
+      ring_drive({8'h01, REG_CONTROL, 32'h1});
+      ring_reset(2);
+      ring_step(60);
+      words.delete();
+      random_traffic(words, cfg, 8, 200, 512);
+      run_frame(7, words);
+      wait_results();
+      check_status("ring reset after apply");
+
+      // Core reset during a status read: old or zero counts, then zero
+      step("Core reset during a status read: old or zero counts, then zero");
+      send(end_event());
+      ring_step(MIRROR_CYCLES + 8);
+      fork
+        begin
+          bit [31:0] frames_before;
+          frames_before = 32'(slice.frames);
+          ring_read_reg(REG_FRAMES, value);
+          if (value !== frames_before && value !== 0)
+            fail($sformatf("FRAMES read during a core reset gave %08h, neither %08h nor zero", value, frames_before));
+        end
+        begin
+          ring_step(2);
+          core_reset(4);
+        end
+      join
+      wait_ready(CLEAR_CYCLES + 400);
+      check_status("core reset during a status read");
+      words.delete();
+      random_traffic(words, cfg, 8, 200, 512);
+      run_frame(8, words);
+      wait_results();
+      check_status("resets");
+    endtask
+
+    // ==========================================================================
+    // bist: from the ring, during a frame, while one runs, and a reset after it
+    // ==========================================================================
+
+    task automatic wait_bist_done(longint started, string where);
+      bit [31:0] value;
+      bit seen_running;
+      seen_running = 0;
+      ring_step(MIRROR_CYCLES + 8);
+      forever begin
+        ring_read_reg(REG_BIST, value);
+        if (value[17])
+          seen_running = 1;
+        if (!value[17] && value[16])
+          break;
+        if (core_cycle - started > BIST_LIMIT + 2000) begin
+          fail($sformatf("%s: BIST still running after %0d cycles", where, core_cycle - started));
+          return;
+        end
+      end
+      if (value !== 32'h0001_0000)
+        fail($sformatf("%s: BIST reads %08h after the test", where, value));
+      if (!seen_running)
+        $display("[%0d] %s: BIST ended before the mirror showed it running", core_cycle, where);
+      bist_done = 1;
+    endtask
+
+    task automatic test_bist();
+      serow_config cfg;
+      bit [31:0] words[$];
+      bit [31:0] value;
+      longint requested;
+      watchdog_cycles = 120000;
+      power_up();
+      cfg = new();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(1, words);
+      wait_results();
+
+      // BIST from the ring between frames, a frame offered as soon as it runs
+      step("BIST from the ring between frames, a frame offered as soon as it runs");
+      ring_write_reg(REG_CONTROL, 32'h2);
+      requested = core_cycle;
+      poll_state(1);
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      fork
+        run_frame(2, words);
+        wait_bist_done(requested, "first BIST");
+      join
+      wait_results();
+      check_status("first BIST");
+
+      // BIST requested during a frame, a second request dropped; the frame is unaffected
+      step("BIST requested during a frame, a second request dropped; the frame is unaffected");
+      words.delete();
+      random_traffic(words, cfg, 8, 300);
+      start_frame(3);
+      send_all(words[0:99]);
+      ring_write_reg(REG_CONTROL, 32'h2);
+      ring_write_reg(REG_CONTROL, 32'h2);
+      ring_read_reg(REG_STATE, value);
+      if (!value[1])
+        fail("STATE shows no BIST request pending during a frame");
+      send_all(words[100:$]);
+      end_frame();
+      wait_results();
+      expect_register(REG_DROPS_B, {8'd1, 8'd0, slice.drops_b_core()}, "second BIST request dropped");
+
+      // A request while that BIST runs waits for it, then runs
+      step("A request while that BIST runs waits for it, then runs");
+      poll_state(1);
+      requested = core_cycle;
+      ring_write_reg(REG_CONTROL, 32'h2);
+      ring_read_reg(REG_STATE, value);
+      if (!value[1])
+        fail("STATE shows no BIST request pending while a BIST runs");
+      poll_state(1, 4500);
+      if (core_cycle - requested > BIST_LIMIT + 600)
+        fail($sformatf("BIST after a frame took %0d cycles", core_cycle - requested));
+      requested = core_cycle;
+      wait_bist_done(requested, "BIST requested while one ran");
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(4, words);
+      wait_results();
+      check_status("third BIST");
+
+      // Core reset after a BIST: the clear alone, no second BIST
+      step("Core reset after a BIST: the clear alone, no second BIST");
+      core_reset(4);
+      wait_ready(CLEAR_CYCLES + 400);
+      check_status("core reset after a BIST");
+      words.delete();
+      random_traffic(words, cfg, 8, 200);
+      run_frame(5, words);
+      wait_results();
+    endtask
+
+    // ==========================================================================
+    // random: random legal configurations and traffic over several frames
+    // ==========================================================================
+
+    task automatic test_random();
+      watchdog_cycles = 100000;
+      latency_valid = 0;
+      power_up();
+      res_mode = 1;
+      res_percent = 80;
+      for (int frame = 0; frame < 5; frame++) begin
+        serow_config cfg;
+        bit [31:0] words[$];
+        int limit;
+        cfg = random_config();
+        limit = 1024;
+        if (apply_pending)
+          poll_state(0);
+        if ($urandom_range(2) == 0) begin
+          configure(cfg, 0);
+          limit = 512;
+        end else
+          configure(cfg, 1);
+        random_traffic(words, cfg, $urandom_range(12, 2), $urandom_range(400, 20), limit);
+        for (int k = 0; k < 6; k++)
+          words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 3, $urandom_range(1023)));
+        if (limit == 1024)
+          for (int k = 0; k < 6; k++)
+            words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 1, $urandom_range(1023, cfg.nbins[1])));
+        run_frame($urandom_range(65535), words, 20, 8);
+        if ($urandom_range(1) == 1)
+          wait_results();
+      end
+      wait_results();
+      poll_state(0);
+      check_status("random");
+    endtask
+
+    task automatic run_test();
+      case (test_name)
+        "workload":     test_workload();
+        "saturate":     test_saturate();
+        "same_word":    test_same_word();
+        "wrap":         test_wrap();
+        "pairing":      test_pairing();
+        "backpressure": test_backpressure();
+        "malformed":    test_malformed();
+        "ring":         test_ring();
+        "resets":       test_resets();
+        "bist":         test_bist();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
