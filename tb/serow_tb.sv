@@ -278,6 +278,7 @@ module serow_tb;
     longint scan_low;
     longint scan_high;
     bit     exact;
+    bit     own_stall;
     int     offset_lanes;
     serow_config kept[$];
 
@@ -309,14 +310,16 @@ module serow_tb;
     end
     set_possible(kept);
 
-    // Scan start, later only while the FIFO still holds older words
+    // Scan start: T + 32, or while the FIFO still holds words of the previous
+    // frame, after its word 6 has left and within two edges after its word 7 has
     scan_low  = check.closed + SCAN_DELAY;
     scan_high = scan_low;
     if (last_e6 + 1 > scan_low)
       scan_low = last_e6 + 1;
     if (last_e7 + 1 > scan_high)
-      scan_high = last_e7 + 1;
-    exact = (scan_low == scan_high) && (last_stall < check.closed);
+      scan_high = last_e7 + 3;
+    own_stall = (last_stall > last_e7) && (last_stall > check.closed);
+    exact = (scan_low == scan_high) && !own_stall;
 
     if (lanes == 0 && exact) begin
       lanes = (check.arrival[1] - scan_low <= read_offset(0, 2) + LATENCY_LIMIT) ? 2 : 1;
@@ -332,12 +335,13 @@ module serow_tb;
       if (check.arrival[2*m] <= last_read)
         fail($sformatf("frame %0d: result word %0d at cycle %0d, not after the last read of macropixel %0d at %0d",
                        check.frame.number, 2*m, check.arrival[2*m], m, last_read));
-      if (exact && lanes != 0) begin
-        latency = check.arrival[2*m + 1] - last_read;
+      if (!own_stall && lanes != 0) begin
+        latency = check.arrival[2*m + 1] - (scan_high + read_offset(m, lanes));
         if (latency > LATENCY_LIMIT)
-          fail($sformatf("frame %0d: macropixel %0d latency %0d cycles (T %0d, S %0d, A %0d, word at %0d)",
-                         check.frame.number, m, latency, check.closed, scan_low, last_read, check.arrival[2*m + 1]));
-        if (latency > max_latency)
+          fail($sformatf("frame %0d: macropixel %0d latency %0d cycles (T %0d, S %0d to %0d, word at %0d)",
+                         check.frame.number, m, latency, check.closed, scan_low, scan_high,
+                         check.arrival[2*m + 1]));
+        if (exact && latency > max_latency)
           max_latency = int'(latency);
       end
     end

@@ -171,14 +171,13 @@
     // ==========================================================================
 
     task automatic test_same_word();
+      serow_config cfg;
       bit [31:0] words[$];
-      watchdog_cycles = 160000;
+      watchdog_cycles = 170000;
       power_up();
       measure_rate = 1;
-      start_frame(9);
-
-      // Small counts: bursts into one word of each bank, at distances 1 to 4
       step("Small counts: bursts into one word of each bank, at distances 1 to 4");
+      start_frame(9);
       for (int h = 0; h < BANKS; h++) begin
         int base;
         int other;
@@ -203,28 +202,54 @@
           words.push_back(photon_event(h/3, h%3, base + $urandom_range(7)));
         send_all(words);
       end
+      end_frame();
+      wait_results();
 
-      // Counts up to 65,533 in one bin of banks 5 and 8, each at its own limit
+      // Steep coefficients and no delay: a saturated bin beside 600 counts gives
+      // a filter output above 2^23 next to a slightly lower one, so a picker that
+      // loses a high bit reports a peak one bin off. Period-0 spikes of
+      // macropixels 1 and 2 aim at that bin and at its neighbour with TOL 0.
+      cfg = new();
+      cfg.coef = '{127, 127, 60, 30, 10, 0, 0, 0};
+      cfg.delay = 0;
+      cfg.tol = 0;
+      cfg.hyp = 1;
+      cfg.min_score = 0;
+      configure(cfg);
       step("Counts up to 65,533 in one bin of banks 5 and 8, each at its own limit");
+      start_frame(10);
       for (int k = 0; k < 65533; k++) begin
         send(photon_event(1, 2, 400));
-        send(photon_event(2, 2, 601));
+        send(photon_event(2, 2, 200));
+      end
+      for (int k = 0; k < 600; k++) begin
+        send(photon_event(1, 2, 399));
+        send(photon_event(2, 2, 199));
       end
 
-      // Across saturation, back to back in both orders
       step("Across saturation, back to back in both orders");
       words = '{photon_event(1, 2, 400), photon_event(1, 2, 401), photon_event(1, 2, 400),
                 photon_event(1, 2, 400), photon_event(1, 2, 401), photon_event(1, 2, 400),
                 photon_event(1, 2, 400), photon_event(1, 2, 401)};
       send_all(words);
-      words = '{photon_event(2, 2, 601), photon_event(2, 2, 601), photon_event(2, 2, 601),
-                photon_event(2, 2, 600), photon_event(2, 2, 601), photon_event(2, 2, 600),
-                photon_event(2, 2, 601), photon_event(2, 2, 601)};
+      words = '{photon_event(2, 2, 200), photon_event(2, 2, 200), photon_event(2, 2, 200),
+                photon_event(2, 2, 201), photon_event(2, 2, 200), photon_event(2, 2, 201),
+                photon_event(2, 2, 200), photon_event(2, 2, 200)};
       send_all(words);
       for (int k = 0; k < 8; k++) begin
         send(photon_event(1, 2, 400 + (k % 2)));
-        send(photon_event(2, 2, 601 - (k % 2)));
+        send(photon_event(2, 2, 200 + (k % 2)));
       end
+
+      // Spikes at the saturated bin (j = 0) and at the bin after it (j = 1, 1024 - 900 = 124 on)
+      words.delete();
+      for (int k = 0; k < 100; k++) begin
+        words.push_back(photon_event(1, 0, 400));
+        words.push_back(photon_event(1, 0, 401 - 124));
+        words.push_back(photon_event(2, 0, 200));
+        words.push_back(photon_event(2, 0, 201 - 124));
+      end
+      send_all(words);
       end_frame();
       wait_results();
       check_status("same_word");
@@ -251,7 +276,7 @@
 
     task automatic test_wrap();
       serow_config cfg;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 80000;
       power_up();
       measure_rate = 0;
       for (int frame = 0; frame < 3; frame++) begin
@@ -296,6 +321,28 @@
         run_frame(20 + frame, words);
         wait_results();
       end
+
+      // Peaks exactly at bin 0 in one lane and at bin N-1 in the other, then swapped,
+      // with the position of bin 0 at 0 and at N-1
+      for (int frame = 3; frame < 5; frame++) begin
+        bit [31:0] words[$];
+        step($sformatf("Peaks at bins 0 and N-1, DELAY %0d", frame - 3));
+        cfg = new();
+        cfg.delay = frame - 3;
+        if (frame == 4)
+          cfg.nbins = '{513, 1023, 700};
+        configure(cfg);
+        for (int h = 0; h < BANKS; h++) begin
+          int size;
+          size = cfg.nbins[h % 3];
+          add_pulse(words, h, ((h % 2) == (frame - 3)) ? size - 4 : size - 5, size, 1 + h % 3);
+          add_pulse(words, h, 300 + 40 * (h % 4), size, 1 + (h + frame) % 3);
+        end
+        add_noise(words, 100, cfg);
+        shuffle(words);
+        run_frame(20 + frame, words);
+        wait_results();
+      end
       check_status("wrap");
     endtask
 
@@ -307,7 +354,7 @@
       serow_config cfg;
       serow_config base;
       bit [31:0] words[$];
-      watchdog_cycles = 60000;
+      watchdog_cycles = 100000;
       power_up();
       base = new();
 
@@ -348,6 +395,35 @@
         endcase
         configure(cfg);
         run_frame(100 + variant, words);
+        wait_results();
+      end
+
+      // Exact matches, one hypothesis each: every rank of every macropixel matches
+      // period 1 only, period 2 only, both or neither at its own j, and the ranks
+      // that lead the returns rotate from frame to frame
+      cfg = new();
+      cfg.tol = 0;
+      cfg.min_score = 0;
+      configure(cfg);
+      for (int frame = 0; frame < 4; frame++) begin
+        step($sformatf("Exact single-hypothesis matches, frame %0d", frame));
+        words.delete();
+        for (int m = 0; m < MACROPIXELS; m++)
+          for (int i = 0; i < PEAKS; i++) begin
+            int position;
+            int range;
+            int mode;
+            position = 40 + 240 * i + $urandom_range(150);
+            range = position + $urandom_range(7) * cfg.nbins[0];
+            mode = (i + frame + m) % 4;
+            plant(words, 3 * m, position, cfg, 1 + (i + frame) % 4);
+            if (mode == 0 || mode == 2)
+              plant(words, 3 * m + 1, range % cfg.nbins[1], cfg, 1);
+            if (mode == 1 || mode == 2)
+              plant(words, 3 * m + 2, range % cfg.nbins[2], cfg, 1);
+          end
+        shuffle(words);
+        run_frame(110 + frame, words);
         wait_results();
       end
       check_status("pairing");
@@ -397,8 +473,7 @@
       core_step(3);
       want_res_ready = 1'b0;
       core_step(200);
-      res_mode = 1;
-      res_percent = 60;
+      res_mode = 0;
       wait_results();
 
       // Frame 5: long stalls
@@ -829,37 +904,46 @@
       run_frame(1, words);
       wait_results();
 
-      // BIST from the ring between frames, a frame offered as soon as it runs
-      step("BIST from the ring between frames, a frame offered as soon as it runs");
-      ring_write_reg(REG_CONTROL, 32'h2);
+      step("BIST and apply in one write between frames, a frame offered as soon as the BIST runs");
+      cfg.tol = 4;
+      cfg.thresh = '{600, 700, 800};
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)) && master.read(8'(address)) != cfg.read(8'(address)))
+          ring_write_reg(8'(address), cfg.read(8'(address)));
+      ring_write_reg(REG_CONTROL, 32'h3);
       requested = core_cycle;
       poll_state(1);
       words.delete();
-      random_traffic(words, cfg, 8, 200);
+      random_traffic(words, cfg, 8, 200, 512);
       fork
         run_frame(2, words);
         wait_bist_done(requested, "first BIST");
       join
       wait_results();
+      poll_state(0);
       check_status("first BIST");
 
-      // BIST requested during a frame, a second request dropped; the frame is unaffected
-      step("BIST requested during a frame, a second request dropped; the frame is unaffected");
+      step("BIST and apply requested during a frame, a second BIST request dropped");
+      cfg.hyp = 3;
+      cfg.min_score = 2;
+      cfg.nbins = '{1000, 1024, 900};
       words.delete();
-      random_traffic(words, cfg, 8, 300);
+      random_traffic(words, cfg, 8, 300, 512);
       start_frame(3);
       send_all(words[0:99]);
-      ring_write_reg(REG_CONTROL, 32'h2);
+      for (int address = 0; address < 16; address++)
+        if (serow_config::writable(8'(address)) && master.read(8'(address)) != cfg.read(8'(address)))
+          ring_write_reg(8'(address), cfg.read(8'(address)));
+      ring_write_reg(REG_CONTROL, 32'h3);
       ring_write_reg(REG_CONTROL, 32'h2);
       ring_read_reg(REG_STATE, value);
-      if (!value[1])
-        fail("STATE shows no BIST request pending during a frame");
+      if (value[1:0] != 2'b11)
+        fail($sformatf("STATE reads %08h during a frame with an apply and a BIST request pending", value));
       send_all(words[100:$]);
       end_frame();
       wait_results();
       expect_register(REG_DROPS_B, {8'd1, 8'd0, slice.drops_b_core()}, "second BIST request dropped");
 
-      // A request while that BIST runs waits for it, then runs
       step("A request while that BIST runs waits for it, then runs");
       poll_state(1);
       requested = core_cycle;
@@ -872,13 +956,13 @@
         fail($sformatf("BIST after a frame took %0d cycles", core_cycle - requested));
       requested = core_cycle;
       wait_bist_done(requested, "BIST requested while one ran");
+      poll_state(0);
       words.delete();
       random_traffic(words, cfg, 8, 200);
       run_frame(4, words);
       wait_results();
       check_status("third BIST");
 
-      // Core reset after a BIST: the clear alone, no second BIST
       step("Core reset after a BIST: the clear alone, no second BIST");
       core_reset(4);
       wait_ready(CLEAR_CYCLES + 400);
