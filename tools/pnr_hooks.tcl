@@ -13,6 +13,12 @@
 set cts_options [list -max_skew $cts_max_skew -max_slew $cts_max_slew]
 
 # ------------------------------------------------------------------------------
+#  Repairs
+# ------------------------------------------------------------------------------
+# Every port keeps its own buffer; repairs else take out those that do not pay.
+set_opt_config -keep_port_buffers 1
+
+# ------------------------------------------------------------------------------
 #  Extraction
 # ------------------------------------------------------------------------------
 set extract_options {-for_timing}
