@@ -15,10 +15,12 @@ global_connect
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Electrical repair, scan enable tree included. The functional constraints
-# hold scan_en and test_mode by case analysis, which leaves their nets
-# unbuffered, so the analysis is lifted for this repair and read back after.
+# Port buffers and electrical repair, scan enable tree included. The
+# functional constraints hold scan_en and test_mode by case analysis, which
+# leaves their nets unbuffered, so the analysis is lifted for this repair and
+# read back after.
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
 repair_design
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

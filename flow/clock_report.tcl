@@ -3,12 +3,13 @@
 # ==============================================================================
 
 # Arrivals are midway between early and late, as the port budgets count them.
+# The slew is the largest at a register clock pin in any scene of the mode.
 # Macros and clock gates are no sinks of the tree and are left out of the
 # registers; the SRAM clock pins are given against the registers' mean.
 
 set report [open $reports_dir/${stage}_clocks.rpt w]
-puts $report [format "%-10s  %-9s  %9s  %8s  %8s  %8s  %8s  %21s" \
-  scene clock registers "min ns" "mean ns" "max ns" "skew ns" "SRAM advance ns"]
+puts $report [format "%-10s  %-9s  %9s  %8s  %8s  %8s  %8s  %10s  %21s" \
+  scene clock registers "min ns" "mean ns" "max ns" "skew ns" "slew ns" "SRAM advance ns"]
 
 foreach scene $scenes {
   if {[llength $modes] > 1} {
@@ -18,6 +19,7 @@ foreach scene $scenes {
     set name      [get_name $clock]
     set registers {}
     set macros    {}
+    set slew      0.0
     foreach pin [all_registers -clock $clock -clock_pins] {
       set cell [get_cells -of_objects $pin]
       if {[regexp {lgcp} [get_property $cell ref_name]]} {
@@ -32,6 +34,7 @@ foreach scene $scenes {
         lappend macros $mid_arrival
       } else {
         lappend registers $mid_arrival
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
       }
     }
     if {![llength $registers]} {
@@ -46,8 +49,8 @@ foreach scene $scenes {
       set advance [format "%.3f to %.3f" [expr {$mean - [tcl::mathfunc::max {*}$macros]}] \
                                          [expr {$mean - [tcl::mathfunc::min {*}$macros]}]]
     }
-    set line [format "%-10s  %-9s  %9d  %8.3f  %8.3f  %8.3f  %8.3f  %21s" \
-      $scene $name [llength $registers] $low $mean $high [expr {$high - $low}] $advance]
+    set line [format "%-10s  %-9s  %9d  %8.3f  %8.3f  %8.3f  %8.3f  %10.3f  %21s" \
+      $scene $name [llength $registers] $low $mean $high [expr {$high - $low}] $slew $advance]
     puts $report $line
     puts "$stage: clock $line"
   }

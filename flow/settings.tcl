@@ -82,8 +82,9 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfr
 # on these rows and made the tree deeper (3.3 ns of latency against 2.0).
 set cts_root_buffer      sg13g2_buf_16
 set cts_cluster_size     8         ;# the Liberty fanout limit binds the tree too
+set cts_cluster_diameter 80.0      ;# a wider cluster left a register 320 um from its leaf buffer
 set cts_max_skew         0.15
-set cts_max_slew         0.18      ;# slow corner, about 0.12 ns at typical
+set cts_max_slew         0.15      ;# slow corner; routing adds up to a third, and sign-off allows 0.15 ns at typical
 
 # Clock wires are estimated as Metal4, where the trunks are routed. The
 # platform's clock wire has three times Metal4's resistance, which left the
@@ -98,7 +99,7 @@ set cts_wire_layer       Metal4
 set macro_clock_buffer    sg13g2_buf_8
 set macro_trunk_buffer    sg13g2_buf_16
 set macro_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set macro_clock_advance   0.7
+set macro_clock_advance   0.7       ;# at the tree; routing takes about 0.08 ns off it
 set macro_clock_tolerance 0.08
 
 # ------------------------------------------------------------------------------
@@ -106,6 +107,11 @@ set macro_clock_tolerance 0.08
 # ------------------------------------------------------------------------------
 set setup_margin         0.0
 set hold_margin          0.1
+
+# From global routing on, nets are repaired to 40% of the cells' slew limit
+# (2.5 ns at the slow corner). Weak cells on long wires within that limit read
+# 0.5 ns slower at sign-off, whose slow corner takes the maximum RC.
+set slew_margin          60
 
 # ------------------------------------------------------------------------------
 #  Routing
@@ -130,7 +136,8 @@ set route_setup_floor    -0.1
 # ------------------------------------------------------------------------------
 #  ECO
 # ------------------------------------------------------------------------------
-# Sign-off extracts the fast corner with less capacitance than the flow's
-# rules, so hold is repaired with some margin on the routed design.
-set eco_setup_margin     0.0
-set eco_hold_margin      0.05
+# Sign-off extracts the slow corner with more and the fast corner with less
+# capacitance than the flow's rules, so both are repaired with some margin on
+# the routed design.
+set eco_setup_margin     0.1
+set eco_hold_margin      0.1
