@@ -276,7 +276,7 @@
 
     task automatic test_wrap();
       serow_config cfg;
-      watchdog_cycles = 80000;
+      watchdog_cycles = 100000;
       power_up();
       measure_rate = 0;
       for (int frame = 0; frame < 3; frame++) begin
@@ -343,6 +343,28 @@
         run_frame(20 + frame, words);
         wait_results();
       end
+
+      // Single-bin spikes under the equal middle taps: the peak at N-2, N-1 or 0 has an
+      // equal right neighbour, N-1 and 0 across the wrap
+      for (int frame = 5; frame < 7; frame++) begin
+        bit [31:0] words[$];
+        step($sformatf("Equal neighbours across the wrap, frame %0d", frame));
+        cfg = new();
+        cfg.delay = (frame == 5) ? 3 : 12;
+        cfg.nbins = (frame == 5) ? '{1024, 997, 640} : '{777, 1024, 1000};
+        configure(cfg);
+        for (int h = 0; h < BANKS; h++) begin
+          int size;
+          size = cfg.nbins[h % 3];
+          for (int c = 0; c < 60 + 20 * (h % 3); c++)
+            words.push_back(photon_event(h / 3, h % 3, size - 3 - (h + frame) % 3));
+          add_pulse(words, h, 200 + 30 * (h % 5), size, 1 + (h + frame) % 2);
+        end
+        add_noise(words, 100, cfg);
+        shuffle(words);
+        run_frame(20 + frame, words);
+        wait_results();
+      end
       check_status("wrap");
     endtask
 
@@ -354,7 +376,7 @@
       serow_config cfg;
       serow_config base;
       bit [31:0] words[$];
-      watchdog_cycles = 100000;
+      watchdog_cycles = 160000;
       power_up();
       base = new();
 
@@ -400,31 +422,43 @@
 
       // Exact matches, one hypothesis each: every rank of every macropixel matches
       // period 1 only, period 2 only, both or neither at its own j, and the ranks
-      // that lead the returns rotate from frame to frame
+      // that lead the returns rotate from frame to frame. Frame 2 repeats frame 1
+      // with no period-1 peak at all, so nothing may be left over from it.
       cfg = new();
       cfg.tol = 0;
       cfg.min_score = 0;
       configure(cfg);
-      for (int frame = 0; frame < 4; frame++) begin
-        step($sformatf("Exact single-hypothesis matches, frame %0d", frame));
-        words.delete();
-        for (int m = 0; m < MACROPIXELS; m++)
-          for (int i = 0; i < PEAKS; i++) begin
-            int position;
-            int range;
-            int mode;
-            position = 40 + 240 * i + $urandom_range(150);
-            range = position + $urandom_range(7) * cfg.nbins[0];
-            mode = (i + frame + m) % 4;
-            plant(words, 3 * m, position, cfg, 1 + (i + frame) % 4);
-            if (mode == 0 || mode == 2)
-              plant(words, 3 * m + 1, range % cfg.nbins[1], cfg, 1);
-            if (mode == 1 || mode == 2)
-              plant(words, 3 * m + 2, range % cfg.nbins[2], cfg, 1);
+      begin
+        int positions[MACROPIXELS][PEAKS];
+        int ranges[MACROPIXELS][PEAKS];
+        for (int frame = 0; frame < 4; frame++) begin
+          step($sformatf("Exact single-hypothesis matches, frame %0d", frame));
+          words.delete();
+          for (int m = 0; m < MACROPIXELS; m++) begin
+            for (int i = 0; i < PEAKS; i++) begin
+              int mode;
+              if (frame != 2) begin
+                positions[m][i] = 40 + 240 * i + $urandom_range(150);
+                ranges[m][i] = positions[m][i] + $urandom_range(7) * cfg.nbins[0];
+              end
+              mode = (i + frame + m) % 4;
+              plant(words, 3 * m, positions[m][i], cfg, 1 + (i + frame) % 4);
+              if ((mode == 0 || mode == 2) && frame != 2)
+                plant(words, 3 * m + 1, ranges[m][i] % cfg.nbins[1], cfg, 1);
+              if (mode == 1 || mode == 2)
+                plant(words, 3 * m + 2, ranges[m][i] % cfg.nbins[2], cfg, 1);
+            end
+            // Stronger peaks of periods 1 and 2 that match nothing fill the lists
+            if (frame != 2)
+              for (int k = 0; k < 3; k++)
+                plant(words, 3 * m + 1, 15 + 330 * k + $urandom_range(20), cfg, 2);
+            for (int k = 0; k < 2; k++)
+              plant(words, 3 * m + 2, 160 + 400 * k + $urandom_range(20), cfg, 2);
           end
-        shuffle(words);
-        run_frame(110 + frame, words);
-        wait_results();
+          shuffle(words);
+          run_frame(110 + frame, words);
+          wait_results();
+        end
       end
       check_status("pairing");
     endtask
@@ -923,7 +957,7 @@
       poll_state(0);
       check_status("first BIST");
 
-      step("BIST and apply requested during a frame, a second BIST request dropped");
+      step("BIST and apply requested during a frame, the next frame waiting at the port");
       cfg.hyp = 3;
       cfg.min_score = 2;
       cfg.nbins = '{1000, 1024, 900};
@@ -941,25 +975,29 @@
         fail($sformatf("STATE reads %08h during a frame with an apply and a BIST request pending", value));
       send_all(words[100:$]);
       end_frame();
-      wait_results();
-      expect_register(REG_DROPS_B, {8'd1, 8'd0, slice.drops_b_core()}, "second BIST request dropped");
+      words.delete();
+      random_traffic(words, cfg, 8, 200, 512);
 
-      step("A request while that BIST runs waits for it, then runs");
-      poll_state(1);
-      requested = core_cycle;
-      ring_write_reg(REG_CONTROL, 32'h2);
-      ring_read_reg(REG_STATE, value);
-      if (!value[1])
-        fail("STATE shows no BIST request pending while a BIST runs");
-      poll_state(1, 4500);
-      if (core_cycle - requested > BIST_LIMIT + 600)
-        fail($sformatf("BIST after a frame took %0d cycles", core_cycle - requested));
-      requested = core_cycle;
-      wait_bist_done(requested, "BIST requested while one ran");
+      // A request while that BIST runs waits for it, then runs, before or after frame 4
+      fork
+        run_frame(4, words);
+        begin
+          poll_state(1, 4000);
+          ring_write_reg(REG_CONTROL, 32'h2);
+          ring_read_reg(REG_STATE, value);
+          if (!value[1])
+            fail("STATE shows no BIST request pending while a BIST runs");
+          poll_state(1, 9000);
+          requested = core_cycle;
+          wait_bist_done(requested, "BIST requested while one ran");
+        end
+      join
+      wait_results();
       poll_state(0);
+      expect_register(REG_DROPS_B, {8'd1, 8'd0, slice.drops_b_core()}, "second BIST request dropped");
       words.delete();
       random_traffic(words, cfg, 8, 200);
-      run_frame(4, words);
+      run_frame(5, words);
       wait_results();
       check_status("third BIST");
 
@@ -969,7 +1007,7 @@
       check_status("core reset after a BIST");
       words.delete();
       random_traffic(words, cfg, 8, 200);
-      run_frame(5, words);
+      run_frame(6, words);
       wait_results();
     endtask
 
