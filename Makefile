@@ -132,7 +132,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.stamp
 	$(call run_stage,flow/eco.tcl,6_final,$(BOTH_MODES))
 	@grep -h '^eco:\|^6_final:' $(LOG_DIR)/6_final.log
 
-$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/6_final.odb
+# final.def and final.v are written with 6_final.odb, so rules use the database as their date.
 
 eco: $(BUILD_DIR)/6_final.odb
 
@@ -146,14 +146,14 @@ GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 GDS_LEFS  := $(VIEWS_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/lef/sg13g2_stdcell.lef \
              $(VIEWS_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $< --map $(VIEWS_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) \
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/final.def --map $(VIEWS_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) \
 	    $(addprefix --cells ,$(GDS_CELLS)) --top $(DESIGN) --output $@ > $(LOG_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@grep -h '^gds:' $(LOG_DIR)/gds.log
 
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOG_DIR)/final_picture.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }
 
