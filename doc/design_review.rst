@@ -32,7 +32,7 @@ was eased, and every row stays open until its run passes.
          8 reads at 0 and writes at 2, event B on            only then does the event select its
          bin 9 reads at 1 and takes A's count 11,            count (specification 3.2).
          and bin 9 becomes 12 instead of 4.
-   R3    Matching 32 residues against four peaks   High      Matching as peaks are found, with a   multi_return,   open
+   R3    Matching 32 residues against four peaks   High      Matching as peaks are found, with a   pairing     ,   open
          of two periods in one cycle. Macropixel             32-bit mask kept in each list entry.  synthesis cell
          1 at LANES = 2 ends periods 1 and 2                 Pairing is budgeted at 8,000 cells    count
          together, and 256 window tests at cycle             (specification 6.2, 16).
@@ -40,11 +40,11 @@ was eased, and every row stays open until its run passes.
          pairing budget of 4,000. A matcher that
          fits breaks the latency bound.
    R4    The throughput figure could not reach     High      The figure counts from the first to   workload,       open
-         its goals. Its window took in the                   the last photon of a frame at the     one_bank
+         its goals. Its window took in the                   the last photon of a frame at the     saturate
          frame-end drain (the workload reads at              port, for the worst frame of the run
          most 999.75) or the scan (about 394 over            (interface 3.4).
          two frames).
-   R5    The start of the latency count was not    High      The scan starts a fixed K cycles      one_bank        open
+   R5    The start of the latency count was not    High      The scan starts a fixed K cycles      saturate        open
          visible at the ports. Behind a saturated            after the frame-end transfer, later
          bank the frame end took effect 15 cycles            only while the egress FIFO is not
          after its transfer, behind idle banks 2,            empty (specification 4.1).
@@ -84,7 +84,7 @@ was eased, and every row stays open until its run passes.
          edge at which the event was lost, and
          res_data cleared while res_valid was
          still high.
-   S1    Peaks in the first bins of a slot were    High      Entries that enter a list before the  multi_return    open
+   S1    Peaks in the first bins of a slot were    High      Entries that enter a list before the  pairing         open
          matched against residues not yet stored.            residue store is complete are marked
          LANES = 2, bin counts 1,024, 1,000 and              stale and retested once it is
          900, a target at 5,403 bins with peaks              (specification 6.3).
@@ -106,7 +106,7 @@ was eased, and every row stays open until its run passes.
          falls from 113 to about 85 pJ a cycle,              rate checked over the same window
          and the check passes well below the peak            (specification 15).
          load.
-   S4    The first slot's read-ahead of bins N-7   Medium    The read-ahead is issued only after   one_bank        open
+   S4    The first slot's read-ahead of bins N-7   Medium    The read-ahead is issued only after   saturate        open
          to N-1 could come before the last photon            the drain bound, and K = 32 covers
          writes, since K was sized for the drain             both (specification 4.1).
          alone. With N0 = 1,001, a full queue and
