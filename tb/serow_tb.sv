@@ -79,6 +79,7 @@ module serow_tb;
   localparam real   RING_PERIOD     = 40.0;
 
   string   test_name = "workload";
+  bit      verbose   = 0;
   int      seed      = 1;
   real     core_period = 7.5;
   int      errors    = 0;
@@ -401,6 +402,8 @@ module serow_tb;
       foreach (check.alive[k])
         check.alive[k] = check.alive[k] && (check.words[k][index] == word);
     end
+    if (verbose)
+      $display("[%0d] result %s", core_cycle, word_image(word));
     check.arrival[index] = core_cycle;
     check.received++;
     if (check.received == 8) begin
@@ -993,10 +996,11 @@ module serow_tb;
     function automatic void add_pulse(ref bit [31:0] words[$], input int h, input int centre, input int size,
                                       input int scale = 1, input int shape_kind = 0);
       int shape[4];
-      if (shape_kind == 0)
-        shape = '{10, 40, 40, 10};
-      else
-        shape = '{20, 40, 20, 0};
+      case (shape_kind)
+        1:       shape = '{20, 40, 20, 0};
+        2:       shape = '{2, 8, 8, 2};
+        default: shape = '{10, 40, 40, 10};
+      endcase
       for (int k = 0; k < 4; k++)
         for (int c = 0; c < shape[k] * scale; c++)
           words.push_back(photon_event(h / 3, h % 3, (centre - 1 + k + size) % size));
@@ -1111,6 +1115,7 @@ module serow_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     slice    = new();
     defaults = new();

@@ -9,10 +9,10 @@
 
     // Pulse whose filter peak lands at position b under the reset coefficients
     function automatic void plant(ref bit [31:0] words[$], input int h, input int position, input serow_config cfg,
-                                  input int scale = 1);
+                                  input int scale = 1, input int shape_kind = 0);
       int size;
       size = cfg.nbins[h % 3];
-      add_pulse(words, h, (position + cfg.delay - 4 + 2 * size) % size, size, scale);
+      add_pulse(words, h, (position + cfg.delay - 4 + 2 * size) % size, size, scale, shape_kind);
     endfunction
 
     function automatic void plant_target(ref bit [31:0] words[$], input int m, input int range, input serow_config cfg,
@@ -274,6 +274,28 @@
       return (size - d < d) ? size - d : d;
     endfunction
 
+    // Period-0 peak whose candidate at some hypothesis lands exactly on a position of
+    // period p, so that with TOL 0 its score shows whether that peak was found
+    function automatic void probe(ref bit [31:0] words[$], ref int used[$], input int m, input int p,
+                                  input int position, input serow_config cfg, input int scale);
+      for (int j = 0; j <= cfg.hyp; j++) begin
+        int start;
+        bit clear;
+        start = ((position - j * cfg.nbins[0]) % cfg.nbins[p] + cfg.nbins[p]) % cfg.nbins[p];
+        if (start >= cfg.nbins[0])
+          continue;
+        clear = 1;
+        foreach (used[k])
+          if (circular_distance(start, used[k], cfg.nbins[0]) < 12)
+            clear = 0;
+        if (!clear)
+          continue;
+        used.push_back(start);
+        plant(words, 3 * m, start, cfg, scale);
+        return;
+      end
+    endfunction
+
     task automatic test_wrap();
       serow_config cfg;
       watchdog_cycles = 100000;
@@ -326,17 +348,27 @@
       // with the position of bin 0 at 0 and at N-1
       for (int frame = 3; frame < 5; frame++) begin
         bit [31:0] words[$];
+        int used[MACROPIXELS][$];
         step($sformatf("Peaks at bins 0 and N-1, DELAY %0d", frame - 3));
         cfg = new();
         cfg.delay = frame - 3;
+        cfg.tol = 0;
+        cfg.min_score = 0;
         if (frame == 4)
           cfg.nbins = '{513, 1023, 700};
         configure(cfg);
         for (int h = 0; h < BANKS; h++) begin
           int size;
+          int bin;
           size = cfg.nbins[h % 3];
-          add_pulse(words, h, ((h % 2) == (frame - 3)) ? size - 4 : size - 5, size, 1 + h % 3);
+          bin = ((h % 2) == (frame - 3)) ? 0 : size - 1;
+          add_pulse(words, h, (bin - 4 + size) % size, size, 1 + h % 3);
           add_pulse(words, h, 300 + 40 * (h % 4), size, 1 + (h + frame) % 3);
+          if (h % 3 == 0) begin
+            used[h / 3].push_back((bin - cfg.delay + size) % size);
+            used[h / 3].push_back((300 + 40 * (h % 4) - cfg.delay + size) % size);
+          end else
+            probe(words, used[h / 3], h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
         end
         add_noise(words, 100, cfg);
         shuffle(words);
@@ -348,17 +380,27 @@
       // equal right neighbour, N-1 and 0 across the wrap
       for (int frame = 5; frame < 7; frame++) begin
         bit [31:0] words[$];
+        int used[MACROPIXELS][$];
         step($sformatf("Equal neighbours across the wrap, frame %0d", frame));
         cfg = new();
         cfg.delay = (frame == 5) ? 3 : 12;
         cfg.nbins = (frame == 5) ? '{1024, 997, 640} : '{777, 1024, 1000};
+        cfg.tol = 0;
+        cfg.min_score = 0;
         configure(cfg);
         for (int h = 0; h < BANKS; h++) begin
           int size;
+          int bin;
           size = cfg.nbins[h % 3];
+          bin = (size - (h + frame) % 3) % size;
           for (int c = 0; c < 60 + 20 * (h % 3); c++)
-            words.push_back(photon_event(h / 3, h % 3, size - 3 - (h + frame) % 3));
+            words.push_back(photon_event(h / 3, h % 3, (bin - 3 + size) % size));
           add_pulse(words, h, 200 + 30 * (h % 5), size, 1 + (h + frame) % 2);
+          if (h % 3 == 0) begin
+            used[h / 3].push_back((bin - cfg.delay + size) % size);
+            used[h / 3].push_back((200 + 30 * (h % 5) - cfg.delay + size) % size);
+          end else
+            probe(words, used[h / 3], h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
         end
         add_noise(words, 100, cfg);
         shuffle(words);
@@ -376,7 +418,7 @@
       serow_config cfg;
       serow_config base;
       bit [31:0] words[$];
-      watchdog_cycles = 160000;
+      watchdog_cycles = 200000;
       power_up();
       base = new();
 
@@ -422,38 +464,42 @@
 
       // Exact matches, one hypothesis each: every rank of every macropixel matches
       // period 1 only, period 2 only, both or neither at its own j, and the ranks
-      // that lead the returns rotate from frame to frame. Frame 2 repeats frame 1
-      // with no period-1 peak at all, so nothing may be left over from it.
+      // that lead the returns rotate from frame to frame. Every fourth frame repeats
+      // the one before with no period-1 peak at all, so nothing may be left over.
+      // Small pulses (y = 152 a unit) keep these frames short.
       cfg = new();
       cfg.tol = 0;
       cfg.min_score = 0;
+      cfg.thresh = '{100, 100, 100};
       configure(cfg);
       begin
         int positions[MACROPIXELS][PEAKS];
         int ranges[MACROPIXELS][PEAKS];
-        for (int frame = 0; frame < 4; frame++) begin
+        for (int frame = 0; frame < 12; frame++) begin
+          bit repeat_frame;
+          repeat_frame = (frame % 4 == 3);
           step($sformatf("Exact single-hypothesis matches, frame %0d", frame));
           words.delete();
           for (int m = 0; m < MACROPIXELS; m++) begin
             for (int i = 0; i < PEAKS; i++) begin
               int mode;
-              if (frame != 2) begin
+              if (!repeat_frame) begin
                 positions[m][i] = 40 + 240 * i + $urandom_range(150);
-                ranges[m][i] = positions[m][i] + $urandom_range(7) * cfg.nbins[0];
+                ranges[m][i] = positions[m][i] + ((frame + 3 * i + m) % 8) * cfg.nbins[0];
               end
               mode = (i + frame + m) % 4;
-              plant(words, 3 * m, positions[m][i], cfg, 1 + (i + frame) % 4);
-              if ((mode == 0 || mode == 2) && frame != 2)
-                plant(words, 3 * m + 1, ranges[m][i] % cfg.nbins[1], cfg, 1);
+              plant(words, 3 * m, positions[m][i], cfg, 1 + (i + frame) % 4, 2);
+              if ((mode == 0 || mode == 2) && !repeat_frame)
+                plant(words, 3 * m + 1, ranges[m][i] % cfg.nbins[1], cfg, 1, 2);
               if (mode == 1 || mode == 2)
-                plant(words, 3 * m + 2, ranges[m][i] % cfg.nbins[2], cfg, 1);
+                plant(words, 3 * m + 2, ranges[m][i] % cfg.nbins[2], cfg, 1, 2);
             end
             // Stronger peaks of periods 1 and 2 that match nothing fill the lists
-            if (frame != 2)
+            if (!repeat_frame)
               for (int k = 0; k < 3; k++)
-                plant(words, 3 * m + 1, 15 + 330 * k + $urandom_range(20), cfg, 2);
+                plant(words, 3 * m + 1, 15 + 330 * k + $urandom_range(20), cfg, 3, 2);
             for (int k = 0; k < 2; k++)
-              plant(words, 3 * m + 2, 160 + 400 * k + $urandom_range(20), cfg, 2);
+              plant(words, 3 * m + 2, 160 + 400 * k + $urandom_range(20), cfg, 3, 2);
           end
           shuffle(words);
           run_frame(110 + frame, words);
