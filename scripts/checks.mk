@@ -83,3 +83,111 @@ check-xprop:
 	done
 
 .PHONY: check-scan check-xprop
+
+# ------------------------------------------------------------------------------
+#  IR drop at the clock-tree cells, and maps of each rail
+# ------------------------------------------------------------------------------
+FINAL_DB ?= $(BUILD_DIR)/6_final.odb
+IR_DIR   ?= build/signoff/$(DESIGN)/ir
+MAP_DIR  ?= $(BUILD_DIR)/ir_maps
+
+# $(call clock_ir_run,CASE,LOG)
+clock_ir_run = CHECK_DB=$(FINAL_DB) IR_DIR=$(IR_DIR) CHECK_CASE=$(1) $(PNR_RUN) scripts/clock_ir.tcl > $(2) 2>&1 \
+               && grep -q '^check_clock_ir: PASS' $(2)
+
+check-clock-ir:
+	@$(call need,check_clock_ir,$(FINAL_DB) $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv)
+	@mkdir -p $(CHECK_DIR)
+	@if $(call clock_ir_run,,$(CHECK_DIR)/clock_ir.log); then \
+	    grep -h '^check_clock_ir: PASS' $(CHECK_DIR)/clock_ir.log; \
+	else \
+	    $(call show_failure,check_clock_ir,$(CHECK_DIR)/clock_ir.log); exit 1; \
+	fi
+	@for case in tests/cases/clock_ir_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if $(call clock_ir_run,$$case,$(CHECK_DIR)/$$name.log); then \
+	        echo "check_clock_ir: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_clock_ir: FAIL' $(CHECK_DIR)/$$name.log \
+	        || { echo "check_clock_ir: $$name did not run"; tail -5 $(CHECK_DIR)/$$name.log; exit 1; }; \
+	    echo "check_clock_ir: $$name rejected: $$(grep -m1 '^check_clock_ir: FAIL' $(CHECK_DIR)/$$name.log | sed 's/^check_clock_ir: FAIL //')"; \
+	done
+
+ir-maps:
+	@$(call need,ir_maps,$(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv)
+	$(PYTHON_EXE) scripts/ir_maps.py --ir $(IR_DIR) --output $(MAP_DIR)
+
+ir-maps-doc: ir-maps
+	mkdir -p doc/figures
+	cp $(MAP_DIR)/ir_VDD.png $(MAP_DIR)/ir_VSS.png doc/figures/
+
+# ------------------------------------------------------------------------------
+#  Power of the frame scan, the clear and the BIST against the peak load
+# ------------------------------------------------------------------------------
+# Windows come from an RTL run of the bench, which prints where each starts,
+# and are then dumped from the same runs on the routed netlist. Each window
+# spans the whole operation: 4,800 cycles of the peak load (the run's own
+# window), the 1,536-cycle clear, the 6,144-cycle frame scan and the
+# 15,360-cycle BIST.
+POWER_NETLIST ?= $(BUILD_DIR)/final.v
+POWER_DIR     := $(CHECK_DIR)/power
+POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+CORE_NS       := 7.5
+BENCH_FILES   := $(filter-out +%,$(shell sed -e "s,//.*,," tb/files.f 2>/dev/null))
+
+# $(call power_dump,MODE,TEST,FROM_NS,CYCLES)
+power_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
+             timeout $(SIM_LIMIT) $(call sim_run,power_dump,$(POWER_DIR)/netlist.f) +test=$(2) \
+                 +dump_from_ns=$(3) +dump_to_ns=$$to +dump_file=$(POWER_DIR)/$(1).vcd > $(POWER_DIR)/$(1).log 2>&1 \
+             && grep -q '^power_dump: ' $(POWER_DIR)/$(1).log \
+             && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 --vcd $(POWER_DIR)/$(1).vcd > $(POWER_DIR)/$(1).macro \
+             || { echo "check_modes_power: FAIL the $(1) window did not run"; tail -3 $(POWER_DIR)/$(1).log $(POWER_DIR)/$(1).macro; exit 1; }
+
+# $(call power_run,CASE,LOG)
+power_run = CHECK_DB=$(FINAL_DB) POWER_DIR=$(POWER_DIR) POWER_MODES="peak scan clear bist" \
+            POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) CHECK_CASE=$(1) \
+            $(PNR_RUN) scripts/mode_power.tcl > $(2) 2>&1 && grep -q '^check_modes_power: PASS' $(2)
+
+check-modes-power:
+	@$(call need,check_modes_power,$(FINAL_DB) $(POWER_NETLIST) $(POWER_LIB) $(SYNTH_RTL) $(BENCH_FILES))
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(POWER_DIR)/rtl.f
+	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/rtl.f
+	@echo scripts/power_marks.sv >> $(POWER_DIR)/rtl.f
+	@printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) > $(POWER_DIR)/netlist.f
+	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/netlist.f
+	@echo scripts/power_dump.sv >> $(POWER_DIR)/netlist.f
+	@# The RTL's own assertions may fire in the first edges, before reset has
+	@# acted, so these runs are judged by the bench's verdict and the marks.
+	@for test in workload bist; do \
+	    timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/rtl.f) +test=$$test > $(POWER_DIR)/marks_$$test.log 2>&1; \
+	    grep -q '^BENCH PASS' $(POWER_DIR)/marks_$$test.log \
+	        || { echo "check_modes_power: FAIL the RTL run $$test did not pass"; tail -5 $(POWER_DIR)/marks_$$test.log; exit 1; }; \
+	done
+	@mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(POWER_DIR)/marks_$$1.log | head -1); \
+	          test -n "$$value" || { echo "check_modes_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
+	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
+	    && scan=$$(mark workload MARK scan_ns) && clear=$$(mark workload MARK clear_ns) \
+	    && bist=$$(mark bist MARK bist_ns) || exit 1; \
+	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
+	$(call power_dump,peak,workload,$$peak,$$peak_cycles); \
+	$(call power_dump,scan,workload,$$scan,6144); \
+	$(call power_dump,clear,workload,$$clear,1536); \
+	$(call power_dump,bist,bist,$$bist,15360)
+	@if $(call power_run,,$(POWER_DIR)/power.log); then \
+	    grep -h '^check_modes_power: PASS' $(POWER_DIR)/power.log; \
+	else \
+	    $(call show_failure,check_modes_power,$(POWER_DIR)/power.log); exit 1; \
+	fi
+	@for case in tests/cases/modes_power_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if $(call power_run,$$case,$(POWER_DIR)/$$name.log); then \
+	        echo "check_modes_power: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_modes_power: FAIL' $(POWER_DIR)/$$name.log \
+	        || { echo "check_modes_power: $$name did not run"; tail -5 $(POWER_DIR)/$$name.log; exit 1; }; \
+	    echo "check_modes_power: $$name rejected: $$(grep -m1 '^check_modes_power: FAIL' $(POWER_DIR)/$$name.log | sed 's/^check_modes_power: FAIL //')"; \
+	done
+
+.PHONY: check-clock-ir ir-maps ir-maps-doc check-modes-power
