@@ -1,0 +1,90 @@
+# ==============================================================================
+#  mode_power.tcl              Power of each mode against the peak load
+# ==============================================================================
+
+proc fail {text} {
+  puts "check_modes_power: FAIL $text"
+  exit 1
+}
+
+foreach name {CHECK_DB POWER_DIR POWER_MODES POWER_SCOPE SDC_FILE FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set power_dir $::env(POWER_DIR)
+set modes     $::env(POWER_MODES)
+set peak_mode [lindex $modes 0]
+
+# ------------------------------------------------------------------------------
+#  Design at the typical corner
+# ------------------------------------------------------------------------------
+set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+read_liberty $lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $lib_dir/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+if {![file readable $::env(CHECK_DB)]} {
+  fail "$::env(CHECK_DB) is missing"
+}
+read_db $::env(CHECK_DB)
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Power of each window
+# ------------------------------------------------------------------------------
+# The timer gives the cells. The SRAMs are charged from their counted accesses
+# instead (macro_energy.py), so the timer's macro group is left out.
+foreach mode $modes {
+  set vcd  [file join $power_dir $mode.vcd]
+  set sram [file join $power_dir $mode.macro]
+  foreach path [list $vcd $sram] {
+    if {![file readable $path]} {
+      fail "$path is missing"
+    }
+  }
+
+  sta::redirect_string_begin
+  read_vcd -scope $::env(POWER_SCOPE) $vcd
+  report_activity_annotation
+  set annotation [sta::redirect_string_end]
+  if {![regexp {\nvcd +([0-9]+)} $annotation -> annotated] ||
+      ![regexp {\nunannotated +([0-9]+)} $annotation -> unannotated] ||
+      $annotated < 0.95 * ($annotated + $unannotated)} {
+    fail "$mode: the dump gives the activity of too few pins: [string map {\n { }} [string trim $annotation]]"
+  }
+
+  set groups [sta::design_power [sta::cmd_scene]]
+  set total  [lindex $groups 3]
+  set macro  [lindex $groups 19]
+  set stream [open $sram]
+  set line   [gets $stream]
+  close $stream
+  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+)} $line -> sram_mw accesses]} {
+    fail "$sram: unparsed line: $line"
+  }
+  set cells_mw [expr {1e3 * ($total - $macro)}]
+  set power($mode) [expr {$cells_mw + $sram_mw}]
+  set detail($mode) [format "%s %.1f mW (cells %.1f, SRAMs %.1f)" $mode $power($mode) $cells_mw $sram_mw]
+}
+
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "check_modes_power: case $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+
+# ------------------------------------------------------------------------------
+#  Each mode at most the peak load
+# ------------------------------------------------------------------------------
+set over {}
+set words [list $detail($peak_mode)]
+foreach mode [lrange $modes 1 end] {
+  lappend words [format "%s, %.0f%% of %s" $detail($mode) [expr {100.0 * $power($mode) / $power($peak_mode)}] $peak_mode]
+  if {$power($mode) > $power($peak_mode)} {
+    lappend over $mode
+  }
+}
+if {[llength $over]} {
+  puts "check_modes_power: FAIL [join $over {, }] above the peak load; [join $words {; }]"
+  exit 1
+}
+puts "check_modes_power: PASS [join $words {; }]"
