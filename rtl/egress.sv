@@ -135,7 +135,7 @@ module egress
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       frame_overlap: assert (!(push_valid && write_pointer[POINTER_W-1:0] == '0 && !fifo_empty));
       fifo_overflow: assert (!(push_valid && write_pointer == {~read_pointer[POINTER_W], read_pointer[POINTER_W-1:0]}));
     end

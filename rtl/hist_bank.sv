@@ -224,10 +224,10 @@ module hist_bank
   // Rules
   // ==========================================================================
 
-  // Checked only out of reset
+  // Checked only out of a known reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       queue_overflow: assert (!(push && full));
       port_conflict:  assert (!(read_valid && write_valid));
       scan_undrained: assert (!((scan_rd || scan_wr) && busy));

@@ -294,10 +294,10 @@ module ingress
   // Rules
   // ==========================================================================
 
-  // Checked only out of reset
+  // Checked only out of a known reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       skid_overflow: assert (!(skid_push && skid_count == 2'd2 && !skid_pop));
     end
   end

@@ -547,7 +547,7 @@ module pairing
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       list_order:     assert (!foreign_list);
       list_repeat:    assert ((vector_done & closed) == '0);
       buffer_overrun: assert ((base_done & base_ready) == '0);

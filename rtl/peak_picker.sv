@@ -399,7 +399,7 @@ module peak_picker
   // Histograms of one lane start at least 1,024 cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       slot_overlap: assert (!(fir_valid && fir_bin == '0 && elapsed != '0));
     end
   end

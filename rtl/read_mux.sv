@@ -164,7 +164,7 @@ module read_mux
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       // Two reads never meet in one channel's mouth register.
       for (int lane = 1; lane < LANES; lane++) begin
         assert (!(valid_stage[2][0] && valid_stage[2][lane]

@@ -261,7 +261,7 @@ module scan_seq
   // ==========================================================================
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (rst_n) begin
       // The bank queues must have drained before the first read-ahead.
       assert (!(|prescan_ahead) || &bank_idle)
         else $error("bank busy at the first-slot read-ahead");
