@@ -11,6 +11,7 @@ SIGNOFF   := signoff/$(DESIGN).toml
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(BUILD_DIR)
@@ -190,6 +191,21 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 	    echo "check_floorplan: $$name rejected: $$(grep -m1 '^check_floorplan: FAIL' $(LOG_DIR)/$$name.log | sed 's/^check_floorplan: FAIL //')"; \
 	done
 
+# ------------------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------------------
+include scripts/checks.mk
+
+# The command's whole run on the layout, then the design checks that it does
+# not make. The checks run even when the command fails, and both must pass.
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+checks: check-scan check-xprop check-clock-ir ir-maps check-modes-power check-floorplan
+
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) ci-flow
@@ -197,4 +213,4 @@ ci:
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place cts grt route eco gds layout ci-flow check-floorplan ci
+.PHONY: floorplan place cts grt route eco gds layout ci-flow check-floorplan signoff checks ci
