@@ -76,6 +76,7 @@ module serow_tb;
   localparam int    CLEAR_CYCLES    = 1536;
   localparam int    BIST_LIMIT      = 20000;
   localparam int    MIRROR_CYCLES   = 40;
+  localparam int    READY_SLACK     = 16;
   localparam real   RING_PERIOD     = 40.0;
 
   string   test_name = "workload";
@@ -181,6 +182,11 @@ module serow_tb;
   longint       block_from       = 0;
   longint       block_to         = 0;
   int           max_latency      = -1;
+  longint       ready_from       = 1 << 40;
+  longint       last_start       = -1;
+  longint       ready_deadline   = 1 << 40;
+  bit           ready_seen       = 1;
+  bit           bist_active      = 0;
   bit           latency_valid    = 1;
   int           min_rate         = -1;
   bit           measure_rate     = 0;
@@ -246,6 +252,7 @@ module serow_tb;
       photons_taken++;
     outcome = slice.take(word, closed);
     if (outcome == TAKE_OPENED) begin
+      last_start = core_cycle;
       open_check = new();
       open_check.opened = core_cycle;
       open_check.measure_rate = measure_rate;
@@ -346,6 +353,17 @@ module serow_tb;
           max_latency = int'(latency);
       end
     end
+    // The port opens once the scan has written its last word and the last word
+    // has entered the FIFO, unless a load or a BIST takes the slice first, or a
+    // later frame has already been taken
+    if (lanes != 0 && last_start < check.closed) begin
+      ready_from = scan_high + 12288 / lanes;
+      if (check.arrival[7] > ready_from)
+        ready_from = check.arrival[7];
+      ready_deadline = ready_from + READY_SLACK;
+      ready_seen = 0;
+    end
+
     last_e6 = check.arrival[6];
     last_e7 = check.arrival[7];
   endfunction
@@ -438,6 +456,8 @@ module serow_tb;
     core_ready_model = 0;
     bist_pending     = 0;
     bist_done        = 0;
+    bist_active      = 0;
+    ready_deadline   = 1 << 40;
     if (applied_valid) begin
       serow_config kept[$];
       kept.push_back(applied);
@@ -485,6 +505,11 @@ module serow_tb;
         if (res_valid !== 1'b1 || res_data !== last_res_data)
           fail($sformatf("result %016h withdrawn or changed before its transfer", last_res_data));
     end
+    if (ev_ready === 1'b1 && core_cycle >= ready_from)
+      ready_seen = 1;
+    if (core_cycle == ready_deadline && !ready_seen && !core_in_reset && !apply_pending && !bist_active)
+      fail($sformatf("ev_ready still low %0d cycles after the scan's last write and the frame's last word",
+                     READY_SLACK));
     if (ev_ready === 1'b1 && !core_in_reset && core_first_ready < 0) begin
       core_first_ready = core_cycle;
       core_ready_model = 1;
@@ -563,6 +588,7 @@ module serow_tb;
   endfunction
 
   function automatic void ring_bist();
+    bist_active = 1;
     if (bist_pending) begin
       drops_bist = saturate_drop(drops_bist);
       return;

@@ -967,6 +967,8 @@
       end
       if (value !== 32'h0001_0000)
         fail($sformatf("%s: BIST reads %08h after the test", where, value));
+      if (!bist_pending)
+        bist_active = 0;
       if (!seen_running)
         $display("[%0d] %s: BIST ended before the mirror showed it running", core_cycle, where);
       bist_done = 1;
