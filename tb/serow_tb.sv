@@ -96,7 +96,6 @@ module serow_tb;
   longint core_cycle = 0;
   longint ring_cycle = 0;
   event   core_sample;
-  event   ring_sample;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -116,7 +115,6 @@ module serow_tb;
       #(RING_PERIOD / 2.0 - 1.0);
       ring_cycle++;
       sample_ring();
-      -> ring_sample;
       #1.0 ring_clk = 1'b1;
       #(RING_PERIOD / 2.0) ring_clk = 1'b0;
     end
@@ -190,7 +188,6 @@ module serow_tb;
   bit           latency_valid    = 1;
   int           min_rate         = -1;
   bit           measure_rate     = 0;
-  bit           quiet_results    = 0;
   int           photons_taken    = 0;
 
   function automatic longint read_offset(int m, int lane_count);
@@ -1016,8 +1013,6 @@ module serow_tb;
     // ==========================================================================
     // Traffic helpers
     // ==========================================================================
-
-    typedef bit [31:0] word_queue[$];
 
     function automatic void add_pulse(ref bit [31:0] words[$], input int h, input int centre, input int size,
                                       input int scale = 1, input int shape_kind = 0);

@@ -355,7 +355,7 @@
         cfg.tol = 0;
         cfg.min_score = 0;
         if (frame == 4)
-          cfg.nbins = '{513, 1023, 700};
+          cfg.nbins = '{1024, 513, 700};
         configure(cfg);
         for (int h = 0; h < BANKS; h++) begin
           int size;
