@@ -152,6 +152,9 @@ module serow_tb;
     longint              arrival[8];
     int                  received;
     int                  photons;
+    int                  edge_bank[$];
+    int                  edge_bin[$];
+    int                  dropped[$];
     longint              first_photon;
     longint              last_photon;
     bit                  measure_rate;
@@ -189,6 +192,7 @@ module serow_tb;
   int           min_rate         = -1;
   bit           measure_rate     = 0;
   int           photons_taken    = 0;
+  int           drop_bin_spread  = 0;
 
   function automatic longint read_offset(int m, int lane_count);
     return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
@@ -216,8 +220,9 @@ module serow_tb;
     end
   endfunction
 
-  // Photons whose drop depends on which configuration is loaded
-  function automatic void check_unambiguous(bit [31:0] word);
+  // Photons whose drop depends on which configuration is loaded are counted at
+  // first and taken out again for each configuration that drops them
+  function automatic void record_edge(bit [31:0] word);
     int period;
     int bin;
     int keeping;
@@ -231,15 +236,28 @@ module serow_tb;
     foreach (open_check.configs[k])
       if (bin < open_check.configs[k].nbins[period])
         keeping++;
-    if (keeping != 0 && keeping != open_check.configs.size())
-      fail($sformatf("bench: photon bin %0d of period %0d is kept by only some of the possible configurations", bin, period));
+    if (keeping != 0 && keeping != open_check.configs.size()) begin
+      open_check.edge_bank.push_back(3 * int'(word[29:28]) + period);
+      open_check.edge_bin.push_back(bin);
+    end
+  endfunction
+
+  // Widest bin counts of the possible configurations, so that no photon is dropped early
+  function automatic serow_config widest(serow_config config_list[$]);
+    serow_config wide;
+    wide = config_list[0].clone();
+    foreach (config_list[k])
+      for (int p = 0; p < PERIODS; p++)
+        if (config_list[k].nbins[p] > wide.nbins[p])
+          wide.nbins[p] = config_list[k].nbins[p];
+    return wide;
   endfunction
 
   function automatic void take_event(bit [31:0] word);
     take_t outcome;
     serow_frame closed;
     if (word[31:30] == KIND_PHOTON && slice.in_frame && open_check != null) begin
-      check_unambiguous(word);
+      record_edge(word);
       if (open_check.photons == 0)
         open_check.first_photon = core_cycle;
       open_check.last_photon = core_cycle;
@@ -254,17 +272,29 @@ module serow_tb;
       open_check.opened = core_cycle;
       open_check.measure_rate = measure_rate;
       frame_configs(open_check);
+      if (open_check.configs.size() > 1)
+        slice.working = widest(open_check.configs);
     end
     if (outcome == TAKE_CLOSED) begin
       open_check.frame  = closed;
       open_check.closed = core_cycle;
+      slice.working = possible[0];
       foreach (open_check.configs[k]) begin
         bit [7:0][63:0] packed_words;
+        int removed[$];
+        foreach (open_check.edge_bin[e])
+          if (open_check.edge_bin[e] >= open_check.configs[k].nbins[open_check.edge_bank[e] % 3]) begin
+            closed.count[open_check.edge_bank[e]][open_check.edge_bin[e]]--;
+            removed.push_back(e);
+          end
         closed.compute(open_check.configs[k]);
+        foreach (removed[r])
+          closed.count[open_check.edge_bank[removed[r]]][open_check.edge_bin[removed[r]]]++;
         foreach (closed.words[index])
           packed_words[index] = closed.words[index];
         open_check.words.push_back(packed_words);
         open_check.alive.push_back(1'b1);
+        open_check.dropped.push_back(removed.size());
       end
       if (open_check.measure_rate && open_check.photons > 1) begin
         int rate;
@@ -290,12 +320,32 @@ module serow_tb;
     slice.frame_done();
     frames_checked++;
 
-    // Configuration that the frame ran on
+    // Configuration that the frame ran on, and the photons that it dropped
     foreach (check.alive[k])
       if (check.alive[k])
         kept.push_back(check.configs[k]);
     if (kept.size() == 0)
       kept = check.configs;
+    begin
+      int fewest;
+      int most;
+      fewest = -1;
+      most = -1;
+      foreach (check.alive[k])
+        if (check.alive[k]) begin
+          if (fewest < 0 || check.dropped[k] < fewest)
+            fewest = check.dropped[k];
+          if (check.dropped[k] > most)
+            most = check.dropped[k];
+        end
+      if (fewest < 0) begin
+        fewest = 0;
+        most = 0;
+      end
+      repeat (fewest)
+        slice.drop_bin = saturate_drop(slice.drop_bin);
+      drop_bin_spread += most - fewest;
+    end
     if (apply_pending) begin
       bit old_possible;
       bit old_kept;
@@ -451,6 +501,7 @@ module serow_tb;
     last_e7    = -100000;
     block_to   = 0;
     core_ready_model = 0;
+    drop_bin_spread  = 0;
     bist_pending     = 0;
     bist_done        = 0;
     bist_active      = 0;
@@ -651,6 +702,11 @@ module serow_tb;
     master.set_defaults();
     drops_apply = 0;
     drops_bist  = 0;
+    // A BIST request that the core has not taken is cancelled
+    if (bist_pending) begin
+      bist_pending = 0;
+      bist_active  = 0;
+    end
     // A pending apply is either cancelled or completed, so the core may load the applied copy
     if (apply_pending) begin
       bit known;
@@ -884,6 +940,16 @@ module serow_tb;
       end
     endtask
 
+    // One byte that belongs to no packet
+    task automatic ring_stray(bit [7:0] data);
+      ring_align();
+      want_ring_in_valid = 1'b1;
+      want_ring_in_first = 1'b0;
+      want_ring_in_data  = data;
+      ring_step();
+      want_ring_in_valid = 1'b0;
+    endtask
+
     // Sends one packet and returns what left the node
     task automatic ring_packet(bit [47:0] packet, output bit [47:0] back, input int gap_max = 0);
       int waited;
@@ -967,6 +1033,14 @@ module serow_tb;
       bit [31:0] data;
       ring_step(MIRROR_CYCLES + 8);
       expect_register(REG_FRAMES, 32'(slice.frames), where);
+      if (drop_bin_spread > 0) begin
+        // Frames that matched both configurations leave drop_bin open by the photons
+        // that only one of them drops; the value read settles it
+        ring_read_reg(REG_DROPS_A, data);
+        if (int'(data[23:16]) >= slice.drop_bin && int'(data[23:16]) <= slice.drop_bin + drop_bin_spread)
+          slice.drop_bin = int'(data[23:16]);
+        drop_bin_spread = 0;
+      end
       expect_register(REG_DROPS_A, slice.drops_a(), where);
       expect_register(REG_DROPS_B, {8'(drops_bist), 8'(drops_apply), slice.drops_b_core()}, where);
       expect_register(REG_BIST, {14'd0, 1'b0, bist_done, 16'd0}, where);

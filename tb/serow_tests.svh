@@ -716,6 +716,20 @@
       expect_register(REG_TOL, 32'(cfg.tol), "after other nodes' packets");
       expect_register(REG_HYP, 32'(cfg.hyp), "after other nodes' packets");
 
+      // Stray bytes after a whole packet pass unchanged and have no effect
+      step("Stray bytes after whole packets");
+      for (int extra = 1; extra <= 3; extra++) begin
+        ring_packet({4'h0, 4'h2, REG_TOL, 32'h0}, back);
+        for (int k = 0; k < extra; k++)
+          ring_stray(8'(8'h55 + k));
+        ring_packet({4'h0, 4'h1, REG_HYP, 32'h0000_0002}, back, 1);
+        cfg.write(REG_HYP, 32'h2);
+        for (int k = 0; k < extra; k++)
+          ring_stray(8'(8'h10 + k));
+      end
+      expect_register(REG_HYP, 32'h2, "after stray bytes");
+      expect_register(REG_TOL, 32'(cfg.tol), "after stray bytes");
+
       // Packets cut short by a new first byte have no effect
       step("Packets cut short by a new first byte have no effect");
       for (int length = 1; length < 6; length++) begin
@@ -791,7 +805,12 @@
       core_step(1000);
       ring_write_reg(REG_CONTROL, 32'h1);
       words.delete();
-      random_traffic(words, cfg, 8, 200, 512);
+      random_traffic(words, cfg, 8, 200);
+      for (int k = 0; k < 20; k++) begin
+        words.push_back(photon_event(k % 4, 1, 600 + 20 * k));
+        words.push_back(photon_event(k % 4, 2, 777 + 6 * k));
+      end
+      shuffle(words);
       run_frame(35, words);
       wait_results();
       poll_state(0);
@@ -812,7 +831,7 @@
       bit [31:0] value;
       bit [47:0] back;
       longint taken;
-      watchdog_cycles = 90000;
+      watchdog_cycles = 120000;
       power_up();
       check_status("power-up");
 
@@ -914,7 +933,7 @@
       ring_reset(2);
       ring_step(60);
       words.delete();
-      random_traffic(words, cfg, 8, 200, 512);
+      random_traffic(words, cfg, 8, 200);
       run_frame(7, words);
       wait_results();
       check_status("ring reset after apply");
@@ -941,6 +960,61 @@
       words.delete();
       random_traffic(words, cfg, 8, 200, 512);
       run_frame(8, words);
+      wait_results();
+
+      step("BIST requests cancelled by a ring reset and by a core reset");
+      words.delete();
+      random_traffic(words, cfg, 6, 100);
+      start_frame(9);
+      send_all(words[0:49]);
+      ring_write_reg(REG_CONTROL, 32'h2);
+      ring_read_reg(REG_STATE, value);
+      if (!value[1])
+        fail("STATE shows no BIST request pending during a frame");
+      ring_reset(3);
+      send_all(words[50:$]);
+      end_frame();
+      wait_results();
+      check_status("BIST request cancelled by a ring reset");
+      start_frame(10);
+      send_all(words);
+      ring_write_reg(REG_CONTROL, 32'h2);
+      core_reset(4);
+      wait_ready(CLEAR_CYCLES + 400);
+      check_status("BIST request cancelled by a core reset");
+
+      // Events in the bank queues when the core reset acts must all be lost. The
+      // next frame has a period-0 pulse at B and, with TOL 0 and a threshold of 5,
+      // would score any stale count at B + 1 of periods 1 and 2 or change its amplitude.
+      step("Core reset during dense bursts, nothing of them left after it");
+      cfg = defaults.clone();
+      cfg.thresh = '{512, 5, 5};
+      cfg.tol = 0;
+      cfg.min_score = 0;
+      configure(cfg);
+      start_frame(11);
+      abort_traffic = 0;
+      fork
+        begin
+          for (int k = 0; k < 400 && !abort_traffic; k++) begin
+            int h;
+            h = (k < 200) ? (k % BANKS) : (4 + k % 4);
+            send(photon_event(h / 3, h % 3, 150 + 200 * (h / 3) + ((h % 3 == 0) ? 0 : 1)));
+          end
+        end
+        begin
+          core_step(330);
+          core_reset(3);
+          abort_traffic = 1;
+        end
+      join
+      abort_traffic = 0;
+      wait_ready(CLEAR_CYCLES + 400);
+      words.delete();
+      for (int m = 0; m < MACROPIXELS; m++)
+        plant(words, 3 * m, 150 + 200 * m, cfg, 1);
+      shuffle(words);
+      run_frame(12, words);
       wait_results();
       check_status("resets");
     endtask
@@ -996,7 +1070,7 @@
       requested = core_cycle;
       poll_state(1);
       words.delete();
-      random_traffic(words, cfg, 8, 200, 512);
+      random_traffic(words, cfg, 8, 200);
       fork
         run_frame(2, words);
         wait_bist_done(requested, "first BIST");
@@ -1024,7 +1098,7 @@
       send_all(words[100:$]);
       end_frame();
       words.delete();
-      random_traffic(words, cfg, 8, 200, 512);
+      random_traffic(words, cfg, 8, 200);
 
       // A request while that BIST runs waits for it, then runs, before or after frame 4
       fork
@@ -1077,11 +1151,7 @@
         limit = 1024;
         if (apply_pending)
           poll_state(0);
-        if ($urandom_range(2) == 0) begin
-          configure(cfg, 0);
-          limit = 512;
-        end else
-          configure(cfg, 1);
+        configure(cfg, $urandom_range(2) != 0);
         random_traffic(words, cfg, $urandom_range(12, 2), $urandom_range(400, 20), limit);
         for (int k = 0; k < 6; k++)
           words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 3, $urandom_range(1023)));
