@@ -108,7 +108,12 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
 	$(call run_stage,flow/5_1_grt.tcl,5_1_grt,$(BOTH_MODES))
 	@grep -h '^5_1_grt:' $(LOG_DIR)/5_1_grt.log
 
-grt: $(BUILD_DIR)/5_1_grt.odb
+$(BUILD_DIR)/5_1_grt_congestion.png: $(BUILD_DIR)/5_1_grt.odb flow/congestion_map.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/congestion_map.py --def $(BUILD_DIR)/5_1_grt.def \
+	    $(addprefix --lef ,$(GDS_LEFS)) --report $(BUILD_DIR)/reports/5_1_grt_congestion.rpt --output $@ \
+	    > $(LOG_DIR)/5_1_grt_congestion.log 2>&1 || { tail -20 $(LOG_DIR)/5_1_grt_congestion.log; exit 1; }
+
+grt: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt_congestion.png
 
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/5_2_route.tcl $(STAGE_REPORTS)
 
@@ -160,7 +165,7 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 
 gds: $(BUILD_DIR)/final.gds
 
-layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png
+layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/5_1_grt_congestion.png
 
 # ------------------------------------------------------------------------------
 #  Checks

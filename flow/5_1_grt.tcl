@@ -51,6 +51,7 @@ global_connect
 
 estimate_parasitics -global_routing
 write_db $results_dir/5_1_grt.odb
+write_def $results_dir/5_1_grt.def
 write_guides $results_dir/5_1_grt.guide
 
 set stage 5_1_grt
