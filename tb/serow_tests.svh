@@ -998,7 +998,7 @@
         begin
           for (int k = 0; k < 400 && !abort_traffic; k++) begin
             int h;
-            h = (k < 200) ? (k % BANKS) : (4 + k % 4);
+            h = (k < 200) ? (k % BANKS) : (4 + (k / 2) % 8);
             send(photon_event(h / 3, h % 3, 150 + 200 * (h / 3) + ((h % 3 == 0) ? 0 : 1)));
           end
         end
