@@ -11,6 +11,7 @@ package serow_model;
   localparam int BINS        = 1024;
   localparam int TAPS        = 8;
   localparam int PEAKS       = 4;
+  localparam int RETURNS     = 2;
   localparam int MAX_COUNT   = 65535;
   localparam int MAX_DROPS   = 255;
 
@@ -198,8 +199,11 @@ package serow_model;
     int count[BANKS][BINS];
     int photons;
     longint y[BINS];
-    peak_t peaks[BANKS][$];
-    return_t returns[MACROPIXELS][$];
+    // Fixed lists with counts: a queue per histogram lost entries in one simulator
+    peak_t peaks[BANKS][PEAKS];
+    int peak_count[BANKS];
+    return_t returns[MACROPIXELS][RETURNS];
+    int return_count[MACROPIXELS];
     bit [63:0] words[8];
 
     function new(int number = 0);
@@ -244,7 +248,7 @@ package serow_model;
       int place;
       period = h % PERIODS;
       size = cfg.nbins[period];
-      peaks[h].delete();
+      peak_count[h] = 0;
       for (int n = 0; n < size; n++) begin
         left  = y[(n + size - 1) % size];
         right = y[(n + 1) % size];
@@ -252,16 +256,18 @@ package serow_model;
           candidate.bin      = n;
           candidate.value    = int'(y[n]);
           candidate.position = (n - cfg.delay + size) % size;
-          place = peaks[h].size();
-          for (int k = 0; k < peaks[h].size(); k++)
+          place = peak_count[h];
+          for (int k = 0; k < peak_count[h]; k++)
             if (candidate.value > peaks[h][k].value) begin
               place = k;
               break;
             end
           if (place < PEAKS) begin
-            peaks[h].insert(place, candidate);
-            if (peaks[h].size() > PEAKS)
-              peaks[h] = peaks[h][0:PEAKS-1];
+            if (peak_count[h] < PEAKS)
+              peak_count[h]++;
+            for (int k = peak_count[h] - 1; k > place; k--)
+              peaks[h][k] = peaks[h][k - 1];
+            peaks[h][place] = candidate;
           end
         end
       end
@@ -274,7 +280,7 @@ package serow_model;
       int distance;
       size = cfg.nbins[h % PERIODS];
       residue = range % size;
-      foreach (peaks[h][k]) begin
+      for (int k = 0; k < peak_count[h]; k++) begin
         distance = residue - peaks[h][k].position;
         if (distance < 0)
           distance = -distance;
@@ -289,13 +295,14 @@ package serow_model;
     // Wrap hypotheses, scores and the best two returns
     function void pair(int m, serow_config cfg);
       return_t candidate;
-      return_t found[$];
+      return_t found[PEAKS];
+      int found_count;
       int score;
       int best_score;
       int best_range;
       int place;
-      returns[m].delete();
-      foreach (peaks[3*m][i]) begin
+      found_count = 0;
+      for (int i = 0; i < peak_count[3*m]; i++) begin
         best_score = -1;
         best_range = 0;
         for (int j = 0; j <= cfg.hyp; j++) begin
@@ -312,18 +319,22 @@ package serow_model;
         candidate.score     = best_score;
         candidate.amplitude = peaks[3*m][i].value;
         if (best_score >= cfg.min_score) begin
-          place = found.size();
-          for (int k = 0; k < found.size(); k++)
+          place = found_count;
+          for (int k = 0; k < found_count; k++)
             if (candidate.score > found[k].score ||
                 (candidate.score == found[k].score && candidate.amplitude > found[k].amplitude)) begin
               place = k;
               break;
             end
-          found.insert(place, candidate);
+          for (int k = found_count; k > place; k--)
+            found[k] = found[k - 1];
+          found[place] = candidate;
+          found_count++;
         end
       end
-      for (int k = 0; k < found.size() && k < 2; k++)
-        returns[m].push_back(found[k]);
+      return_count[m] = (found_count < RETURNS) ? found_count : RETURNS;
+      for (int k = 0; k < return_count[m]; k++)
+        returns[m][k] = found[k];
     endfunction
 
     static function bit [63:0] pack(int frame, int m, int index, bit empty, return_t value);
@@ -351,8 +362,8 @@ package serow_model;
       end
       for (int m = 0; m < MACROPIXELS; m++) begin
         pair(m, cfg);
-        for (int index = 0; index < 2; index++)
-          if (index < returns[m].size())
+        for (int index = 0; index < RETURNS; index++)
+          if (index < return_count[m])
             words[2*m + index] = pack(number, m, index, 0, returns[m][index]);
           else
             words[2*m + index] = pack(number, m, index, 1, none);
@@ -362,7 +373,7 @@ package serow_model;
     function string peak_image(int h);
       string text;
       text = $sformatf("h%0d:", h);
-      foreach (peaks[h][k])
+      for (int k = 0; k < peak_count[h]; k++)
         text = {text, $sformatf(" n%0d/b%0d/y%0d", peaks[h][k].bin, peaks[h][k].position, peaks[h][k].value)};
       return text;
     endfunction

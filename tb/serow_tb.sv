@@ -1156,24 +1156,38 @@ module serow_tb;
 
     // Reorders photons so that consecutive events go to different banks where possible
     function automatic void interleave(ref bit [31:0] words[$]);
-      bit [31:0] by_bank[BANKS][$];
-      int left;
-      int total;
-      total = words.size();
-      foreach (words[k])
-        by_bank[3 * int'(words[k][29:28]) + int'(words[k][27:26])].push_back(words[k]);
-      words.delete();
-      left = 1;
-      while (left) begin
-        left = 0;
-        for (int h = 0; h < BANKS; h++)
-          if (by_bank[h].size() > 0) begin
-            words.push_back(by_bank[h].pop_front());
-            left = 1;
-          end
+      bit [31:0] source[$];
+      int rank[BANKS];
+      int longest;
+      int slot[];
+      source = words;
+      longest = 0;
+      foreach (rank[h])
+        rank[h] = 0;
+      foreach (source[k]) begin
+        int h;
+        h = 3 * int'(source[k][29:28]) + int'(source[k][27:26]);
+        rank[h]++;
+        if (rank[h] > longest)
+          longest = rank[h];
       end
-      if (words.size() != total)
-        fail($sformatf("bench: interleaving kept %0d of %0d events", words.size(), total));
+      slot = new[longest * BANKS];
+      foreach (slot[k])
+        slot[k] = -1;
+      foreach (rank[h])
+        rank[h] = 0;
+      foreach (source[k]) begin
+        int h;
+        h = 3 * int'(source[k][29:28]) + int'(source[k][27:26]);
+        slot[rank[h] * BANKS + h] = k;
+        rank[h]++;
+      end
+      words.delete();
+      foreach (slot[k])
+        if (slot[k] >= 0)
+          words.push_back(source[slot[k]]);
+      if (words.size() != source.size())
+        fail($sformatf("bench: interleaving kept %0d of %0d events", words.size(), source.size()));
     endfunction
 
     task automatic run_frame(int number, bit [31:0] words[$], int gap_percent = 0, int gap_max = 0);

@@ -275,7 +275,8 @@
     endfunction
 
     // Period-0 peak whose candidate at some hypothesis lands exactly on a position of
-    // period p, so that with TOL 0 its score shows whether that peak was found
+    // period p, so that with TOL 0 its score shows whether that peak was found. The
+    // period-0 positions already taken are kept as m * 2048 + position.
     function automatic void probe(ref bit [31:0] words[$], ref int used[$], input int m, input int p,
                                   input int position, input serow_config cfg, input int scale);
       for (int j = 0; j <= cfg.hyp; j++) begin
@@ -286,11 +287,11 @@
           continue;
         clear = 1;
         foreach (used[k])
-          if (circular_distance(start, used[k], cfg.nbins[0]) < 12)
+          if (used[k] / 2048 == m && circular_distance(start, used[k] % 2048, cfg.nbins[0]) < 12)
             clear = 0;
         if (!clear)
           continue;
-        used.push_back(start);
+        used.push_back(2048 * m + start);
         plant(words, 3 * m, start, cfg, scale);
         return;
       end
@@ -348,7 +349,7 @@
       // with the position of bin 0 at 0 and at N-1
       for (int frame = 3; frame < 5; frame++) begin
         bit [31:0] words[$];
-        int used[MACROPIXELS][$];
+        int used[$];
         step($sformatf("Peaks at bins 0 and N-1, DELAY %0d", frame - 3));
         cfg = new();
         cfg.delay = frame - 3;
@@ -365,10 +366,10 @@
           add_pulse(words, h, (bin - 4 + size) % size, size, 1 + h % 3);
           add_pulse(words, h, 300 + 40 * (h % 4), size, 1 + (h + frame) % 3);
           if (h % 3 == 0) begin
-            used[h / 3].push_back((bin - cfg.delay + size) % size);
-            used[h / 3].push_back((300 + 40 * (h % 4) - cfg.delay + size) % size);
+            used.push_back(2048 * (h / 3) + (bin - cfg.delay + size) % size);
+            used.push_back(2048 * (h / 3) + (300 + 40 * (h % 4) - cfg.delay + size) % size);
           end else
-            probe(words, used[h / 3], h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
+            probe(words, used, h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
         end
         add_noise(words, 100, cfg);
         shuffle(words);
@@ -380,7 +381,7 @@
       // equal right neighbour, N-1 and 0 across the wrap
       for (int frame = 5; frame < 7; frame++) begin
         bit [31:0] words[$];
-        int used[MACROPIXELS][$];
+        int used[$];
         step($sformatf("Equal neighbours across the wrap, frame %0d", frame));
         cfg = new();
         cfg.delay = (frame == 5) ? 3 : 12;
@@ -397,10 +398,10 @@
             words.push_back(photon_event(h / 3, h % 3, (bin - 3 + size) % size));
           add_pulse(words, h, 200 + 30 * (h % 5), size, 1 + (h + frame) % 2);
           if (h % 3 == 0) begin
-            used[h / 3].push_back((bin - cfg.delay + size) % size);
-            used[h / 3].push_back((200 + 30 * (h % 5) - cfg.delay + size) % size);
+            used.push_back(2048 * (h / 3) + (bin - cfg.delay + size) % size);
+            used.push_back(2048 * (h / 3) + (200 + 30 * (h % 5) - cfg.delay + size) % size);
           end else
-            probe(words, used[h / 3], h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
+            probe(words, used, h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
         end
         add_noise(words, 100, cfg);
         shuffle(words);
