@@ -92,7 +92,7 @@ set cts_max_slew         0.15      ;# slow corner; routing adds up to a third, a
 set cts_wire_layer       Metal4
 
 # SRAM clock pins hang on an early branch of their own from the tree's root:
-# a trunk buffer there, one at the spine end of each column and one in each
+# a trunk buffer there, one in channel B of each column and one in each
 # channel between the facing pins. Delay cells ahead of the channel buffers set
 # the advance over the registers at the slow corner; delay cells on the data
 # then meet the rest of the SRAM input hold.
