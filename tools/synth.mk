@@ -63,5 +63,8 @@ eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
 
-.PHONY: synth eqcheck FORCE
+# The name that the Makefile uses
+equivalence: eqcheck
+
+.PHONY: synth eqcheck equivalence FORCE
 FORCE:
