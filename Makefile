@@ -214,7 +214,7 @@ checks: check-scan check-xprop check-clock-ir ir-maps check-modes-power check-fl
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck EQ_NETLIST=$(BUILD_DIR)/3_place.v
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
