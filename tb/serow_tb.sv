@@ -1154,6 +1154,15 @@ module serow_tb;
       end
     endfunction
 
+    // Puts one event at a random place, checking that the list grew by one
+    function automatic void insert_randomly(ref bit [31:0] words[$], input bit [31:0] word);
+      int length;
+      length = words.size();
+      words.insert($urandom_range(length), word);
+      if (words.size() != length + 1)
+        fail($sformatf("bench: inserting into %0d events left %0d", length, words.size()));
+    endfunction
+
     // Reorders photons so that consecutive events go to different banks where possible
     function automatic void interleave(ref bit [31:0] words[$]);
       bit [31:0] source[$];

@@ -603,15 +603,15 @@
       step("In a frame, mixed with good photons");
       random_traffic(words, cfg, 6, 200);
       for (int k = 0; k < 12; k++)
-        words.insert($urandom_range(words.size()), photon_event(k % 4, 3, $urandom_range(1023)));
+        insert_randomly(words, photon_event(k % 4, 3, $urandom_range(1023)));
       for (int k = 0; k < 10; k++)
-        words.insert($urandom_range(words.size()), photon_event(k % 4, 1, $urandom_range(1023, 1000)));
+        insert_randomly(words, photon_event(k % 4, 1, $urandom_range(1023, 1000)));
       for (int k = 0; k < 10; k++)
-        words.insert($urandom_range(words.size()), photon_event(k % 4, 2, $urandom_range(1023, 900)));
+        insert_randomly(words, photon_event(k % 4, 2, $urandom_range(1023, 900)));
       for (int k = 0; k < 5; k++)
-        words.insert($urandom_range(words.size()), {2'd3, 30'($urandom)});
+        insert_randomly(words, {2'd3, 30'($urandom)});
       for (int k = 0; k < 3; k++)
-        words.insert($urandom_range(words.size()), start_event(500 + k));
+        insert_randomly(words, start_event(500 + k));
       run_frame(77, words);
       send(end_event());
       wait_results();
@@ -624,7 +624,7 @@
       words.delete();
       random_traffic(words, cfg, 6, 100);
       for (int k = 0; k < 40; k++)
-        words.insert($urandom_range(words.size()), photon_event(k % 4, 0, $urandom_range(1023, 700)));
+        insert_randomly(words, photon_event(k % 4, 0, $urandom_range(1023, 700)));
       run_frame(78, words);
       wait_results();
       check_status("bins beyond N0");
@@ -1155,10 +1155,10 @@
         configure(cfg, $urandom_range(2) != 0);
         random_traffic(words, cfg, $urandom_range(12, 2), $urandom_range(400, 20), limit);
         for (int k = 0; k < 6; k++)
-          words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 3, $urandom_range(1023)));
+          insert_randomly(words, photon_event($urandom_range(3), 3, $urandom_range(1023)));
         if (limit == 1024)
           for (int k = 0; k < 6; k++)
-            words.insert($urandom_range(words.size()), photon_event($urandom_range(3), 1, $urandom_range(1023, cfg.nbins[1])));
+            insert_randomly(words, photon_event($urandom_range(3), 1, $urandom_range(1023, cfg.nbins[1])));
         run_frame($urandom_range(65535), words, 20, 8);
         if ($urandom_range(1) == 1)
           wait_results();
