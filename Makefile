@@ -203,9 +203,11 @@ include scripts/checks.mk
 
 # The command's whole run on the layout, then the design checks that it does
 # not make. The checks run even when the command fails, and both must pass.
+SIGNOFF_FLAGS ?= -j 8
+
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
