@@ -214,7 +214,7 @@ signoff: layout
 checks: check-scan check-xprop check-clock-ir ir-maps check-modes-power check-floorplan
 
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
