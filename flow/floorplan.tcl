@@ -29,6 +29,10 @@ set core_width  [expr {sqrt($core_target * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
 set core_width  [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {[info exists frozen_core_width]} {
+  set core_width  $frozen_core_width
+  set core_height $frozen_core_height
+}
 
 set die_width   [expr {$core_width + 2 * $die_margin}]
 set die_height  [expr {$core_height + 2 * $die_margin}]

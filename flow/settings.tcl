@@ -21,6 +21,12 @@ set target_utilization   0.54
 set utilization_margin   0.03
 set aspect_ratio         2.0       ;# width over height, long axis west to east
 
+# Core fixed at RTL freeze: 745,287 um2 of cells after the scan swap and
+# 1,118,166 um2 of macros at 54%, on the site and row grid. Later netlists
+# keep this outline, and the floorplan reports their utilization in it.
+set frozen_core_width    2627.04
+set frozen_core_height   1315.44
+
 # Room around the core for the die's own core ring (two 10 um rings 2 um
 # apart, 4 um clear on each side), rounded up to the Metal1 and Metal2 pitches.
 set die_margin           30.24
