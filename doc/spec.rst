@@ -60,7 +60,8 @@ Table 1 lists the units. Each module is in a file of its name, ``rtl/NAME.sv``.
                                sync_2ff
    ==========================  ==============  ======  ==========================================================
 
-The filter lane count ``LANES`` is 1 or 2 (section 7) and is set by the first synthesis (section 16).
+The filter lane count ``LANES`` is 2, set by the first synthesis (section 16). Only 1 and 2 keep the latency bound
+(section 7).
 
 3. Histogram banks
 ==================
@@ -435,18 +436,21 @@ placement after scan insertion, is 54% and fixes the outline at RTL freeze. Tabl
 
 .. table:: Table 12. Outline
 
-   ======================  ========================================  =====================================
-   Quantity                Formula                                   Value
-   ======================  ========================================  =====================================
-   Cell area A_cells       Standard cells after scan insertion       To be set at the first synthesis
+   ======================  ========================================  ===============================
+   Quantity                Formula                                   Value at RTL freeze
+   ======================  ========================================  ===============================
+   Cell area A_cells       Standard cells after scan insertion       0.745 mm2
    Macro area A_macros     12 x 784.48 x 118.78 um                   1.118 mm2
-   Core area A_core        (A_cells + A_macros) / 0.54               To be set at the first synthesis
-   Core width W            sqrt(2 x A_core)                          To be set at the first synthesis
-   Core height H           W / 2                                     To be set at the first synthesis
-   ======================  ========================================  =====================================
+   Core area A_core        (A_cells + A_macros) / 0.54               3.456 mm2
+   Core width W            sqrt(2 x A_core), on the site grid        2,627.04 um
+   Core height H           W / 2, on the row grid                    1,315.44 um
+   Die                     Core and 30.24 um on each side            2,687.52 x 1,375.92 um
+   ======================  ========================================  ===============================
 
-At the planned 0.80 mm2 of cells (32,000 cells at about 25 um2) the core would be 3.55 mm2, or about
-2,665 x 1,333 um. This estimate is used below to check the channels. Buffers added by the clock tree and repair
+The 30.24 um margin leaves room for the die's core ring (two 10 um rings 2 um apart, 4 um clear on each side),
+rounded up to the Metal1 and Metal2 pitches. The core lies at (30.24, 30.24) to (2,657.28, 1,345.68) um.
+
+The plan's estimate of 0.80 mm2 of cells gave a core of 3.55 mm2. Buffers added by the clock tree and repair
 raise the final utilization above 54%.
 
 13.2 Macros and channels
@@ -475,7 +479,7 @@ ingress and an east zone the egress.
                     south: core_clk, core_rst_n (centre)
 
 A column stacks six macros, three channels, two back-to-back gaps g and two edge margins e. Each channel is
-therefore ``(H - 6 x 118.78 - 2g - 2e) / 3`` high. With g = e = 20 um and H = 1,333 um that is 180 um. A channel
+therefore ``(H - 6 x 118.78 - 2g - 2e) / 3`` high. With g = e = 20 um and H = 1,315 um that is 174 um (the flow places 176.5 um channels). A channel
 then has 784 x 180 = 0.14 mm2 for the logic of two banks, about 2,000 cells or 0.05 mm2. The spine takes the width
 that is left, ``W - 2 x 784.48`` less the west and east zones and the halos.
 
@@ -604,23 +608,46 @@ the power analysis averages over it alone.
 16. Size
 ========
 
-Table 17 gives the planned cell counts. A lane with its peak picker is 6,750 cells, and with its matcher in the
-pairing unit about 7,000.
+Table 17 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 17. Planned size
+.. table:: Table 17. Size
 
-   ==============================================================  ========  ==============================
-   Unit                                                            Copies    Cells
-   ==============================================================  ========  ==============================
-   Histogram banks                                                 12        12,000
-   Filter lanes                                                    LANES     5,750 each
-   Peak pickers                                                    LANES     1,000 each
-   Pairing unit (residue store, steppers, matchers, scoring)       1         8,000
-   Read path, ingress, egress                                      1         3,000
-   Ring node, configuration copies, BIST                           1         2,500
-   Total                                                                     25,500 + 6,750 x LANES
-   LANES                                                           1 or 2    Set by the first synthesis
-   ==============================================================  ========  ==============================
+   ==============================================================  ========  ==========  ==========
+   Unit                                                            Copies    Planned     LANES = 2
+   ==============================================================  ========  ==========  ==========
+   Histogram banks                                                 12        12,000      6,607
+   Filter lanes                                                    LANES     11,500      11,813
+   Peak pickers                                                    LANES     2,000       4,040
+   Pairing unit (residue store, steppers, matchers, scoring)       1         8,000       5,515
+   Read path, ingress, egress, scan sequencer                      1         3,000       4,095
+   Ring node, configuration copies, BIST                           1         2,500       2,163
+   Glue that synthesis moved into the top                          1         none        3,855
+   Total                                                                     39,000      38,094
+   ==============================================================  ========  ==========  ==========
 
-The total is about 32,250 cells at LANES = 1 and 39,000 at LANES = 2. LANES takes the value whose synthesized count
-comes nearest 32,000. All counts are estimates until that synthesis.
+``LANES`` takes the value whose synthesized count comes nearest the requirement's 32,000 cells. ``LANES = 2`` gives
+38,094 cells, 6,094 above it, and ``LANES = 1`` gives 25,601, 6,399 below it, so ``LANES`` is 2. Neither is near
+32,000. No function was added or removed to move the count.
+
+16.1 RTL freeze
+---------------
+
+The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
+area after scan insertion. The outline of Table 12 is fixed from then on. Table 18 gives the centres of the supply
+taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
+report, a review or a failing test.
+
+.. table:: Table 18. Supply taps
+
+   ======  =====  ===========================  ===========================
+   Edge    Rail   Centre x (um)                Centre y (um)
+   ======  =====  ===========================  ===========================
+   North   VDD    465.24, 1,365.24, 2,265.24   1,355.80
+   North   VSS    435.24, 1,335.24, 2,235.24   1,355.80
+   South   VDD    645.24, 2,025.24             20.12
+   South   VSS    675.24, 1,995.24             20.12
+   ======  =====  ===========================  ===========================
+
+Each pair of taps straddles its planned point (1/6, 1/2 and 5/6 of the width on the north edge, 1/4 and 3/4 on the
+south edge).
