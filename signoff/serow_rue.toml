@@ -64,6 +64,19 @@ from   = ["u_cfg_sync.status_hold", "u_cfg_sync.core_ready_hold"]
 reason = "the status holding register is captured before its request rises, and the mirror loads it through a clock gate opened by the synchronized request"
 
 # ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core clock tree to the ring clock tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[39]", "res_data[40]", "res_data[41]"]
+reason = "reserved bits of the result word, zero by the interface specification, section 5.1"
+
+# ------------------------------------------------------------------------------
 #  Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
