@@ -211,6 +211,34 @@ signoff: layout
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+#  Hand-off views
+# ------------------------------------------------------------------------------
+# Timing views and parasitics come from sign-off's extraction of each corner,
+# one corner a session; make signoff must have run on this layout.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SPEF_slow   := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SPEF_fast   := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+handoff: $(BUILD_DIR)/final.gds
+	@for file in $(SPEF_slow) $(SPEF_fast); do \
+	    test -s $$file -a $$file -nt $(BUILD_DIR)/6_final.odb \
+	        || { echo "handoff: $$file is missing or older than the layout; run make signoff"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_DIR)
+	@for corner in slow fast; do \
+	    spef=$(SIGNOFF_OUT)/parasitics/$$(basename $$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef)); \
+	    INPUT_DB=$(BUILD_DIR)/6_final.odb CORNERS=$$corner CLOCK_TREE_BUILT=1 HANDOFF_DIR=$(HANDOFF_DIR) \
+	        SPEF_FILE=$$spef $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
+	    cp $$spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	done
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
 checks: check-scan check-xprop check-clock-ir ir-maps check-modes-power check-floorplan
 
 ci:
@@ -220,4 +248,4 @@ ci:
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place cts grt route eco gds layout ci-flow check-floorplan signoff checks ci
+.PHONY: floorplan place cts grt route eco gds layout ci-flow check-floorplan signoff checks handoff ci
