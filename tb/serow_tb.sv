@@ -592,10 +592,11 @@ module serow_tb;
       core_ready_model = 1;
     end
 
-    // Transfers
-    if (ev_valid === 1'b1 && ev_ready === 1'b1)
+    // Transfers, once the first reset has acted, since a netlist starts from
+    // random register values
+    if (core_cycle >= 3 && ev_valid === 1'b1 && ev_ready === 1'b1)
       take_event(ev_data);
-    if (res_valid === 1'b1 && res_ready === 1'b1)
+    if (core_cycle >= 3 && res_valid === 1'b1 && res_ready === 1'b1)
       take_result(res_data);
     if (res_valid === 1'b1 && res_ready !== 1'b1)
       last_stall = core_cycle;
