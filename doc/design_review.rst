@@ -13,63 +13,64 @@ specification against the requirements, the sign-off limits and the kit's views.
 case could show it. Table 1 lists each fault with its failing case, its severity, the fix now in the design and the
 testbench run or flow run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second.
 Sections named in the table are those of the Serow-RUE specification and the Serow-RUE interface. No requirement
-was eased, and every row stays open until its run passes.
+was eased. A row is closed once its run passes; the runs and their figures are in the Serow-RUE verification
+report.
 
 .. table:: Table 1. Findings
 
    ====  ========================================  ========  ====================================  ==============  ======
    Row   Failing case                              Severity  Fix or reason for none                Covered by      Status
    ====  ========================================  ========  ====================================  ==============  ======
-   R1    The filter treated a histogram as a       High      Circular filter. The wrap-around      wrap            open
+   R1    The filter treated a histogram as a       High      Circular filter. The wrap-around      wrap            closed
          line. With N0 = 1,000 and taps 1, 3, 6,             bins are read ahead, bin N-1 is
          8, 8, 6, 3, 1, a 20/40/20 return centred            tested against the stored output of
          at bin 998 or 999 is still rising at bin            bin 0, and a configured delay is
          999, so no period-0 peak is found in any            subtracted from every range
          frame. One centred at bin 0 reads 506               (specification 4.3, 5).
          instead of 636.
-   R2    Forwarding handed over the wrong count.   High      The in-flight count replaces its own  same_word       open
+   R2    Forwarding handed over the wrong count.   High      The in-flight count replaces its own  same_word       closed
          Word 2 holds 10, 3, 0, 0. Event A on bin            stale slot in the read word, and
          8 reads at 0 and writes at 2, event B on            only then does the event select its
          bin 9 reads at 1 and takes A's count 11,            count (specification 3.2).
          and bin 9 becomes 12 instead of 4.
-   R3    Matching 32 residues against four peaks   High      Matching as peaks are found, with a   pairing     ,   open
+   R3    Matching 32 residues against four peaks   High      Matching as peaks are found, with a   pairing,        closed
          of two periods in one cycle. Macropixel             32-bit mask kept in each list entry.  synthesis cell
          1 at LANES = 2 ends periods 1 and 2                 Pairing is budgeted at 8,000 cells    count
          together, and 256 window tests at cycle             (specification 6.2, 16).
          12 take 25,000 to 38,000 cells against a
          pairing budget of 4,000. A matcher that
          fits breaks the latency bound.
-   R4    The throughput figure could not reach     High      The figure counts from the first to   workload,       open
+   R4    The throughput figure could not reach     High      The figure counts from the first to   workload,       closed
          its goals. Its window took in the                   the last photon of a frame at the     saturate
          frame-end drain (the workload reads at              port, for the worst frame of the run
          most 999.75) or the scan (about 394 over            (interface 3.4).
          two frames).
-   R5    The start of the latency count was not    High      The scan starts a fixed K cycles      saturate        open
+   R5    The start of the latency count was not    High      The scan starts a fixed K cycles      saturate        closed
          visible at the ports. Behind a saturated            after the frame-end transfer, later
          bank the frame end took effect 15 cycles            only while the egress FIFO is not
          after its transfer, behind idle banks 2,            empty (specification 4.1).
          so the measured latency was off by up to
          13 cycles.
-   R6    LANES of 3 or 4 misses the latency        Medium    LANES is 1 or 2, with the latency as  workload        open
+   R6    LANES of 3 or 4 misses the latency        Medium    LANES is 1 or 2, with the latency as  workload        closed
          bound. At LANES = 3 the period-0 list is            the written reason (specification     (latency
          final at cycle 11, stepping takes cycles            7).                                   figure),
          12 to 19, and the result words reach the                                                  synthesis cell
          east edge at cycles 25 and 26.                                                            count
-   R7    Clear and BIST drew more than the peak    Medium    Clear and BIST work on two macros at  bist, sign-off  open
-         load. Clearing twelve banks at once                 a time, the clear in 1,536 cycles     power
+   R7    Clear and BIST drew more than the peak    Medium    Clear and BIST work on two macros at  bist, check-    closed
+         load. Clearing twelve banks at once                 a time, the clear in 1,536 cycles     modes-power
          writes twelve words a cycle, 101.5 mW in            and the BIST in six passes
          the macros against 15.1 mW in the                   (specification 3.3, 11, 14.4).
          workload, and a parallel March test
          draws about 90 mW. The clock buffers
          beside the macros would pass 1.5%.
-   R8    ev_ready rose before the last results of  Medium    ev_ready stays low and apply is held  ring            open
+   R8    ev_ready rose before the last results of  Medium    ev_ready stays low and apply is held  ring            closed
          the frame. At LANES = 2 the last clear              until the eighth result word is in
          is at S + 6,143 and the last results at             the egress FIFO. The frame number is
          S + 6,158, so a frame start and an apply            latched at the frame-end transfer
          taken at S + 6,145 mix two                          (interface 3.2, 6.3).
          configurations and label macropixel 3
          with the next frame's number.
-   R9    The crossing carried a live copy with a   Medium    Apply snapshots the master copy into  ring, resets    open
+   R9    The crossing carried a live copy with a   Medium    Apply snapshots the master copy into  ring, resets    closed
          reset. A ring reset 8 ns after apply                an applied copy without reset, never
          clears the master copy while the core               written while a transfer is pending.
          still sees the request, so the core                 A second apply is dropped and
@@ -77,14 +78,14 @@ was eased, and every row stays open until its run passes.
          writes during a pending apply give a                holding register when its request
          mixed set, and the status mirror samples            rises (specification 9).
          counters that move every cycle.
-   R10   Asynchronous reset assertion broke the    Medium    Both resets assert and release on     resets          open
+   R10   Asynchronous reset assertion broke the    Medium    Both resets assert and release on     resets          closed
          handshakes. ev_ready cleared a few                  their own clock through a
          hundred picoseconds after the input                 synchronizer, which is bypassed in
          register, so the arbiter saw ready at an            test mode (specification 10).
          edge at which the event was lost, and
          res_data cleared while res_valid was
          still high.
-   S1    Peaks in the first bins of a slot were    High      Entries that enter a list before the  pairing         open
+   S1    Peaks in the first bins of a slot were    High      Entries that enter a list before the  pairing         closed
          matched against residues not yet stored.            residue store is complete are marked
          LANES = 2, bin counts 1,024, 1,000 and              stale and retested once it is
          900, a target at 5,403 bins with peaks              (specification 6.3).
@@ -93,7 +94,7 @@ was eased, and every row stays open until its run passes.
          cycle 15, but hypothesis 5 is stored at
          cycle 17, and its mask is never
          recomputed.
-   S2    After power-up without an apply, the      High      A valid flag beside the applied copy  resets          open
+   S2    After power-up without an apply, the      High      A valid flag beside the applied copy  resets          closed
          core reloaded its working copy from the             is set by apply and cleared only
          applied copy, which has no reset. Random            while both resets are active. A core
          bin counts, thresholds and hypothesis               reset reloads only when it is set
@@ -106,7 +107,7 @@ was eased, and every row stays open until its run passes.
          falls from 113 to about 85 pJ a cycle,              rate checked over the same window
          and the check passes well below the peak            (specification 15).
          load.
-   S4    The first slot's read-ahead of bins N-7   Medium    The read-ahead is issued only after   saturate        open
+   S4    The first slot's read-ahead of bins N-7   Medium    The read-ahead is issued only after   saturate        closed
          to N-1 could come before the last photon            the drain bound, and K = 32 covers
          writes, since K was sized for the drain             both (specification 4.1).
          alone. With N0 = 1,001, a full queue and
@@ -114,7 +115,7 @@ was eased, and every row stays open until its run passes.
          frame ends, the delay line gets an old
          count and filter outputs 0 to 6 are
          wrong.
-   S5    The BIST start had no crossing of its     Medium    The BIST request has its own request  resets, bist    open
+   S5    The BIST start had no crossing of its     Medium    The BIST request has its own request  resets, bist    closed
          own. Carried in the applied copy, it                and acknowledge, is cleared when the
          stays set, and a later core reset alone             core accepts it, and is cancelled by
          reloads it and runs the BIST again,                 a reset before that (specification
