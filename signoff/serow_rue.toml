@@ -93,3 +93,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+# The timer prices each SRAM from its pin toggles, 5.5 mW for all twelve in the
+# workload window, where the counted reads and writes at the Liberty energies
+# give 15.1 mW (make check-modes-power). The difference is added to every macro.
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.80
