@@ -408,6 +408,25 @@
         run_frame(20 + frame, words);
         wait_results();
       end
+
+      // A block of counts at bins N-9 to N-6 falls off across the wrap and stays above the
+      // threshold up to bin 1. Its only peak is at N-4, because bin 0 beats bin 1 but not
+      // bin N-1, and bin N-1 does not rise.
+      begin
+        bit [31:0] words[$];
+        step("Falling edge across the wrap");
+        cfg = new();
+        cfg.thresh = '{20, 512, 512};
+        cfg.min_score = 0;
+        configure(cfg);
+        for (int m = 0; m < MACROPIXELS; m += 2)
+          for (int bin = cfg.nbins[0] - 9; bin <= cfg.nbins[0] - 6; bin++)
+            for (int c = 0; c < 30; c++)
+              words.push_back(photon_event(m, 0, bin));
+        shuffle(words);
+        run_frame(27, words);
+        wait_results();
+      end
       check_status("wrap");
     endtask
 
@@ -507,6 +526,32 @@
           wait_results();
         end
       end
+
+      // Period-2 peaks in the first bins of a slot are found before the residues of their
+      // macropixel are stored and are retested later: two in lane 1, the second at an even
+      // position, and four in lane 0. A single tap with DELAY 0 keeps every peak on its own
+      // bin, and with TOL 0 the period-0 peak at 782 (784) matches only at 1,806 (1,808),
+      // bin 6 (8) of period 2.
+      step("Retest of early period-2 peaks");
+      cfg = new();
+      cfg.coef = '{1, 0, 0, 0, 0, 0, 0, 0};
+      cfg.delay = 0;
+      cfg.thresh = '{10, 10, 10};
+      cfg.tol = 0;
+      cfg.min_score = 0;
+      configure(cfg);
+      words.delete();
+      for (int m = 1; m < MACROPIXELS; m += 2)
+        for (int c = 0; c < 20; c++) begin
+          words.push_back(photon_event(m, 0, 782 + (m - 1)));
+          words.push_back(photon_event(m, 2, 2 + (m - 1)));
+          words.push_back(photon_event(m, 2, 6 + (m - 1)));
+          for (int bin = 1; bin < 8; bin += 2)
+            words.push_back(photon_event(m - 1, 2, bin));
+        end
+      shuffle(words);
+      run_frame(130, words);
+      wait_results();
       check_status("pairing");
     endtask
 
@@ -1054,7 +1099,7 @@
       bit [31:0] words[$];
       bit [31:0] value;
       longint requested;
-      watchdog_cycles = 120000;
+      watchdog_cycles = 170000;
       power_up();
       cfg = new();
       random_traffic(words, cfg, 8, 200);
@@ -1132,6 +1177,26 @@
       random_traffic(words, cfg, 8, 200);
       run_frame(6, words);
       wait_results();
+
+      // The second BIST must start as the first ends, ahead of the frame start that has
+      // waited at the port, or else after that frame, never inside it
+      step("Second BIST request while one runs, a frame start waiting at the port");
+      ring_write_reg(REG_CONTROL, 32'h2);
+      poll_state(1);
+      ring_write_reg(REG_CONTROL, 32'h2);
+      words.delete();
+      for (int h = 0; h < BANKS; h++)
+        plant(words, h, 100 + 50 * h, cfg, 1);
+      fork
+        run_frame(7, words);
+        begin
+          poll_state(1, 9000);
+          requested = core_cycle;
+          wait_bist_done(requested, "second of two BISTs");
+        end
+      join
+      wait_results();
+      check_status("second of two BISTs");
     endtask
 
     // ==========================================================================
