@@ -88,19 +88,34 @@ lists what is not reached and why.
 3. Mutants
 ==========
 
-The sign-off command's default draw catches 26 of 30 mutants over all modules (86.7%, bar 85%) and 15 of 20 in
-control logic (75%, bar 70%). A second draw (``--seed 2``) caught 24 of 30 and 18 of 20, which misses the first bar.
-It is listed here as a miss and was not replaced by a draw that passes. The survivors fall into four groups.
+The sign-off command's default draw catches 27 of 30 mutants over all modules (90%, bar 85%) and 16 of 20 in
+control logic (80%, bar 70%). A second draw (``--seed 2``) catches 25 of 30 (83.3%) and 18 of 20. It misses the
+first bar and is listed here as a miss; it was not replaced by a draw that passes. Three survivors of the first
+tests were killed by new cases: a falling edge across the wrap (``tail_peak``), early period-2 peaks retested at
+an even position (``pending_position``), and a second BIST request with a frame start waiting (``cfg_hold`` in the
+port block). Table 3 gives the survivors that remain, with the reason each is thought unreachable from the ports.
+None of these reasons is a proof.
 
-- The held period-1 entries and their retest in the peak picker (``pending``, ``retest_valid``, ``tail_peak``) and
-  the held matches of the pairing unit (``held_half``, ``held_request``). Tests of bins 0 and N-1, equal
-  neighbours across the wrap, TOL 0 and empty shared-slot lists did not kill them. Either the logic is redundant
-  with the in-lane retest, which recovers the same masks one slot later, or a port-level case is still missing.
-  This is open.
-- The BIST read path (``op_read``, ``bist_ren``): the kit's SRAM models have no faults, so a March test that reads
-  nothing still passes. A fault-injecting SRAM model would be needed.
-- Entry 7 of the egress FIFO: it only ever holds a frame's last word, and the next frame waits for an empty FIFO.
-- ``scan_addr_lane`` without reset: every use is behind a reset valid flag.
+.. table:: Table 3. Surviving mutants
+
+   ==============================  =================================================================================
+   Survivor                        Reason it changes no port
+   ==============================  =================================================================================
+   pairing ``held_request`` at 1   The extra retests only retest held entry 0, which is always stale and retested
+                                   anyway; with an empty period-1 list the store never steps, so none fires
+   pairing held owner and half     They act only on a list that closes with stale entries in lane 0, and lane 0
+                                   always retests its stale entries before the list closes
+   picker ``retest_valid``,        The extra request can only delay held retests owned by lane 1, which run while
+   lane 1                          lane 1 has a period-0 list open and makes no requests
+   picker ``peak_stale[2]`` at 1   Slot 3 then goes through the held path with the same mask; latency rises from 19
+                                   to 21 cycles, which the bound allows
+   BIST read enable and op_read    The kit's SRAM models have no faults, so a March test that reads nothing passes
+   egress entry 7 always written   Entry 7 is read only after a frame's last push, and the next frame pushes only
+                                   into an empty FIFO
+   ``scan_addr_lane``,             Unreset values reach the SRAM pins only in cycles without an access; a gated
+   ``wait_valid`` without reset    clock running in reset clears the queue flag, and the clear holds the macro
+   extra SRAM reads                The read register changes only in cycles in which nothing samples it
+   ==============================  =================================================================================
 
 4. Own checks
 =============
@@ -132,7 +147,17 @@ The mode powers are estimates. They use parasitics estimated from placement at t
 power is priced from counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.4 mW where
 the counted accesses give 15.1 mW.
 
-5. Not run
+5. Known misses
+===============
+
+A probe found one case in which the RTL breaks the interface specification, section 3.4. When the hold of a
+pending configuration load or BIST request rises at the edge that takes a frame start, ``ev_ready`` falls for one
+cycle inside the frame with no bank queue full. No event is lost, and the load or BIST waits for the frame's end as
+specified. It showed at a frame-start offset of 35 core cycles after an apply and 39 to 40 after a BIST request.
+No bench run lines the two up yet. The RTL is frozen, so the case stands in the open items as
+``ev_ready_hold_race``. The fix is for the ingress to ignore the hold while a frame is open.
+
+6. Not run
 ==========
 
 No ATPG or fault simulation was run, so the scan chains are shown to shift but their fault coverage is not known.
