@@ -100,7 +100,7 @@ report.
          bin counts, thresholds and hypothesis               reset reloads only when it is set
          counts replace the reset values, and the            (specification 9, 10).
          slice can drop every photon.
-   S3    The power of the IR check had no window.  High      Power is averaged over the sustained  workload,       open
+   S3    The power of the IR check had no window.  High      Power is averaged over the sustained  workload,       closed
          Over a whole workload run with its clear            part of the workload after the        sign-off power
          and scan, photons are taken in only                 counts are built up, with edges
          4,096 of 11,776 cycles, macro energy                printed by the run and the event

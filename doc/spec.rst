@@ -581,8 +581,10 @@ pins beside the read-modify-write logic in the channels.
 14.4 Peak load
 --------------
 
-The peak load is estimated at 60 mW, 50 mA a rail. The macros take 15.1 mW of it, one 49.6 pJ read and one 63.4 pJ
-write a cycle. The clear and the BIST work on two macros at a time, 126.9 pJ a cycle in the macros with the rest of
+The plan estimated the peak load at 60 mW, 50 mA a rail. Sign-off measures 26.5 mW in the workload window, of which
+the macros take 15.1 mW, one 49.6 pJ read and one 63.4 pJ write a cycle, so each rail carries 22 mA. At 1.25 times,
+33.1 mW, the worst rail drop of 2.03 mV becomes 2.5 mV (0.21%). These figures come from the whole sign-off run at
+commit 2dcf1c2 (Serow-RUE runs, record 05). The clear and the BIST work on two macros at a time, 126.9 pJ a cycle in the macros with the rest of
 the slice quiet. The peak load is therefore the largest that the slice draws. The power of a frame scan, a clear and
 a BIST run is measured with the same flow to confirm it.
 

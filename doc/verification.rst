@@ -47,7 +47,8 @@ what each one covers. Together they take about 0.9 million core cycles, or 15 to
    random        Random legal configurations and traffic over several frames
    ============  ==========================================================================  ===============
 
-Table 2 gives the figures that the runs print, from the sign-off command's run of the bench at commit ``93c0aea``.
+Table 2 gives the figures that the runs print, from the whole sign-off run at commit ``2dcf1c2`` (Serow-RUE runs,
+record 05).
 
 .. table:: Table 2. Bench figures
 
@@ -88,7 +89,7 @@ lists what is not reached and why.
 3. Mutants
 ==========
 
-The sign-off command's default draw catches 27 of 30 mutants over all modules (90%, bar 85%) and 16 of 20 in
+In the whole sign-off run at commit ``2dcf1c2``, the default draw catches 27 of 30 mutants over all modules (90%, bar 85%) and 16 of 20 in
 control logic (80%, bar 70%). A second draw (``--seed 2``) catches 25 of 30 (83.3%) and 18 of 20. It misses the
 first bar and is listed here as a miss; it was not replaced by a draw that passes. Three survivors of the first
 tests were killed by new cases: a falling edge across the wrap (``tail_peak``), early period-2 peaks retested at
@@ -121,7 +122,7 @@ None of these reasons is a proof.
 =============
 
 The checks of Table 4 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
-cases under ``tests/cases/``. Figures are from the layout of commit ``93c0aea``.
+cases under ``tests/cases/``. Figures are from the layout of the whole sign-off run at commit ``2dcf1c2``.
 
 .. table:: Table 4. Own checks
 
@@ -136,7 +137,7 @@ cases under ``tests/cases/``. Figures are from the layout of commit ``93c0aea``.
    check-floorplan      Placed design against utilization, halos, pin           55.1% (54% + 3 points), 8 chains of
                         sides, macro orientation and pairing, chains and        900 or 901
                         layers
-   check-clock-ir       Static drop at every clock-tree cell, from the sign-    See the README
+   check-clock-ir       Static drop at every clock-tree cell, from the sign-    1.53 mV (0.13%), worst of 1,948 cells
                         off command's per-pin voltages
    check-modes-power    Power of a frame scan, the clear after reset and a      Peak 22.4 mW; scan 86%, clear 90%,
                         BIST run against the peak load, from netlist            BIST 83% of it

@@ -1,0 +1,30 @@
+..
+   ===========================================================================
+   runs.rst
+   Table of the runs of serow_rue
+   ===========================================================================
+
+================
+Serow-RUE runs
+================
+
+Table 1 lists every run that decided something, with the stage it reached. Slack is in ns at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, hold the worst of both corners and modes. Overflow is the
+global router's count of tracks over the reduced capacity. DRC counts the router's markers and, where run, those
+of the kit's deck. Area is the standard-cell area without the macros. Each run has a record of its own in this
+folder.
+
+.. table:: Table 1. Runs
+
+   ===  =======  =====================  =======  ====  ======  ========  =========  ==========
+   Run  Commit   Stage reached          WNS      TNS   Hold    Overflow  DRC        Cell area
+   ===  =======  =====================  =======  ====  ======  ========  =========  ==========
+   01   ebbc6cb  Synthesis, LANES 1, 2  +0.11    0     n/a     n/a       n/a        0.640 mm2
+   02   e25ec09  Placement              +0.829   0     n/a     n/a       n/a        n/a
+   03   1db4de5  GDS, partial sign-off  +0.52    0     +0.105  846       0          0.829 mm2
+   04   a80e1f8  Whole sign-off, FAIL   +0.518   0     +0.105  846       0          0.829 mm2
+   05   2dcf1c2  Whole sign-off, PASS   +0.518   0     +0.105  846       0          0.829 mm2
+   ===  =======  =====================  =======  ====  ======  ========  =========  ==========
+
+The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
+command's. The cell area of run 03 is that of the routed block, with scan flops, clock tree and repair buffers.
