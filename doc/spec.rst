@@ -450,6 +450,9 @@ placement after scan insertion, is 54% and fixes the outline at RTL freeze. Tabl
 The 30.24 um margin leaves room for the die's core ring (two 10 um rings 2 um apart, 4 um clear on each side),
 rounded up to the Metal1 and Metal2 pitches. The core lies at (30.24, 30.24) to (2,657.28, 1,345.68) um.
 
+The die area is 3,697,813 um2. The specification bounds it between 3,660,000 and 3,735,000 um2 (about 1% either
+side), so the outline cannot move after RTL freeze without a change of that bound.
+
 The plan's estimate of 0.80 mm2 of cells gave a core of 3.55 mm2. Buffers added by the clock tree and repair
 raise the final utilization above 54%.
 
@@ -631,6 +634,11 @@ picker was planned at 6,750 cells and came to 7,930.
 ``LANES`` takes the value whose synthesized count comes nearest the requirement's 32,000 cells. ``LANES = 2`` gives
 38,094 cells, 6,094 above it, and ``LANES = 1`` gives 25,601, 6,399 below it, so ``LANES`` is 2. Neither is near
 32,000. No function was added or removed to move the count.
+
+The specification's cell limit is a ceiling of twice the planned count, 64,000 cells. The sign-off command takes
+its ``cells`` figure as the planned size and lets synthesis reach 1.5 times it, so the limit is written as
+``cells = 42667`` (64,000 / 1.5, rounded up). The synthesized count of 38,094 lies 19% above the plan and 40% under
+the ceiling.
 
 16.1 RTL freeze
 ---------------

@@ -1,7 +1,7 @@
 # Serow-RUE histogram and range-unwrapping slice: the specification's limits
 kind  = "block"
 kit   = "ihp-sg13g2"
-cells = 64000                       # ceiling: twice the planned 32,000 cells
+cells = 42667                       # at the size ratio of 1.5, a ceiling of 64,000: twice the planned 32,000 cells
 
 [limits]
 ir_drop_pct = 1.6                   # 2% at 1.25 times the peak-load power
@@ -86,3 +86,8 @@ min    = 500
 [[goal]]
 figure = "bench_max_latency_cycles"      # last histogram word read to result at the east edge
 max    = 21
+
+[[goal]]
+figure = "die_area_um2"                  # outline fixed at RTL freeze: 2,687.52 x 1,375.92 um at 54% utilization
+min    = 3660000
+max    = 3735000
