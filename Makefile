@@ -214,30 +214,33 @@ signoff: layout
 # ------------------------------------------------------------------------------
 #  Hand-off views
 # ------------------------------------------------------------------------------
-# Timing views and parasitics come from sign-off's extraction of each corner,
-# one corner a session; make signoff must have run on this layout.
+# Parasitics and activity are taken from the sign-off run of this layout, and
+# the timing views are written from sign-off's parasitics one corner a session.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SPEF_slow   := $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
-SPEF_fast   := $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
-handoff: $(BUILD_DIR)/final.gds
-	@for file in $(SPEF_slow) $(SPEF_fast); do \
-	    test -s $$file -a $$file -nt $(BUILD_DIR)/6_final.odb \
-	        || { echo "handoff: $$file is missing or older than the layout; run make signoff"; exit 1; }; \
-	done
+# The timing views are written from the functional SDC without its driving
+# cells: a driving cell on the clock port is counted into every arc, and the
+# die's own clock driver would be counted twice.
+VIEWS_SDC := $(BUILD_DIR)/views/$(DESIGN).func.views.sdc
+
+$(VIEWS_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@
+
+handoff: $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
+	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in slow fast; do \
-	    spef=$(SIGNOFF_OUT)/parasitics/$$(basename $$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef)); \
+	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
 	    INPUT_DB=$(BUILD_DIR)/6_final.odb CORNERS=$$corner CLOCK_TREE_BUILT=1 HANDOFF_DIR=$(HANDOFF_DIR) \
-	        SPEF_FILE=$$spef $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
+	        SPEF_FILE=$$spef SDC_FILE=$(VIEWS_SDC) $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
-	    cp $$spef $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef; \
+	    grep -h '^handoff:' $(LOG_DIR)/handoff_$$corner.log; \
 	done
-	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(DESIGN).v
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	$(PYTHON_EXE) scripts/handoff_files.py --design $(DESIGN) --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) \
+	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
 checks: check-scan check-xprop check-clock-ir ir-maps check-modes-power check-floorplan
 
