@@ -191,3 +191,61 @@ check-modes-power:
 	done
 
 .PHONY: check-clock-ir ir-maps ir-maps-doc check-modes-power
+
+# ------------------------------------------------------------------------------
+#  Hand-off views read back against the routed block
+# ------------------------------------------------------------------------------
+# The block's own port timing is taken once a corner from the routed database
+# with sign-off's parasitics. Each set of views is then timed alone in a top of
+# its own and compared with it, and its LEF with the final DEF. Every case under
+# tests/cases/ spoils a copy of the views and must be rejected.
+HANDOFF_CHECK_DIR := $(CHECK_DIR)/handoff
+HANDOFF_VIEWS     := $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib
+
+# $(call handoff_run,VIEWS_DIR,WORK_DIR)
+handoff_run = for corner in slow fast; do \
+                  rm -f $(2)/view_$$corner.txt; \
+                  VIEW_LEF=$(1)/$(DESIGN).lef VIEW_LIBERTY=$(1)/$(DESIGN)_$$corner.lib SDC_FILE=$(VIEWS_SDC) \
+                      FIGURES_FILE=$(2)/view_$$corner.txt openroad -no_init -no_splash -exit flow/handoff_timing.tcl \
+                      > $(2)/view_$$corner.log 2>&1; \
+              done; \
+              $(PYTHON_EXE) scripts/handoff_check.py --design $(DESIGN) --lef $(1)/$(DESIGN).lef --def $(BUILD_DIR)/final.def \
+                  --liberty slow=$(1)/$(DESIGN)_slow.lib --liberty fast=$(1)/$(DESIGN)_fast.lib \
+                  --block slow=$(HANDOFF_CHECK_DIR)/block_slow.txt --block fast=$(HANDOFF_CHECK_DIR)/block_fast.txt \
+                  --view slow=$(2)/view_slow.txt --view fast=$(2)/view_fast.txt > $(2)/check.log 2>&1 \
+              && grep -q '^check_handoff: PASS' $(2)/check.log
+
+check-handoff:
+	@$(call need,check_handoff,$(FINAL_DB) $(BUILD_DIR)/final.def $(VIEWS_SDC) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)))
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@for corner in slow fast; do \
+	    rm -f $(HANDOFF_CHECK_DIR)/block_$$corner.txt; \
+	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
+	    INPUT_DB=$(FINAL_DB) CORNERS=$$corner CLOCK_TREE_BUILT=1 SDC_FILE=$(VIEWS_SDC) SPEF_FILE=$$spef \
+	        FIGURES_FILE=$(HANDOFF_CHECK_DIR)/block_$$corner.txt $(PNR_RUN) flow/handoff_timing.tcl \
+	        > $(HANDOFF_CHECK_DIR)/block_$$corner.log 2>&1 \
+	        || { $(call show_failure,handoff_timing,$(HANDOFF_CHECK_DIR)/block_$$corner.log); \
+	             echo "check_handoff: FAIL the block's $$corner timing did not run"; exit 1; }; \
+	done
+	@if $(call handoff_run,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)); then \
+	    grep -h '^check_handoff: ' $(HANDOFF_CHECK_DIR)/check.log; \
+	else \
+	    $(call show_failure,check_handoff,$(HANDOFF_CHECK_DIR)/check.log); exit 1; \
+	fi
+	@for case in tests/cases/handoff_*.sh; do \
+	    name=$$(basename $$case .sh); \
+	    work=$(HANDOFF_CHECK_DIR)/$$name; \
+	    rm -rf $$work && mkdir -p $$work && cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $$work/; \
+	    (cd $$work && sh $(CURDIR)/$$case) || { echo "check_handoff: $$name did not apply"; exit 1; }; \
+	    same=0; \
+	    for view in $(HANDOFF_VIEWS); do cmp -s $(HANDOFF_DIR)/$$view $$work/$$view && same=$$((same + 1)); done; \
+	    if [ $$same -eq $(words $(HANDOFF_VIEWS)) ]; then echo "check_handoff: $$name changes nothing"; exit 1; fi; \
+	    if $(call handoff_run,$$work,$$work); then \
+	        echo "check_handoff: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_handoff: FAIL' $$work/check.log \
+	        || { echo "check_handoff: $$name did not run"; tail -5 $$work/check.log; exit 1; }; \
+	    echo "check_handoff: $$name rejected: $$(grep -m1 '^check_handoff: FAIL' $$work/check.log | sed 's/^check_handoff: FAIL //')"; \
+	done
+
+.PHONY: check-handoff
