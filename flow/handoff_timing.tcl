@@ -152,7 +152,7 @@ if {$session eq "view"} {
     set mean  [expr {[tcl::mathop::+ {*}[lmap {register arrival} $arrivals {expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}}]] / [dict size $arrivals]}]
     puts $figures "latency $clock min [format %.5f $early]"
     puts $figures "latency $clock max [format %.5f $late]"
-    puts $figures "note $clock registers [dict size $arrivals] mean [format %.5f $mean]"
+    puts $figures [format "note %s registers %d min %.5f mean %.5f max %.5f" $clock [dict size $arrivals] $early $mean $late]
 
     dict for {group registers} $port_registers {
       set times {}
@@ -163,8 +163,9 @@ if {$session eq "view"} {
         }
       }
       if {[llength $times]} {
-        puts $figures [format "note %s %s_registers %d min %.5f max %.5f" $clock $group [llength $times] \
-          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        puts $figures [format "note %s %s_registers %d min %.5f mean %.5f max %.5f" $clock $group [llength $times] \
+          [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+          [tcl::mathfunc::max {*}$times]]
       }
     }
   }
