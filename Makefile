@@ -165,6 +165,15 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 
 gds: $(BUILD_DIR)/final.gds
 
+# ------------------------------------------------------------------------------
+#  Generated documents
+# ------------------------------------------------------------------------------
+# Tables and pictures in doc/ that are made from a build and committed with it
+pin-table:
+	@$(call need,pin_table,$(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).lef)
+	$(PYTHON_EXE) scripts/pin_table.py --def $(BUILD_DIR)/final.def --lef $(HANDOFF_DIR)/$(DESIGN).lef \
+	    --output doc/pins.rst
+
 layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/5_1_grt_congestion.png
 
 # ------------------------------------------------------------------------------
@@ -251,4 +260,4 @@ ci:
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place cts grt route eco gds layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan place cts grt route eco gds pin-table layout ci-flow check-floorplan signoff checks handoff ci

@@ -13,32 +13,42 @@ Serow-RUE integration notes
 
 Serow-RUE (level ``serow_rue``) is one histogram and range-unwrapping slice of the SPAD lidar receiver, and the
 die holds sixteen of them, one per four macropixels of the 64-macropixel column. It is a flat hard block in IHP
-SG13G2 with twelve SRAMs inside. Its outline is 2:1, long axis west to east, and is fixed at RTL freeze by the
-formula of the Serow-RUE specification, section 13.1. Ports, fields and registers are given in the Serow-RUE
-interface. These notes give what the die must provide around each slice.
+SG13G2 with twelve SRAMs inside. Ports, fields and registers are given in the Serow-RUE interface, and the
+floorplan in the Serow-RUE specification, section 13. These notes give what the die must provide around each slice.
+
+The outline is 2,687.52 x 1,375.92 um, long axis west to east, and is fixed at RTL freeze. The core with its rows
+and macros lies 30.24 um inside each edge, at (30.24, 30.24) to (2,657.28, 1,345.68) um, and the margin around it
+is left for the die's core ring (section 7).
+
+Figures in these notes come from the whole sign-off run at commit ``2dcf1c2`` (Serow-RUE runs, record 05) and from
+the read-back of the hand-off views of that layout (section 10).
 
 2. Ports and edges
 ==================
 
-Every data port is registered inside the block. Table 1 gives where each group of ports lies.
+Every data port is registered inside the block. Table 1 gives where each group of ports lies. The place, layer and
+size of every pin are listed in Appendix A, which is generated from the final DEF.
 
 .. table:: Table 1. Port placement
 
    ==============================================  ======  =========  ============================================
    Ports                                           Edge    Layer      Position and neighbour
    ==============================================  ======  =========  ============================================
-   ev_valid, ev_data[31:0], ev_ready               West    Metal3     Height of channel B, facing the TDC arbiter
-   res_valid, res_data[63:0], res_ready            East    Metal3     Height of channel B, facing the packer
-   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     Towards the ring neighbours
-   test_clk, test_mode, scan_en, scan_in[7:0],     North   Metal2     Towards the test controller
+   ev_valid, ev_data[31:0], ev_ready               West    Metal3     y 602.70 to 770.70, channel B, facing the
+                                                                      TDC arbiter
+   res_valid, res_data[63:0], res_ready            East    Metal3     y 602.70 to 770.70, channel B, facing the
+                                                                      packer
+   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,391.52 to 1,537.44, towards the ring
+                                                                      neighbours
+   test_clk, test_mode, scan_en, scan_in[7:0],     North   Metal2     x 887.52 to 1,800.48, over the spine
    scan_out[7:0]
-   core_clk, core_rst_n                            South   Metal2     Centre
-   VDD, VSS taps                                   North,  TopMetal2  Section 6
+   core_clk, core_rst_n                            South   Metal2     x 1,361.76 and 1,363.68, centre
+   VDD, VSS taps                                   North,  TopMetal2  Section 7
                                                    south
    ==============================================  ======  =========  ============================================
 
-Signals inside the block use Metal1 to Metal5 and its grid uses Metal5 to TopMetal2, so die wires must go
-around it.
+The bits of a bus are not in order along the edge, since the pin placer sets each bit next to its register.
+Signal pins are 0.20 um wide and reach 0.72 um into the block from its edge.
 
 3. Clocks
 =========
@@ -57,12 +67,63 @@ The die must provide three clocks, each running freely, during reset too.
 
 The event and result ports are timed against ``core_clk``, which is a divided clock. The die must bring the
 divider's output itself to the ``core_clk`` pin, not the 400 MHz reference, and clock the TDC arbiter and the
-packer from the same divider output, so that each port sees the phase of the clock that times it. The budgets at
-the ports (2.7 ns west, 3.4 ns east, 16 ns ring) count from the mean clock arrival at the block's port registers.
-The insertion delay to those registers is in the block's Liberty views, and the die's clock tree must balance the
-arbiter's and the packer's registers against it.
+packer from the same divider output, so that each port sees the phase of the clock that times it.
 
-4. Resets
+Table 3 gives the insertion delay of the block's clock trees from the clock pin to the registers' clock pins, as
+plain cell and wire delays without the 5% derates, which the die's timing adds. The SRAM clock pins are left out,
+since they run 0.7 ns ahead of the registers by design (Serow-RUE specification, section 8). West port registers
+are those that capture the event inputs, and east port registers those that drive the result outputs.
+
+.. table:: Table 3. Clock insertion delay in ns
+
+   ==========  ======  =======================  =======================  =======================
+   Clock       Corner  All registers            West port registers      East port registers
+                       min, mean, max           min, mean, max           min, mean, max
+   ==========  ======  =======================  =======================  =======================
+   core_clk    slow    1.170, 1.852, 2.091      1.748, 1.824, 2.050      1.756, 1.791, 1.897
+   core_clk    fast    0.520, 0.808, 0.963      0.756, 0.789, 0.935      0.770, 0.783, 0.821
+   ring_clk    slow    1.185, 1.249, 1.287
+   ring_clk    fast    0.497, 0.537, 0.556
+   ==========  ======  =======================  =======================  =======================
+
+The spread over all ``core_clk`` registers (0.92 ns at slow) is larger than the skew between registers that
+exchange data, which sign-off reports as 0.416 ns at slow, with the registers on port paths within 0.198 ns of the
+mean. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's output
+registers and the packer's input registers at the mean insertion delay of all ``core_clk`` registers (1.85 ns at
+slow, 0.81 ns at fast), counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves
+time between the block's side and the die's side of the west and east budgets of section 4. The Liberty views carry
+the same delays as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+
+4. Port budgets
+===============
+
+The budgets count from the mean clock arrival at the block's registers (Table 3), with 0.25 ns of setup and
+0.05 ns of hold uncertainty. An input budget is the time after that clock edge in which the die must bring a new
+value to the pin, and an output budget is the time before the next edge that the die's capture needs after the
+pin. Table 4 gives them with the edge that each assumes and the block's own worst figures, which its views
+reproduce (section 10). The setup and hold of an input count from the clock edge at the clock pin, and an output's
+delay from that edge to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them
+include the 5% derates of sign-off.
+
+.. table:: Table 4. Port budgets and the block's figures in ns
+
+   ===================  =====  ======  ==============  =========================  =========================
+   Ports                Edge   Budget  Neighbour       Block at slow              Block at fast
+   ===================  =====  ======  ==============  =========================  =========================
+   ev_valid, ev_data    West   2.7     TDC arbiter     setup 1.269, hold 1.139    setup 0.327, hold 0.532
+   ev_ready             West   2.7     TDC arbiter     delay 3.241 to 3.756       delay 1.264 to 1.454
+   res_ready            East   3.4     Packer          setup 0.903, hold 0.874    setup 0.293, hold 0.398
+   res_valid, res_data  East   3.4     Packer          delay 2.327 to 3.140       delay 0.997 to 1.284
+   ring_in_*            North  16      Previous slice  setup 4.543, hold 0.564    setup 1.665, hold 0.261
+   ring_out_*           North  16      Next slice      delay 2.079 to 2.524       delay 0.876 to 1.041
+   ===================  =====  ======  ==============  =========================  =========================
+
+The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B.
+The arbiter sits close to the block and the packer further away, which its larger budget allows for. The reserved
+result bits ``res_data[41:39]`` are tied low and have no arc. The scan ports, the resets and ``test_mode`` are not
+timed in the functional mode, where the SDC bounds them instead.
+
+5. Resets
 =========
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a synchronizer on its own clock, so
@@ -78,7 +139,7 @@ After the core reset is released the slice clears its histograms for 1,536 cycle
 The arbiter needs no other wait, because it only sends on ``ev_ready``. STATE bit 3, read over the ring, shows when
 the core is ready. A reset of one domain alone leaves the other running (Serow-RUE interface, Table 8).
 
-5. Ring chaining
+6. Ring chaining
 ================
 
 The sixteen slices form one ring. ``ring_out_*`` of each slice drives ``ring_in_*`` of the next, the ring
@@ -92,33 +153,56 @@ interface, section 6).
 
 The ring ports are registered at both ends, so the link between neighbours is a register-to-register path in
 ``ring_clk``. The die must time each link with both slices' Liberty views, including the hold check across the
-``ring_clk`` skew between neighbours.
+``ring_clk`` skew between neighbours. With the arcs of Table 4 a link leaves about 33 ns of the 40 ns period at
+slow, so the ring pins of neighbouring slices may be far apart.
 
-6. Supply taps
-==============
+7. Supply taps and core ring
+============================
 
-Each rail is fed at five taps on TopMetal2, which are the block's only supply pins. A tap is a 20 um pin, with VDD
-and VSS side by side. Table 3 gives their positions along the block's width W.
+Each rail is fed at five taps on TopMetal2, which are the block's only supply pins. A tap is 20 um wide and
+reaches 40.24 um from the die edge, through the margin and 10 um into the core, where it joins the block's own
+grid. Table 5 gives the centres of the taps.
 
-.. table:: Table 3. Supply taps
+.. table:: Table 5. Supply taps
 
-   ======  =======================  ======================
-   Edge    Positions of the taps    Taps per rail
-   ======  =======================  ======================
-   North   W/6, W/2, 5W/6           3
-   South   W/4, 3W/4                2
-   ======  =======================  ======================
+   ======  =====  ===========================  ============
+   Edge    Rail   Centre x (um)                Centre y (um)
+   ======  =====  ===========================  ============
+   North   VDD    465.24, 1,365.24, 2,265.24   1,355.80
+   North   VSS    435.24, 1,335.24, 2,235.24   1,355.80
+   South   VDD    645.24, 2,025.24             20.12
+   South   VSS    675.24, 1,995.24             20.12
+   ======  =====  ===========================  ============
 
-The die's core ring must reach all ten taps on TopMetal2. The peak load of one slice is estimated at 60 mW, 50 mA a
-rail or about 10 mA a tap, and 800 mA a rail for the sixteen slices. These figures will be replaced by the signed-off
-power.
+The die's core ring around each slice runs in the 30.24 um margin, two rings of 10 um, 2 um apart. Its north and
+south sides must be drawn on TopMetal1, under the taps, because a TopMetal2 ring along those edges would cross the
+VDD and VSS taps of each pair and short them. Each tap joins the ring of its own rail by a TopVia2 array where the
+two overlap, 20 x 10 um. The east and west sides may use TopMetal1 or TopMetal2. In the margin the block draws
+nothing on TopMetal1 and TopMetal2 but the taps. Its own straps reach 2.96 um past the core on the east side on
+both layers, and 0.63 um past it on the north and south sides on TopMetal1, so the ring must keep the layer's
+spacing (1.64 um on TopMetal1, 2.0 um on TopMetal2) from the obstructions of Table A5. On the east side the ring
+therefore starts at x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 25.28 um for its
+22 um.
 
-The drops of the two levels add. The block holds its own drop, measured from its taps at 1.2 V, within 2% per
-rail and 1.5% at each clock-tree buffer at 1.25 times its peak load (Serow-RUE specification, section 14.2). The
-drop of the die from its supply to the taps is the die's share, and the die must keep that share within what is
-left of the chip's total budget after the block's.
+The peak load of one slice is 26.46 mW (sign-off power of the workload window), 22.1 mA a rail, and 27.6 mA a rail
+at 1.25 times that load, about 5.5 mA a tap. The sixteen slices draw 441 mA a rail at 1.25 times their peak load. At
+TopMetal2's 16 mA/um a tap can carry 320 mA.
 
-7. Scan
+The drops of the two levels add. The block's own drop, measured from its taps held at 1.2 V in the whole sign-off
+run, is 1.51 mV (0.13%) on VDD and 2.03 mV (0.17%) on VSS at the peak load. At 1.25 times the peak load it is
+1.89 mV (0.16%) on VDD and 2.54 mV (0.21%) on VSS, against the specification's 2% (24 mV). The block thus takes
+0.21% of a rail, and the die's drop from its supply to the taps may use what the chip's total budget leaves after
+that. The worst point of VSS is the event input buffers at the west edge, the farthest from the taps (Serow-RUE
+runs, record 05).
+
+8. Blockages
+============
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 and TopMetal2 over the block's grid
+only (Table A5). Die wires must therefore go around the block on every layer. Only the core ring may enter the
+margin on the top metals, and the die's signals reach the pins from outside the outline.
+
+9. Scan
 =======
 
 Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and of about equal
@@ -127,25 +211,51 @@ mode. With ``test_mode`` high both clock trees of the slice run from ``test_clk`
 die may join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST,
 which is started over the ring (Serow-RUE interface, section 6.4).
 
-8. Hand-off views
-=================
+10. Hand-off views
+==================
 
-Table 4 lists the views handed to the die.
+``make handoff`` writes the views into ``build/serow_rue/handoff`` from the routed database and from the sign-off
+run of the same layout, which it checks by the layout's hash in the run's report. It lists each file with its
+source and the commit in ``MANIFEST.txt``. ``make check-handoff`` then reads the views back: it times the block's
+ports and clock trees at each corner from the routed database with sign-off's parasitics, times the views placed
+alone in a top under the same constraints, and compares the LEF with the final DEF. Table 6 lists the views and
+what the read-back found at commit ``2dcf1c2``.
 
-.. table:: Table 4. Hand-off views
+.. table:: Table 6. Hand-off views
 
-   ======================  ==================================================================================
-   View                    Content
-   ======================  ==================================================================================
-   GDS                     Layout of the block
-   LEF                     Abstract with the signal pins, the ten supply taps and the obstructions
-   Liberty                 Timing of the ports at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-                           (1.32 V, -40 C) corners, written without a driving cell on the clock ports so
-                           that the die's clock drivers are counted once
-   Netlist                 Verilog of the routed block, with the scan chains stitched
-   SPEF                    Extracted parasitics for each corner
-   SDC                     Constraints of the modes ``func`` and ``shift``
-   Peak-load activity      Activity of the ``workload`` testbench run over its power window
-   IR maps                 Static drop per rail at the peak load, with a record of each hot spot found and how
-                           it was cleared
-   ======================  ==================================================================================
+   ======================  ===========================================  ==========================================
+   View                    Content                                      Read back
+   ======================  ===========================================  ==========================================
+   serow_rue.gds           Layout of the block                          The file that sign-off's DRC and LVS read,
+                                                                        by its hash
+   serow_rue.v             Routed netlist, scan chains stitched         Written with the DEF that sign-off proved
+                                                                        equal to the synthesized netlist
+   serow_rue.lef           Abstract with the signal pins, the ten       Outline and all 153 pin shapes equal to
+                           taps and the obstructions of Table A5        the DEF, every DEF shape inside an
+                                                                        obstruction or a pin
+   serow_rue_slow.lib      Timing at 1.08 V, 125 C, from a session of   176 setup and hold arcs within 0.5 ps, 292
+                           this corner alone                            output arcs within 2.4 ps, clock tree
+                                                                        paths equal
+   serow_rue_fast.lib      Timing at 1.32 V, -40 C, from a session of   Setup and hold within 1.4 ps, outputs
+                           this corner alone                            within 1.1 ps, clock tree paths equal,
+                                                                        faster than slow at every output
+   serow_rue_slow.spef,    Sign-off's extraction of each corner         Read by the block's timing above
+   serow_rue_fast.spef
+   serow_rue.func.sdc,     Constraints of the modes ``func`` and        As signed off; both source the sign-off
+   serow_rue.shift.sdc     ``shift``                                    installation's ``sdc.tcl``
+   serow_rue.activity.tcl  Activity of the ``workload`` testbench run   The window that sign-off's power check
+                           on the routed netlist, from 177,747 to       read
+                           213,740 ns, in the format of sign-off's
+                           power check
+   ir_VDD.png, ir_VSS.png  Static drop of each rail at the peak load    Hot spots in Serow-RUE runs, record 05
+   ======================  ===========================================  ==========================================
+
+The Liberty views are written from the functional SDC without its ``set_driving_cell`` lines, so that the die's
+own clock drivers are counted once. Their delay arcs and clock tree paths are plain delays, to which the die's
+timing applies its own derates, while their setup and hold arcs already include the block's 5%. The views have no
+typical corner.
+
+Appendix A. Pins and obstructions
+=================================
+
+.. include:: pins.rst
