@@ -174,6 +174,11 @@ pin-table:
 	$(PYTHON_EXE) scripts/pin_table.py --def $(BUILD_DIR)/final.def --lef $(HANDOFF_DIR)/$(DESIGN).lef \
 	    --output doc/pins.rst
 
+floorplan-picture:
+	@$(call need,floorplan_picture,$(BUILD_DIR)/3_place.def)
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(BUILD_DIR)/3_place.def $(addprefix --lef ,$(GDS_LEFS)) \
+	    --output doc/figures/floorplan.png
+
 layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/5_1_grt_congestion.png
 
 # ------------------------------------------------------------------------------
@@ -260,4 +265,4 @@ ci:
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place cts grt route eco gds pin-table layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan place cts grt route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci

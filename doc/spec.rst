@@ -514,6 +514,25 @@ At the Metal3 pitch of 0.42 um the 66 east pins need 28 um at the least and fit 
 Signal routing uses Metal1 to Metal5. The supply grid uses Metal1 rails, Metal5, TopMetal1 and TopMetal2. The macro
 strips block Metal1 to Metal4.
 
+13.5 Placed block
+-----------------
+
+Figure 1 shows the block after placement. Each bank's logic lies in its channel under the macro pins, and the
+egress sits in the east zone at channel B. The spine holds the lanes in its north half and the pairing unit in its
+south half, with the pickers between them and the ring node and configuration below the ring pins. The ingress,
+which the plan puts in the west zone, was placed in the spine at the height of channel B, so the event inputs run
+from their pin buffers at the west edge across channel B of the west column to the port registers, 1,000 to 1,700
+um away. Some logic of the banks and of the read path spreads from channels A and B of the west column into the
+spine.
+
+.. figure:: figures/floorplan.png
+   :width: 100%
+
+   Figure 1. The placed block of the build at commit ``2dcf1c2`` (Serow-RUE runs, record 05), drawn by
+   ``make floorplan-picture``. Cells are coloured by unit from their instance names. Each SRAM carries its bank
+   number and orientation, and a red line marks its pin edge. A to C name the channels of each column, and the
+   ticks and boxes on the edges are the pin groups and the supply taps.
+
 14. Power grid and IR drop
 ==========================
 
