@@ -2,10 +2,6 @@
 #  handoff_timing.tcl          Port timing of the block or its view
 # ==============================================================================
 
-# The same figures are taken from the routed block with its parasitics and from
-# its hand-off view placed alone in a top, one corner a session, so that the
-# two can be compared line by line.
-
 set inputs  {ev_valid ev_data[*] res_ready ring_in_*}
 set outputs {ev_ready res_valid res_data[*] ring_out_*}
 set clocks  {core_clk ring_clk}
