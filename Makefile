@@ -165,6 +165,8 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/picture.tcl
 
 gds: $(BUILD_DIR)/final.gds
 
+layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/5_1_grt_congestion.png
+
 # ------------------------------------------------------------------------------
 #  Generated documents
 # ------------------------------------------------------------------------------
@@ -178,8 +180,6 @@ floorplan-picture:
 	@$(call need,floorplan_picture,$(BUILD_DIR)/3_place.def)
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(BUILD_DIR)/3_place.def $(addprefix --lef ,$(GDS_LEFS)) \
 	    --output doc/figures/floorplan.png
-
-layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/5_1_grt_congestion.png
 
 # ------------------------------------------------------------------------------
 #  Checks
