@@ -67,7 +67,8 @@
       "+test=ring",
       "+test=resets",
       "+test=bist",
-      "+test=random"
+      "+test=random",
+      "+test=ready_race"
     ]
   },
   "spec": "doc/spec.rst",

@@ -96,6 +96,7 @@ module serow_tb;
   // bench never races the design in either simulator or on a netlist.
   longint core_cycle = 0;
   longint ring_cycle = 0;
+  real    core_sample_ns = 0.0;
   event   core_sample;
 
   initial begin
@@ -103,6 +104,7 @@ module serow_tb;
     forever begin
       #(core_period / 2.0 - 0.25);
       core_cycle++;
+      core_sample_ns = $realtime;
       sample_core();
       -> core_sample;
       #0.25 core_clk = 1'b1;
@@ -186,6 +188,7 @@ module serow_tb;
   int           max_latency      = -1;
   longint       ready_from       = 1 << 40;
   longint       last_start       = -1;
+  longint       last_end         = -1;
   longint       ready_deadline   = 1 << 40;
   bit           ready_seen       = 1;
   bit           bist_active      = 0;
@@ -285,6 +288,7 @@ module serow_tb;
         slice.working = widest(open_check.configs);
     end
     if (outcome == TAKE_CLOSED) begin
+      last_end = core_cycle;
       open_check.frame  = closed;
       open_check.closed = core_cycle;
       slice.working = possible[0];
@@ -637,6 +641,9 @@ module serow_tb;
   bit [7:0]    expect_data  = 0;
   bit          expect_data_known = 0;
 
+  // Core cycle at which the last CONTROL write was taken
+  longint      control_written = -1;
+
   // Packets seen on ring_out
   bit [7:0]    out_bytes[$];
   bit [47:0]   returned[$];
@@ -678,6 +685,7 @@ module serow_tb;
     if (serow_config::writable(address))
       master.write(address, data);
     if (address == REG_CONTROL) begin
+      control_written = core_cycle;
       if (data[0])
         ring_apply();
       if (data[1])
@@ -1041,11 +1049,16 @@ module serow_tb;
       end
     endtask
 
-    // Writes the registers that differ, applies and waits for the core to load
-    task automatic configure(serow_config target, bit wait_load = 1);
+    // Writes the registers that differ from the master copy
+    task automatic write_master(serow_config target);
       for (int address = 0; address < 16; address++)
         if (serow_config::writable(8'(address)) && master.read(8'(address)) != target.read(8'(address)))
           ring_write_reg(8'(address), target.read(8'(address)));
+    endtask
+
+    // Writes the registers that differ, applies and waits for the core to load
+    task automatic configure(serow_config target, bit wait_load = 1);
+      write_master(target);
       ring_write_reg(REG_CONTROL, 32'h1);
       if (wait_load)
         poll_state(0);

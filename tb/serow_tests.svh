@@ -1233,6 +1233,264 @@
       check_status("random");
     endtask
 
+    // ==========================================================================
+    // ready_race: frame starts on every edge at which the event port can close
+    // ==========================================================================
+
+    // One small pulse per histogram, spread over the banks so that no queue fills
+    // and any fall of ev_ready inside the frame is an error
+    function automatic void race_traffic(ref bit [31:0] words[$], input serow_config cfg, input int number,
+                                         input int shape_kind);
+      words.delete();
+      for (int m = 0; m < MACROPIXELS; m++)
+        for (int p = 0; p < PERIODS; p++)
+          plant(words, 3 * m + p, (1500 * m + 200 + 37 * (number % 40)) % cfg.nbins[p], cfg, 1, shape_kind);
+      interleave(words);
+    endfunction
+
+    // Core sample count at a later time; core and ring samples never coincide
+    function automatic longint core_cycle_at(real time_ns);
+      return core_cycle + longint'($floor((time_ns - core_sample_ns) / core_period));
+    endfunction
+
+    // Ring cycles to wait, at least the given core cycles, so that a packet
+    // started then has its byte 5 taken in the given ring phase
+    function automatic int ring_lead(int phase, longint core_cycles);
+      int lead;
+      lead = int'($ceil(real'(core_cycles) * core_period / RING_PERIOD));
+      while ((ring_cycle + lead + 6) % 3 != phase)
+        lead++;
+      return lead;
+    endfunction
+
+    // CONTROL write whose byte 5 is taken at core cycle W in the given ring
+    // phase, and a frame start offered first at W + offset
+    task automatic race_frame(bit [31:0] control, int offset, int phase, int number, bit [31:0] words[$],
+                              input int gap_percent = 0, input int gap_max = 0);
+      int lead;
+      longint written;
+      ring_align();
+      lead = ring_lead(phase, (offset < 0) ? 2 - offset : 0);
+      written = core_cycle_at(ring_edge_ns + (lead + 6) * RING_PERIOD - 1.0);
+      fork
+        begin
+          ring_step(lead);
+          ring_write_reg(REG_CONTROL, control);
+        end
+        begin
+          core_align();
+          core_step(int'(written + offset - 1 - core_cycle));
+          run_frame(number, words, gap_percent, gap_max);
+        end
+      join
+      if (control_written != written)
+        fail($sformatf("bench: CONTROL write taken at cycle %0d, planned for %0d", control_written, written));
+    endtask
+
+    function automatic void note_miss(ref string misses, input string name, input int errors_before,
+                                      input int offset, input int phase);
+      if (errors > errors_before)
+        misses = {misses, $sformatf(" %s %0d/%0d", name, offset, phase)};
+    endfunction
+
+    task automatic test_ready_race();
+      serow_config cfg;
+      serow_config other;
+      serow_config swap;
+      bit [31:0]   words[$];
+      bit [31:0]   value;
+      longint      clear_span;
+      longint      reopen_span;
+      longint      started;
+      int          number;
+      int          errors_before;
+      int          bist_offsets[5];
+      int          bist_phases[5];
+      bit          leader;
+      string       misses;
+      watchdog_cycles = 450000;
+      power_up();
+      clear_span = core_first_ready - core_release_effect;
+      number = 300;
+      cfg = defaults.clone();
+
+      // Clear after a core reset: frame start one cycle before the first rise of
+      // ev_ready, with it and one cycle after
+      for (int offset = -1; offset <= 1; offset++) begin
+        longint rise;
+        step($sformatf("Clear after a core reset, frame start offered %0d cycles from the first rise", offset));
+        race_traffic(words, cfg, number, 0);
+        errors_before = errors;
+        core_reset(4);
+        rise = core_release_effect + clear_span;
+        core_step(int'(rise + offset - 1 - core_cycle));
+        run_frame(number, words);
+        if (last_start != ((rise + offset > core_first_ready) ? rise + offset : core_first_ready))
+          fail($sformatf("frame start offered at %0d taken at %0d, ev_ready first high at %0d", rise + offset,
+                         last_start, core_first_ready));
+        wait_results();
+        note_miss(misses, "clear", errors_before, offset, 0);
+        number++;
+      end
+
+      // Two configurations whose ranges differ for every return
+      cfg.thresh = '{100, 100, 100};
+      configure(cfg);
+      other = cfg.clone();
+      other.delay = 6;
+
+      // Apply between frames
+      for (int offset = -2; offset <= 11; offset++) begin
+        int phase;
+        phase = (offset + 3) % 3;
+        step($sformatf("Apply, frame start offered %0d cycles after the write, ring phase %0d", offset, phase));
+        write_master(other);
+        race_traffic(words, other, number, 2);
+        errors_before = errors;
+        race_frame(32'h1, offset, phase, number, words);
+        wait_results();
+        poll_state(0);
+        note_miss(misses, "apply", errors_before, offset, phase);
+        number++;
+        swap  = cfg;
+        cfg   = other;
+        other = swap;
+      end
+
+      // BIST request between frames. Its window is one cycle later in ring phase
+      // 2 than in phases 0 and 1, so the offsets are paired with phases to place
+      // starts inside both windows and clear of them on either side.
+      bist_offsets = '{7, 8, 9, 10, 11};
+      bist_phases  = '{0, 1, 0, 2, 2};
+      foreach (bist_offsets[k]) begin
+        step($sformatf("BIST request, frame start offered %0d cycles after the write, ring phase %0d",
+                       bist_offsets[k], bist_phases[k]));
+        race_traffic(words, cfg, number, 2);
+        errors_before = errors;
+        race_frame(32'h2, bist_offsets[k], bist_phases[k], number, words);
+        wait_results();
+        started = core_cycle;
+        poll_state(1, 9000);
+        wait_bist_done(started, "BIST request against a frame start");
+        note_miss(misses, "BIST", errors_before, bist_offsets[k], bist_phases[k]);
+        number++;
+      end
+
+      // Port reopening after a frame's results with nothing pending: the next
+      // frame start waits for it, comes with it and one cycle after it
+      race_traffic(words, cfg, number, 2);
+      run_frame(number, words);
+      number++;
+      while (ev_ready !== 1'b1)
+        core_step();
+      reopen_span = core_cycle + 1 - last_end;
+      step($sformatf("Port reopened %0d cycles after the frame end", reopen_span));
+      for (int offset = -1; offset <= 1; offset++) begin
+        longint reopen;
+        step($sformatf("Frame start offered %0d cycles from the reopening", offset));
+        reopen = last_end + reopen_span;
+        race_traffic(words, cfg, number, 2);
+        errors_before = errors;
+        core_step(int'(reopen + offset - 1 - core_cycle));
+        run_frame(number, words);
+        if (last_start != ((offset > 0) ? reopen + offset : reopen))
+          fail($sformatf("frame start offered at %0d taken at %0d, port open from %0d", reopen + offset,
+                         last_start, reopen));
+        note_miss(misses, "reopen", errors_before, offset, 0);
+        number++;
+      end
+
+      // Apply written during the scan, the next frame start waiting
+      step("Apply written during the scan, frame start waiting");
+      write_master(other);
+      ring_write_reg(REG_CONTROL, 32'h1);
+      race_traffic(words, other, number, 2);
+      run_frame(number, words);
+      number++;
+      wait_results();
+      poll_state(0);
+      swap  = cfg;
+      cfg   = other;
+      other = swap;
+
+      // Apply due as the port reopens, the next frame start waiting. A frame
+      // that starts ahead of the load holds it until its own end, so a new
+      // leading frame follows. Frame ends are taken from the monitor, because
+      // send can record a transfer one cycle early after a wait on the clock.
+      leader = 0;
+      for (int offset = 3; offset <= 7; offset++) begin
+        int     phase;
+        int     lead;
+        longint written;
+        longint planned_end;
+        phase = offset % 3;
+        if (!leader) begin
+          race_traffic(words, cfg, number, 2);
+          start_frame(number);
+          send_all(words);
+          number++;
+          leader = 1;
+        end
+        step($sformatf("Apply written %0d cycles before the port reopens, ring phase %0d", offset, phase));
+        write_master(other);
+        race_traffic(words, other, number, 2);
+        errors_before = errors;
+        ring_align();
+        lead = ring_lead(phase, reopen_span + 40);
+        written = core_cycle_at(ring_edge_ns + (lead + 6) * RING_PERIOD - 1.0);
+        planned_end = written + offset - reopen_span;
+        fork
+          begin
+            ring_step(lead);
+            ring_write_reg(REG_CONTROL, 32'h1);
+          end
+          begin
+            core_align();
+            core_step(int'(planned_end - 1 - core_cycle));
+            end_frame();
+            start_frame(number);
+            send_all(words);
+          end
+        join
+        number++;
+        if (last_end != planned_end || control_written != written)
+          fail($sformatf("bench: frame end at %0d and CONTROL write at %0d, planned for %0d and %0d", last_end,
+                         control_written, planned_end, written));
+        ring_read_reg(REG_STATE, value);
+        if (value[0]) begin
+          end_frame();
+          wait_results();
+          poll_state(0);
+          leader = 0;
+        end
+        note_miss(misses, "reopen", errors_before, offset, phase);
+        swap  = cfg;
+        cfg   = other;
+        other = swap;
+      end
+      if (leader) begin
+        end_frame();
+        wait_results();
+        poll_state(0);
+      end
+
+      // BIST due as the clear and the reload end, the frame start waiting
+      step("BIST request during the clear, frame start waiting for the first rise");
+      race_traffic(words, cfg, number, 2);
+      errors_before = errors;
+      core_reset(4);
+      ring_write_reg(REG_CONTROL, 32'h2);
+      run_frame(number, words);
+      wait_results();
+      started = core_cycle;
+      poll_state(1, 9000);
+      wait_bist_done(started, "BIST requested during the clear");
+      note_miss(misses, "clear BIST", errors_before, 0, 0);
+      check_status("ready_race");
+      if (misses.len() > 0)
+        $display("[%0d] ev_ready fell inside a frame at (offset/ring phase):%s", core_cycle, misses);
+    endtask
+
     task automatic run_test();
       case (test_name)
         "workload":     test_workload();
@@ -1246,6 +1504,7 @@
         "resets":       test_resets();
         "bist":         test_bist();
         "random":       test_random();
+        "ready_race":   test_ready_race();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
