@@ -1204,29 +1204,61 @@
     // ==========================================================================
 
     task automatic test_random();
-      watchdog_cycles = 100000;
+      int bist_frame;
+      watchdog_cycles = 140000;
       latency_valid = 0;
       power_up();
       res_mode = 1;
       res_percent = 80;
+      bist_frame = $urandom_range(4);
       for (int frame = 0; frame < 5; frame++) begin
         serow_config cfg;
         bit [31:0] words[$];
+        bit [31:0] control;
         int limit;
+        int number;
         cfg = random_config();
         limit = 1024;
         if (apply_pending)
           poll_state(0);
-        configure(cfg, $urandom_range(2) != 0);
+        write_master(cfg);
         random_traffic(words, cfg, $urandom_range(12, 2), $urandom_range(400, 20), limit);
         for (int k = 0; k < 6; k++)
           insert_randomly(words, photon_event($urandom_range(3), 3, $urandom_range(1023)));
         if (limit == 1024)
           for (int k = 0; k < 6; k++)
             insert_randomly(words, photon_event($urandom_range(3), 1, $urandom_range(1023, cfg.nbins[1])));
-        run_frame($urandom_range(65535), words, 20, 8);
-        if ($urandom_range(1) == 1)
+        number = $urandom_range(65535);
+
+        // Apply, with a BIST request in one frame: loaded first, left pending, or
+        // written within a few cycles of the frame start
+        control = (frame == bist_frame) ? 32'h3 : 32'h1;
+        case ($urandom_range(2))
+          0: begin
+            ring_write_reg(REG_CONTROL, control);
+            poll_state(0);
+            run_frame(number, words, 20, 8);
+          end
+          1: begin
+            ring_write_reg(REG_CONTROL, control);
+            run_frame(number, words, 20, 8);
+          end
+          default: begin
+            int offset;
+            offset = $urandom_range(24) - 8;
+            step($sformatf("CONTROL %0d, frame start offered %0d cycles after its write", control, offset));
+            race_frame(control, offset, $urandom_range(2), number, words, 20, 8);
+          end
+        endcase
+        if (frame == bist_frame) begin
+          longint started;
           wait_results();
+          started = core_cycle;
+          poll_state(1, 9000);
+          wait_bist_done(started, "random BIST");
+        end else if ($urandom_range(1) == 1) begin
+          wait_results();
+        end
       end
       wait_results();
       poll_state(0);
