@@ -19,7 +19,7 @@ does not measure.
 =================
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Table 1 lists the runs and
-what each one covers. Together they take about 0.9 million core cycles, or 15 to 25 s.
+what each one covers. Together they take about 1.3 million core cycles, or 20 to 30 s in Verilator.
 
 .. table:: Table 1. Runs
 
@@ -44,7 +44,13 @@ what each one covers. Together they take about 0.9 million core cycles, or 15 to
                  after it, power-up without an apply, a ring reset one ring cycle after an   S5
                  apply, a core reset during a status read and after a BIST
    bist          BIST from the ring, during a frame, while one runs, and a reset after it    R7, S5
-   random        Random legal configurations and traffic over several frames
+   random        Random legal configurations and traffic over several frames, each apply,
+                 and in one frame a BIST request, loaded first, left pending or written
+                 8 cycles before to 16 cycles after its frame start
+   ready_race    A frame start on every edge at which ev_ready can close: an apply and a     R8
+                 BIST request at each offset from the frame start, the port reopening
+                 after a scan with and without an apply pending, and the first rise after
+                 a core reset's clear, alone and with a BIST request (Table 3)
    ============  ==========================================================================  ===============
 
 Table 2 gives the figures that the runs print, from the whole sign-off run at commit ``2dcf1c2`` (Serow-RUE runs,
@@ -65,13 +71,46 @@ record 05).
 
 The power window holds 4,800 photons at exactly one per cycle, after the high-toggle counts are built up.
 
+The run ``ready_race`` measures its offsets in core cycles from the core sample at which the ring takes byte 5 of
+the CONTROL write to the first cycle in which the frame start is offered. The ring clock and the core clock meet in
+three phases (3 ring cycles to 16 core cycles), numbered by the ring cycle of that byte modulo 3. A first sweep over
+all three phases put the apply window at offsets 4 and 5 in every phase and the BIST window at offsets 8 and 9 in
+phases 0 and 1 and at 9 and 10 in phase 2. The run therefore steps the apply through the phases in turn and pairs
+each BIST offset with a phase. Each frame holds one 20-photon pulse in every histogram, interleaved over the banks,
+so no queue fills and the bench's check of interface section 3.4 flags any fall of ``ev_ready`` inside the frame.
+The two configurations differ in DELAY (4 and 6), so every return tells them apart. Every frame is checked against
+the model on the old or the new configuration, never a mix, and every BIST must read done once it has run before
+or after the frame. Table 3 lists the cases and those at which ``ev_ready`` falls inside the frame on the RTL as
+frozen, from the run taken to its end with Verilator's error limit raised at commit ``deb83c2``. A four-state
+run in the simulator gives the same cases.
+
+.. table:: Table 3. Cases of the run ready_race
+
+   =============================================  ===============================  ==============================
+   Case                                           Offsets (ring phase)             ev_ready falls, RTL as frozen
+   =============================================  ===============================  ==============================
+   Frame start against the first rise of          -1, 0, 1 from the first rise     none
+   ev_ready after a core reset's clear
+   Apply between frames                           -2 to 11, phases in turn         4 (1), 5 (2)
+   BIST request between frames                    7 (0), 8 (1), 9 (0), 10 (2),     8 (1), 9 (0), 10 (2)
+                                                  11 (2)
+   Frame start against the port reopening after   -1, 0, 1 from the reopening      none
+   a scan, nothing pending
+   Apply written during the scan, frame start     one case                         none
+   waiting
+   Apply due as the port reopens, frame start     reopening 3 to 7 after the       4 (1), 5 (2)
+   waiting                                        write, phases in turn
+   BIST request during the clear, frame start     one case                         falls
+   waiting
+   =============================================  ===============================  ==============================
+
 2. Coverage
 ===========
 
-All runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its branches (427 of 431). Table 3
+All runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its branches (427 of 431). Table 4
 lists what is not reached and why.
 
-.. table:: Table 3. Points not covered
+.. table:: Table 4. Points not covered
 
    ===========================  ====================================================================================
    Place                        Reason
@@ -94,10 +133,10 @@ control logic (80%, bar 70%). A second draw (``--seed 2``) catches 25 of 30 (83.
 first bar and is listed here as a miss; it was not replaced by a draw that passes. Three survivors of the first
 tests were killed by new cases: a falling edge across the wrap (``tail_peak``), early period-2 peaks retested at
 an even position (``pending_position``), and a second BIST request with a frame start waiting (``cfg_hold`` in the
-port block). Table 3 gives the survivors that remain, with the reason each is thought unreachable from the ports.
+port block). Table 5 gives the survivors that remain, with the reason each is thought unreachable from the ports.
 None of these reasons is a proof.
 
-.. table:: Table 3. Surviving mutants
+.. table:: Table 5. Surviving mutants
 
    ==============================  =================================================================================
    Survivor                        Reason it changes no port
@@ -121,10 +160,10 @@ None of these reasons is a proof.
 4. Own checks
 =============
 
-The checks of Table 4 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
+The checks of Table 6 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
 cases under ``tests/cases/``. Figures are from the layout of the whole sign-off run at commit ``2dcf1c2``.
 
-.. table:: Table 4. Own checks
+.. table:: Table 6. Own checks
 
    ===================  ======================================================  ========================================
    Check                Method                                                  Figure
@@ -151,12 +190,21 @@ the counted accesses give 15.1 mW.
 5. Known misses
 ===============
 
-A probe found one case in which the RTL breaks the interface specification, section 3.4. When the hold of a
-pending configuration load or BIST request rises at the edge that takes a frame start, ``ev_ready`` falls for one
-cycle inside the frame with no bank queue full. No event is lost, and the load or BIST waits for the frame's end as
-specified. It showed at a frame-start offset of 35 core cycles after an apply and 39 to 40 after a BIST request.
-No bench run lines the two up yet. The RTL is frozen, so the case stands in the open items as
-``ev_ready_hold_race``. The fix is for the ingress to ignore the hold while a frame is open.
+The run ``ready_race`` fails on the RTL as frozen. It stands in the open items as
+``serow_rue:bench:run/test=ready_race``, beside the cause ``ev_ready_hold_race``. When the hold of a pending
+configuration load or BIST request rises at the edge that takes a frame start, ``ev_ready`` falls for one cycle
+inside the frame with no bank queue full, against interface section 3.4. When the start is taken one edge after
+the hold rises, it falls for two cycles. No event is lost, and the load or BIST waits for the frame's end as
+specified. The sign-off run stops at the first error, at cycle 68,121 (apply, offset 4). Taken to its end, the run
+fails at 8 of its 32 cases (Table 3). The fix must keep the port open for a frame start taken on either edge.
+Ignoring the hold only while a frame is open is not enough, because the ``ev_ready`` register for the cycle after a
+start taken one edge late has already been loaded from the hold. The run ``random`` draws the same race. Seed 1
+misses the window and passes, and 8 of seeds 1 to 24 meet it.
+
+The bench's send task can record a transfer one cycle early in Verilator. When an event is offered right after a
+wait on the clock, its wait on the sample event can resume at once. The transfer itself is not affected, but the
+power window of the run ``workload`` (Table 2) lies one cycle early for this reason, at 177,747 to 213,740 ns rather
+than 177,753 to 213,747 ns. The run ``ready_race`` takes frame starts and ends from its monitor instead.
 
 6. Not run
 ==========
