@@ -199,7 +199,10 @@ specified. The sign-off run stops at the first error, at cycle 68,121 (apply, of
 fails at 8 of its 32 cases (Table 3). The fix must keep the port open for a frame start taken on either edge.
 Ignoring the hold only while a frame is open is not enough, because the ``ev_ready`` register for the cycle after a
 start taken one edge late has already been loaded from the hold. The run ``random`` draws the same race. Seed 1
-misses the window and passes, and 8 of seeds 1 to 24 meet it.
+misses the window and passes, and 8 of seeds 1 to 24 meet it. While ``ready_race`` fails, the sign-off command
+measures neither coverage nor mutants, because both need every run to pass, and the netlist runs fail in the same
+way. These items stand in the open items too, and the figures of sections 2 and 3 are from the run at commit
+``2dcf1c2``, before ``ready_race`` was added.
 
 The bench's send task can record a transfer one cycle early in Verilator. When an event is offered right after a
 wait on the clock, its wait on the sample event can resume at once. The transfer itself is not affected, but the
