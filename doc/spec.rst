@@ -101,6 +101,13 @@ two events on one bin and for two bins of one word, in either order.
 Each bank has a queue of four events. Ingress holds ``ev_ready`` low only while the event at the head of its skid
 buffer is for a bank whose queue is full, which gives the rates of the Serow-RUE interface, section 3.4.
 
+Between frames the port is also held closed by the clear after a core reset, by a pending configuration load and by
+a BIST request, and it stays closed from the frame end until the frame's results are out. These holds act only
+between frames. A load or BIST hold is raised one cycle before ``ev_ready``, which is a register, can fall, so a
+frame start may be taken at the edge at which the hold rises or at the next one. Ingress sees such a start at its
+pins and keeps ``ev_ready`` high, the hold falls again because a frame is open, and the load or BIST waits for the
+end of the frame. Inside a frame ``ev_ready`` therefore falls only behind a full queue.
+
 After a core reset and after a memory BIST the banks are cleared through their BIST ports, two at a time, one word
 per cycle each, in 6 x 256 = 1,536 cycles. Two writes a cycle cost 2 x 63.4 = 126.9 pJ in the macros, against 113 pJ
 in the peak load (section 14.4). Clearing all twelve at once would cost 761 pJ a cycle.

@@ -279,14 +279,23 @@ module ingress
 
   // The frame end is seen at the pins so that ev_ready is low from T + 1
   logic closing;
+  logic opening;
+  logic port_held;
 
   assign closing = ev_valid & ev_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_END) & (state_next == IN_FRAME);
+
+  // The block holds the port only between frames. A load or BIST hold can
+  // rise at the edge that takes a frame start, or one cycle before it while
+  // ev_ready still shows the open port, and the hold then falls again. The
+  // start is therefore seen at the pins as well, so ev_ready stays high.
+  assign opening    = ev_valid & ev_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_START);
+  assign port_held = port_block & ~opening & (state_next != IN_FRAME);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_ready <= 1'b0;
     end else begin
-      ev_ready <= ~port_block & ~stall & ~closing & (state_next != AWAIT_RESULTS);
+      ev_ready <= ~port_held & ~stall & ~closing & (state_next != AWAIT_RESULTS);
     end
   end
 
