@@ -82,27 +82,29 @@ The two configurations differ in DELAY (4 and 6), so every return tells them apa
 the model on the old or the new configuration, never a mix, and every BIST must read done once it has run before
 or after the frame. Table 3 lists the cases and those at which ``ev_ready`` falls inside the frame on the RTL as
 frozen, from the run taken to its end with Verilator's error limit raised at commit ``deb83c2``. A four-state
-run in the simulator gives the same cases.
+run in the simulator gives the same cases. The last column is the same run on the RTL with the ingress fix of
+specification section 3.3, in which the port stays open for a frame start taken at the edge at which a hold rises
+or at the next one.
 
 .. table:: Table 3. Cases of the run ready_race
 
-   =============================================  ===============================  ==============================
-   Case                                           Offsets (ring phase)             ev_ready falls, RTL as frozen
-   =============================================  ===============================  ==============================
-   Frame start against the first rise of          -1, 0, 1 from the first rise     none
+   =============================================  ===============================  ==============================  ==========
+   Case                                           Offsets (ring phase)             ev_ready falls, RTL as frozen   Fixed RTL
+   =============================================  ===============================  ==============================  ==========
+   Frame start against the first rise of          -1, 0, 1 from the first rise     none                            none
    ev_ready after a core reset's clear
-   Apply between frames                           -2 to 11, phases in turn         4 (1), 5 (2)
-   BIST request between frames                    7 (0), 8 (1), 9 (0), 10 (2),     8 (1), 9 (0), 10 (2)
+   Apply between frames                           -2 to 11, phases in turn         4 (1), 5 (2)                    none
+   BIST request between frames                    7 (0), 8 (1), 9 (0), 10 (2),     8 (1), 9 (0), 10 (2)            none
                                                   11 (2)
-   Frame start against the port reopening after   -1, 0, 1 from the reopening      none
+   Frame start against the port reopening after   -1, 0, 1 from the reopening      none                            none
    a scan, nothing pending
-   Apply written during the scan, frame start     one case                         none
+   Apply written during the scan, frame start     one case                         none                            none
    waiting
-   Apply due as the port reopens, frame start     reopening 3 to 7 after the       4 (1), 5 (2)
+   Apply due as the port reopens, frame start     reopening 3 to 7 after the       4 (1), 5 (2)                    none
    waiting                                        write, phases in turn
-   BIST request during the clear, frame start     one case                         falls
+   BIST request during the clear, frame start     one case                         falls                           none
    waiting
-   =============================================  ===============================  ==============================
+   =============================================  ===============================  ==============================  ==========
 
 2. Coverage
 ===========
@@ -190,19 +192,15 @@ the counted accesses give 15.1 mW.
 5. Known misses
 ===============
 
-The run ``ready_race`` fails on the RTL as frozen. It stands in the open items as
-``serow_rue:bench:run/test=ready_race``, beside the cause ``ev_ready_hold_race``. When the hold of a pending
-configuration load or BIST request rises at the edge that takes a frame start, ``ev_ready`` falls for one cycle
-inside the frame with no bank queue full, against interface section 3.4. When the start is taken one edge after
-the hold rises, it falls for two cycles. No event is lost, and the load or BIST waits for the frame's end as
-specified. The sign-off run stops at the first error, at cycle 68,121 (apply, offset 4). Taken to its end, the run
-fails at 8 of its 32 cases (Table 3). The fix must keep the port open for a frame start taken on either edge.
-Ignoring the hold only while a frame is open is not enough, because the ``ev_ready`` register for the cycle after a
-start taken one edge late has already been loaded from the hold. The run ``random`` draws the same race. Seed 1
-misses the window and passes, and 8 of seeds 1 to 24 meet it. While ``ready_race`` fails, the sign-off command
-measures neither coverage nor mutants, because both need every run to pass, and the netlist runs fail in the same
-way. These items stand in the open items too, and the figures of sections 2 and 3 are from the run at commit
-``2dcf1c2``, before ``ready_race`` was added.
+The run ``ready_race`` failed on the RTL as frozen at ``ebbc6cb``. When the hold of a pending configuration load or
+BIST request rose at the edge that took a frame start, ``ev_ready`` fell for one cycle inside the frame with no bank
+queue full, against interface section 3.4, and for two cycles when the start was taken one edge after the hold
+rose. No event was lost. The run was landed failing, as a listed miss, and the RTL was then changed after freeze
+for this reason alone: ingress now sees a frame start at its pins and keeps ``ev_ready`` high while a frame is
+open or opening, and the hold falls again as before (specification section 3.3). On the changed RTL the run passes
+at every case of Table 3, and the run ``random`` passes at seeds 1 to 24, 8 of which meet the race. Ignoring the
+hold only while a frame is open was not enough, because the ``ev_ready`` register for the cycle after a start taken
+one edge late has already been loaded from the hold.
 
 The bench's send task can record a transfer one cycle early in Verilator. When an event is offered right after a
 wait on the clock, its wait on the sample event can resume at once. The transfer itself is not affected, but the

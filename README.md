@@ -49,9 +49,6 @@ command gives SIGNOFF PASS (run 05).
 
 Open, each listed in `signoff/pending` or in the verification report:
 
-- A configuration load or BIST request whose hold meets a frame start lowers `ev_ready` for one or two cycles inside
-  the frame, against interface section 3.4 (`ev_ready_hold_race`). The bench run `ready_race` shows it and fails on
-  the frozen RTL.
 - A second draw of mutants catches 25 of 30, under the 85% bar; the survivors are listed with reasons.
 - The SRAM clock pins lead the registers by 0.58 to 0.66 ns at the slow corner, short of the planned 0.7 ns; hold
   into the SRAMs is met.
