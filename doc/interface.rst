@@ -156,6 +156,10 @@ A macropixel's last histogram is the one of period 2, ``h = 3 m + 2``, and its l
 sampled high with them. Without back-pressure (``res_ready`` high), the later of its two words reaches the east
 edge no more than 21 edges after A(m). The figure ``latency_cycles`` is the largest such difference in a run.
 
+The pipeline behind this bound has a fixed length. Without back-pressure the two words reach the east edge at
+exactly A(m) + 18 and A(m) + 19. The output register takes them one edge earlier, at cycles 17 and 18 of the latency
+budget in the Serow-RUE specification, section 7.
+
 5. Results
 ==========
 

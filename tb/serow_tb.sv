@@ -73,6 +73,8 @@ module serow_tb;
 
   localparam int    SCAN_DELAY      = 32;
   localparam int    LATENCY_LIMIT   = 21;
+  localparam int    LATENCY_FIRST   = 18;
+  localparam int    LATENCY_SECOND  = 19;
   localparam int    CLEAR_CYCLES    = 1536;
   localparam int    BIST_LIMIT      = 20000;
   localparam int    MIRROR_CYCLES   = 40;
@@ -405,6 +407,12 @@ module serow_tb;
           fail($sformatf("frame %0d: macropixel %0d latency %0d cycles (T %0d, S %0d to %0d, word at %0d)",
                          check.frame.number, m, latency, check.closed, scan_low, scan_high,
                          check.arrival[2*m + 1]));
+
+        // Exact arrival edges, where the scan start is known to the edge
+        if (exact && (check.arrival[2*m] - last_read != LATENCY_FIRST || latency != LATENCY_SECOND))
+          fail($sformatf("frame %0d: macropixel %0d words at A + %0d and A + %0d, not A + %0d and A + %0d",
+                         check.frame.number, m, check.arrival[2*m] - last_read, latency,
+                         LATENCY_FIRST, LATENCY_SECOND));
         if (exact && latency > max_latency)
           max_latency = int'(latency);
       end
