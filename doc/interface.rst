@@ -288,7 +288,9 @@ Writing 1 to CONTROL bit 1 requests a memory BIST, which crosses to the core on 
 acknowledge. A request written while one is pending is dropped and counted in DROPS_B[31:24]. The core starts
 the BIST only between frames. While it runs, ``ev_ready`` is low. It tests all twelve macros, two at a time,
 ends within 20,000 cycles, leaves every histogram empty, and sets BIST bits 11:0 for the banks that failed and
-bit 16. Both applies and BIST requests are held during a BIST, and BIST requests are not repeated by a reset.
+bit 16. Its March test alone takes 15,360 cycles (Serow-RUE specification, section 11), so ``ev_ready`` is low for
+at least that long. Both applies and BIST requests are held during a BIST, and BIST requests are not repeated by a
+reset.
 
 7. Registers
 ============

@@ -77,6 +77,7 @@ module serow_tb;
   localparam int    LATENCY_SECOND  = 19;
   localparam int    CLEAR_CYCLES    = 1536;
   localparam int    BIST_LIMIT      = 20000;
+  localparam int    MARCH_CYCLES    = 15360;
   localparam int    MIRROR_CYCLES   = 40;
   localparam int    READY_SLACK     = 16;
   localparam int    QUEUE_WINDOW    = 16;
@@ -508,6 +509,8 @@ module serow_tb;
   logic   last_res_ready      = 1'b0;
   logic [63:0] last_res_data  = '0;
   bit     core_ready_model    = 0;
+  longint ready_low_from      = -1;
+  longint ready_low_cycles    = 0;
 
   function automatic void core_reset_effect();
     core_in_reset = 1;
@@ -572,6 +575,14 @@ module serow_tb;
     end
     if (ev_ready === 1'b1 && core_cycle >= ready_from)
       ready_seen = 1;
+
+    // Length of the last run of ev_ready low, for the BIST's duration
+    if (ev_ready === 1'b0 && ready_low_from < 0)
+      ready_low_from = core_cycle;
+    if (ev_ready === 1'b1 && ready_low_from >= 0) begin
+      ready_low_cycles = core_cycle - ready_low_from;
+      ready_low_from   = -1;
+    end
 
     // In a frame the port closes only for a bank whose queue is full, which needs
     // at least four events for one bank within the last few cycles

@@ -1118,7 +1118,16 @@
       words.delete();
       random_traffic(words, cfg, 8, 200);
       fork
-        run_frame(2, words);
+        begin
+          // The frame start waits out the BIST, which holds ev_ready low for at
+          // least its March test and ends within the interface's bound
+          start_frame(2);
+          if (ready_low_cycles < MARCH_CYCLES || ready_low_cycles > BIST_LIMIT)
+            fail($sformatf("ev_ready low for %0d cycles over the first BIST, not %0d to %0d", ready_low_cycles,
+                           MARCH_CYCLES, BIST_LIMIT));
+          send_all(words);
+          end_frame();
+        end
         wait_bist_done(requested, "first BIST");
       join
       wait_results();
