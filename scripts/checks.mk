@@ -191,3 +191,40 @@ check-modes-power:
 	done
 
 .PHONY: check-clock-ir ir-maps ir-maps-doc check-modes-power
+
+# ------------------------------------------------------------------------------
+#  Scan address without reset, a mutant that no port shows
+# ------------------------------------------------------------------------------
+# scan_seq is proved against its copy whose scan address has no reset: every
+# other register and output agrees, and so does the address whenever a bank
+# samples it. The depth reaches a scan read-ahead after reset.
+PROOF_DIR := $(CHECK_DIR)/proofs
+
+# $(call scan_addr_proof,SCAN_SEQ_SOURCE,DIR)
+scan_addr_proof = rm -rf $(2) && mkdir -p $(2) \
+                  && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/scan_addr_miter.sv scripts/scan_addr.sby $(2)/ \
+                  && cp $(1) $(2)/scan_seq.sv \
+                  && sed -f scripts/scan_addr_unreset.sed $(1) > $(2)/scan_seq_unreset.sv \
+                  && test $$(grep -c 'scan_addr_lane <=' $(2)/scan_seq_unreset.sv) -eq 1 \
+                  && (cd $(2) && timeout $(SIM_LIMIT) sby -f scan_addr.sby > sby.log 2>&1; true)
+
+prove-scan-addr:
+	@$(call need,prove_scan_addr,rtl/scan_seq.sv scripts/scan_addr_miter.sv scripts/scan_addr.sby)
+	@$(call scan_addr_proof,rtl/scan_seq.sv,$(PROOF_DIR)/scan_addr) \
+	    || { echo "prove_scan_addr: FAIL the unreset copy could not be made"; exit 1; }
+	@grep -q 'DONE (PASS' $(PROOF_DIR)/scan_addr/sby.log \
+	    || { tail -8 $(PROOF_DIR)/scan_addr/sby.log; echo "prove_scan_addr: FAIL on rtl/scan_seq.sv"; exit 1; }
+	@echo "prove_scan_addr: PASS, $$(grep -o 'successful proof.*' $(PROOF_DIR)/scan_addr/sby.log)"
+	@for case in tests/cases/proof_scan_addr_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case rtl/scan_seq.sv > $(PROOF_DIR)/$$name.sv; \
+	    if cmp -s rtl/scan_seq.sv $(PROOF_DIR)/$$name.sv; then echo "prove_scan_addr: $$name changes nothing"; exit 1; fi; \
+	    $(call scan_addr_proof,$(PROOF_DIR)/$$name.sv,$(PROOF_DIR)/$$name) \
+	        || { echo "prove_scan_addr: $$name did not run"; exit 1; }; \
+	    if grep -q 'DONE (PASS' $(PROOF_DIR)/$$name/sby.log; then echo "prove_scan_addr: $$name was accepted"; exit 1; fi; \
+	    grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name/sby.log \
+	        || { echo "prove_scan_addr: $$name did not run"; tail -5 $(PROOF_DIR)/$$name/sby.log; exit 1; }; \
+	    echo "prove_scan_addr: $$name rejected: $$(grep -m1 'failed assertion' $(PROOF_DIR)/$$name/sby.log | sed 's/^.*failed assertion //')"; \
+	done
+
+.PHONY: prove-scan-addr
