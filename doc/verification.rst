@@ -65,6 +65,11 @@ record 05).
 
 The power window holds 4,800 photons at exactly one per cycle, after the high-toggle counts are built up.
 
+Beyond the bound of 21 cycles, every frame whose scan start is known to the edge is held to the fixed pipeline.
+Each macropixel's two words must arrive exactly at A(m) + 18 and A(m) + 19 (Serow-RUE interface, section 4.3). The run
+``bist`` also times its first BIST by the ev_ready low run that a waiting frame start sees, which must lie between
+the March test's 15,360 cycles and the bound of 20,000 (section 6.4). Neither check adds simulated cycles.
+
 2. Coverage
 ===========
 
@@ -89,42 +94,92 @@ lists what is not reached and why.
 3. Mutants
 ==========
 
-In the whole sign-off run at commit ``2dcf1c2``, the default draw catches 27 of 30 mutants over all modules (90%, bar 85%) and 16 of 20 in
-control logic (80%, bar 70%). A second draw (``--seed 2``) catches 25 of 30 (83.3%) and 18 of 20. It misses the
-first bar and is listed here as a miss; it was not replaced by a draw that passes. Three survivors of the first
-tests were killed by new cases: a falling edge across the wrap (``tail_peak``), early period-2 peaks retested at
-an even position (``pending_position``), and a second BIST request with a frame start waiting (``cfg_hold`` in the
-port block). Table 3 gives the survivors that remain, with the reason each is thought unreachable from the ports.
-None of these reasons is a proof.
+The mutant check was run for both draws on the tree before and after the new checks, each with its own output
+folder:
 
-.. table:: Table 3. Surviving mutants
+.. code-block:: text
 
-   ==============================  =================================================================================
-   Survivor                        Reason it changes no port
-   ==============================  =================================================================================
-   pairing ``held_request`` at 1   The extra retests only retest held entry 0, which is always stale and retested
-                                   anyway; with an empty period-1 list the store never steps, so none fires
-   pairing held owner and half     They act only on a list that closes with stale entries in lane 0, and lane 0
-                                   always retests its stale entries before the list closes
-   picker ``retest_valid``,        The extra request can only delay held retests owned by lane 1, which run while
-   lane 1                          lane 1 has a period-0 list open and makes no requests
-   picker ``peak_stale[2]`` at 1   Slot 3 then goes through the held path with the same mask; latency rises from 19
-                                   to 21 cycles, which the bound allows
-   BIST read enable and op_read    The kit's SRAM models have no faults, so a March test that reads nothing passes
-   egress entry 7 always written   Entry 7 is read only after a frame's last push, and the next frame pushes only
-                                   into an empty FIFO
-   ``scan_addr_lane``,             Unreset values reach the SRAM pins only in cycles without an access; a gated
-   ``wait_valid`` without reset    clock running in reset clears the queue flag, and the clear holds the macro
-   extra SRAM reads                The read register changes only in cycles in which nothing samples it
-   ==============================  =================================================================================
+   signoff run signoff/serow_rue.toml --only mutants -j 4
+   signoff run signoff/serow_rue.toml --only mutants --seed 2 -j 4
+
+Table 4 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
+draw missed the first bar by one mutant. It now passes both bars. No draw, seed or module was changed to get there.
+
+.. table:: Table 4. Mutants caught
+
+   ===============  ========  ==================  ===============  ===============
+   Draw             Commit    Bench               All (bar 85%)    Control (70%)
+   ===============  ========  ==================  ===============  ===============
+   default          cb96ee3   before              27 of 30, 90%    16 of 20, 80%
+   default          8e8d22a   after               27 of 30, 90%    16 of 20, 80%
+   ``--seed 2``     cb96ee3   before              25 of 30, 83.3%  18 of 20, 90%
+   ``--seed 2``     8e8d22a   after               26 of 30, 86.7%  18 of 20, 90%
+   ===============  ========  ==================  ===============  ===============
+
+In the second draw the command set aside one mutant of each group by its own rule and drew another: a clock gate's
+test enable held low (the data gate of bank 0) and the scan read's address branch taken in every cycle
+(``scan_seq.sv:185``). Two mutants of the default draw were proved equivalent by the command.
+
+Earlier cases had killed three survivors of the first tests: a falling edge across the wrap (``tail_peak``), early
+period-2 peaks retested at an even position (``pending_position``), and a second BIST request with a frame start
+waiting (``cfg_hold`` in the port block). The new checks killed one more. With ``peak_stale[2]`` stuck at 1 in lane 0's pending mask, slot 2 is retested again and
+again and hides a stale slot 3, which then leaves through the held path of the pairing unit. The results stay
+right, but the words of macropixel 0 arrive at A(m) + 20 and A(m) + 21, two edges late and still inside the bound.
+The exact arrival check fails it in run ``pairing``, in the frame of early period-2 peaks (frame 130).
+
+Table 5 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 6) shows
+by induction that ``scan_seq`` with an unreset scan address matches the original in every other register and
+output, and in the address in every cycle in which a bank samples it. The macro takes the scan address only in
+such cycles, since an event access replaces it and the macro ignores its address while A_MEN is low. The other
+reasons are arguments from the structure and the schedule, not proofs.
+
+.. table:: Table 5. Surviving mutants
+
+   ==============================  ========  ========================================================================
+   Survivor                        Draw      Outcome
+   ==============================  ========  ========================================================================
+   pairing.sv:237, held_request    default   The extra retests only retest held entry 0, which is always stale and
+   at 1                                      retested anyway. With an empty period-1 list the store never steps, so
+                                             none fires
+   pairing.sv:276, held_half       default   Held entries come only from the period-1 lists of macropixels 0 and 2,
+   compare at 1                              and are retested early in the next slot. The period-2 list of that
+                                             macropixel closes later and replaces the period-2 vector
+   pairing.sv:272, closed_owner    seed 2    Lists held with stale entries are the period-1 lists of macropixels 0
+   of period 1 at 1                          and 2, which lane 1 closes anyway. Lane 0 retests the stale first
+                                             peaks of its lists before they close
+   pairing.sv:322, lane 1's        seed 2    Lane 1's open period-1 lists share a slot with their period-0 list, so
+   target half at 1                          its store cannot start for them until the edge at which they close.
+                                             Its period-2 lists already take half 1
+   peak_picker.sv:318,             default   The extra request only delays held retests owned by lane 1, which run
+   retest_valid in lane 1                    while lane 1 has a period-0 list open and makes no requests
+   egress.sv:66, entry 7           default   push_data changes only with a push. Entry 7 is read only after a
+   written every cycle                       frame's last push, and the next frame pushes only into an empty FIFO
+   mbist_ctrl.sv:74, op_read       default   The March test keeps its length and only reads nothing. The kit's SRAM
+   without its reads                         models have no faults, so the test passes in both, and no port can
+                                             make a macro faulty
+   sram_256x64.sv:29, A_BIST_REN   default,  A_BIST_REN high during the BIST's writes makes the macro write through
+   at 1 (bank 7, bank 9)           seed 2    to its output. The read data register beside it loads only after a
+                                             read that the BIST controller issues, and each pass ends with reads
+   hist_bank.sv:175 and 207,       seed 2    The macro reads, and the read data register loads, in every cycle. The
+   extra reads (banks 5, 7)                  read-modify-write and the read path sample that register only in the
+                                             cycle after their own read, when it holds that read's data
+   hist_bank.sv:107, wait_valid    seed 2    The bank's gated clock runs while wait_valid is high, so the first
+   without reset (bank 7)                    edge in reset clears it. The rest of the pipeline and the queue are
+                                             reset, so nothing reaches the macro or the ports
+   scan_seq.sv:231,                default   Proved: ``make prove-scan-addr``
+   scan_addr_lane without reset
+   ==============================  ========  ========================================================================
+
+The new checks add no simulated cycles, and the whole bench still takes 15 to 25 s in Verilator. Every run also
+passes in the simulator.
 
 4. Own checks
 =============
 
-The checks of Table 4 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
+The checks of Table 6 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
 cases under ``tests/cases/``. Figures are from the layout of the whole sign-off run at commit ``2dcf1c2``.
 
-.. table:: Table 4. Own checks
+.. table:: Table 6. Own checks
 
    ===================  ======================================================  ========================================
    Check                Method                                                  Figure
@@ -142,6 +197,8 @@ cases under ``tests/cases/``. Figures are from the layout of the whole sign-off 
    check-modes-power    Power of a frame scan, the clear after reset and a      Peak 22.4 mW; scan 86%, clear 90%,
                         BIST run against the peak load, from netlist            BIST 83% of it
                         simulations and counted SRAM accesses
+   prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
+                        address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
    ===================  ======================================================  ========================================
 
 The mode powers are estimates. They use parasitics estimated from placement at the typical corner, and the SRAM
