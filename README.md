@@ -33,7 +33,7 @@ coverage and mutant figures come from the same run.
 | Cells | about 32,000, ceiling 64,000 | 38,094 (LANES = 2) | 01, `ebbc6cb` |
 | Utilization at placement after scan insertion | 54% | 53.9% floorplan, 55.1% placed | 05, check-floorplan |
 | Coverage, lines and branches | >= 90% | 99.5% and 99.1% | 05 |
-| Mutants caught, all and control | >= 85% and >= 70% | 90% and 80% (second draw 83.3%, listed) | 05 |
+| Mutants caught, all and control | >= 85% and >= 70% | 90% and 80% (second draw 86.7% and 90%) | 05; second draw at `8e8d22a` |
 | Scan shift through all eight chains | every bit | 2,049 bits, 8 chains of 900 or 901 | 05, check-scan |
 | Control outputs known after reset, four states | none unknown | none unknown | 05, check-xprop |
 | DRC and LVS | no marker | 0 markers, LVS clean | 05 |
@@ -51,7 +51,6 @@ Open, each listed in `signoff/pending` or in the verification report:
 
 - A configuration load or BIST request whose hold meets a frame start lowers `ev_ready` for one cycle inside the
   frame, against interface section 3.4 (`ev_ready_hold_race`). The RTL is frozen; the fix is known.
-- A second draw of mutants catches 25 of 30, under the 85% bar; the survivors are listed with reasons.
 - The SRAM clock pins lead the registers by 0.58 to 0.66 ns at the slow corner, short of the planned 0.7 ns; hold
   into the SRAMs is met.
 - The power of the scan, clear and BIST against the peak load rests on estimated parasitics and counted SRAM
