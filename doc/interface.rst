@@ -215,7 +215,7 @@ which removes the filter's delay. Two peaks are never in adjacent bins.
 
 For macropixel m, let the period-0 peaks be i = 0 to 3 in rank order, with position a_i and value y_i, and let
 H = HYP + 1. Each hypothesis j = 0 to H - 1 gives a candidate range ``r = a_i + j x NBINS(0)``. For p = 1 and 2,
-the candidate matches period p when some kept peak of period p, at position b, has
+the candidate matches period p when some kept peak of period p, at position b, has::
 
     min(d, NBINS(p) - d) <= TOL,    with d = |(r mod NBINS(p)) - b|
 
@@ -397,7 +397,7 @@ Table 9 gives the outcome wherever requests meet on one address or resource.
    Case                                              Outcome
    ================================================  ================================================
    Two photons on one bin, back to back              Both counted (count + 2, saturating)
-   Two photons on two bins of one word, either order Both counted, each in its own bin
+   Two photons on two bins of a word, either order   Both counted, each in its own bin
    Photon into a bin at 65,535                       Count stays 65,535
    Photon for a bank while it is scanned or cleared  Cannot happen: ev_ready is low from T + 1 until
                                                      the frame's results are in the FIFO, and during
@@ -417,5 +417,8 @@ Table 9 gives the outcome wherever requests meet on one address or resource.
                                                      FIFO; the frame's results are unaffected
    BIST request while one is pending                 Dropped, counted in DROPS_B[31:24]
    BIST request while a BIST runs                    Pending until the BIST ends, then runs
+   Frame start as a load or BIST is due              The frame is taken and ev_ready falls inside it
+                                                     only behind a full queue; the load or BIST waits
+                                                     until the frame's results are in the FIFO
    Reset of one domain                               Table 8
    ================================================  ================================================

@@ -88,7 +88,7 @@ or at the next one.
 
 .. table:: Table 3. Cases of the run ready_race
 
-   =============================================  ===============================  ==============================  ===
+   =============================================  ===============================  ==============================  ==========
    Case                                           Offsets (ring phase)             ev_ready falls, RTL as frozen   Fixed RTL
    =============================================  ===============================  ==============================  ==========
    Frame start against the first rise of          -1, 0, 1 from the first rise     none                            none
@@ -105,7 +105,7 @@ or at the next one.
    BIST request during the clear, frame start     one case                         falls                           none
    waiting
    =============================================  ===============================  ==============================  ==========
-=======
+
 Beyond the bound of 21 cycles, every frame whose scan start is known to the edge is held to the fixed pipeline.
 Each macropixel's two words must arrive exactly at A(m) + 18 and A(m) + 19 (Serow-RUE interface, section 4.3). The run
 ``bist`` also times its first BIST by the ev_ready low run that a waiting frame start sees, which must lie between
