@@ -122,16 +122,21 @@ ir-maps-doc: ir-maps
 	cp $(MAP_DIR)/ir_VDD.png $(MAP_DIR)/ir_VSS.png doc/figures/
 
 # ------------------------------------------------------------------------------
-#  Power of the frame scan, the clear and the BIST against the peak load
+#  Power of each mode and run against the peak load
 # ------------------------------------------------------------------------------
 # Windows come from an RTL run of the bench, which prints where each starts,
 # and are then dumped from the same runs on the routed netlist. Each window
 # spans the whole operation: 4,800 cycles of the peak load (the run's own
 # window), the 1,536-cycle clear, the 6,144-cycle frame scan and the
-# 15,360-cycle BIST.
+# 15,360-cycle BIST. The random and saturate runs get a window as long as the
+# peak load's, where they take the most events. The peak load leaves all but
+# eight bins of each histogram empty, so the first frame scan of the random
+# run, over noise in every bin, is taken as well.
 POWER_NETLIST ?= $(BUILD_DIR)/final.v
 POWER_DIR     := $(CHECK_DIR)/power
 POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
+POWER_MODES   := peak scan scan_random clear bist random saturate
 CORE_NS       := 7.5
 BENCH_FILES   := $(filter-out +%,$(shell sed -e "s,//.*,," tb/files.f 2>/dev/null))
 
@@ -145,12 +150,13 @@ power_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
              || { echo "check_modes_power: FAIL the $(1) window did not run"; tail -3 $(POWER_DIR)/$(1).log $(POWER_DIR)/$(1).macro; exit 1; }
 
 # $(call power_run,CASE,LOG)
-power_run = CHECK_DB=$(FINAL_DB) POWER_DIR=$(POWER_DIR) POWER_MODES="peak scan clear bist" \
+power_run = CHECK_DB=$(FINAL_DB) POWER_DIR=$(POWER_DIR) POWER_MODES="$(POWER_MODES)" POWER_SPEF=$(POWER_SPEF) \
             POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) CHECK_CASE=$(1) \
             $(PNR_RUN) scripts/mode_power.tcl > $(2) 2>&1 && grep -q '^check_modes_power: PASS' $(2)
 
 check-modes-power:
-	@$(call need,check_modes_power,$(FINAL_DB) $(POWER_NETLIST) $(POWER_LIB) $(SYNTH_RTL) $(BENCH_FILES))
+	@$(call need,check_modes_power,$(FINAL_DB) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) $(BENCH_FILES))
+	@test $(POWER_SPEF) -nt $(FINAL_DB) || { echo "check_modes_power: FAIL $(POWER_SPEF) is older than the layout"; exit 1; }
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(POWER_DIR)/rtl.f
 	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/rtl.f
@@ -160,23 +166,32 @@ check-modes-power:
 	@echo scripts/power_dump.sv >> $(POWER_DIR)/netlist.f
 	@# The RTL's own assertions may fire in the first edges, before reset has
 	@# acted, so these runs are judged by the bench's verdict and the marks.
-	@for test in workload bist; do \
-	    timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/rtl.f) +test=$$test > $(POWER_DIR)/marks_$$test.log 2>&1; \
-	    grep -q '^BENCH PASS' $(POWER_DIR)/marks_$$test.log \
-	        || { echo "check_modes_power: FAIL the RTL run $$test did not pass"; tail -5 $(POWER_DIR)/marks_$$test.log; exit 1; }; \
-	done
-	@mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(POWER_DIR)/marks_$$1.log | head -1); \
-	          test -n "$$value" || { echo "check_modes_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
+	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/rtl.f) +test=$$1 $$2 > $(POWER_DIR)/marks_$$1.log 2>&1; \
+	           grep -q '^BENCH PASS' $(POWER_DIR)/marks_$$1.log \
+	               || { echo "check_modes_power: FAIL the RTL run $$1 did not pass"; tail -5 $(POWER_DIR)/marks_$$1.log; exit 1; }; }; \
+	mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(POWER_DIR)/marks_$$1.log | head -1); \
+	         test -n "$$value" || { echo "check_modes_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
+	marks workload && marks bist || exit 1; \
 	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
 	    && scan=$$(mark workload MARK scan_ns) && clear=$$(mark workload MARK clear_ns) \
 	    && bist=$$(mark bist MARK bist_ns) || exit 1; \
 	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
+	for test in random saturate; do \
+	    marks $$test +busy_cycles=$$peak_cycles || exit 1; \
+	    echo "check_modes_power: $$test window from $$(mark $$test MARK busy_ns) ns," \
+	         "$$(mark $$test MARK busy_events) events in $$peak_cycles cycles"; \
+	done; \
+	random=$$(mark random MARK busy_ns) && saturate=$$(mark saturate MARK busy_ns) \
+	    && scan_random=$$(mark random MARK scan_ns) || exit 1; \
 	$(call power_dump,peak,workload,$$peak,$$peak_cycles); \
 	$(call power_dump,scan,workload,$$scan,6144); \
+	$(call power_dump,scan_random,random,$$scan_random,6144); \
 	$(call power_dump,clear,workload,$$clear,1536); \
-	$(call power_dump,bist,bist,$$bist,15360)
+	$(call power_dump,bist,bist,$$bist,15360); \
+	$(call power_dump,random,random,$$random,$$peak_cycles); \
+	$(call power_dump,saturate,saturate,$$saturate,$$peak_cycles)
 	@if $(call power_run,,$(POWER_DIR)/power.log); then \
-	    grep -h '^check_modes_power: PASS' $(POWER_DIR)/power.log; \
+	    grep -h '^check_modes_power: ' $(POWER_DIR)/power.log; \
 	else \
 	    $(call show_failure,check_modes_power,$(POWER_DIR)/power.log); exit 1; \
 	fi

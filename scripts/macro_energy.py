@@ -59,7 +59,8 @@ def clock_energies(path, cell):
 
 
 def count(path, cell_pattern, energies):
-    """Energy in pJ, accesses and the dumped time in ns."""
+    """Energy in pJ, accesses, macros, the dumped time in s, and the largest
+    power of one macro in W over the span of its own accesses."""
     pins = set(CLOCKS) | {enable for enables in CLOCKS.values() for enable in enables}
     codes = {}
     scope = []
@@ -98,13 +99,19 @@ def count(path, cell_pattern, energies):
     accesses = 0
     first = None
     last = None
+    time = None
+    spans = {}
 
+    # spans: macro, energy of its accesses, their count, first and last time
     def settle():
         nonlocal energy, accesses
         for macro, clock in rises:
             key = tuple(before.get((macro, enable), 0) for enable in CLOCKS[clock])
             energy += energies[clock][key]
-            accesses += key[0] and (key[1] or key[2])
+            if key[0] and (key[1] or key[2]):
+                accesses += 1
+                spent, number, start, _ = spans.get(macro, (0.0, 0, time, time))
+                spans[macro] = (spent + energies[clock][key], number + 1, start, time)
         rises.clear()
 
     for line in stream:
@@ -128,7 +135,14 @@ def count(path, cell_pattern, energies):
     settle()
     if first is None or last <= first:
         fail(f"{path} covers no time")
-    return energy, accesses, len(macros), (last - first) * unit_ps * 1e-12
+
+    # A span of n accesses is taken as n steps of their mean spacing, so that
+    # one access a cycle over a window gives the window
+    busiest = 0.0
+    for spent, number, start, end in spans.values():
+        if number > 1 and end > start:
+            busiest = max(busiest, spent * 1e-12 / ((end - start) * number / (number - 1) * unit_ps * 1e-12))
+    return energy, accesses, len(macros), (last - first) * unit_ps * 1e-12, busiest
 
 
 def main():
@@ -139,9 +153,9 @@ def main():
     args = parser.parse_args()
 
     energies = clock_energies(args.liberty, args.cell)
-    energy, accesses, macros, seconds = count(args.vcd, r"u_macro$", energies)
-    print("macro_mw %.4f accesses %d macros %d window_ns %.1f" %
-          (energy * 1e-12 / seconds * 1e3, accesses, macros, seconds * 1e9))
+    energy, accesses, macros, seconds, busiest = count(args.vcd, r"u_macro$", energies)
+    print("macro_mw %.4f accesses %d macros %d window_ns %.1f busiest_macro_mw %.4f" %
+          (energy * 1e-12 / seconds * 1e3, accesses, macros, seconds * 1e9, busiest * 1e3))
 
 
 if __name__ == "__main__":

@@ -7,7 +7,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {CHECK_DB POWER_DIR POWER_MODES POWER_SCOPE SDC_FILE FLOW_HOME} {
+foreach name {CHECK_DB POWER_DIR POWER_MODES POWER_SCOPE POWER_SPEF SDC_FILE FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -27,7 +27,13 @@ if {![file readable $::env(CHECK_DB)]} {
 }
 read_db $::env(CHECK_DB)
 read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
+
+# Sign-off's extraction at the typical corner. An estimate from the placement
+# priced the clock tree 39% lower at the peak load (2.1 against 3.5 mW).
+if {![file readable $::env(POWER_SPEF)]} {
+  fail "$::env(POWER_SPEF) is missing"
+}
+read_spef $::env(POWER_SPEF)
 
 # ------------------------------------------------------------------------------
 #  Power of each window
@@ -59,12 +65,15 @@ foreach mode $modes {
   set stream [open $sram]
   set line   [gets $stream]
   close $stream
-  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+)} $line -> sram_mw accesses]} {
+  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+) .* busiest_macro_mw ([0-9.]+)$} $line -> sram_mw accesses busiest_mw]} {
     fail "$sram: unparsed line: $line"
   }
   set cells_mw [expr {1e3 * ($total - $macro)}]
   set power($mode) [expr {$cells_mw + $sram_mw}]
   set detail($mode) [format "%s %.1f mW (cells %.1f, SRAMs %.1f)" $mode $power($mode) $cells_mw $sram_mw]
+  puts [format "check_modes_power: %s in mW: clock tree %.2f, registers %.2f, logic %.2f, SRAMs %.2f, one SRAM at most %.2f" \
+    $mode [expr {1e3 * [lindex $groups 15]}] [expr {1e3 * [lindex $groups 7]}] [expr {1e3 * [lindex $groups 11]}] \
+    $sram_mw $busiest_mw]
 }
 
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
