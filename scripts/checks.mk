@@ -113,11 +113,20 @@ check-clock-ir:
 	    echo "check_clock_ir: $$name rejected: $$(grep -m1 '^check_clock_ir: FAIL' $(CHECK_DIR)/$$name.log | sed 's/^check_clock_ir: FAIL //')"; \
 	done
 
+# The maps name the run that made the voltages when MAP_RUN is given, and the
+# copies in doc/ must name it.
+MAP_DEF   ?= $(BUILD_DIR)/final.def
+MAP_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+MAP_FILES := $(foreach rail,VDD VSS,$(IR_DIR)/$(rail).voltage.csv $(IR_DIR)/$(rail).current.csv)
+MAP_RUN   ?=
+
 ir-maps:
-	@$(call need,ir_maps,$(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv)
-	$(PYTHON_EXE) scripts/ir_maps.py --ir $(IR_DIR) --output $(MAP_DIR)
+	@$(call need,ir_maps,$(MAP_FILES) $(MAP_DEF) $(MAP_LEF))
+	$(PYTHON_EXE) scripts/ir_maps.py --ir $(IR_DIR) --def $(MAP_DEF) --lef $(MAP_LEF) --label "$(MAP_RUN)" \
+	    --output $(MAP_DIR)
 
 ir-maps-doc: ir-maps
+	@test -n "$(MAP_RUN)" || { echo "ir_maps: FAIL give the run that made the voltages, as MAP_RUN"; exit 1; }
 	mkdir -p doc/figures
 	cp $(MAP_DIR)/ir_VDD.png $(MAP_DIR)/ir_VSS.png doc/figures/
 
