@@ -239,7 +239,7 @@ handoff: $(BUILD_DIR)/final.gds
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
-checks: check-scan check-xprop check-clock-ir ir-maps check-modes-power check-floorplan
+checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-floorplan
 
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants

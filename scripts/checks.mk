@@ -85,7 +85,7 @@ check-xprop:
 .PHONY: check-scan check-xprop
 
 # ------------------------------------------------------------------------------
-#  IR drop at the clock-tree cells, and maps of each rail
+#  IR drop at the clock-tree cells, maps of each rail, peak-load figures
 # ------------------------------------------------------------------------------
 FINAL_DB ?= $(BUILD_DIR)/6_final.odb
 IR_DIR   ?= build/signoff/$(DESIGN)/ir
@@ -129,6 +129,13 @@ ir-maps-doc: ir-maps
 	@test -n "$(MAP_RUN)" || { echo "ir_maps: FAIL give the run that made the voltages, as MAP_RUN"; exit 1; }
 	mkdir -p doc/figures
 	cp $(MAP_DIR)/ir_VDD.png $(MAP_DIR)/ir_VSS.png doc/figures/
+
+# Window, pin annotation, bank datapath activity and power by group of the
+# sign-off command's peak-load run
+peak-figures:
+	@$(call need,peak_figures,build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)/activity/activity.tcl \
+	    build/signoff/$(DESIGN)/power/power.log build/signoff/$(DESIGN)/power/instances.tsv $(SIGNOFF))
+	@$(PYTHON_EXE) scripts/peak_figures.py --signoff build/signoff/$(DESIGN) --config $(SIGNOFF)
 
 # ------------------------------------------------------------------------------
 #  Power of each mode and run against the peak load
@@ -214,4 +221,4 @@ check-modes-power:
 	    echo "check_modes_power: $$name rejected: $$(grep -m1 '^check_modes_power: FAIL' $(POWER_DIR)/$$name.log | sed 's/^check_modes_power: FAIL //')"; \
 	done
 
-.PHONY: check-clock-ir ir-maps ir-maps-doc check-modes-power
+.PHONY: check-clock-ir ir-maps ir-maps-doc peak-figures check-modes-power
