@@ -109,9 +109,12 @@ and VSS side by side. Table 3 gives their positions along the block's width W.
    South   W/4, 3W/4                2
    ======  =======================  ======================
 
-The die's core ring must reach all ten taps on TopMetal2. The peak load of one slice is estimated at 60 mW, 50 mA a
-rail or about 10 mA a tap, and 800 mA a rail for the sixteen slices. These figures will be replaced by the signed-off
-power.
+The die's core ring must reach all ten taps on TopMetal2. At its peak load one slice draws 26.46 mW, 22.05 mA a rail,
+and each tap carries 3.94 to 4.80 mA (Serow-RUE specification, sections 14.4 and 14.5, from the sign-off run at
+commit 2dcf1c2). The sixteen slices draw 353 mA a rail, and 441 mA at 1.25 times the peak load. The SRAM part of
+these figures, 15.15 mW a slice, is an estimate from counted accesses. During the clear after a core reset and
+during a memory BIST, two SRAMs of a slice draw about seven times their peak-load current, while the slice as a
+whole draws less than at its peak load.
 
 The drops of the two levels add. The block holds its own drop, measured from its taps at 1.2 V, within 2% per
 rail and 1.5% at each clock-tree buffer at 1.25 times its peak load (Serow-RUE specification, section 14.2). The

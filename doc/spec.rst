@@ -584,12 +584,110 @@ pins beside the read-modify-write logic in the channels.
 14.4 Peak load
 --------------
 
-The plan estimated the peak load at 60 mW, 50 mA a rail. Sign-off measures 26.5 mW in the workload window, of which
-the macros take 15.1 mW, one 49.6 pJ read and one 63.4 pJ write a cycle, so each rail carries 22 mA. At 1.25 times,
-33.1 mW, the worst rail drop of 2.03 mV becomes 2.5 mV (0.21%). These figures come from the whole sign-off run at
-commit 2dcf1c2 (Serow-RUE runs, record 05). The clear and the BIST work on two macros at a time, 126.9 pJ a cycle in the macros with the rest of
-the slice quiet. The peak load is therefore the largest that the slice draws. The power of a frame scan, a clear and
-a BIST run is measured with the same flow to confirm it.
+The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 26.46 mW in the window of the
+peak-load run (section 15), so each rail carries 22.05 mA at 1.2 V, and 1.25 times the peak load is 33.08 mW. Table
+17 gives the power by group. These figures come from the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record
+05), and ``make peak-figures`` prints them from the command's report.
+
+.. table:: Table 17. Peak-load power by group
+
+   ==============================================  ==========  ================================================
+   Group                                           Power       Source
+   ==============================================  ==========  ================================================
+   Clock tree (buffers, inverters, clock gates)    3.45 mW     Timer, extracted parasitics at the typical corner
+   Registers                                       5.93 mW     Timer
+   Logic                                           1.93 mW     Timer
+   SRAMs, estimate                                 15.15 mW    Timer 5.55 mW, and 9.60 mW added for the counted
+                                                               accesses
+   Total, leakage of 0.013 mW included             26.46 mW
+   ==============================================  ==========  ================================================
+
+The SRAM figure is an estimate. The timer prices the twelve macros from their pin toggles at 5.55 mW, while the
+reads and writes counted in the window, one 49.6 pJ read and one 63.4 pJ write a cycle at the typical energies of
+the macro's Liberty view, come to 15.1 mW. The sign-off configuration adds the difference, 0.80 mW, to each macro,
+so that the IR check sees the counted figure. Both rest on the macro's Liberty abstract, not on its array.
+
+14.5 Drop at sign-off
+---------------------
+
+The sign-off command solves each rail at the peak-load power, fed at the five taps. Table 18 gives the results of run
+05 against the limits of Table 15. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
+
+.. table:: Table 18. Static drop at sign-off
+
+   =========================================  ==========================  ==========================  ==========
+   Figure                                     VDD                         VSS                         Limit
+   =========================================  ==========================  ==========================  ==========
+   Worst cell pin                             1.51 mV (0.13%)             2.03 mV (0.17%)             19.2 mV
+   Worst cell pin at 1.25 times the peak      1.89 mV (0.16%)             2.54 mV (0.21%)             24.0 mV
+   Worst of the 1,948 clock-tree cells        1.51 mV, clock leaf         1.53 mV, SRAM clock         14.4 mV
+                                              buffer in channel B west    buffer in channel B east
+   SRAM supply terminals                      VDD! 0.91 to 1.14 mV,       VSS! 1.05 to 1.25 mV        19.2 mV
+                                              VDDARRAY! 0.87 to 1.13 mV
+   Current of each tap                        3.94 to 4.80 mA             4.28 to 4.57 mA             320 mA
+   =========================================  ==========================  ==========================  ==========
+
+The taps of each rail carry 22.05 mA between them, the whole rail current. Figures 1 and 2 show the maps of the two
+rails, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 05. A tile of
+20 um shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the
+drop at each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever
+the number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um apart
+are numbered.
+
+.. figure:: figures/ir_VDD.png
+
+   Figure 1. Static drop of VDD at the peak load, run 05 (commit 2dcf1c2)
+
+.. figure:: figures/ir_VSS.png
+
+   Figure 2. Static drop of VSS at the peak load, run 05 (commit 2dcf1c2)
+
+The drop is least under the north taps, 0.5 mV, and largest in a band at mid-height (y of about 430 to 630 um) that
+reaches from the channels of the west column into the spine, about 1.2 mV on VDD and 1.3 mV on VSS. That band is the
+part of the core farthest from both the north and the south taps, where the spreading from five point feeds through
+the top-metal straps adds most, as section 14.3 expected. The macros sit in it or near the taps, and their
+terminals see 0.87 to 1.25 mV. Bank 1, just below channel B of the west column, has the worst.
+
+14.6 Hot spots
+--------------
+
+A hot spot is a place whose drop stands out from the drop around it. The Metal1 rails are joined to the grid only
+where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
+are not joined to the rails. A cell that draws a large current 20 to 45 um from the nearest strap of its net sends
+that current along a 0.44 um Metal1 rail, and every hot spot found is such a cell or cluster of cells. Table 19 lists
+them, numbered as on the maps of their rail (run 05).
+
+.. table:: Table 19. Hot spots at the peak load
+
+   ====  ====  ==================  ========  ==========================================================  ==========
+   Map   Rail  Place (um)          Drop      Cause                                                       Action
+   ====  ====  ==================  ========  ==========================================================  ==========
+   1     VSS   West edge at        2.03 mV   The input buffers of ev_data (about 150 uW in 16 buffers)   None
+               channel B,                    at the event port, 30 to 40 um west of the first VSS
+               (31, 605)                     strap at x = 75, so 53 uA runs along 33 um of one rail
+   2     VDD   Same place,         1.46 mV   The same buffers, 10 to 15 um west of the first VDD strap   None
+               (31, 608)                     at x = 45
+   1     VDD   Channel B of the    1.51 mV   Clock leaf buffer clkbuf_leaf_0__03102_ (sg13g2_buf_16,     None
+               west column, at               78 uW) at the SRAM clock pins, between the VDD straps at
+               the SRAM clock                x = 465 and x = 525
+               pins, (485, 653)
+   2     VSS   Channel B of the    1.53 mV   SRAM clock buffer macro_clock_east11722 (sg13g2_buf_16)     None
+               east column,                  and the cells beside it
+               (2187, 688)
+   3     VSS   Channel B of the    1.43 mV   SRAM clock buffer macro_clock_west11721 (sg13g2_buf_16)     None
+               west column,
+               (495, 688)
+   3     VDD   Spine, mid-height,  1.35 mV   Root buffer of the core clock tree clkbuf_0__03102_         None
+               (1404, 563)                   (sg13g2_buf_16, 102 uW, the largest cell) inside the
+                                             mid-height band
+   ====  ====  ==================  ========  ==========================================================  ==========
+
+No hot spot needed clearing. The worst, 2.03 mV, is 11% of the rail limit, and the worst clock-tree cell, 1.53 mV,
+is 11% of its limit, so no strap was added. The SRAM clock buffers beside the read-modify-write logic in channel B
+are the hot spots that section 14.3 expected. The worst one was not expected. The event pins sit on the west edge at
+the height of channel B (section 13.3), 850 um from the nearest taps on either edge and beyond the first VSS strap.
+Should it ever need clearing, a TopMetal1 strap of each rail next to the west core edge would feed those rails
+where the buffers sit, and it takes no signal track.
 
 15. Peak-load activity
 ======================
@@ -610,13 +708,88 @@ transferred in each cycle of the window, and the testbench checks this rate over
 least 1,024 cycles long. The run prints its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and
 the power analysis averages over it alone.
 
+15.1 Window
+-----------
+
+In run 05 the window runs from 177,747 to 213,740 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at
+one a cycle, which the testbench checks. The sign-off command's activity annotates all 175,451 cell pins of the
+routed netlist, and its list of pins without activity is empty.
+
+15.2 Bank datapath
+------------------
+
+Each bank takes one event every twelve cycles, a read and a write of its macro. Table 20 gives the toggle rates of
+the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
+them from the sign-off command's activity of run 05.
+
+.. table:: Table 20. Bank datapath activity in the peak-load window
+
+   ========================================  =====  ========  ===========  ===========  ==============
+   Nets, all twelve banks                    Pins   Toggling  Transitions  Transitions  Most of one
+                                                              a pin a      a pin an     pin an event
+                                                              cycle        event
+   ========================================  =====  ========  ===========  ===========  ==============
+   Macro read data (A_DOUT)                  768    432       0.034        0.41         1.00
+   Read data register (rd_data)              768    432       0.034        0.41         1.00
+   Increment (new_count, at forward_count)   192    108       0.039        0.46         1.13
+   Macro write data (A_DIN)                  768    432       0.047        0.57         1.02
+   Macro address (A_ADDR)                    96     96        0.167        2.00         2.01
+   ========================================  =====  ========  ===========  ===========  ==============
+
+The counts stay between 205 and 306 in the window, so only the low nine bits of each 16-bit count toggle (432 of 768
+pins), and a bit that toggles changes on 73% of the accesses. The upper seven bits never move. The count registers
+(rd_data and forward_count) draw 1.22 mW of the 4.48 mW of the bank cells, so counts that toggled all sixteen bits
+would add about 1 mW at most, 4% of the peak load, which the 25% margin of the rail limit holds. The counted SRAM
+energy depends on the access alone, not on its data.
+
+15.3 Other runs and modes
+-------------------------
+
+``make check-modes-power`` prices every other window against the peak load with one method. Each window is found in
+an RTL run of the testbench (seed 1), then dumped from the same run on the routed netlist. The cells are priced by the
+timer with sign-off's extracted parasitics at the typical corner, and the SRAMs are charged for their counted
+accesses. The ``random`` and ``saturate`` runs take the 4,799 cycles in which they take the most events. The frame
+scan of the ``workload`` run reads histograms with only eight bins that are not zero, so the first frame scan of the
+``random`` run, over noise in every bin, is priced as well. Table 21 gives the result on the layout of run 05 (check
+at commit db521cc). The last column is the largest power of one SRAM over the span of its own accesses.
+
+.. table:: Table 21. Power of each window against the peak load
+
+   ===========================  ========  =========  ======  ======  =====  ======  ======  ======  ========
+   Window                       Run       Start      Cycles  Events  Cells  SRAMs   Total   Of the  One SRAM
+                                          (ns)                       (mW)   (mW)    (mW)    peak    (mW)
+   ===========================  ========  =========  ======  ======  =====  ======  ======  ======  ========
+   Peak load                    workload  177,753    4,799   4,800   9.0    15.1    24.1    100%    1.26
+   Frame scan                   workload  213,986    6,144   0       14.2   7.6     21.8    90%     3.78
+   Frame scan over noise        random    81,619     6,144   0       14.5   7.6     22.1    92%     3.77
+   Clear after reset            workload  229        1,536   0       3.5    17.6    21.1    88%     8.46
+   Memory BIST                  bist      87,439     15,360  0       4.1    15.6    19.8    82%     7.54
+   Busiest random traffic       random    128,358    4,799   2,657   5.6    8.3     13.9    58%     1.35
+   Busiest saturated bank       saturate  90,716     4,799   3,002   7.5    10.7    18.3    76%     2.60
+   ===========================  ========  =========  ======  ======  =====  ======  ======  ======  ========
+
+Every window stays below the peak load, and the frame scan comes closest. Three findings limit what this shows:
+
+- The check prices the registers of the peak-load window at 3.60 mW, where the sign-off command prices them at
+  5.93 mW for the same window, so its peak load reads 24.1 mW against the command's 26.46 mW. The frame scan
+  clocks twice the register power of the peak load (7.40 against 3.60 mW in the check), because the lanes, pickers
+  and pairing unit are clock-gated outside it (section 8). A trial outside make, with the timer that the sign-off
+  command uses on the same dumps, priced the peak load at 26.4 mW and the frame scan at 28.3 mW, 107% of it. Which
+  price is right has not been settled. Even the higher figure stays below 33.08 mW, the 1.25 times the peak load at
+  which the rail limit is set, but the scan's load sits in the spine and the clock tree, not in the channels.
+- The clear and the BIST run two SRAMs at a time. Over its own pass one macro draws 8.46 mW in the clear and 7.54 mW
+  in the BIST, against 1.26 mW in the peak load. The slice draws less in all, but those two macros carry almost seven
+  times their peak-load current, a case that the sign-off solve, which spreads the SRAM power over all twelve, does
+  not cover. At the peak load their terminals see at most 1.25 mV. No solve at the load of the clear has been run.
+- The upper seven bits of each count are static in the peak-load window (section 15.2).
+
 16. Size
 ========
 
-Table 17 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 22 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 17. Size
+.. table:: Table 22. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -644,11 +817,11 @@ the ceiling.
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 12 is fixed from then on. Table 18 gives the centres of the supply
+area after scan insertion. The outline of Table 12 is fixed from then on. Table 23 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 18. Supply taps
+.. table:: Table 23. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)

@@ -139,14 +139,17 @@ cases under ``tests/cases/``. Figures are from the layout of the whole sign-off 
                         layers
    check-clock-ir       Static drop at every clock-tree cell, from the sign-    1.53 mV (0.13%), worst of 1,948 cells
                         off command's per-pin voltages
-   check-modes-power    Power of a frame scan, the clear after reset and a      Peak 22.4 mW; scan 86%, clear 90%,
-                        BIST run against the peak load, from netlist            BIST 83% of it
+   check-modes-power    Power of two frame scans, the clear after reset, a      Peak 24.1 mW; scans 90% and 92%,
+                        BIST run and the busiest windows of the random and      clear 88%, BIST 82%, random 58%,
+                        saturate runs against the peak load, from netlist       saturate 76% of it
                         simulations and counted SRAM accesses
    ===================  ======================================================  ========================================
 
-The mode powers are estimates. They use parasitics estimated from placement at the typical corner, and the SRAM
-power is priced from counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.4 mW where
-the counted accesses give 15.1 mW.
+The mode powers are estimates. They use sign-off's extracted parasitics at the typical corner, and the SRAM power is
+priced from counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.5 mW where the
+counted accesses give 15.1 mW. The check prices the registers lower than the sign-off command (3.60 against 5.93 mW
+at the peak load), and a trial with the command's timer put the frame scan at 107% of the peak load (Serow-RUE
+specification, section 15.3).
 
 5. Known misses
 ===============

@@ -50,8 +50,9 @@ Table 1 gives the main figures against their limits.
 At 1.25 times the peak-load power (33.1 mW) the worst rail drop scales to 2.54 mV (0.21%), against the 2% of the
 requirements.
 
-The IR maps (``doc/figures/ir_VDD.png`` and ``ir_VSS.png``) show one hot spot on each rail. It lies at the west
-edge at the height of channel B, where the event port's input buffers and registers sit farthest from the taps on
-the north and south edges: 2.03 mV on VSS and 1.5 mV on VDD. It needed no clearing, since it is a tenth of the
-limit, and no strap was added. The clock buffers at the SRAM clock pins beside the read-modify-write logic, the
-hot spot that the plan expected, read 1.5 mV.
+The IR maps (``doc/figures/ir_VDD.png`` and ``ir_VSS.png``) show the worst drop of VSS, 2.03 mV, at the west edge
+at the height of channel B, where the event port's input buffers sit far from the taps and 30 to 40 um from the
+first VSS strap. The same buffers read 1.46 mV on VDD. The worst drop of VDD, 1.51 mV, is at a clock leaf buffer
+beside the SRAM clock pins in channel B of the west column, the hot spot that the plan expected, and the SRAM clock
+buffers read up to 1.53 mV on VSS. None needed clearing, since each is about a tenth of its limit, and no strap was
+added. Section 14.6 of the specification records each hot spot with its cause.

@@ -25,8 +25,8 @@ coverage and mutant figures come from the same run.
 | Hold slack, func and shift, slow and fast | >= 0 | +0.105 ns (fast) | 05 |
 | Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 2.03 mV (0.17%), VDD 1.51 mV (0.13%) | 05 |
 | IR drop at every clock-tree buffer at peak-load power | <= 1.2% (1.5% at 1.25 times) | 1.53 mV (0.13%) | 05, check-clock-ir |
-| Peak-load power (workload window) | sets the IR check | 26.46 mW, SRAMs 15.15 mW | 05 |
-| Scan, clear and BIST power against the peak load | <= 100% | 86%, 90%, 83% | 05, check-modes-power |
+| Peak-load power (workload window) | sets the IR check | 26.46 mW, SRAMs 15.15 mW (estimate) | 05, peak-figures |
+| Scan, clear, BIST, random and saturate power against the peak load | <= 100% | 90% (92% over noise), 88%, 82%, 58%, 76% | 05, check-modes-power |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 05 |
 | Throughput, spread over all banks | >= 1,000 events per 1,000 cycles | 1,000 | 05, run workload |
 | Throughput, one bank | >= 500 events per 1,000 cycles | 520 | 05, run saturate |
@@ -54,8 +54,10 @@ Open, each listed in `signoff/pending` or in the verification report:
 - A second draw of mutants catches 25 of 30, under the 85% bar; the survivors are listed with reasons.
 - The SRAM clock pins lead the registers by 0.58 to 0.66 ns at the slow corner, short of the planned 0.7 ns; hold
   into the SRAMs is met.
-- The power of the scan, clear and BIST against the peak load rests on estimated parasitics and counted SRAM
-  accesses. No ATPG was run.
+- The power of the other windows against the peak load rests on counted SRAM accesses, and the check prices the
+  registers lower than the sign-off command does. A trial with the command's timer put the frame scan at 107% of the
+  peak load. The clear and the BIST load two SRAMs at about seven times their peak-load current, a case that no IR
+  solve covers. No ATPG was run.
 
 ## Use
 
@@ -100,5 +102,5 @@ stage is redone when the content of its inputs changes.
 `make handoff` collects the hand-off views in `build/serow_rue/handoff/`: GDS, netlist, block LEF, Liberty and SPEF
 of the slow and fast corners, and the SDC of each mode. The peak-load activity is that of the bench run `workload`
 in the window it prints, as the sign-off command's power check records it under `build/signoff/serow_rue/`. The IR
-maps per rail are in `doc/figures/`, and the record of their hot spots in `runs/05_signoff_pass.rst`.
+maps per rail are in `doc/figures/`, and the record of their hot spots in section 14.6 of the specification.
 `runs/signoff.csv` is written by the sign-off command's `--record`.
