@@ -184,6 +184,13 @@ spacing (1.64 um on TopMetal1, 2.0 um on TopMetal2) from the obstructions of Tab
 therefore starts at x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 25.28 um for its
 22 um.
 
+The die's core ring must reach all ten taps on TopMetal2. At its peak load one slice draws 26.46 mW, 22.05 mA a rail,
+and each tap carries 3.94 to 4.80 mA (Serow-RUE specification, sections 14.4 and 14.5, from the sign-off run at
+commit 2dcf1c2). The sixteen slices draw 353 mA a rail, and 441 mA at 1.25 times the peak load. The SRAM part of
+these figures, 15.15 mW a slice, is an estimate from counted accesses. During the clear after a core reset and
+during a memory BIST, two SRAMs of a slice draw about seven times their peak-load current, while the slice as a
+whole draws less than at its peak load.
+
 The peak load of one slice is 26.46 mW (sign-off power of the workload window), 22.1 mA a rail, and 27.6 mA a rail
 at 1.25 times that load, about 5.5 mA a tap. The sixteen slices draw 441 mA a rail at 1.25 times their peak load. At
 TopMetal2's 16 mA/um a tap can carry 320 mA.
