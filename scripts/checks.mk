@@ -317,3 +317,13 @@ prove-scan-addr:
 	done
 
 .PHONY: prove-scan-addr
+
+# ------------------------------------------------------------------------------
+#  Slack at the SRAM pins, for the specification's clock advance section
+# ------------------------------------------------------------------------------
+sram-margins:
+	@$(call need,sram_margins,$(wildcard build/signoff/$(DESIGN)/timing/func/*/sta.tsv))
+	@$(PYTHON_EXE) scripts/sram_margins.py --timing build/signoff/$(DESIGN)/timing/func
+	@grep -h 'core_clk' $(BUILD_DIR)/reports/6_final_clocks.rpt
+
+.PHONY: sram-margins
