@@ -149,6 +149,7 @@ peak-figures:
 # eight bins of each histogram empty, so the first frame scan of the random
 # run, over noise in every bin, is taken as well.
 POWER_NETLIST ?= $(BUILD_DIR)/final.v
+POWER_DEF     ?= $(BUILD_DIR)/final.def
 POWER_DIR     := $(CHECK_DIR)/power
 POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 POWER_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
@@ -165,14 +166,20 @@ power_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
                  --vcd $(POWER_DIR)/$(1).vcd > $(POWER_DIR)/$(1).macro \
              || { echo "check_modes_power: FAIL the $(1) window did not run"; tail -3 $(POWER_DIR)/$(1).log $(POWER_DIR)/$(1).macro; exit 1; }
 
+# The windows are priced in OpenROAD, the timer that prices the peak load at
+# sign-off, so that every window and the peak load are priced alike.
 # $(call power_run,CASE,LOG)
-power_run = CHECK_DB=$(FINAL_DB) POWER_DIR=$(POWER_DIR) POWER_MODES="$(POWER_MODES)" POWER_SPEF=$(POWER_SPEF) \
+power_run = POWER_DEF=$(POWER_DEF) POWER_DIR=$(POWER_DIR) POWER_MODES="$(POWER_MODES)" POWER_SPEF=$(POWER_SPEF) \
             POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) CHECK_CASE=$(1) \
-            $(PNR_RUN) scripts/mode_power.tcl > $(2) 2>&1 && grep -q '^check_modes_power: PASS' $(2)
+            openroad -threads 4 -no_init -no_splash -exit scripts/mode_power.tcl > $(2) 2>&1 \
+            && grep -q '^check_modes_power: PASS' $(2)
+
+# Windows above the peak load in a log, as its FAIL line names them
+power_over = sed -n 's/^check_modes_power: FAIL \(.*\) above the peak load;.*/\1/p' $(1)
 
 check-modes-power:
-	@$(call need,check_modes_power,$(FINAL_DB) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) $(BENCH_FILES))
-	@test $(POWER_SPEF) -nt $(FINAL_DB) || { echo "check_modes_power: FAIL $(POWER_SPEF) is older than the layout"; exit 1; }
+	@$(call need,check_modes_power,$(POWER_DEF) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) $(BENCH_FILES))
+	@test $(POWER_SPEF) -nt $(POWER_DEF) || { echo "check_modes_power: FAIL $(POWER_SPEF) is older than the layout"; exit 1; }
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(POWER_DIR)/rtl.f
 	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/rtl.f
@@ -206,20 +213,28 @@ check-modes-power:
 	$(call power_dump,bist,bist,$$bist,15360); \
 	$(call power_dump,random,random,$$random,$$peak_cycles); \
 	$(call power_dump,saturate,saturate,$$saturate,$$peak_cycles)
-	@if $(call power_run,,$(POWER_DIR)/power.log); then \
+	@# A window above the peak load fails the check, and the bad cases are
+	@# still run. Each must then add a window of its own to those above.
+	@status=0; \
+	if $(call power_run,,$(POWER_DIR)/power.log); then \
 	    grep -h '^check_modes_power: ' $(POWER_DIR)/power.log; \
+	elif test -n "$$($(call power_over,$(POWER_DIR)/power.log))"; then \
+	    grep -h '^check_modes_power: ' $(POWER_DIR)/power.log; status=1; \
 	else \
 	    $(call show_failure,check_modes_power,$(POWER_DIR)/power.log); exit 1; \
-	fi
-	@for case in tests/cases/modes_power_*.tcl; do \
+	fi; \
+	measured=$$($(call power_over,$(POWER_DIR)/power.log)); \
+	for case in tests/cases/modes_power_*.tcl; do \
 	    name=$$(basename $$case .tcl); \
 	    if $(call power_run,$$case,$(POWER_DIR)/$$name.log); then \
 	        echo "check_modes_power: $$name was accepted"; exit 1; \
 	    fi; \
-	    grep -q '^check_modes_power: FAIL' $(POWER_DIR)/$$name.log \
-	        || { echo "check_modes_power: $$name did not run"; tail -5 $(POWER_DIR)/$$name.log; exit 1; }; \
+	    over=$$($(call power_over,$(POWER_DIR)/$$name.log)); \
+	    test -n "$$over" || { echo "check_modes_power: $$name did not run"; tail -5 $(POWER_DIR)/$$name.log; exit 1; }; \
+	    test "$$over" != "$$measured" || { echo "check_modes_power: $$name puts no other window above the peak load"; exit 1; }; \
 	    echo "check_modes_power: $$name rejected: $$(grep -m1 '^check_modes_power: FAIL' $(POWER_DIR)/$$name.log | sed 's/^check_modes_power: FAIL //')"; \
-	done
+	done; \
+	exit $$status
 
 .PHONY: check-clock-ir ir-maps ir-maps-doc peak-figures check-modes-power
 

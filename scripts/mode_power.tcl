@@ -7,7 +7,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {CHECK_DB POWER_DIR POWER_MODES POWER_SCOPE POWER_SPEF SDC_FILE FLOW_HOME} {
+foreach name {POWER_DEF POWER_DIR POWER_MODES POWER_SCOPE POWER_SPEF SDC_FILE FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -19,14 +19,21 @@ set peak_mode [lindex $modes 0]
 # ------------------------------------------------------------------------------
 #  Design at the typical corner
 # ------------------------------------------------------------------------------
-set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty $lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $lib_dir/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-if {![file readable $::env(CHECK_DB)]} {
-  fail "$::env(CHECK_DB) is missing"
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+if {![file readable $::env(POWER_DEF)]} {
+  fail "$::env(POWER_DEF) is missing"
 }
-read_db $::env(CHECK_DB)
+read_def $::env(POWER_DEF)
+
+# The clocks are propagated through the routed tree, so that every clock pin
+# sees the slew of the buffer that drives it and not an ideal edge.
 read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Sign-off's extraction at the typical corner. An estimate from the placement
 # priced the clock tree 39% lower at the peak load (2.1 against 3.5 mW).
@@ -68,9 +75,9 @@ foreach mode $modes {
   if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+) .* busiest_macro_mw ([0-9.]+)$} $line -> sram_mw accesses busiest_mw]} {
     fail "$sram: unparsed line: $line"
   }
-  set cells_mw [expr {1e3 * ($total - $macro)}]
-  set power($mode) [expr {$cells_mw + $sram_mw}]
-  set detail($mode) [format "%s %.1f mW (cells %.1f, SRAMs %.1f)" $mode $power($mode) $cells_mw $sram_mw]
+  set cells($mode) [expr {1e3 * ($total - $macro)}]
+  set srams($mode) $sram_mw
+  set power($mode) [expr {$cells($mode) + $sram_mw}]
   puts [format "check_modes_power: %s in mW: clock tree %.2f, registers %.2f, logic %.2f, SRAMs %.2f, one SRAM at most %.2f" \
     $mode [expr {1e3 * [lindex $groups 15]}] [expr {1e3 * [lindex $groups 7]}] [expr {1e3 * [lindex $groups 11]}] \
     $sram_mw $busiest_mw]
@@ -85,9 +92,14 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 #  Each mode at most the peak load
 # ------------------------------------------------------------------------------
 set over {}
-set words [list $detail($peak_mode)]
-foreach mode [lrange $modes 1 end] {
-  lappend words [format "%s, %.0f%% of %s" $detail($mode) [expr {100.0 * $power($mode) / $power($peak_mode)}] $peak_mode]
+set words {}
+foreach mode $modes {
+  set word [format "%s %.2f mW (cells %.2f, SRAMs %.2f)" $mode $power($mode) $cells($mode) $srams($mode)]
+  if {$mode eq $peak_mode} {
+    lappend words $word
+    continue
+  }
+  lappend words [format "%s, %.0f%% of %s" $word [expr {100.0 * $power($mode) / $power($peak_mode)}] $peak_mode]
   if {$power($mode) > $power($peak_mode)} {
     lappend over $mode
   }
