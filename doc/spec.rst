@@ -771,38 +771,56 @@ energy depends on the access alone, not on its data.
 15.3 Other runs and modes
 -------------------------
 
-``make check-modes-power`` prices every other window against the peak load with one method. Each window is found in
-an RTL run of the testbench (seed 1), then dumped from the same run on the routed netlist. The cells are priced by the
-timer with sign-off's extracted parasitics at the typical corner, and the SRAMs are charged for their counted
-accesses. The ``random`` and ``saturate`` runs take the 4,799 cycles in which they take the most events. The frame
-scan of the ``workload`` run reads histograms with only eight bins that are not zero, so the first frame scan of the
-``random`` run, over noise in every bin, is priced as well. Table 21 gives the result on the layout of run 05 (check
-at commit db521cc). The last column is the largest power of one SRAM over the span of its own accesses.
+``make check-modes-power`` prices every other window against the peak load in the way that the sign-off command
+prices the peak load. Each window is found in an RTL run of the testbench (seed 1), then dumped from the same run on
+the routed netlist. The cells of every window, the peak load included, are priced by the command's timer at the
+typical corner, from the final DEF with sign-off's extracted parasitics and the functional SDC with propagated
+clocks. The SRAMs are charged for their counted accesses, the figure that the sign-off configuration adds up to at
+the peak load. The ``random`` and ``saturate`` runs take the 4,799 cycles in which they take the most events. The
+frame scan of the ``workload`` run reads histograms with only eight bins that are not zero, so the first frame scan
+of the ``random`` run, over noise in every bin, is priced as well.
+
+Priced this way, the peak-load window comes to 26.25 mW, 0.8% below the command's 26.46 mW. The cells differ by
+0.14 mW, all of it in the read data registers behind the macros, because the command times the macro's A_DOUT as a
+combinational arc from A_CLK where the kit's Liberty view has a clocked one. With the arc changed alike, the cells
+agree within 0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
+0.80 mW a macro that the sign-off configuration adds.
+
+Table 21 gives the result on the layout of the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record 05),
+with the check at commit d897c72. Power is in mW. The last column is the largest power of one SRAM over the span of
+its own accesses.
 
 .. table:: Table 21. Power of each window against the peak load
 
-   ===========================  ========  =========  ======  ======  =====  ======  ======  ======  ========
-   Window                       Run       Start      Cycles  Events  Cells  SRAMs   Total   Of the  One SRAM
-                                          (ns)                       (mW)   (mW)    (mW)    peak    (mW)
-   ===========================  ========  =========  ======  ======  =====  ======  ======  ======  ========
-   Peak load                    workload  177,753    4,799   4,800   9.0    15.1    24.1    100%    1.26
-   Frame scan                   workload  213,986    6,144   0       14.2   7.6     21.8    90%     3.78
-   Frame scan over noise        random    81,619     6,144   0       14.5   7.6     22.1    92%     3.77
-   Clear after reset            workload  229        1,536   0       3.5    17.6    21.1    88%     8.46
-   Memory BIST                  bist      87,439     15,360  0       4.1    15.6    19.8    82%     7.54
-   Busiest random traffic       random    128,358    4,799   2,657   5.6    8.3     13.9    58%     1.35
-   Busiest saturated bank       saturate  90,716     4,799   3,002   7.5    10.7    18.3    76%     2.60
-   ===========================  ========  =========  ======  ======  =====  ======  ======  ======  ========
+   ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
+   Window                  Run       Start    Cycles  Events  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
+                                     (ns)                     tree                                   peak
+   ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
+   Peak load               workload  177,753  4,799   4,800   3.45   5.79       1.93   15.08  26.25  100%    1.26
+   Frame scan              workload  213,986  6,144   0       6.18   13.58      0.55   7.57   27.88  106%    3.78
+   Frame scan over noise   random    81,304   6,144   0       6.20   13.71      0.65   7.57   28.13  107%    3.77
+   Clear after reset       workload  229      1,536   0       2.16   1.87       0.33   17.61  21.97  84%     8.46
+   Memory BIST             bist      87,439   15,360  0       2.34   2.30       0.53   15.63  20.80  79%     7.54
+   Busiest random traffic  random    311,208  4,799   2,613   2.74   3.49       0.76   8.18   15.18  58%     1.88
+   Busiest saturated bank  saturate  90,716   4,799   3,002   3.54   5.62       0.84   10.73  20.74  79%     2.60
+   ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
 
-Every window stays below the peak load, and the frame scan comes closest. Three findings limit what this shows:
+Both frame scans draw more than the peak load, so the check fails. The frame scan over noise draws 28.13 mW, 107% of
+the peak load, and the frame scan of the ``workload`` run 27.88 mW, 106%. The lanes and pickers are clock-gated
+outside the scan (section 8) and clocked in every cycle of it, and the read mux carries the scan's read data to
+them. Against the peak load the registers rise from 5.79 to 13.71 mW, of which the two filter lanes draw 5.4 mW, the
+two peak pickers 2.6 mW and the read mux 3.3 mW, and the clock tree rises from 3.45 to 6.20 mW. The SRAMs fall from
+15.08 to 7.57 mW, because each lane reads and clears one word every four cycles where the peak load reads and writes
+a macro in every cycle, and the logic falls from 1.93 to 0.65 mW.
 
-- The check prices the registers of the peak-load window at 3.60 mW, where the sign-off command prices them at
-  5.93 mW for the same window, so its peak load reads 24.1 mW against the command's 26.46 mW. The frame scan
-  clocks twice the register power of the peak load (7.40 against 3.60 mW in the check), because the lanes, pickers
-  and pairing unit are clock-gated outside it (section 8). A trial outside make, with the timer that the sign-off
-  command uses on the same dumps, priced the peak load at 26.4 mW and the frame scan at 28.3 mW, 107% of it. Which
-  price is right has not been settled. Even the higher figure stays below 33.08 mW, the 1.25 times the peak load at
-  which the rail limit is set, but the scan's load sits in the spine and the clock tree, not in the channels.
+The sign-off IR check is made at 1.25 times the peak load, and the frame scan over noise is 86% of that load in the
+same pricing. Static drop scales with the load, so at the scan's 107% the worst drop of each rail is that of the
+peak load (Table 18) times 1.072: 1.62 mV on VDD and 2.18 mV on VSS, against the limit of 24.0 mV at 1.25 times the
+peak load. This scaling is an estimate, because the scan draws its power in the lanes, the read mux and the clock
+tree, not in the bank channels where the peak load draws it. No solve at the load of the scan has been run.
+
+Two further findings limit what the table shows:
+
 - The clear and the BIST run two SRAMs at a time. Over its own pass one macro draws 8.46 mW in the clear and 7.54 mW
   in the BIST, against 1.26 mW in the peak load. The slice draws less in all, but those two macros carry almost seven
   times their peak-load current, a case that the sign-off solve, which spreads the SRAM power over all twelve, does
