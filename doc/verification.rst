@@ -235,19 +235,23 @@ cases under ``tests/cases/``. Figures are from the layout of the whole sign-off 
                         layers
    check-clock-ir       Static drop at every clock-tree cell, from the sign-    1.53 mV (0.13%), worst of 1,948 cells
                         off command's per-pin voltages
-   check-modes-power    Power of two frame scans, the clear after reset, a      Peak 24.1 mW; scans 90% and 92%,
-                        BIST run and the busiest windows of the random and      clear 88%, BIST 82%, random 58%,
-                        saturate runs against the peak load, from netlist       saturate 76% of it
-                        simulations and counted SRAM accesses
+   check-modes-power    Power of two frame scans, the clear after reset, a      Fails: scans 106% and 107% of the
+                        BIST run and the busiest windows of the random and      peak load (27.88 and 28.13 against
+                        saturate runs against the peak load, from netlist       26.25 mW); clear 84%, BIST 79%,
+                        simulations, the sign-off command's timer and counted   random 58%, saturate 79%; check at
+                        SRAM accesses                                           d897c72
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
                         address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
    ===================  ======================================================  ========================================
 
-The mode powers are estimates. They use sign-off's extracted parasitics at the typical corner, and the SRAM power is
-priced from counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.5 mW where the
-counted accesses give 15.1 mW. The check prices the registers lower than the sign-off command (3.60 against 5.93 mW
-at the peak load), and a trial with the command's timer put the frame scan at 107% of the peak load (Serow-RUE
-specification, section 15.3).
+The mode powers are estimates. Every window, the peak load included, is priced by the timer that the sign-off
+command uses, from the final DEF with sign-off's extracted parasitics at the typical corner, and the SRAMs are
+charged for their counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.5 mW where
+the counted accesses give 15.1 mW. The peak load then reads 26.25 mW against the command's 26.46 mW. Both frame
+scans are above the peak load, so the check fails. The frame scan over noise draws 28.13 mW, 107% of it, because
+the filter lanes, peak pickers and read mux are busy only in the scan and raise the registers from 5.79 to 13.71 mW and
+the clock tree from 3.45 to 6.20 mW. That is 86% of the 1.25 times the peak load at which the IR check is made, and
+the worst drop scaled to it is 1.62 mV on VDD and 2.18 mV on VSS (Serow-RUE specification, section 15.3).
 
 5. Known misses
 ===============
@@ -267,9 +271,14 @@ wait on the clock, its wait on the sample event can resume at once. The transfer
 power window of the run ``workload`` (Table 2) lies one cycle early for this reason, at 177,747 to 213,740 ns rather
 than 177,753 to 213,747 ns. The run ``ready_race`` takes frame starts and ends from its monitor instead.
 
+``make check-modes-power`` fails on the layout of run 05. Priced like the peak load, the frame scan over noise
+draws 28.13 mW and the frame scan of the ``workload`` run 27.88 mW, 107% and 106% of the peak load's 26.25 mW
+(section 4). Its bad cases are still rejected, each for a window of its own above the peak load.
+
 6. Not run
 ==========
 
 No ATPG or fault simulation was run, so the scan chains are shown to shift but their fault coverage is not known.
-No gate-level simulation with delays was run; timing rests on static analysis. The bench infers ``LANES`` from the
-first result's arrival, since it cannot be seen at the ports.
+No gate-level simulation with delays was run; timing rests on static analysis. No IR solve was run at the load of
+the frame scan or of the clear. The bench infers ``LANES`` from the first result's arrival, since it cannot be
+seen at the ports.
