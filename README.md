@@ -26,7 +26,7 @@ coverage and mutant figures come from the same run.
 | Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 2.03 mV (0.17%), VDD 1.51 mV (0.13%) | 05 |
 | IR drop at every clock-tree buffer at peak-load power | <= 1.2% (1.5% at 1.25 times) | 1.53 mV (0.13%) | 05, check-clock-ir |
 | Peak-load power (workload window) | sets the IR check | 26.46 mW, SRAMs 15.15 mW (estimate) | 05, peak-figures |
-| Scan, clear, BIST, random and saturate power against the peak load | <= 100% | 90% (92% over noise), 88%, 82%, 58%, 76% | 05, check-modes-power |
+| Scan, clear, BIST, random and saturate power against the peak load | <= 100% | 106% (107% over noise), fails; 84%, 79%, 58%, 79% | 05, check-modes-power at `d897c72` |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 05 |
 | Throughput, spread over all banks | >= 1,000 events per 1,000 cycles | 1,000 | 05, run workload |
 | Throughput, one bank | >= 500 events per 1,000 cycles | 520 | 05, run saturate |
@@ -44,17 +44,18 @@ coverage and mutant figures come from the same run.
 The RTL is frozen at commit `ebbc6cb` with `LANES = 2`, and the outline is fixed (core 2,627.04 x 1,315.44 um,
 die 2,687.52 x 1,375.92 um, taps in section 16.1 of the specification). Closed: the full-size RTL, its testbench,
 coverage and mutants in CI, the layout to GDS with scan, clock tree, routing and ECO stage, timing in both modes at
-both corners, static IR drop, DRC and LVS, and the design checks that the command does not make. The sign-off
-command gives SIGNOFF PASS (run 05).
+both corners, static IR drop, DRC and LVS, and the design checks that the command does not make, but for the power
+of the frame scans. The sign-off command gives SIGNOFF PASS (run 05).
 
 Open, each listed in `signoff/pending` or in the verification report:
 
 - The SRAM clock pins lead the registers by 0.58 to 0.66 ns at the slow corner, short of the planned 0.7 ns; hold
   into the SRAMs is met.
-- The power of the other windows against the peak load rests on counted SRAM accesses, and the check prices the
-  registers lower than the sign-off command does. A trial with the command's timer put the frame scan at 107% of the
-  peak load. The clear and the BIST load two SRAMs at about seven times their peak-load current, a case that no IR
-  solve covers. No ATPG was run.
+- Priced as the sign-off command prices the peak load, the frame scan over noise draws 28.13 mW, 107% of the peak
+  load's 26.25 mW, so `make check-modes-power` fails. The lanes, pickers and read mux, busy only in the scan, raise
+  the registers and the clock tree. The scan is 86% of the 1.25 times the peak load at which the IR check is made,
+  but no IR solve at its load was run. The clear and the BIST load two SRAMs at about seven times their peak-load
+  current, a case that no IR solve covers. No ATPG was run.
 
 ## Use
 
