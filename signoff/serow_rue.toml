@@ -5,6 +5,12 @@
 include = "signoff/serow_rue.limits.toml"
 design  = "design.json"
 
+# The power window: the peak load by default, the workload run's first frame
+# scan with -D power_from=scan_from_ns -D power_to=scan_to_ns (make signoff).
+[vars]
+power_from = "power_from_ns"
+power_to   = "power_to_ns"
+
 [files]
 synth = "build/serow_rue/synth.v"
 def   = "build/serow_rue/final.def"
@@ -91,8 +97,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The window covers the sustained part of the peak-load run, one event a cycle.
 [power]
 workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 # The timer prices each SRAM from its pin toggles, 5.5 mW for all twelve in the
 # workload window, where the counted reads and writes at the Liberty energies
 # give 15.1 mW (make check-modes-power). The difference is added to every macro.

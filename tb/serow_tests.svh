@@ -65,6 +65,7 @@
     // ==========================================================================
 
     task automatic test_workload();
+      real scan_ns;
       watchdog_cycles = 90000;
       power_up();
       measure_rate = 1;
@@ -96,6 +97,8 @@
         last_edge = last_transfer;
         last_ns   = last_transfer_ns;
         end_frame();
+        if (frame == 0)
+          scan_ns = last_transfer_ns + SCAN_DELAY * core_period;
 
         if (last_edge - first_edge + 1 != 4800)
           fail($sformatf("sustained part took %0d cycles for 4800 photons", last_edge - first_edge + 1));
@@ -108,6 +111,10 @@
       if (min_rate != 1000)
         fail($sformatf("workload took %0d photons per 1,000 cycles, not 1,000", min_rate));
       check_status("workload");
+
+      // Frame scan of the first frame, S = T + 32 for 12,288 / LANES cycles
+      $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
+      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period)));
     endtask
 
     // ==========================================================================
