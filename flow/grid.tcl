@@ -43,22 +43,33 @@ if {$top_offset - $top_width / 2 >= $top_step} {
   error "grid: a margin of [expr {$top_offset - $top_width / 2}] um leaves room for a TopMetal2 strap under the taps"
 }
 
-# Core grid
+# Core grid. The rails reach TopMetal1 through via stacks on Metal2 to
+# Metal5, which at the strap's full width took a third of the Metal2 and
+# Metal4 tracks in the rows. The stacks are therefore a few cuts wide.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
-  -offset $m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_width -spacing [expr {$top_step - $top_width}] \
   -pitch $top_pitch -offset [expr {$top_step / 2}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $top_width -spacing [expr {$top_step - $top_width}] \
   -pitch $top_pitch -offset $top_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# SRAM supply pins (Metal4) under the Metal5 straps
+# Over the rows the Metal5 straps join only TopMetal1 and are kept sparse, to
+# leave their tracks to signals. They must not be dropped: the first pair
+# holds the TopMetal1 straps down to the core edge under the south taps,
+# which the grid otherwise trims back to the bottom macros.
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -spacing $m5_spacing -pitch $m5_row_pitch \
+  -offset $m5_offset
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM supply pins (Metal4) under Metal5 straps of their own, which replace
+# the row straps over each macro
 define_pdn_grid -macro -name sram -cells $sram_master -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
+  -offset $m5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 

@@ -76,3 +76,22 @@ foreach inst [dict values $banks] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Channel mouths, between the inner ends of a pair and the spine
+foreach column {0 1} {
+  foreach pair {0 1 2} {
+    set lower [[dict get $banks [expr {6 * $column + $pair}]] getBBox]
+    set upper [[dict get $banks [expr {6 * $column + 3 + $pair}]] getBBox]
+    set halo  [expr {round($macro_halo * $dbu)}]
+    set depth [expr {round($mouth_depth * $dbu)}]
+    if {$column == 0} {
+      set x0 [expr {[$lower xMax] - $depth}]
+      set x1 [expr {[$lower xMax] + $halo}]
+    } else {
+      set x0 [expr {[$lower xMin] - $halo}]
+      set x1 [expr {[$lower xMin] + $depth}]
+    }
+    set mouth [odb::dbBlockage_create $block $x0 [expr {[$lower yMax] + $halo}] $x1 [expr {[$upper yMin] - $halo}]]
+    $mouth setMaxDensity $mouth_density
+  }
+}

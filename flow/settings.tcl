@@ -44,6 +44,12 @@ set zone_width           60.48     ;# west (ingress) and east (egress) zones
 set channel_min          120.0
 set channel_max          220.0
 
+# Every wire between a channel and the spine passes the channel's inner end,
+# where placement packed cells to about 60% and global routing overflowed. A
+# partial blockage there keeps room for the routes.
+set mouth_depth          160.0     ;# from the inner end of the macros
+set mouth_density        40        ;# percent of the mouth that cells may fill
+
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
@@ -55,8 +61,10 @@ set south_pin_window     40.0      ;# core_clk and core_rst_n around the centre
 #  Power grid
 # ------------------------------------------------------------------------------
 set rail_width           0.44
+set rail_via_columns     2         ;# cuts across each via stack from a rail to TopMetal1
 set m5_width             1.2
-set m5_pitch             15.12     ;# four rows, so a macro's VDD! and VDDARRAY! each see two straps
+set m5_pitch             30.24     ;# over the macros: eight rows, under the 38.8 um of a VDD! segment
+set m5_row_pitch         60.48     ;# over the rows, where the straps join TopMetal1 alone
 set top_width            10.0
 set top_pitch            60.0      ;# per rail, as the grid was sized
 set tap_width            20.0
