@@ -288,6 +288,69 @@ foreach net {VDD VSS} {
 }
 
 # ------------------------------------------------------------------------------
+#  SRAM supply pins
+# ------------------------------------------------------------------------------
+# Each Metal4 shape of a macro's VDD!, VDDARRAY! and VSS! must carry a via to a
+# Metal5 strap of its net. The grid centres these vias on the pin shapes.
+set metal4 [$tech findLayer Metal4]
+set metal5 [$tech findLayer Metal5]
+set strap_vias [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [expr {[$box getBlockVia] != "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+      if {[$via getBottomLayer] == $metal4 && [$via getTopLayer] == $metal5} {
+        dict lappend strap_vias "$name [expr {([$box xMin] + [$box xMax]) / 2}]" [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+set unstrapped {}
+set pin_shapes 0
+foreach inst $macros {
+  lassign [$inst getLocation] origin_x origin_y
+  set height [[$inst getMaster] getHeight]
+  set mirrored [expr {[$inst getOrient] == "MX"}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [[$inst findITerm [$mterm getName]] getNet]
+    set net [expr {$net == "NULL" ? "none" : [$net getName]}]
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] != $metal4} {
+          continue
+        }
+        incr pin_shapes
+        set x  [expr {$origin_x + ([$shape xMin] + [$shape xMax]) / 2}]
+        set y0 [expr {$origin_y + ($mirrored ? $height - [$shape yMax] : [$shape yMin])}]
+        set y1 [expr {$origin_y + ($mirrored ? $height - [$shape yMin] : [$shape yMax])}]
+        set crossed 0
+        if {[dict exists $strap_vias "$net $x"]} {
+          foreach span [dict get $strap_vias "$net $x"] {
+            if {[lindex $span 0] >= $y0 && [lindex $span 1] <= $y1} {
+              set crossed 1
+              break
+            }
+          }
+        }
+        if {!$crossed} {
+          lappend unstrapped "[$inst getName]/[$mterm getName] at y [microns $y0]"
+        }
+      }
+    }
+  }
+}
+if {[llength $unstrapped]} {
+  fail "[llength $unstrapped] of $pin_shapes SRAM supply pin shapes cross no Metal5 strap, such as [lrange $unstrapped 0 2]"
+}
+
+# ------------------------------------------------------------------------------
 #  Scan chains
 # ------------------------------------------------------------------------------
 proc root_of {net} {
@@ -448,5 +511,5 @@ if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
 }
-puts [format "check_floorplan: PASS, utilization %.1f %%, %d macros, %d ports, %d chains of %s" \
-  [expr {100 * $utilization}] [llength $macros] [llength [$block getBTerms]] $scan_chains [join $lengths {, }]]
+puts [format "check_floorplan: PASS, utilization %.1f %%, %d macros, %d SRAM supply pin shapes strapped, %d ports, %d chains of %s" \
+  [expr {100 * $utilization}] [llength $macros] $pin_shapes [llength [$block getBTerms]] $scan_chains [join $lengths {, }]]
