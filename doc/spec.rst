@@ -482,13 +482,19 @@ ingress and an east zone the egress.
                     south: core_clk, core_rst_n (centre)
 
 A column stacks six macros, three channels, two back-to-back gaps g and two edge margins e. Each channel is
-therefore ``(H - 6 x 118.78 - 2g - 2e) / 3`` high. With g = e = 20 um and H = 1,315 um that is 174 um (the flow places 176.5 um channels). A channel
-then has 784 x 180 = 0.14 mm2 for the logic of two banks, about 2,000 cells or 0.05 mm2. The spine takes the width
-that is left, ``W - 2 x 784.48`` less the west and east zones and the halos.
+therefore ``(H - 6 x 118.78 - 2g - 2e) / 3`` high. With g = e = 24 um and H = 1,315.44 um that is 168.9 um. A
+channel then has 784 x 169 = 0.13 mm2 for the logic of two banks, about 2,000 cells or 0.05 mm2. The spine takes the
+width that is left, ``W - 2 x 784.48`` less the west and east zones and the halos.
 
 The ingress fan-out runs east along the channels, and the read data runs from each channel's inner end into the
 spine. Results reach the east zone through channel B of the east column. No bus has to cross a macro, so Metal5 over
 the macros is left to the supply straps and to a few signals.
+
+Every wire between a channel and the spine passes the channel's inner end, its mouth. The inner 160 um of each
+channel, between the halos of its two macros, is a partial placement blockage that cells may fill to 40%, so that
+the routes into the spine keep their tracks there. Without it, placement filled the inner 400 um of channels B
+and C of the west column to about 60% and the outer 300 um of its channels to less than 17% (Serow-RUE runs,
+record 06).
 
 13.3 Pins
 ---------
@@ -528,11 +534,19 @@ Table 14 lists the layers of the grid.
    Layer        Direction  Width and pitch a rail  Use
    ===========  =========  ======================  =================================================
    Metal1       W-E        Followpin rails         Standard-cell rows
-   Metal5       W-E        Straps                  Over the rows and across the macros' Metal4
-                                                   supply pins (VDD!, VDDARRAY!, VSS!)
+   Metal5       W-E        1.2 um at 30.24 um      Across the macros' Metal4 supply pins (VDD!,
+                           over macros, 60.48 um   VDDARRAY!, VSS!), and over the rows
+                           over rows
    TopMetal1    N-S        10 um at 60 um          Spreading north to south
    TopMetal2    W-E        10 um at 60 um          Spreading west to east, and the taps
    ===========  =========  ======================  =================================================
+
+The rails reach TopMetal1 through a via stack wherever they cross a TopMetal1 strap of their net, and each stack
+is two cuts wide. Stacks across the full 10 um of the strap took a third of the Metal2 and Metal4 tracks in the rows.
+Over the rows the Metal5 straps join only TopMetal1, so they are sparse there. Over each macro the straps are its
+own, one pair every eight rows. A VDD! segment of the macro is 38.8 um tall, a VDDARRAY! segment 73.3 um and a VSS!
+stripe the full 118.8 um, so each of these Metal4 shapes crosses at least one strap of its net and is joined to it
+by a via. The floorplan check verifies this for all 2,400 shapes of the twelve macros.
 
 Each rail is fed at five taps on TopMetal2 from the die's core ring, three on the north edge at 1/6, 1/2 and 5/6 of
 the width, and two on the south edge at 1/4 and 3/4. A tap is a 20 um pin, with VDD and VSS side by side. The taps
@@ -585,9 +599,9 @@ pins beside the read-modify-write logic in the channels.
 --------------
 
 The plan estimated the peak load at 60 mW, 50 mA a rail. Sign-off measures 26.5 mW in the workload window, of which
-the macros take 15.1 mW, one 49.6 pJ read and one 63.4 pJ write a cycle, so each rail carries 22 mA. At 1.25 times,
-33.1 mW, the worst rail drop of 2.03 mV becomes 2.5 mV (0.21%). These figures come from the whole sign-off run at
-commit 2dcf1c2 (Serow-RUE runs, record 05). The clear and the BIST work on two macros at a time, 126.9 pJ a cycle in the macros with the rest of
+the macros take 15.1 mW, one 49.6 pJ read and one 63.4 pJ write a cycle, so each rail carries 22 mA. These figures
+come from the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record 05). With the grid of section 14.1 the
+worst rail drop is 4.15 mV, on VSS, and becomes 5.2 mV (0.43%) at 1.25 times, 33.1 mW (record 06). The clear and the BIST work on two macros at a time, 126.9 pJ a cycle in the macros with the rest of
 the slice quiet. The peak load is therefore the largest that the slice draws. The power of a frame scan, a clear and
 a BIST run is measured with the same flow to confirm it.
 
