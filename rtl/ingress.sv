@@ -289,7 +289,7 @@ module ingress
   // ev_ready still shows the open port, and the hold then falls again. The
   // start is therefore seen at the pins as well, so ev_ready stays high.
   assign opening    = ev_valid & ev_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_START);
-  assign port_held = port_block & ~opening & (state_next != IN_FRAME);
+  assign port_held  = port_block & ~opening & (state_next != IN_FRAME);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
