@@ -394,13 +394,40 @@ corner, and 0.48 and 0.64 ns at the fast one. At the slow corner A_ADDR needs it
 brings to 0.69 ns. That shortfall, and the larger one at the fast corner, where the advance shrinks with the buffer
 delays, are made up with delay cells.
 
+The branch is built at the clock-tree stage, where the delay cells ahead of each channel buffer are added until the
+SRAM clock pins lie 0.7 ns (within 0.08 ns) ahead of the registers' mean arrival, with parasitics estimated from
+placement. It is then kept from repair. Table 11 gives the advance as built at the slow and fast corners, from the
+flow's clock report of the release layout (Serow-RUE runs, record 07), and the worst slack at the SRAM pins that
+the sign-off command finds there.
+
+.. table:: Table 11. SRAM clock advance and slack at the SRAM pins, as built
+
+   ==============================================  =====================  =====================
+   Item                                            Slow, 1.08 V, 125 C    Fast, 1.32 V, -40 C
+   ==============================================  =====================  =====================
+   Registers' mean clock arrival                   1.889 ns               0.834 ns
+   Advance of the SRAM clock pins                  0.640 to 0.737 ns      0.260 to 0.339 ns
+   Advance at the clock-tree stage                 0.810 to 0.824 ns      0.358 to 0.373 ns
+   Setup slack into the SRAMs (A_DIN)              +0.634 ns              +4.834 ns
+   Hold slack into the SRAMs                       +0.491 ns              +0.177 ns
+   Setup slack of the read capture (A_DOUT)        +1.653 ns              +5.259 ns
+   Hold slack of the read capture                  +3.936 ns              +1.281 ns
+   ==============================================  =====================  =====================
+
+The advance falls short of the planned 0.7 ns at some pins after routing. Routed and extracted clock wires come out
+faster than the estimate on which the branch was tuned, and the register tree, with its longer wires, gains most:
+its mean arrival falls by 0.24 ns from the clock-tree stage to the final layout, while the SRAM branch falls by only
+0.05 to 0.16 ns. The shortfall moves slack from the read capture to the paths into the macro, and the path into
+A_DIN from the read-modify-write loop is then the block's worst at +0.634 ns. Hold into the SRAMs is met at both
+corners with the delay cells of section 12.3.
+
 12.4 Read-modify-write loop
 ---------------------------
 
 The loop runs from the registered read data through forwarding and increment to the macro's write pins in one cycle.
-Table 11 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
+Table 12 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
 
-.. table:: Table 11. Read-modify-write loop at the slow corner
+.. table:: Table 12. Read-modify-write loop at the slow corner
 
    ===========================================================  =======
    Step                                                         ns
@@ -439,9 +466,9 @@ timed flat again with the partition's netlist and parasitics in place of its vie
 ------------
 
 The die is 2:1 with its long axis west to east. Utilization, standard cells and macros over the core area at global
-placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 12 gives the outline.
+placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 13 gives the outline.
 
-.. table:: Table 12. Outline
+.. table:: Table 13. Outline
 
    ======================  ========================================  ===============================
    Quantity                Formula                                   Value at RTL freeze
@@ -506,9 +533,9 @@ record 06).
 13.3 Pins
 ---------
 
-Table 13 gives the pins of each edge.
+Table 14 gives the pins of each edge.
 
-.. table:: Table 13. Pins per edge
+.. table:: Table 14. Pins per edge
 
    ======  ======  =========  ==========================================================
    Edge    Pins    Layer      Position
@@ -552,9 +579,9 @@ spine.
 14.1 Grid
 ---------
 
-Table 14 lists the layers of the grid.
+Table 15 lists the layers of the grid.
 
-.. table:: Table 14. Supply grid
+.. table:: Table 15. Supply grid
 
    ===========  =========  ======================  =================================================
    Layer        Direction  Width and pitch a rail  Use
@@ -583,9 +610,9 @@ are the block's only supply pins. At TopMetal2's 16 mA/um a tap can carry 320 mA
 
 The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the peak-load power, and to 1.5% at
 each clock-tree buffer. Power is taken at the peak load, and static drop is linear in current, so the limits are
-divided by 1.25. Table 15 gives them.
+divided by 1.25. Table 16 gives them.
 
-.. table:: Table 15. Drop limits
+.. table:: Table 16. Drop limits
 
    ======================  =====================  =====================  =====================
    Limit                   At 1.25 x peak load    At peak load           Share of 1.2 V
@@ -601,10 +628,10 @@ ring at the taps adds to them and is budgeted by the chip.
 -----------------
 
 Spreading from five point feeds dominates the drop. A strap mesh acts as a sheet of resistance R_sq x pitch / width
-in its direction. Table 16 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
+in its direction. Table 17 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
 of the 2,665 x 1,333 um core with 50 mA spread evenly and fed at the five taps, and is an estimate.
 
-.. table:: Table 16. Top-metal straps
+.. table:: Table 17. Top-metal straps
 
    =================  ============  ==========  ==========  ===============  ===============
    Straps a rail      TopMetal1     TopMetal2   TopMetal1   TopMetal2        Drop at 50 mA
@@ -629,7 +656,7 @@ peak-load run (section 15), so each rail carries 22.05 mA at 1.2 V, and 1.25 tim
 17 gives the power by group. These figures come from the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record
 05), and ``make peak-figures`` prints them from the command's report.
 
-.. table:: Table 17. Peak-load power by group
+.. table:: Table 18. Peak-load power by group
 
    ==============================================  ==========  ================================================
    Group                                           Power       Source
@@ -650,10 +677,10 @@ so that the IR check sees the counted figure. Both rest on the macro's Liberty a
 14.5 Drop at sign-off
 ---------------------
 
-The sign-off command solves each rail at the peak-load power, fed at the five taps. Table 18 gives the results of run
-05 against the limits of Table 15. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
+The sign-off command solves each rail at the peak-load power, fed at the five taps. Table 19 gives the results of run
+05 against the limits of Table 16. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
 
-.. table:: Table 18. Static drop at sign-off
+.. table:: Table 19. Static drop at sign-off
 
    =========================================  ==========================  ==========================  ==========
    Figure                                     VDD                         VSS                         Limit
@@ -694,10 +721,10 @@ terminals see 0.87 to 1.25 mV. Bank 1, just below channel B of the west column, 
 A hot spot is a place whose drop stands out from the drop around it. The Metal1 rails are joined to the grid only
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
 are not joined to the rails. A cell that draws a large current 20 to 45 um from the nearest strap of its net sends
-that current along a 0.44 um Metal1 rail, and every hot spot found is such a cell or cluster of cells. Table 19 lists
+that current along a 0.44 um Metal1 rail, and every hot spot found is such a cell or cluster of cells. Table 20 lists
 them, numbered as on the maps of their rail (run 05).
 
-.. table:: Table 19. Hot spots at the peak load
+.. table:: Table 20. Hot spots at the peak load
 
    ====  ====  ==================  ========  ==========================================================  ==========
    Map   Rail  Place (um)          Drop      Cause                                                       Action
@@ -758,11 +785,11 @@ routed netlist, and its list of pins without activity is empty.
 15.2 Bank datapath
 ------------------
 
-Each bank takes one event every twelve cycles, a read and a write of its macro. Table 20 gives the toggle rates of
+Each bank takes one event every twelve cycles, a read and a write of its macro. Table 21 gives the toggle rates of
 the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
 them from the sign-off command's activity of run 05.
 
-.. table:: Table 20. Bank datapath activity in the peak-load window
+.. table:: Table 21. Bank datapath activity in the peak-load window
 
    ========================================  =====  ========  ===========  ===========  ==============
    Nets, all twelve banks                    Pins   Toggling  Transitions  Transitions  Most of one
@@ -800,11 +827,11 @@ combinational arc from A_CLK where the kit's Liberty view has a clocked one. Wit
 agree within 0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
 0.80 mW a macro that the sign-off configuration adds.
 
-Table 21 gives the result on the layout of the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record 05),
+Table 22 gives the result on the layout of the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record 05),
 with the check at commit d897c72. Power is in mW. The last column is the largest power of one SRAM over the span of
 its own accesses.
 
-.. table:: Table 21. Power of each window against the peak load
+.. table:: Table 22. Power of each window against the peak load
 
    ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
    Window                  Run       Start    Cycles  Events  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
@@ -829,7 +856,7 @@ a macro in every cycle, and the logic falls from 1.93 to 0.65 mW.
 
 The sign-off IR check is made at 1.25 times the peak load, and the frame scan over noise is 86% of that load in the
 same pricing. Static drop scales with the load, so at the scan's 107% the worst drop of each rail is that of the
-peak load (Table 18) times 1.072: 1.62 mV on VDD and 2.18 mV on VSS, against the limit of 24.0 mV at 1.25 times the
+peak load (Table 19) times 1.072: 1.62 mV on VDD and 2.18 mV on VSS, against the limit of 24.0 mV at 1.25 times the
 peak load. This scaling is an estimate, because the scan draws its power in the lanes, the read mux and the clock
 tree, not in the bank channels where the peak load draws it. No solve at the load of the scan has been run.
 
@@ -844,10 +871,10 @@ Two further findings limit what the table shows:
 16. Size
 ========
 
-Table 22 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 23 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 22. Size
+.. table:: Table 23. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -875,11 +902,11 @@ the ceiling.
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 12 is fixed from then on. Table 23 gives the centres of the supply
+area after scan insertion. The outline of Table 13 is fixed from then on. Table 24 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 23. Supply taps
+.. table:: Table 24. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
