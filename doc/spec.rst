@@ -896,7 +896,8 @@ picker was planned at 6,750 cells and came to 7,930.
 The specification's cell limit is a ceiling of twice the planned count, 64,000 cells. The sign-off command takes
 its ``cells`` figure as the planned size and lets synthesis reach 1.5 times it, so the limit is written as
 ``cells = 42667`` (64,000 / 1.5, rounded up). The synthesized count of 38,094 lies 19% above the plan and 40% under
-the ceiling.
+the ceiling. After the ingress change of section 3.3 the sign-off command counts 38,174 cells in the release netlist
+(Serow-RUE runs, record 07).
 
 16.1 RTL freeze
 ---------------

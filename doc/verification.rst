@@ -53,8 +53,8 @@ what each one covers. Together they take about 1.3 million core cycles, or 20 to
                  a core reset's clear, alone and with a BIST request (Table 3)
    ============  ==========================================================================  ===============
 
-Table 2 gives the figures that the runs print, from the whole sign-off run at commit ``2dcf1c2`` (Serow-RUE runs,
-record 05).
+Table 2 gives the figures that the runs print, from the release run at commit ``64a3598`` (Serow-RUE runs, record
+07).
 
 .. table:: Table 2. Bench figures
 
@@ -114,8 +114,8 @@ the March test's 15,360 cycles and the bound of 20,000 (section 6.4). Neither ch
 2. Coverage
 ===========
 
-All runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its branches (427 of 431). Table 4
-lists what is not reached and why.
+In the release run (record 07) all runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its
+branches (427 of 431). Table 4 lists what is not reached and why.
 
 .. table:: Table 4. Points not covered
 
@@ -155,7 +155,12 @@ draw missed the first bar by one mutant. It now passes both bars. No draw, seed 
    default          8e8d22a   after               27 of 30, 90%    16 of 20, 80%
    ``--seed 2``     cb96ee3   before              25 of 30, 83.3%  18 of 20, 90%
    ``--seed 2``     8e8d22a   after               26 of 30, 86.7%  18 of 20, 90%
+   ``--seed 2``     fc9a01d   after, fixed RTL    26 of 30, 86.7%  18 of 20, 90%
+   default          64a3598   release, run 07     27 of 30, 90%    15 of 20, 75%
    ===============  ========  ==================  ===============  ===============
+
+The ingress change after freeze moved the default draw. Its new mutant of ingress (``opening`` inverted) is
+caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 6).
 
 In the second draw the command set aside one mutant of each group by its own rule and drew another: a clock gate's
 test enable held low (the data gate of bank 0) and the scan read's address branch taken in every cycle
@@ -209,6 +214,13 @@ reasons are arguments from the structure and the schedule, not proofs.
                                              reset, so nothing reaches the macro or the ports
    scan_seq.sv:231,                default   Proved: ``make prove-scan-addr``
    scan_addr_lane without reset
+   cfg_sync.sv:370, hold after a   default,  After a load alone the hold stays one cycle longer, and ev_ready rises
+   fire inverted                   run 07    one cycle later. After a load with a BIST due it falls for one cycle,
+                                             so a waiting frame start can be taken before the BIST, which then
+                                             runs after the frame. The interface bounds neither, and both outcomes
+                                             are allowed (section 6.4 and Table 9). Since the ingress change a
+                                             frame start taken as the hold rises keeps ev_ready high, which hid the
+                                             case that had caught this mutant before
    ==============================  ========  ========================================================================
 
 The new checks add no simulated cycles, and the whole bench still takes 15 to 25 s in Verilator. Every run also
@@ -218,7 +230,8 @@ passes in the simulator.
 =============
 
 The checks of Table 7 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
-cases under ``tests/cases/``. Figures are from the layout of the whole sign-off run at commit ``2dcf1c2``.
+cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``64a3598`` (Serow-RUE
+runs, record 07).
 
 .. table:: Table 7. Own checks
 
@@ -230,16 +243,16 @@ cases under ``tests/cases/``. Figures are from the layout of the whole sign-off 
                         in simulation with the kit's cell models
    check-xprop          Four-state simulation from an unknown start, of the     Control outputs known over 2,005 core
                         RTL and of the final netlist                            and 373 ring edges after reset
-   check-floorplan      Placed design against utilization, halos, pin           55.1% (54% + 3 points), 8 chains of
-                        sides, macro orientation and pairing, chains and        900 or 901
-                        layers
-   check-clock-ir       Static drop at every clock-tree cell, from the sign-    1.53 mV (0.13%), worst of 1,948 cells
+   check-floorplan      Placed design against utilization, halos, pin           55.2% (54% + 3 points), 8 chains of
+                        sides, macro orientation and pairing, chains,           900 or 901, 2,400 SRAM supply pin
+                        layers and the straps over the SRAM supply pins         shapes strapped
+   check-clock-ir       Static drop at every clock-tree cell, from the sign-    2.40 mV (0.20%), worst of 1,997 cells
                         off command's per-pin voltages
-   check-modes-power    Power of two frame scans, the clear after reset, a      Fails: scans 106% and 107% of the
-                        BIST run and the busiest windows of the random and      peak load (27.88 and 28.13 against
-                        saturate runs against the peak load, from netlist       26.25 mW); clear 84%, BIST 79%,
-                        simulations, the sign-off command's timer and counted   random 58%, saturate 79%; check at
-                        SRAM accesses                                           d897c72
+   check-modes-power    Power of two frame scans, the clear after reset, a      Fails: scans 107% and 108% of the
+                        BIST run and the busiest windows of the random and      peak load (27.82 and 28.06 against
+                        saturate runs against the peak load, from netlist       26.09 mW); clear 85%, BIST 80%,
+                        simulations, the sign-off command's timer and counted   random 58%, saturate 79%
+                        SRAM accesses
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
                         address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
    ===================  ======================================================  ========================================
@@ -247,11 +260,13 @@ cases under ``tests/cases/``. Figures are from the layout of the whole sign-off 
 The mode powers are estimates. Every window, the peak load included, is priced by the timer that the sign-off
 command uses, from the final DEF with sign-off's extracted parasitics at the typical corner, and the SRAMs are
 charged for their counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.5 mW where
-the counted accesses give 15.1 mW. The peak load then reads 26.25 mW against the command's 26.46 mW. Both frame
-scans are above the peak load, so the check fails. The frame scan over noise draws 28.13 mW, 107% of it, because
-the filter lanes, peak pickers and read mux are busy only in the scan and raise the registers from 5.79 to 13.71 mW and
-the clock tree from 3.45 to 6.20 mW. That is 86% of the 1.25 times the peak load at which the IR check is made, and
-the worst drop scaled to it is 1.62 mV on VDD and 2.18 mV on VSS (Serow-RUE specification, section 15.3).
+the counted accesses give 15.1 mW. The peak load then reads 26.09 mW against the command's 26.30 mW. Both frame
+scans are above the peak load, so the check fails. The frame scan over noise draws 28.06 mW, 108% of it, because
+the filter lanes, peak pickers and read mux are busy only in the scan and raise the registers from 5.76 to 13.68 mW and
+the clock tree from 3.42 to 6.17 mW. That is 85% of the 1.25 times the peak load at which the drop limit is set.
+``make signoff`` therefore also runs the sign-off command's power and IR checks over the workload run's frame scan.
+There the worst drop is 2.64 mV on VSS and 2.57 mV on VDD at 30.54 mW, below the drop at the peak load, because the
+scan's load sits in the spine between the taps (Serow-RUE specification, section 15.3).
 
 5. Known misses
 ===============
@@ -271,14 +286,20 @@ wait on the clock, its wait on the sample event can resume at once. The transfer
 power window of the run ``workload`` (Table 2) lies one cycle early for this reason, at 177,747 to 213,740 ns rather
 than 177,753 to 213,747 ns. The run ``ready_race`` takes frame starts and ends from its monitor instead.
 
-``make check-modes-power`` fails on the layout of run 05. Priced like the peak load, the frame scan over noise
-draws 28.13 mW and the frame scan of the ``workload`` run 27.88 mW, 107% and 106% of the peak load's 26.25 mW
-(section 4). Its bad cases are still rejected, each for a window of its own above the peak load.
+``make check-modes-power`` fails on the release layout, and the row ``modes_power`` of the open items lists it.
+Priced like the peak load, the frame scan over noise draws 28.06 mW and the frame scan of the ``workload`` run
+27.82 mW, 108% and 107% of the peak load's 26.09 mW (section 4). The peak-load run that the requirements define is
+therefore not the slice's largest load. Its bad cases are still rejected, each for a window of its own above the
+peak load.
+
+The reference model predicts histograms, peaks and result words, not the cycle timing of ``ev_ready``. The rule
+that ``ev_ready`` falls inside a frame only behind a full queue is stated in the specification (section 3.3) and the
+interface (section 3.4 and Table 9), and the bench's monitor checks it against the model's frame state.
 
 6. Not run
 ==========
 
 No ATPG or fault simulation was run, so the scan chains are shown to shift but their fault coverage is not known.
-No gate-level simulation with delays was run; timing rests on static analysis. No IR solve was run at the load of
-the frame scan or of the clear. The bench infers ``LANES`` from the first result's arrival, since it cannot be
+No gate-level simulation with delays was run, and timing rests on static analysis. No IR solve was run at the
+load of the clear or of the BIST, which load two SRAMs at about seven times their peak-load current. The bench infers ``LANES`` from the first result's arrival, since it cannot be
 seen at the ports.
