@@ -103,5 +103,18 @@ release run compared them and passed it.
 ``make check-modes-power`` fails, as listed in ``signoff/pending`` (row ``modes_power``): priced as the command
 prices the peak load, the workload run's frame scan draws 107% and the frame scan over noise 108% of the peak-load
 window. The command's IR over the workload run's frame scan passes at 0.22%, below the drop at the peak load. So
-``make signoff`` ends with exit status 1 while the command gives SIGNOFF PASS, and the release run cannot pass while
-the row stands.
+``make signoff`` ended with a failure (make's status 2) while the command gave SIGNOFF PASS, and the release run
+cannot pass while the row stands. Make stops at the first failing prerequisite of ``make checks``, so the two checks
+after it, ``check-floorplan`` and ``prove-scan-addr``, did not run inside ``make signoff``. They were run on the same
+build right after with ``make check-floorplan prove-scan-addr`` and passed, each rejecting its bad cases.
+
+The other design checks passed inside ``make signoff``: the scan shift through all eight chains (2,049 bits), the
+four-state check of the RTL and the final netlist, the drop at every clock-tree cell (2.40 mV on VDD at
+``clkbuf_5_12_0__03102_``), the IR maps and the peak-load figures.
+
+5. Time and memory
+==================
+
+``make signoff`` took 3,169 s (53 minutes) from the empty build folder, of which synthesis and the layout took about
+three minutes and the command's DRC 36 minutes. Memory in use on the machine peaked at 13.6 GB, with 5.6 GB in the
+largest process. Eight threads were used throughout.
