@@ -68,7 +68,8 @@ Table 1 gives the overflow after each change, by layer at the first route and in
 None of these edges is short of real tracks, and no layout after the first change needed off-track routing. The
 seven tracks left lie one on each edge: five vertical edges at the inner corners of banks 1, 2 and 8, in gcells
 that the macro covers in part (12 to 17 tracks), and two horizontal edges in channel B. ``doc/figures/congestion.png``
-is the congestion map of this run's final layout, made by ``make grt``.
+is the congestion map made by ``make grt`` of the release layout (Serow-RUE runs, record 07, commit ``64a3598``),
+which has this run's floorplan and grid and ends its global route with 17 tracks over the reduced capacity.
 
 Table 2 lists the ideas that were judged at global route and not kept. Figures are first-route overflow on three
 placements, against the layout they were tried on.
