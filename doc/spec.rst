@@ -557,18 +557,24 @@ strips block Metal1 to Metal4.
 13.5 Placed block
 -----------------
 
-Figure 1 shows the block after placement. Each bank's logic lies in its channel under the macro pins, and the
-egress sits in the east zone at channel B. The spine holds the lanes in its north half and the pairing unit in its
-south half, with the pickers between them and the ring node and configuration below the ring pins. The ingress,
-which the plan puts in the west zone, was placed in the spine at the height of channel B, so the event inputs run
-from their pin buffers at the west edge across channel B of the west column to the port registers, 1,000 to 1,700
-um away. Some logic of the banks and of the read path spreads from channels A and B of the west column into the
-spine.
+Figure 1 shows the block after placement in run 07. Each bank's logic lies in its channel under the macro pins and
+thins out over the inner 160 um, where the partial blockage of section 13.2 keeps the mouth open for the routes into
+the spine. The egress sits in the east zone at channel B and reaches into the outer half of that channel. The spine
+holds the lanes in its north-west part, the ring node and configuration beside them below the ring pins, the
+pickers east of both, and the pairing unit in its south half.
+
+The ingress, which the plan puts in the west zone, is spread by placement over the spine and channel B of the east
+column. Most of it, with its skid buffer and the port registers of ``ev_data[31:16]``, lies in the west half of the
+spine, 900 to 1,560 um from the west edge, and one port register stays in channel B of the west column, 550 um from
+it. The port registers of ``ev_data[15:0]`` and the frame number lie in channel B of the east column, 2,055 to
+2,150 um from the west edge. The event inputs therefore run from their pin cells at the west edge across channel B
+of the west column, and the low half of them across the spine as well. Logic of the banks and of the read path of
+channels A and B of the west column spreads into the south-west of the spine.
 
 .. figure:: figures/floorplan.png
    :width: 100%
 
-   Figure 1. The placed block of the build at commit ``2dcf1c2`` (Serow-RUE runs, record 05), drawn by
+   Figure 1. The placed block of run 07 (Serow-RUE runs, record 07, commit ``64a3598``), drawn by
    ``make floorplan-picture``. Cells are coloured by unit from their instance names. Each SRAM carries its bank
    number and orientation, and a red line marks its pin edge. A to C name the channels of each column, and the
    ticks and boxes on the edges are the pin groups and the supply taps.
