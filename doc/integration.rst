@@ -20,14 +20,18 @@ The outline is 2,687.52 x 1,375.92 um, long axis west to east, and is fixed at R
 and macros lies 30.24 um inside each edge, at (30.24, 30.24) to (2,657.28, 1,345.68) um, and the margin around it
 is left for the die's core ring (section 7).
 
-Figures in these notes come from the whole sign-off run at commit ``2dcf1c2`` (Serow-RUE runs, record 05) and from
-the read-back of the hand-off views of that layout (section 10).
+Figures in these notes come from run 07 (Serow-RUE runs, record 07), the release run at commit ``64a3598``. Its
+``make signoff`` built the layout from an empty build folder and gave SIGNOFF PASS. It also ran the sign-off
+command's power and IR checks over the workload run's first frame scan (section 7). Of the design checks that
+follow, the modes power check failed as the project's list of open items records (section 7.1), and make stopped
+there, so the floorplan check and the scan address proof did not run in that call. The hand-off views were then made
+from that layout and read back (section 10).
 
 2. Ports and edges
 ==================
 
 Every data port is registered inside the block. Table 1 gives where each group of ports lies. The place, layer and
-size of every pin are listed in Appendix A, which is generated from the final DEF.
+size of every pin are listed in Appendix A, which ``make pin-table`` generates from the final DEF and the abstract.
 
 .. table:: Table 1. Port placement
 
@@ -38,11 +42,11 @@ size of every pin are listed in Appendix A, which is generated from the final DE
                                                                       TDC arbiter
    res_valid, res_data[63:0], res_ready            East    Metal3     y 602.70 to 770.70, channel B, facing the
                                                                       packer
-   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,391.52 to 1,537.44, towards the ring
+   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,366.56 to 1,498.08, towards the ring
                                                                       neighbours
    test_clk, test_mode, scan_en, scan_in[7:0],     North   Metal2     x 887.52 to 1,800.48, over the spine
    scan_out[7:0]
-   core_clk, core_rst_n                            South   Metal2     x 1,361.76 and 1,363.68, centre
+   core_rst_n, core_clk                            South   Metal2     x 1,356.00 and 1,362.72, centre
    VDD, VSS taps                                   North,  TopMetal2  Section 7
                                                    south
    ==============================================  ======  =========  ============================================
@@ -69,30 +73,60 @@ The event and result ports are timed against ``core_clk``, which is a divided cl
 divider's output itself to the ``core_clk`` pin, not the 400 MHz reference, and clock the TDC arbiter and the
 packer from the same divider output, so that each port sees the phase of the clock that times it.
 
-Table 3 gives the insertion delay of the block's clock trees from the clock pin to the registers' clock pins, as
-plain cell and wire delays without the 5% derates, which the die's timing adds. The SRAM clock pins are left out,
-since they run 0.7 ns ahead of the registers by design (Serow-RUE specification, section 8). West port registers
-are those that capture the event inputs, and east port registers those that drive the result outputs.
+Table 3 gives the insertion delay of each clock tree from its pin to the register clock pins, with its skew, at each
+corner of run 07. The flow's figures come from its clock report of the final layout
+(``build/serow_rue/reports/6_final_clocks.rpt``), on the flow's own extraction, over the registers without the clock
+gates and SRAMs. Each arrival is taken midway between the early and the late one, and the skew is the latest less
+the earliest. The sign-off figures come from the clocks check of the sign-off command, on its own extraction with
+the 5% derates. Its mean arrival is the one from which the port budgets of section 4 count, and its port skew is the
+largest distance of a port register's arrival from that mean, which the check holds within 0.5 ns for ``core_clk``,
+1.2 ns for ``ring_clk`` and 1.5 ns for ``test_clk``. The flow reports no typical corner.
 
-.. table:: Table 3. Clock insertion delay in ns
+.. table:: Table 3. Clock insertion delay and skew in ns, run 07
+
+   ==========  =====  =======  =========  =======================  ======  ============  ============
+   Clock       Mode   Corner   Registers  Flow                     Flow    Sign-off      Sign-off
+                                          min, mean, max           skew    mean arrival  port skew
+   ==========  =====  =======  =========  =======================  ======  ============  ============
+   core_clk    func   slow     6,666      1.744, 1.889, 2.051      0.307   2.037         0.107
+   core_clk    func   typical                                              1.316         0.087
+   core_clk    func   fast     6,666      0.760, 0.834, 0.938      0.178   0.896         0.079
+   ring_clk    func   slow     544        1.247, 1.296, 1.342      0.095   1.332         0.053
+   ring_clk    func   typical                                              0.852         0.057
+   ring_clk    func   fast     544        0.523, 0.562, 0.575      0.052   0.579         0.057
+   test_clk    shift  slow     7,210      1.956, 2.131, 2.304      0.348   2.267         0.249
+   test_clk    shift  typical                                              1.456         0.190
+   test_clk    shift  fast     7,210      0.837, 0.936, 1.045      0.208   0.992         0.148
+   ==========  =====  =======  =========  =======================  ======  ============  ============
+
+The sign-off command also gives one clock skew figure for the whole run, 0.477 ns, and a largest clock pin slew at
+the typical corner of 94.1 ps against its limit of 150 ps. Table 3 leaves out the SRAM clock pins, which run 0.64 to
+0.74 ns ahead of the registers' mean at slow by design (Serow-RUE specification, section 8).
+
+Table 4 gives the same trees as plain cell and wire delays without the derates, as ``make check-handoff`` times
+them on sign-off's extraction of each corner. These are the delays that the Liberty views carry as
+``min_clock_tree_path`` and ``max_clock_tree_path``, and to which the die's timing adds its own derates. The minimum
+over all ``core_clk`` pins is that of the earliest SRAM clock pin, since the views count the SRAMs among the clock
+pins. West port registers are those that capture the event inputs, and east port registers those that drive the
+result outputs.
+
+.. table:: Table 4. Insertion delay without derates in ns, run 07
 
    ==========  ======  =======================  =======================  =======================
-   Clock       Corner  All registers            West port registers      East port registers
+   Clock       Corner  All clock pins           West port registers      East port registers
                        min, mean, max           min, mean, max           min, mean, max
    ==========  ======  =======================  =======================  =======================
-   core_clk    slow    1.170, 1.852, 2.091      1.748, 1.824, 2.050      1.756, 1.791, 1.897
-   core_clk    fast    0.520, 0.808, 0.963      0.756, 0.789, 0.935      0.770, 0.783, 0.821
-   ring_clk    slow    1.185, 1.249, 1.287
-   ring_clk    fast    0.497, 0.537, 0.556
+   core_clk    slow    1.167, 1.955, 2.169      1.901, 1.978, 2.064      1.873, 1.898, 1.912
+   core_clk    fast    0.503, 0.870, 0.996      0.807, 0.887, 0.938      0.797, 0.838, 0.847
+   ring_clk    slow    1.223, 1.276, 1.310
+   ring_clk    fast    0.503, 0.560, 0.579
    ==========  ======  =======================  =======================  =======================
 
-The spread over all ``core_clk`` registers (0.92 ns at slow) is larger than the skew between registers that
-exchange data, which sign-off reports as 0.416 ns at slow, with the registers on port paths within 0.198 ns of the
-mean. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's output
-registers and the packer's input registers at the mean insertion delay of all ``core_clk`` registers (1.85 ns at
-slow, 0.81 ns at fast), counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves
-time between the block's side and the die's side of the west and east budgets of section 4. The Liberty views carry
-the same delays as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The mean of Table 4 covers 6,675 ``core_clk`` pins, of which twelve are SRAM clock pins, and moves by less than 2 ps
+without them. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's
+output registers and the packer's input registers at that mean insertion delay (1.96 ns at slow, 0.87 ns at fast),
+counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves time between the block's
+side and the die's side of the west and east budgets of section 4.
 
 4. Port budgets
 ===============
@@ -100,28 +134,32 @@ the same delays as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 The budgets count from the mean clock arrival at the block's registers (Table 3), with 0.25 ns of setup and
 0.05 ns of hold uncertainty. An input budget is the time after that clock edge in which the die must bring a new
 value to the pin, and an output budget is the time before the next edge that the die's capture needs after the
-pin. Table 4 gives them with the edge that each assumes and the block's own worst figures, which its views
-reproduce (section 10). The setup and hold of an input count from the clock edge at the clock pin, and an output's
-delay from that edge to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them
-include the 5% derates of sign-off.
+pin. Table 5 gives them with the edge that each assumes and the block's own worst figures, as ``make
+check-handoff`` times them on the routed block with sign-off's extraction, and as its views reproduce them (section
+10). The setup and hold of an input count from the clock edge at the clock pin, and an output's delay from that edge
+to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them include the 5%
+derates of sign-off.
 
-.. table:: Table 4. Port budgets and the block's figures in ns
+.. table:: Table 5. Port budgets and the block's figures in ns, run 07
 
    ===================  =====  ======  ==============  =========================  =========================
    Ports                Edge   Budget  Neighbour       Block at slow              Block at fast
    ===================  =====  ======  ==============  =========================  =========================
-   ev_valid, ev_data    West   2.7     TDC arbiter     setup 1.269, hold 1.139    setup 0.327, hold 0.532
-   ev_ready             West   2.7     TDC arbiter     delay 3.241 to 3.756       delay 1.264 to 1.454
-   res_ready            East   3.4     Packer          setup 0.903, hold 0.874    setup 0.293, hold 0.398
-   res_valid, res_data  East   3.4     Packer          delay 2.327 to 3.140       delay 0.997 to 1.284
-   ring_in_*            North  16      Previous slice  setup 4.543, hold 0.564    setup 1.665, hold 0.261
-   ring_out_*           North  16      Next slice      delay 2.079 to 2.524       delay 0.876 to 1.041
+   ev_valid, ev_data    West   2.7     TDC arbiter     setup 0.424, hold 1.201    setup -0.014, hold 0.597
+   ev_ready             West   2.7     TDC arbiter     delay 3.578 to 4.169       delay 1.394 to 1.614
+   res_ready            East   3.4     Packer          setup 0.113, hold 1.371    setup -0.039, hold 0.586
+   res_valid, res_data  East   3.4     Packer          delay 2.607 to 3.102       delay 1.113 to 1.314
+   ring_in_*            North  16      Previous slice  setup 4.418, hold 0.769    setup 1.602, hold 0.325
+   ring_out_*           North  16      Next slice      delay 2.133 to 2.483       delay 0.890 to 1.029
    ===================  =====  ======  ==============  =========================  =========================
 
-The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B.
-The arbiter sits close to the block and the packer further away, which its larger budget allows for. The reserved
-result bits ``res_data[41:39]`` are tied low and have no arc. The scan ports, the resets and ``test_mode`` are not
-timed in the functional mode, where the SDC bounds them instead.
+The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B. The
+arbiter sits close to the block and the packer further away, which its larger budget allows for. The event inputs
+must hold for up to 1.2 ns after the edge at the clock pin, because the clock reaches their port registers about 1.9
+ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of Table 4
+changes its outputs no earlier than 1.96 ns after the edge at slow and 0.87 ns at fast, which covers that hold at
+both corners. The reserved result bits ``res_data[41:39]`` are tied low and have no arc. The scan ports, the resets
+and ``test_mode`` are not timed in the functional mode, where the SDC bounds them instead.
 
 5. Resets
 =========
@@ -153,8 +191,8 @@ interface, section 6).
 
 The ring ports are registered at both ends, so the link between neighbours is a register-to-register path in
 ``ring_clk``. The die must time each link with both slices' Liberty views, including the hold check across the
-``ring_clk`` skew between neighbours. With the arcs of Table 4 a link leaves about 33 ns of the 40 ns period at
-slow, so the ring pins of neighbouring slices may be far apart.
+``ring_clk`` skew between neighbours. The arcs of Table 5 (output delay up to 2.48 ns, input setup up to 4.42 ns)
+leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of neighbouring slices may be far apart.
 
 7. Supply taps and core ring
 ============================
