@@ -199,46 +199,82 @@ leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of ne
 
 Each rail is fed at five taps on TopMetal2, which are the block's only supply pins. A tap is 20 um wide and
 reaches 40.24 um from the die edge, through the margin and 10 um into the core, where it joins the block's own
-grid. Table 5 gives the centres of the taps.
+grid. Table 6 gives the centre of each tap and the current that it carried in the sign-off command's IR check of
+run 07, at the peak load and over the frame scan. ``make ir-maps`` prints these currents from the command's
+current files.
 
-.. table:: Table 5. Supply taps
+.. table:: Table 6. Supply taps and their currents, run 07
 
-   ======  =====  ===========================  ============
-   Edge    Rail   Centre x (um)                Centre y (um)
-   ======  =====  ===========================  ============
-   North   VDD    465.24, 1,365.24, 2,265.24   1,355.80
-   North   VSS    435.24, 1,335.24, 2,235.24   1,355.80
-   South   VDD    645.24, 2,025.24             20.12
-   South   VSS    675.24, 1,995.24             20.12
-   ======  =====  ===========================  ============
+   ======  =====  =============  =============  ==============  ==============
+   Edge    Rail   Centre x (um)  Centre y (um)  Peak load (mA)  Frame scan (mA)
+   ======  =====  =============  =============  ==============  ==============
+   North   VSS    435.24         1,355.80       4.13            4.94
+   North   VDD    465.24         1,355.80       4.28            5.11
+   North   VSS    1,335.24       1,355.80       4.40            5.61
+   North   VDD    1,365.24       1,355.80       3.93            5.10
+   North   VSS    2,235.24       1,355.80       4.12            4.75
+   North   VDD    2,265.24       1,355.80       4.23            4.83
+   South   VDD    645.24         20.12          4.79            5.27
+   South   VSS    675.24         20.12          4.69            5.13
+   South   VSS    1,995.24       20.12          4.58            5.02
+   South   VDD    2,025.24       20.12          4.68            5.14
+   ======  =====  =============  =============  ==============  ==============
 
 The die's core ring around each slice runs in the 30.24 um margin, two rings of 10 um, 2 um apart. Its north and
 south sides must be drawn on TopMetal1, under the taps, because a TopMetal2 ring along those edges would cross the
 VDD and VSS taps of each pair and short them. Each tap joins the ring of its own rail by a TopVia2 array where the
-two overlap, 20 x 10 um. The east and west sides may use TopMetal1 or TopMetal2. In the margin the block draws
-nothing on TopMetal1 and TopMetal2 but the taps. Its own straps reach 2.96 um past the core on the east side on
-both layers, and 0.63 um past it on the north and south sides on TopMetal1, so the ring must keep the layer's
-spacing (1.64 um on TopMetal1, 2.0 um on TopMetal2) from the obstructions of Table A5. On the east side the ring
-therefore starts at x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 25.28 um for its
-22 um.
+two overlap, 20 x 10 um. The east and west sides may use TopMetal1 or TopMetal2. Section 8 gives how far the
+block's own top-metal shapes reach into the margin.
 
-The die's core ring must reach all ten taps on TopMetal2. At its peak load one slice draws 26.46 mW, 22.05 mA a rail,
-and each tap carries 3.94 to 4.80 mA (Serow-RUE specification, sections 14.4 and 14.5, from the sign-off run at
-commit 2dcf1c2). The sixteen slices draw 353 mA a rail, and 441 mA at 1.25 times the peak load. The SRAM part of
-these figures, 15.15 mW a slice, is an estimate from counted accesses. During the clear after a core reset and
-during a memory BIST, two SRAMs of a slice draw about seven times their peak-load current, while the slice as a
-whole draws less than at its peak load.
+7.1 Load
+--------
 
-The peak load of one slice is 26.46 mW (sign-off power of the workload window), 22.1 mA a rail, and 27.6 mA a rail
-at 1.25 times that load, about 5.5 mA a tap. The sixteen slices draw 441 mA a rail at 1.25 times their peak load. At
-TopMetal2's 16 mA/um a tap can carry 320 mA.
+The peak load is the sustained part of the workload testbench run, one event a cycle spread over all twelve banks,
+from 177,747 to 213,740 ns. The sign-off command prices it at 26.30 mW, 21.92 mA a rail at 1.2 V, of which the SRAMs
+take 15.15 mW. The SRAM part is an estimate. The timer prices the macros at 5.55 mW from their pin toggles, and the
+sign-off configuration adds 0.80 mW a macro, 9.60 mW in all, so that the total matches the reads and writes counted
+in the window at the energies of the macro's Liberty view. At 1.25 times the peak load a slice draws 27.40 mA a
+rail, and the busiest tap 5.99 mA, against the 320 mA that a TopMetal2 tap carries at 16 mA/um. The sixteen slices
+draw 351 mA a rail at the peak load and 438 mA at 1.25 times it.
 
-The drops of the two levels add. The block's own drop, measured from its taps held at 1.2 V in the whole sign-off
-run, is 1.51 mV (0.13%) on VDD and 2.03 mV (0.17%) on VSS at the peak load. At 1.25 times the peak load it is
-1.89 mV (0.16%) on VDD and 2.54 mV (0.21%) on VSS, against the specification's 2% (24 mV). The block thus takes
-0.21% of a rail, and the die's drop from its supply to the taps may use what the chip's total budget leaves after
-that. The worst point of VSS is the event input buffers at the west edge, the farthest from the taps (Serow-RUE
-runs, record 05).
+The peak load is not the slice's largest load. The first frame scan of the same run, from 213,987 to 260,068 ns,
+keeps the filter lanes, the peak pickers and the read mux busy, and the sign-off command prices it at 30.54 mW,
+25.45 mA a rail, 116% of the peak load and 93% of 1.25 times it. That figure carries the same SRAM addition of 0.80
+mW a macro, sized for the accesses of the peak load, while the SRAMs are less busy in the scan, so it lies about 2.7
+mW above the SRAM accesses counted in the scan (``make check-modes-power``). Should all sixteen slices scan at once,
+they draw 407 mA a rail. During the clear after a core reset one SRAM draws up to 8.46 mW and during a memory BIST
+up to 7.54 mW, against 1.26 mW at the peak load, while the slice as a whole draws 85% and 80% of its peak load. The
+clear and BIST figures come from ``make check-modes-power``, which prices every window and the peak load alike.
+
+7.2 Drop and share of the budget
+--------------------------------
+
+The drops of the die and of the block add. Table 7 gives the block's own static drop, measured by the sign-off
+command from its taps held at 1.2 V, in run 07. The drop at 1.25 times the peak load is the drop at the peak load
+scaled by 1.25, since static drop is linear in current. The clock-tree figure is that of ``make check-clock-ir``
+over the 1,997 clock-tree cells.
+
+.. table:: Table 7. Static drop of the block, run 07
+
+   ==========================================  ===================  ===================  ===================
+   Load                                        VDD                  VSS                  Limit
+   ==========================================  ===================  ===================  ===================
+   Peak load, 26.30 mW, worst cell pin         4.18 mV (0.35%)      4.69 mV (0.39%)      19.2 mV (1.6%)
+   1.25 times the peak load, worst cell pin    5.23 mV (0.44%)      5.86 mV (0.49%)      24.0 mV (2%)
+   Peak load, worst clock-tree cell            2.40 mV (0.20%)      2.35 mV (0.20%)      14.4 mV (1.2%)
+   Frame scan, 30.54 mW, worst cell pin        2.56 mV (0.21%)      2.64 mV (0.22%)      19.2 mV (1.6%)
+   ==========================================  ===================  ===================  ===================
+
+The block thus takes 0.49% of a rail at 1.25 times its peak load, 5.86 mV of the specification's 24 mV (2%), which is
+24% of that limit. The die's drop from its supply to the taps adds to it, and may use what the chip's total budget
+leaves after 0.49%.
+
+The frame scan, the largest load measured, draws 16% more current than the peak load, yet its worst drop is lower,
+2.64 mV on VSS. The worst point at the peak load is the cells of the event inputs at the west edge (``input9668`` on
+VSS and ``input9671`` on VDD, at a height of about 605 um), about 850 um from the nearest taps. In the frame scan
+those cells see 1.47 mV, so their drop at the peak load comes from the event traffic. The scan's worst points lie in
+the filter lanes and at clock buffers in the spine. The maps ``ir_VDD.png`` and ``ir_VSS.png`` among the hand-off
+views show the drop of each rail at the peak load.
 
 8. Blockages
 ============
