@@ -280,61 +280,106 @@ views show the drop of each rail at the peak load.
 ============
 
 The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 and TopMetal2 over the block's grid
-only (Table A5). Die wires must therefore go around the block on every layer. Only the core ring may enter the
-margin on the top metals, and the die's signals reach the pins from outside the outline.
+only (Table A5). Table 8 gives what the block draws on each layer and what the die may draw over it.
+
+.. table:: Table 8. Layers over the block, run 07
+
+   =========  ==========================================  ============================  =============================
+   Layer      Block's use                                 Obstruction                   Die's wires
+   =========  ==========================================  ============================  =============================
+   Metal1     Cell pins and supply rails, no signal wire  Whole outline                 None over the block
+   Metal2     Signals, 640 mm, and the north and south    Whole outline                 None over the block
+              pins
+   Metal3     Signals, 1,106 mm, and the west and east    Whole outline                 None over the block
+              pins
+   Metal4     Signals, 800 mm, and the SRAMs' supply      Whole outline                 None over the block
+              pins
+   Metal5     Signals, 984 mm, and supply straps          Whole outline                 None over the block
+   TopMetal1  Supply straps north to south                The block's grid (Table A5)   Core ring in the margin
+   TopMetal2  Supply straps west to east and the taps     The block's grid (Table A5)   Core ring in the margin
+   =========  ==========================================  ============================  =============================
+
+Die wires must therefore go around the block on every layer. Only the core ring may enter the margin on the top
+metals, and the die's signals reach the pins from outside the outline. In the margin the block draws nothing on
+TopMetal1 and TopMetal2 but the taps. Its own straps reach 2.96 um past the core on the east side on both layers,
+and 0.63 um past it on the north and south sides on TopMetal1, so the ring must keep the layer's spacing (1.64 um on
+TopMetal1, 2.0 um on TopMetal2) from these obstructions. On the east side the ring therefore starts at
+x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 25.28 um for its 22 um.
 
 9. Scan
 =======
 
-Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and of about equal
-length. ``test_mode`` is static, low in functional mode and high for scan, and ``scan_en`` is low in functional
-mode. With ``test_mode`` high both clock trees of the slice run from ``test_clk`` and the SRAMs are disabled. The
-die may join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST,
-which is started over the ring (Serow-RUE interface, section 6.4).
+Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement, of 900 or 901 flops
+each. ``test_mode`` is static, low in functional mode and high for scan, and ``scan_en`` is low in functional mode.
+With ``test_mode`` high both clock trees of the slice run from ``test_clk`` and the SRAMs are disabled. The die may
+join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST, which is
+started over the ring (Serow-RUE interface, section 6.4).
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views into ``build/serow_rue/handoff`` from the routed database and from the sign-off
-run of the same layout, which it checks by the layout's hash in the run's report. It lists each file with its
-source and the commit in ``MANIFEST.txt``. ``make check-handoff`` then reads the views back: it times the block's
-ports and clock trees at each corner from the routed database with sign-off's parasitics, times the views placed
-alone in a top under the same constraints, and compares the LEF with the final DEF. Table 6 lists the views and
-what the read-back found at commit ``2dcf1c2``.
+run of the same layout, which it checks by the hashes of the DEF and the GDS in the run's report. It lists each
+file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 07 the manifest
+names commit ``64a3598`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
+177,747 to 213,740 ns. Table 9 lists the views with the command that makes each.
 
-.. table:: Table 6. Hand-off views
+.. table:: Table 9. Hand-off views
 
-   ======================  ===========================================  ==========================================
-   View                    Content                                      Read back
-   ======================  ===========================================  ==========================================
-   serow_rue.gds           Layout of the block                          The file that sign-off's DRC and LVS read,
-                                                                        by its hash
-   serow_rue.v             Routed netlist, scan chains stitched         Written with the DEF that sign-off proved
-                                                                        equal to the synthesized netlist
-   serow_rue.lef           Abstract with the signal pins, the ten       Outline and all 153 pin shapes equal to
-                           taps and the obstructions of Table A5        the DEF, every DEF shape inside an
-                                                                        obstruction or a pin
-   serow_rue_slow.lib      Timing at 1.08 V, 125 C, from a session of   176 setup and hold arcs within 0.5 ps, 292
-                           this corner alone                            output arcs within 2.4 ps, clock tree
-                                                                        paths equal
-   serow_rue_fast.lib      Timing at 1.32 V, -40 C, from a session of   Setup and hold within 1.4 ps, outputs
-                           this corner alone                            within 1.1 ps, clock tree paths equal,
-                                                                        faster than slow at every output
-   serow_rue_slow.spef,    Sign-off's extraction of each corner         Read by the block's timing above
-   serow_rue_fast.spef
-   serow_rue.func.sdc,     Constraints of the modes ``func`` and        As signed off; both source the sign-off
-   serow_rue.shift.sdc     ``shift``                                    installation's ``sdc.tcl``
-   serow_rue.activity.tcl  Activity of the ``workload`` testbench run   The window that sign-off's power check
-                           on the routed netlist, from 177,747 to       read
+   ======================  ===========================================  ========================================
+   View                    Content                                      Made by
+   ======================  ===========================================  ========================================
+   serow_rue.gds           Layout of the block                          ``make gds``, copied by ``make handoff``
+   serow_rue.v             Routed netlist, scan chains stitched         ``make eco``, copied by ``make handoff``
+   serow_rue.lef           Abstract with the signal pins, the ten       ``make handoff``, from the final
+                           taps and the obstructions of Table A5        database
+   serow_rue_slow.lib      Timing at 1.08 V, 125 C, from a session of   ``make handoff``, from the final
+                           this corner alone                            database and sign-off's extraction
+   serow_rue_fast.lib      Timing at 1.32 V, -40 C, from a session of   ``make handoff``, from the final
+                           this corner alone                            database and sign-off's extraction
+   serow_rue_slow.spef,    Sign-off's extraction of each corner         ``make signoff``, copied by
+   serow_rue_fast.spef                                                  ``make handoff``
+   serow_rue.func.sdc,     Constraints of the modes ``func`` and        Committed in ``constraints/``, copied
+   serow_rue.shift.sdc     ``shift``                                    by ``make handoff``
+   serow_rue.activity.tcl  Activity of the ``workload`` testbench run   ``make signoff``, with the window as a
+                           on the routed netlist, from 177,747 to       header by ``make handoff``
                            213,740 ns, in the format of sign-off's
                            power check
-   ir_VDD.png, ir_VSS.png  Static drop of each rail at the peak load    Hot spots in Serow-RUE runs, record 05
-   ======================  ===========================================  ==========================================
+   ir_VDD.png, ir_VSS.png  Static drop of each rail at the peak load    ``make ir-maps`` from sign-off's
+                                                                        voltage and current files
+   ======================  ===========================================  ========================================
 
 The Liberty views are written from the functional SDC without its ``set_driving_cell`` lines, so that the die's
 own clock drivers are counted once. Their delay arcs and clock tree paths are plain delays, to which the die's
 timing applies its own derates, while their setup and hold arcs already include the block's 5%. The views have no
-typical corner.
+typical corner. Both SDC files source the sign-off installation's ``sdc.tcl``.
+
+``make check-handoff`` then reads the views back. It times the block's ports and clock trees at each corner from
+the routed database with sign-off's extraction, times each Liberty view placed alone in a top under the same
+constraints, and compares the two arc by arc within 5 ps. It also compares the LEF with the final DEF. Table 10
+gives what it found for run 07, with the largest difference of each comparison. The GDS and the DEF are the ones
+that sign-off's DRC, LVS and timing read, since ``make handoff`` stops on a hash that differs from the run's report.
+The netlist is written by the flow with that DEF, which sign-off proved equal to the synthesized netlist.
+
+.. table:: Table 10. Read-back of the views, run 07
+
+   =================================  ===============================  ===============================
+   Comparison                         Slow view                        Fast view
+   =================================  ===============================  ===============================
+   Input setup, 88 arcs               Within 2.6 ps (ring_in_first)    Within 3.4 ps (ring_in_first)
+   Input hold, 88 arcs                Within 0.1 ps                    Within 0.1 ps
+   Output delay, late, 146 arcs       Within 2.4 ps (ring_out_data)    Within 1.2 ps (ring_out_data)
+   Output delay, early, 146 arcs      Within 2.8 ps (res_data)         Within 1.0 ps (res_data)
+   Clock tree paths, 4                Within 0.1 ps                    Within 0.1 ps
+   Library conditions                 1.08 V, 125 C                    1.32 V, -40 C
+   =================================  ===============================  ===============================
+
+The fast view is faster than the slow one at every output and clock tree path (``res_valid`` 1.247 ns against
+3.002 ns). The LEF has the outline of the DEF, 2,687.52 x 1,375.92 um, and all 145 pins with their 153 shapes in the
+places, layers and directions of the DEF. Each of the 1,387,506 shapes that the DEF draws on the seven obstructed
+layers lies inside an obstruction or a pin of its layer. The check rejected each of its three spoiled copies of the
+views: a slow view that is the fast one, a TopMetal1 obstruction cut short of the grid (219 shapes outside it), and
+the pin ``ev_valid`` moved by 0.42 um.
 
 Appendix A. Pins and obstructions
 =================================
