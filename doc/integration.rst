@@ -20,14 +20,18 @@ The outline is 2,687.52 x 1,375.92 um, long axis west to east, and is fixed at R
 and macros lies 30.24 um inside each edge, at (30.24, 30.24) to (2,657.28, 1,345.68) um, and the margin around it
 is left for the die's core ring (section 7).
 
-Figures in these notes come from the whole sign-off run at commit ``2dcf1c2`` (Serow-RUE runs, record 05) and from
-the read-back of the hand-off views of that layout (section 10).
+Figures in these notes come from run 07 (Serow-RUE runs, record 07), the release run at commit ``64a3598``. Its
+``make signoff`` built the layout from an empty build folder and gave SIGNOFF PASS. It also ran the sign-off
+command's power and IR checks over the workload run's first frame scan (section 7). Of the design checks that
+follow, the modes power check failed as the project's list of open items records (section 7.1), and make stopped
+there, so the floorplan check and the scan address proof did not run in that call. The hand-off views were then made
+from that layout and read back (section 10).
 
 2. Ports and edges
 ==================
 
 Every data port is registered inside the block. Table 1 gives where each group of ports lies. The place, layer and
-size of every pin are listed in Appendix A, which is generated from the final DEF.
+size of every pin are listed in Appendix A, which ``make pin-table`` generates from the final DEF and the abstract.
 
 .. table:: Table 1. Port placement
 
@@ -38,11 +42,11 @@ size of every pin are listed in Appendix A, which is generated from the final DE
                                                                       TDC arbiter
    res_valid, res_data[63:0], res_ready            East    Metal3     y 602.70 to 770.70, channel B, facing the
                                                                       packer
-   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,391.52 to 1,537.44, towards the ring
+   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,366.56 to 1,498.08, towards the ring
                                                                       neighbours
    test_clk, test_mode, scan_en, scan_in[7:0],     North   Metal2     x 887.52 to 1,800.48, over the spine
    scan_out[7:0]
-   core_clk, core_rst_n                            South   Metal2     x 1,361.76 and 1,363.68, centre
+   core_rst_n, core_clk                            South   Metal2     x 1,356.00 and 1,362.72, centre
    VDD, VSS taps                                   North,  TopMetal2  Section 7
                                                    south
    ==============================================  ======  =========  ============================================
@@ -69,30 +73,60 @@ The event and result ports are timed against ``core_clk``, which is a divided cl
 divider's output itself to the ``core_clk`` pin, not the 400 MHz reference, and clock the TDC arbiter and the
 packer from the same divider output, so that each port sees the phase of the clock that times it.
 
-Table 3 gives the insertion delay of the block's clock trees from the clock pin to the registers' clock pins, as
-plain cell and wire delays without the 5% derates, which the die's timing adds. The SRAM clock pins are left out,
-since they run 0.7 ns ahead of the registers by design (Serow-RUE specification, section 8). West port registers
-are those that capture the event inputs, and east port registers those that drive the result outputs.
+Table 3 gives the insertion delay of each clock tree from its pin to the register clock pins, with its skew, at each
+corner of run 07. The flow's figures come from its clock report of the final layout
+(``build/serow_rue/reports/6_final_clocks.rpt``), on the flow's own extraction, over the registers without the clock
+gates and SRAMs. Each arrival is taken midway between the early and the late one, and the skew is the latest less
+the earliest. The sign-off figures come from the clocks check of the sign-off command, on its own extraction with
+the 5% derates. Its mean arrival is the one from which the port budgets of section 4 count, and its port skew is the
+largest distance of a port register's arrival from that mean, which the check holds within 0.5 ns for ``core_clk``,
+1.2 ns for ``ring_clk`` and 1.5 ns for ``test_clk``. The flow reports no typical corner.
 
-.. table:: Table 3. Clock insertion delay in ns
+.. table:: Table 3. Clock insertion delay and skew in ns, run 07
+
+   ==========  =====  =======  =========  =======================  ======  ============  ============
+   Clock       Mode   Corner   Registers  Flow                     Flow    Sign-off      Sign-off
+                                          min, mean, max           skew    mean arrival  port skew
+   ==========  =====  =======  =========  =======================  ======  ============  ============
+   core_clk    func   slow     6,666      1.744, 1.889, 2.051      0.307   2.037         0.107
+   core_clk    func   typical                                              1.316         0.087
+   core_clk    func   fast     6,666      0.760, 0.834, 0.938      0.178   0.896         0.079
+   ring_clk    func   slow     544        1.247, 1.296, 1.342      0.095   1.332         0.053
+   ring_clk    func   typical                                              0.852         0.057
+   ring_clk    func   fast     544        0.523, 0.562, 0.575      0.052   0.579         0.057
+   test_clk    shift  slow     7,210      1.956, 2.131, 2.304      0.348   2.267         0.249
+   test_clk    shift  typical                                              1.456         0.190
+   test_clk    shift  fast     7,210      0.837, 0.936, 1.045      0.208   0.992         0.148
+   ==========  =====  =======  =========  =======================  ======  ============  ============
+
+The sign-off command also gives one clock skew figure for the whole run, 0.477 ns, and a largest clock pin slew at
+the typical corner of 94.1 ps against its limit of 150 ps. Table 3 leaves out the SRAM clock pins, which run 0.64 to
+0.74 ns ahead of the registers' mean at slow by design (Serow-RUE specification, section 8).
+
+Table 4 gives the same trees as plain cell and wire delays without the derates, as ``make check-handoff`` times
+them on sign-off's extraction of each corner. These are the delays that the Liberty views carry as
+``min_clock_tree_path`` and ``max_clock_tree_path``, and to which the die's timing adds its own derates. The minimum
+over all ``core_clk`` pins is that of the earliest SRAM clock pin, since the views count the SRAMs among the clock
+pins. West port registers are those that capture the event inputs, and east port registers those that drive the
+result outputs.
+
+.. table:: Table 4. Insertion delay without derates in ns, run 07
 
    ==========  ======  =======================  =======================  =======================
-   Clock       Corner  All registers            West port registers      East port registers
+   Clock       Corner  All clock pins           West port registers      East port registers
                        min, mean, max           min, mean, max           min, mean, max
    ==========  ======  =======================  =======================  =======================
-   core_clk    slow    1.170, 1.852, 2.091      1.748, 1.824, 2.050      1.756, 1.791, 1.897
-   core_clk    fast    0.520, 0.808, 0.963      0.756, 0.789, 0.935      0.770, 0.783, 0.821
-   ring_clk    slow    1.185, 1.249, 1.287
-   ring_clk    fast    0.497, 0.537, 0.556
+   core_clk    slow    1.167, 1.955, 2.169      1.901, 1.978, 2.064      1.873, 1.898, 1.912
+   core_clk    fast    0.503, 0.870, 0.996      0.807, 0.887, 0.938      0.797, 0.838, 0.847
+   ring_clk    slow    1.223, 1.276, 1.310
+   ring_clk    fast    0.503, 0.560, 0.579
    ==========  ======  =======================  =======================  =======================
 
-The spread over all ``core_clk`` registers (0.92 ns at slow) is larger than the skew between registers that
-exchange data, which sign-off reports as 0.416 ns at slow, with the registers on port paths within 0.198 ns of the
-mean. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's output
-registers and the packer's input registers at the mean insertion delay of all ``core_clk`` registers (1.85 ns at
-slow, 0.81 ns at fast), counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves
-time between the block's side and the die's side of the west and east budgets of section 4. The Liberty views carry
-the same delays as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The mean of Table 4 covers 6,675 ``core_clk`` pins, of which twelve are SRAM clock pins, and moves by less than 2 ps
+without them. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's
+output registers and the packer's input registers at that mean insertion delay (1.96 ns at slow, 0.87 ns at fast),
+counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves time between the block's
+side and the die's side of the west and east budgets of section 4.
 
 4. Port budgets
 ===============
@@ -100,28 +134,32 @@ the same delays as ``min_clock_tree_path`` and ``max_clock_tree_path``.
 The budgets count from the mean clock arrival at the block's registers (Table 3), with 0.25 ns of setup and
 0.05 ns of hold uncertainty. An input budget is the time after that clock edge in which the die must bring a new
 value to the pin, and an output budget is the time before the next edge that the die's capture needs after the
-pin. Table 4 gives them with the edge that each assumes and the block's own worst figures, which its views
-reproduce (section 10). The setup and hold of an input count from the clock edge at the clock pin, and an output's
-delay from that edge to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them
-include the 5% derates of sign-off.
+pin. Table 5 gives them with the edge that each assumes and the block's own worst figures, as ``make
+check-handoff`` times them on the routed block with sign-off's extraction, and as its views reproduce them (section
+10). The setup and hold of an input count from the clock edge at the clock pin, and an output's delay from that edge
+to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them include the 5%
+derates of sign-off.
 
-.. table:: Table 4. Port budgets and the block's figures in ns
+.. table:: Table 5. Port budgets and the block's figures in ns, run 07
 
    ===================  =====  ======  ==============  =========================  =========================
    Ports                Edge   Budget  Neighbour       Block at slow              Block at fast
    ===================  =====  ======  ==============  =========================  =========================
-   ev_valid, ev_data    West   2.7     TDC arbiter     setup 1.269, hold 1.139    setup 0.327, hold 0.532
-   ev_ready             West   2.7     TDC arbiter     delay 3.241 to 3.756       delay 1.264 to 1.454
-   res_ready            East   3.4     Packer          setup 0.903, hold 0.874    setup 0.293, hold 0.398
-   res_valid, res_data  East   3.4     Packer          delay 2.327 to 3.140       delay 0.997 to 1.284
-   ring_in_*            North  16      Previous slice  setup 4.543, hold 0.564    setup 1.665, hold 0.261
-   ring_out_*           North  16      Next slice      delay 2.079 to 2.524       delay 0.876 to 1.041
+   ev_valid, ev_data    West   2.7     TDC arbiter     setup 0.424, hold 1.201    setup -0.014, hold 0.597
+   ev_ready             West   2.7     TDC arbiter     delay 3.578 to 4.169       delay 1.394 to 1.614
+   res_ready            East   3.4     Packer          setup 0.113, hold 1.371    setup -0.039, hold 0.586
+   res_valid, res_data  East   3.4     Packer          delay 2.607 to 3.102       delay 1.113 to 1.314
+   ring_in_*            North  16      Previous slice  setup 4.418, hold 0.769    setup 1.602, hold 0.325
+   ring_out_*           North  16      Next slice      delay 2.133 to 2.483       delay 0.890 to 1.029
    ===================  =====  ======  ==============  =========================  =========================
 
-The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B.
-The arbiter sits close to the block and the packer further away, which its larger budget allows for. The reserved
-result bits ``res_data[41:39]`` are tied low and have no arc. The scan ports, the resets and ``test_mode`` are not
-timed in the functional mode, where the SDC bounds them instead.
+The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B. The
+arbiter sits close to the block and the packer further away, which its larger budget allows for. The event inputs
+must hold for up to 1.2 ns after the edge at the clock pin, because the clock reaches their port registers about 1.9
+ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of Table 4
+changes its outputs no earlier than 1.96 ns after the edge at slow and 0.87 ns at fast, which covers that hold at
+both corners. The reserved result bits ``res_data[41:39]`` are tied low and have no arc. The scan ports, the resets
+and ``test_mode`` are not timed in the functional mode, where the SDC bounds them instead.
 
 5. Resets
 =========
@@ -153,114 +191,195 @@ interface, section 6).
 
 The ring ports are registered at both ends, so the link between neighbours is a register-to-register path in
 ``ring_clk``. The die must time each link with both slices' Liberty views, including the hold check across the
-``ring_clk`` skew between neighbours. With the arcs of Table 4 a link leaves about 33 ns of the 40 ns period at
-slow, so the ring pins of neighbouring slices may be far apart.
+``ring_clk`` skew between neighbours. The arcs of Table 5 (output delay up to 2.48 ns, input setup up to 4.42 ns)
+leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of neighbouring slices may be far apart.
 
 7. Supply taps and core ring
 ============================
 
 Each rail is fed at five taps on TopMetal2, which are the block's only supply pins. A tap is 20 um wide and
 reaches 40.24 um from the die edge, through the margin and 10 um into the core, where it joins the block's own
-grid. Table 5 gives the centres of the taps.
+grid. Table 6 gives the centre of each tap and the current that it carried in the sign-off command's IR check of
+run 07, at the peak load and over the frame scan. ``make ir-maps`` prints these currents from the command's
+current files.
 
-.. table:: Table 5. Supply taps
+.. table:: Table 6. Supply taps and their currents, run 07
 
-   ======  =====  ===========================  ============
-   Edge    Rail   Centre x (um)                Centre y (um)
-   ======  =====  ===========================  ============
-   North   VDD    465.24, 1,365.24, 2,265.24   1,355.80
-   North   VSS    435.24, 1,335.24, 2,235.24   1,355.80
-   South   VDD    645.24, 2,025.24             20.12
-   South   VSS    675.24, 1,995.24             20.12
-   ======  =====  ===========================  ============
+   ======  =====  =============  =============  ==============  ==============
+   Edge    Rail   Centre x (um)  Centre y (um)  Peak load (mA)  Frame scan (mA)
+   ======  =====  =============  =============  ==============  ==============
+   North   VSS    435.24         1,355.80       4.13            4.94
+   North   VDD    465.24         1,355.80       4.28            5.11
+   North   VSS    1,335.24       1,355.80       4.40            5.61
+   North   VDD    1,365.24       1,355.80       3.93            5.10
+   North   VSS    2,235.24       1,355.80       4.12            4.75
+   North   VDD    2,265.24       1,355.80       4.23            4.83
+   South   VDD    645.24         20.12          4.79            5.27
+   South   VSS    675.24         20.12          4.69            5.13
+   South   VSS    1,995.24       20.12          4.58            5.02
+   South   VDD    2,025.24       20.12          4.68            5.14
+   ======  =====  =============  =============  ==============  ==============
 
 The die's core ring around each slice runs in the 30.24 um margin, two rings of 10 um, 2 um apart. Its north and
 south sides must be drawn on TopMetal1, under the taps, because a TopMetal2 ring along those edges would cross the
 VDD and VSS taps of each pair and short them. Each tap joins the ring of its own rail by a TopVia2 array where the
-two overlap, 20 x 10 um. The east and west sides may use TopMetal1 or TopMetal2. In the margin the block draws
-nothing on TopMetal1 and TopMetal2 but the taps. Its own straps reach 2.96 um past the core on the east side on
-both layers, and 0.63 um past it on the north and south sides on TopMetal1, so the ring must keep the layer's
-spacing (1.64 um on TopMetal1, 2.0 um on TopMetal2) from the obstructions of Table A5. On the east side the ring
-therefore starts at x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 25.28 um for its
-22 um.
+two overlap, 20 x 10 um. The east and west sides may use TopMetal1 or TopMetal2. Section 8 gives how far the
+block's own top-metal shapes reach into the margin.
 
-The die's core ring must reach all ten taps on TopMetal2. At its peak load one slice draws 26.46 mW, 22.05 mA a rail,
-and each tap carries 3.94 to 4.80 mA (Serow-RUE specification, sections 14.4 and 14.5, from the sign-off run at
-commit 2dcf1c2). The sixteen slices draw 353 mA a rail, and 441 mA at 1.25 times the peak load. The SRAM part of
-these figures, 15.15 mW a slice, is an estimate from counted accesses. During the clear after a core reset and
-during a memory BIST, two SRAMs of a slice draw about seven times their peak-load current, while the slice as a
-whole draws less than at its peak load.
+7.1 Load
+--------
 
-The peak load of one slice is 26.46 mW (sign-off power of the workload window), 22.1 mA a rail, and 27.6 mA a rail
-at 1.25 times that load, about 5.5 mA a tap. The sixteen slices draw 441 mA a rail at 1.25 times their peak load. At
-TopMetal2's 16 mA/um a tap can carry 320 mA.
+The peak load is the sustained part of the workload testbench run, one event a cycle spread over all twelve banks,
+from 177,747 to 213,740 ns. The sign-off command prices it at 26.30 mW, 21.92 mA a rail at 1.2 V, of which the SRAMs
+take 15.15 mW. The SRAM part is an estimate. The timer prices the macros at 5.55 mW from their pin toggles, and the
+sign-off configuration adds 0.80 mW a macro, 9.60 mW in all, so that the total matches the reads and writes counted
+in the window at the energies of the macro's Liberty view. At 1.25 times the peak load a slice draws 27.40 mA a
+rail, and the busiest tap 5.99 mA, against the 320 mA that a TopMetal2 tap carries at 16 mA/um. The sixteen slices
+draw 351 mA a rail at the peak load and 438 mA at 1.25 times it.
 
-The drops of the two levels add. The block's own drop, measured from its taps held at 1.2 V in the whole sign-off
-run, is 1.51 mV (0.13%) on VDD and 2.03 mV (0.17%) on VSS at the peak load. At 1.25 times the peak load it is
-1.89 mV (0.16%) on VDD and 2.54 mV (0.21%) on VSS, against the specification's 2% (24 mV). The block thus takes
-0.21% of a rail, and the die's drop from its supply to the taps may use what the chip's total budget leaves after
-that. The worst point of VSS is the event input buffers at the west edge, the farthest from the taps (Serow-RUE
-runs, record 05).
+The peak load is not the slice's largest load. The first frame scan of the same run, from 213,987 to 260,068 ns,
+keeps the filter lanes, the peak pickers and the read mux busy, and the sign-off command prices it at 30.54 mW,
+25.45 mA a rail, 116% of the peak load and 93% of 1.25 times it. That figure carries the same SRAM addition of 0.80
+mW a macro, sized for the accesses of the peak load, while the SRAMs are less busy in the scan, so it lies about 2.7
+mW above the SRAM accesses counted in the scan (``make check-modes-power``). Should all sixteen slices scan at once,
+they draw 407 mA a rail. During the clear after a core reset one SRAM draws up to 8.46 mW and during a memory BIST
+up to 7.54 mW, against 1.26 mW at the peak load, while the slice as a whole draws 85% and 80% of its peak load. The
+clear and BIST figures come from ``make check-modes-power``, which prices every window and the peak load alike.
+
+7.2 Drop and share of the budget
+--------------------------------
+
+The drops of the die and of the block add. Table 7 gives the block's own static drop, measured by the sign-off
+command from its taps held at 1.2 V, in run 07. The drop at 1.25 times the peak load is the drop at the peak load
+scaled by 1.25, since static drop is linear in current. The clock-tree figure is that of ``make check-clock-ir``
+over the 1,997 clock-tree cells.
+
+.. table:: Table 7. Static drop of the block, run 07
+
+   ==========================================  ===================  ===================  ===================
+   Load                                        VDD                  VSS                  Limit
+   ==========================================  ===================  ===================  ===================
+   Peak load, 26.30 mW, worst cell pin         4.18 mV (0.35%)      4.69 mV (0.39%)      19.2 mV (1.6%)
+   1.25 times the peak load, worst cell pin    5.23 mV (0.44%)      5.86 mV (0.49%)      24.0 mV (2%)
+   Peak load, worst clock-tree cell            2.40 mV (0.20%)      2.35 mV (0.20%)      14.4 mV (1.2%)
+   Frame scan, 30.54 mW, worst cell pin        2.56 mV (0.21%)      2.64 mV (0.22%)      19.2 mV (1.6%)
+   ==========================================  ===================  ===================  ===================
+
+The block thus takes 0.49% of a rail at 1.25 times its peak load, 5.86 mV of the specification's 24 mV (2%), which is
+24% of that limit. The die's drop from its supply to the taps adds to it, and may use what the chip's total budget
+leaves after 0.49%.
+
+The frame scan, the largest load measured, draws 16% more current than the peak load, yet its worst drop is lower,
+2.64 mV on VSS. The worst point at the peak load is the cells of the event inputs at the west edge (``input9668`` on
+VSS and ``input9671`` on VDD, at a height of about 605 um), about 850 um from the nearest taps. In the frame scan
+those cells see 1.47 mV, so their drop at the peak load comes from the event traffic. The scan's worst points lie in
+the filter lanes and at clock buffers in the spine. The maps ``ir_VDD.png`` and ``ir_VSS.png`` among the hand-off
+views show the drop of each rail at the peak load.
 
 8. Blockages
 ============
 
 The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 and TopMetal2 over the block's grid
-only (Table A5). Die wires must therefore go around the block on every layer. Only the core ring may enter the
-margin on the top metals, and the die's signals reach the pins from outside the outline.
+only (Table A5). Table 8 gives what the block draws on each layer and what the die may draw over it.
+
+.. table:: Table 8. Layers over the block, run 07
+
+   =========  ==========================================  ============================  =============================
+   Layer      Block's use                                 Obstruction                   Die's wires
+   =========  ==========================================  ============================  =============================
+   Metal1     Cell pins and supply rails, no signal wire  Whole outline                 None over the block
+   Metal2     Signals, 640 mm, and the north and south    Whole outline                 None over the block
+              pins
+   Metal3     Signals, 1,106 mm, and the west and east    Whole outline                 None over the block
+              pins
+   Metal4     Signals, 800 mm, and the SRAMs' supply      Whole outline                 None over the block
+              pins
+   Metal5     Signals, 984 mm, and supply straps          Whole outline                 None over the block
+   TopMetal1  Supply straps north to south                The block's grid (Table A5)   Core ring in the margin
+   TopMetal2  Supply straps west to east and the taps     The block's grid (Table A5)   Core ring in the margin
+   =========  ==========================================  ============================  =============================
+
+Die wires must therefore go around the block on every layer. Only the core ring may enter the margin on the top
+metals, and the die's signals reach the pins from outside the outline. In the margin the block draws nothing on
+TopMetal1 and TopMetal2 but the taps. Its own straps reach 2.96 um past the core on the east side on both layers,
+and 0.63 um past it on the north and south sides on TopMetal1, so the ring must keep the layer's spacing (1.64 um on
+TopMetal1, 2.0 um on TopMetal2) from these obstructions. On the east side the ring therefore starts at
+x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 25.28 um for its 22 um.
 
 9. Scan
 =======
 
-Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement and of about equal
-length. ``test_mode`` is static, low in functional mode and high for scan, and ``scan_en`` is low in functional
-mode. With ``test_mode`` high both clock trees of the slice run from ``test_clk`` and the SRAMs are disabled. The
-die may join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST,
-which is started over the ring (Serow-RUE interface, section 6.4).
+Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement, of 900 or 901 flops
+each. ``test_mode`` is static, low in functional mode and high for scan, and ``scan_en`` is low in functional mode.
+With ``test_mode`` high both clock trees of the slice run from ``test_clk`` and the SRAMs are disabled. The die may
+join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST, which is
+started over the ring (Serow-RUE interface, section 6.4).
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views into ``build/serow_rue/handoff`` from the routed database and from the sign-off
-run of the same layout, which it checks by the layout's hash in the run's report. It lists each file with its
-source and the commit in ``MANIFEST.txt``. ``make check-handoff`` then reads the views back: it times the block's
-ports and clock trees at each corner from the routed database with sign-off's parasitics, times the views placed
-alone in a top under the same constraints, and compares the LEF with the final DEF. Table 6 lists the views and
-what the read-back found at commit ``2dcf1c2``.
+run of the same layout, which it checks by the hashes of the DEF and the GDS in the run's report. It lists each
+file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 07 the manifest
+names commit ``64a3598`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
+177,747 to 213,740 ns. Table 9 lists the views with the command that makes each.
 
-.. table:: Table 6. Hand-off views
+.. table:: Table 9. Hand-off views
 
-   ======================  ===========================================  ==========================================
-   View                    Content                                      Read back
-   ======================  ===========================================  ==========================================
-   serow_rue.gds           Layout of the block                          The file that sign-off's DRC and LVS read,
-                                                                        by its hash
-   serow_rue.v             Routed netlist, scan chains stitched         Written with the DEF that sign-off proved
-                                                                        equal to the synthesized netlist
-   serow_rue.lef           Abstract with the signal pins, the ten       Outline and all 153 pin shapes equal to
-                           taps and the obstructions of Table A5        the DEF, every DEF shape inside an
-                                                                        obstruction or a pin
-   serow_rue_slow.lib      Timing at 1.08 V, 125 C, from a session of   176 setup and hold arcs within 0.5 ps, 292
-                           this corner alone                            output arcs within 2.4 ps, clock tree
-                                                                        paths equal
-   serow_rue_fast.lib      Timing at 1.32 V, -40 C, from a session of   Setup and hold within 1.4 ps, outputs
-                           this corner alone                            within 1.1 ps, clock tree paths equal,
-                                                                        faster than slow at every output
-   serow_rue_slow.spef,    Sign-off's extraction of each corner         Read by the block's timing above
-   serow_rue_fast.spef
-   serow_rue.func.sdc,     Constraints of the modes ``func`` and        As signed off; both source the sign-off
-   serow_rue.shift.sdc     ``shift``                                    installation's ``sdc.tcl``
-   serow_rue.activity.tcl  Activity of the ``workload`` testbench run   The window that sign-off's power check
-                           on the routed netlist, from 177,747 to       read
+   ======================  ===========================================  ========================================
+   View                    Content                                      Made by
+   ======================  ===========================================  ========================================
+   serow_rue.gds           Layout of the block                          ``make gds``, copied by ``make handoff``
+   serow_rue.v             Routed netlist, scan chains stitched         ``make eco``, copied by ``make handoff``
+   serow_rue.lef           Abstract with the signal pins, the ten       ``make handoff``, from the final
+                           taps and the obstructions of Table A5        database
+   serow_rue_slow.lib      Timing at 1.08 V, 125 C, from a session of   ``make handoff``, from the final
+                           this corner alone                            database and sign-off's extraction
+   serow_rue_fast.lib      Timing at 1.32 V, -40 C, from a session of   ``make handoff``, from the final
+                           this corner alone                            database and sign-off's extraction
+   serow_rue_slow.spef,    Sign-off's extraction of each corner         ``make signoff``, copied by
+   serow_rue_fast.spef                                                  ``make handoff``
+   serow_rue.func.sdc,     Constraints of the modes ``func`` and        Committed in ``constraints/``, copied
+   serow_rue.shift.sdc     ``shift``                                    by ``make handoff``
+   serow_rue.activity.tcl  Activity of the ``workload`` testbench run   ``make signoff``, with the window as a
+                           on the routed netlist, from 177,747 to       header by ``make handoff``
                            213,740 ns, in the format of sign-off's
                            power check
-   ir_VDD.png, ir_VSS.png  Static drop of each rail at the peak load    Hot spots in Serow-RUE runs, record 05
-   ======================  ===========================================  ==========================================
+   ir_VDD.png, ir_VSS.png  Static drop of each rail at the peak load    ``make ir-maps`` from sign-off's
+                                                                        voltage and current files
+   ======================  ===========================================  ========================================
 
 The Liberty views are written from the functional SDC without its ``set_driving_cell`` lines, so that the die's
 own clock drivers are counted once. Their delay arcs and clock tree paths are plain delays, to which the die's
 timing applies its own derates, while their setup and hold arcs already include the block's 5%. The views have no
-typical corner.
+typical corner. Both SDC files source the sign-off installation's ``sdc.tcl``.
+
+``make check-handoff`` then reads the views back. It times the block's ports and clock trees at each corner from
+the routed database with sign-off's extraction, times each Liberty view placed alone in a top under the same
+constraints, and compares the two arc by arc within 5 ps. It also compares the LEF with the final DEF. Table 10
+gives what it found for run 07, with the largest difference of each comparison. The GDS and the DEF are the ones
+that sign-off's DRC, LVS and timing read, since ``make handoff`` stops on a hash that differs from the run's report.
+The netlist is written by the flow with that DEF, which sign-off proved equal to the synthesized netlist.
+
+.. table:: Table 10. Read-back of the views, run 07
+
+   =================================  ===============================  ===============================
+   Comparison                         Slow view                        Fast view
+   =================================  ===============================  ===============================
+   Input setup, 88 arcs               Within 2.6 ps (ring_in_first)    Within 3.4 ps (ring_in_first)
+   Input hold, 88 arcs                Within 0.1 ps                    Within 0.1 ps
+   Output delay, late, 146 arcs       Within 2.4 ps (ring_out_data)    Within 1.2 ps (ring_out_data)
+   Output delay, early, 146 arcs      Within 2.8 ps (res_data)         Within 1.0 ps (res_data)
+   Clock tree paths, 4                Within 0.1 ps                    Within 0.1 ps
+   Library conditions                 1.08 V, 125 C                    1.32 V, -40 C
+   =================================  ===============================  ===============================
+
+The fast view is faster than the slow one at every output and clock tree path (``res_valid`` 1.247 ns against
+3.002 ns). The LEF has the outline of the DEF, 2,687.52 x 1,375.92 um, and all 145 pins with their 153 shapes in the
+places, layers and directions of the DEF. Each of the 1,387,506 shapes that the DEF draws on the seven obstructed
+layers lies inside an obstruction or a pin of its layer. The check rejected each of its three spoiled copies of the
+views: a slow view that is the fast one, a TopMetal1 obstruction cut short of the grid (219 shapes outside it), and
+the pin ``ev_valid`` moved by 0.42 um.
 
 Appendix A. Pins and obstructions
 =================================
