@@ -104,7 +104,7 @@ files.append((f"{design}.activity.tcl", None,
               f"to {window['to']} ns, with that window as a header"))
 for rail in ("VDD", "VSS"):
     files.append((f"ir_{rail}.png", Path(args.maps) / f"ir_{rail}.png",
-                  f"scripts/ir_maps.py on {signoff}/ir/{rail}.voltage.csv, hot spots in runs/05_signoff_pass.rst"))
+                  f"scripts/ir_maps.py on {signoff}/ir/{rail}.voltage.csv, hot spots in section 14.6 of the specification"))
 
 for target, source, note in files:
     if source is None:
