@@ -651,22 +651,22 @@ pins beside the read-modify-write logic in the channels.
 14.4 Peak load
 --------------
 
-The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 26.46 mW in the window of the
-peak-load run (section 15), so each rail carries 22.05 mA at 1.2 V, and 1.25 times the peak load is 33.08 mW. Table
-17 gives the power by group. These figures come from the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record
-05), and ``make peak-figures`` prints them from the command's report.
+The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 26.30 mW in the window of the
+peak-load run (section 15), so each rail carries 21.92 mA at 1.2 V, and 1.25 times the peak load is 32.88 mW. Table
+18 gives the power by group. These figures come from the whole sign-off run at commit 64a3598 (Serow-RUE runs, record
+07), and ``make peak-figures`` prints them from the command's report.
 
 .. table:: Table 18. Peak-load power by group
 
    ==============================================  ==========  ================================================
    Group                                           Power       Source
    ==============================================  ==========  ================================================
-   Clock tree (buffers, inverters, clock gates)    3.45 mW     Timer, extracted parasitics at the typical corner
-   Registers                                       5.93 mW     Timer
-   Logic                                           1.93 mW     Timer
+   Clock tree (buffers, inverters, clock gates)    3.42 mW     Timer, extracted parasitics at the typical corner
+   Registers                                       5.90 mW     Timer
+   Logic                                           1.83 mW     Timer
    SRAMs, estimate                                 15.15 mW    Timer 5.55 mW, and 9.60 mW added for the counted
                                                                accesses
-   Total, leakage of 0.013 mW included             26.46 mW
+   Total, leakage of 0.013 mW included             26.30 mW
    ==============================================  ==========  ================================================
 
 The SRAM figure is an estimate. The timer prices the twelve macros from their pin toggles at 5.55 mW, while the
@@ -677,84 +677,108 @@ so that the IR check sees the counted figure. Both rest on the macro's Liberty a
 14.5 Drop at sign-off
 ---------------------
 
-The sign-off command solves each rail at the peak-load power, fed at the five taps. Table 19 gives the results of run
-05 against the limits of Table 16. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
+The sign-off command solves each rail at the peak-load power, fed at the five taps, and ``make signoff`` has it solve
+both rails again at the power of the frame scan (section 15.3). Table 19 gives the results of run 07 against the
+limits of Table 16. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
+``make check-clock-ir`` finds the worst clock-tree cell in the command's voltage files.
 
 .. table:: Table 19. Static drop at sign-off
 
-   =========================================  ==========================  ==========================  ==========
-   Figure                                     VDD                         VSS                         Limit
-   =========================================  ==========================  ==========================  ==========
-   Worst cell pin                             1.51 mV (0.13%)             2.03 mV (0.17%)             19.2 mV
-   Worst cell pin at 1.25 times the peak      1.89 mV (0.16%)             2.54 mV (0.21%)             24.0 mV
-   Worst of the 1,948 clock-tree cells        1.51 mV, clock leaf         1.53 mV, SRAM clock         14.4 mV
-                                              buffer in channel B west    buffer in channel B east
-   SRAM supply terminals                      VDD! 0.91 to 1.14 mV,       VSS! 1.05 to 1.25 mV        19.2 mV
-                                              VDDARRAY! 0.87 to 1.13 mV
-   Current of each tap                        3.94 to 4.80 mA             4.28 to 4.57 mA             320 mA
-   =========================================  ==========================  ==========================  ==========
+   ===========================================  ===========================  ===========================  ==========
+   Figure                                       VDD                          VSS                          Limit
+   ===========================================  ===========================  ===========================  ==========
+   Worst cell pin                               4.18 mV (0.35%)              4.69 mV (0.39%)              19.2 mV
+   Worst cell pin at 1.25 times the peak        5.22 mV (0.44%)              5.86 mV (0.49%)              24.0 mV
+   Worst of the 1,997 clock-tree cells          2.40 mV, clock buffer among  2.35 mV, SRAM clock buffer   14.4 mV
+                                                the egress registers at the  in channel B east
+                                                east edge
+   SRAM supply terminals                        VDD! 0.98 to 1.18 mV,        VSS! 1.15 to 1.33 mV         19.2 mV
+                                                VDDARRAY! 0.93 to 1.16 mV
+   Current of each tap                          3.93 to 4.79 mA              4.12 to 4.69 mA              320 mA
+   Worst cell pin over the frame scan           2.56 mV (0.21%)              2.64 mV (0.22%)              19.2 mV
+   Worst clock-tree cell over the frame scan    2.55 mV                      2.64 mV                      14.4 mV
+   ===========================================  ===========================  ===========================  ==========
 
-The taps of each rail carry 22.05 mA between them, the whole rail current. Figures 1 and 2 show the maps of the two
-rails, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 05. A tile of
-20 um shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the
-drop at each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever
-the number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um apart
+The taps of each rail carry 21.92 mA between them, the whole rail current. Figures 2 and 3 show the maps of the two
+rails, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 07. A tile of 20 um
+shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the drop at
+each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever the
+number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um apart
 are numbered.
 
 .. figure:: figures/ir_VDD.png
 
-   Figure 1. Static drop of VDD at the peak load, run 05 (commit 2dcf1c2)
+   Figure 2. Static drop of VDD at the peak load, run 07 (commit 64a3598), drawn by ``make ir-maps-doc``
 
 .. figure:: figures/ir_VSS.png
 
-   Figure 2. Static drop of VSS at the peak load, run 05 (commit 2dcf1c2)
+   Figure 3. Static drop of VSS at the peak load, run 07 (commit 64a3598), drawn by ``make ir-maps-doc``
 
-The drop is least under the north taps, 0.5 mV, and largest in a band at mid-height (y of about 430 to 630 um) that
-reaches from the channels of the west column into the spine, about 1.2 mV on VDD and 1.3 mV on VSS. That band is the
-part of the core farthest from both the north and the south taps, where the spreading from five point feeds through
-the top-metal straps adds most, as section 14.3 expected. The macros sit in it or near the taps, and their
-terminals see 0.87 to 1.25 mV. Bank 1, just below channel B of the west column, has the worst.
+The drop is least under the north taps, 0.72 mV on VDD and 0.86 mV on VSS, and largest in a band at mid-height (y of
+about 300 to 700 um) that crosses all three columns. There the median cell pin sees 1.1 to 1.4 mV on VDD and 1.3 to
+1.5 mV on VSS. That band is the part of the core farthest from both the north and the south taps, where the
+spreading from five point feeds through the top-metal straps adds most, as section 14.3 expected. The macros sit in
+it or near the taps, and their terminals see 0.93 to 1.33 mV. Bank 1, just below channel B of the west column, has
+the worst. Clusters of cells stand 0.6 to 3.2 mV above the band around them (section 14.6).
+
+Against run 05 (commit 2dcf1c2) the worst cell pin rose from 1.51 to 4.18 mV on VDD and from 2.03 to 4.69 mV on VSS,
+2.8 and 2.3 times. The median cell pin rose only from 1.05 to 1.12 mV on VDD and from 1.17 to 1.28 mV on VSS, and the
+SRAM terminals by 0.03 to 0.10 mV, so the spreading through the top metal is almost unchanged. The rise lies in the
+last step, from a TopMetal1 strap down to the cells. The grid of run 06 (Serow-RUE runs, record 06) made each rail
+via stack two cuts wide to free Metal2 and Metal4 tracks at the channel mouths. A stack had 24 cuts on each of Via1
+to Via4 and 11 on TopVia1, and now has 2 on each. The sign-off solve takes 20 ohm for a cut of Via1 to Via4 and 4 ohm
+for one of TopVia1, so a stack went from about 3.7 to about 42 ohm. The event port's buffers send 63 uA into the VSS
+stack at x = 75 um, which now drops 2.6 mV across it where the old stack dropped 0.2 mV, and that is most of the rise
+of the worst pin. The Metal5 straps, now one pair every 30.24 um over the macros and every 60.48 um over the rows,
+are not joined to the rails, and the SRAM terminals, which reach TopMetal1 through them, rose by no more than
+0.10 mV.
 
 14.6 Hot spots
 --------------
 
 A hot spot is a place whose drop stands out from the drop around it. The Metal1 rails are joined to the grid only
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
-are not joined to the rails. A cell that draws a large current 20 to 45 um from the nearest strap of its net sends
-that current along a 0.44 um Metal1 rail, and every hot spot found is such a cell or cluster of cells. Table 20 lists
-them, numbered as on the maps of their rail (run 05).
+are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail to the nearest such crossing and
+up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 125 uW
+within 20 um and sends its current through one or two stacks. Table 20 lists them, numbered as on the maps of their
+rail (run 07).
 
 .. table:: Table 20. Hot spots at the peak load
 
    ====  ====  ==================  ========  ==========================================================  ==========
    Map   Rail  Place (um)          Drop      Cause                                                       Action
    ====  ====  ==================  ========  ==========================================================  ==========
-   1     VSS   West edge at        2.03 mV   The input buffers of ev_data (about 150 uW in 16 buffers)   None
-               channel B,                    at the event port, 30 to 40 um west of the first VSS
-               (31, 605)                     strap at x = 75, so 53 uA runs along 33 um of one rail
-   2     VDD   Same place,         1.46 mV   The same buffers, 10 to 15 um west of the first VDD strap   None
-               (31, 608)                     at x = 45
-   1     VDD   Channel B of the    1.51 mV   Clock leaf buffer clkbuf_leaf_0__03102_ (sg13g2_buf_16,     None
-               west column, at               78 uW) at the SRAM clock pins, between the VDD straps at
-               the SRAM clock                x = 465 and x = 525
-               pins, (485, 653)
-   2     VSS   Channel B of the    1.53 mV   SRAM clock buffer macro_clock_east11722 (sg13g2_buf_16)     None
-               east column,                  and the cells beside it
-               (2187, 688)
-   3     VSS   Channel B of the    1.43 mV   SRAM clock buffer macro_clock_west11721 (sg13g2_buf_16)     None
-               west column,
-               (495, 688)
-   3     VDD   Spine, mid-height,  1.35 mV   Root buffer of the core clock tree clkbuf_0__03102_         None
-               (1404, 563)                   (sg13g2_buf_16, 102 uW, the largest cell) inside the
-                                             mid-height band
+   1     VSS   West edge at        4.69 mV   The input buffers and hold delay cells of ev_data at the    None
+               channel B,                    event port, about 120 uW within 20 um, 43 um west of the
+               (32, 605)                     first VSS strap at x = 75, so 63 uA runs along the rail
+                                             and up one stack
+   1     VDD   Same place,         4.18 mV   The same cells, 14 um west of the first VDD strap at        None
+               (32, 608)                     x = 45, whose stack carries 70 uA
+   2     VDD   East edge at the    2.40 mV   Clock buffer clkbuf_5_12_0__03102_ (sg13g2_buf_4) among     None
+               egress port,                  the output registers of the egress, about 130 uW within
+               (2637, 608)                   30 um, 11 um east of the last VDD strap at x = 2625 and
+                                             inside the mid-height band
+   2     VSS   Channel B of the    2.35 mV   SRAM clock buffer macro_clock_east12534 (sg13g2_buf_16,     None
+               east column, at               78 uW) with the sg13g2_buf_8 beside it, 22 um from the
+               the SRAM clock                VSS strap at x = 2175
+               pins, (2197, 688)
+   3     VSS   Channel B of the    2.12 mV   SRAM clock buffer macro_clock_west12533 (sg13g2_buf_16,     None
+               west column,                  64 uW) with its sg13g2_buf_8, inside the mid-height band
+               (494, 688)
+   3     VDD   Spine, west end,    1.99 mV   The skid registers of the ingress (u_ingress.skid) and      None
+               (1038, 450)                   their select logic, about 130 uW within 30 um, midway
+                                             between the VDD straps at x = 1005 and 1065
    ====  ====  ==================  ========  ==========================================================  ==========
 
-No hot spot needed clearing. The worst, 2.03 mV, is 11% of the rail limit, and the worst clock-tree cell, 1.53 mV,
-is 11% of its limit, so no strap was added. The SRAM clock buffers beside the read-modify-write logic in channel B
-are the hot spots that section 14.3 expected. The worst one was not expected. The event pins sit on the west edge at
-the height of channel B (section 13.3), 850 um from the nearest taps on either edge and beyond the first VSS strap.
-Should it ever need clearing, a TopMetal1 strap of each rail next to the west core edge would feed those rails
-where the buffers sit, and it takes no signal track.
+No hot spot needed clearing, so no strap or stack was added. The worst, 4.69 mV at the peak load and 5.86 mV at 1.25
+times, is 24% of the rail limit. The worst clock-tree cell, 2.40 mV, is 17% of its limit. The SRAM clock buffers
+beside the read-modify-write logic in channel B are the hot spots that section 14.3 expected, and they are hot spots
+on VSS as in run 05. The event port, with its pins on the west edge at the height of channel B (section 13.3) and
+about 870 um from the nearest taps, is again the worst on both rails. Its cells lie west of the first strap of each
+rail, so each rail feeds them from one end through a single stack, and 2.6 mV of the 4.69 mV falls across that stack.
+Should it ever need clearing, a TopMetal1 strap of each rail next to the west core edge, or wider stacks on the first
+strap of each rail at the height of the port, would shorten that path or lower its resistance. The TopMetal1 strap
+takes no signal track.
 
 15. Peak-load activity
 ======================
