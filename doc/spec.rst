@@ -799,19 +799,26 @@ transferred in each cycle of the window, and the testbench checks this rate over
 least 1,024 cycles long. The run prints its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and
 the power analysis averages over it alone.
 
+This peak-load window, as the requirements define it, is not the slice's largest load. The frame scans draw 107% and
+108% of it (section 15.3), because the filter lanes, peak pickers and read mux work in every cycle of a scan and
+rest outside it. ``make signoff`` therefore has the sign-off command solve the grid over the frame scan of the
+``workload`` run as well, and that solve shows the drop limits holding at the larger load.
+
 15.1 Window
 -----------
 
-In run 05 the window runs from 177,747 to 213,740 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at
-one a cycle, which the testbench checks. The sign-off command's activity annotates all 175,451 cell pins of the
-routed netlist, and its list of pins without activity is empty.
+In run 07 the window runs from 177,747 to 213,740 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at
+one a cycle, which the testbench checks. The sign-off command's activity annotates all 175,917 cell pins of the
+routed netlist, and its list of pins without activity is empty. The frame scan of the first frame follows from
+213,987 to 260,068 ns, 6,144 cycles, and the run prints its edges as ``FIGURE scan_from_ns N`` and
+``FIGURE scan_to_ns N``. Its activity annotates the same pins, all of them.
 
 15.2 Bank datapath
 ------------------
 
 Each bank takes one event every twelve cycles, a read and a write of its macro. Table 21 gives the toggle rates of
 the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
-them from the sign-off command's activity of run 05.
+them from the sign-off command's activity of run 07.
 
 .. table:: Table 21. Bank datapath activity in the peak-load window
 
@@ -829,7 +836,7 @@ them from the sign-off command's activity of run 05.
 
 The counts stay between 205 and 306 in the window, so only the low nine bits of each 16-bit count toggle (432 of 768
 pins), and a bit that toggles changes on 73% of the accesses. The upper seven bits never move. The count registers
-(rd_data and forward_count) draw 1.22 mW of the 4.48 mW of the bank cells, so counts that toggled all sixteen bits
+(rd_data and forward_count) draw 1.21 mW of the 4.44 mW of the bank cells, so counts that toggled all sixteen bits
 would add about 1 mW at most, 4% of the peak load, which the 25% margin of the rail limit holds. The counted SRAM
 energy depends on the access alone, not on its data.
 
@@ -845,15 +852,14 @@ the peak load. The ``random`` and ``saturate`` runs take the 4,799 cycles in whi
 frame scan of the ``workload`` run reads histograms with only eight bins that are not zero, so the first frame scan
 of the ``random`` run, over noise in every bin, is priced as well.
 
-Priced this way, the peak-load window comes to 26.25 mW, 0.8% below the command's 26.46 mW. The cells differ by
-0.14 mW, all of it in the read data registers behind the macros, because the command times the macro's A_DOUT as a
-combinational arc from A_CLK where the kit's Liberty view has a clocked one. With the arc changed alike, the cells
-agree within 0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
-0.80 mW a macro that the sign-off configuration adds.
+Priced this way, the peak-load window comes to 26.09 mW, 0.8% below the command's 26.30 mW. The cells differ by
+0.14 mW, all of it in the read data registers behind the macros (rd_data), because the command times the macro's
+A_DOUT as a combinational arc from A_CLK where the kit's Liberty view has a clocked one. The other cells agree within
+0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the 0.80 mW a macro that
+the sign-off configuration adds.
 
-Table 22 gives the result on the layout of the whole sign-off run at commit 2dcf1c2 (Serow-RUE runs, record 05),
-with the check at commit d897c72. Power is in mW. The last column is the largest power of one SRAM over the span of
-its own accesses.
+Table 22 gives the result on the layout of run 07 (commit 64a3598), from the ``make check-modes-power`` of its
+``make signoff``. Power is in mW. The last column is the largest power of one SRAM over the span of its own accesses.
 
 .. table:: Table 22. Power of each window against the peak load
 
@@ -861,35 +867,50 @@ its own accesses.
    Window                  Run       Start    Cycles  Events  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
                                      (ns)                     tree                                   peak
    ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
-   Peak load               workload  177,753  4,799   4,800   3.45   5.79       1.93   15.08  26.25  100%    1.26
-   Frame scan              workload  213,986  6,144   0       6.18   13.58      0.55   7.57   27.88  106%    3.78
-   Frame scan over noise   random    81,304   6,144   0       6.20   13.71      0.65   7.57   28.13  107%    3.77
-   Clear after reset       workload  229      1,536   0       2.16   1.87       0.33   17.61  21.97  84%     8.46
-   Memory BIST             bist      87,439   15,360  0       2.34   2.30       0.53   15.63  20.80  79%     7.54
-   Busiest random traffic  random    311,208  4,799   2,613   2.74   3.49       0.76   8.18   15.18  58%     1.88
-   Busiest saturated bank  saturate  90,716   4,799   3,002   3.54   5.62       0.84   10.73  20.74  79%     2.60
+   Peak load               workload  177,753  4,799   4,800   3.42   5.76       1.83   15.08  26.09  100%    1.26
+   Frame scan              workload  213,986  6,144   0       6.15   13.55      0.55   7.57   27.82  107%    3.78
+   Frame scan over noise   random    81,304   6,144   0       6.17   13.68      0.64   7.57   28.06  108%    3.77
+   Clear after reset       workload  229      1,536   0       2.27   1.87       0.33   17.61  22.08  85%     8.46
+   Memory BIST             bist      87,439   15,360  0       2.44   2.30       0.50   15.63  20.87  80%     7.54
+   Busiest random traffic  random    311,208  4,799   2,613   2.80   3.48       0.73   8.18   15.19  58%     1.88
+   Busiest saturated bank  saturate  90,716   4,799   3,002   3.55   5.61       0.81   10.73  20.70  79%     2.60
    ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
 
-Both frame scans draw more than the peak load, so the check fails. The frame scan over noise draws 28.13 mW, 107% of
-the peak load, and the frame scan of the ``workload`` run 27.88 mW, 106%. The lanes and pickers are clock-gated
-outside the scan (section 8) and clocked in every cycle of it, and the read mux carries the scan's read data to
-them. Against the peak load the registers rise from 5.79 to 13.71 mW, of which the two filter lanes draw 5.4 mW, the
-two peak pickers 2.6 mW and the read mux 3.3 mW, and the clock tree rises from 3.45 to 6.20 mW. The SRAMs fall from
-15.08 to 7.57 mW, because each lane reads and clears one word every four cycles where the peak load reads and writes
-a macro in every cycle, and the logic falls from 1.93 to 0.65 mW.
+The peak-load window that the requirements define, one event a cycle spread over all twelve banks, is therefore not
+the slice's largest load. Both frame scans draw more, so the check fails, and it stays open on the sign-off pending
+list (row modes_power). The frame scan over noise draws 28.06 mW, 108% of the peak load, and the frame scan of the
+``workload`` run 27.82 mW, 107%. In the same pricing the frame scan over noise is 86% of 1.25 times the peak load,
+the load at which the rail limit is set. The lanes and pickers are clock-gated outside the scan (section 8) and
+clocked in every cycle of it, and the read mux carries the scan's read data to them. Against the peak load the
+registers rise from 5.76 to 13.68 mW and the clock tree from 3.42 to 6.17 mW. In the command's pricing of the
+``workload`` scan, 5.29 mW of the registers lie in the two filter lanes, 3.24 mW in the read mux and 2.46 mW in the
+two peak pickers. The SRAMs fall from 15.08 to 7.57 mW, because each lane reads and clears one word every four cycles
+where the peak load reads and writes a macro in every cycle, and the logic falls from 1.83 to 0.64 mW.
 
-The sign-off IR check is made at 1.25 times the peak load, and the frame scan over noise is 86% of that load in the
-same pricing. Static drop scales with the load, so at the scan's 107% the worst drop of each rail is that of the
-peak load (Table 19) times 1.072: 1.62 mV on VDD and 2.18 mV on VSS, against the limit of 24.0 mV at 1.25 times the
-peak load. This scaling is an estimate, because the scan draws its power in the lanes, the read mux and the clock
-tree, not in the bank channels where the peak load draws it. No solve at the load of the scan has been run.
+``make signoff`` runs the sign-off command's power and IR checks a second time, over the frame scan of the
+``workload`` run (section 15.1). The command prices that scan at 30.54 mW: clock tree 6.15 mW, registers 13.55 mW,
+logic 0.55 mW and SRAMs 10.30 mW. The SRAM figure is the timer's 0.70 mW and the 0.80 mW a macro that the sign-off
+configuration adds. That addition was set from the accesses counted in the peak-load window, and the scan makes
+fewer, so the command overstates the SRAMs of the scan by 2.73 mW against the 7.57 mW that its counted accesses give.
+Without that excess the command's scan comes to 27.81 mW, which agrees with the check. The solve at 30.54 mW,
+25.45 mA a rail, is about 10% above the load of the scan.
+
+Over the frame scan the worst cell pin sees 2.56 mV (0.21%) on VDD, in filter lane 1 at (909, 843), and 2.64 mV
+(0.22%) on VSS, at the clock leaf buffer clkbuf_leaf_0_test_clk in the spine at (1354, 688). The worst clock-tree
+cells see 2.55 and 2.64 mV, against 14.4 mV (Table 19). This solve, at the load of the scan and with the scan's own
+spread of current, is the evidence that the drop limits hold at the slice's largest load too. Even scaled by 1.25,
+its worst pin, 3.30 mV, is 14% of the 24.0 mV limit. The worst pin is lower than at the peak load although the load
+is higher, because no via stack carries more than 26 uA in the scan. The event port's buffers, which put 70 uA
+through one stack in the peak-load window, are idle in it. The frame scan over noise was not solved. The check prices
+it 0.9% above the scan of the ``workload`` run, in the same units.
 
 Two further findings limit what the table shows:
 
 - The clear and the BIST run two SRAMs at a time. Over its own pass one macro draws 8.46 mW in the clear and 7.54 mW
-  in the BIST, against 1.26 mW in the peak load. The slice draws less in all, but those two macros carry almost seven
-  times their peak-load current, a case that the sign-off solve, which spreads the SRAM power over all twelve, does
-  not cover. At the peak load their terminals see at most 1.25 mV. No solve at the load of the clear has been run.
+  in the BIST, against 1.26 mW in the peak load and 3.78 mW in the frame scan. The slice draws less in all, but
+  those two macros carry almost seven times their peak-load current, a case that the sign-off solves, which spread
+  the SRAM power over all twelve, do not cover. Their terminals see at most 1.33 mV at the peak load and 1.53 mV
+  over the frame scan. No solve at the load of the clear has been run.
 - The upper seven bits of each count are static in the peak-load window (section 15.2).
 
 16. Size
