@@ -12,8 +12,9 @@ Run 07 is the sign-off of release 1.0, commit ``64a3598``. The repository was cl
 empty build folder, and ``make signoff`` rebuilt everything from committed files: synthesis, the layout to GDS, the
 sign-off command's whole run, its power and IR checks again over the workload run's frame scan, and the design checks
 of ``make checks``. The command gave SIGNOFF PASS with 29 checks passed. The release run
-(``signoff run signoff/serow_rue.toml --release``) followed on the same build. This record gives what changed since
-run 05 and the figures before and after.
+(``signoff run signoff/serow_rue.toml --release``) followed on the same build, from a checkout of the same commit
+beside the locked limits, and gave SIGNOFF PASS with 30 checks, the lock check included. This record gives what
+changed since run 05 and the figures before and after.
 
 1. Changes since run 05
 =======================
@@ -95,7 +96,19 @@ The verdict of the whole run and of the frame scan window:
    PASS  ir           2 of 2 items passed, 280 s
 
 The lock check had nothing to compare in the fresh clone, which has no copy of the locked limits beside it. The
-release run compared them and passed it.
+release run compared them:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 788 s
+   PASS  mutants      2 of 2 items passed, 883 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS serow_rue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars of the command judge its own checks. The row ``modes_power`` of ``signoff/pending`` belongs to a
+check of the project's own, so it does not stop them, and the block is still not signed off for release while the
+row stands.
 
 4. What failed or was not checked
 =================================
@@ -103,8 +116,7 @@ release run compared them and passed it.
 ``make check-modes-power`` fails, as listed in ``signoff/pending`` (row ``modes_power``): priced as the command
 prices the peak load, the workload run's frame scan draws 107% and the frame scan over noise 108% of the peak-load
 window. The command's IR over the workload run's frame scan passes at 0.22%, below the drop at the peak load. So
-``make signoff`` ended with a failure (make's status 2) while the command gave SIGNOFF PASS, and the release run
-cannot pass while the row stands. Make stops at the first failing prerequisite of ``make checks``, so the two checks
+``make signoff`` ended with a failure (make's status 2) while the command gave SIGNOFF PASS. Make stops at the first failing prerequisite of ``make checks``, so the two checks
 after it, ``check-floorplan`` and ``prove-scan-addr``, did not run inside ``make signoff``. They were run on the same
 build right after with ``make check-floorplan prove-scan-addr`` and passed, each rejecting its bad cases.
 
@@ -117,4 +129,5 @@ four-state check of the RTL and the final netlist, the drop at every clock-tree 
 
 ``make signoff`` took 3,169 s (53 minutes) from the empty build folder, of which synthesis and the layout took about
 three minutes and the command's DRC 36 minutes. Memory in use on the machine peaked at 13.6 GB, with 5.6 GB in the
-largest process. Eight threads were used throughout.
+largest process. Eight threads were used throughout. The release run on the finished build took 15 minutes, with
+13 minutes of DRC. The DRC of the first run shared the machine with a CI run in another clone for part of its time.

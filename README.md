@@ -4,58 +4,102 @@ Serow-RUE (level `serow_rue`) is the histogram and range-unwrapping slice of a S
 photon events from the TDC arbiter into twelve histograms (four macropixels at three interleaved laser periods),
 filters each histogram with an 8-tap circular pulse-shape filter at frame end, picks the four largest peaks, and
 resolves range from the residues of the peaks across the three periods. It sends two results per macropixel and
-frame to the point-cloud packer. It is one flat block in IHP SG13G2 at 133.3 MHz, with 38,094 cells and twelve
+frame to the point-cloud packer. It is one flat block in IHP SG13G2 at 133.3 MHz, with 38,174 cells and twelve
 256x64 SRAMs (RM_IHPSG13_1P_256x64_c2_bm_bist).
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture shows the routed block (2,687.52 x 1,375.92 um): two columns of six SRAMs facing their channels, the
-filter lanes, peak pickers and pairing unit in the spine, events entering on the west edge and results leaving on
-the east edge.
+The picture shows the routed block of release 1.0 (2,687.52 x 1,375.92 um, run 07): two columns of six SRAMs
+facing their channels, the filter lanes, peak pickers and pairing unit in the spine, events entering on the west edge
+and results leaving on the east edge. It is `make layout`'s picture, made small by `scripts/layout_picture.py`.
+
+## Release 1.0
+
+Release 1.0 is commit `64a3598`. A clone of it into an empty folder, with an empty build folder, rebuilt every
+result with `make signoff`, and the sign-off command gave SIGNOFF PASS with 29 checks. The release run
+(`signoff run signoff/serow_rue.toml --release`) on the same build, with the locked limits beside it, gave SIGNOFF
+PASS with 30 checks (run 07, `runs/07_release_signoff.rst`).
+
+The block is **not signed off for release**, because one of the project's own design checks fails and stays listed
+in `signoff/pending` (row `modes_power`). Priced as the command prices the peak load, the frame scan draws 107% of
+the peak-load window (108% over a histogram of noise), so the peak-load run that the requirements define is not the
+slice's largest load. The command's power and IR checks over the frame scan's own window pass, with a worst drop of
+2.64 mV (0.22%), below the 4.69 mV at the peak load.
 
 ## Targets and results
 
-The table gives each target of the specification against its measured value, with the run and commit that made the
-figure. Run 05 is the whole sign-off run at commit `2dcf1c2`, recorded in `runs/05_signoff_pass.rst`; bench,
-coverage and mutant figures come from the same run.
+The table gives each target against its measured value. Every figure comes from run 07 at commit `64a3598` unless
+the last column names another run. The IR limits are those of the specification, 2% per rail and 1.5% at every
+clock-tree cell at 1.25 times the peak-load power, which the sign-off command checks as 1.6% and 1.2% at that power.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.518 ns | 05 |
-| Hold slack, func and shift, slow and fast | >= 0 | +0.105 ns (fast) | 05 |
-| Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 2.03 mV (0.17%), VDD 1.51 mV (0.13%) | 05 |
-| IR drop at every clock-tree buffer at peak-load power | <= 1.2% (1.5% at 1.25 times) | 1.53 mV (0.13%) | 05, check-clock-ir |
-| Peak-load power (workload window) | sets the IR check | 26.46 mW, SRAMs 15.15 mW (estimate) | 05, peak-figures |
-| Scan, clear, BIST, random and saturate power against the peak load | <= 100% | 106% (107% over noise), fails; 84%, 79%, 58%, 79% | 05, check-modes-power at `d897c72` |
-| Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 05 |
-| Throughput, spread over all banks | >= 1,000 events per 1,000 cycles | 1,000 | 05, run workload |
-| Throughput, one bank | >= 500 events per 1,000 cycles | 520 | 05, run saturate |
-| Cells | about 32,000, ceiling 64,000 | 38,094 (LANES = 2) | 01, `ebbc6cb` |
-| Utilization at placement after scan insertion | 54% | 53.9% floorplan, 55.1% placed | 05, check-floorplan |
-| Coverage, lines and branches | >= 90% | 99.5% and 99.1% | 05 |
-| Mutants caught, all and control | >= 85% and >= 70% | 90% and 80% (second draw 86.7% and 90%) | 05; second draw at `8e8d22a` |
-| Scan shift through all eight chains | every bit | 2,049 bits, 8 chains of 900 or 901 | 05, check-scan |
-| Control outputs known after reset, four states | none unknown | none unknown | 05, check-xprop |
-| DRC and LVS | no marker | 0 markers, LVS clean | 05 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 05 |
+| Setup slack, func, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.634 ns | 07 |
+| Hold slack, func and shift, slow and fast | >= 0 | +0.108 ns (fast) | 07 |
+| Setup slack, shift at 20 MHz | >= 0 | +23.38 ns | 07 |
+| Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 4.69 mV (0.39%), VDD 4.18 mV (0.35%) | 07 |
+| Static IR drop per rail over the frame scan window | <= 1.6% | VSS 2.64 mV (0.22%), VDD 2.57 mV (0.21%) at 30.54 mW | 07, frame scan |
+| IR drop at every clock-tree cell at peak-load power | <= 1.2% (1.5% at 1.25 times) | 2.40 mV (0.20%) | 07, check-clock-ir |
+| Peak-load power (workload window) | sets the IR check | 26.30 mW, SRAMs 15.15 mW (estimate) | 07, peak-figures |
+| Frame scan, clear, BIST, random and saturate power against the peak load | <= 100% | 107% (108% over noise), 85%, 80%, 58%, 79% | 07, check-modes-power, **miss** |
+| Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 07 |
+| Throughput, spread over all banks | >= 1,000 events per 1,000 cycles | 1,000 | 07, run workload |
+| Throughput, one bank | >= 500 events per 1,000 cycles | 520 | 07, run saturate |
+| Cells | about 32,000, ceiling 64,000 | 38,174 (LANES = 2) | 07 |
+| Die area | 3,660,000 to 3,735,000 um2 | 3,697,813 um2 | 07 |
+| Utilization at placement after scan insertion | 54% | 55.2% placed | 07, check-floorplan |
+| Global-route overflow | none | 17 tracks over the reduced capacity, none over the real tracks | 07; three attempts in run 06 |
+| Coverage, lines and branches | >= 90% | 99.5% and 99.1% | 07 |
+| Mutants caught, all and control | >= 85% and >= 70% | 90% and 75%; second draw 86.7% and 90% | 07; second draw at `fc9a01d` |
+| Scan shift through all eight chains | every bit | 2,049 bits, 8 chains of 900 or 901 | 07, check-scan |
+| Control outputs known after reset, four states | none unknown | none unknown | 07, check-xprop |
+| DRC and LVS | no marker | 0 markers, LVS clean | 07 |
+| Sign-off verdict, `make signoff` from a fresh clone | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 07 |
+| Release run (`--release`) | passes, nothing pending | SIGNOFF PASS, 30 checks; `signoff/pending` holds `modes_power` | 07 |
 
 ## Status
 
-The RTL is frozen at commit `ebbc6cb` with `LANES = 2`, and the outline is fixed (core 2,627.04 x 1,315.44 um,
-die 2,687.52 x 1,375.92 um, taps in section 16.1 of the specification). Closed: the full-size RTL, its testbench,
-coverage and mutants in CI, the layout to GDS with scan, clock tree, routing and ECO stage, timing in both modes at
-both corners, static IR drop, DRC and LVS, and the design checks that the command does not make, but for the power
-of the frame scans. The sign-off command gives SIGNOFF PASS (run 05).
+Closed: the full-size RTL and its testbench, coverage and mutants in CI, the layout to GDS with scan, clock tree,
+routing and ECO stage, timing in both modes at both corners, static IR drop at the peak load and over the frame scan,
+DRC and LVS, the design checks that the command does not make, and the hand-off views with their read-back. The RTL
+was changed once after freeze, for the `ev_ready` race shown by the bench run `ready_race` (verification report,
+section 5).
 
 Open, each listed in `signoff/pending` or in the verification report:
 
-- The SRAM clock pins lead the registers by 0.58 to 0.66 ns at the slow corner, short of the planned 0.7 ns; hold
-  into the SRAMs is met.
-- Priced as the sign-off command prices the peak load, the frame scan over noise draws 28.13 mW, 107% of the peak
-  load's 26.25 mW, so `make check-modes-power` fails. The lanes, pickers and read mux, busy only in the scan, raise
-  the registers and the clock tree. The scan is 86% of the 1.25 times the peak load at which the IR check is made,
-  but no IR solve at its load was run. The clear and the BIST load two SRAMs at about seven times their peak-load
-  current, a case that no IR solve covers. No ATPG was run.
+- `modes_power`: the frame scan draws 107% of the peak-load window and 108% over a histogram of noise. The SRAM part
+  of every window rests on counted accesses. The clear and the BIST load two SRAMs at about seven times their
+  peak-load current, a case that no IR solve covers.
+- Global routing ends with 17 tracks over the reduced capacity, none over the real tracks, at the inner corners of
+  three macros and in channel B (run 06 records the cause and three attempts).
+- The reference model predicts results and not the cycle timing of `ev_ready`. The rule that `ev_ready` falls inside
+  a frame only behind a full queue is stated in the specification and the interface and checked by the bench's
+  monitor against the model's frame state.
+- The bench's send task can record a transfer one cycle early in Verilator (verification report, section 5).
+- `make signoff` stops its design checks at the failing `check-modes-power`. In run 07 the two after it,
+  `check-floorplan` and `prove-scan-addr`, were run by hand on the same build and passed.
+- No ATPG was run, and no timing simulation.
+
+## Hand-off views
+
+After `make signoff`, `make handoff` writes the views into `build/serow_rue/handoff/` and `make check-handoff` reads
+them back against the routed block. None of them is committed.
+
+| File | Contents |
+|---|---|
+| `serow_rue.gds` | Merged GDS of the routed block with the kit's cells and SRAMs |
+| `serow_rue.v` | Final netlist |
+| `serow_rue.func.sdc`, `serow_rue.shift.sdc` | Constraints of the functional and scan shift modes |
+| `serow_rue_slow.spef`, `serow_rue_fast.spef` | Extracted parasitics of the slow and fast corners |
+| `serow_rue.lef` | Block abstract |
+| `serow_rue_slow.lib`, `serow_rue_fast.lib` | Timing views, each written in a session of its own corner |
+| `serow_rue.activity.tcl` | Peak-load activity of the run `workload` on the final netlist, with its window |
+| `ir_VDD.png`, `ir_VSS.png` | Static drop per rail at the peak load |
+| `MANIFEST.txt` | Each file with its source, its hash and the commit |
+
+The integration notes (`doc/integration.rst`) give the outline, pins, taps, blockages, clock insertion delay and
+skew, port budgets, resets, ring chaining and the block's share of the die's IR budget. The IR record and its hot
+spots are in sections 14 and 15 of the specification.
 
 ## Use
 
@@ -67,19 +111,22 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 placement with its own constraint, macro and supply checks, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed layout, and the floorplan and scan check. It takes about six minutes.
 
-    make layout      # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about three minutes
-    make signoff     # layout, the sign-off command's whole run, then the design checks (make checks)
-    make handoff     # after make signoff: LEF, slow and fast Liberty and SPEF, netlist, GDS and SDCs
+    make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about two and a half minutes
+    make signoff          # layout, the sign-off command's whole run and its frame scan window, then make checks
+    make handoff          # after make signoff: the views above
+    make check-handoff    # the views read back against the routed block
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere. Every
-stage is redone when the content of its inputs changes.
+stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 53 minutes on eight threads,
+with at most 13.6 GB in use on the machine (run 07).
 
 ## Required tools
 
 - `signoff`, the sign-off command, version 1.6d. Only its SIGNOFF PASS signs the block off.
 - The synthesis, place-and-route, simulation and equivalence tools, whose versions and steps are listed in
   [tools/README.rst](tools/README.rst). Every file that names them lives in `tools/`.
-- OpenROAD (pictures), KLayout (GDS merge), Verilator and Python 3 with matplotlib (IR maps).
+- OpenROAD (pictures, the power of the mode windows, the read-back of the views), KLayout (GDS merge), Verilator,
+  SymbiYosys with Yices (one proof), and Python 3 with matplotlib (IR maps).
 - The IHP SG13G2 kit under `$PDK_ROOT` and the flow's platform views under `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Contents
@@ -89,7 +136,7 @@ stage is redone when the content of its inputs changes.
 | `rtl/` | The RTL, one module per file, in the order of `rtl/files.f` |
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO and GDS scripts |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts |
 | `scripts/` | Design checks beyond the sign-off command |
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`pending`) |
 | `doc/` | Specification, interface, design review, verification report and integration notes |
@@ -97,8 +144,4 @@ stage is redone when the content of its inputs changes.
 | `tests/cases/` | Bad inputs that each own check must reject |
 | `tools/` | Tool command lines, synthesis script, hooks and their versions |
 
-`make handoff` collects the hand-off views in `build/serow_rue/handoff/`: GDS, netlist, block LEF, Liberty and SPEF
-of the slow and fast corners, and the SDC of each mode. The peak-load activity is that of the bench run `workload`
-in the window it prints, as the sign-off command's power check records it under `build/signoff/serow_rue/`. The IR
-maps per rail are in `doc/figures/`, and the record of their hot spots in section 14.6 of the specification.
 `runs/signoff.csv` is written by the sign-off command's `--record`.
