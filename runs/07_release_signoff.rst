@@ -26,7 +26,7 @@ Four changes reach the layout or the sign-off.
 - The RTL changed after freeze for one reason, the bench run ``ready_race``, which was landed failing at ``deb83c2``.
   A load or BIST hold that rose at the edge taking a frame start, or one edge before it, lowered ``ev_ready`` for
   one or two cycles inside the frame, against interface section 3.4. Ingress now sees a frame start at its pins
-  and keeps the port open while a frame is open or opening (commits ``f8dd919`` and ``498b118``). The diff is the
+  and keeps the port open while a frame is open or opening (commits ``87410b7`` and ``498b118``). The diff is the
   whole RTL change:
 
   ::
