@@ -216,18 +216,20 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 include scripts/checks.mk
 
 # The command's whole run on the layout, its power and IR checks again over the
-# workload run's frame scan, which draws more than the peak-load window, then
-# the design checks that it does not make. All run even when one fails, and
-# all must pass.
+# frame scans of the runs workload and random, which draw more than the
+# peak-load window, then the design checks that it does not make. All run even
+# when one fails, and all must pass.
 SIGNOFF_JOBS  ?= -j 8
 SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
+NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
 signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF) $(SCAN_WINDOW) --only power,ir --out build/signoff/$(DESIGN).scan $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) checks || status=1; \
+	signoff run $(SIGNOFF) $(NOISE_WINDOW) --only power,ir --out build/signoff/$(DESIGN).noise $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

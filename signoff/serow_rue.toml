@@ -5,9 +5,11 @@
 include = "signoff/serow_rue.limits.toml"
 design  = "design.json"
 
-# The power window: the peak load by default, the workload run's first frame
-# scan with -D power_from=scan_from_ns -D power_to=scan_to_ns (make signoff).
+# The power window: the peak load by default, the first frame scan with
+# -D power_from=scan_from_ns -D power_to=scan_to_ns, and that of a histogram of
+# noise with -D power_run=test=random as well (make signoff).
 [vars]
+power_run  = "test=workload"
 power_from = "power_from_ns"
 power_to   = "power_to_ns"
 
@@ -96,7 +98,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ------------------------------------------------------------------------------
 # The window covers the sustained part of the peak-load run, one event a cycle.
 [power]
-workload = "test=workload"
+workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
 # The timer prices each SRAM from its pin toggles, 5.5 mW for all twelve in the
