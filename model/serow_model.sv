@@ -14,6 +14,7 @@ package serow_model;
   localparam int RETURNS     = 2;
   localparam int MAX_COUNT   = 65535;
   localparam int MAX_DROPS   = 255;
+  localparam int QUEUE_DEPTH = 4;
 
   // Register addresses
   localparam bit [7:0] REG_COEF_LO  = 8'h00;
@@ -385,11 +386,70 @@ package serow_model;
   endfunction
 
   // ==========================================================================
+  // Bank queues
+  // ==========================================================================
+
+  // The most events that each queue can hold, at the slowest drain allowed of
+  // one read every two cycles. It is kept in half events and rounded up, which
+  // covers two reads in a row followed by two cycles without one.
+  class serow_queues;
+    int waiting[BANKS];
+    int taken[BANKS][4];
+    bit draining;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int h = 0; h < BANKS; h++) begin
+        waiting[h] = 0;
+        for (int k = 0; k < 4; k++)
+          taken[h][k] = 0;
+      end
+      draining = 1;
+    endfunction
+
+    // Taken at edge k, an event is in the port register in cycle k + 1 and in
+    // its queue from cycle k + 2 (Serow-RUE specification, section 2)
+    function void push(int h, longint cycle);
+      taken[h][cycle % 4]++;
+    endfunction
+
+    // Called for every cycle. A cycle in which the port is held in a frame
+    // drains nothing, because the events behind the held head wait in ingress
+    // for as long.
+    function void step(longint cycle, bit held);
+      for (int h = 0; h < BANKS; h++) begin
+        if (draining && waiting[h] > 0)
+          waiting[h]--;
+        waiting[h] += 2 * taken[h][(cycle + 2) % 4];
+        taken[h][(cycle + 2) % 4] = 0;
+      end
+      draining = !held;
+    endfunction
+
+    function int most(int h);
+      return (waiting[h] + 1) / 2;
+    endfunction
+
+    function int most_any();
+      int largest;
+      largest = 0;
+      for (int h = 0; h < BANKS; h++)
+        if (most(h) > largest)
+          largest = most(h);
+      return largest;
+    endfunction
+  endclass
+
+  // ==========================================================================
   // Frame state, drop counters and frame counter
   // ==========================================================================
 
   class serow_slice;
     serow_config working;
+    serow_queues queues;
     bit          in_frame;
     serow_frame  open;
     int          frames;
@@ -402,11 +462,13 @@ package serow_model;
 
     function new();
       working = new();
+      queues  = new();
       reset();
     endfunction
 
     // Core reset, configuration handled by the caller
     function void reset();
+      queues.reset();
       in_frame     = 0;
       open         = null;
       frames       = 0;
@@ -419,7 +481,7 @@ package serow_model;
     endfunction
 
     // One transferred event, in the order of Table 3
-    function take_t take(bit [31:0] event_word, output serow_frame closed);
+    function take_t take(bit [31:0] event_word, longint cycle, output serow_frame closed);
       bit [1:0] kind;
       int period;
       int bin;
@@ -445,6 +507,7 @@ package serow_model;
           return TAKE_DROP_BIN;
         end
         open.add(3 * int'(event_word[29:28]) + period, bin);
+        queues.push(3 * int'(event_word[29:28]) + period, cycle);
         return TAKE_COUNTED;
       end
       if (kind == KIND_START) begin
@@ -464,6 +527,15 @@ package serow_model;
       closed = open;
       open = null;
       return TAKE_CLOSED;
+    endfunction
+
+    // Whether ev_ready as sampled in a cycle is allowed. In a frame the register
+    // falls only in the cycle after the head has waited for a full queue.
+    function bit port_cycle(longint cycle, bit ready);
+      bit allowed;
+      allowed = ready || !in_frame || queues.most_any() >= QUEUE_DEPTH;
+      queues.step(cycle, in_frame && !ready);
+      return allowed;
     endfunction
 
     function void frame_done();

@@ -80,7 +80,6 @@ module serow_tb;
   localparam int    MARCH_CYCLES    = 15360;
   localparam int    MIRROR_CYCLES   = 40;
   localparam int    READY_SLACK     = 16;
-  localparam int    QUEUE_WINDOW    = 16;
   localparam real   RING_PERIOD     = 40.0;
 
   string   test_name = "workload";
@@ -200,8 +199,6 @@ module serow_tb;
   bit           measure_rate     = 0;
   int           photons_taken    = 0;
   int           drop_bin_spread  = 0;
-  longint       bank_edges[BANKS][8];
-  int           bank_next[BANKS];
 
   function automatic longint read_offset(int m, int lane_count);
     return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
@@ -274,13 +271,7 @@ module serow_tb;
     end
     if (word[31:30] == KIND_PHOTON)
       photons_taken++;
-    outcome = slice.take(word, closed);
-    if (outcome == TAKE_COUNTED) begin
-      int h;
-      h = 3 * int'(word[29:28]) + int'(word[27:26]);
-      bank_edges[h][bank_next[h]] = core_cycle;
-      bank_next[h] = (bank_next[h] + 1) % 8;
-    end
+    outcome = slice.take(word, core_cycle, closed);
     if (outcome == TAKE_OPENED) begin
       last_start = core_cycle;
       open_check = new();
@@ -588,24 +579,13 @@ module serow_tb;
       ready_low_from   = -1;
     end
 
-    // In a frame the port closes only for a bank whose queue is full, which needs
-    // at least four events for one bank within the last few cycles
-    if (ev_ready === 1'b0 && ev_valid === 1'b1 && slice.in_frame && !core_in_reset &&
-        core_cycle > core_assert_effect + 2 && core_cycle < core_ready_floor + (1 << 39)) begin
-      int busiest;
-      busiest = 0;
-      for (int h = 0; h < BANKS; h++) begin
-        int recent;
-        recent = 0;
-        for (int k = 0; k < 8; k++)
-          if (bank_edges[h][k] > 0 && bank_edges[h][k] >= core_cycle - QUEUE_WINDOW)
-            recent++;
-        if (recent > busiest)
-          busiest = recent;
-      end
-      if (busiest < 4)
-        fail($sformatf("ev_ready low in a frame with no bank given more than %0d events in %0d cycles",
-                       busiest, QUEUE_WINDOW));
+    // In a frame the port is held only behind a full bank queue
+    begin
+      int most_queued;
+      most_queued = slice.queues.most_any();
+      if (!slice.port_cycle(core_cycle, ev_ready === 1'b1) && !core_in_reset && core_cycle >= 3)
+        fail($sformatf("ev_ready low in a frame while no bank queue can be full (at most %0d of %0d events)",
+                       most_queued, QUEUE_DEPTH));
     end
     if (core_cycle == ready_deadline && !ready_seen && !core_in_reset && !apply_pending && !bist_active)
       fail($sformatf("ev_ready still low %0d cycles after the scan's last write and the frame's last word",
