@@ -199,6 +199,8 @@ module serow_tb;
   bit           measure_rate     = 0;
   int           photons_taken    = 0;
   int           drop_bin_spread  = 0;
+  longint       port_transfer    = -1;
+  bit [31:0]    port_word        = '0;
 
   function automatic longint read_offset(int m, int lane_count);
     return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
@@ -262,6 +264,8 @@ module serow_tb;
   function automatic void take_event(bit [31:0] word);
     take_t outcome;
     serow_frame closed;
+    port_transfer = core_cycle;
+    port_word     = word;
     if (word[31:30] == KIND_PHOTON && slice.in_frame && open_check != null) begin
       record_edge(word);
       if (open_check.photons == 0)
@@ -896,21 +900,32 @@ module serow_tb;
     // ==========================================================================
 
 
-    // Offers one event and returns one nanosecond after the edge that takes it
+    // Offers one event and returns one nanosecond after the edge that takes it.
+    // It waits on the sample count rather than on the sample event, because in
+    // one simulator a wait on the event that began just after an edge resumed
+    // at once and recorded the transfer one cycle early.
     task automatic send(bit [31:0] word);
+      longint sampled;
       core_align();
       want_ev_data  = word;
       want_ev_valid = 1'b1;
+      sampled = core_cycle;
       forever begin
-        @(core_sample);
+        wait (core_cycle != sampled);
+        sampled = core_cycle;
         if (ev_ready === 1'b1)
           break;
       end
       last_transfer    = core_cycle;
-      last_transfer_ns = $realtime + 0.25;
+      last_transfer_ns = core_sample_ns + 0.25;
       @(posedge core_clk);
       #1;
       want_ev_valid = 1'b0;
+
+      // Recorded edge against the monitor's
+      if (port_transfer != last_transfer || port_word != word)
+        fail($sformatf("bench: send recorded event %08h at cycle %0d, the port took %08h at cycle %0d", word,
+                       last_transfer, port_word, port_transfer));
     endtask
 
 
