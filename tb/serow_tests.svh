@@ -1220,7 +1220,10 @@
     // ==========================================================================
 
     task automatic test_random();
-      int bist_frame;
+      int         bist_frame;
+      frame_check first;
+      real        scan_ns;
+      int         scan_lanes;
       watchdog_cycles = 140000;
       latency_valid = 0;
       power_up();
@@ -1266,6 +1269,12 @@
             race_frame(control, offset, $urandom_range(2), number, words, 20, 8);
           end
         endcase
+        if (frame == 0) begin
+          if (expected.size() != 1)
+            fail($sformatf("bench: %0d frames expected after the first frame end", expected.size()));
+          first   = expected[$];
+          scan_ns = last_transfer_ns + SCAN_DELAY * core_period;
+        end
         if (frame == bist_frame) begin
           longint started;
           wait_results();
@@ -1279,6 +1288,21 @@
       wait_results();
       poll_state(0);
       check_status("random");
+
+      // Frame scan of the first frame, over noise in every bin. Result stalls keep
+      // this run from timing the lanes to the edge, but they delay a word by a few
+      // cycles where one lane fewer would delay it by 1,024.
+      if (first == null || first.received < 8) begin
+        fail("bench: the first frame's results are missing, so its scan is not timed");
+      end else begin
+        scan_lanes = lanes;
+        if (scan_lanes == 0)
+          scan_lanes = (first.arrival[1] - first.closed - SCAN_DELAY < read_offset(0, 1)) ? 2 : 1;
+        $display("[%0d] results of macropixel 0 at S + %0d in the first frame: %0d filter lanes", core_cycle,
+                 first.arrival[1] - first.closed - SCAN_DELAY, scan_lanes);
+        $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
+        $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / scan_lanes) * core_period)));
+      end
     endtask
 
     // ==========================================================================
@@ -1463,8 +1487,7 @@
 
       // Apply due as the port reopens, the next frame start waiting. A frame
       // that starts ahead of the load holds it until its own end, so a new
-      // leading frame follows. Frame ends are taken from the monitor, because
-      // send can record a transfer one cycle early after a wait on the clock.
+      // leading frame follows.
       leader = 0;
       for (int offset = 3; offset <= 7; offset++) begin
         int     phase;
