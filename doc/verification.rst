@@ -10,10 +10,11 @@ Serow-RUE verification report
 
 Serow-RUE is verified at its ports by one self-checking testbench, ``serow_tb`` (``tb/serow_tb.sv`` with
 ``tb/serow_tests.svh``), against a reference model, ``serow_model`` (``model/serow_model.sv``). Both were written
-from the Serow-RUE interface specification, not from the RTL, and the model predicts every histogram, peak, range
-and result word. The sign-off command runs the bench in Verilator on the RTL (check ``bench``), on the synthesized
-and final netlists (``gatesim``), for coverage and for mutants. The project's own checks cover what the command
-does not measure.
+from the Serow-RUE interface specification, not from the RTL. The model predicts every histogram, peak, range and
+result word, and it bounds what each bank queue can hold, which decides when ``ev_ready`` may fall inside a frame.
+The sign-off command runs the bench in Verilator on the RTL (check ``bench``), on the synthesized and final
+netlists (``gatesim``), for coverage and for mutants. The project's own checks cover what the command does not
+measure.
 
 1. Testbench runs
 =================
@@ -46,15 +47,16 @@ what each one covers. Together they take about 1.3 million core cycles, or 20 to
    bist          BIST from the ring, during a frame, while one runs, and a reset after it    R7, S5
    random        Random legal configurations and traffic over several frames, each apply,
                  and in one frame a BIST request, loaded first, left pending or written
-                 8 cycles before to 16 cycles after its frame start
+                 8 cycles before to 16 cycles after its frame start; the window of the
+                 first frame scan, over noise in every bin
    ready_race    A frame start on every edge at which ev_ready can close: an apply and a     R8
                  BIST request at each offset from the frame start, the port reopening
                  after a scan with and without an apply pending, and the first rise after
                  a core reset's clear, alone and with a BIST request (Table 3)
    ============  ==========================================================================  ===============
 
-Table 2 gives the figures that the runs print, from the release run at commit ``64a3598`` (Serow-RUE runs, record
-07).
+Table 2 gives the figures that the runs print, from the sign-off command's bench check with the testbench of
+commit ``678aa87`` (``signoff run signoff/serow_rue.toml --only bench -j 4``). The RTL is that of the release.
 
 .. table:: Table 2. Bench figures
 
@@ -65,11 +67,25 @@ Table 2 gives the figures that the runs print, from the release run at commit ``
    events_per_kcycle, least     saturate                 520          >= 500
    latency_cycles, largest      every run without        19           <= 21
                                 back-pressure
-   power window                 workload                 177,747 to   >= 1,024
-                                                         213,740 ns   cycles
+   power window                 workload                 177,753 to   >= 1,024
+                                                         213,747 ns   cycles
+   first frame scan             workload                 213,993 to   6,144
+                                                         260,074 ns   cycles
+   first frame scan             random                   87,333 to    6,144
+                                                         133,414 ns   cycles
    ===========================  =======================  ===========  ===========
 
-The power window holds 4,800 photons at exactly one per cycle, after the high-toggle counts are built up.
+The power window holds 4,800 photons at exactly one per cycle, after the high-toggle counts are built up. Until
+commit ``f52caa8`` the testbench recorded every transfer one cycle early (section 1.2), and the release run (Serow-RUE
+runs, record 07) put the window at 177,747 to 213,740 ns and the workload's frame scan at 213,987 to 260,068 ns.
+
+Each frame scan starts at S = T + 32, T being the edge that takes the frame end, and lasts 12,288 / LANES cycles.
+The run ``random`` draws its traffic from the random generator of the simulator that runs it, so its window
+differs between simulators. Verilator, which the sign-off command uses, gives the window of Table 2, and the
+four-state simulator gives 95,268 to 141,349 ns. The marks simulation of ``make check-modes-power``, run by hand
+on the same testbench, puts each scan one cycle earlier (``MARK scan_ns`` 95,261 ns in ``random`` and 213,986 ns in
+``workload``, against 95,268 and 213,993 ns). The mark names the edge at which the sequencer registers its first
+scan access, and the macro samples that read one edge later, at S. Both windows cover the whole scan.
 
 The run ``ready_race`` measures its offsets in core cycles from the core sample at which the ring takes byte 5 of
 the CONTROL write to the first cycle in which the frame start is offered. The ring clock and the core clock meet in
@@ -77,7 +93,7 @@ three phases (3 ring cycles to 16 core cycles), numbered by the ring cycle of th
 all three phases put the apply window at offsets 4 and 5 in every phase and the BIST window at offsets 8 and 9 in
 phases 0 and 1 and at 9 and 10 in phase 2. The run therefore steps the apply through the phases in turn and pairs
 each BIST offset with a phase. Each frame holds one 20-photon pulse in every histogram, interleaved over the banks,
-so no queue fills and the bench's check of interface section 3.4 flags any fall of ``ev_ready`` inside the frame.
+so the model's bound stays below a full queue and any fall of ``ev_ready`` inside the frame fails (section 1.1).
 The two configurations differ in DELAY (4 and 6), so every return tells them apart. Every frame is checked against
 the model on the old or the new configuration, never a mix, and every BIST must read done once it has run before
 or after the frame. Table 3 lists the cases and those at which ``ev_ready`` falls inside the frame on the RTL as
@@ -111,13 +127,62 @@ Each macropixel's two words must arrive exactly at A(m) + 18 and A(m) + 19 (Sero
 ``bist`` also times its first BIST by the ev_ready low run that a waiting frame start sees, which must lie between
 the March test's 15,360 cycles and the bound of 20,000 (section 6.4). Neither check adds simulated cycles.
 
+1.1 ev_ready inside a frame
+---------------------------
+
+Inside a frame ``ev_ready`` falls only behind a full bank queue of four events (Serow-RUE specification, section
+3.3). The model states this rule as a bound on each queue. A photon that the model counts into a bank enters the
+queue two cycles after the edge that takes it, once it has passed the port register, and the queue drains at the
+slowest rate that the banks are allowed, one read every two cycles. The count is kept in half events and rounded up,
+which covers the two reads in a row and two cycles without one of specification section 3.2. A cycle in which the
+port is held inside a frame drains nothing, because the events behind the held head wait in ingress for as long.
+Since ``ev_ready`` is a register, it may be low in a cycle only if some queue can be full in the cycle before. The
+monitor asks the model in every cycle and fails any other fall inside a frame.
+
+The bound was compared with the banks' own queue counts in a copy of the testbench that reads them. It was never
+below them in any of the twelve runs, in the run ``random`` at seeds 1 to 40, or in the other runs at seeds 2 to 5.
+Table 4 gives the bad designs that the rule was run against, each a copy of the RTL outside the repository, with
+the monitor's earlier rule (at least four photons for one bank in the last 16 cycles) and with the model's.
+
+.. table:: Table 4. The rule against bad designs
+
+   =================================================  ===========================  ===========================
+   Bad design                                         Earlier rule                 Model's bound
+   =================================================  ===========================  ===========================
+   Ingress before the fix of specification section    Run ``ready_race`` fails at  Run ``ready_race`` fails at
+   3.3 (commit ``87410b7`` reverted)                  the eight cases of Table 3   the eight cases of Table 3
+   ``ev_ready`` held low for one cycle at the 100th   5 of 12 runs fail            11 of 12 runs fail
+   photon after a core reset
+   =================================================  ===========================  ===========================
+
+The run that misses the second design is ``same_word``, whose 100th photon is taken while a queue is full. The
+four-state simulator gives the same verdicts for ``ready_race`` on the first design and for ``workload``,
+``same_word`` and ``random`` on the second.
+
+On the correct RTL every run passes in both simulators. The sign-off command's gatesim check passes all twelve
+runs on the synthesized and final netlists of the release, each from three random starts and from all ones
+(``signoff run signoff/serow_rue.toml --only gatesim -j 4``, with the release's ``synth.v`` and ``final.def`` in
+``build/serow_rue``).
+
+1.2 Recorded transfer edges
+---------------------------
+
+The task ``send`` records the edge that takes each event (``last_transfer``) and its time, from which the runs
+``workload`` and ``random`` print their windows and the run ``resets`` checks the first transfer after a reset. It
+waits for the next core sample on the sample count. It used to wait on the sample event, and in Verilator a wait
+that began one nanosecond after an edge resumed at once, so every transfer that followed another was recorded one
+cycle early. After each transfer the task now compares the edge and the word that it recorded with those that the
+monitor saw at the ports, and fails on any difference. With the old wait this check fails at the first event of the
+run ``workload``. Both simulators now give the power window as 177,753 to 213,747 ns.
+
 2. Coverage
 ===========
 
 In the release run (record 07) all runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its
-branches (427 of 431). Table 4 lists what is not reached and why.
+branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3 gives the command).
+Table 5 lists what is not reached and why.
 
-.. table:: Table 4. Points not covered
+.. table:: Table 5. Points not covered
 
    ===========================  ====================================================================================
    Place                        Reason
@@ -143,10 +208,10 @@ folder:
    signoff run signoff/serow_rue.toml --only mutants -j 4
    signoff run signoff/serow_rue.toml --only mutants --seed 2 -j 4
 
-Table 5 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
+Table 6 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
 draw missed the first bar by one mutant. It now passes both bars. No draw, seed or module was changed to get there.
 
-.. table:: Table 5. Mutants caught
+.. table:: Table 6. Mutants caught
 
    ===============  ========  ==================  ===============  ===============
    Draw             Commit    Bench               All (bar 85%)    Control (70%)
@@ -157,10 +222,22 @@ draw missed the first bar by one mutant. It now passes both bars. No draw, seed 
    ``--seed 2``     8e8d22a   after               26 of 30, 86.7%  18 of 20, 90%
    ``--seed 2``     fc9a01d   after, fixed RTL    26 of 30, 86.7%  18 of 20, 90%
    default          64a3598   release, run 07     27 of 30, 90%    15 of 20, 75%
+   default          678aa87   queue rule, send    27 of 30, 90%    15 of 20, 75%
+   ``--seed 2``     678aa87   queue rule, send    26 of 30, 86.7%  18 of 20, 90%
    ===============  ========  ==================  ===============  ===============
 
+The last two rows are the testbench with the model's queue rule and the fixed send task (sections 1.1 and 1.2), on
+the RTL of the release, run with coverage and each with its own output folder:
+
+.. code-block:: text
+
+   signoff run signoff/serow_rue.toml --only coverage,mutants --out build/so_mut -j 4
+   signoff run signoff/serow_rue.toml --only coverage,mutants --seed 2 --out build/so_mut2 -j 4
+
+Both draws catch the same mutants as before, and the survivors are those of Table 7.
+
 The ingress change after freeze moved the default draw. Its new mutant of ingress (``opening`` inverted) is
-caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 6).
+caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 7).
 
 In the second draw the command set aside one mutant of each group by its own rule and drew another: a clock gate's
 test enable held low (the data gate of bank 0) and the scan read's address branch taken in every cycle
@@ -173,13 +250,13 @@ again and hides a stale slot 3, which then leaves through the held path of the p
 right, but the words of macropixel 0 arrive at A(m) + 20 and A(m) + 21, two edges late and still inside the bound.
 The exact arrival check fails it in run ``pairing``, in the frame of early period-2 peaks (frame 130).
 
-Table 6 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 7) shows
+Table 7 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 8) shows
 by induction that ``scan_seq`` with an unreset scan address matches the original in every other register and
 output, and in the address in every cycle in which a bank samples it. The macro takes the scan address only in
 such cycles, since an event access replaces it and the macro ignores its address while A_MEN is low. The other
 reasons are arguments from the structure and the schedule, not proofs.
 
-.. table:: Table 6. Surviving mutants
+.. table:: Table 7. Surviving mutants
 
    ==============================  ========  ========================================================================
    Survivor                        Draw      Outcome
@@ -229,11 +306,11 @@ passes in the simulator.
 4. Own checks
 =============
 
-The checks of Table 7 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
+The checks of Table 8 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
 cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``64a3598`` (Serow-RUE
 runs, record 07).
 
-.. table:: Table 7. Own checks
+.. table:: Table 8. Own checks
 
    ===================  ======================================================  ========================================
    Check                Method                                                  Figure
@@ -281,20 +358,16 @@ at every case of Table 3, and the run ``random`` passes at seeds 1 to 24, 8 of w
 hold only while a frame is open was not enough, because the ``ev_ready`` register for the cycle after a start taken
 one edge late has already been loaded from the hold.
 
-The bench's send task can record a transfer one cycle early in Verilator. When an event is offered right after a
-wait on the clock, its wait on the sample event can resume at once. The transfer itself is not affected, but the
-power window of the run ``workload`` (Table 2) lies one cycle early for this reason, at 177,747 to 213,740 ns rather
-than 177,753 to 213,747 ns. The run ``ready_race`` takes frame starts and ends from its monitor instead.
-
 ``make check-modes-power`` fails on the release layout, and the row ``modes_power`` of the open items lists it.
 Priced like the peak load, the frame scan over noise draws 28.06 mW and the frame scan of the ``workload`` run
 27.82 mW, 108% and 107% of the peak load's 26.09 mW (section 4). The peak-load run that the requirements define is
 therefore not the slice's largest load. Its bad cases are still rejected, each for a window of its own above the
 peak load.
 
-The reference model predicts histograms, peaks and result words, not the cycle timing of ``ev_ready``. The rule
-that ``ev_ready`` falls inside a frame only behind a full queue is stated in the specification (section 3.3) and the
-interface (section 3.4 and Table 9), and the bench's monitor checks it against the model's frame state.
+The model bounds each bank queue from above only (section 1.1). It fails a fall of ``ev_ready`` inside a frame
+while no queue can be full, but not one while a queue could be full and is not, which is why the run ``same_word``
+misses the second design of Table 4. Nor does it check that the port closes when a queue is full. An event pushed
+into a full queue would be lost, and the bench would see that only as a wrong count in the frame's results.
 
 6. Not run
 ==========

@@ -72,10 +72,9 @@ Open, each listed in `signoff/pending` or in the verification report:
   peak-load current, a case that no IR solve covers.
 - Global routing ends with 17 tracks over the reduced capacity, none over the real tracks, at the inner corners of
   three macros and in channel B (run 06 records the cause and three attempts).
-- The reference model predicts results and not the cycle timing of `ev_ready`. The rule that `ev_ready` falls inside
-  a frame only behind a full queue is stated in the specification and the interface and checked by the bench's
-  monitor against the model's frame state.
-- The bench's send task can record a transfer one cycle early in Verilator (verification report, section 5).
+- The reference model bounds each bank queue from above, so the bench fails a fall of `ev_ready` in a frame while no
+  queue can be full, but checks neither a fall while a queue could be full nor that the port closes at a full queue
+  (verification report, sections 1.1 and 5).
 - `make signoff` stops its design checks at the failing `check-modes-power`. In run 07 the two after it,
   `check-floorplan` and `prove-scan-addr`, were run by hand on the same build and passed.
 - No ATPG was run, and no timing simulation.
