@@ -80,7 +80,6 @@ module serow_tb;
   localparam int    MARCH_CYCLES    = 15360;
   localparam int    MIRROR_CYCLES   = 40;
   localparam int    READY_SLACK     = 16;
-  localparam int    QUEUE_WINDOW    = 16;
   localparam real   RING_PERIOD     = 40.0;
 
   string   test_name = "workload";
@@ -200,8 +199,8 @@ module serow_tb;
   bit           measure_rate     = 0;
   int           photons_taken    = 0;
   int           drop_bin_spread  = 0;
-  longint       bank_edges[BANKS][8];
-  int           bank_next[BANKS];
+  longint       port_transfer    = -1;
+  bit [31:0]    port_word        = '0;
 
   function automatic longint read_offset(int m, int lane_count);
     return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
@@ -265,6 +264,8 @@ module serow_tb;
   function automatic void take_event(bit [31:0] word);
     take_t outcome;
     serow_frame closed;
+    port_transfer = core_cycle;
+    port_word     = word;
     if (word[31:30] == KIND_PHOTON && slice.in_frame && open_check != null) begin
       record_edge(word);
       if (open_check.photons == 0)
@@ -274,13 +275,7 @@ module serow_tb;
     end
     if (word[31:30] == KIND_PHOTON)
       photons_taken++;
-    outcome = slice.take(word, closed);
-    if (outcome == TAKE_COUNTED) begin
-      int h;
-      h = 3 * int'(word[29:28]) + int'(word[27:26]);
-      bank_edges[h][bank_next[h]] = core_cycle;
-      bank_next[h] = (bank_next[h] + 1) % 8;
-    end
+    outcome = slice.take(word, core_cycle, closed);
     if (outcome == TAKE_OPENED) begin
       last_start = core_cycle;
       open_check = new();
@@ -588,24 +583,13 @@ module serow_tb;
       ready_low_from   = -1;
     end
 
-    // In a frame the port closes only for a bank whose queue is full, which needs
-    // at least four events for one bank within the last few cycles
-    if (ev_ready === 1'b0 && ev_valid === 1'b1 && slice.in_frame && !core_in_reset &&
-        core_cycle > core_assert_effect + 2 && core_cycle < core_ready_floor + (1 << 39)) begin
-      int busiest;
-      busiest = 0;
-      for (int h = 0; h < BANKS; h++) begin
-        int recent;
-        recent = 0;
-        for (int k = 0; k < 8; k++)
-          if (bank_edges[h][k] > 0 && bank_edges[h][k] >= core_cycle - QUEUE_WINDOW)
-            recent++;
-        if (recent > busiest)
-          busiest = recent;
-      end
-      if (busiest < 4)
-        fail($sformatf("ev_ready low in a frame with no bank given more than %0d events in %0d cycles",
-                       busiest, QUEUE_WINDOW));
+    // In a frame the port is held only behind a full bank queue
+    begin
+      int most_queued;
+      most_queued = slice.queues.most_any();
+      if (!slice.port_cycle(core_cycle, ev_ready === 1'b1) && !core_in_reset && core_cycle >= 3)
+        fail($sformatf("ev_ready low in a frame while no bank queue can be full (at most %0d of %0d events)",
+                       most_queued, QUEUE_DEPTH));
     end
     if (core_cycle == ready_deadline && !ready_seen && !core_in_reset && !apply_pending && !bist_active)
       fail($sformatf("ev_ready still low %0d cycles after the scan's last write and the frame's last word",
@@ -916,21 +900,32 @@ module serow_tb;
     // ==========================================================================
 
 
-    // Offers one event and returns one nanosecond after the edge that takes it
+    // Offers one event and returns one nanosecond after the edge that takes it.
+    // It waits on the sample count rather than on the sample event, because in
+    // one simulator a wait on the event that began just after an edge resumed
+    // at once and recorded the transfer one cycle early.
     task automatic send(bit [31:0] word);
+      longint sampled;
       core_align();
       want_ev_data  = word;
       want_ev_valid = 1'b1;
+      sampled = core_cycle;
       forever begin
-        @(core_sample);
+        wait (core_cycle != sampled);
+        sampled = core_cycle;
         if (ev_ready === 1'b1)
           break;
       end
       last_transfer    = core_cycle;
-      last_transfer_ns = $realtime + 0.25;
+      last_transfer_ns = core_sample_ns + 0.25;
       @(posedge core_clk);
       #1;
       want_ev_valid = 1'b0;
+
+      // Recorded edge against the monitor's
+      if (port_transfer != last_transfer || port_word != word)
+        fail($sformatf("bench: send recorded event %08h at cycle %0d, the port took %08h at cycle %0d", word,
+                       last_transfer, port_word, port_transfer));
     endtask
 
 
