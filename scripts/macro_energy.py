@@ -59,8 +59,10 @@ def clock_energies(path, cell):
 
 
 def count(path, cell_pattern, energies):
-    """Energy in pJ, accesses, macros, the dumped time in s, and the largest
-    power of one macro in W over the span of its own accesses."""
+    """Energy in pJ, accesses, macros, the dumped time in s, the largest power
+    of one macro in W over the span of its own accesses, and for each macro its
+    power over that span, its power outside its accesses over the whole time,
+    and the span in s."""
     pins = set(CLOCKS) | {enable for enables in CLOCKS.values() for enable in enables}
     codes = {}
     scope = []
@@ -101,6 +103,7 @@ def count(path, cell_pattern, energies):
     last = None
     time = None
     spans = {}
+    spent_all = {}
 
     # spans: macro, energy of its accesses, their count, first and last time
     def settle():
@@ -108,6 +111,7 @@ def count(path, cell_pattern, energies):
         for macro, clock in rises:
             key = tuple(before.get((macro, enable), 0) for enable in CLOCKS[clock])
             energy += energies[clock][key]
+            spent_all[macro] = spent_all.get(macro, 0.0) + energies[clock][key]
             if key[0] and (key[1] or key[2]):
                 accesses += 1
                 spent, number, start, _ = spans.get(macro, (0.0, 0, time, time))
@@ -138,11 +142,18 @@ def count(path, cell_pattern, energies):
 
     # A span of n accesses is taken as n steps of their mean spacing, so that
     # one access a cycle over a window gives the window
+    seconds = (last - first) * unit_ps * 1e-12
     busiest = 0.0
-    for spent, number, start, end in spans.values():
+    each = {}
+    for macro in sorted(macros):
+        spent, number, start, end = spans.get(macro, (0.0, 0, first, first))
+        busy = 0.0
         if number > 1 and end > start:
-            busiest = max(busiest, spent * 1e-12 / ((end - start) * number / (number - 1) * unit_ps * 1e-12))
-    return energy, accesses, len(macros), (last - first) * unit_ps * 1e-12, busiest
+            busy = spent * 1e-12 / ((end - start) * number / (number - 1) * unit_ps * 1e-12)
+        busiest = max(busiest, busy)
+        idle = (spent_all.get(macro, 0.0) - spent) * 1e-12 / seconds
+        each[macro] = (busy, idle, number, (start - first) * unit_ps * 1e-12, (end - first) * unit_ps * 1e-12)
+    return energy, accesses, len(macros), seconds, busiest, each
 
 
 def main():
@@ -150,12 +161,17 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--cell", required=True)
     parser.add_argument("--vcd", required=True)
+    parser.add_argument("--each", action="store_true", help="add a line for each macro")
     args = parser.parse_args()
 
     energies = clock_energies(args.liberty, args.cell)
-    energy, accesses, macros, seconds, busiest = count(args.vcd, r"u_macro$", energies)
+    energy, accesses, macros, seconds, busiest, each = count(args.vcd, r"u_macro$", energies)
     print("macro_mw %.4f accesses %d macros %d window_ns %.1f busiest_macro_mw %.4f" %
           (energy * 1e-12 / seconds * 1e3, accesses, macros, seconds * 1e9, busiest * 1e3))
+    if args.each:
+        for macro, (busy, idle, number, start, end) in each.items():
+            print("macro %s busy_mw %.4f idle_mw %.4f accesses %d from_ns %.1f to_ns %.1f" %
+                  (macro, busy * 1e3, idle * 1e3, number, start * 1e9, end * 1e9))
 
 
 if __name__ == "__main__":
