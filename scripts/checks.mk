@@ -239,6 +239,74 @@ check-modes-power:
 .PHONY: check-clock-ir ir-maps ir-maps-doc peak-figures check-modes-power
 
 # ------------------------------------------------------------------------------
+#  IR drop at the load of the clear and the BIST
+# ------------------------------------------------------------------------------
+# The clear and the BIST run two SRAMs at a time at about seven times their
+# peak-load power. The sign-off command adds one figure to every SRAM and
+# cannot load them so. Each window that check-modes-power dumped is priced
+# once by the timer, then both rails are solved for every pass of its SRAMs,
+# each SRAM at its counted figure. The peak window is priced as the command
+# prices it, to set the solve beside the command's own.
+WINDOW_DIR     := $(CHECK_DIR)/window_ir
+WINDOW_MODES   := peak clear bist
+WINDOW_INPUTS  := $(POWER_DEF) $(POWER_SPEF) $(POWER_LIB) $(FUNC_SDC) $(SIGNOFF) \
+                  $(foreach mode,$(WINDOW_MODES),$(POWER_DIR)/$(mode).vcd)
+MACRO_EXTRA_MW  = $(shell sed -n 's/^macro_mw\.RM_IHPSG13_1P_256x64_c2_bm_bist *= *\([0-9.]*\).*/\1/p' $(SIGNOFF))
+
+# $(call window_ir_run,CASE,LOG,VOLTAGE_DIR)
+window_ir_run = mkdir -p $(3) \
+                && WINDOW_DEF=$(POWER_DEF) WINDOW_DIR=$(WINDOW_DIR) WINDOW_MODES="$(WINDOW_MODES)" VOLTAGE_DIR=$(3) \
+                   MACRO_EXTRA_MW=$(MACRO_EXTRA_MW) CHECK_CASE=$(1) \
+                   openroad -threads 4 -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
+                && grep -q '^check_window_ir: PASS' $(2)
+
+check-window-ir:
+	@$(call need,check_window_ir,$(WINDOW_INPUTS))
+	@for file in $(POWER_SPEF) $(foreach mode,$(WINDOW_MODES),$(POWER_DIR)/$(mode).vcd); do \
+	    test $$file -nt $(POWER_DEF) || { echo "check_window_ir: FAIL $$file is older than the layout"; exit 1; }; \
+	done
+	@test -n "$(MACRO_EXTRA_MW)" \
+	    || { echo "check_window_ir: FAIL $(SIGNOFF) adds no power to RM_IHPSG13_1P_256x64_c2_bm_bist"; exit 1; }
+	@mkdir -p $(WINDOW_DIR)
+	@for mode in $(WINDOW_MODES); do \
+	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	        --vcd $(POWER_DIR)/$$mode.vcd --each > $(WINDOW_DIR)/$$mode.macros \
+	        || { cat $(WINDOW_DIR)/$$mode.macros; echo "check_window_ir: FAIL the SRAMs of $$mode were not counted"; exit 1; }; \
+	done
+	@rm -f $(foreach mode,$(WINDOW_MODES),$(WINDOW_DIR)/$(mode).power)
+	@WINDOW_DEF=$(POWER_DEF) WINDOW_SPEF=$(POWER_SPEF) WINDOW_MODES="$(WINDOW_MODES)" WINDOW_DIR=$(WINDOW_DIR) \
+	    POWER_DIR=$(POWER_DIR) POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) \
+	    openroad -threads 4 -no_init -no_splash -exit scripts/window_power.tcl > $(WINDOW_DIR)/power.log 2>&1 \
+	    && test $$(grep -c '^check_window_ir: .* priced, ' $(WINDOW_DIR)/power.log) -eq $(words $(WINDOW_MODES)) \
+	    || { $(call show_failure,check_window_ir,$(WINDOW_DIR)/power.log); \
+	         echo "check_window_ir: FAIL the windows were not priced"; exit 1; }
+	@grep -h '^check_window_ir: ' $(WINDOW_DIR)/power.log
+	@# A window over its limits fails the check, and the bad cases are still
+	@# run. Each must then fail for a reason of its own.
+	@status=0; \
+	if $(call window_ir_run,,$(WINDOW_DIR)/window_ir.log,$(WINDOW_DIR)/voltages); then \
+	    grep -h '^check_window_ir: ' $(WINDOW_DIR)/window_ir.log; \
+	elif grep -q '^check_window_ir: FAIL .*, over ' $(WINDOW_DIR)/window_ir.log; then \
+	    grep -h '^check_window_ir: ' $(WINDOW_DIR)/window_ir.log; status=1; \
+	else \
+	    $(call show_failure,check_window_ir,$(WINDOW_DIR)/window_ir.log); exit 1; \
+	fi; \
+	measured=$$(grep -h '^check_window_ir: FAIL' $(WINDOW_DIR)/window_ir.log); \
+	for case in tests/cases/window_ir_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if $(call window_ir_run,$$case,$(WINDOW_DIR)/$$name.log,$(WINDOW_DIR)/$$name); then \
+	        echo "check_window_ir: $$name was accepted"; exit 1; \
+	    fi; \
+	    reason=$$(grep -m1 '^check_window_ir: FAIL' $(WINDOW_DIR)/$$name.log); \
+	    test -n "$$reason" || { echo "check_window_ir: $$name did not run"; tail -5 $(WINDOW_DIR)/$$name.log; exit 1; }; \
+	    test "$$reason" != "$$measured" || { echo "check_window_ir: $$name fails only as the design does"; exit 1; }; \
+	    echo "check_window_ir: $$name rejected: $$(echo "$$reason" | sed 's/^check_window_ir: FAIL //')"; \
+	done; \
+	exit $$status
+
+.PHONY: check-window-ir
+
+# ------------------------------------------------------------------------------
 #  Hand-off views read back against the routed block
 # ------------------------------------------------------------------------------
 # The block's own port timing is taken once a corner from the routed database

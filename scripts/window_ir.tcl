@@ -17,7 +17,7 @@ proc fail {text} {
   exit 1
 }
 
-foreach name {WINDOW_DEF WINDOW_MODES WINDOW_DIR FLOW_HOME MACRO_EXTRA_MW} {
+foreach name {WINDOW_DEF WINDOW_MODES WINDOW_DIR VOLTAGE_DIR FLOW_HOME MACRO_EXTRA_MW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -344,7 +344,7 @@ foreach mode $modes {
 
     set words {}
     foreach rail $rails {
-      set path [file join $window_dir ${mode}_${number}_$rail.voltage.csv]
+      set path [file join $::env(VOLTAGE_DIR) ${mode}_${number}_$rail.voltage.csv]
       file delete -force $path
       analyze_power_grid -net $rail -voltage_file $path
       lassign [worst_pins $path $rail $pass] worst clock sram
