@@ -916,16 +916,72 @@ Two further findings limit what the table shows:
   in the BIST, against 1.26 mW in the peak load and 3.78 mW in the frame scan. The slice draws less in all, but
   those two macros carry almost seven times their peak-load current, a case that the sign-off solves, which spread
   the SRAM power over all twelve, do not cover. Their terminals see at most 1.33 mV at the peak load and 1.53 mV
-  over the frame scan. No solve at the load of the clear has been run.
+  over the frame scan. Section 15.4 solves the load of the clear and the BIST.
 - The upper seven bits of each count are static in the peak-load window (section 15.2).
+
+15.4 Drop at the clear and the BIST
+-----------------------------------
+
+The clear after a core reset and the memory BIST take the banks in six passes of two (section 3.3), banks 0 and 1
+first and banks 10 and 11 last. In its pass a macro draws 8.46 mW in the clear and 7.54 mW in the BIST, while the
+other ten draw only their clock edges without an access, 0.06 and 0.05 mW. The sign-off command prices a macro from
+its pin toggles and adds the same figure to each of the twelve, so it cannot place that load.
+``make check-window-ir`` solves it instead. It takes the windows that ``make check-modes-power`` dumped, prices every
+cell with the timer at the typical corner as section 15.3 does, and gives each SRAM its counted power: over the span
+of its own accesses in its pass, and over the window outside it. Both rails are solved for each pass, fed at the
+five taps, and held to the limits of Table 16 at the pass's own power.
+
+The solver adds a cell's power from the timer to any power set for that cell. The solve therefore reads no Liberty
+view, and every instance is set from a list that the timer wrote beforehand. The peak-load window is solved in the
+same way, priced as the sign-off command prices it (the timer's figure of each macro and 0.80 mW), to compare the two
+solves. It gives 4.17 mV on VDD and 4.68 mV on VSS against the command's 4.18 and 4.69 mV (Table 19), and every cell
+pin lies 0.004 to 0.035 mV below the command's figure. The dumped window prices 0.17 mW less (section 15.3), which
+accounts for that.
+
+Table 23 gives the worst pass of each window on the layout of run 07 (commit 64a3598). Power is in mW and drop in
+mV. The power is that of the pass, with the cells averaged over the whole window. The last column is the worst
+supply terminal of the busy macros.
+
+.. table:: Table 23. Static drop at the load of each window
+
+   =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
+   Window                     Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
+                                                                                      1.25 times  cell        SRAMs
+   =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
+   Peak load                  sign-off command        26.30   1.26      4.18   4.69   5.86        2.40        1.33
+   Peak load, priced alike    make check-window-ir    26.13   1.26      4.17   4.68   5.85        2.39        1.33
+   Clear, banks 6 and 7       make check-window-ir    21.97   8.46      2.50   2.37   3.13        2.50        1.57
+   Clear, banks 8 and 9       make check-window-ir    21.97   8.46      2.49   2.40   3.12        2.49        1.52
+   BIST, banks 6 and 7        make check-window-ir    20.78   7.54      2.43   2.31   3.04        2.43        1.46
+   BIST, banks 8 and 9        make check-window-ir    20.78   7.54      2.42   2.34   3.03        2.42        1.42
+   Limit                                                                19.2   19.2   24.0        14.4        19.2
+   =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
+
+Every pass of both windows meets the limits. The worst, 2.50 mV on VDD in the clear at 1.25 times its load, is
+3.13 mV, 13% of the rail limit. In every pass the worst pin lies at or beside a hot spot of Table 20: the clock
+buffer clkbuf_5_12_0__03102_ among the egress registers on VDD, and the SRAM clock buffer macro_clock_east12534 or
+macro_clock_west12533 on VSS. In the passes of the east column (banks 6 to 11), whose busy macros lie nearer the
+first two of these buffers, the worst pin is 0.3 to 0.5 mV higher than in those of the west column. The event
+port's buffers, the worst place at the peak load, are idle in both windows.
+
+The busy macros' terminals see 1.41 to 1.57 mV in the clear and 1.31 to 1.46 mV in the BIST, against 1.17 to
+1.33 mV at the peak load. A macro's own current raises its terminals by about 0.1 mV a mW, 0.8 mV at its power in
+the clear, while the rest of the load is lighter than at the peak. The check's bad case ``window_ir_hot_sram`` sets
+bank 1 to thirty times its power in the clear, 254 mW. Its terminals then see 25.0 mV and the check rejects it.
+Since the drop is linear in current, that macro alone would have to draw about 190 mW, 23 times its power in the
+clear, before its terminals reach the rail limit.
+
+The cells are priced over the whole window, not over each pass, and the idle macros' clock edges are spread over
+the window in the same way. The SRAM figures rest on the macro's Liberty abstract and are estimates. Only the
+typical corner was solved.
 
 16. Size
 ========
 
-Table 23 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 24 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 23. Size
+.. table:: Table 24. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -954,11 +1010,11 @@ the ceiling. After the ingress change of section 3.3 the sign-off command counts
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 13 is fixed from then on. Table 24 gives the centres of the supply
+area after scan insertion. The outline of Table 13 is fixed from then on. Table 25 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 24. Supply taps
+.. table:: Table 25. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)

@@ -253,6 +253,10 @@ runs, record 07).
                         saturate runs against the peak load, from netlist       26.09 mW); clear 85%, BIST 80%,
                         simulations, the sign-off command's timer and counted   random 58%, saturate 79%
                         SRAM accesses
+   check-window-ir      Static drop of each rail in every pass of two SRAMs of  2.50 mV (0.21%) on VDD and 2.40 mV on
+                        the clear and the BIST, each SRAM at its counted        VSS, clock-tree cell 2.50 mV, all in the
+                        power, and in the peak-load window priced as the sign-  clear; peak load 4.17 and 4.68 mV
+                        off command prices it                                   against the command's 4.18 and 4.69 mV
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
                         address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
    ===================  ======================================================  ========================================
@@ -267,6 +271,15 @@ the clock tree from 3.42 to 6.17 mW. That is 85% of the 1.25 times the peak load
 ``make signoff`` therefore also runs the sign-off command's power and IR checks over the workload run's frame scan.
 There the worst drop is 2.64 mV on VSS and 2.57 mV on VDD at 30.54 mW, below the drop at the peak load, because the
 scan's load sits in the spine between the taps (Serow-RUE specification, section 15.3).
+
+The sign-off command adds one power figure to every SRAM, so it cannot solve the clear and the BIST, in which two
+macros draw 8.46 or 7.54 mW while ten idle. ``make check-window-ir`` solves both rails for each of their six passes,
+with the cells priced by the timer from the same netlist dumps and each SRAM at its counted power, and holds every
+pass to 1.6% a rail and 1.2% at the clock-tree cells. It solves the peak-load window as well, priced as the command
+prices it, and comes within 0.035 mV of the command's voltage at every cell pin. The check was added after the
+release run and was run on that run's layout and dumps. Its figures and the worst pass of each window are in the
+Serow-RUE specification, section 15.4. It rejects its three bad cases: a busy SRAM at thirty times its power, a VSS
+tap removed from the sources and the VSS rail left out of the solves.
 
 5. Known misses
 ===============
@@ -300,6 +313,7 @@ interface (section 3.4 and Table 9), and the bench's monitor checks it against t
 ==========
 
 No ATPG or fault simulation was run, so the scan chains are shown to shift but their fault coverage is not known.
-No gate-level simulation with delays was run, and timing rests on static analysis. No IR solve was run at the
-load of the clear or of the BIST, which load two SRAMs at about seven times their peak-load current. The bench infers ``LANES`` from the first result's arrival, since it cannot be
-seen at the ports.
+No gate-level simulation with delays was run, and timing rests on static analysis. The IR solves of the clear and
+the BIST price the cells over the whole window, not over each pass of two SRAMs, and were run at the typical corner
+alone. The frame scan over noise was not solved. The bench infers ``LANES`` from the first result's arrival, since
+it cannot be seen at the ports.
