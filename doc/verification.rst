@@ -279,7 +279,8 @@ pass to 1.6% a rail and 1.2% at the clock-tree cells. It solves the peak-load wi
 prices it, and comes within 0.035 mV of the command's voltage at every cell pin. The check was added after the
 release run and was run on that run's layout and dumps. Its figures and the worst pass of each window are in the
 Serow-RUE specification, section 15.4. It rejects its three bad cases: a busy SRAM at thirty times its power, a VSS
-tap removed from the sources and the VSS rail left out of the solves.
+tap removed from the sources and the VSS rail left out of the solves. The check takes about 19 minutes with four
+threads, most of it in the 26 solves of the design and the 26 of the hot SRAM case.
 
 5. Known misses
 ===============

@@ -282,12 +282,13 @@ check-window-ir:
 	         echo "check_window_ir: FAIL the windows were not priced"; exit 1; }
 	@grep -h '^check_window_ir: ' $(WINDOW_DIR)/power.log
 	@# A window over its limits fails the check, and the bad cases are still
-	@# run. Each must then fail for a reason of its own.
+	@# run. Each must then fail for a reason of its own. The verdict of the
+	@# design comes last.
 	@status=0; \
 	if $(call window_ir_run,,$(WINDOW_DIR)/window_ir.log,$(WINDOW_DIR)/voltages); then \
-	    grep -h '^check_window_ir: ' $(WINDOW_DIR)/window_ir.log; \
+	    grep -h '^check_window_ir: ' $(WINDOW_DIR)/window_ir.log | grep -v '^check_window_ir: PASS '; \
 	elif grep -q '^check_window_ir: FAIL .*, over ' $(WINDOW_DIR)/window_ir.log; then \
-	    grep -h '^check_window_ir: ' $(WINDOW_DIR)/window_ir.log; status=1; \
+	    grep -h '^check_window_ir: ' $(WINDOW_DIR)/window_ir.log | grep -v '^check_window_ir: FAIL '; status=1; \
 	else \
 	    $(call show_failure,check_window_ir,$(WINDOW_DIR)/window_ir.log); exit 1; \
 	fi; \
@@ -302,6 +303,7 @@ check-window-ir:
 	    test "$$reason" != "$$measured" || { echo "check_window_ir: $$name fails only as the design does"; exit 1; }; \
 	    echo "check_window_ir: $$name rejected: $$(echo "$$reason" | sed 's/^check_window_ir: FAIL //')"; \
 	done; \
+	grep -h '^check_window_ir: \(PASS\|FAIL\) ' $(WINDOW_DIR)/window_ir.log; \
 	exit $$status
 
 .PHONY: check-window-ir
