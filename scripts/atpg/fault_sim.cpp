@@ -384,41 +384,41 @@ static std::string work_dir;
 static int sat_limit = 20;
 static std::atomic<long> sat_calls{0};
 static long cone_limit = 0;
+static size_t near_outputs = 16;
 
-static SatResult solve_fault(const Fault &fault, const Mode &mode, int worker, Pattern &pattern) {
-    std::vector<char> observe_here(kinds.size(), 0);
-    std::vector<int> cone;
+static SatResult solve_fault(const Fault &fault, const Mode &mode, int worker, Pattern &pattern, size_t near,
+                             bool *narrowed = nullptr) {
+    // Fan-out cone, in breadth-first order so that the nearest observation
+    // points come first
+    std::vector<int> cone = {fault.node};
     std::vector<char> in_cone(kinds.size(), 0);
-    std::vector<int> stack = {fault.node};
     in_cone[fault.node] = 1;
-    bool reaches = false;
-    while (!stack.empty()) {
-        int node = stack.back();
-        stack.pop_back();
-        cone.push_back(node);
-        for (int load : loads[node])
+    for (size_t head = 0; head < cone.size(); head++)
+        for (int load : loads[cone[head]])
             if (!in_cone[load]) {
                 in_cone[load] = 1;
-                stack.push_back(load);
+                cone.push_back(load);
             }
-    }
     std::vector<int> observe_list;
     std::vector<char> sink(kinds.size(), 0);
     if (mode.observe_sinks)
         for (int node : sinks)
             sink[node] = 1;
     for (int node : cone)
-        if (observed[node] || sink[node]) {
+        if (observed[node] || sink[node])
             observe_list.push_back(node);
-            reaches = true;
-        }
-    if (!reaches)
+    if (observe_list.empty())
         return SAT_NONE;
+    if (narrowed)
+        *narrowed = near > 0 && observe_list.size() > near;
+    if (near > 0 && observe_list.size() > near)
+        observe_list.resize(near);
 
-    // Fan-in of the cone, in the good machine
+    // Fan-in of the observation points, in the good machine. Only the part
+    // of the fan-out cone inside it gets faulty-machine variables.
     std::vector<char> needed(kinds.size(), 0);
-    stack = cone;
-    for (int node : cone)
+    std::vector<int> stack = observe_list;
+    for (int node : observe_list)
         needed[node] = 1;
     while (!stack.empty()) {
         int node = stack.back();
@@ -429,6 +429,13 @@ static SatResult solve_fault(const Fault &fault, const Mode &mode, int worker, P
                 stack.push_back(fanin);
             }
     }
+    std::vector<int> kept_cone;
+    for (int node : cone)
+        if (needed[node])
+            kept_cone.push_back(node);
+    cone.swap(kept_cone);
+    for (size_t node = 0; node < kinds.size(); node++)
+        in_cone[node] = in_cone[node] && needed[node];
 
     if (cone_limit > 0 && (long)std::count(needed.begin(), needed.end(), 1) > cone_limit)
         return SAT_ABORTED;
@@ -632,7 +639,10 @@ static size_t structural_pass() {
 static Outcome classify(const Fault &fault, int worker, Pattern &pattern) {
     if ((kinds[fault.node] == C0 && fault.value == 0) || (kinds[fault.node] == C1 && fault.value == 1))
         return TIED;
-    SatResult result = solve_fault(fault, {false, false, false}, worker, pattern);
+    bool narrowed = false;
+    SatResult result = solve_fault(fault, {false, false, false}, worker, pattern, near_outputs, &narrowed);
+    if (result != SAT_FOUND && narrowed)
+        result = solve_fault(fault, {false, false, false}, worker, pattern, 0);
     if (result == SAT_FOUND)
         return DETECTED;
     if (result == SAT_ABORTED)
@@ -640,12 +650,12 @@ static Outcome classify(const Fault &fault, int worker, Pattern &pattern) {
     if (flags[fault.node] & SHIFT)
         return CHAIN;
     Pattern scratch = pattern;
-    result = solve_fault(fault, {true, true, false}, worker, scratch);
+    result = solve_fault(fault, {true, true, false}, worker, scratch, 0);
     if (result == SAT_FOUND)
         return SHADOW;
     if (result == SAT_ABORTED)
         return ABORTED;
-    result = solve_fault(fault, {true, true, true}, worker, scratch);
+    result = solve_fault(fault, {true, true, true}, worker, scratch, 0);
     if (result == SAT_FOUND)
         return TIED;
     if (result == SAT_ABORTED)
@@ -679,6 +689,7 @@ int main(int argc, char **argv) {
         else if (option == "--check-patterns") check_patterns = std::stoi(next());
         else if (option == "--solver-minutes") solver_minutes = std::stod(next());
         else if (option == "--small-cone") small_cone = std::stol(next());
+        else if (option == "--near-outputs") near_outputs = std::stoul(next());
         else fail("unknown option " + option);
     }
     if (model_path.empty() || out_dir.empty())
