@@ -255,6 +255,9 @@ runs, record 07).
                         SRAM accesses
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
                         address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
+   fault-coverage       Capture model of the final netlist against eight        55,192 bits match at commit 43e7255,
+                        patterns loaded, captured and unloaded through the      the bad case differs in 4 bits
+                        chains in simulation (section 6)
    ===================  ======================================================  ========================================
 
 The mode powers are estimates. Every window, the peak load included, is priced by the timer that the sign-off
@@ -296,10 +299,123 @@ The reference model predicts histograms, peaks and result words, not the cycle t
 that ``ev_ready`` falls inside a frame only behind a full queue is stated in the specification (section 3.3) and the
 interface (section 3.4 and Table 9), and the bench's monitor checks it against the model's frame state.
 
-6. Not run
+6. Stuck-at fault coverage
+==========================
+
+The stuck-at fault coverage of the final netlist is measured by ``make fault-coverage``, outside CI. It builds the
+capture-mode model of full scan from ``build/serow_rue/final.v`` and the functions, flop and latch groups and
+clock-gate pins of the kit's Liberty (typical corner), simulates random patterns 64 at a time, and gives every fault
+that they leave to a SAT solver on the fault's cone. A capture check then runs some of the patterns through the scan
+chains of the netlist in the simulator, with the kit's cell models, and compares every captured flop and output with
+the model. The run writes its report, fault lists and patterns into ``build/serow_rue/atpg/``.
+
+6.1 Capture model
+-----------------
+
+Table 8 gives how the model treats each part of the netlist in the capture cycle.
+
+.. table:: Table 8. Capture model
+
+   ==============================  ==================================================================================
+   Part                            In the model
+   ==============================  ==================================================================================
+   Scan flops (7,207)              Q is a pattern input. The value taken at the capture edge is observed, through
+                                   the unload of the chains.
+   test_mode, scan_en              1 and 0. The hold of scan_en is read from the sign-off configuration's inserted
+                                   scan ports.
+   core_rst_n, ring_rst_n          1, inactive. In test mode the reset synchronizers pass them to the flops.
+   test_clk, core_clk, ring_clk    One pulse on test_clk, the others still. The clock muxes, clock-tree buffers and
+                                   inverters carry the pulse.
+   Clock gates (76)                Pass the pulse while GATE or SCE is high. SCE is on scan_en, so in capture each
+                                   gate follows its functional enable and a flop behind a closed gate keeps its value.
+   Lockup latches (3)              Transparent
+   SRAM outputs (768)              Unknown in every pattern
+   SRAM inputs                     Not observed
+   Tie cells                       Constants
+   Primary outputs                 Observed before the capture edge
+   ==============================  ==================================================================================
+
+Patterns are simulated in three values, so that an unknown SRAM output never counts towards a detection. The solver
+works on the same three-valued logic (two variables a node), so that every pattern it returns is confirmed by the
+simulator, and the run stops if one is not. A stuck clock net, in either polarity, removes the pulse from the flops
+behind it.
+
+6.2 Faults and results
+----------------------
+
+Every pin of every standard cell of the final netlist (47,935 cells, counting the clock tree, buffers and tie cells)
+carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins and filler cells carry no faults.
+A fault that the patterns do not detect is given to the solver once in the model above. If the solver proves it undetectable, it
+is tried again with the SRAM outputs known and the SRAM inputs observed, then also with the holds of Table 8 free,
+which gives the cause. Faults held to their stuck value, or cut off from every output, by a constant of the holds or
+of a tie cell are sorted without the solver. A fault whose cone reaches more than 20,000 nodes is solved after all
+the others. Table 9 gives the results of ``make fault-coverage`` at commit ``43e7255`` on the release netlist
+(commit ``64a3598``).
+
+.. table:: Table 9. Stuck-at faults
+
+   ======================================  ========  ===============================================================
+   Class                                   Faults    Meaning
+   ======================================  ========  ===============================================================
+   Detected by random patterns             272,523   In 25,600 random patterns
+   Detected by solver patterns             15,424
+   Scan path, detected by the chain test   16,606    SCD pins and the buffers, inverters and lockup latches of the
+                                                     chains. The capture cycle never selects them, and every shift
+                                                     does (check-scan, section 4).
+   SRAM shadow                             16,794    Detectable only with SRAM data known or SRAM inputs observed
+   Tied                                    21,240    Held to the stuck value, or cut off, by test_mode, scan_en, a
+                                                     reset or a tie cell
+   Redundant                               802       Undetectable with every hold free
+   Aborted                                 141       Stopped at the solver's limit of 20 s
+   Total                                   343,530
+   ======================================  ========  ===============================================================
+
+The SRAM shadow is mostly in the banks. It holds the read data registers (D, CLK and SCE of 768 flops, which only
+capture SRAM outputs) and the address, write data and enable logic that ends at the SRAM pins, with the clock branch
+of the read data gates. The largest tied groups are SCE stuck-at-0 (7,283, every flop and clock gate) and RESET_B
+stuck-at-1 (7,210). The chain test also detects SCE stuck-at-0, but the table does not count it there. Every aborted
+fault reached the limit with its whole cone, after the faults with small cones had been solved.
+
+Table 10 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
+the tied and redundant faults and counts the scan path as detected. Aborted faults count as neither.
+
+.. table:: Table 10. Fault coverage figures
+
+   =========================================  ==============
+   Figure                                     Value
+   =========================================  ==============
+   Fault coverage, capture patterns           83.82%
+   Fault coverage with the chain test         88.65%
+   Test coverage                              94.73%
+   Patterns                                   5,689
+   Run time, four threads                     20 min 21 s
+   =========================================  ==============
+
+The run prints the first three figures and the pattern count on its ``fault_coverage:`` line. Of the 5,689
+patterns, 2,979 are random and 2,710 come from the solver. They are the patterns that were the first to detect a
+fault, in the order found, with no further compaction. The fault simulation takes 1,137 s of the run time (32 s of
+it random patterns) and 18,079 solver calls. The capture check and its bad case take about a minute each.
+
+6.3 Capture check
+-----------------
+
+The check loads the first four random patterns and the first four solver patterns through the eight chains in 901
+shift cycles each, with the inversions of the chains taken into account, applies one capture edge with scan_en low,
+and unloads each capture while the next pattern is loaded. The outputs are compared before the capture edge and
+scan_out before every shift edge. A bit that the model gives as unknown is not compared. 55,192 bits are compared
+and none differs. The bad case ``tests/cases/atpg_nand_swapped.sed`` builds one NAND gate ahead of the pairing
+unit's held window as a NOR in the simulated netlist only, and the check rejects it with 4 bits that differ
+from the model.
+
+7. Not run
 ==========
 
-No ATPG or fault simulation was run, so the scan chains are shown to shift but their fault coverage is not known.
+Only stuck-at faults were targeted. Transition-delay and path-delay faults were not, and there is no at-speed capture
+with the core clock. The patterns are not compressed and are not written in a tester format, and only eight of them
+were simulated on the netlist. The faults in the SRAM shadow need RAM-sequential patterns, which were not generated,
+and the memory BIST reaches the macros only through their BIST ports. The three-valued simulation is pessimistic where unknowns reconverge, so
+a few faults counted in the SRAM shadow may be detectable. The model assumes that the one capture edge reaches both
+clock trees without a hold violation between them, which the shift mode's static timing covers at the test clock.
 No gate-level simulation with delays was run, and timing rests on static analysis. No IR solve was run at the
 load of the clear or of the BIST, which load two SRAMs at about seven times their peak-load current. The bench infers ``LANES`` from the first result's arrival, since it cannot be
 seen at the ports.

@@ -78,7 +78,8 @@ Open, each listed in `signoff/pending` or in the verification report:
 - The bench's send task can record a transfer one cycle early in Verilator (verification report, section 5).
 - `make signoff` stops its design checks at the failing `check-modes-power`. In run 07 the two after it,
   `check-floorplan` and `prove-scan-addr`, were run by hand on the same build and passed.
-- No ATPG was run, and no timing simulation.
+- No timing simulation was run. Stuck-at fault coverage is measured by `make fault-coverage` (verification report,
+  section 6), and transition-delay coverage is not.
 
 ## Hand-off views
 
@@ -115,6 +116,7 @@ sign-off command's early checks on the placed layout, and the floorplan and scan
     make signoff          # layout, the sign-off command's whole run and its frame scan window, then make checks
     make handoff          # after make signoff: the views above
     make check-handoff    # the views read back against the routed block
+    make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 35 minutes
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere. Every
 stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 53 minutes on eight threads,
@@ -127,6 +129,8 @@ with at most 13.6 GB in use on the machine (run 07).
   [tools/README.rst](tools/README.rst). Every file that names them lives in `tools/`.
 - OpenROAD (pictures, the power of the mode windows, the read-back of the views), KLayout (GDS merge), Verilator,
   SymbiYosys with Yices (one proof), and Python 3 with matplotlib (IR maps).
+- A C++17 compiler and the Yices SAT solver `yices-sat` for the fault coverage run, which builds its fault
+  simulator from `scripts/atpg/` into `build/`.
 - The IHP SG13G2 kit under `$PDK_ROOT` and the flow's platform views under `$FLOW_HOME/platforms/ihp-sg13g2`.
 
 ## Contents
