@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    verification.rst
-   Testbench runs, coverage, mutants and own checks
+   Testbench runs, coverage, mutants, own checks and fault coverage
    ===========================================================================
 
 ===============================

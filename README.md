@@ -116,7 +116,7 @@ sign-off command's early checks on the placed layout, and the floorplan and scan
     make signoff          # layout, the sign-off command's whole run and its frame scan window, then make checks
     make handoff          # after make signoff: the views above
     make check-handoff    # the views read back against the routed block
-    make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 35 minutes
+    make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 20 minutes
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere. Every
 stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 53 minutes on eight threads,
