@@ -19,7 +19,7 @@ CLOCKS = {"core_clk": "0", "ring_clk": "0", "test_clk": "1"}
 
 
 def fail(text):
-    print(f"capture_check: FAIL {text}")
+    print(f"capture_vectors: FAIL {text}")
     sys.exit(1)
 
 
@@ -117,7 +117,7 @@ def main():
         out.write(f"  localparam int    PATTERNS = {len(patterns)};\n")
         out.write(f"  localparam string FILE     = \"{args.vectors}\";\n")
         out.write("endpackage\n")
-    print(f"capture_check: {len(patterns)} patterns, {len(vectors)} cycles, {compares} bits to compare")
+    print(f"capture_vectors: {len(patterns)} patterns, {len(vectors)} cycles, {compares} bits to compare")
 
 
 if __name__ == "__main__":
