@@ -394,7 +394,9 @@ the tied and redundant faults and counts the scan path as detected. Aborted faul
 The run prints the first three figures and the pattern count on its ``fault_coverage:`` line. Of the 5,689
 patterns, 2,979 are random and 2,710 come from the solver. They are the patterns that were the first to detect a
 fault, in the order found, with no further compaction. The fault simulation takes 1,137 s of the run time (32 s of
-it random patterns) and 18,079 solver calls. The capture check and its bad case take about a minute each.
+it random patterns) and 18,079 solver calls. The capture check and its bad case take about a minute each. A second
+run at commit ``ea643bb`` gave the same figures in 19 min 44 s, except that one fault was aborted there and proved
+redundant here (801 and 142). Faults near the solver's limit can move between these two classes from run to run.
 
 6.3 Capture check
 -----------------
