@@ -255,7 +255,7 @@ runs, record 07).
                         SRAM accesses
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
                         address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
-   fault-coverage       Capture model of the final netlist against eight        55,192 bits match at commit 43e7255,
+   fault-coverage       Capture model of the final netlist against eight        55,192 bits match at commit 568a6b5,
                         patterns loaded, captured and unloaded through the      the bad case differs in 4 bits
                         chains in simulation (section 6)
    ===================  ======================================================  ========================================
@@ -349,7 +349,7 @@ A fault that the patterns do not detect is given to the solver once in the model
 is tried again with the SRAM outputs known and the SRAM inputs observed, then also with the holds of Table 8 free,
 which gives the cause. Faults held to their stuck value, or cut off from every output, by a constant of the holds or
 of a tie cell are sorted without the solver. A fault whose cone reaches more than 20,000 nodes is solved after all
-the others. Table 9 gives the results of ``make fault-coverage`` at commit ``43e7255`` on the release netlist
+the others. Table 9 gives the results of ``make fault-coverage`` at commit ``568a6b5`` on the release netlist
 (commit ``64a3598``).
 
 .. table:: Table 9. Stuck-at faults
@@ -395,7 +395,7 @@ The run prints the first three figures and the pattern count on its ``fault_cove
 patterns, 2,979 are random and 2,710 come from the solver. They are the patterns that were the first to detect a
 fault, in the order found, with no further compaction. The fault simulation takes 1,137 s of the run time (32 s of
 it random patterns) and 18,079 solver calls. The capture check and its bad case take about a minute each. A second
-run at commit ``ea643bb`` gave the same figures in 19 min 44 s, except that one fault was aborted there and proved
+run at commit ``b5db645`` gave the same figures in 19 min 44 s, except that one fault was aborted there and proved
 redundant here (801 and 142). Faults near the solver's limit can move between these two classes from run to run.
 
 6.3 Capture check
