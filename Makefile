@@ -214,6 +214,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb
 #  Sign-off
 # ------------------------------------------------------------------------------
 include scripts/checks.mk
+include scripts/atpg.mk
 
 # The command's whole run on the layout, its power and IR checks again over the
 # frame scans of the runs workload and random, which draw more than the
