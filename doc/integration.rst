@@ -20,12 +20,12 @@ The outline is 2,687.52 x 1,375.92 um, long axis west to east, and is fixed at R
 and macros lies 30.24 um inside each edge, at (30.24, 30.24) to (2,657.28, 1,345.68) um, and the margin around it
 is left for the die's core ring (section 7).
 
-Figures in these notes come from run 07 (Serow-RUE runs, record 07), the release run at commit ``64a3598``. Its
-``make signoff`` built the layout from an empty build folder and gave SIGNOFF PASS. It also ran the sign-off
-command's power and IR checks over the workload run's first frame scan (section 7). Of the design checks that
-follow, the modes power check failed as the project's list of open items records (section 7.1), and make stopped
-there, so the floorplan check and the scan address proof did not run in that call. The hand-off views were then made
-from that layout and read back (section 10).
+Figures in these notes come from run 08 (Serow-RUE runs, record 08), the release run at commit ``5e883a1``. Its
+``make signoff`` built the layout from an empty build folder and gave SIGNOFF PASS. The layout is the same, byte for
+byte, as that of run 07. It also ran the sign-off command's power and IR checks over the first frame scans of the
+runs ``workload`` and ``random`` (section 7). Of the design checks that follow, the modes power check failed as the
+project's list of open items records (section 7.1), and every other passed. The hand-off views were then made from
+that layout and read back (section 10).
 
 2. Ports and edges
 ==================
@@ -74,7 +74,7 @@ divider's output itself to the ``core_clk`` pin, not the 400 MHz reference, and 
 packer from the same divider output, so that each port sees the phase of the clock that times it.
 
 Table 3 gives the insertion delay of each clock tree from its pin to the register clock pins, with its skew, at each
-corner of run 07. The flow's figures come from its clock report of the final layout
+corner of run 08. The flow's figures come from its clock report of the final layout
 (``build/serow_rue/reports/6_final_clocks.rpt``), on the flow's own extraction, over the registers without the clock
 gates and SRAMs. Each arrival is taken midway between the early and the late one, and the skew is the latest less
 the earliest. The sign-off figures come from the clocks check of the sign-off command, on its own extraction with
@@ -82,7 +82,7 @@ the 5% derates. Its mean arrival is the one from which the port budgets of secti
 largest distance of a port register's arrival from that mean, which the check holds within 0.5 ns for ``core_clk``,
 1.2 ns for ``ring_clk`` and 1.5 ns for ``test_clk``. The flow reports no typical corner.
 
-.. table:: Table 3. Clock insertion delay and skew in ns, run 07
+.. table:: Table 3. Clock insertion delay and skew in ns, run 08
 
    ==========  =====  =======  =========  =======================  ======  ============  ============
    Clock       Mode   Corner   Registers  Flow                     Flow    Sign-off      Sign-off
@@ -110,7 +110,7 @@ over all ``core_clk`` pins is that of the earliest SRAM clock pin, since the vie
 pins. West port registers are those that capture the event inputs, and east port registers those that drive the
 result outputs.
 
-.. table:: Table 4. Insertion delay without derates in ns, run 07
+.. table:: Table 4. Insertion delay without derates in ns, run 08
 
    ==========  ======  =======================  =======================  =======================
    Clock       Corner  All clock pins           West port registers      East port registers
@@ -140,7 +140,7 @@ check-handoff`` times them on the routed block with sign-off's extraction, and a
 to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them include the 5%
 derates of sign-off.
 
-.. table:: Table 5. Port budgets and the block's figures in ns, run 07
+.. table:: Table 5. Port budgets and the block's figures in ns, run 08
 
    ===================  =====  ======  ==============  =========================  =========================
    Ports                Edge   Budget  Neighbour       Block at slow              Block at fast
@@ -199,26 +199,26 @@ leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of ne
 
 Each rail is fed at five taps on TopMetal2, which are the block's only supply pins. A tap is 20 um wide and
 reaches 40.24 um from the die edge, through the margin and 10 um into the core, where it joins the block's own
-grid. Table 6 gives the centre of each tap and the current that it carried in the sign-off command's IR check of
-run 07, at the peak load and over the frame scan. ``make ir-maps`` prints these currents from the command's
-current files.
+grid. Table 6 gives the centre of each tap and the current that it carried in the sign-off command's IR checks of
+run 08, at the peak load and over the frame scans of the runs ``workload`` and ``random``. ``make ir-maps`` prints
+these currents from the command's current files.
 
-.. table:: Table 6. Supply taps and their currents, run 07
+.. table:: Table 6. Supply taps and their currents, run 08
 
-   ======  =====  =============  =============  ==============  ==============
-   Edge    Rail   Centre x (um)  Centre y (um)  Peak load (mA)  Frame scan (mA)
-   ======  =====  =============  =============  ==============  ==============
-   North   VSS    435.24         1,355.80       4.13            4.94
-   North   VDD    465.24         1,355.80       4.28            5.11
-   North   VSS    1,335.24       1,355.80       4.40            5.61
-   North   VDD    1,365.24       1,355.80       3.93            5.10
-   North   VSS    2,235.24       1,355.80       4.12            4.75
-   North   VDD    2,265.24       1,355.80       4.23            4.83
-   South   VDD    645.24         20.12          4.79            5.27
-   South   VSS    675.24         20.12          4.69            5.13
-   South   VSS    1,995.24       20.12          4.58            5.02
-   South   VDD    2,025.24       20.12          4.68            5.14
-   ======  =====  =============  =============  ==============  ==============
+   ======  =====  =============  =============  ==============  ===============  ===============
+   Edge    Rail   Centre x (um)  Centre y (um)  Peak load (mA)  Frame scan (mA)  Over noise (mA)
+   ======  =====  =============  =============  ==============  ===============  ===============
+   North   VSS    435.24         1,355.80       4.13            4.94             4.98
+   North   VDD    465.24         1,355.80       4.28            5.11             5.15
+   North   VSS    1,335.24       1,355.80       4.40            5.61             5.67
+   North   VDD    1,365.24       1,355.80       3.93            5.10             5.16
+   North   VSS    2,235.24       1,355.80       4.12            4.75             4.79
+   North   VDD    2,265.24       1,355.80       4.23            4.83             4.88
+   South   VDD    645.24         20.12          4.79            5.27             5.30
+   South   VSS    675.24         20.12          4.69            5.13             5.17
+   South   VSS    1,995.24       20.12          4.58            5.02             5.06
+   South   VDD    2,025.24       20.12          4.68            5.14             5.18
+   ======  =====  =============  =============  ==============  ===============  ===============
 
 The die's core ring around each slice runs in the 30.24 um margin, two rings of 10 um, 2 um apart. Its north and
 south sides must be drawn on TopMetal1, under the taps, because a TopMetal2 ring along those edges would cross the
@@ -230,31 +230,33 @@ block's own top-metal shapes reach into the margin.
 --------
 
 The peak load is the sustained part of the workload testbench run, one event a cycle spread over all twelve banks,
-from 177,747 to 213,740 ns. The sign-off command prices it at 26.30 mW, 21.92 mA a rail at 1.2 V, of which the SRAMs
+from 177,753 to 213,747 ns. The sign-off command prices it at 26.30 mW, 21.92 mA a rail at 1.2 V, of which the SRAMs
 take 15.15 mW. The SRAM part is an estimate. The timer prices the macros at 5.55 mW from their pin toggles, and the
 sign-off configuration adds 0.80 mW a macro, 9.60 mW in all, so that the total matches the reads and writes counted
 in the window at the energies of the macro's Liberty view. At 1.25 times the peak load a slice draws 27.40 mA a
 rail, and the busiest tap 5.99 mA, against the 320 mA that a TopMetal2 tap carries at 16 mA/um. The sixteen slices
 draw 351 mA a rail at the peak load and 438 mA at 1.25 times it.
 
-The peak load is not the slice's largest load. The first frame scan of the same run, from 213,987 to 260,068 ns,
-keeps the filter lanes, the peak pickers and the read mux busy, and the sign-off command prices it at 30.54 mW,
-25.45 mA a rail, 116% of the peak load and 93% of 1.25 times it. That figure carries the same SRAM addition of 0.80
-mW a macro, sized for the accesses of the peak load, while the SRAMs are less busy in the scan, so it lies about 2.7
-mW above the SRAM accesses counted in the scan (``make check-modes-power``). Should all sixteen slices scan at once,
-they draw 407 mA a rail. During the clear after a core reset one SRAM draws up to 8.46 mW and during a memory BIST
-up to 7.54 mW, against 1.26 mW at the peak load, while the slice as a whole draws 85% and 80% of its peak load. The
-clear and BIST figures come from ``make check-modes-power``, which prices every window and the peak load alike.
+The peak load is not the slice's largest load. The first frame scan of the same run, from 213,993 to 260,074 ns,
+keeps the filter lanes, the peak pickers and the read mux busy, and the sign-off command prices it at 30.55 mW,
+25.45 mA a rail, 116% of the peak load and 93% of 1.25 times it. The frame scan over noise of the run ``random``,
+from 87,333 to 133,414 ns, is priced at 30.81 mW, 25.67 mA a rail. These figures carry the same SRAM addition of
+0.80 mW a macro, sized for the accesses of the peak load, while the SRAMs are less busy in the scan, so they lie
+about 2.7 mW above the SRAM accesses counted in the scan (``make check-modes-power``). Should all sixteen slices scan
+at once, they draw 411 mA a rail. During the clear after a core reset one SRAM draws up to 8.46 mW and during a
+memory BIST up to 7.54 mW, against 1.26 mW at the peak load, while the slice as a whole draws 85% and 80% of its
+peak load. The clear and BIST figures come from ``make check-modes-power``, which prices every window and the peak
+load alike, and ``make check-window-ir`` solves both rails at their load (specification, section 15.4).
 
 7.2 Drop and share of the budget
 --------------------------------
 
 The drops of the die and of the block add. Table 7 gives the block's own static drop, measured by the sign-off
-command from its taps held at 1.2 V, in run 07. The drop at 1.25 times the peak load is the drop at the peak load
+command from its taps held at 1.2 V, in run 08, and by ``make check-window-ir`` for the clear and the BIST. The drop at 1.25 times the peak load is the drop at the peak load
 scaled by 1.25, since static drop is linear in current. The clock-tree figure is that of ``make check-clock-ir``
 over the 1,997 clock-tree cells.
 
-.. table:: Table 7. Static drop of the block, run 07
+.. table:: Table 7. Static drop of the block, run 08
 
    ==========================================  ===================  ===================  ===================
    Load                                        VDD                  VSS                  Limit
@@ -262,15 +264,18 @@ over the 1,997 clock-tree cells.
    Peak load, 26.30 mW, worst cell pin         4.18 mV (0.35%)      4.69 mV (0.39%)      19.2 mV (1.6%)
    1.25 times the peak load, worst cell pin    5.23 mV (0.44%)      5.86 mV (0.49%)      24.0 mV (2%)
    Peak load, worst clock-tree cell            2.40 mV (0.20%)      2.35 mV (0.20%)      14.4 mV (1.2%)
-   Frame scan, 30.54 mW, worst cell pin        2.56 mV (0.21%)      2.64 mV (0.22%)      19.2 mV (1.6%)
+   Frame scan, 30.55 mW, worst cell pin        2.57 mV (0.21%)      2.64 mV (0.22%)      19.2 mV (1.6%)
+   Frame scan over noise, 30.81 mW             2.59 mV (0.22%)      2.65 mV (0.22%)      19.2 mV (1.6%)
+   Clear, two SRAMs busy, 21.97 mW             2.50 mV (0.21%)      2.40 mV (0.20%)      19.2 mV (1.6%)
+   BIST, two SRAMs busy, 20.78 mW              2.42 mV (0.20%)      2.34 mV (0.19%)      19.2 mV (1.6%)
    ==========================================  ===================  ===================  ===================
 
 The block thus takes 0.49% of a rail at 1.25 times its peak load, 5.86 mV of the specification's 24 mV (2%), which is
 24% of that limit. The die's drop from its supply to the taps adds to it, and may use what the chip's total budget
 leaves after 0.49%.
 
-The frame scan, the largest load measured, draws 16% more current than the peak load, yet its worst drop is lower,
-2.64 mV on VSS. The worst point at the peak load is the cells of the event inputs at the west edge (``input9668`` on
+The frame scan over noise, the largest load measured, draws 17% more current than the peak load, yet its worst drop
+is lower, 2.65 mV on VSS. The worst point at the peak load is the cells of the event inputs at the west edge (``input9668`` on
 VSS and ``input9671`` on VDD, at a height of about 605 um), about 850 um from the nearest taps. In the frame scan
 those cells see 1.47 mV, so their drop at the peak load comes from the event traffic. The scan's worst points lie in
 the filter lanes and at clock buffers in the spine. The maps ``ir_VDD.png`` and ``ir_VSS.png`` among the hand-off
@@ -282,7 +287,7 @@ views show the drop of each rail at the peak load.
 The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 and TopMetal2 over the block's grid
 only (Table A5). Table 8 gives what the block draws on each layer and what the die may draw over it.
 
-.. table:: Table 8. Layers over the block, run 07
+.. table:: Table 8. Layers over the block, run 08
 
    =========  ==========================================  ============================  =============================
    Layer      Block's use                                 Obstruction                   Die's wires
@@ -320,9 +325,9 @@ started over the ring (Serow-RUE interface, section 6.4).
 
 ``make handoff`` writes the views into ``build/serow_rue/handoff`` from the routed database and from the sign-off
 run of the same layout, which it checks by the hashes of the DEF and the GDS in the run's report. It lists each
-file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 07 the manifest
-names commit ``64a3598`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
-177,747 to 213,740 ns. Table 9 lists the views with the command that makes each.
+file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 08 the manifest
+names commit ``5e883a1`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
+177,753 to 213,747 ns. Table 9 lists the views with the command that makes each.
 
 .. table:: Table 9. Hand-off views
 
@@ -342,8 +347,8 @@ names commit ``64a3598`` with no uncommitted change, the sign-off verdict PASS a
    serow_rue.func.sdc,     Constraints of the modes ``func`` and        Committed in ``constraints/``, copied
    serow_rue.shift.sdc     ``shift``                                    by ``make handoff``
    serow_rue.activity.tcl  Activity of the ``workload`` testbench run   ``make signoff``, with the window as a
-                           on the routed netlist, from 177,747 to       header by ``make handoff``
-                           213,740 ns, in the format of sign-off's
+                           on the routed netlist, from 177,753 to       header by ``make handoff``
+                           213,747 ns, in the format of sign-off's
                            power check
    ir_VDD.png, ir_VSS.png  Static drop of each rail at the peak load    ``make ir-maps`` from sign-off's
                                                                         voltage and current files
@@ -357,11 +362,11 @@ typical corner. Both SDC files source the sign-off installation's ``sdc.tcl``.
 ``make check-handoff`` then reads the views back. It times the block's ports and clock trees at each corner from
 the routed database with sign-off's extraction, times each Liberty view placed alone in a top under the same
 constraints, and compares the two arc by arc within 5 ps. It also compares the LEF with the final DEF. Table 10
-gives what it found for run 07, with the largest difference of each comparison. The GDS and the DEF are the ones
+gives what it found for run 08, with the largest difference of each comparison. The GDS and the DEF are the ones
 that sign-off's DRC, LVS and timing read, since ``make handoff`` stops on a hash that differs from the run's report.
 The netlist is written by the flow with that DEF, which sign-off proved equal to the synthesized netlist.
 
-.. table:: Table 10. Read-back of the views, run 07
+.. table:: Table 10. Read-back of the views, run 08
 
    =================================  ===============================  ===============================
    Comparison                         Slow view                        Fast view

@@ -402,24 +402,28 @@ the sign-off command finds there.
 
 .. table:: Table 11. SRAM clock advance and slack at the SRAM pins, as built
 
-   ==============================================  =====================  =====================
-   Item                                            Slow, 1.08 V, 125 C    Fast, 1.32 V, -40 C
-   ==============================================  =====================  =====================
-   Registers' mean clock arrival                   1.889 ns               0.834 ns
-   Advance of the SRAM clock pins                  0.640 to 0.737 ns      0.260 to 0.339 ns
-   Advance at the clock-tree stage                 0.810 to 0.824 ns      0.358 to 0.373 ns
-   Setup slack into the SRAMs (A_DIN)              +0.634 ns              +4.834 ns
-   Hold slack into the SRAMs                       +0.491 ns              +0.177 ns
-   Setup slack of the read capture (A_DOUT)        +1.653 ns              +5.259 ns
-   Hold slack of the read capture                  +3.936 ns              +1.281 ns
-   ==============================================  =====================  =====================
+   ==============================================  ========================  =====================
+   Item                                            Slow, 1.08 V, 125 C       Fast, 1.32 V, -40 C
+   ==============================================  ========================  =====================
+   Registers' mean clock arrival                   1.889 ns                  0.834 ns
+   Advance of the SRAM clock pins                  0.640 to 0.737 ns         0.260 to 0.339 ns
+   Advance at the clock-tree stage                 0.810 to 0.824 ns         0.358 to 0.373 ns
+   Setup slack into the SRAMs, worst pin           +0.634 ns (A_BIST_REN)    +4.834 ns (A_DIN)
+   Setup slack into A_DIN                          +1.404 ns                 +4.834 ns
+   Hold slack into the SRAMs                       +0.491 ns                 +0.177 ns
+   Setup slack of the read capture (A_DOUT)        +1.653 ns                 +5.259 ns
+   Hold slack of the read capture                  +3.936 ns                 +1.281 ns
+   ==============================================  ========================  =====================
 
 The advance falls short of the planned 0.7 ns at some pins after routing. Routed and extracted clock wires come out
 faster than the estimate on which the branch was tuned, and the register tree, with its longer wires, gains most:
 its mean arrival falls by 0.24 ns from the clock-tree stage to the final layout, while the SRAM branch falls by only
-0.05 to 0.16 ns. The shortfall moves slack from the read capture to the paths into the macro, and the path into
-A_DIN from the read-modify-write loop is then the block's worst at +0.634 ns. Hold into the SRAMs is met at both
-corners with the delay cells of section 12.3.
+0.05 to 0.16 ns. The shortfall moves slack from the read capture to the paths into the macro. The block's worst
+path at the slow corner, +0.634 ns, then runs from the BIST controller's phase register to the BIST read enable
+(A_BIST_REN) of bank 2, which lies far from the spine. The worst path into A_DIN, from the read-modify-write loop,
+keeps +1.404 ns. That figure comes from the flow's timer on the routed database, with the command's slow-corner
+parasitics and a 5% derate, which gives the command's +0.634 ns on A_BIST_REN exactly. Hold into the SRAMs is met at
+both corners with the delay cells of section 12.3.
 
 12.4 Read-modify-write loop
 ---------------------------
@@ -805,26 +809,28 @@ transferred in each cycle of the window, and the testbench checks this rate over
 least 1,024 cycles long. The run prints its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and
 the power analysis averages over it alone.
 
-This peak-load window, as the requirements define it, is not the slice's largest load. The frame scans draw 107% and
-108% of it (section 15.3), because the filter lanes, peak pickers and read mux work in every cycle of a scan and
-rest outside it. ``make signoff`` therefore has the sign-off command solve the grid over the frame scan of the
-``workload`` run as well, and that solve shows the drop limits holding at the larger load.
+This peak-load window, as the requirements define it, is not the slice's largest load. Both frame scans draw 107%
+of it (section 15.3), because the filter lanes, peak pickers and read mux work in every cycle of a scan and rest
+outside it. ``make signoff`` therefore has the sign-off command solve the grid over the frame scans of the
+``workload`` and ``random`` runs as well, and those solves show the drop limits holding at the larger loads.
 
 15.1 Window
 -----------
 
-In run 07 the window runs from 177,747 to 213,740 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at
+In run 08 the window runs from 177,753 to 213,747 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at
 one a cycle, which the testbench checks. The sign-off command's activity annotates all 175,917 cell pins of the
 routed netlist, and its list of pins without activity is empty. The frame scan of the first frame follows from
-213,987 to 260,068 ns, 6,144 cycles, and the run prints its edges as ``FIGURE scan_from_ns N`` and
-``FIGURE scan_to_ns N``. Its activity annotates the same pins, all of them.
+213,993 to 260,074 ns, 6,144 cycles, and the run prints its edges as ``FIGURE scan_from_ns N`` and
+``FIGURE scan_to_ns N``. The run ``random`` prints the edges of its first frame scan, over noise, in the same way,
+87,333 to 133,414 ns in the simulator of the sign-off command. Run 07 put each window one cycle earlier, because the
+testbench then recorded every transfer one cycle early (Serow-RUE verification report, section 1.2).
 
 15.2 Bank datapath
 ------------------
 
 Each bank takes one event every twelve cycles, a read and a write of its macro. Table 21 gives the toggle rates of
 the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
-them from the sign-off command's activity of run 07.
+them from the sign-off command's activity of run 08.
 
 .. table:: Table 21. Bank datapath activity in the peak-load window
 
@@ -864,7 +870,7 @@ A_DOUT as a combinational arc from A_CLK where the kit's Liberty view has a cloc
 0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the 0.80 mW a macro that
 the sign-off configuration adds.
 
-Table 22 gives the result on the layout of run 07 (commit 64a3598), from the ``make check-modes-power`` of its
+Table 22 gives the result on the layout of run 08 (commit 5e883a1), from the ``make check-modes-power`` of its
 ``make signoff``. Power is in mW. The last column is the largest power of one SRAM over the span of its own accesses.
 
 .. table:: Table 22. Power of each window against the peak load
@@ -875,40 +881,41 @@ Table 22 gives the result on the layout of run 07 (commit 64a3598), from the ``m
    ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
    Peak load               workload  177,753  4,799   4,800   3.42   5.76       1.83   15.08  26.09  100%    1.26
    Frame scan              workload  213,986  6,144   0       6.15   13.55      0.55   7.57   27.82  107%    3.78
-   Frame scan over noise   random    81,304   6,144   0       6.17   13.68      0.64   7.57   28.06  108%    3.77
+   Frame scan over noise   random    95,261   6,144   0       6.17   13.63      0.59   7.57   27.96  107%    3.78
    Clear after reset       workload  229      1,536   0       2.27   1.87       0.33   17.61  22.08  85%     8.46
-   Memory BIST             bist      87,439   15,360  0       2.44   2.30       0.50   15.63  20.87  80%     7.54
-   Busiest random traffic  random    311,208  4,799   2,613   2.80   3.48       0.73   8.18   15.19  58%     1.88
-   Busiest saturated bank  saturate  90,716   4,799   3,002   3.55   5.61       0.81   10.73  20.70  79%     2.60
+   Memory BIST             bist      91,961   15,360  0       2.44   2.30       0.50   15.63  20.87  80%     7.54
+   Busiest random traffic  random    143,583  4,799   2,627   2.79   3.45       0.70   8.21   15.15  58%     1.80
+   Busiest saturated bank  saturate  90,716   4,799   3,002   3.56   5.62       0.81   10.73  20.72  79%     2.55
    ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
 
 The peak-load window that the requirements define, one event a cycle spread over all twelve banks, is therefore not
 the slice's largest load. Both frame scans draw more, so the check fails, and it stays open on the sign-off pending
-list (row modes_power). The frame scan over noise draws 28.06 mW, 108% of the peak load, and the frame scan of the
-``workload`` run 27.82 mW, 107%. In the same pricing the frame scan over noise is 86% of 1.25 times the peak load,
+list (row modes_power). The frame scan over noise draws 27.96 mW and the frame scan of the ``workload`` run
+27.82 mW, both 107% of the peak load. In the same pricing the frame scan over noise is 86% of 1.25 times the peak load,
 the load at which the rail limit is set. The lanes and pickers are clock-gated outside the scan (section 8) and
 clocked in every cycle of it, and the read mux carries the scan's read data to them. Against the peak load the
-registers rise from 5.76 to 13.68 mW and the clock tree from 3.42 to 6.17 mW. In the command's pricing of the
+registers rise from 5.76 to 13.63 mW and the clock tree from 3.42 to 6.17 mW. In the command's pricing of the
 ``workload`` scan, 5.29 mW of the registers lie in the two filter lanes, 3.24 mW in the read mux and 2.46 mW in the
 two peak pickers. The SRAMs fall from 15.08 to 7.57 mW, because each lane reads and clears one word every four cycles
-where the peak load reads and writes a macro in every cycle, and the logic falls from 1.83 to 0.64 mW.
+where the peak load reads and writes a macro in every cycle, and the logic falls from 1.83 to 0.59 mW.
 
 ``make signoff`` runs the sign-off command's power and IR checks a second time, over the frame scan of the
-``workload`` run (section 15.1). The command prices that scan at 30.54 mW: clock tree 6.15 mW, registers 13.55 mW,
+``workload`` run (section 15.1). The command prices that scan at 30.55 mW in run 08: clock tree 6.15 mW, registers 13.55 mW,
 logic 0.55 mW and SRAMs 10.30 mW. The SRAM figure is the timer's 0.70 mW and the 0.80 mW a macro that the sign-off
 configuration adds. That addition was set from the accesses counted in the peak-load window, and the scan makes
 fewer, so the command overstates the SRAMs of the scan by 2.73 mW against the 7.57 mW that its counted accesses give.
-Without that excess the command's scan comes to 27.81 mW, which agrees with the check. The solve at 30.54 mW,
+Without that excess the command's scan comes to 27.81 mW, which agrees with the check. The solve at 30.55 mW,
 25.45 mA a rail, is about 10% above the load of the scan.
 
-Over the frame scan the worst cell pin sees 2.56 mV (0.21%) on VDD, in filter lane 1 at (909, 843), and 2.64 mV
+Over the frame scan the worst cell pin sees 2.57 mV (0.21%) on VDD, in filter lane 1 at (909, 843), and 2.64 mV
 (0.22%) on VSS, at the clock leaf buffer clkbuf_leaf_0_test_clk in the spine at (1354, 688). The worst clock-tree
 cells see 2.55 and 2.64 mV, against 14.4 mV (Table 19). This solve, at the load of the scan and with the scan's own
 spread of current, is the evidence that the drop limits hold at the slice's largest load too. Even scaled by 1.25,
 its worst pin, 3.30 mV, is 14% of the 24.0 mV limit. The worst pin is lower than at the peak load although the load
 is higher, because no via stack carries more than 26 uA in the scan. The event port's buffers, which put 70 uA
-through one stack in the peak-load window, are idle in it. The frame scan over noise was not solved. The check prices
-it 0.9% above the scan of the ``workload`` run, in the same units.
+through one stack in the peak-load window, are idle in it. A third run of the command's power and IR checks, with
+``-D power_run=test=random``, solves the frame scan over noise. It prices that scan at 30.81 mW, 25.67 mA a rail,
+and its worst cell pins see 2.59 mV (0.22%) on VDD and 2.65 mV (0.22%) on VSS, at the same two cells.
 
 Two further findings limit what the table shows:
 

@@ -178,7 +178,7 @@ run ``workload``. Both simulators now give the power window as 177,753 to 213,74
 2. Coverage
 ===========
 
-In the release run (record 07) all runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its
+In the release runs (records 07 and 08) all runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its
 branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3 gives the command).
 Table 5 lists what is not reached and why.
 
@@ -224,9 +224,10 @@ draw missed the first bar by one mutant. It now passes both bars. No draw, seed 
    default          64a3598   release, run 07     27 of 30, 90%    15 of 20, 75%
    default          678aa87   queue rule, send    27 of 30, 90%    15 of 20, 75%
    ``--seed 2``     678aa87   queue rule, send    26 of 30, 86.7%  18 of 20, 90%
+   default          5e883a1   release, run 08     27 of 30, 90%    15 of 20, 75%
    ===============  ========  ==================  ===============  ===============
 
-The last two rows are the testbench with the model's queue rule and the fixed send task (sections 1.1 and 1.2), on
+The rows of commit ``678aa87`` are the testbench with the model's queue rule and the fixed send task (sections 1.1 and 1.2), on
 the RTL of the release, run with coverage and each with its own output folder:
 
 .. code-block:: text
@@ -307,8 +308,8 @@ passes in the simulator.
 =============
 
 The checks of Table 8 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
-cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``64a3598`` (Serow-RUE
-runs, record 07).
+cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``5e883a1`` (Serow-RUE
+runs, record 08), which runs every check but fault-coverage. That one was run by hand on the same build.
 
 .. table:: Table 8. Own checks
 
@@ -325,8 +326,8 @@ runs, record 07).
                         layers and the straps over the SRAM supply pins         shapes strapped
    check-clock-ir       Static drop at every clock-tree cell, from the sign-    2.40 mV (0.20%), worst of 1,997 cells
                         off command's per-pin voltages
-   check-modes-power    Power of two frame scans, the clear after reset, a      Fails: scans 107% and 108% of the
-                        BIST run and the busiest windows of the random and      peak load (27.82 and 28.06 against
+   check-modes-power    Power of two frame scans, the clear after reset, a      Fails: scans 107% and 107% of the
+                        BIST run and the busiest windows of the random and      peak load (27.82 and 27.96 against
                         saturate runs against the peak load, from netlist       26.09 mW); clear 85%, BIST 80%,
                         simulations, the sign-off command's timer and counted   random 58%, saturate 79%
                         SRAM accesses
@@ -336,28 +337,29 @@ runs, record 07).
                         off command prices it                                   against the command's 4.18 and 4.69 mV
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
                         address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
-   fault-coverage       Capture model of the final netlist against eight        55,192 bits match at commit 568a6b5,
-                        patterns loaded, captured and unloaded through the      the bad case differs in 4 bits
-                        chains in simulation (section 6)
+   fault-coverage       Capture model of the final netlist against eight        55,192 bits match at commits 568a6b5
+                        patterns loaded, captured and unloaded through the      and 5e883a1, the bad case differs in
+                        chains in simulation (section 6)                        4 bits
    ===================  ======================================================  ========================================
 
 The mode powers are estimates. Every window, the peak load included, is priced by the timer that the sign-off
 command uses, from the final DEF with sign-off's extracted parasitics at the typical corner, and the SRAMs are
 charged for their counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.5 mW where
 the counted accesses give 15.1 mW. The peak load then reads 26.09 mW against the command's 26.30 mW. Both frame
-scans are above the peak load, so the check fails. The frame scan over noise draws 28.06 mW, 108% of it, because
-the filter lanes, peak pickers and read mux are busy only in the scan and raise the registers from 5.76 to 13.68 mW and
-the clock tree from 3.42 to 6.17 mW. That is 85% of the 1.25 times the peak load at which the drop limit is set.
-``make signoff`` therefore also runs the sign-off command's power and IR checks over the workload run's frame scan.
-There the worst drop is 2.64 mV on VSS and 2.57 mV on VDD at 30.54 mW, below the drop at the peak load, because the
-scan's load sits in the spine between the taps (Serow-RUE specification, section 15.3).
+scans are above the peak load, so the check fails. The frame scan over noise draws 27.96 mW, 107% of it, because
+the filter lanes, peak pickers and read mux are busy only in the scan and raise the registers from 5.76 to 13.63 mW and
+the clock tree from 3.42 to 6.17 mW. That is 86% of the 1.25 times the peak load at which the drop limit is set.
+``make signoff`` therefore also runs the sign-off command's power and IR checks over both frame scans. There the
+worst drop is 2.64 mV on VSS and 2.57 mV on VDD at 30.55 mW over the workload's histograms, and 2.65 and 2.59 mV at
+30.81 mW over noise, below the drop at the peak load, because the scan's load sits in the spine between the taps
+(Serow-RUE specification, section 15.3).
 
 The sign-off command adds one power figure to every SRAM, so it cannot solve the clear and the BIST, in which two
 macros draw 8.46 or 7.54 mW while ten idle. ``make check-window-ir`` solves both rails for each of their six passes,
 with the cells priced by the timer from the same netlist dumps and each SRAM at its counted power, and holds every
 pass to 1.6% a rail and 1.2% at the clock-tree cells. It solves the peak-load window as well, priced as the command
-prices it, and comes within 0.035 mV of the command's voltage at every cell pin. The check was added after the
-release run and was run on that run's layout and dumps. Its figures and the worst pass of each window are in the
+prices it, and comes within 0.035 mV of the command's voltage at every cell pin. It was first run on the layout
+and dumps of run 07 and then inside ``make signoff`` of run 08, with the same figures. Its figures and the worst pass of each window are in the
 Serow-RUE specification, section 15.4. It rejects its three bad cases: a busy SRAM at thirty times its power, a VSS
 tap removed from the sources and the VSS rail left out of the solves. The check takes about 19 minutes with four
 threads, most of it in the 26 solves of the design and the 26 of the hot SRAM case.
@@ -376,8 +378,9 @@ hold only while a frame is open was not enough, because the ``ev_ready`` registe
 one edge late has already been loaded from the hold.
 
 ``make check-modes-power`` fails on the release layout, and the row ``modes_power`` of the open items lists it.
-Priced like the peak load, the frame scan over noise draws 28.06 mW and the frame scan of the ``workload`` run
-27.82 mW, 108% and 107% of the peak load's 26.09 mW (section 4). The peak-load run that the requirements define is
+Priced like the peak load, the frame scan over noise draws 27.96 mW and the frame scan of the ``workload`` run
+27.82 mW, both 107% of the peak load's 26.09 mW (section 4), in run 08. Run 07 gave 28.06 mW over noise, before the
+send task was fixed. The peak-load run that the requirements define is
 therefore not the slice's largest load. Its bad cases are still rejected, each for a window of its own above the
 peak load.
 
@@ -437,7 +440,8 @@ is tried again with the SRAM outputs known and the SRAM inputs observed, then al
 which gives the cause. Faults held to their stuck value, or cut off from every output, by a constant of the holds or
 of a tie cell are sorted without the solver. A fault whose cone reaches more than 20,000 nodes is solved after all
 the others. Table 9 gives the results of ``make fault-coverage`` at commit ``568a6b5`` on the release netlist
-(commit ``64a3598``).
+(commit ``64a3598``). The run on the build of run 08 (commit ``5e883a1``), whose netlist is the same, gave the same
+figures in 20 min 28 s.
 
 .. table:: Table 9. Stuck-at faults
 

@@ -74,8 +74,8 @@ and the worst of both corners and modes for hold.
 
 The cell count moved by 92 with the two new gates of ingress, since synthesis maps the rest of the block a little
 differently. Setup moves with placement. Run 06 gave +0.378 ns on the netlist before the ingress change, with its
-worst path from the configuration copy into a filter lane, and in this run the worst path runs into A_DIN of a
-macro (specification, section 12.3). The drop
+worst path from the configuration copy into a filter lane, and in this run the worst path runs from the BIST
+controller into A_BIST_REN of bank 2 (specification, section 12.3). The drop
 rose with the sparser grid of run 06 and stays at a fifth of its limit. The overflow of 17 tracks, against 7 in run
 06 on the netlist before the ingress change, lies at the same inner corners of the macros and in channel B.
 

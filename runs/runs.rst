@@ -26,9 +26,11 @@ folder.
    05   2dcf1c2  Whole sign-off, PASS   +0.518   0     +0.105  846       0          0.829 mm2
    06   70bbcce  GDS, partial sign-off  +0.378   0     +0.120  7         0          0.832 mm2
    07   64a3598  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
+   08   5e883a1  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
 command's. The cell area of run 03 is that of the routed block, with scan flops, clock tree and repair buffers. Run 06 ran
 the sign-off command's timing group and its power and ir checks alone, and its cell area is the flow's own report
-of the final layout. Run 07 is the release, rebuilt from a fresh clone by ``make signoff``.
+of the final layout. Run 07 was the first release run, rebuilt from a fresh clone by ``make signoff``. Run 08 is the release, made again
+in the same way after the testbench and the design checks changed, with a layout identical to run 07's.
