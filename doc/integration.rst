@@ -20,7 +20,7 @@ The outline is 2,687.52 x 1,375.92 um, long axis west to east, and is fixed at R
 and macros lies 30.24 um inside each edge, at (30.24, 30.24) to (2,657.28, 1,345.68) um, and the margin around it
 is left for the die's core ring (section 7).
 
-Figures in these notes come from run 08 (Serow-RUE runs, record 08), the release run at commit ``5e883a1``. Its
+Figures in these notes come from run 08 (Serow-RUE runs, record 08), the release run at commit ``21e71b3``. Its
 ``make signoff`` built the layout from an empty build folder and gave SIGNOFF PASS. The layout is the same, byte for
 byte, as that of run 07. It also ran the sign-off command's power and IR checks over the first frame scans of the
 runs ``workload`` and ``random`` (section 7). Of the design checks that follow, the modes power check failed as the
@@ -326,7 +326,7 @@ started over the ring (Serow-RUE interface, section 6.4).
 ``make handoff`` writes the views into ``build/serow_rue/handoff`` from the routed database and from the sign-off
 run of the same layout, which it checks by the hashes of the DEF and the GDS in the run's report. It lists each
 file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 08 the manifest
-names commit ``5e883a1`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
+names commit ``21e71b3`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
 177,753 to 213,747 ns. Table 9 lists the views with the command that makes each.
 
 .. table:: Table 9. Hand-off views

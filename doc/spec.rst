@@ -870,7 +870,7 @@ A_DOUT as a combinational arc from A_CLK where the kit's Liberty view has a cloc
 0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the 0.80 mW a macro that
 the sign-off configuration adds.
 
-Table 22 gives the result on the layout of run 08 (commit 5e883a1), from the ``make check-modes-power`` of its
+Table 22 gives the result on the layout of run 08 (commit 21e71b3), from the ``make check-modes-power`` of its
 ``make signoff``. Power is in mW. The last column is the largest power of one SRAM over the span of its own accesses.
 
 .. table:: Table 22. Power of each window against the peak load

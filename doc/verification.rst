@@ -224,7 +224,7 @@ draw missed the first bar by one mutant. It now passes both bars. No draw, seed 
    default          64a3598   release, run 07     27 of 30, 90%    15 of 20, 75%
    default          678aa87   queue rule, send    27 of 30, 90%    15 of 20, 75%
    ``--seed 2``     678aa87   queue rule, send    26 of 30, 86.7%  18 of 20, 90%
-   default          5e883a1   release, run 08     27 of 30, 90%    15 of 20, 75%
+   default          21e71b3   release, run 08     27 of 30, 90%    15 of 20, 75%
    ===============  ========  ==================  ===============  ===============
 
 The rows of commit ``678aa87`` are the testbench with the model's queue rule and the fixed send task (sections 1.1 and 1.2), on
@@ -308,8 +308,9 @@ passes in the simulator.
 =============
 
 The checks of Table 8 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
-cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``5e883a1`` (Serow-RUE
-runs, record 08), which runs every check but fault-coverage. That one was run by hand on the same build.
+cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``21e71b3`` (Serow-RUE
+runs, record 08), which runs every check but fault-coverage. That one was run by hand on the build of commit
+``5e883a1``, whose netlist is the same.
 
 .. table:: Table 8. Own checks
 
@@ -440,7 +441,7 @@ is tried again with the SRAM outputs known and the SRAM inputs observed, then al
 which gives the cause. Faults held to their stuck value, or cut off from every output, by a constant of the holds or
 of a tie cell are sorted without the solver. A fault whose cone reaches more than 20,000 nodes is solved after all
 the others. Table 9 gives the results of ``make fault-coverage`` at commit ``568a6b5`` on the release netlist
-(commit ``64a3598``). The run on the build of run 08 (commit ``5e883a1``), whose netlist is the same, gave the same
+(commit ``64a3598``). The run on the build of commit ``5e883a1``, the first pass of run 08, whose netlist is the same, gave the same
 figures in 20 min 28 s.
 
 .. table:: Table 9. Stuck-at faults

@@ -8,13 +8,18 @@
 Run 08: release sign-off after the bench and checks
 =====================================================
 
-Run 08 is the sign-off of release 1.0 at commit ``5e883a1``. After run 07 the testbench, the reference model, the
+Run 08 is the sign-off of release 1.0 at commit ``21e71b3``. After run 07 the testbench, the reference model, the
 sign-off configuration and ``make signoff`` changed, all of which the run reads, so the whole run was made again.
 The repository was cloned into an empty folder with an empty build folder, and ``make signoff`` rebuilt everything
 from committed files. The command gave SIGNOFF PASS with 29 checks passed. The release run
 (``signoff run signoff/serow_rue.toml --release``), from a checkout of the same commit beside the locked limits and
 on the same build, gave SIGNOFF PASS with 30 checks. The RTL, the constraints and the flow did not change, and the
 layout came out byte for byte as in run 07 (``final.def`` and ``final.v`` compared with ``cmp``).
+
+The run was first made at commit ``5e883a1``, and its figures led to the documents and the list of open items of
+``21e71b3``. Since the list is read by the command, the run was made once more from a fresh clone of ``21e71b3``.
+Both passes gave the same verdicts and figures. This record gives those of the second pass, and the fault coverage
+run of the first.
 
 1. Changes since run 07
 =======================
@@ -44,7 +49,7 @@ and the worst of both corners and modes for hold.
 .. table:: Table 1. Run 07 against run 08
 
    ==========================================  ======================  ======================
-   Figure                                      Run 07, ``64a3598``     Run 08, ``5e883a1``
+   Figure                                      Run 07, ``64a3598``     Run 08, ``21e71b3``
    ==========================================  ======================  ======================
    Cells after synthesis (command)             38,174                  38,174
    Setup slack, func                           +0.634 ns               +0.634 ns
@@ -60,7 +65,7 @@ and the worst of both corners and modes for hold.
    Frame scan over noise, priced alike         108% of the peak load   107% of the peak load
    Mutants, default draw                       27 of 30, 15 of 20      27 of 30, 15 of 20
    Stuck-at fault coverage                     not run                 83.82%, test coverage 94.73%
-   ``make signoff``, wall time                 53 min                  85 min
+   ``make signoff``, wall time                 53 min                  97 min
    ==========================================  ======================  ======================
 
 The frame scan over noise is priced at 27.96 mW by the modes power check where run 07 gave 28.06 mW, because the
@@ -74,11 +79,11 @@ The verdict of the whole run and of the two frame scan windows:
 
 ::
 
-   PASS  power        4 of 4 items passed, 618 s
-   PASS  ir           2 of 2 items passed, 773 s
-   PASS  lvs          10 of 10 items passed, 972 s
-   PASS  mutants      2 of 2 items passed, 1120 s
-   PASS  drc          3 of 3 items passed, 2641 s
+   PASS  power        4 of 4 items passed, 570 s
+   PASS  ir           2 of 2 items passed, 676 s
+   PASS  mutants      2 of 2 items passed, 1008 s
+   PASS  lvs          10 of 10 items passed, 1056 s
+   PASS  drc          3 of 3 items passed, 2520 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS serow_rue: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    figures: power_mw=30.546                      (frame scan of workload)
@@ -118,15 +123,16 @@ The row ``sram_instance_power`` of ``signoff/pending`` starts with 'tool:'. The 
 toggles and adds one figure to every macro, so it cannot load two busy SRAMs beside ten idle ones, and
 ``check-window-ir`` stands in for it.
 
-The fault coverage run (``make fault-coverage``) gave 83.82% in capture, 88.65% with the chain test, test coverage
+The fault coverage run (``make fault-coverage``), on the build of the first pass, gave 83.82% in capture, 88.65% with the chain test, test coverage
 94.73% and 5,689 patterns, with its capture check passing, in 20 min 28 s on four threads. Transition-delay faults
 were not targeted.
 
 5. Time and memory
 ==================
 
-``make signoff`` took 5,119 s (85 minutes) from the empty build folder on eight threads: about three minutes for
-synthesis and the layout, 44 minutes for the command's whole run, which its DRC spans, ten minutes for the two
-frame scan solves and 28 minutes for the design checks, of which ``check-window-ir`` took 19. The fault coverage run
-and, at the end, the release run shared the machine with it. Memory in use on the machine peaked at 14.6 GB, with
-5.5 GB in the largest process. The release run took 16 minutes.
+``make signoff`` took 5,809 s (97 minutes) from the empty build folder on eight threads: three minutes for synthesis
+and the layout, 42 minutes for the command's whole run, which its DRC spans, 14 minutes for the two frame scan
+solves and 38 minutes for the design checks, of which ``check-window-ir`` took about 20. The release run (23
+minutes) and a CI run in another clone shared the machine with it for part of the time. Memory in use on the machine
+peaked at 13.7 GB, with 5.4 GB in the largest process. The first pass at ``5e883a1`` took 85 minutes, with the fault
+coverage run beside it, and peaked at 14.6 GB.

@@ -26,7 +26,7 @@ folder.
    05   2dcf1c2  Whole sign-off, PASS   +0.518   0     +0.105  846       0          0.829 mm2
    06   70bbcce  GDS, partial sign-off  +0.378   0     +0.120  7         0          0.832 mm2
    07   64a3598  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
-   08   5e883a1  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
+   08   21e71b3  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off

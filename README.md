@@ -15,12 +15,12 @@ and results leaving on the east edge. It is `make layout`'s picture, made small 
 
 ## Release 1.0
 
-Release 1.0 is commit `5e883a1`. A clone of it into an empty folder, with an empty build folder, rebuilt every
+Release 1.0 is commit `21e71b3`. A clone of it into an empty folder, with an empty build folder, rebuilt every
 result with `make signoff`, and the sign-off command gave SIGNOFF PASS with 29 checks. The release run
 (`signoff run signoff/serow_rue.toml --release`) on the same build, with the locked limits beside it, gave SIGNOFF
 PASS with 30 checks (run 08, `runs/08_release_signoff.rst`). The layout is the same, byte for byte, as that of run
 07 at commit `64a3598`, the first release run. The testbench, the model and the design checks changed after it, so
-the whole run was made again.
+the whole run was made again. Later commits change documents only.
 
 The block is **not signed off for release**, because one of the project's own design checks fails and stays listed
 in `signoff/pending` (row `modes_power`). Priced as the command prices the peak load, the frame scan draws 107% of
@@ -31,7 +31,7 @@ gives at most 2.50 mV at the load of the clear and the BIST, against 4.69 mV at 
 
 ## Targets and results
 
-The table gives each target against its measured value. Every figure comes from run 08 at commit `5e883a1` unless
+The table gives each target against its measured value. Every figure comes from run 08 at commit `21e71b3` unless
 the last column names another run. The IR limits are those of the specification, 2% per rail and 1.5% at every
 clock-tree cell at 1.25 times the peak-load power, which the sign-off command checks as 1.6% and 1.2% at that power.
 
@@ -56,7 +56,7 @@ clock-tree cell at 1.25 times the peak-load power, which the sign-off command ch
 | Coverage, lines and branches | >= 90% | 99.5% and 99.1% | 08 |
 | Mutants caught, all and control | >= 85% and >= 70% | 90% and 75%; second draw 86.7% and 90% | 08; second draw at `678aa87` |
 | Scan shift through all eight chains | every bit | 2,049 bits, 8 chains of 900 or 901 | 08, check-scan |
-| Stuck-at fault coverage of the final netlist | not set | 83.82% in capture, test coverage 94.73%, 5,689 patterns | 08, make fault-coverage |
+| Stuck-at fault coverage of the final netlist | not set | 83.82% in capture, test coverage 94.73%, 5,689 patterns | 08 (first pass, `5e883a1`), make fault-coverage |
 | Control outputs known after reset, four states | none unknown | none unknown | 08, check-xprop |
 | DRC and LVS | no marker | 0 markers, LVS clean | 08 |
 | Sign-off verdict, `make signoff` from a fresh clone | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 08 |
@@ -124,8 +124,8 @@ sign-off command's early checks on the placed layout, and the floorplan and scan
     make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 20 minutes
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere. Every
-stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 85 minutes on eight
-threads, with at most 14.6 GB in use on the machine while the fault coverage run shared it (run 08).
+stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 97 minutes on eight
+threads while the release run shared the machine, with at most 13.7 GB in use on it (run 08).
 
 ## Required tools
 
