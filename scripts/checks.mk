@@ -411,4 +411,11 @@ sram-margins:
 	@$(PYTHON_EXE) scripts/sram_margins.py --timing build/signoff/$(DESIGN)/timing/func
 	@grep -h 'core_clk' $(BUILD_DIR)/reports/6_final_clocks.rpt
 
-.PHONY: sram-margins
+# ------------------------------------------------------------------------------
+#  Slack at the clock gate enables, for the specification's clock gating section
+# ------------------------------------------------------------------------------
+gate-margins:
+	@$(call need,gate_margins,$(wildcard build/signoff/$(DESIGN)/timing/func/*/sta.tsv))
+	@$(PYTHON_EXE) scripts/gate_margins.py --timing build/signoff/$(DESIGN)/timing/func
+
+.PHONY: sram-margins gate-margins
