@@ -412,3 +412,50 @@ sram-margins:
 	@grep -h 'core_clk' $(BUILD_DIR)/reports/6_final_clocks.rpt
 
 .PHONY: sram-margins
+
+# ------------------------------------------------------------------------------
+#  Register groups clocked without a change of data
+# ------------------------------------------------------------------------------
+# The frame scan and the peak load that check-modes-power dumped are counted
+# against the sign-off command's power of the same windows. The cases spoil a
+# copy of the scan dump, and the table must then be refused.
+GATING_DIR       := $(CHECK_DIR)/gating
+GATING_SCAN_TSV  := build/signoff/$(DESIGN).scan/power/instances.tsv
+GATING_PEAK_TSV  := build/signoff/$(DESIGN)/power/instances.tsv
+GATING_LATER     := $(GATING_SCAN_TSV) $(GATING_PEAK_TSV) $(POWER_DIR)/scan.vcd $(POWER_DIR)/peak.vcd
+GATING_RST       ?= $(GATING_DIR)/gating_table.rst
+
+# $(call gating_run,SCAN_VCD,STEM,RST)
+gating_run = rm -f $(3) && $(PYTHON_EXE) scripts/gating_table.py --netlist $(POWER_NETLIST) \
+                     --scan-power $(GATING_SCAN_TSV) --peak-power $(GATING_PEAK_TSV) \
+                     --scan-vcd $(1) --peak-vcd $(POWER_DIR)/peak.vcd --modes-log $(POWER_DIR)/power.log \
+                     --rst $(3) > $(2).txt 2>&1 \
+             && grep -q '^gating_table: PASS' $(2).txt
+
+gating-table:
+	@$(call need,gating_table,$(POWER_NETLIST) $(GATING_LATER) $(POWER_DIR)/power.log)
+	@for file in $(GATING_LATER); do \
+	    test $$file -nt $(POWER_NETLIST) || { echo "gating_table: FAIL $$file is older than the netlist"; exit 1; }; \
+	done
+	@mkdir -p $(GATING_DIR)
+	@if $(call gating_run,$(POWER_DIR)/scan.vcd,$(GATING_DIR)/gating_table,$(GATING_RST)); then \
+	    cat $(GATING_DIR)/gating_table.txt; \
+	else \
+	    $(call show_failure,gating_table,$(GATING_DIR)/gating_table.txt); exit 1; \
+	fi
+	@for case in tests/cases/gating_table_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(POWER_DIR)/scan.vcd > $(GATING_DIR)/$$name.vcd; \
+	    if cmp -s $(POWER_DIR)/scan.vcd $(GATING_DIR)/$$name.vcd; then \
+	        rm -f $(GATING_DIR)/$$name.vcd; echo "gating_table: $$name changes nothing"; exit 1; \
+	    fi; \
+	    if $(call gating_run,$(GATING_DIR)/$$name.vcd,$(GATING_DIR)/$$name,$(GATING_DIR)/$$name.rst); then \
+	        rm -f $(GATING_DIR)/$$name.vcd; echo "gating_table: $$name was accepted"; exit 1; \
+	    fi; \
+	    rm -f $(GATING_DIR)/$$name.vcd; \
+	    grep -q '^gating_table: FAIL' $(GATING_DIR)/$$name.txt \
+	        || { echo "gating_table: $$name did not run"; tail -5 $(GATING_DIR)/$$name.txt; exit 1; }; \
+	    echo "gating_table: $$name rejected: $$(grep -m1 '^gating_table: FAIL' $(GATING_DIR)/$$name.txt | sed 's/^gating_table: FAIL //')"; \
+	done
+
+.PHONY: gating-table
