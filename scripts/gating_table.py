@@ -442,23 +442,25 @@ def main():
                 behind[general_name(gate)] += 1
         row["gate"] = ", ".join(gate if number == len(members) else f"{gate} ({number} of {len(members)})"
                                 for gate, number in sorted(behind.items())) or "none"
-        # A group without clock edges in the scan has nothing left to gate
-        data = row["scan_data"] if row["scan_data"] is not None else 1.0
-        row["saving_w"] = (row["scan_flop_w"] + row["scan_tree_w"]) * (1.0 - data)
+        # A group without clock edges in a window has nothing left to gate
+        for window in windows:
+            data = row[f"{window}_data"] if row[f"{window}_data"] is not None else 1.0
+            row[f"{window}_saving_w"] = (row[f"{window}_flop_w"] + row[f"{window}_tree_w"]) * (1.0 - data)
         rows.append(row)
     rows.sort(key=lambda row: -row["scan_flop_w"])
 
     # Text table
     headings = ("register group", "copies", "flops", "cells", "scan clk %", "scan data %", "peak clk %",
-                "peak data %", "scan reg mW", "peak reg mW", "scan tree mW", "peak tree mW", "gate saves mW",
-                "clock gate in front")
+                "peak data %", "scan reg mW", "peak reg mW", "scan tree mW", "peak tree mW", "scan saves mW",
+                "peak saves mW", "clock gate in front")
     table = [[row["group"], str(row["copies"]), str(row["flops"]), row["cells"],
               percent(row["scan_clocked"]), percent(row["scan_data"]), percent(row["peak_clocked"]),
               percent(row["peak_data"]), milliwatt(row["scan_flop_w"]), milliwatt(row["peak_flop_w"]),
-              milliwatt(row["scan_tree_w"]), milliwatt(row["peak_tree_w"]), milliwatt(row["saving_w"]), row["gate"]]
+              milliwatt(row["scan_tree_w"]), milliwatt(row["peak_tree_w"]), milliwatt(row["scan_saving_w"]),
+              milliwatt(row["peak_saving_w"]), row["gate"]]
              for row in rows]
     widths = [max(len(text) for text in column) for column in zip(headings, *table)]
-    left = {0, 3, 13}
+    left = {0, 3, len(headings) - 1}
 
     def text_row(cells):
         return "  ".join(text.ljust(width) if index in left else text.rjust(width)
@@ -491,10 +493,11 @@ def main():
         if window in modes:
             text += f"; the modes check gives registers {modes[window][1]:.2f}, clock tree {modes[window][0]:.2f} mW"
         print(text)
-    saving = sum(row["saving_w"] for row in rows)
-    print(f"gating_table: gate saves is a first estimate, the group's scan register and clock-tree power times "
-          f"(1 - its scan data fraction), {milliwatt(saving)} mW over all groups. It is an upper bound, because "
-          f"the tree share includes the trunk above a new gate and the Q nets still switch where data changes.")
+    saving = {window: sum(row[f"{window}_saving_w"] for row in rows) for window in windows}
+    print(f"gating_table: saves is a first estimate of a gate on the group's own load, its register and "
+          f"clock-tree power in the window times (1 - its data fraction there), {milliwatt(saving['scan'])} mW "
+          f"in the scan and {milliwatt(saving['peak'])} mW in the peak load over all groups. It is an upper bound, "
+          f"because the tree share includes the trunk above a new gate and the Q nets still switch where data changes.")
     for path, name in (("(groups under ten flops)", "groups under ten flops"), ("(latches)", "latches"),
                        ("(SRAM clock pins)", "SRAM clock pins")):
         print(f"gating_table: clock tree behind {name}: scan {milliwatt(shares[path]['scan'])}, "
@@ -503,20 +506,23 @@ def main():
     # Specification table
     if args.rst:
         source = " ".join((args.netlist, args.scan_power, args.peak_power, args.scan_vcd, args.peak_vcd))
-        rst_headings = ("Register group", "Copies", "Flops", "Scan clocked (%)", "Scan data (%)", "Peak clocked (%)",
+        rst_headings = ("Register group", "Copies", "Flops", "Cells", "Scan clocked (%)", "Scan data (%)", "Peak clocked (%)",
                         "Peak data (%)", "Scan (mW)", "Peak (mW)", "Scan tree (mW)", "Peak tree (mW)",
-                        "Gate saves (mW)", "Clock gate")
-        rst_rows = [[f"``{row['group']}``", str(row["copies"]), str(row["flops"]), percent(row["scan_clocked"]),
+                        "Scan saves (mW)", "Peak saves (mW)", "Clock gate")
+        rst_rows = [[f"``{row['group']}``", str(row["copies"]), str(row["flops"]), row["cells"],
+                     percent(row["scan_clocked"]),
                      percent(row["scan_data"]), percent(row["peak_clocked"]), percent(row["peak_data"]),
                      milliwatt(row["scan_flop_w"]), milliwatt(row["peak_flop_w"]), milliwatt(row["scan_tree_w"]),
-                     milliwatt(row["peak_tree_w"]), milliwatt(row["saving_w"]),
+                     milliwatt(row["peak_tree_w"]), milliwatt(row["scan_saving_w"]), milliwatt(row["peak_saving_w"]),
                      "none" if row["gate"] == "none" else f"``{row['gate']}``"]
                     for row in rows]
         rst_widths = [max(len(text) for text in column) for column in zip(rst_headings, *rst_rows)]
         rule = "+" + "+".join("-" * (width + 2) for width in rst_widths) + "+"
 
+        words = {0, 3, len(rst_headings) - 1}
+
         def rst_line(cells, numbers):
-            return "| " + " | ".join(text.rjust(width) if numbers and 0 < index < len(cells) - 1 else text.ljust(width)
+            return "| " + " | ".join(text.rjust(width) if numbers and index not in words else text.ljust(width)
                                      for index, (text, width) in enumerate(zip(cells, rst_widths))) + " |"
 
         output = [f".. Generated by scripts/gating_table.py from {source}", "",
