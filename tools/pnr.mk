@@ -9,5 +9,7 @@ PNR         ?= laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
 PNR_RUN      = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
+TOOL_PROGRAMS += $(PNR)
+
 # Options and messages of the tool that the layout scripts read
 export PNR_HOOKS := tools/pnr_hooks.tcl

@@ -7,6 +7,8 @@
 SIM_THREADS ?= 4
 sim_run      = poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)
 
+TOOL_PROGRAMS += poppy
+
 # Commands that the flow runs, present on the machine
 tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck openroad signoff; do \

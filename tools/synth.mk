@@ -7,6 +7,8 @@ SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
 SYNTH_SDC     ?= constraints/serow_rue.func.sdc
 SYNTH_PARAMS  ?=
 
+TOOL_PROGRAMS += gatesyn eqcheck
+
 # RTL in tool order, the package first until rtl/files.f exists
 ifneq ($(wildcard rtl/files.f),)
 SYNTH_RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f)
