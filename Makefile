@@ -12,6 +12,7 @@ SIGNOFF   := signoff/$(DESIGN).toml
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include scripts/setup.mk
 
 export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(BUILD_DIR)
@@ -20,7 +21,6 @@ export SDC_FILE    := $(FUNC_SDC)
 export THREADS     := $(PNR_THREADS)
 export PDK_ROOT    ?= /opt/pdk
 export FLOW_HOME   ?= /opt/orfs/flow
-export PYTHON_EXE  ?= python3
 
 .DEFAULT_GOAL := place
 
