@@ -225,7 +225,7 @@ SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
 NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
-signoff: layout
+signoff: tools-present .WAIT layout
 	@status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF) $(SCAN_WINDOW) --only power,ir --out build/signoff/$(DESIGN).scan $(SIGNOFF_JOBS) || status=1; \
@@ -251,7 +251,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-handoff: $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
+handoff: tools-present .WAIT $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in slow fast; do \
@@ -266,7 +266,7 @@ handoff: $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
 
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr
 
-ci:
+ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v

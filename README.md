@@ -109,7 +109,12 @@ spots are in sections 14 and 15 of the specification.
 
 ## Use
 
-The test command, which CI runs, is
+The scripts run in the project's own Python environment, `build/python`, which `make python-env` builds from
+Debian's Python 3 with the pinned packages of `scripts/requirements.txt` in about 20 seconds. To run them in another
+Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell environment is not taken.
+`make tools-present` looks for every program and Python module that the targets below use, and `make ci`,
+`make signoff`, `make handoff` and `make fault-coverage` run it first. The test command, which CI runs after
+`make python-env`, is
 
     make ci
 
@@ -132,8 +137,11 @@ threads while the release run shared the machine, with at most 13.7 GB in use on
 - `signoff`, the sign-off command, version 1.6d. Only its SIGNOFF PASS signs the block off.
 - The synthesis, place-and-route, simulation and equivalence tools, whose versions and steps are listed in
   [tools/README.rst](tools/README.rst). Every file that names them lives in `tools/`.
-- OpenROAD (pictures, the power of the mode windows, the read-back of the views), KLayout (GDS merge), Verilator,
-  SymbiYosys with Yices (one proof), and Python 3 with matplotlib (IR maps).
+- OpenROAD (pictures, the power of the mode windows, the read-back of the views), KLayout (the sign-off command's
+  DRC and LVS), Verilator, and SymbiYosys with Yosys and Yices (one proof).
+- Debian's Python 3 with its venv module (`python3-venv`). `make python-env` installs KLayout's Python module (GDS
+  merge, congestion map), matplotlib and NumPy (IR maps, floorplan picture) and Pillow (README picture) into
+  `build/python`.
 - A C++17 compiler and the Yices SAT solver `yices-sat` for the fault coverage run, which builds its fault
   simulator from `scripts/atpg/` into `build/`.
 - The IHP SG13G2 kit under `$PDK_ROOT` and the flow's platform views under `$FLOW_HOME/platforms/ihp-sg13g2`.
