@@ -225,7 +225,7 @@ SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
 NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
-signoff: tools-present .WAIT layout
+signoff: tools-present layout
 	@status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(SIGNOFF) $(SCAN_WINDOW) --only power,ir --out build/signoff/$(DESIGN).scan $(SIGNOFF_JOBS) || status=1; \
@@ -251,7 +251,7 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-handoff: tools-present .WAIT $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
+handoff: tools-present $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in slow fast; do \

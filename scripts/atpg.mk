@@ -38,7 +38,7 @@ capture_check = $(PYTHON_EXE) scripts/atpg/capture_vectors.py --chains $(ATPG_DI
 # ------------------------------------------------------------------------------
 #  Fault coverage
 # ------------------------------------------------------------------------------
-fault-coverage: tools-present .WAIT $(ATPG_DIR)/fault_sim
+fault-coverage: tools-present $(ATPG_DIR)/fault_sim
 	@for file in $(ATPG_NETLIST) $(ATPG_LIBERTY) $(ATPG_MACRO_LIB) $(SIGNOFF) $(ATPG_SIM_CELLS); do \
 	    test -s $$file || { echo "fault_coverage: FAIL $$file is missing"; exit 1; }; \
 	done
