@@ -77,10 +77,17 @@ module egress
     assign entry[index] = stored;
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      entry_frame <= frame_number;
-    end
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    entry_frame <= frame_number;
   end
 
   // ==========================================================================
@@ -101,12 +108,19 @@ module egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      out_frame  <= entry_frame;
-      out_word   <= read_pointer[POINTER_W-1:0];
-      out_fields <= entry[read_pointer[POINTER_W-1:0]];
-    end
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_frame  <= entry_frame;
+    out_word   <= read_pointer[POINTER_W-1:0];
+    out_fields <= entry[read_pointer[POINTER_W-1:0]];
   end
 
   assign res_data = {out_frame, out_word, out_fields[FIELDS_W-1 -: 3], 3'b000, out_fields[FIELDS_W-4:0]};
@@ -118,15 +132,28 @@ module egress
 
   assign last_word = push_valid && write_pointer[POINTER_W-1:0] == POINTER_W'(DEPTH - 1);
 
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (last_word),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_done <= 1'b0;
-      frames     <= '0;
     end else begin
       frame_done <= last_word;
-      if (last_word) begin
-        frames <= frames + 1'b1;
-      end
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames <= '0;
+    end else begin
+      frames <= frames + 1'b1;
     end
   end
 

@@ -60,14 +60,22 @@ module filter_lane
   // bin N-1 at place r. Bin N-7 + p is then bin p + 2 + r of those twelve.
   logic [WRAP_BINS-1:0][COUNT_W-1:0] wrap;
   logic [1:0]                        wrap_offset;
+  logic                              wrap_clk;
 
   assign wrap_offset = 2'(nbins[word_bank % 4'(PERIODS)] - NBINS_W'(1));
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_wrap_gate (
+    .clk         (clk),
+    .enable      (ahead),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk) begin
     for (int position = 0; position < WRAP_BINS; position++) begin
       logic [3:0] index;
       index = 4'(position + 2) + 4'(wrap_offset);
-      if (ahead && word_part == index[3:2]) begin
+      if (word_part == index[3:2]) begin
         wrap[position] <= word_bins[index[1:0]];
       end
     end
@@ -79,14 +87,53 @@ module filter_lane
   // Bin 0 of a word enters the delay line straight from the lane word
   // register, so that register is free for read-ahead words in the next three
   // cycles. The first bin of a histogram loads the wrap-around bins behind it.
+  // Bin 3 of a word waits in the top of the held bins for three cycles and
+  // bin 2 for two, so those two load only in the cycles that change them.
   logic [2:0][COUNT_W-1:0]      held;
   logic [TAPS-1:0][COUNT_W-1:0] taps;
+  logic                         word_taken;
+  logic                         held_top_clk;
+  logic                         held_middle_clk;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_taken <= 1'b0;
+    end else begin
+      word_taken <= scan_word;
+    end
+  end
+
+  clock_gate u_held_top_gate (
+    .clk         (clk),
+    .enable      (scan_word),
+    .test_enable (scan_en),
+    .gated_clk   (held_top_clk)
+  );
+
+  clock_gate u_held_middle_gate (
+    .clk         (clk),
+    .enable      (scan_word || word_taken),
+    .test_enable (scan_en),
+    .gated_clk   (held_middle_clk)
+  );
+
+  always_ff @(posedge held_top_clk) begin
+    held[2] <= word_bins[3];
+  end
+
+  always_ff @(posedge held_middle_clk) begin
+    if (scan_word) begin
+      held[1] <= word_bins[2];
+    end else begin
+      held[1] <= held[2];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     if (scan_word) begin
-      held <= word_bins[3:1];
+      held[0] <= word_bins[1];
     end else begin
-      held <= {held[2], held[2:1]};
+      held[0] <= held[1];
     end
 
     if (scan_word) begin

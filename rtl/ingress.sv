@@ -8,6 +8,7 @@ module ingress
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Event port
   input  logic                   ev_valid,
@@ -132,8 +133,16 @@ module ingress
   // ==========================================================================
 
   logic [5:0][7:0] drop_count;
+  logic            drop_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (|drop_hit),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else begin
@@ -194,10 +203,17 @@ module ingress
 
   // Only one frame is open at a time, and ev_ready stays low until its
   // results are out, so the number can be loaded at the start and held.
-  always_ff @(posedge clk) begin
-    if (start_accept) begin
-      frame_number <= port_data[EV_FRAME_LSB +: FRAME_W];
-    end
+  logic frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (start_accept),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_number <= port_data[EV_FRAME_LSB +: FRAME_W];
   end
 
   assign frame_open = (state != BETWEEN_FRAMES) | port_is_start;
@@ -264,7 +280,16 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic skid_clk;
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_push || skid_pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (skid_pop) begin
       skid[0] <= skid[1];
     end

@@ -8,6 +8,7 @@ module mbist_ctrl
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Control and result
   input  logic                   start,
@@ -179,7 +180,17 @@ module mbist_ctrl
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The flags change only when a read is checked or a test starts.
+  logic fail_clk;
+
+  clock_gate u_fail_gate (
+    .clk         (clk),
+    .enable      (check[1] || (phase == IDLE && start)),
+    .test_enable (scan_en),
+    .gated_clk   (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= '0;
     end else begin

@@ -147,14 +147,24 @@ module peak_picker
     sample_position <= stream_position;
     sample_bins     <= stream_bins;
 
-    if (fir_valid && fir_bin == '0) begin
-      first_y        <= fir_y;
-      first_position <= stream_position;
-    end
-
     if (fir_valid && fir_bin == BIN_W'(1)) begin
       first_peak <= sample_above && !rising;
     end
+  end
+
+  // Bin 0 of each histogram
+  logic first_clk;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (fir_valid && fir_bin == '0),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_y        <= fir_y;
+    first_position <= stream_position;
   end
 
   // ==========================================================================
@@ -202,17 +212,29 @@ module peak_picker
   window_t                candidate_window;
   logic [BIN_W-1:0]       next_position;
 
-  assign next_position = last_seen && tail_first ? first_position : sample_position;
+  logic                   candidate_next;
+  logic                   candidate_clk;
+
+  assign next_position  = last_seen && tail_first ? first_position : sample_position;
+  assign candidate_next = last_seen ? tail_peak : decide;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= last_seen ? tail_peak : decide;
+      candidate_valid <= candidate_next;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The candidate's fields are read only while candidate_valid is high.
+  clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (candidate_next),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
     candidate_first     <= last_seen && tail_first;
     candidate_amplitude <= last_seen && tail_first ? first_y[AMPLITUDE_W-1:0] : sample_y[AMPLITUDE_W-1:0];
     candidate_position  <= next_position;
@@ -319,7 +341,18 @@ module peak_picker
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // The retest slot and window are read only while retest_valid is high, and
+  // load only while an entry is pending.
+  logic retest_clk;
+
+  clock_gate u_retest_gate (
+    .clk         (clk),
+    .enable      (|pending),
+    .test_enable (scan_en),
+    .gated_clk   (retest_clk)
+  );
+
+  always_ff @(posedge retest_clk) begin
     retest_slot   <= pending_first;
     retest_window <= window_of(pending_position, nbins[list_period], tol);
   end

@@ -92,22 +92,53 @@ module read_mux
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    tag_stage[1] <= lane_tag;
-    tag_stage[2] <= tag_stage[1];
-    tag_stage[3] <= tag_stage[2];
+  // Each tag stage loads only behind a valid read, so a lane that is not
+  // reading keeps its tags still.
+  for (genvar stage = 1; stage <= 3; stage++) begin : g_tag
+    logic tag_clk;
+    logic tag_load;
+
+    if (stage == 1) begin : g_first
+      assign tag_load = |lane_read;
+    end else begin : g_later
+      assign tag_load = |valid_stage[stage-1];
+    end
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    if (stage == 1) begin : g_first_load
+      always_ff @(posedge tag_clk) begin
+        tag_stage[1] <= lane_tag;
+      end
+    end else begin : g_later_load
+      always_ff @(posedge tag_clk) begin
+        tag_stage[stage] <= tag_stage[stage-1];
+      end
+    end
   end
 
   // ==========================================================================
   // Mouth registers
   // ==========================================================================
+  // A mouth register loads only in the cycle in which a read of one of its
+  // two macros reaches stage 2, so the other macro's stale word never enters.
   logic [CHANNELS-1:0]       upper_select;
+  logic [CHANNELS-1:0]       mouth_load;
   logic [CHANNELS-1:0][63:0] mouth;
 
   always_comb begin
     upper_select = '0;
+    mouth_load   = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       for (int lane = 0; lane < LANES; lane++) begin
+        if (valid_stage[2][lane] && channel_of(tag_stage[2][lane].bank) == 3'(channel)) begin
+          mouth_load[channel] = 1'b1;
+        end
         if (valid_stage[2][lane] && tag_stage[2][lane].bank == upper_bank(channel)) begin
           upper_select[channel] = 1'b1;
         end
@@ -115,8 +146,17 @@ module read_mux
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_mouth
+    logic mouth_clk;
+
+    clock_gate u_mouth_gate (
+      .clk         (clk),
+      .enable      (mouth_load[channel]),
+      .test_enable (scan_en),
+      .gated_clk   (mouth_clk)
+    );
+
+    always_ff @(posedge mouth_clk) begin
       if (upper_select[channel]) begin
         mouth[channel] <= rd_data[upper_bank(channel)];
       end else begin
@@ -149,9 +189,19 @@ module read_mux
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    word <= selected;
-    for (int lane = 0; lane < LANES; lane++) begin
+  // A lane word register and its tag load only with a valid word.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (valid_stage[3][lane]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word[lane]       <= selected[lane];
       word_wrap[lane]  <= tag_stage[3][lane].wrap;
       word_first[lane] <= tag_stage[3][lane].first;
       word_part[lane]  <= tag_stage[3][lane].part;

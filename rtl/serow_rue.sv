@@ -168,6 +168,7 @@ module serow_rue
   ingress u_ingress (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .ev_valid     (ev_valid),
     .ev_data      (ev_data),
     .ev_ready     (ev_ready),
@@ -237,6 +238,7 @@ module serow_rue
   mbist_ctrl u_mbist_ctrl (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
+    .scan_en    (scan_en),
     .start      (bist_start),
     .busy       (mbist_busy),
     .clear_done (clear_done),
