@@ -9,6 +9,8 @@
 # Python without its site packages. PYTHON_EXE from the shell environment is
 # not taken, because the machine may set it for the kit's own scripts. To run
 # the scripts in another Python, give PYTHON_EXE on the make command line.
+# It is not exported, so that the tools and the sign-off command keep the
+# Python that their own installation chose.
 PYTHON_BASE         ?= /usr/bin/python3
 PYTHON_ENV          := build/python
 PYTHON_REQUIREMENTS := scripts/requirements.txt
@@ -17,7 +19,7 @@ ifneq ($(origin PYTHON_EXE),command line)
 PYTHON_EXE := $(CURDIR)/$(PYTHON_ENV)/bin/python3
 PYTHON_PINS := --requirements $(PYTHON_REQUIREMENTS)
 endif
-export PYTHON_EXE
+unexport PYTHON_EXE
 
 # Wheels only, so that no package is compiled on the machine
 $(PYTHON_ENV)/installed.txt: $(PYTHON_REQUIREMENTS)
