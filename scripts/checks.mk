@@ -85,6 +85,43 @@ check-xprop:
 .PHONY: check-scan check-xprop
 
 # ------------------------------------------------------------------------------
+#  Peak picker lists with bin 0 tied, unit bench
+# ------------------------------------------------------------------------------
+# Three period-0 histograms are streamed into one peak picker, and each list is
+# held to the rule of the interface at list_done. The top-level bench never
+# ties bin 0 with a kept peak, so its tie-break is checked here alone.
+PEAK_TIES_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+PEAK_TIES_RTL   := rtl/serow_pkg.sv rtl/clock_gate.sv
+
+# $(call peak_ties_run,PEAK_PICKER_SOURCE,STEM)
+peak_ties_run = printf '%s\n' $(PEAK_TIES_CELLS) $(PEAK_TIES_RTL) $(1) scripts/peak_ties_tb.sv > $(2).f \
+                && timeout $(SIM_LIMIT) $(call sim_run,peak_ties_tb,$(2).f) > $(2).log 2>&1 \
+                && grep -q '^check_peak_ties: PASS' $(2).log
+
+check-peak-ties:
+	@$(call need,check_peak_ties,$(PEAK_TIES_CELLS) $(PEAK_TIES_RTL) rtl/peak_picker.sv scripts/peak_ties_tb.sv)
+	@mkdir -p $(CHECK_DIR)
+	@if $(call peak_ties_run,rtl/peak_picker.sv,$(CHECK_DIR)/peak_ties); then \
+	    grep -h '^check_peak_ties: ' $(CHECK_DIR)/peak_ties.log; \
+	else \
+	    $(call show_failure,check_peak_ties,$(CHECK_DIR)/peak_ties.log); echo "check_peak_ties: FAIL on rtl/peak_picker.sv"; exit 1; \
+	fi
+	@for case in tests/cases/peak_ties_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case rtl/peak_picker.sv > $(CHECK_DIR)/$$name.sv; \
+	    if cmp -s rtl/peak_picker.sv $(CHECK_DIR)/$$name.sv; then echo "check_peak_ties: $$name changes nothing"; exit 1; fi; \
+	    if $(call peak_ties_run,$(CHECK_DIR)/$$name.sv,$(CHECK_DIR)/$$name); then \
+	        echo "check_peak_ties: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_peak_ties: FAIL' $(CHECK_DIR)/$$name.log \
+	        || { echo "check_peak_ties: $$name did not run"; tail -5 $(CHECK_DIR)/$$name.log; exit 1; }; \
+	    echo "check_peak_ties: $$name rejected: $$(grep -m1 '^check_peak_ties: FAIL' $(CHECK_DIR)/$$name.log | sed 's/^check_peak_ties: FAIL //')"; \
+	done
+
+.PHONY: check-peak-ties
+
+# ------------------------------------------------------------------------------
 #  IR drop at the clock-tree cells, maps of each rail, peak-load figures
 # ------------------------------------------------------------------------------
 FINAL_DB ?= $(BUILD_DIR)/6_final.odb
