@@ -264,7 +264,8 @@ handoff: tools-present $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
 	$(PYTHON_EXE) scripts/handoff_files.py --design $(DESIGN) --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) \
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
-checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr
+checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr \
+        check-peak-ties
 
 ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
