@@ -259,19 +259,138 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are low, both fu
 memory BIST runs at speed. In ``shift``, ``test_mode`` is high and ``scan_en`` is a timed input. In test mode both
 clock muxes select ``test_clk``, the reset synchronizers pass their port resets, and the macros are disabled.
 
-Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. The bank
-logic is gated while its queue is empty, and the lanes, pickers and pairing unit outside the frame scan. The macro
-clock pins (A_CLK and A_BIST_CLK) are clocked about 0.7 ns ahead of the registers at the slow corner, from an early
-branch of the tree, which moves slack from the macro inputs to the read capture (section 12.2).
+Clock gates are sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``
+(section 8.1). The macro clock pins (A_CLK and A_BIST_CLK) are clocked about 0.7 ns ahead of the registers at the
+slow corner, from an early branch of the tree, which moves slack from the macro inputs to the read capture
+(section 12.2).
+
+8.1 Clock gating
+----------------
+
+The bank logic is gated while its queue is empty and its pipeline idle, and the lanes, pickers and pairing unit
+outside the frame scan. Inside these, and in the ports, a register group of ten or more flops has a clock gate of its
+own when its load condition, the cycles in which the RTL gives it a new value, holds in at most one of four cycles in
+which its clock runs, in the window in which the group works hardest. Each gate has one enable, the load condition
+of its group or of the valid bit that its readers wait for. No gate serves fewer than ten flops, because below that
+the gate, its enable net and its branch of the clock tree cost about as much as the clock pins they save. Every
+gate takes ``scan_en`` as its test enable, so scan shift and capture keep every clock. Table 7 lists the gates of
+the frame-scan datapath and the ports, 30 gates over 1,301 flops.
+
+.. table:: Table 7. Clock gates on load conditions
+
+   ============  ===================================  =============================================  ======  =======
+   Unit          Gate                                 Enable                                         Flops   Copies
+   ============  ===================================  =============================================  ======  =======
+   read_mux      ``g_mouth[c].u_mouth_gate``          A read of channel c at stage 2                 64      6
+   read_mux      ``g_word[l].u_word_gate``            A valid read of lane l at stage 3              72      2
+   read_mux      ``g_tag[1].u_tag_gate``              A read by either lane                          16      1
+   read_mux      ``g_tag[2].u_tag_gate``,             A valid read at the stage before               16      2
+                 ``g_tag[3].u_tag_gate``
+   filter_lane   ``u_wrap_gate``                      A read-ahead word (``word_valid``,             112     2
+                                                      ``word_wrap``)
+   filter_lane   ``u_held_top_gate``                  A scan word                                    16      2
+   filter_lane   ``u_held_middle_gate``               A scan word, or the cycle after one            16      2
+   peak_picker   ``u_first_gate``                     Bin 0 of a histogram                           37      2
+   peak_picker   ``u_candidate_gate``                 A candidate in the next cycle                  58      2
+   peak_picker   ``u_retest_gate``                    An entry waiting for its retest                25      2
+   ingress       ``u_drop_gate``                      A dropped event or marker                      48      1
+   ingress       ``u_frame_gate``                     An accepted frame start                        16      1
+   ingress       ``u_skid_gate``                      A skid buffer push or pop                      28      1
+   egress        ``u_frame_gate``                     A push into the result FIFO                    16      1
+   egress        ``u_out_gate``                       A take from the result FIFO                    61      1
+   egress        ``u_count_gate``                     The last word of a frame                       16      1
+   mbist_ctrl    ``u_fail_gate``                      A checked read, or a test start                12      1
+   ============  ===================================  =============================================  ======  =======
+
+A gated register is either read only while the valid bit behind its enable is high (the mouth, word, tag, candidate
+and retest registers), or loads in exactly the cycles in which its enable flop loaded before (all others). The
+middle held bin is the one exception. It loads from the top held bin in the cycle after a word, and holds after
+that, where it used to load the same value again in every cycle. Its value differs only before the first word after
+a reset, when no output reads it. A mouth register loads from the one macro of its channel that the read names, so
+the other macro's stale word never enters it.
+
+Table 8 gives the register groups that ran their clock in cycles without a change of data, on the layout of release
+1.0 (run 08) and on that of release 1.1 (run 09), with the groups of the same units that keep their shared gate.
+``make gating-table`` makes it from the sign-off command's power of each instance over the frame scan and the
+peak-load window, and from the dumps of those windows that ``make check-modes-power`` writes. A group's power is that
+of its flops and of its share of the clock tree, each tree cell shared among the groups by the clock pins that it
+reaches. The shares of the trunk above a gate are included, so the tree figures are upper bounds.
+
+.. table:: Table 8. Register groups, clocked share of the frame scan and power with their clock tree
+
+   ==============================================  =====  ========  ========  =======  =======  =======  =======
+   Register group                                  Flops  Clocked   Clocked   Scan     Scan     Peak     Peak
+                                                          in scan,  in scan,  1.0      1.1      1.0      1.1
+                                                          1.0 (%)   1.1 (%)   (mW)     (mW)     (mW)     (mW)
+   ==============================================  =====  ========  ========  =======  =======  =======  =======
+   ``u_read_mux.mouth``                            384    100.0     8.4       2.96     0.36     0.10     0.17
+   ``u_read_mux.word``                             128    100.0     25.2      0.97     0.28     0.01     0.03
+   ``u_read_mux.tag_stage``                        48     100.0     25.5      0.35     0.13     0.00     0.02
+   ``u_filter_lane.wrap``                          224    100.0     0.3       1.64     0.05     0.02     0.04
+   ``u_filter_lane.held``                          96     100.0     58.3      0.71     0.51     0.01     0.02
+   ``u_peak_picker.first_y``                       54     99.9      0.1       0.40     0.01     0.01     0.01
+   ``u_peak_picker.first_position``                20     99.9      0.1       0.15     0.03     0.00     0.01
+   ``u_peak_picker.candidate_amplitude``           52     99.9      0.2       0.39     0.01     0.00     0.01
+   ``u_peak_picker.candidate_window``              42     99.9      0.2       0.33     0.05     0.01     0.01
+   ``u_peak_picker.candidate_position``            20     99.9      0.2       0.16     0.03     0.00     0.00
+   ``u_peak_picker.retest_window``                 42     99.9      11.1      0.31     0.05     0.00     0.01
+   ``u_ingress.drop_count``                        48     100.0     0.0       0.40     0.02     0.39     0.02
+   ``u_ingress.skid``                              28     100.0     0.0       0.23     0.01     0.23     0.01
+   ``u_ingress.frame_number``                      16     100.0     0.0       0.13     0.01     0.13     0.01
+   ``u_egress.out_fields``                         42     100.0     0.1       0.30     0.01     0.31     0.01
+   ``u_egress.out_frame``                          16     100.0     0.1       0.12     0.01     0.12     0.01
+   ``u_egress.entry_frame``                        16     100.0     0.1       0.12     0.01     0.13     0.01
+   ``u_egress.frames``                             16     100.0     0.0       0.14     0.01     0.14     0.01
+   ``u_mbist_ctrl.fail``                           12     100.0     0.0       0.11     0.00     0.11     0.00
+   ``u_filter_lane.taps``                          256    100.0     100.0     1.92     2.02     0.02     0.02
+   ``u_filter_lane.pair_sum``                      200    100.0     100.0     1.56     1.58     0.02     0.01
+   ``u_filter_lane.fir_y``                         54     100.0     100.0     0.43     0.42     0.00     0.00
+   ``u_peak_picker.sample_y``                      54     99.9      99.9      0.40     0.44     0.01     0.01
+   ``u_peak_picker.sample_bins``                   22     99.9      99.9      0.15     0.16     0.00     0.00
+   ``u_ingress.port_data``                         32     100.0     100.0     0.28     0.29     0.40     0.41
+   ``u_scan_seq.scan_addr_lane``                   16     100.0     100.0     0.13     0.12     0.01     0.01
+   ``u_hist_bank.rd_data``                         768    4.2       4.2       0.55     0.45     1.18     1.10
+   ``u_hist_bank.queue_bin``                       480    0.0       0.0       0.09     0.09     1.62     1.60
+   ``u_hist_bank.forward_count``                   192    0.0       0.0       0.04     0.03     0.68     0.67
+   ``u_hist_bank.read_bin``                        120    0.0       0.0       0.02     0.02     0.46     0.46
+   ==============================================  =====  ========  ========  =======  =======  =======  =======
+
+Across the frame scan the registers fall from 13.55 to 6.94 mW and the clock tree from 6.15 to 4.42 mW, and the
+scan falls from 107% to 79% of the peak load (section 15.3). The idle port registers drew the same in every window,
+so the peak load falls too, from 26.09 to 24.60 mW priced alike.
+
+Some groups keep their shared gate:
+
+- The filter's delay line (``taps``), products (``pair_sum``), sum (``fir_y``) and bin counters, the lowest held bin
+  and the picker's sample stage load a new value in every cycle of a scan. Their small share of changed data in the
+  workload's scan comes from histograms that are empty in all but eight bins.
+- The picker's ``sample_bins`` takes the bin count of the histogram's period in every cycle. A gate on bin 0 alone
+  would change the cycle in which a new bin count takes effect.
+- The scan sequencer's address registers load with every read and clear of a lane, in half the cycles of a scan, and
+  its access strobes are single bits per bank.
+- The event port register (``u_ingress.port_data``) loads in every cycle of the peak load.
+- The bank queue and read-modify-write registers (``queue_bin``, ``read_bin``, ``wait_bin``, ``write_bin``,
+  ``forward_count``) are clocked by the bank's event gate in 42% of the cycles of the peak load, while the queue
+  entries change in 0.5% of them. Gates on their own load conditions would lower the peak load by up to 3 mW. Two
+  layouts tried them, all five registers of each bank behind gates of their own (60 gates) and the queue entries alone
+  (12 gates). Both raised the global-route overflow beside the macro corners of the west column's middle channel from
+  3 tracks to 53 and 75 tracks over the reduced capacity, against 17 for release 1.0 (Serow-RUE runs, record 09).
+  They are left out of this release, and the waste stays open.
+
+The enables are timed as the gates' setup and hold checks. ``make gate-margins`` lists the worst of them from the
+sign-off timing. In run 09 the worst setup slack into a new gate's enable is +1.311 ns at the slow corner
+(``g_lane[1].u_peak_picker.u_candidate_gate``, from the filter's ``fir_y``), the 158th of 17,101 endpoints, against
++0.753 ns for the block. The worst hold slack into a new gate's enable is +0.317 ns at the fast corner
+(``u_read_mux.g_tag[2].u_tag_gate``), against +0.113 ns for the block.
 
 9. Crossings
 ============
 
-Table 7 lists the paths between the two functional clock domains. Each multi-bit value is held still while its
+Table 9 lists the paths between the two functional clock domains. Each multi-bit value is held still while its
 request passes a two-flop synchronizer. Its paths are therefore bounded to one core period (7.5 ns) and left without
 a hold check.
 
-.. table:: Table 7. Crossings
+.. table:: Table 9. Crossings
 
    ================================  ===============================  =============================================
    From                              To                               Scheme
@@ -309,9 +428,9 @@ each end, or about 6 ring cycles. The mirror is therefore at most two round trip
 Each reset port enters a ``reset_sync`` in its domain, whose output drives the asynchronous reset pins of the
 domain. Assertion and release both take effect on a clock edge, and a port's valid or ready falls on the same edge
 as the logic behind it. Both clocks run freely during reset. The outcome of each reset at the ports is given in the
-Serow-RUE interface, section 8. Table 8 gives what each reset does inside.
+Serow-RUE interface, section 8. Table 10 gives what each reset does inside.
 
-.. table:: Table 8. Reset actions
+.. table:: Table 10. Reset actions
 
    ================  ==============================================================================================
    Reset             Actions
@@ -344,11 +463,11 @@ each word, which leaves the banks cleared.
 ----------
 
 Every data port is registered at the block edge, and port budgets count from the mean clock arrival at those
-registers. Table 9 gives the setup budget at the slow corner, with the specification's outside delays and 0.25 ns of
+registers. Table 11 gives the setup budget at the slow corner, with the specification's outside delays and 0.25 ns of
 uncertainty. An inside path is a pin buffer, up to 100 um of wire and a flop setup of 0.39 ns, or a clock-to-output
 of 0.43 ns and an output buffer.
 
-.. table:: Table 9. Port budgets
+.. table:: Table 11. Port budgets
 
    ====================================  ======  =======  ========  ============  ========
    Ports                                 Clock   Period   Outside   Inside path   Margin
@@ -369,9 +488,9 @@ times are negative at both corners.
 ----------------------
 
 The macro's read access is 5.15 to 5.46 ns at the slow corner, so only a register may follow A_DOUT in its cycle.
-Table 10 gives the capture into the register beside the macro.
+Table 12 gives the capture into the register beside the macro.
 
-.. table:: Table 10. Read capture at the slow corner
+.. table:: Table 12. Read capture at the slow corner
 
    ==============================================  =========================  =========================
    Item                                            Without clock advance      With 0.7 ns advance
@@ -396,11 +515,11 @@ delays, are made up with delay cells.
 
 The branch is built at the clock-tree stage, where the delay cells ahead of each channel buffer are added until the
 SRAM clock pins lie 0.7 ns (within 0.08 ns) ahead of the registers' mean arrival, with parasitics estimated from
-placement. It is then kept from repair. Table 11 gives the advance as built at the slow and fast corners, from the
+placement. It is then kept from repair. Table 13 gives the advance as built at the slow and fast corners, from the
 flow's clock report of the release layout (Serow-RUE runs, record 07), and the worst slack at the SRAM pins that
 the sign-off command finds there.
 
-.. table:: Table 11. SRAM clock advance and slack at the SRAM pins, as built
+.. table:: Table 13. SRAM clock advance and slack at the SRAM pins, as built
 
    ==============================================  ========================  =====================
    Item                                            Slow, 1.08 V, 125 C       Fast, 1.32 V, -40 C
@@ -429,9 +548,9 @@ both corners with the delay cells of section 12.3.
 ---------------------------
 
 The loop runs from the registered read data through forwarding and increment to the macro's write pins in one cycle.
-Table 12 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
+Table 14 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
 
-.. table:: Table 12. Read-modify-write loop at the slow corner
+.. table:: Table 14. Read-modify-write loop at the slow corner
 
    ===========================================================  =======
    Step                                                         ns
@@ -470,9 +589,9 @@ timed flat again with the partition's netlist and parasitics in place of its vie
 ------------
 
 The die is 2:1 with its long axis west to east. Utilization, standard cells and macros over the core area at global
-placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 13 gives the outline.
+placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 15 gives the outline.
 
-.. table:: Table 13. Outline
+.. table:: Table 15. Outline
 
    ======================  ========================================  ===============================
    Quantity                Formula                                   Value at RTL freeze
@@ -537,9 +656,9 @@ record 06).
 13.3 Pins
 ---------
 
-Table 14 gives the pins of each edge.
+Table 16 gives the pins of each edge.
 
-.. table:: Table 14. Pins per edge
+.. table:: Table 16. Pins per edge
 
    ======  ======  =========  ==========================================================
    Edge    Pins    Layer      Position
@@ -589,9 +708,9 @@ channels A and B of the west column spreads into the south-west of the spine.
 14.1 Grid
 ---------
 
-Table 15 lists the layers of the grid.
+Table 17 lists the layers of the grid.
 
-.. table:: Table 15. Supply grid
+.. table:: Table 17. Supply grid
 
    ===========  =========  ======================  =================================================
    Layer        Direction  Width and pitch a rail  Use
@@ -620,9 +739,9 @@ are the block's only supply pins. At TopMetal2's 16 mA/um a tap can carry 320 mA
 
 The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the peak-load power, and to 1.5% at
 each clock-tree buffer. Power is taken at the peak load, and static drop is linear in current, so the limits are
-divided by 1.25. Table 16 gives them.
+divided by 1.25. Table 18 gives them.
 
-.. table:: Table 16. Drop limits
+.. table:: Table 18. Drop limits
 
    ======================  =====================  =====================  =====================
    Limit                   At 1.25 x peak load    At peak load           Share of 1.2 V
@@ -638,10 +757,10 @@ ring at the taps adds to them and is budgeted by the chip.
 -----------------
 
 Spreading from five point feeds dominates the drop. A strap mesh acts as a sheet of resistance R_sq x pitch / width
-in its direction. Table 17 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
+in its direction. Table 19 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
 of the 2,665 x 1,333 um core with 50 mA spread evenly and fed at the five taps, and is an estimate.
 
-.. table:: Table 17. Top-metal straps
+.. table:: Table 19. Top-metal straps
 
    =================  ============  ==========  ==========  ===============  ===============
    Straps a rail      TopMetal1     TopMetal2   TopMetal1   TopMetal2        Drop at 50 mA
@@ -663,10 +782,10 @@ pins beside the read-modify-write logic in the channels.
 
 The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 26.30 mW in the window of the
 peak-load run (section 15), so each rail carries 21.92 mA at 1.2 V, and 1.25 times the peak load is 32.88 mW. Table
-18 gives the power by group. These figures come from the whole sign-off run at commit 64a3598 (Serow-RUE runs, record
+20 gives the power by group. These figures come from the whole sign-off run at commit 64a3598 (Serow-RUE runs, record
 07), and ``make peak-figures`` prints them from the command's report.
 
-.. table:: Table 18. Peak-load power by group
+.. table:: Table 20. Peak-load power by group
 
    ==============================================  ==========  ================================================
    Group                                           Power       Source
@@ -688,11 +807,11 @@ so that the IR check sees the counted figure. Both rest on the macro's Liberty a
 ---------------------
 
 The sign-off command solves each rail at the peak-load power, fed at the five taps, and ``make signoff`` has it solve
-both rails again at the power of the frame scan (section 15.3). Table 19 gives the results of run 07 against the
-limits of Table 16. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
+both rails again at the power of the frame scan (section 15.3). Table 21 gives the results of run 07 against the
+limits of Table 18. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
 ``make check-clock-ir`` finds the worst clock-tree cell in the command's voltage files.
 
-.. table:: Table 19. Static drop at sign-off
+.. table:: Table 21. Static drop at sign-off
 
    ===========================================  ===========================  ===========================  ==========
    Figure                                       VDD                          VSS                          Limit
@@ -750,10 +869,10 @@ A hot spot is a place whose drop stands out from the drop around it. The Metal1 
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
 are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail to the nearest such crossing and
 up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 125 uW
-within 20 um and sends its current through one or two stacks. Table 20 lists them, numbered as on the maps of their
+within 20 um and sends its current through one or two stacks. Table 22 lists them, numbered as on the maps of their
 rail (run 07).
 
-.. table:: Table 20. Hot spots at the peak load
+.. table:: Table 22. Hot spots at the peak load
 
    ====  ====  ==================  ========  ==========================================================  ==========
    Map   Rail  Place (um)          Drop      Cause                                                       Action
@@ -828,11 +947,11 @@ testbench then recorded every transfer one cycle early (Serow-RUE verification r
 15.2 Bank datapath
 ------------------
 
-Each bank takes one event every twelve cycles, a read and a write of its macro. Table 21 gives the toggle rates of
+Each bank takes one event every twelve cycles, a read and a write of its macro. Table 23 gives the toggle rates of
 the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
 them from the sign-off command's activity of run 08.
 
-.. table:: Table 21. Bank datapath activity in the peak-load window
+.. table:: Table 23. Bank datapath activity in the peak-load window
 
    ========================================  =====  ========  ===========  ===========  ==============
    Nets, all twelve banks                    Pins   Toggling  Transitions  Transitions  Most of one
@@ -870,10 +989,10 @@ A_DOUT as a combinational arc from A_CLK where the kit's Liberty view has a cloc
 0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the 0.80 mW a macro that
 the sign-off configuration adds.
 
-Table 22 gives the result on the layout of run 08 (commit 21e71b3), from the ``make check-modes-power`` of its
+Table 24 gives the result on the layout of run 08 (commit 21e71b3), from the ``make check-modes-power`` of its
 ``make signoff``. Power is in mW. The last column is the largest power of one SRAM over the span of its own accesses.
 
-.. table:: Table 22. Power of each window against the peak load
+.. table:: Table 24. Power of each window against the peak load
 
    ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
    Window                  Run       Start    Cycles  Events  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
@@ -909,7 +1028,7 @@ Without that excess the command's scan comes to 27.81 mW, which agrees with the 
 
 Over the frame scan the worst cell pin sees 2.57 mV (0.21%) on VDD, in filter lane 1 at (909, 843), and 2.64 mV
 (0.22%) on VSS, at the clock leaf buffer clkbuf_leaf_0_test_clk in the spine at (1354, 688). The worst clock-tree
-cells see 2.55 and 2.64 mV, against 14.4 mV (Table 19). This solve, at the load of the scan and with the scan's own
+cells see 2.55 and 2.64 mV, against 14.4 mV (Table 21). This solve, at the load of the scan and with the scan's own
 spread of current, is the evidence that the drop limits hold at the slice's largest load too. Even scaled by 1.25,
 its worst pin, 3.30 mV, is 14% of the 24.0 mV limit. The worst pin is lower than at the peak load although the load
 is higher, because no via stack carries more than 26 uA in the scan. The event port's buffers, which put 70 uA
@@ -936,20 +1055,20 @@ its pin toggles and adds the same figure to each of the twelve, so it cannot pla
 ``make check-window-ir`` solves it instead. It takes the windows that ``make check-modes-power`` dumped, prices every
 cell with the timer at the typical corner as section 15.3 does, and gives each SRAM its counted power: over the span
 of its own accesses in its pass, and over the window outside it. Both rails are solved for each pass, fed at the
-five taps, and held to the limits of Table 16 at the pass's own power.
+five taps, and held to the limits of Table 18 at the pass's own power.
 
 The solver adds a cell's power from the timer to any power set for that cell. The solve therefore reads no Liberty
 view, and every instance is set from a list that the timer wrote beforehand. The peak-load window is solved in the
 same way, priced as the sign-off command prices it (the timer's figure of each macro and 0.80 mW), to compare the two
-solves. It gives 4.17 mV on VDD and 4.68 mV on VSS against the command's 4.18 and 4.69 mV (Table 19), and every cell
+solves. It gives 4.17 mV on VDD and 4.68 mV on VSS against the command's 4.18 and 4.69 mV (Table 21), and every cell
 pin lies 0.004 to 0.035 mV below the command's figure. The dumped window prices 0.17 mW less (section 15.3), which
 accounts for that.
 
-Table 23 gives the worst pass of each window on the layout of run 07 (commit 64a3598). Power is in mW and drop in
+Table 25 gives the worst pass of each window on the layout of run 07 (commit 64a3598). Power is in mW and drop in
 mV. The power is that of the pass, with the cells averaged over the whole window. The last column is the worst
 supply terminal of the busy macros.
 
-.. table:: Table 23. Static drop at the load of each window
+.. table:: Table 25. Static drop at the load of each window
 
    =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
    Window                     Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
@@ -965,7 +1084,7 @@ supply terminal of the busy macros.
    =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
 
 Every pass of both windows meets the limits. The worst, 2.50 mV on VDD in the clear at 1.25 times its load, is
-3.13 mV, 13% of the rail limit. In every pass the worst pin lies at or beside a hot spot of Table 20: the clock
+3.13 mV, 13% of the rail limit. In every pass the worst pin lies at or beside a hot spot of Table 22: the clock
 buffer clkbuf_5_12_0__03102_ among the egress registers on VDD, and the SRAM clock buffer macro_clock_east12534 or
 macro_clock_west12533 on VSS. In the passes of the east column (banks 6 to 11), whose busy macros lie nearer the
 first two of these buffers, the worst pin is 0.3 to 0.5 mV higher than in those of the west column. The event
@@ -985,10 +1104,10 @@ typical corner was solved.
 16. Size
 ========
 
-Table 24 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 26 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 24. Size
+.. table:: Table 26. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -1017,11 +1136,11 @@ the ceiling. After the ingress change of section 3.3 the sign-off command counts
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 13 is fixed from then on. Table 25 gives the centres of the supply
+area after scan insertion. The outline of Table 15 is fixed from then on. Table 27 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 25. Supply taps
+.. table:: Table 27. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
