@@ -516,33 +516,37 @@ delays, are made up with delay cells.
 The branch is built at the clock-tree stage, where the delay cells ahead of each channel buffer are added until the
 SRAM clock pins lie 0.7 ns (within 0.08 ns) ahead of the registers' mean arrival, with parasitics estimated from
 placement. It is then kept from repair. Table 13 gives the advance as built at the slow and fast corners, from the
-flow's clock report of the release layout (Serow-RUE runs, record 07), and the worst slack at the SRAM pins that
-the sign-off command finds there.
+flow's clock reports of the layouts of release 1.0 (Serow-RUE runs, record 07) and release 1.1 (record 09), and the
+worst slack at the SRAM pins that the sign-off command finds there. ``make sram-margins`` prints the figures of
+release 1.1 from the command's timing and the flow's clock report.
 
 .. table:: Table 13. SRAM clock advance and slack at the SRAM pins, as built
 
-   ==============================================  ========================  =====================
-   Item                                            Slow, 1.08 V, 125 C       Fast, 1.32 V, -40 C
-   ==============================================  ========================  =====================
-   Registers' mean clock arrival                   1.889 ns                  0.834 ns
-   Advance of the SRAM clock pins                  0.640 to 0.737 ns         0.260 to 0.339 ns
-   Advance at the clock-tree stage                 0.810 to 0.824 ns         0.358 to 0.373 ns
-   Setup slack into the SRAMs, worst pin           +0.634 ns (A_BIST_REN)    +4.834 ns (A_DIN)
-   Setup slack into A_DIN                          +1.404 ns                 +4.834 ns
-   Hold slack into the SRAMs                       +0.491 ns                 +0.177 ns
-   Setup slack of the read capture (A_DOUT)        +1.653 ns                 +5.259 ns
-   Hold slack of the read capture                  +3.936 ns                 +1.281 ns
-   ==============================================  ========================  =====================
+   ==============================================  ========================  ========================  =====================  =====================
+   Item                                            Slow, 1.08 V, 125 C,      Slow, release 1.1         Fast, 1.32 V, -40 C,   Fast, release 1.1
+                                                   release 1.0                                         release 1.0
+   ==============================================  ========================  ========================  =====================  =====================
+   Registers' mean clock arrival                   1.889 ns                  1.758 ns                  0.834 ns               0.766 ns
+   Advance of the SRAM clock pins                  0.640 to 0.737 ns         0.607 to 0.697 ns         0.260 to 0.339 ns      0.221 to 0.314 ns
+   Advance at the clock-tree stage                 0.810 to 0.824 ns         0.725 to 0.741 ns         0.358 to 0.373 ns      0.300 to 0.316 ns
+   Setup slack into the SRAMs, worst pin           +0.634 ns (A_BIST_REN)    +0.873 ns (A_DIN)         +4.834 ns (A_DIN)      +4.712 ns (A_DIN)
+   Setup slack into A_DIN                          +1.404 ns                 +0.873 ns                 +4.834 ns              +4.712 ns
+   Hold slack into the SRAMs                       +0.491 ns                 +0.427 ns                 +0.177 ns              +0.113 ns
+   Setup slack of the read capture (A_DOUT)        +1.653 ns                 +1.827 ns                 +5.259 ns              +5.245 ns
+   Hold slack of the read capture                  +3.936 ns                 +4.108 ns                 +1.281 ns              +1.435 ns
+   ==============================================  ========================  ========================  =====================  =====================
 
 The advance falls short of the planned 0.7 ns at some pins after routing. Routed and extracted clock wires come out
 faster than the estimate on which the branch was tuned, and the register tree, with its longer wires, gains most:
-its mean arrival falls by 0.24 ns from the clock-tree stage to the final layout, while the SRAM branch falls by only
-0.05 to 0.16 ns. The shortfall moves slack from the read capture to the paths into the macro. The block's worst
-path at the slow corner, +0.634 ns, then runs from the BIST controller's phase register to the BIST read enable
-(A_BIST_REN) of bank 2, which lies far from the spine. The worst path into A_DIN, from the read-modify-write loop,
-keeps +1.404 ns. That figure comes from the flow's timer on the routed database, with the command's slow-corner
-parasitics and a 5% derate, which gives the command's +0.634 ns on A_BIST_REN exactly. Hold into the SRAMs is met at
-both corners with the delay cells of section 12.3.
+in release 1.0 its mean arrival fell by 0.24 ns from the clock-tree stage to the final layout, while the SRAM branch
+fell by only 0.05 to 0.16 ns. The shortfall moves slack from the read capture to the paths into the macro. In release
+1.0 the block's worst path at the slow corner, +0.634 ns, ran from the BIST controller's phase register to the BIST
+read enable (A_BIST_REN) of bank 2, which lies far from the spine, and the worst path into A_DIN kept +1.404 ns. In
+release 1.1 the tree was built again for the gated registers, with less advance at the clock-tree stage (0.725 to
+0.741 ns at the slow corner). The worst path into the SRAMs then runs into A_DIN of bank 10, +0.873 ns, and the
+block's worst path, +0.753 ns, lies inside the pairing unit (section 12.6). Hold into the SRAMs is met at both
+corners with the delay cells of section 12.3, at +0.113 ns into A_DIN of bank 11 at the fast corner, the block's
+worst hold slack.
 
 12.4 Read-modify-write loop
 ---------------------------
@@ -581,6 +585,17 @@ The block is flat, and its sign-off timing is flat timing. One netlist with its 
 both modes, setup at the slow corner with 5% OCV and hold at the slow and fast corners, with the twelve SRAMs by the
 kit's Liberty views and no partition read from an abstract. Should a partition ever be hardened, this level must be
 timed flat again with the partition's netlist and parasitics in place of its view.
+
+The worst paths of release 1.1 (Serow-RUE runs, record 09) are these. In the functional mode
+the worst setup slack is +0.753 ns at the slow corner, from ``u_pairing.g_bank[1].bank_macropixel[0]`` to
+``u_pairing.vector[53]``, and the worst hold slack +0.113 ns at the fast corner, from
+``g_bank[11].u_hist_bank.forward_count[6]`` into A_DIN[6] of its macro. In the scan shift mode they are +22.961 ns
+and +0.118 ns. Of the 106 clock gates, the worst setup slack into an enable is +1.251 ns at the slow corner
+(``g_lane[1].u_peak_picker.g_slot[2].u_mask_gate``, the 83rd of 17,101 endpoints), and of the 30 gates of section
+8.1 +1.311 ns (``g_lane[1].u_peak_picker.u_candidate_gate``, the 158th). The worst hold slack into an enable is
++0.317 ns at the fast corner (``u_read_mux.g_tag[2].u_tag_gate``). At the fast corner the enable of
+``u_egress.u_out_gate``, from the port ``res_ready``, is the second-worst setup endpoint of the block, at +3.115 ns
+against +3.072 ns. ``make gate-margins`` lists these from the sign-off command's timing.
 
 13. Floorplan
 =============
@@ -680,24 +695,24 @@ strips block Metal1 to Metal4.
 13.5 Placed block
 -----------------
 
-Figure 1 shows the block after placement in run 07. Each bank's logic lies in its channel under the macro pins and
-thins out over the inner 160 um, where the partial blockage of section 13.2 keeps the mouth open for the routes into
-the spine. The egress sits in the east zone at channel B and reaches into the outer half of that channel. The spine
-holds the lanes in its north-west part, the ring node and configuration beside them below the ring pins, the
-pickers east of both, and the pairing unit in its south half.
+Figure 1 shows the block after placement in run 09 (release 1.1). Each bank's logic lies in its channel under the
+macro pins and thins out over the inner 160 um, where the partial blockage of section 13.2 keeps the mouth open for
+the routes into the spine. The egress sits in the east zone at channel B and reaches into the outer half of that
+channel. The spine holds the lanes in its north-west part, the ring node and configuration beside them below the
+ring pins, the pickers east of both, and the pairing unit in its south half.
 
-The ingress, which the plan puts in the west zone, is spread by placement over the spine and channel B of the east
-column. Most of it, with its skid buffer and the port registers of ``ev_data[31:16]``, lies in the west half of the
-spine, 900 to 1,560 um from the west edge, and one port register stays in channel B of the west column, 550 um from
-it. The port registers of ``ev_data[15:0]`` and the frame number lie in channel B of the east column, 2,055 to
-2,150 um from the west edge. The event inputs therefore run from their pin cells at the west edge across channel B
-of the west column, and the low half of them across the spine as well. Logic of the banks and of the read path of
-channels A and B of the west column spreads into the south-west of the spine.
+The ingress, which the plan puts in the west zone, is placed almost wholly in the spine, 341 of its 363 cells, from
+about 1,000 to 1,740 um from the west edge and from mid-height northwards. The other 22 lie in channel B of the west
+column. The event inputs therefore run from their pin cells at the west edge along channel B of the west column and
+into the spine. In release 1.0 (run 07) part of the
+ingress, with the port registers of ``ev_data[15:0]`` and the frame number, lay in channel B of the east column,
+2,055 to 2,150 um from the west edge. Logic of the banks and of the read path of channels A and B of the west column
+spreads into the south-west of the spine.
 
 .. figure:: figures/floorplan.png
    :width: 100%
 
-   Figure 1. The placed block of run 07 (Serow-RUE runs, record 07, commit ``64a3598``), drawn by
+   Figure 1. The placed block of run 09 (Serow-RUE runs, record 09, commit ``7dd843b``), drawn by
    ``make floorplan-picture``. Cells are coloured by unit from their instance names. Each SRAM carries its bank
    number and orientation, and a red line marks its pin edge. A to C name the channels of each column, and the
    ticks and boxes on the edges are the pin groups and the supply taps.
@@ -780,23 +795,29 @@ pins beside the read-modify-write logic in the channels.
 14.4 Peak load
 --------------
 
-The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 26.30 mW in the window of the
-peak-load run (section 15), so each rail carries 21.92 mA at 1.2 V, and 1.25 times the peak load is 32.88 mW. Table
-20 gives the power by group. These figures come from the whole sign-off run at commit 64a3598 (Serow-RUE runs, record
-07), and ``make peak-figures`` prints them from the command's report.
+The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 24.81 mW in the window of the
+peak-load run (section 15) in release 1.1, so each rail carries 20.68 mA at 1.2 V, and 1.25 times the peak load is
+31.01 mW. Table 20 gives the power by group in release 1.0 (Serow-RUE runs, record 08, commit ``21e71b3``; record 07
+gave the same) and in release 1.1 (record 09, commit ``7dd843b``). ``make peak-figures`` prints them from the
+command's report.
 
 .. table:: Table 20. Peak-load power by group
 
-   ==============================================  ==========  ================================================
-   Group                                           Power       Source
-   ==============================================  ==========  ================================================
-   Clock tree (buffers, inverters, clock gates)    3.42 mW     Timer, extracted parasitics at the typical corner
-   Registers                                       5.90 mW     Timer
-   Logic                                           1.83 mW     Timer
-   SRAMs, estimate                                 15.15 mW    Timer 5.55 mW, and 9.60 mW added for the counted
-                                                               accesses
-   Total, leakage of 0.013 mW included             26.30 mW
-   ==============================================  ==========  ================================================
+   ==============================================  ===========  ===========  ================================================
+   Group                                           Release 1.0  Release 1.1  Source
+   ==============================================  ===========  ===========  ================================================
+   Clock tree (buffers, inverters, clock gates)    3.42 mW      3.10 mW      Timer, extracted parasitics at the typical corner
+   Registers                                       5.90 mW      4.79 mW      Timer
+   Logic                                           1.83 mW      1.77 mW      Timer
+   SRAMs, estimate                                 15.15 mW     15.15 mW     Timer 5.55 mW, and 9.60 mW added for the counted
+                                                                             accesses
+   Total, leakage of 0.013 mW included             26.30 mW     24.81 mW
+   ==============================================  ===========  ===========  ================================================
+
+The registers and the clock tree fall by 1.11 and 0.32 mW, because the drop counters, frame number and skid buffer
+of the ingress, the output, entry frame and frame counters of the egress and the BIST fail register were enable
+flops clocked in every cycle of the peak load, and now sit behind gates that their load conditions open (section
+8.1, Table 8).
 
 The SRAM figure is an estimate. The timer prices the twelve macros from their pin toggles at 5.55 mW, while the
 reads and writes counted in the window, one 49.6 pJ read and one 63.4 pJ write a cycle at the typical energies of
@@ -807,48 +828,56 @@ so that the IR check sees the counted figure. Both rest on the macro's Liberty a
 ---------------------
 
 The sign-off command solves each rail at the peak-load power, fed at the five taps, and ``make signoff`` has it solve
-both rails again at the power of the frame scan (section 15.3). Table 21 gives the results of run 07 against the
-limits of Table 18. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25.
-``make check-clock-ir`` finds the worst clock-tree cell in the command's voltage files.
+both rails again at the power of the two frame scans (section 15.3). Table 21 gives the results of release 1.0 (run
+07, the same in run 08) and of release 1.1 (run 09) against the limits of Table 18, each as VDD / VSS. The drop at
+1.25 times the peak load is the drop at the peak load scaled by 1.25. ``make check-clock-ir`` finds the worst
+clock-tree cell in the command's voltage files.
 
-.. table:: Table 21. Static drop at sign-off
+.. table:: Table 21. Static drop at sign-off, VDD / VSS
 
    ===========================================  ===========================  ===========================  ==========
-   Figure                                       VDD                          VSS                          Limit
+   Figure                                       Release 1.0 (run 07)         Release 1.1 (run 09)         Limit
    ===========================================  ===========================  ===========================  ==========
-   Worst cell pin                               4.18 mV (0.35%)              4.69 mV (0.39%)              19.2 mV
-   Worst cell pin at 1.25 times the peak        5.22 mV (0.44%)              5.86 mV (0.49%)              24.0 mV
-   Worst of the 1,997 clock-tree cells          2.40 mV, clock buffer among  2.35 mV, SRAM clock buffer   14.4 mV
-                                                the egress registers at the  in channel B east
-                                                east edge
-   SRAM supply terminals                        VDD! 0.98 to 1.18 mV,        VSS! 1.15 to 1.33 mV         19.2 mV
-                                                VDDARRAY! 0.93 to 1.16 mV
-   Current of each tap                          3.93 to 4.79 mA              4.12 to 4.69 mA              320 mA
-   Worst cell pin over the frame scan           2.56 mV (0.21%)              2.64 mV (0.22%)              19.2 mV
-   Worst clock-tree cell over the frame scan    2.55 mV                      2.64 mV                      14.4 mV
+   Worst cell pin                               4.18 / 4.69 mV               3.16 / 3.25 mV               19.2 mV
+                                                (0.35 / 0.39%)               (0.26 / 0.27%)
+   Worst cell pin at 1.25 times the peak        5.22 / 5.86 mV               3.95 / 4.06 mV               24.0 mV
+   Worst clock-tree cell                        2.40 / 2.35 mV, of 1,997     2.10 / 2.47 mV, of 2,057     14.4 mV
+   SRAM supply terminals, VDD! and VSS!         0.98 to 1.18 / 1.15 to       0.91 to 1.14 / 1.07 to       19.2 mV
+                                                1.33 mV                      1.28 mV
+   SRAM supply terminals, VDDARRAY!             0.93 to 1.16 mV              0.87 to 1.11 mV              19.2 mV
+   Current of each tap                          3.93 to 4.79 / 4.12 to       3.71 to 4.56 / 3.85 to       320 mA
+                                                4.69 mA                      4.45 mA
+   Worst cell pin over the frame scan of        2.56 / 2.64 mV               2.12 / 2.24 mV               19.2 mV
+   ``workload``
+   Worst cell pin over the frame scan of        2.59 / 2.65 mV (run 08)      2.13 / 2.25 mV               19.2 mV
+   ``random``, over noise
    ===========================================  ===========================  ===========================  ==========
 
-The taps of each rail carry 21.92 mA between them, the whole rail current. Figures 2 and 3 show the maps of the two
-rails, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 07. A tile of 20 um
-shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the drop at
-each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever the
-number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um apart
-are numbered.
+In release 1.1 the taps of each rail carry 20.68 mA between them, the whole rail current. The worst pin of each rail
+is where it was, at the event port's input buffers on the west edge (section 14.6). The worst clock-tree cell is now
+the clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16) in channel B of the west column, beside bank 1, at 2.10 mV on
+VDD and 2.47 mV on VSS. Over both frame scans the worst pin of each rail is a clock buffer of the spine, so the worst
+clock-tree cell over a scan is the worst pin. Figures 2 and 3 show the maps of the two rails at the peak load of
+release 1.1, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 09. A tile of
+20 um shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the
+drop at each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever
+the number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um
+apart are numbered.
 
 .. figure:: figures/ir_VDD.png
 
-   Figure 2. Static drop of VDD at the peak load, run 07 (commit 64a3598), drawn by ``make ir-maps-doc``
+   Figure 2. Static drop of VDD at the peak load, run 09 (commit 7dd843b), drawn by ``make ir-maps-doc``
 
 .. figure:: figures/ir_VSS.png
 
-   Figure 3. Static drop of VSS at the peak load, run 07 (commit 64a3598), drawn by ``make ir-maps-doc``
+   Figure 3. Static drop of VSS at the peak load, run 09 (commit 7dd843b), drawn by ``make ir-maps-doc``
 
-The drop is least under the north taps, 0.72 mV on VDD and 0.86 mV on VSS, and largest in a band at mid-height (y of
-about 300 to 700 um) that crosses all three columns. There the median cell pin sees 1.1 to 1.4 mV on VDD and 1.3 to
-1.5 mV on VSS. That band is the part of the core farthest from both the north and the south taps, where the
-spreading from five point feeds through the top-metal straps adds most, as section 14.3 expected. The macros sit in
-it or near the taps, and their terminals see 0.93 to 1.33 mV. Bank 1, just below channel B of the west column, has
-the worst. Clusters of cells stand 0.6 to 3.2 mV above the band around them (section 14.6).
+The maps of release 1.0 (run 07) showed the drop least under the north taps, 0.72 mV on VDD and 0.86 mV on VSS, and
+largest in a band at mid-height (y of about 300 to 700 um) that crosses all three columns. There the median cell pin
+saw 1.1 to 1.4 mV on VDD and 1.3 to 1.5 mV on VSS. That band is the part of the core farthest from both the north
+and the south taps, where the spreading from five point feeds through the top-metal straps adds most, as section
+14.3 expected. The macros sit in it or near the taps. Bank 1, just below channel B of the west column, has the worst
+terminals in both releases. The grid is the same in release 1.1, and the load is lighter by 1.49 mW.
 
 Against run 05 (commit 2dcf1c2) the worst cell pin rose from 1.51 to 4.18 mV on VDD and from 2.03 to 4.69 mV on VSS,
 2.8 and 2.3 times. The median cell pin rose only from 1.05 to 1.12 mV on VDD and from 1.17 to 1.28 mV on VSS, and the
@@ -868,46 +897,48 @@ are not joined to the rails, and the SRAM terminals, which reach TopMetal1 throu
 A hot spot is a place whose drop stands out from the drop around it. The Metal1 rails are joined to the grid only
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
 are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail to the nearest such crossing and
-up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 125 uW
+up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 155 uW
 within 20 um and sends its current through one or two stacks. Table 22 lists them, numbered as on the maps of their
-rail (run 07).
+rail in release 1.1 (run 09), with the cells drawing most within 20 um of each from the command's power of each
+instance.
 
-.. table:: Table 22. Hot spots at the peak load
+.. table:: Table 22. Hot spots at the peak load, release 1.1
 
    ====  ====  ==================  ========  ==========================================================  ==========
    Map   Rail  Place (um)          Drop      Cause                                                       Action
    ====  ====  ==================  ========  ==========================================================  ==========
-   1     VSS   West edge at        4.69 mV   The input buffers and hold delay cells of ev_data at the    None
-               channel B,                    event port, about 120 uW within 20 um, 43 um west of the
-               (32, 605)                     first VSS strap at x = 75, so 63 uA runs along the rail
-                                             and up one stack
-   1     VDD   Same place,         4.18 mV   The same cells, 14 um west of the first VDD strap at        None
-               (32, 608)                     x = 45, whose stack carries 70 uA
-   2     VDD   East edge at the    2.40 mV   Clock buffer clkbuf_5_12_0__03102_ (sg13g2_buf_4) among     None
-               egress port,                  the output registers of the egress, about 130 uW within
-               (2637, 608)                   30 um, 11 um east of the last VDD strap at x = 2625 and
-                                             inside the mid-height band
-   2     VSS   Channel B of the    2.35 mV   SRAM clock buffer macro_clock_east12534 (sg13g2_buf_16,     None
-               east column, at               78 uW) with the sg13g2_buf_8 beside it, 22 um from the
-               the SRAM clock                VSS strap at x = 2175
-               pins, (2197, 688)
-   3     VSS   Channel B of the    2.12 mV   SRAM clock buffer macro_clock_west12533 (sg13g2_buf_16,     None
-               west column,                  64 uW) with its sg13g2_buf_8, inside the mid-height band
-               (494, 688)
-   3     VDD   Spine, west end,    1.99 mV   The skid registers of the ingress (u_ingress.skid) and      None
-               (1038, 450)                   their select logic, about 130 uW within 30 um, midway
-                                             between the VDD straps at x = 1005 and 1065
+   1     VSS   West edge at        3.25 mV   The input buffers and hold delay cells of ev_data at the    None
+               channel B,                    event port, 86 uW within 20 um, west of the first VSS
+               (31, 612)                     strap at x = 75, so their current runs along the rail and
+                                             up one stack
+   1     VDD   Same place,         3.16 mV   The same cells, west of the first VDD strap at x = 45       None
+               (31, 608)
+   2     VSS   Channel B of the    2.47 mV   Clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16, 51 uW)   None
+               west column,                  with event port registers of the ingress beside it, 106 uW
+               (704, 620)                    within 20 um. The worst pin is a tie cell next to the
+                                             buffer
+   2     VDD   Same place,         2.10 mV   The same clock buffer, 71 uW within 20 um                   None
+               (721, 617)
+   3     VSS   Channel B of the    2.42 mV   Clock buffer clkbuf_3_0__f__03102_ and leaf buffer          None
+               west column,                  clkbuf_leaf_15__03102_ (both sg13g2_buf_16) with the
+               (907, 612)                    clock branch of bank 1, 153 uW within 20 um, at the mouth
+                                             of the channel
+   3     VDD   Channel B of the    1.96 mV   SRAM clock buffer macro_clock_west12352 (sg13g2_buf_16,     None
+               west column,                  64 uW) and macro_clock_west_b12349 (sg13g2_buf_8, 17 uW),
+               (500, 692)                    99 uW within 20 um
    ====  ====  ==================  ========  ==========================================================  ==========
 
-No hot spot needed clearing, so no strap or stack was added. The worst, 4.69 mV at the peak load and 5.86 mV at 1.25
-times, is 24% of the rail limit. The worst clock-tree cell, 2.40 mV, is 17% of its limit. The SRAM clock buffers
-beside the read-modify-write logic in channel B are the hot spots that section 14.3 expected, and they are hot spots
-on VSS as in run 05. The event port, with its pins on the west edge at the height of channel B (section 13.3) and
-about 870 um from the nearest taps, is again the worst on both rails. Its cells lie west of the first strap of each
-rail, so each rail feeds them from one end through a single stack, and 2.6 mV of the 4.69 mV falls across that stack.
-Should it ever need clearing, a TopMetal1 strap of each rail next to the west core edge, or wider stacks on the first
-strap of each rail at the height of the port, would shorten that path or lower its resistance. The TopMetal1 strap
-takes no signal track.
+No hot spot needed clearing, so no strap or stack was added. The worst, 3.25 mV at the peak load and 4.06 mV at 1.25
+times, is 17% of the rail limit. The worst clock-tree cell, 2.47 mV, is 17% of its limit. The event port, with its
+pins on the west edge at the height of channel B (section 13.3) and about 870 um from the nearest taps, is the worst
+place on both rails in both releases. Its cells lie west of the first strap of each rail, so each rail feeds them
+from one end through a single stack. In release 1.0 it drew about 120 uW within 20 um and gave 4.69 mV on VSS. The
+other hot spots of release 1.0 were the clock buffer clkbuf_5_12_0__03102_ among the egress registers at the east
+edge (2.40 mV on VDD), the SRAM clock buffers of both columns in channel B (2.35 and 2.12 mV on VSS) and the skid
+registers of the ingress in the spine (1.99 mV on VDD). The clock tree of release 1.1 was built anew for the gated
+registers, so its buffers stand in other places. Should the event port ever need clearing, a TopMetal1 strap of
+each rail next to the west core edge, or wider stacks on the first strap of each rail at the height of the port,
+would shorten that path or lower its resistance. The TopMetal1 strap takes no signal track.
 
 15. Peak-load activity
 ======================
@@ -928,17 +959,18 @@ transferred in each cycle of the window, and the testbench checks this rate over
 least 1,024 cycles long. The run prints its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and
 the power analysis averages over it alone.
 
-This peak-load window, as the requirements define it, is not the slice's largest load. Both frame scans draw 107%
-of it (section 15.3), because the filter lanes, peak pickers and read mux work in every cycle of a scan and rest
-outside it. ``make signoff`` therefore has the sign-off command solve the grid over the frame scans of the
-``workload`` and ``random`` runs as well, and those solves show the drop limits holding at the larger loads.
+In release 1.0 this peak-load window was not the slice's largest load: both frame scans drew 107% of it, because
+the read mux, filter lanes and peak pickers clocked every register in every cycle of a scan. With the clock gates of
+section 8.1 the frame scans draw 79% and 80% of it in release 1.1, and no other window comes above it (section
+15.3), so the peak-load window is the largest load of the slice. ``make signoff`` still has the sign-off command
+solve the grid over the frame scans of the ``workload`` and ``random`` runs as well.
 
 15.1 Window
 -----------
 
-In run 08 the window runs from 177,753 to 213,747 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at
-one a cycle, which the testbench checks. The sign-off command's activity annotates all 175,917 cell pins of the
-routed netlist, and its list of pins without activity is empty. The frame scan of the first frame follows from
+In runs 08 and 09 the window runs from 177,753 to 213,747 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon
+transfers at one a cycle, which the testbench checks. The sign-off command's activity annotates all 172,719 cell
+pins of the routed netlist of release 1.1 (175,917 in release 1.0), and its list of pins without activity is empty. The frame scan of the first frame follows from
 213,993 to 260,074 ns, 6,144 cycles, and the run prints its edges as ``FIGURE scan_from_ns N`` and
 ``FIGURE scan_to_ns N``. The run ``random`` prints the edges of its first frame scan, over noise, in the same way,
 87,333 to 133,414 ns in the simulator of the sign-off command. Run 07 put each window one cycle earlier, because the
@@ -949,7 +981,7 @@ testbench then recorded every transfer one cycle early (Serow-RUE verification r
 
 Each bank takes one event every twelve cycles, a read and a write of its macro. Table 23 gives the toggle rates of
 the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
-them from the sign-off command's activity of run 08.
+them from the sign-off command's activity of run 09, and run 08 gave the same figures.
 
 .. table:: Table 23. Bank datapath activity in the peak-load window
 
@@ -967,7 +999,7 @@ them from the sign-off command's activity of run 08.
 
 The counts stay between 205 and 306 in the window, so only the low nine bits of each 16-bit count toggle (432 of 768
 pins), and a bit that toggles changes on 73% of the accesses. The upper seven bits never move. The count registers
-(rd_data and forward_count) draw 1.21 mW of the 4.44 mW of the bank cells, so counts that toggled all sixteen bits
+(rd_data and forward_count) draw 1.22 mW of the 4.47 mW of the bank cells in run 09, so counts that toggled all sixteen bits
 would add about 1 mW at most, 4% of the peak load, which the 25% margin of the rail limit holds. The counted SRAM
 energy depends on the access alone, not on its data.
 
@@ -983,66 +1015,71 @@ the peak load. The ``random`` and ``saturate`` runs take the 4,799 cycles in whi
 frame scan of the ``workload`` run reads histograms with only eight bins that are not zero, so the first frame scan
 of the ``random`` run, over noise in every bin, is priced as well.
 
-Priced this way, the peak-load window comes to 26.09 mW, 0.8% below the command's 26.30 mW. The cells differ by
-0.14 mW, all of it in the read data registers behind the macros (rd_data), because the command times the macro's
-A_DOUT as a combinational arc from A_CLK where the kit's Liberty view has a clocked one. The other cells agree within
-0.01 mW. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the 0.80 mW a macro that
-the sign-off configuration adds.
+Priced this way, the peak-load window of release 1.1 comes to 24.60 mW, 0.8% below the command's 24.81 mW (26.09
+against 26.30 mW in release 1.0). The cells differ by about 0.14 mW, all of it in the read data registers behind the
+macros (rd_data), because the command times the macro's A_DOUT as a combinational arc from A_CLK where the kit's
+Liberty view has a clocked one. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
+0.80 mW a macro that the sign-off configuration adds.
 
-Table 24 gives the result on the layout of run 08 (commit 21e71b3), from the ``make check-modes-power`` of its
-``make signoff``. Power is in mW. The last column is the largest power of one SRAM over the span of its own accesses.
+Table 24 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``) and on that of
+release 1.1 (run 09, commit ``7dd843b``), each from the ``make check-modes-power`` of its ``make signoff``. The
+windows are the same in both, since the function did not change. Power is in mW. The last column is the largest
+power of one SRAM over the span of its own accesses.
 
 .. table:: Table 24. Power of each window against the peak load
 
-   ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
-   Window                  Run       Start    Cycles  Events  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
-                                     (ns)                     tree                                   peak
-   ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
-   Peak load               workload  177,753  4,799   4,800   3.42   5.76       1.83   15.08  26.09  100%    1.26
-   Frame scan              workload  213,986  6,144   0       6.15   13.55      0.55   7.57   27.82  107%    3.78
-   Frame scan over noise   random    95,261   6,144   0       6.17   13.63      0.59   7.57   27.96  107%    3.78
-   Clear after reset       workload  229      1,536   0       2.27   1.87       0.33   17.61  22.08  85%     8.46
-   Memory BIST             bist      91,961   15,360  0       2.44   2.30       0.50   15.63  20.87  80%     7.54
-   Busiest random traffic  random    143,583  4,799   2,627   2.79   3.45       0.70   8.21   15.15  58%     1.80
-   Busiest saturated bank  saturate  90,716   4,799   3,002   3.56   5.62       0.81   10.73  20.72  79%     2.55
-   ======================  ========  =======  ======  ======  =====  =========  =====  =====  =====  ======  ========
+   ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
+   Window                  Run       Start    Cycles  Events  Release  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
+                                     (ns)                              tree                                   peak
+   ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
+   Peak load               workload  177,753  4,799   4,800   1.0      3.42   5.76       1.83   15.08  26.09  100%    1.26
+                                                              1.1      3.10   4.65       1.77   15.08  24.60  100%    1.26
+   Frame scan              workload  213,986  6,144   0       1.0      6.15   13.55      0.55   7.57   27.82  107%    3.78
+                                                              1.1      4.42   6.94       0.51   7.57   19.45  79%     3.78
+   Frame scan over noise   random    95,261   6,144   0       1.0      6.17   13.63      0.59   7.57   27.96  107%    3.78
+                                                              1.1      4.44   7.01       0.56   7.57   19.58  80%     3.78
+   Clear after reset       workload  229      1,536   0       1.0      2.27   1.87       0.33   17.61  22.08  85%     8.46
+                                                              1.1      1.98   0.75       0.34   17.61  20.67  84%     8.46
+   Memory BIST             bist      91,961   15,360  0       1.0      2.44   2.30       0.50   15.63  20.87  80%     7.54
+                                                              1.1      2.19   1.21       0.52   15.63  19.56  80%     7.54
+   Busiest random traffic  random    143,583  4,799   2,627   1.0      2.79   3.45       0.70   8.21   15.15  58%     1.80
+                                                              1.1      2.50   2.33       0.71   8.21   13.75  56%     1.80
+   Busiest saturated bank  saturate  90,716   4,799   3,002   1.0      3.56   5.62       0.81   10.73  20.72  79%     2.55
+                                                              1.1      3.02   3.55       0.80   10.73  18.11  74%     2.55
+   ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
 
-The peak-load window that the requirements define, one event a cycle spread over all twelve banks, is therefore not
-the slice's largest load. Both frame scans draw more, so the check fails, and it stays open on the sign-off pending
-list (row modes_power). The frame scan over noise draws 27.96 mW and the frame scan of the ``workload`` run
-27.82 mW, both 107% of the peak load. In the same pricing the frame scan over noise is 86% of 1.25 times the peak load,
-the load at which the rail limit is set. The lanes and pickers are clock-gated outside the scan (section 8) and
-clocked in every cycle of it, and the read mux carries the scan's read data to them. Against the peak load the
-registers rise from 5.76 to 13.63 mW and the clock tree from 3.42 to 6.17 mW. In the command's pricing of the
-``workload`` scan, 5.29 mW of the registers lie in the two filter lanes, 3.24 mW in the read mux and 2.46 mW in the
-two peak pickers. The SRAMs fall from 15.08 to 7.57 mW, because each lane reads and clears one word every four cycles
-where the peak load reads and writes a macro in every cycle, and the logic falls from 1.83 to 0.59 mW.
+In release 1.0 the peak-load window that the requirements define, one event a cycle spread over all twelve banks,
+was not the slice's largest load: both frame scans drew 107% of it, and the check failed. The lanes and pickers are
+clock-gated outside the scan (section 8), and inside it the read mux, filter lanes and peak pickers clocked every
+register in every cycle. With the gates of section 8.1 the registers of the scan fall from 13.55 to 6.94 mW and its
+clock tree from 6.15 to 4.42 mW, and the frame scans draw 79% and 80% of the peak load, below the 95% that the check
+asks of them. No other window comes above the peak load, so the check passes in release 1.1 and the peak-load window
+is the slice's largest load. The gates of the idle port registers lower every other window, the peak load included, by
+1.3 to 1.5 mW. The clear, whose SRAMs draw 17.61 mW, is now the largest window after the peak load, at 84%. The SRAMs
+of the scan stay at 7.57 mW, because each lane reads and clears one word every four cycles where the peak load reads
+and writes a macro in every cycle.
 
-``make signoff`` runs the sign-off command's power and IR checks a second time, over the frame scan of the
-``workload`` run (section 15.1). The command prices that scan at 30.55 mW in run 08: clock tree 6.15 mW, registers 13.55 mW,
-logic 0.55 mW and SRAMs 10.30 mW. The SRAM figure is the timer's 0.70 mW and the 0.80 mW a macro that the sign-off
-configuration adds. That addition was set from the accesses counted in the peak-load window, and the scan makes
-fewer, so the command overstates the SRAMs of the scan by 2.73 mW against the 7.57 mW that its counted accesses give.
-Without that excess the command's scan comes to 27.81 mW, which agrees with the check. The solve at 30.55 mW,
-25.45 mA a rail, is about 10% above the load of the scan.
+``make signoff`` runs the sign-off command's power and IR checks a second and a third time, over the frame scan of
+the ``workload`` run and over that of the ``random`` run (``-D power_run=test=random``). The command prices them at
+22.18 and 22.38 mW in run 09 (30.55 and 30.81 mW in run 08). Over the ``workload`` scan its figures are clock tree
+4.42 mW, registers 6.94 mW, logic 0.51 mW and SRAMs 10.30 mW. The SRAM figure is the timer's 0.70 mW and the 0.80 mW
+a macro that the sign-off configuration adds. That addition was set from the accesses counted in the peak-load
+window, and the scan makes fewer, so the command overstates the SRAMs of the scan by 2.73 mW against the 7.57 mW
+that its counted accesses give. Without that excess the command's scan comes to 19.45 mW, which agrees with the
+check.
 
-Over the frame scan the worst cell pin sees 2.57 mV (0.21%) on VDD, in filter lane 1 at (909, 843), and 2.64 mV
-(0.22%) on VSS, at the clock leaf buffer clkbuf_leaf_0_test_clk in the spine at (1354, 688). The worst clock-tree
-cells see 2.55 and 2.64 mV, against 14.4 mV (Table 21). This solve, at the load of the scan and with the scan's own
-spread of current, is the evidence that the drop limits hold at the slice's largest load too. Even scaled by 1.25,
-its worst pin, 3.30 mV, is 14% of the 24.0 mV limit. The worst pin is lower than at the peak load although the load
-is higher, because no via stack carries more than 26 uA in the scan. The event port's buffers, which put 70 uA
-through one stack in the peak-load window, are idle in it. A third run of the command's power and IR checks, with
-``-D power_run=test=random``, solves the frame scan over noise. It prices that scan at 30.81 mW, 25.67 mA a rail,
-and its worst cell pins see 2.59 mV (0.22%) on VDD and 2.65 mV (0.22%) on VSS, at the same two cells.
+Over the frame scan of ``workload`` the worst cell pin sees 2.12 mV (0.18%) on VDD, at the clock buffer
+clkbuf_2_1__f__03102_ in the spine at (1318, 654), and 2.24 mV (0.19%) on VSS, at the clock buffer
+clkbuf_3_0__f__03102_ at the mouth of channel B of the west column, at (907, 612). Over the scan of ``random`` the same two cells
+see 2.13 and 2.25 mV. Both are clock-tree cells, against 14.4 mV (Table 21). In run 08 the two scans gave 2.57 and
+2.64 mV, and 2.59 and 2.65 mV.
 
 Two further findings limit what the table shows:
 
 - The clear and the BIST run two SRAMs at a time. Over its own pass one macro draws 8.46 mW in the clear and 7.54 mW
   in the BIST, against 1.26 mW in the peak load and 3.78 mW in the frame scan. The slice draws less in all, but
   those two macros carry almost seven times their peak-load current, a case that the sign-off solves, which spread
-  the SRAM power over all twelve, do not cover. Their terminals see at most 1.33 mV at the peak load and 1.53 mV
-  over the frame scan. Section 15.4 solves the load of the clear and the BIST.
+  the SRAM power over all twelve, do not cover. Section 15.4 solves the load of the clear and the BIST.
 - The upper seven bits of each count are static in the peak-load window (section 15.2).
 
 15.4 Drop at the clear and the BIST
@@ -1060,42 +1097,48 @@ five taps, and held to the limits of Table 18 at the pass's own power.
 The solver adds a cell's power from the timer to any power set for that cell. The solve therefore reads no Liberty
 view, and every instance is set from a list that the timer wrote beforehand. The peak-load window is solved in the
 same way, priced as the sign-off command prices it (the timer's figure of each macro and 0.80 mW), to compare the two
-solves. It gives 4.17 mV on VDD and 4.68 mV on VSS against the command's 4.18 and 4.69 mV (Table 21), and every cell
-pin lies 0.004 to 0.035 mV below the command's figure. The dumped window prices 0.17 mW less (section 15.3), which
-accounts for that.
+solves. In release 1.1 it gives 3.16 mV on VDD and 3.24 mV on VSS against the command's 3.16 and 3.25 mV (Table
+21), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every cell pin lay 0.004 to 0.035 mV below
+the command's figure. The dumped window prices about 0.17 mW less (section 15.3), which accounts for that.
 
-Table 25 gives the worst pass of each window on the layout of run 07 (commit 64a3598). Power is in mW and drop in
-mV. The power is that of the pass, with the cells averaged over the whole window. The last column is the worst
-supply terminal of the busy macros.
+Table 25 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
+release 1.1 (run 09, commit ``7dd843b``). Power is in mW and drop in mV. The power is that of the pass, with the
+cells averaged over the whole window. The last column is the worst supply terminal of the busy macros.
 
 .. table:: Table 25. Static drop at the load of each window
 
-   =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
-   Window                     Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
-                                                                                      1.25 times  cell        SRAMs
-   =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
-   Peak load                  sign-off command        26.30   1.26      4.18   4.69   5.86        2.40        1.33
-   Peak load, priced alike    make check-window-ir    26.13   1.26      4.17   4.68   5.85        2.39        1.33
-   Clear, banks 6 and 7       make check-window-ir    21.97   8.46      2.50   2.37   3.13        2.50        1.57
-   Clear, banks 8 and 9       make check-window-ir    21.97   8.46      2.49   2.40   3.12        2.49        1.52
-   BIST, banks 6 and 7        make check-window-ir    20.78   7.54      2.43   2.31   3.04        2.43        1.46
-   BIST, banks 8 and 9        make check-window-ir    20.78   7.54      2.42   2.34   3.03        2.42        1.42
-   Limit                                                                19.2   19.2   24.0        14.4        19.2
-   =========================  ======================  ======  ========  =====  =====  ==========  ==========  ========
+   =========================  =======  ======================  ======  ========  =====  =====  ==========  ==========  ========
+   Window                     Release  Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
+                                                                                               1.25 times  cell        SRAMs
+   =========================  =======  ======================  ======  ========  =====  =====  ==========  ==========  ========
+   Peak load                  1.0      sign-off command        26.30   1.26      4.18   4.69   5.86        2.40        1.33
+   Peak load, priced alike    1.0      make check-window-ir    26.13   1.26      4.17   4.68   5.85        2.39        1.33
+   Clear, banks 6 and 7       1.0      make check-window-ir    21.97   8.46      2.50   2.37   3.13        2.50        1.57
+   Clear, banks 8 and 9       1.0      make check-window-ir    21.97   8.46      2.49   2.40   3.12        2.49        1.52
+   BIST, banks 6 and 7        1.0      make check-window-ir    20.78   7.54      2.43   2.31   3.04        2.43        1.46
+   BIST, banks 8 and 9        1.0      make check-window-ir    20.78   7.54      2.42   2.34   3.03        2.42        1.42
+   Peak load                  1.1      sign-off command        24.81   1.26      3.16   3.25   4.06        2.47        1.28
+   Peak load, priced alike    1.1      make check-window-ir    24.64   1.26      3.16   3.24   4.05        2.46        1.27
+   Clear, banks 0 and 1       1.1      make check-window-ir    20.57   8.46      1.76   2.14   2.68        2.14        1.49
+   Clear, banks 8 and 9       1.1      make check-window-ir    20.57   8.46      1.84   2.13   2.66        2.13        1.44
+   BIST, banks 0 and 1        1.1      make check-window-ir    19.46   7.54      1.69   2.07   2.59        2.07        1.38
+   BIST, banks 8 and 9        1.1      make check-window-ir    19.46   7.54      1.77   2.05   2.56        2.05        1.34
+   Limit                                                                         19.2   19.2   24.0        14.4        19.2
+   =========================  =======  ======================  ======  ========  =====  =====  ==========  ==========  ========
 
-Every pass of both windows meets the limits. The worst, 2.50 mV on VDD in the clear at 1.25 times its load, is
-3.13 mV, 13% of the rail limit. In every pass the worst pin lies at or beside a hot spot of Table 22: the clock
-buffer clkbuf_5_12_0__03102_ among the egress registers on VDD, and the SRAM clock buffer macro_clock_east12534 or
-macro_clock_west12533 on VSS. In the passes of the east column (banks 6 to 11), whose busy macros lie nearer the
-first two of these buffers, the worst pin is 0.3 to 0.5 mV higher than in those of the west column. The event
-port's buffers, the worst place at the peak load, are idle in both windows.
+Every pass of both windows meets the limits in both releases. In release 1.1 the worst, 2.14 mV on VSS in the clear
+while banks 0 and 1 are busy, is 2.68 mV at 1.25 times its load, 11% of the rail limit (3.13 mV and 13% in release
+1.0). In the passes of the west column the worst pin lies at the clock buffers clkbuf_2_0__f__03102_ (VDD) and
+clkbuf_3_0__f__03102_ (VSS) of channel B of the west column, hot spots 2 and 3 of Table 22. In those of the east
+column it lies at the SRAM clock buffer macro_clock_east12353 in channel B of the east column and at the filler cells
+beside it. The event port's buffers, the worst place at the peak load, are idle in both windows.
 
-The busy macros' terminals see 1.41 to 1.57 mV in the clear and 1.31 to 1.46 mV in the BIST, against 1.17 to
-1.33 mV at the peak load. A macro's own current raises its terminals by about 0.1 mV a mW, 0.8 mV at its power in
+The busy macros' terminals see 1.36 to 1.49 mV in the clear and 1.26 to 1.38 mV in the BIST, against 1.07 to
+1.28 mV at the peak load. A macro's own current raises its terminals by about 0.1 mV a mW, 0.8 mV at its power in
 the clear, while the rest of the load is lighter than at the peak. The check's bad case ``window_ir_hot_sram`` sets
-bank 1 to thirty times its power in the clear, 254 mW. Its terminals then see 25.0 mV and the check rejects it.
-Since the drop is linear in current, that macro alone would have to draw about 190 mW, 23 times its power in the
-clear, before its terminals reach the rail limit.
+bank 1 to thirty times its power in the clear, 254 mW, and the check rejects it with 24.86 mV on VDD and 24.93 mV on VSS at its terminals in run 09. Since the drop is
+linear in current, that macro alone would have to draw about 195 mW, 23 times its power in the clear, before its
+terminals reach the rail limit.
 
 The cells are priced over the whole window, not over each pass, and the idle macros' clock edges are spread over
 the window in the same way. The SRAM figures rest on the macro's Liberty abstract and are estimates. Only the
@@ -1129,8 +1172,10 @@ picker was planned at 6,750 cells and came to 7,930.
 The specification's cell limit is a ceiling of twice the planned count, 64,000 cells. The sign-off command takes
 its ``cells`` figure as the planned size and lets synthesis reach 1.5 times it, so the limit is written as
 ``cells = 42667`` (64,000 / 1.5, rounded up). The synthesized count of 38,094 lies 19% above the plan and 40% under
-the ceiling. After the ingress change of section 3.3 the sign-off command counts 38,174 cells in the release netlist
-(Serow-RUE runs, record 07).
+the ceiling. After the ingress change of section 3.3 the sign-off command counts 38,174 cells in the netlist of release 1.0
+(Serow-RUE runs, record 07). The clock gates of section 8.1 bring release 1.1 to 37,756 cells and 7,209 registers
+(record 09), 418 cells fewer, because the gates take the place of the enable multiplexers of most of the groups that
+they serve.
 
 16.1 RTL freeze
 ---------------

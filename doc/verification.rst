@@ -178,9 +178,11 @@ run ``workload``. Both simulators now give the power window as 177,753 to 213,74
 2. Coverage
 ===========
 
-In the release runs (records 07 and 08) all runs together reach 99.5% of the RTL's lines (1,014 of 1,019) and 99.1% of its
-branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3 gives the command).
-Table 5 lists what is not reached and why.
+In the release runs of release 1.0 (records 07 and 08) all runs together reach 99.5% of the RTL's lines (1,014 of
+1,019) and 99.1% of its branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3
+gives the command). On the clock-gated RTL of release 1.1 (commit ``7dd843b``, record 09) they reach 99.5% of the
+lines (1,030 of 1,035) and 99.1% of the branches (425 of 429).
+Table 5 lists what is not reached and why, the same points in both releases.
 
 .. table:: Table 5. Points not covered
 
@@ -225,6 +227,8 @@ draw missed the first bar by one mutant. It now passes both bars. No draw, seed 
    default          678aa87   queue rule, send    27 of 30, 90%    15 of 20, 75%
    ``--seed 2``     678aa87   queue rule, send    26 of 30, 86.7%  18 of 20, 90%
    default          21e71b3   release, run 08     27 of 30, 90%    15 of 20, 75%
+   default          7dd843b   release, run 09     26 of 30, 86.7%  17 of 20, 85%
+   ``--seed 2``     7dd843b   clock gates         26 of 30, 86.7%  18 of 20, 90%
    ===============  ========  ==================  ===============  ===============
 
 The rows of commit ``678aa87`` are the testbench with the model's queue rule and the fixed send task (sections 1.1 and 1.2), on
@@ -278,7 +282,7 @@ reasons are arguments from the structure and the schedule, not proofs.
    retest_valid in lane 1                    while lane 1 has a period-0 list open and makes no requests
    egress.sv:66, entry 7           default   push_data changes only with a push. Entry 7 is read only after a
    written every cycle                       frame's last push, and the next frame pushes only into an empty FIFO
-   mbist_ctrl.sv:74, op_read       default   The March test keeps its length and only reads nothing. The kit's SRAM
+   mbist_ctrl.sv:75, op_read       default   The March test keeps its length and only reads nothing. The kit's SRAM
    without its reads                         models have no faults, so the test passes in both, and no port can
                                              make a macro faulty
    sram_256x64.sv:29, A_BIST_REN   default,  A_BIST_REN high during the BIST's writes makes the macro write through
@@ -292,6 +296,11 @@ reasons are arguments from the structure and the schedule, not proofs.
                                              reset, so nothing reaches the macro or the ports
    scan_seq.sv:231,                default   Proved: ``make prove-scan-addr``
    scan_addr_lane without reset
+   peak_picker.sv:238,             default,  The mutant changes a list only when the peak at bin 0, decided last,
+   ``last_seen && tail_first`` at  1.1       has the amplitude of the lowest of four listed peaks, a tie that no
+   0 (lane 0)                                histogram of the bench holds. The unit bench of ``make
+                                             check-peak-ties`` (section 4) streams three histograms with bin 0
+                                             tied and rejects the mutant
    cfg_sync.sv:370, hold after a   default,  After a load alone the hold stays one cycle longer, and ev_ready rises
    fire inverted                   run 07    one cycle later. After a load with a BIST due it falls for one cycle,
                                              so a waiting frame start can be taken before the BIST, which then
@@ -308,59 +317,84 @@ passes in the simulator.
 =============
 
 The checks of Table 8 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
-cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``21e71b3`` (Serow-RUE
-runs, record 08), which runs every check but fault-coverage. That one was run by hand on the build of commit
-``5e883a1``, whose netlist is the same.
+cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``7dd843b`` (Serow-RUE
+runs, record 09), which runs every check but fault-coverage and check-tools-present. Fault-coverage was run by hand
+on the same netlist, and check-tools-present runs in ``make ci``. The figures of release 1.0 (record 08) are given
+where they differ.
 
 .. table:: Table 8. Own checks
 
    ===================  ======================================================  ========================================
    Check                Method                                                  Figure
    ===================  ======================================================  ========================================
-   check-scan           Chains traced from each scan_out through the final      8 chains of 900 or 901 flops, all
-                        netlist, then a shift of a pattern through all eight    2,049 bits compared match
-                        in simulation with the kit's cell models
+   check-scan           Chains traced from each scan_out through the final      8 chains of 901 or 902 flops, all
+                        netlist, then a shift of a pattern through all eight    2,055 bits compared match (2,049 bits
+                        in simulation with the kit's cell models                in release 1.0)
    check-xprop          Four-state simulation from an unknown start, of the     Control outputs known over 2,005 core
                         RTL and of the final netlist                            and 373 ring edges after reset
-   check-floorplan      Placed design against utilization, halos, pin           55.2% (54% + 3 points), 8 chains of
-                        sides, macro orientation and pairing, chains,           900 or 901, 2,400 SRAM supply pin
-                        layers and the straps over the SRAM supply pins         shapes strapped
-   check-clock-ir       Static drop at every clock-tree cell, from the sign-    2.40 mV (0.20%), worst of 1,997 cells
-                        off command's per-pin voltages
-   check-modes-power    Power of two frame scans, the clear after reset, a      Fails: scans 107% and 107% of the
-                        BIST run and the busiest windows of the random and      peak load (27.82 and 27.96 against
-                        saturate runs against the peak load, from netlist       26.09 mW); clear 85%, BIST 80%,
-                        simulations, the sign-off command's timer and counted   random 58%, saturate 79%
-                        SRAM accesses
-   check-window-ir      Static drop of each rail in every pass of two SRAMs of  2.50 mV (0.21%) on VDD and 2.40 mV on
-                        the clear and the BIST, each SRAM at its counted        VSS, clock-tree cell 2.50 mV, all in the
-                        power, and in the peak-load window priced as the sign-  clear; peak load 4.17 and 4.68 mV
-                        off command prices it                                   against the command's 4.18 and 4.69 mV
-   prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction at commit
-                        address, in a formal proof (section 3)                  80a9da1; the bad case fails at step 43
-   fault-coverage       Capture model of the final netlist against eight        55,192 bits match at commits 568a6b5
-                        patterns loaded, captured and unloaded through the      and 5e883a1, the bad case differs in
-                        chains in simulation (section 6)                        4 bits
+   check-floorplan      Placed design against utilization, halos, pin           55.1% (54% + 3 points), 8 chains of
+                                                                                901 or 902, 2,400 SRAM supply pin
+                                                                                shapes strapped (55.2% in release 1.0)
+                        sides, macro orientation and pairing, chains,
+                        layers and the straps over the SRAM supply pins
+   check-clock-ir       Static drop at every clock-tree cell, from the sign-    2.10 mV on VDD and 2.47 mV (0.21%) on
+                        off command's per-pin voltages                          VSS, worst of 2,057 cells (2.40 mV of
+                                                                                1,997 in release 1.0)
+   check-modes-power    Power of two frame scans, the clear after reset, a      Passes: scans 79% and 80% of the peak
+                        BIST run and the busiest windows of the random and      load (19.45 and 19.58 against
+                        saturate runs against the peak load, from netlist       24.60 mW); clear 84%, BIST 80%, random
+                        simulations, the sign-off command's timer and counted   56%, saturate 74%. Failed in release
+                        SRAM accesses                                           1.0 with both scans at 107%
+   check-window-ir      Static drop of each rail in every pass of two SRAMs of  1.84 mV (0.15%) on VDD and 2.14 mV
+                                                                                (0.18%) on VSS, clock-tree cell
+                                                                                2.14 mV, all in the clear; peak load
+                                                                                3.16 and 3.24 mV against the command's
+                                                                                3.16 and 3.25 mV (2.50 mV in the clear
+                                                                                in release 1.0)
+                        the clear and the BIST, each SRAM at its counted
+                        power, and in the peak-load window priced as the sign-
+                        off command prices it
+   prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction in run 09, as at
+                                                                                80a9da1; the bad case fails at step 43
+                        address, in a formal proof (section 3)
+   check-peak-ties      Unit bench of one peak picker: three period-0           3 lists match the rule in run 09; the
+                                                                                copy with candidate_first stuck at 0
+                                                                                gives 2 of 3 lists wrong
+                        histograms of 512 bins with bin 0 tied to the lowest
+                        of a full list, tied inside an open list and one
+                        below, each list held to the interface's peak rule
+   check-tools-present  The presence check of every program and Python module   Rejects an empty Python environment
+                        that the targets use, run with a program or a package   and a path without the SAT solver,
+                        taken away                                              each by name
+   fault-coverage       Capture model of the final netlist against eight        55,400 bits match (55,192 in release
+                        patterns loaded, captured and unloaded through the      1.0), the bad case differs in 2
+                        chains in simulation (section 6)                        bits
    ===================  ======================================================  ========================================
+
+Two reports of ``make`` stand beside these checks and judge nothing. ``make gating-table`` gives the register groups
+of Table 8 of the Serow-RUE specification from the netlist dumps of ``check-modes-power``, and it refuses a scan dump
+in which one flop's output net was renamed (``tests/cases/gating_table_q_net_renamed.sed``). ``make gate-margins``
+lists the worst setup and hold slack into each clock gate's enable from the sign-off timing, with its rank among all
+endpoints.
 
 The mode powers are estimates. Every window, the peak load included, is priced by the timer that the sign-off
 command uses, from the final DEF with sign-off's extracted parasitics at the typical corner, and the SRAMs are
 charged for their counted accesses at the Liberty energies, because the timer's own SRAM power reads 5.5 mW where
-the counted accesses give 15.1 mW. The peak load then reads 26.09 mW against the command's 26.30 mW. Both frame
-scans are above the peak load, so the check fails. The frame scan over noise draws 27.96 mW, 107% of it, because
-the filter lanes, peak pickers and read mux are busy only in the scan and raise the registers from 5.76 to 13.63 mW and
-the clock tree from 3.42 to 6.17 mW. That is 86% of the 1.25 times the peak load at which the drop limit is set.
-``make signoff`` therefore also runs the sign-off command's power and IR checks over both frame scans. There the
-worst drop is 2.64 mV on VSS and 2.57 mV on VDD at 30.55 mW over the workload's histograms, and 2.65 and 2.59 mV at
-30.81 mW over noise, below the drop at the peak load, because the scan's load sits in the spine between the taps
-(Serow-RUE specification, section 15.3).
+the counted accesses give 15.1 mW. The peak load then reads 24.60 mW against the command's 24.81 mW in release 1.1
+(26.09 against 26.30 mW in release 1.0). In release 1.0 both frame scans were above the peak load, at 27.82 and
+27.96 mW, because the filter lanes, peak pickers and read mux clocked every register in every cycle of the scan.
+With the clock gates of release 1.1 (Serow-RUE specification, section 8.1) they draw 19.45 and 19.58 mW, 79% and 80%
+of the peak load, and the check passes. ``make signoff`` still runs the sign-off command's power and IR checks over
+both frame scans. There the worst drop is 2.24 mV on VSS and 2.12 mV on VDD at 22.18 mW over the workload's
+histograms, and 2.25 and 2.13 mV at 22.38 mW over noise (Serow-RUE specification, section 15.3).
 
 The sign-off command adds one power figure to every SRAM, so it cannot solve the clear and the BIST, in which two
 macros draw 8.46 or 7.54 mW while ten idle. ``make check-window-ir`` solves both rails for each of their six passes,
 with the cells priced by the timer from the same netlist dumps and each SRAM at its counted power, and holds every
 pass to 1.6% a rail and 1.2% at the clock-tree cells. It solves the peak-load window as well, priced as the command
 prices it, and comes within 0.035 mV of the command's voltage at every cell pin. It was first run on the layout
-and dumps of run 07 and then inside ``make signoff`` of run 08, with the same figures. Its figures and the worst pass of each window are in the
+and dumps of run 07, then inside ``make signoff`` of run 08 with the same figures, and inside that of run 09 on the
+layout of release 1.1. Its figures and the worst pass of each window are in the
 Serow-RUE specification, section 15.4. It rejects its three bad cases: a busy SRAM at thirty times its power, a VSS
 tap removed from the sources and the VSS rail left out of the solves. The check takes about 19 minutes with four
 threads, most of it in the 26 solves of the design and the 26 of the hot SRAM case.
@@ -378,12 +412,15 @@ at every case of Table 3, and the run ``random`` passes at seeds 1 to 24, 8 of w
 hold only while a frame is open was not enough, because the ``ev_ready`` register for the cycle after a start taken
 one edge late has already been loaded from the hold.
 
-``make check-modes-power`` fails on the release layout, and the row ``modes_power`` of the open items lists it.
-Priced like the peak load, the frame scan over noise draws 27.96 mW and the frame scan of the ``workload`` run
-27.82 mW, both 107% of the peak load's 26.09 mW (section 4), in run 08. Run 07 gave 28.06 mW over noise, before the
-send task was fixed. The peak-load run that the requirements define is
-therefore not the slice's largest load. Its bad cases are still rejected, each for a window of its own above the
-peak load.
+``make check-modes-power`` failed on the layout of release 1.0, where the row ``modes_power`` of the open items
+listed it. Priced like the peak load, the frame scan over noise drew 27.96 mW and the frame scan of the ``workload``
+run 27.82 mW, both 107% of the peak load's 26.09 mW, in run 08. The RTL was changed after freeze for this reason
+alone, with the clock gates of release 1.1, and the check passes in run 09 (section 4). The row has left the list.
+
+``make fault-coverage`` failed once on the netlist of release 1.1 with 'atpg_nand_swapped changes nothing', because
+its bad case named a gate of the release 1.0 netlist that synthesis no longer made. The check was right to fail. The
+bad case now names the NAND gate that drives the pairing unit's ``held_window[0]`` in the new netlist (section 6.3).
+A bad case that names a synthesized instance must be renamed after every change of the netlist.
 
 The model bounds each bank queue from above only (section 1.1). It fails a fall of ``ev_ready`` inside a frame
 while no queue can be full, but not one while a queue could be full and is not, which is why the run ``same_word``
@@ -410,16 +447,16 @@ Table 8 gives how the model treats each part of the netlist in the capture cycle
    ==============================  ==================================================================================
    Part                            In the model
    ==============================  ==================================================================================
-   Scan flops (7,207)              Q is a pattern input. The value taken at the capture edge is observed, through
+   Scan flops (7,209)              Q is a pattern input. The value taken at the capture edge is observed, through
                                    the unload of the chains.
    test_mode, scan_en              1 and 0. The hold of scan_en is read from the sign-off configuration's inserted
                                    scan ports.
    core_rst_n, ring_rst_n          1, inactive. In test mode the reset synchronizers pass them to the flops.
    test_clk, core_clk, ring_clk    One pulse on test_clk, the others still. The clock muxes, clock-tree buffers and
                                    inverters carry the pulse.
-   Clock gates (76)                Pass the pulse while GATE or SCE is high. SCE is on scan_en, so in capture each
+   Clock gates (106)               Pass the pulse while GATE or SCE is high. SCE is on scan_en, so in capture each
                                    gate follows its functional enable and a flop behind a closed gate keeps its value.
-   Lockup latches (3)              Transparent
+   Lockup latches (4)              Transparent
    SRAM outputs (768)              Unknown in every pattern
    SRAM inputs                     Not observed
    Tie cells                       Constants
@@ -434,72 +471,83 @@ behind it.
 6.2 Faults and results
 ----------------------
 
-Every pin of every standard cell of the final netlist (47,935 cells, counting the clock tree, buffers and tie cells)
-carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins and filler cells carry no faults.
-A fault that the patterns do not detect is given to the solver once in the model above. If the solver proves it undetectable, it
-is tried again with the SRAM outputs known and the SRAM inputs observed, then also with the holds of Table 8 free,
-which gives the cause. Faults held to their stuck value, or cut off from every output, by a constant of the holds or
-of a tie cell are sorted without the solver. A fault whose cone reaches more than 20,000 nodes is solved after all
-the others. Table 9 gives the results of ``make fault-coverage`` at commit ``568a6b5`` on the release netlist
-(commit ``64a3598``). The run on the build of commit ``5e883a1``, the first pass of run 08, whose netlist is the same, gave the same
-figures in 20 min 28 s.
+Every pin of every standard cell of the final netlist (46,582 cells in release 1.1, counting the clock tree, buffers
+and tie cells) carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins and filler cells
+carry no faults. A fault that the patterns do not detect is given to the solver once in the model above. If the
+solver proves it undetectable, it is tried again with the SRAM outputs known and the SRAM inputs observed, then also
+with the holds of Table 8 free, which gives the cause. Faults held to their stuck value, or cut off from every
+output, by a constant of the holds or of a tie cell are sorted without the solver. A fault whose cone reaches more
+than 20,000 nodes is solved after all the others. Table 9 gives the results of ``make fault-coverage`` on the final
+netlists of release 1.0 (commit ``64a3598``, run at ``568a6b5`` and again on the build of run 08 with the same
+figures) and of release 1.1 (the build of run 09, commit ``7dd843b``).
 
 .. table:: Table 9. Stuck-at faults
 
-   ======================================  ========  ===============================================================
-   Class                                   Faults    Meaning
-   ======================================  ========  ===============================================================
-   Detected by random patterns             272,523   In 25,600 random patterns
-   Detected by solver patterns             15,424
-   Scan path, detected by the chain test   16,606    SCD pins and the buffers, inverters and lockup latches of the
-                                                     chains. The capture cycle never selects them, and every shift
-                                                     does (check-scan, section 4).
-   SRAM shadow                             16,794    Detectable only with SRAM data known or SRAM inputs observed
-   Tied                                    21,240    Held to the stuck value, or cut off, by test_mode, scan_en, a
-                                                     reset or a tie cell
-   Redundant                               802       Undetectable with every hold free
-   Aborted                                 141       Stopped at the solver's limit of 20 s
-   Total                                   343,530
-   ======================================  ========  ===============================================================
+   ======================================  ===========  ===========  ============================================
+   Class                                   Release 1.0  Release 1.1  Meaning
+   ======================================  ===========  ===========  ============================================
+   Detected by random patterns             272,523      266,936      In 25,600 random patterns
+   Detected by solver patterns             15,424       15,926
+   Scan path, detected by the chain test   16,606       15,726       SCD pins and the buffers, inverters and
+                                                                     lockup latches of the chains. The capture
+                                                                     cycle never selects them, and every shift
+                                                                     does (check-scan, section 4).
+   SRAM shadow                             16,794       16,312       Detectable only with SRAM data known or SRAM
+                                                                     inputs observed
+   Tied                                    21,240       21,220       Held to the stuck value, or cut off, by
+                                                                     test_mode, scan_en, a reset or a tie cell
+   Redundant                               802          856          Undetectable with every hold free
+   Aborted                                 141          158          Stopped at the solver's limit of 20 s
+   Total                                   343,530      337,134
+   ======================================  ===========  ===========  ============================================
 
 The SRAM shadow is mostly in the banks. It holds the read data registers (D, CLK and SCE of 768 flops, which only
 capture SRAM outputs) and the address, write data and enable logic that ends at the SRAM pins, with the clock branch
-of the read data gates. The largest tied groups are SCE stuck-at-0 (7,283, every flop and clock gate) and RESET_B
-stuck-at-1 (7,210). The chain test also detects SCE stuck-at-0, but the table does not count it there. Every aborted
-fault reached the limit with its whole cone, after the faults with small cones had been solved.
+of the read data gates. The largest tied groups are SCE stuck-at-0 (7,315 in release 1.1, every flop and clock gate)
+and RESET_B stuck-at-1 (7,213). The chain test also detects SCE stuck-at-0, but the table does not count it there.
+Every aborted fault reached the limit with its whole cone, after the faults with small cones had been solved.
 
 Table 10 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
 the tied and redundant faults and counts the scan path as detected. Aborted faults count as neither.
 
 .. table:: Table 10. Fault coverage figures
 
-   =========================================  ==============
-   Figure                                     Value
-   =========================================  ==============
-   Fault coverage, capture patterns           83.82%
-   Fault coverage with the chain test         88.65%
-   Test coverage                              94.73%
-   Patterns                                   5,689
-   Run time, four threads                     20 min 21 s
-   =========================================  ==============
+   =========================================  ==============  ==============
+   Figure                                     Release 1.0     Release 1.1
+   =========================================  ==============  ==============
+   Fault coverage, capture patterns           83.82%          83.90%
+   Fault coverage with the chain test         88.65%          88.57%
+   Test coverage                              94.73%          94.77%
+   Patterns                                   5,689           5,674
+   Run time, four threads                     20 min 21 s     24 min 9 s
+   =========================================  ==============  ==============
 
-The run prints the first three figures and the pattern count on its ``fault_coverage:`` line. Of the 5,689
-patterns, 2,979 are random and 2,710 come from the solver. They are the patterns that were the first to detect a
-fault, in the order found, with no further compaction. The fault simulation takes 1,137 s of the run time (32 s of
-it random patterns) and 18,079 solver calls. The capture check and its bad case take about a minute each. A second
-run at commit ``b5db645`` gave the same figures in 19 min 44 s, except that one fault was aborted there and proved
-redundant here (801 and 142). Faults near the solver's limit can move between these two classes from run to run.
+The run prints the first three figures and the pattern count on its ``fault_coverage:`` line. In release 1.1, of the
+5,674 patterns, 2,949 are random and 2,725 come from the solver (2,979 and 2,710 in release 1.0). They are the
+patterns that were the first to detect a fault, in the order found, with no further compaction. The fault simulation
+takes 1,408 s of the run time (26 s of it random patterns) and 18,350 solver calls. The capture check and its bad
+case take about a minute each. The run of release 1.1 shared the machine with the sign-off run. In release 1.0 a
+second run at commit ``b5db645`` gave the same figures, except that one fault was aborted there and proved redundant
+in the other (801 and 142). Faults near the solver's limit can move between these two classes from run to run.
+
+Capture coverage and test coverage rise slightly in release 1.1. The coverage with the chain test falls by 0.08
+points, because the scan path class holds 880 fewer faults on the re-stitched chains. Of the faults on the 30 new
+clock gates and their enable logic, 51 are not detected. 30 are SCE stuck-at-0, tied like that of every gate. The
+other 21 are redundant, on the gates of the ingress drop counters and skid buffer and of the BIST fail register
+(``u_drop_gate``, ``u_skid_gate``, ``u_fail_gate``), among them GATE and SCE stuck-at-1. The next state of those
+registers equals their value whenever the enable is low, so a gate held open changes no captured value. They account
+for 21 of the 54 redundant faults added.
 
 6.3 Capture check
 -----------------
 
 The check loads the first four random patterns and the first four solver patterns through the eight chains in 901
-shift cycles each, with the inversions of the chains taken into account, applies one capture edge with scan_en low,
+shift cycles each (902 in release 1.1), with the inversions of the chains taken into account, applies one capture edge with scan_en low,
 and unloads each capture while the next pattern is loaded. The outputs are compared before the capture edge and
-scan_out before every shift edge. A bit that the model gives as unknown is not compared. 55,192 bits are compared
-and none differs. The bad case ``tests/cases/atpg_nand_swapped.sed`` builds one NAND gate ahead of the pairing
-unit's held window as a NOR in the simulated netlist only, and the check rejects it with 4 bits that differ
-from the model.
+scan_out before every shift edge. A bit that the model gives as unknown is not compared. In release 1.1 55,400 bits
+are compared and none differs (55,192 in release 1.0). The bad case ``tests/cases/atpg_nand_swapped.sed`` builds the
+NAND gate that drives the pairing unit's ``held_window[0]`` as a NOR in the simulated netlist only, and the check
+rejects it with 2 bits that differ from the model (4 bits in release 1.0, with the gate of that netlist).
 
 7. Not run
 ==========
