@@ -20,12 +20,14 @@ The outline is 2,687.52 x 1,375.92 um, long axis west to east, and is fixed at R
 and macros lies 30.24 um inside each edge, at (30.24, 30.24) to (2,657.28, 1,345.68) um, and the margin around it
 is left for the die's core ring (section 7).
 
-Figures in these notes come from run 08 (Serow-RUE runs, record 08), the release run at commit ``21e71b3``. Its
-``make signoff`` built the layout from an empty build folder and gave SIGNOFF PASS. The layout is the same, byte for
-byte, as that of run 07. It also ran the sign-off command's power and IR checks over the first frame scans of the
-runs ``workload`` and ``random`` (section 7). Of the design checks that follow, the modes power check failed as the
-project's list of open items records (section 7.1), and every other passed. The hand-off views were then made from
-that layout and read back (section 10).
+Figures in these notes come from run 09 (Serow-RUE runs, record 09), the sign-off run of release 1.1 at commit
+``7dd843b``. Release 1.1 adds 30 clock gates on the frame-scan datapath and on idle port registers (Serow-RUE
+specification, section 8.1), and its layout was built again from a fresh clone with an empty build folder. Its
+``make signoff`` gave SIGNOFF PASS with 30 checks and ended with make's status 0. It also ran the sign-off command's
+power and IR checks over the first frame scans of the runs ``workload`` and ``random`` (section 7), and every design
+check that follows passed, the modes power check included (section 7.1). The hand-off views were then made from that
+layout and read back (section 10). Where the change matters to the die, the figure of release 1.0 (run 08, commit
+``21e71b3``) is given beside that of release 1.1.
 
 2. Ports and edges
 ==================
@@ -38,15 +40,15 @@ size of every pin are listed in Appendix A, which ``make pin-table`` generates f
    ==============================================  ======  =========  ============================================
    Ports                                           Edge    Layer      Position and neighbour
    ==============================================  ======  =========  ============================================
-   ev_valid, ev_data[31:0], ev_ready               West    Metal3     y 602.70 to 770.70, channel B, facing the
+   ev_valid, ev_data[31:0], ev_ready               West    Metal3     y 602.70 to 740.46, channel B, facing the
                                                                       TDC arbiter
    res_valid, res_data[63:0], res_ready            East    Metal3     y 602.70 to 770.70, channel B, facing the
                                                                       packer
-   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,366.56 to 1,498.08, towards the ring
+   ring_in_*, ring_out_*, ring_clk, ring_rst_n     North   Metal2     x 1,372.32 to 1,498.08, towards the ring
                                                                       neighbours
    test_clk, test_mode, scan_en, scan_in[7:0],     North   Metal2     x 887.52 to 1,800.48, over the spine
    scan_out[7:0]
-   core_rst_n, core_clk                            South   Metal2     x 1,356.00 and 1,362.72, centre
+   core_rst_n, core_clk                            South   Metal2     x 1,362.72 and 1,363.68, centre
    VDD, VSS taps                                   North,  TopMetal2  Section 7
                                                    south
    ==============================================  ======  =========  ============================================
@@ -74,7 +76,7 @@ divider's output itself to the ``core_clk`` pin, not the 400 MHz reference, and 
 packer from the same divider output, so that each port sees the phase of the clock that times it.
 
 Table 3 gives the insertion delay of each clock tree from its pin to the register clock pins, with its skew, at each
-corner of run 08. The flow's figures come from its clock report of the final layout
+corner of run 09. The flow's figures come from its clock report of the final layout
 (``build/serow_rue/reports/6_final_clocks.rpt``), on the flow's own extraction, over the registers without the clock
 gates and SRAMs. Each arrival is taken midway between the early and the late one, and the skew is the latest less
 the earliest. The sign-off figures come from the clocks check of the sign-off command, on its own extraction with
@@ -82,26 +84,26 @@ the 5% derates. Its mean arrival is the one from which the port budgets of secti
 largest distance of a port register's arrival from that mean, which the check holds within 0.5 ns for ``core_clk``,
 1.2 ns for ``ring_clk`` and 1.5 ns for ``test_clk``. The flow reports no typical corner.
 
-.. table:: Table 3. Clock insertion delay and skew in ns, run 08
+.. table:: Table 3. Clock insertion delay and skew in ns, run 09
 
    ==========  =====  =======  =========  =======================  ======  ============  ============
    Clock       Mode   Corner   Registers  Flow                     Flow    Sign-off      Sign-off
                                           min, mean, max           skew    mean arrival  port skew
    ==========  =====  =======  =========  =======================  ======  ============  ============
-   core_clk    func   slow     6,666      1.744, 1.889, 2.051      0.307   2.037         0.107
-   core_clk    func   typical                                              1.316         0.087
-   core_clk    func   fast     6,666      0.760, 0.834, 0.938      0.178   0.896         0.079
-   ring_clk    func   slow     544        1.247, 1.296, 1.342      0.095   1.332         0.053
-   ring_clk    func   typical                                              0.852         0.057
-   ring_clk    func   fast     544        0.523, 0.562, 0.575      0.052   0.579         0.057
-   test_clk    shift  slow     7,210      1.956, 2.131, 2.304      0.348   2.267         0.249
-   test_clk    shift  typical                                              1.456         0.190
-   test_clk    shift  fast     7,210      0.837, 0.936, 1.045      0.208   0.992         0.148
+   core_clk    func   slow     6,668      1.653, 1.758, 1.882      0.229   1.866         0.069
+   core_clk    func   typical                                              1.193         0.059
+   core_clk    func   fast     6,668      0.712, 0.766, 0.845      0.133   0.803         0.049
+   ring_clk    func   slow     545        1.341, 1.424, 1.448      0.107   1.477         0.082
+   ring_clk    func   typical                                              0.932         0.062
+   ring_clk    func   fast     545        0.568, 0.608, 0.621      0.052   0.617         0.046
+   test_clk    shift  slow     7,213      1.920, 2.038, 2.219      0.300   2.140         0.158
+   test_clk    shift  typical                                              1.362         0.112
+   test_clk    shift  fast     7,213      0.825, 0.884, 0.959      0.133   0.917         0.088
    ==========  =====  =======  =========  =======================  ======  ============  ============
 
-The sign-off command also gives one clock skew figure for the whole run, 0.477 ns, and a largest clock pin slew at
-the typical corner of 94.1 ps against its limit of 150 ps. Table 3 leaves out the SRAM clock pins, which run 0.64 to
-0.74 ns ahead of the registers' mean at slow by design (Serow-RUE specification, section 8).
+The sign-off command also gives one clock skew figure for the whole run, 0.289 ns, and a largest clock pin slew at
+the typical corner of 94.3 ps against its limit of 150 ps. Table 3 leaves out the SRAM clock pins, which run 0.61 to
+0.70 ns ahead of the registers' mean at slow by design (Serow-RUE specification, section 8).
 
 Table 4 gives the same trees as plain cell and wire delays without the derates, as ``make check-handoff`` times
 them on sign-off's extraction of each corner. These are the delays that the Liberty views carry as
@@ -110,21 +112,21 @@ over all ``core_clk`` pins is that of the earliest SRAM clock pin, since the vie
 pins. West port registers are those that capture the event inputs, and east port registers those that drive the
 result outputs.
 
-.. table:: Table 4. Insertion delay without derates in ns, run 08
+.. table:: Table 4. Insertion delay without derates in ns, run 09
 
    ==========  ======  =======================  =======================  =======================
    Clock       Corner  All clock pins           West port registers      East port registers
                        min, mean, max           min, mean, max           min, mean, max
    ==========  ======  =======================  =======================  =======================
-   core_clk    slow    1.167, 1.955, 2.169      1.901, 1.978, 2.064      1.873, 1.898, 1.912
-   core_clk    fast    0.503, 0.870, 0.996      0.807, 0.887, 0.938      0.797, 0.838, 0.847
-   ring_clk    slow    1.223, 1.276, 1.310
-   ring_clk    fast    0.503, 0.560, 0.579
+   core_clk    slow    1.069, 1.796, 1.953      1.727, 1.747, 1.770      1.745, 1.789, 1.821
+   core_clk    fast    0.465, 0.780, 0.872      0.731, 0.739, 0.755      0.737, 0.770, 0.777
+   ring_clk    slow    1.331, 1.413, 1.436
+   ring_clk    fast    0.550, 0.596, 0.617
    ==========  ======  =======================  =======================  =======================
 
-The mean of Table 4 covers 6,675 ``core_clk`` pins, of which twelve are SRAM clock pins, and moves by less than 2 ps
+The mean of Table 4 covers 6,677 ``core_clk`` pins, of which twelve are SRAM clock pins, and moves by less than 2 ps
 without them. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's
-output registers and the packer's input registers at that mean insertion delay (1.96 ns at slow, 0.87 ns at fast),
+output registers and the packer's input registers at that mean insertion delay (1.80 ns at slow, 0.78 ns at fast),
 counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves time between the block's
 side and the die's side of the west and east budgets of section 4.
 
@@ -140,26 +142,27 @@ check-handoff`` times them on the routed block with sign-off's extraction, and a
 to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them include the 5%
 derates of sign-off.
 
-.. table:: Table 5. Port budgets and the block's figures in ns, run 08
+.. table:: Table 5. Port budgets and the block's figures in ns, run 09
 
    ===================  =====  ======  ==============  =========================  =========================
    Ports                Edge   Budget  Neighbour       Block at slow              Block at fast
    ===================  =====  ======  ==============  =========================  =========================
-   ev_valid, ev_data    West   2.7     TDC arbiter     setup 0.424, hold 1.201    setup -0.014, hold 0.597
-   ev_ready             West   2.7     TDC arbiter     delay 3.578 to 4.169       delay 1.394 to 1.614
-   res_ready            East   3.4     Packer          setup 0.113, hold 1.371    setup -0.039, hold 0.586
-   res_valid, res_data  East   3.4     Packer          delay 2.607 to 3.102       delay 1.113 to 1.314
-   ring_in_*            North  16      Previous slice  setup 4.418, hold 0.769    setup 1.602, hold 0.325
-   ring_out_*           North  16      Next slice      delay 2.133 to 2.483       delay 0.890 to 1.029
+   ev_valid, ev_data    West   2.7     TDC arbiter     setup 0.838, hold 1.229    setup 0.204, hold 0.540
+   ev_ready             West   2.7     TDC arbiter     delay 3.110 to 3.589       delay 1.225 to 1.404
+   res_ready            East   3.4     Packer          setup 0.040, hold 1.046    setup -0.055, hold 0.466
+   res_valid, res_data  East   3.4     Packer          delay 2.391 to 3.993       delay 1.004 to 1.560
+   ring_in_*            North  16      Previous slice  setup 4.236, hold 0.460    setup 1.549, hold 0.221
+   ring_out_*           North  16      Next slice      delay 1.997 to 2.342       delay 0.795 to 0.922
    ===================  =====  ======  ==============  =========================  =========================
 
 The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B. The
 arbiter sits close to the block and the packer further away, which its larger budget allows for. The event inputs
-must hold for up to 1.2 ns after the edge at the clock pin, because the clock reaches their port registers about 1.9
-ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of Table 4
-changes its outputs no earlier than 1.96 ns after the edge at slow and 0.87 ns at fast, which covers that hold at
-both corners. The reserved result bits ``res_data[41:39]`` are tied low and have no arc. The scan ports, the resets
-and ``test_mode`` are not timed in the functional mode, where the SDC bounds them instead.
+must hold for up to 1.23 ns after the edge at the clock pin, because the clock reaches their port registers about
+1.75 ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of
+Table 4 changes its outputs no earlier than 1.80 ns after the edge at slow and 0.78 ns at fast, which covers that
+hold at both corners (1.23 ns at slow, 0.54 ns at fast). The reserved result bits ``res_data[41:39]`` are tied low
+and have no arc. The scan ports, the resets and ``test_mode`` are not timed in the functional mode, where the SDC
+bounds them instead.
 
 5. Resets
 =========
@@ -191,7 +194,7 @@ interface, section 6).
 
 The ring ports are registered at both ends, so the link between neighbours is a register-to-register path in
 ``ring_clk``. The die must time each link with both slices' Liberty views, including the hold check across the
-``ring_clk`` skew between neighbours. The arcs of Table 5 (output delay up to 2.48 ns, input setup up to 4.42 ns)
+``ring_clk`` skew between neighbours. The arcs of Table 5 (output delay up to 2.34 ns, input setup up to 4.24 ns)
 leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of neighbouring slices may be far apart.
 
 7. Supply taps and core ring
@@ -200,25 +203,33 @@ leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of ne
 Each rail is fed at five taps on TopMetal2, which are the block's only supply pins. A tap is 20 um wide and
 reaches 40.24 um from the die edge, through the margin and 10 um into the core, where it joins the block's own
 grid. Table 6 gives the centre of each tap and the current that it carried in the sign-off command's IR checks of
-run 08, at the peak load and over the frame scans of the runs ``workload`` and ``random``. ``make ir-maps`` prints
-these currents from the command's current files.
+run 09, at the peak load and over the frame scans of the runs ``workload`` and ``random``, with its current at the
+peak load of release 1.0 (run 08). ``make ir-maps`` prints the currents at the peak load from the command's current
+files. Those over the frame scans are summed in the same way, over the grid segments that leave each tap, from the
+current files of the two scan runs.
 
-.. table:: Table 6. Supply taps and their currents, run 08
+.. table:: Table 6. Supply taps and their currents
 
-   ======  =====  =============  =============  ==============  ===============  ===============
-   Edge    Rail   Centre x (um)  Centre y (um)  Peak load (mA)  Frame scan (mA)  Over noise (mA)
-   ======  =====  =============  =============  ==============  ===============  ===============
-   North   VSS    435.24         1,355.80       4.13            4.94             4.98
-   North   VDD    465.24         1,355.80       4.28            5.11             5.15
-   North   VSS    1,335.24       1,355.80       4.40            5.61             5.67
-   North   VDD    1,365.24       1,355.80       3.93            5.10             5.16
-   North   VSS    2,235.24       1,355.80       4.12            4.75             4.79
-   North   VDD    2,265.24       1,355.80       4.23            4.83             4.88
-   South   VDD    645.24         20.12          4.79            5.27             5.30
-   South   VSS    675.24         20.12          4.69            5.13             5.17
-   South   VSS    1,995.24       20.12          4.58            5.02             5.06
-   South   VDD    2,025.24       20.12          4.68            5.14             5.18
-   ======  =====  =============  =============  ==============  ===============  ===============
+   ======  =====  =============  =============  ============  ============  ============  ============
+   Edge    Rail   Centre x (um)  Centre y (um)  Peak load,    Peak load,    Frame scan,   Over noise,
+                                                run 08 (mA)   run 09 (mA)   run 09 (mA)   run 09 (mA)
+   ======  =====  =============  =============  ============  ============  ============  ============
+   North   VSS    435.24         1,355.80       4.13          3.98          3.55          3.58
+   North   VDD    465.24         1,355.80       4.28          4.12          3.68          3.71
+   North   VSS    1,335.24       1,355.80       4.40          4.15          4.07          4.11
+   North   VDD    1,365.24       1,355.80       3.93          3.71          3.74          3.78
+   North   VSS    2,235.24       1,355.80       4.12          3.85          3.46          3.49
+   North   VDD    2,265.24       1,355.80       4.23          3.94          3.53          3.57
+   South   VDD    645.24         20.12          4.79          4.56          3.79          3.82
+   South   VSS    675.24         20.12          4.69          4.45          3.73          3.76
+   South   VSS    1,995.24       20.12          4.58          4.25          3.68          3.71
+   South   VDD    2,025.24       20.12          4.68          4.35          3.74          3.77
+   ======  =====  =============  =============  ============  ============  ============  ============
+
+In run 09 the five taps of each rail carry 20.68 mA between them at the peak load, and 18.48 and 18.65 mA over the
+two frame scans. Only the north VDD tap at x = 1,365.24 um carries a little more over the scans than at the peak
+load, 3.78 against 3.71 mA, which is still below the 4.64 mA that it carries at 1.25 times the peak load. In run 08
+both frame scans drew more than the peak load at every tap, up to 5.67 mA.
 
 The die's core ring around each slice runs in the 30.24 um margin, two rings of 10 um, 2 um apart. Its north and
 south sides must be drawn on TopMetal1, under the taps, because a TopMetal2 ring along those edges would cross the
@@ -230,56 +241,68 @@ block's own top-metal shapes reach into the margin.
 --------
 
 The peak load is the sustained part of the workload testbench run, one event a cycle spread over all twelve banks,
-from 177,753 to 213,747 ns. The sign-off command prices it at 26.30 mW, 21.92 mA a rail at 1.2 V, of which the SRAMs
-take 15.15 mW. The SRAM part is an estimate. The timer prices the macros at 5.55 mW from their pin toggles, and the
-sign-off configuration adds 0.80 mW a macro, 9.60 mW in all, so that the total matches the reads and writes counted
-in the window at the energies of the macro's Liberty view. At 1.25 times the peak load a slice draws 27.40 mA a
-rail, and the busiest tap 5.99 mA, against the 320 mA that a TopMetal2 tap carries at 16 mA/um. The sixteen slices
-draw 351 mA a rail at the peak load and 438 mA at 1.25 times it.
+from 177,753 to 213,747 ns. In run 09 the sign-off command prices it at 24.81 mW, 20.68 mA a rail at 1.2 V, of which
+the SRAMs take 15.15 mW (26.30 mW and 21.92 mA in run 08). The SRAM part is an estimate. The timer prices the
+macros at 5.55 mW from their pin toggles, and the sign-off configuration adds 0.80 mW a macro, 9.60 mW in all, so
+that the total matches the reads and writes counted in the window at the energies of the macro's Liberty view. At
+1.25 times the peak load a slice draws 25.85 mA a rail, and the busiest tap 5.70 mA, against the 320 mA that a
+TopMetal2 tap carries at 16 mA/um. The sixteen slices draw 331 mA a rail at the peak load and 414 mA at 1.25 times
+it, against 351 and 438 mA in run 08.
 
-The peak load is not the slice's largest load. The first frame scan of the same run, from 213,993 to 260,074 ns,
-keeps the filter lanes, the peak pickers and the read mux busy, and the sign-off command prices it at 30.55 mW,
-25.45 mA a rail, 116% of the peak load and 93% of 1.25 times it. The frame scan over noise of the run ``random``,
-from 87,333 to 133,414 ns, is priced at 30.81 mW, 25.67 mA a rail. These figures carry the same SRAM addition of
-0.80 mW a macro, sized for the accesses of the peak load, while the SRAMs are less busy in the scan, so they lie
-about 2.7 mW above the SRAM accesses counted in the scan (``make check-modes-power``). Should all sixteen slices scan
-at once, they draw 411 mA a rail. During the clear after a core reset one SRAM draws up to 8.46 mW and during a
-memory BIST up to 7.54 mW, against 1.26 mW at the peak load, while the slice as a whole draws 85% and 80% of its
-peak load. The clear and BIST figures come from ``make check-modes-power``, which prices every window and the peak
-load alike, and ``make check-window-ir`` solves both rails at their load (specification, section 15.4).
+In release 1.1 the peak load is the slice's largest load. ``make check-modes-power`` prices every window and the
+peak load alike, and in run 09 both frame scans draw 79% and 80% of the peak load priced this way (24.60 mW), with
+no window above it, so the check passes. In run 08 the frame scans, which keep the filter lanes, the peak pickers
+and the read mux busy, drew 107% of the peak load and the check failed. The clock gates of release 1.1 removed that
+excess (Serow-RUE specification, section 8.1).
+
+The sign-off command prices the first frame scan of the ``workload`` run, from 213,993 to 260,074 ns, at 22.18 mW,
+18.48 mA a rail, and the frame scan over noise of the run ``random``, from 87,333 to 133,414 ns, at 22.38 mW,
+18.65 mA a rail (30.55 and 30.81 mW in run 08). These figures carry the same SRAM addition of 0.80 mW a macro, sized
+for the accesses of the peak load, while the SRAMs are less busy in the scan, so they lie 2.73 mW above the SRAM
+accesses counted in the scan. Should all sixteen slices scan at once, they draw 298 mA a rail, less than at the peak
+load. During the clear after a core reset one SRAM draws up to 8.46 mW and during a memory BIST up to 7.54 mW,
+against 1.26 mW at the peak load, while the slice as a whole draws 84% and 80% of its peak load. The clear and BIST
+figures come from ``make check-modes-power``, and ``make check-window-ir`` solves both rails at their load
+(Serow-RUE specification, section 15.4).
 
 7.2 Drop and share of the budget
 --------------------------------
 
-The drops of the die and of the block add. Table 7 gives the block's own static drop, measured by the sign-off
-command from its taps held at 1.2 V, in run 08, and by ``make check-window-ir`` for the clear and the BIST. The drop at 1.25 times the peak load is the drop at the peak load
-scaled by 1.25, since static drop is linear in current. The clock-tree figure is that of ``make check-clock-ir``
-over the 1,997 clock-tree cells.
+The drops of the die and of the block add. Table 7 gives the block's own static drop in run 08 and run 09, measured
+by the sign-off command from its taps held at 1.2 V, and by ``make check-window-ir`` for the clear and the BIST,
+each rail at the worst of the six passes of two SRAMs. The drop at 1.25 times the peak load is the drop at the peak
+load scaled by 1.25, since static drop is linear in current. The clock-tree figure is that of ``make
+check-clock-ir``, over 1,997 clock-tree cells in run 08 and 2,057 in run 09.
 
-.. table:: Table 7. Static drop of the block, run 08
+.. table:: Table 7. Static drop of the block in mV, VDD / VSS
 
-   ==========================================  ===================  ===================  ===================
-   Load                                        VDD                  VSS                  Limit
-   ==========================================  ===================  ===================  ===================
-   Peak load, 26.30 mW, worst cell pin         4.18 mV (0.35%)      4.69 mV (0.39%)      19.2 mV (1.6%)
-   1.25 times the peak load, worst cell pin    5.23 mV (0.44%)      5.86 mV (0.49%)      24.0 mV (2%)
-   Peak load, worst clock-tree cell            2.40 mV (0.20%)      2.35 mV (0.20%)      14.4 mV (1.2%)
-   Frame scan, 30.55 mW, worst cell pin        2.57 mV (0.21%)      2.64 mV (0.22%)      19.2 mV (1.6%)
-   Frame scan over noise, 30.81 mW             2.59 mV (0.22%)      2.65 mV (0.22%)      19.2 mV (1.6%)
-   Clear, two SRAMs busy, 21.97 mW             2.50 mV (0.21%)      2.40 mV (0.20%)      19.2 mV (1.6%)
-   BIST, two SRAMs busy, 20.78 mW              2.42 mV (0.20%)      2.34 mV (0.19%)      19.2 mV (1.6%)
-   ==========================================  ===================  ===================  ===================
+   ==========================================  ========================  ========================  ============
+   Load                                        Run 08, release 1.0       Run 09, release 1.1       Limit
+   ==========================================  ========================  ========================  ============
+   Peak load, worst cell pin                   4.18 / 4.69 at 26.30 mW   3.16 / 3.25 at 24.81 mW   19.2 (1.6%)
+   1.25 times the peak load, worst cell pin    5.23 / 5.86               3.95 / 4.06               24.0 (2%)
+   Peak load, worst clock-tree cell            2.40 / 2.35               2.10 / 2.47               14.4 (1.2%)
+   Frame scan, worst cell pin                  2.57 / 2.64 at 30.55 mW   2.12 / 2.24 at 22.18 mW   19.2 (1.6%)
+   Frame scan over noise, worst cell pin       2.59 / 2.65 at 30.81 mW   2.13 / 2.25 at 22.38 mW   19.2 (1.6%)
+   Clear, two SRAMs busy, worst pass           2.50 / 2.40 at 21.97 mW   1.84 / 2.14 at 20.57 mW   19.2 (1.6%)
+   BIST, two SRAMs busy, worst pass            2.42 / 2.34 at 20.78 mW   1.77 / 2.07 at 19.46 mW   19.2 (1.6%)
+   ==========================================  ========================  ========================  ============
 
-The block thus takes 0.49% of a rail at 1.25 times its peak load, 5.86 mV of the specification's 24 mV (2%), which is
-24% of that limit. The die's drop from its supply to the taps adds to it, and may use what the chip's total budget
-leaves after 0.49%.
+In run 09 the block takes 0.27% of a rail at its peak load and 0.34% at 1.25 times it, 4.06 mV of the
+specification's 24 mV (2%), which is 17% of that limit. In run 08 it took 0.49% at 1.25 times the peak load,
+5.86 mV, 24% of the limit. The die's drop from its supply to the taps adds to the block's, and may use what the
+chip's total budget leaves after 0.34%.
 
-The frame scan over noise, the largest load measured, draws 17% more current than the peak load, yet its worst drop
-is lower, 2.65 mV on VSS. The worst point at the peak load is the cells of the event inputs at the west edge (``input9668`` on
-VSS and ``input9671`` on VDD, at a height of about 605 um), about 850 um from the nearest taps. In the frame scan
-those cells see 1.47 mV, so their drop at the peak load comes from the event traffic. The scan's worst points lie in
-the filter lanes and at clock buffers in the spine. The maps ``ir_VDD.png`` and ``ir_VSS.png`` among the hand-off
-views show the drop of each rail at the peak load.
+In release 1.1 the peak load is the largest load measured, and it gives the block's worst drop. Its worst point is
+still the cells of the event inputs at the west edge (``input9787`` on VDD and ``input9790`` on VSS, at a height of
+about 610 um), about 850 um from the nearest taps. In the frame scan of ``workload`` those cells see 0.92 mV on VDD
+and 1.06 mV on VSS, so their drop at the peak load comes from the event traffic. The worst points of both scans are
+clock buffers, ``clkbuf_2_1__f__03102_`` in the spine on VDD and ``clkbuf_3_0__f__03102_`` at the mouth of channel B
+of the west column on VSS. At the peak load the worst clock-tree cell is ``clkbuf_2_0__f__03102_`` in the same
+channel, beside bank 1. In the clear and the BIST of run 09 the worst pins lie mostly beside clock buffers in the
+channels (``clkbuf_3_0__f__03102_`` and the SRAM clock buffer ``macro_clock_east12353`` among them), and the busy
+macros' supply terminals see at most 1.49 mV in the clear and 1.38 mV in the BIST. The maps ``ir_VDD.png`` and
+``ir_VSS.png`` among the hand-off views show the drop of each rail at the peak load.
 
 8. Blockages
 ============
@@ -287,19 +310,19 @@ views show the drop of each rail at the peak load.
 The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1 and TopMetal2 over the block's grid
 only (Table A5). Table 8 gives what the block draws on each layer and what the die may draw over it.
 
-.. table:: Table 8. Layers over the block, run 08
+.. table:: Table 8. Layers over the block, run 09
 
    =========  ==========================================  ============================  =============================
    Layer      Block's use                                 Obstruction                   Die's wires
    =========  ==========================================  ============================  =============================
    Metal1     Cell pins and supply rails, no signal wire  Whole outline                 None over the block
-   Metal2     Signals, 640 mm, and the north and south    Whole outline                 None over the block
+   Metal2     Signals, 608 mm, and the north and south    Whole outline                 None over the block
               pins
-   Metal3     Signals, 1,106 mm, and the west and east    Whole outline                 None over the block
+   Metal3     Signals, 1,101 mm, and the west and east    Whole outline                 None over the block
               pins
-   Metal4     Signals, 800 mm, and the SRAMs' supply      Whole outline                 None over the block
+   Metal4     Signals, 770 mm, and the SRAMs' supply      Whole outline                 None over the block
               pins
-   Metal5     Signals, 984 mm, and supply straps          Whole outline                 None over the block
+   Metal5     Signals, 1,020 mm, and supply straps        Whole outline                 None over the block
    TopMetal1  Supply straps north to south                The block's grid (Table A5)   Core ring in the margin
    TopMetal2  Supply straps west to east and the taps     The block's grid (Table A5)   Core ring in the margin
    =========  ==========================================  ============================  =============================
@@ -314,7 +337,7 @@ x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 
 9. Scan
 =======
 
-Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement, of 900 or 901 flops
+Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement, of 901 or 902 flops
 each. ``test_mode`` is static, low in functional mode and high for scan, and ``scan_en`` is low in functional mode.
 With ``test_mode`` high both clock trees of the slice run from ``test_clk`` and the SRAMs are disabled. The die may
 join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST, which is
@@ -325,8 +348,8 @@ started over the ring (Serow-RUE interface, section 6.4).
 
 ``make handoff`` writes the views into ``build/serow_rue/handoff`` from the routed database and from the sign-off
 run of the same layout, which it checks by the hashes of the DEF and the GDS in the run's report. It lists each
-file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 08 the manifest
-names commit ``21e71b3`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
+file with its size, hash and source, the commit and the run's verdict in ``MANIFEST.txt``. For run 09 the manifest
+names commit ``7dd843b`` with no uncommitted change, the sign-off verdict PASS and the peak-load window from
 177,753 to 213,747 ns. Table 9 lists the views with the command that makes each.
 
 .. table:: Table 9. Hand-off views
@@ -362,26 +385,26 @@ typical corner. Both SDC files source the sign-off installation's ``sdc.tcl``.
 ``make check-handoff`` then reads the views back. It times the block's ports and clock trees at each corner from
 the routed database with sign-off's extraction, times each Liberty view placed alone in a top under the same
 constraints, and compares the two arc by arc within 5 ps. It also compares the LEF with the final DEF. Table 10
-gives what it found for run 08, with the largest difference of each comparison. The GDS and the DEF are the ones
+gives what it found for run 09, with the largest difference of each comparison. The GDS and the DEF are the ones
 that sign-off's DRC, LVS and timing read, since ``make handoff`` stops on a hash that differs from the run's report.
 The netlist is written by the flow with that DEF, which sign-off proved equal to the synthesized netlist.
 
-.. table:: Table 10. Read-back of the views, run 08
+.. table:: Table 10. Read-back of the views, run 09
 
    =================================  ===============================  ===============================
    Comparison                         Slow view                        Fast view
    =================================  ===============================  ===============================
-   Input setup, 88 arcs               Within 2.6 ps (ring_in_first)    Within 3.4 ps (ring_in_first)
+   Input setup, 88 arcs               Within 0.8 ps (ring_in_valid)    Within 1.5 ps (ring_in_valid)
    Input hold, 88 arcs                Within 0.1 ps                    Within 0.1 ps
-   Output delay, late, 146 arcs       Within 2.4 ps (ring_out_data)    Within 1.2 ps (ring_out_data)
-   Output delay, early, 146 arcs      Within 2.8 ps (res_data)         Within 1.0 ps (res_data)
+   Output delay, late, 146 arcs       Within 1.3 ps (res_data)         Within 0.9 ps (res_data)
+   Output delay, early, 146 arcs      Within 3.4 ps (res_data)         Within 0.9 ps (res_data)
    Clock tree paths, 4                Within 0.1 ps                    Within 0.1 ps
    Library conditions                 1.08 V, 125 C                    1.32 V, -40 C
    =================================  ===============================  ===============================
 
-The fast view is faster than the slow one at every output and clock tree path (``res_valid`` 1.247 ns against
-3.002 ns). The LEF has the outline of the DEF, 2,687.52 x 1,375.92 um, and all 145 pins with their 153 shapes in the
-places, layers and directions of the DEF. Each of the 1,387,506 shapes that the DEF draws on the seven obstructed
+The fast view is faster than the slow one at every output and clock tree path (``res_valid`` 1.188 ns against
+2.972 ns). The LEF has the outline of the DEF, 2,687.52 x 1,375.92 um, and all 145 pins with their 153 shapes in the
+places, layers and directions of the DEF. Each of the 1,359,896 shapes that the DEF draws on the seven obstructed
 layers lies inside an obstruction or a pin of its layer. The check rejected each of its three spoiled copies of the
 views: a slow view that is the fast one, a TopMetal1 obstruction cut short of the grid (219 shapes outside it), and
 the pin ``ev_valid`` moved by 0.42 um.
