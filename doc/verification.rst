@@ -364,8 +364,9 @@ where they differ.
                         of a full list, tied inside an open list and one
                         below, each list held to the interface's peak rule
    check-tools-present  The presence check of every program and Python module   Rejects an empty Python environment
-                        that the targets use, run with a program or a package   and a path without the SAT solver,
-                        taken away                                              each by name
+                        that the targets use, run with a program or a package   (module matplotlib missing) and a
+                        taken away                                              path without the SAT solver
+                                                                                (program yices-sat missing)
    fault-coverage       Capture model of the final netlist against eight        55,400 bits match (55,192 in release
                         patterns loaded, captured and unloaded through the      1.0), the bad case differs in 2
                         chains in simulation (section 6)                        bits

@@ -132,9 +132,16 @@ The install step and the presence check before and after it:
 
 ::
 
-   tools-present: FAIL /work/rel11/build/python/bin/python3 is missing, which make python-env builds
-   tools-present: PASS 20 modules of 17 scripts in /work/rel11/build/python/bin/python3 (Python 3.13.5)
+   tools-present: FAIL .../build/python/bin/python3 is missing, which make python-env builds
+   tools-present: PASS 20 modules of 17 scripts in .../build/python/bin/python3 (Python 3.13.5)
    tools-present: PASS 18 programs
+
+The presence check's own cases in ``make ci`` (clean clone of ``a232f14``, same scripts as ``7dd843b``):
+
+::
+
+   check_tools_present: tools_present_empty_python rejected: module matplotlib is missing for flow/floorplan_picture.py, scripts/ir_maps.py
+   check_tools_present: tools_present_no_solver rejected: program yices-sat is missing
 
 The verdict of the whole run and of the two frame scan windows:
 
@@ -215,7 +222,7 @@ copy of the configuration outside the repository, and the power check stopped wi
 
 The release run left the kit's extra DRC rules out, as the sign-off command does for a release of over 10,000
 cells. The development build of the same layout, whose figures ``runs/signoff.csv`` records, was not kept, so the
-layout was not compared with it byte for byte; the command's record check found every recorded figure again.
+layout was not compared with it byte for byte. The command's record check found every recorded figure again.
 
 The gates on the bank datapath (Table 1, v3 and v4) were not kept, so the bank queue and read-modify-write
 registers still run their clock in 42% of the peak load's cycles while their data changes in far fewer. The second
