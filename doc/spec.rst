@@ -377,6 +377,21 @@ Some groups keep their shared gate:
   3 tracks to 53 and 75 tracks over the reduced capacity, against 17 for release 1.0 (Serow-RUE runs, record 09).
   They are left out of this release, and the waste stays open.
 
+``make gating-table`` lists 75 groups of ten or more flops in release 1.1, with the same columns for each. Table 8
+leaves out these.
+
+- The bin and position counters of the filter lanes, peak pickers and scan sequencer (``tap_bin``, ``pair_bin``,
+  ``fir_bin``, ``elapsed``, ``sample_position``, ``position``) step in every cycle of a scan, which their toggle
+  rate of two bits a cycle shows, so no cycle of theirs runs without a change.
+- The configuration copies, the pairing unit's residue store, held entries and result registers, the pickers' peak
+  slots, the egress entries and the ring node's registers sit behind gates of their own already. Their clocks run
+  in at most 3.1% of the cycles of the scan and of the peak load.
+- The groups that reach ten flops only over all their copies: the picker's ``peak_rank`` (8 a lane), the scan
+  sequencer's read and write strobes (one a bank) and each bank's ``forward_mask``, ``queue_count``, ``queue_head``
+  and valid bits (1 to 4 a bank). The rule leaves them on their shared gate.
+- The bank's ``wait_bin`` and ``write_bin`` (10 flops a bank), which stay on the bank's event gate with the other
+  bank datapath registers (last item of the list above).
+
 The enables are timed as the gates' setup and hold checks. ``make gate-margins`` lists the worst of them from the
 sign-off timing. In run 09 the worst setup slack into a new gate's enable is +1.311 ns at the slow corner
 (``g_lane[1].u_peak_picker.u_candidate_gate``, from the filter's ``fir_y``), the 158th of 17,101 endpoints, against
