@@ -144,7 +144,7 @@ Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell 
 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with its own constraint, macro and supply checks, equivalence of the placed netlist with the RTL, the
-sign-off command's early checks on the placed layout, and the floorplan and scan check. It took nine minutes on the
+sign-off command's early checks on the placed layout, and the floorplan and scan check. It took six and a half to nine minutes on the
 development machine, after 26 s of `make python-env`.
 
     make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about two and a half minutes
