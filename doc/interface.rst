@@ -179,12 +179,25 @@ macropixel 1 return 0, and so on. Table 4 gives the fields of ``res_data``.
    45       index         Return index, 0 or 1
    44       empty         1 when there is no return; bits 43:0 are then zero
    43:42    confidence    Score of the return, 0 to 2
-   41:39    (reserved)    Zero
+   41       saturated     1 when a count of any of the macropixel's three histograms
+                          reached 65,535 in the frame (section 5.2); zero in an empty word
+   40:39    (reserved)    Zero
    38:26    range         Range in bins of period 0, 0 to 8,191
    25:0     amplitude     Filter output at the period-0 peak
    =======  ============  ================================================================
 
-5.2 Filter
+The ``saturated`` bit was added in release 1.3. Releases 1.2 and earlier give zero in bit 41.
+
+5.2 Saturation
+--------------
+
+A count that reaches 65,535 has lost photons, so a return built on it is less certain. The ``saturated`` bit of
+macropixel m is 1 in both result words of m when, at the frame scan, at least one count of histogram 3 m, 3 m + 1
+or 3 m + 2 reads 65,535, and 0 otherwise. Only bins 0 to N - 1 of the period's bin count N can hold such a count.
+The bit refers to the frame of the word's ``frame`` field, and a saturated count in one macropixel never sets the
+bit of another. An empty word (bit 44 set) has bit 41 at zero, like the rest of bits 43:0.
+
+5.3 Filter
 ----------
 
 Let x[n] be the counts of a histogram of period p with bin count N = NBINS(p), n = 0 to N - 1. The filter is
@@ -194,7 +207,7 @@ circular over the N bins, with the signed coefficients c0 to c7:
 
 y is a 27-bit signed value. It cannot overflow.
 
-5.3 Peaks
+5.4 Peaks
 ---------
 
 Bin n is a peak when all of these hold:
@@ -210,7 +223,7 @@ peaks are ordered by that rank. A histogram can keep fewer than four peaks. Each
 
 which removes the filter's delay. Two peaks are never in adjacent bins.
 
-5.4 Pairing
+5.5 Pairing
 -----------
 
 For macropixel m, let the period-0 peaks be i = 0 to 3 in rank order, with position a_i and value y_i, and let

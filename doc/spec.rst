@@ -156,14 +156,14 @@ free, while the bank of the next histogram is idle.
 5. Filter and peaks
 ===================
 
-The filter is the circular 8-tap FIR of the Serow-RUE interface, section 5.2, with eight signed 8-bit coefficients
+The filter is the circular 8-tap FIR of the Serow-RUE interface, section 5.3, with eight signed 8-bit coefficients
 shared by all lanes and periods. A lane serializes each word into four bins, one per cycle, and registers the
 products and the sum in two stages. Products of a 16-bit count and a signed 8-bit coefficient fit in 25 bits, and
 the largest sum magnitude is 8 x 65,535 x 128 = 67,107,840, below 2^26. The 27-bit signed output cannot overflow.
 
 The picker decides bin n once y[n + 1] is known. It stores y[0] and y[1], so that bin N - 1 is tested against y[0]
 and bin 0 is decided last against y[N - 1] and y[1]. It keeps the four largest peaks of the histogram in rank order
-(Serow-RUE interface, section 5.3).
+(Serow-RUE interface, section 5.4).
 
 6. Pairing
 ==========
@@ -184,7 +184,7 @@ Matching is done as peaks are found. Each period-1 or period-2 peak that enters 
 the 32 stored residues of its period in one cycle, and keeps a 32-bit match mask with its entry. One matcher of 32
 circular-distance comparisons serves each lane. At the end of a macropixel the masks are combined into a score for
 each (i, j), and the best hypothesis of each period-0 peak and the two returns are selected as the Serow-RUE
-interface, section 5.4, defines them.
+interface, section 5.5, defines them.
 
 6.3 Stale entries
 -----------------
