@@ -60,9 +60,23 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # ------------------------------------------------------------------------------
+#  Spare cells: groups over the rows, inputs tied
+# ------------------------------------------------------------------------------
+SPARES_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/2_spares.tcl flow/spares.tcl
+
+$(BUILD_DIR)/2_spares.stamp: $(SPARES_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/2_spares.odb: $(BUILD_DIR)/2_spares.stamp
+	$(call run_stage,flow/2_spares.tcl,2_spares)
+	@grep -h '^spares:' $(LOG_DIR)/2_spares.log
+
+spares: $(BUILD_DIR)/2_spares.odb
+
+# ------------------------------------------------------------------------------
 #  Placement: scan chains, global and detailed placement
 # ------------------------------------------------------------------------------
-PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
+PLACE_INPUTS := $(BUILD_DIR)/2_spares.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
                 flow/scan_stitch.tcl $(STAGE_REPORTS)
 
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
@@ -264,7 +278,7 @@ handoff: tools-present $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
 	$(PYTHON_EXE) scripts/handoff_files.py --design $(DESIGN) --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) \
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
-checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr \
+checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr check-spares \
         check-peak-ties
 
 ci: tools-present check-tools-present
@@ -274,4 +288,4 @@ ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan place cts grt route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci

@@ -1213,3 +1213,61 @@ report, a review or a failing test.
 
 Each pair of taps straddles its planned point (1/6, 1/2 and 5/6 of the width on the north edge, 1/4 and 3/4 on the
 south edge).
+
+17. Spare cells
+===============
+
+The layout carries spare cells in its base layers, so that a functional change found after tapeout can be made in
+the metal layers alone. Spares are placed in groups by the flow stage ``2_spares`` (``flow/spares.tcl``), after the
+floorplan and before placement, and are part of every later layout.
+
+17.1 Mix
+--------
+
+The mix follows what small patches on this netlist need: two-input gates for new decodes and enables, an XOR for a
+compare, a multiplexer for a select or a held register, a flip-flop for new state, a buffer for a long net and a
+delay cell for a hold repair. NAND2 and NOR2 are the most common, since any function can be built from them. Two
+kinds of group alternate. Table 28 gives them.
+
+.. table:: Table 28. Spare groups
+
+   ======================  ==========================================================  =========  =========
+   Kind                    Spare cells                                                 Spares     Tie cells
+   ======================  ==========================================================  =========  =========
+   Even groups             inv_1, 2 x nand2_1, nor2_1, xor2_1, mux2_1, sdfrbpq_1       7          3
+   Odd groups              inv_1, nand2_1, 2 x nor2_1, and2_1, or2_1, buf_2,           8          2
+                           dlygate4sd3_1
+   ======================  ==========================================================  =========  =========
+
+The cells are the smallest drive of each function, and every name carries the prefix ``sg13g2_``. Every input of a
+spare is tied low by a tie cell of its group, and the flip-flop's ``RESET_B`` is tied high. A tie cell takes at most
+eight inputs, the Liberty fanout limit. Outputs are left unloaded. The gates, the tie cells and their nets are marked
+dont-touch, so that no repair removes or resizes them.
+
+17.2 Placement
+--------------
+
+Every row of the layout lies within 120 um of a group centre. The rows are sampled every 20 um along every fifth
+row, and groups are added by a greedy cover. The first uncovered point from the south-west is covered by the
+centre near it, clear of blockages and with room for a whole group in its row, that covers most of the points still
+uncovered. Each group stands in one row, centred on its centre, and is fixed before placement, so neither the
+placer nor the repairs move it. The cover reaches the two zones at the west and east edges, the six channels and
+the spine. Groups stay out of the channel mouths (section 13), where the partial blockages keep room for routes.
+
+At a radius of 100 um the cover took 197 groups and 1,477 spares, 3.3% of the cells, and at 120 um it takes 103
+groups and 772 spares (52 flip-flops), 1.7% of the 44,975 standard cells of the placed layout. The radius is
+therefore 120 um. ``make check-spares`` measures the farthest standard cell of the final layout from the centre of
+its nearest group against a limit of 150 um, which adds what a cell centre can lie beyond the sampled points.
+
+17.3 Clock, scan and power
+--------------------------
+
+The spare flip-flops are scan flip-flops on the free-running core clock. Their clock pins join the core clock net
+before the clock tree is built, so the tree builder balances them with the other ungated registers and an ECO that
+takes one needs no new clock wiring. They are stitched into the scan chains by location like every other register
+(eight chains of 907 or 908 registers). In capture the tied ``D`` loads zero, and the chain tests the flip-flop's
+shift path. A flip-flop that an ECO takes keeps its chain position, so its new function is tested by the same
+patterns. Spare gates, whose inputs are tied, are not testable until an ECO connects them.
+
+The spares draw power only through the 52 flip-flops' clock pins and the leakage of the rest. Their share of the
+peak load is given by ``make check-modes-power`` on the final layout.

@@ -83,6 +83,26 @@ set scan_balance         1         ;# most registers by which two chains may dif
 set synchronizer_names   {sync_first|sync_second}   ;# stages inside sync_2ff and reset_sync
 
 # ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# One group of spares within spare_radius of every row, for functional ECOs in
+# the metal layers. The mix is that of small patches on this netlist: gates
+# for new decodes and enables, a flip-flop for new state, a buffer for a long
+# net and a delay cell for hold. Sizes and count are derived in the
+# specification, section 17.
+set spare_radius         120.0
+set spare_sample         20.0      ;# spacing of the sampled points of the rows
+set spare_tie_fanout     8         ;# the Liberty fanout limit
+set tie_low_master       sg13g2_tielo
+
+# Two kinds of group alternate, so that every kind stands within about twice
+# the radius of any cell.
+set spare_kinds {
+  {sg13g2_inv_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
+  {sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1}
+}
+
+# ------------------------------------------------------------------------------
 #  Placement
 # ------------------------------------------------------------------------------
 set place_density        0.62

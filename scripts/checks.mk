@@ -503,3 +503,33 @@ gating-table:
 	done
 
 .PHONY: gating-table
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# Count by type and the farthest standard cell from a spare group, on the
+# final layout. The limit is the groups' radius in flow/settings.tcl with the
+# 30 um that a cell centre can lie beyond the sampled points.
+SPARE_LIMIT := 150
+SPARE_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_DIR   := $(CHECK_DIR)/spares
+
+check-spares:
+	@$(call need,check_spares,$(BUILD_DIR)/final.def $(SPARE_LEF))
+	@mkdir -p $(SPARE_DIR)
+	@$(PYTHON_EXE) scripts/spare_report.py --def $(BUILD_DIR)/final.def --lef $(SPARE_LEF) --limit $(SPARE_LIMIT)
+	@for case in tests/cases/spares_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(BUILD_DIR)/final.def > $(SPARE_DIR)/$$name.def; \
+	    if cmp -s $(BUILD_DIR)/final.def $(SPARE_DIR)/$$name.def; then echo "check_spares: $$name changes nothing"; exit 1; fi; \
+	    if $(PYTHON_EXE) scripts/spare_report.py --def $(SPARE_DIR)/$$name.def --lef $(SPARE_LEF) \
+	        --limit $(SPARE_LIMIT) > $(SPARE_DIR)/$$name.log 2>&1; then \
+	        echo "check_spares: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_spares: FAIL' $(SPARE_DIR)/$$name.log \
+	        || { echo "check_spares: $$name did not run"; tail -5 $(SPARE_DIR)/$$name.log; exit 1; }; \
+	    echo "check_spares: $$name rejected: $$(grep -m1 '^check_spares: FAIL' $(SPARE_DIR)/$$name.log | sed 's/^check_spares: FAIL //')"; \
+	    rm -f $(SPARE_DIR)/$$name.def; \
+	done
+
+.PHONY: check-spares

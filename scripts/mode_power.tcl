@@ -76,11 +76,17 @@ foreach mode $modes {
     fail "$sram: unparsed line: $line"
   }
   set cells($mode) [expr {1e3 * ($total - $macro)}]
+
+  # Spare cells, their tie cells included
+  set spare_mw 0.0
+  foreach cell [get_cells -quiet spare_*] {
+    set spare_mw [expr {$spare_mw + 1e3 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  }
   set srams($mode) $sram_mw
   set power($mode) [expr {$cells($mode) + $sram_mw}]
-  puts [format "check_modes_power: %s in mW: clock tree %.2f, registers %.2f, logic %.2f, SRAMs %.2f, one SRAM at most %.2f" \
+  puts [format "check_modes_power: %s in mW: clock tree %.2f, registers %.2f, logic %.2f, SRAMs %.2f, one SRAM at most %.2f, spare cells %.3f" \
     $mode [expr {1e3 * [lindex $groups 15]}] [expr {1e3 * [lindex $groups 7]}] [expr {1e3 * [lindex $groups 11]}] \
-    $sram_mw $busiest_mw]
+    $sram_mw $busiest_mw $spare_mw]
 }
 
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
