@@ -60,23 +60,9 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.stamp
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # ------------------------------------------------------------------------------
-#  Spare cells: groups over the rows, inputs tied
-# ------------------------------------------------------------------------------
-SPARES_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/2_spares.tcl flow/spares.tcl
-
-$(BUILD_DIR)/2_spares.stamp: $(SPARES_INPUTS) FORCE
-	$(content_stamp)
-
-$(BUILD_DIR)/2_spares.odb: $(BUILD_DIR)/2_spares.stamp
-	$(call run_stage,flow/2_spares.tcl,2_spares)
-	@grep -h '^spares:' $(LOG_DIR)/2_spares.log
-
-spares: $(BUILD_DIR)/2_spares.odb
-
-# ------------------------------------------------------------------------------
 #  Placement: scan chains, global and detailed placement
 # ------------------------------------------------------------------------------
-PLACE_INPUTS := $(BUILD_DIR)/2_spares.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
                 flow/scan_stitch.tcl $(STAGE_REPORTS)
 
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
@@ -96,9 +82,26 @@ $(BUILD_DIR)/3_place.png: $(BUILD_DIR)/3_place.def flow/picture.tcl
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/3_place.png
 
 # ------------------------------------------------------------------------------
+#  Spare cells: groups over the rows, inputs tied, flip-flops in the chains
+# ------------------------------------------------------------------------------
+SPARES_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_spares.tcl flow/spares.tcl \
+                 flow/spare_chains.tcl $(STAGE_REPORTS)
+
+$(BUILD_DIR)/3_spares.stamp: $(SPARES_INPUTS) FORCE
+	$(content_stamp)
+
+$(BUILD_DIR)/3_spares.odb: $(BUILD_DIR)/3_spares.stamp
+	$(call run_stage,flow/3_spares.tcl,3_spares)
+	@grep -h '^spares:\|^spare_chains:\|^3_spares:' $(LOG_DIR)/3_spares.log
+
+$(BUILD_DIR)/3_spares.def $(BUILD_DIR)/3_spares.v: $(BUILD_DIR)/3_spares.odb
+
+spares: $(BUILD_DIR)/3_spares.odb
+
+# ------------------------------------------------------------------------------
 #  Clock tree: register trees, SRAM branch, repair at both corners
 # ------------------------------------------------------------------------------
-CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/4_cts.tcl \
+CTS_INPUTS := $(BUILD_DIR)/3_spares.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/4_cts.tcl \
               flow/macro_clock.tcl $(STAGE_REPORTS)
 
 $(BUILD_DIR)/4_cts.stamp: $(CTS_INPUTS) FORCE
@@ -211,7 +214,7 @@ ci-flow: place
 
 # The placed design against the floorplan and scan targets. Every case under
 # tests/cases/ spoils one target and must be rejected.
-check-floorplan: $(BUILD_DIR)/3_place.odb
+check-floorplan: $(BUILD_DIR)/3_spares.odb
 	$(call run_stage,flow/check_floorplan.tcl,check_floorplan)
 	@grep -h '^check_floorplan:' $(LOG_DIR)/check_floorplan.log
 	@for case in tests/cases/floorplan_*.tcl; do \

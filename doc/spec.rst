@@ -1218,8 +1218,8 @@ south edge).
 ===============
 
 The layout carries spare cells in its base layers, so that a functional change found after tapeout can be made in
-the metal layers alone. Spares are placed in groups by the flow stage ``2_spares`` (``flow/spares.tcl``), after the
-floorplan and before placement, and are part of every later layout.
+the metal layers alone. The flow stage ``3_spares`` (``flow/spares.tcl``) adds them once placement is done, and
+every later layout keeps them.
 
 17.1 Mix
 --------
@@ -1241,32 +1241,40 @@ kinds of group alternate. Table 28 gives them.
 
 The cells are the smallest drive of each function, and every name carries the prefix ``sg13g2_``. Every input of a
 spare is tied low by a tie cell of its group, and the flip-flop's ``RESET_B`` is tied high. A tie cell takes at most
-eight inputs, the Liberty fanout limit. Outputs are left unloaded. The gates, the tie cells and their nets are marked
-dont-touch, so that no repair removes or resizes them.
+eight inputs, the Liberty fanout limit. Gate outputs are left unloaded. The gates, the tie cells and their nets are
+marked dont-touch, so that no repair removes or resizes them.
 
 17.2 Placement
 --------------
 
-Every row of the layout lies within 120 um of a group centre. The rows are sampled every 20 um along every fifth
-row, and groups are added by a greedy cover. The first uncovered point from the south-west is covered by the
-centre near it, clear of blockages and with room for a whole group in its row, that covers most of the points still
-uncovered. Each group stands in one row, centred on its centre, and is fixed before placement, so neither the
-placer nor the repairs move it. The cover reaches the two zones at the west and east edges, the six channels and
-the spine. Groups stay out of the channel mouths (section 13), where the partial blockages keep room for routes.
+Group centres are chosen by a greedy cover of the rows, sampled every 20 um along every fifth row. The first point
+left uncovered, from the south-west, is covered by the centre within 125 um of it that covers most of the points
+still uncovered. A centre must have room for a whole group in its own row segment, clear of the macro halos and of
+the channel mouths (section 13) with 120 um of clearance along the channel and 60 um across it. Every route between
+a channel and the spine passes the mouth and the first stretch beyond it, and spares there pushed cells of the
+spine into the mouths. Points inside the mouths need no centre of their own, and a few points in the clearance have
+no centre within 125 um. The cover reaches the two zones at the west and east edges, the six channels and the
+spine.
 
-At a radius of 100 um the cover took 197 groups and 1,477 spares, 3.3% of the cells, and at 120 um it takes 103
-groups and 772 spares (52 flip-flops), 1.7% of the 44,975 standard cells of the placed layout. The radius is
-therefore 120 um. ``make check-spares`` measures the farthest standard cell of the final layout from the centre of
-its nearest group against a limit of 150 um, which adds what a cell centre can lie beyond the sampled points.
+The groups are added after placement and its repairs, beside the cells already placed, and the detailed placer
+legalizes them with their neighbours. The cells are then fixed, so the clock tree, the repairs and routing leave
+them in place. Added before placement, as fixed cells, they moved the placement of every other cell, and global
+routing overflowed at the channel mouths by 7 to 639 tracks over the reduced capacity, against 3 tracks without
+spares. Added after it, the layout keeps the placement of release 1.1 apart from the legalized neighbours.
+
+A radius of 125 um gives 103 groups, 772 spares and 258 tie cells, 1.6% of the standard cells of the layout.
+``make check-spares`` measures the farthest standard cell of the final layout from the centre of its nearest group,
+against a limit of 155 um, which adds what a cell centre can lie beyond the sampled points.
 
 17.3 Clock, scan and power
 --------------------------
 
 The spare flip-flops are scan flip-flops on the free-running core clock. Their clock pins join the core clock net
 before the clock tree is built, so the tree builder balances them with the other ungated registers and an ECO that
-takes one needs no new clock wiring. They are stitched into the scan chains by location like every other register
-(eight chains of 907 or 908 registers). In capture the tied ``D`` loads zero, and the chain tests the flip-flop's
-shift path. A flip-flop that an ECO takes keeps its chain position, so its new function is tested by the same
+takes one needs no new clock wiring. Each enters a scan chain between two registers of the core clock tree, at the
+nearest place that keeps the chains within one register of each other (eight chains of 907 or 908 registers), and
+takes its scan enable from its successor. In capture the tied ``D`` loads zero, so the chain tests the flip-flop's
+shift path. A flip-flop that an ECO takes keeps its chain position, and its new function is tested by the same
 patterns. Spare gates, whose inputs are tied, are not testable until an ECO connects them.
 
 The spares draw power only through the 52 flip-flops' clock pins and the leakage of the rest. Their share of the

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set flow_dir [file dirname [info script]]
-set ::env(INPUT_DB) $::env(RESULTS_DIR)/2_spares.odb
+set ::env(INPUT_DB) $::env(RESULTS_DIR)/2_floorplan.odb
 source $flow_dir/setup.tcl
 
 # First placement, to order the scan chains

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 set flow_dir [file dirname [info script]]
-set ::env(INPUT_DB) $::env(RESULTS_DIR)/3_place.odb
+set ::env(INPUT_DB) $::env(RESULTS_DIR)/3_spares.odb
 source $flow_dir/setup.tcl
 
 # ------------------------------------------------------------------------------

@@ -90,9 +90,10 @@ set synchronizer_names   {sync_first|sync_second}   ;# stages inside sync_2ff an
 # for new decodes and enables, a flip-flop for new state, a buffer for a long
 # net and a delay cell for hold. Sizes and count are derived in the
 # specification, section 17.
-set spare_radius         120.0
+set spare_radius         125.0
 set spare_sample         20.0      ;# spacing of the sampled points of the rows
 set spare_tie_fanout     8         ;# the Liberty fanout limit
+set spare_mouth_clearance {120.0 120.0 60.0} ;# around each channel mouth: spine side, channel side, across
 set tie_low_master       sg13g2_tielo
 
 # Two kinds of group alternate, so that every kind stands within about twice

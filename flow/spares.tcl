@@ -32,11 +32,24 @@ foreach row [$block getRows] {
 }
 set rows [lsort -real -index 0 $rows]
 
-# Hard and partial placement blockages are both left free
+# Hard and partial placement blockages are both left free. Every route
+# between a channel and the spine also passes the first stretch of the channel
+# beyond its mouth, so a partial blockage is widened by spare_mouth_clearance.
 set blockages {}
+set mouths    {}
 foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend blockages [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  set box   [$blockage getBBox]
+  set mouth [expr {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100}]
+  lassign [expr {$mouth ? $spare_mouth_clearance : {0.0 0.0 0.0}}] clear_spine clear_channel clear_y
+  set spine_east [expr {([$box xMin] + [$box xMax]) / 2 < ([$core xMin] + [$core xMax]) / 2}]
+  set clear_west [expr {$spine_east ? $clear_channel : $clear_spine}]
+  set clear_east [expr {$spine_east ? $clear_spine : $clear_channel}]
+  set area  [list [expr {double([$box xMin]) / $dbu - $clear_west}] [expr {double([$box yMin]) / $dbu - $clear_y}] \
+                  [expr {double([$box xMax]) / $dbu + $clear_east}] [expr {double([$box yMax]) / $dbu + $clear_y}]]
+  lappend blockages $area
+  if {$mouth} {
+    lappend mouths [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  }
 }
 
 # A centre must hold the widest group in its own row segment, clear of
@@ -82,28 +95,47 @@ proc bucket_key {x y} {
   global spare_radius
   return "[expr {int(floor($x / $spare_radius))}],[expr {int(floor($y / $spare_radius))}]"
 }
+
+# Points inside a channel mouth need no group within the radius: routes
+# between the channel and the spine take its room.
 set index 0
+set mouth_samples {}
+set row_samples   {}
 foreach sample $samples {
   lassign $sample x y
   dict lappend buckets [bucket_key $x $y] $index
   set covered($index) 0
+  set in_mouth 0
+  foreach box $mouths {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      set in_mouth 1
+      break
+    }
+  }
+  if {$in_mouth} {
+    lappend mouth_samples $index
+  } else {
+    lappend row_samples $index
+  }
   incr index
 }
 
-proc near_samples {x y} {
+proc near_samples {x y radius} {
   global spare_radius buckets samples
-  set bx [expr {int(floor($x / $spare_radius))}]
-  set by [expr {int(floor($y / $spare_radius))}]
+  set bx    [expr {int(floor($x / $spare_radius))}]
+  set by    [expr {int(floor($y / $spare_radius))}]
+  set reach [expr {int(ceil($radius / $spare_radius))}]
   set found {}
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
       set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
       if {![dict exists $buckets $key]} {
         continue
       }
       foreach index [dict get $buckets $key] {
         lassign [lindex $samples $index] sx sy
-        if {hypot($sx - $x, $sy - $y) <= $spare_radius} {
+        if {hypot($sx - $x, $sy - $y) <= $radius} {
           lappend found $index
         }
       }
@@ -117,46 +149,63 @@ proc near_samples {x y} {
 # ------------------------------------------------------------------------------
 # Greedy cover: the first sample left uncovered, in order of rows from the
 # south-west, is covered by the centre near it that covers most of the samples
-# still uncovered. Every sample then lies within spare_radius of a centre.
-set order   [lsort -integer -command {apply {{a b} {
+# still uncovered.
+proc by_position {a b} {
   global samples
   lassign [lindex $samples $a] ax ay
   lassign [lindex $samples $b] bx by
   expr {$ay < $by ? -1 : ($ay > $by ? 1 : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0)))}
-}}} [lsort -integer [array names covered]]]
-set centres {}
-foreach first $order {
-  if {$covered($first)} {
-    continue
-  }
-  lassign [lindex $samples $first] fx fy
-  set best       {}
-  set best_count -1
-  foreach candidate [near_samples $fx $fy] {
-    lassign [lindex $samples $candidate] cx cy
-    if {[blocked [lindex $samples $candidate]]} {
-      continue
-    }
-    set count 0
-    foreach index [near_samples $cx $cy] {
-      if {!$covered($index)} {
-        incr count
+}
+
+proc cover {indices radius} {
+  global samples covered centres unreached
+  foreach first [lsort -command by_position $indices] {
+    lassign [lindex $samples $first] fx fy
+    foreach centre $centres {
+      lassign $centre cx cy
+      if {hypot($cx - $fx, $cy - $fy) <= $radius} {
+        set covered($first) 1
+        break
       }
     }
-    if {$count > $best_count} {
-      set best       $candidate
-      set best_count $count
+    if {$covered($first)} {
+      continue
     }
+    set best       {}
+    set best_count -1
+    foreach candidate [near_samples $fx $fy $radius] {
+      if {[blocked [lindex $samples $candidate]]} {
+        continue
+      }
+      lassign [lindex $samples $candidate] cx cy
+      set count 0
+      foreach index [near_samples $cx $cy $radius] {
+        if {!$covered($index)} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best       $candidate
+        set best_count $count
+      }
+    }
+    # A point deep in a mouth's clearance has no centre within the radius and
+    # is left to the groups beyond it.
+    if {$best == {}} {
+      incr unreached
+      continue
+    }
+    lassign [lindex $samples $best] cx cy
+    foreach index [near_samples $cx $cy $radius] {
+      set covered($index) 1
+    }
+    lappend centres [list $cx $cy]
   }
-  if {$best == {}} {
-    error [format "spares: no centre within %.0f um of (%.1f, %.1f) holds a group" $spare_radius $fx $fy]
-  }
-  lassign [lindex $samples $best] cx cy
-  foreach index [near_samples $cx $cy] {
-    set covered($index) 1
-  }
-  lappend centres [list $cx $cy]
 }
+
+set centres   {}
+set unreached 0
+cover $row_samples $spare_radius
 
 # ------------------------------------------------------------------------------
 #  Cells of a group
@@ -165,65 +214,15 @@ foreach first $order {
 # most spare_tie_fanout inputs, within the Liberty fanout limit.
 set clock_mux   [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {u_core_clock_mux}] 0]
 set clock_net   [[[$block findInst $clock_mux] findITerm X] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set low_master  [[ord::get_db] findMaster $tie_low_master]
 set high_master [[ord::get_db] findMaster $tie_high_master]
 
-proc free_at {row_y x width} {
-  global occupied blockages row_height
-  foreach box $blockages {
-    lassign $box bx0 by0 bx1 by1
-    if {$x < $bx1 && $x + $width > $bx0 && $row_y < $by1 && $row_y + $row_height > $by0} {
-      return 0
-    }
-  }
-  if {![info exists occupied($row_y)]} {
-    return 1
-  }
-  foreach span $occupied($row_y) {
-    lassign $span a b
-    if {$x < $b && $x + $width > $a} {
-      return 0
-    }
-  }
-  return 1
-}
-
-# A group stands in one row, centred on its centre, in the nearest row segment
-# that holds it whole.
-proc group_place {cx cy width} {
-  global rows row_height site_width
-  set best {}
-  foreach row $rows {
-    lassign $row y0 x0 x1
-    set x [expr {$x0 + round(($cx - $width / 2 - $x0) / $site_width) * $site_width}]
-    set x [expr {max($x, $x0)}]
-    set x [expr {min($x, $x1 - $width)}]
-    set x [expr {$x0 + floor(($x - $x0) / $site_width + 1e-6) * $site_width}]
-    if {$x < $x0 || ![free_at $y0 $x $width]} {
-      continue
-    }
-    set distance [expr {hypot($x + $width / 2 - $cx, $y0 + $row_height / 2 - $cy)}]
-    if {$best == {} || $distance < [lindex $best 0]} {
-      set best [list $distance $x $y0]
-    }
-  }
-  return $best
-}
-
-proc place_cell {inst x y orient} {
-  global dbu
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
-}
-
 set group       0
+set spare_cells {}
 set held        {}
 set held_nets   {}
 set spare_count 0
 set tie_count   0
-set worst_shift 0.0
 set masters {}
 foreach kind $spare_kinds {
   dict for {master count} $kind {
@@ -260,7 +259,7 @@ foreach centre $centres {
         set pin [$mterm getName]
         switch -- $pin {
           CLK     {[$inst findITerm CLK] connect $clock_net}
-          SCE     {[$inst findITerm SCE] connect $scan_enable}
+          SCE     {}
           SCD     {}
           RESET_B {lappend high_pins [$inst findITerm $pin]}
           default {lappend low_pins [$inst findITerm $pin]}
@@ -291,48 +290,37 @@ foreach centre $centres {
     }
   }
 
-  # Placement in one row
+  # Cells side by side in the row of the centre. The detailed placer then
+  # legalizes them with the cells around.
   set width 0.0
   foreach inst $cells {
     set width [expr {$width + double([[$inst getMaster] getWidth]) / $dbu}]
   }
-  set spot [group_place $cx $cy $width]
-  if {$spot == {}} {
-    error [format "spares: no row holds group %s near (%.1f, %.1f)" $name $cx $cy]
-  }
-  lassign $spot shift x y
-  set worst_shift [expr {max($worst_shift, $shift)}]
-  if {$shift > 20} {puts [format "spares: %s moved %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" $name $shift $cx $cy $x $y]}
-  set row_index [expr {int(round(($y - $core_y0) / $row_height))}]
-  set orient [expr {$row_index % 2 ? "MX" : "R0"}]
-  foreach row [$block getRows] {
-    if {abs(double([[$row getBBox] yMin]) / $dbu - $y) < 1e-3} {
-      set orient [$row getOrient]
+  set row [lindex $rows 0]
+  foreach candidate $rows {
+    lassign $candidate y0 x0 x1
+    if {$cy >= $y0 && $cy < $y0 + $row_height && $cx >= $x0 && $cx <= $x1} {
+      set row $candidate
       break
     }
   }
-  lappend occupied($y) [list $x [expr {$x + $width}]]
+  lassign $row y x0 x1
+  set x [expr {$x0 + round((min(max($cx - $width / 2, $x0), $x1 - $width) - $x0) / $site_width) * $site_width}]
   foreach inst $cells {
-    place_cell $inst $x $y $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend spare_cells $inst
     set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
   }
   incr group
 }
 
-# Held from repair and buffer removal; a held flip-flop would stop the tree
-# builder, so the flip-flops stay free.
 global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
-foreach net $held_nets {
-  $net setDoNotTouch 1
-}
 
 # ------------------------------------------------------------------------------
 #  Report
 # ------------------------------------------------------------------------------
 set mix [join [lmap master $masters {format "%s %d" [regsub {^sg13g2_} $master {}] $master_count($master)}] ", "]
 puts [format "spares: %d groups, %d spare cells (%s), %d tie cells" $group $spare_count $mix $tie_count]
-puts [format "spares: %d samples of the rows, each within %.0f um of a group centre; groups at most %.1f um from their centre" \
-  [llength $samples] $spare_radius $worst_shift]
+puts [format "spares: %d samples of the rows, %d within %.0f um of a group centre, %d in the channel mouths and %d in their clearance beyond it" \
+  [llength $samples] [expr {[llength $row_samples] - $unreached}] $spare_radius [llength $mouth_samples] $unreached]

@@ -510,7 +510,7 @@ gating-table:
 # Count by type and the farthest standard cell from a spare group, on the
 # final layout. The limit is the groups' radius in flow/settings.tcl with the
 # 30 um that a cell centre can lie beyond the sampled points.
-SPARE_LIMIT := 150
+SPARE_LIMIT := 155
 SPARE_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_DIR   := $(CHECK_DIR)/spares
 
