@@ -55,6 +55,12 @@ what each one covers. Together they take about 1.3 million core cycles, or 20 to
                  a core reset's clear, alone and with a BIST request (Table 3)
    ============  ==========================================================================  ===============
 
+The sign-off command takes twelve runs at most, so one run may name several tests with commas between them
+(``+test=backpressure,saturate``). They run one after the other, each from its own power-up, and the watchdog of
+each counts from its start. A test that applies a configuration must come last in its run, because the testbench
+keeps the applied copy across a power-up while the interface clears it when both resets act (Serow-RUE interface,
+Table 8). The testbench fails a run that breaks this order.
+
 Table 2 gives the figures that the runs print, from the sign-off command's bench check with the testbench of
 commit ``678aa87`` (``signoff run signoff/serow_rue.toml --only bench -j 4``). The RTL is that of the release.
 

@@ -88,6 +88,7 @@ module serow_tb;
   real     core_period = 7.5;
   int      errors    = 0;
   longint  watchdog_cycles = 400000;
+  longint  test_start = 0;
 
   // ==========================================================================
   // Clocks and sample points
@@ -612,8 +613,8 @@ module serow_tb;
     last_res_ready = res_ready;
     last_res_data  = res_data;
 
-    if (core_cycle > watchdog_cycles) begin
-      fail($sformatf("watchdog: run still going after %0d core cycles", watchdog_cycles));
+    if (core_cycle - test_start > watchdog_cycles) begin
+      fail($sformatf("watchdog: test still going after %0d core cycles", watchdog_cycles));
       $display("BENCH FAIL");
       $finish;
     end

@@ -1562,20 +1562,48 @@
         $display("[%0d] ev_ready fell inside a frame at (offset/ring phase):%s", core_cycle, misses);
     endtask
 
+    // ==========================================================================
+    // Test selection
+    // ==========================================================================
+
+    // A run may name several tests with commas between them, since the sign-off
+    // command takes twelve runs at most. Each test starts with its own power-up.
     task automatic run_test();
-      case (test_name)
-        "workload":     test_workload();
-        "saturate":     test_saturate();
-        "same_word":    test_same_word();
-        "wrap":         test_wrap();
-        "pairing":      test_pairing();
-        "backpressure": test_backpressure();
-        "malformed":    test_malformed();
-        "ring":         test_ring();
-        "resets":       test_resets();
-        "bist":         test_bist();
-        "random":       test_random();
-        "ready_race":   test_ready_race();
-        default:        fail($sformatf("unknown test %s", test_name));
-      endcase
+      string names[$];
+      int    from;
+      from = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name[k] == ",") begin
+          names.push_back(test_name.substr(from, k - 1));
+          from = k + 1;
+        end
+
+      foreach (names[k]) begin
+        // The bench keeps the applied copy across a power-up, which the interface
+        // clears when both resets act, so a test that applies one must come last
+        if (k > 0) begin
+          if (applied_valid)
+            fail($sformatf("bench: test %s follows a test that applied a configuration", names[k]));
+          test_start    = core_cycle;
+          res_mode      = 0;
+          measure_rate  = 0;
+          abort_traffic = 0;
+          step($sformatf("Test %s", names[k]));
+        end
+        case (names[k])
+          "workload":     test_workload();
+          "saturate":     test_saturate();
+          "same_word":    test_same_word();
+          "wrap":         test_wrap();
+          "pairing":      test_pairing();
+          "backpressure": test_backpressure();
+          "malformed":    test_malformed();
+          "ring":         test_ring();
+          "resets":       test_resets();
+          "bist":         test_bist();
+          "random":       test_random();
+          "ready_race":   test_ready_race();
+          default:        fail($sformatf("unknown test %s", names[k]));
+        endcase
+      end
     endtask
