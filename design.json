@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturate",
+      "+test=full_queue,saturate",
       "+test=same_word",
       "+test=wrap",
       "+test=pairing",

@@ -31,6 +31,10 @@ what each one covers. Together they take about 1.3 million core cycles, or 20 to
                  two frames; throughput, latency and the power window
    saturate      One bank at its limit; frame ends behind a full bank and behind idle        R4, R5, S4
                  banks; N0 = 1,001 with late bursts into bins N-7 to N-1
+   full_queue    Bank queues filled again and again: banks alone back to back, two photons
+                 of one bank to each of another, photons for idle banks behind a waiting
+                 head, gaps of one to three cycles and a frame end behind a full queue. Run
+                 ahead of ``saturate`` as ``+test=full_queue,saturate`` (section 1.1)
    same_word     Back-to-back photons on one bin and on the bins of one word, both orders,   R2
                  at distances 1 to 4, and at 65,535
    wrap          Returns at bins 0, 1, N-2 and N-1 of every period, with wraps               R1
@@ -165,6 +169,57 @@ The run that misses the second design is ``same_word``, whose 100th photon is ta
 four-state simulator gives the same verdicts for ``ready_race`` on the first design and for ``workload``,
 ``same_word`` and ``random`` on the second.
 
+The rule also holds the other way. Ingress holds ``ev_ready`` low while the event at the head of its skid buffer is
+for a bank whose queue is full (specification section 3.3, interface section 3.4). ``ev_ready`` is a register
+(interface section 2), loaded at the edge that ends the cycle in which the head waits. A head that waits in the
+cycle sampled at edge c therefore closes the port at edge c + 1, and ``ev_ready`` must be sampled low there. This
+is the relation of the fall read in the other direction, and the monitor fails a cycle in which ``ev_ready`` is
+high after the head waited in the cycle before.
+
+The ports do not show the queues, so the model follows ingress and the queues as the specification describes
+them, at the fastest pace that it allows. A photon that the model counts is in the port register in the cycle
+after the edge that takes it. The head is the oldest photon of the two-entry skid buffer, or the one in the port
+register while the buffer is empty (specification, Table 1). It waits in a cycle in which its queue holds four
+events. Otherwise it enters the queue at the edge that ends the cycle, and a photon behind it in the port register
+moves into the skid buffer. A bank gives up the oldest event of its queue at every edge at which it holds one,
+unless it did so two edges before, because the write of that event takes the port then (specification section
+3.2). Frame markers and dropped photons never reach a queue. A slice whose banks read later than these edges would
+fill its queues in other cycles than the model, and the rule would have to be restated for it.
+
+In a frame whose configuration is not known yet, because an apply met the frame start, a photon at a bin that one
+of the possible configurations drops may or may not reach its queue. The model keeps it, so its reads can fall on
+other edges than the banks' own. The monitor leaves the rule out from such a photon on until the model is idle,
+with no event waiting and no bank read in the last two edges. The slice holds no more events than the model and
+reads them no later, so it is idle by then too.
+
+The model's queue counts and head waits were compared with the banks' ``queue_count`` and the ingress ``stall``
+in a copy of the testbench that reads them. They agree in every cycle outside those that the rule leaves out, over
+3,732,189 cycles of every test at seeds 1 to 3 and 1,556,052 cycles of the run ``random`` at seeds 1 to 20. The
+rule is checked in 1,678 cycles of ``full_queue``, 3,286 of ``saturate``, 1,107 of ``bist``, 686 of ``same_word``
+and a few of ``wrap``, ``resets``, ``ring`` and ``backpressure``, and the run ``full_queue`` fails when it is
+checked in none. Table 5 gives the bad designs that the rule was run against, with the testbench before the rule
+(commit ``289f163``) and with it. Each was a copy outside the repository, and neither was committed.
+
+.. table:: Table 5. The hold rule against bad designs
+
+   ================================================  ==============================  ============================
+   Bad design                                        Before the rule                 With the rule
+   ================================================  ==============================  ============================
+   ``ev_ready`` falls one cycle late behind a full   12 runs pass                    8 of 12 runs fail, the first
+   queue (ingress loads ``ev_ready`` from the stall                                  at cycle 1,583 of
+   of the cycle before, registered once more)                                        ``full_queue``
+   ``ev_ready`` forced high inside ingress for the   ``saturate`` and ``same_word``  ``full_queue``, ``saturate``
+   first cycle in which it must be low               fail only on the RTL's own      and ``same_word`` fail at the
+                                                     ``skid_overflow`` assertion     forced cycle (1,583, 1,783
+                                                                                     and 1,583)
+   ================================================  ==============================  ============================
+
+The first design loses no photon, since the skid buffer takes the extra event while the queue drains, so only the
+rule shows it. The second overruns the skid buffer. A netlist has no assertion, so without the rule the bench
+would see the lost photon only as a count in the frame's results. The force was a ``force`` and ``release`` of the
+ingress ``ev_ready`` register from a copy of the testbench, from 0.1 ns after the edge that loads the register
+until 0.1 ns after the testbench samples it.
+
 On the correct RTL every run passes in both simulators. The sign-off command's gatesim check passes all twelve
 runs on the synthesized and final netlists of the release, each from three random starts and from all ones
 (``signoff run signoff/serow_rue.toml --only gatesim -j 4``, with the release's ``synth.v`` and ``final.def`` in
@@ -188,9 +243,9 @@ In the release runs of release 1.0 (records 07 and 08) all runs together reach 9
 1,019) and 99.1% of its branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3
 gives the command). On the clock-gated RTL of release 1.1 (commit ``7dd843b``, record 09) they reach 99.5% of the
 lines (1,030 of 1,035) and 99.1% of the branches (425 of 429).
-Table 5 lists what is not reached and why, the same points in both releases.
+Table 6 lists what is not reached and why, the same points in both releases.
 
-.. table:: Table 5. Points not covered
+.. table:: Table 6. Points not covered
 
    ===========================  ====================================================================================
    Place                        Reason
@@ -216,10 +271,10 @@ folder:
    signoff run signoff/serow_rue.toml --only mutants -j 4
    signoff run signoff/serow_rue.toml --only mutants --seed 2 -j 4
 
-Table 6 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
+Table 7 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
 draw missed the first bar by one mutant. It now passes both bars. No draw, seed or module was changed to get there.
 
-.. table:: Table 6. Mutants caught
+.. table:: Table 7. Mutants caught
 
    ===============  ========  ==================  ===============  ===============
    Draw             Commit    Bench               All (bar 85%)    Control (70%)
@@ -245,10 +300,10 @@ the RTL of the release, run with coverage and each with its own output folder:
    signoff run signoff/serow_rue.toml --only coverage,mutants --out build/so_mut -j 4
    signoff run signoff/serow_rue.toml --only coverage,mutants --seed 2 --out build/so_mut2 -j 4
 
-Both draws catch the same mutants as before, and the survivors are those of Table 7.
+Both draws catch the same mutants as before, and the survivors are those of Table 8.
 
 The ingress change after freeze moved the default draw. Its new mutant of ingress (``opening`` inverted) is
-caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 7).
+caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 8).
 
 In the second draw the command set aside one mutant of each group by its own rule and drew another: a clock gate's
 test enable held low (the data gate of bank 0) and the scan read's address branch taken in every cycle
@@ -261,13 +316,13 @@ again and hides a stale slot 3, which then leaves through the held path of the p
 right, but the words of macropixel 0 arrive at A(m) + 20 and A(m) + 21, two edges late and still inside the bound.
 The exact arrival check fails it in run ``pairing``, in the frame of early period-2 peaks (frame 130).
 
-Table 7 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 8) shows
+Table 8 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 9) shows
 by induction that ``scan_seq`` with an unreset scan address matches the original in every other register and
 output, and in the address in every cycle in which a bank samples it. The macro takes the scan address only in
 such cycles, since an event access replaces it and the macro ignores its address while A_MEN is low. The other
 reasons are arguments from the structure and the schedule, not proofs.
 
-.. table:: Table 7. Surviving mutants
+.. table:: Table 8. Surviving mutants
 
    ==============================  ========  ========================================================================
    Survivor                        Draw      Outcome
@@ -322,13 +377,13 @@ passes in the simulator.
 4. Own checks
 =============
 
-The checks of Table 8 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
+The checks of Table 9 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
 cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``7dd843b`` (Serow-RUE
 runs, record 09), which runs every check but fault-coverage and check-tools-present. Fault-coverage was run by hand
 on the same netlist, and check-tools-present runs in ``make ci``. The figures of release 1.0 (record 08) are given
 where they differ.
 
-.. table:: Table 8. Own checks
+.. table:: Table 9. Own checks
 
    ===================  ======================================================  ========================================
    Check                Method                                                  Figure
@@ -429,10 +484,11 @@ its bad case named a gate of the release 1.0 netlist that synthesis no longer ma
 bad case now names the NAND gate that drives the pairing unit's ``held_window[0]`` in the new netlist (section 6.3).
 A bad case that names a synthesized instance must be renamed after every change of the netlist.
 
-The model bounds each bank queue from above only (section 1.1). It fails a fall of ``ev_ready`` inside a frame
-while no queue can be full, but not one while a queue could be full and is not, which is why the run ``same_word``
-misses the second design of Table 4. Nor does it check that the port closes when a queue is full. An event pushed
-into a full queue would be lost, and the bench would see that only as a wrong count in the frame's results.
+The fall of ``ev_ready`` is checked against a bound from above (section 1.1). The monitor fails a fall inside a
+frame while no queue can be full, but not one while a queue could be full and is not, which is why the run
+``same_word`` misses the second design of Table 4. That the port closes behind a full queue is checked against
+the model's ingress at the pace of the specification, in the cycle after the head waits, and not in the frames
+whose configuration is not known yet (section 1.1).
 
 6. Stuck-at fault coverage
 ==========================
@@ -447,9 +503,9 @@ the model. The run writes its report, fault lists and patterns into ``build/sero
 6.1 Capture model
 -----------------
 
-Table 8 gives how the model treats each part of the netlist in the capture cycle.
+Table 10 gives how the model treats each part of the netlist in the capture cycle.
 
-.. table:: Table 8. Capture model
+.. table:: Table 10. Capture model
 
    ==============================  ==================================================================================
    Part                            In the model
@@ -482,13 +538,13 @@ Every pin of every standard cell of the final netlist (46,582 cells in release 1
 and tie cells) carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins and filler cells
 carry no faults. A fault that the patterns do not detect is given to the solver once in the model above. If the
 solver proves it undetectable, it is tried again with the SRAM outputs known and the SRAM inputs observed, then also
-with the holds of Table 8 free, which gives the cause. Faults held to their stuck value, or cut off from every
+with the holds of Table 10 free, which gives the cause. Faults held to their stuck value, or cut off from every
 output, by a constant of the holds or of a tie cell are sorted without the solver. A fault whose cone reaches more
-than 20,000 nodes is solved after all the others. Table 9 gives the results of ``make fault-coverage`` on the final
+than 20,000 nodes is solved after all the others. Table 11 gives the results of ``make fault-coverage`` on the final
 netlists of release 1.0 (commit ``64a3598``, run at ``568a6b5`` and again on the build of run 08 with the same
 figures) and of release 1.1 (the build of run 09, commit ``7dd843b``).
 
-.. table:: Table 9. Stuck-at faults
+.. table:: Table 11. Stuck-at faults
 
    ======================================  ===========  ===========  ============================================
    Class                                   Release 1.0  Release 1.1  Meaning
@@ -514,10 +570,10 @@ of the read data gates. The largest tied groups are SCE stuck-at-0 (7,315 in rel
 and RESET_B stuck-at-1 (7,213). The chain test also detects SCE stuck-at-0, but the table does not count it there.
 Every aborted fault reached the limit with its whole cone, after the faults with small cones had been solved.
 
-Table 10 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
+Table 12 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
 the tied and redundant faults and counts the scan path as detected. Aborted faults count as neither.
 
-.. table:: Table 10. Fault coverage figures
+.. table:: Table 12. Fault coverage figures
 
    =========================================  ==============  ==============
    Figure                                     Release 1.0     Release 1.1

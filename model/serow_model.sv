@@ -397,6 +397,15 @@ package serow_model;
     int taken[BANKS][4];
     bit draining;
 
+    // Ingress and queues at the fastest pace of the specification
+    int queued[BANKS];
+    bit read_last[BANKS];
+    bit read_before[BANKS];
+    int port_bank;
+    int skid[$];
+    int head_wait;
+    int waited;
+
     function new();
       reset();
     endfunction
@@ -406,14 +415,22 @@ package serow_model;
         waiting[h] = 0;
         for (int k = 0; k < 4; k++)
           taken[h][k] = 0;
+        queued[h]      = 0;
+        read_last[h]   = 0;
+        read_before[h] = 0;
       end
-      draining = 1;
+      draining  = 1;
+      port_bank = -1;
+      skid.delete();
+      head_wait = -1;
+      waited    = -1;
     endfunction
 
     // Taken at edge k, an event is in the port register in cycle k + 1 and in
     // its queue from cycle k + 2 (Serow-RUE specification, section 2)
     function void push(int h, longint cycle);
       taken[h][cycle % 4]++;
+      port_bank = h;
     endfunction
 
     // Called for every cycle. A cycle in which the port is held in a frame
@@ -440,6 +457,49 @@ package serow_model;
         if (most(h) > largest)
           largest = most(h);
       return largest;
+    endfunction
+
+    // One edge of ingress. The head is the oldest photon of the skid buffer, or
+    // the one in the port register while the buffer is empty, and it waits in
+    // a cycle in which its queue is full. Otherwise it enters the queue at the
+    // edge that ends the cycle. A bank gives up the oldest event of its queue
+    // at every edge at which it holds one, unless it gave one up two edges
+    // before, since the write of that event takes the port then.
+    function void advance();
+      int head;
+      waited = head_wait;
+      head = (skid.size() > 0) ? skid[0] : port_bank;
+      head_wait = (head >= 0 && queued[head] >= QUEUE_DEPTH) ? head : -1;
+
+      for (int h = 0; h < BANKS; h++) begin
+        bit read;
+        read = queued[h] > 0 && !read_before[h];
+        if (read)
+          queued[h]--;
+        read_before[h] = read_last[h];
+        read_last[h]   = read;
+      end
+
+      if (head >= 0 && head_wait < 0) begin
+        queued[head]++;
+        if (skid.size() > 0)
+          void'(skid.pop_front());
+        else
+          port_bank = -1;
+      end
+      if (port_bank >= 0)
+        skid.push_back(port_bank);
+      port_bank = -1;
+    endfunction
+
+    // No event waits and no bank read in the last two edges
+    function bit idle();
+      if (port_bank >= 0 || skid.size() > 0)
+        return 0;
+      for (int h = 0; h < BANKS; h++)
+        if (queued[h] > 0 || read_last[h] || read_before[h])
+          return 0;
+      return 1;
     endfunction
   endclass
 
@@ -535,7 +595,14 @@ package serow_model;
       bit allowed;
       allowed = ready || !in_frame || queues.most_any() >= QUEUE_DEPTH;
       queues.step(cycle, in_frame && !ready);
+      queues.advance();
       return allowed;
+    endfunction
+
+    // Bank whose full queue the head waited for in the cycle before, or -1.
+    // ev_ready, a register, must then be low.
+    function int hold_bank();
+      return queues.waited;
     endfunction
 
     function void frame_done();

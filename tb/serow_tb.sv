@@ -202,6 +202,7 @@ module serow_tb;
   int           drop_bin_spread  = 0;
   longint       port_transfer    = -1;
   bit [31:0]    port_word        = '0;
+  bit           queue_unsure     = 0;
 
   function automatic longint read_offset(int m, int lane_count);
     return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
@@ -230,7 +231,10 @@ module serow_tb;
   endfunction
 
   // Photons whose drop depends on which configuration is loaded are counted at
-  // first and taken out again for each configuration that drops them
+  // first and taken out again for each configuration that drops them. The
+  // model's queues then hold a photon that the slice may have dropped, and
+  // its reads may fall on other edges than the banks' own, so the hold rule
+  // waits until the model is idle.
   function automatic void record_edge(bit [31:0] word);
     int period;
     int bin;
@@ -248,6 +252,7 @@ module serow_tb;
     if (keeping != 0 && keeping != open_check.configs.size()) begin
       open_check.edge_bank.push_back(3 * int'(word[29:28]) + period);
       open_check.edge_bin.push_back(bin);
+      queue_unsure = 1;
     end
   endfunction
 
@@ -511,6 +516,7 @@ module serow_tb;
   bit     core_ready_model    = 0;
   longint ready_low_from      = -1;
   longint ready_low_cycles    = 0;
+  longint hold_cycles         = 0;
 
   function automatic void core_reset_effect();
     core_in_reset = 1;
@@ -522,6 +528,7 @@ module serow_tb;
     block_to   = 0;
     core_ready_model = 0;
     drop_bin_spread  = 0;
+    queue_unsure     = 0;
     bist_pending     = 0;
     bist_done        = 0;
     bist_active      = 0;
@@ -591,6 +598,16 @@ module serow_tb;
       if (!slice.port_cycle(core_cycle, ev_ready === 1'b1) && !core_in_reset && core_cycle >= 3)
         fail($sformatf("ev_ready low in a frame while no bank queue can be full (at most %0d of %0d events)",
                        most_queued, QUEUE_DEPTH));
+    end
+
+    // Held in the cycle after the head waited for a full queue
+    if (queue_unsure && slice.queues.idle())
+      queue_unsure = 0;
+    if (slice.hold_bank() >= 0 && !queue_unsure && !core_in_reset && core_cycle >= 3) begin
+      hold_cycles++;
+      if (ev_ready === 1'b1)
+        fail($sformatf("ev_ready high in the cycle after the head waited for the full queue of bank %0d",
+                       slice.hold_bank()));
     end
     if (core_cycle == ready_deadline && !ready_seen && !core_in_reset && !apply_pending && !bist_active)
       fail($sformatf("ev_ready still low %0d cycles after the scan's last write and the frame's last word",

@@ -174,6 +174,98 @@
     endtask
 
     // ==========================================================================
+    // full_queue: the port closes behind a full bank queue and opens again
+    // ==========================================================================
+
+    // Moves the photons of one histogram to the end of another list
+    function automatic void take_bank(ref bit [31:0] words[$], ref bit [31:0] from[$], input int h);
+      bit [31:0] rest[$];
+      foreach (from[k])
+        if (3 * int'(from[k][29:28]) + int'(from[k][27:26]) == h)
+          words.push_back(from[k]);
+        else
+          rest.push_back(from[k]);
+      from = rest;
+    endfunction
+
+    task automatic test_full_queue();
+      serow_config cfg;
+      bit [31:0] pulses[$];
+      bit [31:0] words[$];
+      bit [31:0] major[$];
+      bit [31:0] minor[$];
+      longint    held_before;
+      watchdog_cycles = 30000;
+      power_up();
+      cfg = new();
+      held_before = hold_cycles;
+      plant_target(pulses, 0, 1234, cfg, 2);
+      plant_target(pulses, 1, 2345, cfg, 2);
+      plant_target(pulses, 2, 4321, cfg, 2);
+      plant_target(pulses, 3, 5678, cfg, 2);
+      start_frame(41);
+
+      step("Banks 3, 4 and 5 one after the other, each alone and back to back");
+      for (int h = 3; h < 6; h++) begin
+        words.delete();
+        take_bank(words, pulses, h);
+        send_all(words);
+      end
+
+      step("Two photons for bank 7 to one for bank 6");
+      major.delete();
+      minor.delete();
+      take_bank(major, pulses, 7);
+      take_bank(minor, pulses, 6);
+      words.delete();
+      foreach (major[k]) begin
+        words.push_back(major[k]);
+        if (k % 2 == 1 && minor.size() > 0)
+          words.push_back(minor.pop_front());
+      end
+      words = {words, minor};
+      send_all(words);
+
+      step("Bank 8 alone with gaps of one to three cycles");
+      words.delete();
+      take_bank(words, pulses, 8);
+      send_all(words, 30, 3);
+
+      step("Photons for banks 10 and 11 behind bursts into bank 9");
+      major.delete();
+      minor.delete();
+      take_bank(major, pulses, 9);
+      take_bank(minor, pulses, 10);
+      take_bank(minor, pulses, 11);
+      shuffle(minor);
+      words.delete();
+      foreach (major[k]) begin
+        words.push_back(major[k]);
+        if (k % 12 == 11 && minor.size() > 0)
+          words.push_back(minor.pop_front());
+      end
+      words = {words, minor};
+      send_all(words);
+
+      step("Banks 1 and 2, then the frame end behind bank 0 alone");
+      words.delete();
+      take_bank(words, pulses, 1);
+      take_bank(words, pulses, 2);
+      take_bank(words, pulses, 0);
+      if (pulses.size() != 0)
+        fail($sformatf("bench: %0d photons of the frame left unsent", pulses.size()));
+      send_all(words);
+      end_frame();
+      wait_results();
+
+      $display("[%0d] ev_ready checked low in %0d cycles after the head waited for a full queue", core_cycle,
+               hold_cycles - held_before);
+      if (hold_cycles == held_before)
+        fail("bench: no head waited for a full queue, so the hold rule was not checked");
+      check_status("full_queue");
+    endtask
+
+    // ==========================================================================
     // same_word: back-to-back events on one bin and one word, and at saturation
     // ==========================================================================
 
@@ -1593,6 +1685,7 @@
         case (names[k])
           "workload":     test_workload();
           "saturate":     test_saturate();
+          "full_queue":   test_full_queue();
           "same_word":    test_same_word();
           "wrap":         test_wrap();
           "pairing":      test_pairing();
