@@ -242,7 +242,9 @@ run ``workload``. Both simulators now give the power window as 177,753 to 213,74
 In the release runs of release 1.0 (records 07 and 08) all runs together reach 99.5% of the RTL's lines (1,014 of
 1,019) and 99.1% of its branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3
 gives the command). On the clock-gated RTL of release 1.1 (commit ``7dd843b``, record 09) they reach 99.5% of the
-lines (1,030 of 1,035) and 99.1% of the branches (425 of 429).
+lines (1,030 of 1,035) and 99.1% of the branches (425 of 429). The testbench with the hold rule of section 1.1
+(commit ``29e1fb7``) reaches the same points on the same RTL, in its own run of
+``signoff run signoff/serow_rue.toml --only lock,design,bench,coverage,mutants -j 4`` with its own output folder.
 Table 6 lists what is not reached and why, the same points in both releases.
 
 .. table:: Table 6. Points not covered
@@ -290,6 +292,7 @@ draw missed the first bar by one mutant. It now passes both bars. No draw, seed 
    default          21e71b3   release, run 08     27 of 30, 90%    15 of 20, 75%
    default          7dd843b   release, run 09     26 of 30, 86.7%  17 of 20, 85%
    ``--seed 2``     7dd843b   clock gates         26 of 30, 86.7%  18 of 20, 90%
+   default          29e1fb7   hold rule           26 of 30, 86.7%  17 of 20, 85%
    ===============  ========  ==================  ===============  ===============
 
 The rows of commit ``678aa87`` are the testbench with the model's queue rule and the fixed send task (sections 1.1 and 1.2), on
@@ -301,6 +304,9 @@ the RTL of the release, run with coverage and each with its own output folder:
    signoff run signoff/serow_rue.toml --only coverage,mutants --seed 2 --out build/so_mut2 -j 4
 
 Both draws catch the same mutants as before, and the survivors are those of Table 8.
+
+The row of commit ``29e1fb7`` is the testbench with the hold rule of section 1.1, on the RTL of release 1.1, from
+the run of section 2. It gives the figures of the release run, and its seven survivors are all listed in Table 8.
 
 The ingress change after freeze moved the default draw. Its new mutant of ingress (``opening`` inverted) is
 caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 8).
