@@ -277,7 +277,7 @@ foreach centre $centres {
     for {set start 0} {$start < [llength $pins]} {incr start $spare_tie_fanout} {
       set index [llength $ties]
       set tie   [odb::dbInst_create $block $tie_master ${name}_tie${kind}_$index]
-      set net   [odb::dbNet_create $block ${name}_tie${kind}_$index]
+      set net   [odb::dbNet_create $block ${name}_${kind}_$index]
       [$tie findITerm [expr {$kind == "low" ? "L_LO" : "L_HI"}]] connect $net
       foreach iterm [lrange $pins $start [expr {$start + $spare_tie_fanout - 1}]] {
         $iterm connect $net
