@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Reads the final netlist and writes into build/, never into the repository.
-# The run is outside CI. A missing input, a model that cannot be built or a
-# capture check that cannot run fails the target.
+# The run is outside CI. A missing input, a model that cannot be built, a
+# capture check that cannot run or a bad case that finds no gate to swap fails
+# the target.
 
 ATPG_DIR       := $(BUILD_DIR)/atpg
 ATPG_NETLIST   ?= $(BUILD_DIR)/final.v
@@ -56,9 +57,10 @@ fault-coverage: tools-present $(ATPG_DIR)/fault_sim
 	    { grep -h '^capture_check: ' $(ATPG_DIR)/capture.log | grep . || tail -8 $(ATPG_DIR)/capture.log; }; \
 	    echo "fault_coverage: capture check FAIL"; exit 1; \
 	fi
-	@for case in tests/cases/atpg_*.sed; do \
-	    name=$$(basename $$case .sed); \
-	    sed -f $$case $(ATPG_NETLIST) > $(ATPG_DIR)/$$name.v; \
+	@for case in tests/cases/atpg_*.toml; do \
+	    name=$$(basename $$case .toml); \
+	    $(PYTHON_EXE) scripts/atpg/swap_gate.py $$case $(ATPG_NETLIST) --liberty $(ATPG_LIBERTY) \
+	        --output $(ATPG_DIR)/$$name.v || exit 1; \
 	    if cmp -s $(ATPG_NETLIST) $(ATPG_DIR)/$$name.v; then echo "fault_coverage: $$name changes nothing"; exit 1; fi; \
 	    if $(call capture_check,$(ATPG_DIR)/$$name.v,$(ATPG_DIR)/$$name); then \
 	        echo "fault_coverage: $$name was accepted"; exit 1; \
