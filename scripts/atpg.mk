@@ -14,6 +14,10 @@ ATPG_MACRO_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_
 ATPG_THREADS   ?= 4
 ATPG_MINUTES   ?= 30
 ATPG_SEED      ?= 1
+
+# Name prefix of the spare cells, whose faults a second set of figures leaves out
+ATPG_SPARES    ?= spare_
+
 ATPG_SIM_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -48,7 +52,8 @@ fault-coverage: tools-present $(ATPG_DIR)/fault_sim
 	    --macro-liberty $(ATPG_MACRO_LIB) --signoff $(SIGNOFF) --model $(ATPG_DIR)/model.txt \
 	    --chains $(ATPG_DIR)/chains.json
 	$(ATPG_DIR)/fault_sim --model $(ATPG_DIR)/model.txt --output $(ATPG_DIR) --threads $(ATPG_THREADS) \
-	    --seed $(ATPG_SEED) --solver-minutes $(ATPG_MINUTES) > $(ATPG_DIR)/fault_sim.log 2>&1 \
+	    --seed $(ATPG_SEED) --solver-minutes $(ATPG_MINUTES) $(if $(ATPG_SPARES),--spares $(ATPG_SPARES)) \
+	    > $(ATPG_DIR)/fault_sim.log 2>&1 \
 	    || { tail -5 $(ATPG_DIR)/fault_sim.log; echo "fault_coverage: FAIL the fault simulator stopped"; exit 1; }
 	@grep -v '^fault_sim:' $(ATPG_DIR)/fault_sim.log
 	@if $(call capture_check,$(ATPG_NETLIST),$(ATPG_DIR)/capture); then \

@@ -14,6 +14,7 @@
 #include <mutex>
 #include <queue>
 #include <random>
+#include <set>
 #include <sys/wait.h>
 #include <sstream>
 #include <string>
@@ -668,7 +669,7 @@ static std::string bits(const Value &value) {
 }
 
 int main(int argc, char **argv) {
-    std::string model_path, out_dir;
+    std::string model_path, out_dir, spares;
     int threads = 4, max_batches = 400, idle_batches = 8, check_patterns = 8;
     double solver_minutes = 20;
     long small_cone = 20000;
@@ -690,6 +691,7 @@ int main(int argc, char **argv) {
         else if (option == "--solver-minutes") solver_minutes = std::stod(next());
         else if (option == "--small-cone") small_cone = std::stol(next());
         else if (option == "--near-outputs") near_outputs = std::stoul(next());
+        else if (option == "--spares") spares = next();
         else fail("unknown option " + option);
     }
     if (model_path.empty() || out_dir.empty())
@@ -808,40 +810,77 @@ int main(int argc, char **argv) {
             untried++;
         }
 
-    // Figures
-    size_t count[7] = {0};
-    size_t by_sat = 0;
-    for (const Fault &fault : faults) {
-        count[fault.outcome]++;
-        if (fault.outcome == DETECTED && fault.by_sat)
-            by_sat++;
-    }
-    size_t total = faults.size();
-    size_t untestable = count[TIED] + count[REDUNDANT];
-    double fault_coverage = 100.0 * count[DETECTED] / total;
-    double with_chain = 100.0 * (count[DETECTED] + count[CHAIN]) / total;
-    double test_coverage = 100.0 * (count[DETECTED] + count[CHAIN]) / (total - untestable);
+    // Figures, over all faults and again without those on the spare cells
+    struct Figures {
+        size_t count[7] = {0};
+        size_t by_sat = 0;
+        size_t total = 0;
+        double fault_coverage = 0, with_chain = 0, test_coverage = 0;
+    };
+    auto figures = [&](bool keep_spares) {
+        Figures result;
+        for (const Fault &fault : faults) {
+            if (!keep_spares && fault.label.compare(0, spares.size(), spares) == 0)
+                continue;
+            result.count[fault.outcome]++;
+            if (fault.outcome == DETECTED && fault.by_sat)
+                result.by_sat++;
+            result.total++;
+        }
+        const size_t *count = result.count;
+        size_t untestable = count[TIED] + count[REDUNDANT];
+        result.fault_coverage = 100.0 * count[DETECTED] / result.total;
+        result.with_chain = 100.0 * (count[DETECTED] + count[CHAIN]) / result.total;
+        result.test_coverage = 100.0 * (count[DETECTED] + count[CHAIN]) / (result.total - untestable);
+        return result;
+    };
+    Figures all = figures(true);
+    Figures without = spares.empty() ? all : figures(false);
+    std::set<std::string> spare_cells;
+    for (const Fault &fault : faults)
+        if (!spares.empty() && fault.label.compare(0, spares.size(), spares) == 0)
+            spare_cells.insert(fault.label.substr(0, fault.label.rfind('/')));
     double elapsed = seconds();
 
     std::string report_path = out_dir + "/report.txt";
     FILE *report = std::fopen(report_path.c_str(), "w");
     if (!report)
         fail("cannot write " + report_path);
+    std::string heading = "without " + spares + "*";
     for (FILE *out : {stdout, report}) {
-        std::fprintf(out, "faults            %zu (uncollapsed, two per cell pin)\n", total);
-        std::fprintf(out, "detected random   %zu\n", count[DETECTED] - by_sat);
-        std::fprintf(out, "detected solver   %zu\n", by_sat);
-        std::fprintf(out, "chain test        %zu\n", count[CHAIN]);
-        std::fprintf(out, "SRAM shadow       %zu\n", count[SHADOW]);
-        std::fprintf(out, "tied              %zu\n", count[TIED]);
-        std::fprintf(out, "redundant         %zu\n", count[REDUNDANT]);
-        std::fprintf(out, "aborted           %zu (%zu not tried in the time limit)\n", count[ABORTED], untried);
+        auto row = [&](const std::string &label, size_t first, size_t second, const std::string &note) {
+            std::string line = label + std::string(18 - label.size(), ' ') + std::to_string(first);
+            if (!spares.empty()) {
+                line.resize(30, ' ');
+                line += std::to_string(second);
+            }
+            if (!note.empty()) {
+                line.resize(spares.empty() ? line.size() + 1 : 32 + heading.size(), ' ');
+                line += note;
+            }
+            std::fprintf(out, "%s\n", line.c_str());
+        };
+        if (!spares.empty())
+            std::fprintf(out, "%-18s%-12s%s\n", "", "all", heading.c_str());
+        row("faults", all.total, without.total, "(uncollapsed, two per cell pin)");
+        row("detected random", all.count[DETECTED] - all.by_sat, without.count[DETECTED] - without.by_sat, "");
+        row("detected solver", all.by_sat, without.by_sat, "");
+        row("chain test", all.count[CHAIN], without.count[CHAIN], "");
+        row("SRAM shadow", all.count[SHADOW], without.count[SHADOW], "");
+        row("tied", all.count[TIED], without.count[TIED], "");
+        row("redundant", all.count[REDUNDANT], without.count[REDUNDANT], "");
+        row("aborted", all.count[ABORTED], without.count[ABORTED],
+            "(" + std::to_string(untried) + " not tried in the time limit)");
         std::fprintf(out, "patterns          %zu (%zu random, %zu from the solver)\n", kept.size(), random_kept,
                      kept.size() - random_kept);
         std::fprintf(out, "solver calls      %ld\n", sat_calls.load());
         std::fprintf(out, "run time          %.1f s (random %.1f s), %d threads\n", elapsed, random_seconds, threads);
         std::fprintf(out, "fault_coverage: %.2f%% capture, %.2f%% with the chain test, test coverage %.2f%%, "
-                          "%zu patterns\n", fault_coverage, with_chain, test_coverage, kept.size());
+                          "%zu patterns\n", all.fault_coverage, all.with_chain, all.test_coverage, kept.size());
+        if (!spares.empty())
+            std::fprintf(out, "fault_coverage %s: %.2f%% capture, %.2f%% with the chain test, test coverage %.2f%%, "
+                              "%zu faults of %zu cells left out\n", heading.c_str(), without.fault_coverage,
+                         without.with_chain, without.test_coverage, all.total - without.total, spare_cells.size());
     }
     std::fclose(report);
 
