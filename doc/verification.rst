@@ -420,8 +420,8 @@ alone, with the clock gates of release 1.1, and the check passes in run 09 (sect
 
 ``make fault-coverage`` failed once on the netlist of release 1.1 with 'atpg_nand_swapped changes nothing', because
 its bad case named a gate of the release 1.0 netlist that synthesis no longer made. The check was right to fail. The
-bad case now names the NAND gate that drives the pairing unit's ``held_window[0]`` in the new netlist (section 6.3).
-A bad case that names a synthesized instance must be renamed after every change of the netlist.
+case was first renamed to the NAND gate of the new netlist, and now finds its gate from the register that the gate
+drives (section 6.4), so that a change of the netlist needs no new case.
 
 The model bounds each bank queue from above only (section 1.1). It fails a fall of ``ev_ready`` inside a frame
 while no queue can be full, but not one while a queue could be full and is not, which is why the run ``same_word``
@@ -432,18 +432,19 @@ into a full queue would be lost, and the bench would see that only as a wrong co
 ==========================
 
 The stuck-at fault coverage of the final netlist is measured by ``make fault-coverage``, outside CI. It builds the
-capture-mode model of full scan from ``build/serow_rue/final.v`` and the functions, flop and latch groups and
-clock-gate pins of the kit's Liberty (typical corner), simulates random patterns 64 at a time, and gives every fault
-that they leave to a SAT solver on the fault's cone. A capture check then runs some of the patterns through the scan
-chains of the netlist in the simulator, with the kit's cell models, and compares every captured flop and output with
-the model. The run writes its report, fault lists and patterns into ``build/serow_rue/atpg/``.
+capture-mode model of full scan from ``build/serow_rue/final.v``, or from the netlist that ``ATPG_NETLIST`` names,
+and from the functions, flop and latch groups and clock-gate pins of the kit's Liberty (typical corner). It
+simulates random patterns 64 at a time and gives every fault that they leave to a SAT solver on the fault's cone. A
+capture check then runs some of the patterns through the scan chains of the netlist in the simulator, with the
+kit's cell models, and compares every captured flop and output with the model. The run writes its report, fault
+lists and patterns into ``build/serow_rue/atpg/``.
 
 6.1 Capture model
 -----------------
 
-Table 8 gives how the model treats each part of the netlist in the capture cycle.
+Table 9 gives how the model treats each part of the netlist in the capture cycle.
 
-.. table:: Table 8. Capture model
+.. table:: Table 9. Capture model
 
    ==============================  ==================================================================================
    Part                            In the model
@@ -473,34 +474,40 @@ behind it.
 ----------------------
 
 Every pin of every standard cell of the final netlist (46,582 cells in release 1.1, counting the clock tree, buffers
-and tie cells) carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins and filler cells
-carry no faults. A fault that the patterns do not detect is given to the solver once in the model above. If the
-solver proves it undetectable, it is tried again with the SRAM outputs known and the SRAM inputs observed, then also
-with the holds of Table 8 free, which gives the cause. Faults held to their stuck value, or cut off from every
-output, by a constant of the holds or of a tie cell are sorted without the solver. A fault whose cone reaches more
-than 20,000 nodes is solved after all the others. Table 9 gives the results of ``make fault-coverage`` on the final
-netlists of release 1.0 (commit ``64a3598``, run at ``568a6b5`` and again on the build of run 08 with the same
-figures) and of release 1.1 (the build of run 09, commit ``7dd843b``).
+and tie cells) carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins, filler cells and
+output pins that the netlist leaves unconnected carry no faults. A fault that the patterns do not detect is given to
+the solver once in the model above. If the solver proves it undetectable, it is tried again with the SRAM outputs
+known and the SRAM inputs observed, then also with the holds of Table 9 free, which gives the cause. Faults held to
+their stuck value, or cut off from every output, by a constant of the holds or of a tie cell are sorted without the
+solver. A fault whose cone reaches more than 20,000 nodes is solved after all the others.
 
-.. table:: Table 9. Stuck-at faults
+Table 10 gives the results of ``make fault-coverage`` on the final netlists of release 1.0 (commit ``64a3598``, run
+at ``568a6b5`` and again on the build of run 08 with the same figures) and of release 1.1 (the build of run 09,
+commit ``7dd843b``), and on the final netlist of the layout with spare cells (commit ``4de0e32``, run at
+``3a60c21``). For that netlist the table gives every class twice: over all faults, and with the faults of the spare
+cells left out.
 
-   ======================================  ===========  ===========  ============================================
-   Class                                   Release 1.0  Release 1.1  Meaning
-   ======================================  ===========  ===========  ============================================
-   Detected by random patterns             272,523      266,936      In 25,600 random patterns
-   Detected by solver patterns             15,424       15,926
-   Scan path, detected by the chain test   16,606       15,726       SCD pins and the buffers, inverters and
-                                                                     lockup latches of the chains. The capture
-                                                                     cycle never selects them, and every shift
-                                                                     does (check-scan, section 4).
-   SRAM shadow                             16,794       16,312       Detectable only with SRAM data known or SRAM
-                                                                     inputs observed
-   Tied                                    21,240       21,220       Held to the stuck value, or cut off, by
-                                                                     test_mode, scan_en, a reset or a tie cell
-   Redundant                               802          856          Undetectable with every hold free
-   Aborted                                 141          158          Stopped at the solver's limit of 20 s
-   Total                                   343,530      337,134
-   ======================================  ===========  ===========  ============================================
+.. table:: Table 10. Stuck-at faults
+
+   ======================================  ===========  ===========  ===========  ===========  ============================================
+   Class                                   Release 1.0  Release 1.1  Spare        Spare        Meaning
+                                                                     cells, all   cells left
+                                                                     faults       out
+   ======================================  ===========  ===========  ===========  ===========  ============================================
+   Detected by random patterns             272,523      266,936      270,327      270,067      In 25,600 random patterns
+   Detected by solver patterns             15,424       15,926       15,132       15,132
+   Scan path, detected by the chain test   16,606       15,726       16,638       16,534       SCD pins and the buffers, inverters and
+                                                                                               lockup latches of the chains. The capture
+                                                                                               cycle never selects them, and every shift
+                                                                                               does (check-scan, section 4).
+   SRAM shadow                             16,794       16,312       16,740       16,740       Detectable only with SRAM data known or SRAM
+                                                                                               inputs observed
+   Tied                                    21,240       21,220       23,769       21,860       Held to the stuck value, or cut off, by
+                                                                                               test_mode, scan_en, a reset or a tie cell
+   Redundant                               802          856          2,298        857          Undetectable with every hold free
+   Aborted                                 141          158          160          160          Stopped at the solver's limit of 20 s
+   Total                                   343,530      337,134      345,064      341,350
+   ======================================  ===========  ===========  ===========  ===========  ============================================
 
 The SRAM shadow is mostly in the banks. It holds the read data registers (D, CLK and SCE of 768 flops, which only
 capture SRAM outputs) and the address, write data and enable logic that ends at the SRAM pins, with the clock branch
@@ -508,20 +515,21 @@ of the read data gates. The largest tied groups are SCE stuck-at-0 (7,315 in rel
 and RESET_B stuck-at-1 (7,213). The chain test also detects SCE stuck-at-0, but the table does not count it there.
 Every aborted fault reached the limit with its whole cone, after the faults with small cones had been solved.
 
-Table 10 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
+Table 11 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
 the tied and redundant faults and counts the scan path as detected. Aborted faults count as neither.
 
-.. table:: Table 10. Fault coverage figures
+.. table:: Table 11. Fault coverage figures
 
-   =========================================  ==============  ==============
-   Figure                                     Release 1.0     Release 1.1
-   =========================================  ==============  ==============
-   Fault coverage, capture patterns           83.82%          83.90%
-   Fault coverage with the chain test         88.65%          88.57%
-   Test coverage                              94.73%          94.77%
-   Patterns                                   5,689           5,674
-   Run time, four threads                     20 min 21 s     24 min 9 s
-   =========================================  ==============  ==============
+   =========================================  ==============  ==============  ==============  ==============
+   Figure                                     Release 1.0     Release 1.1     Spare cells,    Spare cells
+                                                                              all faults      left out
+   =========================================  ==============  ==============  ==============  ==============
+   Fault coverage, capture patterns           83.82%          83.90%          82.73%          83.55%
+   Fault coverage with the chain test         88.65%          88.57%          87.55%          88.39%
+   Test coverage                              94.73%          94.77%          94.70%          94.70%
+   Patterns                                   5,689           5,674           5,613           5,613
+   Run time, four threads                     20 min 21 s     24 min 9 s      28 min 20 s     28 min 20 s
+   =========================================  ==============  ==============  ==============  ==============
 
 The run prints the first three figures and the pattern count on its ``fault_coverage:`` line. In release 1.1, of the
 5,674 patterns, 2,949 are random and 2,725 come from the solver (2,979 and 2,710 in release 1.0). They are the
@@ -530,6 +538,8 @@ takes 1,408 s of the run time (26 s of it random patterns) and 18,350 solver cal
 case take about a minute each. The run of release 1.1 shared the machine with the sign-off run. In release 1.0 a
 second run at commit ``b5db645`` gave the same figures, except that one fault was aborted there and proved redundant
 in the other (801 and 142). Faults near the solver's limit can move between these two classes from run to run.
+In the layout with spare cells 2,963 patterns are random and 2,650 come from the solver, and the fault simulation
+takes 1,609 s and 18,433 solver calls, on a machine shared with a sign-off run.
 
 Capture coverage and test coverage rise slightly in release 1.1. The coverage with the chain test falls by 0.08
 points, because the scan path class holds 880 fewer faults on the re-stitched chains. Of the faults on the 30 new
@@ -539,16 +549,65 @@ other 21 are redundant, on the gates of the ingress drop counters and skid buffe
 registers equals their value whenever the enable is low, so a gate held open changes no captured value. They account
 for 21 of the 54 redundant faults added.
 
-6.3 Capture check
+6.3 Spare cells
+---------------
+
+The faults of the spare cells are those on the pins of every instance whose name begins with ``spare_``, which
+takes in the tie cells of each group. ``ATPG_SPARES`` sets the prefix, and an empty value leaves the second set of
+figures out. The report then gives each class in two columns, and a second line follows the ``fault_coverage:``
+line:
+
+.. code-block:: text
+
+   fault_coverage: 82.73% capture, 87.55% with the chain test, test coverage 94.70%, 5613 patterns
+   fault_coverage without spare_*: 83.55% capture, 88.39% with the chain test, test coverage 94.70%, 3714 faults of 1030 cells left out
+
+In the layout with spare cells the 772 spares and 258 tie cells carry 3,714 faults. The outputs of the spare gates
+are unconnected and carry none. Table 12 sorts the spare faults by class.
+
+.. table:: Table 12. Faults of the spare cells
+
+   ============================  ======  ==============================================================================
+   Class                         Faults  Pins
+   ============================  ======  ==============================================================================
+   Detected by random patterns   260     CLK, SCE stuck-at-1 and D stuck-at-1 of the 52 flip-flops, and the tie cells
+                                         that hold their D
+   Scan path                     104     SCD of the 52 flip-flops
+   Tied                          1,909   Inputs and tie cells stuck at their tied value, RESET_B stuck-at-0 and its
+                                         tie cell, SCE stuck-at-0, and Q of the flip-flops
+   Redundant                     1,441   Gate inputs stuck at the other value, and the tie cells of the gates
+                                         stuck-at-1
+   ============================  ======  ==============================================================================
+
+Leaving the spare cells out raises capture coverage by 0.82 points, to 83.55%. Test coverage does not change,
+because most spare faults are tied or redundant and test coverage leaves both out. The Q pin of a spare flip-flop
+drives only the SCD of the next flop in its chain. Its two faults are counted as tied, although every shift would
+detect them, because the model marks only SCD and the cells between flops as the scan path. Without its spare
+cells, the netlist holds 4,216 faults more than release 1.1. Only 2,337 of those are detected, and nearly all the
+rest fall in the scan path, SRAM shadow and tied classes, so capture coverage is 0.35 points below release 1.1.
+
+A spare that a metal-only ECO connects into the logic keeps its name, so the second set of figures leaves its
+faults out as well. The coverage of the changed logic must then be read from the figures over all faults.
+
+6.4 Capture check
 -----------------
 
-The check loads the first four random patterns and the first four solver patterns through the eight chains in 901
-shift cycles each (902 in release 1.1), with the inversions of the chains taken into account, applies one capture edge with scan_en low,
-and unloads each capture while the next pattern is loaded. The outputs are compared before the capture edge and
-scan_out before every shift edge. A bit that the model gives as unknown is not compared. In release 1.1 55,400 bits
-are compared and none differs (55,192 in release 1.0). The bad case ``tests/cases/atpg_nand_swapped.sed`` builds the
-NAND gate that drives the pairing unit's ``held_window[0]`` as a NOR in the simulated netlist only, and the check
-rejects it with 2 bits that differ from the model (4 bits in release 1.0, with the gate of that netlist).
+The check loads the first four random patterns and the first four solver patterns through the eight chains, with
+the inversions of the chains taken into account, applies one capture edge with scan_en low, and unloads each
+capture while the next pattern is loaded. A load takes 901 shift cycles in release 1.0, 902 in release 1.1 and 908
+in the layout with spare cells. The outputs are compared before the capture edge and scan_out before every shift
+edge. A bit that the model gives as unknown is not compared. In release 1.1 55,400 bits are compared and none
+differs (55,192 in release 1.0 and 56,072 in the layout with spare cells).
+
+The bad case ``tests/cases/atpg_held_window_swapped.toml`` names a register of the pairing unit
+(``u_pairing.held_window[0]``), its pin ``D``, and a swap for each family of two-input gates, such as NAND2 to NOR2
+and AND2 to OR2, at the same drive. ``scripts/atpg/swap_gate.py`` finds the cell that drives that pin, through
+buffers, and builds it as the swapped cell in the simulated copy of the netlist only. The register keeps its name
+through synthesis and layout, so a new netlist needs no new case. The target fails when the register, the driving
+cell or a swap for its family is missing, and when the copy does not differ from the netlist. In release 1.1 and
+in the layout with spare cells the gate is the NAND2 ``u_pairing._08437_``, built as a NOR2. The check rejects it
+with 4 bits that differ from the model in the layout with spare cells. In release 1.1 the same gate, then named in
+the case by its instance, gave 2 bits (4 bits in release 1.0, with the NAND gate of that netlist).
 
 7. Not run
 ==========

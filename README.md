@@ -105,8 +105,7 @@ Open, each listed in `signoff/pending` or in the verification report:
   (verification report, sections 1.1 and 5).
 - 21 stuck-at faults on the gates of the ingress drop counters and skid buffer and of the BIST fail register are
   redundant, because those registers keep their value while the enable is low, so a gate stuck open changes
-  nothing that a pattern captures (verification report, section 6.2). The bad case of the fault coverage run names
-  a synthesized gate and must be renamed after every change of the netlist.
+  nothing that a pattern captures (verification report, section 6.2).
 - No timing simulation was run, and no transition-delay fault coverage. The stuck-at patterns leave the SRAM shadow
   (4.8% of the faults) to the memory BIST (verification report, section 6).
 
