@@ -483,9 +483,10 @@ solver. A fault whose cone reaches more than 20,000 nodes is solved after all th
 
 Table 10 gives the results of ``make fault-coverage`` on the final netlists of release 1.0 (commit ``64a3598``, run
 at ``568a6b5`` and again on the build of run 08 with the same figures) and of release 1.1 (the build of run 09,
-commit ``7dd843b``), and on the final netlist of the layout with spare cells (commit ``4de0e32``, run at
+commit ``7dd843b``), and on the final netlist of the layout with spare cells (commit ``870e28c``, run at
 ``3a60c21``). For that netlist the table gives every class twice: over all faults, and with the faults of the spare
-cells left out.
+cells left out. The netlist of commit ``4de0e32``, which differs only in the names of the spare tie nets, gave the
+same figures, with one redundant and one aborted fault in each other's class.
 
 .. table:: Table 10. Stuck-at faults
 
@@ -528,7 +529,7 @@ the tied and redundant faults and counts the scan path as detected. Aborted faul
    Fault coverage with the chain test         88.65%          88.57%          87.55%          88.39%
    Test coverage                              94.73%          94.77%          94.70%          94.70%
    Patterns                                   5,689           5,674           5,613           5,613
-   Run time, four threads                     20 min 21 s     24 min 9 s      28 min 20 s     28 min 20 s
+   Run time, four threads                     20 min 21 s     24 min 9 s      27 min 42 s     27 min 42 s
    =========================================  ==============  ==============  ==============  ==============
 
 The run prints the first three figures and the pattern count on its ``fault_coverage:`` line. In release 1.1, of the
@@ -539,7 +540,7 @@ case take about a minute each. The run of release 1.1 shared the machine with th
 second run at commit ``b5db645`` gave the same figures, except that one fault was aborted there and proved redundant
 in the other (801 and 142). Faults near the solver's limit can move between these two classes from run to run.
 In the layout with spare cells 2,963 patterns are random and 2,650 come from the solver, and the fault simulation
-takes 1,609 s and 18,433 solver calls, on a machine shared with a sign-off run.
+takes 1,582 s and 18,430 solver calls, on a machine shared with a sign-off run.
 
 Capture coverage and test coverage rise slightly in release 1.1. The coverage with the chain test falls by 0.08
 points, because the scan path class holds 880 fewer faults on the re-stitched chains. Of the faults on the 30 new
