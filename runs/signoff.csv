@@ -5,16 +5,16 @@ serow_rue,bench_power_from_ns,177753
 serow_rue,bench_power_to_ns,213747
 serow_rue,bench_scan_from_ns,213993
 serow_rue,bench_scan_to_ns,260074
-serow_rue,cell_area_um2,821867
+serow_rue,cell_area_um2,840956
 serow_rue,core_area_um2,3.45571e+06
 serow_rue,die_area_um2,3.69781e+06
 serow_rue,excepted_endpoints,610
 serow_rue,exceptions,15
-serow_rue,hold_slack_ns,0.112767
+serow_rue,hold_slack_ns,0.107233
 serow_rue,max_delays_ns,7.5
 serow_rue,period_ns,7.5
-serow_rue,power_mw,24.8112
-serow_rue,setup_slack_ns,0.75277
+serow_rue,power_mw,25.7921
+serow_rue,setup_slack_ns,0.720106
 serow_rue,synth_cells,37756
 serow_rue,timed_endpoints,40962
-serow_rue,wire_length_um,3.49865e+06
+serow_rue,wire_length_um,3.62723e+06
