@@ -182,6 +182,11 @@ gds: $(BUILD_DIR)/final.gds
 layout: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.png $(BUILD_DIR)/5_1_grt_congestion.png
 
 # ------------------------------------------------------------------------------
+#  Functional ECO on the routed database
+# ------------------------------------------------------------------------------
+include eco/eco.mk
+
+# ------------------------------------------------------------------------------
 #  Generated documents
 # ------------------------------------------------------------------------------
 # Tables and pictures in doc/ that are made from a build and committed with it
