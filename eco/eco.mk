@@ -16,8 +16,8 @@ ECO_FILES = $$(sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^[[:space:]]*$$/d' -e 's,^,$
 # ------------------------------------------------------------------------------
 #  Sources: the frozen RTL, testbench and model with the patches applied
 # ------------------------------------------------------------------------------
-# Every patch must apply exactly, with no fuzz and no offset beyond the
-# context, so that a patch written against an older RTL stops here.
+# Every patch must apply without fuzz, so that a patch written against an
+# older RTL stops here.
 ECO_SOURCE_INPUTS := $(ECO_PATCHES) design.json $(wildcard rtl/* tb/* model/*)
 
 $(ECO_SRC)/patched.txt: $(ECO_SOURCE_INPUTS)
@@ -47,4 +47,78 @@ endif
 
 eco-synth: $(ECO_RESULTS)/synth.v
 
-.PHONY: eco-sources eco-synth
+# ------------------------------------------------------------------------------
+#  Patch: changed registers and outputs, their cones, the spares they take
+# ------------------------------------------------------------------------------
+ECO_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBS := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_LEFS := $(VIEWS_DIR)/lef/sg13g2_stdcell.lef $(VIEWS_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+$(ECO_PATCH)/patch.json: $(BUILD_DIR)/synth.v $(ECO_RESULTS)/synth.v eco/extract.py eco/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) eco/extract.py --base $(BUILD_DIR)/synth.v --new $(ECO_RESULTS)/synth.v $(addprefix --lib ,$(ECO_LIBS)) \
+	    --output $(@D)
+
+$(ECO_PATCH)/cones.v: $(ECO_PATCH)/patch.json
+
+# Gate types among the spares of the layout; flip-flops take new registers,
+# and delay cells are kept for hold repair.
+$(ECO_PATCH)/spare_types.txt: $(BUILD_DIR)/6_final.odb
+	@mkdir -p $(@D)
+	sed -n 's/^ *- spare_[0-9]*_[a-z0-9_]* \(sg13g2_[a-z0-9_]*\) .*/\1/p' $(BUILD_DIR)/final.def \
+	    | grep -v -e '_tie' -e '_sdf' -e '_dly' | sort -u > $@
+	@test -s $@ || { echo "eco: the layout has no spare gates"; exit 1; }
+
+include tools/eco.mk
+
+$(ECO_PATCH)/connections.tcl: $(ECO_PATCH)/patch.json $(ECO_PATCH)/mapped.v $(BUILD_DIR)/6_final.odb eco/assign.py \
+                              eco/netlist.py $(FUNC_SDC)
+	$(PYTHON_EXE) eco/assign.py --patch $(ECO_PATCH)/patch.json --mapped $(ECO_PATCH)/mapped.v \
+	    --def $(BUILD_DIR)/final.def --lib $(firstword $(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) --rc $(VIEWS_DIR)/setRC.tcl \
+	    --sdc $(FUNC_SDC) --design design.json --output $(@D)
+
+eco-patch: $(ECO_PATCH)/connections.tcl
+
+# ------------------------------------------------------------------------------
+#  Layout: spares joined on the routed database, touched nets rerouted
+# ------------------------------------------------------------------------------
+ECO_LAYOUT_INPUTS := $(BUILD_DIR)/6_final.odb $(ECO_PATCH)/connections.tcl eco/eco.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                     $(FLOW_COMMON) $(STAGE_REPORTS)
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_LAYOUT_INPUTS)
+	@mkdir -p $(ECO_LOG_DIR)
+	start=$$(date +%s); \
+	RESULTS_DIR=$(ECO_RESULTS) ECO_BASE_DB=$(BUILD_DIR)/6_final.odb ECO_CONNECTIONS=$(ECO_PATCH)/connections.tcl \
+	    $(BOTH_MODES) $(PNR_RUN) eco/eco.tcl > $(ECO_LOG_DIR)/6_final.log 2>&1 \
+	    || { tail -30 $(ECO_LOG_DIR)/6_final.log; exit 1; }; \
+	echo "$$(( $$(date +%s) - start )) s" > $(ECO_RESULTS)/eco_time.txt
+	@grep -h '^eco:\|^6_final:' $(ECO_LOG_DIR)/6_final.log
+
+$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_RESULTS)/final.def --map $(VIEWS_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) \
+	    $(addprefix --cells ,$(GDS_CELLS)) --top $(DESIGN) --output $@ > $(ECO_LOG_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/gds.log; exit 1; }
+	@grep -h '^gds:' $(ECO_LOG_DIR)/gds.log
+
+# Every net whose wiring differs from the base, and no change of cells, supply
+# wiring or the top metals
+$(ECO_RESULTS)/rerouted.txt: $(ECO_RESULTS)/6_final.odb eco/rerouted.py
+	$(PYTHON_EXE) eco/rerouted.py --before $(BUILD_DIR)/final.def --after $(ECO_RESULTS)/final.def \
+	    --frozen-layers TopMetal1 TopMetal2 --output $@
+
+eco-layout: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/rerouted.txt
+
+# ------------------------------------------------------------------------------
+#  Checks: equivalence with the patched RTL and the frozen layers
+# ------------------------------------------------------------------------------
+eco-eqcheck: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(ECO_RESULTS) SYNTH_RTL="$(ECO_FILES)" \
+	    EQ_NETLIST=$(ECO_RESULTS)/final.v
+
+eco-frozen: $(ECO_RESULTS)/final.gds
+	signoff run $(ECO_SIGNOFF) --only lock,design,frozen,equiv,rtl --out $(ECO_DIR)/so_frozen
+
+eco-functional: eco-layout eco-eqcheck
+
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-eqcheck eco-frozen eco-functional
