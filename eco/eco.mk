@@ -105,7 +105,7 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
 # wiring or the top metals
 $(ECO_RESULTS)/rerouted.txt: $(ECO_RESULTS)/6_final.odb eco/rerouted.py
 	$(PYTHON_EXE) eco/rerouted.py --before $(BUILD_DIR)/final.def --after $(ECO_RESULTS)/final.def \
-	    --frozen-layers TopMetal1 TopMetal2 --output $@
+	    --frozen-layers TopMetal1 TopMetal2 --touched $(ECO_RESULTS)/reports/eco_nets.txt --output $@
 
 eco-layout: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/rerouted.txt
 

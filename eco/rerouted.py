@@ -40,6 +40,10 @@ def wiring(text):
     return match.group(0) if match else ''
 
 
+def unescape(name):
+    return re.sub(r'\\(.)', r'\1', name)
+
+
 def layers(text):
     return set(re.findall(r'(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)', text))
 
@@ -49,6 +53,7 @@ def main():
     parser.add_argument('--before', required=True, help='DEF of the base layout')
     parser.add_argument('--after', required=True, help='DEF after the ECO')
     parser.add_argument('--frozen-layers', nargs='*', default=[], help='layers whose wiring must not change')
+    parser.add_argument('--touched', help='nets that the ECO rewired, one a line')
     parser.add_argument('--output', required=True, help='list of changed nets')
     arguments = parser.parse_args()
 
@@ -79,10 +84,19 @@ def main():
     if on_frozen:
         problems.append(f'{len(on_frozen)} nets changed on {" ".join(sorted(frozen))}, first {on_frozen[0]}')
 
+    # Nets that the router moved beside the rewired ones
+    others = []
+    if arguments.touched:
+        with open(arguments.touched) as source:
+            touched = {unescape(line.strip()) for line in source if line.strip()}
+        others = [name for name in changed if unescape(name) not in touched]
+
     with open(arguments.output, 'w') as output:
         output.write('\n'.join(changed) + '\n')
     print(f'rerouted: {len(changed)} nets rerouted, {len(components)} components and {len(special)} special nets '
           f'changed')
+    if arguments.touched:
+        print(f'rerouted: {len(others)} of them not rewired by the ECO: {" ".join(others)}')
     for problem in problems:
         print(f'rerouted: FAIL {problem}')
     sys.exit(1 if problems else 0)
