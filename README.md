@@ -153,6 +153,7 @@ development machine, after 26 s of `make python-env`.
     make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 25 minutes
     make gating-table     # after make signoff: register groups clocked in cycles without a change of data
     make gate-margins     # after make signoff: setup and hold slack into every clock gate's enable
+    make eco-functional   # the patches of eco/ on spare cells of the routed layout, in build/eco (run 10)
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere. Every
 stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 84 minutes on eight
@@ -180,6 +181,7 @@ threads, with at most 13.8 GB in use on the machine, while the fault coverage ru
 | `model/`, `tb/` | Reference model and self-checking testbench |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts |
+| `eco/` | Functional ECO: RTL patch, patch extraction, spare assignment and the script on the routed layout |
 | `scripts/` | Design checks beyond the sign-off command |
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`pending`) |
 | `doc/` | Specification, interface, design review, verification report and integration notes |
