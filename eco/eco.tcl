@@ -124,9 +124,8 @@ proc net_root {net} {
   }
 }
 
-# Flip-flops first: a new register's output net is the scan chain net that
-# its spare drives already, and the gates join that net. The spare keeps its
-# clock, which must come from the register's own clock source.
+# A spare flip-flop keeps its clock and scan enable, so they must come from
+# the new register's own clock source and from scan_en.
 foreach register $eco_registers {
   lassign $register name source
   if {[net_root [[[$block findInst $name] findITerm CLK] getNet]] != $source} {
@@ -136,6 +135,8 @@ foreach register $eco_registers {
     error "eco: $name is not on scan_en"
   }
 }
+# Flip-flops first: a new register's output net is the scan chain net that
+# its spare drives already, and the gates join that net.
 set registers 0
 foreach cell $eco_cells {
   lassign $cell name master pins
@@ -180,7 +181,6 @@ foreach cell $eco_cells {
 foreach port $eco_ports {
   lassign $port name reference
   set net [[$block findBTerm $name] getNet]
-  set driver {}
   while {1} {
     set driver {}
     foreach iterm [$net getITerms] {
