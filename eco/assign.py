@@ -17,12 +17,15 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist  # noqa: E402
 
-SPARE = re.compile(r'^spare_\d+_\w+_\d+$')
-TIE = re.compile(r'^sg13g2_tie(lo|hi)$')
-FLOP = 'sg13g2_sdfrbpq_1'
-BUFFER = 'sg13g2_buf_2'
+SPARE    = re.compile(r'^spare_\d+_\w+_\d+$')
+TIE      = re.compile(r'^sg13g2_tie(lo|hi)$')
+FLOP     = 'sg13g2_sdfrbpq_1'
+BUFFER   = 'sg13g2_buf_2'
 INVERTER = 'sg13g2_inv_1'
 
+# ------------------------------------------------------------------------------
+#  Estimate
+# ------------------------------------------------------------------------------
 # Microns of signal wire per micron of half perimeter. On the extracted routes
 # of an earlier ECO the capacitance of the patch nets came to 0.8 to 1.0 of
 # the platform's wire capacitance per micron of half perimeter (quartiles),
@@ -30,10 +33,19 @@ INVERTER = 'sg13g2_inv_1'
 DETOUR = 1.0
 
 # Each buffer or inverter behind a register output counts as this much
-# distance when a tap for patch loads is chosen.
+# distance, and this much delay, where a tap for patch loads is chosen.
 TAP_STAGE = 150.0
 TAP_DELAY = 0.35
 
+# Setup time of the spare flip-flop with the clock uncertainty, and the slew
+# of a clock pin, at the slow corner
+SETUP      = 0.85
+CLOCK_SLEW = 0.1
+EDGES      = ('rise', 'fall')
+
+# ------------------------------------------------------------------------------
+#  Search
+# ------------------------------------------------------------------------------
 # Each endpoint is aimed this far inside its required time, which leaves room
 # for what the estimate leaves out: clock skew, crosstalk and extraction.
 GUARD = 0.6
@@ -45,17 +57,12 @@ SLEW_AIM = 1.0
 # Weights of the cost: square nanoseconds beyond the aim, the latest endpoint
 # counted again several times, against microns of wire
 TIMING_WEIGHT = 20.0
-WORST_WEIGHT = 4.0
-WIRE_WEIGHT = 0.0003
-CANDIDATES = 40
+WORST_WEIGHT  = 4.0
+WIRE_WEIGHT   = 0.0003
+
+CANDIDATES   = 40       # nearest free spares of a type that a move may take
 ANNEAL_STEPS = 60000
-DRAWS = 4
-
-# Setup time of the spare flip-flop and the clock uncertainty, at the slow corner
-SETUP = 0.85
-
-EDGES = ('rise', 'fall')
-CLOCK_SLEW = 0.1
+DRAWS        = 4        # annealing processes side by side
 
 
 def tcl_list(words):
