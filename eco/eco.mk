@@ -112,13 +112,13 @@ eco-layout: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/rerouted.txt
 # ------------------------------------------------------------------------------
 #  Checks: equivalence with the patched RTL and the frozen layers
 # ------------------------------------------------------------------------------
-eco-eqcheck: $(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory eqcheck SYNTH_DIR=$(ECO_RESULTS) SYNTH_RTL="$(ECO_FILES)" \
+eco-equivalence: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_RESULTS) SYNTH_RTL="$(ECO_FILES)" \
 	    EQ_NETLIST=$(ECO_RESULTS)/final.v
 
 eco-frozen: $(ECO_RESULTS)/final.gds
 	signoff run $(ECO_SIGNOFF) --only lock,design,frozen,equiv,rtl --out $(ECO_DIR)/so_frozen
 
-eco-functional: eco-layout eco-eqcheck
+eco-functional: eco-layout eco-equivalence
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-eqcheck eco-frozen eco-functional
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-equivalence eco-frozen eco-functional

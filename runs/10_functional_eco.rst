@@ -129,7 +129,9 @@ From the ECO stage and its checks::
     eco: 0 routing violations, 0 antenna violations
     eco: 0 cells added, removed, moved or resized
     rerouted: 265 nets rerouted, 0 components and 0 special nets changed
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ... scan_en=0
+
+``make eco-functional`` ends with the project's equivalence check of the ECO's netlist against the patched RTL,
+with ``scan_en`` held low, which proved them equal.
 
 From the sign-off command on a draft configuration with the limits, the ECO's netlist and layout, the patched RTL
 and a ``[frozen]`` table (start ``build/serow_rue/final.def``, keep ``base_layers``, ``pins`` and ``outline``, layers
