@@ -20,44 +20,52 @@ measure.
 =================
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Table 1 lists the runs and
-what each one covers. Together they take about 1.3 million core cycles, or 20 to 30 s in Verilator.
+what each one covers. Together they take about 1.6 million core cycles, or 31 to 39 s of processor time in
+Verilator on RTL that sets the saturated bit (section 1.3).
 
 .. table:: Table 1. Runs
 
-   ============  ==========================================================================  ===============
-   Run           Cases                                                                       Review rows
-   ============  ==========================================================================  ===============
-   workload      One photon a cycle over all twelve banks with high-toggle bins and counts,  R4, R6, S3
-                 two frames; throughput, latency and the power window
-   saturate      One bank at its limit; frame ends behind a full bank and behind idle        R4, R5, S4
-                 banks; N0 = 1,001 with late bursts into bins N-7 to N-1
-   full_queue    Bank queues filled again and again: banks alone back to back, two photons
-                 of one bank to each of another, photons for idle banks behind a waiting
-                 head, gaps of one to three cycles and a frame end behind a full queue. Run
-                 ahead of ``saturate`` as ``+test=full_queue,saturate`` (section 1.1)
-   same_word     Back-to-back photons on one bin and on the bins of one word, both orders,   R2
-                 at distances 1 to 4, and at 65,535
-   wrap          Returns at bins 0, 1, N-2 and N-1 of every period, with wraps               R1
-   pairing       Several candidate returns, scores, MINSCORE, TOL and HYP; the target at     R3, S1
-                 5,403 bins whose period-2 peak lies in the first bins of a slot
-   backpressure  Random and long result stalls, delayed scan start                           R5
-   malformed     Every case of the drop table and counter saturation
-   ring          Reads, writes, hop counts, pass-through, apply, a second apply and ring     R8, R9
-                 writes while a transfer waits, a frame start and an apply right after a
-                 scan
-   resets        Each domain reset alone in mid-traffic with an access in the first cycle    R9, R10, S2,
-                 after it, power-up without an apply, a ring reset one ring cycle after an   S5
-                 apply, a core reset during a status read and after a BIST
-   bist          BIST from the ring, during a frame, while one runs, and a reset after it    R7, S5
-   random        Random legal configurations and traffic over several frames, each apply,
-                 and in one frame a BIST request, loaded first, left pending or written
-                 8 cycles before to 16 cycles after its frame start; the window of the
-                 first frame scan, over noise in every bin
-   ready_race    A frame start on every edge at which ev_ready can close: an apply and a     R8
-                 BIST request at each offset from the frame start, the port reopening
-                 after a scan with and without an apply pending, and the first rise after
-                 a core reset's clear, alone and with a BIST request (Table 3)
-   ============  ==========================================================================  ===============
+   ==============  ==========================================================================  ===============
+   Run             Cases                                                                       Review rows
+   ==============  ==========================================================================  ===============
+   workload        One photon a cycle over all twelve banks with high-toggle bins and counts,  R4, R6, S3
+                   two frames; throughput, latency and the power window
+   saturate        One bank at its limit; frame ends behind a full bank and behind idle        R4, R5, S4
+                   banks; N0 = 1,001 with late bursts into bins N-7 to N-1
+   full_queue      Bank queues filled again and again: banks alone back to back, two photons
+                   of one bank to each of another, photons for idle banks behind a waiting
+                   head, gaps of one to three cycles and a frame end behind a full queue. Run
+                   ahead of ``saturate`` as ``+test=full_queue,saturate`` (section 1.1)
+   same_word       Back-to-back photons on one bin and on the bins of one word, both orders,   R2
+                   at distances 1 to 4, and at 65,535; the saturated bit in both words of the
+                   two macropixels that reach it (section 1.3)
+   saturated_bit   A period-1 count of macropixel 2 to 65,535 and a period-2 count of
+                   macropixel 1 to 65,534 in one frame, then a frame without them, then
+                   period-0 counts of macropixels 0 and 3 to 65,535 and 65,534. The
+                   saturated bit in the non-empty words of the saturated macropixel only.
+                   Run ahead of ``same_word`` as ``+test=saturated_bit,same_word``
+                   (section 1.3)
+   wrap            Returns at bins 0, 1, N-2 and N-1 of every period, with wraps               R1
+   pairing         Several candidate returns, scores, MINSCORE, TOL and HYP; the target at     R3, S1
+                   5,403 bins whose period-2 peak lies in the first bins of a slot
+   backpressure    Random and long result stalls, delayed scan start                           R5
+   malformed       Every case of the drop table and counter saturation
+   ring            Reads, writes, hop counts, pass-through, apply, a second apply and ring     R8, R9
+                   writes while a transfer waits, a frame start and an apply right after a
+                   scan
+   resets          Each domain reset alone in mid-traffic with an access in the first cycle    R9, R10, S2,
+                   after it, power-up without an apply, a ring reset one ring cycle after an   S5
+                   apply, a core reset during a status read and after a BIST
+   bist            BIST from the ring, during a frame, while one runs, and a reset after it    R7, S5
+   random          Random legal configurations and traffic over several frames, each apply,
+                   and in one frame a BIST request, loaded first, left pending or written
+                   8 cycles before to 16 cycles after its frame start; the window of the
+                   first frame scan, over noise in every bin
+   ready_race      A frame start on every edge at which ev_ready can close: an apply and a     R8
+                   BIST request at each offset from the frame start, the port reopening
+                   after a scan with and without an apply pending, and the first rise after
+                   a core reset's clear, alone and with a BIST request (Table 3)
+   ==============  ==========================================================================  ===============
 
 The sign-off command takes twelve runs at most, so one run may name several tests with commas between them
 (``+test=backpressure,saturate``). They run one after the other, each from its own power-up, and the watchdog of
@@ -236,6 +244,66 @@ cycle early. After each transfer the task now compares the edge and the word tha
 monitor saw at the ports, and fails on any difference. With the old wait this check fails at the first event of the
 run ``workload``. Both simulators now give the power window as 177,753 to 213,747 ns.
 
+1.3 Saturated bit
+-----------------
+
+Bit 41 of a result word is 1 in both words of a macropixel when a count in bins 0 to N - 1 of one of its three
+histograms reached 65,535 in the frame, and 0 in an empty word (interface sections 5.1 and 5.2). The model
+derives it for every word from the frame's counts on each possible configuration. The monitor compares every
+result word whole, so every run checks the bit, and most check that it is 0.
+
+Two tests bring a count to 65,535, and between them every period has one. In ``same_word`` bin 400 of bank 5 and bin
+200 of bank 8 (period 2 of macropixels 1 and 2) reach it in frame 10, and all four words of those macropixels must
+carry the bit. The test ``saturated_bit`` runs three frames on the same returns, two in every macropixel but
+macropixel 2, which has one and so an empty second word. In frame 51 bin 999 of bank 7, the last bin of period 1 of
+macropixel 2, reaches 65,535 and bin 0 of bank 5 (period 2 of macropixel 1) reaches 65,534, so only the first word
+of macropixel 2 may carry the bit. Frame 52 holds the returns without the two counts, and no word may carry the bit.
+In frame 53 bin 0 of bank 0 (period 0 of macropixel 0) reaches 65,535 and bin 1,023 of bank 9, the last bin of
+period 0 of macropixel 3, reaches 65,534, so both words of macropixel 0 must carry the bit and no other word may.
+Bin 0 of bank 0 is the first count that the scan reads, so a clear of the flags that comes late loses it (Table 6).
+Both tests count the words that carry the bit and fail unless they are the ones named here, so a change of traffic
+that loses a saturated word does not pass unseen.
+
+Frames 51 and 53 take about 141,000 cycles each, nearly all of them the 131,069 photons of the two counts at one
+every two cycles into each bank, and the test ``saturated_bit`` takes about 293,000. Frame 53 adds 140,565 core
+cycles to the bench (1,480,524 before, 1,621,089 after) and 47% to the instructions of the run
+``saturated_bit,same_word``, which took 5.0 to 7.3 s of processor time without it. The sign-off command's bench
+check was run six times on RTL that sets the bit, each time right after a run of the testbench without frame 53, on
+a machine shared with other work. The runs took 30.8 to 39.3 s in all, against 30.9 to 35.1 s without the frame, and
+4.5 s more on average. Under such load the bench comes close to the 40 s that design.json allows.
+
+On the RTL of release 1.1, which gives 0 in bit 41, both tests fail at the first word of a saturated macropixel.
+The run ``saturated_bit,same_word`` stops at:
+
+.. code-block:: text
+
+   frame 51 word 4: got 00338834c40005f0 (frame 51 mp 2 idx 0 empty 0 conf 2 sat 0 range 3377 amp 1520),
+   expected 00338a34c40005f0 (frame 51 mp 2 idx 0 empty 0 conf 2 sat 1 range 3377 amp 1520)
+
+Table 6 gives the faults of the bit that the two tests were run against, each in a copy, outside the repository,
+of RTL that sets the bit as the interface defines it. On that RTL every run passes, and each fault fails the run
+``saturated_bit,same_word`` alone.
+
+.. table:: Table 6. The saturated bit against bad designs
+
+   ==================================================  ================================================
+   Fault                                               Outcome
+   ==================================================  ================================================
+   Bit set in the empty word of a saturated            ``saturated_bit`` fails at frame 51, word 5
+   macropixel
+   Flags not cleared when a scan starts                ``saturated_bit`` fails at frame 52, word 4
+   Flags cleared 16 cycles after the scan starts       ``saturated_bit`` fails at frame 53, word 0
+   A count of 65,534 taken as saturated                ``saturated_bit`` fails at frame 51, word 2
+   Bit in the first word of a macropixel only          ``saturated_bit`` fails at frame 53, word 1
+   Macropixel of a histogram taken as its number       ``saturated_bit`` fails at frame 51, word 4
+   modulo 4
+   Period-0 histograms left out                        ``saturated_bit`` fails at frame 53, word 0
+   ==================================================  ================================================
+
+Lane h mod LANES scans histogram h (Serow-RUE specification, section 4.2). With two lanes, lane 0 meets a count
+of 65,535 in periods 0 and 2 only (banks 0 and 8), and lane 1 in periods 1 and 2 only (banks 7 and 5). A flag that
+one lane alone leaves out for one period can therefore still pass.
+
 2. Coverage
 ===========
 
@@ -245,9 +313,9 @@ gives the command). On the clock-gated RTL of release 1.1 (commit ``7dd843b``, r
 lines (1,030 of 1,035) and 99.1% of the branches (425 of 429). The testbench with the hold rule of section 1.1
 (commit ``29e1fb7``) reaches the same points on the same RTL, in its own run of
 ``signoff run signoff/serow_rue.toml --only lock,design,bench,coverage,mutants -j 4`` with its own output folder.
-Table 6 lists what is not reached and why, the same points in both releases.
+Table 7 lists what is not reached and why, the same points in both releases.
 
-.. table:: Table 6. Points not covered
+.. table:: Table 7. Points not covered
 
    ===========================  ====================================================================================
    Place                        Reason
@@ -273,10 +341,10 @@ folder:
    signoff run signoff/serow_rue.toml --only mutants -j 4
    signoff run signoff/serow_rue.toml --only mutants --seed 2 -j 4
 
-Table 7 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
+Table 8 gives the figures. The default draw is the one that ``signoff run`` uses. Before the new checks the second
 draw missed the first bar by one mutant. It now passes both bars. No draw, seed or module was changed to get there.
 
-.. table:: Table 7. Mutants caught
+.. table:: Table 8. Mutants caught
 
    ===============  ========  ==================  ===============  ===============
    Draw             Commit    Bench               All (bar 85%)    Control (70%)
@@ -303,13 +371,13 @@ the RTL of the release, run with coverage and each with its own output folder:
    signoff run signoff/serow_rue.toml --only coverage,mutants --out build/so_mut -j 4
    signoff run signoff/serow_rue.toml --only coverage,mutants --seed 2 --out build/so_mut2 -j 4
 
-Both draws catch the same mutants as before, and the survivors are those of Table 8.
+Both draws catch the same mutants as before, and the survivors are those of Table 9.
 
 The row of commit ``29e1fb7`` is the testbench with the hold rule of section 1.1, on the RTL of release 1.1, from
-the run of section 2. It gives the figures of the release run, and its seven survivors are all listed in Table 8.
+the run of section 2. It gives the figures of the release run, and its seven survivors are all listed in Table 9.
 
 The ingress change after freeze moved the default draw. Its new mutant of ingress (``opening`` inverted) is
-caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 8).
+caught by ``ready_race``, and a mutant of the hold in ``cfg_sync`` now survives (Table 9).
 
 In the second draw the command set aside one mutant of each group by its own rule and drew another: a clock gate's
 test enable held low (the data gate of bank 0) and the scan read's address branch taken in every cycle
@@ -322,13 +390,13 @@ again and hides a stale slot 3, which then leaves through the held path of the p
 right, but the words of macropixel 0 arrive at A(m) + 20 and A(m) + 21, two edges late and still inside the bound.
 The exact arrival check fails it in run ``pairing``, in the frame of early period-2 peaks (frame 130).
 
-Table 8 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 9) shows
+Table 9 gives every survivor that remains, with its outcome. One is proved: ``make prove-scan-addr`` (Table 10) shows
 by induction that ``scan_seq`` with an unreset scan address matches the original in every other register and
 output, and in the address in every cycle in which a bank samples it. The macro takes the scan address only in
 such cycles, since an event access replaces it and the macro ignores its address while A_MEN is low. The other
 reasons are arguments from the structure and the schedule, not proofs.
 
-.. table:: Table 8. Surviving mutants
+.. table:: Table 9. Surviving mutants
 
    ==============================  ========  ========================================================================
    Survivor                        Draw      Outcome
@@ -383,13 +451,13 @@ passes in the simulator.
 4. Own checks
 =============
 
-The checks of Table 9 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
+The checks of Table 10 stand beside the sign-off command, each run by ``make NAME`` and each seen to reject the bad
 cases under ``tests/cases/``. Figures are from ``make signoff`` of the release run at commit ``7dd843b`` (Serow-RUE
 runs, record 09), which runs every check but fault-coverage and check-tools-present. Fault-coverage was run by hand
 on the same netlist, and check-tools-present runs in ``make ci``. The figures of release 1.0 (record 08) are given
 where they differ.
 
-.. table:: Table 9. Own checks
+.. table:: Table 10. Own checks
 
    ===================  ======================================================  ========================================
    Check                Method                                                  Figure
@@ -510,9 +578,9 @@ lists and patterns into ``build/serow_rue/atpg/``.
 6.1 Capture model
 -----------------
 
-Table 10 gives how the model treats each part of the netlist in the capture cycle.
+Table 11 gives how the model treats each part of the netlist in the capture cycle.
 
-.. table:: Table 10. Capture model
+.. table:: Table 11. Capture model
 
    ==============================  ==================================================================================
    Part                            In the model
@@ -545,18 +613,18 @@ Every pin of every standard cell of the final netlist (46,582 cells in release 1
 and tie cells) carries a stuck-at-0 and a stuck-at-1 fault. The list is not collapsed. SRAM pins, filler cells and
 output pins that the netlist leaves unconnected carry no faults. A fault that the patterns do not detect is given to
 the solver once in the model above. If the solver proves it undetectable, it is tried again with the SRAM outputs
-known and the SRAM inputs observed, then also with the holds of Table 10 free, which gives the cause. Faults held to
+known and the SRAM inputs observed, then also with the holds of Table 11 free, which gives the cause. Faults held to
 their stuck value, or cut off from every output, by a constant of the holds or of a tie cell are sorted without the
 solver. A fault whose cone reaches more than 20,000 nodes is solved after all the others.
 
-Table 11 gives the results of ``make fault-coverage`` on the final netlists of release 1.0 (commit ``64a3598``, run
+Table 12 gives the results of ``make fault-coverage`` on the final netlists of release 1.0 (commit ``64a3598``, run
 at ``568a6b5`` and again on the build of run 08 with the same figures) and of release 1.1 (the build of run 09,
 commit ``7dd843b``), and on the final netlist of the layout with spare cells (commit ``870e28c``, run at
 ``3a60c21``). For that netlist the table gives every class twice: over all faults, and with the faults of the spare
 cells left out. The netlist of commit ``4de0e32``, which differs only in the names of the spare tie nets, gave the
 same figures, with one redundant and one aborted fault in each other's class.
 
-.. table:: Table 11. Stuck-at faults
+.. table:: Table 12. Stuck-at faults
 
    ======================================  ===========  ===========  ===========  ===========  ============================================
    Class                                   Release 1.0  Release 1.1  Spare        Spare        Meaning
@@ -584,10 +652,10 @@ of the read data gates. The largest tied groups are SCE stuck-at-0 (7,315 in rel
 and RESET_B stuck-at-1 (7,213). The chain test also detects SCE stuck-at-0, but the table does not count it there.
 Every aborted fault reached the limit with its whole cone, after the faults with small cones had been solved.
 
-Table 12 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
+Table 13 gives the figures that the run prints. Fault coverage is detected over all faults. Test coverage leaves out
 the tied and redundant faults and counts the scan path as detected. Aborted faults count as neither.
 
-.. table:: Table 12. Fault coverage figures
+.. table:: Table 13. Fault coverage figures
 
    =========================================  ==============  ==============  ==============  ==============
    Figure                                     Release 1.0     Release 1.1     Spare cells,    Spare cells
@@ -632,9 +700,9 @@ line:
    fault_coverage without spare_*: 83.55% capture, 88.39% with the chain test, test coverage 94.70%, 3714 faults of 1030 cells left out
 
 In the layout with spare cells the 772 spares and 258 tie cells carry 3,714 faults. The outputs of the spare gates
-are unconnected and carry none. Table 13 sorts the spare faults by class.
+are unconnected and carry none. Table 14 sorts the spare faults by class.
 
-.. table:: Table 13. Faults of the spare cells
+.. table:: Table 14. Faults of the spare cells
 
    ============================  ======  ==============================================================================
    Class                         Faults  Pins
