@@ -7,7 +7,7 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_RESULTS  := $(ECO_DIR)/$(DESIGN)
 ECO_PATCH    := $(ECO_DIR)/patch
 ECO_LOG_DIR  := $(ECO_RESULTS)/logs
-ECO_PATCHES  := $(wildcard eco/rtl.patch eco/tb.patch eco/model.patch)
+ECO_PATCHES  := $(wildcard eco/rtl.patch eco/bench.patch)
 ECO_SIGNOFF  := eco/$(DESIGN).toml
 
 # The patched RTL in the order of its own file list
@@ -32,7 +32,14 @@ $(ECO_SRC)/patched.txt: $(ECO_SOURCE_INPUTS)
 	@! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
 	printf '%s\n' $(ECO_PATCHES) > $@
 
-eco-sources: $(ECO_SRC)/patched.txt
+# The sign-off command's view of the patched design: every source of the copy,
+# named from the project's root
+$(ECO_DIR)/design.json: $(ECO_SRC)/patched.txt
+	sed -e 's,"rtl/,"$(ECO_SRC)/rtl/,' -e 's,"model/,"$(ECO_SRC)/model/,' -e 's,"tb/,"$(ECO_SRC)/tb/,' \
+	    -e 's,"tb"$$,"$(ECO_SRC)/tb",' $(ECO_SRC)/design.json > $@
+	@! grep -nE '"(rtl|tb|model)/|"tb"$$' $@
+
+eco-sources: $(ECO_SRC)/patched.txt $(ECO_DIR)/design.json
 
 # ------------------------------------------------------------------------------
 #  Synthesis of the patched RTL
@@ -101,11 +108,11 @@ $(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/6_final.odb flow/gds.py
 	    || { tail -20 $(ECO_LOG_DIR)/gds.log; exit 1; }
 	@grep -h '^gds:' $(ECO_LOG_DIR)/gds.log
 
-# Every net whose wiring differs from the base, and no change of cells, supply
-# wiring or the top metals
+# Every net whose wiring differs from the base. The sign-off command's frozen
+# check judges what may change.
 $(ECO_RESULTS)/rerouted.txt: $(ECO_RESULTS)/6_final.odb eco/rerouted.py
 	$(PYTHON_EXE) eco/rerouted.py --before $(BUILD_DIR)/final.def --after $(ECO_RESULTS)/final.def \
-	    --frozen-layers TopMetal1 TopMetal2 --touched $(ECO_RESULTS)/reports/eco_nets.txt --output $@
+	    --touched $(ECO_RESULTS)/reports/eco_nets.txt --output $@
 
 eco-layout: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/rerouted.txt
 
@@ -121,4 +128,23 @@ eco-frozen: $(ECO_RESULTS)/final.gds
 
 eco-functional: eco-layout eco-equivalence
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-equivalence eco-frozen eco-functional
+# Scan shift through every chain of the ECO'd netlist
+eco-checks: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_RESULTS)/final.v CHECK_DIR=$(ECO_DIR)/checks
+
+# ------------------------------------------------------------------------------
+#  Hand-off views of the ECO'd block
+# ------------------------------------------------------------------------------
+# The project's hand-off and read-back rules on the ECO's layout and sign-off
+# run, after make signoff
+ECO_VIEWS := HANDOFF_BUILD=$(ECO_RESULTS) SIGNOFF_OUT=build/signoff/$(DESIGN)_eco FINAL_DB=$(ECO_RESULTS)/6_final.odb \
+             IR_DIR=build/signoff/$(DESIGN)_eco/ir MAP_DIR=$(ECO_RESULTS)/ir_maps MAP_DEF=$(ECO_RESULTS)/final.def \
+             CHECK_DIR=$(ECO_DIR)/checks
+
+eco-handoff: $(ECO_RESULTS)/final.gds
+	$(MAKE) --no-print-directory handoff $(ECO_VIEWS)
+
+eco-check-handoff:
+	$(MAKE) --no-print-directory check-handoff $(ECO_VIEWS)
+
+.PHONY: eco-handoff eco-check-handoff eco-sources eco-synth eco-patch eco-layout eco-equivalence eco-frozen eco-functional eco-checks

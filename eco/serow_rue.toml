@@ -1,0 +1,118 @@
+# ==============================================================================
+#  serow_rue.toml              Sign-off of the saturated-bit ECO
+# ==============================================================================
+
+include = "signoff/serow_rue.limits.toml"
+name    = "serow_rue_eco"
+design  = "build/eco/design.json"
+
+# The power window: the peak load by default, the first frame scan with
+# -D power_from=scan_from_ns -D power_to=scan_to_ns, and that of a histogram of
+# noise with -D power_run=test=random as well (make signoff).
+[vars]
+power_run  = "test=workload"
+power_from = "power_from_ns"
+power_to   = "power_to_ns"
+
+[files]
+synth = "build/eco/serow_rue/synth.v"
+def   = "build/eco/serow_rue/final.def"
+gds   = "build/eco/serow_rue/final.gds"
+
+# ------------------------------------------------------------------------------
+#  Frozen base
+# ------------------------------------------------------------------------------
+# The start is the routed layout that the flow rebuilds from the same commit.
+# Only metal and via layers up to Metal5 may change.
+[frozen]
+start  = "build/serow_rue/final.def"
+keep   = ["base_layers", "pins", "outline"]
+layers = ["TopMetal1", "TopMetal2"]
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/serow_rue.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/serow_rue.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers pass the port resets straight to the registers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each port reset is taken by a two-flop reset synchronizer on its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.cfg_request", "u_cfg_sync.applied_valid", "u_cfg_sync.bist_request", "u_cfg_sync.status_ack"]
+reason = "apply, applied-copy valid, BIST and status acknowledge lines from the ring, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_sync.core_running", "u_cfg_sync.cfg_ack", "u_cfg_sync.reload_want", "u_cfg_sync.bist_ack",
+          "u_cfg_sync.status_request"]
+reason = "core running, apply and BIST acknowledge, reload and status request lines from the core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.applied"]
+reason = "the applied copy is held still while a transfer is pending, and the working copy loads it through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync.status_hold", "u_cfg_sync.core_ready_hold"]
+reason = "the status holding register is captured before its request rises, and the mirror loads it through a clock gate opened by the synchronized request"
+
+# ------------------------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the core clock tree to the ring clock tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[39]", "res_data[40]"]
+reason = "reserved bits of the result word, zero by the interface specification, section 5.1"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+#  Power
+# ------------------------------------------------------------------------------
+# The window covers the sustained part of the peak-load run, one event a cycle.
+[power]
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
+# The timer prices each SRAM from its pin toggles, 5.5 mW for all twelve in the
+# workload window, where the counted reads and writes at the Liberty energies
+# give 15.1 mW (make check-modes-power). The difference is added to every macro.
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.80
