@@ -238,21 +238,27 @@ check-floorplan: $(BUILD_DIR)/3_spares.odb
 include scripts/checks.mk
 include scripts/atpg.mk
 
-# The command's whole run on the layout, its power and IR checks again over the
-# frame scans of the runs workload and random, which draw more than the
-# peak-load window, then the design checks that it does not make. All run even
-# when one fails, and all must pass.
+# The command's whole runs on the layout and on its functional ECO (eco/), side
+# by side, its power and IR checks again over the frame scans of the runs
+# workload and random, which draw more than the peak-load window, then the
+# design checks that it does not make. All run even when one fails, and all
+# must pass.
 SIGNOFF_JOBS  ?= -j 8
 SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
 NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
-signoff: tools-present layout
+signoff: tools-present layout eco-layout
 	@status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p build/signoff; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco.log; \
 	signoff run $(SIGNOFF) $(SCAN_WINDOW) --only power,ir --out build/signoff/$(DESIGN).scan $(SIGNOFF_JOBS) || status=1; \
 	signoff run $(SIGNOFF) $(NOISE_WINDOW) --only power,ir --out build/signoff/$(DESIGN).noise $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks eco-checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -260,8 +266,11 @@ signoff: tools-present layout
 # ------------------------------------------------------------------------------
 # Parasitics and activity are taken from the sign-off run of this layout, and
 # the timing views are written from sign-off's parasitics one corner a session.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+# HANDOFF_BUILD and SIGNOFF_OUT name another layout and its sign-off run, such
+# as the functional ECO's (make eco-handoff).
+HANDOFF_BUILD ?= $(BUILD_DIR)
+HANDOFF_DIR   := $(HANDOFF_BUILD)/handoff
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 
 # The timing views are written from the functional SDC without its driving
 # cells: a driving cell on the clock port is counted into every arc, and the
@@ -273,24 +282,25 @@ $(VIEWS_SDC): $(FUNC_SDC)
 	sed -e '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-handoff: tools-present $(BUILD_DIR)/final.gds $(VIEWS_SDC) ir-maps
+handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)
 	@for corner in slow fast; do \
 	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
-	    INPUT_DB=$(BUILD_DIR)/6_final.odb CORNERS=$$corner CLOCK_TREE_BUILT=1 HANDOFF_DIR=$(HANDOFF_DIR) \
+	    INPUT_DB=$(HANDOFF_BUILD)/6_final.odb CORNERS=$$corner CLOCK_TREE_BUILT=1 HANDOFF_DIR=$(HANDOFF_DIR) \
 	        SPEF_FILE=$$spef SDC_FILE=$(VIEWS_SDC) $(PNR_RUN) flow/handoff.tcl > $(LOG_DIR)/handoff_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/handoff_$$corner.log; exit 1; }; \
 	    grep -h '^handoff:' $(LOG_DIR)/handoff_$$corner.log; \
 	done
-	$(PYTHON_EXE) scripts/handoff_files.py --design $(DESIGN) --build $(BUILD_DIR) --signoff $(SIGNOFF_OUT) \
+	$(PYTHON_EXE) scripts/handoff_files.py --design $(DESIGN) --build $(HANDOFF_BUILD) --signoff $(SIGNOFF_OUT) \
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr check-spares \
         check-peak-ties
 
-ci: tools-present check-tools-present
+ci: tools-present check-tools-present eco-sources
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def

@@ -362,14 +362,14 @@ handoff_run = for corner in slow fast; do \
                       FIGURES_FILE=$(2)/view_$$corner.txt openroad -no_init -no_splash -exit flow/handoff_timing.tcl \
                       > $(2)/view_$$corner.log 2>&1; \
               done; \
-              $(PYTHON_EXE) scripts/handoff_check.py --design $(DESIGN) --lef $(1)/$(DESIGN).lef --def $(BUILD_DIR)/final.def \
+              $(PYTHON_EXE) scripts/handoff_check.py --design $(DESIGN) --lef $(1)/$(DESIGN).lef --def $(HANDOFF_BUILD)/final.def \
                   --liberty slow=$(1)/$(DESIGN)_slow.lib --liberty fast=$(1)/$(DESIGN)_fast.lib \
                   --block slow=$(HANDOFF_CHECK_DIR)/block_slow.txt --block fast=$(HANDOFF_CHECK_DIR)/block_fast.txt \
                   --view slow=$(2)/view_slow.txt --view fast=$(2)/view_fast.txt > $(2)/check.log 2>&1 \
               && grep -q '^check_handoff: PASS' $(2)/check.log
 
 check-handoff:
-	@$(call need,check_handoff,$(FINAL_DB) $(BUILD_DIR)/final.def $(VIEWS_SDC) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)))
+	@$(call need,check_handoff,$(FINAL_DB) $(HANDOFF_BUILD)/final.def $(VIEWS_SDC) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)))
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@for corner in slow fast; do \
 	    rm -f $(HANDOFF_CHECK_DIR)/block_$$corner.txt; \

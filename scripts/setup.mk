@@ -37,7 +37,7 @@ python-env: $(PYTHON_ENV)/installed.txt
 # ------------------------------------------------------------------------------
 # TOOL_PROGRAMS is set in tools/. The others are run by the layout, signoff,
 # handoff, fault-coverage and ci targets and their checks.
-PROGRAMS       := signoff openroad klayout verilator sby yosys yices-smt2 yices-sat g++ tclsh git bc timeout sha256sum
+PROGRAMS       := signoff openroad klayout verilator sby yosys yices-smt2 yices-sat g++ tclsh git bc timeout sha256sum patch
 PYTHON_SCRIPTS := $(sort $(wildcard flow/*.py scripts/*.py scripts/*/*.py tools/*.py tools/*/*.py))
 
 tools-present:
