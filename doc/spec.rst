@@ -165,6 +165,23 @@ The picker decides bin n once y[n + 1] is known. It stores y[0] and y[1], so tha
 and bin 0 is decided last against y[N - 1] and y[1]. It keeps the four largest peaks of the histogram in rank order
 (Serow-RUE interface, section 5.4).
 
+5.1 Saturated bit
+-----------------
+
+Release 1.3 adds the ``saturated`` bit of the result word (Serow-RUE interface, section 5.2) as a metal-only ECO
+(section 17.4). Each filter lane tests the head of its delay line (``taps[0]``) for 65,535 while ``tap_live`` marks a
+bin of the lane's own histogram. That register carries bins 0 to N - 1 of the histogram in its slot, one a cycle,
+and never a bin of the wrap-around read-ahead, which belongs to the lane's next histogram. A hit sets the flag of the
+histogram's macropixel (``tap_hist / 3``) in ``u_egress.saturated_flag``, four sticky bits that the start of every
+frame scan clears. When a word is taken from the FIFO, ``u_egress.out_saturated`` loads the flag of the word's
+macropixel, masked by the word's empty bit, and drives ``res_data[41]``.
+
+The last bin of a macropixel's last histogram enters the delay line at cycle 7 of the latency budget (section 7), so
+the flag is final at cycle 8, and the macropixel's words reach the FIFO at cycle 16. A scan starts only once the FIFO
+is empty, so every word of the previous frame has left it with its bit before the flags are cleared. The output
+register can still hold the last word then, which is why the bit is registered with the word. The five new
+registers are on the free-running core clock with the core reset. The latency and the pipeline do not change.
+
 6. Pairing
 ==========
 
@@ -1279,3 +1296,19 @@ patterns. Spare gates, whose inputs are tied, are not testable until an ECO conn
 
 The spares draw power only through the 52 flip-flops' clock pins and the leakage of the rest. Their share of the
 peak load is given by ``make check-modes-power`` on the final layout.
+
+17.4 Use in release 1.3
+-----------------------
+
+The saturated bit of section 5.1 was placed on the spares of release 1.2 by the ECO stage of ``eco/``. The patched
+RTL is synthesized, the registers and outputs whose function changed are found by comparing it with the frozen
+netlist, and their cones are mapped again onto the spare gate types alone. The patch takes 123 spares in 43 groups:
+48 NAND2, 41 NOR2, 9 OR2, 5 inverters, 5 MUX2, 4 XOR2, 3 AND2, 3 buffers and 5 flip-flops. No type ran short, and
+no delay cell was needed.
+
+Distance limited the patch, not the mix. Each lane's 16-input AND needs 15 two-input gates near its 16 registers,
+which lie within about 200 by 250 um, where two to four groups stand. The trees spread over about 500 um, and the
+longest patch net runs about 880 um. Timing still met, with the patch's own path the worst of the block at sign-off.
+A patch several times larger in one unit would run short of gates near it. The rule of section 17.2 is kept for
+this release, and a denser cover of the spine, where most logic and most likely changes lie, is the first change to
+make to it.
