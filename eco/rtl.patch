@@ -1,3 +1,9 @@
+Result bit 41 (saturated), Serow-RUE interface, sections 5.1 and 5.2.
+
+The testbench of eco/bench.patch fails on the RTL of release 1.2, which ties the bit
+to zero: the run saturated_bit,same_word stops at frame 51 word 4 with sat 0 where the
+model expects sat 1. With this patch every run passes.
+
 diff --git a/rtl/egress.sv b/rtl/egress.sv
 index 890e56e..bee0f99 100644
 --- a/rtl/egress.sv
