@@ -409,6 +409,19 @@ layers lies inside an obstruction or a pin of its layer. The check rejected each
 views: a slow view that is the fast one, a TopMetal1 obstruction cut short of the grid (219 shapes outside it), and
 the pin ``ev_valid`` moved by 0.42 um.
 
+11. Spare cells and ECOs
+========================
+
+The block carries 772 spare cells in 103 groups in its base layers, with their tie cells (Serow-RUE specification,
+section 17). Each is named ``spare_NNN_TYPE_K`` after its group, and its tie cells ``spare_NNN_tielow_K`` and
+``spare_NNN_tiehigh_K``. The 52 spare flip-flops are on the core clock tree and in the scan chains, and the gates'
+inputs are tied low. Release 1.3 takes 123 spares for result bit 41 (specification, section 17.4), and
+``build/eco/patch/assign.txt`` lists the spares used and those still free. A further change inside the block is
+made by the same method: a patch to the RTL in ``eco/``, from which ``make eco-functional`` synthesizes the copy,
+maps the changed cones onto free spares and reroutes only the touched nets of the routed layout, which the flow
+rebuilds from its commit. The outline, the pins, the supply grid and TopMetal1 and TopMetal2 stay as they are, so
+the die's own wiring and its abstract of the block do not change.
+
 Appendix A. Pins and obstructions
 =================================
 
