@@ -128,9 +128,13 @@ eco-frozen: $(ECO_RESULTS)/final.gds
 
 eco-functional: eco-layout eco-equivalence
 
-# Scan shift through every chain of the ECO'd netlist
+# Scan shift through every chain of the ECO'd netlist, its control outputs
+# after reset in four states, and the drop at its clock-tree cells from the
+# ECO's sign-off run
 eco-checks: $(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_RESULTS)/final.v CHECK_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory -k check-scan check-xprop check-clock-ir CHECK_DIR=$(ECO_DIR)/checks \
+	    SCAN_NETLIST=$(ECO_RESULTS)/final.v XPROP_NETLIST=$(ECO_RESULTS)/final.v SYNTH_RTL="$(ECO_FILES)" \
+	    FINAL_DB=$(ECO_RESULTS)/6_final.odb IR_DIR=build/signoff/$(DESIGN)_eco/ir
 
 # ------------------------------------------------------------------------------
 #  Hand-off views of the ECO'd block
