@@ -248,7 +248,7 @@ SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
 NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
-signoff: tools-present layout eco-layout
+signoff: tools-present layout eco-layout eco-sources
 	@status=0; \
 	mkdir -p build/signoff; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
