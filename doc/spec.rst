@@ -885,12 +885,19 @@ clock-tree cell in the command's voltage files.
    ``random``, over noise
    ===========================================  ===========================  ===========================  ==========
 
+The spare cells of release 1.2 (section 17) raise the peak load to 25.79 mW. In run 10 the worst cell pin is 3.28 /
+3.42 mV (0.27 / 0.28%), 4.10 / 4.28 mV at 1.25 times the peak, still at the event port's input buffers on the west
+edge, and the worst clock-tree cell 2.01 / 2.28 mV of 2,174 (the buffer clkbuf_leaf_9__03102_ beside bank 1 on VSS).
+The SRAM terminals see 0.95 to 1.18 / 1.12 to 1.33 mV and VDDARRAY! 0.91 to 1.16 mV, the taps carry 3.87 to 4.73 /
+4.00 to 4.62 mA, 21.50 mA a rail, and the frame scans give at most 1.99 and 2.00 mV. The ECO of release 1.3 changes
+no supply wire, and its own run gives the same worst pins within 0.01 mV (Serow-RUE runs, record 11).
+
 In release 1.1 the taps of each rail carry 20.68 mA between them, the whole rail current. The worst pin of each rail
 is where it was, at the event port's input buffers on the west edge (section 14.6). The worst clock-tree cell is now
 the clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16) in channel B of the west column, beside bank 1, at 2.10 mV on
 VDD and 2.47 mV on VSS. Over both frame scans the worst pin of each rail is a clock buffer of the spine, so the worst
 clock-tree cell over a scan is the worst pin. Figures 2 and 3 show the maps of the two rails at the peak load of
-release 1.1, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 09. A tile of
+release 1.2, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 10. A tile of
 20 um shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the
 drop at each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever
 the number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um
@@ -898,11 +905,11 @@ apart are numbered.
 
 .. figure:: figures/ir_VDD.png
 
-   Figure 2. Static drop of VDD at the peak load, run 09 (commit 7dd843b), drawn by ``make ir-maps-doc``
+   Figure 2. Static drop of VDD at the peak load, run 10 (commit 67a4959), drawn by ``make ir-maps-doc``
 
 .. figure:: figures/ir_VSS.png
 
-   Figure 3. Static drop of VSS at the peak load, run 09 (commit 7dd843b), drawn by ``make ir-maps-doc``
+   Figure 3. Static drop of VSS at the peak load, run 10 (commit 67a4959), drawn by ``make ir-maps-doc``
 
 The maps of release 1.0 (run 07) showed the drop least under the north taps, 0.72 mV on VDD and 0.86 mV on VSS, and
 largest in a band at mid-height (y of about 300 to 700 um) that crosses all three columns. There the median cell pin
@@ -1281,7 +1288,11 @@ spares. Added after it, the layout keeps the placement of release 1.1 apart from
 
 A radius of 125 um gives 103 groups, 772 spares and 258 tie cells, 1.6% of the standard cells of the layout.
 ``make check-spares`` measures the farthest standard cell of the final layout from the centre of its nearest group,
-against a limit of 155 um, which adds what a cell centre can lie beyond the sampled points.
+against a limit of 155 um, which adds what a cell centre can lie beyond the sampled points. In release 1.2 the
+farthest cell lies 150.7 um from a centre, beside a channel mouth, and 99% of the cells lie within 133.2 um (Serow-RUE
+runs, record 10). The specification asked for a group within about 100 um of every region. The same cover at a radius of
+100 um takes 172 groups, 1,290 spares and 430 tie cells, 2.7% of the cells, so the radius was widened to keep the
+count within 2%.
 
 17.3 Clock, scan and power
 --------------------------
@@ -1294,8 +1305,11 @@ takes its scan enable from its successor. In capture the tied ``D`` loads zero, 
 shift path. A flip-flop that an ECO takes keeps its chain position, and its new function is tested by the same
 patterns. Spare gates, whose inputs are tied, are not testable until an ECO connects them.
 
-The spares draw power only through the 52 flip-flops' clock pins and the leakage of the rest. Their share of the
-peak load is given by ``make check-modes-power`` on the final layout.
+The spares draw power through the 52 flip-flops' clock pins and the leakage of the rest, 0.30 mW of the peak load in
+``make check-modes-power`` (Serow-RUE runs, record 10). The clock tree that reaches the flip-flops, scattered over the
+die, has 117 more cells than that of release 1.1 and draws 0.67 mW more, so the spares cost 0.98 mW of the 25.58 mW
+peak load priced alike, 4%. A spare flip-flop with its clock tied low would cost nothing, but an ECO that takes it
+would then have to wire a clock leaf to it and rebalance that leaf.
 
 17.4 Use in release 1.3
 -----------------------

@@ -248,7 +248,10 @@ run ``workload``. Both simulators now give the power window as 177,753 to 213,74
 -----------------
 
 Bit 41 of a result word is 1 in both words of a macropixel when a count in bins 0 to N - 1 of one of its three
-histograms reached 65,535 in the frame, and 0 in an empty word (interface sections 5.1 and 5.2). The model
+histograms reached 65,535 in the frame, and 0 in an empty word (interface sections 5.1 and 5.2). The bit came with
+release 1.3 as a functional ECO, so its testbench and model are a patch, ``eco/bench.patch``, which ``make
+eco-sources`` applies to a copy of ``tb/`` and ``model/`` with the RTL patch. The testbench of ``tb/`` stays that of
+release 1.2 and passes on its RTL, and the patched testbench is the one that the ECO's sign-off runs and CI check. The model
 derives it for every word from the frame's counts on each possible configuration. The monitor compares every
 result word whole, so every run checks the bit, and most check that it is 0.
 

@@ -1,19 +1,27 @@
 ..
    ===========================================================================
-   10_functional_eco.rst
-   Result bit 41 as a metal-only ECO on spare cells
+   11_functional_eco.rst
+   Result bit 41 as a metal-only ECO on spare cells, release 1.3
    ===========================================================================
 
-=====================================================
-Run 10: result bit 41 (saturated) as a functional ECO
-=====================================================
+=================================================================
+Run 11: result bit 41 (saturated) as a functional ECO, release 1.3
+=================================================================
 
-Run 10 adds the ``saturated`` bit of the result word (Serow-RUE interface, sections 5.1 and 5.2) to the routed
-layout with spare cells, in the metal layers alone. The frozen RTL and scripts are unchanged. ``eco/rtl.patch``
-changes a copy of the RTL, and ``make eco-functional`` synthesizes the copy, extracts the patch, places it on free
-spares and reroutes the touched nets on ``build/serow_rue/6_final.odb``. A clone of commit ``5c3ce3b`` into an empty
-folder, with an empty build folder, built the base layout and the ECO with ``make python-env`` and ``make
-eco-functional`` in 486 s and ended with make's status 0, with the figures below.
+Run 11 adds the ``saturated`` bit of the result word (Serow-RUE interface, sections 5.1 and 5.2) to the routed
+layout of release 1.2 (run 10), in the metal layers alone. The frozen RTL and scripts are unchanged.
+``eco/rtl.patch`` changes a copy of the RTL and ``eco/bench.patch`` a copy of the testbench and model, and ``make
+eco-functional`` synthesizes the copy, extracts the patch, places it on free spares and reroutes the touched nets on
+``build/serow_rue/6_final.odb``, which the flow rebuilds from the commit. ``eco/serow_rue.toml`` signs the result
+off with the same limits and a ``[frozen]`` table against the rebuilt layout.
+
+The figures of this record come from the sign-off command's whole run of ``eco/serow_rue.toml`` with ``--record``,
+on a build of commit ``368fa64`` (the ECO stage, the patches and the layout of the release commit ``b46e6c3``, whose
+later commits change make rules around the stage only). It gave SIGNOFF PASS with 30 checks, ``frozen`` among
+them, and recorded the figures in ``runs/signoff.csv``. The ECO's netlist and DEF of that build are byte for byte
+those of the fresh clone of ``b46e6c3``. A first fresh-clone ``make signoff`` of ``0ae487d`` stopped the ECO's
+sign-off for a missing prerequisite (section 5). The fresh-clone run of ``b46e6c3`` had not finished when this
+record was written.
 
 1. Patch
 ========
@@ -122,50 +130,70 @@ nets are left with no load. The supply nets, TopMetal1 and TopMetal2 are unchang
 4. Report lines
 ===============
 
-From the ECO stage and its checks::
+From the ECO stage::
 
     eco: res_data[41] moves from _06805_ to spare_060_sdfrbpq_1_0_scan at _10601_
     eco: 5 registers and 118 gates on spares, 256 nets touched
     eco: 0 routing violations, 0 antenna violations
     eco: 0 cells added, removed, moved or resized
-    rerouted: 265 nets rerouted, 0 components and 0 special nets changed
+    rerouted: 265 nets rerouted
+    rerouted: 9 of them not rewired by the ECO: _00365_ clknet_leaf_107__03102_
+      clknet_leaf_3_g_lane_0__u_peak_picker__0003_ ...
 
-``make eco-functional`` ends with the project's equivalence check of the ECO's netlist against the patched RTL,
-with ``scan_en`` held low, which proved them equal.
+From the sign-off command's whole run of ``eco/serow_rue.toml``::
 
-From the sign-off command on a draft configuration with the limits, the ECO's netlist and layout, the patched RTL
-and a ``[frozen]`` table (start ``build/serow_rue/final.def``, keep ``base_layers``, ``pins`` and ``outline``, layers
-TopMetal1 and TopMetal2), with no constant-output allowance for ``res_data[41]``::
-
-    PASS  lock         2 of 2 items passed, 0 s
-    PASS  design       14 of 14 items passed, 2 s
-    PASS  equiv        6 of 6 items passed, 88 s
-    PASS  frozen       5 of 5 items passed, 148 s
-    PASS  rtl          7 of 7 items passed, 368 s
-            note: not a full proof: 286 of 25102 compare points rest on 20000 random cycles
-    PASS  antenna      1 of 1 items passed, 55 s
-    PASS  electrical   19 of 19 items passed, 250 s
-    PASS  slack        42 of 42 items passed, 250 s
-    PASS  routing      6 of 6 items passed, 330 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  frozen       5 of 5 items passed, 538 s
+    PASS  rtl          7 of 7 items passed, 1062 s
+            note: not a full proof: 286 of 25102 compare points rest on 20000 random cycles (g_lane[0].u_filter_lane.fir_y[10] ...
+    PASS  ir           2 of 2 items passed, 1068 s
+    PASS  lvs          10 of 10 items passed, 1349 s
+    PASS  mutants      2 of 2 items passed, 1372 s
+    PASS  drc          3 of 3 items passed, 3219 s
+    SIGNOFF PASS serow_rue_eco: 30 passed; not applicable: rebuilt, levels, faults, record
     setup/func/slow_1p08V_125C 0.51414 ns (at least 0), g_lane[1].u_filter_lane.taps[6]$_DFF_P_/Q to
         spare_038_sdfrbpq_1_0/D
+    frozen: base_layers 0 changes, pins 0 changes, outline 0 changes, layer/TopMetal1 0 changes,
+        layer/TopMetal2 0 changes; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 265
 
-The frozen check counted 0 cells added, removed, resized or moved, and 265 nets rerouted.
+From the design checks of the ECO's netlist (``make eco-checks``)::
+
+    check_scan: PASS 8 chains of 907 to 908 flops, 2051 bits compared
+    check_xprop: PASS on the RTL and build/eco/serow_rue/final.v, control outputs known over 2005 core and 373 ring
+      edges after reset acted
+    check_clock_ir: PASS VDD 2.01 mV (0.17%) at sg13g2_buf_16 macro_clock_west12352 ...; VSS 2.28 mV (0.19%) at
+      sg13g2_buf_8 clkbuf_leaf_9__03102_ ...; 2174 clock-tree cells, limit 14.4 mV (1.2%)
+
+From ``make fault-coverage`` on the ECO's netlist::
+
+    fault_coverage: 82.88% capture, 87.70% with the chain test, test coverage 94.71%, 5685 patterns
+    fault_coverage without spare_*: 83.55% capture, 88.39% with the chain test, test coverage 94.70%, 3950 faults of
+      1030 cells left out
+    capture_check: atpg_held_window_swapped rejected: 4 of 56072 bits differ from the model (56072 expected)
+
+The spares carry 3,950 faults in the ECO's netlist against 3,714 in release 1.2, and 977 of them are detected
+against 260, so the new logic's faults are counted in the figures over all faults. A spare that the ECO takes keeps
+its name, so the second line leaves its faults out too.
 
 5. What failed or was not checked
 =================================
 
+- The first fresh-clone run of the release (commit ``0ae487d``) stopped the ECO's sign-off at once with 'there is
+  no file build/eco/design.json': ``make signoff`` built the ECO's layout but not the design file that ``make
+  eco-sources`` writes. Commit ``b46e6c3`` adds that prerequisite.
 - The changed points were found by random values, not proved. The equivalence of the ECO's netlist with the
   patched RTL proves the result, so a change that the draws missed would fail there.
-- The testbench and model were not patched in this run, so the bench, coverage, mutants, gate simulation and the
-  four-state and scan shift checks were not run on the ECO. Neither were the sign-off command's DRC, LVS, IR and
-  power checks.
-- The timing estimate was set against four layouts of this block only. It ignores clock skew, which the spare
-  flip-flops and their launching registers see at up to 0.3 ns.
+- The ECO's own sign-off runs the peak-load window. The frame scans, the other mode windows and the window IR of
+  ``make check-modes-power`` and ``make check-window-ir`` were run on release 1.2, whose windows the patch changes by
+  the five new registers and their gates alone.
+- The timing estimate of the spare assignment was set against four layouts of this block only. It ignores clock
+  skew, which the spare flip-flops and their launching registers see at up to 0.3 ns.
 - The two clock leaf nets that the router moved change the skew of their registers. The figures above include it.
+- Eight tie nets are left with no load.
 
 6. Time
 =======
 
 On four threads, the synthesis of the patched RTL took 18 s, the patch from extraction to connections about three
-minutes, the ECO on the routed database 20 s and the equivalence check 40 s.
+minutes, and the equivalence check 40 s. The ECO stage on the routed database, from reading it to the written
+layout, took 23 s on eight threads (``build/eco/serow_rue/eco_time.txt``).

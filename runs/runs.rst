@@ -28,7 +28,8 @@ folder.
    07   64a3598  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
    08   21e71b3  Whole sign-off, PASS   +0.634   0     +0.108  17        0          0.830 mm2
    09   7dd843b  Whole sign-off, PASS   +0.753   0     +0.113  3         0          0.822 mm2
-   10   5c3ce3b  ECO, partial sign-off  +0.514   0     +0.108  3         0          0.841 mm2
+   10   67a4959  Whole sign-off, PASS   +0.720   0     +0.107  3         0          0.841 mm2
+   11   0ae487d  ECO, whole sign-off    +0.514   0     +0.108  3         0          0.841 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -36,7 +37,7 @@ command's. The cell area of run 03 is that of the routed block, with scan flops,
 the sign-off command's timing group and its power and ir checks alone, and its cell area is the flow's own report
 of the final layout. Run 07 was the first release run, rebuilt from a fresh clone by ``make signoff``. Run 08 is the release, made again
 in the same way after the testbench and the design checks changed, with a layout identical to run 07's. Run 09 is
-release 1.1, with the clock gates of the frame-scan datapath, made from a fresh clone in the same way. Run 10 is the
-functional ECO of result bit 41 on the layout with spare cells. Its slack is the sign-off command's, its overflow
-that of the base layout's global route, and its cell area the flow's area of the final layout less the twelve
-SRAMs.
+release 1.1, with the clock gates of the frame-scan datapath, made from a fresh clone in the same way. Run 10 is
+release 1.2, with spare cells in the base layers, and run 11 is release 1.3, the functional ECO of result bit 41 on
+those spares, each made from a fresh clone in the same way. The ECO's overflow is that of the base layout's global
+route, and its cell area that of the base, since the ECO adds no cell.
