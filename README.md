@@ -57,8 +57,8 @@ a machine whose Python lacked the packages that the scripts import, was built by
 signoff`, which ended with make's status 0 after 103 minutes. The sign-off command gave SIGNOFF PASS with 30
 checks, every design check of `make checks` passed (`make check-spares` among them), and the release run
 (`signoff run signoff/serow_rue.toml --release`) on the same build gave SIGNOFF PASS with 30 checks. A first such run
-of `7af3d6e` failed only the command's `record` check, since the spares move the recorded figures by more than 2%;
-they were recorded (`67a4959`) and the run made again.
+of `7af3d6e` failed only the command's `record` check, because the spares move the recorded figures by more than
+2%, so they were recorded in `67a4959` and the run made again.
 
 Release 1.1 is commit `7dd843b` (run 09, `runs/09_clock_gating.rst`), with the clock gates of the frame-scan
 datapath, and release 1.0 is commit `21e71b3` (run 08). Both stay buildable from their commits.
