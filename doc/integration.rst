@@ -402,6 +402,11 @@ The netlist is written by the flow with that DEF, which sign-off proved equal to
    Library conditions                 1.08 V, 125 C                    1.32 V, -40 C
    =================================  ===============================  ===============================
 
+For release 1.3, ``make eco-handoff`` writes the same views of the ECO'd block into ``build/eco/serow_rue/handoff/``
+from the ECO's own sign-off run, and ``make eco-check-handoff`` reads them back in the same way. On the build of
+``d1206c8`` every arc agreed within 2.8 ps, the LEF matched the DEF's 145 pins exactly, and the check rejected its
+three spoiled copies (Serow-RUE runs, record 11).
+
 The fast view is faster than the slow one at every output and clock tree path (``res_valid`` 1.188 ns against
 2.972 ns). The LEF has the outline of the DEF, 2,687.52 x 1,375.92 um, and all 145 pins with their 153 shapes in the
 places, layers and directions of the DEF. Each of the 1,359,896 shapes that the DEF draws on the seven obstructed

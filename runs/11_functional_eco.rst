@@ -164,6 +164,13 @@ From the design checks of the ECO's netlist (``make eco-checks``)::
     check_clock_ir: PASS VDD 2.01 mV (0.17%) at sg13g2_buf_16 macro_clock_west12352 ...; VSS 2.28 mV (0.19%) at
       sg13g2_buf_8 clkbuf_leaf_9__03102_ ...; 2174 clock-tree cells, limit 14.4 mV (1.2%)
 
+From ``make eco-handoff`` and ``make eco-check-handoff`` on a build of ``d1206c8``, the same layout::
+
+    handoff: 12 files in build/eco/serow_rue/handoff, commit d1206c8 clean, window 177753 to 213747 ns
+    check_handoff: PASS views of serow_rue agree with the routed block within 5 ps and with its DEF exactly
+    check_handoff: handoff_corners_swapped rejected: slow view ... is library serow_rue_fast at 1.32 V and -40.0 C,
+      not serow_rue_slow at 1.08 V and 125.0 C
+
 From ``make fault-coverage`` on the ECO's netlist::
 
     fault_coverage: 82.88% capture, 87.70% with the chain test, test coverage 94.71%, 5685 patterns
