@@ -15,13 +15,16 @@ eco-functional`` synthesizes the copy, extracts the patch, places it on free spa
 ``build/serow_rue/6_final.odb``, which the flow rebuilds from the commit. ``eco/serow_rue.toml`` signs the result
 off with the same limits and a ``[frozen]`` table against the rebuilt layout.
 
-The figures of this record come from the sign-off command's whole run of ``eco/serow_rue.toml`` with ``--record``,
-on a build of commit ``368fa64`` (the ECO stage, the patches and the layout of the release commit ``b46e6c3``, whose
-later commits change make rules around the stage only). It gave SIGNOFF PASS with 30 checks, ``frozen`` among
-them, and recorded the figures in ``runs/signoff.csv``. The ECO's netlist and DEF of that build are byte for byte
-those of the fresh clone of ``b46e6c3``. A first fresh-clone ``make signoff`` of ``0ae487d`` stopped the ECO's
-sign-off for a missing prerequisite (section 5). The fresh-clone run of ``b46e6c3`` had not finished when this
-record was written.
+Run 11 is the sign-off of release 1.3 at commit ``b46e6c3``. The repository was cloned into an empty folder beside
+the locked limits, with an empty build folder and an empty HOME, on a machine whose Python had none of the packages
+that the scripts import. ``make python-env`` installed them, and ``make signoff`` rebuilt the layout of release 1.2,
+the ECO on it, and ran the sign-off command on both side by side. It ended with make's status 0 after 112
+minutes. The command gave SIGNOFF PASS with 30 checks on the layout and with 31 checks on the ECO, ``frozen`` and
+``record`` among them, and every design check passed. The release runs of both configurations on the same build
+gave SIGNOFF PASS, with 30 checks on the layout and 31 on the ECO, in 21 minutes. The figures were recorded before
+from a whole run of the ECO on a build of ``368fa64``, whose ECO'd netlist and DEF are byte for byte those of this
+run. A first fresh-clone run of
+``0ae487d`` stopped the ECO's sign-off for a missing prerequisite (section 5).
 
 1. Patch
 ========
@@ -140,7 +143,8 @@ From the ECO stage::
     rerouted: 9 of them not rewired by the ECO: _00365_ clknet_leaf_107__03102_
       clknet_leaf_3_g_lane_0__u_peak_picker__0003_ ...
 
-From the sign-off command's whole run of ``eco/serow_rue.toml``::
+From the sign-off command's whole run of ``eco/serow_rue.toml`` on the build of ``368fa64`` (the same verdicts in
+this run, with ``record`` passing against those figures)::
 
     PASS  equiv        6 of 6 items passed, 318 s
     PASS  frozen       5 of 5 items passed, 538 s
@@ -155,6 +159,16 @@ From the sign-off command's whole run of ``eco/serow_rue.toml``::
         spare_038_sdfrbpq_1_0/D
     frozen: base_layers 0 changes, pins 0 changes, outline 0 changes, layer/TopMetal1 0 changes,
         layer/TopMetal2 0 changes; cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 265
+
+From the fresh clone of ``b46e6c3`` (``make signoff``, then the two release runs)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS serow_rue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS serow_rue_eco: 31 passed; not applicable: rebuilt, levels, faults
+    signoff rc 0 in 112 min
+    SIGNOFF PASS serow_rue: 30 passed; not applicable: frozen, rebuilt, levels, faults        (--release)
+    SIGNOFF PASS serow_rue_eco: 31 passed; not applicable: rebuilt, levels, faults            (--release)
 
 From the design checks of the ECO's netlist (``make eco-checks``)::
 

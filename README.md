@@ -33,12 +33,15 @@ the registers and outputs whose function changed, maps their cones onto the spar
 265 touched nets, in 23 s on the routed database. No spare type ran short. Distance limited the patch: the
 two 16-input compares drew gates from groups up to about 500 um apart (specification, section 17.4).
 
-The whole sign-off of `eco/serow_rue.toml` on the ECO'd layout of a build of `368fa64`, whose stage, patches and
-layout are those of `b46e6c3`, gave SIGNOFF PASS with 30 checks, `frozen` among them, and `make eco-checks` passed
-(scan shift through every chain, four-state check, clock-tree IR). A fresh-clone `make signoff` of `0ae487d` stopped
-the ECO's sign-off at once for a missing prerequisite, which `b46e6c3` adds. The fresh-clone run of `b46e6c3`, with
-both sign-offs and their release runs, had not finished when this was written, so release 1.3 is not yet signed
-off from a fresh clone. The release 1.3 column below gives the figures of the whole run on the build of `368fa64`.
+A clone of `b46e6c3` into an empty folder beside the locked limits, with an empty build folder and an empty HOME,
+on a machine whose Python lacked the packages that the scripts import, was built by `make python-env` and then by
+`make signoff`, which rebuilt the layout of release 1.2 and the ECO on it, ran the sign-off command on both side by
+side and ended with make's status 0 after 112 minutes. The command gave SIGNOFF PASS with 30 checks on the layout
+and SIGNOFF PASS with 31 checks on the ECO, `frozen` and `record` among them, and every design check of `make checks`
+and `make eco-checks` passed (scan shift through every chain, four-state check, clock-tree IR). The release runs
+(`--release`) of both configurations on the same build gave SIGNOFF PASS, with 30 checks on the layout and 31 on
+the ECO. A first fresh-clone run of `0ae487d` had stopped the ECO's sign-off at once for a missing prerequisite,
+which `b46e6c3` adds.
 
 ## Release 1.2
 
@@ -66,7 +69,7 @@ datapath, and release 1.0 is commit `21e71b3` (run 08). Both stay buildable from
 ## Targets and results
 
 The table gives each target against its measured value in releases 1.1, 1.2 and 1.3. Every figure of release 1.3
-comes from run 11, the whole sign-off of the ECO on the build of `368fa64` (the layout of `b46e6c3`), of release 1.2 from run 10 at commit `67a4959` and of release 1.1 from run 09 at
+comes from run 11 at commit `b46e6c3`, of release 1.2 from run 10 at commit `67a4959` and of release 1.1 from run 09 at
 commit `7dd843b`, unless the last column names another source. The IR limits are those of the specification, 2% per
 rail and 1.5% at every clock-tree cell at 1.25 times the peak-load power, which the sign-off command checks as 1.6%
 and 1.2% at that power.
@@ -96,8 +99,8 @@ and 1.2% at that power.
 | Stuck-at fault coverage of the final netlist | not set | 83.90% in capture, test coverage 94.77% | 82.73% in capture (83.55% without the spares' faults), test coverage 94.70% | 82.88% in capture (83.55% without the spares' faults), test coverage 94.71%, 5,685 patterns | make fault-coverage |
 | Control outputs known after reset, four states | none unknown | none unknown | none unknown | none unknown | check-xprop |
 | DRC and LVS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | command |
-| `make signoff` from a fresh clone | status 0, SIGNOFF PASS | status 0, SIGNOFF PASS, 30 checks | status 0, SIGNOFF PASS, 30 checks | not finished (fresh clone of `b46e6c3`); SIGNOFF PASS, 30 checks, on the build of `368fa64` | run |
-| Release run (`--release`) | passes, nothing pending | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | not run | run |
+| `make signoff` from a fresh clone | status 0, SIGNOFF PASS | status 0, SIGNOFF PASS, 30 checks | status 0, SIGNOFF PASS, 30 checks | status 0, SIGNOFF PASS, 30 checks on the layout and 31 on the ECO | run |
+| Release run (`--release`) | passes, nothing pending | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks on the ECO and 30 on the layout | run |
 
 The fault coverage of release 1.2 comes from a build of commit `870e28c`, whose final netlist is that of run 10, and
 that of release 1.3 from the ECO'd netlist of a build of commit `368fa64`, the layout of run 11.
