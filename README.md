@@ -179,7 +179,7 @@ Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants) on the design and on the
 patched design of the ECO, the flow through global placement with its own constraint, macro and supply checks,
 equivalence of the placed netlist with the RTL, the sign-off command's early checks on the placed layout, and the
-floorplan and scan check on the layout with spares. It took 13 to 21 minutes on the development machine with two sign-off
+floorplan and scan check on the layout with spares. It took 11 minutes on the idle development machine, and 21 with two sign-off
 runs sharing it, after `make python-env`.
 
     make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about five minutes
