@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=full_queue,saturate",
-      "+test=same_word",
+      "+test=saturated_bit,same_word",
       "+test=wrap",
       "+test=pairing",
       "+test=backpressure",

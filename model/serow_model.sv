@@ -205,6 +205,7 @@ package serow_model;
     int peak_count[BANKS];
     return_t returns[MACROPIXELS][RETURNS];
     int return_count[MACROPIXELS];
+    bit saturated[MACROPIXELS];
     bit [63:0] words[8];
 
     function new(int number = 0);
@@ -338,7 +339,7 @@ package serow_model;
         returns[m][k] = found[k];
     endfunction
 
-    static function bit [63:0] pack(int frame, int m, int index, bit empty, return_t value);
+    static function bit [63:0] pack(int frame, int m, int index, bit empty, bit saturated, return_t value);
       bit [63:0] word;
       word = 0;
       word[63:48] = 16'(frame);
@@ -347,10 +348,20 @@ package serow_model;
       word[44]    = empty;
       if (!empty) begin
         word[43:42] = 2'(value.score);
+        word[41]    = saturated;
         word[38:26] = 13'(value.range);
         word[25:0]  = 26'(value.amplitude);
       end
       return word;
+    endfunction
+
+    // A count of 65,535 in bins 0 to N - 1 of any histogram of the macropixel
+    function bit saturated_in(int m, serow_config cfg);
+      for (int p = 0; p < PERIODS; p++)
+        for (int n = 0; n < cfg.nbins[p]; n++)
+          if (count[3 * m + p][n] >= MAX_COUNT)
+            return 1;
+      return 0;
     endfunction
 
     // Eight result words of the frame on one configuration
@@ -363,11 +374,12 @@ package serow_model;
       end
       for (int m = 0; m < MACROPIXELS; m++) begin
         pair(m, cfg);
+        saturated[m] = saturated_in(m, cfg);
         for (int index = 0; index < RETURNS; index++)
           if (index < return_count[m])
-            words[2*m + index] = pack(number, m, index, 0, returns[m][index]);
+            words[2*m + index] = pack(number, m, index, 0, saturated[m], returns[m][index]);
           else
-            words[2*m + index] = pack(number, m, index, 1, none);
+            words[2*m + index] = pack(number, m, index, 1, 0, none);
       end
     endfunction
 
@@ -381,8 +393,8 @@ package serow_model;
   endclass
 
   function automatic string word_image(bit [63:0] word);
-    return $sformatf("%016h (frame %0d mp %0d idx %0d empty %0d conf %0d range %0d amp %0d)", word,
-                     word[63:48], word[47:46], word[45], word[44], word[43:42], word[38:26], word[25:0]);
+    return $sformatf("%016h (frame %0d mp %0d idx %0d empty %0d conf %0d sat %0d range %0d amp %0d)", word,
+                     word[63:48], word[47:46], word[45], word[44], word[43:42], word[41], word[38:26], word[25:0]);
   endfunction
 
   // ==========================================================================

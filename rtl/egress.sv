@@ -15,6 +15,10 @@ module egress
   input  logic                        push_valid,
   input  logic [RANGE_W+FIR_W+1:0]    push_data,
 
+  // Saturated counts seen by the frame scan, by macropixel
+  input  logic                        scan_start,
+  input  logic [MACROPIXELS-1:0]      saturated,
+
   // East port
   output logic                        res_valid,
   output logic [63:0]                 res_data,
@@ -91,9 +95,41 @@ module egress
   end
 
   // ==========================================================================
+  // Saturation flags
+  // ==========================================================================
+  // The flags are cleared when a scan starts, which waits for an empty FIFO.
+  // The output register can still hold the last word of the previous frame
+  // then, so the bit is registered with the word when it is taken.
+  logic [MACROPIXELS-1:0] saturated_flag;
+  logic [1:0]             take_macropixel;
+  logic                   take_empty;
+  logic                   out_saturated;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_flag <= '0;
+    end else if (scan_start) begin
+      saturated_flag <= '0;
+    end else begin
+      saturated_flag <= saturated_flag | saturated;
+    end
+  end
+
+  assign take_macropixel = 2'(read_pointer[POINTER_W-1:0] / POINTER_W'(RETURNS));
+  assign take_empty      = entry[read_pointer[POINTER_W-1:0]][FIELDS_W-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_saturated <= 1'b0;
+    end else if (take) begin
+      out_saturated <= saturated_flag[take_macropixel] && !take_empty;
+    end
+  end
+
+  // ==========================================================================
   // Output register
   // ==========================================================================
-  // The reserved bits 41:39 are tied to zero rather than registered.
+  // The reserved bits 40:39 are tied to zero rather than registered.
   logic [FRAME_W-1:0]   out_frame;
   logic [POINTER_W-1:0] out_word;
   logic [FIELDS_W-1:0]  out_fields;
@@ -123,7 +159,7 @@ module egress
     out_fields <= entry[read_pointer[POINTER_W-1:0]];
   end
 
-  assign res_data = {out_frame, out_word, out_fields[FIELDS_W-1 -: 3], 3'b000, out_fields[FIELDS_W-4:0]};
+  assign res_data = {out_frame, out_word, out_fields[FIELDS_W-1 -: 3], out_saturated, 2'b00, out_fields[FIELDS_W-4:0]};
 
   // ==========================================================================
   // Frame counter

@@ -22,7 +22,8 @@ module filter_lane
   output logic signed [FIR_W-1:0]          fir_y,
   output logic [BIN_W-1:0]                 fir_bin,
   output logic [3:0]                       fir_hist,
-  output logic                             fir_last
+  output logic                             fir_last,
+  output logic [MACROPIXELS-1:0]           saturated
 );
 
   localparam int WRAP_BINS = TAPS - 1;
@@ -181,6 +182,21 @@ module filter_lane
       tap_hist <= word_bank;
     end else begin
       tap_bin <= tap_bin + BIN_W'(1);
+    end
+  end
+
+  // ==========================================================================
+  // Saturated counts
+  // ==========================================================================
+  // Only the head of the delay line is tested, because while tap_live is set it
+  // holds bins 0 to N-1 of its own histogram and never a read-ahead bin.
+  logic bin_saturated;
+
+  assign bin_saturated = tap_live && &taps[0];
+
+  always_comb begin
+    for (int macropixel = 0; macropixel < MACROPIXELS; macropixel++) begin
+      saturated[macropixel] = bin_saturated && tap_hist / 4'(PERIODS) == 4'(macropixel);
     end
   end
 

@@ -23,7 +23,8 @@ module scan_seq
   output logic [LANES-1:0]                 lane_first,
   output logic [LANES-1:0][1:0]            lane_part,
   output logic [LANES-1:0][3:0]            lane_bank,
-  output logic                             scan_busy
+  output logic                             scan_busy,
+  output logic                             scan_start
 );
 
   // ==========================================================================
@@ -90,6 +91,7 @@ module scan_seq
   assign scanning      = start || state == SCAN;
   assign last_position = position == LAST_POSITION;
   assign scan_busy     = state != IDLE;
+  assign scan_start    = start;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

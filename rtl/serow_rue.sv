@@ -269,6 +269,7 @@ module serow_rue
   logic [LANES-1:0]       word_first;
   logic [LANES-1:0][1:0]  word_part;
   logic [LANES-1:0][3:0]  word_bank;
+  logic                   scan_start;
 
   scan_seq #(
     .LANES (LANES)
@@ -288,7 +289,8 @@ module serow_rue
     .lane_first (lane_first),
     .lane_part  (lane_part),
     .lane_bank  (lane_bank),
-    .scan_busy  (scan_busy)
+    .scan_busy  (scan_busy),
+    .scan_start (scan_start)
   );
 
   read_mux #(
@@ -330,6 +332,7 @@ module serow_rue
   logic [LANES-1:0]                                  match_wrap;
   logic [LANES-1:0][PEAKS*HYPOTHESES-1:0]            match_mask;
   logic [LANES-1:0]                                  store_ready;
+  logic [LANES-1:0][MACROPIXELS-1:0]                 lane_saturated;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                   fir_valid;
@@ -355,7 +358,8 @@ module serow_rue
       .fir_y      (fir_y),
       .fir_bin    (fir_bin),
       .fir_hist   (fir_hist),
-      .fir_last   (fir_last)
+      .fir_last   (fir_last),
+      .saturated  (lane_saturated[lane])
     );
 
     peak_picker u_peak_picker (
@@ -424,6 +428,16 @@ module serow_rue
     .push_data       (push_data)
   );
 
+  // Saturated counts of all lanes
+  logic [MACROPIXELS-1:0] saturated;
+
+  always_comb begin
+    saturated = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      saturated = saturated | lane_saturated[lane];
+    end
+  end
+
   egress u_egress (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
@@ -431,6 +445,8 @@ module serow_rue
     .frame_number (frame_number),
     .push_valid   (push_valid),
     .push_data    (push_data),
+    .scan_start   (scan_start),
+    .saturated    (saturated),
     .res_valid    (res_valid),
     .res_data     (res_data),
     .res_ready    (res_ready),

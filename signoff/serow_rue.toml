@@ -81,7 +81,7 @@ reason = "lockup latches where a scan chain passes from the core clock tree to t
 
 [[allow]]
 what   = "constant_output"
-names  = ["res_data[39]", "res_data[40]", "res_data[41]"]
+names  = ["res_data[39]", "res_data[40]"]
 reason = "reserved bits of the result word, zero by the interface specification, section 5.1"
 
 # ------------------------------------------------------------------------------

@@ -182,6 +182,7 @@ module serow_tb;
   frame_check   open_check;
   frame_check   expected[$];
   int           frames_checked   = 0;
+  int           saturated_words  = 0;
   int           lanes            = 0;
   longint       last_e6          = -100000;
   longint       last_e7          = -100000;
@@ -444,6 +445,7 @@ module serow_tb;
       if (check.alive[k]) begin
         check.frame.compute(check.configs[k]);
         $display("    model, configuration %0d of %0d: %s", k + 1, check.configs.size(), check.configs[k].image());
+        $display("    saturated count in macropixel %0d: %0d", m, check.frame.saturated[m]);
         for (int h = 3 * m; h < 3 * m + 3; h++) begin
           int photons;
           int used;
@@ -489,6 +491,8 @@ module serow_tb;
     end else begin
       foreach (check.alive[k])
         check.alive[k] = check.alive[k] && (check.words[k][index] == word);
+      if (word[41])
+        saturated_words++;
     end
     if (verbose)
       $display("[%0d] result %s", core_cycle, word_image(word));

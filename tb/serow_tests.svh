@@ -272,6 +272,7 @@
     task automatic test_same_word();
       serow_config cfg;
       bit [31:0] words[$];
+      int        saturated_before;
       watchdog_cycles = 170000;
       power_up();
       measure_rate = 1;
@@ -348,10 +349,77 @@
         words.push_back(photon_event(2, 0, 200));
         words.push_back(photon_event(2, 0, 201 - 124));
       end
+      saturated_before = saturated_words;
       send_all(words);
       end_frame();
       wait_results();
+      if (saturated_words != saturated_before + 4)
+        fail($sformatf("bench: %0d words of frame 10 carry the saturated bit, not both of macropixels 1 and 2",
+                       saturated_words - saturated_before));
       check_status("same_word");
+    endtask
+
+    // ==========================================================================
+    // saturated_bit: one macropixel saturated in one period, the others not
+    // ==========================================================================
+
+    task automatic test_saturated_bit();
+      serow_config cfg;
+      bit [31:0] targets[$];
+      int        saturated_before;
+      watchdog_cycles = 310000;
+      power_up();
+      cfg = new();
+
+      // Two returns in every macropixel but macropixel 2, whose second word is
+      // empty and keeps the bit at zero in frame 51. No pulse reaches the bins
+      // counted to 65,534 and 65,535.
+      for (int m = 0; m < MACROPIXELS; m++) begin
+        plant_target(targets, m, 1500 * m + 377, cfg, 2);
+        if (m != 2)
+          plant_target(targets, m, 1500 * m + 2811, cfg, 1);
+      end
+      shuffle(targets);
+
+      step("Bin 999 of bank 7 to 65,535 and bin 0 of bank 5 to 65,534");
+      saturated_before = saturated_words;
+      start_frame(51);
+      send_all(targets);
+      for (int k = 0; k < 65534; k++) begin
+        send(photon_event(2, 1, 999));
+        send(photon_event(1, 2, 0));
+      end
+      send(photon_event(2, 1, 999));
+      end_frame();
+      wait_results();
+      if (saturated_words != saturated_before + 1)
+        fail($sformatf("bench: %0d words of frame 51 carry the saturated bit, not the first of macropixel 2",
+                       saturated_words - saturated_before));
+
+      step("Next frame with the same returns and no saturated count");
+      saturated_before = saturated_words;
+      run_frame(52, targets);
+      wait_results();
+      if (saturated_words != saturated_before)
+        fail("bench: a word of frame 52 carries the saturated bit");
+
+      // Period 0, which neither frame 51 nor same_word brings to 65,535. Bin 0
+      // of bank 0 is the first count that the scan reads, just after the clear.
+      step("Bin 0 of bank 0 to 65,535 and bin 1023 of bank 9 to 65,534");
+      saturated_before = saturated_words;
+      start_frame(53);
+      send_all(targets);
+      for (int k = 0; k < 65534; k++) begin
+        send(photon_event(0, 0, 0));
+        send(photon_event(3, 0, 1023));
+      end
+      send(photon_event(0, 0, 0));
+      end_frame();
+      wait_results();
+      if (saturated_words != saturated_before + 2)
+        fail($sformatf("bench: %0d words of frame 53 carry the saturated bit, not both of macropixel 0",
+                       saturated_words - saturated_before));
+      check_status("saturated_bit");
     endtask
 
     // ==========================================================================
@@ -1683,20 +1751,21 @@
           step($sformatf("Test %s", names[k]));
         end
         case (names[k])
-          "workload":     test_workload();
-          "saturate":     test_saturate();
-          "full_queue":   test_full_queue();
-          "same_word":    test_same_word();
-          "wrap":         test_wrap();
-          "pairing":      test_pairing();
-          "backpressure": test_backpressure();
-          "malformed":    test_malformed();
-          "ring":         test_ring();
-          "resets":       test_resets();
-          "bist":         test_bist();
-          "random":       test_random();
-          "ready_race":   test_ready_race();
-          default:        fail($sformatf("unknown test %s", names[k]));
+          "workload":      test_workload();
+          "saturate":      test_saturate();
+          "full_queue":    test_full_queue();
+          "same_word":     test_same_word();
+          "saturated_bit": test_saturated_bit();
+          "wrap":          test_wrap();
+          "pairing":       test_pairing();
+          "backpressure":  test_backpressure();
+          "malformed":     test_malformed();
+          "ring":          test_ring();
+          "resets":        test_resets();
+          "bist":          test_bist();
+          "random":        test_random();
+          "ready_race":    test_ready_race();
+          default:         fail($sformatf("unknown test %s", names[k]));
         endcase
       end
     endtask
