@@ -238,27 +238,28 @@ check-floorplan: $(BUILD_DIR)/3_spares.odb
 include scripts/checks.mk
 include scripts/atpg.mk
 
-# The command's whole runs on the layout and on its functional ECO (eco/), side
-# by side, its power and IR checks again over the frame scans of the runs
-# workload and random, which draw more than the peak-load window, then the
-# design checks that it does not make. All run even when one fails, and all
-# must pass.
+# The command's whole run on the layout, with its power and IR checks run
+# again beside it over the frame scans of the runs workload and random, which
+# draw more than the peak-load window, then the design checks that it does not
+# make. All run even when one fails, and all must pass.
 SIGNOFF_JOBS  ?= -j 8
 SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
 NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
-signoff: tools-present layout eco-layout eco-sources
+signoff: tools-present layout
 	@status=0; \
 	mkdir -p build/signoff; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN)_eco.log; \
-	signoff run $(SIGNOFF) $(SCAN_WINDOW) --only power,ir --out build/signoff/$(DESIGN).scan $(SIGNOFF_JOBS) || status=1; \
-	signoff run $(SIGNOFF) $(NOISE_WINDOW) --only power,ir --out build/signoff/$(DESIGN).noise $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k checks eco-checks || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN).log 2>&1 & whole=$$!; \
+	signoff run $(SIGNOFF) $(SCAN_WINDOW) --only power,ir --out build/signoff/$(DESIGN).scan -j 2 \
+	    > build/signoff/$(DESIGN).scan.log 2>&1 & scan=$$!; \
+	signoff run $(SIGNOFF) $(NOISE_WINDOW) --only power,ir --out build/signoff/$(DESIGN).noise -j 2 \
+	    > build/signoff/$(DESIGN).noise.log 2>&1 & noise=$$!; \
+	wait $$whole || status=1; \
+	wait $$scan || status=1; \
+	wait $$noise || status=1; \
+	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN).scan.log build/signoff/$(DESIGN).noise.log; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -298,9 +299,8 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr check-spares \
         check-peak-ties
 
-ci: tools-present check-tools-present eco-sources
+ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
-	signoff run $(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def

@@ -7,7 +7,7 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_RESULTS  := $(ECO_DIR)/$(DESIGN)
 ECO_PATCH    := $(ECO_DIR)/patch
 ECO_LOG_DIR  := $(ECO_RESULTS)/logs
-ECO_PATCHES  := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_PATCHES  ?=
 ECO_SIGNOFF  := eco/$(DESIGN).toml
 
 # The patched RTL in the order of its own file list
@@ -16,17 +16,18 @@ ECO_FILES = $$(sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^[[:space:]]*$$/d' -e 's,^,$
 # ------------------------------------------------------------------------------
 #  Sources: the frozen RTL, testbench and model with the patches applied
 # ------------------------------------------------------------------------------
-# Every patch must apply without fuzz, so that a patch written against an
-# older RTL stops here.
+# The change comes as patches named on the command line, for example
+# make eco-layout ECO_PATCHES="rtl.patch bench.patch". Every patch must apply
+# without fuzz, so that a patch written against an older RTL stops here.
 ECO_SOURCE_INPUTS := $(ECO_PATCHES) design.json $(wildcard rtl/* tb/* model/*)
 
 $(ECO_SRC)/patched.txt: $(ECO_SOURCE_INPUTS)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/
-	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch in eco/"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch given in ECO_PATCHES"; exit 1; }
 	@for patch in $(ECO_PATCHES); do \
-	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $$(realpath $$patch) \
 	        || { echo "eco: $$patch does not apply"; exit 1; }; \
 	done
 	@! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
@@ -126,6 +127,16 @@ eco-equivalence: $(ECO_RESULTS)/6_final.odb
 eco-frozen: $(ECO_RESULTS)/final.gds
 	signoff run $(ECO_SIGNOFF) --only lock,design,frozen,equiv,rtl --out $(ECO_DIR)/so_frozen
 
+# The command's whole run on the ECO'd layout, then the design checks that
+# it does not make
+eco-signoff: tools-present eco-layout eco-sources
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/$(DESIGN)_eco.log 2>&1 || status=1; \
+	cat build/signoff/$(DESIGN)_eco.log; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
 eco-functional: eco-layout eco-equivalence
 
 # Scan shift through every chain of the ECO'd netlist, its control outputs
@@ -151,4 +162,4 @@ eco-handoff: $(ECO_RESULTS)/final.gds
 eco-check-handoff:
 	$(MAKE) --no-print-directory check-handoff $(ECO_VIEWS)
 
-.PHONY: eco-handoff eco-check-handoff eco-sources eco-synth eco-patch eco-layout eco-equivalence eco-frozen eco-functional eco-checks
+.PHONY: eco-signoff eco-handoff eco-check-handoff eco-sources eco-synth eco-patch eco-layout eco-equivalence eco-frozen eco-functional eco-checks

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  serow_rue.toml              Sign-off of the saturated-bit ECO
+#  serow_rue.toml              Sign-off of a metal-only functional ECO
 # ==============================================================================
 
 include = "signoff/serow_rue.limits.toml"
