@@ -83,7 +83,19 @@ module hist_bank
     end
   end
 
-  always_ff @(posedge event_clk) begin
+  // The queue gate is placed on clk beside the event gate, not behind it,
+  // because push opens both and a second gate in series would add a cell
+  // delay that the clock tree has to balance against every other sink.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (push) begin
       queue_bin[queue_tail] <= push_bin;
     end
@@ -121,11 +133,37 @@ module hist_bank
   // writes it, so the first one's count is kept for the second one's merge.
   assign same_word = wait_valid & write_valid & (wait_bin[BIN_W-1:2] == write_bin[BIN_W-1:2]);
 
-  always_ff @(posedge event_clk) begin
-    read_bin      <= queue_bin[queue_head];
+  // A stage register is read only while its valid bit is high, so it needs
+  // to load only in the cycle before. The kept count is read only after a
+  // same-word cycle, which has wait_valid high.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (read_valid | wait_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_bin <= queue_bin[queue_head];
+  end
+
+  always_ff @(posedge write_clk) begin
     wait_bin      <= read_bin;
     write_bin     <= wait_bin;
     forward_count <= new_count;
+  end
+
+  always_ff @(posedge event_clk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       forward_mask[slot] <= same_word & (write_bin[1:0] == 2'(slot));
     end
