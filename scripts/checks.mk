@@ -441,6 +441,43 @@ prove-scan-addr:
 .PHONY: prove-scan-addr
 
 # ------------------------------------------------------------------------------
+#  Bank datapath clock gates against the ungated bank
+# ------------------------------------------------------------------------------
+# hist_bank is proved against its copy with every datapath register back on the
+# event clock. Outputs and macro pins agree in every cycle from reset, with the
+# macro read data left free.
+
+# $(call bank_gating_proof,HIST_BANK_SOURCE,DIR)
+bank_gating_proof = rm -rf $(2) && mkdir -p $(2) \
+                    && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/bank_gating_miter.sv scripts/bank_gating.sby $(2)/ \
+                    && cp $(1) $(2)/hist_bank.sv \
+                    && sed -f scripts/bank_gating_ungated.sed $(1) > $(2)/hist_bank_ungated.sv \
+                    && grep -q 'posedge \(queue\|read\|write\)_clk' $(1) \
+                    && ! grep -q 'posedge \(queue\|read\|write\)_clk' $(2)/hist_bank_ungated.sv \
+                    && (cd $(2) && timeout $(SIM_LIMIT) sby -f bank_gating.sby > sby.log 2>&1; true)
+
+prove-bank-gating:
+	@$(call need,prove_bank_gating,rtl/hist_bank.sv scripts/bank_gating_miter.sv scripts/bank_gating.sby scripts/bank_gating_ungated.sed)
+	@$(call bank_gating_proof,rtl/hist_bank.sv,$(PROOF_DIR)/bank_gating) \
+	    || { echo "prove_bank_gating: FAIL the ungated copy could not be made"; exit 1; }
+	@grep -q 'DONE (PASS' $(PROOF_DIR)/bank_gating/sby.log \
+	    || { tail -8 $(PROOF_DIR)/bank_gating/sby.log; echo "prove_bank_gating: FAIL on rtl/hist_bank.sv"; exit 1; }
+	@echo "prove_bank_gating: PASS, $$(grep -o 'successful proof.*' $(PROOF_DIR)/bank_gating/sby.log)"
+	@for case in tests/cases/proof_bank_gating_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case rtl/hist_bank.sv > $(PROOF_DIR)/$$name.sv; \
+	    if cmp -s rtl/hist_bank.sv $(PROOF_DIR)/$$name.sv; then echo "prove_bank_gating: $$name changes nothing"; exit 1; fi; \
+	    $(call bank_gating_proof,$(PROOF_DIR)/$$name.sv,$(PROOF_DIR)/$$name) \
+	        || { echo "prove_bank_gating: $$name did not run"; exit 1; }; \
+	    if grep -q 'DONE (PASS' $(PROOF_DIR)/$$name/sby.log; then echo "prove_bank_gating: $$name was accepted"; exit 1; fi; \
+	    grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name/sby.log \
+	        || { echo "prove_bank_gating: $$name did not run"; tail -5 $(PROOF_DIR)/$$name/sby.log; exit 1; }; \
+	    echo "prove_bank_gating: $$name rejected: $$(grep -m1 'failed assertion' $(PROOF_DIR)/$$name/sby.log | sed 's/^.*failed assertion //')"; \
+	done
+
+.PHONY: prove-bank-gating
+
+# ------------------------------------------------------------------------------
 #  Slack at the SRAM pins, for the specification's clock advance section
 # ------------------------------------------------------------------------------
 sram-margins:
