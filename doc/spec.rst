@@ -291,13 +291,17 @@ which its clock runs, in the window in which the group works hardest. Each gate 
 of its group or of the valid bit that its readers wait for. No gate serves fewer than ten flops, because below that
 the gate, its enable net and its branch of the clock tree cost about as much as the clock pins they save. Every
 gate takes ``scan_en`` as its test enable, so scan shift and capture keep every clock. Table 7 lists the gates of
-the frame-scan datapath and the ports, 30 gates over 1,301 flops.
+the bank datapath, the frame-scan datapath and the ports, 66 gates over 2,333 flops.
 
 .. table:: Table 7. Clock gates on load conditions
 
    ============  ===================================  =============================================  ======  =======
    Unit          Gate                                 Enable                                         Flops   Copies
    ============  ===================================  =============================================  ======  =======
+   hist_bank     ``u_queue_gate``                     A push into the queue (``push``)               40      12
+   hist_bank     ``u_read_gate``                      A read issued from the queue (``issue``)       10      12
+   hist_bank     ``u_write_gate``                     A read, or its data on its way                 36      12
+                                                      (``read_valid``, ``wait_valid``)
    read_mux      ``g_mouth[c].u_mouth_gate``          A read of channel c at stage 2                 64      6
    read_mux      ``g_word[l].u_word_gate``            A valid read of lane l at stage 3              72      2
    read_mux      ``g_tag[1].u_tag_gate``              A read by either lane                          16      1
@@ -320,11 +324,21 @@ the frame-scan datapath and the ports, 30 gates over 1,301 flops.
    ============  ===================================  =============================================  ======  =======
 
 A gated register is either read only while the valid bit behind its enable is high (the mouth, word, tag, candidate
-and retest registers), or loads in exactly the cycles in which its enable flop loaded before (all others). The
+and retest registers and the bank's ``read_bin``, ``wait_bin`` and ``write_bin``), or loads in exactly the cycles in
+which its enable flop loaded before (all others). The bank's kept count (``forward_count``) is read only in the cycle
+after a same-word cycle, which always has ``wait_valid`` high, so it holds the right count whenever it is read. The
 middle held bin is the one exception. It loads from the top held bin in the cycle after a word, and holds after
 that, where it used to load the same value again in every cycle. Its value differs only before the first word after
 a reset, when no output reads it. A mouth register loads from the one macro of its channel that the read names, so
 the other macro's stale word never enters it.
+
+The bank gates are placed on ``clk`` beside the bank's event gate, not behind it. Each of their enables implies the
+event gate's enable (``push`` or a busy bank), so the registers load in the same cycles either way. A gate behind the
+event gate would put two gate cells in series in these clock paths, and the clock tree would have to balance that
+extra delay against every other sink of ``core_clk``. ``make prove-bank-gating`` proves the gated bank against the
+same bank with all its datapath registers on the event gate. Both take the same inputs, and ``full``, ``idle``,
+``rd_data`` and every macro pin agree in every cycle from reset, for all inputs that keep the bank's rules (no push
+while full, no scan access and no BIST while busy) and for any word that the macro returns.
 
 Table 8 gives the register groups that ran their clock in cycles without a change of data, on the layout of release
 1.0 (run 08) and on that of release 1.1 (run 09), with the groups of the same units that keep their shared gate.
@@ -386,13 +400,28 @@ Some groups keep their shared gate:
 - The scan sequencer's address registers load with every read and clear of a lane, in half the cycles of a scan, and
   its access strobes are single bits per bank.
 - The event port register (``u_ingress.port_data``) loads in every cycle of the peak load.
-- The bank queue and read-modify-write registers (``queue_bin``, ``read_bin``, ``wait_bin``, ``write_bin``,
-  ``forward_count``) are clocked by the bank's event gate in 42% of the cycles of the peak load, while the queue
-  entries change in 0.5% of them. Gates on their own load conditions would lower the peak load by up to 3 mW. Two
-  layouts tried them, all five registers of each bank behind gates of their own (60 gates) and the queue entries alone
-  (12 gates). Both raised the global-route overflow beside the macro corners of the west column's middle channel from
-  3 tracks to 53 and 75 tracks over the reduced capacity, against 17 for release 1.0 (Serow-RUE runs, record 09).
-  They are left out of this release, and the waste stays open.
+
+In release 1.1 the bank queue and read-modify-write registers (``queue_bin``, ``read_bin``, ``wait_bin``,
+``write_bin``, ``forward_count``) were clocked by the bank's event gate in 42% of the cycles of the peak load, five
+cycles for each event of a bank, one every twelve cycles. The queue entries changed in 0.5% of them. Two layouts of
+that release tried gates on them, all five registers of each bank behind gates of their own (60 gates) and the queue
+entries alone (12 gates). Both raised the global-route overflow beside the macro corners of the west column's middle
+channel from 3 tracks to 53 and 75 tracks over the reduced capacity, against 17 for release 1.0 (Serow-RUE runs,
+record 09).
+
+The gates of Table 7 now clock the queue entries in one of the five cycles of an event (``push``), ``read_bin`` in
+one (``issue``), and ``wait_bin``, ``write_bin`` and ``forward_count`` in two (``read_valid`` or ``wait_valid``).
+Each register alone loads in one of the five, but the last three share one gate, whose enable holds in two of the
+five cycles, above the one in four of the rule. Gates of their own would save up to 0.46 mW more for 24 more gates,
+whose enables and clock branches would sit beside the macro corners where the earlier layouts overflowed. The queue
+entries share one gate as well, because a gate on each entry (four of 10 flops a bank, 36 more gates) would save
+only about 0.24 mW more. The saving scales with the clock cycles removed, so from the peak-load figures of Table 8
+it is at most 1.28 mW for the queue entries (4/5 of 1.60 mW), 0.37 mW for ``read_bin`` (4/5 of 0.46 mW) and 0.95 mW
+for the other three (3/5 of 1.59 mW, with ``wait_bin`` and ``write_bin`` taken at the 0.46 mW of ``read_bin``), 2.60
+mW in all. That would bring the peak load of 25.79 mW with the spare cells (section 14.5) to about 23.2 mW. Because
+the tree figures of Table 8 are upper bounds, so are these savings, and the 36 new gate cells, whose clock pins
+toggle in every cycle, are not counted. Layout figure pending: the clocked share and power of each bank group, the
+peak load and the global-route overflow beside the macro corners, on a layout with these gates.
 
 ``make gating-table`` lists 75 groups of ten or more flops in release 1.1, with the same columns for each. Table 8
 leaves out these.
@@ -406,14 +435,14 @@ leaves out these.
 - The groups that reach ten flops only over all their copies: the picker's ``peak_rank`` (8 a lane), the scan
   sequencer's read and write strobes (one a bank) and each bank's ``forward_mask``, ``queue_count``, ``queue_head``
   and valid bits (1 to 4 a bank). The rule leaves them on their shared gate.
-- The bank's ``wait_bin`` and ``write_bin`` (10 flops a bank), which stay on the bank's event gate with the other
-  bank datapath registers (last item of the list above).
+- The bank's ``wait_bin`` and ``write_bin`` (10 flops a bank), which share ``u_write_gate`` with ``forward_count``.
 
 The enables are timed as the gates' setup and hold checks. ``make gate-margins`` lists the worst of them from the
 sign-off timing. In run 09 the worst setup slack into a new gate's enable is +1.311 ns at the slow corner
 (``g_lane[1].u_peak_picker.u_candidate_gate``, from the filter's ``fir_y``), the 158th of 17,101 endpoints, against
 +0.753 ns for the block. The worst hold slack into a new gate's enable is +0.317 ns at the fast corner
-(``u_read_mux.g_tag[2].u_tag_gate``), against +0.113 ns for the block.
+(``u_read_mux.g_tag[2].u_tag_gate``), against +0.113 ns for the block. Layout figure pending: the setup and hold
+slack into the enables of the three bank gates.
 
 9. Crossings
 ============

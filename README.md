@@ -123,9 +123,9 @@ Open, each listed in `signoff/pending` or in the verification report:
   check-window-ir` stands in.
 - The ECO's own sign-off runs the peak-load window only: its frame scans, the mode windows and the window IR were
   run on release 1.2, whose windows the patch changes by the five new registers and their gates alone.
-- The bank datapath registers (queue, read-modify-write, forward count) stay behind each bank's event gate, clocked
-  in 42% of the cycles of the peak load while their data changes in far fewer. Gates on their own load conditions
-  would lower the peak load by up to 3 mW, but both layouts that tried them overflowed global routing (run 09).
+- The bank datapath registers (queue, read-modify-write, forward count) have gates on their own load conditions in
+  the RTL (specification, section 8.1), not yet on a layout. Their saving of up to 2.6 mW of the peak load is an
+  estimate, and both earlier layouts with bank datapath gates overflowed global routing (run 09).
 - Global routing ends with 3 tracks over the reduced capacity, none over the real tracks.
 - The spare flip-flops sit on the free-running clock tree, which costs 0.67 mW of the peak load, and enter the scan
   chains up to 808 um from the register before them. The farthest standard cell lies 150.7 um from a group, in a
