@@ -132,6 +132,17 @@ $(BUILD_DIR)/5_1_grt_congestion.png: $(BUILD_DIR)/5_1_grt.odb flow/congestion_ma
 
 grt: $(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt_congestion.png
 
+# The first global route made again, with the nets, layers and cells at its
+# overflowing edges, and its picture
+congestion-nets: $(BUILD_DIR)/4_cts.odb flow/congestion_nets.tcl flow/congestion_map.py
+	$(BOTH_MODES) $(PNR_RUN) flow/congestion_nets.tcl > $(LOG_DIR)/congestion_nets.log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/congestion_nets.log; exit 1; }
+	@grep -h '^congestion_nets: \(overflow\|hot spot\|[0-9]* gcell\)' $(LOG_DIR)/congestion_nets.log
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/congestion_map.py --def $(BUILD_DIR)/3_spares.def \
+	    $(addprefix --lef ,$(GDS_LEFS)) --report $(BUILD_DIR)/reports/congestion_nets_route.rpt \
+	    --output $(BUILD_DIR)/congestion_nets.png > $(LOG_DIR)/congestion_nets_map.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/congestion_nets_map.log; exit 1; }
+
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/5_2_route.tcl $(STAGE_REPORTS)
 
 $(BUILD_DIR)/5_2_route.stamp: $(ROUTE_INPUTS) FORCE
@@ -306,4 +317,4 @@ ci: tools-present check-tools-present eco-sources
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan spares place cts grt route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt congestion-nets route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
