@@ -83,16 +83,7 @@ module hist_bank
     end
   end
 
-  logic queue_clk;
-
-  clock_gate u_queue_gate (
-    .clk         (event_clk),
-    .enable      (push),
-    .test_enable (scan_en),
-    .gated_clk   (queue_clk)
-  );
-
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge event_clk) begin
     if (push) begin
       queue_bin[queue_tail] <= push_bin;
     end
