@@ -154,7 +154,7 @@ proc unit_of {name} {
 }
 
 proc trace_root {net} {
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 40} {incr step} {
     set driver [driver_of $net]
     if {$driver == {}} {
       return [list port [$net getName]]
@@ -178,7 +178,7 @@ proc trace_root {net} {
     }
     set net $input
   }
-  return [list cell [[[driver_of $net] getInst] getName]]
+  return [list net [$net getName]]
 }
 
 proc net_kind {net} {
@@ -186,16 +186,15 @@ proc net_kind {net} {
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]
   }
-  foreach {master pin} $pins {
-    if {[regexp {lgcp} [$master getName]] && $pin == "GATE"} {
-      lassign [trace_root $net] how root
-      return [list enable [unit_of $root]]
+  foreach iterm [$net getITerms] {
+    if {[regexp {lgcp} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "GATE"} {
+      return [list enable [string map {\\ {} .u_cell {}} [[$iterm getInst] getName]]]
     }
   }
   if {[$net getSigType] == "CLOCK"} {
     lassign [trace_root $net] how root
     if {$how == "gate"} {
-      return [list "gated clock" [string map {\\ {}} $root]]
+      return [list "gated clock" [string map {\\ {} .u_cell {}} $root]]
     }
     return [list "clock trunk" $root]
   }
@@ -289,8 +288,12 @@ say "nets by kind, each counted once per edge it crosses:"
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $by_kind] {
   say [format "    %-20s %5d" $kind $count]
 }
-say "nets by kind and source (gate, unit or trunk), first 25:"
-foreach {key count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by_unit] 0 49] {
+say "nets by kind and source (unit of data, gate of a clock or enable), data down to its 20th unit:"
+set shown_data 0
+foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $by_unit] {
+  if {[string match "data, *" $key] && [incr shown_data] > 20} {
+    continue
+  }
   say [format "    %-60s %5d" $key $count]
 }
 say "wires across the edges by layer and kind:"
