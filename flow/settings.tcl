@@ -46,9 +46,13 @@ set channel_max          220.0
 
 # Every wire between a channel and the spine passes the channel's inner end,
 # where placement packed cells to about 60% and global routing overflowed. A
-# partial blockage there keeps room for the routes.
+# partial blockage there keeps room for the routes. Detailed placement moves
+# every cell out of a partial blockage, whatever its density, so the density
+# is set near zero and global placement plans the empty mouth. At 40% it
+# spread logic across the mouth, which legalization then split 170 um apart.
+# The blockage stays partial because the spare stage finds the mouths by it.
 set mouth_depth          160.0     ;# from the inner end of the macros
-set mouth_density        40        ;# percent of the mouth that cells may fill
+set mouth_density        1         ;# percent of the mouth that cells may fill
 
 # ------------------------------------------------------------------------------
 #  Pins
