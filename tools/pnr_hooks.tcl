@@ -27,8 +27,14 @@ set extract_options {-for_timing}
 #  Global route overflow
 # ------------------------------------------------------------------------------
 # GRT-9010 gives the overflow against the adjusted capacity and whether every
-# such edge still has free tracks; without it there is none.
+# such edge still has free tracks. Where some edge has more wires than free
+# tracks the router warns with GRT-9016 instead, which must not read as a
+# clean route. Without either there is no overflow.
 proc route_overflow {messages} {
+  if {[regexp {GRT-9016\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks, and ([0-9]+) have more wires} \
+        $messages -> adjusted short]} {
+    return [list $adjusted [expr {$short > 0 ? $adjusted : 0}]]
+  }
   if {![regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks;( all have free tracks)?} \
         $messages -> adjusted free]} {
     return {0 0}
