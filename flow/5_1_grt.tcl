@@ -21,13 +21,17 @@ foreach {layer adjustment} $layer_adjustments {
 # ------------------------------------------------------------------------------
 #  Global route and repair on its wires
 # ------------------------------------------------------------------------------
-# A route that leaves any edge short of tracks stops the stage here.
+# A route that leaves any edge short of tracks stops the stage here. The
+# router itself goes on from such a route, so the stage stops on its figure.
 sta::redirect_string_begin
 global_route -verbose -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
 set route_messages [sta::redirect_string_end]
 puts -nonewline $route_messages
 lassign [route_overflow $route_messages] adjusted_overflow tracks_short
 puts "5_1_grt: overflow $adjusted_overflow tracks over the adjusted capacity, $tracks_short beyond the real tracks"
+if {$tracks_short > 0} {
+  error "5_1_grt: some gcell edges have more wires than free tracks"
+}
 estimate_parasitics -global_routing
 puts [format "5_1_grt: before repair, setup wns %.3f ns, hold wns %.3f ns" \
   [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::worst_slack_cmd min]}]]
