@@ -39,12 +39,15 @@ foreach line [split $route_messages "\n"] {
 }
 say "overflow $adjusted_overflow tracks over the adjusted capacity, $tracks_short beyond the real tracks"
 
-if {![file exists $route_report]} {
-  error "congestion_nets: the global route wrote no congestion report ($route_report)"
+# A route without overflow may leave no report
+set text {}
+if {[file exists $route_report]} {
+  set source [open $route_report]
+  set text [read $source]
+  close $source
+} elseif {$adjusted_overflow > 0} {
+  error "congestion_nets: the global route overflowed but wrote no congestion report ($route_report)"
 }
-set source [open $route_report]
-set text [read $source]
-close $source
 
 # ------------------------------------------------------------------------------
 #  Overflowing gcell edges of the report
