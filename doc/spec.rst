@@ -724,10 +724,12 @@ spine. Results reach the east zone through channel B of the east column. No bus 
 the macros is left to the supply straps and to a few signals.
 
 Every wire between a channel and the spine passes the channel's inner end, its mouth. The inner 160 um of each
-channel, between the halos of its two macros, is a partial placement blockage that cells may fill to 40%, so that
-the routes into the spine keep their tracks there. Without it, placement filled the inner 400 um of channels B
-and C of the west column to about 60% and the outer 300 um of its channels to less than 17% (Serow-RUE runs,
-record 06).
+channel, between the halos of its two macros, holds no cells, so that the routes into the spine keep their tracks
+there. Without it, placement filled the inner 400 um of channels B and C of the west column to about 60% and the
+outer 300 um of its channels to less than 17% (Serow-RUE runs, record 06). The mouth is a partial placement
+blockage of 1% density. Detailed placement moves every cell out of a partial blockage whatever its density, so
+the mouths were empty at 40% too. At that density global placement put 12 to 25% of each mouth under logic that
+legalization then split across it, and the nets of that logic crowded the mouth (Serow-RUE runs, record 12).
 
 13.3 Pins
 ---------
@@ -757,10 +759,12 @@ strips block Metal1 to Metal4.
 -----------------
 
 Figure 1 shows the block after placement in run 09 (release 1.1). Each bank's logic lies in its channel under the
-macro pins and thins out over the inner 160 um, where the partial blockage of section 13.2 keeps the mouth open for
-the routes into the spine. The egress sits in the east zone at channel B and reaches into the outer half of that
-channel. The spine holds the lanes in its north-west part, the ring node and configuration beside them below the
-ring pins, the pickers east of both, and the pairing unit in its south half.
+macro pins and stops short of the inner 160 um, which section 13.2 keeps empty for the routes into the spine. In
+every layout of record 12 the queues of the east column's banks were the exception. They take ``push_bin`` from the
+ingress and were placed in the spine, 70 to 730 um west of their macros, with the event gate and the rest of each
+bank's event logic between (Serow-RUE runs, record 12). The egress sits in the east zone at channel B and reaches
+into the outer half of that channel. The spine holds the lanes in its north-west part, the ring node and
+configuration beside them below the ring pins, the pickers east of both, and the pairing unit in its south half.
 
 The ingress, which the plan puts in the west zone, is placed almost wholly in the spine, 341 of its 363 cells, from
 about 1,000 to 1,740 um from the west edge and from mid-height northwards. The other 22 lie in channel B of the west
