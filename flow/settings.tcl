@@ -49,7 +49,7 @@ set channel_max          220.0
 # partial blockage there keeps room for the routes. Detailed placement moves
 # every cell out of a partial blockage, whatever its density, so the density
 # is set near zero and global placement plans the empty mouth. At 40% it
-# spread logic across the mouth, which legalization then split 170 um apart.
+# spread logic over the mouth, which legalization then moved to its edges.
 # The blockage stays partial because the spare stage finds the mouths by it.
 set mouth_depth          160.0     ;# from the inner end of the macros
 set mouth_density        1         ;# percent of the mouth that cells may fill
