@@ -75,9 +75,10 @@ together numbered 1,322 on average with it (eight seeds) and 1,349 without it (s
 difference between what global placement plans and what detailed placement makes, but it does not make the
 layout robust against the placement draw.
 
-The router reports a route in which some edges have more wires than free tracks with GRT-9016 instead of GRT-9010,
-and the stage read such a route as 0 tracks of overflow. The hook of the global route now reads both messages
-(commit ``006a28a``), and the stage stops on such a route (commit ``70dabf6``), as its comment said it did. The
+The router reports a route in which some edges have more wires than free tracks with another message than a route
+whose edges all keep free tracks, and the stage read such a route as 0 tracks of overflow. The hook of the global
+route now reads both messages (commit ``006a28a``, see ``tools/``), and the stage stops on such a route (commit
+``70dabf6``), as its comment said it did. The
 placement that fenced each bank's logic into its channel read as clean before that fix, with 5,896 tracks of
 overflow.
 
