@@ -42,8 +42,14 @@ foreach mode $::env(WINDOW_MODES) {
   if {![file readable $vcd]} {
     fail "$vcd is missing"
   }
+  # A window dumped from another top names its own scope
+  set scope $::env(POWER_SCOPE)
+  if {[info exists ::env(POWER_SCOPE_$mode)]} {
+    set scope $::env(POWER_SCOPE_$mode)
+  }
+
   sta::redirect_string_begin
-  read_vcd -scope $::env(POWER_SCOPE) $vcd
+  read_vcd -scope $scope $vcd
   report_activity_annotation
   set annotation [sta::redirect_string_end]
   if {![regexp {\nvcd +([0-9]+)} $annotation -> annotated] ||
