@@ -295,7 +295,7 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 	$(PYTHON_EXE) scripts/handoff_files.py --design $(DESIGN) --build $(HANDOFF_BUILD) --signoff $(SIGNOFF_OUT) \
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
-checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-floorplan prove-scan-addr check-spares \
+checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-deep-counts check-floorplan prove-scan-addr check-spares \
         check-peak-ties
 
 ci: tools-present check-tools-present eco-sources
