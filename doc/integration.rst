@@ -253,7 +253,10 @@ In release 1.1 the peak load is the slice's largest load. ``make check-modes-pow
 peak load alike, and in run 09 both frame scans draw 79% and 80% of the peak load priced this way (24.60 mW), with
 no window above it, so the check passes. In run 08 the frame scans, which keep the filter lanes, the peak pickers
 and the read mux busy, drew 107% of the peak load and the check failed. The clock gates of release 1.1 removed that
-excess (Serow-RUE specification, section 8.1).
+excess (Serow-RUE specification, section 8.1). Counts deep enough to toggle their upper seven bits, which the
+peak-load run never reaches, draw 2.5% more than the peak load priced alike, and 4.9% more where the SRAMs are
+priced as the sign-off command prices them (Serow-RUE specification, section 15.2). The 25% margin of the drop
+limits covers that load.
 
 The sign-off command prices the first frame scan of the ``workload`` run, from 213,993 to 260,074 ns, at 22.18 mW,
 18.48 mA a rail, and the frame scan over noise of the run ``random``, from 87,333 to 133,414 ns, at 22.38 mW,

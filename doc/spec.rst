@@ -1001,8 +1001,9 @@ the power analysis averages over it alone.
 In release 1.0 this peak-load window was not the slice's largest load: both frame scans drew 107% of it, because
 the read mux, filter lanes and peak pickers clocked every register in every cycle of a scan. With the clock gates of
 section 8.1 the frame scans draw 79% and 80% of it in release 1.1, and no other window comes above it (section
-15.3), so the peak-load window is the largest load of the slice. ``make signoff`` still has the sign-off command
-solve the grid over the frame scans of the ``workload`` and ``random`` runs as well.
+15.3), so the peak-load window is the largest load of the testbench's runs. Counts deep enough to toggle their upper
+bits, which no run reaches, add 2.5% to it (section 15.2). ``make signoff`` still has the sign-off command solve the
+grid over the frame scans of the ``workload`` and ``random`` runs as well.
 
 15.1 Window
 -----------
@@ -1037,10 +1038,56 @@ them from the sign-off command's activity of run 09, and run 08 gave the same fi
    ========================================  =====  ========  ===========  ===========  ==============
 
 The counts stay between 205 and 306 in the window, so only the low nine bits of each 16-bit count toggle (432 of 768
-pins), and a bit that toggles changes on 73% of the accesses. The upper seven bits never move. The count registers
-(rd_data and forward_count) draw 1.22 mW of the 4.47 mW of the bank cells in run 09, so counts that toggled all sixteen bits
-would add about 1 mW at most, 4% of the peak load, which the 25% margin of the rail limit holds. The counted SRAM
-energy depends on the access alone, not on its data.
+pins), and a bit that toggles changes on 73% of the accesses. The upper seven bits never move.
+
+``make check-deep-counts`` measures the load with them moving. Its own testbench top (``scripts/deep_counts_tb.sv``)
+runs on the routed netlist at the rate of the peak load, one photon a cycle with the twelve banks taken in the same
+order, so each bank takes one event every twelve cycles. Counts that reach the upper bits would take about 32,000
+photons a bin to build up, so after the clear the testbench writes them into the arrays of the twelve macro models
+instead. Each bank holds 97 pairs of words whose addresses are complements in eight bits (words 31 to 127 and 224 to
+128), all below bin 900 of the shortest period. A lower word holds 0x7fff in the slots that are hit and 0x8001 in
+the others, and an upper word holds 0x7ffe and 0x8000. Consecutive events, and consecutive events of a bank,
+alternate between lower and upper words. Every other increment then carries through all sixteen bits, and
+consecutive increments (0x8000 and 0x7fff) differ in every bit. Each word is hit in two of its slots, slots 0 and 1
+in the first half of the window and slots 2 and 3 in the second, so the window holds 388 events a bank, 4,656
+photons in 4,656 cycles. Consecutive reads of a bank differ in all 64 bits in the first half and in 47 in the
+second, once the first hits have changed their slots. The run checks that rate, and at its end compares every array
+with the counts expected. The check counts the transitions of each upper-bit pin in the dumped window and fails if
+one never toggles. Its bad case ``deep_counts_upper_held`` masks the written counts to their low eight bits and is
+rejected, with no upper-bit pin toggling.
+
+Table 24 gives the window beside the peak-load window on the same layout, the routed layout that ``make layout``
+builds at commit ``d0024d2`` with the parasitics of the sign-off command's power check (Serow-RUE runs, record 12).
+Both are priced as section 15.3 prices every window. The third row is the bad case's run, the same stimulus with the
+upper bits held. Transitions are a pin an event over the upper-bit pins of A_DOUT, A_DIN, rd_data and forward_count
+of all twelve banks. Power is in mW, and the count registers (rd_data and forward_count) are part of the registers.
+
+.. table:: Table 24. Peak load with the upper count bits toggling
+
+   ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
+   Window           Events  Upper-bit     Clock  Registers  Count      Logic  SRAMs  Total  Of the
+                            transitions   tree              registers                       peak
+   ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
+   Peak load        4,800   0             3.81   4.97       1.06       1.82   15.08  25.68  100%
+   Deep counts      4,656   0.87 to 1.00  3.81   5.18       1.39       2.26   15.07  26.32  102%
+   Upper bits held  4,656   0             3.81   4.81       1.11       1.90   15.07  25.59  100%
+   ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
+
+Counts that toggle all sixteen bits draw 0.64 mW (2.5%) more than the peak-load window, and 0.73 mW more than the
+same stimulus with the upper bits held. Of that, 0.28 mW is in the count registers and 0.36 mW in logic. The held
+run comes within 0.09 mW of the peak-load window, so the stimulus matches the peak load in all but its counts. The
+clock tree does not change, since the banks' gates open for the same events.
+
+The counted SRAM energy depends on the access alone, not on its data. The timer also charges a transition of a
+macro's A_DIN pin (0.23 pJ rising and 0.10 pJ falling in the kit's Liberty view) and prices the SRAMs of the deep
+window at 6.13 mW against 5.52 mW at the peak load. The sign-off command takes the timer's figure and adds 0.80 mW a
+macro, so it would price the deep window at 26.98 mW, 1.26 mW (4.9%) above the peak-load window priced the same way
+(25.72 mW). Both rails were solved at both prices, fed at the five taps. The worst cell pin sees 2.30 / 2.44 mV (VDD
+/ VSS) at the counted price and 2.32 / 2.47 mV at the command's, against 2.27 / 2.38 mV for the peak load, and the
+worst clock-tree cell sees the same to 0.01 mV. At 1.25 times the higher price that is 3.09 mV against the rail
+limit of 24.0 mV. The peak-load run that sets the IR check therefore leaves out about 5% of this load, which the
+margin of the limit holds many times over. A release gives its own figures in the ``make check-deep-counts`` of its
+``make signoff``.
 
 15.3 Other runs and modes
 -------------------------
@@ -1060,12 +1107,12 @@ macros (rd_data), because the command times the macro's A_DOUT as a combinationa
 Liberty view has a clocked one. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
 0.80 mW a macro that the sign-off configuration adds.
 
-Table 24 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``) and on that of
+Table 25 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``) and on that of
 release 1.1 (run 09, commit ``7dd843b``), each from the ``make check-modes-power`` of its ``make signoff``. The
 windows are the same in both, since the function did not change. Power is in mW. The last column is the largest
 power of one SRAM over the span of its own accesses.
 
-.. table:: Table 24. Power of each window against the peak load
+.. table:: Table 25. Power of each window against the peak load
 
    ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
    Window                  Run       Start    Cycles  Events  Release  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
@@ -1119,7 +1166,8 @@ Two further findings limit what the table shows:
   in the BIST, against 1.26 mW in the peak load and 3.78 mW in the frame scan. The slice draws less in all, but
   those two macros carry almost seven times their peak-load current, a case that the sign-off solves, which spread
   the SRAM power over all twelve, do not cover. Section 15.4 solves the load of the clear and the BIST.
-- The upper seven bits of each count are static in the peak-load window (section 15.2).
+- The upper seven bits of each count are static in the peak-load window. Counts that toggle them draw 2.5% more,
+  4.9% as the sign-off command prices the SRAMs (section 15.2).
 
 15.4 Drop at the clear and the BIST
 -----------------------------------
@@ -1140,11 +1188,11 @@ solves. In release 1.1 it gives 3.16 mV on VDD and 3.24 mV on VSS against the co
 21), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every cell pin lay 0.004 to 0.035 mV below
 the command's figure. The dumped window prices about 0.17 mW less (section 15.3), which accounts for that.
 
-Table 25 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
+Table 26 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
 release 1.1 (run 09, commit ``7dd843b``). Power is in mW and drop in mV. The power is that of the pass, with the
 cells averaged over the whole window. The last column is the worst supply terminal of the busy macros.
 
-.. table:: Table 25. Static drop at the load of each window
+.. table:: Table 26. Static drop at the load of each window
 
    =========================  =======  ======================  ======  ========  =====  =====  ==========  ==========  ========
    Window                     Release  Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
@@ -1186,10 +1234,10 @@ typical corner was solved.
 16. Size
 ========
 
-Table 26 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 27 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 26. Size
+.. table:: Table 27. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -1220,11 +1268,11 @@ they serve.
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 15 is fixed from then on. Table 27 gives the centres of the supply
+area after scan insertion. The outline of Table 15 is fixed from then on. Table 28 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 27. Supply taps
+.. table:: Table 28. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
@@ -1251,9 +1299,9 @@ every later layout keeps them.
 The mix follows what small patches on this netlist need: two-input gates for new decodes and enables, an XOR for a
 compare, a multiplexer for a select or a held register, a flip-flop for new state, a buffer for a long net and a
 delay cell for a hold repair. NAND2 and NOR2 are the most common, since any function can be built from them. Two
-kinds of group alternate. Table 28 gives them.
+kinds of group alternate. Table 29 gives them.
 
-.. table:: Table 28. Spare groups
+.. table:: Table 29. Spare groups
 
    ======================  ==========================================================  =========  =========
    Kind                    Spare cells                                                 Spares     Tie cells

@@ -492,6 +492,11 @@ where they differ.
                         the clear and the BIST, each SRAM at its counted
                         power, and in the peak-load window priced as the sign-
                         off command prices it
+   check-deep-counts    The peak load's rate on counts written near 0x7fff      Every upper-bit pin toggles, 0.87 to
+                        into the macro models, by its own testbench top on the  1.00 transitions a pin an event; 26.32
+                        final netlist: toggles of the upper count bits, power   against 25.68 mW, 102% of the peak
+                        beside the peak load and the drop at its load           load; 2.30 / 2.44 mV (run 12, layout
+                                                                                of d0024d2)
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction in run 09, as at
                                                                                 80a9da1; the bad case fails at step 43
                         address, in a formal proof (section 3)
