@@ -112,13 +112,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--least-per-event", type=float, default=0.5)
     args = parser.parse_args()
 
     toggles, window_ns = read_dump(args.vcd)
     cycles = window_ns / args.period_ns
     print(f"count_toggles: {args.vcd}, {window_ns:.1f} ns, {cycles:.0f} cycles")
 
-    # Each pin of the upper seven bits of every count must toggle
+    # Each pin of the upper seven bits of every count must toggle, and the
+    # group as a whole at the rate given
     failures = []
     for name, _, width in GROUPS:
         for part, low, high in (("upper", UPPER_FROM, COUNT_BITS), ("lower", 0, UPPER_FROM)):
@@ -132,13 +134,18 @@ def main():
             print(f"count_toggles: {name}, {part} bits {low} to {high - 1}: {len(pins)} pins, {toggling} toggling, "
                   f"{sum(counts)} transitions, {sum(counts) / len(pins) / cycles:.3f} a pin a cycle, "
                   f"{BANKS * sum(counts) / len(pins) / cycles:.2f} a pin an event")
+            per_event = BANKS * sum(counts) / len(pins) / cycles
             if part == "upper" and toggling < len(pins):
                 static = sorted({bank for (bank, bit), count in zip(pins, counts) if not count})
                 failures.append(f"{name}: {len(pins) - toggling} of {len(pins)} pins of the upper bits never toggle "
                                 f"(banks {', '.join(str(bank) for bank in static)})")
+            elif part == "upper" and per_event < args.least_per_event:
+                failures.append(f"{name}: the upper bits make {per_event:.2f} transitions a pin an event, "
+                                f"fewer than {args.least_per_event}")
     if failures:
         fail("; ".join(failures))
-    print("count_toggles: PASS every pin of the upper seven bits of every count toggles")
+    print(f"count_toggles: PASS every pin of the upper seven bits of every count toggles, "
+          f"{args.least_per_event} transitions a pin an event or more")
 
 
 if __name__ == "__main__":
