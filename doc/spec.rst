@@ -1053,8 +1053,9 @@ in the first half of the window and slots 2 and 3 in the second, so the window h
 photons in 4,656 cycles. Consecutive reads of a bank differ in all 64 bits in the first half and in 47 in the
 second, once the first hits have changed their slots. The run checks that rate, and at its end compares every array
 with the counts expected. The check counts the transitions of each upper-bit pin in the dumped window and fails if
-one never toggles. Its bad case ``deep_counts_upper_held`` masks the written counts to their low eight bits and is
-rejected, with no upper-bit pin toggling.
+one never toggles, or if a group of them makes fewer than 0.5 transitions a pin an event. Its bad case
+``deep_counts_upper_held`` masks the written counts to their low eight bits and is rejected, with no upper-bit pin
+toggling.
 
 Table 24 gives the window beside the peak-load window on the same layout, the routed layout that ``make layout``
 builds at commit ``d0024d2`` with the parasitics of the sign-off command's power check (Serow-RUE runs, record 12).

@@ -13,7 +13,7 @@ window, and the specification (section 15.2) had estimated by reasoning that the
 measures them. ``make layout`` built the routed layout of commit ``d0024d2`` with four threads, the sign-off
 command's power check alone (``--only power``) gave its parasitics and a peak load of 25.899 mW in 219 s, ``make
 check-modes-power`` dumped the peak-load window in 10.5 minutes, and ``make check-deep-counts`` of commit
-``cf9be0d`` ran in 8.9 minutes. Both checks passed.
+``3bb2802`` ran in 9.9 minutes. Both checks passed.
 
 1. Findings
 ===========
@@ -25,7 +25,7 @@ upper seven bits of every count toggled, and the bad case with the counts held b
    check_deep_counts: window from 11816.2 to 46728.8 ns, 4656 photons in 4656 cycles
    check_deep_counts: Macro read data (A_DOUT), upper bits 9 to 15: 336 pins, 336 toggling, 113715 transitions, 0.073 a pin a cycle, 0.87 a pin an event
    check_deep_counts: Increment register (forward_count), upper bits 9 to 15: 84 pins, 84 toggling, 32235 transitions, 0.082 a pin a cycle, 0.99 a pin an event
-   check_deep_counts: PASS every pin of the upper seven bits of every count toggles
+   check_deep_counts: PASS every pin of the upper seven bits of every count toggles, 0.5 transitions a pin an event or more
    check_deep_counts: deep_counts_upper_held rejected: Macro read data (A_DOUT): 336 of 336 pins of the upper bits never toggle (banks 0, 1, 2, ...
    check_deep_counts: priced: peak 25.68 mW (cells 10.60, SRAMs 15.08); deep 26.32 mW (cells 11.25, SRAMs 15.07), 102% of peak; held 25.59 mW (cells 10.52, SRAMs 15.07), 100% of peak
 

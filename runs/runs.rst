@@ -30,7 +30,7 @@ folder.
    09   7dd843b  Whole sign-off, PASS   +0.753   0     +0.113  3         0          0.822 mm2
    10   67a4959  Whole sign-off, PASS   +0.720   0     +0.107  3         0          0.841 mm2
    11   b46e6c3  ECO, sign-off PASS     +0.514   0     +0.108  3         0          0.841 mm2
-   12   cf9be0d  GDS, power checks      n/a      n/a   n/a     45        0          0.843 mm2
+   12   3bb2802  GDS, power checks      n/a      n/a   n/a     45        0          0.843 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
