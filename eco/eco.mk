@@ -74,7 +74,7 @@ $(ECO_PATCH)/cones.v: $(ECO_PATCH)/patch.json
 $(ECO_PATCH)/spare_types.txt: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(@D)
 	sed -n 's/^ *- spare_[0-9]*_[a-z0-9_]* \(sg13g2_[a-z0-9_]*\) .*/\1/p' $(BUILD_DIR)/final.def \
-	    | grep -v -e '_tie' -e '_sdf' -e '_dly' | sort -u > $@
+	    | grep -v -e '_tie' -e '_sdf' -e '_dly' -e '_slgcp' | sort -u > $@
 	@test -s $@ || { echo "eco: the layout has no spare gates"; exit 1; }
 
 include tools/eco.mk

@@ -10,7 +10,7 @@ source $flow_dir/spares.tcl
 detailed_placement
 
 # Fixed from here on, and held from repair and buffer removal. A held
-# flip-flop would stop the tree builder, so the flip-flops stay free.
+# flip-flop or clock gate would stop the tree builder, so those stay free.
 foreach inst $spare_cells {
   $inst setPlacementStatus FIRM
 }

@@ -91,10 +91,13 @@ set synchronizer_names   {sync_first|sync_second}   ;# stages inside sync_2ff an
 # net and a delay cell for hold. Sizes and count are derived in the
 # specification, section 17.
 set spare_radius         125.0
+set spare_spine_radius   100.0     ;# the spine, where most logic and most likely changes lie
 set spare_sample         20.0      ;# spacing of the sampled points of the rows
 set spare_tie_fanout     8         ;# the Liberty fanout limit
 set spare_mouth_clearance {120.0 120.0 60.0} ;# around each channel mouth: spine side, channel side, across
 set tie_low_master       sg13g2_tielo
+set spare_gate_master    sg13g2_slgcp_1
+set spare_gate_flops     8         ;# flip-flops behind one clock gate, within a region
 
 # Two kinds of group alternate, so that every kind stands within about twice
 # the radius of any cell.

@@ -56,37 +56,131 @@ dict for {chain members} $chains {
   }
 }
 
-# Each spare flip-flop enters its chain at the nearest place that its quota
-# allows, between a register and its successor.
-set clock_root {}
+# The tree root of the spare flip-flops, behind their clock gates
 foreach iterm [[[[lindex $spare_flops 0] findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set gate [$iterm getInst]
+  }
+}
+set clock_root {}
+foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
   if {[$iterm isOutputSignal]} {
     set clock_root "inst:[[$iterm getInst] getName]"
   }
 }
+
+# A place's length is the longer of its two scan wires, into the spare and out
+# of it. Each flip-flop's nearest place in each chain
+proc flop_centre {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+foreach place $places {
+  lassign $place chain x y inst successor domain
+  if {$domain ne $clock_root} {
+    continue
+  }
+  lassign [flop_centre $successor] sx sy
+  dict lappend chain_places $chain [list $x $y $sx $sy $inst $successor]
+}
+proc place_length {fx fy place} {
+  lassign $place x y sx sy
+  return [expr {max(hypot($x - $fx, $y - $fy), hypot($sx - $fx, $sy - $fy))}]
+}
+set lengths {}
+foreach flop $spare_flops {
+  lassign [flop_centre $flop] fx fy
+  dict for {chain candidates} $chain_places {
+    set shortest 1e30
+    foreach place $candidates {
+      set shortest [expr {min($shortest, [place_length $fx $fy $place])}]
+    }
+    dict set reach $flop $chain $shortest
+    lappend lengths $shortest
+  }
+}
+
+# Chains for the flip-flops that keep the longest scan wire shortest: the
+# least bound at which every flip-flop finds a chain within its quota, by
+# augmenting paths.
+proc augment {flop bound} {
+  global reach quota taken owner visited
+  dict for {chain length} [dict get $reach $flop] {
+    if {$length > $bound || [info exists visited($chain)]} {
+      continue
+    }
+    set visited($chain) 1
+    if {[llength [dict get $taken $chain]] < [dict get $quota $chain]} {
+      dict lappend taken $chain $flop
+      set owner($flop) $chain
+      return 1
+    }
+    foreach other [dict get $taken $chain] {
+      if {[augment $other $bound]} {
+        dict set taken $chain [lsearch -all -inline -not -exact [dict get $taken $chain] $other]
+        dict lappend taken $chain $flop
+        set owner($flop) $chain
+        return 1
+      }
+    }
+  }
+  return 0
+}
+proc assign_chains {bound} {
+  global spare_flops quota taken owner visited
+  set taken [dict map {chain count} $quota {list}]
+  array unset owner
+  foreach flop $spare_flops {
+    array unset visited
+    if {![augment $flop $bound]} {
+      return 0
+    }
+  }
+  return 1
+}
+set bounds [lsort -real -unique $lengths]
+set low  0
+set high [expr {[llength $bounds] - 1}]
+if {![assign_chains [lindex $bounds $high]]} {
+  error "spare_chains: the chains have no room for the spare flip-flops"
+}
+while {$low < $high} {
+  set middle [expr {($low + $high) / 2}]
+  if {[assign_chains [lindex $bounds $middle]]} {
+    set high $middle
+  } else {
+    set low [expr {$middle + 1}]
+  }
+}
+assign_chains [lindex $bounds $low]
+
+# Within its chain each flip-flop takes the nearest place left, the nearest
+# flip-flops first, between a register and its successor.
+set order [lsort -real -index 0 [lmap flop $spare_flops {list [dict get $reach $flop $owner($flop)] $flop}]]
 set report   [open $results_dir/spare_chains.txt w]
 set inserted 0
 set farthest 0.0
 set used     {}
-foreach flop $spare_flops {
-  set box [$flop getBBox]
-  set fx  [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set fy  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+foreach entry $order {
+  set flop  [lindex $entry 1]
+  set chain $owner($flop)
+  lassign [flop_centre $flop] fx fy
   set best {}
-  foreach place $places {
-    lassign $place chain x y inst successor domain
-    if {[dict get $quota $chain] <= 0 || $domain ne $clock_root || [dict exists $used [$successor getName]]} {
+  foreach place [dict get $chain_places $chain] {
+    lassign $place x y sx sy inst successor
+    if {[dict exists $used [$successor getName]]} {
       continue
     }
-    set distance [expr {hypot($x - $fx, $y - $fy)}]
+    set distance [place_length $fx $fy $place]
     if {$best == {} || $distance < [lindex $best 0]} {
-      set best [list $distance $chain $inst $successor]
+      set best [list $distance $inst $successor]
     }
   }
   if {$best == {}} {
-    error "spare_chains: no place in a chain for [$flop getName]"
+    error "spare_chains: no place in chain $chain for [$flop getName]"
   }
-  lassign $best distance chain inst successor
+  lassign $best distance inst successor
   set farthest [expr {max($farthest, $distance)}]
 
   set scan_in  [$successor findITerm SCD]
@@ -97,7 +191,6 @@ foreach flop $spare_flops {
   [$flop findITerm Q] connect $scan_out
   $scan_in connect $scan_out
   [$flop findITerm SCE] connect [[$successor findITerm SCE] getNet]
-  dict set quota $chain [expr {[dict get $quota $chain] - 1}]
   dict set used [$successor getName] 1
   dict set used [$flop getName] 1
   puts $report "chain $chain: [$flop getName] between [$inst getName] and [$successor getName], [format %.1f $distance] um"
@@ -105,5 +198,16 @@ foreach flop $spare_flops {
 }
 close $report
 
-puts [format "spare_chains: %d spare flip-flops entered the chains, at most %.1f um from the register before them" \
+# Each clock gate takes the scan enable of its nearest flip-flop.
+foreach entry $spare_gates {
+  lassign $entry gate members
+  lassign [flop_centre $gate] gx gy
+  set nearest [lindex [lsort -real -index 0 [lmap flop $members {
+    lassign [flop_centre $flop] fx fy
+    list [expr {hypot($gx - $fx, $gy - $fy)}] $flop
+  }]] 0 1]
+  [$gate findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+}
+
+puts [format "spare_chains: %d spare flip-flops entered the chains, scan wires into and out of them at most %.1f um" \
   $inserted $farthest]

@@ -37,6 +37,7 @@ set rows [lsort -real -index 0 $rows]
 # beyond its mouth, so a partial blockage is widened by spare_mouth_clearance.
 set blockages {}
 set mouths    {}
+set widened   {}
 foreach blockage [$block getBlockages] {
   set box   [$blockage getBBox]
   set mouth [expr {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100}]
@@ -48,8 +49,85 @@ foreach blockage [$block getBlockages] {
                   [expr {double([$box xMax]) / $dbu + $clear_east}] [expr {double([$box yMax]) / $dbu + $clear_y}]]
   lappend blockages $area
   if {$mouth} {
+    lappend widened $area
     lappend mouths [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
   }
+}
+
+# ------------------------------------------------------------------------------
+#  Regions of the floorplan
+# ------------------------------------------------------------------------------
+# Found from the macros: the two columns, the channel between each pair of
+# facing macros (MX below, R0 above), the spine between the columns and the
+# edge zones outside them. Points in a mouth or its clearance form a region of
+# their own, where no group may stand.
+set columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set side [expr {([$box xMin] + [$box xMax]) / 2 < ([$core xMin] + [$core xMax]) / 2 ? "west" : "east"}]
+  dict lappend columns $side [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+    [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [$inst getOrient]]
+}
+if {[lsort [dict keys $columns]] != {east west}} {
+  error "spares: macros do not stand in a west and an east column"
+}
+set channels {}
+dict for {side macros} $columns {
+  set macros [lsort -real -index 1 $macros]
+  set column_x0($side) [expr {[lindex [lsort -real [lmap macro $macros {lindex $macro 0}]] 0] - $macro_halo}]
+  set column_x1($side) [expr {[lindex [lsort -real [lmap macro $macros {lindex $macro 2}]] end] + $macro_halo}]
+  set letter 0
+  foreach lower [lrange $macros 0 end-1] upper [lrange $macros 1 end] {
+    if {[lindex $lower 4] == "MX" && [lindex $upper 4] == "R0"} {
+      lappend channels [list $side [format %c [expr {65 + $letter}]] [lindex $lower 3] [lindex $upper 1]]
+      incr letter
+    }
+  }
+}
+if {[llength $channels] == 0} {
+  error "spares: no channel between facing macros"
+}
+
+proc region_of {x y} {
+  global column_x0 column_x1 channels widened
+  foreach box $widened {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      return mouth
+    }
+  }
+  if {$x < $column_x0(west)} {
+    return west_zone
+  }
+  if {$x > $column_x1(east)} {
+    return east_zone
+  }
+  if {$x > $column_x1(west) && $x < $column_x0(east)} {
+    return spine
+  }
+  set side [expr {$x <= $column_x1(west) ? "west" : "east"}]
+  set best {}
+  foreach channel $channels {
+    lassign $channel channel_side letter y0 y1
+    if {$channel_side ne $side} {
+      continue
+    }
+    set distance [expr {abs(($y0 + $y1) / 2 - $y)}]
+    if {$best == {} || $distance < [lindex $best 0]} {
+      set best [list $distance ${side}_$letter]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Radius by region: the spine, where most logic and most likely changes lie,
+# gets a closer cover than the channels and edge zones.
+proc radius_of {region} {
+  global spare_radius spare_spine_radius
+  return [expr {$region eq "spine" ? $spare_spine_radius : $spare_radius}]
 }
 
 # A centre must hold the widest group in its own row segment, clear of
@@ -105,6 +183,8 @@ foreach sample $samples {
   lassign $sample x y
   dict lappend buckets [bucket_key $x $y] $index
   set covered($index) 0
+  set sample_region($index) [region_of $x $y]
+  set sample_radius($index) [radius_of $sample_region($index)]
   set in_mouth 0
   foreach box $mouths {
     lassign $box bx0 by0 bx1 by1
@@ -157,13 +237,19 @@ proc by_position {a b} {
   expr {$ay < $by ? -1 : ($ay > $by ? 1 : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0)))}
 }
 
-proc cover {indices radius} {
-  global samples covered centres unreached
+proc covers {cx cy index} {
+  global samples sample_radius
+  lassign [lindex $samples $index] x y
+  return [expr {hypot($cx - $x, $cy - $y) <= $sample_radius($index)}]
+}
+
+proc cover {indices} {
+  global samples covered centres unreached spare_radius sample_radius
   foreach first [lsort -command by_position $indices] {
     lassign [lindex $samples $first] fx fy
     foreach centre $centres {
       lassign $centre cx cy
-      if {hypot($cx - $fx, $cy - $fy) <= $radius} {
+      if {hypot($cx - $fx, $cy - $fy) <= $sample_radius($first)} {
         set covered($first) 1
         break
       }
@@ -173,14 +259,14 @@ proc cover {indices radius} {
     }
     set best       {}
     set best_count -1
-    foreach candidate [near_samples $fx $fy $radius] {
+    foreach candidate [near_samples $fx $fy $sample_radius($first)] {
       if {[blocked [lindex $samples $candidate]]} {
         continue
       }
       lassign [lindex $samples $candidate] cx cy
       set count 0
-      foreach index [near_samples $cx $cy $radius] {
-        if {!$covered($index)} {
+      foreach index [near_samples $cx $cy $spare_radius] {
+        if {!$covered($index) && [covers $cx $cy $index]} {
           incr count
         }
       }
@@ -196,8 +282,10 @@ proc cover {indices radius} {
       continue
     }
     lassign [lindex $samples $best] cx cy
-    foreach index [near_samples $cx $cy $radius] {
-      set covered($index) 1
+    foreach index [near_samples $cx $cy $spare_radius] {
+      if {[covers $cx $cy $index]} {
+        set covered($index) 1
+      }
     }
     lappend centres [list $cx $cy]
   }
@@ -205,7 +293,7 @@ proc cover {indices radius} {
 
 set centres   {}
 set unreached 0
-cover $row_samples $spare_radius
+cover $row_samples
 
 # ------------------------------------------------------------------------------
 #  Cells of a group
@@ -223,6 +311,7 @@ set held        {}
 set held_nets   {}
 set spare_count 0
 set tie_count   0
+set spare_flops {}
 set masters {}
 foreach kind $spare_kinds {
   dict for {master count} $kind {
@@ -258,7 +347,7 @@ foreach centre $centres {
         }
         set pin [$mterm getName]
         switch -- $pin {
-          CLK     {[$inst findITerm CLK] connect $clock_net}
+          CLK     {lappend spare_flops [list $inst $name [region_of $cx $cy]]}
           SCE     {}
           SCD     {}
           RESET_B {lappend high_pins [$inst findITerm $pin]}
@@ -315,12 +404,121 @@ foreach centre $centres {
   incr group
 }
 
+# ------------------------------------------------------------------------------
+#  Clock gates of the spare flip-flops
+# ------------------------------------------------------------------------------
+# The flip-flops of a region share clock gates, at most spare_gate_flops a
+# gate, clustered by position. A gate's enable is tied low, so its branch of
+# the tree is still while no ECO uses it, and its SCE takes the scan enable, so
+# the flip-flops shift with their chains. Made before the clock tree, so the
+# builder balances the gated branches with the rest.
+set gate_master [[ord::get_db] findMaster $spare_gate_master]
+set gate_count  0
+set regions     {}
+foreach flop $spare_flops {
+  dict lappend regions [lindex $flop 2] [lindex $flop 0]
+}
+
+proc centre_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set spare_gates {}
+dict for {region flops} $regions {
+  set count [expr {([llength $flops] + $spare_gate_flops - 1) / $spare_gate_flops}]
+
+  # Seeds spread along the flops in order of position, then a few rounds of
+  # assignment to the nearest centre with room left
+  set ordered [lsort -command {apply {{a b} {
+    lassign [centre_of $a] ax ay
+    lassign [centre_of $b] bx by
+    expr {$ax + $ay < $bx + $by ? -1 : ($ax + $ay > $bx + $by ? 1 : 0)}
+  }}} $flops]
+  set seeds {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend seeds [centre_of [lindex $ordered [expr {int(($k + 0.5) * [llength $ordered] / $count)}]]]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set pairs {}
+    foreach flop $flops {
+      lassign [centre_of $flop] fx fy
+      set k 0
+      foreach seed $seeds {
+        lassign $seed sx sy
+        lappend pairs [list [expr {hypot($sx - $fx, $sy - $fy)}] $flop $k]
+        incr k
+      }
+    }
+    array unset cluster
+    array unset clustered
+    foreach pair [lsort -real -index 0 $pairs] {
+      lassign $pair distance flop k
+      if {[info exists clustered($flop)] || ([info exists cluster($k)] && [llength $cluster($k)] >= $spare_gate_flops)} {
+        continue
+      }
+      lappend cluster($k) $flop
+      set clustered($flop) 1
+    }
+    set seeds [lmap k [lsort -integer [array names cluster]] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach flop $cluster($k) {
+        lassign [centre_of $flop] fx fy
+        set sum_x [expr {$sum_x + $fx}]
+        set sum_y [expr {$sum_y + $fy}]
+      }
+      list [expr {$sum_x / [llength $cluster($k)]}] [expr {$sum_y / [llength $cluster($k)]}]
+    }]
+  }
+
+  # Each gate stands beside the flip-flop nearest its members' centre, in
+  # that flip-flop's group, whose high tie an ECO can take for the enable.
+  foreach k [lsort -integer [array names cluster]] seed $seeds {
+    lassign $seed sx sy
+    set host [lindex [lsort -real -index 0 [lmap flop $cluster($k) {
+      lassign [centre_of $flop] fx fy
+      list [expr {hypot($sx - $fx, $sy - $fy)}] $flop
+    }]] 0 1]
+    set name [regsub {_sdfrbpq_1_[0-9]+$} [$host getName] {}]
+    set gate [odb::dbInst_create $block $gate_master ${name}_slgcp_1_0]
+    set tie  [odb::dbInst_create $block $low_master ${name}_tiegate_0]
+    set enable [odb::dbNet_create $block ${name}_gate_enable]
+    set gated  [odb::dbNet_create $block ${name}_gated_clock]
+    [$tie findITerm L_LO] connect $enable
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm CLK] connect $clock_net
+    [$gate findITerm GCLK] connect $gated
+    foreach flop $cluster($k) {
+      [$flop findITerm CLK] connect $gated
+    }
+    set location [$host getLocation]
+    foreach inst [list $gate $tie] {
+      $inst setLocation [lindex $location 0] [lindex $location 1]
+      $inst setPlacementStatus PLACED
+      lappend spare_cells $inst
+    }
+    lappend held $tie
+    lappend held_nets $enable
+    lappend spare_gates [list $gate $cluster($k) $region]
+    incr gate_count
+    incr tie_count
+    incr spare_count
+  }
+}
+
 global_connect
 
 # ------------------------------------------------------------------------------
 #  Report
 # ------------------------------------------------------------------------------
 set mix [join [lmap master $masters {format "%s %d" [regsub {^sg13g2_} $master {}] $master_count($master)}] ", "]
-puts [format "spares: %d groups, %d spare cells (%s), %d tie cells" $group $spare_count $mix $tie_count]
-puts [format "spares: %d samples of the rows, %d within %.0f um of a group centre, %d in the channel mouths and %d in their clearance beyond it" \
-  [llength $samples] [expr {[llength $row_samples] - $unreached}] $spare_radius [llength $mouth_samples] $unreached]
+puts [format "spares: %d groups, %d spare cells (%s, slgcp_1 %d), %d tie cells" $group $spare_count $mix $gate_count $tie_count]
+foreach region [lsort [dict keys $regions]] {
+  set sizes [lmap entry $spare_gates {expr {[lindex $entry 2] eq $region ? [llength [lindex $entry 1]] : [continue]}}]
+  puts [format "spares: %-10s %2d flip-flops behind %d clock gates (%s)" $region [llength [dict get $regions $region]] \
+    [llength $sizes] [join $sizes " + "]]
+}
+puts [format "spares: %d samples of the rows, %d within %.0f um (spine %.0f um) of a group centre, %d in the channel mouths and %d in their clearance beyond it" \
+  [llength $samples] [expr {[llength $row_samples] - $unreached}] $spare_radius $spare_spine_radius [llength $mouth_samples] $unreached]
