@@ -507,23 +507,26 @@ gating-table:
 # ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
-# Count by type and the farthest standard cell from a spare group, on the
-# final layout. The limit is the groups' radius in flow/settings.tcl with the
-# 30 um that a cell centre can lie beyond the sampled points.
-SPARE_LIMIT := 155
-SPARE_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-SPARE_DIR   := $(CHECK_DIR)/spares
+# Count by type and the farthest standard cell from a spare group in each
+# region, on the final layout. Each limit is the region's radius in
+# flow/settings.tcl with the 30 um that a cell centre can lie beyond the
+# sampled points. The mouths and their clearance hold no group and keep the
+# limit of the channels.
+SPARE_LIMITS := spine=130 channels=155 zones=155 mouths=155
+SPARE_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SPARE_DIR    := $(CHECK_DIR)/spares
+SPARE_ARGS    = --lef $(SPARE_LEF) --settings flow/settings.tcl $(addprefix --limit ,$(SPARE_LIMITS))
 
 check-spares:
 	@$(call need,check_spares,$(BUILD_DIR)/final.def $(SPARE_LEF))
 	@mkdir -p $(SPARE_DIR)
-	@$(PYTHON_EXE) scripts/spare_report.py --def $(BUILD_DIR)/final.def --lef $(SPARE_LEF) --limit $(SPARE_LIMIT)
+	@$(PYTHON_EXE) scripts/spare_report.py --def $(BUILD_DIR)/final.def $(SPARE_ARGS)
 	@for case in tests/cases/spares_*.sed; do \
 	    name=$$(basename $$case .sed); \
 	    sed -f $$case $(BUILD_DIR)/final.def > $(SPARE_DIR)/$$name.def; \
 	    if cmp -s $(BUILD_DIR)/final.def $(SPARE_DIR)/$$name.def; then echo "check_spares: $$name changes nothing"; exit 1; fi; \
-	    if $(PYTHON_EXE) scripts/spare_report.py --def $(SPARE_DIR)/$$name.def --lef $(SPARE_LEF) \
-	        --limit $(SPARE_LIMIT) > $(SPARE_DIR)/$$name.log 2>&1; then \
+	    if $(PYTHON_EXE) scripts/spare_report.py --def $(SPARE_DIR)/$$name.def $(SPARE_ARGS) \
+	        > $(SPARE_DIR)/$$name.log 2>&1; then \
 	        echo "check_spares: $$name was accepted"; exit 1; \
 	    fi; \
 	    grep -q '^check_spares: FAIL' $(SPARE_DIR)/$$name.log \
