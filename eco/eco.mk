@@ -152,3 +152,8 @@ eco-check-handoff:
 	$(MAKE) --no-print-directory check-handoff $(ECO_VIEWS)
 
 .PHONY: eco-handoff eco-check-handoff eco-sources eco-synth eco-patch eco-layout eco-equivalence eco-frozen eco-functional eco-checks
+
+# ------------------------------------------------------------------------------
+#  Trial of the spare rule
+# ------------------------------------------------------------------------------
+include eco/trial.mk

@@ -1,0 +1,62 @@
+# ==============================================================================
+#  trial.mk                    Patch of release 1.3 on the current spares
+# ==============================================================================
+
+# The RTL of release 1.2 is this RTL with eco/rtl.patch taken back. Its changed
+# cones against the layout's own netlist are mapped onto the spare types and
+# placed on the spares of TRIAL_DEF by the assignment step. Nothing is applied
+# to the layout.
+TRIAL_DIR   := build/trial
+TRIAL_SRC   := $(TRIAL_DIR)/src
+TRIAL_BASE  := $(TRIAL_DIR)/base
+TRIAL_PATCH := $(TRIAL_DIR)/patch
+TRIAL_DEF   ?= $(BUILD_DIR)/final.def
+TRIAL_OUT   ?= $(TRIAL_DIR)/assign
+TRIAL_LANES := 0 1
+
+TRIAL_FILES = $$(sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^[[:space:]]*$$/d' -e 's,^,$(TRIAL_SRC)/,' $(TRIAL_SRC)/rtl/files.f | tr '\n' ' ')
+
+$(TRIAL_SRC)/reverted.txt: eco/rtl.patch $(wildcard rtl/*)
+	rm -rf $(TRIAL_SRC)
+	mkdir -p $(TRIAL_SRC)
+	cp -r rtl $(TRIAL_SRC)/
+	patch -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -d $(TRIAL_SRC) -i $(CURDIR)/eco/rtl.patch \
+	    || { echo "trial: eco/rtl.patch does not come off the RTL"; exit 1; }
+	echo eco/rtl.patch > $@
+
+ifneq ($(SYNTH_DIR),$(TRIAL_BASE))
+$(TRIAL_BASE)/synth.v: $(TRIAL_SRC)/reverted.txt FORCE
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(TRIAL_BASE) SYNTH_RTL="$(TRIAL_FILES)"
+endif
+
+# Inside the mapping call below ECO_PATCH names the trial's folder, and the
+# rules of the ECO stage own these files.
+ifneq ($(ECO_PATCH),$(TRIAL_PATCH))
+$(TRIAL_PATCH)/patch.json: $(TRIAL_BASE)/synth.v $(BUILD_DIR)/synth.v eco/extract.py eco/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) eco/extract.py --base $(TRIAL_BASE)/synth.v --new $(BUILD_DIR)/synth.v $(addprefix --lib ,$(ECO_LIBS)) \
+	    --output $(@D)
+
+$(TRIAL_PATCH)/spare_types.txt: $(TRIAL_DEF)
+	@mkdir -p $(@D)
+	sed -n 's/^ *- spare_[0-9]*_[a-z0-9_]* \(sg13g2_[a-z0-9_]*\) .*/\1/p' $(TRIAL_DEF) \
+	    | grep -v -e '_tie' -e '_sdf' -e '_dly' -e '_slgcp' | sort -u > $@
+	@test -s $@ || { echo "trial: the layout has no spare gates"; exit 1; }
+
+# The mapping rule of the ECO stage, on the trial's own cones
+$(TRIAL_PATCH)/mapped.v: $(TRIAL_PATCH)/patch.json $(TRIAL_PATCH)/spare_types.txt
+	$(MAKE) --no-print-directory -o $(TRIAL_PATCH)/patch.json -o $(TRIAL_PATCH)/spare_types.txt \
+	    ECO_PATCH=$(TRIAL_PATCH) $(TRIAL_PATCH)/mapped.v
+endif
+
+spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF)
+	$(PYTHON_EXE) eco/assign.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
+	    --def $(TRIAL_DEF) --lib $(firstword $(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) --rc $(VIEWS_DIR)/setRC.tcl \
+	    --sdc $(FUNC_SDC) --design design.json --output $(TRIAL_OUT)
+	@for lane in $(TRIAL_LANES); do \
+	    $(PYTHON_EXE) eco/trial.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
+	        --assign $(TRIAL_OUT)/assign.txt --def $(TRIAL_DEF) $(addprefix --lef ,$(ECO_LEFS)) \
+	        --lib $(firstword $(ECO_LIBS)) --lane $$lane || exit 1; \
+	done
+
+.PHONY: spare-trial
