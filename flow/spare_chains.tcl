@@ -9,7 +9,7 @@ set chain  -1
 while {[gets $source line] >= 0} {
   if {[regexp {^chain ([0-9]+) } $line -> chain]} {
     dict set chains $chain {}
-  } elseif {[regexp {^  (\S+) (\S+)$} $line -> name domain]} {
+  } elseif {[regexp {^  (\S+) (\S+)$} $line -> name domain] && $name ne "lockup"} {
     dict lappend chains $chain [list $name $domain]
   }
 }
