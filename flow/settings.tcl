@@ -98,6 +98,7 @@ set spare_mouth_clearance {120.0 120.0 60.0} ;# around each channel mouth: spine
 set tie_low_master       sg13g2_tielo
 set spare_gate_master    sg13g2_slgcp_1
 set spare_gate_flops     8         ;# flip-flops behind one clock gate, within a region
+set spare_gate_offset    20.0      ;# gates east and west of the clock root at the core centre
 
 # Two kinds of group alternate, so that every kind stands within about twice
 # the radius of any cell.

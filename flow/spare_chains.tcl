@@ -198,13 +198,13 @@ foreach entry $order {
 }
 close $report
 
-# Each clock gate takes the scan enable of its nearest flip-flop.
+# Each clock gate takes the scan enable of the chain register nearest to it.
 foreach entry $spare_gates {
-  lassign $entry gate members
+  set gate [lindex $entry 0]
   lassign [flop_centre $gate] gx gy
-  set nearest [lindex [lsort -real -index 0 [lmap flop $members {
-    lassign [flop_centre $flop] fx fy
-    list [expr {hypot($gx - $fx, $gy - $fy)}] $flop
+  set nearest [lindex [lsort -real -index 0 [lmap place $places {
+    lassign $place chain x y inst
+    list [expr {hypot($gx - $x, $gy - $y)}] $inst
   }]] 0 1]
   [$gate findITerm SCE] connect [[$nearest findITerm SCE] getNet]
 }

@@ -473,19 +473,15 @@ dict for {region flops} $regions {
     }]
   }
 
-  # Each gate stands beside the flip-flop nearest its members' centre, in
-  # that flip-flop's group, whose high tie an ECO can take for the enable.
-  foreach k [lsort -integer [array names cluster]] seed $seeds {
-    lassign $seed sx sy
-    set host [lindex [lsort -real -index 0 [lmap flop $cluster($k) {
-      lassign [centre_of $flop] fx fy
-      list [expr {hypot($sx - $fx, $sy - $fy)}] $flop
-    }]] 0 1]
-    set name [regsub {_sdfrbpq_1_[0-9]+$} [$host getName] {}]
-    set gate [odb::dbInst_create $block $gate_master ${name}_slgcp_1_0]
-    set tie  [odb::dbInst_create $block $low_master ${name}_tiegate_0]
-    set enable [odb::dbNet_create $block ${name}_gate_enable]
-    set gated  [odb::dbNet_create $block ${name}_gated_clock]
+  # The gates stand at the centre of the core, where the clock tree builder
+  # puts its root, so the tree reaches them in one short branch and their own
+  # branches, built below them, are still until an ECO ties an enable high.
+  foreach k [lsort -integer [array names cluster]] {
+    set name [format "spare_gate_%02d" $gate_count]
+    set gate   [odb::dbInst_create $block $gate_master ${name}_slgcp_1]
+    set tie    [odb::dbInst_create $block $low_master ${name}_tielow]
+    set enable [odb::dbNet_create $block ${name}_enable]
+    set gated  [odb::dbNet_create $block ${name}_clock]
     [$tie findITerm L_LO] connect $enable
     [$gate findITerm GATE] connect $enable
     [$gate findITerm CLK] connect $clock_net
@@ -493,9 +489,10 @@ dict for {region flops} $regions {
     foreach flop $cluster($k) {
       [$flop findITerm CLK] connect $gated
     }
-    set location [$host getLocation]
+    set x [expr {([$core xMin] + [$core xMax]) / 2 + round((2 * ($gate_count % 2) - 1) * $spare_gate_offset * $dbu)}]
+    set y [expr {([$core yMin] + [$core yMax]) / 2 + round(($gate_count / 2 - 3) * $row_height * $dbu)}]
     foreach inst [list $gate $tie] {
-      $inst setLocation [lindex $location 0] [lindex $location 1]
+      $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend spare_cells $inst
     }

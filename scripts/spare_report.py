@@ -127,6 +127,12 @@ for name, master, rest in components:
     width, height = sizes[master]
     x = int(place.group(1)) / scale + width / 2
     y = int(place.group(2)) / scale + height / 2
+    if re.match(r"spare_gate_\d+_", name):
+        if master.startswith("sg13g2_tie"):
+            ties += 1
+        else:
+            kinds[master] += 1
+        continue
     group = re.match(r"spare_(\d+)_(.*)$", name)
     if group:
         spares[group.group(1)].append((x, y))
