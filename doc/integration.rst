@@ -417,11 +417,13 @@ the pin ``ev_valid`` moved by 0.42 um.
 11. Spare cells and ECOs
 ========================
 
-The block carries 772 spare cells in 103 groups in its base layers, with their tie cells (Serow-RUE specification,
-section 17). Each is named ``spare_NNN_TYPE_K`` after its group, and its tie cells ``spare_NNN_tielow_K`` and
-``spare_NNN_tiehigh_K``. The 52 spare flip-flops are on the core clock tree and in the scan chains, and the gates'
-inputs are tied low. Release 1.3 takes 123 spares for result bit 41 (specification, section 17.4), and
-``build/eco/patch/assign.txt`` lists the spares used and those still free. A further change inside the block is
+The block carries 862 spare cells in 115 groups and 13 clock gates in its base layers, with their tie cells
+(Serow-RUE specification, section 17). Each is named ``spare_NNN_TYPE_K`` after its group, and its tie cells
+``spare_NNN_tielow_K`` and ``spare_NNN_tiehigh_K``. The 58 spare flip-flops are in the scan chains and behind the
+clock gates ``spare_gate_NN_slgcp_1``, whose enables are tied low by ``spare_gate_NN_tielow``, so they are clocked
+only in scan shift. An ECO that takes a flip-flop ties its gate's enable high in the metal layers. The inputs of
+the other spares are tied low. The patch of release 1.3 took 123 spares of release 1.2 for result bit 41 (specification, section
+17.4), and ``build/eco/patch/assign.txt`` lists the spares used and those still free. A further change inside the block is
 made by the same method: a patch to the RTL in ``eco/``, from which ``make eco-functional`` synthesizes the copy,
 maps the changed cones onto free spares and reroutes only the touched nets of the routed layout, which the flow
 rebuilds from its commit. The outline, the pins, the supply grid and TopMetal1 and TopMetal2 stay as they are, so

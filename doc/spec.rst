@@ -1243,7 +1243,10 @@ south edge).
 
 The layout carries spare cells in its base layers, so that a functional change found after tapeout can be made in
 the metal layers alone. The flow stage ``3_spares`` (``flow/spares.tcl``) adds them once placement is done, and
-every later layout keeps them.
+every later layout keeps them. The layout keeps the mix of release 1.2, covers the spine more densely and puts the
+spare flip-flops behind clock gates. Unless another source is named, the figures of this section come from the
+build of commit ``01b6e52`` and its sign-off runs with ``--only``. The figures of the release come from its release
+run and replace these.
 
 17.1 Mix
 --------
@@ -1261,55 +1264,143 @@ kinds of group alternate. Table 28 gives them.
    Even groups             inv_1, 2 x nand2_1, nor2_1, xor2_1, mux2_1, sdfrbpq_1       7          3
    Odd groups              inv_1, nand2_1, 2 x nor2_1, and2_1, or2_1, buf_2,           8          2
                            dlygate4sd3_1
+   Clock gates             slgcp_1, one for at most eight spare flip-flops             1          1
    ======================  ==========================================================  =========  =========
 
 The cells are the smallest drive of each function, and every name carries the prefix ``sg13g2_``. Every input of a
-spare is tied low by a tie cell of its group, and the flip-flop's ``RESET_B`` is tied high. A tie cell takes at most
-eight inputs, the Liberty fanout limit. Gate outputs are left unloaded. The gates, the tie cells and their nets are
-marked dont-touch, so that no repair removes or resizes them.
+spare gate is tied low by a tie cell of its group, and the flip-flop's ``RESET_B`` is tied high. A tie cell takes at
+most eight inputs, the Liberty fanout limit. Gate outputs are left unloaded. The spare gates, the tie cells and their
+nets are marked dont-touch, so that no repair removes or resizes them. The flip-flops and clock gates stay free of that
+mark, because the clock tree builder must be able to drive them.
+
+The layout holds 115 groups with 862 spares, 13 clock gates and 301 tie cells. The 875 spares are 1.79% of the
+48,795 standard cells of the layout (2.41% with their tie cells), within the 2% set for them. Release 1.2
+held 103 groups, 772 spares and 258 tie cells, 1.6%.
 
 17.2 Placement
 --------------
 
-Group centres are chosen by a greedy cover of the rows, sampled every 20 um along every fifth row. The first point
-left uncovered, from the south-west, is covered by the centre within 125 um of it that covers most of the points
-still uncovered. A centre must have room for a whole group in its own row segment, clear of the macro halos and of
-the channel mouths (section 13) with 120 um of clearance along the channel and 60 um across it. Every route between
-a channel and the spine passes the mouth and the first stretch beyond it, and spares there pushed cells of the
-spine into the mouths. Points inside the mouths need no centre of their own, and a few points in the clearance have
-no centre within 125 um. The cover reaches the two zones at the west and east edges, the six channels and the
-spine.
+The regions of the floorplan (section 13.2) are found from the macros. The two columns span the halos of their six
+macros, a channel lies between a macro placed MX and the R0 macro above it, the spine lies between the columns and
+the west and east edge zones outside them. A channel mouth with its clearance (120 um along the channel on both
+sides of the mouth and 60 um across it) forms a region of its own. Every route between a channel and the spine
+passes the mouth and the first stretch beyond it, and spares there pushed cells of the spine into the mouths, so no
+group may stand in a mouth or its clearance.
+
+Group centres are chosen by a greedy cover of the rows, sampled every 20 um along every fifth row. A point of the
+spine must have a centre within 100 um, and every other point one within 125 um, as in release 1.2. The first point
+left uncovered, from the south-west, is covered by the centre within its radius that covers most of the points
+still uncovered. A centre must have room for a whole group in its own row segment, clear of the macro halos, the
+mouths and their clearance. Points inside the mouths need no centre of their own. Of the 5,444 points, 391 lie in
+the mouths and 35 in the clearance have no centre within their radius.
+
+The spine holds most of the logic and most of the likely changes, and the tighter radius there adds 12 groups
+to those of release 1.2. The same cover at 100 um over the whole block takes 172 groups, 2.7% of the cells, so the
+channels and edge zones keep 125 um.
 
 The groups are added after placement and its repairs, beside the cells already placed, and the detailed placer
 legalizes them with their neighbours. The cells are then fixed, so the clock tree, the repairs and routing leave
 them in place. Added before placement, as fixed cells, they moved the placement of every other cell, and global
 routing overflowed at the channel mouths by 7 to 639 tracks over the reduced capacity, against 3 tracks without
-spares. Added after it, the layout keeps the placement of release 1.1 apart from the legalized neighbours.
+spares (Serow-RUE runs, record 10).
 
-A radius of 125 um gives 103 groups, 772 spares and 258 tie cells, 1.6% of the standard cells of the layout.
-``make check-spares`` measures the farthest standard cell of the final layout from the centre of its nearest group,
-against a limit of 155 um, which adds what a cell centre can lie beyond the sampled points. In release 1.2 the
-farthest cell lies 150.7 um from a centre, beside a channel mouth, and 99% of the cells lie within 133.2 um (Serow-RUE
-runs, record 10). The specification asked for a group within about 100 um of every region. The same cover at a radius of
-100 um takes 172 groups, 1,290 spares and 430 tie cells, 2.7% of the cells, so the radius was widened to keep the
-count within 2%.
+``make check-spares`` measures every standard cell of the final layout against the centre of its nearest group and
+holds each class of region to its own limit. A limit is the radius of its region with 30 um for what a cell centre
+can lie beyond the sampled points and what legalization moves a group. The mouths hold no group and keep the 155 um
+of release 1.2. Table 29 gives the limits and the figures of this build beside those of the cover of release 1.2,
+measured on the build of commit ``d0024d2``.
+
+.. table:: Table 29. Distance from a standard cell to the nearest spare group
+
+   =====================  ==========  ===========  ====================  ====================
+   Region                 Radius      Limit        Release 1.2 rule      This build
+                                                   farthest / 99%        farthest / 99%
+   =====================  ==========  ===========  ====================  ====================
+   Spine                  100 um      130 um       133.5 / 122.9 um      107.9 / 101.0 um
+   Six channels           125 um      155 um       136.6 / 123.4 um      136.9 / 123.3 um
+   West and east zones    125 um      155 um       132.0 / 127.1 um      131.6 / 127.3 um
+   Mouths and clearance   none        155 um       151.8 / 145.2 um      150.4 / 145.1 um
+   =====================  ==========  ===========  ====================  ====================
+
+The check fails on the cover of release 1.2, whose farthest spine cell lies 133.5 um from a group. Its bad cases
+each rename one group, the south-west one and spine group 40, and it rejects both. Without group 40 a cell of the
+spine lies 154.0 um from a group, which only the spine's limit catches.
 
 17.3 Clock, scan and power
 --------------------------
 
-The spare flip-flops are scan flip-flops on the free-running core clock. Their clock pins join the core clock net
-before the clock tree is built, so the tree builder balances them with the other ungated registers and an ECO that
-takes one needs no new clock wiring. Each enters a scan chain between two registers of the core clock tree, at the
-nearest place that keeps the chains within one register of each other (eight chains of 907 or 908 registers), and
-takes its scan enable from its successor. In capture the tied ``D`` loads zero, so the chain tests the flip-flop's
-shift path. A flip-flop that an ECO takes keeps its chain position, and its new function is tested by the same
-patterns. Spare gates, whose inputs are tied, are not testable until an ECO connects them.
+The spare flip-flops are scan flip-flops behind clock gates (``sg13g2_slgcp_1``, the cell of the RTL's own clock
+gates). The flip-flops of a region are clustered by position, at most eight to a gate, so that an ECO that opens a
+gate clocks at most eight spares. A gate for every flip-flop would put 58 clock pins back on the free-running tree,
+and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 30 gives the
+gates. Each gate's ``GATE`` is tied low by a tie cell of its
+own and its ``SCE`` takes the scan enable of the nearest chain register. Its ``CLK`` joins the core clock net
+before the clock tree is built.
 
-The spares draw power through the 52 flip-flops' clock pins and the leakage of the rest, 0.30 mW of the peak load in
-``make check-modes-power`` (Serow-RUE runs, record 10). The clock tree that reaches the flip-flops, scattered over the
-die, has 117 more cells than that of release 1.1 and draws 0.67 mW more, so the spares cost 0.98 mW of the 25.58 mW
-peak load priced alike, 4%. A spare flip-flop with its clock tied low would cost nothing, but an ECO that takes it
-would then have to wire a clock leaf to it and rebalance that leaf.
+.. table:: Table 30. Clock gates of the spare flip-flops
+
+   ===================  ============  ==========  ======================
+   Region               Flip-flops    Gates       Flip-flops per gate
+   ===================  ============  ==========  ======================
+   Spine                33            5           6, 6, 8, 5, 8
+   West channels A-C    11            3           3, 4, 4
+   East channels A-C    11            3           3, 2, 6
+   West zone            1             1           1
+   East zone            2             1           2
+   Total                58            13
+   ===================  ============  ==========  ======================
+
+The gates stand at the centre of the core, where the clock tree stage places the root of the core clock, and
+the builder makes a branch below each gate to its flip-flops and balances it with the rest of the tree. The tree
+therefore reaches the 13 gates in one short branch, and the 88 buffers below them are still while the enables stay
+low. Placed beside their flip-flops instead, the gates drew 0.12 mW more clock tree than the ungated flip-flops and
+raised the core clock's skew at the flow's extraction from 0.227 to 0.382 ns, with the latest registers in channel C
+of the west column. The likely cause is the balancing of 13 gated branches that start far from the root, which was
+not analysed further. The sign-off command accepts the gated spare clocks. Its groups structure, crossings, clocks,
+slack and electrical pass on this build, with setup slack +0.972 ns, hold slack +0.102 ns and a clock skew of
+0.341 ns, against 0.553 ns with the gates beside their flip-flops.
+
+An ECO that takes a spare flip-flop moves its gate's ``GATE`` from the gate's tie-low net to a tie-high net, or to a
+new enable, in the metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
+balanced with the tree. The other flip-flops behind the same gate are then clocked too and capture the zero of
+their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
+flip-flops, about 0.05 mW at the peak load by the figures of Table 31.
+
+Table 31 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
+netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
+The second has the gates beside their flip-flops (build of commit ``7e21f74``), and the third is this build.
+
+.. table:: Table 31. Peak-load power of the spares
+
+   ====================================  =================  =================  =================
+   Figure                                Ungated            Gates beside       Gates at the
+                                         (``d0024d2``)      the flip-flops     core centre
+   ====================================  =================  =================  =================
+   Clock power, sign-off figure          3.814 mW           3.931 mW           3.475 mW
+   Clock-tree cells                      3.563 mW           3.679 mW           3.229 mW
+   Spare flip-flops                      0.301 mW           0.002 mW           0.003 mW
+   Spare clock gates                     none               0.026 mW           0.026 mW
+   Total                                 25.899 mW          25.750 mW          25.313 mW
+   ====================================  =================  =================  =================
+
+The gates save 0.59 mW of the peak load against the ungated flip-flops, about 60% of the 0.98 mW that the spares of
+release 1.2 cost (Serow-RUE runs, record 10). A layout of this netlist without spares was not built, so what the
+spares still cost is not measured. A gate's clock pin draws about 2 uW, against about 6 uW for the clock pin of an
+ungated spare flip-flop, so even the gates of one or two flip-flops cost less than the flip-flops did.
+
+Each flip-flop enters a scan chain between two registers of the core clock tree, which keeps the chains within one
+register of each other (eight chains of 909). The chain of each flip-flop is chosen so that the longest scan wire
+into or out of a spare is as short as the quotas allow, and the flip-flop then enters that chain at its nearest
+free place. The longest such wire is 167.6 um, against 957.0 um on the build of commit ``d0024d2`` and 807.7 um in
+release 1.2. Each flip-flop takes its scan enable from its successor. ``make check-scan`` shifts every bit of every
+chain through the gates, which pass the clock while ``scan_en`` is high.
+
+In capture, with ``scan_en`` low and the enables tied low, the gates hold the spare flip-flops unclocked, so they
+keep the bit that was shifted in. Their shift path, from ``SCD`` to ``Q``, and the gates' ``SCE`` path are tested by
+every shift. Their ``D`` inputs, the gates' ``GATE`` inputs and the enable ties are no longer tested in capture, as
+the tied ``D`` was in release 1.2. Spare gates, whose inputs are tied, are not testable until an ECO connects
+them. A flip-flop that an ECO takes keeps its chain position, and its new function is tested by the same patterns
+once its gate is open.
 
 17.4 Use in release 1.3
 -----------------------
@@ -1322,7 +1413,40 @@ no delay cell was needed.
 
 Distance limited the patch, not the mix. Each lane's 16-input AND needs 15 two-input gates near its 16 registers,
 which lie within about 200 by 250 um, where two to four groups stand. The trees spread over about 500 um, and the
-longest patch net runs about 880 um. Timing still met, with the patch's own path the worst of the block at sign-off.
-A patch several times larger in one unit would run short of gates near it. The rule of section 17.2 is kept for
-this release, and a denser cover of the spine, where most logic and most likely changes lie, is the first change to
-make to it.
+longest patch net runs about 880 um (Serow-RUE runs, record 11). Timing still met, with the patch's own path the
+worst of the block at sign-off. A patch several times larger in one unit would run short of gates near it, which
+led to the denser cover of the spine in section 17.2.
+
+``make spare-trial`` repeats the patch on a layout's spares. It takes the RTL of release 1.2 as the RTL with
+``eco/rtl.patch`` taken back, extracts the changed cones against the layout's netlist, maps them onto the spare
+types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
+that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
+the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 32 gives the
+trial on the cover of release 1.2 (build of commit ``d0024d2``) and on this build.
+
+.. table:: Table 32. Head-tap compare of each lane on the spares
+
+   ==========================================  ====================  ====================
+   Figure                                      Release 1.2 rule      This build
+                                               lane 0 / lane 1       lane 0 / lane 1
+   ==========================================  ====================  ====================
+   Two-input spares within 100 um              5 / 3                 5 / 8
+   Two-input spares within 200 um              16 / 12               24 / 24
+   Radius that holds 13 two-input spares       167 / 209 um          166 / 109 um
+   Spread of the compare                       748 / 482 um          492 / 678 um
+   Longest reach in the compare                534 / 612 um          375 / 450 um
+   Longest reach of the whole patch            942 um                1,056 um
+   ==========================================  ====================  ====================
+
+The denser cover puts 24 two-input spares within 200 um of each lane's registers, against 16 and 12, and lane 1
+finds 13 of them within 109 um instead of 209 um. The compares did not follow. Lane 0 spreads over 492 um and lane 1
+over 678 um, against about 500 um in release 1.3, and on the build of commit ``7e21f74``, with the same cover, the
+same trial gave 934 and 453 um. The assignment step weighs the estimated slack far above wire length, and the
+flags' path to the egress zone, about 1.3 mm away, sets the slack. Within that slack it leaves the compare's cells
+wherever its annealing ends, so the spread changes by hundreds of microns between layouts of one cover. The longest
+reach of the whole patch, 1,056 um against 942 um on the cover of release 1.2 and 879 um in release 1.3, lies on
+that path and not in a compare.
+
+The cover therefore supplies the gates that a compact compare needs, and the assignment step does not yet use
+them. A weight on wire length that grows while slack is ample, or a first pass that places each cone near its
+inputs, is the next change to make to ``eco/assign.py``.

@@ -30,6 +30,7 @@ folder.
    09   7dd843b  Whole sign-off, PASS   +0.753   0     +0.113  3         0          0.822 mm2
    10   67a4959  Whole sign-off, PASS   +0.720   0     +0.107  3         0          0.841 mm2
    11   b46e6c3  ECO, sign-off PASS     +0.514   0     +0.108  3         0          0.841 mm2
+   12   01b6e52  GDS, partial sign-off  +0.972   0     +0.102  36        0          0.845 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -40,4 +41,6 @@ in the same way after the testbench and the design checks changed, with a layout
 release 1.1, with the clock gates of the frame-scan datapath, made from a fresh clone in the same way. Run 10 is
 release 1.2, with spare cells in the base layers, and run 11 is release 1.3, the functional ECO of result bit 41 on
 those spares, each made from a fresh clone in the same way. The ECO's overflow is that of the base layout's global
-route, and its cell area that of the base, since the ECO adds no cell.
+route, and its cell area that of the base, since the ECO adds no cell. Run 12 builds the gated spare
+flip-flops and the denser cover of the spine and runs five groups of the sign-off command on them, with the flow's
+cell area and the router's count of violations.
