@@ -1400,7 +1400,10 @@ keep the bit that was shifted in. Their shift path, from ``SCD`` to ``Q``, and t
 every shift. Their ``D`` inputs, the gates' ``GATE`` inputs and the enable ties are no longer tested in capture, as
 the tied ``D`` was in release 1.2. Spare gates, whose inputs are tied, are not testable until an ECO connects
 them. A flip-flop that an ECO takes keeps its chain position, and its new function is tested by the same patterns
-once its gate is open.
+once its gate is open. ``make fault-coverage`` with a 10-minute solver limit gives 82.70% stuck-at coverage in
+capture, 87.51% with the chain test and a test coverage of 94.77%. Without the 4,276 faults of the 1,176 spare and
+tie cells it gives 83.66% and 88.49%. Release 1.2 gave 82.73% and 87.55%, and 83.55% and 88.39% without its spares,
+with a 30-minute limit (Serow-RUE runs, record 10).
 
 17.4 Use in release 1.3
 -----------------------
@@ -1441,11 +1444,12 @@ trial on the cover of release 1.2 (build of commit ``d0024d2``) and on this buil
 The denser cover puts 24 two-input spares within 200 um of each lane's registers, against 16 and 12, and lane 1
 finds 13 of them within 109 um instead of 209 um. The compares did not follow. Lane 0 spreads over 492 um and lane 1
 over 678 um, against about 500 um in release 1.3, and on the build of commit ``7e21f74``, with the same cover, the
-same trial gave 934 and 453 um. The assignment step weighs the estimated slack far above wire length, and the
-flags' path to the egress zone, about 1.3 mm away, sets the slack. Within that slack it leaves the compare's cells
-wherever its annealing ends, so the spread changes by hundreds of microns between layouts of one cover. The longest
-reach of the whole patch, 1,056 um against 942 um on the cover of release 1.2 and 879 um in release 1.3, lies on
-that path and not in a compare.
+same trial gave 934 and 453 um. The assignment step weighs the estimated slack far above wire length. Its latest
+path runs from a lane's head tap through the compare to a new flag register about 1.3 mm away along the axes, and
+the annealing strings the compare's cells along that path instead of packing them near the tap registers. The
+spread therefore changes by hundreds of microns between layouts of one cover. The longest reach of the whole
+patch, 1,056 um against 942 um on the cover of release 1.2 and 879 um in release 1.3, lies on the egress side of
+the patch (the register ``out_saturated`` and its multiplexer) and not in a compare.
 
 The cover therefore supplies the gates that a compact compare needs, and the assignment step does not yet use
 them. A weight on wire length that grows while slack is ample, or a first pass that places each cone near its

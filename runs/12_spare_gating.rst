@@ -85,9 +85,16 @@ The spare stage and the checks on the layout of ``01b6e52``:
 3. Not run
 ==========
 
-The whole sign-off, its IR checks and the design checks other than those above were not run on this layout, nor
-``make check-modes-power``, so the spares' share of the other windows is not known. The fault coverage was not
-measured again, and section 17.3 of the specification names the faults that the gates leave untested in capture.
+The whole sign-off, its IR checks and the design checks other than those above and ``make fault-coverage`` were
+not run on this layout, nor ``make check-modes-power``, so the spares' share of the other windows is not known. The
+fault coverage ran with a 10-minute solver limit instead of 30, and 78 faults were not tried in that time:
+
+::
+
+   fault_coverage: 82.70% capture, 87.51% with the chain test, test coverage 94.77%, 5687 patterns
+   fault_coverage without spare_*: 83.66% capture, 88.49% with the chain test, test coverage 94.76%, 4276 faults of
+     1176 cells left out
+
 No layout of this netlist without spares was built, so what the spares still cost is not measured. The overflow of
 global routing moves between 34 and 45 tracks on these three layouts and the router ends with no violation on
 each.
