@@ -85,12 +85,14 @@ module mbist_ctrl
 
   // Every register but the flags holds while the controller is idle without
   // a start. The check pipeline is empty by then, because FLUSH and LEAVE
-  // follow the last read.
+  // follow the last read. The gate also opens in reset, because a reset that
+  // is low from power-up has no falling edge, and simulation then applies it
+  // only at a clock edge.
   logic state_clk;
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (busy | start),
+    .enable      (busy | start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
