@@ -40,7 +40,7 @@ detailed_placement
 $root_inst setPlacementStatus FIRM
 
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $cts_root_buffer -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_options
 
 # ------------------------------------------------------------------------------
