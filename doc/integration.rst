@@ -425,12 +425,19 @@ The block carries 862 spare cells in 115 groups and 13 clock gates in its base l
 ``spare_NNN_tielow_K`` and ``spare_NNN_tiehigh_K``. The 58 spare flip-flops are in the scan chains and behind the
 clock gates ``spare_gate_NN_slgcp_1``, whose enables are tied low by ``spare_gate_NN_tielow``, so they are clocked
 only in scan shift. An ECO that takes a flip-flop ties its gate's enable high in the metal layers. The inputs of
-the other spares are tied low. The patch of release 1.3 took 123 spares of release 1.2 for result bit 41 (specification, section
-17.4), and ``build/eco/patch/assign.txt`` lists the spares used and those still free. A further change inside the block is
-made by the same method: a patch to the RTL in ``eco/``, from which ``make eco-functional`` synthesizes the copy,
-maps the changed cones onto free spares and reroutes only the touched nets of the routed layout, which the flow
-rebuilds from its commit. The outline, the pins, the supply grid and TopMetal1 and TopMetal2 stay as they are, so
-the die's own wiring and its abstract of the block do not change.
+the other spares are tied low. Every spare of this release is free.
+
+A change inside the block is made in the metal layers by the method of ``eco/``: patches to the RTL, testbench and
+model, named on the command line (``make eco-functional ECO_PATCHES="rtl.patch bench.patch"``), from which the
+stage synthesizes the patched copy, maps the changed cones onto free spares and reroutes only the touched nets of
+the routed layout, which the flow rebuilds from its commit. ``make eco-signoff`` then runs the sign-off command on
+the result with ``eco/serow_rue.toml``, whose ``[frozen]`` table holds the base layers, the pins, the outline and
+TopMetal1 and TopMetal2 of this release's layout. The die's own wiring and its abstract of the block do not change.
+
+Release 1.3, the metal-only ECO of result bit 41 on the spares of release 1.2, is built from its own commit
+``b46e6c3``, where ``eco/rtl.patch`` and ``eco/bench.patch`` hold the change and ``make eco-layout`` and ``make
+signoff`` rebuild it (Serow-RUE runs, record 11). From release 2.0 the bit is part of the RTL (Serow-RUE interface,
+sections 5.1 and 5.2).
 
 Appendix A. Pins and obstructions
 =================================
