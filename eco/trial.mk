@@ -2,10 +2,10 @@
 #  trial.mk                    Patch of release 1.3 on the current spares
 # ==============================================================================
 
-# The RTL of release 1.2 is this RTL with eco/rtl.patch taken back. Its changed
-# cones against the layout's own netlist are mapped onto the spare types and
-# placed on the spares of TRIAL_DEF by the assignment step. Nothing is applied
-# to the layout.
+# The RTL of release 1.2 is this RTL with the patch of release 1.3 taken back.
+# Its changed cones against the layout's own netlist are mapped onto the spare
+# types and placed on the spares of TRIAL_DEF by the assignment step. Nothing
+# is applied to the layout.
 TRIAL_DIR   := build/trial
 TRIAL_SRC   := $(TRIAL_DIR)/src
 TRIAL_BASE  := $(TRIAL_DIR)/base
@@ -16,13 +16,27 @@ TRIAL_LANES := 0 1
 
 TRIAL_FILES = $$(sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^[[:space:]]*$$/d' -e 's,^,$(TRIAL_SRC)/,' $(TRIAL_SRC)/rtl/files.f | tr '\n' ' ')
 
-$(TRIAL_SRC)/reverted.txt: eco/rtl.patch $(wildcard rtl/*)
+# Release 1.3 left its patch in its own commit. A checkout without that commit
+# cannot rebuild the trial, so the rule stops there.
+TRIAL_COMMIT := b46e6c3
+TRIAL_RTL_PATCH := $(TRIAL_DIR)/rtl.patch
+
+$(TRIAL_RTL_PATCH):
+	@mkdir -p $(@D)
+	@git cat-file -e $(TRIAL_COMMIT)^{commit} \
+	    || { echo "trial: commit $(TRIAL_COMMIT) of release 1.3 is not in this checkout"; exit 1; }
+	git show $(TRIAL_COMMIT):eco/rtl.patch > $@.part \
+	    || { echo "trial: commit $(TRIAL_COMMIT) has no eco/rtl.patch"; rm -f $@.part; exit 1; }
+	@test -s $@.part || { echo "trial: eco/rtl.patch of $(TRIAL_COMMIT) is empty"; rm -f $@.part; exit 1; }
+	mv $@.part $@
+
+$(TRIAL_SRC)/reverted.txt: $(TRIAL_RTL_PATCH) $(wildcard rtl/*)
 	rm -rf $(TRIAL_SRC)
 	mkdir -p $(TRIAL_SRC)
 	cp -r rtl $(TRIAL_SRC)/
-	patch -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -d $(TRIAL_SRC) -i $(CURDIR)/eco/rtl.patch \
-	    || { echo "trial: eco/rtl.patch does not come off the RTL"; exit 1; }
-	echo eco/rtl.patch > $@
+	patch -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -d $(TRIAL_SRC) -i $(CURDIR)/$(TRIAL_RTL_PATCH) \
+	    || { echo "trial: the patch of $(TRIAL_COMMIT) does not come off the RTL"; exit 1; }
+	echo $(TRIAL_COMMIT):eco/rtl.patch > $@
 
 ifneq ($(SYNTH_DIR),$(TRIAL_BASE))
 $(TRIAL_BASE)/synth.v: $(TRIAL_SRC)/reverted.txt FORCE
