@@ -20,6 +20,8 @@ import netlist  # noqa: E402
 SPARE    = re.compile(r'^spare_\d+_\w+_\d+$')
 TIE      = re.compile(r'^sg13g2_tie(lo|hi)$')
 FLOP     = 'sg13g2_sdfrbpq_1'
+GATE     = re.compile(r'^spare_gate_\d+_slgcp_1$')
+CLOCK_BUFFER = re.compile(r'^sg13g2_(buf|inv)_\d+$')
 BUFFER   = 'sg13g2_buf_2'
 INVERTER = 'sg13g2_inv_1'
 
@@ -59,6 +61,10 @@ SLEW_AIM = 1.0
 TIMING_WEIGHT = 20.0
 WORST_WEIGHT  = 4.0
 WIRE_WEIGHT   = 0.0003
+
+# Each spare flip-flop that a newly opened gate clocks counts as this much
+# wire, so that the new registers gather behind few gates.
+CLOCKED_FLOP = 200.0
 
 CANDIDATES   = 40       # nearest free spares of a type that a move may take
 ANNEAL_STEPS = 60000
@@ -194,6 +200,43 @@ def main():
         if tied_inputs and not loaded:
             free[master].append(name)
     spare_place = {name: centre(name) for names in free.values() for name in names}
+
+    # ------------------------------------------------------------------------------
+    #  Clock gates of the spare flip-flops
+    # ------------------------------------------------------------------------------
+    # Every spare flip-flop is clocked through the clock tree from a spare
+    # clock gate, whose enable is tied low until an ECO opens it.
+    def clock_gate(name):
+        net = pin_net.get((name, 'CLK'))
+        while net in net_driver:
+            instance, _ = net_driver[net]
+            master = components[instance][0]
+            if not CLOCK_BUFFER.match(master):
+                return instance
+            net = pin_net.get((instance, 'A'))
+        return None
+
+    def tie_kind(net):
+        driver = net_driver.get(net)
+        match = TIE.match(components[driver[0]][0]) if driver else None
+        return match.group(1) if match else None
+
+    gate_of = {}
+    behind = collections.defaultdict(list)
+    for name, (master, _) in sorted(components.items()):
+        if master != FLOP or not SPARE.match(name):
+            continue
+        gate = clock_gate(name)
+        if name not in free[FLOP]:
+            behind[gate].append(name)
+            continue
+        if gate is None or not GATE.match(gate):
+            raise SystemExit(f'assign: spare flip-flop {name} is clocked from {gate or "no cell"}, '
+                             f'not from a spare clock gate')
+        if tie_kind(pin_net.get((gate, 'GATE'))) is None:
+            raise SystemExit(f'assign: the enable of {gate} is not on a tie cell')
+        gate_of[name] = gate
+        behind[gate].append(name)
 
     # Nets that carry a register output or an input port: the net itself and
     # every net behind buffers, delay cells and inverters, each a tap for loads,
@@ -468,6 +511,8 @@ def main():
                 found.append((port, max(arrival[net]), sink[2]))
         return found
 
+    flop_nodes = [name for name, node in nodes.items() if node['master'] == FLOP]
+    closed_gates = {gate for gate in behind if gate and tie_kind(pin_net.get((gate, 'GATE'))) == 'lo'}
     neighbour_places = {register: [centre(other) for other in names] for register, names in neighbours.items()}
 
     def reset_length(register):
@@ -482,6 +527,8 @@ def main():
         for values in slew.values():
             if max(values) > SLEW_AIM:
                 total += TIMING_WEIGHT * (max(values) - SLEW_AIM) ** 2
+        opened = {gate_of[spare_of[name]] for name in flop_nodes} & closed_gates
+        total += WIRE_WEIGHT * CLOCKED_FLOP * sum(len(behind[gate]) for gate in opened)
         return total
 
     # ------------------------------------------------------------------------------
@@ -622,6 +669,24 @@ def main():
               for register in neighbours}
 
     # ------------------------------------------------------------------------------
+    #  Clock gates to open
+    # ------------------------------------------------------------------------------
+    # A gate opens when its enable moves from its tie-low net to the nearest
+    # tie-high net with room for one more load. Moving a pin is a change in
+    # the metal layers alone.
+    high_room = {net: max_fanout - load_count(net) for net in def_nets if tie_kind(net) == 'hi'}
+    openings = {}
+    for gate in sorted({gate_of[spare_of[name]] for name, node in nodes.items() if node['master'] == FLOP}):
+        if tie_kind(pin_net[(gate, 'GATE')]) == 'hi':
+            continue
+        options = [net for net, room in high_room.items() if room > 0]
+        if not options:
+            raise SystemExit(f'assign: no tie-high net has room for the enable of {gate}')
+        net = min(options, key=lambda item: (math.dist(centre(net_driver[item][0]), centre(gate)), item))
+        high_room[net] -= 1
+        openings[gate] = net
+
+    # ------------------------------------------------------------------------------
     #  Connections for the layout script
     # ------------------------------------------------------------------------------
     names = {}
@@ -648,6 +713,10 @@ def main():
     lines.append('set eco_registers {')
     for register, entry in sorted(patch['registers'].items(), key=lambda item: spare_of[item[0]]):
         lines.append(f'  {{{spare_of[register]} {{{entry["clock"]}}} {{{register}}}}}')
+    lines.append('}')
+    lines.append('set eco_gates {')
+    for gate, net in sorted(openings.items()):
+        lines.append(f'  {{{gate} {tcl_list(["pin", *net_driver[net]])}}}')
     lines.append('}')
     lines.append('set eco_ports {')
     for port, net in port_outputs:
@@ -705,11 +774,24 @@ def main():
     report.append('')
     for register, neighbour in sorted(resets.items()):
         report.append(f'Reset of {register} from {neighbour}, {math.dist(centre(neighbour), place[register]):.1f} um')
+    if openings:
+        report += ['', 'Clock gates opened, each enable moved from its tie-low net to a tie-high net. Every',
+                   'flip-flop behind an opened gate is clocked from then on, and an untaken one captures the',
+                   'zero of its tied D.', '']
+        taken_flops = {spare_of[name] for name, node in nodes.items() if node['master'] == FLOP}
+        for gate, net in sorted(openings.items()):
+            tie = net_driver[net][0]
+            loads = load_count(net) + sum(1 for other in openings.values() if other == net)
+            report.append(f'{gate} enable on {net} ({tie}, {math.dist(centre(tie), centre(gate)):.1f} um, '
+                          f'{loads} loads)')
+            for flop in behind[gate]:
+                report.append(f'    {flop:28s} {"taken by the patch" if flop in taken_flops else "clocked, unused"}')
     total = sum(lengths.values())
     worst = max(time - required for _, time, required in endpoints(arrival))
     summary = (f'{len(nodes)} spares taken ({", ".join(f"{master[7:]} {count}" for master, count in sorted(used.items()))}), '
                f'reach median {sorted(reaches)[len(reaches) // 2]:.1f} um, largest {max(reaches):.1f} um, '
-               f'wire estimate {total:.0f} um, estimated worst slack {-worst:.2f} ns')
+               f'wire estimate {total:.0f} um, estimated worst slack {-worst:.2f} ns, '
+               f'{len(openings)} clock gates opened ({sum(len(behind[gate]) for gate in openings)} flip-flops clocked)')
     report += ['', 'Annealing draws and their cost, the first one kept: ' +
                ', '.join(f'draw {draw_seed} {value:.2f}' for value, draw_seed, _ in outcomes)]
     report += ['', summary]

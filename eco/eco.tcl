@@ -125,10 +125,17 @@ proc net_root {net} {
 }
 
 # A spare flip-flop keeps its clock and scan enable, so they must come from
-# the new register's own clock source and from scan_en.
+# the new register's own clock source, through a spare clock gate that the
+# patch opens, and from scan_en.
 foreach register $eco_registers {
   lassign $register name source
-  if {[net_root [[[$block findInst $name] findITerm CLK] getNet]] != $source} {
+  set root [net_root [[[$block findInst $name] findITerm CLK] getNet]]
+  set gate [$block findInst $root]
+  if {$gate == "NULL" || [[$gate getMaster] getName] != "sg13g2_slgcp_1" || ([lsearch -exact -index 0 $eco_gates $root] < 0
+      && [driver_master [[$gate findITerm GATE] getNet]] != "sg13g2_tiehi")} {
+    error "eco: $name is clocked from $root, not from an open clock gate or one that the patch opens"
+  }
+  if {[net_root [[[$block findInst $root] findITerm CLK] getNet]] != $source} {
     error "eco: $name is not clocked from $source"
   }
   if {[net_root [[[$block findInst $name] findITerm SCE] getNet]] != "scan_en"} {
@@ -174,6 +181,27 @@ foreach cell $eco_cells {
     join_pin $inst $pin $net
   }
   incr joined
+}
+
+# Clock gates of the taken flip-flops: each enable leaves its tie-low net for
+# a tie-high net. The other flip-flops behind the gate are clocked from now on.
+foreach gate $eco_gates {
+  lassign $gate name reference
+  set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    error "eco: no clock gate $name"
+  }
+  set high [patch_net $reference]
+  if {[driver_master $high] != "sg13g2_tiehi"} {
+    error "eco: [$high getName] for the enable of $name is not a tie-high net"
+  }
+  if {[driver_master [[$inst findITerm GATE] getNet]] != "sg13g2_tielo"} {
+    error "eco: the enable of $name is not tied low"
+  }
+  $inst setDoNotTouch 0
+  $high setDoNotTouch 0
+  join_pin $inst GATE $high
+  puts "eco: $name opened on [$high getName]"
 }
 
 # An output that was tied leaves its tie for the patch. The port keeps the
