@@ -63,14 +63,32 @@ $(TRIAL_PATCH)/mapped.v: $(TRIAL_PATCH)/patch.json $(TRIAL_PATCH)/spare_types.tx
 	    ECO_PATCH=$(TRIAL_PATCH) $(TRIAL_PATCH)/mapped.v
 endif
 
+TRIAL_ASSIGN = $(PYTHON_EXE) eco/assign.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
+    --lib $(firstword $(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) --rc $(VIEWS_DIR)/setRC.tcl \
+    --sdc $(FUNC_SDC) --design design.json
+
+# Each sed script of tests/cases/spare_trial_* spoils a copy of the layout,
+# and the assignment step must refuse it.
 spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF)
-	$(PYTHON_EXE) eco/assign.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
-	    --def $(TRIAL_DEF) --lib $(firstword $(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) --rc $(VIEWS_DIR)/setRC.tcl \
-	    --sdc $(FUNC_SDC) --design design.json --output $(TRIAL_OUT)
+	$(TRIAL_ASSIGN) --def $(TRIAL_DEF) --output $(TRIAL_OUT)
+	@grep -q '^Clock gates opened' $(TRIAL_OUT)/assign.txt || { echo "trial: the patch opened no clock gate"; exit 1; }
+	@sed -n '/^Clock gates opened/,/^Annealing/{/^Annealing/!p}' $(TRIAL_OUT)/assign.txt
 	@for lane in $(TRIAL_LANES); do \
 	    $(PYTHON_EXE) eco/trial.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
 	        --assign $(TRIAL_OUT)/assign.txt --def $(TRIAL_DEF) $(addprefix --lef ,$(ECO_LEFS)) \
 	        --lib $(firstword $(ECO_LIBS)) --lane $$lane || exit 1; \
+	done
+	@for case in tests/cases/spare_trial_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(TRIAL_DEF) > $(TRIAL_DIR)/$$name.def; \
+	    if cmp -s $(TRIAL_DEF) $(TRIAL_DIR)/$$name.def; then echo "trial: $$name changes nothing"; exit 1; fi; \
+	    if $(TRIAL_ASSIGN) --def $(TRIAL_DIR)/$$name.def --output $(TRIAL_DIR)/$$name > $(TRIAL_DIR)/$$name.log 2>&1; then \
+	        echo "trial: $$name was accepted"; exit 1; \
+	    fi; \
+	    tail -1 $(TRIAL_DIR)/$$name.log | grep -q '^assign: ' \
+	        || { echo "trial: $$name did not run"; tail -5 $(TRIAL_DIR)/$$name.log; exit 1; }; \
+	    echo "trial: $$name rejected: $$(tail -1 $(TRIAL_DIR)/$$name.log | sed 's/^assign: //')"; \
+	    rm -f $(TRIAL_DIR)/$$name.def; \
 	done
 
 .PHONY: spare-trial
