@@ -1462,6 +1462,12 @@ balanced with the tree. The other flip-flops behind the same gate are then clock
 their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
 flip-flops, about 0.05 mW at the peak load by the figures of Table 31.
 
+The assignment step of ``eco/`` opens the gate of every flip-flop that a patch takes by moving the enable to the
+nearest tie-high net with room for one more load, and its report names each opened gate with the flip-flops behind
+it. Every flip-flop that a newly opened gate clocks counts as 200 um of wire in its search, so that new registers
+gather behind few gates, and a layout in which a free spare flip-flop cannot be traced through the clock tree to a
+spare gate with a tied enable is refused.
+
 Table 31 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
 netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
 The second has the gates beside their flip-flops (build of commit ``7e21f74``), and the third is this build.
@@ -1516,9 +1522,9 @@ longest patch net runs about 880 um (Serow-RUE runs, record 11). Timing still me
 worst of the block at sign-off. A patch several times larger in one unit would run short of gates near it, which
 led to the denser cover of the spine in section 17.2.
 
-``make spare-trial`` repeats the patch on a layout's spares. It takes the RTL of release 1.2 as the RTL with
-``eco/rtl.patch`` taken back, extracts the changed cones against the layout's netlist, maps them onto the spare
-types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
+``make spare-trial`` repeats the patch on a layout's spares. It takes the RTL of release 1.2 as the RTL with the
+``eco/rtl.patch`` of commit ``b46e6c3`` taken back, extracts the changed cones against the layout's netlist, maps
+them onto the spare types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
 that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
 the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 32 gives the
 trial on the cover of release 1.2 (build of commit ``d0024d2``) and on this build.
