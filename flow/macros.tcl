@@ -84,25 +84,14 @@ foreach column {0 1} {
     set upper [[dict get $banks [expr {6 * $column + 3 + $pair}]] getBBox]
     set halo  [expr {round($macro_halo * $dbu)}]
     set depth [expr {round($mouth_depth * $dbu)}]
-    set front [expr {round($mouth_front * $dbu)}]
     if {$column == 0} {
-      set edge [$lower xMax]
-      set x0 [expr {$edge - $depth}]
-      set x1 [expr {$edge + $halo}]
-      set f0 $x1
-      set f1 [expr {$edge + $front}]
+      set x0 [expr {[$lower xMax] - $depth}]
+      set x1 [expr {[$lower xMax] + $halo}]
     } else {
-      set edge [$lower xMin]
-      set x0 [expr {$edge - $halo}]
-      set x1 [expr {$edge + $depth}]
-      set f0 [expr {$edge - $front}]
-      set f1 $x0
+      set x0 [expr {[$lower xMin] - $halo}]
+      set x1 [expr {[$lower xMin] + $depth}]
     }
     set mouth [odb::dbBlockage_create $block $x0 [expr {[$lower yMax] + $halo}] $x1 [expr {[$upper yMin] - $halo}]]
     $mouth setMaxDensity $mouth_density
-
-    # The spine in front of the mouth, past the macros' corners
-    set front_box [odb::dbBlockage_create $block $f0 [expr {[$lower yMax] - $front}] $f1 [expr {[$upper yMin] + $front}]]
-    $front_box setMaxDensity $mouth_density
   }
 }

@@ -53,7 +53,6 @@ set channel_max          220.0
 # The blockage stays partial because the spare stage finds the mouths by it.
 set mouth_depth          160.0     ;# from the inner end of the macros
 set mouth_density        1         ;# percent of the mouth that cells may fill
-set mouth_front          36.0      ;# into the spine, beyond the inner end of the macros
 
 # ------------------------------------------------------------------------------
 #  Pins
