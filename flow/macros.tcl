@@ -84,12 +84,11 @@ foreach column {0 1} {
     set upper [[dict get $banks [expr {6 * $column + 3 + $pair}]] getBBox]
     set halo  [expr {round($macro_halo * $dbu)}]
     set depth [expr {round($mouth_depth * $dbu)}]
-    set front [expr {round($mouth_front * $dbu)}]
     if {$column == 0} {
       set x0 [expr {[$lower xMax] - $depth}]
-      set x1 [expr {[$lower xMax] + $front}]
+      set x1 [expr {[$lower xMax] + $halo}]
     } else {
-      set x0 [expr {[$lower xMin] - $front}]
+      set x0 [expr {[$lower xMin] - $halo}]
       set x1 [expr {[$lower xMin] + $depth}]
     }
     set mouth [odb::dbBlockage_create $block $x0 [expr {[$lower yMax] + $halo}] $x1 [expr {[$upper yMin] - $halo}]]

@@ -51,11 +51,8 @@ set channel_max          220.0
 # is set near zero and global placement plans the empty mouth. At 40% it
 # spread logic over the mouth, which legalization then moved to its edges.
 # The blockage stays partial because the spare stage finds the mouths by it.
-# It reaches into the spine as well, where nets from a channel turn along the
-# macros' inner ends and the vertical edges beside the corners overflowed.
 set mouth_depth          160.0     ;# from the inner end of the macros
 set mouth_density        1         ;# percent of the mouth that cells may fill
-set mouth_front          36.0      ;# into the spine, beyond the inner end of the macros
 
 # ------------------------------------------------------------------------------
 #  Pins
