@@ -43,27 +43,6 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_options
 
-# Root buffers of the gated clock nets
-set gated_root_master [[ord::get_db] findMaster $cts_gated_root]
-set resized 0
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set gated_net [[$gate findITerm GCLK] getNet]
-  if {$gated_net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$gated_net getITerms] {
-    set buffer [$iterm getInst]
-    if {[$iterm isInputSignal] && [[$buffer getMaster] getName] eq $cts_root_buffer} {
-      $buffer swapMaster $gated_root_master
-      incr resized
-    }
-  }
-}
-puts "4_cts: $resized root buffers of gated clock nets made $cts_gated_root"
-
 # ------------------------------------------------------------------------------
 #  SRAM branch
 # ------------------------------------------------------------------------------

@@ -123,13 +123,11 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfr
 # ------------------------------------------------------------------------------
 # No distance between buffers is given: bounds of 160 to 400 um were not kept
 # on these rows and made the tree deeper (3.3 ns of latency against 2.0).
-# Every gated clock net gets a root buffer of its own, of the root's size:
-# with buf_16 there the 140 or so gated nets, which drive a few leaf buffers
-# each, took 173 of them, 1.4 mW of the peak load. They are made smaller once
-# the tree is built, and buf_16 is kept for the root of the core clock.
-set cts_root_buffer      sg13g2_buf_16
+# Every gated clock net gets a root buffer of its own, so the root buffer is
+# small: with buf_16 there, the 140 or so gated nets took 173 of them, 1.4 mW
+# of the peak load. Without buf_16 the tree spends 0.5 mW less.
+set cts_root_buffer      sg13g2_buf_4
 set cts_buffers          {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_gated_root       sg13g2_buf_4
 set cts_cluster_size     8         ;# the Liberty fanout limit binds the tree too
 set cts_cluster_diameter 80.0      ;# a wider cluster left a register 320 um from its leaf buffer
 set cts_max_skew         0.15
