@@ -85,14 +85,12 @@ module mbist_ctrl
 
   // Every register but the flags holds while the controller is idle without
   // a start. The check pipeline is empty by then, because FLUSH and LEAVE
-  // follow the last read. The gate also opens in reset, because a reset that
-  // is low from power-up has no falling edge, and simulation then applies it
-  // only at a clock edge.
+  // follow the last read.
   logic state_clk;
 
   clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (busy | start | ~rst_n),
+    .enable      (busy | start),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
