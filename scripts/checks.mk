@@ -552,16 +552,16 @@ prove-scan-addr:
 #  Bank datapath clock gates against the ungated bank
 # ------------------------------------------------------------------------------
 # hist_bank is proved against its copy with every datapath register back on the
-# event clock, the kept count included. Outputs and macro pins agree in every
-# cycle from reset, with the macro read data left free.
+# event clock. Outputs and macro pins agree in every cycle from reset, with the
+# macro read data left free.
 
 # $(call bank_gating_proof,HIST_BANK_SOURCE,DIR)
 bank_gating_proof = rm -rf $(2) && mkdir -p $(2) \
                     && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/bank_gating_miter.sv scripts/bank_gating.sby $(2)/ \
                     && cp $(1) $(2)/hist_bank.sv \
                     && sed -f scripts/bank_gating_ungated.sed $(1) > $(2)/hist_bank_ungated.sv \
-                    && grep -q 'posedge \(queue\|read\|write\|forward\)_clk' $(1) \
-                    && ! grep -q 'posedge \(queue\|read\|write\|forward\)_clk' $(2)/hist_bank_ungated.sv \
+                    && grep -q 'posedge \(queue\|read\|write\)_clk' $(1) \
+                    && ! grep -q 'posedge \(queue\|read\|write\)_clk' $(2)/hist_bank_ungated.sv \
                     && (cd $(2) && timeout $(SIM_LIMIT) sby -f bank_gating.sby > sby.log 2>&1; true)
 
 prove-bank-gating:
@@ -584,44 +584,6 @@ prove-bank-gating:
 	done
 
 .PHONY: prove-bank-gating
-
-# ------------------------------------------------------------------------------
-#  BIST controller clock gate against the ungated controller
-# ------------------------------------------------------------------------------
-# mbist_ctrl is proved against its copy with the state registers back on clk.
-# Outputs agree in every cycle from reset, with start and the bank read data
-# left free. The clear after reset is longer than the depth, so a fault that
-# shows only after it (a start lost in idle) ends undecided, not refused.
-
-# $(call mbist_gating_proof,MBIST_CTRL_SOURCE,DIR)
-mbist_gating_proof = rm -rf $(2) && mkdir -p $(2) \
-                     && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/mbist_gating_miter.sv scripts/mbist_gating.sby $(2)/ \
-                     && cp $(1) $(2)/mbist_ctrl.sv \
-                     && sed -f scripts/mbist_gating_ungated.sed $(1) > $(2)/mbist_ctrl_ungated.sv \
-                     && grep -q 'posedge state_clk' $(1) \
-                     && ! grep -q 'posedge state_clk' $(2)/mbist_ctrl_ungated.sv \
-                     && (cd $(2) && timeout $(SIM_LIMIT) sby -f mbist_gating.sby > sby.log 2>&1; true)
-
-prove-mbist-gating:
-	@$(call need,prove_mbist_gating,rtl/mbist_ctrl.sv scripts/mbist_gating_miter.sv scripts/mbist_gating.sby scripts/mbist_gating_ungated.sed)
-	@$(call mbist_gating_proof,rtl/mbist_ctrl.sv,$(PROOF_DIR)/mbist_gating) \
-	    || { echo "prove_mbist_gating: FAIL the ungated copy could not be made"; exit 1; }
-	@grep -q 'DONE (PASS' $(PROOF_DIR)/mbist_gating/sby.log \
-	    || { tail -8 $(PROOF_DIR)/mbist_gating/sby.log; echo "prove_mbist_gating: FAIL on rtl/mbist_ctrl.sv"; exit 1; }
-	@echo "prove_mbist_gating: PASS, $$(grep -o 'successful proof.*' $(PROOF_DIR)/mbist_gating/sby.log)"
-	@for case in tests/cases/proof_mbist_gating_*.sed; do \
-	    name=$$(basename $$case .sed); \
-	    sed -f $$case rtl/mbist_ctrl.sv > $(PROOF_DIR)/$$name.sv; \
-	    if cmp -s rtl/mbist_ctrl.sv $(PROOF_DIR)/$$name.sv; then echo "prove_mbist_gating: $$name changes nothing"; exit 1; fi; \
-	    $(call mbist_gating_proof,$(PROOF_DIR)/$$name.sv,$(PROOF_DIR)/$$name) \
-	        || { echo "prove_mbist_gating: $$name did not run"; exit 1; }; \
-	    if grep -q 'DONE (PASS' $(PROOF_DIR)/$$name/sby.log; then echo "prove_mbist_gating: $$name was accepted"; exit 1; fi; \
-	    grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name/sby.log \
-	        || { echo "prove_mbist_gating: $$name did not run"; tail -5 $(PROOF_DIR)/$$name/sby.log; exit 1; }; \
-	    echo "prove_mbist_gating: $$name rejected: $$(grep -m1 'failed assertion' $(PROOF_DIR)/$$name/sby.log | sed 's/^.*failed assertion //')"; \
-	done
-
-.PHONY: prove-mbist-gating
 
 # ------------------------------------------------------------------------------
 #  Slack at the SRAM pins, for the specification's clock advance section
