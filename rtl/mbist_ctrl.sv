@@ -83,19 +83,7 @@ module mbist_ctrl
   // Sequencer
   // ==========================================================================
 
-  // Every register but the flags holds while the controller is idle without
-  // a start. The check pipeline is empty by then, because FLUSH and LEAVE
-  // follow the last read.
-  logic state_clk;
-
-  clock_gate u_state_gate (
-    .clk         (clk),
-    .enable      (busy | start),
-    .test_enable (scan_en),
-    .gated_clk   (state_clk)
-  );
-
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= ENTER;
       clearing   <= 1'b1;
@@ -173,7 +161,7 @@ module mbist_ctrl
   logic [CHECK_STAGES-1:0][2:0] check_pair;
   logic [BANKS-1:0]             mismatch;
 
-  always_ff @(posedge state_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= '0;
     end else begin
@@ -181,7 +169,7 @@ module mbist_ctrl
     end
   end
 
-  always_ff @(posedge state_clk) begin
+  always_ff @(posedge clk) begin
     expect_one <= {expect_one[0], read_value};
     check_pair <= {check_pair[0], pair};
   end
