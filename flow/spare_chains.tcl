@@ -198,15 +198,17 @@ foreach entry $order {
 }
 close $report
 
-# Each clock gate takes the scan enable of the chain register nearest to it.
+# The clock gates take test_mode as their test enable, so that the spare
+# flip-flops are clocked in scan shift and capture. With the scan enable there
+# the timer saw the gates closed in both modes, since the enable is tied low,
+# and left the flip-flops unclocked.
+set test_mode_pin [[$block findInst u_core_clock_mux.u_cell] findITerm S]
+set test_mode_net [$test_mode_pin getNet]
+if {$test_mode_net eq "NULL"} {
+  error "spare_chains: no test_mode net at the core clock multiplexer"
+}
 foreach entry $spare_gates {
-  set gate [lindex $entry 0]
-  lassign [flop_centre $gate] gx gy
-  set nearest [lindex [lsort -real -index 0 [lmap place $places {
-    lassign $place chain x y inst
-    list [expr {hypot($gx - $x, $gy - $y)}] $inst
-  }]] 0 1]
-  [$gate findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+  [[lindex $entry 0] findITerm SCE] connect $test_mode_net
 }
 
 puts [format "spare_chains: %d spare flip-flops entered the chains, scan wires into and out of them at most %.1f um" \

@@ -409,8 +409,8 @@ foreach centre $centres {
 # ------------------------------------------------------------------------------
 # The flip-flops of a region share clock gates, at most spare_gate_flops a
 # gate, clustered by position. A gate's enable is tied low, so its branch of
-# the tree is still while no ECO uses it, and its SCE takes the scan enable, so
-# the flip-flops shift with their chains. Made before the clock tree, so the
+# the tree is still while no ECO uses it, and its SCE takes test_mode, so the
+# flip-flops shift with their chains. Made before the clock tree, so the
 # builder balances the gated branches with the rest.
 set gate_master [[ord::get_db] findMaster $spare_gate_master]
 set gate_count  0
