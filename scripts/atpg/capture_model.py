@@ -370,9 +370,12 @@ def build(args):
             clock_pins.add((name, pin))
             pending.append(pins[pin][0])
 
-    # A clock that also drives data would see the pulse as a level.
+    # A clock that also drives data would see the pulse as a level. A cell
+    # without outputs, such as an antenna diode, drives nothing.
     for master, name, pins in instances:
         if kinds[master] in ("macro", "filler"):
+            continue
+        if not any(attributes.get("direction") == "output" for attributes in pin_directions(cells[master]).values()):
             continue
         for pin, nets in pins.items():
             if nets[0] in clock_nets and (name, pin) not in clock_pins \
