@@ -21,6 +21,7 @@ SPARE    = re.compile(r'^spare_\d+_\w+_\d+$')
 TIE      = re.compile(r'^sg13g2_tie(lo|hi)$')
 FLOP     = 'sg13g2_sdfrbpq_1'
 GATE     = re.compile(r'^spare_gate_\d+_slgcp_1$')
+TIED_PIN = 'SCE'   # the gate's test enable, tied low until an ECO opens it
 CLOCK_BUFFER = re.compile(r'^sg13g2_(buf|inv)_\d+$')
 BUFFER   = 'sg13g2_buf_2'
 INVERTER = 'sg13g2_inv_1'
@@ -233,7 +234,7 @@ def main():
         if gate is None or not GATE.match(gate):
             raise SystemExit(f'assign: spare flip-flop {name} is clocked from {gate or "no cell"}, '
                              f'not from a spare clock gate')
-        if tie_kind(pin_net.get((gate, 'GATE'))) is None:
+        if tie_kind(pin_net.get((gate, TIED_PIN))) is None:
             raise SystemExit(f'assign: the enable of {gate} is not on a tie cell')
         gate_of[name] = gate
         behind[gate].append(name)
@@ -512,7 +513,7 @@ def main():
         return found
 
     flop_nodes = [name for name, node in nodes.items() if node['master'] == FLOP]
-    closed_gates = {gate for gate in behind if gate and tie_kind(pin_net.get((gate, 'GATE'))) == 'lo'}
+    closed_gates = {gate for gate in behind if gate and tie_kind(pin_net.get((gate, TIED_PIN))) == 'lo'}
     neighbour_places = {register: [centre(other) for other in names] for register, names in neighbours.items()}
 
     def reset_length(register):
@@ -677,7 +678,7 @@ def main():
     high_room = {net: max_fanout - load_count(net) for net in def_nets if tie_kind(net) == 'hi'}
     openings = {}
     for gate in sorted({gate_of[spare_of[name]] for name, node in nodes.items() if node['master'] == FLOP}):
-        if tie_kind(pin_net[(gate, 'GATE')]) == 'hi':
+        if tie_kind(pin_net[(gate, TIED_PIN)]) == 'hi':
             continue
         options = [net for net, room in high_room.items() if room > 0]
         if not options:

@@ -132,7 +132,7 @@ foreach register $eco_registers {
   set root [net_root [[[$block findInst $name] findITerm CLK] getNet]]
   set gate [$block findInst $root]
   if {$gate == "NULL" || [[$gate getMaster] getName] != "sg13g2_slgcp_1" || ([lsearch -exact -index 0 $eco_gates $root] < 0
-      && [driver_master [[$gate findITerm GATE] getNet]] != "sg13g2_tiehi")} {
+      && [driver_master [[$gate findITerm SCE] getNet]] != "sg13g2_tiehi")} {
     error "eco: $name is clocked from $root, not from an open clock gate or one that the patch opens"
   }
   if {[net_root [[[$block findInst $root] findITerm CLK] getNet]] != $source} {
@@ -195,12 +195,12 @@ foreach gate $eco_gates {
   if {[driver_master $high] != "sg13g2_tiehi"} {
     error "eco: [$high getName] for the enable of $name is not a tie-high net"
   }
-  if {[driver_master [[$inst findITerm GATE] getNet]] != "sg13g2_tielo"} {
+  if {[driver_master [[$inst findITerm SCE] getNet]] != "sg13g2_tielo"} {
     error "eco: the enable of $name is not tied low"
   }
   $inst setDoNotTouch 0
   $high setDoNotTouch 0
-  join_pin $inst GATE $high
+  join_pin $inst SCE $high
   puts "eco: $name opened on [$high getName]"
 }
 

@@ -198,17 +198,16 @@ foreach entry $order {
 }
 close $report
 
-# The clock gates take test_mode as their test enable, so that the spare
-# flip-flops are clocked in scan shift and capture. With the scan enable there
-# the timer saw the gates closed in both modes, since the enable is tied low,
-# and left the flip-flops unclocked.
-set test_mode_pin [[$block findInst u_core_clock_mux.u_cell] findITerm S]
-set test_mode_net [$test_mode_pin getNet]
-if {$test_mode_net eq "NULL"} {
-  error "spare_chains: no test_mode net at the core clock multiplexer"
-}
+# Each clock gate's enable takes the scan enable of the chain register
+# nearest to it.
 foreach entry $spare_gates {
-  [[lindex $entry 0] findITerm SCE] connect $test_mode_net
+  set gate [lindex $entry 0]
+  lassign [flop_centre $gate] gx gy
+  set nearest [lindex [lsort -real -index 0 [lmap place $places {
+    lassign $place chain x y inst
+    list [expr {hypot($gx - $x, $gy - $y)}] $inst
+  }]] 0 1]
+  [$gate findITerm GATE] connect [[$nearest findITerm SCE] getNet]
 }
 
 puts [format "spare_chains: %d spare flip-flops entered the chains, scan wires into and out of them at most %.1f um" \

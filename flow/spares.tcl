@@ -408,9 +408,11 @@ foreach centre $centres {
 #  Clock gates of the spare flip-flops
 # ------------------------------------------------------------------------------
 # The flip-flops of a region share clock gates, at most spare_gate_flops a
-# gate, clustered by position. A gate's enable is tied low, so its branch of
-# the tree is still while no ECO uses it, and its SCE takes test_mode, so the
-# flip-flops shift with their chains. Made before the clock tree, so the
+# gate, clustered by position. A gate's enable takes the scan enable, so the
+# flip-flops shift with their chains, and its test enable is tied low, so its
+# branch of the tree is still in every other cycle until an ECO ties it high.
+# A tied enable would leave the flip-flops unclocked in the timer, which takes
+# a gate whose enable pin is constant as closed. Made before the clock tree, so the
 # builder balances the gated branches with the rest.
 set gate_master [[ord::get_db] findMaster $spare_gate_master]
 set gate_count  0
@@ -483,7 +485,7 @@ dict for {region flops} $regions {
     set enable [odb::dbNet_create $block ${name}_enable]
     set gated  [odb::dbNet_create $block ${name}_clock]
     [$tie findITerm L_LO] connect $enable
-    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect $enable
     [$gate findITerm CLK] connect $clock_net
     [$gate findITerm GCLK] connect $gated
     foreach flop $cluster($k) {
