@@ -423,8 +423,9 @@ the pin ``ev_valid`` moved by 0.42 um.
 The block carries 862 spare cells in 115 groups and 13 clock gates in its base layers, with their tie cells
 (Serow-RUE specification, section 17). Each is named ``spare_NNN_TYPE_K`` after its group, and its tie cells
 ``spare_NNN_tielow_K`` and ``spare_NNN_tiehigh_K``. The 58 spare flip-flops are in the scan chains and behind the
-clock gates ``spare_gate_NN_slgcp_1``, whose enables are tied low by ``spare_gate_NN_tielow``, so they are clocked
-only in scan shift. An ECO that takes a flip-flop ties its gate's enable high in the metal layers, on the nearest
+clock gates ``spare_gate_NN_slgcp_1``, whose enables take the scan enable and whose test enables are tied low by
+``spare_gate_NN_tielow``, so they are clocked only in scan shift. An ECO that takes a flip-flop ties its gate's
+test enable high in the metal layers, on the nearest
 tie-high net with room for one more load. Every flip-flop behind an opened gate is clocked from then on, and the
 assignment report of the ECO lists them. The inputs of the other spares are tied low. Every spare of this release
 is free.

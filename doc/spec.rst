@@ -1415,9 +1415,11 @@ The spare flip-flops are scan flip-flops behind clock gates (``sg13g2_slgcp_1``,
 gates). The flip-flops of a region are clustered by position, at most eight to a gate, so that an ECO that opens a
 gate clocks at most eight spares. A gate for every flip-flop would put 58 clock pins back on the free-running tree,
 and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 30 gives the
-gates. Each gate's ``GATE`` is tied low by a tie cell of its
-own and its ``SCE`` takes the scan enable of the nearest chain register. Its ``CLK`` joins the core clock net
-before the clock tree is built.
+gates. Each gate's enable ``GATE`` takes the scan enable of the nearest chain register, and its test enable
+``SCE`` is tied low by a tie cell of its own. Its ``CLK`` joins the core clock net before the clock tree is built.
+The timer takes a gate whose ``GATE`` is constant as closed, so a gate with its ``GATE`` tied low and the scan
+enable on ``SCE`` left the flip-flops unclocked in both modes, and the scan inputs after them were timed in no mode
+(Serow-RUE runs, record 15).
 
 .. table:: Table 30. Clock gates of the spare flip-flops
 
@@ -1442,8 +1444,8 @@ not analysed further. The sign-off command accepts the gated spare clocks. Its g
 slack and electrical pass on this build, with setup slack +0.972 ns, hold slack +0.102 ns and a clock skew of
 0.341 ns, against 0.553 ns with the gates beside their flip-flops.
 
-An ECO that takes a spare flip-flop moves its gate's ``GATE`` from the gate's tie-low net to a tie-high net, or to a
-new enable, in the metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
+An ECO that takes a spare flip-flop moves its gate's ``SCE`` from the gate's tie-low net to a tie-high net in the
+metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
 balanced with the tree. The other flip-flops behind the same gate are then clocked too and capture the zero of
 their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
 flip-flops, about 0.05 mW at the peak load by the figures of Table 31.
@@ -1452,7 +1454,7 @@ The assignment step of ``eco/`` opens the gate of every flip-flop that a patch t
 nearest tie-high net with room for one more load, and its report names each opened gate with the flip-flops behind
 it. Every flip-flop that a newly opened gate clocks counts as 200 um of wire in its search, so that new registers
 gather behind few gates, and a layout in which a free spare flip-flop cannot be traced through the clock tree to a
-spare gate with a tied enable is refused.
+spare gate with a tied test enable is refused.
 
 Table 31 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
 netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
@@ -1483,10 +1485,10 @@ free place. The longest such wire is 167.6 um, against 957.0 um on the build of 
 release 1.2. Each flip-flop takes its scan enable from its successor. ``make check-scan`` shifts every bit of every
 chain through the gates, which pass the clock while ``scan_en`` is high.
 
-In capture, with ``scan_en`` low and the enables tied low, the gates hold the spare flip-flops unclocked, so they
-keep the bit that was shifted in. Their shift path, from ``SCD`` to ``Q``, and the gates' ``SCE`` path are tested by
-every shift. Their ``D`` inputs, the gates' ``GATE`` inputs and the enable ties are no longer tested in capture, as
-the tied ``D`` was in release 1.2. Spare gates, whose inputs are tied, are not testable until an ECO connects
+In capture, with ``scan_en`` low and the test enables tied low, the gates hold the spare flip-flops unclocked, so
+they keep the bit that was shifted in. Their shift path, from ``SCD`` to ``Q``, and the gates' ``GATE`` path are
+tested by every shift. Their ``D`` inputs, the gates' ``SCE`` inputs and the enable ties are no longer tested in
+capture, as the tied ``D`` was in release 1.2. Spare gates, whose inputs are tied, are not testable until an ECO connects
 them. A flip-flop that an ECO takes keeps its chain position, and its new function is tested by the same patterns
 once its gate is open. ``make fault-coverage`` with a 10-minute solver limit gives 82.70% stuck-at coverage in
 capture, 87.51% with the chain test and a test coverage of 94.77%. Without the 4,276 faults of the 1,176 spare and
