@@ -420,8 +420,31 @@ it is at most 1.28 mW for the queue entries (4/5 of 1.60 mW), 0.37 mW for ``read
 for the other three (3/5 of 1.59 mW, with ``wait_bin`` and ``write_bin`` taken at the 0.46 mW of ``read_bin``), 2.60
 mW in all. That would bring the peak load of 25.79 mW with the spare cells (section 14.5) to about 23.2 mW. Because
 the tree figures of Table 8 are upper bounds, so are these savings, and the 36 new gate cells, whose clock pins
-toggle in every cycle, are not counted. Layout figure pending: the clocked share and power of each bank group, the
-peak load and the global-route overflow beside the macro corners, on a layout with these gates.
+toggle in every cycle, are not counted.
+
+Table 9 gives the measured change, from the sign-off command's power of each instance in the peak-load window on
+the layout of commit ``d0024d2`` (the RTL of release 2.0 without the bank gates) and on that of release 2.0. These
+are the flops' own figures, without a share of the clock tree, whose buffers drew 0.65 mW less with the gates, the
+gated spares and the smaller root buffers of the clock tree together. The bank gates save 1.59 mW in the flops for
+0.11 mW in the gate cells, and global routing of release 2.0 ends with 2 tracks over the reduced capacity
+(Serow-RUE runs, record 15).
+
+.. table:: Table 9. Bank datapath registers in the peak-load window (mW, all twelve banks)
+
+   ==============================  ==========  ============  ==========
+   Register group                  Flops       Ungated       Gated
+   ==============================  ==========  ============  ==========
+   ``queue_bin``                   480         1.138         0.250
+   ``read_bin``                    120         0.341         0.173
+   ``wait_bin``                    120         0.332         0.185
+   ``write_bin``                   120         0.333         0.188
+   ``forward_count``               192         0.472         0.228
+   Bank clock gates                36 gates    0.109         0.215
+   ==============================  ==========  ============  ==========
+
+A gate on ``forward_count`` alone (``same_word``) and one on the BIST controller's state registers were written and
+proved, but every layout with them overflowed global routing by 8 to 60 tracks, and they are left out (Serow-RUE
+runs, record 15). They would save about 0.2 and 0.15 mW.
 
 ``make gating-table`` lists 75 groups of ten or more flops in release 1.1, with the same columns for each. Table 8
 leaves out these.
@@ -441,17 +464,20 @@ The enables are timed as the gates' setup and hold checks. ``make gate-margins``
 sign-off timing. In run 09 the worst setup slack into a new gate's enable is +1.311 ns at the slow corner
 (``g_lane[1].u_peak_picker.u_candidate_gate``, from the filter's ``fir_y``), the 158th of 17,101 endpoints, against
 +0.753 ns for the block. The worst hold slack into a new gate's enable is +0.317 ns at the fast corner
-(``u_read_mux.g_tag[2].u_tag_gate``), against +0.113 ns for the block. Layout figure pending: the setup and hold
-slack into the enables of the three bank gates.
+(``u_read_mux.g_tag[2].u_tag_gate``), against +0.113 ns for the block. In release 2.0 the worst setup slack into
+any gate's enable is +1.082 ns at the slow corner (``g_lane[1].u_peak_picker.g_slot[0].u_mask_gate``), the 91st of
+17,089 endpoints, against +0.592 ns for the block, and no bank gate is among the twelve worst. The worst hold slack
+into an enable is +0.276 ns at the fast corner (``u_egress.u_frame_gate``), and the worst into a bank gate +0.350 ns
+(``g_bank[7].u_hist_bank.u_read_gate``), against +0.111 ns for the block (Serow-RUE runs, record 15).
 
 9. Crossings
 ============
 
-Table 9 lists the paths between the two functional clock domains. Each multi-bit value is held still while its
+Table 10 lists the paths between the two functional clock domains. Each multi-bit value is held still while its
 request passes a two-flop synchronizer. Its paths are therefore bounded to one core period (7.5 ns) and left without
 a hold check.
 
-.. table:: Table 9. Crossings
+.. table:: Table 10. Crossings
 
    ================================  ===============================  =============================================
    From                              To                               Scheme
@@ -489,9 +515,9 @@ each end, or about 6 ring cycles. The mirror is therefore at most two round trip
 Each reset port enters a ``reset_sync`` in its domain, whose output drives the asynchronous reset pins of the
 domain. Assertion and release both take effect on a clock edge, and a port's valid or ready falls on the same edge
 as the logic behind it. Both clocks run freely during reset. The outcome of each reset at the ports is given in the
-Serow-RUE interface, section 8. Table 10 gives what each reset does inside.
+Serow-RUE interface, section 8. Table 11 gives what each reset does inside.
 
-.. table:: Table 10. Reset actions
+.. table:: Table 11. Reset actions
 
    ================  ==============================================================================================
    Reset             Actions
@@ -524,11 +550,11 @@ each word, which leaves the banks cleared.
 ----------
 
 Every data port is registered at the block edge, and port budgets count from the mean clock arrival at those
-registers. Table 11 gives the setup budget at the slow corner, with the specification's outside delays and 0.25 ns of
+registers. Table 12 gives the setup budget at the slow corner, with the specification's outside delays and 0.25 ns of
 uncertainty. An inside path is a pin buffer, up to 100 um of wire and a flop setup of 0.39 ns, or a clock-to-output
 of 0.43 ns and an output buffer.
 
-.. table:: Table 11. Port budgets
+.. table:: Table 12. Port budgets
 
    ====================================  ======  =======  ========  ============  ========
    Ports                                 Clock   Period   Outside   Inside path   Margin
@@ -549,9 +575,9 @@ times are negative at both corners.
 ----------------------
 
 The macro's read access is 5.15 to 5.46 ns at the slow corner, so only a register may follow A_DOUT in its cycle.
-Table 12 gives the capture into the register beside the macro.
+Table 13 gives the capture into the register beside the macro.
 
-.. table:: Table 12. Read capture at the slow corner
+.. table:: Table 13. Read capture at the slow corner
 
    ==============================================  =========================  =========================
    Item                                            Without clock advance      With 0.7 ns advance
@@ -576,12 +602,12 @@ delays, are made up with delay cells.
 
 The branch is built at the clock-tree stage, where the delay cells ahead of each channel buffer are added until the
 SRAM clock pins lie 0.7 ns (within 0.08 ns) ahead of the registers' mean arrival, with parasitics estimated from
-placement. It is then kept from repair. Table 13 gives the advance as built at the slow and fast corners, from the
+placement. It is then kept from repair. Table 14 gives the advance as built at the slow and fast corners, from the
 flow's clock reports of the layouts of release 1.0 (Serow-RUE runs, record 07) and release 1.1 (record 09), and the
 worst slack at the SRAM pins that the sign-off command finds there. ``make sram-margins`` prints the figures of
 release 1.1 from the command's timing and the flow's clock report.
 
-.. table:: Table 13. SRAM clock advance and slack at the SRAM pins, as built
+.. table:: Table 14. SRAM clock advance and slack at the SRAM pins, as built
 
    ==============================================  ========================  ========================  =====================  =====================
    Item                                            Slow, 1.08 V, 125 C,      Slow, release 1.1         Fast, 1.32 V, -40 C,   Fast, release 1.1
@@ -613,9 +639,9 @@ worst hold slack.
 ---------------------------
 
 The loop runs from the registered read data through forwarding and increment to the macro's write pins in one cycle.
-Table 14 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
+Table 15 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
 
-.. table:: Table 14. Read-modify-write loop at the slow corner
+.. table:: Table 15. Read-modify-write loop at the slow corner
 
    ===========================================================  =======
    Step                                                         ns
@@ -665,9 +691,9 @@ against +3.072 ns. ``make gate-margins`` lists these from the sign-off command's
 ------------
 
 The die is 2:1 with its long axis west to east. Utilization, standard cells and macros over the core area at global
-placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 15 gives the outline.
+placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 16 gives the outline.
 
-.. table:: Table 15. Outline
+.. table:: Table 16. Outline
 
    ======================  ========================================  ===============================
    Quantity                Formula                                   Value at RTL freeze
@@ -734,9 +760,9 @@ legalization then split across it, and the nets of that logic crowded the mouth 
 13.3 Pins
 ---------
 
-Table 16 gives the pins of each edge.
+Table 17 gives the pins of each edge.
 
-.. table:: Table 16. Pins per edge
+.. table:: Table 17. Pins per edge
 
    ======  ======  =========  ==========================================================
    Edge    Pins    Layer      Position
@@ -788,9 +814,9 @@ spreads into the south-west of the spine.
 14.1 Grid
 ---------
 
-Table 17 lists the layers of the grid.
+Table 18 lists the layers of the grid.
 
-.. table:: Table 17. Supply grid
+.. table:: Table 18. Supply grid
 
    ===========  =========  ======================  =================================================
    Layer        Direction  Width and pitch a rail  Use
@@ -819,9 +845,9 @@ are the block's only supply pins. At TopMetal2's 16 mA/um a tap can carry 320 mA
 
 The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the peak-load power, and to 1.5% at
 each clock-tree buffer. Power is taken at the peak load, and static drop is linear in current, so the limits are
-divided by 1.25. Table 18 gives them.
+divided by 1.25. Table 19 gives them.
 
-.. table:: Table 18. Drop limits
+.. table:: Table 19. Drop limits
 
    ======================  =====================  =====================  =====================
    Limit                   At 1.25 x peak load    At peak load           Share of 1.2 V
@@ -837,10 +863,10 @@ ring at the taps adds to them and is budgeted by the chip.
 -----------------
 
 Spreading from five point feeds dominates the drop. A strap mesh acts as a sheet of resistance R_sq x pitch / width
-in its direction. Table 19 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
+in its direction. Table 20 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
 of the 2,665 x 1,333 um core with 50 mA spread evenly and fed at the five taps, and is an estimate.
 
-.. table:: Table 19. Top-metal straps
+.. table:: Table 20. Top-metal straps
 
    =================  ============  ==========  ==========  ===============  ===============
    Straps a rail      TopMetal1     TopMetal2   TopMetal1   TopMetal2        Drop at 50 mA
@@ -862,11 +888,11 @@ pins beside the read-modify-write logic in the channels.
 
 The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 24.81 mW in the window of the
 peak-load run (section 15) in release 1.1, so each rail carries 20.68 mA at 1.2 V, and 1.25 times the peak load is
-31.01 mW. Table 20 gives the power by group in release 1.0 (Serow-RUE runs, record 08, commit ``21e71b3``; record 07
+31.01 mW. Table 21 gives the power by group in release 1.0 (Serow-RUE runs, record 08, commit ``21e71b3``; record 07
 gave the same) and in release 1.1 (record 09, commit ``7dd843b``). ``make peak-figures`` prints them from the
 command's report.
 
-.. table:: Table 20. Peak-load power by group
+.. table:: Table 21. Peak-load power by group
 
    ==============================================  ===========  ===========  ================================================
    Group                                           Release 1.0  Release 1.1  Source
@@ -893,12 +919,12 @@ so that the IR check sees the counted figure. Both rest on the macro's Liberty a
 ---------------------
 
 The sign-off command solves each rail at the peak-load power, fed at the five taps, and ``make signoff`` has it solve
-both rails again at the power of the two frame scans (section 15.3). Table 21 gives the results of release 1.0 (run
-07, the same in run 08) and of release 1.1 (run 09) against the limits of Table 18, each as VDD / VSS. The drop at
+both rails again at the power of the two frame scans (section 15.3). Table 22 gives the results of release 1.0 (run
+07, the same in run 08) and of release 1.1 (run 09) against the limits of Table 19, each as VDD / VSS. The drop at
 1.25 times the peak load is the drop at the peak load scaled by 1.25. ``make check-clock-ir`` finds the worst
 clock-tree cell in the command's voltage files.
 
-.. table:: Table 21. Static drop at sign-off, VDD / VSS
+.. table:: Table 22. Static drop at sign-off, VDD / VSS
 
    ===========================================  ===========================  ===========================  ==========
    Figure                                       Release 1.0 (run 07)         Release 1.1 (run 09)         Limit
@@ -970,11 +996,11 @@ A hot spot is a place whose drop stands out from the drop around it. The Metal1 
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
 are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail to the nearest such crossing and
 up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 155 uW
-within 20 um and sends its current through one or two stacks. Table 22 lists them, numbered as on the maps of their
+within 20 um and sends its current through one or two stacks. Table 23 lists them, numbered as on the maps of their
 rail in release 1.1 (run 09), with the cells drawing most within 20 um of each from the command's power of each
 instance.
 
-.. table:: Table 22. Hot spots at the peak load, release 1.1
+.. table:: Table 23. Hot spots at the peak load, release 1.1
 
    ====  ====  ==================  ========  ==========================================================  ==========
    Map   Rail  Place (um)          Drop      Cause                                                       Action
@@ -1052,11 +1078,11 @@ testbench then recorded every transfer one cycle early (Serow-RUE verification r
 15.2 Bank datapath
 ------------------
 
-Each bank takes one event every twelve cycles, a read and a write of its macro. Table 23 gives the toggle rates of
+Each bank takes one event every twelve cycles, a read and a write of its macro. Table 24 gives the toggle rates of
 the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
 them from the sign-off command's activity of run 09, and run 08 gave the same figures.
 
-.. table:: Table 23. Bank datapath activity in the peak-load window
+.. table:: Table 24. Bank datapath activity in the peak-load window
 
    ========================================  =====  ========  ===========  ===========  ==============
    Nets, all twelve banks                    Pins   Toggling  Transitions  Transitions  Most of one
@@ -1090,13 +1116,13 @@ one never toggles, or if a group of them makes fewer than 0.5 transitions a pin 
 ``deep_counts_upper_held`` masks the written counts to their low eight bits and is rejected, with no upper-bit pin
 toggling.
 
-Table 24 gives the window beside the peak-load window on the same layout, the routed layout that ``make layout``
+Table 25 gives the window beside the peak-load window on the same layout, the routed layout that ``make layout``
 builds at commit ``d0024d2`` with the parasitics of the sign-off command's power check (Serow-RUE runs, record 13).
 Both are priced as section 15.3 prices every window. The third row is the bad case's run, the same stimulus with the
 upper bits held. Transitions are a pin an event over the upper-bit pins of A_DOUT, A_DIN, rd_data and forward_count
 of all twelve banks. Power is in mW, and the count registers (rd_data and forward_count) are part of the registers.
 
-.. table:: Table 24. Peak load with the upper count bits toggling
+.. table:: Table 25. Peak load with the upper count bits toggling
 
    ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
    Window           Events  Upper-bit     Clock  Registers  Count      Logic  SRAMs  Total  Of the
@@ -1141,12 +1167,12 @@ macros (rd_data), because the command times the macro's A_DOUT as a combinationa
 Liberty view has a clocked one. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
 0.80 mW a macro that the sign-off configuration adds.
 
-Table 25 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``) and on that of
+Table 26 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``) and on that of
 release 1.1 (run 09, commit ``7dd843b``), each from the ``make check-modes-power`` of its ``make signoff``. The
 windows are the same in both, since the function did not change. Power is in mW. The last column is the largest
 power of one SRAM over the span of its own accesses.
 
-.. table:: Table 25. Power of each window against the peak load
+.. table:: Table 26. Power of each window against the peak load
 
    ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
    Window                  Run       Start    Cycles  Events  Release  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
@@ -1191,7 +1217,7 @@ check.
 Over the frame scan of ``workload`` the worst cell pin sees 2.12 mV (0.18%) on VDD, at the clock buffer
 clkbuf_2_1__f__03102_ in the spine at (1318, 654), and 2.24 mV (0.19%) on VSS, at the clock buffer
 clkbuf_3_0__f__03102_ at the mouth of channel B of the west column, at (907, 612). Over the scan of ``random`` the same two cells
-see 2.13 and 2.25 mV. Both are clock-tree cells, against 14.4 mV (Table 21). In run 08 the two scans gave 2.57 and
+see 2.13 and 2.25 mV. Both are clock-tree cells, against 14.4 mV (Table 22). In run 08 the two scans gave 2.57 and
 2.64 mV, and 2.59 and 2.65 mV.
 
 Two further findings limit what the table shows:
@@ -1213,7 +1239,7 @@ its pin toggles and adds the same figure to each of the twelve, so it cannot pla
 ``make check-window-ir`` solves it instead. It takes the windows that ``make check-modes-power`` dumped, prices every
 cell with the timer at the typical corner as section 15.3 does, and gives each SRAM its counted power: over the span
 of its own accesses in its pass, and over the window outside it. Both rails are solved for each pass, fed at the
-five taps, and held to the limits of Table 18 at the pass's own power.
+five taps, and held to the limits of Table 19 at the pass's own power.
 
 The solver adds a cell's power from the timer to any power set for that cell. The solve therefore reads no Liberty
 view, and every instance is set from a list that the timer wrote beforehand. The peak-load window is solved in the
@@ -1222,11 +1248,11 @@ solves. In release 1.1 it gives 3.16 mV on VDD and 3.24 mV on VSS against the co
 21), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every cell pin lay 0.004 to 0.035 mV below
 the command's figure. The dumped window prices about 0.17 mW less (section 15.3), which accounts for that.
 
-Table 26 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
+Table 27 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
 release 1.1 (run 09, commit ``7dd843b``). Power is in mW and drop in mV. The power is that of the pass, with the
 cells averaged over the whole window. The last column is the worst supply terminal of the busy macros.
 
-.. table:: Table 26. Static drop at the load of each window
+.. table:: Table 27. Static drop at the load of each window
 
    =========================  =======  ======================  ======  ========  =====  =====  ==========  ==========  ========
    Window                     Release  Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
@@ -1250,7 +1276,7 @@ cells averaged over the whole window. The last column is the worst supply termin
 Every pass of both windows meets the limits in both releases. In release 1.1 the worst, 2.14 mV on VSS in the clear
 while banks 0 and 1 are busy, is 2.68 mV at 1.25 times its load, 11% of the rail limit (3.13 mV and 13% in release
 1.0). In the passes of the west column the worst pin lies at the clock buffers clkbuf_2_0__f__03102_ (VDD) and
-clkbuf_3_0__f__03102_ (VSS) of channel B of the west column, hot spots 2 and 3 of Table 22. In those of the east
+clkbuf_3_0__f__03102_ (VSS) of channel B of the west column, hot spots 2 and 3 of Table 23. In those of the east
 column it lies at the SRAM clock buffer macro_clock_east12353 in channel B of the east column and at the filler cells
 beside it. The event port's buffers, the worst place at the peak load, are idle in both windows.
 
@@ -1268,10 +1294,10 @@ typical corner was solved.
 16. Size
 ========
 
-Table 27 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 28 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 27. Size
+.. table:: Table 28. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -1302,11 +1328,11 @@ they serve.
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 15 is fixed from then on. Table 28 gives the centres of the supply
+area after scan insertion. The outline of Table 16 is fixed from then on. Table 29 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 28. Supply taps
+.. table:: Table 29. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
@@ -1336,9 +1362,9 @@ run and replace these.
 The mix follows what small patches on this netlist need: two-input gates for new decodes and enables, an XOR for a
 compare, a multiplexer for a select or a held register, a flip-flop for new state, a buffer for a long net and a
 delay cell for a hold repair. NAND2 and NOR2 are the most common, since any function can be built from them. Two
-kinds of group alternate. Table 29 gives them.
+kinds of group alternate. Table 30 gives them.
 
-.. table:: Table 29. Spare groups
+.. table:: Table 30. Spare groups
 
    ======================  ==========================================================  =========  =========
    Kind                    Spare cells                                                 Spares     Tie cells
@@ -1389,10 +1415,10 @@ spares (Serow-RUE runs, record 10).
 ``make check-spares`` measures every standard cell of the final layout against the centre of its nearest group and
 holds each class of region to its own limit. A limit is the radius of its region with 30 um for what a cell centre
 can lie beyond the sampled points and what legalization moves a group. The mouths hold no group and keep the 155 um
-of release 1.2. Table 29 gives the limits and the figures of this build beside those of the cover of release 1.2,
+of release 1.2. Table 31 gives the limits and the figures of this build beside those of the cover of release 1.2,
 measured on the build of commit ``d0024d2``.
 
-.. table:: Table 29. Distance from a standard cell to the nearest spare group
+.. table:: Table 31. Distance from a standard cell to the nearest spare group
 
    =====================  ==========  ===========  ====================  ====================
    Region                 Radius      Limit        Release 1.2 rule      This build
@@ -1414,14 +1440,14 @@ spine lies 154.0 um from a group, which only the spine's limit catches.
 The spare flip-flops are scan flip-flops behind clock gates (``sg13g2_slgcp_1``, the cell of the RTL's own clock
 gates). The flip-flops of a region are clustered by position, at most eight to a gate, so that an ECO that opens a
 gate clocks at most eight spares. A gate for every flip-flop would put 58 clock pins back on the free-running tree,
-and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 30 gives the
+and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 32 gives the
 gates. Each gate's enable ``GATE`` takes the scan enable of the nearest chain register, and its test enable
 ``SCE`` is tied low by a tie cell of its own. Its ``CLK`` joins the core clock net before the clock tree is built.
 The timer takes a gate whose ``GATE`` is constant as closed, so a gate with its ``GATE`` tied low and the scan
 enable on ``SCE`` left the flip-flops unclocked in both modes, and the scan inputs after them were timed in no mode
 (Serow-RUE runs, record 15).
 
-.. table:: Table 30. Clock gates of the spare flip-flops
+.. table:: Table 32. Clock gates of the spare flip-flops
 
    ===================  ============  ==========  ======================
    Region               Flip-flops    Gates       Flip-flops per gate
@@ -1448,7 +1474,7 @@ An ECO that takes a spare flip-flop moves its gate's ``SCE`` from the gate's tie
 metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
 balanced with the tree. The other flip-flops behind the same gate are then clocked too and capture the zero of
 their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
-flip-flops, about 0.05 mW at the peak load by the figures of Table 31.
+flip-flops, about 0.05 mW at the peak load by the figures of Table 33.
 
 The assignment step of ``eco/`` opens the gate of every flip-flop that a patch takes by moving the enable to the
 nearest tie-high net with room for one more load, and its report names each opened gate with the flip-flops behind
@@ -1456,11 +1482,11 @@ it. Every flip-flop that a newly opened gate clocks counts as 200 um of wire in 
 gather behind few gates, and a layout in which a free spare flip-flop cannot be traced through the clock tree to a
 spare gate with a tied test enable is refused.
 
-Table 31 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
+Table 33 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
 netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
 The second has the gates beside their flip-flops (build of commit ``7e21f74``), and the third is this build.
 
-.. table:: Table 31. Peak-load power of the spares
+.. table:: Table 33. Peak-load power of the spares
 
    ====================================  =================  =================  =================
    Figure                                Ungated            Gates beside       Gates at the
@@ -1514,10 +1540,10 @@ led to the denser cover of the spine in section 17.2.
 ``eco/rtl.patch`` of commit ``b46e6c3`` taken back, extracts the changed cones against the layout's netlist, maps
 them onto the spare types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
 that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
-the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 32 gives the
+the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 34 gives the
 trial on the cover of release 1.2 (build of commit ``d0024d2``) and on this build.
 
-.. table:: Table 32. Head-tap compare of each lane on the spares
+.. table:: Table 34. Head-tap compare of each lane on the spares
 
    ==========================================  ====================  ====================
    Figure                                      Release 1.2 rule      This build
