@@ -1415,19 +1415,19 @@ spares (Serow-RUE runs, record 10).
 ``make check-spares`` measures every standard cell of the final layout against the centre of its nearest group and
 holds each class of region to its own limit. A limit is the radius of its region with 30 um for what a cell centre
 can lie beyond the sampled points and what legalization moves a group. The mouths hold no group and keep the 155 um
-of release 1.2. Table 31 gives the limits and the figures of this build beside those of the cover of release 1.2,
-measured on the build of commit ``d0024d2``.
+of release 1.2. Table 31 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
+release 1.2, measured on the build of commit ``d0024d2``.
 
 .. table:: Table 31. Distance from a standard cell to the nearest spare group
 
    =====================  ==========  ===========  ====================  ====================
-   Region                 Radius      Limit        Release 1.2 rule      This build
+   Region                 Radius      Limit        Release 1.2 rule      Release 2.0
                                                    farthest / 99%        farthest / 99%
    =====================  ==========  ===========  ====================  ====================
-   Spine                  100 um      130 um       133.5 / 122.9 um      107.9 / 101.0 um
-   Six channels           125 um      155 um       136.6 / 123.4 um      136.9 / 123.3 um
-   West and east zones    125 um      155 um       132.0 / 127.1 um      131.6 / 127.3 um
-   Mouths and clearance   none        155 um       151.8 / 145.2 um      150.4 / 145.1 um
+   Spine                  100 um      130 um       133.5 / 122.9 um      107.9 / 99.8 um
+   Six channels           125 um      155 um       136.6 / 123.4 um      135.7 / 122.7 um
+   West and east zones    125 um      155 um       132.0 / 127.1 um      131.6 / 124.7 um
+   Mouths and clearance   none        155 um       151.8 / 145.2 um      150.2 / 144.9 um
    =====================  ==========  ===========  ====================  ====================
 
 The check fails on the cover of release 1.2, whose farthest spine cell lies 133.5 um from a group. Its bad cases
@@ -1499,6 +1499,9 @@ The second has the gates beside their flip-flops (build of commit ``7e21f74``), 
    Total                                 25.899 mW          25.750 mW          25.313 mW
    ====================================  =================  =================  =================
 
+In release 2.0 the spare flip-flops draw 0.001 mW and their gates 0.026 mW of the peak load (Serow-RUE runs, record
+15), and the tree's own root buffers are smaller (section 8.1).
+
 The gates save 0.59 mW of the peak load against the ungated flip-flops, about 60% of the 0.98 mW that the spares of
 release 1.2 cost (Serow-RUE runs, record 10). A layout of this netlist without spares was not built, so what the
 spares still cost is not measured. A gate's clock pin draws about 2 uW, against about 6 uW for the clock pin of an
@@ -1507,8 +1510,8 @@ ungated spare flip-flop, so even the gates of one or two flip-flops cost less th
 Each flip-flop enters a scan chain between two registers of the core clock tree, which keeps the chains within one
 register of each other (eight chains of 909). The chain of each flip-flop is chosen so that the longest scan wire
 into or out of a spare is as short as the quotas allow, and the flip-flop then enters that chain at its nearest
-free place. The longest such wire is 167.6 um, against 957.0 um on the build of commit ``d0024d2`` and 807.7 um in
-release 1.2. Each flip-flop takes its scan enable from its successor. ``make check-scan`` shifts every bit of every
+free place. The longest such wire is 440.7 um in release 2.0 (167.6 um on the build of commit ``01b6e52``, whose
+netlist lacks the bank gates), against 957.0 um on the build of commit ``d0024d2`` and 807.7 um in release 1.2. Each flip-flop takes its scan enable from its successor. ``make check-scan`` shifts every bit of every
 chain through the gates, which pass the clock while ``scan_en`` is high.
 
 In capture, with ``scan_en`` low and the test enables tied low, the gates hold the spare flip-flops unclocked, so
