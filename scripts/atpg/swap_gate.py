@@ -123,14 +123,24 @@ def main():
     swapped = f"sg13g2_{case['swap'][family.group(1)]}_{family.group(2)}"
     if swapped not in cells:
         fail(f"{stem}: {swapped} is not in {args.liberty}")
-    if set(cells[swapped]) != set(cells[master]):
+    # A family whose counterpart names its pins otherwise gives the new name of
+    # each pin under [pins]
+    renames = case.get("pins", {}).get(family.group(1), {})
+    if set(cells[swapped]) != {renames.get(pin, pin) for pin in cells[master]}:
         fail(f"{stem}: {swapped} has other pins than {master}")
 
     escaped = re.escape("\\" + gate) + r"\s" if not re.fullmatch(r"[A-Za-z_]\w*", gate) else re.escape(gate) + r"\b"
-    text, count = re.subn(r"^(\s*)" + re.escape(master) + r"(\s+" + escaped + ")",
-                          lambda match: match.group(1) + swapped + match.group(2), text, flags=re.M)
-    if count != 1:
-        fail(f"{stem}: {count} instances of {master} {gate} in {args.netlist}")
+    statement = re.compile(r"^(\s*)" + re.escape(master) + r"(\s+" + escaped + r"[^;]*;)", re.M)
+    found = statement.findall(text)
+    if len(found) != 1:
+        fail(f"{stem}: {len(found)} instances of {master} {gate} in {args.netlist}")
+
+    def rebuild(match):
+        body = re.sub(r"\.(\w+)(\s*\()", lambda pin: "." + renames.get(pin.group(1), pin.group(1)) + pin.group(2),
+                      match.group(2))
+        return match.group(1) + swapped + body
+
+    text = statement.sub(rebuild, text)
     with open(args.output, "w") as out:
         out.write(text)
     print(f"swap_gate: {stem}: {master} {gate} built as {swapped}, driving {flop}/{case['pin']}")
