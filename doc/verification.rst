@@ -543,6 +543,33 @@ Serow-RUE specification, section 15.4. It rejects its three bad cases: a busy SR
 tap removed from the sources and the VSS rail left out of the solves. The check takes about 19 minutes with four
 threads, most of it in the 26 solves of the design and the 26 of the hot SRAM case.
 
+4.1 Release 2.0
+---------------
+
+On the layout of release 2.0 (Serow-RUE runs, record 15, commit ``16953de``) every check of Table 10 passes again,
+each with its bad cases rejected, and three more stand beside them. The figures below come from ``make checks`` on
+the development build of the same commit, whose layout is the fresh clone's byte for byte.
+
+- check-scan: 8 chains of 909 flops, 2,048 bits compared, the 58 spare flip-flops shifting through their gates.
+- check-xprop: control outputs known over 2,005 core and 373 ring edges after reset, on the RTL and the final
+  netlist.
+- check-floorplan: 55.6% utilization at placement, 8 chains of 909, 2,400 SRAM supply pin shapes strapped.
+- check-clock-ir: 1.75 mV on VDD and 1.95 mV (0.16%) on VSS, worst of 2,374 clock-tree cells.
+- check-modes-power: peak load 23.24 mW priced alike; frame scans 87% and 87%, clear 91%, BIST 87%, random 58%,
+  saturate 77% of it.
+- check-window-ir: 3.54 mV on VDD and 4.04 mV (0.34%) on VSS in the peak window, worst clock-tree cell 2.04 mV in
+  the clear, 1.88 mV on VDD and 2.04 mV on VSS over the passes of the clear and the BIST.
+- check-deep-counts: every upper-bit pin of every count toggles, 0.87 to 1.00 transitions a pin an event; 24.03 mW,
+  103% of the peak load priced alike, with 3.87 mV on VDD and 4.08 mV on VSS at that load.
+- check-spares (new for the cover of section 17.2 of the specification): the farthest spine cell lies 107.9 um from
+  a group (limit 130 um), every other cell within 150.2 um (limit 155 um). It rejects a copy without the
+  south-west group and one without spine group 40.
+- prove-bank-gating (new): the bank with its datapath gates equals the ungated bank at its outputs and macro pins
+  in every cycle from reset, by k-induction. It rejects the read-side and write-side gates opened one cycle late.
+- prove-scan-addr and check-peak-ties pass as in release 1.1.
+- spare-trial (a report, new): the compares of release 1.3 mapped onto the spares of the layout, with the gates
+  that a patch must open, and a copy with a spare gate renamed is refused.
+
 5. Known misses
 ===============
 
