@@ -1149,6 +1149,14 @@ limit of 24.0 mV. The peak-load run that sets the IR check therefore leaves out 
 margin of the limit holds many times over. A release gives its own figures in the ``make check-deep-counts`` of its
 ``make signoff``.
 
+On the layout of release 2.0 (Serow-RUE runs, record 15) the peak-load window draws 23.24 mW priced alike (clock
+tree 3.30, registers 3.03, logic 1.83 and SRAMs 15.08 mW), the deep window 24.03 mW (registers 3.41 and logic
+2.26 mW, the rest the same), 103% of it, and the held run 23.33 mW. The bank gates lower the peak load but not the
+extra cost of the upper bits, which is in the count registers and the logic, so the share grows from 2.5% to 3.4%.
+At the deep window's load the worst cell pin sees 3.87 / 4.08 mV (VDD / VSS) against 3.54 / 4.04 mV for the peak
+load, both at the input buffers of the west edge, and the worst clock-tree cell 1.79 / 2.01 mV. The window is
+listed as a load above the one that the sign-off command checks.
+
 15.3 Other runs and modes
 -------------------------
 
