@@ -1330,7 +1330,7 @@ its ``cells`` figure as the planned size and lets synthesis reach 1.5 times it, 
 the ceiling. After the ingress change of section 3.3 the sign-off command counts 38,174 cells in the netlist of release 1.0
 (Serow-RUE runs, record 07). The clock gates of section 8.1 bring release 1.1 to 37,756 cells and 7,209 registers
 (record 09), 418 cells fewer, because the gates take the place of the enable multiplexers of most of the groups that
-they serve.
+they serve. Release 2.0, with the saturated bit and the bank datapath gates, counts 37,757 cells (record 15).
 
 16.1 RTL freeze
 ---------------
