@@ -29,6 +29,13 @@ check that follows passed, the modes power check included (section 7.1). The han
 layout and read back (section 10). Where the change matters to the die, the figure of release 1.0 (run 08, commit
 ``21e71b3``) is given beside that of release 1.1.
 
+Release 2.0 (run 15, commit ``16953de``) keeps the outline, the pins, the taps and the supply grid of release 1.1.
+Its peak load is 23.47 mW, 19.56 mA a rail, with a drop of 3.54 mV on VDD and 4.05 mV on VSS at its worst cell
+pins. Its clock tree was built again with smaller buffers, so the insertion delay differs from the tables below:
+the mean arrival of ``core_clk`` at the port registers is 2.566 ns at the slow corner and 1.014 ns at the fast one,
+and of ``ring_clk`` 1.742 and 0.690 ns, from the sign-off command's clocks check. The views of ``make handoff`` carry
+the figures of the layout they are made from, and the die takes its own from them.
+
 2. Ports and edges
 ==================
 
