@@ -781,6 +781,23 @@ in the layout with spare cells the gate is the NAND2 ``u_pairing._08437_``, buil
 with 4 bits that differ from the model in the layout with spare cells. In release 1.1 the same gate, then named in
 the case by its instance, gave 2 bits (4 bits in release 1.0, with the NAND gate of that netlist).
 
+6.5 Release 2.0
+---------------
+
+On the final netlist of release 2.0 (build of commit ``16953de``, scripts of ``251a2aa``) the run gives 82.08% of
+the faults in capture, 87.29% with the chain test and a test coverage of 94.50%, with 5,694 patterns, against a
+test coverage of 94.71% in release 1.3. Without the 4,276 faults of the 1,176 spare and tie cells it gives 83.02%,
+88.26% and 94.49%. Of 348,944 faults, 270,489 are detected by random patterns and 15,912 by the solver, 18,200 by
+the chain test, 17,619 lie in the SRAM shadow, 24,082 are tied, 2,533 are redundant and 109 are aborted, 31 of
+them not tried in the 30-minute limit. The capture check compares 55,584 bits and rejects its bad case in 5.
+
+The test coverage falls by 0.21 points. The spare gates hold their flip-flops unclocked in capture, so the tied
+``D`` inputs that release 1.2 tested are tied faults now, and the 36 bank gates add enables whose faults the random
+patterns reach less often than those of the multiplexers that they replace. Two steps of the run had to learn the
+new netlist. The capture model took the antenna diode that the flow puts on ``core_clk`` for a data load of the
+clock, and now leaves cells without outputs out of that rule. The gate ahead of ``u_pairing.held_window[0]`` is a
+``nand2b_1``, whose counterpart ``nor2b_1`` names its pins otherwise, so the bad case now renames them.
+
 7. Not run
 ==========
 
