@@ -792,8 +792,8 @@ the chain test, 17,619 lie in the SRAM shadow, 24,082 are tied, 2,533 are redund
 them not tried in the 30-minute limit. The capture check compares 55,584 bits and rejects its bad case in 5.
 
 The test coverage falls by 0.21 points. The spare gates hold their flip-flops unclocked in capture, so the tied
-``D`` inputs that release 1.2 tested are tied faults now, and the 36 bank gates add enables whose faults the random
-patterns reach less often than those of the multiplexers that they replace. Two steps of the run had to learn the
+``D`` inputs that release 1.2 tested are tied faults now. How much of the rest comes from the 36 bank gates was
+not measured. Two steps of the run had to learn the
 new netlist. The capture model took the antenna diode that the flow puts on ``core_clk`` for a data load of the
 clock, and now leaves cells without outputs out of that rule. The gate ahead of ``u_pairing.held_window[0]`` is a
 ``nand2b_1``, whose counterpart ``nor2b_1`` names its pins otherwise, so the bad case now renames them.
