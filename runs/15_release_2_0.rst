@@ -59,7 +59,7 @@ found over placement seeds.
    G4     As G1                                                G3 and the spine cleared past the corners  9         n/a     n/a
    G5     As G1                                                G2 and G4                                  20        +0.965  23.323
    G6     As G1                                                G5, lower reserve over the empty mouths    204       n/a     n/a
-   G7     As G1                                                G2, bank logic held in front of the mouths 6,694     n/a     n/a
+   G7     As G1                                                G2, bank logic kept in front of mouths     6,694     n/a     n/a
    G8     As G1                                                G2 and G3                                  8         +0.796  23.122
    N1     G8 without the bank datapath gates                   As G8                                      2         n/a     n/a
    N2     G2 without the bank datapath gates                   As G2                                      11        n/a     n/a
