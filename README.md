@@ -45,7 +45,8 @@ was built by `make python-env` and then by `make signoff`, which rebuilt the lay
 development build, ran the sign-off command with its power and IR checks over the two frame scans beside it, then
 every design check, and ended with make's status 0 after 89 minutes. The command gave SIGNOFF PASS with 30 checks,
 `lock` and `record` among them, and every design check of `make checks` passed. The release run (`signoff run signoff/serow_rue.toml --release`) on the same
-build gave SIGNOFF PASS with 30 checks in 19 minutes, with nothing pending.
+build gave SIGNOFF PASS with 30 checks in 19 minutes, with nothing pending. Later commits change documents, pictures and the
+bad case of the fault coverage run only.
 
 ## Earlier releases
 
