@@ -1552,12 +1552,13 @@ led to the denser cover of the spine in section 17.2.
 them onto the spare types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
 that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
 the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 34 gives the
-trial on the cover of release 1.2 (build of commit ``d0024d2``) and on this build.
+trial on the cover of release 1.2 (build of commit ``d0024d2``) and on the build of commit ``01b6e52``, whose cover
+is that of release 2.0.
 
 .. table:: Table 34. Head-tap compare of each lane on the spares
 
    ==========================================  ====================  ====================
-   Figure                                      Release 1.2 rule      This build
+   Figure                                      Release 1.2 rule      ``01b6e52``
                                                lane 0 / lane 1       lane 0 / lane 1
    ==========================================  ====================  ====================
    Two-input spares within 100 um              5 / 3                 5 / 8
@@ -1580,4 +1581,6 @@ the patch (the register ``out_saturated`` and its multiplexer) and not in a comp
 
 The cover therefore supplies the gates that a compact compare needs, and the assignment step does not yet use
 them. A weight on wire length that grows while slack is ample, or a first pass that places each cone near its
-inputs, is the next change to make to ``eco/assign.py``.
+inputs, is the next change to make to ``eco/assign.py``. On the build of commit ``41df32d``, with the cost of an
+opened gate in the search (section 17.3), the trial opened two gates that clock seven flip-flops, five of them taken,
+and spread the compares over 1,007 and 523 um. The trial was not repeated on the layout of release 2.0.
