@@ -1583,4 +1583,7 @@ The cover therefore supplies the gates that a compact compare needs, and the ass
 them. A weight on wire length that grows while slack is ample, or a first pass that places each cone near its
 inputs, is the next change to make to ``eco/assign.py``. On the build of commit ``41df32d``, with the cost of an
 opened gate in the search (section 17.3), the trial opened two gates that clock seven flip-flops, five of them taken,
-and spread the compares over 1,007 and 523 um. The trial was not repeated on the layout of release 2.0.
+and spread the compares over 1,007 and 523 um. On the layout of release 2.0 the trial stops in the assignment step,
+because every net of ``u_scan_seq.state[1]``, an input of the patch, already drives the eight loads of the Liberty
+fanout limit. The step takes a boundary signal only from an existing net, so a patch that needs such a signal must
+first branch it through a spare buffer, which the step does not yet do.

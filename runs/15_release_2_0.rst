@@ -186,8 +186,10 @@ logic's share.
 - Counts that toggle their upper seven bits, at the peak load's event rate, draw 24.03 mW against the peak load's
   23.24 mW priced alike, 103% (``make check-deep-counts``). The project's own solve gives 3.87 mV on VDD and 4.08 mV
   on VSS at that load, within the limits. The sign-off command's own IR check runs the locked bench's window alone.
-- The ECO method of ``eco/`` was run on this layout as the trial of the spare rule (``make spare-trial``) and as a
-  dry run of its layout step in a scratch folder, not as an ECO with its own sign-off.
+- The ECO method of ``eco/`` was run as the trial of the spare rule (``make spare-trial``) and as a dry run of its
+  layout step on the build of commit ``41df32d``, with the spare cover of this release, not as an ECO with its own
+  sign-off. On the layout of this release ``make spare-trial`` fails: the assignment step finds every net of
+  ``u_scan_seq.state[1]`` at the fanout limit of 8 and cannot yet branch it through a spare buffer.
 - ``make check-modes-power`` charges the SRAMs for their counted accesses and leaves out the energy of their data
   pins, which the command's timer counts (0.61 mW in the window of run 13).
 - No timing simulation and no transition-delay fault coverage were run. No run saturates a count in the last bin

@@ -127,8 +127,11 @@ Open, each on its own row of `tb/pending`:
 - `redundant_faults`: 21 stuck-at faults on the enables of the ingress drop counters, skid buffer and BIST fail
   register are redundant, and the spares' faults are untestable until an ECO connects them.
 - `timing_simulation`: no timing simulation and no transition-delay fault coverage were run.
-- `eco_gate_opening`: an ECO opens a spare flip-flop's gate onto an existing tie-high net only, and the method ran
-  on this layout as the spare trial and a dry run, not as a signed-off ECO.
+- `eco_gate_opening`: an ECO opens a spare flip-flop's gate onto an existing tie-high net only. The method ran as
+  the spare trial and a dry run on a development build with the spare cover of this release (commit `41df32d`), not
+  as a signed-off ECO. On the release layout `make spare-trial` stops in the assignment step, because every net of
+  `u_scan_seq.state[1]`, an input of the release 1.3 patch, already drives eight loads, and the step cannot yet
+  branch a signal through a spare buffer (specification, section 17.4).
 
 ## Hand-off views
 
