@@ -212,7 +212,7 @@ power_run = POWER_DEF=$(POWER_DEF) POWER_DIR=$(POWER_DIR) POWER_MODES="$(POWER_M
             && grep -q '^check_modes_power: PASS' $(2)
 
 # Windows above the peak load in a log, as its FAIL line names them
-power_over = sed -n 's/^check_modes_power: FAIL \(.*\) above the peak load;.*/\1/p' $(1)
+power_over = sed -n 's/^check_modes_power: FAIL \(.*\) above the peak load[^;]*;.*/\1/p' $(1)
 
 check-modes-power:
 	@$(call need,check_modes_power,$(POWER_DEF) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) $(BENCH_FILES))

@@ -103,6 +103,8 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 # ------------------------------------------------------------------------------
 #  Each mode at most the peak load
 # ------------------------------------------------------------------------------
+# A frame scan must stay at 95% of the peak load or below, so that the margin
+# covers what its zero-delay activity leaves out in the filter lanes.
 set over {}
 set words {}
 foreach mode $modes {
@@ -111,13 +113,14 @@ foreach mode $modes {
     lappend words $word
     continue
   }
+  set share [expr {[string match scan* $mode] ? 0.95 : 1.0}]
   lappend words [format "%s, %.0f%% of %s" $word [expr {100.0 * $power($mode) / $power($peak_mode)}] $peak_mode]
-  if {$power($mode) > $power($peak_mode)} {
+  if {$power($mode) > $share * $power($peak_mode)} {
     lappend over $mode
   }
 }
 if {[llength $over]} {
-  puts "check_modes_power: FAIL [join $over {, }] above the peak load; [join $words {; }]"
+  puts "check_modes_power: FAIL [join $over {, }] above the peak load, or above 95% of it for a frame scan; [join $words {; }]"
   exit 1
 }
 puts "check_modes_power: PASS [join $words {; }]"
