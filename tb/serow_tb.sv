@@ -81,6 +81,14 @@ module serow_tb;
   localparam int    MIRROR_CYCLES   = 40;
   localparam int    READY_SLACK     = 16;
   localparam real   RING_PERIOD     = 40.0;
+  localparam int    PEAK_WORD_A     = 'h55;
+  localparam int    PEAK_WORD_B     = 'hAA;
+  localparam int    BUILT_COUNT     = MAX_COUNT;
+  localparam int    BUILD_VISITS    = 4 * BUILT_COUNT;
+  localparam int    BUILD_EVENTS    = BANKS * BUILD_VISITS;
+  localparam int    WINDOW_EVENTS   = 4800;
+  localparam int    DRAIN_CYCLES    = 16;
+  localparam int    PRELOAD_LIMIT   = 100;
 
   string   test_name = "workload";
   bit      verbose   = 0;
@@ -841,6 +849,34 @@ module serow_tb;
     expect_known = 0;
     if (!ring_in_reset && ring_level === 1'b1)
       node_take(ring_in_valid, ring_in_first, ring_in_data);
+  endfunction
+
+  // ==========================================================================
+  // Arrays of the peak load
+  // ==========================================================================
+
+  // A check of the project may load the built-up counts into the macro arrays
+  // on preload_request, counting preloads_done, and compare the arrays with
+  // the model on arrays_request, counting arrays_compared. The bench's own
+  // runs never raise either request. peak_window is high from the first
+  // transfer of the workload window to its last.
+  bit peak_window     = 1'b0;
+  bit preload_request = 1'b0;
+  int preloads_done   = 0;
+  bit arrays_request  = 1'b0;
+  int arrays_compared = 0;
+
+  function automatic bit [63:0] built_word(int word);
+    return (word == PEAK_WORD_A) ? {4{16'(BUILT_COUNT)}} : '0;
+  endfunction
+
+  function automatic bit [63:0] model_word(int bank, int word);
+    bit [63:0] value;
+    value = '0;
+    if (slice.open != null)
+      for (int slot = 0; slot < 4; slot++)
+        value[16*slot +: 16] = 16'(slice.open.count[bank][4*word + slot]);
+    return value;
   endfunction
 
   // Drivers shared by the tests

@@ -61,10 +61,10 @@
     endfunction
 
     // ==========================================================================
-    // workload: one photon a cycle over all banks, high-toggle counts
+    // low_counts: one photon a cycle over all banks, counts 205 to 306
     // ==========================================================================
 
-    task automatic test_workload();
+    task automatic test_low_counts();
       real scan_ns;
       watchdog_cycles = 90000;
       power_up();
@@ -113,6 +113,120 @@
       check_status("workload");
 
       // Frame scan of the first frame, S = T + 32 for 12,288 / LANES cycles
+      $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
+      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period)));
+    endtask
+
+    // ==========================================================================
+    // workload: one photon a cycle over all banks, counts toggling every bit
+    // ==========================================================================
+
+    // Event of the build-up or the window. Word A is counted to 65,535 in all
+    // four slots during the build-up. In the window a bank alternates between
+    // word A and word B, and the banks at odd places of the order start with
+    // word B, so that consecutive photons differ in their bins. The slot table
+    // changes the slot at every visit, gives each word every slot, and the
+    // queue entry that a visit loads held the complementary slot before.
+    function automatic bit [31:0] peak_event(longint index);
+      int        order[BANKS];
+      int        slots[8];
+      int        position;
+      int        h;
+      int        word;
+      longint    round;
+      longint    visit;
+      bit [31:0] value;
+      order    = '{0, 10, 2, 9, 8, 4, 6, 5, 7, 3, 1, 11};
+      slots    = '{0, 3, 1, 2, 3, 0, 2, 1};
+      position = int'(index % BANKS);
+      round    = index / BANKS;
+      h        = order[position];
+      if (round < BUILD_VISITS)
+        return photon_event(h / 3, h % 3, 4 * PEAK_WORD_A + int'(round % 4));
+      visit = round - BUILD_VISITS + position % 2;
+      word  = (visit % 2 == 0) ? PEAK_WORD_A : PEAK_WORD_B;
+      value = photon_event(h / 3, h % 3, 4 * word + slots[visit % 8]);
+      value[15:0] = (index % 2 == 0) ? 16'h0000 : 16'hffff;
+      return value;
+    endfunction
+
+    // The built-up counts go into the model here, and into the macro arrays
+    // through a check of the project that answers preload_request. The bench
+    // itself never writes the arrays.
+    task automatic preload_counts();
+      int waited;
+      for (int h = 0; h < BANKS; h++)
+        for (int slot = 0; slot < 4; slot++)
+          slice.open.count[h][4 * PEAK_WORD_A + slot] = BUILT_COUNT;
+      preload_request = 1'b1;
+      waited = 0;
+      while (preloads_done < BANKS && waited < PRELOAD_LIMIT) begin
+        core_step();
+        waited++;
+      end
+      if (preloads_done != BANKS)
+        fail($sformatf("+preloaded: %0d of %0d arrays loaded after %0d cycles", preloads_done, BANKS, waited));
+    endtask
+
+    task automatic test_workload();
+      longint    index;
+      longint    first_edge;
+      longint    last_edge;
+      real       first_ns;
+      real       last_ns;
+      real       scan_ns;
+      bit [31:0] word;
+      watchdog_cycles = BUILD_EVENTS + 40000;
+      power_up();
+      measure_rate = 1;
+      start_frame(1);
+      index = 0;
+      if ($test$plusargs("preloaded")) begin
+        preload_counts();
+        index = BUILD_EVENTS;
+      end
+
+      // Build-up and window back to back, one photon at every edge. The loop
+      // does no more than the monitor needs, since it runs 3.1 million times.
+      core_align();
+      want_ev_valid = 1'b1;
+      first_edge = -1;
+      first_ns = 0.0;
+      while (index < BUILD_EVENTS + WINDOW_EVENTS) begin
+        word = peak_event(index);
+        want_ev_data = word;
+        @(posedge core_clk);
+        #1;
+        if (port_transfer == core_cycle && port_word == word) begin
+          if (index == BUILD_EVENTS) begin
+            first_edge  = core_cycle;
+            first_ns    = core_sample_ns + 0.25;
+            peak_window = 1'b1;
+          end
+          index++;
+        end
+      end
+      last_edge = core_cycle;
+      last_ns   = core_sample_ns + 0.25;
+      want_ev_valid = 1'b0;
+      peak_window   = 1'b0;
+      if (last_edge - first_edge + 1 != WINDOW_EVENTS)
+        fail($sformatf("window took %0d cycles for %0d photons", last_edge - first_edge + 1, WINDOW_EVENTS));
+      $display("FIGURE power_from_ns %0d", longint'($floor(first_ns)));
+      $display("FIGURE power_to_ns %0d", longint'($ceil(last_ns)));
+
+      // Arrays against the model once the pipeline has drained
+      core_step(DRAIN_CYCLES);
+      arrays_request = 1'b1;
+      core_step();
+      end_frame();
+      scan_ns = last_transfer_ns + SCAN_DELAY * core_period;
+      wait_results();
+      if (min_rate != 1000)
+        fail($sformatf("workload took %0d photons per 1,000 cycles, not 1,000", min_rate));
+      check_status("workload");
+
+      // Frame scan, S = T + 32 for 12,288 / LANES cycles
       $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
       $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period)));
     endtask
@@ -1752,6 +1866,7 @@
         end
         case (names[k])
           "workload":      test_workload();
+          "low_counts":    test_low_counts();
           "saturate":      test_saturate();
           "full_queue":    test_full_queue();
           "same_word":     test_same_word();
