@@ -55,15 +55,15 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 150,
     "plusargs": [
       "+test=workload",
+      "+test=low_counts",
       "+test=full_queue,saturate",
       "+test=saturated_bit,same_word",
       "+test=wrap",
       "+test=pairing",
-      "+test=backpressure",
-      "+test=malformed",
+      "+test=backpressure,malformed",
       "+test=ring",
       "+test=resets",
       "+test=bist",
