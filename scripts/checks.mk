@@ -346,110 +346,76 @@ check-window-ir:
 .PHONY: check-window-ir
 
 # ------------------------------------------------------------------------------
-#  Peak event rate on counts that toggle their upper bits
+#  Peak load on counts that toggle every bit
 # ------------------------------------------------------------------------------
-# The peak-load run keeps every count between 205 and 306, so the upper seven
-# bits of the counts never move. This run keeps its rate, one event a cycle
-# over all twelve banks, on counts written into the macros' arrays near 0x7fff
-# (scripts/deep_counts_tb.sv), and must show every upper bit of every count
-# toggling on the macro pins and in the count registers. Its window is priced
-# beside the peak window that check-modes-power dumped, and both rails are
-# solved at its load as check-window-ir solves a window. The bad case's run,
-# the same stimulus on counts below 512, is priced as well.
-DEEP_DIR    := $(CHECK_DIR)/deep_counts
-DEEP_MODES  := peak deep held
-DEEP_INPUTS := $(POWER_DEF) $(POWER_NETLIST) $(POWER_SPEF) $(POWER_LIB) $(FUNC_SDC) $(SIGNOFF) $(SIM_CELLS) \
-               $(POWER_DIR)/peak.vcd
+# The workload run builds word A of every bank up to 65,535 before its window.
+# It runs on the RTL with the whole build-up, and on the final netlist with
+# the built-up counts loaded into the arrays instead (+preloaded), since the
+# netlist would take hours over the 3.1 million cycles. scripts/count_preload.sv
+# loads the arrays and reads all twelve back against the bench's model after
+# the window. Both runs must pass, and in both windows every bit of every
+# count must toggle on the macro pins and in the count registers of every
+# bank. Each bad case edits the bench and must be rejected by the toggle
+# count or the read-back. Pricing the window is left to check-modes-power.
+DEEP_DIR     := $(CHECK_DIR)/deep_counts
+DEEP_NETLIST ?= $(BUILD_DIR)/final.v
+DEEP_HOOKS   := scripts/count_preload.sv scripts/window_dump.sv
+DEEP_BENCH   := $(filter-out +%,$(BENCH_FILES))
+DEEP_OWN     := $(filter tb/%,$(DEEP_BENCH))
+DEEP_EDITED  := $(wildcard tb/*.sv tb/*.svh)
 
-# $(call deep_run,TESTBENCH,STEM)
-deep_run = rm -f $(2).toggles \
-           && printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) $(1) > $(2).f \
-           && timeout $(SIM_LIMIT) $(call sim_run,deep_counts_tb,$(2).f) +dump_file=$(2).vcd > $(2).log 2>&1 \
-           && grep -q '^deep_counts: PASS' $(2).log \
-           && $(PYTHON_EXE) scripts/count_toggles.py --vcd $(2).vcd --period-ns $(CORE_NS) > $(2).toggles
+# $(call deep_run,DESIGN_FILES,BENCH_FILES,INCLUDE_DIR,STEM,PLUSARGS)
+deep_run = rm -f $(4).vcd $(4).toggles \
+           && printf '%s\n' $(SIM_CELLS) $(1) +incdir+$(3) $(2) $(DEEP_HOOKS) > $(4).f \
+           && timeout $(SIM_LIMIT) $(call sim_run,window_dump,$(4).f) +test=workload $(5) +dump_file=$(4).vcd > $(4).log 2>&1; \
+           grep -q '^BENCH PASS' $(4).log && grep -q '^count_preload: 12 arrays compared' $(4).log \
+           && grep -q '^window_dump: to ' $(4).log \
+           && $(PYTHON_EXE) scripts/count_toggles.py --vcd $(4).vcd --period-ns $(CORE_NS) > $(4).toggles
 
-# Power of the count registers in a list that window_power.tcl wrote, in mW
-count_registers_mw = awk -F'\t' '$$1 ~ /u_hist_bank[.](rd_data|forward_count)/ { sum += $$3 } END { printf "%.2f", 1e3 * sum }' $(1)
+# The run's own lines, then its first errors, else its tail: $(call deep_failure,STEM)
+deep_failure = { grep -h '^FIGURE power\|^count_preload: \|^window_dump: \|^BENCH' $(1).log; \
+                 grep -h 'Error\|error' $(1).log | head -4; cat $(1).toggles 2>/dev/null; } | grep . || tail -8 $(1).log
 
 check-deep-counts:
-	@$(call need,check_deep_counts,$(DEEP_INPUTS))
-	@for file in $(POWER_SPEF) $(POWER_DIR)/peak.vcd; do \
-	    test $$file -nt $(POWER_DEF) || { echo "check_deep_counts: FAIL $$file is older than the layout"; exit 1; }; \
-	done
-	@test -n "$(MACRO_EXTRA_MW)" \
-	    || { echo "check_deep_counts: FAIL $(SIGNOFF) adds no power to RM_IHPSG13_1P_256x64_c2_bm_bist"; exit 1; }
+	@$(call need,check_deep_counts,$(DEEP_NETLIST) $(SIM_CELLS) $(SYNTH_RTL) $(DEEP_BENCH) $(DEEP_HOOKS))
 	@mkdir -p $(DEEP_DIR)
 
-	@# Stimulus, its own checks and the toggles of its window
-	@$(call deep_run,scripts/deep_counts_tb.sv,$(DEEP_DIR)/deep) \
-	    || { grep -h '^deep_counts: \|^ERROR' $(DEEP_DIR)/deep.log | head -8; cat $(DEEP_DIR)/deep.toggles 2>/dev/null; \
-	         echo "check_deep_counts: FAIL the run on $(POWER_NETLIST)"; exit 1; }
-	@grep -h '^deep_counts: window' $(DEEP_DIR)/deep.log | sed 's/^deep_counts: /check_deep_counts: /'
-	@sed 's/^count_toggles: /check_deep_counts: /' $(DEEP_DIR)/deep.toggles
+	@# Whole build-up on the RTL, preloaded arrays on the netlist
+	@$(call deep_run,$(SYNTH_RTL),$(DEEP_BENCH),tb,$(DEEP_DIR)/rtl,) \
+	    || { $(call deep_failure,$(DEEP_DIR)/rtl); echo "check_deep_counts: FAIL the run on the RTL"; exit 1; }
+	@$(call deep_run,$(DEEP_NETLIST),$(DEEP_BENCH),tb,$(DEEP_DIR)/netlist,+preloaded) \
+	    || { $(call deep_failure,$(DEEP_DIR)/netlist); echo "check_deep_counts: FAIL the run on $(DEEP_NETLIST)"; exit 1; }
+	@for run in rtl netlist; do \
+	    echo "check_deep_counts: $$run: $$(grep -h '^count_preload: ' $(DEEP_DIR)/$$run.log)," \
+	         "window $$(sed -n 's/^FIGURE power_from_ns //p' $(DEEP_DIR)/$$run.log) to" \
+	         "$$(sed -n 's/^FIGURE power_to_ns //p' $(DEEP_DIR)/$$run.log) ns," \
+	         "$$(sed -n 's/^FIGURE events_per_kcycle //p' $(DEEP_DIR)/$$run.log) events per 1,000 cycles"; \
+	    sed -n "s/^count_toggles: \(.*\)(\(.*\)), \(upper\|lower\) bits/check_deep_counts: $$run: \2, \3 bits/p" \
+	        $(DEEP_DIR)/$$run.toggles; \
+	done
 
-	@# Each bad case must run and then fail the toggle count
+	@# Each bad case edits the bench. It must run, and then either fail the
+	@# toggle count or have an array unlike the model.
 	@for case in tests/cases/deep_counts_*.sed; do \
 	    name=$$(basename $$case .sed); \
-	    sed -f $$case scripts/deep_counts_tb.sv > $(DEEP_DIR)/$$name.sv; \
-	    if cmp -s scripts/deep_counts_tb.sv $(DEEP_DIR)/$$name.sv; then echo "check_deep_counts: $$name changes nothing"; exit 1; fi; \
-	    if $(call deep_run,$(DEEP_DIR)/$$name.sv,$(DEEP_DIR)/$$name); then \
+	    work=$(DEEP_DIR)/$$name; \
+	    rm -rf $$work && mkdir -p $$work; \
+	    changed=0; \
+	    for file in $(DEEP_EDITED); do \
+	        sed -f $$case $$file > $$work/$$(basename $$file); \
+	        cmp -s $$file $$work/$$(basename $$file) || changed=1; \
+	    done; \
+	    test $$changed -eq 1 || { echo "check_deep_counts: $$name changes nothing"; exit 1; }; \
+	    bench="$(filter-out $(DEEP_OWN),$(DEEP_BENCH)) $(addprefix $$work/,$(notdir $(DEEP_OWN)))"; \
+	    if $(call deep_run,$(DEEP_NETLIST),$$bench,$$work,$$work/run,+preloaded); then \
 	        echo "check_deep_counts: $$name was accepted"; exit 1; \
 	    fi; \
-	    grep -q '^count_toggles: FAIL' $(DEEP_DIR)/$$name.toggles 2>/dev/null \
-	        || { echo "check_deep_counts: $$name did not run"; tail -5 $(DEEP_DIR)/$$name.log; exit 1; }; \
-	    echo "check_deep_counts: $$name rejected: $$(grep -m1 '^count_toggles: FAIL' $(DEEP_DIR)/$$name.toggles | cut -c1-160 | sed 's/^count_toggles: FAIL //')"; \
+	    reason=$$(grep -h -m1 '^count_toggles: FAIL' $$work/run.toggles 2>/dev/null | sed 's/^count_toggles: FAIL //'); \
+	    test -n "$$reason" || reason=$$(grep -h -m1 -o 'count_preload: bank .*' $$work/run.log); \
+	    test -n "$$reason" || { $(call deep_failure,$$work/run); echo "check_deep_counts: $$name did not run"; exit 1; }; \
+	    echo "check_deep_counts: $$name rejected: $$(echo "$$reason" | cut -c1-160)"; \
 	done
-
-	@# Windows priced as check-modes-power prices them, per instance as
-	@# check-window-ir does
-	@ln -sf $(abspath $(POWER_DIR)/peak.vcd) $(DEEP_DIR)/peak.vcd
-	@ln -sf deep_counts_upper_held.vcd $(DEEP_DIR)/held.vcd
-	@for mode in $(DEEP_MODES); do \
-	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
-	        --vcd $(DEEP_DIR)/$$mode.vcd > $(DEEP_DIR)/$$mode.macro \
-	    && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
-	        --vcd $(DEEP_DIR)/$$mode.vcd --each > $(DEEP_DIR)/$$mode.macros \
-	    || { cat $(DEEP_DIR)/$$mode.macro $(DEEP_DIR)/$$mode.macros; echo "check_deep_counts: FAIL the SRAMs of $$mode were not counted"; exit 1; }; \
-	done
-	@POWER_DEF=$(POWER_DEF) POWER_DIR=$(DEEP_DIR) POWER_MODES="$(DEEP_MODES)" POWER_SPEF=$(POWER_SPEF) \
-	    POWER_SCOPE=power_dump/bench/dut POWER_SCOPE_deep=deep_counts_tb/dut POWER_SCOPE_held=deep_counts_tb/dut \
-	    SDC_FILE=$(FUNC_SDC) openroad -threads 4 -no_init -no_splash -exit scripts/mode_power.tcl > $(DEEP_DIR)/power.log 2>&1; \
-	grep -q '^check_modes_power: \(PASS\|FAIL .* above the peak load;\)' $(DEEP_DIR)/power.log \
-	    || { $(call show_failure,check_modes_power,$(DEEP_DIR)/power.log); echo "check_deep_counts: FAIL the windows were not priced"; exit 1; }
-	@sed -n 's/^check_modes_power: \(PASS\|FAIL .* above the peak load;\) /check_deep_counts: priced: /p; s/^check_modes_power: \(.* in mW: \)/check_deep_counts: \1/p' \
-	    $(DEEP_DIR)/power.log
-	@rm -f $(foreach mode,$(DEEP_MODES),$(DEEP_DIR)/$(mode).power)
-	@WINDOW_DEF=$(POWER_DEF) WINDOW_SPEF=$(POWER_SPEF) WINDOW_MODES="$(DEEP_MODES)" WINDOW_DIR=$(DEEP_DIR) \
-	    POWER_DIR=$(DEEP_DIR) POWER_SCOPE=power_dump/bench/dut POWER_SCOPE_deep=deep_counts_tb/dut \
-	    POWER_SCOPE_held=deep_counts_tb/dut SDC_FILE=$(FUNC_SDC) \
-	    openroad -threads 4 -no_init -no_splash -exit scripts/window_power.tcl > $(DEEP_DIR)/instances.log 2>&1 \
-	    && test $$(grep -c '^check_window_ir: .* priced, ' $(DEEP_DIR)/instances.log) -eq $(words $(DEEP_MODES)) \
-	    || { $(call show_failure,check_window_ir,$(DEEP_DIR)/instances.log); \
-	         echo "check_deep_counts: FAIL the instances were not priced"; exit 1; }
-	@sed -n 's/^check_window_ir: \(.* priced, \)/check_deep_counts: \1/p' $(DEEP_DIR)/instances.log
-	@for mode in $(DEEP_MODES); do \
-	    echo "check_deep_counts: $$mode count registers (rd_data, forward_count) $$($(call count_registers_mw,$(DEEP_DIR)/$$mode.power)) mW"; \
-	done
-
-	@# Both rails at the load of the deep window. The first solve has the
-	@# peak load beside it, priced as the sign-off command prices it, and the
-	@# deep window with its counted accesses. The second prices the deep window
-	@# as the command would, with the timer's SRAM figure, which also charges
-	@# the toggles of the macros' data pins.
-	@status=0; \
-	for solve in "peak deep" "deep"; do \
-	    name=window_ir_$$(echo $$solve | tr ' ' _); \
-	    mkdir -p $(DEEP_DIR)/$$name; \
-	    WINDOW_DEF=$(POWER_DEF) WINDOW_DIR=$(DEEP_DIR) WINDOW_MODES="$$solve" VOLTAGE_DIR=$(DEEP_DIR)/$$name \
-	        MACRO_EXTRA_MW=$(MACRO_EXTRA_MW) \
-	        openroad -threads 4 -no_init -no_splash -exit scripts/window_ir.tcl > $(DEEP_DIR)/$$name.log 2>&1 \
-	        || status=1; \
-	    grep -h '^check_window_ir: ' $(DEEP_DIR)/$$name.log | sed 's/^check_window_ir: /check_deep_counts: /'; \
-	    grep -q '^check_window_ir: \(PASS\|FAIL\) ' $(DEEP_DIR)/$$name.log \
-	        || { $(call show_failure,check_window_ir,$(DEEP_DIR)/$$name.log); echo "check_deep_counts: FAIL the rails were not solved"; exit 1; }; \
-	done; \
-	test $$status -eq 0 || { echo "check_deep_counts: FAIL the drop at the deep window's load"; exit 1; }; \
-	echo "check_deep_counts: PASS"
+	@echo "check_deep_counts: PASS every pin of every count toggles in the workload window, on the RTL and on $(DEEP_NETLIST)"
 
 .PHONY: check-deep-counts
 

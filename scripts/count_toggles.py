@@ -79,6 +79,8 @@ def read_dump(path):
     first = None
     last = None
     for line in stream:
+        if line.startswith("$dumpoff"):
+            break
         if line.startswith("#"):
             time = int(line[1:])
             first = time if first is None else first
@@ -119,8 +121,8 @@ def main():
     cycles = window_ns / args.period_ns
     print(f"count_toggles: {args.vcd}, {window_ns:.1f} ns, {cycles:.0f} cycles")
 
-    # Each pin of the upper seven bits of every count must toggle, and the
-    # group as a whole at the rate given
+    # Each pin of every count must toggle, and each part of a group as a
+    # whole at the rate given
     failures = []
     for name, _, width in GROUPS:
         for part, low, high in (("upper", UPPER_FROM, COUNT_BITS), ("lower", 0, UPPER_FROM)):
@@ -135,16 +137,16 @@ def main():
                   f"{sum(counts)} transitions, {sum(counts) / len(pins) / cycles:.3f} a pin a cycle, "
                   f"{BANKS * sum(counts) / len(pins) / cycles:.2f} a pin an event")
             per_event = BANKS * sum(counts) / len(pins) / cycles
-            if part == "upper" and toggling < len(pins):
+            if toggling < len(pins):
                 static = sorted({bank for (bank, bit), count in zip(pins, counts) if not count})
-                failures.append(f"{name}: {len(pins) - toggling} of {len(pins)} pins of the upper bits never toggle "
+                failures.append(f"{name}: {len(pins) - toggling} of {len(pins)} pins of the {part} bits never toggle "
                                 f"(banks {', '.join(str(bank) for bank in static)})")
-            elif part == "upper" and per_event < args.least_per_event:
-                failures.append(f"{name}: the upper bits make {per_event:.2f} transitions a pin an event, "
+            elif per_event < args.least_per_event:
+                failures.append(f"{name}: the {part} bits make {per_event:.2f} transitions a pin an event, "
                                 f"fewer than {args.least_per_event}")
     if failures:
         fail("; ".join(failures))
-    print(f"count_toggles: PASS every pin of the upper seven bits of every count toggles, "
+    print(f"count_toggles: PASS every pin of every count toggles, "
           f"{args.least_per_event} transitions a pin an event or more")
 
 

@@ -1,5 +1,7 @@
 # ==============================================================================
-#  deep_counts_upper_held.sed  Same stimulus, counts below 512
+#  deep_counts_upper_held.sed  Workload counts built up to 255 only
 # ==============================================================================
 
-s/COUNT_MASK = 16'hffff;/COUNT_MASK = 16'h00ff;/
+# Word A then counts from 255 to 305 in the window and word B to 50, so no
+# count reaches bit 9.
+s/BUILT_COUNT     = MAX_COUNT;/BUILT_COUNT     = 255;/
