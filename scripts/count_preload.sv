@@ -5,9 +5,9 @@
 
 `timescale 1ns/1ps
 
-// Bound into every SRAM model, outside the bench. The bench names are reached
-// upwards by the module name serow_tb, which finds the bench both as the top
-// and as the instance of the power_dump and power_marks tops.
+// Bound into every SRAM model, outside the bench. The bench is reached upwards
+// by its module name serow_tb, which finds it as the top and as the instance
+// in the window_dump, power_dump and power_marks tops alike.
 module count_preload;
 
   localparam int BANKS = 12;
