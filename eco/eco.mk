@@ -80,11 +80,32 @@ $(ECO_PATCH)/spare_types.txt: $(BUILD_DIR)/6_final.odb
 
 include tools/eco.mk
 
+# Slack at every load pin of a routed layout, worst over the slow and fast
+# corners of the functional mode, on the sign-off command's parasitics of
+# that layout: $(call slack_table,DATABASE,PARASITICS_DIR)
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
+define slack_table
+	@mkdir -p $(@D)/slack
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    test -s $(2)/$$corner.spef || { echo "slack: FAIL no parasitics $(2)/$$corner.spef of the sign-off command"; exit 1; }; \
+	done
+	INPUT_DB=$(1) CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS_DIR=$(@D)/slack \
+	    SLOW_SPEF=$(2)/slow_1p08V_125C.spef FAST_SPEF=$(2)/fast_1p32V_m40C.spef \
+	    SLACK_FILE=$@.part $(PNR_RUN) eco/slack.tcl > $(@D)/slack.log 2>&1 \
+	    || { grep -h '^Error\|^slack:' $(@D)/slack.log || tail -5 $(@D)/slack.log; exit 1; }
+	@grep -h '^slack:' $(@D)/slack.log
+	mv $@.part $@
+endef
+
+$(ECO_PATCH)/slack.tsv: $(BUILD_DIR)/6_final.odb eco/slack.tcl $(FUNC_SDC) $(FLOW_COMMON)
+	$(call slack_table,$(BUILD_DIR)/6_final.odb,$(ECO_PARASITICS))
+
 $(ECO_PATCH)/connections.tcl: $(ECO_PATCH)/patch.json $(ECO_PATCH)/mapped.v $(BUILD_DIR)/6_final.odb eco/assign.py \
-                              eco/netlist.py $(FUNC_SDC)
+                              eco/netlist.py $(FUNC_SDC) $(ECO_PATCH)/slack.tsv
 	$(PYTHON_EXE) eco/assign.py --patch $(ECO_PATCH)/patch.json --mapped $(ECO_PATCH)/mapped.v \
 	    --def $(BUILD_DIR)/final.def --lib $(firstword $(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) --rc $(VIEWS_DIR)/setRC.tcl \
-	    --sdc $(FUNC_SDC) --design design.json --output $(@D)
+	    --sdc $(FUNC_SDC) --design design.json --slack $(ECO_PATCH)/slack.tsv --output $(@D)
 
 eco-patch: $(ECO_PATCH)/connections.tcl
 

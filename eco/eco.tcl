@@ -124,6 +124,42 @@ proc net_root {net} {
   }
 }
 
+# Splits of full nets come first, because patch cells take the buffer's
+# output as a net of the layout. The buffer's input joins the net, and the
+# moved loads leave it for a new net on the buffer's output.
+foreach split $eco_splits {
+  lassign $split name reference net_name moved
+  set inst [$block findInst $name]
+  if {$inst == "NULL" || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+    error "eco: no spare buffer $name"
+  }
+  set output [$inst findITerm X]
+  if {[$output getNet] != "NULL"} {
+    error "eco: the output of $name is already on [[$output getNet] getName]"
+  }
+  set net [patch_net $reference]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  join_pin $inst A $net
+  set branch [odb::dbNet_create $block $net_name]
+  $output connect $branch
+  lappend touched $branch
+  foreach load $moved {
+    lassign $load load_name pin
+    set load_inst [$block findInst $load_name]
+    if {$load_inst == "NULL"} {
+      error "eco: no cell $load_name to move to $net_name"
+    }
+    set iterm [$load_inst findITerm $pin]
+    if {[$iterm getNet] != $net} {
+      error "eco: $load_name/$pin is not on [$net getName]"
+    }
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  puts "eco: [$net getName] split by $name, [llength $moved] loads moved to $net_name"
+}
+
 # A spare flip-flop keeps its clock and scan enable, so they must come from
 # the new register's own clock source, through a spare clock gate that the
 # patch opens, and from scan_en.

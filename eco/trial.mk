@@ -63,32 +63,53 @@ $(TRIAL_PATCH)/mapped.v: $(TRIAL_PATCH)/patch.json $(TRIAL_PATCH)/spare_types.tx
 	    ECO_PATCH=$(TRIAL_PATCH) $(TRIAL_PATCH)/mapped.v
 endif
 
+# The slack table of the layout, for the loads that a split moves. TRIAL_DB
+# and its parasitics must be of the same layout as TRIAL_DEF.
+TRIAL_DB         ?= $(BUILD_DIR)/6_final.odb
+TRIAL_PARASITICS ?= $(ECO_PARASITICS)
+TRIAL_SLACK      := $(TRIAL_DIR)/slack.tsv
+
+$(TRIAL_SLACK): $(TRIAL_DB) eco/slack.tcl $(FUNC_SDC) $(FLOW_COMMON)
+	$(call slack_table,$(TRIAL_DB),$(TRIAL_PARASITICS))
+
 TRIAL_ASSIGN = $(PYTHON_EXE) eco/assign.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
     --lib $(firstword $(ECO_LIBS)) $(addprefix --lef ,$(ECO_LEFS)) --rc $(VIEWS_DIR)/setRC.tcl \
     --sdc $(FUNC_SDC) --design design.json
 
 # Each sed script of tests/cases/spare_trial_* spoils a copy of the layout,
-# and the assignment step must refuse it.
-spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF)
-	$(TRIAL_ASSIGN) --def $(TRIAL_DEF) --output $(TRIAL_OUT)
+# each of tests/cases/spare_slack_* a copy of the slack table, and the
+# assignment step must refuse it. A case's "# reason:" line, where it has
+# one, must be part of the refusal.
+spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF) $(TRIAL_SLACK)
+	$(TRIAL_ASSIGN) --def $(TRIAL_DEF) --slack $(TRIAL_SLACK) --output $(TRIAL_OUT)
 	@grep -q '^Clock gates opened' $(TRIAL_OUT)/assign.txt || { echo "trial: the patch opened no clock gate"; exit 1; }
-	@sed -n '/^Clock gates opened/,/^Annealing/{/^Annealing/!p}' $(TRIAL_OUT)/assign.txt
+	@sed -n '/^Splits of full nets\|^Clock gates opened/,/^Annealing/{/^Annealing/!p}' $(TRIAL_OUT)/assign.txt
+	@sed -n '/^Longest nets/{n;n;s/^/trial: longest net /p;q}' $(TRIAL_OUT)/assign.txt
 	@for lane in $(TRIAL_LANES); do \
 	    $(PYTHON_EXE) eco/trial.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
 	        --assign $(TRIAL_OUT)/assign.txt --def $(TRIAL_DEF) $(addprefix --lef ,$(ECO_LEFS)) \
 	        --lib $(firstword $(ECO_LIBS)) --lane $$lane || exit 1; \
 	done
-	@for case in tests/cases/spare_trial_*.sed; do \
+	@for case in tests/cases/spare_trial_*.sed tests/cases/spare_slack_*.sed; do \
+	    [ -e $$case ] || { echo "trial: no case $$case"; exit 1; }; \
 	    name=$$(basename $$case .sed); \
-	    sed -f $$case $(TRIAL_DEF) > $(TRIAL_DIR)/$$name.def; \
-	    if cmp -s $(TRIAL_DEF) $(TRIAL_DIR)/$$name.def; then echo "trial: $$name changes nothing"; exit 1; fi; \
-	    if $(TRIAL_ASSIGN) --def $(TRIAL_DIR)/$$name.def --output $(TRIAL_DIR)/$$name > $(TRIAL_DIR)/$$name.log 2>&1; then \
+	    def=$(TRIAL_DEF); slack=$(TRIAL_SLACK); \
+	    case $$name in \
+	        spare_slack_*) slack=$(TRIAL_DIR)/$$name.tsv; sed -f $$case $(TRIAL_SLACK) > $$slack;; \
+	        *) def=$(TRIAL_DIR)/$$name.def; sed -f $$case $(TRIAL_DEF) > $$def;; \
+	    esac; \
+	    if cmp -s $(TRIAL_DEF) $$def && cmp -s $(TRIAL_SLACK) $$slack; then echo "trial: $$name changes nothing"; exit 1; fi; \
+	    if $(TRIAL_ASSIGN) --def $$def --slack $$slack --output $(TRIAL_DIR)/$$name > $(TRIAL_DIR)/$$name.log 2>&1; then \
 	        echo "trial: $$name was accepted"; exit 1; \
 	    fi; \
 	    tail -1 $(TRIAL_DIR)/$$name.log | grep -q '^assign: ' \
 	        || { echo "trial: $$name did not run"; tail -5 $(TRIAL_DIR)/$$name.log; exit 1; }; \
+	    reason=$$(sed -n 's/^# reason: //p' $$case); \
+	    if [ -n "$$reason" ] && ! tail -1 $(TRIAL_DIR)/$$name.log | grep -qF "$$reason"; then \
+	        echo "trial: $$name was refused for another reason: $$(tail -1 $(TRIAL_DIR)/$$name.log)"; exit 1; \
+	    fi; \
 	    echo "trial: $$name rejected: $$(tail -1 $(TRIAL_DIR)/$$name.log | sed 's/^assign: //')"; \
-	    rm -f $(TRIAL_DIR)/$$name.def; \
+	    rm -f $(TRIAL_DIR)/$$name.def $(TRIAL_DIR)/$$name.tsv; \
 	done
 
 .PHONY: spare-trial

@@ -90,8 +90,17 @@ for row in rows:
         for name in tree:
             if name[:40] == row[2]:
                 placed[name] = (row[0], float(row[3]))
+# A spare buffer that splits a net of a head tap register feeds the compare
+# as well, with its wires.
+splits = {}
+for row in rows:
+    match = re.match(r'^\S+ of (\S+), \d+ loads, split by (\S+) ', ' '.join(row))
+    if match and head.match(match.group(1)):
+        reach = next(float(other[-2]) for other in rows if other[:1] == [match.group(2)] and 'split' in other)
+        splits[f'split by {match.group(2)}'] = (match.group(2), reach)
 if set(placed) != tree:
     fail(f'lane {arguments.lane}: {len(tree) - len(placed)} cells of the tree are not in {arguments.assign}')
+placed.update(splits)
 
 
 def centre(name):
@@ -120,8 +129,8 @@ if len(two_input) < len(tree):
     fail(f'the layout has {len(two_input)} two-input spare gates, fewer than the {len(tree)} of the tree')
 supply = {radius: sum(1 for distance in two_input if distance <= radius) for radius in (100, 200)}
 
-print(f'trial: lane {arguments.lane}, {len(tree)} cells of the head-tap compare on spares of {len(groups)} groups; '
-      f'its 16 registers lie within {source_x:.0f} x {source_y:.0f} um')
+print(f'trial: lane {arguments.lane}, {len(tree)} cells of the head-tap compare on spares of {len(groups)} groups, '
+      f'{len(splits)} buffers that split a tap net; its 16 registers lie within {source_x:.0f} x {source_y:.0f} um')
 print(f'trial: lane {arguments.lane}, cells spread over {spread:.0f} um ({span_x:.0f} x {span_y:.0f} um), '
       f'longest reach {reach:.0f} um, farthest cell {far:.0f} um from a tap register')
 print(f'trial: lane {arguments.lane}, two-input spare gates within 100 um of its registers {supply[100]}, '
