@@ -80,9 +80,9 @@ $(ECO_PATCH)/spare_types.txt: $(BUILD_DIR)/6_final.odb
 
 include tools/eco.mk
 
-# Slack at every load pin of a routed layout, worst over the slow and fast
-# corners of the functional mode, on the sign-off command's parasitics of
-# that layout: $(call slack_table,DATABASE,PARASITICS_DIR)
+# Slack at every load pin of a routed layout, worst over both modes and both
+# corners, on the sign-off command's parasitics of that layout:
+# $(call slack_table,DATABASE,PARASITICS_DIR)
 ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 
 define slack_table
@@ -90,7 +90,7 @@ define slack_table
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 	    test -s $(2)/$$corner.spef || { echo "slack: FAIL no parasitics $(2)/$$corner.spef of the sign-off command"; exit 1; }; \
 	done
-	INPUT_DB=$(1) CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS_DIR=$(@D)/slack \
+	INPUT_DB=$(1) CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS_DIR=$(@D)/slack $(BOTH_MODES) \
 	    SLOW_SPEF=$(2)/slow_1p08V_125C.spef FAST_SPEF=$(2)/fast_1p32V_m40C.spef \
 	    SLACK_FILE=$@.part $(PNR_RUN) eco/slack.tcl > $(@D)/slack.log 2>&1 \
 	    || { grep -h '^Error\|^slack:' $(@D)/slack.log || tail -5 $(@D)/slack.log; exit 1; }
@@ -98,7 +98,7 @@ define slack_table
 	mv $@.part $@
 endef
 
-$(ECO_PATCH)/slack.tsv: $(BUILD_DIR)/6_final.odb eco/slack.tcl $(FUNC_SDC) $(FLOW_COMMON)
+$(ECO_PATCH)/slack.tsv: $(BUILD_DIR)/6_final.odb eco/slack.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
 	$(call slack_table,$(BUILD_DIR)/6_final.odb,$(ECO_PARASITICS))
 
 $(ECO_PATCH)/connections.tcl: $(ECO_PATCH)/patch.json $(ECO_PATCH)/mapped.v $(BUILD_DIR)/6_final.odb eco/assign.py \

@@ -7,8 +7,10 @@ source [file join [file dirname [file normalize [info script]]] .. flow setup.tc
 # ------------------------------------------------------------------------------
 #  Parasitics of the sign-off command
 # ------------------------------------------------------------------------------
-read_spef -corner slow $::env(SLOW_SPEF)
-read_spef -corner fast $::env(FAST_SPEF)
+foreach scene $scenes {
+  set corner [lindex [split $scene _] end]
+  read_spef -corner $scene [expr {$corner == "slow" ? $::env(SLOW_SPEF) : $::env(FAST_SPEF)}]
+}
 
 # A net left without parasitics would be timed as a bare pin, so parasitics
 # of another layout stop here instead of giving slack that is too good. The
@@ -35,7 +37,7 @@ puts "slack: parasitics on every driver"
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
-# Worst over both corners: setup slack for a load that an ECO moves behind a
+# Worst over every mode and corner: setup slack for a load that an ECO moves behind a
 # buffer, hold slack for the loads whose net gets lighter. A pin that no path
 # reaches gets inf.
 proc slack_value {value} {

@@ -69,7 +69,7 @@ TRIAL_DB         ?= $(BUILD_DIR)/6_final.odb
 TRIAL_PARASITICS ?= $(ECO_PARASITICS)
 TRIAL_SLACK      := $(TRIAL_DIR)/slack.tsv
 
-$(TRIAL_SLACK): $(TRIAL_DB) eco/slack.tcl $(FUNC_SDC) $(FLOW_COMMON)
+$(TRIAL_SLACK): $(TRIAL_DB) eco/slack.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON)
 	$(call slack_table,$(TRIAL_DB),$(TRIAL_PARASITICS))
 
 TRIAL_ASSIGN = $(PYTHON_EXE) eco/assign.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
