@@ -30,7 +30,7 @@ foreach line [split $annotation \n] {
   }
 }
 if {[llength $bare] > 0} {
-  error "slack: [llength $bare] loaded drivers without parasitics in $::env(SLOW_SPEF), [lrange $bare 0 4]"
+  error "slack: [llength $bare] loaded drivers without parasitics in $::env(SLOW_SPEF) or $::env(FAST_SPEF), [lrange $bare 0 2]"
 }
 puts "slack: parasitics on every driver"
 
