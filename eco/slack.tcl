@@ -32,14 +32,21 @@ foreach line [split $annotation \n] {
 if {[llength $bare] > 0} {
   error "slack: [llength $bare] loaded drivers without parasitics in $::env(SLOW_SPEF) or $::env(FAST_SPEF), [lrange $bare 0 2]"
 }
-puts "slack: parasitics on every driver"
+
+# The timer counts the drivers of one corner alone, so the other file must
+# hold as many nets.
+set counts [lmap file [list $::env(SLOW_SPEF) $::env(FAST_SPEF)] {exec grep -c {^\*D_NET } $file}]
+if {[lindex $counts 0] != [lindex $counts 1]} {
+  error "slack: $::env(SLOW_SPEF) holds [lindex $counts 0] nets and $::env(FAST_SPEF) [lindex $counts 1]"
+}
+puts "slack: parasitics on every driver, [lindex $counts 0] nets"
 
 # ------------------------------------------------------------------------------
 #  Pins
 # ------------------------------------------------------------------------------
-# Worst over every mode and corner: setup slack for a load that an ECO moves behind a
-# buffer, hold slack for the loads whose net gets lighter. A pin that no path
-# reaches gets inf.
+# Worst over every mode and corner: setup slack for a load that an ECO moves
+# behind a buffer, hold slack for the loads whose net gets lighter. A pin that
+# no path reaches gets inf.
 proc slack_value {value} {
   if {![string is double -strict $value] || abs($value) > 1e6} {
     return inf

@@ -80,7 +80,8 @@ TRIAL_ASSIGN = $(PYTHON_EXE) eco/assign.py --patch $(TRIAL_PATCH)/patch.json --m
 # each of tests/cases/spare_slack_* a copy of the slack table, and the
 # assignment step must refuse it. A case's "# reason:" line, where it has
 # one, must be part of the refusal. Each of tests/cases/spare_parasitics_*
-# spoils the parasitics, and the slack table must stop.
+# spoils the slow corner's parasitics (the fast one's where the name holds
+# _fast_), and the slack table must stop.
 spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF) $(TRIAL_SLACK)
 	$(TRIAL_ASSIGN) --def $(TRIAL_DEF) --slack $(TRIAL_SLACK) --output $(TRIAL_OUT)
 	@grep -q '^Clock gates opened' $(TRIAL_OUT)/assign.txt || { echo "trial: the patch opened no clock gate"; exit 1; }
@@ -116,19 +117,21 @@ spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF) $(TRIAL_SLACK)
 	    [ -e $$case ] || { echo "trial: no case $$case"; exit 1; }; \
 	    name=$$(basename $$case .sed); \
 	    mkdir -p $(TRIAL_DIR)/$$name; \
-	    sed -f $$case $(TRIAL_PARASITICS)/slow_1p08V_125C.spef > $(TRIAL_DIR)/$$name/slow.spef; \
-	    if cmp -s $(TRIAL_PARASITICS)/slow_1p08V_125C.spef $(TRIAL_DIR)/$$name/slow.spef; then \
-	        echo "trial: $$name changes nothing"; exit 1; \
-	    fi; \
+	    slow=$(TRIAL_PARASITICS)/slow_1p08V_125C.spef; fast=$(TRIAL_PARASITICS)/fast_1p32V_m40C.spef; \
+	    case $$name in \
+	        *_fast_*) sed -f $$case $$fast > $(TRIAL_DIR)/$$name/corner.spef; original=$$fast; fast=$(TRIAL_DIR)/$$name/corner.spef;; \
+	        *) sed -f $$case $$slow > $(TRIAL_DIR)/$$name/corner.spef; original=$$slow; slow=$(TRIAL_DIR)/$$name/corner.spef;; \
+	    esac; \
+	    if cmp -s $$original $(TRIAL_DIR)/$$name/corner.spef; then echo "trial: $$name changes nothing"; exit 1; fi; \
 	    if INPUT_DB=$(TRIAL_DB) CORNERS="slow fast" CLOCK_TREE_BUILT=1 RESULTS_DIR=$(TRIAL_DIR)/$$name $(BOTH_MODES) \
-	        SLOW_SPEF=$(TRIAL_DIR)/$$name/slow.spef FAST_SPEF=$(TRIAL_PARASITICS)/fast_1p32V_m40C.spef \
+	        SLOW_SPEF=$$slow FAST_SPEF=$$fast \
 	        SLACK_FILE=$(TRIAL_DIR)/$$name/slack.tsv $(PNR_RUN) eco/slack.tcl > $(TRIAL_DIR)/$$name/slack.log 2>&1; then \
 	        echo "trial: $$name was accepted"; exit 1; \
 	    fi; \
 	    grep -q '^Error.* slack: ' $(TRIAL_DIR)/$$name/slack.log \
 	        || { echo "trial: $$name did not run"; tail -5 $(TRIAL_DIR)/$$name/slack.log; exit 1; }; \
 	    echo "trial: $$name rejected: $$(grep -h '^Error' $(TRIAL_DIR)/$$name/slack.log | sed 's/^.* slack: //')"; \
-	    rm -f $(TRIAL_DIR)/$$name/slow.spef; \
+	    rm -f $(TRIAL_DIR)/$$name/corner.spef; \
 	done
 
 .PHONY: spare-trial
