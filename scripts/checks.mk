@@ -182,15 +182,21 @@ peak-figures:
 # spans the whole operation: 4,800 cycles of the peak load (the run's own
 # window), the 1,536-cycle clear, the 6,144-cycle frame scan and the
 # 15,360-cycle BIST. The random and saturate runs get a window as long as the
-# peak load's, where they take the most events. The peak load leaves all but
-# eight bins of each histogram empty, so the first frame scan of the random
-# run, over noise in every bin, is taken as well.
+# peak load's, where they take the most events, and the release 2.0 peak load
+# (low_counts) its own window. The peak load leaves all but eight bins of each
+# histogram empty, so the first frame scan of the random run, over noise in
+# every bin, is taken as well.
+#
+# The workload run builds its counts up over 3.1 million cycles, which would
+# take the simulator about half an hour on the netlist. Its runs here take
+# +preloaded, and scripts/count_preload.sv writes the built-up counts into the
+# macro arrays instead. The sign-off command runs the whole build-up.
 POWER_NETLIST ?= $(BUILD_DIR)/final.v
 POWER_DEF     ?= $(BUILD_DIR)/final.def
 POWER_DIR     := $(CHECK_DIR)/power
 POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 POWER_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
-POWER_MODES   := peak scan scan_random clear bist random saturate
+POWER_MODES   := peak low_counts scan scan_random clear bist random saturate
 CORE_NS       := 7.5
 BENCH_FILES   := $(filter-out +%,$(shell sed -e "s,//.*,," tb/files.f 2>/dev/null))
 
@@ -220,10 +226,10 @@ check-modes-power:
 	@mkdir -p $(POWER_DIR)
 	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(POWER_DIR)/rtl.f
 	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/rtl.f
-	@echo scripts/power_marks.sv >> $(POWER_DIR)/rtl.f
+	@printf '%s\n' scripts/count_preload.sv scripts/power_marks.sv >> $(POWER_DIR)/rtl.f
 	@printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) > $(POWER_DIR)/netlist.f
 	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/netlist.f
-	@echo scripts/power_dump.sv >> $(POWER_DIR)/netlist.f
+	@printf '%s\n' scripts/count_preload.sv scripts/power_dump.sv >> $(POWER_DIR)/netlist.f
 	@# The RTL's own assertions may fire in the first edges, before reset has
 	@# acted, so these runs are judged by the bench's verdict and the marks.
 	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/rtl.f) +test=$$1 $$2 > $(POWER_DIR)/marks_$$1.log 2>&1; \
@@ -231,8 +237,9 @@ check-modes-power:
 	               || { echo "check_modes_power: FAIL the RTL run $$1 did not pass"; tail -5 $(POWER_DIR)/marks_$$1.log; exit 1; }; }; \
 	mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(POWER_DIR)/marks_$$1.log | head -1); \
 	         test -n "$$value" || { echo "check_modes_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
-	marks workload && marks bist || exit 1; \
+	marks workload +preloaded && marks low_counts && marks bist || exit 1; \
 	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
+	    && low=$$(mark low_counts FIGURE power_from_ns) \
 	    && scan=$$(mark workload MARK scan_ns) && clear=$$(mark workload MARK clear_ns) \
 	    && bist=$$(mark bist MARK bist_ns) || exit 1; \
 	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
@@ -243,10 +250,11 @@ check-modes-power:
 	done; \
 	random=$$(mark random MARK busy_ns) && saturate=$$(mark saturate MARK busy_ns) \
 	    && scan_random=$$(mark random MARK scan_ns) || exit 1; \
-	$(call power_dump,peak,workload,$$peak,$$peak_cycles); \
-	$(call power_dump,scan,workload,$$scan,6144); \
+	$(call power_dump,peak,workload +preloaded,$$peak,$$peak_cycles); \
+	$(call power_dump,low_counts,low_counts,$$low,$$peak_cycles); \
+	$(call power_dump,scan,workload +preloaded,$$scan,6144); \
 	$(call power_dump,scan_random,random,$$scan_random,6144); \
-	$(call power_dump,clear,workload,$$clear,1536); \
+	$(call power_dump,clear,workload +preloaded,$$clear,1536); \
 	$(call power_dump,bist,bist,$$bist,15360); \
 	$(call power_dump,random,random,$$random,$$peak_cycles); \
 	$(call power_dump,saturate,saturate,$$saturate,$$peak_cycles)
