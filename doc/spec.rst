@@ -1583,7 +1583,41 @@ The cover therefore supplies the gates that a compact compare needs, and the ass
 them. A weight on wire length that grows while slack is ample, or a first pass that places each cone near its
 inputs, is the next change to make to ``eco/assign.py``. On the build of commit ``41df32d``, with the cost of an
 opened gate in the search (section 17.3), the trial opened two gates that clock seven flip-flops, five of them taken,
-and spread the compares over 1,007 and 523 um. On the layout of release 2.0 the trial stops in the assignment step,
-because every net of ``u_scan_seq.state[1]``, an input of the patch, already drives the eight loads of the Liberty
-fanout limit. The step takes a boundary signal only from an existing net, so a patch that needs such a signal must
-first branch it through a spare buffer, which the step does not yet do.
+and spread the compares over 1,007 and 523 um.
+
+On the layout of release 2.0 every net of ``u_scan_seq.state[1]``, an input of the patch, already drives the eight
+loads of the Liberty fanout limit. The assignment step then splits one of those nets through a free spare buffer
+among the six nearest to the new loads. The buffer's input joins the net, and the loads nearest to the new loads
+move to its output until the net and the buffer each hold eight loads or fewer. No cell is added, moved or resized.
+A load may move only if it keeps 0.3 ns of setup slack after the delay that it gains, and the loads left on the net
+must keep 0.3 ns of setup slack and 0.05 ns of hold slack. The slack before the split is the timer's on the sign-off
+command's parasitics of the layout, worst over both modes and corners (``eco/slack.tcl``). The added delay is
+bounded by the trial's wire model, with every wire at 1.6 times its half perimeter under the late derate of 1.05,
+which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 35
+gives the split on the layout of release 2.0 (build of commit ``16953de``, Serow-RUE runs, record 17). The routed
+figures come from a dry run of the layout step, timed with the flow's extraction at the slow corner. The port
+connection of bit 41 was left out of that run, because release 2.0 drives ``res_data[41]`` from its own register.
+
+.. table:: Table 35. Split of the net of u_scan_seq.state[1]
+
+   =======================================  ==============================
+   Figure                                   Release 2.0 layout
+   =======================================  ==============================
+   Net and loads before                     ``_02234_``, 8
+   Spare buffer, distance to the new load   ``spare_041_buf_2_0``, 183 um
+   Loads moved                              1 (``u_scan_seq._567_/B1``)
+   Setup slack of the moved load            5.672 ns
+   Added delay, bound and dry run           0.527 and 0.370 ns
+   Delay of the loads left, bound and run   0.090 and 0.063 to 0.072 ns
+   Input wire, estimate and routed          102 and 118 um
+   Output wire, estimate and routed         245 and 257 um
+   =======================================  ==============================
+
+On this layout the compares spread over 532 and 825 um, with a longest reach of 513 and 834 um in the compares and
+1,439 um for the whole patch (1,511 um as routed, from a spare buffer on the egress side). The mapping of this
+netlist gives 11 and 14 head-tap cells instead of 13, and 8 and 8 two-input spares lie within 100 um of the lanes'
+registers, 24 and 19 within 200 um. The split adds neither the longest net nor a cell to a compare. The trial opens
+four spare clock gates, each by moving its test enable to ``spare_044_high_2``, which then drives five loads, and
+they clock 16 spare flip-flops, five of them taken by the patch. The dry run ended with no routing or antenna
+violation, with setup slack +0.794 ns and hold slack +0.139 ns at the flow's extraction. It got no sign-off,
+equivalence, DRC or LVS run, and its layout is not kept.
