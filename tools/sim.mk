@@ -18,4 +18,27 @@ sim_timed = poppy sim --threads $(SIM_THREADS) --top $(1) -f $(2) -sdf $(5):$(3)
 # The annotation summary of a timed run, one line
 sim_timed_summary = grep -h '^\[sdf\]\|^poppy: warning: .*not applied' $(1)
 
+# Probe of the annotation on one register between two cells
+# (tools/README.rst, section 7). The hand-written SDF has a negative hold and
+# removal limit, and a copy has them at zero.
+SDF_PROBE_DIR   := $(BUILD_DIR)/checks/sdf_probe
+SDF_PROBE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+sdf-probe:
+	@mkdir -p $(SDF_PROBE_DIR)
+	@sed 's/(-0\.[0-9]*::-0\.[0-9]*)/(0.000::0.000)/' tools/sdf_probe/sdf_probe.sdf > $(SDF_PROBE_DIR)/zero_limits.sdf
+	@for run in typ:negative max:negative max:zero_limits; do \
+	    delays=$${run%%:*}; sdf=$${run#*:}; \
+	    file=$$( [ $$sdf = negative ] && echo tools/sdf_probe/sdf_probe.sdf || echo $(SDF_PROBE_DIR)/$$sdf.sdf ); \
+	    echo "sdf_probe: $$delays delays, $$sdf limits"; \
+	    poppy sim --threads 1 --top sdf_probe $(SDF_PROBE_CELLS) tools/sdf_probe/sdf_probe.sv \
+	        -sdf $$delays:sdf_probe.dut=$$file -sdf_port_wires -tchk_report $(SDF_PROBE_DIR)/$$delays.$$sdf.notices \
+	        > $(SDF_PROBE_DIR)/$$delays.$$sdf.log 2>&1 || { tail -5 $(SDF_PROBE_DIR)/$$delays.$$sdf.log; exit 1; }; \
+	    grep -h '^sdf_probe: \(D\|q\|y\) \|^\[tchk\]' $(SDF_PROBE_DIR)/$$delays.$$sdf.log; \
+	    sed -n '2,$$p' $(SDF_PROBE_DIR)/$$delays.$$sdf.notices; \
+	done
+
+.PHONY: sdf-probe
+
 TOOL_PROGRAMS += poppy
