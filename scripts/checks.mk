@@ -681,3 +681,190 @@ check-spares:
 	done
 
 .PHONY: check-spares
+
+# ------------------------------------------------------------------------------
+#  Timed simulation of the routed netlist, glitch share of the power windows
+# ------------------------------------------------------------------------------
+# The routed delays of each corner are written as SDF in an OpenROAD session
+# of their own, fitted to the kit's models (scripts/sdf_for_sim.py) and
+# annotated onto the routed netlist. At the typical corner the peak-load
+# window, the frame scan of the workload run and the first frame scan of the
+# random run are dumped timed and without delays, and both are priced as
+# check-modes-power prices a window. At the slow and fast corners the whole
+# workload and random runs must pass the bench, and every timing-check notice
+# must be one that a crossing of the sign-off configuration explains. Each bad
+# case edits the fast corner's SDF, on which the design's workload run is
+# clean, and must fail that run for a reason of its own. TIMED_PLUSARGS goes
+# to every bench run, the RTL ones included.
+TIMED_DIR      := $(CHECK_DIR)/timed
+TIMED_POWER    := $(TIMED_DIR)/power
+TIMED_CORNERS  := typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C
+TIMED_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
+TIMED_FIGURES  := build/signoff/$(DESIGN)/report.json
+TIMED_WINDOWS  := peak scan scan_random
+TIMED_MODES    := $(foreach window,$(TIMED_WINDOWS),$(window)_zero $(window)_timed)
+TIMED_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+TIMED_PLUSARGS ?=
+
+# Delays of one corner, as the timer writes them and as the models take them
+$(TIMED_DIR)/%.sdf: $(POWER_DEF) $(TIMED_SPEF_DIR)/%.spef $(FUNC_SDC) scripts/write_sdf.tcl
+	@mkdir -p $(TIMED_DIR)
+	@test $(TIMED_SPEF_DIR)/$*.spef -nt $(POWER_DEF) \
+	    || { echo "check_timed_power: FAIL $(TIMED_SPEF_DIR)/$*.spef is older than the layout"; exit 1; }
+	@SDF_CORNER=$* SDF_DEF=$(POWER_DEF) SDF_SPEF=$(TIMED_SPEF_DIR)/$*.spef SDF_FILE=$@.new SDC_FILE=$(FUNC_SDC) \
+	    openroad -threads 4 -no_init -no_splash -exit scripts/write_sdf.tcl > $(TIMED_DIR)/sdf_$*.log 2>&1 \
+	    && grep -q '^write_sdf: $* written' $(TIMED_DIR)/sdf_$*.log \
+	    || { $(call show_failure,write_sdf,$(TIMED_DIR)/sdf_$*.log); echo "check_timed_power: FAIL no SDF at $*"; exit 1; }
+	@mv $@.new $@
+
+$(TIMED_DIR)/%.sim.sdf: $(TIMED_DIR)/%.sdf scripts/sdf_for_sim.py
+	@$(PYTHON_EXE) scripts/sdf_for_sim.py --input $< --output $@.new > $(TIMED_DIR)/sim_sdf_$*.log 2>&1 \
+	    || { cat $(TIMED_DIR)/sim_sdf_$*.log; echo "check_timed_power: FAIL the SDF of $* was not fitted"; exit 1; }
+	@mv $@.new $@
+
+timed-sdf: $(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(corner).sim.sdf)
+
+# A timed run of the whole bench at one corner, judged by the bench and by the
+# notices: $(call timed_bench,CORNER,SDF,TEST,DELAYS,STEM)
+timed_bench = start=$$(date +%s); \
+              timeout $(SIM_LIMIT) $(call sim_timed,serow_tb,$(TIMED_DIR)/bench.f,serow_tb.dut,$(2),$(4),$(5).notices) \
+                  +test=$(3) $(TIMED_PLUSARGS) > $(5).log 2>&1; \
+              seconds=$$(( $$(date +%s) - start )); \
+              cycles=$$(sed -n 's/^\[\([0-9]*\)\].*/\1/p' $(5).log | tail -1); \
+              echo "check_timed_power: $(3) at $(1), $${cycles:-no} cycles in $$seconds s"; \
+              if ! $(call sim_timed_summary,$(5).log) | grep -q 'parse errors 0'; then \
+                  echo "check_timed_power: FAIL the $(3) run at $(1) read no SDF"; tail -3 $(5).log; false; \
+              else \
+                  verdict=0; \
+                  $(PYTHON_EXE) scripts/timed_notices.py --report $(5).notices --scope serow_tb.dut --config $(SIGNOFF) \
+                      --run "$(3) at $(1)" --misses $(5).misses || verdict=1; \
+                  if ! grep -q '^BENCH PASS' $(5).log; then \
+                      echo "check_timed_power: FAIL the $(3) run at $(1) did not pass the bench:" \
+                           "$$(grep -c '^ERROR' $(5).log) errors, the first: $$(grep -m1 '^ERROR' $(5).log | cut -c1-160)"; \
+                      verdict=1; \
+                  fi; \
+                  test $$verdict -eq 0; \
+              fi
+
+# Faults of a timed run, one a line: each check and instance that no crossing
+# explains, and a failed bench: $(call timed_faults,STEM)
+timed_faults = { cat $(1).misses 2>/dev/null; grep -q '^BENCH PASS' $(1).log || echo bench; } | sort -u
+
+# The raw SDF is kept beside the fitted one, since both are looked at
+.PRECIOUS: $(TIMED_DIR)/%.sdf
+
+# One window dumped from the routed netlist: $(call timed_dump,NAME,TEST,FROM_NS,CYCLES,SIMULATION)
+timed_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
+             start=$$(date +%s); \
+             timeout $(SIM_LIMIT) $(5) +test=$(2) $(TIMED_PLUSARGS) +dump_from_ns=$(3) +dump_to_ns=$$to \
+                 +dump_file=$(TIMED_POWER)/$(1).vcd > $(TIMED_POWER)/$(1).log 2>&1 \
+             && grep -q '^power_dump: ' $(TIMED_POWER)/$(1).log \
+             && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+                 --vcd $(TIMED_POWER)/$(1).vcd > $(TIMED_POWER)/$(1).macro \
+             || { echo "check_timed_power: FAIL the $(1) window did not run"; tail -3 $(TIMED_POWER)/$(1).log; exit 1; }; \
+             echo "check_timed_power: $(1) from $(3) ns, $(4) cycles, in $$(( $$(date +%s) - start )) s"
+
+check-timed-power: timed-sdf
+	@$(call need,check_timed_power,$(POWER_DEF) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) \
+	    $(BENCH_FILES) $(TIMED_FIGURES) $(SIGNOFF))
+	@mkdir -p $(TIMED_POWER)
+	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(TIMED_DIR)/rtl.f
+	@sed -e 's,//.*,,' tb/files.f >> $(TIMED_DIR)/rtl.f
+	@echo scripts/power_marks.sv >> $(TIMED_DIR)/rtl.f
+	@printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) > $(TIMED_DIR)/bench.f
+	@sed -e 's,//.*,,' tb/files.f >> $(TIMED_DIR)/bench.f
+	@cp $(TIMED_DIR)/bench.f $(TIMED_POWER)/netlist.f
+	@echo scripts/power_dump.sv >> $(TIMED_POWER)/netlist.f
+
+	@# Windows from the RTL runs, each dumped without and with delays
+	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) +test=$$1 $(TIMED_PLUSARGS) \
+	               > $(TIMED_DIR)/marks_$$1.log 2>&1; \
+	           grep -q '^BENCH PASS' $(TIMED_DIR)/marks_$$1.log \
+	               || { echo "check_timed_power: FAIL the RTL run $$1 did not pass"; tail -5 $(TIMED_DIR)/marks_$$1.log; exit 1; }; }; \
+	mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(TIMED_DIR)/marks_$$1.log | head -1); \
+	         test -n "$$value" || { echo "check_timed_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
+	marks workload && marks random || exit 1; \
+	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
+	    && scan=$$(mark workload MARK scan_ns) && scan_random=$$(mark random MARK scan_ns) || exit 1; \
+	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
+	zero="$(call sim_run,power_dump,$(TIMED_POWER)/netlist.f)"; \
+	timed="$(call sim_timed,power_dump,$(TIMED_POWER)/netlist.f,power_dump.bench.dut,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,max,$(TIMED_POWER)/typ.notices)"; \
+	$(call timed_dump,peak_zero,workload,$$peak,$$peak_cycles,$$zero); \
+	$(call timed_dump,peak_timed,workload,$$peak,$$peak_cycles,$$timed); \
+	$(call timed_dump,scan_zero,workload,$$scan,6144,$$zero); \
+	$(call timed_dump,scan_timed,workload,$$scan,6144,$$timed); \
+	$(call timed_dump,scan_random_zero,random,$$scan_random,6144,$$zero); \
+	$(call timed_dump,scan_random_timed,random,$$scan_random,6144,$$timed)
+	@$(call sim_timed_summary,$(TIMED_POWER)/peak_timed.log) | sed 's/^/check_timed_power: typ_1p20V_25C /'
+
+	@# Totals as check-modes-power prices a window, its verdict aside, and
+	@# the timer's power of every instance for the split by block
+	@POWER_DEF=$(POWER_DEF) POWER_DIR=$(TIMED_POWER) POWER_MODES="$(TIMED_MODES)" POWER_SPEF=$(POWER_SPEF) \
+	    POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) \
+	    openroad -threads 4 -no_init -no_splash -exit scripts/mode_power.tcl > $(TIMED_POWER)/power.log 2>&1; \
+	test $$(grep -c '^check_modes_power: .* in mW: ' $(TIMED_POWER)/power.log) -eq $(words $(TIMED_MODES)) \
+	    || { $(call show_failure,check_modes_power,$(TIMED_POWER)/power.log); echo "check_timed_power: FAIL the windows were not priced"; exit 1; }
+	@WINDOW_DEF=$(POWER_DEF) WINDOW_SPEF=$(POWER_SPEF) WINDOW_MODES="$(TIMED_MODES)" WINDOW_DIR=$(TIMED_POWER) \
+	    POWER_DIR=$(TIMED_POWER) POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) \
+	    openroad -threads 4 -no_init -no_splash -exit scripts/window_power.tcl > $(TIMED_POWER)/instances.log 2>&1 \
+	    && test $$(grep -c '^check_window_ir: .* priced, ' $(TIMED_POWER)/instances.log) -eq $(words $(TIMED_MODES)) \
+	    || { $(call show_failure,check_window_ir,$(TIMED_POWER)/instances.log); echo "check_timed_power: FAIL the instances were not priced"; exit 1; }
+
+	@# Transitions and power by block, and each timed window against the
+	@# sign-off command's peak-load figure
+	@for window in $(TIMED_WINDOWS); do \
+	    $(PYTHON_EXE) scripts/timed_blocks.py --netlist $(POWER_NETLIST) --models $(TIMED_MODELS) \
+	        --scope power_dump.bench.dut --window $$window --timed $(TIMED_POWER)/$${window}_timed.vcd \
+	        --zero $(TIMED_POWER)/$${window}_zero.vcd --timed-power $(TIMED_POWER)/$${window}_timed.power \
+	        --zero-power $(TIMED_POWER)/$${window}_zero.power --nets $(TIMED_POWER)/$${window}.nets \
+	        > $(TIMED_POWER)/$$window.blocks 2>&1 \
+	        || { cat $(TIMED_POWER)/$$window.blocks; echo "check_timed_power: FAIL the $$window window was not split"; exit 1; }; \
+	    sed 's/^timed_blocks: /check_timed_power: /' $(TIMED_POWER)/$$window.blocks; \
+	done
+	@grep -h '^check_modes_power: .* in mW: ' $(TIMED_POWER)/power.log | sed 's/^check_modes_power: /check_timed_power: /'
+	@figure=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(TIMED_FIGURES)) \
+	    || { echo "check_timed_power: FAIL no power figure in $(TIMED_FIGURES)"; exit 1; }; \
+	words=$$(grep -h '^check_modes_power: \(PASS\|FAIL\)' $(TIMED_POWER)/power.log | sed 's/^[^;]*above the peak load; //; s/^check_modes_power: PASS //'); \
+	echo "check_timed_power: priced $$words"; \
+	for mode in $(TIMED_MODES); do \
+	    total=$$(echo "$$words" | tr ';' '\n' | sed -n "s/^ *$$mode \([0-9.]*\) mW.*/\1/p"); \
+	    test -n "$$total" || { echo "check_timed_power: FAIL no total for $$mode"; exit 1; }; \
+	    if [ $$(echo "$$total > $$figure" | bc) -eq 1 ]; then \
+	        echo "check_timed_power: $$mode draws $$total mW, above the sign-off peak-load figure $$figure mW"; \
+	    fi; \
+	done
+
+	@# Whole runs at the slow and fast corners. A corner that fails fails the
+	@# check, and the bad cases are still run.
+	@status=0; \
+	for test in workload random; do \
+	    for run in slow_1p08V_125C:max:slow fast_1p32V_m40C:min:fast; do \
+	        corner=$${run%%:*}; delays=$$(echo $$run | cut -d: -f2); stem=$${run##*:}_$$test; \
+	        ( $(call timed_bench,$$corner,$(TIMED_DIR)/$$corner.sim.sdf,$$test,$$delays,$(TIMED_DIR)/$$stem) ) \
+	            > $(TIMED_DIR)/$$stem.verdict 2>&1 || status=1; \
+	        cat $(TIMED_DIR)/$$stem.verdict; \
+	    done; \
+	done; \
+	for case in tests/cases/timed_power_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(TIMED_DIR)/fast_1p32V_m40C.sim.sdf > $(TIMED_DIR)/$$name.sdf; \
+	    if cmp -s $(TIMED_DIR)/fast_1p32V_m40C.sim.sdf $(TIMED_DIR)/$$name.sdf; then echo "check_timed_power: $$name changes nothing"; exit 1; fi; \
+	    if ( $(call timed_bench,fast_1p32V_m40C,$(TIMED_DIR)/$$name.sdf,workload,min,$(TIMED_DIR)/$$name) ) \
+	           > $(TIMED_DIR)/$$name.verdict 2>&1; then \
+	        cat $(TIMED_DIR)/$$name.verdict; echo "check_timed_power: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_timed_power: workload at fast_1p32V_m40C, [0-9]* cycles' $(TIMED_DIR)/$$name.verdict \
+	        && grep -q '^\[sdf\]' $(TIMED_DIR)/$$name.log \
+	        || { echo "check_timed_power: $$name did not run"; tail -5 $(TIMED_DIR)/$$name.log; exit 1; }; \
+	    $(call timed_faults,$(TIMED_DIR)/fast_workload) > $(TIMED_DIR)/$$name.design_faults; \
+	    $(call timed_faults,$(TIMED_DIR)/$$name) > $(TIMED_DIR)/$$name.faults; \
+	    test -n "$$(comm -23 $(TIMED_DIR)/$$name.faults $(TIMED_DIR)/$$name.design_faults)" \
+	        || { echo "check_timed_power: $$name fails only as the design does"; exit 1; }; \
+	    echo "check_timed_power: $$name rejected, $$(comm -23 $(TIMED_DIR)/$$name.faults $(TIMED_DIR)/$$name.design_faults | wc -l)" \
+	         "faults of its own: $$(comm -23 $(TIMED_DIR)/$$name.faults $(TIMED_DIR)/$$name.design_faults | head -3 | tr '\t\n' ' ;')"; \
+	done; \
+	test $$status -eq 0 || { echo "check_timed_power: FAIL at the slow or fast corner"; exit 1; }
+	@echo "check_timed_power: PASS"
+
+.PHONY: timed-sdf check-timed-power
