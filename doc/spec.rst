@@ -1299,13 +1299,90 @@ The cells are priced over the whole window, not over each pass, and the idle mac
 the window in the same way. The SRAM figures rest on the macro's Liberty abstract and are estimates. Only the
 typical corner was solved.
 
+15.5 Glitches in the routed netlist
+-----------------------------------
+
+The windows of sections 15.1 to 15.4 are dumped from the routed netlist without delays, so a net changes at most
+once an edge and no glitch is counted. ``make check-timed-power`` dumps the peak-load window and both frame scans
+of section 15.3 again from the same runs with the routed delays at the typical corner (1.20 V, 25 C), and prices
+both dumps of each window in the same way. The delays are the timer's, from the final DEF with the sign-off
+command's extracted parasitics and the functional SDC with propagated clocks, written as SDF without derates. The
+windows come from the RTL runs, as in section 15.3. A glitch is counted only where it passes the cells at full
+swing, because the cell models reject a pulse shorter than their own delay.
+
+Table 28 gives the glitch share of each block, the part of the timed figure that the timed dump adds to the dump
+without delays, for the cell power of the timer and for the transitions of the nets that the block's cells drive.
+Power is the timed figure in mW. The SRAMs are left out, since their counted accesses do not change. A block holds
+the instances whose names begin as follows: bank datapath ``g_bank[*].u_hist_bank``, ingress ``u_ingress``, filter
+lanes ``g_lane[*].u_filter_lane``, peak pickers ``g_lane[*].u_peak_picker``, pairing ``u_pairing`` and egress
+``u_egress``. The clock tree holds the clock gates (``sg13g2_slgcp``), the tree's buffers (``clkbuf_*``,
+``macro_clock_*``) and the clock muxes. Cells that the layout flow added without a hierarchical name (``rebuffer*``,
+``hold*``, ``load_slew*``, ``fanout*``, ``input*``, ``output*``, ``max_cap*``, ``remap*``, ``clone*``) and the top's
+own gates (``_N_``) join the block of most of their loads, followed through further such cells, or else that of
+their driver. The rest holds everything else, chiefly the read mux, BIST controller, ring node, configuration
+synchronizer, scan sequencer and spare cells.
+
+.. table:: Table 28. Glitch share by block at the typical corner
+
+   ===============  ======  ======  ===========  ======  ======  ===========  ======  ======  ===========
+   Block            Peak load                    Frame scan, workload         Frame scan, random
+   ---------------  ---------------------------  ---------------------------  ---------------------------
+   \                mW      Power   Transitions  mW      Power   Transitions  mW      Power   Transitions
+   ===============  ======  ======  ===========  ======  ======  ===========  ======  ======  ===========
+   Bank datapath    4.020   8.4%    16.3%        0.443   0.1%    0.9%         0.446   0.1%    0.8%
+   Ingress          0.497   0.8%    11.1%        0.224   0       0            0.224   0       0
+   Filter lanes     0.002   0       0            3.949   0.4%    7.5%         3.969   0.6%    10.6%
+   Peak pickers     0.003   0       0            1.271   1.9%    10.0%        1.310   5.1%    17.8%
+   Pairing          0.008   0       0            0.048   5.3%    28.0%        0.059   6.1%    26.4%
+   Egress           0.087   0       0            0.083   0.1%    7.5%         0.084   0       2.7%
+   Clock tree       3.329   0.4%    0            5.127   0       0            5.140   0       0
+   Rest             0.571   0.1%    1.3%         1.558   1.6%    11.8%        1.647   1.8%    12.8%
+   All cells        8.518   4.2%    9.0%         12.703  0.5%    2.0%         12.880  1.0%    3.3%
+   ===============  ======  ======  ===========  ======  ======  ===========  ======  ======  ===========
+
+The peak-load window gains 0.35 mW, all of it in the cells (8.16 to 8.52 mW), so the window draws 23.59 mW against
+23.24 mW without delays. Of the gain, 0.34 mW is in the bank datapath. Most of its extra transitions are on
+logic nets (332,000 of 511,000) and on the data inputs of registers other than rd_data and forward_count (153,000),
+and 13,400 reach the macro pins. The clock tree gains 0.01 mW
+through the enables of its gates. By groups the clock tree draws 3.31 mW, the registers 3.21 mW (3.03 without
+delays, their D pins seeing the glitches) and the logic 2.00 mW (1.83). The counted SRAM power does not change
+(15.08 mW), but the timer's own figure for the macros rises from 5.52 to 5.83 mW with the glitches on their pins.
+
+The timed peak-load window is thus 0.12 mW (0.5%) above the sign-off command's peak-load figure of release 2.0
+(23.47 mW), which prices a dump without delays. The command's own pricing of the SRAMs would add the 0.31 mW of the
+macro pins as well. Both rails have not been solved at this load.
+
+The frame scans gain 0.07 and 0.12 mW, to 20.27 and 20.45 mW, 86% and 87% of the timed peak-load window (87% and
+88% of the window without delays). In a scan the filter lanes' multiply-accumulate logic makes 7.5% and 10.6% more
+transitions with delays, but the lanes' power is mostly that of their registers and rises by 0.4% and 0.6%. The
+largest shares are in the peak pickers (up to 5.1%, 0.07 mW) and in the pairing unit (6.1%, a few microwatts).
+
+The timed netlist takes its first frame one core cycle later than the RTL (the bench's ``FIGURE power_from_ns``
+reads 177,761 against 177,753 ns), so each timed window starts one cycle before the part of the run that the dump
+without delays covers. At the peak load every cycle is alike. A frame scan's timed window holds one cycle before the
+scan and lacks its last, which counts one SRAM access more (6,175 against 6,174) and moves the scan's figures by
+about 1/6,144 of a cycle's share.
+
+The same runs pass the bench at the fast corner (1.32 V, -40 C), with 0 notices in the workload run and 3 in the
+random run, all at the first flip-flop of the synchroniser of ``u_cfg_sync.core_running``, a crossing of the
+sign-off configuration. At the slow corner (1.08 V, 125 C) both runs fail the bench. The bench drives every input
+1.0 ns after the clock edge at the block's port, while the clock reaches the registers of the west edge 2.30 to
+2.47 ns after it there, so at that corner an input driven after an edge reaches its register before that same
+edge does and is taken one cycle early. The constraints allow an input to change from the mean clock arrival at the registers on
+(section 12.1), 2.34 ns at that corner, so the bench is outside them. With the event inputs and res_ready delayed
+by 1.5 ns in the SDF, the slow workload run passes. The slow runs also give 100 recovery notices 6.2 to
+6.5 ns into the run, at registers whose RESET_B is tied high through chains of about twenty repair buffers and
+inverters from one tie cell, which settles from unknown to high as the first clock edge arrives, and one setup notice at the clock gate
+of u_pairing at 20 ns. All of them fall while the core reset is asserted, but no crossing names them, so they stand
+as misses. ``make check-timed-power`` fails for these reasons, as the verification report lists.
+
 16. Size
 ========
 
-Table 28 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 29 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 28. Size
+.. table:: Table 29. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -1336,11 +1413,11 @@ they serve. Release 2.0, with the saturated bit and the bank datapath gates, cou
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 16 is fixed from then on. Table 29 gives the centres of the supply
+area after scan insertion. The outline of Table 16 is fixed from then on. Table 30 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 29. Supply taps
+.. table:: Table 30. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
@@ -1370,9 +1447,9 @@ run and replace these.
 The mix follows what small patches on this netlist need: two-input gates for new decodes and enables, an XOR for a
 compare, a multiplexer for a select or a held register, a flip-flop for new state, a buffer for a long net and a
 delay cell for a hold repair. NAND2 and NOR2 are the most common, since any function can be built from them. Two
-kinds of group alternate. Table 30 gives them.
+kinds of group alternate. Table 31 gives them.
 
-.. table:: Table 30. Spare groups
+.. table:: Table 31. Spare groups
 
    ======================  ==========================================================  =========  =========
    Kind                    Spare cells                                                 Spares     Tie cells
@@ -1423,10 +1500,10 @@ spares (Serow-RUE runs, record 10).
 ``make check-spares`` measures every standard cell of the final layout against the centre of its nearest group and
 holds each class of region to its own limit. A limit is the radius of its region with 30 um for what a cell centre
 can lie beyond the sampled points and what legalization moves a group. The mouths hold no group and keep the 155 um
-of release 1.2. Table 31 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
+of release 1.2. Table 32 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
 release 1.2, measured on the build of commit ``d0024d2``.
 
-.. table:: Table 31. Distance from a standard cell to the nearest spare group
+.. table:: Table 32. Distance from a standard cell to the nearest spare group
 
    =====================  ==========  ===========  ====================  ====================
    Region                 Radius      Limit        Release 1.2 rule      Release 2.0
@@ -1448,14 +1525,14 @@ spine lies 154.0 um from a group, which only the spine's limit catches.
 The spare flip-flops are scan flip-flops behind clock gates (``sg13g2_slgcp_1``, the cell of the RTL's own clock
 gates). The flip-flops of a region are clustered by position, at most eight to a gate, so that an ECO that opens a
 gate clocks at most eight spares. A gate for every flip-flop would put 58 clock pins back on the free-running tree,
-and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 32 gives the
+and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 33 gives the
 gates. Each gate's enable ``GATE`` takes the scan enable of the nearest chain register, and its test enable
 ``SCE`` is tied low by a tie cell of its own. Its ``CLK`` joins the core clock net before the clock tree is built.
 The timer takes a gate whose ``GATE`` is constant as closed, so a gate with its ``GATE`` tied low and the scan
 enable on ``SCE`` left the flip-flops unclocked in both modes, and the scan inputs after them were timed in no mode
 (Serow-RUE runs, record 15).
 
-.. table:: Table 32. Clock gates of the spare flip-flops
+.. table:: Table 33. Clock gates of the spare flip-flops
 
    ===================  ============  ==========  ======================
    Region               Flip-flops    Gates       Flip-flops per gate
@@ -1482,7 +1559,7 @@ An ECO that takes a spare flip-flop moves its gate's ``SCE`` from the gate's tie
 metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
 balanced with the tree. The other flip-flops behind the same gate are then clocked too and capture the zero of
 their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
-flip-flops, about 0.05 mW at the peak load by the figures of Table 33.
+flip-flops, about 0.05 mW at the peak load by the figures of Table 34.
 
 The assignment step of ``eco/`` opens the gate of every flip-flop that a patch takes by moving the enable to the
 nearest tie-high net with room for one more load, and its report names each opened gate with the flip-flops behind
@@ -1490,11 +1567,11 @@ it. Every flip-flop that a newly opened gate clocks counts as 200 um of wire in 
 gather behind few gates, and a layout in which a free spare flip-flop cannot be traced through the clock tree to a
 spare gate with a tied test enable is refused.
 
-Table 33 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
+Table 34 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
 netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
 The second has the gates beside their flip-flops (build of commit ``7e21f74``), and the third is this build.
 
-.. table:: Table 33. Peak-load power of the spares
+.. table:: Table 34. Peak-load power of the spares
 
    ====================================  =================  =================  =================
    Figure                                Ungated            Gates beside       Gates at the
@@ -1551,11 +1628,11 @@ led to the denser cover of the spine in section 17.2.
 ``eco/rtl.patch`` of commit ``b46e6c3`` taken back, extracts the changed cones against the layout's netlist, maps
 them onto the spare types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
 that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
-the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 34 gives the
+the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 35 gives the
 trial on the cover of release 1.2 (build of commit ``d0024d2``) and on the build of commit ``01b6e52``, whose cover
 is that of release 2.0.
 
-.. table:: Table 34. Head-tap compare of each lane on the spares
+.. table:: Table 35. Head-tap compare of each lane on the spares
 
    ==========================================  ====================  ====================
    Figure                                      Release 1.2 rule      ``01b6e52``
