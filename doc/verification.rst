@@ -513,6 +513,12 @@ where they differ.
    fault-coverage       Capture model of the final netlist against eight        55,400 bits match (55,192 in release
                         patterns loaded, captured and unloaded through the      1.0), the bad case differs in 2
                         chains in simulation (section 6)                        bits
+   check-timed-power    The final netlist simulated with the routed delays:     Release 2.0: glitches add 4.2% to the
+                        three windows at the typical corner, timed and without  cells of the peak load (23.59 against
+                        delays, priced alike, and the workload and random runs  23.24 mW), 0.5% and 1.0% to the
+                        at the slow and fast corners, judged by the bench and   scans. Fast corner passes; slow corner
+                        by their timing-check notices against the crossings     fails (section 5). The bad case fails
+                                                                                the bench
    ===================  ======================================================  ========================================
 
 Two reports of ``make`` stand beside these checks and judge nothing. ``make gating-table`` gives the register groups
@@ -569,6 +575,12 @@ the development build of the same commit, whose layout is the fresh clone's byte
 - prove-scan-addr and check-peak-ties pass as in release 1.1.
 - spare-trial (a report, new): the compares of release 1.3 mapped onto the spares of the layout, with the gates
   that a patch must open, and a copy with a spare gate renamed is refused.
+- check-timed-power (new, run on the release 2.0 build alone): the glitch shares of the peak-load window and the
+  frame scans (Serow-RUE specification, section 15.5, Table 28), the timed peak-load window at 23.59 mW against the
+  sign-off command's 23.47 mW, and the whole workload and random runs at both corners. The fast corner passes with
+  0 and 3 notices, the 3 at the synchroniser of ``u_cfg_sync.core_running``. The slow corner fails (section 5).
+  The bad case ``timed_power_arc_stretched``, the clock-to-output of ``u_ingress.port_data[20]`` at 8 ns, gives
+  wrong results in the fast workload run and is rejected.
 
 5. Known misses
 ===============
@@ -592,6 +604,19 @@ alone, with the clock gates of release 1.1, and the check passes in run 09 (sect
 its bad case named a gate of the release 1.0 netlist that synthesis no longer made. The check was right to fail. The
 case was first renamed to the NAND gate of the new netlist, and now finds its gate from the register that the gate
 drives (section 6.4), so that a change of the netlist needs no new case.
+
+``make check-timed-power`` fails at the slow corner (1.08 V, 125 C) on the layout of release 2.0. The workload run
+gives 8 wrong result words (frame 2 reported as frame 0) and the random run 40, because the bench drives every
+input 1.0 ns after the clock edge at the port, while the clock reaches the west edge's registers 2.30 to 2.47 ns
+after it. An input driven after an edge then reaches its register before that same edge does and is taken one
+cycle early. The constraints let an input change only from the mean clock arrival at those registers on (Serow-RUE
+specification, section 12.1), 2.34 ns at the slow corner, so the bench is outside them there. With the event
+inputs and res_ready delayed by 1.5 ns in the SDF the slow workload run passes the bench. Its notices are not all
+explained either: 100 recovery notices fall 6.2 to 6.5 ns into each slow run, where a RESET_B pin tied high
+through some twenty repair buffers and inverters settles from unknown as the first clock edge arrives, and one
+setup notice falls at u_pairing's clock gate at 20 ns, all while the core reset is asserted. No crossing names
+them, so they are listed as misses. A testbench that drives the inputs from the mean clock arrival at the slow
+corner, or a named exception for the settling under reset, would be needed to pass.
 
 The fall of ``ev_ready`` is checked against a bound from above (section 1.1). The monitor fails a fall inside a
 frame while no queue can be full, but not one while a queue could be full and is not, which is why the run

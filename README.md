@@ -81,6 +81,8 @@ per rail and 1.5% at every clock-tree cell at 1.25 times the peak-load power, wh
 | IR drop at every clock-tree cell | <= 1.2% (1.5% at 1.25 times) | 2.47 mV of 2,057 cells | 2.28 mV of 2,174 cells | 1.95 mV (0.16%) of 2,374 cells | check-clock-ir |
 | Frame scan, noise scan, clear, BIST, random and saturate power against the peak load | <= 100% (95% for the scans) | 79%, 80%, 84%, 80%, 56%, 74% | not run | 87%, 87%, 91%, 87%, 58%, 77% (peak priced alike 23.24 mW) | check-modes-power |
 | Counts that toggle their upper bits, at the peak load's rate | listed if above the peak load | not run | not run | 24.03 mW against 23.24 mW priced alike, 103% of the peak load; drop VDD 3.87 mV, VSS 4.08 mV (listed in `tb/pending`) | check-deep-counts |
+| Peak load and frame scans with the routed delays (typical corner) | listed if above the peak load | not run | not run | 23.59 mW, 0.12 mW above the command's 23.47 mW and 0.35 mW above the same window without delays (glitches 4.2% of the cells, 0.34 mW of it in the bank datapath); scans 20.27 and 20.45 mW | check-timed-power |
+| Timed runs of the final netlist, workload and random | bench passes, every notice explained | not run | not run | fast corner passes (3 notices, all at a synchroniser); slow corner fails: the bench drives inputs 1.0 ns after the port edge, before the 2.30 to 2.47 ns clock arrival at the west registers, and 101 notices under reset are unexplained | check-timed-power |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | 19 cycles | command, bench |
 | Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000 and 520 | 1,000 and 520 | 1,000 and 520 | runs workload, saturate |
 | Cells | about 32,000, ceiling 64,000 | 37,756 | 37,806 | 37,757 | command |
@@ -126,7 +128,9 @@ Open, each on its own row of `tb/pending`:
   scanned, and each lane sees 65,535 in only two of the three periods (verification report, section 1.3).
 - `redundant_faults`: 21 stuck-at faults on the enables of the ingress drop counters, skid buffer and BIST fail
   register are redundant, and the spares' faults are untestable until an ECO connects them.
-- `timing_simulation`: no timing simulation and no transition-delay fault coverage were run.
+- `timing_simulation`: no transition-delay fault coverage was run. The timed simulation of the final netlist
+  (`make check-timed-power`) passes at the fast corner and fails at the slow corner, where the bench drives the
+  inputs before the clock reaches the west edge's registers (verification report, section 5).
 - `eco_gate_opening`: an ECO opens a spare flip-flop's gate onto an existing tie-high net only. The method ran as
   the spare trial and a dry run on a development build with the spare cover of this release (commit `41df32d`), not
   as a signed-off ECO. On the release layout `make spare-trial` stops in the assignment step, because every net of
