@@ -34,6 +34,7 @@ folder.
    13   3bb2802  GDS, power checks      n/a      n/a   n/a     45        0          0.843 mm2
    14   01b6e52  GDS, partial sign-off  +0.972   0     +0.102  36        0          0.845 mm2
    15   16953de  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
+   16   3f2f532  Timed simulation       n/a      n/a   n/a     n/a       n/a        n/a
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -50,4 +51,5 @@ command's power check alone and the project's power checks on it, to measure the
 bits toggling. Its overflow and its cell area, the routed block without the twelve SRAMs, are the flow's own reports. Run 14 built the gated spare
 flip-flops and the denser cover of the spine and ran five groups of the sign-off command on them, with the flow's
 cell area and the router's count of violations. Run 15 is release 2.0, made
-from a fresh clone in the same way, after fourteen layouts judged at global route.
+from a fresh clone in the same way, after fourteen layouts judged at global route. Run 16 made no layout. It simulated the routed
+netlist of run 15 with its delays, measured the glitch share of the power windows and failed at the slow corner.
