@@ -694,8 +694,12 @@ check-spares:
 # workload and random runs must pass the bench, and every timing-check notice
 # must be one that a crossing of the sign-off configuration explains. Each bad
 # case edits the fast corner's SDF, on which the design's workload run is
-# clean, and must fail that run for a reason of its own. TIMED_PLUSARGS goes
-# to every bench run, the RTL ones included.
+# clean, and must fail that run for a reason of its own.
+#
+# TIMED_WORKLOAD_ARGS goes to every run of the workload test, the RTL one that
+# finds the windows included, so that all of them place the windows alike.
+# TIMED_HOOKS are compiled into every run, for example a module bound into the
+# SRAM models that loads built-up counts on +preloaded.
 TIMED_DIR      := $(CHECK_DIR)/timed
 TIMED_POWER    := $(TIMED_DIR)/power
 TIMED_CORNERS  := typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C
@@ -705,7 +709,11 @@ TIMED_WINDOWS  := peak scan scan_random
 TIMED_MODES    := $(foreach window,$(TIMED_WINDOWS),$(window)_zero $(window)_timed)
 TIMED_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-TIMED_PLUSARGS ?=
+TIMED_WORKLOAD_ARGS ?=
+TIMED_HOOKS         ?=
+
+# Plusargs of a test: $(call timed_args,TEST)
+timed_args = $$( [ $(1) = workload ] && echo "$(TIMED_WORKLOAD_ARGS)" )
 
 # Delays of one corner, as the timer writes them and as the models take them
 $(TIMED_DIR)/%.sdf: $(POWER_DEF) $(TIMED_SPEF_DIR)/%.spef $(FUNC_SDC) scripts/write_sdf.tcl
@@ -729,7 +737,7 @@ timed-sdf: $(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(corner).sim.sdf)
 # notices: $(call timed_bench,CORNER,SDF,TEST,DELAYS,STEM)
 timed_bench = start=$$(date +%s); \
               timeout $(SIM_LIMIT) $(call sim_timed,serow_tb,$(TIMED_DIR)/bench.f,serow_tb.dut,$(2),$(4),$(5).notices) \
-                  +test=$(3) $(TIMED_PLUSARGS) > $(5).log 2>&1; \
+                  +test=$(3) $(call timed_args,$(3)) > $(5).log 2>&1; \
               seconds=$$(( $$(date +%s) - start )); \
               cycles=$$(sed -n 's/^\[\([0-9]*\)\].*/\1/p' $(5).log | tail -1); \
               echo "check_timed_power: $(3) at $(1), $${cycles:-no} cycles in $$seconds s"; \
@@ -757,7 +765,7 @@ timed_faults = { cat $(1).misses 2>/dev/null; grep -q '^BENCH PASS' $(1).log || 
 # One window dumped from the routed netlist: $(call timed_dump,NAME,TEST,FROM_NS,CYCLES,SIMULATION)
 timed_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
              start=$$(date +%s); \
-             timeout $(SIM_LIMIT) $(5) +test=$(2) $(TIMED_PLUSARGS) +dump_from_ns=$(3) +dump_to_ns=$$to \
+             timeout $(SIM_LIMIT) $(5) +test=$(2) $(call timed_args,$(2)) +dump_from_ns=$(3) +dump_to_ns=$$to \
                  +dump_file=$(TIMED_POWER)/$(1).vcd > $(TIMED_POWER)/$(1).log 2>&1 \
              && grep -q '^power_dump: ' $(TIMED_POWER)/$(1).log \
              && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
@@ -771,14 +779,15 @@ check-timed-power: timed-sdf
 	@mkdir -p $(TIMED_POWER)
 	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(TIMED_DIR)/rtl.f
 	@sed -e 's,//.*,,' tb/files.f >> $(TIMED_DIR)/rtl.f
-	@echo scripts/power_marks.sv >> $(TIMED_DIR)/rtl.f
+	@printf '%s\n' scripts/power_marks.sv $(TIMED_HOOKS) >> $(TIMED_DIR)/rtl.f
 	@printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) > $(TIMED_DIR)/bench.f
 	@sed -e 's,//.*,,' tb/files.f >> $(TIMED_DIR)/bench.f
+	@printf '%s\n' $(TIMED_HOOKS) >> $(TIMED_DIR)/bench.f
 	@cp $(TIMED_DIR)/bench.f $(TIMED_POWER)/netlist.f
 	@echo scripts/power_dump.sv >> $(TIMED_POWER)/netlist.f
 
 	@# Windows from the RTL runs, each dumped without and with delays
-	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) +test=$$1 $(TIMED_PLUSARGS) \
+	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) +test=$$1 $(call timed_args,$$1) \
 	               > $(TIMED_DIR)/marks_$$1.log 2>&1; \
 	           grep -q '^BENCH PASS' $(TIMED_DIR)/marks_$$1.log \
 	               || { echo "check_timed_power: FAIL the RTL run $$1 did not pass"; tail -5 $(TIMED_DIR)/marks_$$1.log; exit 1; }; }; \
