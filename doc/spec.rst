@@ -1370,11 +1370,11 @@ sign-off configuration. At the slow corner (1.08 V, 125 C) both runs fail the be
 2.47 ns after it there, so at that corner an input driven after an edge reaches its register before that same
 edge does and is taken one cycle early. The constraints allow an input to change from the mean clock arrival at the registers on
 (section 12.1), 2.34 ns at that corner, so the bench is outside them. With the event inputs and res_ready delayed
-by 1.5 ns in the SDF, the slow workload run passes. The slow runs also give 100 recovery notices 6.2 to
-6.5 ns into the run, at registers whose RESET_B is tied high through chains of about twenty repair buffers and
-inverters from one tie cell, which settles from unknown to high as the first clock edge arrives, and one setup notice at the clock gate
-of u_pairing at 20 ns. All of them fall while the core reset is asserted, but no crossing names them, so they stand
-as misses. ``make check-timed-power`` fails for these reasons, as the verification report lists.
+by 1.5 ns in the SDF, the slow workload run passes. The slow runs also give 100 recovery notices 6.2 to 6.5 ns
+into the run. One tie cell holds the RESET_B pins of 6,278 registers high through a tree of 1,354 repair buffers
+and inverters, 19 to 27 deep to the registers noticed, and the tree settles from unknown to high as the first
+clock edge arrives. One more setup notice falls at the clock gate of u_pairing at 20 ns. All of them fall while the
+core reset is asserted, but no crossing names them, so they stand as misses. ``make check-timed-power`` fails for these reasons, as the verification report lists.
 
 16. Size
 ========

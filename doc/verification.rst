@@ -612,9 +612,9 @@ after it. An input driven after an edge then reaches its register before that sa
 cycle early. The constraints let an input change only from the mean clock arrival at those registers on (Serow-RUE
 specification, section 12.1), 2.34 ns at the slow corner, so the bench is outside them there. With the event
 inputs and res_ready delayed by 1.5 ns in the SDF the slow workload run passes the bench. Its notices are not all
-explained either: 100 recovery notices fall 6.2 to 6.5 ns into each slow run, where a RESET_B pin tied high
-through some twenty repair buffers and inverters settles from unknown as the first clock edge arrives, and one
-setup notice falls at u_pairing's clock gate at 20 ns, all while the core reset is asserted. No crossing names
+explained either: 100 recovery notices fall 6.2 to 6.5 ns into each slow run, where the tree of 1,354 repair
+buffers and inverters that holds 6,278 RESET_B pins high from one tie cell settles from unknown as the first clock
+edge arrives, and one setup notice falls at u_pairing's clock gate at 20 ns, all while the core reset is asserted. No crossing names
 them, so they are listed as misses. A testbench that drives the inputs from the mean clock arrival at the slow
 corner, or a named exception for the settling under reset, would be needed to pass.
 
