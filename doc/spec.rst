@@ -1350,31 +1350,33 @@ delays, their D pins seeing the glitches) and the logic 2.00 mW (1.83). The coun
 
 The timed peak-load window is thus 0.12 mW (0.5%) above the sign-off command's peak-load figure of release 2.0
 (23.47 mW), which prices a dump without delays. The command's own pricing of the SRAMs would add the 0.31 mW of the
-macro pins as well. Both rails have not been solved at this load.
+macro pins as well. Neither rail has been solved at this load.
 
 The frame scans gain 0.07 and 0.12 mW, to 20.27 and 20.45 mW, 86% and 87% of the timed peak-load window (87% and
 88% of the window without delays). In a scan the filter lanes' multiply-accumulate logic makes 7.5% and 10.6% more
 transitions with delays, but the lanes' power is mostly that of their registers and rises by 0.4% and 0.6%. The
 largest shares are in the peak pickers (up to 5.1%, 0.07 mW) and in the pairing unit (6.1%, a few microwatts).
 
-The timed netlist takes its first frame one core cycle later than the RTL (the bench's ``FIGURE power_from_ns``
-reads 177,761 against 177,753 ns), so each timed window starts one cycle before the part of the run that the dump
-without delays covers. At the peak load every cycle is alike. A frame scan's timed window holds one cycle before the
-scan and lacks its last, which counts one SRAM access more (6,175 against 6,174) and moves the scan's figures by
-about 1/6,144 of a cycle's share.
+The timed netlist runs one core cycle behind the RTL by the start of the peak-load window (the bench's
+``FIGURE power_from_ns`` reads 177,761 against 177,753 ns at all three corners), and the cause was not traced. Each
+timed window therefore starts one cycle earlier in the run than the dump without delays. At the peak load every
+cycle is alike. A frame scan's timed window holds one cycle before the scan and lacks its last, which counts one
+SRAM access more (6,175 against 6,174) and moves the scan's figures by about one part in 6,144.
 
 The same runs pass the bench at the fast corner (1.32 V, -40 C), with 0 notices in the workload run and 3 in the
 random run, all at the first flip-flop of the synchroniser of ``u_cfg_sync.core_running``, a crossing of the
 sign-off configuration. At the slow corner (1.08 V, 125 C) both runs fail the bench. The bench drives every input
 1.0 ns after the clock edge at the block's port, while the clock reaches the registers of the west edge 2.30 to
 2.47 ns after it there, so at that corner an input driven after an edge reaches its register before that same
-edge does and is taken one cycle early. The constraints allow an input to change from the mean clock arrival at the registers on
-(section 12.1), 2.34 ns at that corner, so the bench is outside them. With the event inputs and res_ready delayed
+edge does and is taken one cycle early. The constraints allow an input to change from the mean clock arrival at
+the registers on (section 12.1), 2.34 ns at that corner, so the bench is outside them. With the event inputs and res_ready delayed
 by 1.5 ns in the SDF, the slow workload run passes. The slow runs also give 100 recovery notices 6.2 to 6.5 ns
 into the run. One tie cell holds the RESET_B pins of 6,278 registers high through a tree of 1,354 repair buffers
 and inverters, 19 to 27 deep to the registers noticed, and the tree settles from unknown to high as the first
-clock edge arrives. One more setup notice falls at the clock gate of u_pairing at 20 ns. All of them fall while the
-core reset is asserted, but no crossing names them, so they stand as misses. ``make check-timed-power`` fails for these reasons, as the verification report lists.
+clock edge arrives. One more setup notice falls at the clock gate of u_pairing at 20 ns, whose enable settles from
+unknown to low 0.12 ns before the gate's clock edge. All of them fall while the core reset is asserted, but no
+crossing names them, so they stand as misses. ``make check-timed-power`` fails for these reasons, as the
+verification report lists.
 
 16. Size
 ========

@@ -70,7 +70,8 @@ The slow runs also gave 100 recovery notices 6.2 to 6.5 ns into the run, in the 
 pairing unit and read mux. One tie cell (``_10729_``, an sg13g2_tiehi) holds the RESET_B pins of 6,278 registers
 high through a tree of 1,354 repair buffers and inverters, 19 to 27 deep to the registers noticed, and the tree
 settles from unknown to high as the first clock edge reaches them. The tree is 3.6% of the block's cells and
-carries a constant. One more setup notice falls at u_pairing's clock gate at 20.1 ns. All of them fall
+carries a constant. One more setup notice falls at u_pairing's clock gate at 20.1 ns, whose enable settles from unknown to low
+0.12 ns before the gate's clock edge. All of them fall
 while the core reset is asserted, which the bench releases after about 220 ns. No crossing names them, so the check
 lists them as misses.
 
