@@ -1358,8 +1358,10 @@ transitions with delays, but the lanes' power is mostly that of their registers 
 largest shares are in the peak pickers (up to 5.1%, 0.07 mW) and in the pairing unit (6.1%, a few microwatts).
 
 The timed netlist runs one core cycle behind the RTL by the start of the peak-load window (the bench's
-``FIGURE power_from_ns`` reads 177,761 against 177,753 ns at all three corners), and the cause was not traced. Each
-timed window therefore starts one cycle earlier in the run than the dump without delays. At the peak load every
+``FIGURE power_from_ns`` reads 177,761 ns at all three corners, and 177,753 ns on the RTL and on the netlist without
+delays). The cause was not traced. A crossing from the ring that resolves one core edge later is likely, since the
+synchronizers' first flip-flops see their data close to their edges. Each timed window therefore starts one cycle
+earlier in the run than the dump without delays. At the peak load every
 cycle is alike. A frame scan's timed window holds one cycle before the scan and lacks its last, which counts one
 SRAM access more (6,175 against 6,174) and moves the scan's figures by about one part in 6,144.
 
