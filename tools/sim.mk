@@ -18,6 +18,10 @@ sim_timed = poppy sim --threads $(SIM_THREADS) --top $(1) -f $(2) -sdf $(5):$(3)
 # The annotation summary of a timed run, one line
 sim_timed_summary = grep -h '^\[sdf\]\|^poppy: warning: .*not applied' $(1)
 
+# Succeeds when a timed run's log shows every cell matched and every arc, wire
+# and check of its SDF applied: $(call sim_timed_complete,LOG)
+sim_timed_complete = grep -qE '^\[sdf\] .*cells ([0-9]+)/\1 matched .*IOPATH ([0-9]+) \(\2 applied\); INTERCONNECT/PORT ([0-9]+) \(\3 applied, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\4 applied\);.* parse errors 0;' $(1)
+
 # Probe of the annotation on one register between two cells
 # (tools/README.rst, section 7). The hand-written SDF has a negative hold and
 # removal limit, and a copy has them at zero.
