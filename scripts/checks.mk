@@ -741,8 +741,9 @@ timed_bench = start=$$(date +%s); \
               seconds=$$(( $$(date +%s) - start )); \
               cycles=$$(sed -n 's/^\[\([0-9]*\)\].*/\1/p' $(5).log | tail -1); \
               echo "check_timed_power: $(3) at $(1), $${cycles:-no} cycles in $$seconds s"; \
-              if ! $(call sim_timed_summary,$(5).log) | grep -q 'parse errors 0'; then \
-                  echo "check_timed_power: FAIL the $(3) run at $(1) read no SDF"; tail -3 $(5).log; false; \
+              if ! $(call sim_timed_complete,$(5).log); then \
+                  echo "check_timed_power: FAIL the $(3) run at $(1) did not take all of its SDF"; \
+                  $(call sim_timed_summary,$(5).log) || tail -3 $(5).log; false; \
               else \
                   verdict=0; \
                   $(PYTHON_EXE) scripts/timed_notices.py --report $(5).notices --scope serow_tb.dut --config $(SIGNOFF) \
@@ -805,6 +806,11 @@ check-timed-power: timed-sdf
 	$(call timed_dump,scan_timed,workload,$$scan,6144,$$timed); \
 	$(call timed_dump,scan_random_zero,random,$$scan_random,6144,$$zero); \
 	$(call timed_dump,scan_random_timed,random,$$scan_random,6144,$$timed)
+	@for window in $(TIMED_WINDOWS); do \
+	    $(call sim_timed_complete,$(TIMED_POWER)/$${window}_timed.log) \
+	        || { $(call sim_timed_summary,$(TIMED_POWER)/$${window}_timed.log); \
+	             echo "check_timed_power: FAIL the $$window window did not take all of its SDF"; exit 1; }; \
+	done
 	@$(call sim_timed_summary,$(TIMED_POWER)/peak_timed.log) | sed 's/^/check_timed_power: typ_1p20V_25C /'
 
 	@# Totals as check-modes-power prices a window, its verdict aside, and
