@@ -898,9 +898,14 @@ module serow_tb;
   // Inputs as the tests want them, copied onto the ports two nanoseconds after
   // an edge. Only these processes write the ports: a port written straight from
   // a class method was seen to leave combinational logic behind it stale in one
-  // simulator.
+  // simulator. A timed run of the routed netlist sets +drive_ns past the clock
+  // tree's insertion delay, since the port budgets count from the clock at the
+  // registers and 2 ns lies inside the tree at the slow corner.
+  real drive_ns = 2.0;
+  initial void'($value$plusargs("drive_ns=%f", drive_ns));
+
   always @(posedge core_clk) begin
-    #2;
+    #(drive_ns);
     ev_valid   = want_ev_valid;
     ev_data    = want_ev_data;
     res_ready  = want_res_ready;
@@ -908,7 +913,7 @@ module serow_tb;
   end
 
   always @(posedge ring_clk) begin
-    #2;
+    #(drive_ns);
     ring_in_valid = want_ring_in_valid;
     ring_in_first = want_ring_in_first;
     ring_in_data  = want_ring_in_data;
