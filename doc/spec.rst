@@ -1674,12 +1674,12 @@ A load may move only if it keeps 0.3 ns of setup slack after the delay that it g
 must keep 0.3 ns of setup slack and 0.05 ns of hold slack. The slack before the split is the timer's on the sign-off
 command's parasitics of the layout, worst over both modes and corners (``eco/slack.tcl``). The added delay is
 bounded by the trial's wire model, with every wire at 1.6 times its half perimeter under the late derate of 1.05,
-which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 35
+which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 36
 gives the split on the layout of release 2.0 (build of commit ``16953de``, Serow-RUE runs, record 17). The routed
 figures come from a dry run of the layout step, timed with the flow's extraction at the slow corner. The port
 connection of bit 41 was left out of that run, because release 2.0 drives ``res_data[41]`` from its own register.
 
-.. table:: Table 35. Split of the net of u_scan_seq.state[1]
+.. table:: Table 36. Split of the net of u_scan_seq.state[1]
 
    =======================================  ==============================
    Figure                                   Release 2.0 layout

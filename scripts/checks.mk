@@ -683,11 +683,16 @@ TIMED_WINDOWS  := peak scan scan_random
 TIMED_MODES    := $(foreach window,$(TIMED_WINDOWS),$(window)_zero $(window)_timed)
 TIMED_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-TIMED_WORKLOAD_ARGS ?=
-TIMED_HOOKS         ?=
+TIMED_WORKLOAD_ARGS ?= +preloaded
+TIMED_HOOKS         ?= scripts/count_preload.sv
+
+# The bench drives the ports 3 ns after each edge in these runs, past the
+# clock tree's 2.30 to 2.47 ns at the slow corner, since the port budgets of
+# the constraints count from the clock at the registers.
+TIMED_DRIVE_NS ?= 3.0
 
 # Plusargs of a test: $(call timed_args,TEST)
-timed_args = $$( [ $(1) = workload ] && echo "$(TIMED_WORKLOAD_ARGS)" )
+timed_args = $$( [ $(1) = workload ] && echo "$(TIMED_WORKLOAD_ARGS)" ) +drive_ns=$(TIMED_DRIVE_NS)
 
 # Delays of one corner, as the timer writes them and as the models take them
 $(TIMED_DIR)/%.sdf: $(POWER_DEF) $(TIMED_SPEF_DIR)/%.spef $(FUNC_SDC) scripts/write_sdf.tcl
@@ -720,8 +725,10 @@ timed_bench = start=$$(date +%s); \
                   $(call sim_timed_summary,$(5).log) || tail -3 $(5).log; false; \
               else \
                   verdict=0; \
+                  reset_ns=$$(sed -n 's/^MARK clear_ns //p' $(TIMED_DIR)/marks_workload.log | head -1); \
+                  test -n "$$reset_ns" || { echo "check_timed_power: FAIL no clear_ns in the workload run's marks"; verdict=1; }; \
                   $(PYTHON_EXE) scripts/timed_notices.py --report $(5).notices --scope serow_tb.dut --config $(SIGNOFF) \
-                      --run "$(3) at $(1)" --misses $(5).misses || verdict=1; \
+                      --run "$(3) at $(1)" --misses $(5).misses --reset-until-ns "$${reset_ns:-0}" || verdict=1; \
                   if ! grep -q '^BENCH PASS' $(5).log; then \
                       echo "check_timed_power: FAIL the $(3) run at $(1) did not pass the bench:" \
                            "$$(grep -c '^ERROR' $(5).log) errors, the first: $$(grep -m1 '^ERROR' $(5).log | cut -c1-160)"; \

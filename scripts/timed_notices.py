@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--config", required=True, help="sign-off configuration with the crossings")
     parser.add_argument("--run", required=True)
     parser.add_argument("--misses", help="write each check and instance that no crossing explains")
+    parser.add_argument("--reset-until-ns", type=float, required=True,
+                        help="end of the power-up reset, when the clear after the core reset starts")
     arguments = parser.parse_args()
 
     rules = exceptions(arguments.config)
@@ -71,6 +73,12 @@ def main():
             fields = line.rstrip("\n").split("\t")
             time, instance, cell, check = fields[:4]
             name = instance[len(prefix):] if instance.startswith(prefix) else instance
+
+            # Constant nets settle from unknown in the first nanoseconds, through
+            # the tie cells' buffer trees, while both port resets are still low
+            if int(time) < 1000 * arguments.reset_until_ns:
+                explained[("power-up reset", check)] += 1
+                continue
             for pattern, checks, reason in rules:
                 if check in checks and fnmatch.fnmatchcase(name, pattern):
                     explained[(reason, check)] += 1
@@ -79,7 +87,8 @@ def main():
                 missed[(name, cell, check)].append((int(time), fields[4:]))
 
     for (reason, check), count in sorted(explained.items()):
-        print(f"timed_notices: {arguments.run} explained {count} {check} by the {reason} crossing")
+        kind = "" if reason == "power-up reset" else " crossing"
+        print(f"timed_notices: {arguments.run} explained {count} {check} by the {reason}{kind}")
     # Misses by unit, with generate indexes folded
     units = collections.defaultdict(list)
     for (name, cell, check), notices in missed.items():
