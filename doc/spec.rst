@@ -1042,120 +1042,141 @@ would shorten that path or lower its resistance. The TopMetal1 strap takes no si
 ======================
 
 The power behind the IR check comes from the testbench run ``workload``, and an IR result is only as good as the
-activity behind it (CMOS Circuit Power Analysis, section 6.4). The run transfers one photon at each edge, with the
-twelve banks taken in turn so that no queue fills. It is written to toggle the most bits:
+activity behind it (CMOS Circuit Power Analysis, section 6.4). The run takes one frame. It first builds up the
+counts of every bank through the event port, then transfers one photon at each edge for 4,800 cycles with the
+twelve banks taken in turn, so that no queue fills. The window is written to toggle the most bits that the function
+allows on every bus of the bank datapath (section 15.2):
 
-- consecutive events differ in macropixel, period and most bin bits, and each bank alternates between two words
-  whose numbers are complements (for example 0x55 and 0xAA),
-- the counts of the bins used are first built up so that the two words that a bank alternates between differ in
-  most of their bits, and each read and write then toggles the read data register, the macro data pins and the
-  increment.
+- in every bank, word A (address 0x55, bins 340 to 343) holds 65,535 in all four slots and word B (address 0xAA,
+  bins 680 to 683) starts from zero, and consecutive accesses of a bank alternate between the two words,
+- every hit of word A carries the increment through all sixteen bits before the count saturates, and the slot
+  changes at every access of a bank,
+- bits 15:0 of ``ev_data``, which a photon does not use (Serow-RUE interface, section 3.1), alternate between
+  0x0000 and 0xffff, and the banks are taken in the order that changes the most macropixel and period bits.
 
-The power window is the sustained part of the run. It starts after the counts are built up and ends before the frame
-end. It leaves out reset, configuration, the clear after reset, the build-up and the frame scan. A photon is
-transferred in each cycle of the window, and the testbench checks this rate over that same window. The window is at
-least 1,024 cycles long. The run prints its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and
-the power analysis averages over it alone.
+The testbench drives the ports alone, as the sign-off command requires of it, so the build-up takes 4 x 65,535
+photons a bank, 3,145,680 photons at one a cycle, before the window. That costs about 75 s of the run in the command's
+simulator on the RTL and 86 to 94 s on a netlist. The project's own gate-level and timed runs of the window, which run
+near 2,000 cycles a second on the netlist, give the testbench ``+preloaded`` instead. The testbench then skips the
+build-up and sets its model's counts, and the check module ``scripts/count_preload.sv``, bound into the kit's SRAM
+model outside the testbench, writes the built-up words into the twelve macro arrays. The same module reads every
+array back against the model a few idle cycles after the window. The preloaded window starts with an empty
+pipeline, so it counts 9,592 SRAM accesses against the 9,600 of the whole run.
 
-In release 1.0 this peak-load window was not the slice's largest load: both frame scans drew 107% of it, because
-the read mux, filter lanes and peak pickers clocked every register in every cycle of a scan. With the clock gates of
-section 8.1 the frame scans draw 79% and 80% of it in release 1.1, and no other window comes above it (section
-15.3), so the peak-load window is the largest load of the testbench's runs. Counts deep enough to toggle their upper
-bits, which no run reaches, add 2.5% to it (section 15.2). ``make signoff`` still has the sign-off command solve the
-grid over the frame scans of the ``workload`` and ``random`` runs as well.
+The power window is the sustained part of the run. It starts at the first photon after the build-up and ends at
+the 4,800th. It leaves out reset, configuration, the clear after reset, the build-up and the frame scan. A photon is
+transferred in each cycle of the window, and the testbench checks this rate over that same window. The run prints
+its edges as ``FIGURE power_from_ns N`` and ``FIGURE power_to_ns N``, and the power analysis averages over it alone.
+The stimulus of release 2.0, whose counts stay between 205 and 306, stays in the testbench as the run
+``low_counts`` and is priced beside the peak load (section 15.3).
+
+In release 1.0 the peak-load window was not the slice's largest load: both frame scans drew 107% of it. With the
+clock gates of section 8.1 the frame scans draw 79% and 80% of it in release 1.1, and on the layout of release 2.0
+with the stimulus of release 2.1 they draw 81%, so the peak-load window is the largest load of the testbench's runs
+in zero-delay activity (section 15.3). Section 15.5 gives the glitch share that zero-delay activity leaves out.
+``make signoff`` still has the sign-off command solve the grid over the frame scans of the ``workload`` and
+``random`` runs as well.
 
 15.1 Window
 -----------
 
-In runs 08 and 09 the window runs from 177,753 to 213,747 ns, 4,799 cycles of 7.5 ns, and holds 4,800 photon
-transfers at one a cycle, which the testbench checks. The sign-off command's activity annotates all 172,719 cell
-pins of the routed netlist of release 1.1 (175,917 in release 1.0), and its list of pins without activity is empty. The frame scan of the first frame follows from
-213,993 to 260,074 ns, 6,144 cycles, and the run prints its edges as ``FIGURE scan_from_ns N`` and
-``FIGURE scan_to_ns N``. The run ``random`` prints the edges of its first frame scan, over noise, in the same way,
-87,333 to 133,414 ns in the simulator of the sign-off command. Run 07 put each window one cycle earlier, because the
-testbench then recorded every transfer one cycle early (Serow-RUE verification report, section 1.2).
+In release 2.1 (Serow-RUE runs, record 18) the window runs from 23,604,393 to 23,640,387 ns in the sign-off
+command's run, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at one a cycle, which the testbench checks.
+The frame scan follows from 23,640,761 to 23,686,842 ns, 6,144 cycles, and the run prints its edges as
+``FIGURE scan_from_ns N`` and ``FIGURE scan_to_ns N``. The run ``random`` prints the edges of its first frame scan,
+over noise, in the same way, 87,333 to 133,414 ns in the simulator of the sign-off command. With ``+preloaded`` the
+window runs from 11,801 to 47,794 ns and the scan starts at 48,161 ns. The ``low_counts`` window runs from 177,753
+to 213,747 ns, the peak-load window of releases 1.0 to 2.0.
 
-15.2 Bank datapath
-------------------
+15.2 Choice of the stimulus
+---------------------------
 
-Each bank takes one event every twelve cycles, a read and a write of its macro. Table 24 gives the toggle rates of
-the bank datapath in the window against the clock, which makes two transitions a cycle. ``make peak-figures`` reads
-them from the sign-off command's activity of run 09, and run 08 gave the same figures.
+Each bank takes one event every twelve cycles, a read and a write of its macro, and Table 24 takes its buses in
+turn. A transition is counted a pin an event of the bank that the pin serves, and a pin a photon on the event
+input. The figures are the routed netlist's over the preloaded window, beside the ``low_counts`` window, on the
+layout of release 2.0 (build of commit ``16953de``).
 
-.. table:: Table 24. Bank datapath activity in the peak-load window
+.. table:: Table 24. Transitions of the bank datapath in the peak-load window
 
-   ========================================  =====  ========  ===========  ===========  ==============
-   Nets, all twelve banks                    Pins   Toggling  Transitions  Transitions  Most of one
-                                                              a pin a      a pin an     pin an event
-                                                              cycle        event
-   ========================================  =====  ========  ===========  ===========  ==============
-   Macro read data (A_DOUT)                  768    432       0.034        0.41         1.00
-   Read data register (rd_data)              768    432       0.034        0.41         1.00
-   Increment (new_count, at forward_count)   192    108       0.039        0.46         1.13
-   Macro write data (A_DIN)                  768    432       0.047        0.57         1.02
-   Macro address (A_ADDR)                    96     96        0.167        2.00         2.01
-   ========================================  =====  ========  ===========  ===========  ==============
+   ====================================  ====  ==========  ========  ============================================
+   Bus                                   Pins  low_counts  workload  Limit that the function sets
+   ====================================  ====  ==========  ========  ============================================
+   Event input (ev_data)                 32    0.309       0.871     27.9 of the 30 bits that can move
+   Queue entries                         40    0.026       0.049     an entry holds one word, its slot moves
+   Bin registers (read, wait, write)     10    0.874       0.947     one word repeats once in twelve photons
+   Macro address (A_ADDR)                8     2.00        2.00      complement words, back to 0 between
+   Read data (A_DOUT, rd_data)           64    0.41        0.83      word B cannot stay at zero once hit
+   Increment (at forward_count)          16    0.41        0.83      0xffff against word B's 1 to 50
+   Write data (A_DIN)                    64    0.57        1.17      zero between writes, B's counts small
+   Byte mask (A_BM)                      64    1.50        1.50      all ones between writes
+   ====================================  ====  ==========  ========  ============================================
 
-The counts stay between 205 and 306 in the window, so only the low nine bits of each 16-bit count toggle (432 of 768
-pins), and a bit that toggles changes on 73% of the accesses. The upper seven bits never move.
+No other choice toggles more, bus by bus:
 
-``make check-deep-counts`` measures the load with them moving. Its own testbench top (``scripts/deep_counts_tb.sv``)
-runs on the routed netlist at the rate of the peak load, one photon a cycle with the twelve banks taken in the same
-order, so each bank takes one event every twelve cycles. Counts that reach the upper bits would take about 32,000
-photons a bin to build up, so after the clear the testbench writes them into the arrays of the twelve macro models
-instead. Each bank holds 97 pairs of words whose addresses are complements in eight bits (words 31 to 127 and 224 to
-128), all below bin 900 of the shortest period. A lower word holds 0x7fff in the slots that are hit and 0x8001 in
-the others, and an upper word holds 0x7ffe and 0x8000. Consecutive events, and consecutive events of a bank,
-alternate between lower and upper words. Every other increment then carries through all sixteen bits, and
-consecutive increments (0x8000 and 0x7fff) differ in every bit. Each word is hit in two of its slots, slots 0 and 1
-in the first half of the window and slots 2 and 3 in the second, so the window holds 388 events a bank, 4,656
-photons in 4,656 cycles. Consecutive reads of a bank differ in all 64 bits in the first half and in 47 in the
-second, once the first hits have changed their slots. The run checks that rate, and at its end compares every array
-with the counts expected. The check counts the transitions of each upper-bit pin in the dumped window and fails if
-one never toggles, or if a group of them makes fewer than 0.5 transitions a pin an event. Its bad case
-``deep_counts_upper_held`` masks the written counts to their low eight bits and is rejected, with no upper-bit pin
-toggling.
+- Event input. The kind bits stay at zero on photons and bits 15:0 toggle on every photon. Over a round of twelve
+  banks the macropixel field can change at most 22 bits, since only the complement pairs (0 and 3, 1 and 2) move
+  both and the round must cross between the pairs at least twice, and the period field at most 16, since only
+  periods 1 and 2 differ in both bits. A search over every order of the twelve banks gives 38 as the most, and the
+  order 0, 10, 2, 9, 8, 4, 6, 5, 7, 3, 1, 11 reaches it, against 30 for the order of release 2.0. The bin field
+  changes in all eight word bits between complement words. A bank's next visit must change its word, and with twelve
+  banks in a fixed order one photon in twelve at least repeats the word of the photon before it. The two slot bits
+  move 1.5 times a photon on average, since the slot changes of consecutive photons and of a bank's consecutive
+  visits trade against each other. The banks at odd places of the order run the same sequence one visit ahead, so
+  that consecutive photons carry different words.
+- Queue. Each entry of a bank's four-entry queue takes every fourth event of its bank, and the words alternate
+  with a period of two, so an entry always holds the same word and only its two slot bits can move. They move at
+  every load. An entry whose word changed would need repeated words, which would cost about a quarter of the read,
+  increment and write data transitions for eight queue bits.
+- Address. The macro address returns to the scan's idle address 0 between accesses, so an access toggles four
+  times the number of ones in its word's address. Every complement pair gives 2.0 a pin an event. Addresses with
+  more ones (0xDF and 0xBF) lose more on the bin registers and the event input than they gain.
+- Read data. It changes once an event, by the difference between word A (all ones) and word B. Bits 9 to 15 move
+  at every event. All 64 bits would need word B at zero, which it leaves at its first hit.
+- Increment. It changes once an event, 0xffff against word B's counts of 1 to 50, and each hit of word A ripples
+  the carry through all sixteen bits before the count saturates.
+- Write data. The macro's data input is zero between writes and takes the new count in all four slots, so a write
+  toggles eight times the number of ones in its count. Word A's 0xffff gives the most. Word B's counts are small,
+  and making them large (the case ``k1`` of Table 25) trades the read data and the increment for the write data.
+- Byte mask. It is all ones outside a write, so 48 pins fall and rise at every write, whatever the slot.
 
-Table 25 gives the window beside the peak-load window on the same layout, the routed layout that ``make layout``
-builds at commit ``d0024d2`` with the parasitics of the sign-off command's power check (Serow-RUE runs, record 13).
-Both are priced as section 15.3 prices every window. The third row is the bad case's run, the same stimulus with the
-upper bits held. Transitions are a pin an event over the upper-bit pins of A_DOUT, A_DIN, rd_data and forward_count
-of all twelve banks. Power is in mW, and the count registers (rd_data and forward_count) are part of the registers.
+The check of this run is ``make check-deep-counts``. It runs the testbench's ``workload`` on the RTL with the whole
+build-up (about seven minutes in the project's simulator) and on the final netlist with ``+preloaded``, both with
+the array read-back, and dumps the window of each. Both must end with the testbench's pass and all twelve arrays
+compared, and every bit of every count must toggle on A_DOUT, A_DIN, rd_data and forward_count of every bank.
+Measured on the netlist, bits 9 to 15 make 1.00 transitions a pin an event on A_DOUT, rd_data and A_DIN and 0.99
+to 1.00 on forward_count, and bits 0 to 8 make 0.69 to 1.30. Its bad case ``deep_counts_upper_held`` builds the
+counts up to 255 only, and is rejected with no upper bit toggling. Its bad case ``deep_counts_arrays_undrained``
+reads the arrays back before the last writes, and is rejected with the first word that differs from the model.
 
-.. table:: Table 25. Peak load with the upper count bits toggling
+Table 25 gives the alternatives that were tried, each priced on the layout of release 2.0 as section 15.3 prices
+every window. The last column prices the SRAMs as the sign-off command does, the timer's figure from the pin toggles
+and 0.80 mW a macro. Power is in mW.
 
-   ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
-   Window           Events  Upper-bit     Clock  Registers  Count      Logic  SRAMs  Total  Of the
-                            transitions   tree              registers                       peak
-   ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
-   Peak load        4,800   0             3.81   4.97       1.06       1.82   15.08  25.68  100%
-   Deep counts      4,656   0.87 to 1.00  3.81   5.18       1.39       2.26   15.07  26.32  102%
-   Upper bits held  4,656   0             3.81   4.81       1.11       1.90   15.07  25.59  100%
-   ===============  ======  ============  =====  =========  =========  =====  =====  =====  ======
+.. table:: Table 25. Peak-load stimuli priced alike
 
-Counts that toggle all sixteen bits draw 0.64 mW (2.5%) more than the peak-load window, and 0.73 mW more than the
-same stimulus with the upper bits held. Of that, 0.28 mW is in the count registers and 0.36 mW in logic. The held
-run comes within 0.09 mW of the peak-load window, so the stimulus matches the peak load in all but its counts. The
-clock tree does not change, since the banks' gates open for the same events.
+   ======================================  =====  =========  =====  =====  =====  ======  ===================
+   Stimulus                                Clock  Registers  Logic  SRAMs  Total  Of the  SRAMs as the
+                                           tree                                   peak    command prices them
+   ======================================  =====  =========  =====  =====  =====  ======  ===================
+   workload (release 2.1)                  3.30   3.71       2.88   15.06  24.95  100%    25.86
+   low_counts (release 2.0's stimulus)     3.30   3.03       1.83   15.08  23.24  93%     23.29
+   Upper bits held (counts to 255 only)    3.30   3.13       2.27   15.06  23.76  95%     not priced
+   Word A 0x8000, word B 0x7fcd            n/a    n/a        n/a    n/a    24.86  100%    25.53
+   Word B's hit slot saturated (k1)        n/a    n/a        n/a    n/a    24.93  100%    27.00
+   Addresses 0xDF and 0xBF                 n/a    n/a        n/a    n/a    24.49  98%     25.41
+   ======================================  =====  =========  =====  =====  =====  ======  ===================
 
-The counted SRAM energy depends on the access alone, not on its data. The timer also charges a transition of a
-macro's A_DIN pin (0.23 pJ rising and 0.10 pJ falling in the kit's Liberty view) and prices the SRAMs of the deep
-window at 6.13 mW against 5.52 mW at the peak load. The sign-off command takes the timer's figure and adds 0.80 mW a
-macro, so it would price the deep window at 26.98 mW, 1.26 mW (4.9%) above the peak-load window priced the same way
-(25.72 mW). Both rails were solved at both prices, fed at the five taps. The worst cell pin sees 2.30 / 2.44 mV (VDD
-/ VSS) at the counted price and 2.32 / 2.47 mV at the command's, against 2.27 / 2.38 mV for the peak load, and the
-worst clock-tree cell sees the same to 0.01 mV. At 1.25 times the higher price that is 3.09 mV against the rail
-limit of 24.0 mV. The peak-load run that sets the IR check therefore leaves out about 5% of this load, which the
-margin of the limit holds many times over. A release gives its own figures in the ``make check-deep-counts`` of its
-``make signoff``.
-
-On the layout of release 2.0 (Serow-RUE runs, record 15) the peak-load window draws 23.24 mW priced alike (clock
-tree 3.30, registers 3.03, logic 1.83 and SRAMs 15.08 mW), the deep window 24.03 mW (registers 3.41 and logic
-2.26 mW, the rest the same), 103% of it, and the held run 23.33 mW. The bank gates lower the peak load but not the
-extra cost of the upper bits, which is in the count registers and the logic, so the share grows from 2.5% to 3.4%.
-At the deep window's load the worst cell pin sees 3.87 / 4.08 mV (VDD / VSS) against 3.54 / 4.04 mV for the peak
-load, both at the input buffers of the west edge, and the worst clock-tree cell 1.79 / 2.01 mV. The window is
-listed as a load above the one that the sign-off command checks.
+The stimulus of release 2.1 draws 1.71 mW (7.4%) more than that of release 2.0 priced alike, 0.68 mW in the
+registers and 1.05 mW in the logic, and the sign-off command prices it at 26.28 mW against 23.47 mW. The counted
+SRAM energy depends on the access alone, not on its data, so the SRAMs stay at 15.06 mW. The case ``k1``, where the
+hits of word B land on a saturated slot as well, draws less at the counted price, because its increment and a
+quarter of its read data stay still, but the timer charges the transitions of the macros' A_DIN pins (0.23 pJ rising
+and 0.10 pJ falling in the kit's Liberty view), so the command would price it 1.14 mW higher. The choice follows the
+counted price, since the macro's Liberty energies for a read and a write do not depend on the data, and ``k1`` also
+leaves bits of every count still. The sign-off configuration's 0.80 mW a macro was set at the release 2.0 window,
+where the timer priced the SRAMs at 5.5 mW; at this window it prices them at 6.4 mW, so the command's SRAM figure
+(16.05 mW) now lies about 1 mW above the counted 15.06 mW, which the IR check carries as margin. Random counts were
+not tried.
 
 15.3 Other runs and modes
 -------------------------
@@ -1173,34 +1194,47 @@ Priced this way, the peak-load window of release 1.1 comes to 24.60 mW, 0.8% bel
 against 26.30 mW in release 1.0). The cells differ by about 0.14 mW, all of it in the read data registers behind the
 macros (rd_data), because the command times the macro's A_DOUT as a combinational arc from A_CLK where the kit's
 Liberty view has a clocked one. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
-0.80 mW a macro that the sign-off configuration adds.
+0.80 mW a macro that the sign-off configuration adds. In release 2.1 the peak-load window comes to 24.95 mW against
+the command's 26.28 mW. The SRAMs make 0.99 mW of the difference, since the timer charges the toggles of the
+macros' data pins at this window (section 15.2), and the cells 0.34 mW.
 
-Table 26 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``) and on that of
-release 1.1 (run 09, commit ``7dd843b``), each from the ``make check-modes-power`` of its ``make signoff``. The
-windows are the same in both, since the function did not change. Power is in mW. The last column is the largest
-power of one SRAM over the span of its own accesses.
+Table 26 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``), on that of
+release 1.1 (run 09, commit ``7dd843b``) and on that of release 2.0 with the testbench of release 2.1 (run 18), each
+from the ``make check-modes-power`` of its ``make signoff``. The windows are the same in all three, since the
+function did not change, except that the peak load of release 2.1 is the new stimulus of section 15.2 and the old
+one is priced as ``low_counts``. The release 2.1 runs of ``workload`` take ``+preloaded``, so its peak-load window
+starts at 11,801 ns and its frame scan at 48,161 ns. Power is in mW. The last column is the largest power of one
+SRAM over the span of its own accesses.
 
 .. table:: Table 26. Power of each window against the peak load
 
-   ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
-   Window                  Run       Start    Cycles  Events  Release  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
-                                     (ns)                              tree                                   peak
-   ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
-   Peak load               workload  177,753  4,799   4,800   1.0      3.42   5.76       1.83   15.08  26.09  100%    1.26
-                                                              1.1      3.10   4.65       1.77   15.08  24.60  100%    1.26
-   Frame scan              workload  213,986  6,144   0       1.0      6.15   13.55      0.55   7.57   27.82  107%    3.78
-                                                              1.1      4.42   6.94       0.51   7.57   19.45  79%     3.78
-   Frame scan over noise   random    95,261   6,144   0       1.0      6.17   13.63      0.59   7.57   27.96  107%    3.78
-                                                              1.1      4.44   7.01       0.56   7.57   19.58  80%     3.78
-   Clear after reset       workload  229      1,536   0       1.0      2.27   1.87       0.33   17.61  22.08  85%     8.46
-                                                              1.1      1.98   0.75       0.34   17.61  20.67  84%     8.46
-   Memory BIST             bist      91,961   15,360  0       1.0      2.44   2.30       0.50   15.63  20.87  80%     7.54
-                                                              1.1      2.19   1.21       0.52   15.63  19.56  80%     7.54
-   Busiest random traffic  random    143,583  4,799   2,627   1.0      2.79   3.45       0.70   8.21   15.15  58%     1.80
-                                                              1.1      2.50   2.33       0.71   8.21   13.75  56%     1.80
-   Busiest saturated bank  saturate  90,716   4,799   3,002   1.0      3.56   5.62       0.81   10.73  20.72  79%     2.55
-                                                              1.1      3.02   3.55       0.80   10.73  18.11  74%     2.55
-   ======================  ========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
+   ======================  ==========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
+   Window                  Run         Start    Cycles  Events  Release  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
+                                       (ns)                              tree                                   peak
+   ======================  ==========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
+   Peak load               workload    177,753  4,799   4,800   1.0      3.42   5.76       1.83   15.08  26.09  100%    1.26
+                                                                1.1      3.10   4.65       1.77   15.08  24.60  100%    1.26
+                                                                2.1      3.30   3.71       2.88   15.06  24.95  100%    1.26
+   Release 2.0 peak load   low_counts  177,753  4,799   4,800   2.1      3.30   3.03       1.83   15.08  23.24  93%     1.26
+   Frame scan              workload    213,986  6,144   0       1.0      6.15   13.55      0.55   7.57   27.82  107%    3.78
+                                                                1.1      4.42   6.94       0.51   7.57   19.45  79%     3.78
+                                                                2.1      5.12   6.96       0.55   7.57   20.21  81%     3.78
+   Frame scan over noise   random      95,261   6,144   0       1.0      6.17   13.63      0.59   7.57   27.96  107%    3.78
+                                                                1.1      4.44   7.01       0.56   7.57   19.58  80%     3.78
+                                                                2.1      5.13   7.04       0.58   7.57   20.33  81%     3.78
+   Clear after reset       workload    229      1,536   0       1.0      2.27   1.87       0.33   17.61  22.08  85%     8.46
+                                                                1.1      1.98   0.75       0.34   17.61  20.67  84%     8.46
+                                                                2.1      2.52   0.79       0.33   17.61  21.24  85%     8.46
+   Memory BIST             bist        91,961   15,360  0       1.0      2.44   2.30       0.50   15.63  20.87  80%     7.54
+                                                                1.1      2.19   1.21       0.52   15.63  19.56  80%     7.54
+                                                                2.1      2.71   1.25       0.53   15.63  20.12  81%     7.54
+   Busiest random traffic  random      143,583  4,799   2,627   1.0      2.79   3.45       0.70   8.21   15.15  58%     1.80
+                                                                1.1      2.50   2.33       0.71   8.21   13.75  56%     1.80
+                                                                2.1      2.89   1.66       0.71   8.21   13.47  54%     1.80
+   Busiest saturated bank  saturate    90,716   4,799   3,002   1.0      3.56   5.62       0.81   10.73  20.72  79%     2.55
+                                                                1.1      3.02   3.55       0.80   10.73  18.11  74%     2.55
+                                                                2.1      3.43   2.86       0.84   10.73  17.86  72%     2.55
+   ======================  ==========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
 
 In release 1.0 the peak-load window that the requirements define, one event a cycle spread over all twelve banks,
 was not the slice's largest load: both frame scans drew 107% of it, and the check failed. The lanes and pickers are
@@ -1211,7 +1245,8 @@ asks of them. No other window comes above the peak load, so the check passes in 
 is the slice's largest load. The gates of the idle port registers lower every other window, the peak load included, by
 1.3 to 1.5 mW. The clear, whose SRAMs draw 17.61 mW, is now the largest window after the peak load, at 84%. The SRAMs
 of the scan stay at 7.57 mW, because each lane reads and clears one word every four cycles where the peak load reads
-and writes a macro in every cycle.
+and writes a macro in every cycle. The peak load of release 2.1 draws 1.71 mW more than that of release 2.0, so
+every other window's share falls: the frame scans draw 81%, the clear 85%, and the release 2.0 stimulus 93%.
 
 ``make signoff`` runs the sign-off command's power and IR checks a second and a third time, over the frame scan of
 the ``workload`` run and over that of the ``random`` run (``-D power_run=test=random``). The command prices them at
@@ -1234,8 +1269,10 @@ Two further findings limit what the table shows:
   in the BIST, against 1.26 mW in the peak load and 3.78 mW in the frame scan. The slice draws less in all, but
   those two macros carry almost seven times their peak-load current, a case that the sign-off solves, which spread
   the SRAM power over all twelve, do not cover. Section 15.4 solves the load of the clear and the BIST.
-- The upper seven bits of each count are static in the peak-load window. Counts that toggle them draw 2.5% more,
-  4.9% as the sign-off command prices the SRAMs (section 15.2).
+- Up to release 2.0 the upper seven bits of each count were static in the peak-load window. The window of release
+  2.1 toggles every bit of every count (section 15.2), so that load is now the one that the sign-off command
+  solves.
+- The figures come from dumps without delays. Section 15.5 adds the glitches of the routed netlist.
 
 15.4 Drop at the clear and the BIST
 -----------------------------------
@@ -1306,21 +1343,25 @@ The windows of sections 15.1 to 15.4 are dumped from the routed netlist without 
 once an edge and no glitch is counted. ``make check-timed-power`` dumps the peak-load window and both frame scans
 of section 15.3 again from the same runs with the routed delays at the typical corner (1.20 V, 25 C), and prices
 both dumps of each window in the same way. The delays are the timer's, from the final DEF with the sign-off
-command's extracted parasitics and the functional SDC with propagated clocks, written as SDF without derates. The
-windows come from the RTL runs, as in section 15.3. A glitch is counted only where it passes the cells at full
-swing, because the cell models reject a pulse shorter than their own delay.
+command's extracted parasitics and the functional SDC with propagated clocks, written as SDF without derates, one
+corner a session. The windows come from the RTL runs, as in section 15.3, and the ``workload`` runs take
+``+preloaded``. Every run drives the ports 3 ns after each clock edge (``+drive_ns``), past the clock tree's
+insertion delay, since the port budgets of section 12.1 count from the clock at the registers. A glitch is counted
+only where it passes the cells at full swing, because the cell models reject a pulse shorter than their own delay,
+so the figures are a lower bound. What the simulator applies of the SDF, and how the SDF is fitted to the kit's
+cell and SRAM models, is given in the tools' notes (``tools/README.rst``).
 
 Table 28 gives the glitch share of each block, the part of the timed figure that the timed dump adds to the dump
-without delays, for the cell power of the timer and for the transitions of the nets that the block's cells drive.
-Power is the timed figure in mW. The SRAMs are left out, since their counted accesses do not change. A block holds
-the instances whose names begin as follows: bank datapath ``g_bank[*].u_hist_bank``, ingress ``u_ingress``, filter
-lanes ``g_lane[*].u_filter_lane``, peak pickers ``g_lane[*].u_peak_picker``, pairing ``u_pairing`` and egress
-``u_egress``. The clock tree holds the clock gates (``sg13g2_slgcp``), the tree's buffers (``clkbuf_*``,
-``macro_clock_*``) and the clock muxes. Cells that the layout flow added without a hierarchical name (``rebuffer*``,
-``hold*``, ``load_slew*``, ``fanout*``, ``input*``, ``output*``, ``max_cap*``, ``remap*``, ``clone*``) and the top's
-own gates (``_N_``) join the block of most of their loads, followed through further such cells, or else that of
-their driver. The rest holds everything else, chiefly the read mux, BIST controller, ring node, configuration
-synchronizer, scan sequencer and spare cells.
+without delays, for the cell power of the timer and for the transitions of the nets that the block's cells drive,
+on the layout of release 2.0 with the testbench of release 2.1. Power is the timed figure in mW. The SRAMs are left
+out, since their counted accesses do not change. A block holds the instances whose names begin as follows: bank
+datapath ``g_bank[*].u_hist_bank``, ingress ``u_ingress``, filter lanes ``g_lane[*].u_filter_lane``, peak pickers
+``g_lane[*].u_peak_picker``, pairing ``u_pairing`` and egress ``u_egress``. The clock tree holds the clock gates
+(``sg13g2_slgcp``), the tree's buffers (``clkbuf_*``, ``macro_clock_*``) and the clock muxes. Cells that the layout
+flow added without a hierarchical name (``rebuffer*``, ``hold*``, ``load_slew*``, ``fanout*``, ``input*``,
+``output*``, ``max_cap*``, ``remap*``, ``clone*``) and the top's own gates (``_N_``) join the block of most of their
+loads, followed through further such cells, or else that of their driver. The rest holds everything else, chiefly
+the read mux, BIST controller, ring node, configuration synchronizer, scan sequencer and spare cells.
 
 .. table:: Table 28. Glitch share by block at the typical corner
 
@@ -1329,56 +1370,60 @@ synchronizer, scan sequencer and spare cells.
    ---------------  ---------------------------  ---------------------------  ---------------------------
    \                mW      Power   Transitions  mW      Power   Transitions  mW      Power   Transitions
    ===============  ======  ======  ===========  ======  ======  ===========  ======  ======  ===========
-   Bank datapath    4.020   8.4%    16.3%        0.443   0.1%    0.9%         0.446   0.1%    0.8%
-   Ingress          0.497   0.8%    11.1%        0.224   0       0            0.224   0       0
-   Filter lanes     0.002   0       0            3.949   0.4%    7.5%         3.969   0.6%    10.6%
-   Peak pickers     0.003   0       0            1.271   1.9%    10.0%        1.310   5.1%    17.8%
-   Pairing          0.008   0       0            0.048   5.3%    28.0%        0.059   6.1%    26.4%
-   Egress           0.087   0       0            0.083   0.1%    7.5%         0.084   0       2.7%
-   Clock tree       3.329   0.4%    0            5.127   0       0            5.140   0       0
-   Rest             0.571   0.1%    1.3%         1.558   1.6%    11.8%        1.647   1.8%    12.8%
-   All cells        8.518   4.2%    9.0%         12.703  0.5%    2.0%         12.880  1.0%    3.3%
+   Bank datapath    5.051   12.1%   20.0%        0.437   0.2%    0.9%         0.446   0.1%    0.8%
+   Ingress          1.279   0.4%    5.5%         0.224   0       0            0.224   0       0
+   Filter lanes     0.002   0       0            3.961   0.5%    10.6%        3.969   0.6%    10.6%
+   Peak pickers     0.012   0       0            1.268   1.9%    9.7%         1.310   5.1%    17.8%
+   Pairing          0.014   0       0            0.048   5.4%    28.0%        0.059   6.1%    26.4%
+   Egress           0.088   0       0            0.079   0.1%    6.9%         0.084   0       2.8%
+   Clock tree       3.330   0.5%    0            5.127   0       0            5.140   0       0
+   Rest             0.745   0       0            1.565   1.5%    11.6%        1.647   1.8%    12.8%
+   All cells        10.522  6.0%    11.8%        12.709  0.6%    2.2%         12.880  1.0%    3.3%
    ===============  ======  ======  ===========  ======  ======  ===========  ======  ======  ===========
 
-The peak-load window gains 0.35 mW, all of it in the cells (8.16 to 8.52 mW), so the window draws 23.59 mW against
-23.24 mW without delays. Of the gain, 0.34 mW is in the bank datapath. Most of its extra transitions are on
-logic nets (332,000 of 511,000) and on the data inputs of registers other than rd_data and forward_count (153,000),
-and 13,400 reach the macro pins. The clock tree gains 0.01 mW
-through the enables of its gates. By groups the clock tree draws 3.31 mW, the registers 3.21 mW (3.03 without
-delays, their D pins seeing the glitches) and the logic 2.00 mW (1.83). The counted SRAM power does not change
-(15.08 mW), but the timer's own figure for the macros rises from 5.52 to 5.83 mW with the glitches on their pins.
+The peak-load window gains 0.63 mW, all of it in the cells (9.89 to 10.52 mW), so it draws 25.58 mW against 24.95 mW
+without delays, 103% of itself. Of the gain, 0.61 mW is in the bank datapath, where 2,802 of its 8,154 nets glitch:
+the increment's carry, which ripples through all sixteen bits at every hit of word A, and the merge and select logic
+behind the read data. The registers rise from 3.71 to 3.94 mW, their D pins seeing the glitches, and the logic from
+2.88 to 3.27 mW. The clock tree gains 0.02 mW through the enables of its gates. The counted SRAM power does not
+change (15.06 mW).
 
-The timed peak-load window is thus 0.12 mW (0.5%) above the sign-off command's peak-load figure of release 2.0
-(23.47 mW), which prices a dump without delays. The command's own pricing of the SRAMs would add the 0.31 mW of the
-macro pins as well. Neither rail has been solved at this load.
+The timed peak-load window stays below the sign-off command's figure for the same window (26.28 mW), which prices the
+SRAMs 0.99 mW higher (section 15.3). Both rails were solved at its load once, as ``make check-window-ir`` solves a
+window, beside the window without delays priced as the command prices it. The timed window gives 4.34 mV on VDD at
+the west edge's input cells and 1.94 mV at the worst clock-tree cell, against 4.35 mV for the command's pricing of
+the window without delays, because the higher SRAM price of the command outweighs the glitches. The sign-off IR
+check therefore covers the glitches of the peak load. That solve is not part of a make target.
 
-The frame scans gain 0.07 and 0.12 mW, to 20.27 and 20.45 mW, 86% and 87% of the timed peak-load window (87% and
-88% of the window without delays). In a scan the filter lanes' multiply-accumulate logic makes 7.5% and 10.6% more
-transitions with delays, but the lanes' power is mostly that of their registers and rises by 0.4% and 0.6%. The
-largest shares are in the peak pickers (up to 5.1%, 0.07 mW) and in the pairing unit (6.1%, a few microwatts).
+The frame scans gain 0.07 and 0.12 mW, to 20.28 and 20.45 mW, 79% and 80% of the timed peak-load window (81% and
+82% of the window without delays), below the 95% of section 15.3. In a scan the filter lanes' multiply-accumulate
+logic makes 10.6% more transitions with delays, but the lanes' power is mostly that of their registers and rises by
+0.5% and 0.6%. The largest shares are in the peak pickers (up to 5.1%, 0.07 mW) and the pairing unit (6.1%, a few
+microwatts). With the glitches in, the peak-load window remains the largest load of the testbench's runs.
 
-The timed netlist runs one core cycle behind the RTL by the start of the peak-load window (the bench's
-``FIGURE power_from_ns`` reads 177,761 ns at all three corners, and 177,753 ns on the RTL and on the netlist without
-delays). The cause was not traced. A crossing from the ring that resolves one core edge later is likely, since the
-synchronizers' first flip-flops see their data close to their edges. Each timed window therefore starts one cycle
-earlier in the run than the dump without delays. At the peak load every
-cycle is alike. A frame scan's timed window holds one cycle before the scan and lacks its last, which counts one
-SRAM access more (6,175 against 6,174) and moves the scan's figures by about one part in 6,144.
+The timed netlist runs behind the RTL. The ``workload`` window starts one core cycle later at both corners
+(``FIGURE power_from_ns`` 11,808 against 11,801 ns on the RTL and on the netlist without delays), and the frame scan
+of ``random`` five cycles later (95,306 against 95,268 ns). The cause was not traced. A crossing from the ring that
+resolves one or more core edges later with delays is likely, since the synchronizers' first flip-flops see their
+data close to their edges. Each timed window therefore starts a cycle or five earlier in its run than its dump
+without delays, which moves a scan's figures by about one part in 1,200 at most, and at the peak load every cycle
+is alike.
 
-The same runs pass the bench at the fast corner (1.32 V, -40 C), with 0 notices in the workload run and 3 in the
-random run, all at the first flip-flop of the synchroniser of ``u_cfg_sync.core_running``, a crossing of the
-sign-off configuration. At the slow corner (1.08 V, 125 C) both runs fail the bench. The bench drives every input
-1.0 ns after the clock edge at the block's port, while the clock reaches the registers of the west edge 2.30 to
-2.47 ns after it there, so at that corner an input driven after an edge reaches its register before that same
-edge does and is taken one cycle early. The constraints allow an input to change from the mean clock arrival at
-the registers on (section 12.1), 2.34 ns at that corner, so the bench is outside them. With the event inputs and res_ready delayed
-by 1.5 ns in the SDF, the slow workload run passes. The slow runs also give 100 recovery notices 6.2 to 6.5 ns
-into the run. One tie cell holds the RESET_B pins of 6,278 registers high through a tree of 1,354 repair buffers
-and inverters, 19 to 27 deep to the registers noticed, and the tree settles from unknown to high as the first
-clock edge arrives. One more setup notice falls at the clock gate of u_pairing at 20 ns, whose enable settles from
-unknown to low 0.12 ns before the gate's clock edge. All of them fall while the core reset is asserted, but no
-crossing names them, so they stand as misses. ``make check-timed-power`` fails for these reasons, as the
-verification report lists.
+The whole ``workload`` and ``random`` runs pass the bench with the routed delays at the slow corner (1.08 V, 125 C)
+and at the fast corner (1.32 V, -40 C). At the fast corner the ``workload`` run gives no timing-check notice and
+``random`` 3, all at the first flip-flop of the synchronizer of ``u_cfg_sync.core_running``, a crossing of the
+sign-off configuration. At the slow corner each run gives 105 notices, all before the clear that follows the
+power-up reset (229 ns), while both port resets are still low. 100 are recovery notices 6.2 to 6.5 ns into the run,
+where one tie cell holds the RESET_B pins of 6,278 registers high through a tree of 1,354 repair buffers and
+inverters, 19 to 27 deep, which settles from unknown as the first clock edge arrives. The other 5 are setup notices
+at clock gates whose enables settle from unknown under reset, the first at the gate of ``u_pairing`` at 20 ns.
+``make check-timed-power`` puts a notice before that clear down to the power-up reset and holds every later notice
+to the synchronizer and reset crossings of the sign-off configuration. Its bad case ``timed_power_arc_stretched``
+stretches the clock-to-output of ``u_ingress.port_data[20]`` to 8 ns in the fast corner's SDF, and the ``workload``
+run then fails the bench. In the first timed runs on the layout of release 2.0 the bench drove the ports 2 ns after
+each edge, inside the slow corner's clock tree (2.30 to 2.47 ns to the west edge's registers), so events were taken
+one cycle early and both slow runs failed the bench (Serow-RUE runs, record 16). The clear, the BIST and the
+busiest random and saturated windows were not simulated with delays.
 
 16. Size
 ========

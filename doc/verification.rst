@@ -20,16 +20,21 @@ measure.
 =================
 
 Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``. Table 1 lists the runs and
-what each one covers. Together they take about 1.6 million core cycles, or 31 to 39 s of processor time in
-Verilator on RTL that sets the saturated bit (section 1.3).
+what each one covers. Together they take about 4.8 million core cycles, or 97 to 126 s of processor time in
+Verilator on the RTL of release 2.0, 3.1 million of the cycles in the build-up of ``workload``.
 
 .. table:: Table 1. Runs
 
    ==============  ==========================================================================  ===============
    Run             Cases                                                                       Review rows
    ==============  ==========================================================================  ===============
-   workload        One photon a cycle over all twelve banks with high-toggle bins and counts,  R4, R6, S3
-                   two frames; throughput, latency and the power window
+   workload        One frame: word A of every bank built up to 65,535 in all four slots        R4, R6, S3
+                   (3,145,680 photons), then 4,800 photons at one a cycle with every count
+                   bit toggling (Serow-RUE specification, section 15.2); throughput, latency
+                   and the power window. ``+preloaded`` skips the build-up for the project's
+                   own gate-level runs, and ``+drive_ns`` sets the drive time of timed runs
+   low_counts      The peak load of releases 1.0 to 2.0, counts between 205 and 306, two       R4, R6
+                   frames; throughput and latency
    saturate        One bank at its limit; frame ends behind a full bank and behind idle        R4, R5, S4
                    banks; N0 = 1,001 with late bursts into bins N-7 to N-1
    full_queue      Bank queues filled again and again: banks alone back to back, two photons
@@ -48,7 +53,8 @@ Verilator on RTL that sets the saturated bit (section 1.3).
    wrap            Returns at bins 0, 1, N-2 and N-1 of every period, with wraps               R1
    pairing         Several candidate returns, scores, MINSCORE, TOL and HYP; the target at     R3, S1
                    5,403 bins whose period-2 peak lies in the first bins of a slot
-   backpressure    Random and long result stalls, delayed scan start                           R5
+   backpressure    Random and long result stalls, delayed scan start. Run ahead of             R5
+                   ``malformed`` as ``+test=backpressure,malformed``
    malformed       Every case of the drop table and counter saturation
    ring            Reads, writes, hop counts, pass-through, apply, a second apply and ring     R8, R9
                    writes while a transfer waits, a frame start and an apply right after a
@@ -74,7 +80,8 @@ keeps the applied copy across a power-up while the interface clears it when both
 Table 8). The testbench fails a run that breaks this order.
 
 Table 2 gives the figures that the runs print, from the sign-off command's bench check with the testbench of
-commit ``678aa87`` (``signoff run signoff/serow_rue.toml --only bench -j 4``). The RTL is that of the release.
+release 2.1 (``signoff run signoff/serow_rue.toml --only design,bench -j 4``, commit ``92e1265``). The RTL is that
+of release 2.0.
 
 .. table:: Table 2. Bench figures
 
@@ -85,15 +92,22 @@ commit ``678aa87`` (``signoff run signoff/serow_rue.toml --only bench -j 4``). T
    events_per_kcycle, least     saturate                 520          >= 500
    latency_cycles, largest      every run without        19           <= 21
                                 back-pressure
-   power window                 workload                 177,753 to   >= 1,024
+   power window                 workload                 23,604,393   >= 1,024
+                                                         to           cycles
+                                                         23,640,387
+                                                         ns
+   first frame scan             workload                 23,640,761   6,144
+                                                         to           cycles
+                                                         23,686,842
+                                                         ns
+   power window                 low_counts               177,753 to   >= 1,024
                                                          213,747 ns   cycles
-   first frame scan             workload                 213,993 to   6,144
-                                                         260,074 ns   cycles
    first frame scan             random                   87,333 to    6,144
                                                          133,414 ns   cycles
    ===========================  =======================  ===========  ===========
 
-The power window holds 4,800 photons at exactly one per cycle, after the high-toggle counts are built up. Until
+The power window holds 4,800 photons at exactly one per cycle, after the counts are built up. The window of
+``low_counts`` is the power window of releases 1.0 to 2.0. Until
 commit ``f52caa8`` the testbench recorded every transfer one cycle early (section 1.2), and the release run (Serow-RUE
 runs, record 07) put the window at 177,747 to 213,740 ns and the workload's frame scan at 213,987 to 260,068 ns.
 
@@ -492,11 +506,11 @@ where they differ.
                         the clear and the BIST, each SRAM at its counted
                         power, and in the peak-load window priced as the sign-
                         off command prices it
-   check-deep-counts    The peak load's rate on counts written near 0x7fff      Every upper-bit pin toggles, 0.87 to
-                        into the macro models, by its own testbench top on the  1.00 transitions a pin an event; 26.32
-                        final netlist: toggles of the upper count bits, power   against 25.68 mW, 102% of the peak
-                        beside the peak load and the drop at its load           load; 2.30 / 2.44 mV (run 13, layout
-                                                                                of d0024d2)
+   check-deep-counts    The bench's workload run on the RTL with its whole      Both pass with 12 arrays compared;
+                        build-up and on the final netlist with +preloaded:      bits 9 to 15 make 1.00 transitions a
+                        every array read back against the model after the       pin an event on A_DOUT, rd_data and
+                        window, every bit of every count toggling on A_DOUT,    A_DIN, 0.99 to 1.00 on forward_count
+                        A_DIN, rd_data and forward_count                        (release 2.1)
    prove-scan-addr      scan_seq against its copy with an unreset scan          Proved by k-induction in run 09, as at
                                                                                 80a9da1; the bad case fails at step 43
                         address, in a formal proof (section 3)
@@ -513,12 +527,12 @@ where they differ.
    fault-coverage       Capture model of the final netlist against eight        55,400 bits match (55,192 in release
                         patterns loaded, captured and unloaded through the      1.0), the bad case differs in 2
                         chains in simulation (section 6)                        bits
-   check-timed-power    The final netlist simulated with the routed delays:     Release 2.0: glitches add 4.2% to the
-                        three windows at the typical corner, timed and without  cells of the peak load (23.59 against
-                        delays, priced alike, and the workload and random runs  23.24 mW), 0.5% and 1.0% to the
-                        at the slow and fast corners, judged by the bench and   scans. Fast corner passes; slow corner
-                        by their timing-check notices against the crossings     fails (section 5). The bad case fails
-                                                                                the bench
+   check-timed-power    The final netlist simulated with the routed delays:     Release 2.1: glitches add 6.0% to the
+                        three windows at the typical corner, timed and without  cells of the peak load (25.58 against
+                        delays, priced alike, and the workload and random runs  24.95 mW), 0.6% and 1.0% to the
+                        at the slow and fast corners, judged by the bench and   scans. Both corners pass, every notice
+                        by their timing-check notices against the crossings     explained. The bad case fails the
+                        and the power-up reset                                  bench
    ===================  ======================================================  ========================================
 
 Two reports of ``make`` stand beside these checks and judge nothing. ``make gating-table`` gives the register groups
@@ -605,18 +619,15 @@ its bad case named a gate of the release 1.0 netlist that synthesis no longer ma
 case was first renamed to the NAND gate of the new netlist, and now finds its gate from the register that the gate
 drives (section 6.4), so that a change of the netlist needs no new case.
 
-``make check-timed-power`` fails at the slow corner (1.08 V, 125 C) on the layout of release 2.0. The workload run
-gives 8 wrong result words (frame 2 reported as frame 0) and the random run 40, because the bench drives every
-input 1.0 ns after the clock edge at the port, while the clock reaches the west edge's registers 2.30 to 2.47 ns
-after it. An input driven after an edge then reaches its register before that same edge does and is taken one
-cycle early. The constraints let an input change only from the mean clock arrival at those registers on (Serow-RUE
-specification, section 12.1), 2.34 ns at the slow corner, so the bench is outside them there. With the event
-inputs and res_ready delayed by 1.5 ns in the SDF the slow workload run passes the bench. Its notices are not all
-explained either: 100 recovery notices fall 6.2 to 6.5 ns into each slow run, where the tree of 1,354 repair
-buffers and inverters that holds 6,278 RESET_B pins high from one tie cell settles from unknown as the first clock
-edge arrives, and one setup notice falls at u_pairing's clock gate at 20 ns, all while the core reset is asserted. No crossing names
-them, so they are listed as misses. A testbench that drives the inputs from the mean clock arrival at the slow
-corner, or a named exception for the settling under reset, would be needed to pass.
+``make check-timed-power`` failed at the slow corner (1.08 V, 125 C) on its first runs on the layout of release
+2.0. The workload run gave 8 wrong result words (frame 2 reported as frame 0) and the random run 40, because the
+bench drove every input 2.0 ns after the clock edge at the port, while the clock reaches the west edge's registers
+2.30 to 2.47 ns after it, so an input was taken one cycle early. The constraints let an input change only from the
+mean clock arrival at those registers on (Serow-RUE specification, section 12.1), 2.34 ns at the slow corner, so
+the bench was outside them there. 100 recovery notices and one setup notice under the power-up reset were not
+explained either. The testbench now takes ``+drive_ns``, the check drives the ports 3 ns after each edge and puts a
+notice before the clear that follows the power-up reset down to that reset, and the check passes in release 2.1
+(Serow-RUE runs, record 16).
 
 The fall of ``ev_ready`` is checked against a bound from above (section 1.1). The monitor fails a fall inside a
 frame while no queue can be full, but not one while a queue could be full and is not, which is why the run

@@ -4,9 +4,9 @@
    Spare trial with a net split through a spare buffer
    ===========================================================================
 
-================================================
+=================================================
 Run 17: spare trial with a split net, release 2.0
-================================================
+=================================================
 
 Run 17 maps the compares of release 1.3 onto the spare cells of the release 2.0 layout (the build of commit
 ``16953de``) with ``make spare-trial`` at commit ``d2922a5``, and runs the ECO's layout step on the result as a dry
