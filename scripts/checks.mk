@@ -821,7 +821,7 @@ check-timed-power: timed-sdf
 	@grep -h '^check_modes_power: .* in mW: ' $(TIMED_POWER)/power.log | sed 's/^check_modes_power: /check_timed_power: /'
 	@figure=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(TIMED_FIGURES)) \
 	    || { echo "check_timed_power: FAIL no power figure in $(TIMED_FIGURES)"; exit 1; }; \
-	words=$$(grep -h '^check_modes_power: \(PASS\|FAIL\)' $(TIMED_POWER)/power.log | sed 's/^[^;]*above the peak load; //; s/^check_modes_power: PASS //'); \
+	words=$$(grep -h '^check_modes_power: \(PASS\|FAIL\)' $(TIMED_POWER)/power.log | sed 's/^[^;]*above the peak load[^;]*; //; s/^check_modes_power: PASS //'); \
 	echo "check_timed_power: priced $$words"; \
 	for mode in $(TIMED_MODES); do \
 	    total=$$(echo "$$words" | tr ';' '\n' | sed -n "s/^ *$$mode \([0-9.]*\) mW.*/\1/p"); \
