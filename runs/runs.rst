@@ -35,6 +35,8 @@ folder.
    14   01b6e52  GDS, partial sign-off  +0.972   0     +0.102  36        0          0.845 mm2
    15   16953de  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
    16   3f2f532  Timed simulation       n/a      n/a   n/a     n/a       n/a        n/a
+   17   d2922a5  Spare trial, dry run   +0.794   0     +0.139  2         0          0.854 mm2
+   18   f1d9988  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -52,4 +54,7 @@ bits toggling. Its overflow and its cell area, the routed block without the twel
 flip-flops and the denser cover of the spine and ran five groups of the sign-off command on them, with the flow's
 cell area and the router's count of violations. Run 15 is release 2.0, made
 from a fresh clone in the same way, after fourteen layouts judged at global route. Run 16 made no layout. It simulated the routed
-netlist of run 15 with its delays, measured the glitch share of the power windows and failed at the slow corner.
+netlist of run 15 with its delays, measured the glitch share of the power windows and failed at the slow corner. Run 17
+ran the spare trial on the layout of release 2.0 with a net split through a spare buffer, and a dry run of the ECO's
+layout step, whose slack is the flow's own extraction and whose overflow and cell area are those of the base layout.
+Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, made from a fresh clone in the same way.
