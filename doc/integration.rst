@@ -36,6 +36,10 @@ the mean arrival of ``core_clk`` at the port registers is 2.566 ns at the slow c
 and of ``ring_clk`` 1.742 and 0.690 ns, from the sign-off command's clocks check. The views of ``make handoff`` carry
 the figures of the layout they are made from, and the die takes its own from them.
 
+Release 2.1 (run 18, commit ``f1d9988``) keeps the netlist and layout of release 2.0, with the same GDS, netlist
+and parasitics. Its testbench's peak-load run toggles every bit of every count, so the peak load that the die must
+supply rises to 26.28 mW. Section 7.3 gives the load and drop of release 2.1 for the die's budget.
+
 2. Ports and edges
 ==================
 
@@ -313,6 +317,25 @@ channel, beside bank 1. In the clear and the BIST of run 09 the worst pins lie m
 channels (``clkbuf_3_0__f__03102_`` and the SRAM clock buffer ``macro_clock_east12353`` among them), and the busy
 macros' supply terminals see at most 1.49 mV in the clear and 1.38 mV in the BIST. The maps ``ir_VDD.png`` and
 ``ir_VSS.png`` among the hand-off views show the drop of each rail at the peak load.
+
+7.3 Release 2.1
+---------------
+
+Release 2.1 keeps the layout, taps and grid of release 2.0, and its peak-load run now builds the counts up to
+65,535 before its window, so that every count bit toggles on the SRAMs' data (Serow-RUE specification, section
+15.2). The sign-off command prices the window at 26.28 mW, 21.90 mA a rail at 1.2 V, of which the SRAMs take
+16.05 mW. The sixteen slices draw 350 mA a rail at the peak load and 438 mA at 1.25 times it. The worst drop at the
+peak load is 4.37 mV on VDD and 4.78 mV on VSS, both at the input buffer ``input10025`` of the event port on the
+west edge. At 1.25 times the peak load the block takes 5.98 mV on VSS, 0.50% of the rail and 25% of the
+specification's 24 mV, and the die may use what the chip's total budget leaves after 0.50%. The worst clock-tree
+cell sees 1.96 mV on VDD and 2.22 mV on VSS (``make check-clock-ir``, 2,374 cells), against 14.4 mV.
+
+Glitches are part of the die's budget as well. With the routed delays at the typical corner the peak load gains
+0.63 mW in its cells, 6.0% of them, and draws 25.58 mW priced as ``make check-modes-power`` prices it, which is
+below the command's 26.28 mW because the command prices the SRAMs 0.99 mW higher (Serow-RUE specification, section
+15.5). The die should therefore take 26.28 mW a slice as the peak load, glitches included. The frame scans, the
+clear and the BIST keep the loads and drops of release 2.0 (2.27 and 2.28 mV over the scans, 1.88 mV on VDD in the
+BIST and 2.04 mV on VSS in the clear) and lie at 81% to 85% of the new peak load priced alike.
 
 8. Blockages
 ============
