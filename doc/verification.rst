@@ -596,6 +596,36 @@ the development build of the same commit, whose layout is the fresh clone's byte
   The bad case ``timed_power_arc_stretched``, the clock-to-output of ``u_ingress.port_data[20]`` at 8 ns, gives
   wrong results in the fast workload run and is rejected.
 
+4.2 Release 2.1
+---------------
+
+Release 2.1 keeps the netlist and layout of release 2.0 and changes the testbench's peak-load run. The figures below
+come from ``make checks`` inside the ``make signoff`` of the fresh clone of ``f1d9988`` (Serow-RUE runs, record 18),
+in which every check of Table 10 passed with its bad cases rejected.
+
+- check-scan, check-xprop, check-floorplan, prove-scan-addr, check-spares, check-peak-ties and prove-bank-gating
+  give the figures of release 2.0 (section 4.1), since they do not use the peak-load run.
+- check-clock-ir: 1.96 mV on VDD and 2.22 mV (0.18%) on VSS, worst of 2,374 clock-tree cells, at the new peak load.
+- check-modes-power: peak load 24.95 mW priced alike; release 2.0's stimulus (``low_counts``) 93%, frame scans 81%
+  and 81%, clear 85%, BIST 81%, random 54%, saturate 72% of it. Its new bad case ``modes_power_hot_scan`` (a frame
+  scan at 96%, above the 95% of the scans) is rejected.
+- check-window-ir: 4.35 mV (0.36%) on VDD in the peak window priced as the command prices it, against the command's
+  4.37 mV; 1.88 mV on VDD and 2.04 mV on VSS over the passes of the clear and the BIST, worst clock-tree cell
+  2.04 mV in the clear.
+- check-deep-counts, now the check of the testbench's own ``workload`` run: both the RTL run with its whole
+  build-up and the netlist run with ``+preloaded`` pass with all twelve arrays compared. Bits 9 to 15 make 1.00
+  transitions a pin an event on A_DOUT, rd_data and A_DIN of the netlist and 0.99 to 1.00 on forward_count. It
+  rejects ``deep_counts_upper_held`` (counts to 255, no upper bit toggling) and ``deep_counts_arrays_undrained``
+  (arrays read back before the last writes).
+- check-timed-power: glitches add 6.0% to the cells of the peak-load window, 25.58 against 24.95 mW priced alike,
+  and 0.6% and 1.0% to the frame scans (Serow-RUE specification, section 15.5, Table 28). The ``workload`` and
+  ``random`` runs pass the bench at the slow and fast corners. At the slow corner each gives 105 notices, all before
+  the clear that follows the power-up reset; at the fast corner ``workload`` gives none and ``random`` 3, at the
+  synchronizer of ``u_cfg_sync.core_running``. The bad case ``timed_power_arc_stretched`` is rejected.
+- spare-trial (a report, not part of ``make signoff``): ran to its end on this layout at ``d2922a5`` with the net
+  of ``u_scan_seq.state[1]`` split through a spare buffer, and refused its six bad cases (Serow-RUE runs, record
+  17).
+
 5. Known misses
 ===============
 
@@ -834,6 +864,12 @@ new netlist. The capture model took the antenna diode that the flow puts on ``co
 clock, and now leaves cells without outputs out of that rule. The gate ahead of ``u_pairing.held_window[0]`` is a
 ``nand2b_1``, whose counterpart ``nor2b_1`` names its pins otherwise, so the bad case now renames them.
 
+6.6 Release 2.1
+---------------
+
+The fault coverage run was not repeated for release 2.1. Its final netlist has the hash of release 2.0's, and the
+run does not use the testbench, so the figures of section 6.5 stand.
+
 7. Not run
 ==========
 
@@ -845,6 +881,8 @@ where unknowns reconverge, so a few faults counted in the SRAM shadow may be det
 one capture edge reaches both clock trees without a hold violation between them, which the shift mode's static
 timing covers at the test clock.
 
-No gate-level simulation with delays was run, and timing rests on static analysis. The IR solves of the clear and
+Gate-level simulation with the routed delays ran for the peak-load window and both frame scans at the typical
+corner and for the whole ``workload`` and ``random`` runs at the slow and fast corners (section 4.2). The clear, the
+BIST and the other runs were not simulated with delays, and timing rests on static analysis. The IR solves of the clear and
 the BIST price the cells over the whole window, not over each pass of two SRAMs, and were run at the typical corner
 alone. The bench infers ``LANES`` from the first result's arrival, since it cannot be seen at the ports.
