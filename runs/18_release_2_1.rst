@@ -85,7 +85,13 @@ machine. In this run ``make check-timed-power`` printed its pricing summary as
 ``check_timed_power: priced check_modes_power: FAIL peak_timed above the peak load, ...``, because the summary's
 filter still looked for the window check's wording from before the 95% rule of the frame scans. The verdict was not
 affected, since the check holds each timed window against the command's figure. The filter was fixed at
-``9d215f4`` and the check run again on the same build (section 4).
+``9d215f4`` and the check was run again on the same build, where it printed the same figures and notices, the
+summary without that prefix, and ``check_timed_power: PASS``:
+
+::
+
+   check_timed_power: priced peak_zero 24.95 mW (cells 9.89, SRAMs 15.06); peak_timed 25.58 mW (cells 10.52, SRAMs
+     15.06), 103% of peak_zero; scan_zero 20.21 mW ...; scan_timed 20.28 mW ..., 81% of ...
 
 Table 1 compares release 2.0 (run 15) with this run on the same layout. Power is the sign-off command's on the
 peak-load window.

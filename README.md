@@ -185,8 +185,8 @@ Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with its own constraint, macro and supply checks, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed layout, and the floorplan and scan check on the layout with spares.
-CI's script took 433 s on a clean clone of `c19b76e` with an empty HOME, `make ci` 414 s of it, while a
-sign-off run shared the machine.
+CI's script took 568 s on a clean clone of `00fe701` with an empty HOME, `make ci` 547 s of it, while a
+check of the timed simulation shared the machine.
 
     make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about five minutes
     make signoff          # the command's whole run and the frame scan windows, then the design checks
