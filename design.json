@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.5,
-      "target_ns": 7.5
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "ring_clk",

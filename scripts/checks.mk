@@ -197,12 +197,17 @@ POWER_DIR     := $(CHECK_DIR)/power
 POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 POWER_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 POWER_MODES   := peak low_counts scan scan_random clear bist random saturate
-CORE_NS       := 7.5
+# The bench runs at the core period of design.json, as the sign-off command runs it
+CORE_NS       := $(shell sed -n 's/.*"period_ns": *\([0-9.]*\).*/\1/p' design.json | head -1)
+ifeq ($(CORE_NS),)
+$(error design.json gives no core period)
+endif
+BENCH_PERIOD  := +period_ns=$(CORE_NS)
 BENCH_FILES   := $(filter-out +%,$(shell sed -e "s,//.*,," tb/files.f 2>/dev/null))
 
 # $(call power_dump,MODE,TEST,FROM_NS,CYCLES)
 power_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
-             timeout $(SIM_LIMIT) $(call sim_run,power_dump,$(POWER_DIR)/netlist.f) +test=$(2) \
+             timeout $(SIM_LIMIT) $(call sim_run,power_dump,$(POWER_DIR)/netlist.f) $(BENCH_PERIOD) +test=$(2) \
                  +dump_from_ns=$(3) +dump_to_ns=$$to +dump_file=$(POWER_DIR)/$(1).vcd > $(POWER_DIR)/$(1).log 2>&1 \
              && grep -q '^power_dump: ' $(POWER_DIR)/$(1).log \
              && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
@@ -232,7 +237,7 @@ check-modes-power:
 	@printf '%s\n' scripts/count_preload.sv scripts/power_dump.sv >> $(POWER_DIR)/netlist.f
 	@# The RTL's own assertions may fire in the first edges, before reset has
 	@# acted, so these runs are judged by the bench's verdict and the marks.
-	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/rtl.f) +test=$$1 $$2 > $(POWER_DIR)/marks_$$1.log 2>&1; \
+	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/rtl.f) $(BENCH_PERIOD) +test=$$1 $$2 > $(POWER_DIR)/marks_$$1.log 2>&1; \
 	           grep -q '^BENCH PASS' $(POWER_DIR)/marks_$$1.log \
 	               || { echo "check_modes_power: FAIL the RTL run $$1 did not pass"; tail -5 $(POWER_DIR)/marks_$$1.log; exit 1; }; }; \
 	mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(POWER_DIR)/marks_$$1.log | head -1); \
@@ -375,7 +380,7 @@ DEEP_EDITED  := $(wildcard tb/*.sv tb/*.svh)
 # $(call deep_run,DESIGN_FILES,BENCH_FILES,INCLUDE_DIR,STEM,PLUSARGS)
 deep_run = rm -f $(4).vcd $(4).toggles \
            && printf '%s\n' $(SIM_CELLS) $(1) +incdir+$(3) $(2) $(DEEP_HOOKS) > $(4).f \
-           && timeout $(SIM_LIMIT) $(call sim_run,window_dump,$(4).f) +test=workload $(5) +dump_file=$(4).vcd > $(4).log 2>&1; \
+           && timeout $(SIM_LIMIT) $(call sim_run,window_dump,$(4).f) $(BENCH_PERIOD) +test=workload $(5) +dump_file=$(4).vcd > $(4).log 2>&1; \
            grep -q '^BENCH PASS' $(4).log && grep -q '^count_preload: 12 arrays compared' $(4).log \
            && grep -q '^window_dump: to ' $(4).log \
            && $(PYTHON_EXE) scripts/count_toggles.py --vcd $(4).vcd --period-ns $(CORE_NS) > $(4).toggles
@@ -715,7 +720,7 @@ timed-sdf: $(foreach corner,$(TIMED_CORNERS),$(TIMED_DIR)/$(corner).sim.sdf)
 # A timed run of the whole bench at one corner, judged by the bench and by the
 # notices: $(call timed_bench,CORNER,SDF,TEST,DELAYS,STEM)
 timed_bench = start=$$(date +%s); \
-              timeout $(SIM_LIMIT) $(call sim_timed,serow_tb,$(TIMED_DIR)/bench.f,serow_tb.dut,$(2),$(4),$(5).notices) \
+              timeout $(SIM_LIMIT) $(call sim_timed,serow_tb,$(TIMED_DIR)/bench.f,serow_tb.dut,$(2),$(4),$(5).notices) $(BENCH_PERIOD) \
                   +test=$(3) $(call timed_args,$(3)) > $(5).log 2>&1; \
               seconds=$$(( $$(date +%s) - start )); \
               cycles=$$(sed -n 's/^\[\([0-9]*\)\].*/\1/p' $(5).log | tail -1); \
@@ -769,7 +774,7 @@ check-timed-power: timed-sdf
 	@echo scripts/power_dump.sv >> $(TIMED_POWER)/netlist.f
 
 	@# Windows from the RTL runs, each dumped without and with delays
-	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) +test=$$1 $(call timed_args,$$1) \
+	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) $(BENCH_PERIOD) +test=$$1 $(call timed_args,$$1) \
 	               > $(TIMED_DIR)/marks_$$1.log 2>&1; \
 	           grep -q '^BENCH PASS' $(TIMED_DIR)/marks_$$1.log \
 	               || { echo "check_timed_power: FAIL the RTL run $$1 did not pass"; tail -5 $(TIMED_DIR)/marks_$$1.log; exit 1; }; }; \
@@ -779,8 +784,8 @@ check-timed-power: timed-sdf
 	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
 	    && scan=$$(mark workload MARK scan_ns) && scan_random=$$(mark random MARK scan_ns) || exit 1; \
 	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
-	zero="$(call sim_run,power_dump,$(TIMED_POWER)/netlist.f)"; \
-	timed="$(call sim_timed,power_dump,$(TIMED_POWER)/netlist.f,power_dump.bench.dut,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,max,$(TIMED_POWER)/typ.notices)"; \
+	zero="$(call sim_run,power_dump,$(TIMED_POWER)/netlist.f) $(BENCH_PERIOD)"; \
+	timed="$(call sim_timed,power_dump,$(TIMED_POWER)/netlist.f,power_dump.bench.dut,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,max,$(TIMED_POWER)/typ.notices) $(BENCH_PERIOD)"; \
 	$(call timed_dump,peak_zero,workload,$$peak,$$peak_cycles,$$zero); \
 	$(call timed_dump,peak_timed,workload,$$peak,$$peak_cycles,$$timed); \
 	$(call timed_dump,scan_zero,workload,$$scan,6144,$$zero); \
