@@ -24,8 +24,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.667,
-      "target_ns": 6.667
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "ring_clk",

@@ -5,7 +5,11 @@
 # ------------------------------------------------------------------------------
 #  Clocks
 # ------------------------------------------------------------------------------
-create_clock -name core_clk -period  6.667 [get_ports core_clk]
+# 150 MHz is timed at 6.666 ns, 1 ps inside 6.667 ns. The simulator keeps time
+# in picoseconds and runs each half of a 6.667 ns period as 3.333 ns, so the
+# testbench, which plans ring writes with the period it is given, would plan
+# with a clock 1 ps a cycle slower than the one it runs.
+create_clock -name core_clk -period  6.666 [get_ports core_clk]
 create_clock -name ring_clk -period 40.000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.250 [all_clocks]
@@ -54,9 +58,9 @@ set_output_delay {*}$outside -min 0.000 [get_ports {res_valid res_data[*]}]
 
 # North edge, scan chains
 # The chains are static while scan_en is low, so their ports are bounded to one core period instead of being timed.
-set_max_delay 6.667 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # The chains are static while scan_en is low, so their ports are bounded to one core period instead of being timed.
-set_max_delay 6.667 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay 6.666 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # No hold check on the scan inputs, because they do not move in this mode.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 # No hold check on the scan outputs, because they do not move in this mode.
@@ -64,7 +68,7 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Reset
 # core_rst_n is asynchronous and enters through its reset synchronizer, so its delay is bounded, not timed.
-set_max_delay 6.667 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on core_rst_n, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports core_rst_n]
 
@@ -81,7 +85,7 @@ set_output_delay {*}$outside -min  0.000 [get_ports {ring_out_valid ring_out_fir
 
 # Reset
 # ring_rst_n is asynchronous and enters through its reset synchronizer, so its delay is bounded, not timed.
-set_max_delay 6.667 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 6.666 -ignore_clock_latency -from [get_ports ring_rst_n]
 # No hold check on ring_rst_n, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports ring_rst_n]
 
@@ -89,9 +93,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 #  Crossings between core_clk and ring_clk
 # ------------------------------------------------------------------------------
 # The applied copy is held still while its request passes a two-flop synchronizer, so the path is bounded to one core period.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The status holding register is held still while its request passes a two-flop synchronizer, so the path is bounded to one core period.
-set_max_delay 6.667 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 6.666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # No hold check from ring_clk to core_clk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # No hold check from core_clk to ring_clk, because the clocks are asynchronous.

@@ -9,7 +9,7 @@ module peak_ties_tb;
 
   import serow_pkg::*;
 
-  localparam real CORE_PERIOD = 6.667;
+  localparam real CORE_PERIOD = 6.666;
   localparam int  SIZE        = 512;
   localparam int  DELAY       = 4;
   localparam int  THRESHOLD   = 512;

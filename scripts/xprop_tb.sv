@@ -7,7 +7,7 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD  = 6.667;
+  localparam real CORE_PERIOD  = 6.666;
   localparam real RING_PERIOD  = 40.0;
   localparam int  RESET_CYCLES = 8;
   localparam int  RUN_CYCLES   = 2000;
