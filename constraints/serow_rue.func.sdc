@@ -5,10 +5,10 @@
 # ------------------------------------------------------------------------------
 #  Clocks
 # ------------------------------------------------------------------------------
-# 150 MHz is timed at 6.666 ns, 1 ps inside 6.667 ns. The simulator keeps time
-# in picoseconds and runs each half of a 6.667 ns period as 3.333 ns, so the
-# testbench, which plans ring writes with the period it is given, would plan
-# with a clock 1 ps a cycle slower than the one it runs.
+# 150 MHz is timed at 6.666 ns, 1 ps inside 6.667 ns. The sign-off simulator
+# keeps time in picoseconds and rounds the bench's half periods of 6.667 ns up,
+# so the clock would run at 6.668 ns while the testbench plans its ring writes
+# with 6.667 ns. At 6.666 ns both are exact.
 create_clock -name core_clk -period  6.666 [get_ports core_clk]
 create_clock -name ring_clk -period 40.000 [get_ports ring_clk]
 
