@@ -116,15 +116,28 @@ module hist_bank
   logic [COUNT_W-1:0] new_count;
   logic               same_word;
 
+  // The byte mask and the data enable have registers of their own, loaded
+  // with write_valid. Only they reach the macro's A_BM and A_DIN in one gate,
+  // so the delay cells that meet the macro's input hold go on their nets and
+  // stay off the read-modify-write loop.
+  logic [SLOTS-1:0] write_mask;
+  logic             write_data_valid;
+
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_valid  <= 1'b0;
-      wait_valid  <= 1'b0;
-      write_valid <= 1'b0;
+      read_valid       <= 1'b0;
+      wait_valid       <= 1'b0;
+      write_valid      <= 1'b0;
+      write_data_valid <= 1'b0;
+      write_mask       <= '1;
     end else begin
-      read_valid  <= issue;
-      wait_valid  <= read_valid;
-      write_valid <= wait_valid;
+      read_valid       <= issue;
+      wait_valid       <= read_valid;
+      write_valid      <= wait_valid;
+      write_data_valid <= wait_valid;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        write_mask[slot] <= !wait_valid || wait_bin[1:0] == 2'(slot);
+      end
     end
   end
 
@@ -204,8 +217,8 @@ module hist_bank
   // An event writes its one count, the scan writes zero to the whole word
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      macro_din[COUNT_W*slot +: COUNT_W] = write_valid ? new_count : '0;
-      macro_bm[COUNT_W*slot +: COUNT_W]  = (!write_valid || write_bin[1:0] == 2'(slot)) ? '1 : '0;
+      macro_din[COUNT_W*slot +: COUNT_W] = write_data_valid ? new_count : '0;
+      macro_bm[COUNT_W*slot +: COUNT_W]  = {COUNT_W{write_mask[slot]}};
     end
   end
 

@@ -140,6 +140,8 @@ module bank_gating_miter
     assert (reference.read_valid == gated.read_valid);
     assert (reference.wait_valid == gated.wait_valid);
     assert (reference.write_valid == gated.write_valid);
+    assert (reference.write_data_valid == gated.write_data_valid);
+    assert (reference.write_mask == gated.write_mask);
     assert (reference.forward_mask == gated.forward_mask);
     assert (reference.read_done == gated.read_done);
     assert (reference.u_event_gate.u_cell.open == gated.u_event_gate.u_cell.open);
@@ -160,6 +162,12 @@ module bank_gating_miter
     end
     if (reference.forward_mask != '0) begin
       assert (reference.forward_count == gated.forward_count);
+    end
+
+    // The copies that drive the macro's A_DIN and A_BM match the write stage
+    assert (gated.write_data_valid == gated.write_valid);
+    for (int slot = 0; slot < 4; slot++) begin
+      assert (gated.write_mask[slot] == (!gated.write_valid || gated.write_bin[1:0] == 2'(slot)));
     end
   end
 
