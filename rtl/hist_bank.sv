@@ -117,9 +117,8 @@ module hist_bank
   logic               same_word;
 
   // The byte mask and the data enable have registers of their own, loaded
-  // with write_valid. Only they reach the macro's A_BM and A_DIN in one gate,
-  // so the delay cells that meet the macro's input hold go on their nets and
-  // stay off the read-modify-write loop.
+  // with write_valid. The delay cells that meet the macro's hold on A_BM then
+  // go on the mask, not on write_bin, which also selects the count.
   logic [SLOTS-1:0] write_mask;
   logic             write_data_valid;
 
