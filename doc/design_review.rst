@@ -12,6 +12,11 @@ The design of Serow-RUE was reviewed twice before its RTL was written, by workin
 specification against the requirements, the sign-off limits and the kit's views. A fault was recorded only where a
 case could show it. Table 1 lists each fault with its failing case, its severity, the fix now in the design and the
 testbench run or flow run that covers it. Rows R1 to R10 come from the first review and S1 to S5 from the second.
+Rows T1 to T3 come from the review of the bank change of release 3.0 (specification, section 12.4), in which one
+reviewer worked the cases of section 3 through the changed bank: one event, two events on one word and on two slots
+of a word, an event before the frame scan's read and clear, the event clock closing as the write ends, a core reset
+during a write and the first access after it, scan shift and capture, the memory BIST after events, and power-up.
+Only the timing claim and two statements of the specification failed.
 Sections named in the table are those of the Serow-RUE specification and the Serow-RUE interface. No requirement
 was eased. A row is closed once its run passes; the runs and their figures are in the Serow-RUE verification
 report.
@@ -121,6 +126,26 @@ report.
          reloads it and runs the BIST again,                 a reset before that (specification
          holding ev_ready low for six passes                 9, 10).
          instead of the clear.
+   T1    Hold delay stays on the loop. In the      Medium    None in the RTL. The SRAM branch     slack,          closed
+         first layout of the change, the SRAM                built 0.9 ns ahead, and built with   path-classes
+         clock of bank 9 led forward_count by only           buffers in place of delay cells,
+         0.06 ns at the fast corner (0.925 against           took the delay off the loop but cost
+         0.988 ns), so the path from                         more setup than it saved (+0.16 and
+         forward_count[13] through the select, the           +0.35 ns on the loop against
+         increment and the data AND reached A_DIN            +0.57 ns). The branch stays at
+         with about +0.02 ns of hold, under the              0.7 ns with delay cells, and Table
+         flow's 0.1 ns margin. Repair put a 0.60 ns          15 counts the delay (specification
+         delay cell after the AND, on the loop, and          12.3, 12.4).
+         9 of 12 banks carried 0.13 to 1.15 ns.
+   T2    The new registers were missing from the   Low       Section 8.1 lists write_mask and      prove-bank-     closed
+         list of groups on a shared gate: four               write_data_valid on the event clock.  gating
+         mask and one enable flip-flop a bank, 60
+         in all, on the event clock.
+   T3    Table 15 budgeted the loop at 3.65 ns     Low       Table 15 is taken from the routed     path-classes    closed
+         against 6.55 ns, without the delay cells,           path at 6.666 ns (specification
+         the fan-out buffers to the four slots,              12.4).
+         the data AND or the macro's negative
+         setup.
    ====  ========================================  ========  ====================================  ==============  ======
 
 The budgets that the reviews recomputed and found to close are derived in the Serow-RUE specification: the SRAM

@@ -456,8 +456,9 @@ leaves out these.
   slots, the egress entries and the ring node's registers sit behind gates of their own already. Their clocks run
   in at most 3.1% of the cycles of the scan and of the peak load.
 - The groups that reach ten flops only over all their copies: the picker's ``peak_rank`` (8 a lane), the scan
-  sequencer's read and write strobes (one a bank) and each bank's ``forward_mask``, ``queue_count``, ``queue_head``
-  and valid bits (1 to 4 a bank). The rule leaves them on their shared gate.
+  sequencer's read and write strobes (one a bank) and each bank's ``forward_mask``, ``queue_count``, ``queue_head``,
+  valid bits and, from release 3.0, its byte mask and data enable registers (``write_mask``, ``write_data_valid``),
+  1 to 4 a bank. The rule leaves them on their shared gate, the event gate.
 - The bank's ``wait_bin`` and ``write_bin`` (10 flops a bank), which share ``u_write_gate`` with ``forward_count``.
 
 The enables are timed as the gates' setup and hold checks. ``make gate-margins`` lists the worst of them from the

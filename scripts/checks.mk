@@ -579,7 +579,25 @@ gate-margins:
 	@$(call need,gate_margins,$(wildcard build/signoff/$(DESIGN)/timing/func/*/sta.tsv))
 	@$(PYTHON_EXE) scripts/gate_margins.py --timing build/signoff/$(DESIGN)/timing/func
 
-.PHONY: sram-margins gate-margins
+# ------------------------------------------------------------------------------
+#  Worst setup path of each class, for the specification's timing budgets
+# ------------------------------------------------------------------------------
+# The routed layout on sign-off's slow parasitics, and the placed one with
+# estimated wires and ideal clocks
+PATHS_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+
+# $(call path_classes,DEF,SPEF,LOG)
+path_classes = PATHS_DEF=$(1) PATHS_SPEF=$(2) PATHS_CORNER=slow_1p08V_125C SDC_FILE=$(FUNC_SDC) \
+               openroad -threads 4 -no_init -no_splash -exit scripts/path_classes.tcl > $(3) 2>&1; \
+               status=$$?; grep -h '^path_classes: ' $(3) || tail -5 $(3); exit $$status
+
+path-classes:
+	@$(call need,path_classes,$(POWER_DEF) $(PATHS_SPEF) $(BUILD_DIR)/3_place.def)
+	@mkdir -p $(CHECK_DIR)
+	@($(call path_classes,$(BUILD_DIR)/3_place.def,,$(CHECK_DIR)/path_classes_placed.log))
+	@($(call path_classes,$(POWER_DEF),$(PATHS_SPEF),$(CHECK_DIR)/path_classes_routed.log))
+
+.PHONY: sram-margins gate-margins path-classes
 
 # ------------------------------------------------------------------------------
 #  Register groups clocked without a change of data
