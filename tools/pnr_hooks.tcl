@@ -7,6 +7,16 @@
 # PNR_HOOKS.
 
 # ------------------------------------------------------------------------------
+#  Placement seed
+# ------------------------------------------------------------------------------
+# The placer's own seed option takes place_seed. Left empty, global placement
+# runs without it and keeps the flow's own draw.
+set place_options {}
+if {$place_seed != {}} {
+  set place_options [list -random_seed $place_seed]
+}
+
+# ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
 # Without a skew bound the tree builder spends skew on timing.
