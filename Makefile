@@ -31,7 +31,7 @@ export FLOW_HOME   ?= /opt/orfs/flow
 # its stamp is rewritten only when the hash of the inputs differs.
 define content_stamp
 	@mkdir -p $(@D) $(LOG_DIR)
-	@{ echo $(PNR_VERSION); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo $(PNR_VERSION) $(STAMP_EXTRA); cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -65,6 +65,8 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
                 flow/scan_stitch.tcl $(STAGE_REPORTS)
 
+# The placement seed, where one is given, counts as an input
+$(BUILD_DIR)/3_place.stamp: STAMP_EXTRA = $(PLACE_SEED)
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
@@ -142,6 +144,48 @@ congestion-nets: $(BUILD_DIR)/4_cts.odb flow/congestion_nets.tcl flow/congestion
 	    $(addprefix --lef ,$(GDS_LEFS)) --report $(BUILD_DIR)/reports/congestion_nets_route.rpt \
 	    --output $(BUILD_DIR)/congestion_nets.png > $(LOG_DIR)/congestion_nets_map.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/congestion_nets_map.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+#  Global route over placement seeds
+# ------------------------------------------------------------------------------
+# The flow's own placement (own) and seven other draws go through global
+# route from the same floorplan, each in a folder of its own, two at a time.
+# Every draw must end the stage within the overflow limit of the
+# specification, with no edge short of tracks.
+GRT_SEEDS       ?= own 2 3 4 5 6 7 8
+GRT_SEEDS_DIR   := build/seeds
+GRT_SEED_LIMIT  := 3
+GRT_SEED_RUNS   := $(foreach seed,$(GRT_SEEDS),$(GRT_SEEDS_DIR)/$(seed)/run)
+
+$(GRT_SEEDS_DIR)/%/run: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/logs
+	@cp -p $(BUILD_DIR)/2_floorplan.stamp $(BUILD_DIR)/2_floorplan.odb $(@D)/
+	-@$(if $(filter own,$*),env -u PLACE_SEED,env PLACE_SEED=$*) $(MAKE) --no-print-directory -o $(SYNTH_NETLIST) \
+	    BUILD_DIR=$(@D) PNR_THREADS=4 $(@D)/5_1_grt.odb > $(@D)/logs/make.log 2>&1
+
+grt-seeds: $(BUILD_DIR)/2_floorplan.odb
+	@$(MAKE) --no-print-directory -j 2 $(GRT_SEED_RUNS)
+	@status=0; \
+	for seed in $(GRT_SEEDS); do \
+	    summary=$(GRT_SEEDS_DIR)/$$seed/5_1_grt.summary; \
+	    if [ ! -s $$summary ]; then \
+	        echo "grt-seeds: $$seed FAIL, no global route, see $(GRT_SEEDS_DIR)/$$seed/logs"; status=1; continue; \
+	    fi; \
+	    awk -v seed=$$seed -v limit=$(GRT_SEED_LIMIT) ' \
+	        { value[$$1] = $$2 } \
+	        END { \
+	            split("adjusted_overflow tracks_short final_overflow final_short setup_wns_ns hold_wns_ns utilization_pct", keys); \
+	            for (k in keys) if (!(keys[k] in value)) { printf "grt-seeds: %s FAIL, no %s in its summary\n", seed, keys[k]; exit 1 } \
+	            pass = value["adjusted_overflow"] <= limit && value["final_overflow"] <= limit \
+	                   && value["tracks_short"] == 0 && value["final_short"] == 0; \
+	            printf "grt-seeds: %-4s %s overflow %3d first, %3d end, short %d and %d, setup %+.3f ns, hold %+.3f ns, utilization %.1f%%\n", \
+	                seed, pass ? "PASS" : "FAIL", value["adjusted_overflow"], value["final_overflow"], value["tracks_short"], \
+	                value["final_short"], value["setup_wns_ns"], value["hold_wns_ns"], value["utilization_pct"]; \
+	            exit !pass \
+	        }' $$summary || status=1; \
+	done; \
+	exit $$status
 
 ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) flow/5_2_route.tcl $(STAGE_REPORTS)
 
@@ -317,4 +361,4 @@ ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan spares place cts grt congestion-nets route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci

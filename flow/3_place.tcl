@@ -7,12 +7,12 @@ set ::env(INPUT_DB) $::env(RESULTS_DIR)/2_floorplan.odb
 source $flow_dir/setup.tcl
 
 # First placement, to order the scan chains
-global_placement -density $place_density
+global_placement -density $place_density {*}$place_options
 source $flow_dir/scan_stitch.tcl
 global_connect
 
 # Placement with the chains in
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 estimate_parasitics -placement
 
 # Port buffers and electrical repair, scan enable tree included. The

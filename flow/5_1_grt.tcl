@@ -49,7 +49,15 @@ global_route -end_incremental
 global_route -start_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
+sta::redirect_string_begin
 global_route -end_incremental
+set route_messages [sta::redirect_string_end]
+puts -nonewline $route_messages
+lassign [route_overflow $route_messages] final_overflow final_short
+puts "5_1_grt: at the end, overflow $final_overflow tracks over the adjusted capacity, $final_short beyond the real tracks"
+if {$final_short > 0} {
+  error "5_1_grt: after repair some gcell edges have more wires than free tracks"
+}
 check_placement -verbose
 global_connect
 
@@ -68,5 +76,17 @@ puts "5_1_grt: [check_antennas -report_file $reports_dir/5_1_grt_antenna.rpt] an
 set summary [open $results_dir/5_1_grt.summary w]
 puts $summary "adjusted_overflow $adjusted_overflow"
 puts $summary "tracks_short      $tracks_short"
+puts $summary "final_overflow    $final_overflow"
+puts $summary "final_short       $final_short"
 puts $summary [format "setup_wns_ns      %.3f" [expr {1e9 * [sta::worst_slack_scene [sta::find_scene [lindex $scenes 0]] max]}]]
+puts $summary [format "hold_wns_ns       %.3f" [expr {1e9 * [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scene [sta::find_scene $scene] min}]]}]]
+
+# Standard cells and macros over the core
+set instance_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$block getCoreArea]
+puts $summary [format "utilization_pct   %.1f" [expr {100.0 * $instance_area / ([$core dx] * double([$core dy]))}]]
 close $summary

@@ -115,6 +115,14 @@ set spare_kinds {
 #  Placement
 # ------------------------------------------------------------------------------
 set place_density        0.62
+
+# PLACE_SEED in the environment, a positive integer, draws both global
+# placements anew from another seed. Everything after them follows that
+# draw. Unset, the flow places as it always has.
+set place_seed           [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : {}}]
+if {$place_seed != {} && !([string is integer -strict $place_seed] && $place_seed > 0)} {
+  error "settings: PLACE_SEED must be a positive integer, not '$place_seed'"
+}
 set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
                           sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
