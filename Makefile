@@ -66,7 +66,7 @@ PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_p
                 flow/scan_stitch.tcl $(STAGE_REPORTS)
 
 # The placement seed, where one is given, counts as an input
-$(BUILD_DIR)/3_place.stamp: STAMP_EXTRA = $(PLACE_SEED)
+$(BUILD_DIR)/3_place.stamp: private STAMP_EXTRA = $(PLACE_SEED)
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 
