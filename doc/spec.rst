@@ -757,6 +757,15 @@ blockage of 1% density. Detailed placement moves every cell out of a partial blo
 the mouths were empty at 40% too. At that density global placement put 12 to 25% of each mouth under logic that
 legalization then split across it, and the nets of that logic crowded the mouth (Serow-RUE runs, record 12).
 
+Channel B of each column carries more wires than channels A and C. In the global route of the flow's own placement
+at the 6.667 ns clock, 470 nets cross channel B of the west column at x = 700 um, 27 um before its mouth, against 311
+in channel A and 322 in channel C. Channel B of the east column is crossed by 414 nets at x = 1,988 um, against 227
+and 256. Besides its own banks and mouth register, channel B of the west column held the event inputs, 132 cells of
+banks 2 and 5 from channel C and 104 cells of the BIST controller in that placement. The rail via stacks under each
+TopMetal1 strap leave 19 or 20 tracks of adjusted capacity on a horizontal gcell edge in the strap's column, against
+24 between the straps, so channel B offers about 450 tracks at every strap column and has none to spare
+(Serow-RUE runs, record 19).
+
 13.3 Pins
 ---------
 
@@ -799,6 +808,15 @@ into the spine. In release 1.0 (run 07) part of the
 ingress, with the port registers of ``ev_data[15:0]`` and the frame number, lay in channel B of the east column,
 2,055 to 2,150 um from the west edge. Logic of the banks and of the read path of channels A and B of the west column
 spreads into the south-west of the spine.
+
+Where global routing runs short of tracks follows the placement draw. Eight draws of the netlist at the 6.667 ns
+clock (the flow's own placement and seeds 2 to 8 of ``make grt-seeds``, commit ``b1afabe``) overflowed by 2 to 31
+tracks over the reduced capacity at the first route and by 1 to 35 at the end of the stage, with no edge beyond the
+real tracks. The flow's own placement gave 14 and 33, and only seed 2 kept within 3 tracks at both. Nearly every
+overflowing edge lay in channel B of a column, in its mouth or within 120 um of it, or on the vertical edges of the
+spine beside the inner corners of banks 1, 2 and 4. The rest were single tracks in the spine. Keeping cells out of 36 um of the spine in front of each
+mouth, and routability-driven global placement, each moved single draws both ways and neither narrowed the spread
+(Serow-RUE runs, record 19).
 
 .. figure:: figures/floorplan.png
    :width: 100%
