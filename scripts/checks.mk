@@ -263,6 +263,21 @@ check-modes-power:
 	$(call power_dump,bist,bist,$$bist,15360); \
 	$(call power_dump,random,random,$$random,$$peak_cycles); \
 	$(call power_dump,saturate,saturate,$$saturate,$$peak_cycles)
+	@# Each bad case edits the peak-load dump, and the count must refuse it
+	@for case in tests/cases/macro_energy_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case $(POWER_DIR)/peak.vcd > $(POWER_DIR)/$$name.vcd; \
+	    test $$(stat -c %s $(POWER_DIR)/$$name.vcd) -lt $$(stat -c %s $(POWER_DIR)/peak.vcd) \
+	        || { echo "check_modes_power: $$name changes nothing"; exit 1; }; \
+	    if $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	           --vcd $(POWER_DIR)/$$name.vcd > $(POWER_DIR)/$$name.macro; then \
+	        echo "check_modes_power: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^macro_energy: FAIL' $(POWER_DIR)/$$name.macro \
+	        || { echo "check_modes_power: $$name did not run"; tail -3 $(POWER_DIR)/$$name.macro; exit 1; }; \
+	    echo "check_modes_power: $$name rejected: $$(sed -n 's/^macro_energy: FAIL //p' $(POWER_DIR)/$$name.macro | cut -c1-160)"; \
+	    rm -f $(POWER_DIR)/$$name.vcd; \
+	done
 	@# A window above the peak load fails the check, and the bad cases are
 	@# still run. Each must then add a window of its own to those above.
 	@status=0; \

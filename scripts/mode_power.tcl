@@ -46,7 +46,8 @@ read_spef $::env(POWER_SPEF)
 #  Power of each window
 # ------------------------------------------------------------------------------
 # The timer gives the cells. The SRAMs are charged from their counted accesses
-# instead (macro_energy.py), so the timer's macro group is left out.
+# and pin transitions instead (macro_energy.py), so the timer's macro group is
+# left out.
 foreach mode $modes {
   set vcd  [file join $power_dir $mode.vcd]
   set sram [file join $power_dir $mode.macro]
@@ -78,7 +79,7 @@ foreach mode $modes {
   set stream [open $sram]
   set line   [gets $stream]
   close $stream
-  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+) .* busiest_macro_mw ([0-9.]+)$} $line -> sram_mw accesses busiest_mw]} {
+  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+) .* pins_mw ([0-9.]+) busiest_macro_mw ([0-9.]+)$} $line -> sram_mw accesses pins_mw busiest_mw]} {
     fail "$sram: unparsed line: $line"
   }
   set cells($mode) [expr {1e3 * ($total - $macro)}]
@@ -88,11 +89,13 @@ foreach mode $modes {
   foreach cell [get_cells -quiet spare_*] {
     set spare_mw [expr {$spare_mw + 1e3 * [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
   }
-  set srams($mode) $sram_mw
-  set power($mode) [expr {$cells($mode) + $sram_mw}]
-  puts [format "check_modes_power: %s in mW: clock tree %.2f, registers %.2f, logic %.2f, SRAMs %.2f, one SRAM at most %.2f, spare cells %.3f" \
+
+  # The read data wires and the leakage stay the timer's
+  set srams($mode) [expr {$sram_mw + 1e3 * ([lindex $groups 17] + [lindex $groups 18])}]
+  set power($mode) [expr {$cells($mode) + $srams($mode)}]
+  puts [format "check_modes_power: %s in mW: clock tree %.2f, registers %.2f, logic %.2f, SRAMs %.2f (pins %.2f), one SRAM at most %.2f, spare cells %.3f" \
     $mode [expr {1e3 * [lindex $groups 15]}] [expr {1e3 * [lindex $groups 7]}] [expr {1e3 * [lindex $groups 11]}] \
-    $sram_mw $busiest_mw $spare_mw]
+    $srams($mode) $pins_mw $busiest_mw $spare_mw]
 }
 
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {

@@ -102,7 +102,7 @@ foreach mode $modes {
   }
   set stream [open $path]
   set header [gets $stream]
-  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+) macros ([0-9]+) window_ns ([0-9.]+) busiest_macro_mw ([0-9.]+)$} \
+  if {![regexp {^macro_mw ([0-9.]+) accesses ([0-9]+) macros ([0-9]+) window_ns ([0-9.]+) .* busiest_macro_mw ([0-9.]+)$} \
           $header -> sram_mw($mode) accesses count window_ns($mode) busiest_mw($mode)]} {
     fail "$path: unparsed line: $header"
   }
