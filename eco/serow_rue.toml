@@ -112,7 +112,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
-# The timer prices each SRAM from its pin toggles, 5.5 mW for all twelve in the
-# workload window, where the counted reads and writes at the Liberty energies
-# give 15.1 mW (make check-modes-power). The difference is added to every macro.
-macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 0.80
+# The timer weighs each SRAM's access energy by its enables' duty cycles and
+# prices the twelve at 7.22 mW in the workload window at 6.667 ns, where their
+# counted accesses and input transitions give 21.27 mW (make check-modes-power).
+# A twelfth of the difference is added to every macro.
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 1.17

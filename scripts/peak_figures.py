@@ -120,7 +120,7 @@ def main():
     print(f"peak_figures: power {figures['power_mw']:.2f} mW: clock tree {figures['clock_power_mw']:.2f}, "
           f"registers {figures['sequential_power_mw']:.2f}, logic {figures['combinational_power_mw']:.2f}, "
           f"SRAMs {figures['macro_power_mw']:.2f} (timer {figures['macro_power_mw'] - added_mw:.2f}, "
-          f"added for counted accesses {added_mw:.2f}); leakage {figures['leakage_power_mw']:.3f}")
+          f"added by the configuration {added_mw:.2f}); leakage {figures['leakage_power_mw']:.3f}")
     print(f"peak_figures: bank cells {bank_mw:.2f} mW, of which the count registers (rd_data, forward_count) "
           f"{count_mw:.2f} mW")
     print(f"peak_figures: {figures['power_mw'] / 1.2:.2f} mA a rail at 1.2 V, "
