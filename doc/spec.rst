@@ -888,32 +888,65 @@ pins beside the read-modify-write logic in the channels.
 
 The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 24.81 mW in the window of the
 peak-load run (section 15) in release 1.1, so each rail carries 20.68 mA at 1.2 V, and 1.25 times the peak load is
-31.01 mW. Table 21 gives the power by group in release 1.0 (Serow-RUE runs, record 08, commit ``21e71b3``; record 07
-gave the same) and in release 1.1 (record 09, commit ``7dd843b``). ``make peak-figures`` prints them from the
-command's report.
+31.01 mW. On the build of the release 3.0 candidate, commit ``c790de5``, with the core clock at 6.667 ns and the SRAM
+figure of this section, it measures 32.50 mW, 27.08 mA a rail and 40.62 mW at 1.25 times. Table 21 gives the power by
+group in release 1.0 (Serow-RUE runs, record 08, commit ``21e71b3``; record 07 gave the same), in release 1.1 (record
+09, commit ``7dd843b``) and in that candidate. ``make peak-figures`` prints them from the command's report.
 
 .. table:: Table 21. Peak-load power by group
 
-   ==============================================  ===========  ===========  ================================================
-   Group                                           Release 1.0  Release 1.1  Source
-   ==============================================  ===========  ===========  ================================================
-   Clock tree (buffers, inverters, clock gates)    3.42 mW      3.10 mW      Timer, extracted parasitics at the typical corner
-   Registers                                       5.90 mW      4.79 mW      Timer
-   Logic                                           1.83 mW      1.77 mW      Timer
-   SRAMs, estimate                                 15.15 mW     15.15 mW     Timer 5.55 mW, and 9.60 mW added for the counted
-                                                                             accesses
-   Total, leakage of 0.013 mW included             26.30 mW     24.81 mW
-   ==============================================  ===========  ===========  ================================================
+   ==============================================  ===========  ===========  =============  ==================================
+   Group                                           Release 1.0  Release 1.1  3.0 candidate  Source
+   ==============================================  ===========  ===========  =============  ==================================
+   Clock tree (buffers, inverters, clock gates)    3.42 mW      3.10 mW      3.71 mW        Timer, extracted parasitics at the
+                                                                                            typical corner
+   Registers                                       5.90 mW      4.79 mW      4.53 mW        Timer
+   Logic                                           1.83 mW      1.77 mW      2.99 mW        Timer
+   SRAMs, estimate                                 15.15 mW     15.15 mW     21.26 mW       Timer (5.55, 5.55 and 7.22 mW),
+                                                                                            and twelve times the figure a
+                                                                                            macro of the sign-off
+                                                                                            configuration (9.60, 9.60 and
+                                                                                            14.04 mW)
+   Total, leakage of 0.013 mW included             26.30 mW     24.81 mW     32.50 mW
+   ==============================================  ===========  ===========  =============  ==================================
 
-The registers and the clock tree fall by 1.11 and 0.32 mW, because the drop counters, frame number and skid buffer
-of the ingress, the output, entry frame and frame counters of the egress and the BIST fail register were enable
-flops clocked in every cycle of the peak load, and now sit behind gates that their load conditions open (section
-8.1, Table 8).
+From release 1.0 to 1.1 the registers and the clock tree fall by 1.11 and 0.32 mW, because the drop counters, frame
+number and skid buffer of the ingress, the output, entry frame and frame counters of the egress and the BIST fail
+register were enable flops clocked in every cycle of the peak load, and now sit behind gates that their load
+conditions open (section 8.1, Table 8).
 
-The SRAM figure is an estimate. The timer prices the twelve macros from their pin toggles at 5.55 mW, while the
-reads and writes counted in the window, one 49.6 pJ read and one 63.4 pJ write a cycle at the typical energies of
-the macro's Liberty view, come to 15.1 mW. The sign-off configuration adds the difference, 0.80 mW, to each macro,
-so that the IR check sees the counted figure. Both rest on the macro's Liberty abstract, not on its array.
+The SRAM figure is an estimate, since it rests on the macro's Liberty view and not on its array. The kit's typical
+view of RM_IHPSG13_1P_256x64_c2_bm_bist (1.20 V, 25 C) gives the macro's energy in two places:
+
+- each rising edge of A_CLK, by the states of A_MEN, A_WEN and A_REN that it samples: 49.63 pJ for a read,
+  63.44 pJ for a write and 72.56 pJ for both, with at most 1.94 pJ while A_MEN is low, and no term for the address
+  or data,
+- each input on its own, at every rising and falling transition of the pin: 0.235 and 0.099 pJ on each bit of A_DIN
+  and A_BM while A_MEN is high, 0.232 and 0.098 pJ while it is low, 0.171 pJ rising on A_MEN, and 0.017 pJ or less
+  on A_ADDR, A_WEN and A_REN.
+
+A_DOUT has no energy of its own, and the BIST port's pins have the same figures as the functional ones. The input
+energies name no related pin and hold with A_MEN low, when no access takes place, so they are the energy of the
+input stages at a transition of the pin, which the clock energy does not contain. Liberty charges them in addition
+to the clock energy, and the count includes them.
+
+``scripts/macro_energy.py`` counts both from the dump of a window. It charges each edge of A_CLK at the enables that
+it samples, and each transition of an input at the state of A_MEN before it. The timer prices the macros from the
+same pin toggles, but it weighs the clock energy by the product of the enables' duty cycles, as if they were
+independent, so it undercounts the accesses. The sign-off configuration adds the difference to each macro, so that
+the IR check sees the counted figure:
+
+   P_macro = (P_counted - P_timer) / 12
+
+P_counted is the counted SRAM power of the peak-load window (``make check-modes-power``, section 15.3), and P_timer
+the timer's SRAM figure in the sign-off command's power check over the same window, before the addition. Both scale
+with the clock and depend on the stimulus, so the figure is derived again whenever either changes. On the build of the
+release 3.0 candidate, commit ``c790de5``, at 6.667 ns, P_counted is 21.27 mW (16.95 mW of accesses and 4.32 mW of
+inputs, 4.24 mW of it on A_BM and A_DIN) and P_timer is 7.22 mW, so P_macro is 1.17 mW. Up to release 2.1 the count
+left the inputs out, and the configuration added 0.80 mW a macro, derived at 7.5 ns from 15.1 mW of accesses against
+5.5 mW from the timer. With 1.17 mW a macro the command's IR check on the candidate gives 3.31 mV (0.28%) on VDD and
+4.53 mV (0.38%) on VSS, both at the event port's input buffers on the west edge, so 5.66 mV at 1.25 times the peak
+load against the limit of 24.0 mV (Table 19).
 
 14.5 Drop at sign-off
 ---------------------
@@ -1148,47 +1181,56 @@ to 1.00 on forward_count, and bits 0 to 8 make 0.69 to 1.30. Its bad case ``deep
 counts up to 255 only, and is rejected with no upper bit toggling. Its bad case ``deep_counts_arrays_undrained``
 reads the arrays back before the last writes, and is rejected with the first word that differs from the model.
 
-Table 25 gives the alternatives that were tried, each priced on the layout of release 2.0 as section 15.3 prices
-every window. The last column prices the SRAMs as the sign-off command does, the timer's figure from the pin toggles
-and 0.80 mW a macro. Power is in mW.
+Table 25 gives the alternatives that were tried. The rows of release 3.0 are priced on the build of the release 3.0
+candidate, commit ``c790de5``, at 6.667 ns, as section 15.3 prices every window, with the SRAMs charged for their
+accesses and their inputs (section 14.4). ``make check-modes-power`` prices ``workload`` and ``low_counts``. The case
+with the upper bits held is the bench edit of the bad case ``deep_counts_upper_held`` on a copy of the testbench,
+dumped from the netlist and priced by hand with the same scripts. The three other alternatives were bench edits made
+by hand for release 2.1 and not kept, so they were not run again. Their rows keep the totals of release 2.1, on the
+layout of release 2.0 at 7.5 ns with the SRAMs priced as the sign-off command then priced them (the timer's figure
+and 0.80 mW a macro), against 25.86 mW for ``workload`` priced alike. Power is in mW. The last column is the
+difference to ``workload`` priced alike.
 
 .. table:: Table 25. Peak-load stimuli priced alike
 
-   ======================================  =====  =========  =====  =====  =====  ======  ===================
-   Stimulus                                Clock  Registers  Logic  SRAMs  Total  Of the  SRAMs as the
-                                           tree                                   peak    command prices them
-   ======================================  =====  =========  =====  =====  =====  ======  ===================
-   workload (release 2.1)                  3.30   3.71       2.88   15.06  24.95  100%    25.86
-   low_counts (release 2.0's stimulus)     3.30   3.03       1.83   15.08  23.24  93%     23.29
-   Upper bits held (counts to 255 only)    3.30   3.13       2.27   15.06  23.76  95%     not priced
-   Word A 0x8000, word B 0x7fcd            n/a    n/a        n/a    n/a    24.86  100%    25.53
-   Word B's hit slot saturated (k1)        n/a    n/a        n/a    n/a    24.93  100%    27.00
-   Addresses 0xDF and 0xBF                 n/a    n/a        n/a    n/a    24.49  98%     25.41
-   ======================================  =====  =========  =====  =====  =====  ======  ===================
+   ======================================  =======  =====  =========  =====  =====  ======  =====  ==========
+   Stimulus                                Release  Clock  Registers  Logic  SRAMs  SRAM    Total  Against
+                                                    tree                            inputs         workload
+   ======================================  =======  =====  =========  =====  =====  ======  =====  ==========
+   workload (since release 2.1)            3.0      3.74   4.19       2.96   21.27  4.32    32.16  0
+   low_counts (release 2.0's stimulus)     3.0      3.74   3.43       2.10   20.33  3.37    29.60  -2.56
+   Upper bits held (counts to 255 only)    3.0      3.74   3.50       2.33   20.05  3.10    29.61  -2.55
+   Word A 0x8000, word B 0x7fcd            2.1      n/a    n/a        n/a    n/a    n/a     25.53  -0.33
+   Word B's hit slot saturated (k1)        2.1      n/a    n/a        n/a    n/a    n/a     27.00  +1.14
+   Addresses 0xDF and 0xBF                 2.1      n/a    n/a        n/a    n/a    n/a     25.41  -0.45
+   ======================================  =======  =====  =========  =====  =====  ======  =====  ==========
 
-The stimulus of release 2.1 draws 1.71 mW (7.4%) more than that of release 2.0 priced alike, 0.68 mW in the
-registers and 1.05 mW in the logic, and the sign-off command prices it at 26.28 mW against 23.47 mW. The counted
-SRAM energy depends on the access alone, not on its data, so the SRAMs stay at 15.06 mW. The case ``k1``, where the
-hits of word B land on a saturated slot as well, draws less at the counted price, because its increment and a
-quarter of its read data stay still, but the timer charges the transitions of the macros' A_DIN pins (0.23 pJ rising
-and 0.10 pJ falling in the kit's Liberty view), so the command would price it 1.14 mW higher. The choice follows the
-counted price, since the macro's Liberty energies for a read and a write do not depend on the data, and ``k1`` also
-leaves bits of every count still. The sign-off configuration's 0.80 mW a macro was set at the release 2.0 window,
-where the timer priced the SRAMs at 5.5 mW; at this window it prices them at 6.4 mW, so the command's SRAM figure
-(16.05 mW) now lies about 1 mW above the counted 15.06 mW, which the IR check carries as margin. Random counts were
-not tried.
+The SRAM accesses come to 16.95 mW in every row of release 3.0, because the access energy does not depend on the
+data. The inputs do, and ``workload`` draws 2.56 mW (9%) more than the stimulus of release 2.0, 0.95 mW of it in
+the SRAM inputs, where its write data make 1.17 transitions a pin an event against 0.57 (Table 24), and 0.76 and
+0.86 mW in the registers and logic of the bank datapath.
+
+Every alternative makes the same reads and writes with the same enables, so the timer's weighting of the access
+energy is the same in every row, and a difference between two rows is the same on the pricing of release 2.1 and on
+that of section 14.4. On that pricing ``k1`` ranks first, 1.14 mW above ``workload`` at 7.5 ns and about 1.3 mW (4%)
+at 6.667 ns, an estimate from the figures of release 2.1, because the A_DIN energy of its larger word B counts
+outweighs the increment and read data that it leaves still. The other alternatives rank below ``workload``.
+``workload`` stays the peak-load run, because the requirements define the peak load as the stimulus that toggles the
+most bits, and ``k1`` leaves bits of every count still. The IR check of the ``workload`` window therefore lies about
+4% below the largest load tried, well within the margin of section 14.4 (5.66 mV at 1.25 times the peak load
+against 24.0 mV). Random counts were not tried.
 
 15.3 Other runs and modes
 -------------------------
 
-``make check-modes-power`` prices every other window against the peak load in the way that the sign-off command
-prices the peak load. Each window is found in an RTL run of the testbench (seed 1), then dumped from the same run on
-the routed netlist. The cells of every window, the peak load included, are priced by the command's timer at the
-typical corner, from the final DEF with sign-off's extracted parasitics and the functional SDC with propagated
-clocks. The SRAMs are charged for their counted accesses, the figure that the sign-off configuration adds up to at
-the peak load. The ``random`` and ``saturate`` runs take the 4,799 cycles in which they take the most events. The
-frame scan of the ``workload`` run reads histograms with only eight bins that are not zero, so the first frame scan
-of the ``random`` run, over noise in every bin, is priced as well.
+``make check-modes-power`` prices every other window against the peak load in the way that the sign-off command prices
+the peak load. Each window is found in an RTL run of the testbench (seed 1), then dumped from the same run on the
+routed netlist. The cells of every window, the peak load included, are priced by the command's timer at the typical
+corner, from the final DEF with sign-off's extracted parasitics and the functional SDC with propagated clocks. The
+SRAMs are charged for their counted accesses and input transitions (section 14.4), the figure that the sign-off
+configuration adds up to at the peak load. The ``random`` and ``saturate`` runs take the 4,799 cycles in which they
+take the most events. The frame scan of the ``workload`` run reads histograms with only eight bins that are not zero,
+so the first frame scan of the ``random`` run, over noise in every bin, is priced as well.
 
 Priced this way, the peak-load window of release 1.1 comes to 24.60 mW, 0.8% below the command's 24.81 mW (26.09
 against 26.30 mW in release 1.0). The cells differ by about 0.14 mW, all of it in the read data registers behind the
@@ -1196,7 +1238,7 @@ macros (rd_data), because the command times the macro's A_DOUT as a combinationa
 Liberty view has a clocked one. The counted accesses give the SRAMs 15.08 mW, against 15.15 mW from the timer and the
 0.80 mW a macro that the sign-off configuration adds. In release 2.1 the peak-load window comes to 24.95 mW against
 the command's 26.28 mW. The SRAMs make 0.99 mW of the difference, since the timer charges the toggles of the
-macros' data pins at this window (section 15.2), and the cells 0.34 mW.
+macros' data pins at this window and the count of release 2.1 left them out, and the cells 0.34 mW.
 
 Table 26 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``), on that of
 release 1.1 (run 09, commit ``7dd843b``) and on that of release 2.0 with the testbench of release 2.1 (run 18), each
@@ -1248,6 +1290,12 @@ of the scan stay at 7.57 mW, because each lane reads and clears one word every f
 and writes a macro in every cycle. The peak load of release 2.1 draws 1.71 mW more than that of release 2.0, so
 every other window's share falls: the frame scans draw 81%, the clear 85%, and the release 2.0 stimulus 93%.
 
+On the build of the release 3.0 candidate, commit ``c790de5``, at 6.667 ns and with the SRAM inputs counted, the check
+gives the peak load 32.16 mW (cells 10.89 mW, SRAMs 21.27 mW). The other windows draw 92% (``low_counts``), 71% and
+71% (frame scans, below their 95%), 74% (clear), 71% (BIST), 52% (random) and 67% (saturate). The inputs add 4.32 mW
+to the peak load but at most 0.06 mW to the frame scans, the clear and the BIST, whose SRAM inputs change little, so
+every share falls. These figures are not yet in Table 26.
+
 ``make signoff`` runs the sign-off command's power and IR checks a second and a third time, over the frame scan of
 the ``workload`` run and over that of the ``random`` run (``-D power_run=test=random``). The command prices them at
 22.18 and 22.38 mW in run 09 (30.55 and 30.81 mW in run 08). Over the ``workload`` scan its figures are clock tree
@@ -1288,10 +1336,11 @@ five taps, and held to the limits of Table 19 at the pass's own power.
 
 The solver adds a cell's power from the timer to any power set for that cell. The solve therefore reads no Liberty
 view, and every instance is set from a list that the timer wrote beforehand. The peak-load window is solved in the
-same way, priced as the sign-off command prices it (the timer's figure of each macro and 0.80 mW), to compare the two
-solves. In release 1.1 it gives 3.16 mV on VDD and 3.24 mV on VSS against the command's 3.16 and 3.25 mV (Table
-21), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every cell pin lay 0.004 to 0.035 mV below
-the command's figure. The dumped window prices about 0.17 mW less (section 15.3), which accounts for that.
+same way, priced as the sign-off command prices it (the timer's figure of each macro and the figure a macro of the
+sign-off configuration), to compare the two solves. In release 1.1 it gives 3.16 mV on VDD and 3.24 mV on VSS against
+the command's 3.16 and 3.25 mV (Table 21), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every
+cell pin lay 0.004 to 0.035 mV below the command's figure. The dumped window prices about 0.17 mW less (section 15.3),
+which accounts for that.
 
 Table 27 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
 release 1.1 (run 09, commit ``7dd843b``). Power is in mW and drop in mV. The power is that of the pass, with the
