@@ -63,7 +63,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 #  Placement: scan chains, global and detailed placement
 # ------------------------------------------------------------------------------
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FUNC_SDC) $(FLOW_COMMON) flow/3_place.tcl \
-                flow/scan_stitch.tcl $(STAGE_REPORTS)
+                flow/scan_stitch.tcl flow/ties.tcl $(STAGE_REPORTS)
 
 $(BUILD_DIR)/3_place.stamp: $(PLACE_INPUTS) FORCE
 	$(content_stamp)

@@ -13,6 +13,10 @@ global_connect
 
 # Placement with the chains in
 global_placement -timing_driven -density $place_density
+
+# Constant pins onto tie cells beside them, before repair can buffer a
+# constant net
+source $flow_dir/ties.tcl
 estimate_parasitics -placement
 
 # Port buffers and electrical repair, scan enable tree included. The

@@ -119,6 +119,18 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfr
                           sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # ------------------------------------------------------------------------------
+#  Tie cells
+# ------------------------------------------------------------------------------
+# Constant pins take tie cells of their own neighbourhood, placed before
+# repair. Eight reset pins lie within about 20 um of each other in the register
+# rows, and the SRAM mask pins, 11.24 um apart behind a 12 um halo, take three
+# or four to a tie within 30 um. Legalization beside the channel mouths moved a
+# tie by up to 20 um more. A longer tie wire would only take routing tracks.
+set tie_fanout           8         ;# the Liberty fanout limit
+set tie_distance         50.0      ;# from a tie's pin to each of its loads, Manhattan
+set tie_legalization     20.0      ;# of that distance, left for legalization
+
+# ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
 # No distance between buffers is given: bounds of 160 to 400 um were not kept
