@@ -490,6 +490,102 @@ if {$reached != [dict size $registers]} {
 }
 
 # ------------------------------------------------------------------------------
+#  Constant nets
+# ------------------------------------------------------------------------------
+# Every tie cell drives its loads directly, at most tie_fanout of them and none
+# farther than tie_distance. An SRAM pin under a channel mouth may lie farther
+# by its way out of the mouth along the macro, since no cell stays in a mouth.
+# A buffer that drives an output port and nothing else is that port's driver,
+# and a spare buffer or inverter drives nothing.
+set mouth_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    set box [$blockage getBBox]
+    lappend mouth_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+}
+
+proc mouth_way {x y} {
+  global mouth_boxes macro_halo
+  foreach box $mouth_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 - $macro_halo - 1 && $y < $y1 + $macro_halo + 1} {
+      return [expr {min($x - $x0, $x1 - $x) + $macro_halo}]
+    }
+  }
+  return 0.0
+}
+
+set tie_cells      0
+set constant_pins  0
+set widest_tie     0
+set farthest_load  0.0
+set farthest_mouth 0.0
+set buffered       {}
+set crowded        {}
+set distant        {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {$master ni [list $tie_high_master $tie_low_master]} {
+    continue
+  }
+  incr tie_cells
+  set output [$inst findITerm [expr {$master == $tie_high_master ? "L_HI" : "L_LO"}]]
+  set net    [$output getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  foreach bterm [$net getBTerms] {
+    lappend buffered "port [$bterm getName] on [$net getName]"
+  }
+  lassign [$output getAvgXY] found tie_x tie_y
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr fanout
+    set load        [$iterm getInst]
+    set load_master [[$load getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $load_master]} {
+      set driven [[$load findITerm [expr {[regexp {^sg13g2_inv_} $load_master] ? "Y" : "X"}]] getNet]
+      set port_driver [expr {$driven != "NULL" && ![regexp {^sg13g2_inv_} $load_master] &&
+                             [llength [$driven getITerms]] == 1 && [llength [$driven getBTerms]] == 1}]
+      if {$driven != "NULL" && !$port_driver} {
+        lappend buffered "[$load getName] on [$net getName]"
+      }
+    }
+    lassign [$iterm getAvgXY] found x y
+    set distance [microns [expr {abs($x - $tie_x) + abs($y - $tie_y)}]]
+    set way      [expr {[[$load getMaster] isBlock] ? [mouth_way [microns $x] [microns $y]] : 0.0}]
+    if {$distance > $tie_distance + $way} {
+      lappend distant [format "%s %.1f um from %s" [$load getName] $distance [$inst getName]]
+    }
+    if {$way > 0} {
+      set farthest_mouth [expr {max($farthest_mouth, $distance)}]
+    } else {
+      set farthest_load [expr {max($farthest_load, $distance)}]
+    }
+  }
+  if {$fanout > $tie_fanout} {
+    lappend crowded "[$net getName] ($fanout)"
+  }
+  incr constant_pins $fanout
+  set widest_tie [expr {max($widest_tie, $fanout)}]
+}
+if {[llength $buffered]} {
+  fail "[llength $buffered] buffers, inverters or ports on tie nets, such as [lrange $buffered 0 2]"
+}
+if {[llength $crowded]} {
+  fail "[llength $crowded] tie nets hold more than $tie_fanout loads, such as [lrange $crowded 0 2]"
+}
+if {[llength $distant]} {
+  fail "[llength $distant] constant pins lie beyond $tie_distance um of their tie cell, such as [lrange $distant 0 2]"
+}
+puts [format "check_floorplan: %d tie cells hold %d constant pins, at most %d a tie, the farthest %.1f um away (%.1f um under a channel mouth)" \
+  $tie_cells $constant_pins $widest_tie $farthest_load $farthest_mouth]
+
+# ------------------------------------------------------------------------------
 #  Routing layers
 # ------------------------------------------------------------------------------
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
