@@ -31,6 +31,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# Tie cells stay where legalization put them, since later stages legalize
+# around new cells and could move one out of reach of its loads.
+foreach inst $tie_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 

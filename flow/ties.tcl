@@ -298,6 +298,7 @@ proc row_at {x y} {
 
 set tie_count(1) 0
 set tie_count(0) 0
+set tie_cells    {}
 foreach value {1 0} {
   set master [expr {$value ? $high_master : $low_master}]
   set kind   [expr {$value ? "high" : "low"}]
@@ -324,6 +325,7 @@ foreach value {1 0} {
     }
     $tie setLocation [expr {round($tie_x * $dbu)}] [expr {round($tie_y * $dbu)}]
     $tie setPlacementStatus PLACED
+    lappend tie_cells $tie
   }
 }
 

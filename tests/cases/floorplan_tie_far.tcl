@@ -7,7 +7,9 @@ foreach inst [$block getInsts] {
   if {[regexp {^tie_high_} [$inst getName]]} {
     lassign [$inst getLocation] x y
     set step [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 100 : -100}]
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + $step * $dbu}] $y
+    $inst setPlacementStatus FIRM
     break
   }
 }
