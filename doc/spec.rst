@@ -1414,8 +1414,8 @@ and at the fast corner (1.32 V, -40 C). At the fast corner the ``workload`` run 
 ``random`` 3, all at the first flip-flop of the synchronizer of ``u_cfg_sync.core_running``, a crossing of the
 sign-off configuration. At the slow corner each run gives 105 notices, all before the clear that follows the
 power-up reset (229 ns), while both port resets are still low. 100 are recovery notices 6.2 to 6.5 ns into the run,
-where one tie cell holds the RESET_B pins of 6,278 registers high through a tree of 1,354 repair buffers and
-inverters, 19 to 27 deep, which settles from unknown as the first clock edge arrives. The other 5 are setup notices
+where the layout of release 2.0 holds the RESET_B pins of 6,278 registers high from one tie cell through a tree of
+1,354 repair buffers and inverters, 19 to 27 deep, which settles from unknown as the first clock edge arrives. The other 5 are setup notices
 at clock gates whose enables settle from unknown under reset, the first at the gate of ``u_pairing`` at 20 ns.
 ``make check-timed-power`` puts a notice before that clear down to the power-up reset and holds every later notice
 to the synchronizer and reset crossings of the sign-off configuration. Its bad case ``timed_power_arc_stretched``
@@ -1423,7 +1423,9 @@ stretches the clock-to-output of ``u_ingress.port_data[20]`` to 8 ns in the fast
 run then fails the bench. In the first timed runs on the layout of release 2.0 the bench drove the ports 2 ns after
 each edge, inside the slow corner's clock tree (2.30 to 2.47 ns to the west edge's registers), so events were taken
 one cycle early and both slow runs failed the bench (Serow-RUE runs, record 16). The clear, the BIST and the
-busiest random and saturated windows were not simulated with delays.
+busiest random and saturated windows were not simulated with delays. Later layouts drive every constant pin from a
+tie cell of its own neighbourhood, with no buffer or inverter between (section 18), and none of them has been
+simulated with delays.
 
 16. Size
 ========
@@ -1511,7 +1513,7 @@ kinds of group alternate. Table 31 gives them.
 
 The cells are the smallest drive of each function, and every name carries the prefix ``sg13g2_``. Every input of a
 spare gate is tied low by a tie cell of its group, and the flip-flop's ``RESET_B`` is tied high. A tie cell takes at
-most eight inputs, the Liberty fanout limit. Gate outputs are left unloaded. The spare gates, the tie cells and their
+most eight inputs, the Liberty fanout limit, as every tie cell of the layout does (section 18). Gate outputs are left unloaded. The spare gates, the tie cells and their
 nets are marked dont-touch, so that no repair removes or resizes them. The flip-flops and clock gates stay free of that
 mark, because the clock tree builder must be able to drive them.
 
@@ -1747,3 +1749,85 @@ four spare clock gates, each by moving its test enable to ``spare_044_high_2``, 
 they clock 16 spare flip-flops, five of them taken by the patch. The dry run ended with no routing or antenna
 violation, with setup slack +0.794 ns and hold slack +0.139 ns at the flow's extraction. It got no sign-off,
 equivalence, DRC or LVS run, and its layout is not kept.
+
+18. Tie cells
+=============
+
+Every constant input of the layout is driven by a tie cell near it, and no buffer or inverter stands on a constant
+net. Synthesis leaves one tie-high cell and one tie-low cell. The tie-high net holds the RESET_B pins of the 6,278
+registers without a reset, since every flip-flop of the kit has one, the D pins of two registers, and the 768
+``A_BIST_BM`` and 12 ``A_DLY`` pins of the SRAMs. Once the scan chains are stitched, the tie-low net holds the port
+buffers of the two constant result bits, ``res_data[39]`` and ``res_data[40]``.
+
+18.1 Placement
+--------------
+
+The placement stage (``flow/ties.tcl``) ties the constant pins again after the global placement with the scan chains
+in and before any repair, so that repair never sees a constant net of high fanout. The pins behind each tie cell
+are collected through the buffers and inverters that synthesis and the timing-driven placement put on its net, and
+those cells and the old tie cell are removed. The pins of each value are then grouped from the west. A group takes
+the nearest free pins while each stays within 30 um of the group's tie and the group holds at most eight, the
+Liberty fanout limit, and each group gets a tie cell of its own at its centre. The rest of the 50 um bound is left
+for legalization. A movable pin counts at the place where legalization will take it, out of any blockage.
+
+A tie whose centre falls in a macro halo moves to the nearest edge of the halo, into the channel under the SRAM
+pins. A channel mouth holds no cells (section 13.2), so the tie of SRAM pins under a mouth stands at the end of the
+mouth, and such a pin may lie farther from its tie by its way out of the mouth along the macro. A tie cell whose net
+already meets the rule keeps it. That is the case for the tie of each scan lockup latch and for the tie-low cell,
+whose port buffers stay as the drivers of their ports, because the metal-only ECO (``eco/eco.tcl``) connects a tied
+output by moving its buffer's input onto a net of the patch. The spare stage ties the spares' inputs within each
+group (section 17.1).
+
+The tie nets are marked dont-touch, so no later repair buffers them, and the tie cells are fixed once legalized, so
+no later legalization moves one away from its pins. Without the fixing, legalization around the clock tree left an
+SRAM pin 51.2 um from its tie in the final layout (build of commit ``ca0c569``).
+
+18.2 Check
+----------
+
+``make check-floorplan`` holds the placed layout with spares to three rules. A tie net may drive no buffer or
+inverter, except a spare that drives nothing and a buffer that drives one output port alone. It may hold at most
+eight pins. No pin may lie farther than 50 um from its tie cell, pin to pin along the axes, except an SRAM pin under
+a channel mouth, which is allowed in addition its distance to the nearer end of the mouth and the 12 um halo. The
+bad cases ``floorplan_tie_buffered``, ``floorplan_tie_overloaded`` and ``floorplan_tie_far`` each break one rule and
+are rejected for it. On the layout of commit ``ec80130`` the check finds the first repair buffer of the tie-high
+net.
+
+18.3 Results
+------------
+
+Table 37 compares the layouts of the 150 MHz core clock before and after the change. Both were built by ``make
+layout`` from commits ``ec80130`` and ``1427f98`` (Serow-RUE runs, record 19). The slacks are the flow's own, from
+the stage lines. Sign-off (``signoff run --only slack,electrical``) on the layout of ``1427f98`` passes with a setup
+slack of +0.305 ns (func, slow corner, ``g_bank[6].u_hist_bank.write_bin[0]`` to the SRAM's ``A_DIN[61]``) and a
+hold slack of +0.120 ns (fast corner) and every electrical item. It was not run on the layout of ``ec80130``.
+
+.. table:: Table 37. Constant nets before and after local tie cells
+
+   ===============================================  ==============================  ==============================
+   Figure                                           Commit ec80130                  Commit 1427f98
+   ===============================================  ==============================  ==============================
+   Tie cells after placement                        785                             1,042
+   Tie cells in the final layout, spares' included  1,086                           1,343
+   Buffers and inverters driving constant nets      1,472 (964 and 508), up to      none
+                                                    38 deep
+   Farthest pin from its tie cell, final            SRAM pins 36.1 um, under a      40.3 um, SRAM pins under a
+                                                    mouth 115.8 um, registers       mouth 121.9 um
+                                                    behind the tree
+   Standard cells, final, without fillers           50,701                          49,017
+   Design area after placement                      1,907,312 um2, 55%              1,899,433 um2, 55%
+   Design area, final                               1,985,825 um2, 57%              1,970,056 um2, 57%
+   Utilization with spares (check-floorplan)        55.6%                           55.4%
+   Global-route overflow, reduced capacity          14 tracks                       4 tracks
+   Setup slack after placement, slow                +0.199 ns                       +0.532 ns
+   Setup slack, final, func slow and fast           +0.386 and +2.090 ns            +0.342 and +2.117 ns
+   Hold slack, final, func slow and fast            +0.405 and +0.136 ns            +0.409 and +0.140 ns
+   Setup slack, final, shift slow and fast          +22.244 and +24.350 ns          +23.410 and +24.236 ns
+   ===============================================  ==============================  ==============================
+
+Before the change, repair placed 780 tie cells of one pin each at the SRAM pins, and the rest of the tie-high net
+reached its registers through the tree. After it, 1,038 tie-high cells replace the synthesized one and that tree,
+and the final layout holds 1,684 fewer standard cells without fillers (754 fewer with them). The ties of the spare
+groups reach 49.2 um in both layouts. The change moves every cell, so the slacks compare two placements. With the
+tie cells left free after legalization the same flow gave +0.462 ns of final setup slack (build of commit
+``ca0c569``).

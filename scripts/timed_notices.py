@@ -74,8 +74,8 @@ def main():
             time, instance, cell, check = fields[:4]
             name = instance[len(prefix):] if instance.startswith(prefix) else instance
 
-            # Constant nets settle from unknown in the first nanoseconds, through
-            # the tie cells' buffer trees, while both port resets are still low
+            # Nets settle from unknown in the first nanoseconds, while both port
+            # resets are still low
             if int(time) < 1000 * arguments.reset_until_ns:
                 explained[("power-up reset", check)] += 1
                 continue
