@@ -1800,7 +1800,10 @@ Table 37 compares the layouts of the 150 MHz core clock before and after the cha
 layout`` from commits ``ec80130`` and ``1427f98`` (Serow-RUE runs, record 19). The slacks are the flow's own, from
 the stage lines. Sign-off (``signoff run --only slack,electrical``) on the layout of ``1427f98`` passes with a setup
 slack of +0.305 ns (func, slow corner, ``g_bank[6].u_hist_bank.write_bin[0]`` to the SRAM's ``A_DIN[61]``) and a
-hold slack of +0.120 ns (fast corner) and every electrical item. It was not run on the layout of ``ec80130``.
+hold slack of +0.120 ns (fast corner) and every electrical item. It was not run on the layout of ``ec80130``. On
+the final netlist of ``1427f98`` the scan shift passes through all eight chains (``make check-scan``), and ``make
+fault-coverage`` gives 82.81% of the faults in capture, 88.30% with the chain test and a test coverage of 94.93%,
+with 5,737 patterns.
 
 .. table:: Table 37. Constant nets before and after local tie cells
 
