@@ -13,6 +13,10 @@ global_connect
 
 # Placement with the chains in
 global_placement -timing_driven -density $place_density {*}$place_options
+
+# Constant pins onto tie cells beside them, before repair can buffer a
+# constant net
+source $flow_dir/ties.tcl
 estimate_parasitics -placement
 
 # Port buffers and electrical repair, scan enable tree included. The
@@ -27,6 +31,12 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# Tie cells stay where legalization put them, since later stages legalize
+# around new cells and could move one out of reach of its loads.
+foreach inst $tie_cells {
+  $inst setPlacementStatus FIRM
+}
 check_placement -verbose
 global_connect
 
