@@ -746,6 +746,12 @@ timed_bench = start=$$(date +%s); \
 # explains, and a failed bench: $(call timed_faults,STEM)
 timed_faults = { cat $(1).misses 2>/dev/null; grep -q '^BENCH PASS' $(1).log || echo bench; } | sort -u
 
+# Core cycles by which a figure of a netlist run follows the RTL run's:
+# $(call timed_lag,TEST,LOG,FIGURE)
+timed_lag = awk -v period=$(CORE_NS) -v name=$(3) '$$1 == "FIGURE" && $$2 == name { if (FNR == NR) rtl = $$3; else own = $$3 } \
+                END { if (rtl == "" || own == "") exit 1; lag = (own - rtl) / period; printf "%d\n", (lag < 0 ? lag - 0.5 : lag + 0.5) }' \
+                $(TIMED_DIR)/marks_$(1).log $(2)
+
 # The raw SDF is kept beside the fitted one, since both are looked at
 .PRECIOUS: $(TIMED_DIR)/%.sdf
 
@@ -773,25 +779,55 @@ check-timed-power: timed-sdf
 	@cp $(TIMED_DIR)/bench.f $(TIMED_POWER)/netlist.f
 	@echo scripts/power_dump.sv >> $(TIMED_POWER)/netlist.f
 
-	@# Windows from the RTL runs, each dumped without and with delays
+	@# Windows from the RTL runs
 	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) $(BENCH_PERIOD) +test=$$1 $(call timed_args,$$1) \
 	               > $(TIMED_DIR)/marks_$$1.log 2>&1; \
 	           grep -q '^BENCH PASS' $(TIMED_DIR)/marks_$$1.log \
 	               || { echo "check_timed_power: FAIL the RTL run $$1 did not pass"; tail -5 $(TIMED_DIR)/marks_$$1.log; exit 1; }; }; \
-	mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(TIMED_DIR)/marks_$$1.log | head -1); \
+	marks workload && marks random
+
+	@# Whole runs of the netlist without delays and at the typical corner,
+	@# whose own figures place the windows of their dumps
+	@for test in workload random; do \
+	    timeout $(SIM_LIMIT) $(call sim_run,serow_tb,$(TIMED_DIR)/bench.f) $(BENCH_PERIOD) +test=$$test $(call timed_args,$$test) \
+	        > $(TIMED_DIR)/zero_$$test.log 2>&1; \
+	    grep -q '^BENCH PASS' $(TIMED_DIR)/zero_$$test.log \
+	        || { echo "check_timed_power: FAIL the $$test run without delays did not pass"; tail -5 $(TIMED_DIR)/zero_$$test.log; exit 1; }; \
+	    ( $(call timed_bench,typ_1p20V_25C,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,$$test,max,$(TIMED_DIR)/typ_$$test) ) \
+	        > $(TIMED_DIR)/typ_$$test.verdict 2>&1 \
+	        || { cat $(TIMED_DIR)/typ_$$test.verdict; echo "check_timed_power: FAIL at typ_1p20V_25C, so no window is placed"; exit 1; }; \
+	    cat $(TIMED_DIR)/typ_$$test.verdict; \
+	done
+
+	@# Each window dumped without and with delays. The bench reads ev_ready one
+	@# nanosecond after the edge while it waits for the port to open, so a timed
+	@# run, whose outputs change later than that, takes each step after the wait
+	@# an edge later than the RTL. Each dump is therefore moved by the cycles
+	@# that its own run's figure lies behind the RTL run's.
+	@mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(TIMED_DIR)/marks_$$1.log | head -1); \
 	         test -n "$$value" || { echo "check_timed_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
-	marks workload && marks random || exit 1; \
+	lag() { cycles=$$($(call timed_lag,$$1,$(TIMED_DIR)/$$2_$$1.log,$$3)) \
+	            || { echo "check_timed_power: FAIL no FIGURE $$3 in the $$1 runs" >&2; exit 1; }; echo $$cycles; }; \
+	moved() { echo "$$1 + $$2 * $(CORE_NS)" | bc; }; \
 	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
 	    && scan=$$(mark workload MARK scan_ns) && scan_random=$$(mark random MARK scan_ns) || exit 1; \
 	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
+	for run in zero typ; do \
+	    peak_lag=$$(lag workload $$run power_from_ns) && scan_lag=$$(lag workload $$run scan_from_ns) \
+	        && random_lag=$$(lag random $$run scan_from_ns) || exit 1; \
+	    echo "check_timed_power: $$run runs behind the RTL by $$peak_lag cycles at the peak load, $$scan_lag at the" \
+	         "frame scan of workload and $$random_lag at that of random"; \
+	    eval "$${run}_peak=$$(moved $$peak $$peak_lag) $${run}_scan=$$(moved $$scan $$scan_lag)" \
+	         "$${run}_random=$$(moved $$scan_random $$random_lag)"; \
+	done; \
 	zero="$(call sim_run,power_dump,$(TIMED_POWER)/netlist.f) $(BENCH_PERIOD)"; \
 	timed="$(call sim_timed,power_dump,$(TIMED_POWER)/netlist.f,power_dump.bench.dut,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,max,$(TIMED_POWER)/typ.notices) $(BENCH_PERIOD)"; \
-	$(call timed_dump,peak_zero,workload,$$peak,$$peak_cycles,$$zero); \
-	$(call timed_dump,peak_timed,workload,$$peak,$$peak_cycles,$$timed); \
-	$(call timed_dump,scan_zero,workload,$$scan,6144,$$zero); \
-	$(call timed_dump,scan_timed,workload,$$scan,6144,$$timed); \
-	$(call timed_dump,scan_random_zero,random,$$scan_random,6144,$$zero); \
-	$(call timed_dump,scan_random_timed,random,$$scan_random,6144,$$timed)
+	$(call timed_dump,peak_zero,workload,$$zero_peak,$$peak_cycles,$$zero); \
+	$(call timed_dump,peak_timed,workload,$$typ_peak,$$peak_cycles,$$timed); \
+	$(call timed_dump,scan_zero,workload,$$zero_scan,6144,$$zero); \
+	$(call timed_dump,scan_timed,workload,$$typ_scan,6144,$$timed); \
+	$(call timed_dump,scan_random_zero,random,$$zero_random,6144,$$zero); \
+	$(call timed_dump,scan_random_timed,random,$$typ_random,6144,$$timed)
 	@for window in $(TIMED_WINDOWS); do \
 	    $(call sim_timed_complete,$(TIMED_POWER)/$${window}_timed.log) \
 	        || { $(call sim_timed_summary,$(TIMED_POWER)/$${window}_timed.log); \
@@ -845,6 +881,10 @@ check-timed-power: timed-sdf
 	        ( $(call timed_bench,$$corner,$(TIMED_DIR)/$$corner.sim.sdf,$$test,$$delays,$(TIMED_DIR)/$$stem) ) \
 	            > $(TIMED_DIR)/$$stem.verdict 2>&1 || status=1; \
 	        cat $(TIMED_DIR)/$$stem.verdict; \
+	        for figure in power_from_ns scan_from_ns; do \
+	            cycles=$$($(call timed_lag,$$test,$(TIMED_DIR)/$$stem.log,$$figure)) \
+	                && echo "check_timed_power: $$test at $$corner: FIGURE $$figure $$cycles cycles behind the RTL"; \
+	        done; \
 	    done; \
 	done; \
 	for case in tests/cases/timed_power_*.sed; do \
