@@ -909,3 +909,66 @@ check-timed-power: timed-sdf
 	@echo "check_timed_power: PASS"
 
 .PHONY: timed-sdf check-timed-power
+
+# ------------------------------------------------------------------------------
+#  IR drop at the timed peak load
+# ------------------------------------------------------------------------------
+# Both rails are solved by window_ir.tcl at the peak-load window that
+# check-timed-power dumped and priced, without delays and with the typical
+# corner's. The window without delays comes first, so it is priced as the
+# sign-off command prices it, each SRAM at the timer's figure and the
+# configuration's addition. The timed window takes the counted SRAM accesses,
+# as check-timed-power prices it. Each window is held to the limits at its own
+# power, and each bad case must fail for a reason of its own.
+TIMED_IR_DIR    := $(TIMED_DIR)/ir
+TIMED_IR_MODES  := peak_zero peak_timed
+TIMED_IR_INPUTS := $(POWER_DEF) $(POWER_LIB) $(SIGNOFF) \
+                   $(foreach mode,$(TIMED_IR_MODES),$(TIMED_POWER)/$(mode).vcd $(TIMED_POWER)/$(mode).power)
+
+# $(call timed_ir_run,CASE,LOG,VOLTAGE_DIR)
+timed_ir_run = mkdir -p $(3) \
+               && WINDOW_DEF=$(POWER_DEF) WINDOW_DIR=$(TIMED_IR_DIR) WINDOW_MODES="$(TIMED_IR_MODES)" VOLTAGE_DIR=$(3) \
+                  MACRO_EXTRA_MW=$(MACRO_EXTRA_MW) CHECK_CASE=$(1) \
+                  openroad -threads 4 -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
+               && grep -q '^check_window_ir: PASS' $(2)
+
+check-timed-ir:
+	@$(call need,check_timed_ir,$(TIMED_IR_INPUTS))
+	@for file in $(filter $(TIMED_POWER)/%,$(TIMED_IR_INPUTS)); do \
+	    test $$file -nt $(POWER_DEF) || { echo "check_timed_ir: FAIL $$file is older than the layout"; exit 1; }; \
+	done
+	@test -n "$(MACRO_EXTRA_MW)" \
+	    || { echo "check_timed_ir: FAIL $(SIGNOFF) adds no power to RM_IHPSG13_1P_256x64_c2_bm_bist"; exit 1; }
+	@rm -rf $(TIMED_IR_DIR)
+	@mkdir -p $(TIMED_IR_DIR)
+	@for mode in $(TIMED_IR_MODES); do \
+	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	        --vcd $(TIMED_POWER)/$$mode.vcd --each > $(TIMED_IR_DIR)/$$mode.macros \
+	        || { cat $(TIMED_IR_DIR)/$$mode.macros; echo "check_timed_ir: FAIL the SRAMs of $$mode were not counted"; exit 1; }; \
+	    cp $(TIMED_POWER)/$$mode.power $(TIMED_IR_DIR)/$$mode.power; \
+	done
+
+	@# Design first, then the bad cases. The verdict of the design comes last.
+	@status=0; \
+	if $(call timed_ir_run,,$(TIMED_IR_DIR)/timed_ir.log,$(TIMED_IR_DIR)/voltages); then :; \
+	elif grep -q '^check_window_ir: FAIL .*, over ' $(TIMED_IR_DIR)/timed_ir.log; then status=1; \
+	else \
+	    $(call show_failure,check_window_ir,$(TIMED_IR_DIR)/timed_ir.log); echo "check_timed_ir: FAIL the solve did not run"; exit 1; \
+	fi; \
+	grep -h '^check_window_ir: ' $(TIMED_IR_DIR)/timed_ir.log | grep -v '^check_window_ir: \(PASS\|FAIL\) ' \
+	    | sed 's/^check_window_ir: /check_timed_ir: /'; \
+	measured=$$(grep -h '^check_window_ir: FAIL' $(TIMED_IR_DIR)/timed_ir.log); \
+	for case in tests/cases/timed_ir_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if $(call timed_ir_run,$$case,$(TIMED_IR_DIR)/$$name.log,$(TIMED_IR_DIR)/$$name); then \
+	        echo "check_timed_ir: $$name was accepted"; exit 1; \
+	    fi; \
+	    reason=$$(grep -m1 '^check_window_ir: FAIL' $(TIMED_IR_DIR)/$$name.log); \
+	    test -n "$$reason" || { echo "check_timed_ir: $$name did not run"; tail -5 $(TIMED_IR_DIR)/$$name.log; exit 1; }; \
+	    test "$$reason" != "$$measured" || { echo "check_timed_ir: $$name fails only as the design does"; exit 1; }; \
+	    echo "check_timed_ir: $$name rejected: $$(echo "$$reason" | sed 's/^check_window_ir: FAIL //' | cut -c1-200)"; \
+	done; \
+	grep -h '^check_window_ir: \(PASS\|FAIL\) ' $(TIMED_IR_DIR)/timed_ir.log | sed 's/^check_window_ir: /check_timed_ir: /'; \
+	exit $$status
+
+.PHONY: check-timed-ir
