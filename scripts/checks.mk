@@ -668,12 +668,13 @@ check-spares:
 # of their own, fitted to the kit's models (scripts/sdf_for_sim.py) and
 # annotated onto the routed netlist. At the typical corner the peak-load
 # window, the frame scan of the workload run and the first frame scan of the
-# random run are dumped timed and without delays, and both are priced as
-# check-modes-power prices a window. At the slow and fast corners the whole
-# workload and random runs must pass the bench, and every timing-check notice
-# must be one that a crossing of the sign-off configuration explains. Each bad
-# case edits the fast corner's SDF, on which the design's workload run is
-# clean, and must fail that run for a reason of its own.
+# random run are dumped timed and without delays, each where a whole run of
+# its own places it, and both are priced as check-modes-power prices a window.
+# At every corner the whole workload and random runs must pass the bench, and
+# every timing-check notice must be one that a crossing of the sign-off
+# configuration explains. Each bad case edits the fast corner's SDF, on which
+# the design's workload run is clean, and must fail that run for a reason of
+# its own.
 #
 # TIMED_WORKLOAD_ARGS goes to every run of the workload test, the RTL one that
 # finds the windows included, so that all of them place the windows alike.
