@@ -1388,12 +1388,16 @@ behind the read data. The registers rise from 3.71 to 3.94 mW, their D pins seei
 2.88 to 3.27 mW. The clock tree gains 0.02 mW through the enables of its gates. The counted SRAM power does not
 change (15.06 mW).
 
-The timed peak-load window stays below the sign-off command's figure for the same window (26.28 mW), which prices the
-SRAMs 0.99 mW higher (section 15.3). Both rails were solved at its load once, as ``make check-window-ir`` solves a
-window, beside the window without delays priced as the command prices it. The timed window gives 4.34 mV on VDD at
-the west edge's input cells and 1.94 mV at the worst clock-tree cell, against 4.35 mV for the command's pricing of
-the window without delays, because the higher SRAM price of the command outweighs the glitches. The sign-off IR
-check therefore covers the glitches of the peak load. That solve is not part of a make target.
+At the 7.5 ns core period of release 2.1 the timed peak-load window stays below the sign-off command's figure for the
+same window (26.28 mW), which prices the SRAMs 0.99 mW higher (section 15.3). A solve of both rails at its load, made once by hand, gave 4.34 mV on VDD at the
+west edge's input cells and 1.94 mV at the worst clock-tree cell, against 4.35 mV for the command's pricing of the
+window without delays, because the higher SRAM price of the command outweighs the glitches.
+
+``make check-timed-ir`` now makes that solve, and ``make checks`` runs it after ``make check-timed-power``. It solves
+both rails with ``scripts/window_ir.tcl`` at the peak-load window that ``make check-timed-power`` dumped and priced,
+the window without delays at the command's pricing and the timed window at its counted SRAM accesses, and holds
+each to the limits of Table 19 at its own power. Its bad case ``timed_ir_hot_srams`` sets every SRAM of the timed
+window to thirty times its power and must be rejected.
 
 The frame scans gain 0.07 and 0.12 mW, to 20.28 and 20.45 mW, 79% and 80% of the timed peak-load window (81% and
 82% of the window without delays), below the 95% of section 15.3. In a scan the filter lanes' multiply-accumulate
@@ -1401,13 +1405,50 @@ logic makes 10.6% more transitions with delays, but the lanes' power is mostly t
 0.5% and 0.6%. The largest shares are in the peak pickers (up to 5.1%, 0.07 mW) and the pairing unit (6.1%, a few
 microwatts). With the glitches in, the peak-load window remains the largest load of the testbench's runs.
 
-The timed netlist runs behind the RTL. The ``workload`` window starts one core cycle later at both corners
-(``FIGURE power_from_ns`` 11,808 against 11,801 ns on the RTL and on the netlist without delays), and the frame scan
-of ``random`` five cycles later (95,306 against 95,268 ns). The cause was not traced. A crossing from the ring that
-resolves one or more core edges later with delays is likely, since the synchronizers' first flip-flops see their
-data close to their edges. Each timed window therefore starts a cycle or five earlier in its run than its dump
-without delays, which moves a scan's figures by about one part in 1,200 at most, and at the peak load every cycle
-is alike.
+The timed runs take the steps of the testbench one cycle later than the RTL run from the end of the power-up reset
+on, although the design keeps to the RTL. While the testbench waits for ``ev_ready`` after a reset, it reads the
+port one nanosecond after each clock edge, not at its sample point a quarter nanosecond before the edge. Without
+delays ``ev_ready`` changes at the edge, so the wait ends at that edge. With the routed delays it changes 1.65 ns
+(fast), 2.63 ns (typical) or 4.37 ns (slow) after the edge, so the wait ends one edge later and every later step
+follows one cycle behind. In the ``workload`` run at the typical corner every register output and port of the
+netlist changes in the same cycle with and without delays from 150 ns, before the core reset is released, until
+10,501.77 ns, where the testbench drives ``ev_valid`` one cycle late. Before 150 ns some registers leave the unknown
+state one edge later with delays. The ``random`` run sends a ring write next, which starts on a ring edge. At a 7.5 ns
+core period the lost cycle put that write one ring cycle (40 ns) later, so its frame scan started five core cycles
+later (95,306 against 95,268 ns, in release 2.1 and again on the layout of commit ``ec80130`` run at 7.5 ns at the
+slow and fast corners). At 6.667 ns the write keeps its ring edge, and the run keeps the RTL's timing
+from there on.
+
+``make check-timed-power`` therefore places each dump by a whole run of the netlist of its own kind, without delays
+or at the typical corner. The dump's window is the RTL run's, moved by the core cycles between the two runs'
+``FIGURE power_from_ns`` or ``FIGURE scan_from_ns``, and the check prints that lag for every timed run. At the core
+period of 6.667 ns (layout built from commit ``ec80130``, checks of commit ``295fa4c``) the peak-load window and the
+frame scan of ``workload`` start one cycle later at all three corners (``FIGURE power_from_ns`` 10,518 against
+10,512 ns), and the frame scan of ``random`` at the RTL's time (85,126 ns). Taken at the RTL's window, the timed
+peak-load dump started one cycle early and priced its cells at 11.458 mW, against 11.459 mW in its own window.
+
+Table 29 gives the solves of ``make check-timed-ir`` on the same build, beside the sign-off command's own IR check
+(``--only parasitics,power,ir``). Power is the total of each solve in mW, drop is in mV, and the clock-tree column
+gives the worse of the two rails.
+
+.. table:: Table 29. Static drop at the timed peak load, core period 6.667 ns
+
+   ========================================  =======  ====  ====  ==========
+   Window                                    Power    VDD   VSS   Clock-tree
+                                                                  cell
+   ========================================  =======  ====  ====  ==========
+   Without delays, command's pricing         27.65    3.10  4.29  2.51
+   Timed, counted SRAM accesses              28.43    3.14  4.33  2.63
+   Sign-off command                          28.06    3.12  4.31  not given
+   Limit                                              19.2  19.2  14.4
+   ========================================  =======  ====  ====  ==========
+
+At this period the glitches add 0.57 mW (5.0%) to the cells of the peak load, 10.89 to 11.46 mW, and the timed window
+priced alike draws 28.40 mW, 0.34 mW above the command's 28.06 mW. The timed solve lies 0.02 mV above the command's
+own on both rails and 0.04 mV above the window without delays at the command's pricing, so at this period the
+sign-off IR check no longer covers the glitches of the peak load. The worst pin is the input buffer ``input9809`` of
+the west edge on VSS in all three solves. The timed 4.33 mV there is 5.41 mV at 1.25 times the load, 23% of the
+rail limit. The bad case was rejected with 24.12 mV on VDD and 28.50 mV on VSS.
 
 The whole ``workload`` and ``random`` runs pass the bench with the routed delays at the slow corner (1.08 V, 125 C)
 and at the fast corner (1.32 V, -40 C). At the fast corner the ``workload`` run gives no timing-check notice and
@@ -1428,10 +1469,10 @@ busiest random and saturated windows were not simulated with delays.
 16. Size
 ========
 
-Table 29 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 30 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 29. Size
+.. table:: Table 30. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -1462,11 +1503,11 @@ they serve. Release 2.0, with the saturated bit and the bank datapath gates, cou
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 16 is fixed from then on. Table 30 gives the centres of the supply
+area after scan insertion. The outline of Table 16 is fixed from then on. Table 31 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 30. Supply taps
+.. table:: Table 31. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
@@ -1496,9 +1537,9 @@ run and replace these.
 The mix follows what small patches on this netlist need: two-input gates for new decodes and enables, an XOR for a
 compare, a multiplexer for a select or a held register, a flip-flop for new state, a buffer for a long net and a
 delay cell for a hold repair. NAND2 and NOR2 are the most common, since any function can be built from them. Two
-kinds of group alternate. Table 31 gives them.
+kinds of group alternate. Table 32 gives them.
 
-.. table:: Table 31. Spare groups
+.. table:: Table 32. Spare groups
 
    ======================  ==========================================================  =========  =========
    Kind                    Spare cells                                                 Spares     Tie cells
@@ -1549,10 +1590,10 @@ spares (Serow-RUE runs, record 10).
 ``make check-spares`` measures every standard cell of the final layout against the centre of its nearest group and
 holds each class of region to its own limit. A limit is the radius of its region with 30 um for what a cell centre
 can lie beyond the sampled points and what legalization moves a group. The mouths hold no group and keep the 155 um
-of release 1.2. Table 32 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
+of release 1.2. Table 33 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
 release 1.2, measured on the build of commit ``d0024d2``.
 
-.. table:: Table 32. Distance from a standard cell to the nearest spare group
+.. table:: Table 33. Distance from a standard cell to the nearest spare group
 
    =====================  ==========  ===========  ====================  ====================
    Region                 Radius      Limit        Release 1.2 rule      Release 2.0
@@ -1574,14 +1615,14 @@ spine lies 154.0 um from a group, which only the spine's limit catches.
 The spare flip-flops are scan flip-flops behind clock gates (``sg13g2_slgcp_1``, the cell of the RTL's own clock
 gates). The flip-flops of a region are clustered by position, at most eight to a gate, so that an ECO that opens a
 gate clocks at most eight spares. A gate for every flip-flop would put 58 clock pins back on the free-running tree,
-and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 33 gives the
+and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 34 gives the
 gates. Each gate's enable ``GATE`` takes the scan enable of the nearest chain register, and its test enable
 ``SCE`` is tied low by a tie cell of its own. Its ``CLK`` joins the core clock net before the clock tree is built.
 The timer takes a gate whose ``GATE`` is constant as closed, so a gate with its ``GATE`` tied low and the scan
 enable on ``SCE`` left the flip-flops unclocked in both modes, and the scan inputs after them were timed in no mode
 (Serow-RUE runs, record 15).
 
-.. table:: Table 33. Clock gates of the spare flip-flops
+.. table:: Table 34. Clock gates of the spare flip-flops
 
    ===================  ============  ==========  ======================
    Region               Flip-flops    Gates       Flip-flops per gate
@@ -1608,7 +1649,7 @@ An ECO that takes a spare flip-flop moves its gate's ``SCE`` from the gate's tie
 metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
 balanced with the tree. The other flip-flops behind the same gate are then clocked too and capture the zero of
 their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
-flip-flops, about 0.05 mW at the peak load by the figures of Table 34.
+flip-flops, about 0.05 mW at the peak load by the figures of Table 35.
 
 The assignment step of ``eco/`` opens the gate of every flip-flop that a patch takes by moving the enable to the
 nearest tie-high net with room for one more load, and its report names each opened gate with the flip-flops behind
@@ -1616,11 +1657,11 @@ it. Every flip-flop that a newly opened gate clocks counts as 200 um of wire in 
 gather behind few gates, and a layout in which a free spare flip-flop cannot be traced through the clock tree to a
 spare gate with a tied test enable is refused.
 
-Table 34 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
+Table 35 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
 netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
 The second has the gates beside their flip-flops (build of commit ``7e21f74``), and the third is this build.
 
-.. table:: Table 34. Peak-load power of the spares
+.. table:: Table 35. Peak-load power of the spares
 
    ====================================  =================  =================  =================
    Figure                                Ungated            Gates beside       Gates at the
@@ -1677,11 +1718,11 @@ led to the denser cover of the spine in section 17.2.
 ``eco/rtl.patch`` of commit ``b46e6c3`` taken back, extracts the changed cones against the layout's netlist, maps
 them onto the spare types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
 that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
-the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 35 gives the
+the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 36 gives the
 trial on the cover of release 1.2 (build of commit ``d0024d2``) and on the build of commit ``01b6e52``, whose cover
 is that of release 2.0.
 
-.. table:: Table 35. Head-tap compare of each lane on the spares
+.. table:: Table 36. Head-tap compare of each lane on the spares
 
    ==========================================  ====================  ====================
    Figure                                      Release 1.2 rule      ``01b6e52``
@@ -1719,12 +1760,12 @@ A load may move only if it keeps 0.3 ns of setup slack after the delay that it g
 must keep 0.3 ns of setup slack and 0.05 ns of hold slack. The slack before the split is the timer's on the sign-off
 command's parasitics of the layout, worst over both modes and corners (``eco/slack.tcl``). The added delay is
 bounded by the trial's wire model, with every wire at 1.6 times its half perimeter under the late derate of 1.05,
-which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 36
+which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 37
 gives the split on the layout of release 2.0 (build of commit ``16953de``, Serow-RUE runs, record 17). The routed
 figures come from a dry run of the layout step, timed with the flow's extraction at the slow corner. The port
 connection of bit 41 was left out of that run, because release 2.0 drives ``res_data[41]`` from its own register.
 
-.. table:: Table 36. Split of the net of u_scan_seq.state[1]
+.. table:: Table 37. Split of the net of u_scan_seq.state[1]
 
    =======================================  ==============================
    Figure                                   Release 2.0 layout

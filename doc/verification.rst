@@ -529,10 +529,16 @@ where they differ.
                         chains in simulation (section 6)                        bits
    check-timed-power    The final netlist simulated with the routed delays:     Release 2.1: glitches add 6.0% to the
                         three windows at the typical corner, timed and without  cells of the peak load (25.58 against
-                        delays, priced alike, and the workload and random runs  24.95 mW), 0.6% and 1.0% to the
-                        at the slow and fast corners, judged by the bench and   scans. Both corners pass, every notice
-                        by their timing-check notices against the crossings     explained. The bad case fails the
-                        and the power-up reset                                  bench
+                        delays, each placed by a whole run of its own and       24.95 mW), 0.6% and 1.0% to the
+                        priced alike, and the workload and random runs at all   scans. Both corners pass, every notice
+                        three corners, judged by the bench and by their         explained. The bad case fails the
+                        timing-check notices against the crossings and the      bench
+                        power-up reset
+   check-timed-ir       Static drop of each rail at the peak-load window of     At 6.667 ns (layout of ec80130): timed
+                        check-timed-power, timed with its counted SRAM          3.14 mV on VDD and 4.33 mV on VSS at
+                        accesses and without delays at the command's pricing,   28.43 mW, against 3.10 and 4.29 mV
+                        each held to the limits at its own power                without delays. The bad case is
+                                                                                rejected
    ===================  ======================================================  ========================================
 
 Two reports of ``make`` stand beside these checks and judge nothing. ``make gating-table`` gives the register groups
