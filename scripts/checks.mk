@@ -701,12 +701,13 @@ check-spares:
 # of their own, fitted to the kit's models (scripts/sdf_for_sim.py) and
 # annotated onto the routed netlist. At the typical corner the peak-load
 # window, the frame scan of the workload run and the first frame scan of the
-# random run are dumped timed and without delays, and both are priced as
-# check-modes-power prices a window. At the slow and fast corners the whole
-# workload and random runs must pass the bench, and every timing-check notice
-# must be one that a crossing of the sign-off configuration explains. Each bad
-# case edits the fast corner's SDF, on which the design's workload run is
-# clean, and must fail that run for a reason of its own.
+# random run are dumped timed and without delays, each where a whole run of
+# its own places it, and both are priced as check-modes-power prices a window.
+# At every corner the whole workload and random runs must pass the bench, and
+# every timing-check notice must be one that a crossing of the sign-off
+# configuration explains. Each bad case edits the fast corner's SDF, on which
+# the design's workload run is clean, and must fail that run for a reason of
+# its own.
 #
 # TIMED_WORKLOAD_ARGS goes to every run of the workload test, the RTL one that
 # finds the windows included, so that all of them place the windows alike.
@@ -779,6 +780,12 @@ timed_bench = start=$$(date +%s); \
 # explains, and a failed bench: $(call timed_faults,STEM)
 timed_faults = { cat $(1).misses 2>/dev/null; grep -q '^BENCH PASS' $(1).log || echo bench; } | sort -u
 
+# Core cycles by which a figure of a netlist run follows the RTL run's:
+# $(call timed_lag,TEST,LOG,FIGURE)
+timed_lag = awk -v period=$(CORE_NS) -v name=$(3) '$$1 == "FIGURE" && $$2 == name { if (FNR == NR) rtl = $$3; else own = $$3 } \
+                END { if (rtl == "" || own == "") exit 1; lag = (own - rtl) / period; printf "%d\n", (lag < 0 ? lag - 0.5 : lag + 0.5) }' \
+                $(TIMED_DIR)/marks_$(1).log $(2)
+
 # The raw SDF is kept beside the fitted one, since both are looked at
 .PRECIOUS: $(TIMED_DIR)/%.sdf
 
@@ -806,25 +813,55 @@ check-timed-power: timed-sdf
 	@cp $(TIMED_DIR)/bench.f $(TIMED_POWER)/netlist.f
 	@echo scripts/power_dump.sv >> $(TIMED_POWER)/netlist.f
 
-	@# Windows from the RTL runs, each dumped without and with delays
+	@# Windows from the RTL runs
 	@marks() { timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(TIMED_DIR)/rtl.f) $(BENCH_PERIOD) +test=$$1 $(call timed_args,$$1) \
 	               > $(TIMED_DIR)/marks_$$1.log 2>&1; \
 	           grep -q '^BENCH PASS' $(TIMED_DIR)/marks_$$1.log \
 	               || { echo "check_timed_power: FAIL the RTL run $$1 did not pass"; tail -5 $(TIMED_DIR)/marks_$$1.log; exit 1; }; }; \
-	mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(TIMED_DIR)/marks_$$1.log | head -1); \
+	marks workload && marks random
+
+	@# Whole runs of the netlist without delays and at the typical corner,
+	@# whose own figures place the windows of their dumps
+	@for test in workload random; do \
+	    timeout $(SIM_LIMIT) $(call sim_run,serow_tb,$(TIMED_DIR)/bench.f) $(BENCH_PERIOD) +test=$$test $(call timed_args,$$test) \
+	        > $(TIMED_DIR)/zero_$$test.log 2>&1; \
+	    grep -q '^BENCH PASS' $(TIMED_DIR)/zero_$$test.log \
+	        || { echo "check_timed_power: FAIL the $$test run without delays did not pass"; tail -5 $(TIMED_DIR)/zero_$$test.log; exit 1; }; \
+	    ( $(call timed_bench,typ_1p20V_25C,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,$$test,max,$(TIMED_DIR)/typ_$$test) ) \
+	        > $(TIMED_DIR)/typ_$$test.verdict 2>&1 \
+	        || { cat $(TIMED_DIR)/typ_$$test.verdict; echo "check_timed_power: FAIL at typ_1p20V_25C, so no window is placed"; exit 1; }; \
+	    cat $(TIMED_DIR)/typ_$$test.verdict; \
+	done
+
+	@# Each window dumped without and with delays. The bench reads ev_ready one
+	@# nanosecond after the edge while it waits for the port to open, so a timed
+	@# run, whose outputs change later than that, takes each step after the wait
+	@# an edge later than the RTL. Each dump is therefore moved by the cycles
+	@# that its own run's figure lies behind the RTL run's.
+	@mark() { value=$$(sed -n "s/^$$2 $$3 //p" $(TIMED_DIR)/marks_$$1.log | head -1); \
 	         test -n "$$value" || { echo "check_timed_power: FAIL no $$3 in the $$1 run" >&2; exit 1; }; echo $$value; }; \
-	marks workload && marks random || exit 1; \
+	lag() { cycles=$$($(call timed_lag,$$1,$(TIMED_DIR)/$$2_$$1.log,$$3)) \
+	            || { echo "check_timed_power: FAIL no FIGURE $$3 in the $$1 runs" >&2; exit 1; }; echo $$cycles; }; \
+	moved() { echo "$$1 + $$2 * $(CORE_NS)" | bc; }; \
 	peak=$$(mark workload FIGURE power_from_ns) && peak_end=$$(mark workload FIGURE power_to_ns) \
 	    && scan=$$(mark workload MARK scan_ns) && scan_random=$$(mark random MARK scan_ns) || exit 1; \
 	peak_cycles=$$(echo "($$peak_end - $$peak) / $(CORE_NS)" | bc); \
+	for run in zero typ; do \
+	    peak_lag=$$(lag workload $$run power_from_ns) && scan_lag=$$(lag workload $$run scan_from_ns) \
+	        && random_lag=$$(lag random $$run scan_from_ns) || exit 1; \
+	    echo "check_timed_power: $$run runs behind the RTL by $$peak_lag cycles at the peak load, $$scan_lag at the" \
+	         "frame scan of workload and $$random_lag at that of random"; \
+	    eval "$${run}_peak=$$(moved $$peak $$peak_lag) $${run}_scan=$$(moved $$scan $$scan_lag)" \
+	         "$${run}_random=$$(moved $$scan_random $$random_lag)"; \
+	done; \
 	zero="$(call sim_run,power_dump,$(TIMED_POWER)/netlist.f) $(BENCH_PERIOD)"; \
 	timed="$(call sim_timed,power_dump,$(TIMED_POWER)/netlist.f,power_dump.bench.dut,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,max,$(TIMED_POWER)/typ.notices) $(BENCH_PERIOD)"; \
-	$(call timed_dump,peak_zero,workload,$$peak,$$peak_cycles,$$zero); \
-	$(call timed_dump,peak_timed,workload,$$peak,$$peak_cycles,$$timed); \
-	$(call timed_dump,scan_zero,workload,$$scan,6144,$$zero); \
-	$(call timed_dump,scan_timed,workload,$$scan,6144,$$timed); \
-	$(call timed_dump,scan_random_zero,random,$$scan_random,6144,$$zero); \
-	$(call timed_dump,scan_random_timed,random,$$scan_random,6144,$$timed)
+	$(call timed_dump,peak_zero,workload,$$zero_peak,$$peak_cycles,$$zero); \
+	$(call timed_dump,peak_timed,workload,$$typ_peak,$$peak_cycles,$$timed); \
+	$(call timed_dump,scan_zero,workload,$$zero_scan,6144,$$zero); \
+	$(call timed_dump,scan_timed,workload,$$typ_scan,6144,$$timed); \
+	$(call timed_dump,scan_random_zero,random,$$zero_random,6144,$$zero); \
+	$(call timed_dump,scan_random_timed,random,$$typ_random,6144,$$timed)
 	@for window in $(TIMED_WINDOWS); do \
 	    $(call sim_timed_complete,$(TIMED_POWER)/$${window}_timed.log) \
 	        || { $(call sim_timed_summary,$(TIMED_POWER)/$${window}_timed.log); \
@@ -878,6 +915,10 @@ check-timed-power: timed-sdf
 	        ( $(call timed_bench,$$corner,$(TIMED_DIR)/$$corner.sim.sdf,$$test,$$delays,$(TIMED_DIR)/$$stem) ) \
 	            > $(TIMED_DIR)/$$stem.verdict 2>&1 || status=1; \
 	        cat $(TIMED_DIR)/$$stem.verdict; \
+	        for figure in power_from_ns scan_from_ns; do \
+	            cycles=$$($(call timed_lag,$$test,$(TIMED_DIR)/$$stem.log,$$figure)) \
+	                && echo "check_timed_power: $$test at $$corner: FIGURE $$figure $$cycles cycles behind the RTL"; \
+	        done; \
 	    done; \
 	done; \
 	for case in tests/cases/timed_power_*.sed; do \
@@ -902,3 +943,66 @@ check-timed-power: timed-sdf
 	@echo "check_timed_power: PASS"
 
 .PHONY: timed-sdf check-timed-power
+
+# ------------------------------------------------------------------------------
+#  IR drop at the timed peak load
+# ------------------------------------------------------------------------------
+# Both rails are solved by window_ir.tcl at the peak-load window that
+# check-timed-power dumped and priced, without delays and with the typical
+# corner's. The window without delays comes first, so it is priced as the
+# sign-off command prices it, each SRAM at the timer's figure and the
+# configuration's addition. The timed window takes the counted SRAM accesses,
+# as check-timed-power prices it. Each window is held to the limits at its own
+# power, and each bad case must fail for a reason of its own.
+TIMED_IR_DIR    := $(TIMED_DIR)/ir
+TIMED_IR_MODES  := peak_zero peak_timed
+TIMED_IR_INPUTS := $(POWER_DEF) $(POWER_LIB) $(SIGNOFF) \
+                   $(foreach mode,$(TIMED_IR_MODES),$(TIMED_POWER)/$(mode).vcd $(TIMED_POWER)/$(mode).power)
+
+# $(call timed_ir_run,CASE,LOG,VOLTAGE_DIR)
+timed_ir_run = mkdir -p $(3) \
+               && WINDOW_DEF=$(POWER_DEF) WINDOW_DIR=$(TIMED_IR_DIR) WINDOW_MODES="$(TIMED_IR_MODES)" VOLTAGE_DIR=$(3) \
+                  MACRO_EXTRA_MW=$(MACRO_EXTRA_MW) CHECK_CASE=$(1) \
+                  openroad -threads 4 -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
+               && grep -q '^check_window_ir: PASS' $(2)
+
+check-timed-ir:
+	@$(call need,check_timed_ir,$(TIMED_IR_INPUTS))
+	@for file in $(filter $(TIMED_POWER)/%,$(TIMED_IR_INPUTS)); do \
+	    test $$file -nt $(POWER_DEF) || { echo "check_timed_ir: FAIL $$file is older than the layout"; exit 1; }; \
+	done
+	@test -n "$(MACRO_EXTRA_MW)" \
+	    || { echo "check_timed_ir: FAIL $(SIGNOFF) adds no power to RM_IHPSG13_1P_256x64_c2_bm_bist"; exit 1; }
+	@rm -rf $(TIMED_IR_DIR)
+	@mkdir -p $(TIMED_IR_DIR)
+	@for mode in $(TIMED_IR_MODES); do \
+	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	        --vcd $(TIMED_POWER)/$$mode.vcd --each > $(TIMED_IR_DIR)/$$mode.macros \
+	        || { cat $(TIMED_IR_DIR)/$$mode.macros; echo "check_timed_ir: FAIL the SRAMs of $$mode were not counted"; exit 1; }; \
+	    cp $(TIMED_POWER)/$$mode.power $(TIMED_IR_DIR)/$$mode.power; \
+	done
+
+	@# Design first, then the bad cases. The verdict of the design comes last.
+	@status=0; \
+	if $(call timed_ir_run,,$(TIMED_IR_DIR)/timed_ir.log,$(TIMED_IR_DIR)/voltages); then :; \
+	elif grep -q '^check_window_ir: FAIL .*, over ' $(TIMED_IR_DIR)/timed_ir.log; then status=1; \
+	else \
+	    $(call show_failure,check_window_ir,$(TIMED_IR_DIR)/timed_ir.log); echo "check_timed_ir: FAIL the solve did not run"; exit 1; \
+	fi; \
+	grep -h '^check_window_ir: ' $(TIMED_IR_DIR)/timed_ir.log | grep -v '^check_window_ir: \(PASS\|FAIL\) ' \
+	    | sed 's/^check_window_ir: /check_timed_ir: /'; \
+	measured=$$(grep -h '^check_window_ir: FAIL' $(TIMED_IR_DIR)/timed_ir.log); \
+	for case in tests/cases/timed_ir_*.tcl; do \
+	    name=$$(basename $$case .tcl); \
+	    if $(call timed_ir_run,$$case,$(TIMED_IR_DIR)/$$name.log,$(TIMED_IR_DIR)/$$name); then \
+	        echo "check_timed_ir: $$name was accepted"; exit 1; \
+	    fi; \
+	    reason=$$(grep -m1 '^check_window_ir: FAIL' $(TIMED_IR_DIR)/$$name.log); \
+	    test -n "$$reason" || { echo "check_timed_ir: $$name did not run"; tail -5 $(TIMED_IR_DIR)/$$name.log; exit 1; }; \
+	    test "$$reason" != "$$measured" || { echo "check_timed_ir: $$name fails only as the design does"; exit 1; }; \
+	    echo "check_timed_ir: $$name rejected: $$(echo "$$reason" | sed 's/^check_window_ir: FAIL //' | cut -c1-200)"; \
+	done; \
+	grep -h '^check_window_ir: \(PASS\|FAIL\) ' $(TIMED_IR_DIR)/timed_ir.log | sed 's/^check_window_ir: /check_timed_ir: /'; \
+	exit $$status
+
+.PHONY: check-timed-ir
