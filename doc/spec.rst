@@ -1905,7 +1905,7 @@ net.
 18.3 Results
 ------------
 
-Table 37 compares the layouts of the 150 MHz core clock before and after the change. Both were built by ``make
+Table 38 compares the layouts of the 150 MHz core clock before and after the change. Both were built by ``make
 layout`` from commits ``ec80130`` and ``1427f98`` (Serow-RUE runs, record 19). The slacks are the flow's own, from
 the stage lines. Sign-off (``signoff run --only slack,electrical``) on the layout of ``1427f98`` passes with a setup
 slack of +0.305 ns (func, slow corner, ``g_bank[6].u_hist_bank.write_bin[0]`` to the SRAM's ``A_DIN[61]``) and a
@@ -1914,7 +1914,7 @@ the final netlist of ``1427f98`` the scan shift passes through all eight chains 
 fault-coverage`` gives 82.81% of the faults in capture, 88.30% with the chain test and a test coverage of 94.93%,
 with 5,737 patterns.
 
-.. table:: Table 37. Constant nets before and after local tie cells
+.. table:: Table 38. Constant nets before and after local tie cells
 
    ===============================================  ==============================  ==============================
    Figure                                           Commit ec80130                  Commit 1427f98
