@@ -16,8 +16,10 @@ four macropixels. It builds a photon-arrival histogram for each macropixel at ea
 periods, and at frame end it filters each histogram with a programmable pulse shape, picks the peaks and resolves
 range from the residues of the peak positions across the three periods.
 
-The slice is built in IHP SG13G2 at 133.3 MHz as one flat block of about 32,000 standard cells and twelve
-single-port SRAMs (RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um). Nothing inside it is hardened separately,
+The slice is built in IHP SG13G2 as one flat block of about 32,000 standard cells and twelve
+single-port SRAMs (RM_IHPSG13_1P_256x64_c2_bm_bist, 784.48 x 118.78 um). Release 3.0 runs its core clock at
+150 MHz, the 450 MHz TDC reference divided by three, and releases 1.0 to 2.1 ran it at 133.3 MHz, the 400 MHz
+reference divided by three. Nothing inside it is hardened separately,
 and timing, power and IR drop are signed off on the whole block at one level. Ports, fields, registers and outcomes
 are given in the Serow-RUE interface and are not repeated here.
 
@@ -263,14 +265,19 @@ Table 6 lists the clocks. The SDC names each clock after its port.
 
 .. table:: Table 6. Clocks
 
-   ==========  =======  ==========================================  =================================
-   Clock       Period   Source                                      Registers
-   ==========  =======  ==========================================  =================================
-   core_clk    7.5 ns   400 MHz TDC reference divided by three      All but the ring domain
-   ring_clk    40 ns    Ring controller, asynchronous to core_clk   Ring node, master and applied
-                                                                    copies, status mirror
-   test_clk    50 ns    Tester                                      All registers, in scan shift
-   ==========  =======  ==========================================  =================================
+   ==========  ========  ==========================================  =================================
+   Clock       Period    Source                                      Registers
+   ==========  ========  ==========================================  =================================
+   core_clk    6.666 ns  450 MHz TDC reference divided by three      All but the ring domain
+   ring_clk    40 ns     Ring controller, asynchronous to core_clk   Ring node, master and applied
+                                                                     copies, status mirror
+   test_clk    50 ns     Tester                                      All registers, in scan shift
+   ==========  ========  ==========================================  =================================
+
+The core clock of 150 MHz (6.667 ns) is constrained at 6.666 ns. The testbench runs in a simulator that keeps time
+in picoseconds and rounds its half periods up, so at 6.667 ns it would run a 6.668 ns clock while planning its ring
+writes with 6.667 ns, and its ``ready_race`` run fails its own plan. At 6.666 ns the two agree. Releases 1.0 to 2.1
+ran the core clock at 7.5 ns.
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are low, both functional clocks run freely and the
 memory BIST runs at speed. In ``shift``, ``test_mode`` is high and ``scan_en`` is a timed input. In test mode both
@@ -475,7 +482,7 @@ into an enable is +0.276 ns at the fast corner (``u_egress.u_frame_gate``), and 
 ============
 
 Table 10 lists the paths between the two functional clock domains. Each multi-bit value is held still while its
-request passes a two-flop synchronizer. Its paths are therefore bounded to one core period (7.5 ns) and left without
+request passes a two-flop synchronizer. Its paths are therefore bounded to one core period (6.666 ns) and left without
 a hold check.
 
 .. table:: Table 10. Crossings
