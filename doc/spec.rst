@@ -558,26 +558,27 @@ each word, which leaves the banks cleared.
 ----------
 
 Every data port is registered at the block edge, and port budgets count from the mean clock arrival at those
-registers. Table 12 gives the setup budget at the slow corner, with the specification's outside delays and 0.25 ns of
-uncertainty. An inside path is a pin buffer, up to 100 um of wire and a flop setup of 0.39 ns, or a clock-to-output
-of 0.43 ns and an output buffer.
+registers. Table 12 gives the setup budget at the slow corner, with the specification's outside delays, which stay
+in ns at 150 MHz, and 0.25 ns of uncertainty. An inside path is a pin buffer, up to 100 um of wire and a flop setup
+of 0.39 ns, or a clock-to-output of 0.43 ns and an output buffer.
 
 .. table:: Table 12. Port budgets
 
    ====================================  ======  =======  ========  ============  ========
    Ports                                 Clock   Period   Outside   Inside path   Margin
    ====================================  ======  =======  ========  ============  ========
-   ev_valid, ev_data (in)                core    7.5      2.7       0.7           3.8
-   ev_ready (out)                        core    7.5      2.7       0.9           3.6
-   res_ready (in)                        core    7.5      3.4       0.7           3.1
-   res_valid, res_data (out)             core    7.5      3.4       0.9           2.9
+   ev_valid, ev_data (in)                core    6.666    2.7       0.7           3.0
+   ev_ready (out)                        core    6.666    2.7       0.9           2.8
+   res_ready (in)                        core    6.666    3.4       0.7           2.3
+   res_valid, res_data (out)             core    6.666    3.4       0.9           2.1
    ring_in_* (in), ring_out_* (out)      ring    40       16        1.5           22
    scan_in, scan_en (in), scan_out       test    50       20        3.0           27
    ====================================  ======  =======  ========  ============  ========
 
 All figures are in ns. The scan inside path allows for a chain end anywhere in the core. Hold at the ports is met by
 the pin-to-register and register-to-pin delays, because the minimum outside delays are zero and the registers' hold
-times are negative at both corners.
+times are negative at both corners. In release 3.0 the worst port path at sign-off is ``res_ready`` into the enable
+of ``u_egress.u_out_gate``, +0.739 ns, and the worst output ``res_data[54]``, +1.047 ns.
 
 12.2 SRAM read capture
 ----------------------
@@ -590,88 +591,113 @@ Table 13 gives the capture into the register beside the macro.
    ==============================================  =========================  =========================
    Item                                            Without clock advance      With 0.7 ns advance
    ==============================================  =========================  =========================
-   Period less uncertainty                         7.25                       7.25
+   Period less uncertainty                         6.42                       6.42
    Macro clock advance                             0                          +0.70
    A_DOUT access, worst slew and load, +5% OCV     -5.73                      -5.73
    Wire to the capture register                    -0.05                      -0.05
    Setup                                           -0.39                      -0.39
-   Slack                                           1.08                       1.78
+   Slack                                           0.25                       0.95
    ==============================================  =========================  =========================
+
+At 7.5 ns the capture kept 1.08 ns without an advance. At 6.666 ns it keeps 0.25 ns, less than the spread of the
+register tree, so the advance is now needed for the capture as well as for the macro's input hold.
 
 12.3 SRAM inputs and hold
 -------------------------
 
-The advance costs the paths into the macro 0.7 ns, which leaves them 6.55 ns against setups of at most 0.97 ns
-(A_MEN). It also helps hold. The hold on A_DIN and A_BM is up to 1.22 ns and on A_ADDR up to 1.38 ns at the slow
-corner, and 0.48 and 0.64 ns at the fast one. At the slow corner A_ADDR needs its data held 1.38 - 0.70 + 0.05 =
-0.73 ns after the register's edge, against 0.43 ns of clock-to-output and 0.30 ns of mux, which the 5% early derate
-brings to 0.69 ns. That shortfall, and the larger one at the fast corner, where the advance shrinks with the buffer
-delays, are made up with delay cells.
+The advance costs the paths into the macro 0.7 ns, which leaves them 6.666 - 0.25 - 0.70 = 5.72 ns, against setups
+that the kit's view gives as negative on A_DIN and A_BM (-0.75 to -0.80 ns at the slow corner) and at most 0.97 ns
+on A_MEN. The hold on A_DIN and A_BM is up to 1.22 ns and on A_ADDR up to 1.38 ns at the slow corner, and 0.48 and
+0.64 ns at the fast one. At the slow corner A_ADDR needs its data held 1.38 - 0.70 + 0.05 = 0.73 ns after the
+register's edge, against 0.43 ns of clock-to-output and 0.30 ns of mux, which the 5% early derate brings to 0.69 ns.
+That shortfall, and the larger one at the fast corner, where the advance shrinks with the buffer delays, are made up
+with delay cells.
 
 The branch is built at the clock-tree stage, where the delay cells ahead of each channel buffer are added until the
 SRAM clock pins lie 0.7 ns (within 0.08 ns) ahead of the registers' mean arrival, with parasitics estimated from
-placement. It is then kept from repair. Table 14 gives the advance as built at the slow and fast corners, from the
-flow's clock reports of the layouts of release 1.0 (Serow-RUE runs, record 07) and release 1.1 (record 09), and the
-worst slack at the SRAM pins that the sign-off command finds there. ``make sram-margins`` prints the figures of
-release 1.1 from the command's timing and the flow's clock report.
+placement. It is then kept from repair. The advance, the delay cells that meet the input hold and the write path are
+one budget. More advance takes setup from the write path and gives it to the read capture and to hold, and a
+delay cell that meets hold on a write path's short branch adds to its long branch too. Table 14 gives the advance as
+built at the slow and fast corners and the worst slack at the SRAM pins that the sign-off command finds, for release
+1.1 at 7.5 ns (Serow-RUE runs, record 09) and release 3.0 at 6.666 ns (record 19). ``make sram-margins`` prints the
+figures from the command's timing and the flow's clock report.
 
 .. table:: Table 14. SRAM clock advance and slack at the SRAM pins, as built
 
-   ==============================================  ========================  ========================  =====================  =====================
-   Item                                            Slow, 1.08 V, 125 C,      Slow, release 1.1         Fast, 1.32 V, -40 C,   Fast, release 1.1
-                                                   release 1.0                                         release 1.0
-   ==============================================  ========================  ========================  =====================  =====================
-   Registers' mean clock arrival                   1.889 ns                  1.758 ns                  0.834 ns               0.766 ns
-   Advance of the SRAM clock pins                  0.640 to 0.737 ns         0.607 to 0.697 ns         0.260 to 0.339 ns      0.221 to 0.314 ns
-   Advance at the clock-tree stage                 0.810 to 0.824 ns         0.725 to 0.741 ns         0.358 to 0.373 ns      0.300 to 0.316 ns
-   Setup slack into the SRAMs, worst pin           +0.634 ns (A_BIST_REN)    +0.873 ns (A_DIN)         +4.834 ns (A_DIN)      +4.712 ns (A_DIN)
-   Setup slack into A_DIN                          +1.404 ns                 +0.873 ns                 +4.834 ns              +4.712 ns
-   Hold slack into the SRAMs                       +0.491 ns                 +0.427 ns                 +0.177 ns              +0.113 ns
-   Setup slack of the read capture (A_DOUT)        +1.653 ns                 +1.827 ns                 +5.259 ns              +5.245 ns
-   Hold slack of the read capture                  +3.936 ns                 +4.108 ns                 +1.281 ns              +1.435 ns
-   ==============================================  ========================  ========================  =====================  =====================
+   ==============================================  ====================  ====================  ====================  ====================
+   Item                                            Slow, 1.08 V, 125 C,  Slow, release 3.0     Fast, 1.32 V, -40 C,  Fast, release 3.0
+                                                   release 1.1                                 release 1.1
+   ==============================================  ====================  ====================  ====================  ====================
+   Registers' mean clock arrival                   1.758 ns              2.316 ns              0.766 ns              0.976 ns
+   Advance of the SRAM clock pins                  0.607 to 0.697 ns     0.474 to 0.549 ns     0.221 to 0.314 ns     0.145 to 0.226 ns
+   Advance at the clock-tree stage                 0.725 to 0.741 ns     0.672 to 0.691 ns     0.300 to 0.316 ns     0.251 to 0.265 ns
+   Setup slack into the SRAMs, worst pin           +0.873 ns (A_DIN)     +0.175 ns (A_DIN)     +4.712 ns (A_DIN)     +4.047 ns (A_DIN)
+   Hold slack into the SRAMs                       +0.427 ns             +0.486 ns             +0.113 ns             +0.122 ns
+   Setup slack of the read capture (A_DOUT)        +1.827 ns             +0.729 ns             +5.245 ns             +4.217 ns
+   Hold slack of the read capture                  +4.108 ns             +4.138 ns             +1.435 ns             +1.510 ns
+   ==============================================  ====================  ====================  ====================  ====================
 
-The advance falls short of the planned 0.7 ns at some pins after routing. Routed and extracted clock wires come out
-faster than the estimate on which the branch was tuned, and the register tree, with its longer wires, gains most:
-in release 1.0 its mean arrival fell by 0.24 ns from the clock-tree stage to the final layout, while the SRAM branch
-fell by only 0.05 to 0.16 ns. The shortfall moves slack from the read capture to the paths into the macro. In release
-1.0 the block's worst path at the slow corner, +0.634 ns, ran from the BIST controller's phase register to the BIST
-read enable (A_BIST_REN) of bank 2, which lies far from the spine, and the worst path into A_DIN kept +1.404 ns. In
-release 1.1 the tree was built again for the gated registers, with less advance at the clock-tree stage (0.725 to
-0.741 ns at the slow corner). The worst path into the SRAMs then runs into A_DIN of bank 10, +0.873 ns, and the
-block's worst path, +0.753 ns, lies inside the pairing unit (section 12.6). Hold into the SRAMs is met at both
-corners with the delay cells of section 12.3, at +0.113 ns into A_DIN of bank 11 at the fast corner, the block's
-worst hold slack.
+The advance falls short of the planned 0.7 ns after routing. Routed and extracted clock wires come out faster than
+the estimate on which the branch was tuned, and the register tree, with its longer wires, gains most. In release 3.0
+the clock buffers whose sinks saw more than the tree's slew were sized up after the tree was built (section 13.5),
+which shortened the register tree further, to a mean arrival of 2.316 ns at the slow corner. At the fast corner the
+SRAM clock then leads the bank's own write-stage registers, on their gated branches, by as little as 0.06 ns, so the
+short paths into A_DIN (three gates from ``forward_count`` or ``rd_data``) need delay cells, and those lie on the
+read-modify-write loop (section 12.4). Two other branches were built on the release 3.0 netlist: 0.9 ns ahead, and
+0.7 ns ahead with buffers in place of delay cells, whose delay scales with the register tree's between the corners.
+Both took the delay cells off the loop but left it +0.16 and +0.35 ns, against +0.57 ns for the branch of delay
+cells on the same netlist (record 19), so the branch stays as built.
 
 12.4 Read-modify-write loop
 ---------------------------
 
 The loop runs from the registered read data through forwarding and increment to the macro's write pins in one cycle.
-Table 15 gives its depth at the slow corner against 7.5 - 0.25 - 0.70 = 6.55 ns.
+Release 2.1 budgeted it at 3.65 ns with OCV, but its routed path took about 5.96 ns. Table 15 gives the worst loop
+path of release 3.0 as routed and extracted at the slow corner, from ``rd_data[32]`` to ``A_DIN[58]`` of bank 9,
+which is also the block's worst setup path.
 
-.. table:: Table 15. Read-modify-write loop at the slow corner
+.. table:: Table 15. Read-modify-write loop at the slow corner, as routed
 
    ===========================================================  =======
    Step                                                         ns
    ===========================================================  =======
-   Clock to output of the read data register                    0.43
-   Forwarding mux, select decoded in the cycle before           0.30
-   Count select, one of four                                    0.60
-   16-bit increment                                             1.50
-   Saturation mux                                               0.30
-   Drive of A_DIN, the count on all four slots                  0.35
-   A_DIN setup (negative in the kit's view)                     0
-   Total with 5% OCV                                            3.65
-   Slack                                                        2.90
+   Clock to output of the read data register, into a buffer     1.47
+   on its wire from the macro's edge to the bank logic
+   Forwarding and count select, one of four                     0.48
+   16-bit increment and saturation                              1.74
+   Data enable (``write_data_valid``)                           0.32
+   Drive of A_DIN, the count on all four slots                  0.97
+   Delay cells for the macro's input hold                       1.40
+   Path                                                         6.38
+   Period less uncertainty                                      6.42
+   SRAM clock ahead of the launching register                   -0.67
+   Clock reconvergence pessimism removed                        +0.06
+   A_DIN setup, negative in the kit's view                      +0.75
+   Slack                                                        +0.18
    ===========================================================  =======
+
+Against the plan, the logic itself (select, increment and enable) takes 2.54 ns, about what was budgeted. The other
+2.3 ns of release 2.1's path, and 3.8 ns here, go to the wire and buffer between the register beside the macro and
+the logic in the spine, the drive of each count bit onto its four slots, and the delay cells of the macro's hold,
+which the short paths into A_DIN need where the SRAM clock leads the register by little at the fast corner (section
+12.3). The negative setup of A_DIN gives 0.75 ns back.
+
+In release 2.1 the byte mask (A_BM) was decoded from ``write_bin``, which also selects the count, and the data
+enable was ``write_valid``. Both reach the macro in one gate, so hold repair put delay cells on ``write_bin`` and on
+the enable, in front of the loop's select (0.72 ns on the worst path of the release 2.1 RTL at 6.667 ns). Release
+3.0 loads a one-hot mask (``write_mask``) and a copy of the enable (``write_data_valid``) in the cycle before the
+write, from ``wait_valid`` and ``wait_bin``, so the mask's delay cells sit on the mask alone. On the first layout of
+each RTL at 6.667 ns that took the loop from +0.231 to +0.567 ns (record 19). The pin values and the cycle of every
+access are those of release 2.1, which ``make prove-bank-gating`` proves with the copies held equal to the write
+stage, and no stage was added to the loop.
 
 12.5 Residue loop
 -----------------
 
 Each residue step (12-bit add, compare and conditional subtraction) is a one-cycle loop. With the sum r + s and the
 difference r + s - N formed in parallel from a carry-save stage, and the sign of the difference selecting between
-them, the path is 0.43 + 0.55 + 1.60 + 0.35 + 0.39 = 3.32 ns, or 3.49 ns with OCV, against 7.25 ns. A serial add
-then subtract takes about 4.6 ns with OCV and still closes.
+them, the path is 0.43 + 0.55 + 1.60 + 0.35 + 0.39 = 3.32 ns, or 3.49 ns with OCV, against 6.42 ns. As routed in
+release 3.0, the worst residue path keeps +0.838 ns.
 
 12.6 Sign-off timing
 --------------------
@@ -681,16 +707,39 @@ both modes, setup at the slow corner with 5% OCV and hold at the slow and fast c
 kit's Liberty views and no partition read from an abstract. Should a partition ever be hardened, this level must be
 timed flat again with the partition's netlist and parasitics in place of its view.
 
-The worst paths of release 1.1 (Serow-RUE runs, record 09) are these. In the functional mode
-the worst setup slack is +0.753 ns at the slow corner, from ``u_pairing.g_bank[1].bank_macropixel[0]`` to
-``u_pairing.vector[53]``, and the worst hold slack +0.113 ns at the fast corner, from
-``g_bank[11].u_hist_bank.forward_count[6]`` into A_DIN[6] of its macro. In the scan shift mode they are +22.961 ns
-and +0.118 ns. Of the 106 clock gates, the worst setup slack into an enable is +1.251 ns at the slow corner
-(``g_lane[1].u_peak_picker.g_slot[2].u_mask_gate``, the 83rd of 17,101 endpoints), and of the 30 gates of section
-8.1 +1.311 ns (``g_lane[1].u_peak_picker.u_candidate_gate``, the 158th). The worst hold slack into an enable is
-+0.317 ns at the fast corner (``u_read_mux.g_tag[2].u_tag_gate``). At the fast corner the enable of
-``u_egress.u_out_gate``, from the port ``res_ready``, is the second-worst setup endpoint of the block, at +3.115 ns
-against +3.072 ns. ``make gate-margins`` lists these from the sign-off command's timing.
+``make path-classes`` gives the worst setup path of each class of path, on the placed layout with estimated wires
+and ideal clocks and on the routed layout with the sign-off command's slow parasitics. Table 16 gives them for the
+RTL of release 2.1 synthesized and placed at 6.667 ns (commit ``ec80130``) and for release 3.0 (record 19).
+
+.. table:: Table 16. Worst setup slack by path class at the slow corner (ns)
+
+   ==============================  ===============  ===============  ===============  ===============
+   Class                           Release 2.1 RTL  Release 2.1 RTL  Release 3.0,     Release 3.0,
+                                   placed           routed           placed           routed
+   ==============================  ===============  ===============  ===============  ===============
+   Read-modify-write loop          +1.784           +0.231           +0.746           +0.175
+   SRAM address, mask, enables     +2.820           +1.190           +3.409           +1.088
+   SRAM read capture               +0.567           +0.794           +0.450           +0.729
+   BIST enables and data           +1.863           +0.280           +1.935           +0.816
+   Pairing residue loop            +0.745           +0.655           +0.716           +0.838
+   Pairing, other                  +0.637           +0.557           +0.496           +0.618
+   Filter                          +0.200           +0.463           +0.480           +0.570
+   Peak picker                     +0.536           +0.619           +0.509           +0.683
+   Clock-gate enables              +1.369           +0.447           +1.227           +0.700
+   Input ports                     +1.031           +0.668           +1.000           +0.739
+   Output ports                    +1.216           +0.908           +0.798           +1.047
+   Crossings, ring to core         +5.180           +5.319           +4.672           +4.841
+   ==============================  ===============  ===============  ===============  ===============
+
+Placed timing holds no clock tree, no SRAM advance and no hold repair, which is why the loop and the BIST paths lose
+most on the way to the routed layout. In release 3.0 the worst setup slack in the functional mode is +0.175 ns at
+the slow corner, on the loop of bank 9 (Table 15), and the worst hold slack +0.122 ns at the fast corner, from
+``g_bank[7].u_hist_bank.forward_count[2]`` into A_DIN of its macro. In the scan shift mode they are +23.267 ns and
++0.111 ns, the latter from ``scan_in[4]`` into ``g_lane[0].u_filter_lane.fir_y[20]`` at the fast corner. Of the 142
+clock gates, the worst setup slack into an enable is +0.700 ns at the slow corner (``u_pairing.u_clock_gate``), and
+the worst hold slack +0.841 ns at the slow corner and +0.296 ns (``u_read_mux.g_tag[2].u_tag_gate``) at the fast one. At the fast corner the enable of
+``u_egress.u_out_gate``, from the port ``res_ready``, is the worst setup endpoint of the block, at +2.118 ns. ``make
+gate-margins`` lists these from the sign-off command's timing.
 
 13. Floorplan
 =============
@@ -699,9 +748,9 @@ against +3.072 ns. ``make gate-margins`` lists these from the sign-off command's
 ------------
 
 The die is 2:1 with its long axis west to east. Utilization, standard cells and macros over the core area at global
-placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 16 gives the outline.
+placement after scan insertion, is 54% and fixes the outline at RTL freeze. Table 17 gives the outline.
 
-.. table:: Table 16. Outline
+.. table:: Table 17. Outline
 
    ======================  ========================================  ===============================
    Quantity                Formula                                   Value at RTL freeze
@@ -777,9 +826,9 @@ TopMetal1 strap leave 19 or 20 tracks of adjusted capacity on a horizontal gcell
 13.3 Pins
 ---------
 
-Table 17 gives the pins of each edge.
+Table 18 gives the pins of each edge.
 
-.. table:: Table 17. Pins per edge
+.. table:: Table 18. Pins per edge
 
    ======  ======  =========  ==========================================================
    Edge    Pins    Layer      Position
@@ -824,7 +873,16 @@ real tracks. The flow's own placement gave 14 and 33, and only seed 2 kept withi
 overflowing edge lay in channel B of a column, in its mouth or within 120 um of it, or on the vertical edges of the
 spine beside the inner corners of banks 1, 2 and 4. The rest were single tracks in the spine. Keeping cells out of 36 um of the spine in front of each
 mouth, and routability-driven global placement, each moved single draws both ways and neither narrowed the spread
-(Serow-RUE runs, record 19).
+(Serow-RUE runs, record 19). Hold repair left to the routed layout did not narrow it either. The local tie cells of
+section 18 removed 1,472 buffers and inverters from the channels and the spine. On the netlist of release 3.0 with
+them, the eight draws overflow by 2 to 19 tracks at the first route and 0 to 26 at the end of the stage, two of them
+within 3 tracks at both, and the flow's own placement by 5 and 8.
+
+After the clock tree is built, each clock buffer whose sinks see more than the tree's slew at the slow corner (0.15
+ns, estimated from placement) is sized up, one size a round. A spare flip-flop in the strip between an east macro
+and the north edge is reached only over the macro, where no buffer can stand, and its leaf buffer stood 151 um away
+on the far side; its clock pin saw 155 ps at the typical corner in the shift mode, over the command's limit of 150
+ps. In release 3.0 the step sized up 52 buffers in two rounds.
 
 .. figure:: figures/floorplan.png
    :width: 100%
@@ -840,9 +898,9 @@ mouth, and routability-driven global placement, each moved single draws both way
 14.1 Grid
 ---------
 
-Table 18 lists the layers of the grid.
+Table 19 lists the layers of the grid.
 
-.. table:: Table 18. Supply grid
+.. table:: Table 19. Supply grid
 
    ===========  =========  ======================  =================================================
    Layer        Direction  Width and pitch a rail  Use
@@ -871,9 +929,9 @@ are the block's only supply pins. At TopMetal2's 16 mA/um a tap can carry 320 mA
 
 The specification limits the static drop to 2% of 1.2 V per rail at 1.25 times the peak-load power, and to 1.5% at
 each clock-tree buffer. Power is taken at the peak load, and static drop is linear in current, so the limits are
-divided by 1.25. Table 19 gives them.
+divided by 1.25. Table 20 gives them.
 
-.. table:: Table 19. Drop limits
+.. table:: Table 20. Drop limits
 
    ======================  =====================  =====================  =====================
    Limit                   At 1.25 x peak load    At peak load           Share of 1.2 V
@@ -889,10 +947,10 @@ ring at the taps adds to them and is budgeted by the chip.
 -----------------
 
 Spreading from five point feeds dominates the drop. A strap mesh acts as a sheet of resistance R_sq x pitch / width
-in its direction. Table 20 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
+in its direction. Table 21 compares the chosen straps with the kit's stock ones. The drop is that of a sheet model
 of the 2,665 x 1,333 um core with 50 mA spread evenly and fed at the five taps, and is an estimate.
 
-.. table:: Table 20. Top-metal straps
+.. table:: Table 21. Top-metal straps
 
    =================  ============  ==========  ==========  ===============  ===============
    Straps a rail      TopMetal1     TopMetal2   TopMetal1   TopMetal2        Drop at 50 mA
@@ -915,11 +973,11 @@ pins beside the read-modify-write logic in the channels.
 The plan estimated the peak load at 60 mW, 50 mA a rail. The sign-off command measures 24.81 mW in the window of the
 peak-load run (section 15) in release 1.1, so each rail carries 20.68 mA at 1.2 V, and 1.25 times the peak load is
 31.01 mW. On the build of the release 3.0 candidate, commit ``c790de5``, with the core clock at 6.667 ns and the SRAM
-figure of this section, it measures 32.50 mW, 27.08 mA a rail and 40.62 mW at 1.25 times. Table 21 gives the power by
+figure of this section, it measures 32.50 mW, 27.08 mA a rail and 40.62 mW at 1.25 times. Table 22 gives the power by
 group in release 1.0 (Serow-RUE runs, record 08, commit ``21e71b3``; record 07 gave the same), in release 1.1 (record
 09, commit ``7dd843b``) and in that candidate. ``make peak-figures`` prints them from the command's report.
 
-.. table:: Table 21. Peak-load power by group
+.. table:: Table 22. Peak-load power by group
 
    ==============================================  ===========  ===========  =============  ==================================
    Group                                           Release 1.0  Release 1.1  3.0 candidate  Source
@@ -972,18 +1030,18 @@ inputs, 4.24 mW of it on A_BM and A_DIN) and P_timer is 7.22 mW, so P_macro is 1
 left the inputs out, and the configuration added 0.80 mW a macro, derived at 7.5 ns from 15.1 mW of accesses against
 5.5 mW from the timer. With 1.17 mW a macro the command's IR check on the candidate gives 3.31 mV (0.28%) on VDD and
 4.53 mV (0.38%) on VSS, both at the event port's input buffers on the west edge, so 5.66 mV at 1.25 times the peak
-load against the limit of 24.0 mV (Table 19).
+load against the limit of 24.0 mV (Table 20).
 
 14.5 Drop at sign-off
 ---------------------
 
 The sign-off command solves each rail at the peak-load power, fed at the five taps, and ``make signoff`` has it solve
-both rails again at the power of the two frame scans (section 15.3). Table 22 gives the results of release 1.0 (run
-07, the same in run 08) and of release 1.1 (run 09) against the limits of Table 19, each as VDD / VSS. The drop at
+both rails again at the power of the two frame scans (section 15.3). Table 23 gives the results of release 1.0 (run
+07, the same in run 08) and of release 1.1 (run 09) against the limits of Table 20, each as VDD / VSS. The drop at
 1.25 times the peak load is the drop at the peak load scaled by 1.25. ``make check-clock-ir`` finds the worst
 clock-tree cell in the command's voltage files.
 
-.. table:: Table 22. Static drop at sign-off, VDD / VSS
+.. table:: Table 23. Static drop at sign-off, VDD / VSS
 
    ===========================================  ===========================  ===========================  ==========
    Figure                                       Release 1.0 (run 07)         Release 1.1 (run 09)         Limit
@@ -1055,11 +1113,11 @@ A hot spot is a place whose drop stands out from the drop around it. The Metal1 
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
 are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail to the nearest such crossing and
 up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 155 uW
-within 20 um and sends its current through one or two stacks. Table 23 lists them, numbered as on the maps of their
+within 20 um and sends its current through one or two stacks. Table 24 lists them, numbered as on the maps of their
 rail in release 1.1 (run 09), with the cells drawing most within 20 um of each from the command's power of each
 instance.
 
-.. table:: Table 23. Hot spots at the peak load, release 1.1
+.. table:: Table 24. Hot spots at the peak load, release 1.1
 
    ====  ====  ==================  ========  ==========================================================  ==========
    Map   Rail  Place (um)          Drop      Cause                                                       Action
@@ -1150,12 +1208,12 @@ to 213,747 ns, the peak-load window of releases 1.0 to 2.0.
 15.2 Choice of the stimulus
 ---------------------------
 
-Each bank takes one event every twelve cycles, a read and a write of its macro, and Table 24 takes its buses in
+Each bank takes one event every twelve cycles, a read and a write of its macro, and Table 25 takes its buses in
 turn. A transition is counted a pin an event of the bank that the pin serves, and a pin a photon on the event
 input. The figures are the routed netlist's over the preloaded window, beside the ``low_counts`` window, on the
 layout of release 2.0 (build of commit ``16953de``).
 
-.. table:: Table 24. Transitions of the bank datapath in the peak-load window
+.. table:: Table 25. Transitions of the bank datapath in the peak-load window
 
    ====================================  ====  ==========  ========  ============================================
    Bus                                   Pins  low_counts  workload  Limit that the function sets
@@ -1195,7 +1253,7 @@ No other choice toggles more, bus by bus:
   the carry through all sixteen bits before the count saturates.
 - Write data. The macro's data input is zero between writes and takes the new count in all four slots, so a write
   toggles eight times the number of ones in its count. Word A's 0xffff gives the most. Word B's counts are small,
-  and making them large (the case ``k1`` of Table 25) trades the read data and the increment for the write data.
+  and making them large (the case ``k1`` of Table 26) trades the read data and the increment for the write data.
 - Byte mask. It is all ones outside a write, so 48 pins fall and rise at every write, whatever the slot.
 
 The check of this run is ``make check-deep-counts``. It runs the testbench's ``workload`` on the RTL with the whole
@@ -1207,7 +1265,7 @@ to 1.00 on forward_count, and bits 0 to 8 make 0.69 to 1.30. Its bad case ``deep
 counts up to 255 only, and is rejected with no upper bit toggling. Its bad case ``deep_counts_arrays_undrained``
 reads the arrays back before the last writes, and is rejected with the first word that differs from the model.
 
-Table 25 gives the alternatives that were tried. The rows of release 3.0 are priced on the build of the release 3.0
+Table 26 gives the alternatives that were tried. The rows of release 3.0 are priced on the build of the release 3.0
 candidate, commit ``c790de5``, at 6.667 ns, as section 15.3 prices every window, with the SRAMs charged for their
 accesses and their inputs (section 14.4). ``make check-modes-power`` prices ``workload`` and ``low_counts``. The case
 with the upper bits held is the bench edit of the bad case ``deep_counts_upper_held`` on a copy of the testbench,
@@ -1217,7 +1275,7 @@ layout of release 2.0 at 7.5 ns with the SRAMs priced as the sign-off command th
 and 0.80 mW a macro), against 25.86 mW for ``workload`` priced alike. Power is in mW. The last column is the
 difference to ``workload`` priced alike.
 
-.. table:: Table 25. Peak-load stimuli priced alike
+.. table:: Table 26. Peak-load stimuli priced alike
 
    ======================================  =======  =====  =========  =====  =====  ======  =====  ==========
    Stimulus                                Release  Clock  Registers  Logic  SRAMs  SRAM    Total  Against
@@ -1233,7 +1291,7 @@ difference to ``workload`` priced alike.
 
 The SRAM accesses come to 16.95 mW in every row of release 3.0, because the access energy does not depend on the
 data. The inputs do, and ``workload`` draws 2.56 mW (9%) more than the stimulus of release 2.0, 0.95 mW of it in
-the SRAM inputs, where its write data make 1.17 transitions a pin an event against 0.57 (Table 24), and 0.76 and
+the SRAM inputs, where its write data make 1.17 transitions a pin an event against 0.57 (Table 25), and 0.76 and
 0.86 mW in the registers and logic of the bank datapath.
 
 Every alternative makes the same reads and writes with the same enables, so the timer's weighting of the access
@@ -1266,7 +1324,7 @@ Liberty view has a clocked one. The counted accesses give the SRAMs 15.08 mW, ag
 the command's 26.28 mW. The SRAMs make 0.99 mW of the difference, since the timer charges the toggles of the
 macros' data pins at this window and the count of release 2.1 left them out, and the cells 0.34 mW.
 
-Table 26 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``), on that of
+Table 27 gives every window and group on the layout of release 1.0 (run 08, commit ``21e71b3``), on that of
 release 1.1 (run 09, commit ``7dd843b``) and on that of release 2.0 with the testbench of release 2.1 (run 18), each
 from the ``make check-modes-power`` of its ``make signoff``. The windows are the same in all three, since the
 function did not change, except that the peak load of release 2.1 is the new stimulus of section 15.2 and the old
@@ -1274,7 +1332,7 @@ one is priced as ``low_counts``. The release 2.1 runs of ``workload`` take ``+pr
 starts at 11,801 ns and its frame scan at 48,161 ns. Power is in mW. The last column is the largest power of one
 SRAM over the span of its own accesses.
 
-.. table:: Table 26. Power of each window against the peak load
+.. table:: Table 27. Power of each window against the peak load
 
    ======================  ==========  =======  ======  ======  =======  =====  =========  =====  =====  =====  ======  ========
    Window                  Run         Start    Cycles  Events  Release  Clock  Registers  Logic  SRAMs  Total  Of the  One SRAM
@@ -1320,7 +1378,7 @@ On the build of the release 3.0 candidate, commit ``c790de5``, at 6.667 ns and w
 gives the peak load 32.16 mW (cells 10.89 mW, SRAMs 21.27 mW). The other windows draw 92% (``low_counts``), 71% and
 71% (frame scans, below their 95%), 74% (clear), 71% (BIST), 52% (random) and 67% (saturate). The inputs add 4.32 mW
 to the peak load but at most 0.06 mW to the frame scans, the clear and the BIST, whose SRAM inputs change little, so
-every share falls. These figures are not yet in Table 26.
+every share falls. These figures are not yet in Table 27.
 
 ``make signoff`` runs the sign-off command's power and IR checks a second and a third time, over the frame scan of
 the ``workload`` run and over that of the ``random`` run (``-D power_run=test=random``). The command prices them at
@@ -1334,7 +1392,7 @@ check.
 Over the frame scan of ``workload`` the worst cell pin sees 2.12 mV (0.18%) on VDD, at the clock buffer
 clkbuf_2_1__f__03102_ in the spine at (1318, 654), and 2.24 mV (0.19%) on VSS, at the clock buffer
 clkbuf_3_0__f__03102_ at the mouth of channel B of the west column, at (907, 612). Over the scan of ``random`` the same two cells
-see 2.13 and 2.25 mV. Both are clock-tree cells, against 14.4 mV (Table 22). In run 08 the two scans gave 2.57 and
+see 2.13 and 2.25 mV. Both are clock-tree cells, against 14.4 mV (Table 23). In run 08 the two scans gave 2.57 and
 2.64 mV, and 2.59 and 2.65 mV.
 
 Two further findings limit what the table shows:
@@ -1358,21 +1416,21 @@ its pin toggles and adds the same figure to each of the twelve, so it cannot pla
 ``make check-window-ir`` solves it instead. It takes the windows that ``make check-modes-power`` dumped, prices every
 cell with the timer at the typical corner as section 15.3 does, and gives each SRAM its counted power: over the span
 of its own accesses in its pass, and over the window outside it. Both rails are solved for each pass, fed at the
-five taps, and held to the limits of Table 19 at the pass's own power.
+five taps, and held to the limits of Table 20 at the pass's own power.
 
 The solver adds a cell's power from the timer to any power set for that cell. The solve therefore reads no Liberty
 view, and every instance is set from a list that the timer wrote beforehand. The peak-load window is solved in the
 same way, priced as the sign-off command prices it (the timer's figure of each macro and the figure a macro of the
 sign-off configuration), to compare the two solves. In release 1.1 it gives 3.16 mV on VDD and 3.24 mV on VSS against
-the command's 3.16 and 3.25 mV (Table 21), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every
+the command's 3.16 and 3.25 mV (Table 22), and 4.17 and 4.68 mV against 4.18 and 4.69 mV in release 1.0, where every
 cell pin lay 0.004 to 0.035 mV below the command's figure. The dumped window prices about 0.17 mW less (section 15.3),
 which accounts for that.
 
-Table 27 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
+Table 28 gives the worst passes of each window on the layouts of release 1.0 (run 07, the same in run 08) and
 release 1.1 (run 09, commit ``7dd843b``). Power is in mW and drop in mV. The power is that of the pass, with the
 cells averaged over the whole window. The last column is the worst supply terminal of the busy macros.
 
-.. table:: Table 27. Static drop at the load of each window
+.. table:: Table 28. Static drop at the load of each window
 
    =========================  =======  ======================  ======  ========  =====  =====  ==========  ==========  ========
    Window                     Release  Made by                 Power   One SRAM  VDD    VSS    Worst at    Clock-tree  Busy
@@ -1396,7 +1454,7 @@ cells averaged over the whole window. The last column is the worst supply termin
 Every pass of both windows meets the limits in both releases. In release 1.1 the worst, 2.14 mV on VSS in the clear
 while banks 0 and 1 are busy, is 2.68 mV at 1.25 times its load, 11% of the rail limit (3.13 mV and 13% in release
 1.0). In the passes of the west column the worst pin lies at the clock buffers clkbuf_2_0__f__03102_ (VDD) and
-clkbuf_3_0__f__03102_ (VSS) of channel B of the west column, hot spots 2 and 3 of Table 23. In those of the east
+clkbuf_3_0__f__03102_ (VSS) of channel B of the west column, hot spots 2 and 3 of Table 24. In those of the east
 column it lies at the SRAM clock buffer macro_clock_east12353 in channel B of the east column and at the filler cells
 beside it. The event port's buffers, the worst place at the peak load, are idle in both windows.
 
@@ -1426,7 +1484,7 @@ only where it passes the cells at full swing, because the cell models reject a p
 so the figures are a lower bound. What the simulator applies of the SDF, and how the SDF is fitted to the kit's
 cell and SRAM models, is given in the tools' notes (``tools/README.rst``).
 
-Table 28 gives the glitch share of each block, the part of the timed figure that the timed dump adds to the dump
+Table 29 gives the glitch share of each block, the part of the timed figure that the timed dump adds to the dump
 without delays, for the cell power of the timer and for the transitions of the nets that the block's cells drive,
 on the layout of release 2.0 with the testbench of release 2.1. Power is the timed figure in mW. The SRAMs are left
 out, since their counted accesses do not change. A block holds the instances whose names begin as follows: bank
@@ -1438,7 +1496,7 @@ flow added without a hierarchical name (``rebuffer*``, ``hold*``, ``load_slew*``
 loads, followed through further such cells, or else that of their driver. The rest holds everything else, chiefly
 the read mux, BIST controller, ring node, configuration synchronizer, scan sequencer and spare cells.
 
-.. table:: Table 28. Glitch share by block at the typical corner
+.. table:: Table 29. Glitch share by block at the typical corner
 
    ===============  ======  ======  ===========  ======  ======  ===========  ======  ======  ===========
    Block            Peak load                    Frame scan, workload         Frame scan, random
@@ -1471,7 +1529,7 @@ window without delays, because the higher SRAM price of the command outweighs th
 ``make check-timed-ir`` now makes that solve, and ``make checks`` runs it after ``make check-timed-power``. It solves
 both rails with ``scripts/window_ir.tcl`` at the peak-load window that ``make check-timed-power`` dumped and priced,
 the window without delays at the command's pricing and the timed window at its counted SRAM accesses, and holds
-each to the limits of Table 19 at its own power. Its bad case ``timed_ir_hot_srams`` sets every SRAM of the timed
+each to the limits of Table 20 at its own power. Its bad case ``timed_ir_hot_srams`` sets every SRAM of the timed
 window to thirty times its power and must be rejected.
 
 The frame scans gain 0.07 and 0.12 mW, to 20.28 and 20.45 mW, 79% and 80% of the timed peak-load window (81% and
@@ -1502,11 +1560,11 @@ frame scan of ``workload`` start one cycle later at all three corners (``FIGURE 
 10,512 ns), and the frame scan of ``random`` at the RTL's time (85,126 ns). Taken at the RTL's window, the timed
 peak-load dump started one cycle early and priced its cells at 11.458 mW, against 11.459 mW in its own window.
 
-Table 29 gives the solves of ``make check-timed-ir`` on the same build, beside the sign-off command's own IR check
+Table 30 gives the solves of ``make check-timed-ir`` on the same build, beside the sign-off command's own IR check
 (``--only parasitics,power,ir``). Power is the total of each solve in mW, drop is in mV, and the clock-tree column
 gives the worse of the two rails.
 
-.. table:: Table 29. Static drop at the timed peak load, core period 6.667 ns
+.. table:: Table 30. Static drop at the timed peak load, core period 6.667 ns
 
    ========================================  =======  ====  ====  ==========
    Window                                    Power    VDD   VSS   Clock-tree
@@ -1546,10 +1604,10 @@ simulated with delays.
 16. Size
 ========
 
-Table 30 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
+Table 31 gives the planned and the synthesized cell counts (Serow-RUE runs, record 01). A lane with its peak
 picker was planned at 6,750 cells and came to 7,930.
 
-.. table:: Table 30. Size
+.. table:: Table 31. Size
 
    ==============================================================  ========  ==========  ==========
    Unit                                                            Copies    Planned     LANES = 2
@@ -1580,11 +1638,11 @@ they serve. Release 2.0, with the saturated bit and the bank datapath gates, cou
 ---------------
 
 The RTL is frozen at commit ``ebbc6cb``, with ``LANES = 2``, 38,094 cells (7,207 registers) and 0.745 mm2 of cell
-area after scan insertion. The outline of Table 16 is fixed from then on. Table 31 gives the centres of the supply
+area after scan insertion. The outline of Table 17 is fixed from then on. Table 32 gives the centres of the supply
 taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the die edge. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-.. table:: Table 31. Supply taps
+.. table:: Table 32. Supply taps
 
    ======  =====  ===========================  ===========================
    Edge    Rail   Centre x (um)                Centre y (um)
@@ -1614,9 +1672,9 @@ run and replace these.
 The mix follows what small patches on this netlist need: two-input gates for new decodes and enables, an XOR for a
 compare, a multiplexer for a select or a held register, a flip-flop for new state, a buffer for a long net and a
 delay cell for a hold repair. NAND2 and NOR2 are the most common, since any function can be built from them. Two
-kinds of group alternate. Table 32 gives them.
+kinds of group alternate. Table 33 gives them.
 
-.. table:: Table 32. Spare groups
+.. table:: Table 33. Spare groups
 
    ======================  ==========================================================  =========  =========
    Kind                    Spare cells                                                 Spares     Tie cells
@@ -1667,10 +1725,10 @@ spares (Serow-RUE runs, record 10).
 ``make check-spares`` measures every standard cell of the final layout against the centre of its nearest group and
 holds each class of region to its own limit. A limit is the radius of its region with 30 um for what a cell centre
 can lie beyond the sampled points and what legalization moves a group. The mouths hold no group and keep the 155 um
-of release 1.2. Table 33 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
+of release 1.2. Table 34 gives the limits and the figures of release 2.0 (Serow-RUE runs, record 15) beside those of the cover of
 release 1.2, measured on the build of commit ``d0024d2``.
 
-.. table:: Table 33. Distance from a standard cell to the nearest spare group
+.. table:: Table 34. Distance from a standard cell to the nearest spare group
 
    =====================  ==========  ===========  ====================  ====================
    Region                 Radius      Limit        Release 1.2 rule      Release 2.0
@@ -1692,14 +1750,14 @@ spine lies 154.0 um from a group, which only the spine's limit catches.
 The spare flip-flops are scan flip-flops behind clock gates (``sg13g2_slgcp_1``, the cell of the RTL's own clock
 gates). The flip-flops of a region are clustered by position, at most eight to a gate, so that an ECO that opens a
 gate clocks at most eight spares. A gate for every flip-flop would put 58 clock pins back on the free-running tree,
-and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 34 gives the
+and a single gate would clock all 58 flip-flops and the whole gated tree once an ECO opened it. Table 35 gives the
 gates. Each gate's enable ``GATE`` takes the scan enable of the nearest chain register, and its test enable
 ``SCE`` is tied low by a tie cell of its own. Its ``CLK`` joins the core clock net before the clock tree is built.
 The timer takes a gate whose ``GATE`` is constant as closed, so a gate with its ``GATE`` tied low and the scan
 enable on ``SCE`` left the flip-flops unclocked in both modes, and the scan inputs after them were timed in no mode
 (Serow-RUE runs, record 15).
 
-.. table:: Table 34. Clock gates of the spare flip-flops
+.. table:: Table 35. Clock gates of the spare flip-flops
 
    ===================  ============  ==========  ======================
    Region               Flip-flops    Gates       Flip-flops per gate
@@ -1726,7 +1784,7 @@ An ECO that takes a spare flip-flop moves its gate's ``SCE`` from the gate's tie
 metal layers. That needs no new clock wiring and no rebalancing, since the branch was built and
 balanced with the tree. The other flip-flops behind the same gate are then clocked too and capture the zero of
 their tied ``D``. An opened gate costs its branch, which was not priced, and the clock pins of up to eight
-flip-flops, about 0.05 mW at the peak load by the figures of Table 35.
+flip-flops, about 0.05 mW at the peak load by the figures of Table 36.
 
 The assignment step of ``eco/`` opens the gate of every flip-flop that a patch takes by moving the enable to the
 nearest tie-high net with room for one more load, and its report names each opened gate with the flip-flops behind
@@ -1734,11 +1792,11 @@ it. Every flip-flop that a newly opened gate clocks counts as 200 um of wire in 
 gather behind few gates, and a layout in which a free spare flip-flop cannot be traced through the clock tree to a
 spare gate with a tied test enable is refused.
 
-Table 35 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
+Table 36 gives the power of the peak-load window by the sign-off command's power check on three layouts of the same
 netlist. The first is the build of commit ``d0024d2``, with the flip-flops of release 1.2 on the free-running tree.
 The second has the gates beside their flip-flops (build of commit ``7e21f74``), and the third is this build.
 
-.. table:: Table 35. Peak-load power of the spares
+.. table:: Table 36. Peak-load power of the spares
 
    ====================================  =================  =================  =================
    Figure                                Ungated            Gates beside       Gates at the
@@ -1795,11 +1853,11 @@ led to the denser cover of the spine in section 17.2.
 ``eco/rtl.patch`` of commit ``b46e6c3`` taken back, extracts the changed cones against the layout's netlist, maps
 them onto the spare types and places them with ``eco/assign.py``. Nothing is applied to the layout. For each lane it measures the cells
 that depend on the head tap alone (13 mapped cells). The spread is the largest distance between two of them along
-the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 36 gives the
+the axes, and the reach is the estimated route from a cell to the farthest pin of its nets. Table 37 gives the
 trial on the cover of release 1.2 (build of commit ``d0024d2``) and on the build of commit ``01b6e52``, whose cover
 is that of release 2.0.
 
-.. table:: Table 36. Head-tap compare of each lane on the spares
+.. table:: Table 37. Head-tap compare of each lane on the spares
 
    ==========================================  ====================  ====================
    Figure                                      Release 1.2 rule      ``01b6e52``
@@ -1837,12 +1895,12 @@ A load may move only if it keeps 0.3 ns of setup slack after the delay that it g
 must keep 0.3 ns of setup slack and 0.05 ns of hold slack. The slack before the split is the timer's on the sign-off
 command's parasitics of the layout, worst over both modes and corners (``eco/slack.tcl``). The added delay is
 bounded by the trial's wire model, with every wire at 1.6 times its half perimeter under the late derate of 1.05,
-which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 37
+which is an estimate with a margin. The split is chosen again once the annealing has placed the new loads. Table 38
 gives the split on the layout of release 2.0 (build of commit ``16953de``, Serow-RUE runs, record 17). The routed
 figures come from a dry run of the layout step, timed with the flow's extraction at the slow corner. The port
 connection of bit 41 was left out of that run, because release 2.0 drives ``res_data[41]`` from its own register.
 
-.. table:: Table 37. Split of the net of u_scan_seq.state[1]
+.. table:: Table 38. Split of the net of u_scan_seq.state[1]
 
    =======================================  ==============================
    Figure                                   Release 2.0 layout
@@ -1912,7 +1970,7 @@ net.
 18.3 Results
 ------------
 
-Table 38 compares the layouts of the 150 MHz core clock before and after the change. Both were built by ``make
+Table 39 compares the layouts of the 150 MHz core clock before and after the change. Both were built by ``make
 layout`` from commits ``ec80130`` and ``1427f98`` (Serow-RUE runs, record 19). The slacks are the flow's own, from
 the stage lines. Sign-off (``signoff run --only slack,electrical``) on the layout of ``1427f98`` passes with a setup
 slack of +0.305 ns (func, slow corner, ``g_bank[6].u_hist_bank.write_bin[0]`` to the SRAM's ``A_DIN[61]``) and a
@@ -1921,7 +1979,7 @@ the final netlist of ``1427f98`` the scan shift passes through all eight chains 
 fault-coverage`` gives 82.81% of the faults in capture, 88.30% with the chain test and a test coverage of 94.93%,
 with 5,737 patterns.
 
-.. table:: Table 38. Constant nets before and after local tie cells
+.. table:: Table 39. Constant nets before and after local tie cells
 
    ===============================================  ==============================  ==============================
    Figure                                           Commit ec80130                  Commit 1427f98

@@ -596,7 +596,7 @@ the development build of the same commit, whose layout is the fresh clone's byte
 - spare-trial (a report, new): the compares of release 1.3 mapped onto the spares of the layout, with the gates
   that a patch must open, and a copy with a spare gate renamed is refused.
 - check-timed-power (new, run on the release 2.0 build alone): the glitch shares of the peak-load window and the
-  frame scans (Serow-RUE specification, section 15.5, Table 28), the timed peak-load window at 23.59 mW against the
+  frame scans (Serow-RUE specification, section 15.5, Table 29), the timed peak-load window at 23.59 mW against the
   sign-off command's 23.47 mW, and the whole workload and random runs at both corners. The fast corner passes with
   0 and 3 notices, the 3 at the synchroniser of ``u_cfg_sync.core_running``. The slow corner fails (section 5).
   The bad case ``timed_power_arc_stretched``, the clock-to-output of ``u_ingress.port_data[20]`` at 8 ns, gives
@@ -624,7 +624,7 @@ in which every check of Table 10 passed with its bad cases rejected.
   rejects ``deep_counts_upper_held`` (counts to 255, no upper bit toggling) and ``deep_counts_arrays_undrained``
   (arrays read back before the last writes).
 - check-timed-power: glitches add 6.0% to the cells of the peak-load window, 25.58 against 24.95 mW priced alike,
-  and 0.6% and 1.0% to the frame scans (Serow-RUE specification, section 15.5, Table 28). The ``workload`` and
+  and 0.6% and 1.0% to the frame scans (Serow-RUE specification, section 15.5, Table 29). The ``workload`` and
   ``random`` runs pass the bench at the slow and fast corners. At the slow corner each gives 105 notices, all before
   the clear that follows the power-up reset; at the fast corner ``workload`` gives none and ``random`` 3, at the
   synchronizer of ``u_cfg_sync.core_running``. The bad case ``timed_power_arc_stretched`` is rejected.
