@@ -876,6 +876,23 @@ clock, and now leaves cells without outputs out of that rule. The gate ahead of 
 The fault coverage run was not repeated for release 2.1. Its final netlist has the hash of release 2.0's, and the
 run does not use the testbench, so the figures of section 6.5 stand.
 
+6.7 Release 3.0
+---------------
+
+On the final netlist of release 3.0 (the development build of commit ``4fe172b``, whose GDS, netlist and DEF hash
+equal to the fresh clone's of Serow-RUE runs, record 19) the run gives 82.50% of the faults in capture, 88.22% with
+the chain test and a test coverage of 94.78%, with 5,669 patterns, 0.28 points above release 2.0's 94.50%. Without
+the 4,276 faults of the 1,176 spare cells and their ties it gives 83.44%, 89.19% and 94.77%. Of 351,442 faults,
+274,401 are detected by random patterns and 15,528 by the solver, 20,108 by the chain test, 17,023 lie in the SRAM
+shadow, 21,798 are tied, 2,535 are redundant and 49 are aborted, none left untried in the 30-minute limit. The
+chains hold 916 or 917 flops, 7,332 in all, with the 60 mask and enable registers of the banks. The capture check
+compares 56,000 bits and rejects its bad case in 4. The run took 29 minutes with four threads, beside the release
+run.
+
+The tied faults fall by 2,284 against release 2.0. The tree of buffers and inverters behind the single tie-high
+cell, whose pins that cell held, is gone (specification, section 18), but the classes were not compared cell by
+cell, so that is the likely cause, not a measured one.
+
 7. Not run
 ==========
 
