@@ -10,6 +10,7 @@ module xprop_tb;
   localparam real CORE_PERIOD  = 6.666;
   localparam real RING_PERIOD  = 40.0;
   localparam int  RESET_CYCLES = 8;
+  localparam int  RING_RESET_EDGES = 5;
   localparam int  RUN_CYCLES   = 2000;
 
   // The reset synchronizer takes two edges and the output register one more
@@ -96,10 +97,13 @@ module xprop_tb;
   // --------------------------------------------------------------------------
   // Resets from time zero, then the clear after reset
   // --------------------------------------------------------------------------
+  // Both resets stay low together for more than four ring cycles, the
+  // power-up sequence that clears the applied copy's valid flag. A shorter
+  // overlap leaves that flag unknown on the netlist.
   initial begin
-    wait (core_edges == RESET_CYCLES);
+    wait (core_edges >= RESET_CYCLES && ring_edges >= RING_RESET_EDGES);
     #1.0 core_rst_n = 1'b1;
-    wait (ring_edges == 2);
+    wait (ring_edges >= RING_RESET_EDGES + 1);
     #1.0 ring_rst_n = 1'b1;
     wait (core_edges == RESET_CYCLES + RUN_CYCLES);
     #1.0;
