@@ -77,17 +77,21 @@ The die must provide three clocks, each running freely, during reset too.
    ==========  ==========  ===============================================================================
    Clock       Frequency   Source and use
    ==========  ==========  ===============================================================================
-   core_clk    133.3 MHz   The 400 MHz TDC reference divided by three, at the south pin
+   core_clk    150 MHz     The 450 MHz TDC reference divided by three, at the south pin
    ring_clk    25 MHz      One clock for the whole ring, asynchronous to core_clk
    test_clk    20 MHz      Scan shift only, with test_mode high
    ==========  ==========  ===============================================================================
 
 The event and result ports are timed against ``core_clk``, which is a divided clock. The die must bring the
-divider's output itself to the ``core_clk`` pin, not the 400 MHz reference, and clock the TDC arbiter and the
+divider's output itself to the ``core_clk`` pin, not the 450 MHz reference, and clock the TDC arbiter and the
 packer from the same divider output, so that each port sees the phase of the clock that times it.
 
+The block is timed at 6.666 ns, 1 ps inside 150 MHz, because its testbench runs in picosecond steps (Serow-RUE
+specification, section 8). Releases 1.0 to 2.1 ran ``core_clk`` at 133.3 MHz from a 400 MHz reference, and release
+3.0 also serves that grade (README, Grades).
+
 Table 3 gives the insertion delay of each clock tree from its pin to the register clock pins, with its skew, at each
-corner of run 09. The flow's figures come from its clock report of the final layout
+corner of release 3.0 (Serow-RUE runs, record 19). The flow's figures come from its clock report of the final layout
 (``build/serow_rue/reports/6_final_clocks.rpt``), on the flow's own extraction, over the registers without the clock
 gates and SRAMs. Each arrival is taken midway between the early and the late one, and the skew is the latest less
 the earliest. The sign-off figures come from the clocks check of the sign-off command, on its own extraction with
@@ -95,26 +99,29 @@ the 5% derates. Its mean arrival is the one from which the port budgets of secti
 largest distance of a port register's arrival from that mean, which the check holds within 0.5 ns for ``core_clk``,
 1.2 ns for ``ring_clk`` and 1.5 ns for ``test_clk``. The flow reports no typical corner.
 
-.. table:: Table 3. Clock insertion delay and skew in ns, run 09
+.. table:: Table 3. Clock insertion delay and skew in ns, release 3.0
 
    ==========  =====  =======  =========  =======================  ======  ============  ============
    Clock       Mode   Corner   Registers  Flow                     Flow    Sign-off      Sign-off
                                           min, mean, max           skew    mean arrival  port skew
    ==========  =====  =======  =========  =======================  ======  ============  ============
-   core_clk    func   slow     6,668      1.653, 1.758, 1.882      0.229   1.866         0.069
-   core_clk    func   typical                                              1.193         0.059
-   core_clk    func   fast     6,668      0.712, 0.766, 0.845      0.133   0.803         0.049
-   ring_clk    func   slow     545        1.341, 1.424, 1.448      0.107   1.477         0.082
-   ring_clk    func   typical                                              0.932         0.062
-   ring_clk    func   fast     545        0.568, 0.608, 0.621      0.052   0.617         0.046
-   test_clk    shift  slow     7,213      1.920, 2.038, 2.219      0.300   2.140         0.158
-   test_clk    shift  typical                                              1.362         0.112
-   test_clk    shift  fast     7,213      0.825, 0.884, 0.959      0.133   0.917         0.088
+   core_clk    func   slow     6,733      2.140, 2.316, 2.545      0.405   2.459         0.145
+   core_clk    func   typical                                              1.520         0.099
+   core_clk    func   fast     6,733      0.893, 0.976, 1.124      0.232   0.981         0.067
+   ring_clk    func   slow     544        1.389, 1.454, 1.543      0.154   1.493         0.088
+   ring_clk    func   typical                                              0.928         0.053
+   ring_clk    func   fast     544        0.582, 0.610, 0.645      0.063   0.611         0.035
+   test_clk    shift  slow     7,335      2.349, 2.599, 2.841      0.492   2.737         0.320
+   test_clk    shift  typical                                              1.704         0.242
+   test_clk    shift  fast     7,335      0.989, 1.105, 1.259      0.270   1.122         0.190
    ==========  =====  =======  =========  =======================  ======  ============  ============
 
-The sign-off command also gives one clock skew figure for the whole run, 0.289 ns, and a largest clock pin slew at
-the typical corner of 94.3 ps against its limit of 150 ps. Table 3 leaves out the SRAM clock pins, which run 0.61 to
-0.70 ns ahead of the registers' mean at slow by design (Serow-RUE specification, section 8).
+The sign-off command also gives one clock skew figure for the whole run, 0.588 ns, and a largest clock pin slew at
+the typical corner of 149.9 ps against its limit of 150 ps, at a spare flip-flop in the shift mode. In the
+functional mode the largest is 93.3 ps. Table 3 leaves out the SRAM clock pins, which run 0.47 to 0.55 ns ahead of
+the registers' mean at slow by design (Serow-RUE specification, section 12.3). Against release 1.1 (run 09) the
+tree is 0.56 ns longer at slow, since the clock buffers whose sinks saw more than the tree's slew were sized up
+after it was built and the registers grew to 6,733.
 
 Table 4 gives the same trees as plain cell and wire delays without the derates, as ``make check-handoff`` times
 them on sign-off's extraction of each corner. These are the delays that the Liberty views carry as

@@ -9,7 +9,7 @@ Serow-RUE runs
 ================
 
 Table 1 lists every run that decided something, with the stage it reached. Slack is in ns at the slow corner
-(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, hold the worst of both corners and modes. Overflow is the
+(1.08 V, 125 C) with 5% OCV and 0.25 ns setup uncertainty, hold the worst of both corners and modes. Runs 01 to 18 time the core clock at 7.5 ns and run 19 at 6.666 ns. Overflow is the
 global router's count of tracks over the reduced capacity. DRC counts the router's markers and, where run, those
 of the kit's deck. Area is the standard-cell area without the macros. Each run has a record of its own in this
 folder.
@@ -37,6 +37,7 @@ folder.
    16   3f2f532  Timed simulation       n/a      n/a   n/a     n/a       n/a        n/a
    17   d2922a5  Spare trial, dry run   +0.794   0     +0.139  2         0          0.854 mm2
    18   f1d9988  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
+   19   @@C@@  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -57,4 +58,6 @@ from a fresh clone in the same way, after fourteen layouts judged at global rout
 netlist of run 15 with its delays, measured the glitch share of the power windows and failed at the slow corner. Run 17
 ran the spare trial on the layout of release 2.0 with a net split through a spare buffer, and a dry run of the ECO's
 layout step, whose slack is the flow's own extraction and whose overflow and cell area are those of the base layout.
-Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, made from a fresh clone in the same way.
+Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, made from a fresh clone in the same way. Run
+19 is release 3.0 at 150 MHz, made from a fresh clone in the same way, with the core clock at 6.666 ns. Its overflow
+is that of the flow's own placement at the first global route, which ends the stage at 8 tracks.
