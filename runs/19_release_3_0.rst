@@ -11,7 +11,7 @@ Run 19: release 3.0, 150 MHz grade
 The receiver's next TDC runs its reference at 450 MHz, so the core clock of release 3.0 is 150 MHz, the reference
 divided by three, with every other target of the specification as before: the outline, pin table, taps, layers and
 macros of release 2.1, the same external delays in ns, a latency of at most 21 cycles and the same throughput. Run 19
-covers the way there, from the release 2.1 RTL placed at the new clock to the sign-off of commit ``@@COMMIT@@`` from a
+covers the way there, from the release 2.1 RTL placed at the new clock to the sign-off of commit ``b4fdae1`` from a
 fresh clone.
 
 1. Timing at the grade
