@@ -33,7 +33,7 @@ driven from a register.
    ==================  =====  =====  ======  ==========  ==========================================
    Port                Dir    Width  Edge    Clock       Function
    ==================  =====  =====  ======  ==========  ==========================================
-   core_clk            in     1      south               Core clock, 133.3 MHz
+   core_clk            in     1      south               Core clock, 150 MHz
    core_rst_n          in     1      south   async       Core reset, active low
    ev_valid            in     1      west    core_clk    Event valid
    ev_data             in     32     west    core_clk    Event (section 3)

@@ -1197,13 +1197,14 @@ in zero-delay activity (section 15.3). Section 15.5 gives the glitch share that 
 15.1 Window
 -----------
 
-In release 2.1 (Serow-RUE runs, record 18) the window runs from 23,604,393 to 23,640,387 ns in the sign-off
-command's run, 4,799 cycles of 7.5 ns, and holds 4,800 photon transfers at one a cycle, which the testbench checks.
-The frame scan follows from 23,640,761 to 23,686,842 ns, 6,144 cycles, and the run prints its edges as
-``FIGURE scan_from_ns N`` and ``FIGURE scan_to_ns N``. The run ``random`` prints the edges of its first frame scan,
-over noise, in the same way, 87,333 to 133,414 ns in the simulator of the sign-off command. With ``+preloaded`` the
-window runs from 11,801 to 47,794 ns and the scan starts at 48,161 ns. The ``low_counts`` window runs from 177,753
-to 213,747 ns, the peak-load window of releases 1.0 to 2.0.
+In release 3.0 (Serow-RUE runs, record 19) the window runs from 20,979,605 to 21,011,596 ns in the sign-off
+command's run, 4,799 cycles of 6.666 ns, and the frame scan follows from 21,011,928 to 21,052,885 ns. In release 2.1
+(record 18) the window ran from 23,604,393 to 23,640,387 ns, 4,799 cycles of 7.5 ns. It holds 4,800 photon
+transfers at one a cycle, which the testbench checks. The frame scan takes 6,144 cycles, and the run prints its
+edges as ``FIGURE scan_from_ns N`` and ``FIGURE scan_to_ns N``. The run ``random`` prints the edges of its first
+frame scan, over noise, in the same way. In release 2.1, at 7.5 ns, that scan ran from 87,333 to 133,414 ns in the
+simulator of the sign-off command, the ``+preloaded`` window from 11,801 to 47,794 ns, and the ``low_counts``
+window, the peak-load window of releases 1.0 to 2.0, from 177,753 to 213,747 ns.
 
 15.2 Choice of the stimulus
 ---------------------------
