@@ -40,6 +40,11 @@ Release 2.1 (run 18, commit ``f1d9988``) keeps the netlist and layout of release
 and parasitics. Its testbench's peak-load run toggles every bit of every count, so the peak load that the die must
 supply rises to 26.28 mW. Section 7.3 gives the load and drop of release 2.1 for the die's budget.
 
+Release 3.0 (run 19, commit ``b4fdae1``) runs ``core_clk`` at 150 MHz on the outline, pins, taps and supply grid of
+release 2.1, with a new netlist and layout. Its clock trees (Table 3), the port budgets and the block's figures at
+6.666 ns (section 4) and its load and drop for the die (section 7.4) are given for release 3.0. The other figures of
+these notes are those of the release named beside them.
+
 2. Ports and edges
 ==================
 
@@ -343,6 +348,21 @@ below the command's 26.28 mW because the command prices the SRAMs 0.99 mW higher
 15.5). The die should therefore take 26.28 mW a slice as the peak load, glitches included. The frame scans, the
 clear and the BIST keep the loads and drops of release 2.0 (2.27 and 2.28 mV over the scans, 1.88 mV on VDD in the
 BIST and 2.04 mV on VSS in the clear) and lie at 81% to 85% of the new peak load priced alike.
+
+7.4 Release 3.0
+---------------
+
+Release 3.0 runs the peak-load window at 150 MHz. The sign-off command prices it at 33.10 mW, 27.58 mA a rail at
+1.2 V, of which the SRAMs take 21.27 mW with the 1.17 mW a macro of the sign-off configuration (Serow-RUE
+specification, section 15.2). The sixteen slices draw 441 mA a rail at the peak load and 552 mA at 1.25 times it.
+The worst drop at the peak load is 3.06 mV on VDD and 3.28 mV on VSS, both at clock-tree buffers at about (712, 322) and
+(703, 325) um (``clkbuf_3_0__f__03149_`` and ``clkbuf_7_0__f__03149_``), with the event port's input buffer
+``input10175`` next at 3.19 mV on VSS. At 1.25 times the peak load the block takes 4.10 mV on VSS, 0.34% of the rail
+and 17% of the specification's 24 mV, and the die may use what the chip's total budget leaves after 0.34%. The five
+taps of each rail carry 4.90 to 6.07 mA. The worst clock-tree cell sees the same 3.06 and 3.28 mV (``make
+check-clock-ir``, 2,371 cells), against 14.4 mV.
+
+@@TIMED@@
 
 8. Blockages
 ============

@@ -665,6 +665,15 @@ explained either. The testbench now takes ``+drive_ns``, the check drives the po
 notice before the clear that follows the power-up reset down to that reset, and the check passes in release 2.1
 (Serow-RUE runs, record 16).
 
+``make check-xprop`` failed on the final netlist in the first release run of release 3.0 (commit ``4fe172b``,
+Serow-RUE runs, record 19): ``ev_ready`` was unknown from core edge 1,551 on, 457 samples, while the RTL passed. The
+check released the core reset after eight core edges and the ring reset after two ring edges, so at 6.666 ns the two
+resets overlapped for about 53 ns, one ring edge, against the four ring cycles that the integration notes (section
+5) require at power-up. The applied copy's valid flag was cleared only at 103 ns, after the core reset had ended,
+so the core took the configuration while that flag was unknown, and the configuration copy, ``core_ready`` and the
+hold of ``u_cfg_sync`` stayed unknown in the netlist. The check was wrong, not the design: it now holds both resets
+low together for five ring edges, and passes on the RTL and the netlist with its bad case rejected.
+
 The fall of ``ev_ready`` is checked against a bound from above (section 1.1). The monitor fails a fall inside a
 frame while no queue can be full, but not one while a queue could be full and is not, which is why the run
 ``same_word`` misses the second design of Table 4. That the port closes behind a full queue is checked against
