@@ -1073,7 +1073,7 @@ is where it was, at the event port's input buffers on the west edge (section 14.
 the clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16) in channel B of the west column, beside bank 1, at 2.10 mV on
 VDD and 2.47 mV on VSS. Over both frame scans the worst pin of each rail is a clock buffer of the spine, so the worst
 clock-tree cell over a scan is the worst pin. Figures 2 and 3 show the maps of the two rails at the peak load of
-release 1.2, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 10. A tile of
+release 3.0, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 19. A tile of
 20 um shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the
 drop at each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever
 the number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um
@@ -1081,11 +1081,11 @@ apart are numbered.
 
 .. figure:: figures/ir_VDD.png
 
-   Figure 2. Static drop of VDD at the peak load, run 10 (commit 67a4959), drawn by ``make ir-maps-doc``
+   Figure 2. Static drop of VDD at the peak load, run 19 (commit ``b4fdae1``), drawn by ``make ir-maps-doc``
 
 .. figure:: figures/ir_VSS.png
 
-   Figure 3. Static drop of VSS at the peak load, run 10 (commit 67a4959), drawn by ``make ir-maps-doc``
+   Figure 3. Static drop of VSS at the peak load, run 19 (commit ``b4fdae1``), drawn by ``make ir-maps-doc``
 
 The maps of release 1.0 (run 07) showed the drop least under the north taps, 0.72 mV on VDD and 0.86 mV on VSS, and
 largest in a band at mid-height (y of about 300 to 700 um) that crosses all three columns. There the median cell pin
