@@ -1634,6 +1634,9 @@ the ceiling. After the ingress change of section 3.3 the sign-off command counts
 (Serow-RUE runs, record 07). The clock gates of section 8.1 bring release 1.1 to 37,756 cells and 7,209 registers
 (record 09), 418 cells fewer, because the gates take the place of the enable multiplexers of most of the groups that
 they serve. Release 2.0, with the saturated bit and the bank datapath gates, counts 37,757 cells (record 15).
+Release 3.0, synthesized at 6.666 ns and with the mask and data enable registers of section 12.4, counts 38,309
+cells, 36,726 without buffers and ties, and 7,332 registers in the chains (record 19). The layout holds 50,314
+standard cells with the clock tree, repair buffers, spares and tie cells, and no fillers.
 
 16.1 RTL freeze
 ---------------

@@ -632,6 +632,40 @@ in which every check of Table 10 passed with its bad cases rejected.
   of ``u_scan_seq.state[1]`` split through a spare buffer, and refused its six bad cases (Serow-RUE runs, record
   17).
 
+4.3 Release 3.0
+---------------
+
+Release 3.0 runs the core clock at 6.666 ns on a new netlist and layout (Serow-RUE runs, record 19). The figures
+below come from ``make checks`` inside the ``make signoff`` of the fresh clone of ``b4fdae1``, in which every check
+of Table 10 passed with its bad cases rejected, and from the same checks on the development build, whose layout
+hashes equal to the clone's.
+
+- check-scan: 8 chains of 916 or 917 flops, 2,052 bits compared.
+- check-xprop: control outputs known over 2,005 core and 331 ring edges after reset, on the RTL and the final
+  netlist, with both resets low together for five ring edges (section 5).
+- check-floorplan: 55.6% utilization at placement, 8 chains of 916 or 917, 2,400 SRAM supply pin shapes strapped,
+  every constant net on a local tie cell. Its three new bad cases (a buffered, an overloaded and a distant tie net)
+  are each rejected.
+- check-clock-ir: 3.06 mV on VDD and 3.28 mV (0.27%) on VSS, worst of 2,371 clock-tree cells, which are also the
+  worst cell pins of the block.
+- check-modes-power: peak load 32.75 mW priced alike, SRAMs counted with their input pins; ``low_counts`` 92%,
+  frame scans 70% and 70%, clear 74%, BIST 70%, random 52%, saturate 67% of it. Its new bad case, a dump without the
+  SRAMs' data pins, is rejected.
+- check-window-ir: 3.01 mV on VDD and 3.26 mV (0.27%) on VSS in the peak window priced as the command prices it,
+  against the command's 3.06 and 3.28 mV; 2.70 mV on VDD and 3.06 mV on VSS over the passes of the clear and the
+  BIST, both in the clear's first pass.
+- check-deep-counts: both runs pass with all twelve arrays compared. Bits 9 to 15 make 1.00 transitions a pin an
+  event on A_DOUT, rd_data and A_DIN of the netlist and 0.99 on forward_count.
+- check-spares: 875 spares in 115 groups with 13 clock gates and 301 tie cells, 1.74% of 50,314 standard cells;
+  the farthest spine cell lies 107.5 um from a group.
+- prove-bank-gating: the bank with its new mask and data enable registers equals the ungated bank, and both
+  registers equal the write stage, by k-induction.
+- prove-scan-addr and check-peak-ties pass as before.
+- @@TIMEDV@@
+- spare-trial (a report): runs to its end on this layout with the net of ``u_scan_seq.state[1]`` split through a
+  spare buffer and two clock gates opened. Two of its bad cases named the loads of the release 2.1 layout and
+  changed nothing on this one, so the trial failed once; they now name the loads of this layout and are rejected.
+
 5. Known misses
 ===============
 
