@@ -1068,6 +1068,15 @@ The SRAM terminals see 0.95 to 1.18 / 1.12 to 1.33 mV and VDDARRAY! 0.91 to 1.16
 4.00 to 4.62 mA, 21.50 mA a rail, and the frame scans give at most 1.99 and 2.00 mV. The ECO of release 1.3 changes
 no supply wire, and its own run gives the same worst pins within 0.01 mV (Serow-RUE runs, record 11).
 
+Release 3.0 runs at 150 MHz with 1.17 mW added to each SRAM, and the command prices the peak load at 33.10 mW, 27.58
+mA a rail (Serow-RUE runs, record 19). The worst cell pins are 3.06 / 3.28 mV (0.26 / 0.27%), 3.83 / 4.10 mV at 1.25
+times the peak, both at clock buffers at about (712, 322) and (703, 325) um, with the event port's input buffer
+input10175 at 3.19 mV on VSS next. The worst clock-tree cells are those pins, of 2,371. The SRAM terminals see 1.23 to
+1.51 / 1.44 to 1.70 mV and VDDARRAY! 1.17 to 1.48 mV, the taps carry 4.90 to 6.07 / 5.17 to 5.93 mA, and the frame
+scans, which the command prices at 29.18 and 29.21 mW with the same figure a macro, give 2.61 / 2.96 mV. The drop at
+the peak is lower than in release 2.1 (4.37 / 4.78 mV at 26.28 mW), whose worst pins were the event port's input
+buffers, although the load is higher. Why those buffers now see less was not traced.
+
 In release 1.1 the taps of each rail carry 20.68 mA between them, the whole rail current. The worst pin of each rail
 is where it was, at the event port's input buffers on the west edge (section 14.6). The worst clock-tree cell is now
 the clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16) in channel B of the west column, beside bank 1, at 2.10 mV on
