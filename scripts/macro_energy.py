@@ -302,6 +302,13 @@ def count(path, cell_pattern, clocks, pins):
     pin_start = dict(pin_spent)
     pin_total = {name: [0.0, 0, 0] for name in pins}
 
+    # A timed dump holds millions of time steps, most of them without a change
+    # at a macro, so the enables and the pin energy are copied at a step only
+    # when the step before changed them.
+    scalar_state = {}
+    scalars_changed = True
+    pins_changed = True
+
     # spans: macro, clock energy of its accesses, their count, first and last
     # time, and its pin energy up to the start of each of those two steps
     def settle():
@@ -318,11 +325,13 @@ def count(path, cell_pattern, clocks, pins):
         rises.clear()
 
     def toggle(macro, name, new):
+        nonlocal pins_changed
         if name in pins:
             for test, rise, fall in pins[name][1]:
                 if test(views.get(macro, {})):
                     energy = rise if new else fall
                     pin_spent[macro] += energy
+                    pins_changed = True
                     total = pin_total[name]
                     total[0] += energy
                     total[1 if new else 2] += 1
@@ -334,11 +343,15 @@ def count(path, cell_pattern, clocks, pins):
             time = int(line[1:])
             first = time if first is None else first
             last = time
-            before = {key: value for key, value in state.items() if key[1] in scalars}
-            views = {}
-            for (macro, pin), value in before.items():
-                views.setdefault(macro, {})[pin] = value
-            pin_start = dict(pin_spent)
+            if scalars_changed:
+                before = dict(scalar_state)
+                views = {}
+                for (macro, pin), value in before.items():
+                    views.setdefault(macro, {})[pin] = value
+                scalars_changed = False
+            if pins_changed:
+                pin_start = dict(pin_spent)
+                pins_changed = False
             continue
         if line[0] in "01xzXZ":
             value, code = line[0], line[1:].strip()
@@ -359,6 +372,9 @@ def count(path, cell_pattern, clocks, pins):
                         rises.append((macro, name))
                     toggle(macro, name, new)
                 state[key] = new
+                if name in scalars and old != new:
+                    scalar_state[key] = new
+                    scalars_changed = True
     settle()
     if first is None or last <= first:
         fail(f"{path} covers no time")
