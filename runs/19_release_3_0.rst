@@ -147,4 +147,105 @@ the first ring write of ``random`` past a ring edge, five cycles at the frame sc
 places each dump by a whole run of its own kind, and ``make check-timed-ir`` solves both rails at the timed peak load
 (specification, section 15.5).
 
-@@RELEASE@@
+7. Release runs
+===============
+
+Three runs from fresh clones led to the release, each with an empty build folder and an empty HOME, built by ``make
+python-env`` and ``make signoff``.
+
+- ``4fe172b``: the layout hashed equal to the development build from which ``runs/signoff.csv`` was recorded. The
+  command gave SIGNOFF PASS with 30 checks, ``record`` among them, and CI's script passed on a clone of the same
+  commit (``make ci`` 544 s). ``make check-xprop`` then failed on the final netlist: ``ev_ready`` was unknown from
+  core edge 1,551 on. The check released the two resets with only one ring edge between them, against the
+  power-up sequence of the integration notes, section 5 (verification report, section 5). The run was stopped and
+  the check fixed (``b4fdae1``).
+- ``b4fdae1``: the command gave SIGNOFF PASS with 30 checks, and every design check before the timed simulation
+  passed, ``check-xprop`` with it. ``make check-timed-power`` then stayed over 35 minutes in the SRAM count of its
+  first timed window, whose dump holds 10.7 million time steps, because the count copied every macro pin at every
+  step. The run was stopped after 74 minutes, and the count now copies only what changed (``0ae188e``), with the
+  same figures on the windows without delays and on the first 30 MB of the timed one, 30 times faster.
+- ``0ae188e`` changes that script alone, besides documents. In the clone of ``b4fdae1``, checked out at
+  ``0ae188e``, ``make checks`` ran every design check again on the same build and the release run (``--release``,
+  its own ``--out``) ran the command again: @@RELRESULT@@
+
+The GDS, the final netlist and the DEF of the development build and of the fresh clone hash equal
+(``scripts/release_hashes.py``):
+
+::
+
+   6b22c79d9b9c5c51341802b409d197...  final.gds
+   a4835a2a6429da1cf11bac92cf71b3...  final.v
+   919caa1fd2c32ebe4715225268812f...  final.def
+
+The command's report and the design checks gave:
+
+::
+
+   SIGNOFF PASS serow_rue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_events_per_kcycle=1000 bench_latency_cycles=19 synth_cells=38309 power_mw=33.096
+     period_ns=6.666 setup_slack_ns=0.17525 hold_slack_ns=0.11099 ...
+   PASS  power  4 of 4 items passed   (frame scan of workload)   figures: power_mw=29.184
+   PASS  power  4 of 4 items passed   (frame scan of random)     figures: power_mw=29.213
+   ir_maps: VDD worst 3.06 mV (0.26%), 12 macros, 5 taps carrying 27.58 mA ...
+   ir_maps: VSS worst 3.28 mV (0.27%), 12 macros, 5 taps carrying 27.58 mA ...
+   check_modes_power: PASS peak 32.75 mW (cells 11.48, SRAMs 21.28); low_counts 30.26 mW ..., 92% of peak; scan
+     22.90 mW ..., 70% of peak; scan_random 23.02 mW ..., 70% of peak; clear 24.12 mW ..., 74% of peak; ...
+   check_window_ir: PASS VDD 3.01 mV (0.25%) in peak pass 1, ...; VSS 3.26 mV (0.27%) in peak pass 1, ...
+   check_deep_counts: PASS every pin of every count toggles in the workload window, on the RTL and on build/serow_rue/final.v
+@@TIMEDLINES@@
+
+Table 3 compares release 2.1 (run 18) with this run. Power is the sign-off command's on the peak-load window.
+
+.. table:: Table 3. Release 2.1 against release 3.0
+
+   ==================================================  ==================================  ==================================
+   Figure                                              Release 2.1, run 18, ``f1d9988``    Release 3.0, run 19, ``b4fdae1``
+   ==================================================  ==================================  ==================================
+   Core clock                                          7.5 ns                              6.666 ns
+   Cells (command), standard cells placed              37,757, 48,795                      38,309, 50,314
+   Peak-load power (command)                           26.28 mW                            33.10 mW
+   SRAMs in the command's figure                       16.05 mW (0.80 mW a macro added)    21.27 mW (1.17 mW a macro added)
+   Peak load priced alike (make check-modes-power)     24.95 mW                            32.75 mW
+   IR drop at the peak load, VDD / VSS                 4.37 / 4.78 mV                      3.06 / 3.28 mV
+   IR drop at the clock-tree cells, VDD / VSS          1.96 / 2.22 mV                      3.06 / 3.28 mV
+   Frame scans (command), power and drop               22.94 / 23.13 mW, 2.27 / 2.28 mV    29.18 / 29.21 mW, 2.96 mV
+   Frame scans, clear, BIST against the peak load      81%, 81%, 85%, 81%                  70%, 70%, 74%, 70%
+   Setup slack, func, slow                             +0.592 ns                           +0.175 ns
+   Hold slack, worst corner and mode                   +0.111 ns                           +0.111 ns
+   Setup slack, shift                                  +23.409 ns                          +23.267 ns
+   Coverage, lines and branches                        99.5%, 98.9%                        99.5%, 98.8%
+   Mutants caught, all and control                     90%, 85%                            90%, 85%
+   Latency, throughput                                 19 cycles, 1,000 and 520            19 cycles, 1,000 and 520
+   Stuck-at test coverage                              94.50% (release 2.0)                94.78%
+   Global-route overflow, own draw                     2 tracks                            5 tracks, 8 at the end
+   DRC markers, LVS                                    0, clean                            0, clean
+   ==================================================  ==================================  ==================================
+
+The peak load rises by 6.82 mW in the command's figure. The SRAMs take 5.22 mW of it, from the faster clock and the
+configured figure of 1.17 mW a macro in place of 0.80 mW (section 5), and the cells 1.60 mW, of which the faster clock
+alone would give 1.28 mW. The worst pins move from the event port's input buffers to clock buffers, and the drop at
+the peak falls although the load rises. The cause was not traced.
+
+8. Not run, failed or open
+==========================
+
+- Global routing of eight draws misses the 3-track target after three tries (section 4, ``grt_overflow_draw``),
+  and the gates of ``forward_and_bist_gates`` were not put back.
+- The testbench cannot run 6.667 ns exactly (``bench_period``). The block is signed off at 6.666 ns.
+- ``sram_instance_power`` was tried again on this build and stopped with the same message:
+
+  ::
+
+     error run: power.macro_mw: g_bank[0].u_hist_bank.u_sram.u_macro must be a macro of the layout, with a power above zero
+
+- The ``make signoff`` of a fresh clone did not end with status 0 at the released commit: the run of ``4fe172b`` failed
+  ``check-xprop``, that of ``b4fdae1`` was stopped in ``check-timed-power``, and the checks of ``0ae188e`` ran again
+  on the build of ``b4fdae1`` (section 7).
+- Hold delay cells stand on the read-modify-write loop, 1.40 ns on its worst path (section 1).
+- The clock pin of ``spare_114_sdfrbpq_1_0`` sees 149.88 ps at typical in the shift mode against 150 ps.
+- The spare trial's ECO opens a gate onto a tie-high net 55 um away, beyond the 50 um of the placed tie rule.
+- ``k1`` of Table 26 of the specification is ranked by an estimate, since its stimulus was not kept.
+- The ECO configuration (``eco/``) was not signed off on this layout. The spare trial ran to its end on it.
+- The slower grade's runs of the netlists, coverage and mutants, and the timed simulation at 7.5 ns were not run on
+  this release (README, Grades).
