@@ -41,7 +41,17 @@ throughput.
   and `make check-timed-ir` solves the IR drop at the timed peak load (specification, section 15.5).
 - `make grt-seeds` judges eight placement draws at global route. The target of 3 tracks is still missed (see Status).
 
-@@FRESHCLONE@@
+Three fresh clones, each in an empty folder beside the locked limits with an empty build folder and an empty HOME,
+were built by `make python-env` and `make signoff` (run 19). In the clone of `4fe172b` the sign-off command gave
+SIGNOFF PASS with 30 checks, and `make check-xprop` then failed, because its own reset sequence left the two
+resets overlapping for one ring edge, against the power-up sequence of the integration notes. In the clone of
+`b4fdae1`, with that check fixed, the command again gave SIGNOFF PASS with 30 checks, `lock` and `record` among
+them, and every design check passed until `make check-timed-power`, whose SRAM count ran over 35 minutes on a timed
+dump of 10.7 million time steps; the run was stopped after 74 minutes. Commit `0ae188e` makes that count copy only
+what changed, with the same figures. In the same clone, checked out at `0ae188e` on the same build, @@CHECKRESULT@@
+So `make signoff` did not end with status 0 in one piece at the released commit; its parts passed on one build.
+The three clones built the same GDS, final netlist and DEF as the development build (`scripts/release_hashes.py`).
+CI's script passed on a clean clone of `4fe172b` (`make ci` 544 s).
 
 ## Earlier releases
 
@@ -65,7 +75,40 @@ times the peak-load power, which the sign-off command checks as 1.6% and 1.2% at
 release 3.0 is larger for three reasons: the clock is 12.5% faster, the SRAMs are charged 1.17 mW a macro in place
 of 0.80 mW, and the bank has 60 more flip-flops.
 
-@@TABLE@@
+| Target | Limit | Release 2.1 (run 18) | Release 3.0 (run 19) | Source |
+|---|---|---|---|---|
+| Core clock | 133.3 MHz (2.1), 150 MHz (3.0) | 7.5 ns | 6.666 ns, 1 ps inside 150 MHz | constraints |
+| Setup slack, func, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.592 ns | +0.175 ns (`rd_data[32]` to the SRAM's `A_DIN[58]` in bank 9) | command |
+| Hold slack, func and shift, slow and fast | >= 0 | +0.111 ns | +0.111 ns (fast, shift); func +0.122 ns | command |
+| Setup slack, shift at 20 MHz | >= 0 | +23.409 ns | +23.267 ns | command |
+| Worst clock-gate enable, setup at slow and hold at fast | >= 0 | not run again (release 2.0: +1.082, +0.276 ns) | +0.700 ns and +0.296 ns of 142 gates | make gate-margins |
+| Peak-load power (workload window) | sets the IR check | 26.28 mW (SRAMs 16.05 mW, 0.80 mW a macro added) | 33.10 mW (SRAMs 21.27 mW, 1.17 mW a macro added) | command |
+| Peak load with glitches, typical corner, priced alike | below the command's figure | 25.58 mW against 24.95 mW without delays | @@T1@@ | check-timed-power |
+| Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 4.78 mV (0.40%), VDD 4.37 mV | VSS 3.28 mV (0.27%), VDD 3.06 mV, both at clock-tree buffers | command |
+| Static IR drop at the timed peak load | <= 1.6% | 4.34 mV on VDD, by hand | @@T2@@ | check-timed-ir |
+| Static IR drop, worst rail, over the frame scans, workload and noise | <= 1.6% | 2.27 and 2.28 mV at 22.94 and 23.13 mW | 2.96 mV (VSS) in both, at 29.18 and 29.21 mW | command, frame scans |
+| Static IR drop per rail at the clear and the BIST, two SRAMs busy | <= 1.6% | VDD 1.88 mV, VSS 2.04 mV | VDD 2.70 mV, VSS 3.06 mV (0.26%), both in the clear | check-window-ir |
+| IR drop at every clock-tree cell | <= 1.2% (1.5% at 1.25 times) | VDD 1.96 mV, VSS 2.22 mV of 2,374 cells | VDD 3.06 mV, VSS 3.28 mV (0.27%) of 2,371 cells | check-clock-ir |
+| Frame scan, noise scan, clear, BIST, random and saturate power against the peak load | <= 100% (95% for the scans) | 81%, 81%, 85%, 81%, 54%, 72% | 70%, 70%, 74%, 70%, 52%, 67% (peak priced alike 32.75 mW); low_counts 92% | check-modes-power |
+| Frame scans with the routed delays, typical corner | <= 95% of the peak load | 81% and 82% | @@T3@@ | check-timed-power |
+| Every count bit toggling in the peak-load window | every bit of every count | bits 9 to 15 at 1.00 a pin an event | bits 9 to 15 at 1.00 a pin an event on the netlist (0.99 on forward_count), all twelve arrays compared | check-deep-counts |
+| Timed runs of the final netlist, workload and random | bench passes, every notice explained | slow and fast pass | @@T4@@ | check-timed-power |
+| Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
+| Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000 and 520 | 1,000 and 520 | runs workload, saturate |
+| Cells | about 32,000, ceiling 64,000 | 37,757 | 38,309 (36,726 without buffers and ties) | command |
+| Spare cells | 1 to 2% of the cells, a group within about 100 um | 875 in 115 groups, 1.76% | 875 in 115 groups and 13 clock gates, 1.74% of 50,314 standard cells; farthest spine cell 107.5 um | check-spares |
+| Tie cells | local, no buffer on a constant net | one cell, 6,278 pins through 1,472 buffers and inverters | 1,343 tie cells, at most 8 pins within 50 um (122 um under a channel mouth), no buffer | check-floorplan |
+| Die area | 3,660,000 to 3,735,000 um2 | 3,697,813 um2 | 3,697,813 um2 | command |
+| Utilization at placement after scan insertion | 54% | 55.6% | 55.6% | check-floorplan |
+| Global-route overflow, reduced capacity, eight placement draws | at most 3 tracks each | 2 tracks (first route, one draw) | own draw 5 and 8 tracks (first route, end); eight draws 0 to 26, two within 3; none over the real tracks | make grt-seeds |
+| Coverage, lines and branches | >= 90% | 99.5% and 98.9% | 99.5% and 98.8% | command |
+| Mutants caught, all and control | >= 85% and >= 70% | 90% and 85% | 90% and 85% (27 of 30, 17 of 20; every survivor in the verification report, Table 9) | command |
+| Scan shift through all eight chains | every bit | 2,048 bits, 8 chains of 909 | 2,052 bits, 8 chains of 916 or 917 | check-scan |
+| Stuck-at fault coverage of the final netlist | test coverage within half a point of 94.50% | not run again | 82.50% in capture, test coverage 94.78%, 5,669 patterns | make fault-coverage |
+| Control outputs known after reset, four states | none unknown | none unknown | none unknown | check-xprop |
+| DRC and LVS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | command |
+| `make signoff` from a fresh clone | status 0, SIGNOFF PASS | status 0 in 108 minutes, 30 checks | not in one piece: the clone of b4fdae1 gave SIGNOFF PASS with 30 checks and passed every design check up to the timed simulation, stopped there; the checks of 0ae188e on its build: see above | run |
+| Release run (`--release`) | passes, nothing pending | SIGNOFF PASS, 30 checks | @@REL@@ | run |
 
 ## Grades
 
