@@ -125,8 +125,9 @@ The sign-off command also gives one clock skew figure for the whole run, 0.588 n
 the typical corner of 149.9 ps against its limit of 150 ps, at a spare flip-flop in the shift mode. In the
 functional mode the largest is 93.3 ps. Table 3 leaves out the SRAM clock pins, which run 0.47 to 0.55 ns ahead of
 the registers' mean at slow by design (Serow-RUE specification, section 12.3). Against release 1.1 (run 09) the
-tree is 0.56 ns longer at slow, since the clock buffers whose sinks saw more than the tree's slew were sized up
-after it was built and the registers grew to 6,733.
+tree is 0.56 ns longer at slow, since release 2.0 builds it from smaller buffers (Serow-RUE runs, record 15). In
+release 3.0 the clock buffers whose sinks saw more than the tree's slew were sized up after it was built, which took
+0.43 ns off the mean arrival at slow.
 
 Table 4 gives the same trees as plain cell and wire delays without the derates, as ``make check-handoff`` times
 them on sign-off's extraction of each corner. These are the delays that the Liberty views carry as
@@ -135,21 +136,21 @@ over all ``core_clk`` pins is that of the earliest SRAM clock pin, since the vie
 pins. West port registers are those that capture the event inputs, and east port registers those that drive the
 result outputs.
 
-.. table:: Table 4. Insertion delay without derates in ns, run 09
+.. table:: Table 4. Insertion delay without derates in ns, release 3.0
 
    ==========  ======  =======================  =======================  =======================
    Clock       Corner  All clock pins           West port registers      East port registers
                        min, mean, max           min, mean, max           min, mean, max
    ==========  ======  =======================  =======================  =======================
-   core_clk    slow    1.069, 1.796, 1.953      1.727, 1.747, 1.770      1.745, 1.789, 1.821
-   core_clk    fast    0.465, 0.780, 0.872      0.731, 0.739, 0.755      0.737, 0.770, 0.777
-   ring_clk    slow    1.331, 1.413, 1.436
-   ring_clk    fast    0.550, 0.596, 0.617
+   core_clk    slow    1.766, 2.353, 2.657      2.208, 2.348, 2.384      2.319, 2.389, 2.449
+   core_clk    fast    0.755, 0.951, 1.135      0.884, 0.927, 0.939      0.939, 0.979, 0.996
+   ring_clk    slow    1.393, 1.462, 1.550
+   ring_clk    fast    0.572, 0.600, 0.636
    ==========  ======  =======================  =======================  =======================
 
-The mean of Table 4 covers 6,677 ``core_clk`` pins, of which twelve are SRAM clock pins, and moves by less than 2 ps
-without them. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's
-output registers and the packer's input registers at that mean insertion delay (1.80 ns at slow, 0.78 ns at fast),
+The mean of Table 4 covers 6,742 ``core_clk`` pins, of which twelve are SRAM clock pins, from ``make check-handoff``
+on the release build of run 19. To balance the arbiter and the packer against the block, the die's tree must clock the arbiter's
+output registers and the packer's input registers at that mean insertion delay (2.35 ns at slow, 0.95 ns at fast),
 counted from the edge at the block's ``core_clk`` pin. Any difference from that delay moves time between the block's
 side and the die's side of the west and east budgets of section 4.
 
@@ -165,25 +166,26 @@ check-handoff`` times them on the routed block with sign-off's extraction, and a
 to the pin with the SDC's load (20 fF on the result outputs, 10 fF on the others). All of them include the 5%
 derates of sign-off.
 
-.. table:: Table 5. Port budgets and the block's figures in ns, run 09
+.. table:: Table 5. Port budgets and the block's figures in ns at 6.666 ns, release 3.0
 
    ===================  =====  ======  ==============  =========================  =========================
    Ports                Edge   Budget  Neighbour       Block at slow              Block at fast
    ===================  =====  ======  ==============  =========================  =========================
-   ev_valid, ev_data    West   2.7     TDC arbiter     setup 0.838, hold 1.229    setup 0.204, hold 0.540
-   ev_ready             West   2.7     TDC arbiter     delay 3.110 to 3.589       delay 1.225 to 1.404
-   res_ready            East   3.4     Packer          setup 0.040, hold 1.046    setup -0.055, hold 0.466
-   res_valid, res_data  East   3.4     Packer          delay 2.391 to 3.993       delay 1.004 to 1.560
-   ring_in_*            North  16      Previous slice  setup 4.236, hold 0.460    setup 1.549, hold 0.221
-   ring_out_*           North  16      Next slice      delay 1.997 to 2.342       delay 0.795 to 0.922
+   ev_valid, ev_data    West   2.7     TDC arbiter     setup 0.268, hold 1.702    setup 0.038, hold 0.686
+   ev_ready             West   2.7     TDC arbiter     delay 3.756 to 4.344       delay 1.419 to 1.633
+   res_ready            East   3.4     Packer          setup -0.230, hold 1.667   setup -0.113, hold 0.690
+   res_valid, res_data  East   3.4     Packer          delay 3.020 to 4.427       delay 1.228 to 1.758
+   ring_in_*            North  16      Previous slice  setup 4.066, hold 0.934    setup 1.485, hold 0.395
+   ring_out_*           North  16      Next slice      delay 2.554 to 2.922       delay 1.048 to 1.185
    ===================  =====  ======  ==============  =========================  =========================
 
 The budgets assume that the arbiter faces the west pins and the packer the east pins at the height of channel B. The
 arbiter sits close to the block and the packer further away, which its larger budget allows for. The event inputs
-must hold for up to 1.23 ns after the edge at the clock pin, because the clock reaches their port registers about
-1.75 ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of
-Table 4 changes its outputs no earlier than 1.80 ns after the edge at slow and 0.78 ns at fast, which covers that
-hold at both corners (1.23 ns at slow, 0.54 ns at fast). The reserved result bits ``res_data[41:39]`` are tied low
+must hold for up to 1.70 ns after the edge at the clock pin, because the clock reaches their port registers about
+2.35 ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of
+Table 4 changes its outputs no earlier than 2.35 ns after the edge at slow and 0.95 ns at fast, which covers that
+hold at both corners (1.70 ns at slow, 0.69 ns at fast). At 6.666 ns the event inputs leave the arbiter 6.666 -
+0.25 - 2.7 = 3.72 ns after the mean arrival, and the results leave the packer 3.02 ns. The reserved result bits ``res_data[41:39]`` are tied low
 and have no arc. The scan ports, the resets and ``test_mode`` are not timed in the functional mode, where the SDC
 bounds them instead.
 
@@ -217,7 +219,7 @@ interface, section 6).
 
 The ring ports are registered at both ends, so the link between neighbours is a register-to-register path in
 ``ring_clk``. The die must time each link with both slices' Liberty views, including the hold check across the
-``ring_clk`` skew between neighbours. The arcs of Table 5 (output delay up to 2.34 ns, input setup up to 4.24 ns)
+``ring_clk`` skew between neighbours. The arcs of Table 5 (output delay up to 2.92 ns, input setup up to 4.07 ns)
 leave about 33 ns of the 40 ns period for a link at slow, so the ring pins of neighbouring slices may be far apart.
 
 7. Supply taps and core ring
