@@ -184,8 +184,7 @@ arbiter sits close to the block and the packer further away, which its larger bu
 must hold for up to 1.70 ns after the edge at the clock pin, because the clock reaches their port registers about
 2.35 ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of
 Table 4 changes its outputs no earlier than 2.35 ns after the edge at slow and 0.95 ns at fast, which covers that
-hold at both corners (1.70 ns at slow, 0.69 ns at fast). At 6.666 ns the event inputs leave the arbiter 6.666 -
-0.25 - 2.7 = 3.72 ns after the mean arrival, and the results leave the packer 3.02 ns. The reserved result bits ``res_data[41:39]`` are tied low
+hold at both corners (1.70 ns at slow, 0.69 ns at fast). The reserved result bits ``res_data[41:39]`` are tied low
 and have no arc. The scan ports, the resets and ``test_mode`` are not timed in the functional mode, where the SDC
 bounds them instead.
 
