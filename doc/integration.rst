@@ -363,7 +363,14 @@ and 17% of the specification's 24 mV, and the die may use what the chip's total 
 taps of each rail carry 4.90 to 6.07 mA. The worst clock-tree cell sees the same 3.06 and 3.28 mV (``make
 check-clock-ir``, 2,371 cells), against 14.4 mV.
 
-@@TIMED@@
+Glitches are part of the die's budget as well, and at 150 MHz they lift the peak load above the command's figure.
+With the routed delays at the typical corner the cells gain 7.2%, 0.89 mW, and the SRAMs' data and mask pins 1.68
+mW at the Liberty's pin energies, so the timed window draws 35.33 mW priced as ``make check-timed-power`` prices it,
+107% of the command's 33.10 mW (Serow-RUE specification, section 15.5). ``make check-timed-ir`` solves both rails at
+that load: 3.16 mV on VDD and 3.41 mV on VSS, 4.26 mV at 1.25 times. The die should take 35.33 mW a slice, 29.4 mA a
+rail, as the peak load, glitches included: 471 mA a rail for sixteen slices, 589 mA at 1.25 times. The frame scans,
+the clear and the BIST lie at 70% to 74% of the peak load priced alike, with at most 2.96 mV over the scans and 3.06
+mV in the clear.
 
 8. Blockages
 ============

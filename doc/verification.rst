@@ -661,7 +661,18 @@ hashes equal to the clone's.
 - prove-bank-gating: the bank with its new mask and data enable registers equals the ungated bank, and both
   registers equal the write stage, by k-induction.
 - prove-scan-addr and check-peak-ties pass as before.
-- @@TIMEDV@@
+- check-timed-power: glitches add 7.2% to the cells of the peak-load window (12.37 against 11.48 mW), 0.88 mW of it
+  in the bank datapath, and the timed SRAM pins add 1.68 mW at the Liberty's pin energies, so the timed window
+  comes to 35.33 mW priced alike, 108% of 32.75 mW without delays and 107% of the command's 33.10 mW. The frame scans
+  gain 0.6% and 1.0% in their cells. The ``workload`` and ``random`` runs pass at the typical, slow and fast corners,
+  with 31, 52 and 23 and with 130, 210 and 86 notices, each at the power-up reset or at the synchronizer of
+  ``u_cfg_sync.status_ack``. The timed netlist runs one cycle behind the RTL in the ``workload`` window and none in
+  the scan of ``random``. The bad case ``timed_power_arc_stretched`` is rejected.
+- check-timed-ir (new): 3.16 mV on VDD and 3.41 mV (0.28%) on VSS at the timed peak load, worst clock-tree cell the
+  same, against 3.01 and 3.26 mV without delays at the command's pricing. Its bad case, the SRAMs at thirty times
+  their power, is rejected.
+- Mutants: 27 of 30 and 17 of 20 caught, every survivor one of Table 9. Coverage 99.5% of lines and 98.8% of
+  branches.
 - spare-trial (a report): runs to its end on this layout with the net of ``u_scan_seq.state[1]`` split through a
   spare buffer and two clock gates opened. Two of its bad cases named the loads of the release 2.1 layout and
   changed nothing on this one, so the trial failed once; they now name the loads of this layout and are rejected.

@@ -166,7 +166,8 @@ python-env`` and ``make signoff``.
   same figures on the windows without delays and on the first 30 MB of the timed one, 30 times faster.
 - ``0ae188e`` changes that script alone, besides documents. In the clone of ``b4fdae1``, checked out at
   ``0ae188e``, ``make checks`` ran every design check again on the same build and the release run (``--release``,
-  its own ``--out``) ran the command again: @@RELRESULT@@
+  its own ``--out``) ran the command again: ``make checks`` passed with status 0 in 37 minutes, and the release run gave SIGNOFF PASS with 30 checks in 13
+  minutes, with nothing pending.
 
 The GDS, the final netlist and the DEF of the development build and of the fresh clone hash equal
 (``scripts/release_hashes.py``):
@@ -193,7 +194,19 @@ The command's report and the design checks gave:
      22.90 mW ..., 70% of peak; scan_random 23.02 mW ..., 70% of peak; clear 24.12 mW ..., 74% of peak; ...
    check_window_ir: PASS VDD 3.01 mV (0.25%) in peak pass 1, ...; VSS 3.26 mV (0.27%) in peak pass 1, ...
    check_deep_counts: PASS every pin of every count toggles in the workload window, on the RTL and on build/serow_rue/final.v
-@@TIMEDLINES@@
+   check_timed_power: peak all cells: ... cells 11.478 mW zero-delay, 12.375 mW timed, glitch share 7.2%; ...
+   check_timed_power: priced peak_zero 32.75 mW (cells 11.48, SRAMs 21.28); peak_timed 35.33 mW (cells 12.37, SRAMs
+     22.96), 108% of peak_zero; scan_timed 22.99 mW ..., 70% of peak_zero; scan_random_timed 23.17 mW ..., 71% ...
+   check_timed_power: peak_timed draws 35.33 mW, above the sign-off peak-load figure 33.095785694254324 mW
+   check_timed_power: PASS
+   check_timed_ir: PASS VDD 3.16 mV (0.26%) in peak_timed pass 1, ...; VSS 3.41 mV (0.28%) in peak_timed pass 1, ...
+   fault_coverage: 82.50% capture, 88.22% with the chain test, test coverage 94.78%, 5669 patterns
+   check_handoff: PASS views of serow_rue agree with the routed block within 5 ps and with its DEF exactly
+   release: SIGNOFF PASS serow_rue: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The timed peak load lies 7% above the command's figure at 150 MHz, because the glitches of the bank datapath also
+reach the SRAMs' data and mask pins, which the Liberty charges at each transition. The command's IR check is
+therefore not the worst load; ``make check-timed-ir`` solves both rails at the timed load and stays at 0.28%.
 
 Table 3 compares release 2.1 (run 18) with this run. Power is the sign-off command's on the peak-load window.
 

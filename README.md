@@ -48,7 +48,7 @@ resets overlapping for one ring edge, against the power-up sequence of the integ
 `b4fdae1`, with that check fixed, the command again gave SIGNOFF PASS with 30 checks, `lock` and `record` among
 them, and every design check passed until `make check-timed-power`, whose SRAM count ran over 35 minutes on a timed
 dump of 10.7 million time steps; the run was stopped after 74 minutes. Commit `0ae188e` makes that count copy only
-what changed, with the same figures. In the same clone, checked out at `0ae188e` on the same build, @@CHECKRESULT@@
+what changed, with the same figures. In the same clone, checked out at `0ae188e` on the same build, `make checks` passed every design check with status 0 in 37 minutes, and the release run (`signoff run signoff/serow_rue.toml --release`, with its own `--out`) gave SIGNOFF PASS with 30 checks in 13 minutes, with nothing pending.
 So `make signoff` did not end with status 0 in one piece at the released commit; its parts passed on one build.
 The three clones built the same GDS, final netlist and DEF as the development build (`scripts/release_hashes.py`).
 CI's script passed on a clean clone of `4fe172b` (`make ci` 544 s).
@@ -83,16 +83,16 @@ of 0.80 mW, and the bank has 60 more flip-flops.
 | Setup slack, shift at 20 MHz | >= 0 | +23.409 ns | +23.267 ns | command |
 | Worst clock-gate enable, setup at slow and hold at fast | >= 0 | not run again (release 2.0: +1.082, +0.276 ns) | +0.700 ns and +0.296 ns of 142 gates | make gate-margins |
 | Peak-load power (workload window) | sets the IR check | 26.28 mW (SRAMs 16.05 mW, 0.80 mW a macro added) | 33.10 mW (SRAMs 21.27 mW, 1.17 mW a macro added) | command |
-| Peak load with glitches, typical corner, priced alike | below the command's figure | 25.58 mW against 24.95 mW without delays | @@T1@@ | check-timed-power |
+| Peak load with glitches, typical corner, priced alike | below the command's figure | 25.58 mW against 24.95 mW without delays | 35.33 mW against 32.75 mW without delays, glitches 7.2% of the cells (0.88 mW in the bank datapath) and 1.68 mW at the SRAM pins; not met, 107% of the command's 33.10 mW | check-timed-power |
 | Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 4.78 mV (0.40%), VDD 4.37 mV | VSS 3.28 mV (0.27%), VDD 3.06 mV, both at clock-tree buffers | command |
-| Static IR drop at the timed peak load | <= 1.6% | 4.34 mV on VDD, by hand | @@T2@@ | check-timed-ir |
+| Static IR drop at the timed peak load | <= 1.6% | 4.34 mV on VDD, by hand | VDD 3.16 mV, VSS 3.41 mV (0.28%) at 35.33 mW | check-timed-ir |
 | Static IR drop, worst rail, over the frame scans, workload and noise | <= 1.6% | 2.27 and 2.28 mV at 22.94 and 23.13 mW | 2.96 mV (VSS) in both, at 29.18 and 29.21 mW | command, frame scans |
 | Static IR drop per rail at the clear and the BIST, two SRAMs busy | <= 1.6% | VDD 1.88 mV, VSS 2.04 mV | VDD 2.70 mV, VSS 3.06 mV (0.26%), both in the clear | check-window-ir |
 | IR drop at every clock-tree cell | <= 1.2% (1.5% at 1.25 times) | VDD 1.96 mV, VSS 2.22 mV of 2,374 cells | VDD 3.06 mV, VSS 3.28 mV (0.27%) of 2,371 cells | check-clock-ir |
 | Frame scan, noise scan, clear, BIST, random and saturate power against the peak load | <= 100% (95% for the scans) | 81%, 81%, 85%, 81%, 54%, 72% | 70%, 70%, 74%, 70%, 52%, 67% (peak priced alike 32.75 mW); low_counts 92% | check-modes-power |
-| Frame scans with the routed delays, typical corner | <= 95% of the peak load | 81% and 82% | @@T3@@ | check-timed-power |
+| Frame scans with the routed delays, typical corner | <= 95% of the peak load | 81% and 82% | 22.99 and 23.17 mW, 70% and 71% of the peak load without delays | check-timed-power |
 | Every count bit toggling in the peak-load window | every bit of every count | bits 9 to 15 at 1.00 a pin an event | bits 9 to 15 at 1.00 a pin an event on the netlist (0.99 on forward_count), all twelve arrays compared | check-deep-counts |
-| Timed runs of the final netlist, workload and random | bench passes, every notice explained | slow and fast pass | @@T4@@ | check-timed-power |
+| Timed runs of the final netlist, workload and random | bench passes, every notice explained | slow and fast pass | all pass at typical, slow and fast; notices workload 31, 52, 23 and random 130, 210, 86, each at the power-up reset or the synchronizer of `u_cfg_sync.status_ack` | check-timed-power |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
 | Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000 and 520 | 1,000 and 520 | runs workload, saturate |
 | Cells | about 32,000, ceiling 64,000 | 37,757 | 38,309 (36,726 without buffers and ties) | command |
@@ -108,7 +108,7 @@ of 0.80 mW, and the bank has 60 more flip-flops.
 | Control outputs known after reset, four states | none unknown | none unknown | none unknown | check-xprop |
 | DRC and LVS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | command |
 | `make signoff` from a fresh clone | status 0, SIGNOFF PASS | status 0 in 108 minutes, 30 checks | not in one piece: the clone of b4fdae1 gave SIGNOFF PASS with 30 checks and passed every design check up to the timed simulation, stopped there; the checks of 0ae188e on its build: see above | run |
-| Release run (`--release`) | passes, nothing pending | SIGNOFF PASS, 30 checks | @@REL@@ | run |
+| Release run (`--release`) | passes, nothing pending | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, in 13 minutes, at `0ae188e` on the build of `b4fdae1` | run |
 
 ## Grades
 
@@ -166,6 +166,11 @@ Weaknesses found on the way, not on that list:
 - The case `k1` of the specification's Table 26 probably draws about 4% more than the locked `workload` on the
   Liberty's pricing, an estimate from release 2.1's figures, since its stimulus was not kept.
 - Slack moves by up to 0.3 ns between layouts of one netlist, so no setting was tuned on one layout's figure.
+- At 150 MHz the peak load with the routed delays, 35.33 mW priced alike, lies 7% above the command's 33.10 mW,
+  since the bank datapath's glitches reach the SRAMs' data and mask pins. The command's IR check is therefore not the
+  worst load; `make check-timed-ir` solves it at 0.28%.
+- At the start of the netlist's power windows, registers that the skipped build-up never loaded are unknown, and
+  their changes to and from unknown were not traced into the power figures.
 
 ## Hand-off views
 
@@ -203,8 +208,8 @@ Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with its own constraint, macro and supply checks, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed layout, and the floorplan and scan check on the layout with spares.
-CI's script took 568 s on a clean clone of `00fe701` with an empty HOME, `make ci` 547 s of it, while a
-check of the timed simulation shared the machine.
+CI's script passed on a clean clone of `c19d4d9` with an empty HOME, `make ci` in 345 s, while the release checks
+shared the machine.
 
     make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about five minutes
     make signoff          # the command's whole run and the frame scan windows, then the design checks
@@ -221,7 +226,8 @@ check of the timed simulation shared the machine.
 
 `build/` is a link to a folder under `/var/cache` on the development machine and a plain folder elsewhere. Every
 stage is redone when the content of its inputs changes. From a fresh clone, `make signoff` took 108 minutes
-on eight threads (run 18), with a second layout build and the release run sharing the machine for part of it. Two
+on eight threads in run 18. In run 19 the layout took under two minutes, the sign-off command about 30 minutes, and
+`make checks` 37 minutes once the SRAM count of the timed windows was fixed. Two
 builds of one layout are compared by `build/python/bin/python scripts/release_hashes.py` on their GDS, netlist,
 DEF and SPEF files, since the GDS and the SPEF carry the date of the run.
 
