@@ -126,26 +126,27 @@ report.
          reloads it and runs the BIST again,                 a reset before that (specification
          holding ev_ready low for six passes                 9, 10).
          instead of the clear.
-   T1    Hold delay stays on the loop. In the      Medium    None in the RTL. The SRAM branch     slack,          closed
-         first layout of the change, the SRAM                built 0.9 ns ahead, and built with   path-classes
-         clock of bank 9 led forward_count by only           buffers in place of delay cells,
-         0.06 ns at the fast corner (0.925 against           took the delay off the loop but cost
-         0.988 ns), so the path from                         more setup than it saved (+0.16 and
-         forward_count[13] through the select, the           +0.35 ns on the loop against
-         increment and the data AND reached A_DIN            +0.57 ns). The branch stays at
-         with about +0.02 ns of hold, under the              0.7 ns with delay cells, and Table
-         flow's 0.1 ns margin. Repair put a 0.60 ns          15 counts the delay (specification
-         delay cell after the AND, on the loop, and          12.3, 12.4).
-         9 of 12 banks carried 0.13 to 1.15 ns.
+   T1    Hold delay stays on the loop. In the      Medium    None in the RTL. The SRAM branch      slack,          closed
+         first layout of the change, the SRAM                built 0.9 ns ahead, and built with    path-classes
+         clock of bank 9 led forward_count by                buffers in place of delay cells,
+         only 0.06 ns at the fast corner (0.925              took the delay off the loop but cost
+         against 0.988 ns), so the path from                 more setup than it saved (+0.16 and
+         forward_count[13] through the select,               +0.35 ns on the loop against +0.57
+         the increment and the data AND reached              ns). The branch stays at 0.7 ns with
+         A_DIN with about +0.02 ns of hold, under            delay cells, and Table 15 counts the
+         the flow's 0.1 ns margin. Repair put a              delay (specification 12.3, 12.4).
+         0.60 ns delay cell after the AND, on the
+         loop, and 9 of 12 banks carried 0.13 to
+         1.15 ns.
    T2    The new registers were missing from the   Low       Section 8.1 lists write_mask and      prove-bank-     closed
          list of groups on a shared gate: four               write_data_valid on the event clock.  gating
          mask and one enable flip-flop a bank, 60
          in all, on the event clock.
    T3    Table 15 budgeted the loop at 3.65 ns     Low       Table 15 is taken from the routed     path-classes    closed
-         against 6.55 ns, without the delay cells,           path at 6.666 ns (specification
-         the fan-out buffers to the four slots,              12.4).
-         the data AND or the macro's negative
-         setup.
+         against 6.55 ns, without the delay                  path at 6.666 ns (specification
+         cells, the fan-out buffers to the four              12.4).
+         slots, the data AND or the macro's
+         negative setup.
    ====  ========================================  ========  ====================================  ==============  ======
 
 The budgets that the reviews recomputed and found to close are derived in the Serow-RUE specification: the SRAM

@@ -40,7 +40,7 @@ Release 2.1 (run 18, commit ``f1d9988``) keeps the netlist and layout of release
 and parasitics. Its testbench's peak-load run toggles every bit of every count, so the peak load that the die must
 supply rises to 26.28 mW. Section 7.3 gives the load and drop of release 2.1 for the die's budget.
 
-Release 3.0 (run 19, commit ``b4fdae1``) runs ``core_clk`` at 150 MHz on the outline, pins, taps and supply grid of
+Release 3.0 (run 19, commit ``0ae188e``) runs ``core_clk`` at 150 MHz on the outline, pins, taps and supply grid of
 release 2.1, with a new netlist and layout. Its clock trees (Table 3), the port budgets and the block's figures at
 6.666 ns (section 4) and its load and drop for the die (section 7.4) are given for release 3.0. The other figures of
 these notes are those of the release named beside them.

@@ -636,7 +636,7 @@ in which every check of Table 10 passed with its bad cases rejected.
 ---------------
 
 Release 3.0 runs the core clock at 6.666 ns on a new netlist and layout (Serow-RUE runs, record 19). The figures
-below come from ``make checks`` inside the ``make signoff`` of the fresh clone of ``b4fdae1``, in which every check
+below come from ``make checks`` run at ``0ae188e`` on the build of the fresh clone of ``b4fdae1``, in which every check
 of Table 10 passed with its bad cases rejected, and from the same checks on the development build, whose layout
 hashes equal to the clone's.
 

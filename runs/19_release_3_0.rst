@@ -11,8 +11,8 @@ Run 19: release 3.0, 150 MHz grade
 The receiver's next TDC runs its reference at 450 MHz, so the core clock of release 3.0 is 150 MHz, the reference
 divided by three, with every other target of the specification as before: the outline, pin table, taps, layers and
 macros of release 2.1, the same external delays in ns, a latency of at most 21 cycles and the same throughput. Run 19
-covers the way there, from the release 2.1 RTL placed at the new clock to the sign-off of commit ``b4fdae1`` from a
-fresh clone.
+covers the way there, from the release 2.1 RTL placed at the new clock to the sign-off of commit ``0ae188e`` on the
+build of a fresh clone of ``b4fdae1``.
 
 1. Timing at the grade
 ======================
@@ -213,7 +213,7 @@ Table 3 compares release 2.1 (run 18) with this run. Power is the sign-off comma
 .. table:: Table 3. Release 2.1 against release 3.0
 
    ==================================================  ==================================  ==================================
-   Figure                                              Release 2.1, run 18, ``f1d9988``    Release 3.0, run 19, ``b4fdae1``
+   Figure                                              Release 2.1, run 18, ``f1d9988``    Release 3.0, run 19, ``0ae188e``
    ==================================================  ==================================  ==================================
    Core clock                                          7.5 ns                              6.666 ns
    Cells (command), standard cells placed              37,757, 48,795                      38,309, 50,314

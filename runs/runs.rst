@@ -37,7 +37,7 @@ folder.
    16   3f2f532  Timed simulation       n/a      n/a   n/a     n/a       n/a        n/a
    17   d2922a5  Spare trial, dry run   +0.794   0     +0.139  2         0          0.854 mm2
    18   f1d9988  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
-   19   b4fdae1  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
+   19   0ae188e  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off

@@ -16,7 +16,7 @@ results leaving on the east edge. It is `make layout`'s picture, made small by `
 
 ## Release 3.0
 
-Release 3.0 is commit `b4fdae1` (run 19, `runs/19_release_3_0.rst`), the 150 MHz speed grade for a TDC reference
+Release 3.0 is commit `0ae188e` (run 19, `runs/19_release_3_0.rst`), the 150 MHz speed grade for a TDC reference
 of 450 MHz divided by three, on the outline, pin table, taps, layers and macros of release 2.1. Every other target of
 the specification stands as before, with the external delays in ns, at most 21 cycles of latency and the same
 throughput.
@@ -69,7 +69,7 @@ Each release stays buildable from its commit, and its run record gives its figur
 ## Targets and results
 
 The table gives each target against its measured value in releases 2.1 and 3.0. Every figure of release 3.0 comes
-from run 19 at commit `b4fdae1` and of release 2.1 from run 18 at commit `f1d9988`, unless the last column names
+from run 19 at commit `0ae188e`, on the layout that the fresh clone of `b4fdae1` built, and of release 2.1 from run 18 at commit `f1d9988`, unless the last column names
 another source. The IR limits are those of the specification, 2% per rail and 1.5% at every clock-tree cell at 1.25
 times the peak-load power, which the sign-off command checks as 1.6% and 1.2% at that power. The peak load of
 release 3.0 is larger for three reasons: the clock is 12.5% faster, the SRAMs are charged 1.17 mW a macro in place
