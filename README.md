@@ -214,12 +214,15 @@ shared the machine.
     make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about five minutes
     make signoff          # the command's whole run and the frame scan windows, then the design checks
     make check-timed-power  # one of make signoff's checks: timed runs of the final netlist and glitch shares
+    make check-timed-ir   # one of make signoff's checks: the drop of both rails at the timed peak load
     make handoff          # after make signoff: the views above
     make check-handoff    # the views read back against the routed block
     make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 25 minutes
     make gating-table     # after make signoff: register groups clocked in cycles without a change of data
     make gate-margins     # after make signoff: setup and hold slack into every clock gate's enable
     make congestion-nets  # after make layout: the nets on every overflowing edge of the first global route
+    make grt-seeds        # the flow's own placement and seeds 2 to 8 through global route, each held to 3 tracks
+    make path-classes     # after make signoff: the worst setup path of each class, placed and routed
     make spare-trial      # the compares of release 1.3 mapped onto the spares of the layout, nothing applied
     make eco-functional ECO_PATCHES="rtl.patch bench.patch"   # a metal-only ECO on the routed layout, in build/eco
     make eco-signoff      # the command's whole run on the ECO'd layout, then its design checks
