@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    interface.rst
-   Ports, fields, registers and outcomes of serow_rue
+   Ports, fields, registers and outcomes of both levels
    ===========================================================================
 
 ========================
@@ -12,7 +12,8 @@ Serow-RUE (level ``serow_rue``) takes photon events from the TDC arbiter on its 
 histogram per macropixel and laser period, and after each frame sends two range results per macropixel to the
 point-cloud packer on its east edge. A daisy-chained register ring on the north edge configures it. This
 document gives everything that can be seen at the ports and registers, to the level needed to verify the
-block. The internal structure is in the Serow-RUE specification.
+block. The internal structure is in the Serow-RUE specification. The long-range level ``serow_rue_lr`` has the
+same ports and behaviour with histograms of up to 2,048 bins, and section 11 gives each of its differences.
 
 1. Conventions
 ==============
@@ -435,3 +436,35 @@ Table 9 gives the outcome wherever requests meet on one address or resource.
                                                      until the frame's results are in the FIFO
    Reset of one domain                               Table 8
    ================================================  ================================================
+
+11. Long-range level
+====================
+
+The level ``serow_rue_lr`` is built from the same RTL with twice the histogram depth. Its ports, protocols,
+registers, resets, test mode and the outcomes of sections 3 to 10 are those of ``serow_rue``, except for the
+figures of Table 10, which replace the ones given in those sections. Its core clock is 133.3 MHz.
+
+.. table:: Table 10. Differences of serow_rue_lr
+
+   ==========================================  =======================  ==================================
+   Item (section)                              serow_rue                serow_rue_lr
+   ==========================================  =======================  ==================================
+   Photon bin field of ev_data (3.1)           bits 25:16, 0 to 1,023   bits 25:15, 0 to 2,047; bits 14:0
+                                                                        of a photon are ignored
+   Counts of a histogram (4.1)                 1,024                    2,048
+   Read of word w of histogram h (4.2)         S + 1024 s + 4 w,        S + 2048 s + 4 w,
+                                               w = 0 to 255             w = 0 to 511
+   Last read of macropixel m, A(m) (4.3)       R(3 m + 2, 255)          R(3 m + 2, 511)
+   Frame scan (4.2)                            12,288 / LANES cycles    24,576 / LANES cycles
+   Range field of res_data (5.1)               bits 38:26, 0 to 8,191   bits 39:26, 0 to 16,383
+   Reserved bits of res_data (5.1)             40:39                    40
+   NBINS0 to NBINS2 fields (7)                 [10:0], 512 to 1,024     [11:0], 512 to 2,048
+   Clear after a core reset (8.1, 8.2)         1,536 cycles             3,072 cycles
+   March test of the memory BIST (6.4)         15,360 cycles            30,720 cycles
+   End of the memory BIST (6.4)                within 20,000 cycles     within 40,000 cycles
+   ==========================================  =======================  ==================================
+
+The frame number of a frame start stays at bits 15:0, which a frame start alone carries, so the wider bin field
+does not overlap it. The latency bound of section 4.3 and the throughput of section 3.4 are unchanged. With three
+different bin counts from 512 to 2,048, a candidate range reaches 2,047 + 7 x 2,048 = 16,383 bins, which the
+14-bit range field holds.
