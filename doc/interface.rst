@@ -89,8 +89,8 @@ its frame number. Photons taken in a frame are counted into histogram ``(macropi
 A frame end taken in a frame closes it. The edge at which the frame end is transferred is called T below.
 
 From edge T + 1, ``ev_ready`` is low until the scan has written its last word and the last of the frame's eight
-result words has entered the egress FIFO. The slice is then between frames again. With bin counts below 1,024
-the results can be complete before the scan has cleared the last words of a bank, so both conditions count. Events that the arbiter offers meanwhile wait at the port.
+result words has entered the egress FIFO. The slice is then between frames again. With bin counts below the largest
+(1,024) the results can be complete before the scan has cleared the last words of a bank, so both conditions count. Events that the arbiter offers meanwhile wait at the port.
 
 3.3 Malformed events
 --------------------
@@ -339,7 +339,8 @@ Table 7 lists the registers. The master and working copies have the same reset v
                                           [2] applied copy valid, [3] core ready
    =====  ==========  ======  ==========  ========================================================
 
-Bin counts are supported from 512 to 1,024, the three different. A frame is counted in FRAMES when its eighth
+Bin counts are supported from 512 to 1,024, the three different. Other values are stored as written, and the
+results of a frame scanned with them are not specified. A frame is counted in FRAMES when its eighth
 result word enters the egress FIFO. FRAMES, DROPS_A, DROPS_B[15:0], BIST and STATE[3] are counted in the core
 and read through a status mirror in the ring domain, which follows the core within 40 ``ring_clk`` cycles.
 STATE[3] is 1 when the core has finished its clear after reset and ``ev_ready`` may rise. DROPS_B[31:16] and
