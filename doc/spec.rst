@@ -1036,57 +1036,62 @@ load against the limit of 24.0 mV (Table 20).
 ---------------------
 
 The sign-off command solves each rail at the peak-load power, fed at the five taps, and ``make signoff`` has it solve
-both rails again at the power of the two frame scans (section 15.3). Table 23 gives the results of release 1.0 (run
-07, the same in run 08) and of release 1.1 (run 09) against the limits of Table 20, each as VDD / VSS. The drop at
-1.25 times the peak load is the drop at the peak load scaled by 1.25. ``make check-clock-ir`` finds the worst
-clock-tree cell in the command's voltage files.
+both rails again at the power of the two frame scans (section 15.3). Table 23 gives the results of releases 1.0 (run
+07, the same in run 08), 1.1 (run 09), 2.1 (run 18) and 3.0 (run 19) against the limits of Table 20, in mV and each
+as VDD / VSS. The drop at 1.25 times the peak load is the drop at the peak load scaled by 1.25. ``make
+check-clock-ir`` finds the worst clock-tree cell in the command's voltage files. Run 21 built release 2.1 again from
+commit ``f1d9988`` and ran the command's power and IR checks on it. Its layout and figures equal those of run 18, and
+it gives the SRAM terminals and taps of that release.
 
 .. table:: Table 23. Static drop at sign-off, VDD / VSS
 
-   ===========================================  ===========================  ===========================  ==========
-   Figure                                       Release 1.0 (run 07)         Release 1.1 (run 09)         Limit
-   ===========================================  ===========================  ===========================  ==========
-   Worst cell pin                               4.18 / 4.69 mV               3.16 / 3.25 mV               19.2 mV
-                                                (0.35 / 0.39%)               (0.26 / 0.27%)
-   Worst cell pin at 1.25 times the peak        5.22 / 5.86 mV               3.95 / 4.06 mV               24.0 mV
-   Worst clock-tree cell                        2.40 / 2.35 mV, of 1,997     2.10 / 2.47 mV, of 2,057     14.4 mV
-   SRAM supply terminals, VDD! and VSS!         0.98 to 1.18 / 1.15 to       0.91 to 1.14 / 1.07 to       19.2 mV
-                                                1.33 mV                      1.28 mV
-   SRAM supply terminals, VDDARRAY!             0.93 to 1.16 mV              0.87 to 1.11 mV              19.2 mV
-   Current of each tap                          3.93 to 4.79 / 4.12 to       3.71 to 4.56 / 3.85 to       320 mA
-                                                4.69 mA                      4.45 mA
-   Worst cell pin over the frame scan of        2.56 / 2.64 mV               2.12 / 2.24 mV               19.2 mV
-   ``workload``
-   Worst cell pin over the frame scan of        2.59 / 2.65 mV (run 08)      2.13 / 2.25 mV               19.2 mV
-   ``random``, over noise
-   ===========================================  ===========================  ===========================  ==========
+   ==========================================  =============  =============  =============  =============  ======
+   Figure                                      Release 1.0    Release 1.1    Release 2.1    Release 3.0    Limit
+   ==========================================  =============  =============  =============  =============  ======
+   Peak-load power (command), mW               26.30          24.81          26.28          33.10
+   Worst cell pin                              4.18 / 4.69    3.16 / 3.25    4.37 / 4.78    3.06 / 3.28    19.2
+   Worst cell pin at 1.25 times the peak       5.22 / 5.86    3.95 / 4.06    5.46 / 5.97    3.83 / 4.10    24.0
+   Worst clock-tree cell                       2.40 / 2.35    2.10 / 2.47    1.96 / 2.22    3.06 / 3.28    14.4
+   SRAM supply terminals, VDD! and VSS!        0.98 to 1.18   0.91 to 1.14   0.97 to 1.20   1.23 to 1.51   19.2
+                                               / 1.15 to      / 1.07 to      / 1.14 to      / 1.44 to
+                                               1.33           1.28           1.35           1.70
+   SRAM supply terminals, VDDARRAY!            0.93 to 1.16   0.87 to 1.11   0.93 to 1.17   1.17 to 1.48   19.2
+   Current of each tap, mA                     3.93 to 4.79   3.71 to 4.56   3.91 to 4.81   4.90 to 6.07   320
+                                               / 4.12 to      / 3.85 to      / 4.10 to      / 5.17 to
+                                               4.69           4.45           4.70           5.93
+   Worst cell pin over a frame scan, worse     2.65           2.25           2.28           2.96           19.2
+   rail
+   ==========================================  =============  =============  =============  =============  ======
 
-The spare cells of release 1.2 (section 17) raise the peak load to 25.79 mW. In run 10 the worst cell pin is 3.28 /
-3.42 mV (0.27 / 0.28%), 4.10 / 4.28 mV at 1.25 times the peak, still at the event port's input buffers on the west
-edge, and the worst clock-tree cell 2.01 / 2.28 mV of 2,174 (the buffer clkbuf_leaf_9__03102_ beside bank 1 on VSS).
-The SRAM terminals see 0.95 to 1.18 / 1.12 to 1.33 mV and VDDARRAY! 0.91 to 1.16 mV, the taps carry 3.87 to 4.73 /
-4.00 to 4.62 mA, 21.50 mA a rail, and the frame scans give at most 1.99 and 2.00 mV. The ECO of release 1.3 changes
-no supply wire, and its own run gives the same worst pins within 0.01 mV (Serow-RUE runs, record 11).
+The frame scan of ``random`` in release 1.0 is that of run 08. The spare cells of release 1.2 (section 17) raise the
+peak load to 25.79 mW. In run 10 the worst cell pin is 3.28 / 3.42 mV (0.27 / 0.28%), 4.10 / 4.28 mV at 1.25 times
+the peak, still at the event port's input buffers on the west edge, and the worst clock-tree cell 2.01 / 2.28 mV of
+2,174 (the buffer clkbuf_leaf_9__03102_ beside bank 1 on VSS). The SRAM terminals see 0.95 to 1.18 / 1.12 to 1.33 mV
+and VDDARRAY! 0.91 to 1.16 mV, the taps carry 3.87 to 4.73 / 4.00 to 4.62 mA, 21.50 mA a rail, and the frame scans
+give at most 1.99 and 2.00 mV. The ECO of release 1.3 changes no supply wire, and its own run gives the same worst
+pins within 0.01 mV (Serow-RUE runs, record 11).
+
+The taps of each rail carry the whole rail current between them, 20.68 mA in release 1.1 and 27.58 mA in release
+3.0. Up to release 2.1 the worst pin of each rail was at the event port's input buffers on the west edge (section
+14.6). The worst clock-tree cell of release 1.1 is the clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16) in channel
+B of the west column, beside bank 1, and that of release 2.1 the buffer clkbuf_leaf_1__03149_ (sg13g2_buf_8) in the
+same channel at (486, 618) um. Over both frame scans of release 1.1 the worst pin of each rail is a clock buffer of
+the spine, so the worst clock-tree cell over a scan is the worst pin.
 
 Release 3.0 runs at 150 MHz with 1.17 mW added to each SRAM, and the command prices the peak load at 33.10 mW, 27.58
-mA a rail (Serow-RUE runs, record 19). The worst cell pins are 3.06 / 3.28 mV (0.26 / 0.27%), 3.83 / 4.10 mV at 1.25
-times the peak, both at clock buffers at about (712, 322) and (703, 325) um, with the event port's input buffer
-input10175 at 3.19 mV on VSS next. The worst clock-tree cells are those pins, of 2,371. The SRAM terminals see 1.23 to
-1.51 / 1.44 to 1.70 mV and VDDARRAY! 1.17 to 1.48 mV, the taps carry 4.90 to 6.07 / 5.17 to 5.93 mA, and the frame
-scans, which the command prices at 29.18 and 29.21 mW with the same figure a macro, give 2.61 / 2.96 mV. The drop at
-the peak is lower than in release 2.1 (4.37 / 4.78 mV at 26.28 mW), whose worst pins were the event port's input
-buffers, although the load is higher. Why those buffers now see less was not traced.
+mA a rail (Serow-RUE runs, record 19). Its worst cell pins, 3.06 / 3.28 mV (0.26 / 0.27%), are clock buffers in the
+top row of channel A of the west column, below bank 3, at (712, 322) and (703, 325) um, with the event port's input
+buffer input10175 next at 3.19 mV on VSS. They are the worst clock-tree cells as well, of 2,371. The frame scans,
+which the command prices at 29.18 and 29.21 mW with the same figure a macro, give 2.61 / 2.96 mV. The load is 26%
+above that of release 2.1 and the worst pin 1.31 / 1.50 mV lower. Section 14.6 traces the change (Serow-RUE runs,
+record 21). The spreading through the top metal rose with the load, while the part between the strap and the cells
+fell at the event port, whose cells draw less and lie in more rows, and rose at a new cluster of clock buffers.
 
-In release 1.1 the taps of each rail carry 20.68 mA between them, the whole rail current. The worst pin of each rail
-is where it was, at the event port's input buffers on the west edge (section 14.6). The worst clock-tree cell is now
-the clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16) in channel B of the west column, beside bank 1, at 2.10 mV on
-VDD and 2.47 mV on VSS. Over both frame scans the worst pin of each rail is a clock buffer of the spine, so the worst
-clock-tree cell over a scan is the worst pin. Figures 2 and 3 show the maps of the two rails at the peak load of
-release 3.0, made by ``make ir-maps-doc`` from the sign-off command's voltage and current files of run 19. A tile of
-20 um shows the worst cell pin inside it. Each macro is filled with the drop at its worst supply terminal, and the
-drop at each terminal is written on it. The solver reports one voltage for each supply terminal of a macro, whatever
-the number of its pin shapes. Each tap is marked with its current, and the three worst hot spots at least 200 um
-apart are numbered.
+Figures 2 and 3 show the maps of the two rails at the peak load of release 3.0, made by ``make ir-maps-doc`` from the
+sign-off command's voltage and current files of run 19. A tile of 20 um shows the worst cell pin inside it. Each
+macro is filled with the drop at its worst supply terminal, and the drop at each terminal is written on it. The
+solver reports one voltage for each supply terminal of a macro, whatever the number of its pin shapes. Each tap is
+marked with its current, and the three worst hot spots at least 200 um apart are numbered.
 
 .. figure:: figures/ir_VDD.png
 
@@ -1101,7 +1106,7 @@ largest in a band at mid-height (y of about 300 to 700 um) that crosses all thre
 saw 1.1 to 1.4 mV on VDD and 1.3 to 1.5 mV on VSS. That band is the part of the core farthest from both the north
 and the south taps, where the spreading from five point feeds through the top-metal straps adds most, as section
 14.3 expected. The macros sit in it or near the taps. Bank 1, just below channel B of the west column, has the worst
-terminals in both releases. The grid is the same in release 1.1, and the load is lighter by 1.49 mW.
+terminals in releases 1.0, 1.1, 2.1 and 3.0. The grid is the same in release 1.1, and the load is lighter by 1.49 mW.
 
 Against run 05 (commit 2dcf1c2) the worst cell pin rose from 1.51 to 4.18 mV on VDD and from 2.03 to 4.69 mV on VSS,
 2.8 and 2.3 times. The median cell pin rose only from 1.05 to 1.12 mV on VDD and from 1.17 to 1.28 mV on VSS, and the
@@ -1120,49 +1125,119 @@ are not joined to the rails, and the SRAM terminals, which reach TopMetal1 throu
 
 A hot spot is a place whose drop stands out from the drop around it. The Metal1 rails are joined to the grid only
 where a TopMetal1 strap of their net crosses them, once every 60 um, since the Metal5 straps run along the rows and
-are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail to the nearest such crossing and
-up its via stack of about 42 ohm (section 14.5). Each hot spot found is a cluster of cells that draws 70 to 155 uW
-within 20 um and sends its current through one or two stacks. Table 24 lists them, numbered as on the maps of their
-rail in release 1.1 (run 09), with the cells drawing most within 20 um of each from the command's power of each
-instance.
+are not joined to the rails. The current of a cell runs along a 0.44 um Metal1 rail, at 0.31 ohm a micrometre, to
+the nearest such crossing and up its via stack of about 42 ohm (section 14.5). The drop at a cell pin is therefore
+the drop of the TopMetal1 node above the stack, which the spreading from the taps sets and which follows the whole
+load, plus the stack's current times its resistance, plus the drop along the rail. The last two follow the cells of
+a few rows within about 30 um of the stack, so a hot spot is a cluster of cells whose current meets in one or two
+stacks. Table 24 lists the hot spots of releases 1.1, 2.1 and 3.0, numbered as on the maps of their rail (run 09,
+run 21, and Figures 2 and 3 of run 19), with the cells drawing most within 20 um of each from the command's power of
+each instance. For releases 2.1 and 3.0 the drop is split into these three parts from the command's current files,
+given as strap / stack / rail in mV.
 
-.. table:: Table 24. Hot spots at the peak load, release 1.1
+.. table:: Table 24. Hot spots at the peak load
 
-   ====  ====  ==================  ========  ==========================================================  ==========
-   Map   Rail  Place (um)          Drop      Cause                                                       Action
-   ====  ====  ==================  ========  ==========================================================  ==========
-   1     VSS   West edge at        3.25 mV   The input buffers and hold delay cells of ev_data at the    None
-               channel B,                    event port, 86 uW within 20 um, west of the first VSS
-               (31, 612)                     strap at x = 75, so their current runs along the rail and
-                                             up one stack
-   1     VDD   Same place,         3.16 mV   The same cells, west of the first VDD strap at x = 45       None
-               (31, 608)
-   2     VSS   Channel B of the    2.47 mV   Clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16, 51 uW)   None
-               west column,                  with event port registers of the ingress beside it, 106 uW
-               (704, 620)                    within 20 um. The worst pin is a tie cell next to the
-                                             buffer
-   2     VDD   Same place,         2.10 mV   The same clock buffer, 71 uW within 20 um                   None
-               (721, 617)
-   3     VSS   Channel B of the    2.42 mV   Clock buffer clkbuf_3_0__f__03102_ and leaf buffer          None
-               west column,                  clkbuf_leaf_15__03102_ (both sg13g2_buf_16) with the
-               (907, 612)                    clock branch of bank 1, 153 uW within 20 um, at the mouth
-                                             of the channel
-   3     VDD   Channel B of the    1.96 mV   SRAM clock buffer macro_clock_west12352 (sg13g2_buf_16,     None
-               west column,                  64 uW) and macro_clock_west_b12349 (sg13g2_buf_8, 17 uW),
-               (500, 692)                    99 uW within 20 um
-   ====  ====  ==================  ========  ==========================================================  ==========
+   =======  ====  ====  ==================  ========  ==========================================================  ======
+   Release  Map   Rail  Place (um)          Drop      Cause                                                       Action
+   =======  ====  ====  ==================  ========  ==========================================================  ======
+   1.1      1     VSS   West edge at        3.25 mV   The input buffers and hold delay cells of ev_data at the    None
+                        channel B,                    event port, 86 uW within 20 um, west of the first VSS
+                        (31, 612)                     strap at x = 75, so their current runs along the rail and
+                                                      up one stack
+   1.1      1     VDD   Same place,         3.16 mV   The same cells, west of the first VDD strap at x = 45       None
+                        (31, 608)
+   1.1      2     VSS   Channel B of the    2.47 mV   Clock buffer clkbuf_2_0__f__03102_ (sg13g2_buf_16, 51 uW)   None
+                        west column,                  with event port registers of the ingress beside it, 106 uW
+                        (704, 620)                    within 20 um. The worst pin is a tie cell next to the
+                                                      buffer
+   1.1      2     VDD   Same place,         2.10 mV   The same clock buffer, 71 uW within 20 um                   None
+                        (721, 617)
+   1.1      3     VSS   Channel B of the    2.42 mV   Clock buffer clkbuf_3_0__f__03102_ and leaf buffer          None
+                        west column,                  clkbuf_leaf_15__03102_ (both sg13g2_buf_16) with the
+                        (907, 612)                    clock branch of bank 1, 153 uW within 20 um, at the mouth
+                                                      of the channel
+   1.1      3     VDD   Channel B of the    1.96 mV   SRAM clock buffer macro_clock_west12352 (sg13g2_buf_16,     None
+                        west column,                  64 uW) and macro_clock_west_b12349 (sg13g2_buf_8, 17 uW),
+                        (500, 692)                    99 uW within 20 um
+   2.1      1     VSS   West edge at        4.78 mV   The input buffers and hold delay cells of ev_data[29:16],   None
+                        channel B,                    158 uW within 20 um. Their fourteen pins lie 0.84 um
+                        (32, 605)                     apart, so the cells share five rows, and 64.3 uA goes up
+                                                      the stack at x = 75: 1.35 / 2.70 / 0.73
+   2.1      1     VDD   Same place,         4.37 mV   The same cells, 73.5 uA up the stack at x = 43: 1.17 /      None
+                        (31, 609)                     3.08 / 0.11
+   3.0      1     VSS   Channel A of the    3.28 mV   Five successive stages of one branch of the core clock      None
+                        west column,                  tree within 33 um in the two rows below bank 3, four of
+                        below bank 3,                 them sg13g2_buf_8 of 31 to 54 uW, 168 uW within 20 um.
+                        (703, 325)                    38.2 uA goes up the stack at x = 675: 1.59 / 1.60 / 0.09
+   3.0      1     VDD   Same place,         3.06 mV   The same buffers, 39.3 uA up the stack at x = 705: 1.41 /   None
+                        (712, 322)                    1.65 / 0.00
+   3.0      2     VSS   West edge at        3.19 mV   The event port's input buffers, 49 uW within 20 um, 27.4    None
+                        channel B,                    uA up the stack at x = 75: 1.67 / 1.15 / 0.37
+                        (31, 605)
+   =======  ====  ====  ==================  ========  ==========================================================  ======
 
-No hot spot needed clearing, so no strap or stack was added. The worst, 3.25 mV at the peak load and 4.06 mV at 1.25
-times, is 17% of the rail limit. The worst clock-tree cell, 2.47 mV, is 17% of its limit. The event port, with its
-pins on the west edge at the height of channel B (section 13.3) and about 870 um from the nearest taps, is the worst
-place on both rails in both releases. Its cells lie west of the first strap of each rail, so each rail feeds them
-from one end through a single stack. In release 1.0 it drew about 120 uW within 20 um and gave 4.69 mV on VSS. The
-other hot spots of release 1.0 were the clock buffer clkbuf_5_12_0__03102_ among the egress registers at the east
-edge (2.40 mV on VDD), the SRAM clock buffers of both columns in channel B (2.35 and 2.12 mV on VSS) and the skid
-registers of the ingress in the spine (1.99 mV on VDD). The clock tree of release 1.1 was built anew for the gated
-registers, so its buffers stand in other places. Should the event port ever need clearing, a TopMetal1 strap of
-each rail next to the west core edge, or wider stacks on the first strap of each rail at the height of the port,
-would shorten that path or lower its resistance. The TopMetal1 strap takes no signal track.
+No hot spot needed clearing, so no strap or stack was added. The worst of all releases, 4.78 mV at the peak load of
+release 2.1 and 5.97 mV at 1.25 times, is 25% of the rail limit, and the worst clock-tree cell, 3.28 mV in release
+3.0, is 23% of its limit. The event port, with its pins on the west edge at the height of channel B (section 13.3)
+and about 870 um from the nearest taps, was the worst place on both rails up to release 2.1. Its cells lie west of
+the first strap of each rail, so each rail feeds them from one end through a single stack. In release 1.0 it drew
+about 120 uW within 20 um and gave 4.69 mV on VSS. The other hot spots of release 1.0 were the clock buffer
+clkbuf_5_12_0__03102_ among the egress registers at the east edge (2.40 mV on VDD), the SRAM clock buffers of both
+columns in channel B (2.35 and 2.12 mV on VSS) and the skid registers of the ingress in the spine (1.99 mV on VDD).
+The clock tree of release 1.1 was built anew for the gated registers, so its buffers stand in other places.
+
+Releases 2.1 and 3.0 have the same grid, since their supply nets hold the same 10,351 wires and 56,793 vias. The load
+rose by 26%, and the spreading with it: the mean cell pin went from 1.14 / 1.30 to 1.42 / 1.63 mV, and the strap
+above the event port's VSS stack from 1.35 to 1.67 mV. The worst pin is set by the stack and the rail, which fell at
+the event port from 2.70 and 0.73 mV to 1.15 and 0.37 mV on VSS, and which are 1.60 and 0.09 mV at the clock buffers
+of release 3.0.
+
+The event port's input cells drew 504 uW in release 2.1 and draw 211 uW in release 3.0. Every bit of ev_data toggles
+once a cycle in the peak-load run, so the power of an input cell is mostly that of the wire it drives to its
+register. In release 2.1 the registers of the frame field, ``u_ingress.port_data[15:0]``, stood beside
+``frame_number`` at x = 1,480 to 1,745 um and those of bits 29:16 at a median of 989 um. The input cells drove 35.6 mm
+of wire, and twelve of them were sg13g2_buf_4 cells of 23 to 31 uW. In release 3.0 the frame field's registers stand
+at about 330 um and those of bits 29:16 at a median of 609 um. The input cells drive 17.6 mm, and none is larger than
+sg13g2_buf_2. The pins of ev_data[29:16] also lay 0.84 um apart within 11 um in release 2.1, where those of release
+3.0 spread over 44 um, so the fourteen input cells of release 2.1 shared five rows. Within 20 um of the worst pin the
+power fell from 158 to 49 uW, and the current up the VSS stack at x = 75 um from 64.3 to 27.4 uA.
+
+Both changes come from placement, not from a rule of either flow. The pin placer puts the event pins within the
+window of channel B from the netlist, before global placement, and the frame field's registers are held only by
+their pins, their scan neighbours and ``frame_number``. Of eight draws of the release 3.0 flow from one floorplan
+(the flow's own and seeds 2 to 8, run 21), five place the frame field within 535 um of the west edge and three near
+1,000 um, where the input cells drive 31 to 33 mm of wire. Routed and solved by the sign-off command, draw 8 gives
+2.79 / 3.50 mV at 33.09 mW, with the worst pins back at the event port. Its input cells draw 499 uW, near the 504 uW
+of release 2.1, but with the pins spread no stack by the port carries more than 29.2 uA.
+
+The clock hot spot of release 3.0 lies in the two rows below the halo of bank 3, on the side of its pins. The
+clock-tree builder placed five successive stages of one branch there within 33 um (clkbuf_3_0__f__03149_,
+clkbuf_leaf_6__03149_, clkbuf_leaf_22__03149_, clkbuf_6_0_0__03149_ and clkbuf_7_0__f__03149_), with the
+sg13g2_buf_8 clkbuf_leaf_4__03149_ about 80 um west of them. That row of channel A draws 267 uW, 222 uW of it in
+clock cells, against 34 uW in release 2.1. The cluster follows the draw as well: in draw 8 the same row draws 54 uW,
+and the worst clock-tree cell is a buffer of the spine at 2.80 mV on VSS.
+
+The tie cells take no part. The buffers and inverters behind the tie cells of release 2.1, 1,528 with those of the
+spares, drew 0.15 uW in all, since their nets do not switch, and none stood within 20 um of either hot spot. Both
+flows handle the constant nets only after global placement, release 2.1 by repair and release 3.0 by its local tie
+cells (section 18), so the ties did not move the event port's registers either.
+
+Should a draw pack the cluster of release 2.1 again, pins included, the drop at the load of release 3.0 is 5.5 to 5.7
+mV on VSS. Run 21 found it in three ways:
+
+- scaling the three parts of the drop of release 2.1, the strap by the load (33.10 / 26.28) and the stack and rail
+  by the clock (7.5 / 6.666 ns), gives 5.06 / 5.56 mV,
+- ``scripts/window_ir.tcl`` on the layout of release 2.1, with every cell and the timer's figure of each SRAM at
+  1.125 times its power in run 21 and 1.17 mW added to each SRAM (32.80 mW), gives 5.05 / 5.54 mV,
+- the same script on the layout of release 3.0, with its west input cells replaced by the 31 of release 2.1 at 1.125
+  times their power, each set on the instance nearest its place in the same row (33.45 mW), gives 5.27 / 5.67 mV.
+
+Solved at each release's own power, the script gives the command's figures of both releases. The worst estimate,
+7.09 mV at 1.25 times the load, is 30% of the rail limit, so the TopMetal1 strap of each rail next to the west core
+edge is not needed. Should the limit ever call for it, such a strap would place a stack under the port's cells and
+share their current with the stack at x = 75 um, which saves about 2 mV at the load of release 2.1, an estimate from
+the resistance of the two paths. Wider stacks on the first strap of each rail at the height of the port would lower
+the stack part alone. The TopMetal1 strap takes no signal track.
 
 15. Peak-load activity
 ======================
