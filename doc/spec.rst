@@ -1192,15 +1192,16 @@ above the event port's VSS stack from 1.35 to 1.67 mV. The worst pin is set by t
 the event port from 2.70 and 0.73 mV to 1.15 and 0.37 mV on VSS, and which are 1.60 and 0.09 mV at the clock buffers
 of release 3.0.
 
-The event port's input cells drew 504 uW in release 2.1 and draw 211 uW in release 3.0. Every bit of ev_data toggles
-once a cycle in the peak-load run, so the power of an input cell is mostly that of the wire it drives to its
-register. In release 2.1 the registers of the frame field, ``u_ingress.port_data[15:0]``, stood beside
-``frame_number`` at x = 1,480 to 1,745 um and those of bits 29:16 at a median of 989 um. The input cells drove 35.6 mm
-of wire, and twelve of them were sg13g2_buf_4 cells of 23 to 31 uW. In release 3.0 the frame field's registers stand
-at about 330 um and those of bits 29:16 at a median of 609 um. The input cells drive 17.6 mm, and none is larger than
-sg13g2_buf_2. The pins of ev_data[29:16] also lay 0.84 um apart within 11 um in release 2.1, where those of release
-3.0 spread over 44 um, so the fourteen input cells of release 2.1 shared five rows. Within 20 um of the worst pin the
-power fell from 158 to 49 uW, and the current up the VSS stack at x = 75 um from 64.3 to 27.4 uA.
+The event port's input cells drew 504 uW in release 2.1 and draw 211 uW in release 3.0. In the peak-load run bits 15:0
+of ev_data make one transition a cycle and bits 29:16 0.67 to 1, so the power of an input cell is mostly that of the
+wire it drives to its register. In release 2.1 the registers of the frame field, ``u_ingress.port_data[15:0]``, stood
+beside ``frame_number`` at x = 1,480 to 1,745 um and those of bits 29:16 at a median of 989 um. The input cells drove
+35.6 mm of wire (the half perimeters of their nets, placed), and twelve of them were sg13g2_buf_4 cells of 23 to 31
+uW. In release 3.0 the frame field's registers stand at about 330 um and those of bits 29:16 at a median of 609 um.
+The input cells drive 18.3 mm, and none is larger than sg13g2_buf_2. The pins of ev_data[29:16] also lay 0.84 um apart
+within 11 um in release 2.1, where those of release 3.0 spread over 44 um, so the fourteen input cells of release 2.1
+shared five rows. Within 20 um of the worst pin the power fell from 158 to 49 uW, and the current up the VSS stack at
+x = 75 um from 64.3 to 27.4 uA.
 
 Both changes come from placement, not from a rule of either flow. The pin placer puts the event pins within the
 window of channel B from the netlist, before global placement, and the frame field's registers are held only by
@@ -1212,10 +1213,11 @@ of release 2.1, but with the pins spread no stack by the port carries more than 
 
 The clock hot spot of release 3.0 lies in the two rows below the halo of bank 3, on the side of its pins. The
 clock-tree builder placed five successive stages of one branch there within 33 um (clkbuf_3_0__f__03149_,
-clkbuf_leaf_6__03149_, clkbuf_leaf_22__03149_, clkbuf_6_0_0__03149_ and clkbuf_7_0__f__03149_), with the
-sg13g2_buf_8 clkbuf_leaf_4__03149_ about 80 um west of them. That row of channel A draws 267 uW, 222 uW of it in
-clock cells, against 34 uW in release 2.1. The cluster follows the draw as well: in draw 8 the same row draws 54 uW,
-and the worst clock-tree cell is a buffer of the spine at 2.80 mV on VSS.
+clkbuf_leaf_6__03149_, clkbuf_leaf_22__03149_, clkbuf_6_0_0__03149_ and clkbuf_7_0__f__03149_), with the sg13g2_buf_8
+clkbuf_leaf_4__03149_ about 80 um west of them. The sizing of slow sinks (section 13.5) then made only
+clkbuf_7_0__f__03149_ a buf_8 from a buf_4. That row of channel A draws 267 uW, 222 uW of it in clock cells, against
+34 uW in release 2.1. The cluster follows the draw as well: in draw 8 the same row draws 54 uW, and the worst
+clock-tree cell is a buffer of the spine at 2.80 mV on VSS.
 
 The tie cells take no part. The buffers and inverters behind the tie cells of release 2.1, 1,528 with those of the
 spares, drew 0.15 uW in all, since their nets do not switch, and none stood within 20 um of either hot spot. Both

@@ -19,8 +19,8 @@ the load of release 3.0.
 
 Release 2.1 was built again in a scratch clone checked out at ``f1d9988``, with four threads: ``make python-env``,
 ``make layout`` in about two minutes, and ``signoff run signoff/serow_rue.toml --only power,ir --out build/so_ir -j
-4`` in 8 minutes 21 seconds. The final netlist and DEF hash equal to those of run 18 (``3efaddd8...`` and
-``34b021d8...``), and the command gave the figures of run 18:
+4`` in 8 minutes 21 seconds. The final netlist and DEF have the hashes of run 18 (``3efaddd8...`` and
+``34b021d8...``), and the command's report and the solver's logs gave the figures of run 18:
 
 ::
 
@@ -33,8 +33,8 @@ Release 2.1 was built again in a scratch clone checked out at ``f1d9988``, with 
 Release 3.0 was read from the files of its release build (run 19): the command's ``power/instances.tsv``, the
 voltage and current files of both rails, and ``final.def``. The placement draws of section 4 and the layout of draw
 8 were built in this branch's build folder at ``8a7794d``, whose RTL, constraints and flow are those of ``0ae188e``.
-The figures of sections 2, 3, 5 and 6 come from short scripts that read the DEF and the command's files, kept in the
-build folder and not in the project.
+The figures of sections 2 to 6 and the power files of section 7 come from short scripts that read the DEF and the
+command's files, kept in the build folder and not in the project.
 
 2. Where the drop sits
 ======================
@@ -71,8 +71,8 @@ stack, and they decide the worst pin. At the event port they fell from 3.43 to 1
 3. The event port
 =================
 
-Every bit of ``ev_data`` toggles once a cycle in the peak-load run (the command's activity gives 0.5 and one
-transition a cycle on each), so the power of an input cell is mostly that of the wire it drives to its register.
+In the command's activity of the peak-load run, bits 15:0 of ``ev_data`` make one transition a cycle, bits 29:16
+0.67 to 1, and bits 31:30 none, so the power of an input cell is mostly that of the wire it drives to its register.
 Table 2 compares the west-edge input cells.
 
 .. table:: Table 2. West-edge input cells of the event port
@@ -92,9 +92,10 @@ Table 2 compares the west-edge input cells.
 
 The frame field, ``port_data[15:0]``, stood beside ``frame_number`` in the spine in release 2.1, and its twelve
 largest input cells were sg13g2_buf_4 of 23 to 31 uW driving 1.5 mm each. In release 3.0 it stands about 330 um from
-the edge. The wire figures are those of the placed DEF (``3_place.def``), before the clock tree and hold repair. In
-release 2.1 the pin placer also set the fourteen pins of ``ev_data[29:16]`` 0.84 um apart between y = 602.7 and
-613.6 um, so their cells shared five rows and two rails, and 64.3 uA of them went up the VSS stack at x = 75 um.
+the edge. The wire figures are the half perimeters of the input cells' nets in the placed DEF (``3_place.def``),
+before the clock tree and hold repair. In release 2.1 the pin placer also set the fourteen pins of
+``ev_data[29:16]`` 0.84 um apart between y = 602.7 and 613.6 um, so their cells shared five rows and two rails, and
+64.3 uA of them went up the VSS stack at x = 75 um.
 
 4. Placement draws
 ==================
@@ -147,8 +148,12 @@ drives clkbuf_leaf_6__03149_, which drives clkbuf_leaf_22__03149_, which drives 
 clkbuf_7_0__f__03149_. Four are sg13g2_buf_8 of 31 to 54 uW, and the buf_8 clkbuf_leaf_4__03149_ stands about 80 um
 west of them. The row draws 267 uW between x = 100 and 890 um, 222 uW in its clock cells, against 34 uW in release
 2.1. In draw 8 the same row draws 54 uW, and its worst clock-tree cell is clkbuf_leaf_92__03149_ in the spine at 2.80
-mV on VSS. Whether the clock-tree stage's sizing of slow sinks (run 19, section 1) made any of the four buffers a
-buf_8 was not traced, since the stage keeps no layout from before it.
+mV on VSS.
+
+The flow's own draw was taken on through the spares stage, and a copy of the clock-tree stage, cut after the SRAM
+branch and before the sizing of slow sinks (run 19, section 1), ran on it and wrote its DEF. The builder had already
+placed the five stages and clkbuf_leaf_4__03149_ where they stand, with the same cells but one: the sizing made
+clkbuf_7_0__f__03149_ a buf_8 from a buf_4, one of the 52 buffers that it resized. The cluster is the builder's.
 
 6. Tie cells
 ============
