@@ -199,7 +199,7 @@ the two paths, a stack under the port's cells would share their current with the
 8. Not run, failed or open
 ==========================
 
-- Draw 8 was signed off for power and IR alone. Its timing was not checked, and its global route ends 14 tracks
+- Draw 8 was checked for power and IR alone. Its timing was not checked, and its global route ends 14 tracks
   over the reduced capacity, as in run 19 (Table 2, draw 8), against the target of 3.
 - The split of Table 1 takes the path from the pin to its stack as carrying current one way, and the command's
   resistances. It closes within 0.01 mV on the one pin checked both ways. Releases 1.0 and 1.1 were not split.
@@ -207,5 +207,7 @@ the two paths, a stack under the port's cells would share their current with the
   they would displace, and sets each on a neighbour's pins. Every solve used the SRAM list of release 3.0's peak
   window, which the script parses but does not price for the peak.
 - The frame scans of release 2.1 were not solved again. Table 23 of the specification takes them from run 18.
-- The placement draws stop at ``3_place``. Only draw 8 went on to the clock tree, routing and the command.
-- The analysis scripts were not committed, so no make target runs them and no bad case checks them.
+- The placement draws stop at ``3_place``. Only draw 8 went on to the clock tree, routing and the command, and the
+  flow's own draw to the spares stage and the cut clock-tree stage of section 5.
+- The analysis scripts and the cut copy of the clock-tree stage were not committed, so no make target runs them and
+  no bad case checks them.
