@@ -6,6 +6,10 @@ SYNTH_DIR     ?= build/serow_rue
 SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
 SYNTH_SDC     ?= constraints/serow_rue.func.sdc
 SYNTH_PARAMS  ?=
+SYNTH_TOP     ?= serow_rue
+SYNTH_DEFINES ?=
+SYNTH_MACRO   ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+SYNTH_THREADS ?= 8
 
 TOOL_PROGRAMS += gatesyn eqcheck
 
@@ -25,7 +29,7 @@ SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS); gatesyn --version; cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
+	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS) $(SYNTH_TOP) $(SYNTH_DEFINES) $(SYNTH_MACRO); gatesyn --version; cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
@@ -35,6 +39,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $(SYNTH_RTL) > $(SYNTH_DIR)/synth_files.f
 	start=$$(date +%s); \
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_MACRO=$(SYNTH_MACRO) SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/synth_files.f $(SYNTH_SDC) $(SYNTH_PARAMS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/synth_time.txt

@@ -1,16 +1,25 @@
 # ==============================================================================
-#  synth.tcl                   Synthesis of serow_rue with gatesyn
+#  synth.tcl                   Synthesis of a Serow-RUE level with gatesyn
 # ==============================================================================
 
-# Build folder, RTL file list, SDC, then parameter overrides as NAME=VALUE
+# Build folder, RTL file list, SDC, then parameter overrides as NAME=VALUE.
+# The top, defines, macro and thread count come from synth.mk's environment.
 lassign $argv out filelist sdc
 set overrides [lrange $argv 3 end]
 
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set top     [setting SYNTH_TOP serow_rue]
+set defines [setting SYNTH_DEFINES ""]
+set macro   [setting SYNTH_MACRO RM_IHPSG13_1P_256x64_c2_bm_bist]
+
 set kit    $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
-set macro  RM_IHPSG13_1P_256x64_c2_bm_bist
 
-set_thread_count 8
+set_thread_count [setting SYNTH_THREADS 8]
 
 # ------------------------------------------------------------------------------
 #  Libraries
@@ -49,9 +58,10 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
-set parameters {}
-foreach override $overrides { lappend parameters -parameter $override }
-read_rtl -top serow_rue {*}$parameters {*}$files
+set options {}
+foreach override $overrides { lappend options -parameter $override }
+foreach define $defines { lappend options -define $define }
+read_rtl -top $top {*}$options {*}$files
 
 # Registers keep their names and polarity, so that the sign-off comparison with
 # the RTL pairs them one to one. Constant and equal registers stay for the same reason.
@@ -84,7 +94,7 @@ report_estimate             > $out/synth_estimate.txt
 set units [dict create]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    set path [expr {[string first / $name] < 0 ? "serow_rue" : [string range $name 0 [string last / $name]-1]}]
+    set path [expr {[string first / $name] < 0 ? $top : [string range $name 0 [string last / $name]-1]}]
     regsub -all {\[[0-9]+\]} [string map {/ .} $path] {[*]} unit
     dict incr units $unit
     dict set places $unit $path 1
