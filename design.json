@@ -6,7 +6,7 @@
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",
-    "rtl/sram_256x64.sv",
+    "rtl/sram_bank.sv",
     "rtl/hist_bank.sv",
     "rtl/ingress.sv",
     "rtl/scan_seq.sv",

@@ -5,7 +5,10 @@
 
 module cfg_sync
   import serow_pkg::*;
-(
+#(
+  parameter type  cfg_t       = logic,
+  parameter cfg_t CFG_DEFAULT = '0
+) (
   input  logic    scan_en,
 
   // Ring domain
@@ -331,7 +334,7 @@ module cfg_sync
   // ==========================================================================
   // The hold closes the event port first. A load or BIST start follows once the
   // hold has stood for a full cycle, no frame is open and the scan has ended.
-  // The scan can still be clearing the tail of a bank with fewer than 1,024
+  // The scan can still be clearing the tail of a bank with fewer than BINS
   // bins when the last result of the frame is out. The hold rises only
   // between frames or after the frame end, when the port is closed anyway, so
   // it never stops a frame, and a pending load or BIST goes ahead of the next

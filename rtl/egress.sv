@@ -5,7 +5,10 @@
 
 module egress
   import serow_pkg::*;
-(
+#(
+  parameter  int BINS    = 1024,
+  localparam int RANGE_W = $clog2(BINS) + $clog2(HYPOTHESES)
+) (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
@@ -33,6 +36,9 @@ module egress
   localparam int DEPTH     = MACROPIXELS * RETURNS;
   localparam int POINTER_W = $clog2(DEPTH);
   localparam int FIELDS_W  = RANGE_W + FIR_W + 2;
+
+  // Bits between the saturated flag and the range, zero
+  localparam int RESERVED_W = RES_SAT_BIT - RES_RANGE_LSB - RANGE_W;
 
   // ==========================================================================
   // FIFO
@@ -129,7 +135,7 @@ module egress
   // ==========================================================================
   // Output register
   // ==========================================================================
-  // The reserved bits 40:39 are tied to zero rather than registered.
+  // The reserved bits above the range are tied to zero rather than registered.
   logic [FRAME_W-1:0]   out_frame;
   logic [POINTER_W-1:0] out_word;
   logic [FIELDS_W-1:0]  out_fields;
@@ -159,7 +165,7 @@ module egress
     out_fields <= entry[read_pointer[POINTER_W-1:0]];
   end
 
-  assign res_data = {out_frame, out_word, out_fields[FIELDS_W-1 -: 3], out_saturated, 2'b00, out_fields[FIELDS_W-4:0]};
+  assign res_data = {out_frame, out_word, out_fields[FIELDS_W-1 -: 3], out_saturated, RESERVED_W'(0), out_fields[FIELDS_W-4:0]};
 
   // ==========================================================================
   // Frame counter

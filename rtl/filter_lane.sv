@@ -5,7 +5,11 @@
 
 module filter_lane
   import serow_pkg::*;
-(
+#(
+  parameter  int BINS    = 1024,
+  localparam int BIN_W   = $clog2(BINS),
+  localparam int NBINS_W = BIN_W + 1
+) (
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,

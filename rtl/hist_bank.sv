@@ -5,7 +5,11 @@
 
 module hist_bank
   import serow_pkg::*;
-(
+#(
+  parameter  int BINS   = 1024,
+  localparam int BIN_W  = $clog2(BINS),
+  localparam int WORD_W = BIN_W - 2
+) (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
@@ -20,7 +24,7 @@ module hist_bank
   // Frame scan
   input  logic               scan_rd,
   input  logic               scan_wr,
-  input  logic [7:0]         scan_addr,
+  input  logic [WORD_W-1:0]  scan_addr,
   output logic [63:0]        rd_data,
 
   // Memory BIST
@@ -28,7 +32,7 @@ module hist_bank
   input  logic               bist_men,
   input  logic               bist_wen,
   input  logic               bist_ren,
-  input  logic [7:0]         bist_addr,
+  input  logic [WORD_W-1:0]  bist_addr,
   input  logic [63:0]        bist_din,
   input  logic [63:0]        bist_bm
 );
@@ -194,13 +198,13 @@ module hist_bank
   // Macro
   // ==========================================================================
 
-  logic [7:0]  macro_addr;
-  logic [63:0] macro_din;
-  logic [63:0] macro_bm;
-  logic [63:0] macro_dout;
-  logic        macro_men;
-  logic        macro_wen;
-  logic        macro_ren;
+  logic [WORD_W-1:0] macro_addr;
+  logic [63:0]       macro_din;
+  logic [63:0]       macro_bm;
+  logic [63:0]       macro_dout;
+  logic              macro_men;
+  logic              macro_wen;
+  logic              macro_ren;
 
   // Event accesses win, scan accesses only come while the bank is idle
   always_comb begin
@@ -225,7 +229,9 @@ module hist_bank
   assign macro_ren = read_valid | scan_rd;
   assign macro_men = ~test_mode & (macro_wen | macro_ren);
 
-  sram_256x64 u_sram (
+  sram_bank #(
+    .WORDS (BINS / SLOTS)
+  ) u_sram (
     .clk       (clk),
     .men       (macro_men),
     .wen       (macro_wen),

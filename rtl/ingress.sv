@@ -5,41 +5,44 @@
 
 module ingress
   import serow_pkg::*;
-(
-  input  logic                   clk,
-  input  logic                   rst_n,
-  input  logic                   scan_en,
+#(
+  parameter  int BINS       = 1024,
+  localparam int BIN_W      = $clog2(BINS),
+  localparam int NBINS_W    = BIN_W + 1,
+  localparam int EV_BIN_LSB = EV_PER_LSB - BIN_W
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // Event port
-  input  logic                   ev_valid,
-  input  logic [31:0]            ev_data,
-  output logic                   ev_ready,
+  input  logic                             ev_valid,
+  input  logic [31:0]                      ev_data,
+  output logic                             ev_ready,
 
-  // Control, of which the check takes only the bin counts
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  cfg_t                   cfg,
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                   port_block,
-  input  logic                   frame_done,
-  input  logic                   scan_busy,
+  // Control
+  input  logic [PERIODS-1:0][NBINS_W-1:0]  nbins,
+  input  logic                             port_block,
+  input  logic                             frame_done,
+  input  logic                             scan_busy,
 
   // Bank queues
-  output logic [BANKS-1:0]       bank_push,
-  output logic [BIN_W-1:0]       push_bin,
-  input  logic [BANKS-1:0]       bank_full,
+  output logic [BANKS-1:0]                 bank_push,
+  output logic [BIN_W-1:0]                 push_bin,
+  input  logic [BANKS-1:0]                 bank_full,
 
   // Frame
-  output logic                   frame_end,
-  output logic [FRAME_W-1:0]     frame_number,
-  output logic                   frame_open,
+  output logic                             frame_end,
+  output logic [FRAME_W-1:0]               frame_number,
+  output logic                             frame_open,
 
   // Dropped events
-  output logic [7:0]             drop_outside,
-  output logic [7:0]             drop_period,
-  output logic [7:0]             drop_bin,
-  output logic [7:0]             drop_kind,
-  output logic [7:0]             drop_start,
-  output logic [7:0]             drop_end
+  output logic [7:0]                       drop_outside,
+  output logic [7:0]                       drop_period,
+  output logic [7:0]                       drop_bin,
+  output logic [7:0]                       drop_kind,
+  output logic [7:0]                       drop_start,
+  output logic [7:0]                       drop_end
 );
 
   typedef struct packed {
@@ -104,12 +107,12 @@ module ingress
   assign in_frame       = (state == IN_FRAME);
 
   always_comb begin
-    bin_limit = cfg.nbins[0];
+    bin_limit = nbins[0];
     if (port_photon.period == 2'd1) begin
-      bin_limit = cfg.nbins[1];
+      bin_limit = nbins[1];
     end
     if (port_photon.period == 2'd2) begin
-      bin_limit = cfg.nbins[2];
+      bin_limit = nbins[2];
     end
   end
 
@@ -181,7 +184,7 @@ module ingress
   end
 
   // Results ahead of the scan
-  // With bin counts below 1,024 the last result can enter the FIFO while the
+  // With bin counts below BINS the last result can enter the FIFO while the
   // scan still clears the top words of a bank, so the port waits for both.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

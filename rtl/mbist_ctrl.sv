@@ -5,7 +5,10 @@
 
 module mbist_ctrl
   import serow_pkg::*;
-(
+#(
+  parameter  int BINS   = 1024,
+  localparam int WORD_W = $clog2(BINS) - 2
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -22,7 +25,7 @@ module mbist_ctrl
   output logic [BANKS-1:0]       bist_men,
   output logic                   bist_wen,
   output logic                   bist_ren,
-  output logic [7:0]             bist_addr,
+  output logic [WORD_W-1:0]      bist_addr,
   output logic [63:0]            bist_din,
   output logic [63:0]            bist_bm,
   input  logic [BANKS-1:0][63:0] rd_data
@@ -43,12 +46,12 @@ module mbist_ctrl
     FLUSH = 3'b110
   } phase_t;
 
-  phase_t     phase;
-  logic       clearing;
-  logic [2:0] pair;
-  logic [2:0] element;
-  logic [7:0] address;
-  logic       second;
+  phase_t            phase;
+  logic              clearing;
+  logic [2:0]        pair;
+  logic [2:0]        element;
+  logic [WORD_W-1:0] address;
+  logic              second;
 
   // ==========================================================================
   // March C- elements
@@ -74,7 +77,7 @@ module mbist_ctrl
   assign write_value = (element == 3'd1) | (element == 3'd3);
   assign op_read     = has_read & ~second;
 
-  assign address_last = descending ? (address == 8'h00) : (address == 8'hFF);
+  assign address_last = descending ? (address == '0) : (address == '1);
   assign element_last = clearing | (element == 3'(LAST_ELEMENT));
   assign pair_last    = (pair == 3'(PAIRS - 1));
   assign op_last      = ~(has_read & has_write) | second;
@@ -104,10 +107,10 @@ module mbist_ctrl
       if (phase == RUN) begin
         second <= has_read & has_write & ~second;
         if (op_last) begin
-          address <= descending ? address - 8'd1 : address + 8'd1;
+          address <= descending ? address - WORD_W'(1) : address + WORD_W'(1);
           if (address_last) begin
             element <= element + 3'd1;
-            address <= (element == 3'd2 || element == 3'd3) ? 8'hFF : 8'h00;
+            address <= (element == 3'd2 || element == 3'd3) ? '1 : '0;
             if (element_last) begin
               element <= '0;
               address <= '0;

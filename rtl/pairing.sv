@@ -6,7 +6,11 @@
 module pairing
   import serow_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter  int LANES   = 2,
+  parameter  int BINS    = 1024,
+  localparam int BIN_W   = $clog2(BINS),
+  localparam int NBINS_W = BIN_W + 1,
+  localparam int RANGE_W = BIN_W + $clog2(HYPOTHESES)
 ) (
   input  logic                                                 clk,
   input  logic                                                 rst_n,
@@ -45,6 +49,11 @@ module pairing
   localparam int SUM_W       = BIN_W + 2;
   localparam int FIELDS_W    = RANGE_W + FIR_W + 2;
 
+  // A position or N0 reaches BINS / MIN_BINS times the least Np, so its
+  // residue takes up to MULTIPLES subtractions.
+  localparam int MULTIPLES = BINS / MIN_BINS - 1;
+  localparam int FOLD_W    = NBINS_W + 2;
+
   typedef struct packed {
     logic [BIN_W-1:0] lower;
     logic [BIN_W-1:0] upper;
@@ -78,6 +87,20 @@ module pairing
     sum    = BIN_W'(SUM_W'(value) + SUM_W'(addend));
     less   = SUM_W'(value) + SUM_W'(addend) - SUM_W'(size);
     reduce = less[SUM_W-1] ? sum : BIN_W'(less);
+  endfunction
+
+  // Residue of a value below MULTIPLES + 1 times a bin count. The multiples
+  // are subtracted side by side, and the largest that leaves no borrow wins.
+  function automatic logic [BIN_W-1:0] fold(input logic [NBINS_W-1:0] value,
+                                            input logic [NBINS_W-1:0] size);
+    fold = BIN_W'(value);
+    for (int multiple = 1; multiple <= MULTIPLES; multiple++) begin
+      logic [FOLD_W-1:0] less;
+      less = FOLD_W'(value) - FOLD_W'(multiple) * FOLD_W'(size);
+      if (!less[FOLD_W-1]) begin
+        fold = BIN_W'(less);
+      end
+    end
   endfunction
 
   // Window test of the 32 stored residues of one period
@@ -287,9 +310,13 @@ module pairing
   // for the lane's open list of period 1 or 2, once the period-0 list of that
   // macropixel is kept. Hypothesis j of peak i is a_i + j x N0. Its residue
   // is stepped by N0 mod Np, one hypothesis a cycle, and shifted in at place
-  // 8i + 7, so place 8i + j holds hypothesis j after eight steps. Every sum is
-  // below twice Np for bin counts of 512 to 1,024, so one conditional
-  // subtraction reduces it.
+  // 8i + 7, so place 8i + j holds hypothesis j after eight steps. The start
+  // residue a_i mod Np and the step N0 mod Np are folded against Np to
+  // MULTIPLES x Np before they enter the loop. The step comes out as Np
+  // itself when N0 is MULTIPLES + 1 times Np, which the loop reduces like
+  // zero. Every
+  // stepped sum is then below twice Np, so one conditional subtraction
+  // reduces it.
   logic [1:0][BIN_W-1:0] step;
   logic [LANES-1:0]      bank_start;
   logic [LANES-1:0]      bank_stepping;
@@ -297,7 +324,7 @@ module pairing
 
   always_ff @(posedge gated_clk) begin
     for (int half = 0; half < 2; half++) begin
-      step[half] <= reduce(nbins[0], '0, nbins[half + 1]);
+      step[half] <= fold(nbins[0], nbins[half + 1]);
     end
   end
 
@@ -351,8 +378,8 @@ module pairing
     always_comb begin
       for (int peak = 0; peak < PEAKS; peak++) begin
         if (step_count == '0) begin
-          next_residue[peak] = reduce(NBINS_W'(base_position[lane_of(bank_macropixel)][peak]), '0,
-                                      nbins[32'(bank_half) + 1]);
+          next_residue[peak] = fold(NBINS_W'(base_position[lane_of(bank_macropixel)][peak]),
+                                    nbins[32'(bank_half) + 1]);
         end else begin
           next_residue[peak] = reduce(NBINS_W'(residue[HYPOTHESES*peak + HYPOTHESES - 1]), step[bank_half],
                                       nbins[32'(bank_half) + 1]);
@@ -486,8 +513,8 @@ module pairing
   // ==========================================================================
   // Result fields
   // ==========================================================================
-  // Range is a_i + j* x N0 of the selected peak, below 8,192 for bin counts up
-  // to 1,024. A missing return is sent as empty with all other fields zero.
+  // Range is a_i + j* x N0 of the selected peak, below 8 x BINS. A missing
+  // return is sent as empty with all other fields zero.
   logic               emit_pending;
   logic               emit_index;
   logic [1:0]         selected;

@@ -5,7 +5,11 @@
 
 module peak_picker
   import serow_pkg::*;
-(
+#(
+  parameter  int BINS    = 1024,
+  localparam int BIN_W   = $clog2(BINS),
+  localparam int NBINS_W = BIN_W + 1
+) (
   input  logic                                   clk,
   input  logic                                   rst_n,
   input  logic                                   scan_en,
@@ -181,8 +185,8 @@ module peak_picker
     tail_first <= first_peak && !wraps_over;
   end
 
-  // The list closes 1,024 cycles after bin 0 for every bin count, when bin
-  // 1,023 would have passed. Its results then never overtake the scan of the
+  // The list closes BINS cycles after bin 0 for every bin count, when bin
+  // BINS - 1 would have passed. Its results then never overtake the scan of the
   // bank, so no event taken after the frame's last result can meet the scan.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,7 +433,7 @@ module peak_picker
   // ==========================================================================
   // Rules
   // ==========================================================================
-  // Histograms of one lane start at least 1,024 cycles apart.
+  // Histograms of one lane start at least BINS cycles apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else if (rst_n) begin

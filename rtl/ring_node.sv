@@ -5,7 +5,12 @@
 
 module ring_node
   import serow_pkg::*;
-(
+#(
+  parameter  int   BINS        = 1024,
+  parameter  type  cfg_t       = logic,
+  parameter  cfg_t CFG_DEFAULT = '0,
+  localparam int   NBINS_W     = $clog2(BINS) + 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -278,9 +283,9 @@ module ring_node
       ADDR_COEF_LO:  read_value = coef_low;
       ADDR_COEF_HI:  read_value = coef_high;
       ADDR_DELAY:    read_value = {28'd0, delay};
-      ADDR_NBINS0:   read_value = {21'd0, nbins0};
-      ADDR_NBINS1:   read_value = {21'd0, nbins1};
-      ADDR_NBINS2:   read_value = {21'd0, nbins2};
+      ADDR_NBINS0:   read_value = 32'(nbins0);
+      ADDR_NBINS1:   read_value = 32'(nbins1);
+      ADDR_NBINS2:   read_value = 32'(nbins2);
       ADDR_THRESH0:  read_value = {6'd0, thresh0};
       ADDR_THRESH1:  read_value = {6'd0, thresh1};
       ADDR_THRESH2:  read_value = {6'd0, thresh2};

@@ -6,7 +6,10 @@
 module scan_seq
   import serow_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter  int LANES   = 2,
+  parameter  int BINS    = 1024,
+  localparam int NBINS_W = $clog2(BINS) + 1,
+  localparam int WORD_W  = $clog2(BINS) - 2
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -17,7 +20,7 @@ module scan_seq
   input  logic [BANKS-1:0]                 bank_idle,
   output logic [BANKS-1:0]                 scan_rd,
   output logic [BANKS-1:0]                 scan_wr,
-  output logic [BANKS-1:0][7:0]            scan_addr,
+  output logic [BANKS-1:0][WORD_W-1:0]     scan_addr,
   output logic [LANES-1:0]                 lane_read,
   output logic [LANES-1:0]                 lane_wrap,
   output logic [LANES-1:0]                 lane_first,
@@ -30,8 +33,12 @@ module scan_seq
   // ==========================================================================
   // Schedule constants
   // ==========================================================================
-  localparam int SLOTS      = BANKS / LANES;
-  localparam int WRAP_WORDS = 3;
+  localparam int SLOTS       = BANKS / LANES;
+  localparam int WRAP_WORDS  = 3;
+  localparam int SLOT_CYCLES = 4 * (BINS / 4);
+
+  // Position of the prepared access: slot, word and phase fields
+  localparam int POSITION_W = 4 + WORD_W + 2;
 
   // Every access is prepared one cycle ahead of the edge at which the macro
   // samples it, so the wait count of the preparing cycle is the access edge
@@ -47,7 +54,7 @@ module scan_seq
   // two edges after that read.
   localparam int TAIL_COUNT = 21;
 
-  localparam logic [13:0] LAST_POSITION = 14'(SLOTS * SLOT_CYCLES - 1);
+  localparam logic [POSITION_W-1:0] LAST_POSITION = POSITION_W'(SLOTS * SLOT_CYCLES - 1);
 
   // ==========================================================================
   // Clock gate
@@ -71,20 +78,20 @@ module scan_seq
     TAIL
   } state_t;
 
-  state_t      state;
-  logic [4:0]  wait_count;
-  logic [13:0] position;
-  logic        start;
-  logic        scanning;
-  logic        last_position;
+  state_t                state;
+  logic [4:0]            wait_count;
+  logic [POSITION_W-1:0] position;
+  logic                  start;
+  logic                  scanning;
+  logic                  last_position;
 
   // Position of the prepared access, edge minus S: slot, word, phase
-  logic [3:0] slot;
-  logic [7:0] word;
-  logic [1:0] phase;
+  logic [3:0]        slot;
+  logic [WORD_W-1:0] word;
+  logic [1:0]        phase;
 
-  assign slot  = position[13:10];
-  assign word  = position[9:2];
+  assign slot  = position[POSITION_W-1 -: 4];
+  assign word  = position[WORD_W+1:2];
   assign phase = position[1:0];
 
   assign start         = state == SETTLE && wait_count == 5'(START_COUNT) && fifo_empty;
@@ -139,7 +146,7 @@ module scan_seq
       if (last_position) begin
         position <= '0;
       end else begin
-        position <= position + 14'd1;
+        position <= position + POSITION_W'(1);
       end
     end
   end
@@ -147,22 +154,22 @@ module scan_seq
   // ==========================================================================
   // Access decode
   // ==========================================================================
-  logic [4:0]            ahead_offset;
-  logic                  settle_ahead;
-  logic [LANES-1:0][7:0] scan_addr_lane;
+  logic [4:0]                   ahead_offset;
+  logic                         settle_ahead;
+  logic [LANES-1:0][WORD_W-1:0] scan_addr_lane;
 
   assign ahead_offset = wait_count - 5'(AHEAD_COUNT);
   assign settle_ahead = state == SETTLE && wait_count >= 5'(AHEAD_COUNT) && ahead_offset < 5'(4 * WRAP_WORDS);
 
-  logic [BANKS-1:0]      read_next;
-  logic [BANKS-1:0]      write_next;
-  logic [LANES-1:0][7:0] address_next;
-  logic [LANES-1:0]      read_tag_next;
-  logic [LANES-1:0]      wrap_tag_next;
-  logic [LANES-1:0]      first_tag_next;
-  logic [LANES-1:0][1:0] part_tag_next;
-  logic [LANES-1:0][3:0] bank_tag_next;
-  logic [LANES-1:0]      prescan_ahead;
+  logic [BANKS-1:0]             read_next;
+  logic [BANKS-1:0]             write_next;
+  logic [LANES-1:0][WORD_W-1:0] address_next;
+  logic [LANES-1:0]             read_tag_next;
+  logic [LANES-1:0]             wrap_tag_next;
+  logic [LANES-1:0]             first_tag_next;
+  logic [LANES-1:0][1:0]        part_tag_next;
+  logic [LANES-1:0][3:0]        bank_tag_next;
+  logic [LANES-1:0]             prescan_ahead;
 
   always_comb begin
     read_next      = '0;
@@ -188,7 +195,7 @@ module scan_seq
         read_next[current_bank] = 1'b1;
         address_next[lane]      = word;
         read_tag_next[lane]     = 1'b1;
-        first_tag_next[lane]    = word == 8'd0;
+        first_tag_next[lane]    = word == '0;
         bank_tag_next[lane]     = current_bank;
       end
       if (scanning && phase == 2'd1) begin
@@ -197,7 +204,7 @@ module scan_seq
       end
 
       // Read-ahead of the next histogram during this slot
-      slot_ahead = scanning && phase == 2'(2 + lane) && word < 8'(WRAP_WORDS) && slot != 4'(SLOTS - 1);
+      slot_ahead = scanning && phase == 2'(2 + lane) && word < WORD_W'(WRAP_WORDS) && slot != 4'(SLOTS - 1);
       if (slot_ahead) begin
         read_next[next_bank] = 1'b1;
         address_next[lane]   = wrap_address(next_bank, word[1:0]);
@@ -221,10 +228,10 @@ module scan_seq
   end
 
   // Word j of the three that hold bins N-7 to N-1 of a histogram
-  function automatic logic [7:0] wrap_address(input logic [3:0] bank, input logic [1:0] part);
-    logic [7:0] last_word;
-    last_word = 8'((nbins[bank % 4'(PERIODS)] - NBINS_W'(1)) >> 2);
-    return last_word + 8'(part) - 8'(WRAP_WORDS - 1);
+  function automatic logic [WORD_W-1:0] wrap_address(input logic [3:0] bank, input logic [1:0] part);
+    logic [WORD_W-1:0] last_word;
+    last_word = WORD_W'((nbins[bank % 4'(PERIODS)] - NBINS_W'(1)) >> 2);
+    return last_word + WORD_W'(part) - WORD_W'(WRAP_WORDS - 1);
   endfunction
 
   // ==========================================================================

@@ -1,6 +1,6 @@
 // ============================================================================
 // serow_pkg.sv
-// Shared sizes, field positions and configuration type
+// Shared sizes, field positions and status type
 // ============================================================================
 
 package serow_pkg;
@@ -9,25 +9,23 @@ package serow_pkg;
   localparam int MACROPIXELS = 4;
   localparam int PERIODS     = 3;
   localparam int BANKS       = MACROPIXELS * PERIODS;
-  localparam int WORDS       = 256;
-  localparam int BINS        = 1024;
   localparam int TAPS        = 8;
   localparam int PEAKS       = 4;
   localparam int HYPOTHESES  = 8;
   localparam int RETURNS     = 2;
-  localparam int SLOT_CYCLES = 1024;
+
+  // Least bin count of a period. The widths that follow the largest one, the
+  // parameter BINS of each module, are derived in the module.
+  localparam int MIN_BINS = 512;
 
   // Scan start, in core cycles after the frame-end transfer
   localparam int SCAN_START_DELAY = 32;
 
   // Widths
   localparam int COUNT_W  = 16;
-  localparam int BIN_W    = 10;
-  localparam int NBINS_W  = 11;
   localparam int COEF_W   = 8;
   localparam int FIR_W    = 27;
   localparam int THRESH_W = 26;
-  localparam int RANGE_W  = 13;
   localparam int FRAME_W  = 16;
 
   // Event kinds, ev_data[31:30]
@@ -40,7 +38,6 @@ package serow_pkg;
   localparam int EV_KIND_LSB  = 30;
   localparam int EV_MP_LSB    = 28;
   localparam int EV_PER_LSB   = 26;
-  localparam int EV_BIN_LSB   = 16;
   localparam int EV_FRAME_LSB = 0;
 
   // Result fields
@@ -49,6 +46,7 @@ package serow_pkg;
   localparam int RES_INDEX_BIT = 45;
   localparam int RES_EMPTY_BIT = 44;
   localparam int RES_CONF_LSB  = 42;
+  localparam int RES_SAT_BIT   = 41;
   localparam int RES_RANGE_LSB = 26;
   localparam int RES_AMP_LSB   = 0;
 
@@ -77,28 +75,6 @@ package serow_pkg;
   localparam logic [7:0] ADDR_DROPS_B  = 8'h13;
   localparam logic [7:0] ADDR_BIST     = 8'h14;
   localparam logic [7:0] ADDR_STATE    = 8'h15;
-
-  // Configuration, as held in the master, applied and working copies
-  typedef struct packed {
-    logic [TAPS-1:0][COEF_W-1:0]      coef;
-    logic [3:0]                       delay;
-    logic [PERIODS-1:0][NBINS_W-1:0]  nbins;
-    logic [PERIODS-1:0][THRESH_W-1:0] thresh;
-    logic [7:0]                       tol;
-    logic [2:0]                       hyp;
-    logic [1:0]                       min_score;
-  } cfg_t;
-
-  // Reset values of every copy
-  localparam cfg_t CFG_DEFAULT = '{
-    coef:      {8'sd1, 8'sd3, 8'sd6, 8'sd8, 8'sd8, 8'sd6, 8'sd3, 8'sd1},
-    delay:     4'd4,
-    nbins:     {11'd900, 11'd1000, 11'd1024},
-    thresh:    {26'd512, 26'd512, 26'd512},
-    tol:       8'd2,
-    hyp:       3'd7,
-    min_score: 2'd1
-  };
 
   // Status counted in the core and mirrored to the ring
   typedef struct packed {

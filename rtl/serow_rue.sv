@@ -6,7 +6,8 @@
 module serow_rue
   import serow_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int BINS  = 1024
 ) (
   // Core clock and reset
   input  logic        core_clk,
@@ -41,6 +42,36 @@ module serow_rue
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out
 );
+
+  // ==========================================================================
+  // Sizes and configuration type
+  // ==========================================================================
+  localparam int BIN_W   = $clog2(BINS);
+  localparam int NBINS_W = BIN_W + 1;
+  localparam int WORD_W  = BIN_W - 2;
+  localparam int RANGE_W = BIN_W + $clog2(HYPOTHESES);
+
+  // Configuration, as held in the master, applied and working copies
+  typedef struct packed {
+    logic [TAPS-1:0][COEF_W-1:0]      coef;
+    logic [3:0]                       delay;
+    logic [PERIODS-1:0][NBINS_W-1:0]  nbins;
+    logic [PERIODS-1:0][THRESH_W-1:0] thresh;
+    logic [7:0]                       tol;
+    logic [2:0]                       hyp;
+    logic [1:0]                       min_score;
+  } cfg_t;
+
+  // Reset values of every copy
+  localparam cfg_t CFG_DEFAULT = '{
+    coef:      {8'sd1, 8'sd3, 8'sd6, 8'sd8, 8'sd8, 8'sd6, 8'sd3, 8'sd1},
+    delay:     4'd4,
+    nbins:     {NBINS_W'(900), NBINS_W'(1000), NBINS_W'(1024)},
+    thresh:    {26'd512, 26'd512, 26'd512},
+    tol:       8'd2,
+    hyp:       3'd7,
+    min_score: 2'd1
+  };
 
   // ==========================================================================
   // Clocks and resets
@@ -103,7 +134,11 @@ module serow_rue
   logic    mbist_busy;
   logic    clear_done;
 
-  ring_node u_ring_node (
+  ring_node #(
+    .BINS        (BINS),
+    .cfg_t       (cfg_t),
+    .CFG_DEFAULT (CFG_DEFAULT)
+  ) u_ring_node (
     .clk               (ring_clock),
     .rst_n             (ring_reset_n),
     .scan_en           (scan_en),
@@ -123,7 +158,10 @@ module serow_rue
     .mirror_core_ready (mirror_core_ready)
   );
 
-  cfg_sync u_cfg_sync (
+  cfg_sync #(
+    .cfg_t       (cfg_t),
+    .CFG_DEFAULT (CFG_DEFAULT)
+  ) u_cfg_sync (
     .scan_en           (scan_en),
     .ring_clk          (ring_clock),
     .ring_rst_n        (ring_reset_n),
@@ -165,14 +203,16 @@ module serow_rue
 
   assign port_block = !core_ready || mbist_busy || cfg_hold;
 
-  ingress u_ingress (
+  ingress #(
+    .BINS (BINS)
+  ) u_ingress (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .ev_valid     (ev_valid),
     .ev_data      (ev_data),
     .ev_ready     (ev_ready),
-    .cfg          (cfg),
+    .nbins        (cfg.nbins),
     .port_block   (port_block),
     .frame_done   (frame_done),
     .scan_busy    (scan_busy),
@@ -199,20 +239,22 @@ module serow_rue
   // ==========================================================================
   // Histogram banks and memory BIST
   // ==========================================================================
-  logic [BANKS-1:0]        scan_rd;
-  logic [BANKS-1:0]        scan_wr;
-  logic [BANKS-1:0][7:0]   scan_addr;
-  logic [BANKS-1:0][63:0]  rd_data;
-  logic                    bist_en;
-  logic [BANKS-1:0]        bist_men;
-  logic                    bist_wen;
-  logic                    bist_ren;
-  logic [7:0]              bist_addr;
-  logic [63:0]             bist_din;
-  logic [63:0]             bist_bm;
+  logic [BANKS-1:0]              scan_rd;
+  logic [BANKS-1:0]              scan_wr;
+  logic [BANKS-1:0][WORD_W-1:0]  scan_addr;
+  logic [BANKS-1:0][63:0]        rd_data;
+  logic                          bist_en;
+  logic [BANKS-1:0]              bist_men;
+  logic                          bist_wen;
+  logic                          bist_ren;
+  logic [WORD_W-1:0]             bist_addr;
+  logic [63:0]                   bist_din;
+  logic [63:0]                   bist_bm;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    hist_bank u_hist_bank (
+    hist_bank #(
+      .BINS (BINS)
+    ) u_hist_bank (
       .clk       (core_clock),
       .rst_n     (core_reset_n),
       .scan_en   (scan_en),
@@ -235,7 +277,9 @@ module serow_rue
     );
   end
 
-  mbist_ctrl u_mbist_ctrl (
+  mbist_ctrl #(
+    .BINS (BINS)
+  ) u_mbist_ctrl (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
     .scan_en    (scan_en),
@@ -272,7 +316,8 @@ module serow_rue
   logic                   scan_start;
 
   scan_seq #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .BINS  (BINS)
   ) u_scan_seq (
     .clk        (core_clock),
     .rst_n      (core_reset_n),
@@ -341,7 +386,9 @@ module serow_rue
     logic [3:0]             fir_hist;
     logic                   fir_last;
 
-    filter_lane u_filter_lane (
+    filter_lane #(
+      .BINS (BINS)
+    ) u_filter_lane (
       .clk        (core_clock),
       .rst_n      (core_reset_n),
       .scan_en    (scan_en),
@@ -362,7 +409,9 @@ module serow_rue
       .saturated  (lane_saturated[lane])
     );
 
-    peak_picker u_peak_picker (
+    peak_picker #(
+      .BINS (BINS)
+    ) u_peak_picker (
       .clk             (core_clock),
       .rst_n           (core_reset_n),
       .scan_en         (scan_en),
@@ -400,7 +449,8 @@ module serow_rue
   logic [RANGE_W+FIR_W+1:0] push_data;
 
   pairing #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .BINS  (BINS)
   ) u_pairing (
     .clk             (core_clock),
     .rst_n           (core_reset_n),
@@ -438,7 +488,9 @@ module serow_rue
     end
   end
 
-  egress u_egress (
+  egress #(
+    .BINS (BINS)
+  ) u_egress (
     .clk          (core_clock),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),

@@ -5,7 +5,9 @@
 
 module bank_gating_miter
   import serow_pkg::*;
-(
+#(
+  localparam int BIN_W = $clog2(1024)
+) (
   input logic               clk,
   input logic               rst_n,
   input logic               scan_en,
@@ -175,22 +177,25 @@ endmodule
 
 // Macro for the proof: both macros read the same free word in every step,
 // whatever was written
-module sram_256x64 (
-  input  logic        clk,
-  input  logic        men,
-  input  logic        wen,
-  input  logic        ren,
-  input  logic [7:0]  addr,
-  input  logic [63:0] din,
-  input  logic [63:0] bm,
-  output logic [63:0] dout,
-  input  logic        bist_en,
-  input  logic        bist_men,
-  input  logic        bist_wen,
-  input  logic        bist_ren,
-  input  logic [7:0]  bist_addr,
-  input  logic [63:0] bist_din,
-  input  logic [63:0] bist_bm
+module sram_bank #(
+  parameter  int WORDS  = 256,
+  localparam int ADDR_W = $clog2(WORDS)
+) (
+  input  logic              clk,
+  input  logic              men,
+  input  logic              wen,
+  input  logic              ren,
+  input  logic [ADDR_W-1:0] addr,
+  input  logic [63:0]       din,
+  input  logic [63:0]       bm,
+  output logic [63:0]       dout,
+  input  logic              bist_en,
+  input  logic              bist_men,
+  input  logic              bist_wen,
+  input  logic              bist_ren,
+  input  logic [ADDR_W-1:0] bist_addr,
+  input  logic [63:0]       bist_din,
+  input  logic [63:0]       bist_bm
 );
 
   assign dout = bank_gating_miter.macro_word;

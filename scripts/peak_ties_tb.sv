@@ -10,6 +10,9 @@ module peak_ties_tb;
   import serow_pkg::*;
 
   localparam real CORE_PERIOD = 6.666;
+  localparam int  BINS        = 1024;
+  localparam int  BIN_W       = $clog2(BINS);
+  localparam int  NBINS_W     = BIN_W + 1;
   localparam int  SIZE        = 512;
   localparam int  DELAY       = 4;
   localparam int  THRESHOLD   = 512;
@@ -250,7 +253,7 @@ module peak_ties_tb;
     stream(hist);
 
     waited = 0;
-    while (list_done !== 1'b1 && waited < 2 * SLOT_CYCLES) begin
+    while (list_done !== 1'b1 && waited < 2 * BINS) begin
       @(negedge clk);
       waited++;
     end

@@ -5,7 +5,9 @@
 
 module scan_addr_miter
   import serow_pkg::*;
-(
+#(
+  localparam int NBINS_W = $clog2(1024) + 1
+) (
   input logic                            clk,
   input logic                            rst_n,
   input logic                            scan_en,
