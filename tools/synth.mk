@@ -73,5 +73,49 @@ eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 # The name that the Makefile uses
 equivalence: eqcheck
 
-.PHONY: synth eqcheck equivalence FORCE
+# ------------------------------------------------------------------------------
+#  Equivalence with release 3.0
+# ------------------------------------------------------------------------------
+# The netlist of the current RTL at its default parameters against the RTL of
+# the release commit, taken from git into the build folder. RELEASE_PATCH, if
+# given, is applied to that copy first, for the cases that must fail.
+RELEASE_COMMIT ?= 0ae188e
+RELEASE_PATCH  ?=
+RELEASE_DIR    ?= $(SYNTH_DIR)/release/$(if $(RELEASE_PATCH),$(basename $(notdir $(RELEASE_PATCH))),$(RELEASE_COMMIT))
+RELEASE_EQ_DIR := $(RELEASE_DIR)/eqcheck
+
+equivalence-release: $(SYNTH_NETLIST)
+	@test -z "$(SYNTH_PARAMS)$(SYNTH_DEFINES)" || { echo "equivalence-release: default parameters only"; exit 1; }
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/tree $(RELEASE_EQ_DIR)/in
+	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)/tree
+	$(if $(RELEASE_PATCH),patch -s -d $(RELEASE_DIR)/tree -p1 < $(RELEASE_PATCH))
+	sed -e 's,//.*,,' -e '/^ *$$/d' -e 's,^,$(RELEASE_DIR)/tree/,' $(RELEASE_DIR)/tree/rtl/files.f > $(RELEASE_DIR)/files.f
+	gatesyn ref --top serow_rue $(addprefix --lib ,$(EQ_LIBS)) --threads $(SYNTH_THREADS) \
+	    --remove-port scan_out --findings $(RELEASE_EQ_DIR)/in/findings.txt -o $(RELEASE_EQ_DIR)/in/ref.v \
+	    -f $(RELEASE_DIR)/files.f > $(RELEASE_EQ_DIR)/ref.log 2>&1 || { tail -20 $(RELEASE_EQ_DIR)/ref.log; exit 1; }
+	EQ_THREADS=$(SYNTH_THREADS) tclsh tools/eqcheck/prepare.tcl $(RELEASE_EQ_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	cd $$(realpath $(RELEASE_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
+	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
+
+# Each case patches one gate of the release RTL, and the check must not pass
+# it. A refutation or an undecided proof (which fails the check) is taken; a
+# proof of equivalence, a refused job or a patch that does not apply is not.
+RELEASE_CASES := $(wildcard tests/cases/equivalence_release_*.patch)
+
+equivalence-release-cases: $(SYNTH_NETLIST)
+	@test -n "$(RELEASE_CASES)" || { echo "equivalence-release-cases: no case in tests/cases"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)/release
+	@for case in $(RELEASE_CASES); do \
+	    name=$$(basename $$case .patch); \
+	    $(MAKE) --no-print-directory equivalence-release RELEASE_PATCH=$$case > $(SYNTH_DIR)/release/$$name.log 2>&1; \
+	    verdict=$$(grep -h 'Verdict' $(SYNTH_DIR)/release/$$name/eqcheck/eqcheck.txt 2>/dev/null | sed 's/.*Verdict: //'); \
+	    case "$$verdict" in \
+	        NOT-EQUIVALENT*) echo "equivalence-release: $$name refuted, $$verdict" ;; \
+	        INCONCLUSIVE*) echo "equivalence-release: $$name undecided, which fails the check, $$verdict" ;; \
+	        *) echo "equivalence-release: $$name not rejected, $${verdict:-no verdict}"; exit 1 ;; \
+	    esac; \
+	done
+
+.PHONY: synth eqcheck equivalence equivalence-release equivalence-release-cases FORCE
 FORCE:

@@ -12,6 +12,10 @@ set file [open $netlist]
 set text [read $file]
 close $file
 
+# Threads from the environment, 8 where none is given
+set threads 8
+if {[info exists env(EQ_THREADS)] && $env(EQ_THREADS) ne ""} { set threads $env(EQ_THREADS) }
+
 if {![regexp -indices {module\s+serow_rue\s*\([^;]*;} $text header]} {
     error "$netlist: no module serow_rue"
 }
@@ -38,7 +42,7 @@ foreach lib $libs {
 
 set template [file join [file dirname [info script]] job.yaml.in]
 set file [open $template]
-set job [string map [list @LIBS@ "\[[join $names {, }]\]"] [read $file]]
+set job [string map [list @LIBS@ "\[[join $names {, }]\]" @THREADS@ $threads] [read $file]]
 close $file
 
 set file [open $dir/job.yaml w]
