@@ -89,7 +89,7 @@ module pairing
     reduce = less[SUM_W-1] ? sum : BIN_W'(less);
   endfunction
 
-  // Residue of a value below MULTIPLES + 1 times a bin count. The multiples
+  // Residue of a value up to MULTIPLES + 1 times a bin count. The multiples
   // are subtracted side by side, and the largest that leaves no borrow wins.
   function automatic logic [BIN_W-1:0] fold(input logic [NBINS_W-1:0] value,
                                             input logic [NBINS_W-1:0] size);
@@ -312,11 +312,9 @@ module pairing
   // is stepped by N0 mod Np, one hypothesis a cycle, and shifted in at place
   // 8i + 7, so place 8i + j holds hypothesis j after eight steps. The start
   // residue a_i mod Np and the step N0 mod Np are folded against Np to
-  // MULTIPLES x Np before they enter the loop. The step comes out as Np
-  // itself when N0 is MULTIPLES + 1 times Np, which the loop reduces like
-  // zero. Every
-  // stepped sum is then below twice Np, so one conditional subtraction
-  // reduces it.
+  // MULTIPLES x Np first. The step comes out as Np itself where N0 is
+  // MULTIPLES + 1 times Np, and the loop then steps as if by zero. Every
+  // stepped sum is below twice Np, so one conditional subtraction reduces it.
   logic [1:0][BIN_W-1:0] step;
   logic [LANES-1:0]      bank_start;
   logic [LANES-1:0]      bank_stepping;
