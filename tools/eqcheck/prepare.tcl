@@ -12,12 +12,14 @@ set file [open $netlist]
 set text [read $file]
 close $file
 
-# Threads from the environment, 8 where none is given
+# Top and threads from the environment, serow_rue and 8 where none is given
+set top serow_rue
+if {[info exists env(EQ_TOP)] && $env(EQ_TOP) ne ""} { set top $env(EQ_TOP) }
 set threads 8
 if {[info exists env(EQ_THREADS)] && $env(EQ_THREADS) ne ""} { set threads $env(EQ_THREADS) }
 
-if {![regexp -indices {module\s+serow_rue\s*\([^;]*;} $text header]} {
-    error "$netlist: no module serow_rue"
+if {![regexp -indices "module\\s+$top\\s*\\(\[^;\]*;" $text header]} {
+    error "$netlist: no module $top"
 }
 set head [string range $text {*}$header]
 regsub {,\s*scan_out\s*\)} $head ")" head
@@ -42,7 +44,7 @@ foreach lib $libs {
 
 set template [file join [file dirname [info script]] job.yaml.in]
 set file [open $template]
-set job [string map [list @LIBS@ "\[[join $names {, }]\]" @THREADS@ $threads] [read $file]]
+set job [string map [list @LIBS@ "\[[join $names {, }]\]" @THREADS@ $threads @TOP@ $top] [read $file]]
 close $file
 
 set file [open $dir/job.yaml w]
