@@ -334,8 +334,8 @@ module cfg_sync
   // ==========================================================================
   // The hold closes the event port first. A load or BIST start follows once the
   // hold has stood for a full cycle, no frame is open and the scan has ended.
-  // The scan can still be clearing the tail of a bank with fewer than BINS
-  // bins when the last result of the frame is out. The hold rises only
+  // The scan can still be clearing the tail of a bank whose bin count is below
+  // its size when the last result of the frame is out. The hold rises only
   // between frames or after the frame end, when the port is closed anyway, so
   // it never stops a frame, and a pending load or BIST goes ahead of the next
   // frame. A frame start taken as the hold rises drops it again. A BIST due
