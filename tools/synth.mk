@@ -100,24 +100,25 @@ equivalence-release: $(SYNTH_NETLIST)
 	cd $$(realpath $(RELEASE_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
 
-# Each case patches one gate of the release RTL, and the check must not pass
-# it. A refutation or an undecided proof (which fails the check) is taken; a
-# proof of equivalence, a refused job or a patch that does not apply is not.
+# Each case patches one gate of the release RTL, and the checker must refute
+# it. An undecided proof, a proof of equivalence, a refused job or a patch that
+# does not apply fails the case, since none of them shows the fault.
 RELEASE_CASES := $(wildcard tests/cases/equivalence_release_*.patch)
 
 equivalence-release-cases: $(SYNTH_NETLIST)
 	@test -n "$(RELEASE_CASES)" || { echo "equivalence-release-cases: no case in tests/cases"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)/release
-	@for case in $(RELEASE_CASES); do \
+	@status=0; \
+	for case in $(RELEASE_CASES); do \
 	    name=$$(basename $$case .patch); \
 	    $(MAKE) --no-print-directory equivalence-release RELEASE_PATCH=$$case > $(SYNTH_DIR)/release/$$name.log 2>&1; \
 	    verdict=$$(grep -h 'Verdict' $(SYNTH_DIR)/release/$$name/eqcheck/eqcheck.txt 2>/dev/null | sed 's/.*Verdict: //'); \
 	    case "$$verdict" in \
 	        NOT-EQUIVALENT*) echo "equivalence-release: $$name refuted, $$verdict" ;; \
-	        INCONCLUSIVE*) echo "equivalence-release: $$name undecided, which fails the check, $$verdict" ;; \
-	        *) echo "equivalence-release: $$name not rejected, $${verdict:-no verdict}"; exit 1 ;; \
+	        *) echo "equivalence-release: $$name not refuted, $${verdict:-no verdict}"; status=1 ;; \
 	    esac; \
-	done
+	done; \
+	exit $$status
 
 .PHONY: synth eqcheck equivalence equivalence-release equivalence-release-cases FORCE
 FORCE:
