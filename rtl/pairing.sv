@@ -54,6 +54,12 @@ module pairing
   localparam int MULTIPLES = BINS / MIN_BINS - 1;
   localparam int FOLD_W    = NBINS_W + 2;
 
+  // FOLD_W keeps the sign of a difference only up to three multiples, so the
+  // two bin counts of the levels are the only ones allowed.
+  if (BINS != 1024 && BINS != 2048) begin : g_bins_unsupported
+    $error("pairing: %0d bins, only 1,024 and 2,048 are supported", BINS);
+  end
+
   typedef struct packed {
     logic [BIN_W-1:0] lower;
     logic [BIN_W-1:0] upper;
