@@ -23,6 +23,9 @@ reference divided by three. Nothing inside it is hardened separately,
 and timing, power and IR drop are signed off on the whole block at one level. Ports, fields, registers and outcomes
 are given in the Serow-RUE interface and are not repeated here.
 
+The long-range level ``serow_rue_lr`` is built from the same RTL with histograms of up to 2,048 bins, on twelve
+512x64 SRAMs, an outline of its own and a core clock of 133.3 MHz. Section 19 gives its differences.
+
 2. Units and data flow
 ======================
 
@@ -43,7 +46,7 @@ Table 1 lists the units. Each module is in a file of its name, ``rtl/NAME.sv``.
                                                        drop counters, frame state, dispatch to the bank queues
    Histogram bank              hist_bank       12      Event queue, read-modify-write with same-word forwarding,
                                                        scan read and clear, BIST port
-   SRAM wrapper                sram_256x64     12      The kit macro, A_DLY tied high
+   SRAM wrapper                sram_bank       12      The kit macro of the level, A_DLY tied high
    Scan sequencer              scan_seq        1       Frame scan timing, histogram-to-lane assignment,
                                                        wrap-around read-ahead
    Read path                   read_mux        1       Channel mouth registers and the word select of each lane
@@ -191,10 +194,14 @@ registers are on the free-running core clock with the core reset. The latency an
 --------------------
 
 For each of the four period-0 peaks ``a_i`` the pairing unit steps the residues of ``a_i + j x N0`` modulo N1 and N2
-for j = 0 to H - 1, with H at most 8. The start residue is ``a_i`` mod ``Np`` and the step is N0 mod ``Np``. Each
-needs at most one subtraction, because every N lies between 512 and 1,024. A residue below ``Np`` plus a step below
-``Np`` stays below ``2 Np``, so one conditional subtraction closes a step. All four peaks are stepped at once, one
-hypothesis per cycle. The store holds 4 x 8 x 2 residues of 10 bits, 640 bits in all.
+for j = 0 to H - 1, with H at most 8. The start residue is ``a_i`` mod ``Np`` and the step is N0 mod ``Np``. With
+every N between 512 and 1,024 each needs at most one subtraction. At 2,048 bins (section 19) a position or N0 can
+reach three times ``Np`` less one, so both are reduced against ``Np``, ``2 Np`` and ``3 Np`` side by side, and the
+smallest difference that stays positive is taken. The step is a register loaded from the working copy, which
+changes only between frames. The start residue is reduced in the first stepping cycle of a bank, which comes long
+before the macropixel's last histogram ends, so the reduction adds no cycle to the latency budget. A residue below ``Np`` plus a step below ``Np`` stays below ``2 Np``, so one conditional subtraction
+closes a step. All four peaks are stepped at once, one hypothesis per cycle. The store holds 4 x 8 x 2 residues of
+10 bits, 640 bits in all (11 bits and 704 bits at 2,048 bins).
 
 6.2 Matching
 ------------
