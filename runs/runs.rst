@@ -39,6 +39,7 @@ folder.
    18   f1d9988  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
    19   0ae188e  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
    21   f1d9988  Power and IR, draws    n/a      n/a   n/a     n/a       n/a        n/a
+   22   0ae188e  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -64,4 +65,5 @@ Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, mad
 is that of the flow's own placement at the first global route, which ends the stage at 8 tracks. Run 21 built release 2.1
 again from its commit, ran the sign-off command's power and IR checks alone on it, and placed eight draws of the
 release 3.0 flow, of which draw 8 was routed and given the same two checks. It traced the change of the static drop
-between releases 2.1 and 3.0 and made no timing figures.
+between releases 2.1 and 3.0 and made no timing figures. Run 22 is release 3.0 again, built from a fresh clone of its commit and signed
+off by ``make signoff`` in one piece, with a layout identical to run 19's.
