@@ -2,10 +2,11 @@
 #  synth.mk                    Synthesis and equivalence targets
 # ==============================================================================
 
-SYNTH_DIR     ?= build/serow_rue
+SYNTH_DIR     ?= build/$(DESIGN)
 SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
-SYNTH_SDC     ?= constraints/serow_rue.func.sdc
+SYNTH_SDC     ?= $(FUNC_SDC)
 SYNTH_PARAMS  ?=
+SYNTH_THREADS ?= 8
 
 TOOL_PROGRAMS += gatesyn eqcheck
 
@@ -25,7 +26,8 @@ SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS); gatesyn --version; cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
+	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS) $(DESIGN) $(SRAM_MASTER); gatesyn --version; \
+	   cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
@@ -35,7 +37,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $(SYNTH_RTL) > $(SYNTH_DIR)/synth_files.f
 	start=$$(date +%s); \
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/synth_files.f $(SYNTH_SDC) $(SYNTH_PARAMS) \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/synth_files.f $(SYNTH_SDC) $(DESIGN) $(SRAM_MASTER) \
+	    $(SYNTH_THREADS) $(SYNTH_PARAMS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/synth_time.txt
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -53,15 +56,15 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR     ?= $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 EQ_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS    := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(EQ_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+              $(EQ_KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
 
 eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top serow_rue $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
 	    -f $(SYNTH_DIR)/synth_files.f > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(DESIGN) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
 

@@ -1,16 +1,16 @@
 # ==============================================================================
-#  synth.tcl                   Synthesis of serow_rue with gatesyn
+#  synth.tcl                   Synthesis of a level with gatesyn
 # ==============================================================================
 
-# Build folder, RTL file list, SDC, then parameter overrides as NAME=VALUE
-lassign $argv out filelist sdc
-set overrides [lrange $argv 3 end]
+# Build folder, RTL file list, SDC, top, SRAM master, threads, then parameter
+# overrides as NAME=VALUE
+lassign $argv out filelist sdc top macro threads
+set overrides [lrange $argv 6 end]
 
 set kit    $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
-set macro  RM_IHPSG13_1P_256x64_c2_bm_bist
 
-set_thread_count 8
+set_thread_count $threads
 
 # ------------------------------------------------------------------------------
 #  Libraries
@@ -51,7 +51,7 @@ close $list
 
 set parameters {}
 foreach override $overrides { lappend parameters -parameter $override }
-read_rtl -top serow_rue {*}$parameters {*}$files
+read_rtl -top $top {*}$parameters {*}$files
 
 # Registers keep their names and polarity, so that the sign-off comparison with
 # the RTL pairs them one to one. Constant and equal registers stay for the same reason.
@@ -84,7 +84,7 @@ report_estimate             > $out/synth_estimate.txt
 set units [dict create]
 foreach cell [get_cells *] {
     set name [get_full_name $cell]
-    set path [expr {[string first / $name] < 0 ? "serow_rue" : [string range $name 0 [string last / $name]-1]}]
+    set path [expr {[string first / $name] < 0 ? $top : [string range $name 0 [string last / $name]-1]}]
     regsub -all {\[[0-9]+\]} [string map {/ .} $path] {[*]} unit
     dict incr units $unit
     dict set places $unit $path 1

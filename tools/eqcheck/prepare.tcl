@@ -2,9 +2,9 @@
 #  prepare.tcl                 Inputs and job file for one eqcheck run
 # ==============================================================================
 
-# Working folder, netlist, stages of synthesis, then the libraries
-lassign $argv dir netlist stages
-set libs [lrange $argv 3 end]
+# Working folder, top, netlist, stages of synthesis, then the libraries
+lassign $argv dir top netlist stages
+set libs [lrange $argv 4 end]
 
 # Scan outputs are driven only once the chains are stitched, so they are taken
 # off the netlist copy as they are off the reference.
@@ -12,8 +12,8 @@ set file [open $netlist]
 set text [read $file]
 close $file
 
-if {![regexp -indices {module\s+serow_rue\s*\([^;]*;} $text header]} {
-    error "$netlist: no module serow_rue"
+if {![regexp -indices "module\\s+$top\\s*\\(\[^;\]*;" $text header]} {
+    error "$netlist: no module $top"
 }
 set head [string range $text {*}$header]
 regsub {,\s*scan_out\s*\)} $head ")" head
@@ -38,7 +38,7 @@ foreach lib $libs {
 
 set template [file join [file dirname [info script]] job.yaml.in]
 set file [open $template]
-set job [string map [list @LIBS@ "\[[join $names {, }]\]"] [read $file]]
+set job [string map [list @LIBS@ "\[[join $names {, }]\]" @TOP@ $top] [read $file]]
 close $file
 
 set file [open $dir/job.yaml w]
