@@ -1,8 +1,26 @@
 # ==============================================================================
-#  Makefile                    Build, layout and checks of serow_rue
+#  Makefile                    Build, layout and checks of each level
 # ==============================================================================
 
-DESIGN    := serow_rue
+# ------------------------------------------------------------------------------
+#  Levels
+# ------------------------------------------------------------------------------
+# DESIGN names the sign-off level, which is also its RTL top. The derivative is
+# built with make DESIGN=serow_rue_lr TARGET, each level in a folder of its own.
+DESIGN ?= serow_rue
+
+serow_rue.sram_master    := RM_IHPSG13_1P_256x64_c2_bm_bist
+serow_rue.design_json    := design.json
+serow_rue_lr.sram_master := RM_IHPSG13_1P_512x64_c2_bm_bist
+serow_rue_lr.design_json := design_lr.json
+
+SRAM_MASTER := $($(DESIGN).sram_master)
+DESIGN_JSON := $($(DESIGN).design_json)
+ifeq ($(SRAM_MASTER),)
+$(error DESIGN=$(DESIGN) is not a level of this Makefile: serow_rue or serow_rue_lr)
+endif
+export SRAM_MASTER
+
 BUILD_DIR := build/$(DESIGN)
 LOG_DIR   := $(BUILD_DIR)/logs
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
@@ -149,12 +167,13 @@ congestion-nets: $(BUILD_DIR)/4_cts.odb flow/congestion_nets.tcl flow/congestion
 #  Global route over placement seeds
 # ------------------------------------------------------------------------------
 # The flow's own placement (own) and seven other draws go through global
-# route from the same floorplan, each in a folder of its own, two at a time.
-# Every draw must end the stage within the overflow limit of the
+# route from the same floorplan, each in a folder of its own, GRT_SEED_JOBS at
+# a time. Every draw must end the stage within the overflow limit of the
 # specification, with no edge short of tracks.
 GRT_SEEDS       ?= own 2 3 4 5 6 7 8
-GRT_SEEDS_DIR   := build/seeds
+GRT_SEEDS_DIR   := $(if $(filter serow_rue,$(DESIGN)),build/seeds,build/seeds_$(DESIGN))
 GRT_SEED_LIMIT  := 3
+GRT_SEED_JOBS   ?= 2
 GRT_SEED_RUNS   := $(foreach seed,$(GRT_SEEDS),$(GRT_SEEDS_DIR)/$(seed)/run)
 
 $(GRT_SEEDS_DIR)/%/run: $(BUILD_DIR)/2_floorplan.odb FORCE
@@ -165,7 +184,7 @@ $(GRT_SEEDS_DIR)/%/run: $(BUILD_DIR)/2_floorplan.odb FORCE
 	    BUILD_DIR=$(@D) PNR_THREADS=4 $(@D)/5_1_grt.odb > $(@D)/logs/make.log 2>&1
 
 grt-seeds: $(BUILD_DIR)/2_floorplan.odb
-	@$(MAKE) --no-print-directory -j 2 $(GRT_SEED_RUNS)
+	@$(MAKE) --no-print-directory -j $(GRT_SEED_JOBS) $(GRT_SEED_RUNS)
 	@status=0; \
 	for seed in $(GRT_SEEDS); do \
 	    summary=$(GRT_SEEDS_DIR)/$$seed/5_1_grt.summary; \
@@ -220,9 +239,9 @@ eco: $(BUILD_DIR)/6_final.odb
 KIT_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-             $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+             $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_MASTER).gds
 GDS_LEFS  := $(VIEWS_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/lef/sg13g2_stdcell.lef \
-             $(VIEWS_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+             $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/final.def --map $(VIEWS_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) \

@@ -33,7 +33,12 @@ set core_y1 [microns [$core yMax]]
 #  Outline and utilization
 # ------------------------------------------------------------------------------
 set ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-if {abs($ratio - $aspect_ratio) > 0.01} {
+if {[info exists aspect_ratio_range]} {
+  lassign $aspect_ratio_range ratio_min ratio_max
+  if {$ratio < $ratio_min || $ratio > $ratio_max} {
+    fail [format "core aspect ratio %.3f, outside %.1f to %.1f" $ratio $ratio_min $ratio_max]
+  }
+} elseif {abs($ratio - $aspect_ratio) > 0.01} {
   fail [format "core aspect ratio %.3f, not %.1f" $ratio $aspect_ratio]
 }
 foreach side {xMin yMin} {
@@ -141,7 +146,12 @@ foreach column {0 1} {
       continue
     }
     set channel [expr {$bottom($upper) - $top($lower)}]
-    if {$channel < $channel_min || $channel > $channel_max} {
+    if {[info exists channel_heights]} {
+      set wanted [lindex $channel_heights $pair]
+      if {abs($channel - $wanted) > $channel_tolerance} {
+        fail [format "channel of banks %d and %d is %.1f um, not %.1f" $lower $upper $channel $wanted]
+      }
+    } elseif {$channel < $channel_min || $channel > $channel_max} {
       fail [format "channel of banks %d and %d is %.1f um" $lower $upper $channel]
     }
     set below [expr {$upper - 1}]

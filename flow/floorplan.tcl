@@ -25,10 +25,20 @@ set site_width  [expr {double([$site getWidth]) / $dbu}]
 set row_height  [expr {double([$site getHeight]) / $dbu}]
 
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {sqrt($core_target * $aspect_ratio)}]
-set core_height [expr {$core_width / $aspect_ratio}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+if {[info exists channel_heights]} {
+  # The column stack sets the height: six macros, the three channels, two
+  # back-to-back gaps and two edge gaps. The width gives the target area.
+  set sram        [[ord::get_db] findMaster $sram_master]
+  set sram_height [expr {double([$sram getHeight]) / $dbu}]
+  set stack       [expr {6 * $sram_height + 2 * $back_gap + 2 * $edge_gap + [tcl::mathop::+ {*}$channel_heights]}]
+  set core_height [expr {ceil($stack / $row_height) * $row_height}]
+  set core_width  [expr {round($core_target / $core_height / $site_width) * $site_width}]
+} else {
+  set core_width  [expr {sqrt($core_target * $aspect_ratio)}]
+  set core_height [expr {$core_width / $aspect_ratio}]
+  set core_width  [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_height / $row_height) * $row_height}]
+}
 if {[info exists frozen_core_width]} {
   set core_width  $frozen_core_width
   set core_height $frozen_core_height
@@ -41,9 +51,9 @@ initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $die_margin $die_margin [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f %%" \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f %%, ratio %.3f" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width / $core_height}]]
 
 # Routing tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -29,14 +29,25 @@ set macro_master [[dict get $banks 0] getMaster]
 set macro_width  [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 
-# Channel height from what the core leaves
+# Channel heights A to C, from the channel table where the level has one, else
+# equal shares of what the core leaves. Rows left over from snapping the core
+# go to the north edge gap.
 set core_height [expr {$core_y1 - $core_y0}]
-set channel [expr {($core_height - 2 * $edge_gap - 2 * $back_gap - 6 * $macro_height) / 3.0}]
-if {$channel < $channel_min || $channel > $channel_max} {
-  error [format "macros: channel of %.1f um is outside %.0f to %.0f um" $channel $channel_min $channel_max]
+if {[info exists channel_heights]} {
+  set channels $channel_heights
+} else {
+  set channel [expr {($core_height - 2 * $edge_gap - 2 * $back_gap - 6 * $macro_height) / 3.0}]
+  if {$channel < $channel_min || $channel > $channel_max} {
+    error [format "macros: channel of %.1f um is outside %.0f to %.0f um" $channel $channel_min $channel_max]
+  }
+  set channels [list $channel $channel $channel]
+}
+set north_gap [expr {$core_height - 6 * $macro_height - 2 * $back_gap - $edge_gap - [tcl::mathop::+ {*}$channels]}]
+if {$north_gap < $edge_gap - 0.01} {
+  error [format "macros: the column stack leaves %.1f um at the north edge, less than %.1f" $north_gap $edge_gap]
 }
 set spine [expr {$core_x1 - $core_x0 - 2 * ($zone_width + 2 * $macro_halo + $macro_width)}]
-puts [format "macros: channels %.1f um high, spine %.1f um wide" $channel $spine]
+puts [format "macros: channels %s um high, spine %.1f um wide" [join [lmap height $channels {format %.1f $height}] {, }] $spine]
 
 # Column and pair origins on the site and row grid
 proc snap {value origin step} {
@@ -50,16 +61,20 @@ set column_x [list \
 # the channel (MX, pins up) for even m and above it (R0, pins down) for odd m.
 # Banks 2s and 2s + 1, which the read path takes in the same cycle, thus face
 # different channels.
+set pair_bottom [list [expr {$core_y0 + $edge_gap}]]
+foreach channel [lrange $channels 0 1] {
+  lappend pair_bottom [expr {[lindex $pair_bottom end] + (2 * $macro_height + $channel + $back_gap)}]
+}
 dict for {bank inst} $banks {
   set macropixel [expr {$bank / 3}]
   set pair       [expr {$bank % 3}]
   set column     [expr {$macropixel / 2}]
-  set lower      [expr {$core_y0 + $edge_gap + $pair * (2 * $macro_height + $channel + $back_gap)}]
+  set lower      [lindex $pair_bottom $pair]
   if {$macropixel % 2 == 0} {
     set y           [snap $lower $core_y0 $row_height]
     set orientation MX
   } else {
-    set y           [snap [expr {$lower + $macro_height + $channel}] $core_y0 $row_height]
+    set y           [snap [expr {$lower + $macro_height + [lindex $channels $pair]}] $core_y0 $row_height]
     set orientation R0
   }
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \

@@ -5,7 +5,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
-read_lef $platform_dir/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform_dir/lef/$::env(SRAM_MASTER).lef
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros without the supply wires, which would hide them

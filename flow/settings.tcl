@@ -5,9 +5,9 @@
 # ------------------------------------------------------------------------------
 #  Kit
 # ------------------------------------------------------------------------------
-# The kit's views as the flow installation and the sign-off command read them
+# The kit's views as the flow installation and the sign-off command read them.
+# The SRAM master is the level's.
 set platform_dir     $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_master      RM_IHPSG13_1P_256x64_c2_bm_bist
 set site_name        CoreSite
 
 # ------------------------------------------------------------------------------
@@ -19,13 +19,6 @@ set target_utilization   0.54
 # latches, up to about 8% of the cell area or 2 points of utilization, and
 # snapping moves it by a few tenths, so the placed design is held to 3 points.
 set utilization_margin   0.03
-set aspect_ratio         2.0       ;# width over height, long axis west to east
-
-# Core fixed at RTL freeze: 745,287 um2 of cells after the scan swap and
-# 1,118,166 um2 of macros at 54%, on the site and row grid. Later netlists
-# keep this outline, and the floorplan reports their utilization in it.
-set frozen_core_width    2627.04
-set frozen_core_height   1315.44
 
 # Room around the core for the die's own core ring (two 10 um rings 2 um
 # apart, 4 um clear on each side), rounded up to the Metal1 and Metal2 pitches.
@@ -41,8 +34,6 @@ set macro_halo           12.0      ;# keep-out around every macro
 set back_gap             24.0      ;# between back-to-back macros of two pairs
 set edge_gap             24.0      ;# between the outer macros and the core edge
 set zone_width           60.48     ;# west (ingress) and east (egress) zones
-set channel_min          120.0
-set channel_max          220.0
 
 # Every wire between a channel and the spine passes the channel's inner end,
 # where placement packed cells to about 60% and global routing overflowed. A
@@ -166,7 +157,6 @@ set cts_wire_layer       Metal4
 set macro_clock_buffer    sg13g2_buf_8
 set macro_trunk_buffer    sg13g2_buf_16
 set macro_delay_cells     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set macro_clock_advance   0.7       ;# at the tree; routing takes about 0.08 ns off it
 set macro_clock_tolerance 0.08
 
 # ------------------------------------------------------------------------------
@@ -208,3 +198,17 @@ set route_setup_floor    -0.1
 # the routed design.
 set eco_setup_margin     0.1
 set eco_hold_margin      0.1
+
+# ------------------------------------------------------------------------------
+#  Level
+# ------------------------------------------------------------------------------
+# The outline, macros and clock advance of the level that DESIGN_NAME names
+set level [expr {[info exists ::env(DESIGN_NAME)] ? $::env(DESIGN_NAME) : "serow_rue"}]
+set level_settings [file join [file dirname [info script]] levels $level.tcl]
+if {![file exists $level_settings]} {
+  error "settings: no settings for the level $level ($level_settings)"
+}
+source $level_settings
+if {[info exists ::env(SRAM_MASTER)] && $::env(SRAM_MASTER) != $sram_master} {
+  error "settings: the make level gives $::env(SRAM_MASTER), the level settings $sram_master"
+}

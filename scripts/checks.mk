@@ -11,7 +11,7 @@ KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+             $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v
 SIM_LIMIT := 1800
 
 # Fail unless every file named exists: $(call need,CHECK,FILES)
@@ -153,7 +153,7 @@ check-clock-ir:
 # The maps name the run that made the voltages when MAP_RUN is given, and the
 # copies in doc/ must name it.
 MAP_DEF   ?= $(BUILD_DIR)/final.def
-MAP_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+MAP_LEF   := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM_MASTER).lef
 MAP_FILES := $(foreach rail,VDD VSS,$(IR_DIR)/$(rail).voltage.csv $(IR_DIR)/$(rail).current.csv)
 MAP_RUN   ?=
 
@@ -194,13 +194,14 @@ peak-figures:
 POWER_NETLIST ?= $(BUILD_DIR)/final.v
 POWER_DEF     ?= $(BUILD_DIR)/final.def
 POWER_DIR     := $(CHECK_DIR)/power
-POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
 POWER_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
 POWER_MODES   := peak low_counts scan scan_random clear bist random saturate
-# The bench runs at the core period of design.json, as the sign-off command runs it
-CORE_NS       := $(shell sed -n 's/.*"period_ns": *\([0-9.]*\).*/\1/p' design.json | head -1)
-ifeq ($(CORE_NS),)
-$(error design.json gives no core period)
+# The bench runs at the core period of the level's design file, as the sign-off
+# command runs it. A level whose design file is not yet written has no power checks.
+CORE_NS       := $(shell sed -n 's/.*"period_ns": *\([0-9.]*\).*/\1/p' $(wildcard $(DESIGN_JSON)) /dev/null | head -1)
+ifeq ($(CORE_NS)$(if $(wildcard $(DESIGN_JSON)),,missing),)
+$(error $(DESIGN_JSON) gives no core period)
 endif
 BENCH_PERIOD  := +period_ns=$(CORE_NS)
 BENCH_FILES   := $(filter-out +%,$(shell sed -e "s,//.*,," tb/files.f 2>/dev/null))
@@ -210,7 +211,7 @@ power_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
              timeout $(SIM_LIMIT) $(call sim_run,power_dump,$(POWER_DIR)/netlist.f) $(BENCH_PERIOD) +test=$(2) \
                  +dump_from_ns=$(3) +dump_to_ns=$$to +dump_file=$(POWER_DIR)/$(1).vcd > $(POWER_DIR)/$(1).log 2>&1 \
              && grep -q '^power_dump: ' $(POWER_DIR)/$(1).log \
-             && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+             && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell $(SRAM_MASTER) \
                  --vcd $(POWER_DIR)/$(1).vcd > $(POWER_DIR)/$(1).macro \
              || { echo "check_modes_power: FAIL the $(1) window did not run"; tail -3 $(POWER_DIR)/$(1).log $(POWER_DIR)/$(1).macro; exit 1; }
 
@@ -269,7 +270,7 @@ check-modes-power:
 	    sed -f $$case $(POWER_DIR)/peak.vcd > $(POWER_DIR)/$$name.vcd; \
 	    test $$(stat -c %s $(POWER_DIR)/$$name.vcd) -lt $$(stat -c %s $(POWER_DIR)/peak.vcd) \
 	        || { echo "check_modes_power: $$name changes nothing"; exit 1; }; \
-	    if $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	    if $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell $(SRAM_MASTER) \
 	           --vcd $(POWER_DIR)/$$name.vcd > $(POWER_DIR)/$$name.macro; then \
 	        echo "check_modes_power: $$name was accepted"; exit 1; \
 	    fi; \
@@ -316,7 +317,7 @@ WINDOW_DIR     := $(CHECK_DIR)/window_ir
 WINDOW_MODES   := peak clear bist
 WINDOW_INPUTS  := $(POWER_DEF) $(POWER_SPEF) $(POWER_LIB) $(FUNC_SDC) $(SIGNOFF) \
                   $(foreach mode,$(WINDOW_MODES),$(POWER_DIR)/$(mode).vcd)
-MACRO_EXTRA_MW  = $(shell sed -n 's/^macro_mw\.RM_IHPSG13_1P_256x64_c2_bm_bist *= *\([0-9.]*\).*/\1/p' $(SIGNOFF))
+MACRO_EXTRA_MW  = $(shell sed -n 's/^macro_mw\.$(SRAM_MASTER) *= *\([0-9.]*\).*/\1/p' $(SIGNOFF))
 
 # $(call window_ir_run,CASE,LOG,VOLTAGE_DIR)
 window_ir_run = mkdir -p $(3) \
@@ -331,10 +332,10 @@ check-window-ir:
 	    test $$file -nt $(POWER_DEF) || { echo "check_window_ir: FAIL $$file is older than the layout"; exit 1; }; \
 	done
 	@test -n "$(MACRO_EXTRA_MW)" \
-	    || { echo "check_window_ir: FAIL $(SIGNOFF) adds no power to RM_IHPSG13_1P_256x64_c2_bm_bist"; exit 1; }
+	    || { echo "check_window_ir: FAIL $(SIGNOFF) adds no power to $(SRAM_MASTER)"; exit 1; }
 	@mkdir -p $(WINDOW_DIR)
 	@for mode in $(WINDOW_MODES); do \
-	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell $(SRAM_MASTER) \
 	        --vcd $(POWER_DIR)/$$mode.vcd --each > $(WINDOW_DIR)/$$mode.macros \
 	        || { cat $(WINDOW_DIR)/$$mode.macros; echo "check_window_ir: FAIL the SRAMs of $$mode were not counted"; exit 1; }; \
 	done
@@ -582,24 +583,28 @@ prove-bank-gating:
 # ------------------------------------------------------------------------------
 #  Slack at the SRAM pins, for the specification's clock advance section
 # ------------------------------------------------------------------------------
+# SIGNOFF_OUT names the sign-off run, the whole one of make signoff by default,
+# or a partial run such as one with --only slack.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
 sram-margins:
-	@$(call need,sram_margins,$(wildcard build/signoff/$(DESIGN)/timing/func/*/sta.tsv))
-	@$(PYTHON_EXE) scripts/sram_margins.py --timing build/signoff/$(DESIGN)/timing/func
+	@$(call need,sram_margins,$(wildcard $(SIGNOFF_OUT)/timing/func/*/sta.tsv))
+	@$(PYTHON_EXE) scripts/sram_margins.py --timing $(SIGNOFF_OUT)/timing/func
 	@grep -h 'core_clk' $(BUILD_DIR)/reports/6_final_clocks.rpt
 
 # ------------------------------------------------------------------------------
 #  Slack at the clock gate enables, for the specification's clock gating section
 # ------------------------------------------------------------------------------
 gate-margins:
-	@$(call need,gate_margins,$(wildcard build/signoff/$(DESIGN)/timing/func/*/sta.tsv))
-	@$(PYTHON_EXE) scripts/gate_margins.py --timing build/signoff/$(DESIGN)/timing/func
+	@$(call need,gate_margins,$(wildcard $(SIGNOFF_OUT)/timing/func/*/sta.tsv))
+	@$(PYTHON_EXE) scripts/gate_margins.py --timing $(SIGNOFF_OUT)/timing/func
 
 # ------------------------------------------------------------------------------
 #  Worst setup path of each class, for the specification's timing budgets
 # ------------------------------------------------------------------------------
 # The routed layout on sign-off's slow parasitics, and the placed one with
 # estimated wires and ideal clocks
-PATHS_SPEF := build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+PATHS_SPEF  = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 # $(call path_classes,DEF,SPEF,LOG)
 path_classes = PATHS_DEF=$(1) PATHS_SPEF=$(2) PATHS_CORNER=slow_1p08V_125C SDC_FILE=$(FUNC_SDC) \
@@ -721,7 +726,7 @@ TIMED_FIGURES  := build/signoff/$(DESIGN)/report.json
 TIMED_WINDOWS  := peak scan scan_random
 TIMED_MODES    := $(foreach window,$(TIMED_WINDOWS),$(window)_zero $(window)_timed)
 TIMED_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+                  $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v
 TIMED_WORKLOAD_ARGS ?= +preloaded
 TIMED_HOOKS         ?= scripts/count_preload.sv
 
@@ -795,7 +800,7 @@ timed_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
              timeout $(SIM_LIMIT) $(5) +test=$(2) $(call timed_args,$(2)) +dump_from_ns=$(3) +dump_to_ns=$$to \
                  +dump_file=$(TIMED_POWER)/$(1).vcd > $(TIMED_POWER)/$(1).log 2>&1 \
              && grep -q '^power_dump: ' $(TIMED_POWER)/$(1).log \
-             && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+             && $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell $(SRAM_MASTER) \
                  --vcd $(TIMED_POWER)/$(1).vcd > $(TIMED_POWER)/$(1).macro \
              || { echo "check_timed_power: FAIL the $(1) window did not run"; tail -3 $(TIMED_POWER)/$(1).log; exit 1; }; \
              echo "check_timed_power: $(1) from $(3) ns, $(4) cycles, in $$(( $$(date +%s) - start )) s"
@@ -972,11 +977,11 @@ check-timed-ir:
 	    test $$file -nt $(POWER_DEF) || { echo "check_timed_ir: FAIL $$file is older than the layout"; exit 1; }; \
 	done
 	@test -n "$(MACRO_EXTRA_MW)" \
-	    || { echo "check_timed_ir: FAIL $(SIGNOFF) adds no power to RM_IHPSG13_1P_256x64_c2_bm_bist"; exit 1; }
+	    || { echo "check_timed_ir: FAIL $(SIGNOFF) adds no power to $(SRAM_MASTER)"; exit 1; }
 	@rm -rf $(TIMED_IR_DIR)
 	@mkdir -p $(TIMED_IR_DIR)
 	@for mode in $(TIMED_IR_MODES); do \
-	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell RM_IHPSG13_1P_256x64_c2_bm_bist \
+	    $(PYTHON_EXE) scripts/macro_energy.py --liberty $(POWER_LIB) --cell $(SRAM_MASTER) \
 	        --vcd $(TIMED_POWER)/$$mode.vcd --each > $(TIMED_IR_DIR)/$$mode.macros \
 	        || { cat $(TIMED_IR_DIR)/$$mode.macros; echo "check_timed_ir: FAIL the SRAMs of $$mode were not counted"; exit 1; }; \
 	    cp $(TIMED_POWER)/$$mode.power $(TIMED_IR_DIR)/$$mode.power; \

@@ -21,10 +21,10 @@ set peak_mode [lindex $modes 0]
 # ------------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $platform/lib/$::env(SRAM_MASTER)_typ_1p20V_25C.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
 if {![file readable $::env(POWER_DEF)]} {
   fail "$::env(POWER_DEF) is missing"
 }

@@ -35,10 +35,10 @@ if {![dict exists $sram_views $corner]} {
   fail "no views for corner $corner"
 }
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_[dict get $sram_views $corner].lib
+read_liberty $platform/lib/$::env(SRAM_MASTER)_[dict get $sram_views $corner].lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
 read_def $::env(PATHS_DEF)
 
 # A routed layout is timed on sign-off's parasitics with the built tree. A

@@ -10,7 +10,7 @@ set rail_limit_pct  1.6
 set clock_limit_pct 1.2
 set rail_limit      [expr {$supply * $rail_limit_pct / 100.0}]
 set clock_limit     [expr {$supply * $clock_limit_pct / 100.0}]
-set sram_master     RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_master     $::env(SRAM_MASTER)
 
 proc fail {text} {
   puts "check_window_ir: FAIL $text"

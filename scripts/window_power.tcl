@@ -23,10 +23,10 @@ foreach path [list $::env(WINDOW_DEF) $::env(WINDOW_SPEF) $::env(SDC_FILE)] {
 # ------------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+read_liberty $platform/lib/$::env(SRAM_MASTER)_typ_1p20V_25C.lib
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+read_lef $platform/lef/$::env(SRAM_MASTER).lef
 read_def $::env(WINDOW_DEF)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
