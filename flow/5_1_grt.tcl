@@ -23,8 +23,12 @@ foreach {layer adjustment} $layer_adjustments {
 # ------------------------------------------------------------------------------
 # A route that leaves any edge short of tracks stops the stage here. The
 # router itself goes on from such a route, so the stage stops on its figure.
+# The router writes its congestion report only for a route that overflows, so
+# a report of an earlier run is taken away first.
+set congestion_report $reports_dir/5_1_grt_congestion.rpt
+file delete -force $congestion_report
 sta::redirect_string_begin
-global_route -verbose -congestion_report_file $reports_dir/5_1_grt_congestion.rpt
+global_route -verbose -congestion_report_file $congestion_report
 set route_messages [sta::redirect_string_end]
 puts -nonewline $route_messages
 lassign [route_overflow $route_messages] adjusted_overflow tracks_short
@@ -57,6 +61,9 @@ lassign [route_overflow $route_messages] final_overflow final_short
 puts "5_1_grt: at the end, overflow $final_overflow tracks over the adjusted capacity, $final_short beyond the real tracks"
 if {$final_short > 0} {
   error "5_1_grt: after repair some gcell edges have more wires than free tracks"
+}
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
 }
 check_placement -verbose
 global_connect
