@@ -2,17 +2,21 @@
 #  synth.mk                    Synthesis and equivalence targets
 # ==============================================================================
 
+# The level's top, defines and SRAM master come from the Makefile.
 SYNTH_DIR     ?= build/$(DESIGN)
 SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
 SYNTH_SDC     ?= $(FUNC_SDC)
 SYNTH_PARAMS  ?=
+SYNTH_TOP     ?= $(DESIGN)
+SYNTH_DEFINES ?= $(LEVEL_DEFINES)
+SYNTH_MACRO   ?= $(SRAM_MASTER)
 SYNTH_THREADS ?= 8
 
 TOOL_PROGRAMS += gatesyn eqcheck
 
 # RTL in tool order, the package first until rtl/files.f exists
 ifneq ($(wildcard rtl/files.f),)
-SYNTH_RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f)
+SYNTH_RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f) $(LEVEL_RTL)
 else
 SYNTH_RTL := $(wildcard rtl/serow_pkg.sv) $(filter-out rtl/serow_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
@@ -26,8 +30,7 @@ SYNTH_INPUTS := $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk
 
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS) $(DESIGN) $(SRAM_MASTER); gatesyn --version; \
-	   cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
+	@{ echo $(SYNTH_RTL) $(SYNTH_PARAMS) $(SYNTH_TOP) $(SYNTH_DEFINES) $(SYNTH_MACRO); gatesyn --version; cat $(SYNTH_INPUTS); } 2>&1 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # ------------------------------------------------------------------------------
@@ -37,8 +40,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
 	@mkdir -p $(@D)
 	printf '%s\n' $(SYNTH_RTL) > $(SYNTH_DIR)/synth_files.f
 	start=$$(date +%s); \
-	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/synth_files.f $(SYNTH_SDC) $(DESIGN) $(SRAM_MASTER) \
-	    $(SYNTH_THREADS) $(SYNTH_PARAMS) \
+	SYNTH_TOP=$(SYNTH_TOP) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_MACRO=$(SYNTH_MACRO) SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/synth_files.f $(SYNTH_SDC) $(SYNTH_PARAMS) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "$$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/synth_time.txt
 	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
@@ -56,15 +59,15 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR     ?= $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
 EQ_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS    := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(EQ_KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+              $(EQ_KIT)/sg13g2_sram/lib/$(SYNTH_MACRO)_slow_1p08V_125C.lib
 
 eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) $(addprefix -D ,$(SYNTH_DEFINES)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
 	    -f $(SYNTH_DIR)/synth_files.f > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(DESIGN) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(SYNTH_TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
 

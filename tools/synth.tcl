@@ -1,16 +1,25 @@
 # ==============================================================================
-#  synth.tcl                   Synthesis of a level with gatesyn
+#  synth.tcl                   Synthesis of a Serow-RUE level with gatesyn
 # ==============================================================================
 
-# Build folder, RTL file list, SDC, top, SRAM master, threads, then parameter
-# overrides as NAME=VALUE
-lassign $argv out filelist sdc top macro threads
-set overrides [lrange $argv 6 end]
+# Build folder, RTL file list, SDC, then parameter overrides as NAME=VALUE.
+# The top, defines, macro and thread count come from synth.mk's environment.
+lassign $argv out filelist sdc
+set overrides [lrange $argv 3 end]
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set top     [setting SYNTH_TOP serow_rue]
+set defines [setting SYNTH_DEFINES ""]
+set macro   [setting SYNTH_MACRO RM_IHPSG13_1P_256x64_c2_bm_bist]
 
 set kit    $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 
-set_thread_count $threads
+set_thread_count [setting SYNTH_THREADS 8]
 
 # ------------------------------------------------------------------------------
 #  Libraries
@@ -49,9 +58,10 @@ foreach line [split [read $list] \n] {
 }
 close $list
 
-set parameters {}
-foreach override $overrides { lappend parameters -parameter $override }
-read_rtl -top $top {*}$parameters {*}$files
+set options {}
+foreach override $overrides { lappend options -parameter $override }
+foreach define $defines { lappend options -define $define }
+read_rtl -top $top {*}$options {*}$files
 
 # Registers keep their names and polarity, so that the sign-off comparison with
 # the RTL pairs them one to one. Constant and equal registers stay for the same reason.
