@@ -13,9 +13,13 @@ serow_rue.sram_master    := RM_IHPSG13_1P_256x64_c2_bm_bist
 serow_rue.design_json    := design.json
 serow_rue_lr.sram_master := RM_IHPSG13_1P_512x64_c2_bm_bist
 serow_rue_lr.design_json := design_lr.json
+serow_rue_lr.rtl         := rtl/serow_rue_lr.sv
+serow_rue_lr.defines     := SEROW_SRAM_512X64
 
-SRAM_MASTER := $($(DESIGN).sram_master)
-DESIGN_JSON := $($(DESIGN).design_json)
+SRAM_MASTER   := $($(DESIGN).sram_master)
+DESIGN_JSON   := $($(DESIGN).design_json)
+LEVEL_RTL     := $($(DESIGN).rtl)
+LEVEL_DEFINES := $($(DESIGN).defines)
 ifeq ($(SRAM_MASTER),)
 $(error DESIGN=$(DESIGN) is not a level of this Makefile: serow_rue or serow_rue_lr)
 endif
