@@ -64,7 +64,7 @@ endef
 # From the clock tree on, every stage times both modes together.
 BOTH_MODES := SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)"
 
-FLOW_COMMON   := flow/settings.tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
+FLOW_COMMON   := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
 STAGE_REPORTS := flow/report_stage.tcl flow/clock_report.tcl
 
 # ------------------------------------------------------------------------------

@@ -191,17 +191,29 @@ proc within_reach {members target} {
 
 # A movable load counts at the free point where legalization will take it. A
 # fixed one, such as an SRAM pin, keeps its place with an allowance for the
-# way out of a mouth.
+# way out of a mouth, and the end of the mouth that way leads to.
 foreach value {1 0} {
   set constant_loads($value) [lmap load $constant_loads($value) {
     lassign $load iterm x y
     lassign [free_point $x $y] free_x free_y left_mouth
     if {[[$iterm getInst] getPlacementStatus] in {FIRM LOCKED COVER}} {
-      list $iterm $x $y [expr {$left_mouth ? [manhattan [list $x $y] [list $free_x $free_y]] : 0.0}]
+      set way [expr {$left_mouth ? [manhattan [list $x $y] [list $free_x $free_y]] : 0.0}]
+      set end [expr {!$left_mouth ? "none" : $free_x < $x ? "west" : "east"}]
+      list $iterm $x $y $way $end
     } else {
-      list $iterm $free_x $free_y 0.0
+      list $iterm $free_x $free_y 0.0 none
     }
   }]
+}
+
+# Where the level asks for it, a group holds only pins that leave a mouth at
+# the same end, so that no pin is tied from the far end of its mouth.
+proc same_ends {members} {
+  global tie_mouth_ends
+  if {![info exists tie_mouth_ends] || !$tie_mouth_ends} {
+    return 1
+  }
+  return [expr {[llength [lsort -unique [lmap member $members {lindex $member 4}]]] == 1}]
 }
 
 # ------------------------------------------------------------------------------
@@ -263,7 +275,7 @@ proc load_groups {members} {
       }
       set trial   [concat $group [lindex $candidate 0]]
       set chosen  [lmap index $trial {lindex $members $index}]
-      if {[within_reach $chosen [tie_target $chosen]]} {
+      if {[same_ends $chosen] && [within_reach $chosen [tie_target $chosen]]} {
         set group $trial
       }
     }
