@@ -94,6 +94,7 @@ module serow_tb;
   bit      verbose   = 0;
   int      seed      = 1;
   real     core_period = 7.5;
+  real     core_period_run = 7.5;
   int      errors    = 0;
   longint  watchdog_cycles = 400000;
   longint  test_start = 0;
@@ -112,6 +113,7 @@ module serow_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    core_period_run = core_period;
     forever begin
       #(core_period / 2.0 - 0.25);
       core_cycle++;
@@ -146,8 +148,15 @@ module serow_tb;
   // Drivers start one nanosecond after an edge of their own clock
   real core_edge_ns = -100.0;
   real ring_edge_ns = -100.0;
-  always @(posedge core_clk)
+
+  // The simulator keeps picoseconds and rounds each half period of the clock
+  // above, so the period that it runs can differ from +period_ns (6.668 ns for
+  // 6.667). Every plan in core cycles takes the period measured between edges.
+  always @(posedge core_clk) begin
+    if (core_edge_ns >= 0.0)
+      core_period_run = $realtime - core_edge_ns;
     core_edge_ns = $realtime;
+  end
 
   always @(posedge ring_clk)
     ring_edge_ns = $realtime;
@@ -674,7 +683,7 @@ module serow_tb;
   bit [7:0]    expect_data  = 0;
   bit          expect_data_known = 0;
 
-  // Core cycle at which the last CONTROL write was taken
+  // Core cycle at which the last CONTROL write was taken, counted as core_cycle_at counts
   longint      control_written = -1;
 
   // Packets seen on ring_out
@@ -718,7 +727,7 @@ module serow_tb;
     if (serow_config::writable(address))
       master.write(address, data);
     if (address == REG_CONTROL) begin
-      control_written = core_cycle;
+      control_written = core_cycle + longint'($floor(($realtime - core_sample_ns + 0.0005) / core_period_run));
       if (data[0])
         ring_apply();
       if (data[1])

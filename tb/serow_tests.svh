@@ -98,7 +98,7 @@
         last_ns   = last_transfer_ns;
         end_frame();
         if (frame == 0)
-          scan_ns = last_transfer_ns + SCAN_DELAY * core_period;
+          scan_ns = last_transfer_ns + SCAN_DELAY * core_period_run;
 
         if (last_edge - first_edge + 1 != 4800)
           fail($sformatf("sustained part took %0d cycles for 4800 photons", last_edge - first_edge + 1));
@@ -114,7 +114,7 @@
 
       // Frame scan of the first frame, S = T + 32 for 12,288 / LANES cycles
       $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
-      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period)));
+      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period_run)));
     endtask
 
     // ==========================================================================
@@ -220,7 +220,7 @@
       arrays_request = 1'b1;
       core_step();
       end_frame();
-      scan_ns = last_transfer_ns + SCAN_DELAY * core_period;
+      scan_ns = last_transfer_ns + SCAN_DELAY * core_period_run;
       wait_results();
       if (min_rate != 1000)
         fail($sformatf("workload took %0d photons per 1,000 cycles, not 1,000", min_rate));
@@ -228,7 +228,7 @@
 
       // Frame scan, S = T + 32 for 12,288 / LANES cycles
       $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
-      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period)));
+      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period_run)));
     endtask
 
     // ==========================================================================
@@ -1547,7 +1547,7 @@
           if (expected.size() != 1)
             fail($sformatf("bench: %0d frames expected after the first frame end", expected.size()));
           first   = expected[$];
-          scan_ns = last_transfer_ns + SCAN_DELAY * core_period;
+          scan_ns = last_transfer_ns + SCAN_DELAY * core_period_run;
         end
         if (frame == bist_frame) begin
           longint started;
@@ -1575,7 +1575,7 @@
         $display("[%0d] results of macropixel 0 at S + %0d in the first frame: %0d filter lanes", core_cycle,
                  first.arrival[1] - first.closed - SCAN_DELAY, scan_lanes);
         $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
-        $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / scan_lanes) * core_period)));
+        $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / scan_lanes) * core_period_run)));
       end
     endtask
 
@@ -1594,16 +1594,17 @@
       interleave(words);
     endfunction
 
-    // Core sample count at a later time; core and ring samples never coincide
+    // Core sample count at a later time. A core sample at that very time counts
+    // as taken, whichever of the two samples the simulator runs first.
     function automatic longint core_cycle_at(real time_ns);
-      return core_cycle + longint'($floor((time_ns - core_sample_ns) / core_period));
+      return core_cycle + longint'($floor((time_ns - core_sample_ns + 0.0005) / core_period_run));
     endfunction
 
     // Ring cycles to wait, at least the given core cycles, so that a packet
     // started then has its byte 5 taken in the given ring phase
     function automatic int ring_lead(int phase, longint core_cycles);
       int lead;
-      lead = int'($ceil(real'(core_cycles) * core_period / RING_PERIOD));
+      lead = int'($ceil(real'(core_cycles) * core_period_run / RING_PERIOD));
       while ((ring_cycle + lead + 6) % 3 != phase)
         lead++;
       return lead;
