@@ -58,7 +58,7 @@
     "seconds": 150,
     "plusargs": [
       "+test=workload",
-      "+test=low_counts",
+      "+test=low_counts,bin_counts",
       "+test=full_queue,saturate",
       "+test=saturated_bit,same_word",
       "+test=wrap",

@@ -5,10 +5,22 @@
 
 package serow_model;
 
+  // Bin count of a period: 1,024 in serow_rue, 2,048 in serow_rue_lr
+`ifdef SEROW_LONG_RANGE
+  localparam int BINS        = 2048;
+`else
+  localparam int BINS        = 1024;
+`endif
+
   localparam int MACROPIXELS = 4;
   localparam int PERIODS     = 3;
   localparam int BANKS       = 12;
-  localparam int BINS        = 1024;
+  localparam int WORDS       = BINS / 4;
+  localparam int BIN_W       = $clog2(BINS);
+  localparam int NBINS_W     = BIN_W + 1;
+  localparam int RANGE_W     = BIN_W + 3;
+  localparam int EV_BIN_LSB  = 26 - BIN_W;
+  localparam int MIN_BINS    = 512;
   localparam int TAPS        = 8;
   localparam int PEAKS       = 4;
   localparam int RETURNS     = 2;
@@ -70,7 +82,11 @@ package serow_model;
 
   // Event word
   function automatic bit [31:0] photon_event(int macropixel, int period, int bin);
-    return {KIND_PHOTON, 2'(macropixel), 2'(period), 10'(bin), 16'd0};
+    return {KIND_PHOTON, 2'(macropixel), 2'(period), 26'd0} | (32'(bin % BINS) << EV_BIN_LSB);
+  endfunction
+
+  function automatic int event_bin(bit [31:0] event_word);
+    return int'(event_word[25:0] >> EV_BIN_LSB);
   endfunction
 
   function automatic bit [31:0] start_event(int frame);
@@ -117,6 +133,11 @@ package serow_model;
       write(REG_MINSCORE, 1);
     endfunction
 
+    // Bits 10:0 in serow_rue, 11:0 in serow_rue_lr
+    static function bit [31:0] nbins_field(bit [31:0] value);
+      return value & ((32'd1 << NBINS_W) - 1);
+    endfunction
+
     static function bit writable(bit [7:0] address);
       case (address)
         REG_COEF_LO, REG_COEF_HI, REG_DELAY, REG_NBINS0, REG_NBINS1, REG_NBINS2,
@@ -132,9 +153,9 @@ package serow_model;
         REG_COEF_LO: for (int k = 0; k < 4; k++) value[8*k +: 8] = 8'(coef[k]);
         REG_COEF_HI: for (int k = 0; k < 4; k++) value[8*k +: 8] = 8'(coef[k+4]);
         REG_DELAY:    value[3:0]  = 4'(delay);
-        REG_NBINS0:   value[10:0] = 11'(nbins[0]);
-        REG_NBINS1:   value[10:0] = 11'(nbins[1]);
-        REG_NBINS2:   value[10:0] = 11'(nbins[2]);
+        REG_NBINS0:   value = nbins_field(nbins[0]);
+        REG_NBINS1:   value = nbins_field(nbins[1]);
+        REG_NBINS2:   value = nbins_field(nbins[2]);
         REG_THRESH0:  value[25:0] = 26'(thresh[0]);
         REG_THRESH1:  value[25:0] = 26'(thresh[1]);
         REG_THRESH2:  value[25:0] = 26'(thresh[2]);
@@ -151,9 +172,9 @@ package serow_model;
         REG_COEF_LO: for (int k = 0; k < 4; k++) coef[k]   = int'($signed(data[8*k +: 8]));
         REG_COEF_HI: for (int k = 0; k < 4; k++) coef[k+4] = int'($signed(data[8*k +: 8]));
         REG_DELAY:    delay     = int'(data[3:0]);
-        REG_NBINS0:   nbins[0]  = int'(data[10:0]);
-        REG_NBINS1:   nbins[1]  = int'(data[10:0]);
-        REG_NBINS2:   nbins[2]  = int'(data[10:0]);
+        REG_NBINS0:   nbins[0]  = int'(nbins_field(data));
+        REG_NBINS1:   nbins[1]  = int'(nbins_field(data));
+        REG_NBINS2:   nbins[2]  = int'(nbins_field(data));
         REG_THRESH0:  thresh[0] = int'(data[25:0]);
         REG_THRESH1:  thresh[1] = int'(data[25:0]);
         REG_THRESH2:  thresh[2] = int'(data[25:0]);
@@ -349,7 +370,7 @@ package serow_model;
       if (!empty) begin
         word[43:42] = 2'(value.score);
         word[41]    = saturated;
-        word[38:26] = 13'(value.range);
+        word[26 +: RANGE_W] = RANGE_W'(value.range);
         word[25:0]  = 26'(value.amplitude);
       end
       return word;
@@ -392,9 +413,13 @@ package serow_model;
     endfunction
   endclass
 
+  function automatic int word_range(bit [63:0] word);
+    return int'(word[26 +: RANGE_W]);
+  endfunction
+
   function automatic string word_image(bit [63:0] word);
     return $sformatf("%016h (frame %0d mp %0d idx %0d empty %0d conf %0d sat %0d range %0d amp %0d)", word,
-                     word[63:48], word[47:46], word[45], word[44], word[43:42], word[41], word[38:26], word[25:0]);
+                     word[63:48], word[47:46], word[45], word[44], word[43:42], word[41], word_range(word), word[25:0]);
   endfunction
 
   // ==========================================================================
@@ -560,7 +585,7 @@ package serow_model;
       closed = null;
       kind   = event_word[31:30];
       period = int'(event_word[27:26]);
-      bin    = int'(event_word[25:16]);
+      bin    = event_bin(event_word);
       if (kind == KIND_RESERVED) begin
         drop_kind = saturate_drop(drop_kind);
         return TAKE_DROP_KIND;

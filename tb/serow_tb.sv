@@ -1,6 +1,6 @@
 // ============================================================================
 // serow_tb.sv
-// Self-checking top-level testbench of serow_rue
+// Self-checking top-level testbench of serow_rue and serow_rue_lr
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -43,7 +43,12 @@ module serow_tb;
   logic        want_ring_in_first = 1'b0;
   logic [7:0]  want_ring_in_data  = '0;
 
+  // The level is chosen by a define, since the bench overrides no parameter
+`ifdef SEROW_LONG_RANGE
+  serow_rue_lr dut (
+`else
   serow_rue dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ev_valid       (ev_valid),
@@ -75,14 +80,17 @@ module serow_tb;
   localparam int    LATENCY_LIMIT   = 21;
   localparam int    LATENCY_FIRST   = 18;
   localparam int    LATENCY_SECOND  = 19;
-  localparam int    CLEAR_CYCLES    = 1536;
-  localparam int    BIST_LIMIT      = 20000;
-  localparam int    MARCH_CYCLES    = 15360;
+  localparam int    SIZE_SCALE      = BINS / 1024;
+  localparam int    SLOT_CYCLES     = BINS;
+  localparam int    SCAN_CYCLES     = 12 * SLOT_CYCLES;
+  localparam int    CLEAR_CYCLES    = 6 * WORDS;
+  localparam int    BIST_LIMIT      = 20000 * SIZE_SCALE;
+  localparam int    MARCH_CYCLES    = 60 * WORDS;
   localparam int    MIRROR_CYCLES   = 40;
   localparam int    READY_SLACK     = 16;
   localparam real   RING_PERIOD     = 40.0;
-  localparam int    PEAK_WORD_A     = 'h55;
-  localparam int    PEAK_WORD_B     = 'hAA;
+  localparam int    PEAK_WORD_A     = 'h555 & (WORDS - 1);
+  localparam int    PEAK_WORD_B     = 'hAAA & (WORDS - 1);
   localparam int    BUILT_COUNT     = MAX_COUNT;
   localparam int    BUILD_VISITS    = 4 * BUILT_COUNT;
   localparam int    BUILD_EVENTS    = BANKS * BUILD_VISITS;
@@ -223,7 +231,7 @@ module serow_tb;
   bit           queue_unsure     = 0;
 
   function automatic longint read_offset(int m, int lane_count);
-    return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
+    return longint'(SLOT_CYCLES * ((3 * m + 2) / lane_count) + 4 * (WORDS - 1));
   endfunction
 
   function automatic void set_possible(serow_config config_list[$]);
@@ -260,7 +268,7 @@ module serow_tb;
     if (open_check == null || open_check.configs.size() < 2)
       return;
     period = int'(word[27:26]);
-    bin    = int'(word[25:16]);
+    bin    = event_bin(word);
     if (period == 3)
       return;
     keeping = 0;
@@ -445,7 +453,7 @@ module serow_tb;
     // has entered the FIFO, unless a load or a BIST takes the slice first, or a
     // later frame has already been taken
     if (lanes != 0 && last_start < check.closed) begin
-      ready_from = scan_high + 12288 / lanes;
+      ready_from = scan_high + SCAN_CYCLES / lanes;
       if (check.arrival[7] > ready_from)
         ready_from = check.arrival[7];
       ready_deadline = ready_from + READY_SLACK;
@@ -651,8 +659,9 @@ module serow_tb;
     last_res_ready = res_ready;
     last_res_data  = res_data;
 
-    if (core_cycle - test_start > watchdog_cycles) begin
-      fail($sformatf("watchdog: test still going after %0d core cycles", watchdog_cycles));
+    // Each test sets its watchdog for 1,024 bins, and a frame scan of 2,048 takes twice as long
+    if (core_cycle - test_start > watchdog_cycles * SIZE_SCALE) begin
+      fail($sformatf("watchdog: test still going after %0d core cycles", watchdog_cycles * SIZE_SCALE));
       $display("BENCH FAIL");
       $finish;
     end
@@ -1019,7 +1028,7 @@ module serow_tb;
       send(end_event());
     endtask
 
-    task automatic wait_results(longint limit = 40000);
+    task automatic wait_results(longint limit = 40000 * SIZE_SCALE);
       longint start;
       start = core_cycle;
       while (expected.size() > 0 || slice.in_frame) begin
@@ -1031,7 +1040,7 @@ module serow_tb;
       end
     endtask
 
-    task automatic wait_ready(longint limit = 40000);
+    task automatic wait_ready(longint limit = 40000 * SIZE_SCALE);
       longint start;
       start = core_cycle;
       while (ev_ready !== 1'b1) begin
@@ -1231,7 +1240,7 @@ module serow_tb;
     endfunction
 
     function automatic void add_noise(ref bit [31:0] words[$], input int count, input serow_config cfg,
-                                      input int limit = 1024);
+                                      input int limit = BINS);
       for (int k = 0; k < count; k++) begin
         int h;
         int size;
@@ -1317,7 +1326,7 @@ module serow_tb;
       while (pool.size() < 3) begin
         int size;
         bit fresh;
-        size = $urandom_range(1024, 512);
+        size = $urandom_range(BINS, MIN_BINS);
         fresh = 1;
         foreach (pool[k])
           if (pool[k] == size)

@@ -1,6 +1,6 @@
 // ============================================================================
 // serow_tests.svh
-// Test sequences of the serow_rue testbench
+// Test sequences of the serow_rue and serow_rue_lr testbench
 // ============================================================================
 
     // ==========================================================================
@@ -23,7 +23,7 @@
     endfunction
 
     function automatic void random_traffic(ref bit [31:0] words[$], input serow_config cfg, input int targets,
-                                           input int noise, input int limit = 1024);
+                                           input int noise, input int limit = BINS);
       for (int t = 0; t < targets; t++) begin
         int m;
         int range;
@@ -114,7 +114,7 @@
 
       // Frame scan of the first frame, S = T + 32 for 12,288 / LANES cycles
       $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
-      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period_run)));
+      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (SCAN_CYCLES / lanes) * core_period_run)));
     endtask
 
     // ==========================================================================
@@ -146,7 +146,8 @@
       visit = round - BUILD_VISITS + position % 2;
       word  = (visit % 2 == 0) ? PEAK_WORD_A : PEAK_WORD_B;
       value = photon_event(h / 3, h % 3, 4 * word + slots[visit % 8]);
-      value[15:0] = (index % 2 == 0) ? 16'h0000 : 16'hffff;
+      if (index % 2 == 1)
+        value |= (32'd1 << EV_BIN_LSB) - 1;
       return value;
     endfunction
 
@@ -228,7 +229,7 @@
 
       // Frame scan, S = T + 32 for 12,288 / LANES cycles
       $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
-      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / lanes) * core_period_run)));
+      $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (SCAN_CYCLES / lanes) * core_period_run)));
     endtask
 
     // ==========================================================================
@@ -252,7 +253,7 @@
       plant(burst, 0, 300, cfg, 10);
       plant(burst, 0, 700, cfg, 5);
       for (int k = 0; k < 1000; k++)
-        burst.push_back(photon_event(0, 0, $urandom_range(1023)));
+        burst.push_back(photon_event(0, 0, $urandom_range(cfg.nbins[0] - 1)));
       shuffle(burst);
       words = {words, burst};
       run_frame(1, words);
@@ -519,13 +520,13 @@
 
       // Period 0, which neither frame 51 nor same_word brings to 65,535. Bin 0
       // of bank 0 is the first count that the scan reads, just after the clear.
-      step("Bin 0 of bank 0 to 65,535 and bin 1023 of bank 9 to 65,534");
+      step($sformatf("Bin 0 of bank 0 to 65,535 and bin %0d of bank 9 to 65,534", cfg.nbins[0] - 1));
       saturated_before = saturated_words;
       start_frame(53);
       send_all(targets);
       for (int k = 0; k < 65534; k++) begin
         send(photon_event(0, 0, 0));
-        send(photon_event(3, 0, 1023));
+        send(photon_event(3, 0, cfg.nbins[0] - 1));
       end
       send(photon_event(0, 0, 0));
       end_frame();
@@ -557,7 +558,7 @@
 
     // Period-0 peak whose candidate at some hypothesis lands exactly on a position of
     // period p, so that with TOL 0 its score shows whether that peak was found. The
-    // period-0 positions already taken are kept as m * 2048 + position.
+    // period-0 positions already taken are kept as m * 2 * BINS + position.
     function automatic void probe(ref bit [31:0] words[$], ref int used[$], input int m, input int p,
                                   input int position, input serow_config cfg, input int scale);
       for (int j = 0; j <= cfg.hyp; j++) begin
@@ -568,11 +569,11 @@
           continue;
         clear = 1;
         foreach (used[k])
-          if (used[k] / 2048 == m && circular_distance(start, used[k] % 2048, cfg.nbins[0]) < 12)
+          if (used[k] / (2 * BINS) == m && circular_distance(start, used[k] % (2 * BINS), cfg.nbins[0]) < 12)
             clear = 0;
         if (!clear)
           continue;
-        used.push_back(2048 * m + start);
+        used.push_back(2 * BINS * m + start);
         plant(words, 3 * m, start, cfg, scale);
         return;
       end
@@ -647,8 +648,8 @@
           add_pulse(words, h, (bin - 4 + size) % size, size, 1 + h % 3);
           add_pulse(words, h, 300 + 40 * (h % 4), size, 1 + (h + frame) % 3);
           if (h % 3 == 0) begin
-            used.push_back(2048 * (h / 3) + (bin - cfg.delay + size) % size);
-            used.push_back(2048 * (h / 3) + (300 + 40 * (h % 4) - cfg.delay + size) % size);
+            used.push_back(2 * BINS * (h / 3) + (bin - cfg.delay + size) % size);
+            used.push_back(2 * BINS * (h / 3) + (300 + 40 * (h % 4) - cfg.delay + size) % size);
           end else
             probe(words, used, h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
         end
@@ -679,8 +680,8 @@
             words.push_back(photon_event(h / 3, h % 3, (bin - 3 + size) % size));
           add_pulse(words, h, 200 + 30 * (h % 5), size, 1 + (h + frame) % 2);
           if (h % 3 == 0) begin
-            used.push_back(2048 * (h / 3) + (bin - cfg.delay + size) % size);
-            used.push_back(2048 * (h / 3) + (200 + 30 * (h % 5) - cfg.delay + size) % size);
+            used.push_back(2 * BINS * (h / 3) + (bin - cfg.delay + size) % size);
+            used.push_back(2 * BINS * (h / 3) + (200 + 30 * (h % 5) - cfg.delay + size) % size);
           end else
             probe(words, used, h / 3, h % 3, (bin - cfg.delay + size) % size, cfg, 4);
         end
@@ -726,7 +727,7 @@
       // Macropixel 0: 5,403 bins (residues 283, 403, 3, j = 5), a one-period match, an
       // unmatched strong peak and two weak ones, so that five peaks compete for four places
       plant_target(words, 0, 5403, base);
-      plant_target(words, 0, 100 + 2 * 1024, base, 2, 3'b011);
+      plant_target(words, 0, 100 + 2 * base.nbins[0], base, 2, 3'b011);
       plant(words, 0, 500, base, 3);
       plant(words, 0, 700, base, 1);
       plant(words, 0, 900, base, 1);
@@ -734,7 +735,7 @@
       plant_target(words, 1, 3000, base, 1);
       plant_target(words, 1, 6500, base, 2);
       // Macropixel 2: residues 2 and 3 bins off, and a circular distance across bin 0 of period 1
-      plant(words, 6, 4100 % 1024, base, 1);
+      plant(words, 6, 4100 % base.nbins[0], base, 1);
       plant(words, 7, 4100 % 1000 + 2, base, 1);
       plant(words, 8, 4100 % 900 + 3, base, 1);
       plant(words, 6, 975, base, 2);
@@ -931,9 +932,9 @@
       for (int k = 0; k < 12; k++)
         insert_randomly(words, photon_event(k % 4, 3, $urandom_range(1023)));
       for (int k = 0; k < 10; k++)
-        insert_randomly(words, photon_event(k % 4, 1, $urandom_range(1023, 1000)));
+        insert_randomly(words, photon_event(k % 4, 1, $urandom_range(BINS - 1, 1000)));
       for (int k = 0; k < 10; k++)
-        insert_randomly(words, photon_event(k % 4, 2, $urandom_range(1023, 900)));
+        insert_randomly(words, photon_event(k % 4, 2, $urandom_range(BINS - 1, 900)));
       for (int k = 0; k < 5; k++)
         insert_randomly(words, {2'd3, 30'($urandom)});
       for (int k = 0; k < 3; k++)
@@ -950,7 +951,7 @@
       words.delete();
       random_traffic(words, cfg, 6, 100);
       for (int k = 0; k < 40; k++)
-        insert_randomly(words, photon_event(k % 4, 0, $urandom_range(1023, 700)));
+        insert_randomly(words, photon_event(k % 4, 0, $urandom_range(BINS - 1, 700)));
       run_frame(78, words);
       wait_results();
       check_status("bins beyond N0");
@@ -1241,7 +1242,7 @@
           ring_reset(3);
           want_ring_in_valid = 1'b0;
           ring_packet({8'h02, REG_NBINS0, 32'h0}, back);
-          if (back !== {8'h0A, REG_NBINS0, 32'd1024})
+          if (back !== {8'h0A, REG_NBINS0, defaults.read(REG_NBINS0)})
             fail($sformatf("first packet after the ring reset came back as %012h", back));
         end
       join
@@ -1440,12 +1441,12 @@
       fork
         run_frame(4, words);
         begin
-          poll_state(1, 4000);
+          poll_state(1, 4000 * SIZE_SCALE);
           ring_write_reg(REG_CONTROL, 32'h2);
           ring_read_reg(REG_STATE, value);
           if (!value[1])
             fail("STATE shows no BIST request pending while a BIST runs");
-          poll_state(1, 9000);
+          poll_state(1, 9000 * SIZE_SCALE);
           requested = core_cycle;
           wait_bist_done(requested, "BIST requested while one ran");
         end
@@ -1480,7 +1481,7 @@
       fork
         run_frame(7, words);
         begin
-          poll_state(1, 9000);
+          poll_state(1, 9000 * SIZE_SCALE);
           requested = core_cycle;
           wait_bist_done(requested, "second of two BISTs");
         end
@@ -1511,16 +1512,16 @@
         int limit;
         int number;
         cfg = random_config();
-        limit = 1024;
+        limit = BINS;
         if (apply_pending)
           poll_state(0);
         write_master(cfg);
         random_traffic(words, cfg, $urandom_range(12, 2), $urandom_range(400, 20), limit);
         for (int k = 0; k < 6; k++)
-          insert_randomly(words, photon_event($urandom_range(3), 3, $urandom_range(1023)));
-        if (limit == 1024)
+          insert_randomly(words, photon_event($urandom_range(3), 3, $urandom_range(BINS - 1)));
+        if (limit == BINS)
           for (int k = 0; k < 6; k++)
-            insert_randomly(words, photon_event($urandom_range(3), 1, $urandom_range(1023, cfg.nbins[1])));
+            insert_randomly(words, photon_event($urandom_range(3), 1, $urandom_range(BINS - 1, cfg.nbins[1])));
         number = $urandom_range(65535);
 
         // Apply, with a BIST request in one frame: loaded first, left pending, or
@@ -1553,7 +1554,7 @@
           longint started;
           wait_results();
           started = core_cycle;
-          poll_state(1, 9000);
+          poll_state(1, 9000 * SIZE_SCALE);
           wait_bist_done(started, "random BIST");
         end else if ($urandom_range(1) == 1) begin
           wait_results();
@@ -1575,7 +1576,7 @@
         $display("[%0d] results of macropixel 0 at S + %0d in the first frame: %0d filter lanes", core_cycle,
                  first.arrival[1] - first.closed - SCAN_DELAY, scan_lanes);
         $display("FIGURE scan_from_ns %0d", longint'($floor(scan_ns)));
-        $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (12288 / scan_lanes) * core_period_run)));
+        $display("FIGURE scan_to_ns %0d", longint'($ceil(scan_ns + (SCAN_CYCLES / scan_lanes) * core_period_run)));
       end
     endtask
 
@@ -1717,7 +1718,7 @@
         race_frame(32'h2, bist_offsets[k], bist_phases[k], number, words);
         wait_results();
         started = core_cycle;
-        poll_state(1, 9000);
+        poll_state(1, 9000 * SIZE_SCALE);
         wait_bist_done(started, "BIST request against a frame start");
         note_miss(misses, "BIST", errors_before, bist_offsets[k], bist_phases[k]);
         number++;
@@ -1829,12 +1830,108 @@
       run_frame(number, words);
       wait_results();
       started = core_cycle;
-      poll_state(1, 9000);
+      poll_state(1, 9000 * SIZE_SCALE);
       wait_bist_done(started, "BIST requested during the clear");
       note_miss(misses, "clear BIST", errors_before, 0, 0);
       check_status("ready_race");
       if (misses.len() > 0)
         $display("[%0d] ev_ready fell inside a frame at (offset/ring phase):%s", core_cycle, misses);
+    endtask
+
+    // ==========================================================================
+    // bin_counts: bin counts up to BINS, every hypothesis, last bin saturated
+    // ==========================================================================
+
+    // Two targets a macropixel at hypotheses first_j to first_j + 7, the first
+    // at bin N0 - 1 - offset and the rest spread down over the period-0 bins.
+    // The even target of each macropixel is the stronger, so it is return 0.
+    function automatic void plant_hypotheses(ref bit [31:0] words[$], ref int ranges[8], input serow_config cfg,
+                                             input int first_j, input int offset);
+      for (int t = 0; t < 8; t++) begin
+        int position;
+        position  = cfg.nbins[0] - 1 - offset - t * (cfg.nbins[0] / 8);
+        ranges[t] = position + ((first_j + t) % 8) * cfg.nbins[0];
+        plant_target(words, t / 2, ranges[t], cfg, 2 - t % 2);
+      end
+    endfunction
+
+    // The model must give the planted ranges, or the frame would not test them
+    function automatic void expect_ranges(bit [31:0] words[$], int ranges[8], serow_config cfg);
+      serow_frame frame;
+      frame = new();
+      foreach (words[k])
+        if (words[k][31:30] == KIND_PHOTON)
+          frame.add(3 * int'(words[k][29:28]) + int'(words[k][27:26]), event_bin(words[k]));
+      frame.compute(cfg);
+      for (int t = 0; t < 8; t++)
+        if (frame.words[t][44] || word_range(frame.words[t]) != ranges[t])
+          fail($sformatf("bench: the model gives %s for the target at %0d", word_image(frame.words[t]), ranges[t]));
+    endfunction
+
+    // Bits below the bin field of a photon are ignored by the slice
+    function automatic void fill_low_bits(ref bit [31:0] words[$]);
+      foreach (words[k])
+        words[k] |= $urandom & ((32'd1 << EV_BIN_LSB) - 1);
+    endfunction
+
+    task automatic test_bin_counts();
+      serow_config cfg;
+      bit [31:0]   words[$];
+      int          ranges[8];
+      int          counts[4][3];
+      int          first_j[4];
+      int          offset[4];
+      int          saturated_before;
+      watchdog_cycles = 230000;
+      power_up();
+
+      // Design review case D1 first: N0 = 2,048, N1 = 1,000, N2 = 900 and the
+      // target at 6,096 (peak 2,000, j = 2) in serow_rue_lr. Then odd counts, a
+      // step of 3 N2 and over, and N1 and N2 above N0.
+      counts  = '{'{BINS, 1000, 900}, '{BINS - 1, BINS - 49, 3 * BINS / 4 + 1}, '{BINS, MIN_BINS, 601},
+                  '{MIN_BINS + 1, BINS, BINS - 1}};
+      first_j = '{2, 5, 7, 6};
+      offset  = '{47, 20, 0, 5};
+      for (int frame = 0; frame < 4; frame++) begin
+        step($sformatf("Bin counts %0d, %0d and %0d, hypotheses from %0d", counts[frame][0], counts[frame][1],
+                       counts[frame][2], first_j[frame]));
+        cfg = new();
+        cfg.nbins = counts[frame];
+        configure(cfg);
+        words.delete();
+        plant_hypotheses(words, ranges, cfg, first_j[frame], offset[frame]);
+        add_noise(words, 200, cfg);
+        shuffle(words);
+        expect_ranges(words, ranges, cfg);
+        fill_low_bits(words);
+        run_frame(200 + frame, words);
+        wait_results();
+      end
+
+      // The last bin of period 0 in the first histogram that the scan reads ahead
+      // reaches 65,535, the same bin of bank 9 in the other lane 65,534
+      step($sformatf("Bin %0d of bank 0 to 65,535 and of bank 9 to 65,534", BINS - 1));
+      cfg = new();
+      cfg.nbins = counts[0];
+      configure(cfg);
+      words.delete();
+      plant_hypotheses(words, ranges, cfg, 0, 200);
+      shuffle(words);
+      expect_ranges(words, ranges, cfg);
+      saturated_before = saturated_words;
+      start_frame(210);
+      send_all(words);
+      for (int k = 0; k < 65534; k++) begin
+        send(photon_event(0, 0, BINS - 1));
+        send(photon_event(3, 0, BINS - 1));
+      end
+      send(photon_event(0, 0, BINS - 1));
+      end_frame();
+      wait_results();
+      if (saturated_words != saturated_before + 2)
+        fail($sformatf("bench: %0d words of frame 210 carry the saturated bit, not both of macropixel 0",
+                       saturated_words - saturated_before));
+      check_status("bin_counts");
     endtask
 
     // ==========================================================================
@@ -1881,6 +1978,7 @@
           "bist":          test_bist();
           "random":        test_random();
           "ready_race":    test_ready_race();
+          "bin_counts":    test_bin_counts();
           default:         fail($sformatf("unknown test %s", names[k]));
         endcase
       end
