@@ -1129,7 +1129,7 @@ module serow_tb;
         bist_pending = 0;
     endfunction
 
-    task automatic poll_state(int bit_index, longint limit_ring = 2000);
+    task automatic poll_state(int bit_index, longint limit_ring = 2000 * SIZE_SCALE);
       bit [31:0] value;
       longint start;
       start = ring_cycle;

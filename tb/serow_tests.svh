@@ -1404,6 +1404,7 @@
           // The frame start waits out the BIST, which holds ev_ready low for at
           // least its March test and ends within the interface's bound
           start_frame(2);
+          step($sformatf("ev_ready low for %0d cycles over the first BIST", ready_low_cycles));
           if (ready_low_cycles < MARCH_CYCLES || ready_low_cycles > BIST_LIMIT)
             fail($sformatf("ev_ready low for %0d cycles over the first BIST, not %0d to %0d", ready_low_cycles,
                            MARCH_CYCLES, BIST_LIMIT));
