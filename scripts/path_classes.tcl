@@ -61,7 +61,14 @@ if {$spef ne ""} {
 # ------------------------------------------------------------------------------
 # Each class is a set of endpoints, and some of its startpoints. The pairing
 # class holds the residue loop too, so its worst path may be that loop's.
-set macros     [get_cells -quiet {g_bank*u_macro}]
+# The level's hierarchy prefix, taken from an SRAM instance (u_core. in
+# serow_rue_lr, none in serow_rue)
+set prefix ""
+foreach cell [get_cells -quiet -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)"] {
+  regexp {^(.*)g_bank} [get_full_name $cell] -> prefix
+  break
+}
+set macros     [get_cells -quiet ${prefix}g_bank*u_macro]
 set macro_pins [get_pins -quiet -of_objects $macros]
 proc macro_inputs {pattern} {
   return [get_pins -quiet -of_objects $::macros -filter "direction == input && name =~ $pattern"]
@@ -77,12 +84,12 @@ proc gate_enables {} {
 set classes [list \
   "read-modify-write loop"   [list -to [macro_inputs A_DIN*]] \
   "SRAM inputs"              [list -to [concat [macro_inputs A_ADDR*] [macro_inputs A_BM*] [macro_inputs {A_[MRW]EN}]]] \
-  "SRAM read capture"        [list -from $macros -to [registers {g_bank*rd_data*}]] \
+  "SRAM read capture"        [list -from $macros -to [registers ${prefix}g_bank*rd_data*]] \
   "BIST enables and data"    [list -to [macro_inputs A_BIST*]] \
-  "pairing residue loop"     [list -to [registers {u_pairing.*residue*}]] \
-  "pairing"                  [list -to [registers {u_pairing.*}]] \
-  "filter"                   [list -to [registers {g_lane*u_filter_lane*}]] \
-  "peak picker"              [list -to [registers {g_lane*u_peak_picker*}]] \
+  "pairing residue loop"     [list -to [registers ${prefix}u_pairing.*residue*]] \
+  "pairing"                  [list -to [registers ${prefix}u_pairing.*]] \
+  "filter"                   [list -to [registers ${prefix}g_lane*u_filter_lane*]] \
+  "peak picker"              [list -to [registers ${prefix}g_lane*u_peak_picker*]] \
   "clock-gate enables"       [list -to [gate_enables]] \
   "input ports"              [list -from [get_ports {ev_* res_ready}] -to [get_clocks core_clk]] \
   "output ports"             [list -from [get_clocks core_clk] -to [get_ports {ev_ready res_*}]] \
