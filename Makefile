@@ -276,6 +276,13 @@ pin-table:
 	$(PYTHON_EXE) scripts/pin_table.py --def $(BUILD_DIR)/final.def --lef $(HANDOFF_DIR)/$(DESIGN).lef \
 	    --output doc/pins.rst
 
+# Nets against tracks in each macro channel at the strap columns, from the
+# global route
+channel-table:
+	@$(call need,channel_table,$(BUILD_DIR)/5_1_grt.def $(BUILD_DIR)/5_1_grt.guide)
+	@$(PYTHON_EXE) scripts/channel_table.py --def $(BUILD_DIR)/5_1_grt.def --guide $(BUILD_DIR)/5_1_grt.guide \
+	    --lef $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef
+
 floorplan-picture:
 	@$(call need,floorplan_picture,$(BUILD_DIR)/3_place.def)
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $(BUILD_DIR)/3_place.def $(addprefix --lef ,$(GDS_LEFS)) \
@@ -384,4 +391,4 @@ ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci

@@ -25,7 +25,7 @@ parser.add_argument("--lef", required=True, help="LEF of the SRAM master")
 parser.add_argument("--layers", default="Metal3 Metal5", help="horizontal routing layers")
 parser.add_argument("--tracks-per-um", type=float, default=2.66)
 parser.add_argument("--margin", type=float, default=0.15, help="tracks kept over the nets")
-parser.add_argument("--title", default="", help="build named in the table's caption")
+parser.add_argument("--caption", default="Nets across the channels at the TopMetal1 strap columns")
 args = parser.parse_args()
 
 
@@ -121,7 +121,7 @@ if not boxes:
 # ------------------------------------------------------------------------------
 #  Table
 # ------------------------------------------------------------------------------
-caption = f"Nets across the channels at the TopMetal1 strap columns{', ' + args.title if args.title else ''}"
+caption = args.caption
 rows = []
 short = 0
 for index, (column, name, left, right, bottom, top, straps) in enumerate(channels):
