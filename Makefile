@@ -1,8 +1,30 @@
 # ==============================================================================
-#  Makefile                    Build, layout and checks of serow_rue
+#  Makefile                    Build, layout and checks of each level
 # ==============================================================================
 
-DESIGN    := serow_rue
+# ------------------------------------------------------------------------------
+#  Levels
+# ------------------------------------------------------------------------------
+# DESIGN names the sign-off level, which is also its RTL top. The derivative is
+# built with make DESIGN=serow_rue_lr TARGET, each level in a folder of its own.
+DESIGN ?= serow_rue
+
+serow_rue.sram_master    := RM_IHPSG13_1P_256x64_c2_bm_bist
+serow_rue.design_json    := design.json
+serow_rue_lr.sram_master := RM_IHPSG13_1P_512x64_c2_bm_bist
+serow_rue_lr.design_json := design_lr.json
+serow_rue_lr.rtl         := rtl/serow_rue_lr.sv
+serow_rue_lr.defines     := SEROW_SRAM_512X64
+
+SRAM_MASTER   := $($(DESIGN).sram_master)
+DESIGN_JSON   := $($(DESIGN).design_json)
+LEVEL_RTL     := $($(DESIGN).rtl)
+LEVEL_DEFINES := $($(DESIGN).defines)
+ifeq ($(SRAM_MASTER),)
+$(error DESIGN=$(DESIGN) is not a level of this Makefile: serow_rue or serow_rue_lr)
+endif
+export SRAM_MASTER
+
 BUILD_DIR := build/$(DESIGN)
 LOG_DIR   := $(BUILD_DIR)/logs
 FUNC_SDC  := constraints/$(DESIGN).func.sdc
@@ -42,7 +64,7 @@ endef
 # From the clock tree on, every stage times both modes together.
 BOTH_MODES := SDC_FILES="$(FUNC_SDC) $(SHIFT_SDC)"
 
-FLOW_COMMON   := flow/settings.tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
+FLOW_COMMON   := flow/settings.tcl flow/levels/$(DESIGN).tcl flow/setup.tcl tools/pnr.mk tools/pnr_hooks.tcl
 STAGE_REPORTS := flow/report_stage.tcl flow/clock_report.tcl
 
 # ------------------------------------------------------------------------------
@@ -149,12 +171,13 @@ congestion-nets: $(BUILD_DIR)/4_cts.odb flow/congestion_nets.tcl flow/congestion
 #  Global route over placement seeds
 # ------------------------------------------------------------------------------
 # The flow's own placement (own) and seven other draws go through global
-# route from the same floorplan, each in a folder of its own, two at a time.
-# Every draw must end the stage within the overflow limit of the
+# route from the same floorplan, each in a folder of its own, GRT_SEED_JOBS at
+# a time. Every draw must end the stage within the overflow limit of the
 # specification, with no edge short of tracks.
 GRT_SEEDS       ?= own 2 3 4 5 6 7 8
-GRT_SEEDS_DIR   := build/seeds
+GRT_SEEDS_DIR   := $(if $(filter serow_rue,$(DESIGN)),build/seeds,build/seeds_$(DESIGN))
 GRT_SEED_LIMIT  := 3
+GRT_SEED_JOBS   ?= 2
 GRT_SEED_RUNS   := $(foreach seed,$(GRT_SEEDS),$(GRT_SEEDS_DIR)/$(seed)/run)
 
 $(GRT_SEEDS_DIR)/%/run: $(BUILD_DIR)/2_floorplan.odb FORCE
@@ -165,7 +188,7 @@ $(GRT_SEEDS_DIR)/%/run: $(BUILD_DIR)/2_floorplan.odb FORCE
 	    BUILD_DIR=$(@D) PNR_THREADS=4 $(@D)/5_1_grt.odb > $(@D)/logs/make.log 2>&1
 
 grt-seeds: $(BUILD_DIR)/2_floorplan.odb
-	@$(MAKE) --no-print-directory -j 2 $(GRT_SEED_RUNS)
+	@$(MAKE) --no-print-directory -j $(GRT_SEED_JOBS) $(GRT_SEED_RUNS)
 	@status=0; \
 	for seed in $(GRT_SEEDS); do \
 	    summary=$(GRT_SEEDS_DIR)/$$seed/5_1_grt.summary; \
@@ -220,9 +243,9 @@ eco: $(BUILD_DIR)/6_final.odb
 KIT_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 VIEWS_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-             $(KIT_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+             $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_MASTER).gds
 GDS_LEFS  := $(VIEWS_DIR)/lef/sg13g2_tech.lef $(VIEWS_DIR)/lef/sg13g2_stdcell.lef \
-             $(VIEWS_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+             $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/final.def --map $(VIEWS_DIR)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) \
@@ -252,6 +275,13 @@ pin-table:
 	@$(call need,pin_table,$(BUILD_DIR)/final.def $(HANDOFF_DIR)/$(DESIGN).lef)
 	$(PYTHON_EXE) scripts/pin_table.py --def $(BUILD_DIR)/final.def --lef $(HANDOFF_DIR)/$(DESIGN).lef \
 	    --output doc/pins.rst
+
+# Nets against tracks in each macro channel at the strap columns, from the
+# global route
+channel-table:
+	@$(call need,channel_table,$(BUILD_DIR)/5_1_grt.def $(BUILD_DIR)/5_1_grt.guide)
+	@$(PYTHON_EXE) scripts/channel_table.py --def $(BUILD_DIR)/5_1_grt.def --guide $(BUILD_DIR)/5_1_grt.guide \
+	    --lef $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef
 
 floorplan-picture:
 	@$(call need,floorplan_picture,$(BUILD_DIR)/3_place.def)
@@ -361,4 +391,4 @@ ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci

@@ -1,6 +1,6 @@
 // ============================================================================
 // serow_tb.sv
-// Self-checking top-level testbench of serow_rue
+// Self-checking top-level testbench of serow_rue and serow_rue_lr
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -43,7 +43,12 @@ module serow_tb;
   logic        want_ring_in_first = 1'b0;
   logic [7:0]  want_ring_in_data  = '0;
 
+  // The level is chosen by a define, since the bench overrides no parameter
+`ifdef SEROW_LONG_RANGE
+  serow_rue_lr dut (
+`else
   serow_rue dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ev_valid       (ev_valid),
@@ -75,14 +80,17 @@ module serow_tb;
   localparam int    LATENCY_LIMIT   = 21;
   localparam int    LATENCY_FIRST   = 18;
   localparam int    LATENCY_SECOND  = 19;
-  localparam int    CLEAR_CYCLES    = 1536;
-  localparam int    BIST_LIMIT      = 20000;
-  localparam int    MARCH_CYCLES    = 15360;
+  localparam int    SIZE_SCALE      = BINS / 1024;
+  localparam int    SLOT_CYCLES     = BINS;
+  localparam int    SCAN_CYCLES     = 12 * SLOT_CYCLES;
+  localparam int    CLEAR_CYCLES    = 6 * WORDS;
+  localparam int    BIST_LIMIT      = 20000 * SIZE_SCALE;
+  localparam int    MARCH_CYCLES    = 60 * WORDS;
   localparam int    MIRROR_CYCLES   = 40;
   localparam int    READY_SLACK     = 16;
   localparam real   RING_PERIOD     = 40.0;
-  localparam int    PEAK_WORD_A     = 'h55;
-  localparam int    PEAK_WORD_B     = 'hAA;
+  localparam int    PEAK_WORD_A     = 'h555 & (WORDS - 1);
+  localparam int    PEAK_WORD_B     = 'hAAA & (WORDS - 1);
   localparam int    BUILT_COUNT     = MAX_COUNT;
   localparam int    BUILD_VISITS    = 4 * BUILT_COUNT;
   localparam int    BUILD_EVENTS    = BANKS * BUILD_VISITS;
@@ -94,6 +102,7 @@ module serow_tb;
   bit      verbose   = 0;
   int      seed      = 1;
   real     core_period = 7.5;
+  real     core_period_run = 7.5;
   int      errors    = 0;
   longint  watchdog_cycles = 400000;
   longint  test_start = 0;
@@ -112,6 +121,7 @@ module serow_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
+    core_period_run = core_period;
     forever begin
       #(core_period / 2.0 - 0.25);
       core_cycle++;
@@ -146,8 +156,15 @@ module serow_tb;
   // Drivers start one nanosecond after an edge of their own clock
   real core_edge_ns = -100.0;
   real ring_edge_ns = -100.0;
-  always @(posedge core_clk)
+
+  // The simulator keeps picoseconds and rounds each half period of the clock
+  // above, so the period that it runs can differ from +period_ns (6.668 ns for
+  // 6.667). Every plan in core cycles takes the period measured between edges.
+  always @(posedge core_clk) begin
+    if (core_edge_ns >= 0.0)
+      core_period_run = $realtime - core_edge_ns;
     core_edge_ns = $realtime;
+  end
 
   always @(posedge ring_clk)
     ring_edge_ns = $realtime;
@@ -214,7 +231,7 @@ module serow_tb;
   bit           queue_unsure     = 0;
 
   function automatic longint read_offset(int m, int lane_count);
-    return longint'(1024 * ((3 * m + 2) / lane_count) + 1020);
+    return longint'(SLOT_CYCLES * ((3 * m + 2) / lane_count) + 4 * (WORDS - 1));
   endfunction
 
   function automatic void set_possible(serow_config config_list[$]);
@@ -251,7 +268,7 @@ module serow_tb;
     if (open_check == null || open_check.configs.size() < 2)
       return;
     period = int'(word[27:26]);
-    bin    = int'(word[25:16]);
+    bin    = event_bin(word);
     if (period == 3)
       return;
     keeping = 0;
@@ -436,7 +453,7 @@ module serow_tb;
     // has entered the FIFO, unless a load or a BIST takes the slice first, or a
     // later frame has already been taken
     if (lanes != 0 && last_start < check.closed) begin
-      ready_from = scan_high + 12288 / lanes;
+      ready_from = scan_high + SCAN_CYCLES / lanes;
       if (check.arrival[7] > ready_from)
         ready_from = check.arrival[7];
       ready_deadline = ready_from + READY_SLACK;
@@ -642,8 +659,9 @@ module serow_tb;
     last_res_ready = res_ready;
     last_res_data  = res_data;
 
-    if (core_cycle - test_start > watchdog_cycles) begin
-      fail($sformatf("watchdog: test still going after %0d core cycles", watchdog_cycles));
+    // Each test sets its watchdog for 1,024 bins, and a frame scan of 2,048 takes twice as long
+    if (core_cycle - test_start > watchdog_cycles * SIZE_SCALE) begin
+      fail($sformatf("watchdog: test still going after %0d core cycles", watchdog_cycles * SIZE_SCALE));
       $display("BENCH FAIL");
       $finish;
     end
@@ -674,7 +692,7 @@ module serow_tb;
   bit [7:0]    expect_data  = 0;
   bit          expect_data_known = 0;
 
-  // Core cycle at which the last CONTROL write was taken
+  // Core cycle at which the last CONTROL write was taken, counted as core_cycle_at counts
   longint      control_written = -1;
 
   // Packets seen on ring_out
@@ -718,7 +736,7 @@ module serow_tb;
     if (serow_config::writable(address))
       master.write(address, data);
     if (address == REG_CONTROL) begin
-      control_written = core_cycle;
+      control_written = core_cycle + longint'($floor(($realtime - core_sample_ns + 0.0005) / core_period_run));
       if (data[0])
         ring_apply();
       if (data[1])
@@ -1010,7 +1028,7 @@ module serow_tb;
       send(end_event());
     endtask
 
-    task automatic wait_results(longint limit = 40000);
+    task automatic wait_results(longint limit = 40000 * SIZE_SCALE);
       longint start;
       start = core_cycle;
       while (expected.size() > 0 || slice.in_frame) begin
@@ -1022,7 +1040,7 @@ module serow_tb;
       end
     endtask
 
-    task automatic wait_ready(longint limit = 40000);
+    task automatic wait_ready(longint limit = 40000 * SIZE_SCALE);
       longint start;
       start = core_cycle;
       while (ev_ready !== 1'b1) begin
@@ -1111,7 +1129,7 @@ module serow_tb;
         bist_pending = 0;
     endfunction
 
-    task automatic poll_state(int bit_index, longint limit_ring = 2000);
+    task automatic poll_state(int bit_index, longint limit_ring = 2000 * SIZE_SCALE);
       bit [31:0] value;
       longint start;
       start = ring_cycle;
@@ -1222,7 +1240,7 @@ module serow_tb;
     endfunction
 
     function automatic void add_noise(ref bit [31:0] words[$], input int count, input serow_config cfg,
-                                      input int limit = 1024);
+                                      input int limit = BINS);
       for (int k = 0; k < count; k++) begin
         int h;
         int size;
@@ -1308,7 +1326,7 @@ module serow_tb;
       while (pool.size() < 3) begin
         int size;
         bit fresh;
-        size = $urandom_range(1024, 512);
+        size = $urandom_range(BINS, MIN_BINS);
         fresh = 1;
         foreach (pool[k])
           if (pool[k] == size)

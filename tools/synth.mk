@@ -2,20 +2,21 @@
 #  synth.mk                    Synthesis and equivalence targets
 # ==============================================================================
 
-SYNTH_DIR     ?= build/serow_rue
+# The level's top, defines and SRAM master come from the Makefile.
+SYNTH_DIR     ?= build/$(DESIGN)
 SYNTH_NETLIST ?= $(SYNTH_DIR)/synth.v
-SYNTH_SDC     ?= constraints/serow_rue.func.sdc
+SYNTH_SDC     ?= $(FUNC_SDC)
 SYNTH_PARAMS  ?=
-SYNTH_TOP     ?= serow_rue
-SYNTH_DEFINES ?=
-SYNTH_MACRO   ?= RM_IHPSG13_1P_256x64_c2_bm_bist
+SYNTH_TOP     ?= $(DESIGN)
+SYNTH_DEFINES ?= $(LEVEL_DEFINES)
+SYNTH_MACRO   ?= $(SRAM_MASTER)
 SYNTH_THREADS ?= 8
 
 TOOL_PROGRAMS += gatesyn eqcheck
 
 # RTL in tool order, the package first until rtl/files.f exists
 ifneq ($(wildcard rtl/files.f),)
-SYNTH_RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f)
+SYNTH_RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' rtl/files.f) $(LEVEL_RTL)
 else
 SYNTH_RTL := $(wildcard rtl/serow_pkg.sv) $(filter-out rtl/serow_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
