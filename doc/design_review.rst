@@ -17,6 +17,11 @@ reviewer worked the cases of section 3 through the changed bank: one event, two 
 of a word, an event before the frame scan's read and clear, the event clock closing as the write ends, a core reset
 during a write and the first access after it, scan shift and capture, the memory BIST after events, and power-up.
 Only the timing claim and two statements of the specification failed.
+Rows D1 to D5 come from the review of the long-range level ``serow_rue_lr`` (specification, section 19) before its
+RTL was written, by one reviewer reading the plan against the requirements, the level's limits and the kit's views
+of the 512x64 SRAM. Rows V1 to V5 come from the review of the changes that built it, the bin count parameter, the
+long-range top and the reduction of the pairing unit, by another reviewer who had no part in them, working cases at
+1,024 and 2,048 bins, at the supported limits of the bin counts, and through resets, the BIST and apply.
 Sections named in the table are those of the Serow-RUE specification and the Serow-RUE interface. No requirement
 was eased. A row is closed once its run passes; the runs and their figures are in the Serow-RUE verification
 report.
@@ -147,6 +152,60 @@ report.
          cells, the fan-out buffers to the four              12.4).
          slots, the data AND or the macro's
          negative setup.
+   D1    One subtraction no longer reduces a       High      The start residue and the step are    bin_counts      closed
+         residue. With NBINS0 = 2,048, NBINS1 =              reduced against Np, 2 Np and 3 Np
+         1,000, NBINS2 = 900 and a target at                 side by side, off the latency path
+         6,096 bins (peak 2,000, j = 2), one                 (specification 6.1).
+         subtraction gives start residues 1,000
+         and 1,100 and steps 1,048 and 1,148,
+         which match nothing, so the frame gives
+         an empty word.
+   D2    A 2:1 outline cannot hold two columns of  High      The height follows from the column    channel table,  open
+         six 512x64 SRAMs with routable channels.            stack, with channels sized from the   grt-seeds
+         At 54% the core is about 4.8 mm2, at 2:1            nets that cross them and 15% margin,
+         about 1,550 um high, which leaves about             and the width from the core area
+         100 um a channel and 270 tracks for the             (specification 19.3).
+         470 nets of channel B.
+   D3    Clear and BIST lengths were those of 256  Medium    Both lengths and the bounds of the    resets, bist    closed
+         words. The clear takes 6 x 512 = 3,072              interface are set from 512 words
+         cycles and the March test 30,720, so the            (interface, section 11).
+         BIST bound of 20,000 cycles and the
+         bist run's window fail.
+   D4    The peak-load estimate counted only the   Low       The SRAM figure of the sign-off       power, ir,      open
+         write energy. The 512x64 macro takes                configuration is derived from the     check-modes-
+         68.9 pJ a read and 80.0 pJ a write                  512x64 Liberty (specification 19.5).  power, check-
+         against 49.6 and 63.4 pJ, 4.8 mW more                                                     window-ir
+         at 133.3 MHz, about 31.5 mW in all.
+   D5    The 11-bit bin had no place in the event  Low       Photon bin at bits 25:15, range at    bin_counts      closed
+         word. Bits 31:26 hold kind, macropixel              bits 39:26 (interface, Table 10).
+         and period, so a bin starting at bit 16
+         would need bit 26.
+   V1    Instance names gained a level. The        Medium    The level's instance prefix reaches   check-modes-    open
+         long-range top holds serow_rue as                   every script from make, and a script  power, path-
+         u_core, so scripts that match units or              fails where a unit or macro pattern   classes
+         the SRAMs from the start of a name (the             matches nothing.
+         power windows, the path classes, the
+         congestion report) found nothing, and
+         every cell fell under one unit.
+   V2    The proofs were elaborated at 1,024 bins  Low       Both miters take the bin count, and   prove-scan-     open
+         alone, so the 15-bit scan position and              make runs each proof at 1,024 and     addr, prove-
+         9-bit address of the long-range level               2,048 bins with its bad cases.        bank-gating
+         and its 11-bit bin were never proved.
+   V3    The fold of the pairing unit keeps the    Low       Elaboration stops at a bin count      elaboration     closed
+         sign of a difference only up to three               other than 1,024 or 2,048.            at 4,096
+         multiples. At 4,096 bins, with N0 =                                                       rejected
+         4,096 and Np = 4,095, it gives 7 for 1.
+         Neither level can reach it.
+   V4    A bin count outside the supported range   Low       The interface states that such a      interface,      closed
+         had no stated outcome. At 2,048 bins the            value is stored as written and the    section 7
+         12-bit field takes up to 4,095, and with            frame's results are not specified.
+         NBINS0 = 4,000 the filter's last bin
+         never comes, so the wrap-around test
+         never runs.
+   V5    The documents lagged the RTL: one         Low       Specification 1, 6.1, Table 1 and     reading         closed
+         subtraction in section 6.1, the old                 section 19; verification report,
+         wrapper name and line numbers of the                Table 9.
+         surviving mutants.
    ====  ========================================  ========  ====================================  ==============  ======
 
 The budgets that the reviews recomputed and found to close are derived in the Serow-RUE specification: the SRAM
