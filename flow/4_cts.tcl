@@ -44,47 +44,60 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clu
   -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_options
 
 # ------------------------------------------------------------------------------
-#  SRAM branch
-# ------------------------------------------------------------------------------
-source $flow_dir/macro_clock.tcl
-
-# ------------------------------------------------------------------------------
 #  Clock slew of far sinks
 # ------------------------------------------------------------------------------
 # A spare flip-flop in the strip beyond a macro is reached only over the macro,
 # where no buffer can stand, so the builder's leaf buffer sits on the far side.
 # Each clock buffer whose sinks see more than the tree's slew is sized up.
-set sizes [lsort -command {apply {{a b} {expr {[string range $a 11 end] - [string range $b 11 end]}}}} $cts_buffers]
-for {set round 0} {$round < [llength $sizes]} {incr round} {
-  estimate_parasitics -placement
-  set resized 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] != "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set worst  0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+proc size_clock_buffers {} {
+  global block cts_buffers cts_max_slew
+  set sizes [lsort -command {apply {{a b} {expr {[string range $a 11 end] - [string range $b 11 end]}}}} $cts_buffers]
+  for {set round 0} {$round < [llength $sizes]} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] != "CLOCK"} {
+        continue
       }
+      set driver ""
+      set worst  0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+        }
+      }
+      if {$driver eq "" || $worst <= $cts_max_slew} {
+        continue
+      }
+      set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} {
+        continue
+      }
+      replace_cell [sta::db_inst_to_sta $driver] [lindex $sizes [expr {$index + 1}]]
+      incr resized
     }
-    if {$driver eq "" || $worst <= $cts_max_slew} {
-      continue
+    puts "4_cts: $resized clock buffers sized up for the slew of their sinks"
+    if {$resized == 0} {
+      break
     }
-    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-      continue
-    }
-    replace_cell [sta::db_inst_to_sta $driver] [lindex $sizes [expr {$index + 1}]]
-    incr resized
   }
-  puts "4_cts: $resized clock buffers sized up for the slew of their sinks"
-  if {$resized == 0} {
-    break
-  }
+}
+
+# ------------------------------------------------------------------------------
+#  SRAM branch
+# ------------------------------------------------------------------------------
+# The sizing speeds up the register tree. Where the level asks for it, the
+# registers are sized first, so that the SRAM branch is aimed at their final
+# arrival.
+set size_first [expr {[info exists macro_clock_after_sizing] && $macro_clock_after_sizing}]
+if {$size_first} {
+  size_clock_buffers
+}
+source $flow_dir/macro_clock.tcl
+if {!$size_first} {
+  size_clock_buffers
 }
 
 # ------------------------------------------------------------------------------

@@ -17,13 +17,19 @@ set core     [$block getCoreArea]
 set core_y0  [expr {double([$core yMin]) / $dbu}]
 set row_step [expr {max(1, int(round($spare_sample / $row_height)))}]
 
+# The strip of rows between the top macros and the core edge can fall between
+# two sampled rows. Where the level asks for it, the top row is sampled too.
+set top_row [expr {int(round(([$core yMax] - [$core yMin]) / double($dbu) / $row_height)) - 1}]
+set sample_top_row [expr {[info exists spare_top_row] && $spare_top_row}]
+
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x0  [expr {double([$box xMin]) / $dbu}]
   set x1  [expr {double([$box xMax]) / $dbu}]
   set y0  [expr {double([$box yMin]) / $dbu}]
   lappend rows [list $y0 $x0 $x1]
-  if {int(round(($y0 - $core_y0) / $row_height)) % $row_step != 0} {
+  set row_index [expr {int(round(($y0 - $core_y0) / $row_height))}]
+  if {$row_index % $row_step != 0 && !($sample_top_row && $row_index == $top_row)} {
     continue
   }
   for {set x [expr {$x0 + $spare_sample / 2}]} {$x < $x1} {set x [expr {$x + $spare_sample}]} {

@@ -27,8 +27,8 @@ show_failure = { { grep -h '^$(1): ' $(2); grep -h '^ERROR' $(2) | head -4; } | 
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 
 # $(call scan_run,NETLIST,STEM)
-scan_run = $(PYTHON_EXE) scripts/scan_chains.py $(1) --package $(2)_lengths.sv > $(2).log 2>&1 \
-           && printf '%s\n' $(2)_lengths.sv $(SIM_CELLS) $(1) scripts/scan_tb.sv > $(2).f \
+scan_run = $(PYTHON_EXE) scripts/scan_chains.py $(1) --top $(DESIGN) --package $(2)_lengths.sv > $(2).log 2>&1 \
+           && printf '%s\n' +define+SCAN_TOP=$(DESIGN) $(2)_lengths.sv $(SIM_CELLS) $(1) scripts/scan_tb.sv > $(2).f \
            && timeout $(SIM_LIMIT) $(call sim_run,scan_tb,$(2).f) >> $(2).log 2>&1 \
            && grep -q '^check_scan: PASS' $(2).log
 
@@ -677,7 +677,8 @@ gating-table:
 SPARE_LIMITS := spine=130 channels=155 zones=155 mouths=155
 SPARE_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SPARE_DIR    := $(CHECK_DIR)/spares
-SPARE_ARGS    = --lef $(SPARE_LEF) --settings flow/settings.tcl $(addprefix --limit ,$(SPARE_LIMITS))
+SPARE_ARGS    = --lef $(SPARE_LEF) --settings flow/settings.tcl --settings flow/levels/$(DESIGN).tcl \
+                $(addprefix --limit ,$(SPARE_LIMITS))
 
 check-spares:
 	@$(call need,check_spares,$(BUILD_DIR)/final.def $(SPARE_LEF))

@@ -19,12 +19,13 @@ def fail(text):
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", required=True, help="standard-cell LEF, for cell sizes")
-parser.add_argument("--settings", required=True, help="flow settings, for the clearance around the channel mouths")
+parser.add_argument("--settings", required=True, action="append",
+                    help="flow settings, for the clearance around the channel mouths; may be given again")
 parser.add_argument("--limit", action="append", required=True, metavar="CLASS=UM",
                     help="farthest cell from a group in the spine, channels, zones or mouths, um")
 args = parser.parse_args()
 
-for path in (args.def_file, args.lef, args.settings):
+for path in (args.def_file, args.lef, *args.settings):
     if not Path(path).is_file():
         fail(f"{path} is missing")
 
@@ -38,9 +39,13 @@ for entry in args.limit:
 if set(limits) != set(CLASSES):
     fail(f"no limit for {', '.join(sorted(set(CLASSES) - set(limits)))}")
 
-clearance = re.search(r"^set spare_mouth_clearance\s+\{([\d.\s]+)\}", Path(args.settings).read_text(), re.M)
+# A later settings file, such as a level's, overrides an earlier one.
+clearance = None
+for path in args.settings:
+    found = re.search(r"^set spare_mouth_clearance\s+\{([\d.\s]+)\}", Path(path).read_text(), re.M)
+    clearance = found or clearance
 if not clearance or len(clearance.group(1).split()) != 3:
-    fail(f"{args.settings} gives no spare_mouth_clearance")
+    fail(f"{', '.join(args.settings)} give no spare_mouth_clearance")
 clear_spine, clear_channel, clear_across = (float(value) for value in clearance.group(1).split())
 
 # ------------------------------------------------------------------------------

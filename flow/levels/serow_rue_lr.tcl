@@ -40,8 +40,35 @@ set channel_tolerance    3.78
 set tie_mouth_ends       1
 
 # ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# The three rows between the top macros and the core edge hold none of the
+# rows that the spare cover samples, and a repair buffer there ended 196.5 um
+# from the nearest group. The top row is sampled as well.
+set spare_top_row        1
+
+# Channel B is 37 um taller than in serow_rue, so the clearance beside its
+# mouth reaches farther across, and a repair buffer at the mouth's spine end
+# lay 159.3 um from the nearest group. The clearance on the spine side is
+# narrowed so that groups stand closer.
+set spare_mouth_clearance {100.0 120.0 60.0} ;# around each channel mouth: spine side, channel side, across
+
+# The spine is 51% larger than in serow_rue for 5% more cells, so groups at
+# the same radius took 2.1% of the standard cells. The second kind of group
+# holds one NOR gate fewer, which keeps the spares within 2%.
+set spare_kinds {
+  {sg13g2_inv_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_sdfrbpq_1 1}
+  {sg13g2_inv_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_and2_1 1 sg13g2_or2_1 1 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1}
+}
+
+# ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
 # The 512-word macro reads in up to 6.73 ns at the slow corner, so its clock
-# leads the registers by more than that of serow_rue.
-set macro_clock_advance  0.9       ;# at the tree; routing takes about 0.08 ns off it
+# must lead the registers by 0.7 ns or more there once routed. Aimed at 0.9 ns
+# before the clock buffers were sized, the branch led by 0.76 to 0.83 ns in one
+# layout and 0.50 to 0.58 ns in the next, where the sizing took 0.25 ns off the
+# registers' arrival. The branch is therefore aimed after the sizing, and
+# routing takes about 0.15 ns off the advance.
+set macro_clock_after_sizing 1
+set macro_clock_advance  1.0       ;# at the tree
