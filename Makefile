@@ -281,7 +281,7 @@ pin-table:
 channel-table:
 	@$(call need,channel_table,$(BUILD_DIR)/5_1_grt.def $(BUILD_DIR)/5_1_grt.guide)
 	@$(PYTHON_EXE) scripts/channel_table.py --def $(BUILD_DIR)/5_1_grt.def --guide $(BUILD_DIR)/5_1_grt.guide \
-	    --lef $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef
+	    --lef $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef $(if $(CHANNEL_CAPTION),--caption "$(CHANNEL_CAPTION)")
 
 floorplan-picture:
 	@$(call need,floorplan_picture,$(BUILD_DIR)/3_place.def)

@@ -38,7 +38,7 @@ folder.
    17   d2922a5  Spare trial, dry run   +0.794   0     +0.139  2         0          0.854 mm2
    18   f1d9988  Whole sign-off, PASS   +0.592   0     +0.111  2         0          0.854 mm2
    19   0ae188e  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
-   20   3800fa5  GDS, partial sign-off  +0.245   0     +0.123  0         0          0.895 mm2
+   20   75a43c7  GDS, partial sign-off  +0.433   0     +0.117  0         0          0.895 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -63,5 +63,6 @@ Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, mad
 19 is release 3.0 at 150 MHz, made from a fresh clone in the same way, with the core clock at 6.666 ns. Its overflow
 is that of the flow's own placement at the first global route, which ends the stage at 8 tracks.
 
-Run 20 is the first layout of the long-range level ``serow_rue_lr`` at 7.5 ns, with its slack from the sign-off
-command's timing groups, the router's markers and the flow's cell area.
+Run 20 gives the fourth and last layout of its record, the first of the long-range level ``serow_rue_lr`` at 7.5 ns
+that passes the spare check, with its slack from the sign-off command's timing groups, the router's markers and the
+flow's cell area.

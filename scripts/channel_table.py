@@ -144,10 +144,10 @@ print()
 print(f".. table:: {caption}")
 print()
 print("   " + rule)
-print("   " + "  ".join(head.ljust(width) for head, width in zip(heads, widths)))
+print(("   " + "  ".join(head.ljust(width) for head, width in zip(heads, widths))).rstrip())
 print("   " + rule)
 for row in rows:
-    print("   " + "  ".join(value.ljust(width) for value, width in zip(row, widths)))
+    print(("   " + "  ".join(value.ljust(width) for value, width in zip(row, widths))).rstrip())
 print("   " + rule)
 print()
 print(f"channel_table: {len(channels)} channels, {len(columns)} strap columns, gcell {gcell:.1f} um, "
