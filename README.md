@@ -211,6 +211,10 @@ sign-off command's early checks on the placed layout, and the floorplan and scan
 CI's script passed on a clean clone of `c19d4d9` with an empty HOME, `make ci` in 345 s, while the release checks
 shared the machine.
 
+Every target builds serow_rue unless `DESIGN` names the long-range level: `make DESIGN=serow_rue_lr layout` builds
+`serow_rue_lr` into `build/serow_rue_lr` with its own constraints, level settings (`flow/levels/`), design file and
+sign-off configuration.
+
     make layout           # synthesis to GDS: build/serow_rue/final.{def,v,gds}, about five minutes
     make signoff          # the command's whole run and the frame scan windows, then the design checks
     make check-timed-power  # one of make signoff's checks: timed runs of the final netlist and glitch shares
@@ -223,6 +227,7 @@ shared the machine.
     make congestion-nets  # after make layout: the nets on every overflowing edge of the first global route
     make grt-seeds        # the flow's own placement and seeds 2 to 8 through global route, each held to 3 tracks
     make path-classes     # after make signoff: the worst setup path of each class, placed and routed
+    make channel-table    # after make grt: nets against tracks in each macro channel at the strap columns
     make spare-trial      # the compares of release 1.3 mapped onto the spares of the layout, nothing applied
     make eco-functional ECO_PATCHES="rtl.patch bench.patch"   # a metal-only ECO on the routed layout, in build/eco
     make eco-signoff      # the command's whole run on the ECO'd layout, then its design checks
@@ -256,7 +261,7 @@ DEF and SPEF files, since the GDS and the SPEF carry the date of the run.
 | `rtl/` | The RTL, one module per file, in the order of `rtl/files.f` |
 | `model/`, `tb/` | Reference model (the locked copy), self-checking testbench and the open items (`tb/pending`) |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, routing, ECO, GDS and hand-off scripts, and the settings of each level in `flow/levels/` |
 | `eco/` | Metal-only ECO: patch extraction, spare assignment, the script on the routed layout, its sign-off configuration and the spare trial |
 | `scripts/` | Design checks beyond the sign-off command |
 | `signoff/` | Sign-off configuration and the locked limits |
