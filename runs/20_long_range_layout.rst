@@ -129,15 +129,17 @@ DESIGN=serow_rue_lr channel-table``). Every channel keeps at least 40% more trac
 .. include:: 20_channels.rst
 
 ``make DESIGN=serow_rue_lr grt-seeds GRT_SEED_JOBS=1`` took the flow's own placement and seeds 2 to 8 through global
-route from the same floorplan on the flow of layout 1, in 11 minutes. Every draw passed the 3-track target, none with
-an edge beyond the real tracks:
+route from the same floorplan on the flow of layout 4, in 10 minutes. Every draw passed the 3-track target, none with
+an edge beyond the real tracks, and the setup slack at global route spread from +0.328 to +0.693 ns:
 
 ::
 
-   grt-seeds: own  PASS overflow   0 first,   0 end, short 0 and 0, setup +0.257 ns, hold +0.101 ns, utilization 56.0%
-   grt-seeds: 2    PASS overflow   1 first,   0 end, short 0 and 0, setup +0.443 ns, hold +0.101 ns, utilization 56.1%
-   grt-seeds: 3    PASS overflow   0 first,   0 end, short 0 and 0, setup +0.119 ns, hold +0.100 ns, utilization 56.2%
-   grt-seeds: 8    PASS overflow   2 first,   1 end, short 0 and 0, setup +0.118 ns, hold +0.100 ns, utilization 56.2%
+   grt-seeds: own  PASS overflow   0 first,   0 end, short 0 and 0, setup +0.507 ns, hold +0.101 ns, utilization 55.9%
+   grt-seeds: 5    PASS overflow   1 first,   1 end, short 0 and 0, setup +0.693 ns, hold +0.101 ns, utilization 56.0%
+   grt-seeds: 8    PASS overflow   2 first,   2 end, short 0 and 0, setup +0.328 ns, hold +0.101 ns, utilization 56.0%
+
+The other five draws ended with no overflow. On the flow of layout 1 the eight draws had also passed, with 0 to 2
+tracks and +0.118 to +0.633 ns.
 
 ``make check-floorplan`` passes layout 4 (1,475 tie cells, the farthest pin 46.6 um away and 129.1 um under a mouth,
 eight chains of 946 or 947) and rejects its eleven cases, and ``make check-scan`` shifts 2,051 bits through the eight
