@@ -57,6 +57,7 @@ synth: $(SYNTH_NETLIST)
 # works in a real folder of its own with copies one level below.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR     ?= $(SYNTH_DIR)/eqcheck/$(basename $(notdir $(EQ_NETLIST)))
+EQ_THREADS ?= 8
 EQ_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQ_LIBS    := $(EQ_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(EQ_KIT)/sg13g2_sram/lib/$(SYNTH_MACRO)_slow_1p08V_125C.lib
@@ -67,7 +68,7 @@ eqcheck: $(SYNTH_NETLIST) $(EQ_NETLIST)
 	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) $(addprefix -D ,$(SYNTH_DEFINES)) \
 	    --remove-port scan_out --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v \
 	    -f $(SYNTH_DIR)/synth_files.f > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(SYNTH_TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
+	EQ_THREADS=$(EQ_THREADS) tclsh tools/eqcheck/prepare.tcl $(EQ_DIR) $(SYNTH_TOP) $(EQ_NETLIST) $(SYNTH_DIR)/stages $(EQ_LIBS)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.txt 2>&1; \
 	    status=$$?; grep -h 'Verdict' eqcheck.txt || tail -20 eqcheck.txt; exit $$status
 

@@ -38,7 +38,8 @@ foreach lib $libs {
 
 set template [file join [file dirname [info script]] job.yaml.in]
 set file [open $template]
-set job [string map [list @LIBS@ "\[[join $names {, }]\]" @TOP@ $top] [read $file]]
+set threads [expr {[info exists ::env(EQ_THREADS)] ? $::env(EQ_THREADS) : 8}]
+set job [string map [list @LIBS@ "\[[join $names {, }]\]" @TOP@ $top @THREADS@ $threads] [read $file]]
 close $file
 
 set file [open $dir/job.yaml w]
