@@ -332,6 +332,19 @@ SIGNOFF_FLAGS ?= $(SIGNOFF_JOBS)
 SCAN_WINDOW   := -D power_from=scan_from_ns -D power_to=scan_to_ns
 NOISE_WINDOW  := -D power_run=test=random $(SCAN_WINDOW)
 
+# Without DESIGN on the command line, make signoff and make ci take both
+# levels one after the other, so that one whole sign-off runs at a time.
+LEVELS := serow_rue serow_rue_lr
+
+ifeq ($(origin DESIGN),file)
+signoff ci:
+	@status=0; \
+	for level in $(LEVELS); do \
+	    echo "=== $@ of $$level"; \
+	    $(MAKE) --no-print-directory DESIGN=$$level $@ || status=1; \
+	done; \
+	exit $$status
+else
 signoff: tools-present layout
 	@status=0; \
 	mkdir -p build/signoff; \
@@ -346,6 +359,16 @@ signoff: tools-present layout
 	cat build/signoff/$(DESIGN).log build/signoff/$(DESIGN).scan.log build/signoff/$(DESIGN).noise.log; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# The RTL of serow_rue is also proved equal to that of release 3.0.
+ci: tools-present check-tools-present
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-flow
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
+	$(if $(filter serow_rue,$(DESIGN)),$(MAKE) equivalence-release)
+	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
+	$(MAKE) check-floorplan
+endif
 
 # ------------------------------------------------------------------------------
 #  Hand-off views
@@ -384,11 +407,5 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-deep-counts check-floorplan prove-scan-addr \
         check-spares check-peak-ties prove-bank-gating check-timed-power check-timed-ir
 
-ci: tools-present check-tools-present
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) ci-flow
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
-	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
-	$(MAKE) check-floorplan
 
 .PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
