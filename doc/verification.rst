@@ -35,6 +35,11 @@ Verilator on the RTL of release 2.0, 3.1 million of the cycles in the build-up o
                    own gate-level runs, and ``+drive_ns`` sets the drive time of timed runs
    low_counts      The peak load of releases 1.0 to 2.0, counts between 205 and 306, two       R4, R6
                    frames; throughput and latency
+   bin_counts      Four sets of bin counts (the three of row D1, odd counts, a step past 3 N,  D1, D5
+                   N1 and N2 above N0) with targets at every hypothesis 0 to 7, each checked
+                   against the model's returns before it is sent; bins 1,024 to 2,047 and
+                   ranges up to 16,383 at 2,048 bins; random bits below the bin field; bin
+                   N0 - 1 of bank 0 saturated. Run as ``+test=low_counts,bin_counts``
    saturate        One bank at its limit; frame ends behind a full bank and behind idle        R4, R5, S4
                    banks; N0 = 1,001 with late bursts into bins N-7 to N-1
    full_queue      Bank queues filled again and again: banks alone back to back, two photons
@@ -261,6 +266,10 @@ run ``workload``. Both simulators now give the power window as 177,753 to 213,74
 1.3 Saturated bit
 -----------------
 
+The run ``bin_counts`` saturates bin N0 - 1 of bank 0, the last bin of a period-0 histogram, at 1,024 and at 2,048
+bins. With the saturation test of the filter lane left off that bin, in a copy of the RTL outside the repository,
+``bin_counts`` fails at both sizes while ``saturated_bit,same_word`` passes.
+
 Bit 41 of a result word is 1 in both words of a macropixel when a count in bins 0 to N - 1 of one of its three
 histograms reached 65,535 in the frame, and 0 in an empty word (interface sections 5.1 and 5.2). The bit came with
 release 1.3 as a functional ECO, so its testbench and model are a patch, ``eco/bench.patch``, which ``make
@@ -321,8 +330,43 @@ Lane h mod LANES scans histogram h (Serow-RUE specification, section 4.2). With 
 of 65,535 in periods 0 and 2 only (banks 0 and 8), and lane 1 in periods 1 and 2 only (banks 7 and 5). A flag that
 one lane alone leaves out for one period can therefore still pass.
 
+1.4 Long-range level
+--------------------
+
+The testbench and the reference model take the bin count of the level. With the bench define ``SEROW_LONG_RANGE``
+(``design_lr.json``) the testbench instantiates ``serow_rue_lr`` and uses 2,048 bins, with the fields, read edges,
+clear and BIST lengths of the Serow-RUE interface, section 11. Watchdogs and ring polls scale with the bin count,
+because an apply pending behind a frame scan of 12,288 cycles outlasts the 2,000 ring cycles that were enough at
+1,024 bins. The testbench measures the core period between two rising edges and plans its ring writes with it, since
+the simulator rounds each half period up to the picosecond (a period of 6.667 ns runs at 6.668 ns).
+
+Each check that came with the long-range level was seen to fail on a bad design, in a copy outside the repository:
+
+.. table:: Table 6a. Long-range checks against bad designs
+
+   ==================================================  ================================================
+   Fault                                               Outcome
+   ==================================================  ================================================
+   One subtraction in the pairing reduction            ``bin_counts`` gives range 7,888 for the target
+                                                       at 6,096 bins (row D1)
+   Clear of half the words after a core reset          ``resets`` and ``bist`` fail: ev_ready high
+                                                       1,541 cycles after the release
+   March test of half the words                        ``bist`` fails: ev_ready low 15,366 cycles, not
+                                                       30,720 to 40,000
+   Saturation test left off bin N - 1 of period 0      ``bin_counts`` fails at both sizes
+   Old testbench at +period_ns=6.667                   ``ready_race`` fails its own plan (CONTROL write
+                                                       taken at cycle 114268, planned for 114269)
+   ==================================================  ================================================
+
+All twelve runs pass on both levels, serow_rue at 6.666 ns and serow_rue_lr at 7.5 ns, and at 6.667 ns on
+serow_rue in a copy of design.json. The bench check reports about 80 s for all runs together at each level, the
+run ``workload`` 35 to 55 s at 1,024 bins and 38 s at 2,048.
+
 2. Coverage
 ===========
+
+On the RTL of the long-range change both levels reach 99.53% of the lines (1,063 of 1,068) and 98.85% of the
+branches (430 of 435), with the points of Table 7 at their new lines.
 
 In the release runs of release 1.0 (records 07 and 08) all runs together reach 99.5% of the RTL's lines (1,014 of
 1,019) and 99.1% of its branches (427 of 431). The testbench of commit ``678aa87`` reaches the same points (section 3
@@ -349,6 +393,14 @@ Table 7 lists what is not reached and why, the same points in both releases.
 
 3. Mutants
 ==========
+
+On the RTL of the long-range change the default draw catches 27 of 30 mutants and 17 of 20 in control logic on
+serow_rue, and 27 of 30 and 19 of 20 on serow_rue_lr. The survivors on serow_rue are rows of Table 9 at new lines.
+The four on serow_rue_lr cannot be seen at the ports: a BIST address bit inverted on one macro only reorders the
+BIST's accesses and the kit's model has no faults, extra loads of the read path's mouth registers are never used,
+and ``write_valid`` and ``list_done`` without reset are cleared at the first edge in reset, because their clock
+gate is open while they are high. The second draw (``--seed 2``) passes on serow_rue (27 of 30, 18 of 20) and misses
+the bar on serow_rue_lr with 24 of 30 (section 5).
 
 The mutant check was run for both draws on the tree before and after the new checks, each with its own output
 folder:
@@ -724,6 +776,14 @@ frame while no queue can be full, but not one while a queue could be full and is
 ``same_word`` misses the second design of Table 4. That the port closes behind a full queue is checked against
 the model's ingress at the pace of the specification, in the cycle after the head waits, and not in the frames
 whose configuration is not known yet (section 1.1).
+
+The second mutant draw (``--seed 2``) misses the bar on serow_rue_lr with 24 of 30. Its seven survivors were read
+and none was found visible at the ports: three act only in test mode (``~test_mode`` in ``bist_men``, the clock
+mux's test input, ``bist_men`` stuck at 1), ``wait_count`` is set on entry to every state that reads it, the egress
+entry written at the wrong pointer is the case of Table 9, the half chosen for a held retest does not matter since
+only period-1 lists hold stale entries, and ``queue_head`` without reset is harmless because the tail follows the
+head. At 1,024 bins the sign-off command set the test-mode mutants aside, and at 2,048 bins, one hierarchy level
+deeper, it did not. No better test was written for them. The sign-off command runs the default draw, which passes.
 
 6. Stuck-at fault coverage
 ==========================
