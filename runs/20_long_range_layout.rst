@@ -145,6 +145,25 @@ tracks and +0.118 to +0.633 ns.
 eight chains of 946 or 947) and rejects its eleven cases, and ``make check-scan`` shifts 2,051 bits through the eight
 chains of the final netlist and rejects its two cases.
 
+The command's layout and logic groups on layout 4 (``--only placement,macros,grid,routing,antenna,structure,crossings
+--out build/so_lr_layout -j 4``) passed all seven in 166 s, the grid reaching every supply pin of the taller macros:
+
+::
+
+   PASS  placement    3 of 3 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  crossings    10 of 10 items passed, 30 s
+   PASS  antenna      1 of 1 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  routing      6 of 6 items passed, 165 s
+   PASS  macros       7 of 7 items passed, 165 s
+   figures: die_area_um2=5.0705e+06 core_area_um2=4.7949e+06 cell_area_um2=8.9454e+05 wire_length_um=3.7911e+06
+
+CI's steps for the level pass on the placed layout as well: ``make DESIGN=serow_rue_lr ci-flow`` in both modes,
+``make DESIGN=serow_rue_lr equivalence EQ_NETLIST=build/serow_rue_lr/3_place.v`` (EQUIVALENT in 17 s with 4
+threads) and ``signoff run signoff/serow_rue_lr.toml --early build/serow_rue_lr/3_place.def`` (lock, sdc,
+constrained and exceptions pass).
+
 5. serow_rue unchanged
 ======================
 
@@ -156,6 +175,6 @@ merge of the long-range RTL and after each change of the tie, spare and clock-tr
 6. Not run
 ==========
 
-Only the timing groups of the sign-off command ran. Power, IR drop, DRC, LVS, equivalence and the design checks
+Power, IR drop, DRC, LVS, the testbench on the netlists, the final netlist's equivalence and the design checks
 other than the floorplan, scan and spare checks were not run on these layouts, and the SRAM power figure of the
-configuration is not yet derived for the 512x64 macro.
+configuration is not yet derived for the 512x64 macro. ``make ci`` still builds serow_rue alone.
