@@ -386,9 +386,15 @@ checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-p
 
 ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) ci-layout
+
+# The layout part of CI for one level, which CI runs for the long-range level
+# as well: the flow through placement with its checks, equivalence of the
+# placed netlist, the early sign-off run and the floorplan and scan check.
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
 	$(MAKE) check-floorplan
 
-.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci ci-layout

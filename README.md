@@ -208,6 +208,8 @@ Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell 
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with its own constraint, macro and supply checks, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed layout, and the floorplan and scan check on the layout with spares.
+CI's script then runs the layout part for the long-range level, `make DESIGN=serow_rue_lr ci-layout`, which passed in
+54 s on a build whose synthesis was done.
 CI's script passed on a clean clone of `c19d4d9` with an empty HOME, `make ci` in 345 s, while the release checks
 shared the machine.
 
