@@ -24,8 +24,27 @@ nets and channels A and C by 311 and 322 (specification, section 13.2). Two perc
 address and range fields, and 15% more tracks than nets, at the 2.66 tracks an um that the strap columns leave, give
 207.3 um for channel B and 142.0 um for channel C, whose height channel A takes as well.
 
-The first netlist of the level has 40,641 cells, 787,996 um2 after the scan swap, and the macros take 1,801,229
-um2. At 54% the core is 4.795 mm2, so the width is 2,757.60 um and the ratio 1.586. The spine between the halos is
+The first netlist of the level has 40,641 cells, 1.6% over the plan's 40,000 and half the limit of 80,000. Table 1
+gives them by unit against release 3.0's synthesis at 6.667 ns. The pairing unit grew by the reduction of the start
+residue and the step against N, 2N and 3N, and the filter lanes shrank at the slower clock.
+
+.. table:: Table 1. Cells by unit after synthesis
+
+   ===============================  ===========  ===============  ======
+   Unit                             serow_rue    serow_rue_lr     Change
+   ===============================  ===========  ===============  ======
+   Histogram banks (12)             6,825        7,090            +265
+   Filter lanes (2)                 12,155       11,773           -382
+   Peak pickers (2)                 3,852        3,939            +87
+   Pairing unit                     5,454        7,427            +1,973
+   Read path, scan, ingress,        3,997        4,046            +49
+   egress
+   Ring, configuration, BIST        2,163        2,185            +22
+   Top level and wrappers           3,875        4,181            +306
+   Total                            38,321       40,641           +2,320
+   ===============================  ===========  ===============  ======
+
+After the scan swap the cells take 787,996 um2, and the macros 1,801,229 um2. At 54% the core is 4.795 mm2, so the width is 2,757.60 um and the ratio 1.586. The spine between the halos is
 1,019.7 um wide. ``flow/levels/serow_rue_lr.tcl`` fixes this outline for later netlists. The placed block with its
 spares holds 55.1% of the core, with setup +0.115 ns at the slow corner and ideal clocks.
 
