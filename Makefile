@@ -363,11 +363,8 @@ signoff: tools-present layout
 # The RTL of serow_rue is also proved equal to that of release 3.0.
 ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) ci-flow
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
+	$(MAKE) ci-layout
 	$(if $(filter serow_rue,$(DESIGN)),$(MAKE) equivalence-release)
-	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
-	$(MAKE) check-floorplan
 endif
 
 # ------------------------------------------------------------------------------
@@ -407,5 +404,13 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-deep-counts check-floorplan prove-scan-addr \
         check-spares check-peak-ties prove-bank-gating check-timed-power check-timed-ir
 
+# The layout part of CI for one level: the flow through placement with its
+# checks, equivalence of the placed netlist, the early sign-off run and the
+# floorplan and scan check.
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD_DIR)/3_place.v
+	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.def
+	$(MAKE) check-floorplan
 
-.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci
+.PHONY: floorplan spares place cts grt congestion-nets grt-seeds route eco gds pin-table channel-table floorplan-picture layout ci-flow check-floorplan signoff checks handoff ci ci-layout

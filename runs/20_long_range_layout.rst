@@ -24,8 +24,27 @@ nets and channels A and C by 311 and 322 (specification, section 13.2). Two perc
 address and range fields, and 15% more tracks than nets, at the 2.66 tracks an um that the strap columns leave, give
 207.3 um for channel B and 142.0 um for channel C, whose height channel A takes as well.
 
-The first netlist of the level has 40,641 cells, 787,996 um2 after the scan swap, and the macros take 1,801,229
-um2. At 54% the core is 4.795 mm2, so the width is 2,757.60 um and the ratio 1.586. The spine between the halos is
+The first netlist of the level has 40,641 cells, 1.6% over the plan's 40,000 and half the limit of 80,000. Table 1
+gives them by unit against release 3.0's synthesis at 6.667 ns. The pairing unit grew by the reduction of the start
+residue and the step against N, 2N and 3N, and the filter lanes shrank at the slower clock.
+
+.. table:: Table 1. Cells by unit after synthesis
+
+   ===============================  ===========  ===============  ======
+   Unit                             serow_rue    serow_rue_lr     Change
+   ===============================  ===========  ===============  ======
+   Histogram banks (12)             6,825        7,090            +265
+   Filter lanes (2)                 12,155       11,773           -382
+   Peak pickers (2)                 3,852        3,939            +87
+   Pairing unit                     5,454        7,427            +1,973
+   Read path, scan, ingress,        3,997        4,046            +49
+   egress
+   Ring, configuration, BIST        2,163        2,185            +22
+   Top level and wrappers           3,875        4,181            +306
+   Total                            38,321       40,641           +2,320
+   ===============================  ===========  ===============  ======
+
+After the scan swap the cells take 787,996 um2, and the macros 1,801,229 um2. At 54% the core is 4.795 mm2, so the width is 2,757.60 um and the ratio 1.586. The spine between the halos is
 1,019.7 um wide. ``flow/levels/serow_rue_lr.tcl`` fixes this outline for later netlists. The placed block with its
 spares holds 55.1% of the core, with setup +0.115 ns at the slow corner and ideal clocks.
 
@@ -145,6 +164,25 @@ tracks and +0.118 to +0.633 ns.
 eight chains of 946 or 947) and rejects its eleven cases, and ``make check-scan`` shifts 2,051 bits through the eight
 chains of the final netlist and rejects its two cases.
 
+The command's layout and logic groups on layout 4 (``--only placement,macros,grid,routing,antenna,structure,crossings
+--out build/so_lr_layout -j 4``) passed all seven in 166 s, the grid reaching every supply pin of the taller macros:
+
+::
+
+   PASS  placement    3 of 3 items passed, 16 s
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  crossings    10 of 10 items passed, 30 s
+   PASS  antenna      1 of 1 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 42 s
+   PASS  routing      6 of 6 items passed, 165 s
+   PASS  macros       7 of 7 items passed, 165 s
+   figures: die_area_um2=5.0705e+06 core_area_um2=4.7949e+06 cell_area_um2=8.9454e+05 wire_length_um=3.7911e+06
+
+CI's steps for the level pass on the placed layout as well: ``make DESIGN=serow_rue_lr ci-flow`` in both modes,
+``make DESIGN=serow_rue_lr equivalence EQ_NETLIST=build/serow_rue_lr/3_place.v`` (EQUIVALENT in 17 s with 4
+threads) and ``signoff run signoff/serow_rue_lr.toml --early build/serow_rue_lr/3_place.def`` (lock, sdc,
+constrained and exceptions pass).
+
 5. serow_rue unchanged
 ======================
 
@@ -156,6 +194,6 @@ merge of the long-range RTL and after each change of the tie, spare and clock-tr
 6. Not run
 ==========
 
-Only the timing groups of the sign-off command ran. Power, IR drop, DRC, LVS, equivalence and the design checks
+Power, IR drop, DRC, LVS, the testbench on the netlists, the final netlist's equivalence and the design checks
 other than the floorplan, scan and spare checks were not run on these layouts, and the SRAM power figure of the
-configuration is not yet derived for the 512x64 macro.
+configuration is not yet derived for the 512x64 macro. ``make ci`` still builds serow_rue alone.

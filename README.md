@@ -205,11 +205,12 @@ Python, give `PYTHON_EXE` on the make command line. A `PYTHON_EXE` in the shell 
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow through global
-placement with its own constraint, macro and supply checks, equivalence of the placed netlist with the RTL, the
-sign-off command's early checks on the placed layout, and the floorplan and scan check on the layout with spares.
-CI's script passed on a clean clone of `c19d4d9` with an empty HOME, `make ci` in 345 s, while the release checks
-shared the machine.
+For each level in turn, `serow_rue` and then `serow_rue_lr`, it runs the sign-off command's function checks (lock,
+design, bench, coverage, mutants), the flow through global placement with its own constraint, macro and supply
+checks, equivalence of the placed netlist with the RTL, the sign-off command's early checks on the placed layout,
+and the floorplan and scan check on the layout with spares (`make DESIGN=LEVEL ci` runs one level). For `serow_rue`
+it also proves the RTL equal to that of release 3.0 (`make equivalence-release`). CI's script passed on a clean
+clone of `164decf` with an empty HOME in 839 s for both levels, while other runs shared the machine.
 
 Every target builds serow_rue unless `DESIGN` names the long-range level: `make DESIGN=serow_rue_lr layout` builds
 `serow_rue_lr` into `build/serow_rue_lr` with its own constraints, level settings (`flow/levels/`), design file and
