@@ -6,7 +6,9 @@
 module bank_gating_miter
   import serow_pkg::*;
 #(
-  localparam int BIN_W = $clog2(1024)
+  parameter  int BINS   = 1024,
+  localparam int BIN_W  = $clog2(BINS),
+  localparam int WORD_W = BIN_W - 2
 ) (
   input logic               clk,
   input logic               rst_n,
@@ -16,12 +18,12 @@ module bank_gating_miter
   input logic [BIN_W-1:0]   push_bin,
   input logic               scan_rd,
   input logic               scan_wr,
-  input logic [7:0]         scan_addr,
+  input logic [WORD_W-1:0]  scan_addr,
   input logic               bist_en,
   input logic               bist_men,
   input logic               bist_wen,
   input logic               bist_ren,
-  input logic [7:0]         bist_addr,
+  input logic [WORD_W-1:0]  bist_addr,
   input logic [63:0]        bist_din,
   input logic [63:0]        bist_bm,
   input logic [63:0]        macro_word
@@ -34,7 +36,7 @@ module bank_gating_miter
   logic        idle    [2];
   logic [63:0] rd_data [2];
 
-  hist_bank_ungated reference (
+  hist_bank_ungated #(.BINS(BINS)) reference (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
@@ -56,7 +58,7 @@ module bank_gating_miter
     .bist_bm   (bist_bm)
   );
 
-  hist_bank gated (
+  hist_bank #(.BINS(BINS)) gated (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

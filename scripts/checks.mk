@@ -511,34 +511,42 @@ check-handoff:
 # ------------------------------------------------------------------------------
 # scan_seq is proved against its copy whose scan address has no reset: every
 # other register and output agrees, and so does the address whenever a bank
-# samples it. The depth reaches a scan read-ahead after reset.
-PROOF_DIR := $(CHECK_DIR)/proofs
+# samples it. The depth reaches a scan read-ahead after reset. Both proofs of
+# this file run at the bin count of each level, whichever level is built, and
+# every bad case must be rejected at each.
+PROOF_DIR  := $(CHECK_DIR)/proofs
+PROOF_BINS := 1024 2048
 
-# $(call scan_addr_proof,SCAN_SEQ_SOURCE,DIR)
+# $(call scan_addr_proof,SCAN_SEQ_SOURCE,DIR,BINS)
 scan_addr_proof = rm -rf $(2) && mkdir -p $(2) \
                   && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/scan_addr_miter.sv scripts/scan_addr.sby $(2)/ \
                   && cp $(1) $(2)/scan_seq.sv \
                   && sed -f scripts/scan_addr_unreset.sed $(1) > $(2)/scan_seq_unreset.sv \
                   && test $$(grep -c 'scan_addr_lane <=' $(2)/scan_seq_unreset.sv) -eq 1 \
-                  && (cd $(2) && timeout $(SIM_LIMIT) sby -f scan_addr.sby > sby.log 2>&1; true)
+                  && (cd $(2) && timeout $(SIM_LIMIT) sby -f scan_addr.sby bins$(3) > sby.log 2>&1; true)
 
 prove-scan-addr:
 	@$(call need,prove_scan_addr,rtl/scan_seq.sv scripts/scan_addr_miter.sv scripts/scan_addr.sby)
-	@$(call scan_addr_proof,rtl/scan_seq.sv,$(PROOF_DIR)/scan_addr) \
-	    || { echo "prove_scan_addr: FAIL the unreset copy could not be made"; exit 1; }
-	@grep -q 'DONE (PASS' $(PROOF_DIR)/scan_addr/sby.log \
-	    || { tail -8 $(PROOF_DIR)/scan_addr/sby.log; echo "prove_scan_addr: FAIL on rtl/scan_seq.sv"; exit 1; }
-	@echo "prove_scan_addr: PASS, $$(grep -o 'successful proof.*' $(PROOF_DIR)/scan_addr/sby.log)"
+	@for bins in $(PROOF_BINS); do \
+	    $(call scan_addr_proof,rtl/scan_seq.sv,$(PROOF_DIR)/scan_addr_$$bins,$$bins) \
+	        || { echo "prove_scan_addr: FAIL the unreset copy could not be made"; exit 1; }; \
+	    grep -q 'DONE (PASS' $(PROOF_DIR)/scan_addr_$$bins/sby.log \
+	        || { tail -8 $(PROOF_DIR)/scan_addr_$$bins/sby.log; echo "prove_scan_addr: FAIL on rtl/scan_seq.sv at $$bins bins"; exit 1; }; \
+	    echo "prove_scan_addr: PASS at $$bins bins, $$(grep -o 'successful proof.*' $(PROOF_DIR)/scan_addr_$$bins/sby.log)"; \
+	done
 	@for case in tests/cases/proof_scan_addr_*.sed; do \
 	    name=$$(basename $$case .sed); \
 	    sed -f $$case rtl/scan_seq.sv > $(PROOF_DIR)/$$name.sv; \
 	    if cmp -s rtl/scan_seq.sv $(PROOF_DIR)/$$name.sv; then echo "prove_scan_addr: $$name changes nothing"; exit 1; fi; \
-	    $(call scan_addr_proof,$(PROOF_DIR)/$$name.sv,$(PROOF_DIR)/$$name) \
-	        || { echo "prove_scan_addr: $$name did not run"; exit 1; }; \
-	    if grep -q 'DONE (PASS' $(PROOF_DIR)/$$name/sby.log; then echo "prove_scan_addr: $$name was accepted"; exit 1; fi; \
-	    grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name/sby.log \
-	        || { echo "prove_scan_addr: $$name did not run"; tail -5 $(PROOF_DIR)/$$name/sby.log; exit 1; }; \
-	    echo "prove_scan_addr: $$name rejected: $$(grep -m1 'failed assertion' $(PROOF_DIR)/$$name/sby.log | sed 's/^.*failed assertion //')"; \
+	    for bins in $(PROOF_BINS); do \
+	        work=$(PROOF_DIR)/$${name}_$$bins; \
+	        $(call scan_addr_proof,$(PROOF_DIR)/$$name.sv,$$work,$$bins) \
+	            || { echo "prove_scan_addr: $$name did not run at $$bins bins"; exit 1; }; \
+	        if grep -q 'DONE (PASS' $$work/sby.log; then echo "prove_scan_addr: $$name was accepted at $$bins bins"; exit 1; fi; \
+	        grep -q 'DONE (FAIL' $$work/sby.log \
+	            || { echo "prove_scan_addr: $$name did not run at $$bins bins"; tail -5 $$work/sby.log; exit 1; }; \
+	        echo "prove_scan_addr: $$name rejected at $$bins bins: $$(grep -m1 'failed assertion' $$work/sby.log | sed 's/^.*failed assertion //')"; \
+	    done; \
 	done
 
 .PHONY: prove-scan-addr
@@ -550,32 +558,37 @@ prove-scan-addr:
 # event clock. Outputs and macro pins agree in every cycle from reset, with the
 # macro read data left free.
 
-# $(call bank_gating_proof,HIST_BANK_SOURCE,DIR)
+# $(call bank_gating_proof,HIST_BANK_SOURCE,DIR,BINS)
 bank_gating_proof = rm -rf $(2) && mkdir -p $(2) \
                     && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/bank_gating_miter.sv scripts/bank_gating.sby $(2)/ \
                     && cp $(1) $(2)/hist_bank.sv \
                     && sed -f scripts/bank_gating_ungated.sed $(1) > $(2)/hist_bank_ungated.sv \
                     && grep -q 'posedge \(queue\|read\|write\)_clk' $(1) \
                     && ! grep -q 'posedge \(queue\|read\|write\)_clk' $(2)/hist_bank_ungated.sv \
-                    && (cd $(2) && timeout $(SIM_LIMIT) sby -f bank_gating.sby > sby.log 2>&1; true)
+                    && (cd $(2) && timeout $(SIM_LIMIT) sby -f bank_gating.sby bins$(3) > sby.log 2>&1; true)
 
 prove-bank-gating:
 	@$(call need,prove_bank_gating,rtl/hist_bank.sv scripts/bank_gating_miter.sv scripts/bank_gating.sby scripts/bank_gating_ungated.sed)
-	@$(call bank_gating_proof,rtl/hist_bank.sv,$(PROOF_DIR)/bank_gating) \
-	    || { echo "prove_bank_gating: FAIL the ungated copy could not be made"; exit 1; }
-	@grep -q 'DONE (PASS' $(PROOF_DIR)/bank_gating/sby.log \
-	    || { tail -8 $(PROOF_DIR)/bank_gating/sby.log; echo "prove_bank_gating: FAIL on rtl/hist_bank.sv"; exit 1; }
-	@echo "prove_bank_gating: PASS, $$(grep -o 'successful proof.*' $(PROOF_DIR)/bank_gating/sby.log)"
+	@for bins in $(PROOF_BINS); do \
+	    $(call bank_gating_proof,rtl/hist_bank.sv,$(PROOF_DIR)/bank_gating_$$bins,$$bins) \
+	        || { echo "prove_bank_gating: FAIL the ungated copy could not be made"; exit 1; }; \
+	    grep -q 'DONE (PASS' $(PROOF_DIR)/bank_gating_$$bins/sby.log \
+	        || { tail -8 $(PROOF_DIR)/bank_gating_$$bins/sby.log; echo "prove_bank_gating: FAIL on rtl/hist_bank.sv at $$bins bins"; exit 1; }; \
+	    echo "prove_bank_gating: PASS at $$bins bins, $$(grep -o 'successful proof.*' $(PROOF_DIR)/bank_gating_$$bins/sby.log)"; \
+	done
 	@for case in tests/cases/proof_bank_gating_*.sed; do \
 	    name=$$(basename $$case .sed); \
 	    sed -f $$case rtl/hist_bank.sv > $(PROOF_DIR)/$$name.sv; \
 	    if cmp -s rtl/hist_bank.sv $(PROOF_DIR)/$$name.sv; then echo "prove_bank_gating: $$name changes nothing"; exit 1; fi; \
-	    $(call bank_gating_proof,$(PROOF_DIR)/$$name.sv,$(PROOF_DIR)/$$name) \
-	        || { echo "prove_bank_gating: $$name did not run"; exit 1; }; \
-	    if grep -q 'DONE (PASS' $(PROOF_DIR)/$$name/sby.log; then echo "prove_bank_gating: $$name was accepted"; exit 1; fi; \
-	    grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name/sby.log \
-	        || { echo "prove_bank_gating: $$name did not run"; tail -5 $(PROOF_DIR)/$$name/sby.log; exit 1; }; \
-	    echo "prove_bank_gating: $$name rejected: $$(grep -m1 'failed assertion' $(PROOF_DIR)/$$name/sby.log | sed 's/^.*failed assertion //')"; \
+	    for bins in $(PROOF_BINS); do \
+	        work=$(PROOF_DIR)/$${name}_$$bins; \
+	        $(call bank_gating_proof,$(PROOF_DIR)/$$name.sv,$$work,$$bins) \
+	            || { echo "prove_bank_gating: $$name did not run at $$bins bins"; exit 1; }; \
+	        if grep -q 'DONE (PASS' $$work/sby.log; then echo "prove_bank_gating: $$name was accepted at $$bins bins"; exit 1; fi; \
+	        grep -q 'DONE (FAIL' $$work/sby.log \
+	            || { echo "prove_bank_gating: $$name did not run at $$bins bins"; tail -5 $$work/sby.log; exit 1; }; \
+	        echo "prove_bank_gating: $$name rejected at $$bins bins: $$(grep -m1 'failed assertion' $$work/sby.log | sed 's/^.*failed assertion //')"; \
+	    done; \
 	done
 
 .PHONY: prove-bank-gating

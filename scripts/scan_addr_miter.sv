@@ -6,7 +6,9 @@
 module scan_addr_miter
   import serow_pkg::*;
 #(
-  localparam int NBINS_W = $clog2(1024) + 1
+  parameter  int BINS    = 1024,
+  localparam int NBINS_W = $clog2(BINS) + 1,
+  localparam int WORD_W  = $clog2(BINS) - 2
 ) (
   input logic                            clk,
   input logic                            rst_n,
@@ -24,7 +26,7 @@ module scan_addr_miter
   // ==========================================================================
   logic [BANKS-1:0]            scan_rd     [2];
   logic [BANKS-1:0]            scan_wr     [2];
-  logic [BANKS-1:0][7:0]       scan_addr   [2];
+  logic [BANKS-1:0][WORD_W-1:0] scan_addr  [2];
   logic [LANES-1:0]            lane_read   [2];
   logic [LANES-1:0]            lane_wrap   [2];
   logic [LANES-1:0]            lane_first  [2];
@@ -32,7 +34,7 @@ module scan_addr_miter
   logic [LANES-1:0][3:0]       lane_bank   [2];
   logic                        scan_busy   [2];
 
-  scan_seq #(.LANES(LANES)) reference (
+  scan_seq #(.LANES(LANES), .BINS(BINS)) reference (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -51,7 +53,7 @@ module scan_addr_miter
     .scan_busy  (scan_busy[0])
   );
 
-  scan_seq_unreset #(.LANES(LANES)) mutant (
+  scan_seq_unreset #(.LANES(LANES), .BINS(BINS)) mutant (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
