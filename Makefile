@@ -11,19 +11,31 @@ DESIGN ?= serow_rue
 
 serow_rue.sram_master    := RM_IHPSG13_1P_256x64_c2_bm_bist
 serow_rue.design_json    := design.json
+serow_rue.bins           := 1024
 serow_rue_lr.sram_master := RM_IHPSG13_1P_512x64_c2_bm_bist
 serow_rue_lr.design_json := design_lr.json
 serow_rue_lr.rtl         := rtl/serow_rue_lr.sv
 serow_rue_lr.defines     := SEROW_SRAM_512X64
+serow_rue_lr.bins        := 2048
+serow_rue_lr.bench       := SEROW_LONG_RANGE
+serow_rue_lr.prefix      := u_core.
 
 SRAM_MASTER   := $($(DESIGN).sram_master)
 DESIGN_JSON   := $($(DESIGN).design_json)
 LEVEL_RTL     := $($(DESIGN).rtl)
 LEVEL_DEFINES := $($(DESIGN).defines)
+LEVEL_BINS    := $($(DESIGN).bins)
+BENCH_DEFINES := $($(DESIGN).bench)
 ifeq ($(SRAM_MASTER),)
 $(error DESIGN=$(DESIGN) is not a level of this Makefile: serow_rue or serow_rue_lr)
 endif
 export SRAM_MASTER
+
+# Every instance of serow_rue's own hierarchy is named with the level's prefix
+# in front (u_core.g_bank[0]... in serow_rue_lr). Scripts that find units or
+# macros by name take it from here and fail when a pattern matches nothing.
+INSTANCE_PREFIX := $($(DESIGN).prefix)
+export INSTANCE_PREFIX
 
 BUILD_DIR := build/$(DESIGN)
 LOG_DIR   := $(BUILD_DIR)/logs

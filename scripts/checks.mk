@@ -7,12 +7,37 @@
 # bad cases of tests/cases/ that belong to it, each of which it must reject.
 
 CHECK_DIR := $(BUILD_DIR)/checks
+
+# SIGNOFF_OUT names the sign-off run whose parasitics, activity, power and IR
+# the checks read: the whole one of make signoff by default, or a partial run
+# such as one with --only power,ir and an --out of its own.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MASTER).v
 SIM_LIMIT := 1800
+
+# Every simulation is told the level's top, the path from the bench's dut to
+# serow_rue's own hierarchy, and the level's RTL and bench defines
+LEVEL_CORE  := dut$(if $(INSTANCE_PREFIX),.$(INSTANCE_PREFIX:%.=%))
+SIM_DEFINES := +define+LEVEL_TOP=$(DESIGN) +define+LEVEL_CORE=$(LEVEL_CORE) +define+LEVEL_BINS=$(LEVEL_BINS) \
+               $(addprefix +define+,$(LEVEL_DEFINES) $(BENCH_DEFINES))
+
+# Lengths of the level's windows in core cycles, from its bin count: the frame
+# scan of two lanes, the clear of two banks at a time and the six-pass BIST
+LEVEL_WORDS  := $(shell expr $(LEVEL_BINS) / 4)
+SCAN_CYCLES  := $(shell expr 6 \* $(LEVEL_BINS))
+CLEAR_CYCLES := $(shell expr 6 \* $(LEVEL_WORDS))
+BIST_CYCLES  := $(shell expr 60 \* $(LEVEL_WORDS))
+
+# Threads of each timer session
+CHECK_THREADS ?= 4
+
+# Prefix of each bad case that names units under a prefix no level has:
+# $(call case_prefix,CASE)
+case_prefix = $$(sed -e '/^\#/d' -e '/^ *$$/d' $(1))
 
 # Fail unless every file named exists: $(call need,CHECK,FILES)
 need = for file in $(2); do test -s $$file || { echo "$(1): FAIL $$file is missing"; exit 1; }; done
@@ -27,8 +52,8 @@ show_failure = { { grep -h '^$(1): ' $(2); grep -h '^ERROR' $(2) | head -4; } | 
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 
 # $(call scan_run,NETLIST,STEM)
-scan_run = $(PYTHON_EXE) scripts/scan_chains.py $(1) --package $(2)_lengths.sv > $(2).log 2>&1 \
-           && printf '%s\n' $(2)_lengths.sv $(SIM_CELLS) $(1) scripts/scan_tb.sv > $(2).f \
+scan_run = $(PYTHON_EXE) scripts/scan_chains.py $(1) --top $(DESIGN) --package $(2)_lengths.sv > $(2).log 2>&1 \
+           && printf '%s\n' $(SIM_DEFINES) $(2)_lengths.sv $(SIM_CELLS) $(1) scripts/scan_tb.sv > $(2).f \
            && timeout $(SIM_LIMIT) $(call sim_run,scan_tb,$(2).f) >> $(2).log 2>&1 \
            && grep -q '^check_scan: PASS' $(2).log
 
@@ -58,7 +83,7 @@ check-scan:
 XPROP_NETLIST ?= $(BUILD_DIR)/final.v
 
 # $(call xprop_run,DESIGN_FILES,STEM)
-xprop_run = printf '%s\n' $(SIM_CELLS) $(1) scripts/xprop_tb.sv > $(2).f \
+xprop_run = printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(1) scripts/xprop_tb.sv > $(2).f \
             && timeout $(SIM_LIMIT) $(call sim_run,xprop_tb,$(2).f) > $(2).log 2>&1 \
             && grep -q '^check_xprop: PASS' $(2).log
 
@@ -95,7 +120,7 @@ PEAK_TIES_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 PEAK_TIES_RTL   := rtl/serow_pkg.sv rtl/clock_gate.sv
 
 # $(call peak_ties_run,PEAK_PICKER_SOURCE,STEM)
-peak_ties_run = printf '%s\n' $(PEAK_TIES_CELLS) $(PEAK_TIES_RTL) $(1) scripts/peak_ties_tb.sv > $(2).f \
+peak_ties_run = printf '%s\n' $(SIM_DEFINES) $(PEAK_TIES_CELLS) $(PEAK_TIES_RTL) $(1) scripts/peak_ties_tb.sv > $(2).f \
                 && timeout $(SIM_LIMIT) $(call sim_run,peak_ties_tb,$(2).f) > $(2).log 2>&1 \
                 && grep -q '^check_peak_ties: PASS' $(2).log
 
@@ -125,7 +150,7 @@ check-peak-ties:
 #  IR drop at the clock-tree cells, maps of each rail, peak-load figures
 # ------------------------------------------------------------------------------
 FINAL_DB ?= $(BUILD_DIR)/6_final.odb
-IR_DIR   ?= build/signoff/$(DESIGN)/ir
+IR_DIR   ?= $(SIGNOFF_OUT)/ir
 MAP_DIR  ?= $(BUILD_DIR)/ir_maps
 
 # $(call clock_ir_run,CASE,LOG)
@@ -159,7 +184,7 @@ MAP_RUN   ?=
 
 ir-maps:
 	@$(call need,ir_maps,$(MAP_FILES) $(MAP_DEF) $(MAP_LEF))
-	$(PYTHON_EXE) scripts/ir_maps.py --ir $(IR_DIR) --def $(MAP_DEF) --lef $(MAP_LEF) --label "$(MAP_RUN)" \
+	$(PYTHON_EXE) scripts/ir_maps.py --ir $(IR_DIR) --def $(MAP_DEF) --lef $(MAP_LEF) --label "$(MAP_RUN)" --design $(DESIGN) \
 	    --output $(MAP_DIR)
 
 ir-maps-doc: ir-maps
@@ -170,9 +195,20 @@ ir-maps-doc: ir-maps
 # Window, pin annotation, bank datapath activity and power by group of the
 # sign-off command's peak-load run
 peak-figures:
-	@$(call need,peak_figures,build/signoff/$(DESIGN)/report.json build/signoff/$(DESIGN)/activity/activity.tcl \
-	    build/signoff/$(DESIGN)/power/power.log build/signoff/$(DESIGN)/power/instances.tsv $(SIGNOFF))
-	@$(PYTHON_EXE) scripts/peak_figures.py --signoff build/signoff/$(DESIGN) --config $(SIGNOFF)
+	@$(call need,peak_figures,$(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/activity/activity.tcl \
+	    $(SIGNOFF_OUT)/power/power.log $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF))
+	@$(PYTHON_EXE) scripts/peak_figures.py --signoff $(SIGNOFF_OUT) --config $(SIGNOFF) --prefix "$(INSTANCE_PREFIX)"
+	@mkdir -p $(CHECK_DIR)
+	@for case in tests/cases/prefix_*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    if $(PYTHON_EXE) scripts/peak_figures.py --signoff $(SIGNOFF_OUT) --config $(SIGNOFF) \
+	           --prefix "$(call case_prefix,$$case)" > $(CHECK_DIR)/peak_figures_$$name.log 2>&1; then \
+	        echo "peak_figures: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^peak_figures: FAIL no ' $(CHECK_DIR)/peak_figures_$$name.log \
+	        || { echo "peak_figures: $$name did not run"; tail -3 $(CHECK_DIR)/peak_figures_$$name.log; exit 1; }; \
+	    echo "peak_figures: $$name rejected: $$(sed -n 's/^peak_figures: FAIL //p' $(CHECK_DIR)/peak_figures_$$name.log)"; \
+	done
 
 # ------------------------------------------------------------------------------
 #  Power of each mode and run against the peak load
@@ -180,8 +216,8 @@ peak-figures:
 # Windows come from an RTL run of the bench, which prints where each starts,
 # and are then dumped from the same runs on the routed netlist. Each window
 # spans the whole operation: 4,800 cycles of the peak load (the run's own
-# window), the 1,536-cycle clear, the 6,144-cycle frame scan and the
-# 15,360-cycle BIST. The random and saturate runs get a window as long as the
+# window), the clear, the frame scan and the BIST (1,536, 6,144 and 15,360
+# cycles at 1,024 bins, twice as many at 2,048). The random and saturate runs get a window as long as the
 # peak load's, where they take the most events, and the release 2.0 peak load
 # (low_counts) its own window. The peak load leaves all but eight bins of each
 # histogram empty, so the first frame scan of the random run, over noise in
@@ -195,7 +231,7 @@ POWER_NETLIST ?= $(BUILD_DIR)/final.v
 POWER_DEF     ?= $(BUILD_DIR)/final.def
 POWER_DIR     := $(CHECK_DIR)/power
 POWER_LIB     := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
-POWER_SPEF    ?= build/signoff/$(DESIGN)/parasitics/typ_1p20V_25C.spef
+POWER_SPEF    ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 POWER_MODES   := peak low_counts scan scan_random clear bist random saturate
 # The bench runs at the core period of the level's design file, as the sign-off
 # command runs it. A level whose design file is not yet written has no power checks.
@@ -220,7 +256,7 @@ power_dump = to=$$(echo "$(3) + $(4) * $(CORE_NS)" | bc); \
 # $(call power_run,CASE,LOG)
 power_run = POWER_DEF=$(POWER_DEF) POWER_DIR=$(POWER_DIR) POWER_MODES="$(POWER_MODES)" POWER_SPEF=$(POWER_SPEF) \
             POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) CHECK_CASE=$(1) \
-            openroad -threads 4 -no_init -no_splash -exit scripts/mode_power.tcl > $(2) 2>&1 \
+            openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/mode_power.tcl > $(2) 2>&1 \
             && grep -q '^check_modes_power: PASS' $(2)
 
 # Windows above the peak load in a log, as its FAIL line names them
@@ -230,10 +266,24 @@ check-modes-power:
 	@$(call need,check_modes_power,$(POWER_DEF) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) $(BENCH_FILES))
 	@test $(POWER_SPEF) -nt $(POWER_DEF) || { echo "check_modes_power: FAIL $(POWER_SPEF) is older than the layout"; exit 1; }
 	@mkdir -p $(POWER_DIR)
-	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(POWER_DIR)/rtl.f
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(SYNTH_RTL) > $(POWER_DIR)/rtl.f
 	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/rtl.f
 	@printf '%s\n' scripts/count_preload.sv scripts/power_marks.sv >> $(POWER_DIR)/rtl.f
-	@printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) > $(POWER_DIR)/netlist.f
+	@# The marks name units under the level's prefix, and a bad prefix must
+	@# leave the run unbuilt, naming the unit that it cannot find
+	@for case in tests/cases/prefix_*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    core=dut.$$(echo "$(call case_prefix,$$case)" | sed 's/\.$$//'); \
+	    sed "s/^+define+LEVEL_CORE=.*/+define+LEVEL_CORE=$$core/" $(POWER_DIR)/rtl.f > $(POWER_DIR)/$$name.f; \
+	    if timeout $(SIM_LIMIT) $(call sim_run,power_marks,$(POWER_DIR)/$$name.f) $(BENCH_PERIOD) +test=bist \
+	           > $(POWER_DIR)/$$name.log 2>&1; then \
+	        echo "check_modes_power: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q "$${core#dut.}" $(POWER_DIR)/$$name.log \
+	        || { echo "check_modes_power: $$name did not run"; tail -3 $(POWER_DIR)/$$name.log; exit 1; }; \
+	    echo "check_modes_power: $$name rejected: $$(grep -m1 "$${core#dut.}" $(POWER_DIR)/$$name.log | cut -c1-160)"; \
+	done
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(POWER_NETLIST) > $(POWER_DIR)/netlist.f
 	@sed -e 's,//.*,,' tb/files.f >> $(POWER_DIR)/netlist.f
 	@printf '%s\n' scripts/count_preload.sv scripts/power_dump.sv >> $(POWER_DIR)/netlist.f
 	@# The RTL's own assertions may fire in the first edges, before reset has
@@ -258,10 +308,10 @@ check-modes-power:
 	    && scan_random=$$(mark random MARK scan_ns) || exit 1; \
 	$(call power_dump,peak,workload +preloaded,$$peak,$$peak_cycles); \
 	$(call power_dump,low_counts,low_counts,$$low,$$peak_cycles); \
-	$(call power_dump,scan,workload +preloaded,$$scan,6144); \
-	$(call power_dump,scan_random,random,$$scan_random,6144); \
-	$(call power_dump,clear,workload +preloaded,$$clear,1536); \
-	$(call power_dump,bist,bist,$$bist,15360); \
+	$(call power_dump,scan,workload +preloaded,$$scan,$(SCAN_CYCLES)); \
+	$(call power_dump,scan_random,random,$$scan_random,$(SCAN_CYCLES)); \
+	$(call power_dump,clear,workload +preloaded,$$clear,$(CLEAR_CYCLES)); \
+	$(call power_dump,bist,bist,$$bist,$(BIST_CYCLES)); \
 	$(call power_dump,random,random,$$random,$$peak_cycles); \
 	$(call power_dump,saturate,saturate,$$saturate,$$peak_cycles)
 	@# Each bad case edits the peak-load dump, and the count must refuse it
@@ -323,7 +373,7 @@ MACRO_EXTRA_MW  = $(shell sed -n 's/^macro_mw\.$(SRAM_MASTER) *= *\([0-9.]*\).*/
 window_ir_run = mkdir -p $(3) \
                 && WINDOW_DEF=$(POWER_DEF) WINDOW_DIR=$(WINDOW_DIR) WINDOW_MODES="$(WINDOW_MODES)" VOLTAGE_DIR=$(3) \
                    MACRO_EXTRA_MW=$(MACRO_EXTRA_MW) CHECK_CASE=$(1) \
-                   openroad -threads 4 -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
+                   openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
                 && grep -q '^check_window_ir: PASS' $(2)
 
 check-window-ir:
@@ -342,7 +392,7 @@ check-window-ir:
 	@rm -f $(foreach mode,$(WINDOW_MODES),$(WINDOW_DIR)/$(mode).power)
 	@WINDOW_DEF=$(POWER_DEF) WINDOW_SPEF=$(POWER_SPEF) WINDOW_MODES="$(WINDOW_MODES)" WINDOW_DIR=$(WINDOW_DIR) \
 	    POWER_DIR=$(POWER_DIR) POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) \
-	    openroad -threads 4 -no_init -no_splash -exit scripts/window_power.tcl > $(WINDOW_DIR)/power.log 2>&1 \
+	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/window_power.tcl > $(WINDOW_DIR)/power.log 2>&1 \
 	    && test $$(grep -c '^check_window_ir: .* priced, ' $(WINDOW_DIR)/power.log) -eq $(words $(WINDOW_MODES)) \
 	    || { $(call show_failure,check_window_ir,$(WINDOW_DIR)/power.log); \
 	         echo "check_window_ir: FAIL the windows were not priced"; exit 1; }
@@ -395,7 +445,7 @@ DEEP_EDITED  := $(wildcard tb/*.sv tb/*.svh)
 
 # $(call deep_run,DESIGN_FILES,BENCH_FILES,INCLUDE_DIR,STEM,PLUSARGS)
 deep_run = rm -f $(4).vcd $(4).toggles \
-           && printf '%s\n' $(SIM_CELLS) $(1) +incdir+$(3) $(2) $(DEEP_HOOKS) > $(4).f \
+           && printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(1) +incdir+$(3) $(2) $(DEEP_HOOKS) > $(4).f \
            && timeout $(SIM_LIMIT) $(call sim_run,window_dump,$(4).f) $(BENCH_PERIOD) +test=workload $(5) +dump_file=$(4).vcd > $(4).log 2>&1; \
            grep -q '^BENCH PASS' $(4).log && grep -q '^count_preload: 12 arrays compared' $(4).log \
            && grep -q '^window_dump: to ' $(4).log \
@@ -596,9 +646,6 @@ prove-bank-gating:
 # ------------------------------------------------------------------------------
 #  Slack at the SRAM pins, for the specification's clock advance section
 # ------------------------------------------------------------------------------
-# SIGNOFF_OUT names the sign-off run, the whole one of make signoff by default,
-# or a partial run such as one with --only slack.
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 sram-margins:
 	@$(call need,sram_margins,$(wildcard $(SIGNOFF_OUT)/timing/func/*/sta.tsv))
@@ -621,7 +668,7 @@ PATHS_SPEF  = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 # $(call path_classes,DEF,SPEF,LOG)
 path_classes = PATHS_DEF=$(1) PATHS_SPEF=$(2) PATHS_CORNER=slow_1p08V_125C SDC_FILE=$(FUNC_SDC) \
-               openroad -threads 4 -no_init -no_splash -exit scripts/path_classes.tcl > $(3) 2>&1; \
+               openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/path_classes.tcl > $(3) 2>&1; \
                status=$$?; grep -h '^path_classes: ' $(3) || tail -5 $(3); exit $$status
 
 path-classes:
@@ -629,6 +676,17 @@ path-classes:
 	@mkdir -p $(CHECK_DIR)
 	@($(call path_classes,$(BUILD_DIR)/3_place.def,,$(CHECK_DIR)/path_classes_placed.log))
 	@($(call path_classes,$(POWER_DEF),$(PATHS_SPEF),$(CHECK_DIR)/path_classes_routed.log))
+	@for case in tests/cases/prefix_*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    if (INSTANCE_PREFIX="$(call case_prefix,$$case)" $(call path_classes,$(BUILD_DIR)/3_place.def,,$(CHECK_DIR)/path_classes_$$name.log)) \
+	           > /dev/null; then \
+	        echo "path_classes: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q "^path_classes: FAIL class '.*' matches no pin" $(CHECK_DIR)/path_classes_$$name.log \
+	        || { echo "path_classes: $$name did not run"; tail -3 $(CHECK_DIR)/path_classes_$$name.log; exit 1; }; \
+	    echo "path_classes: $$name rejected: $$(grep "^path_classes: FAIL" $(CHECK_DIR)/path_classes_$$name.log | wc -l) classes" \
+	         "match no pin, the first $$(grep -m1 "^path_classes: FAIL" $(CHECK_DIR)/path_classes_$$name.log | sed 's/^path_classes: FAIL //')"; \
+	done
 
 .PHONY: sram-margins gate-margins path-classes
 
@@ -640,7 +698,7 @@ path-classes:
 # copy of the scan dump, and the table must then be refused.
 GATING_DIR       := $(CHECK_DIR)/gating
 GATING_SCAN_TSV  := build/signoff/$(DESIGN).scan/power/instances.tsv
-GATING_PEAK_TSV  := build/signoff/$(DESIGN)/power/instances.tsv
+GATING_PEAK_TSV  := $(SIGNOFF_OUT)/power/instances.tsv
 GATING_LATER     := $(GATING_SCAN_TSV) $(GATING_PEAK_TSV) $(POWER_DIR)/scan.vcd $(POWER_DIR)/peak.vcd
 GATING_RST       ?= $(GATING_DIR)/gating_table.rst
 
@@ -734,8 +792,8 @@ check-spares:
 TIMED_DIR      := $(CHECK_DIR)/timed
 TIMED_POWER    := $(TIMED_DIR)/power
 TIMED_CORNERS  := typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C
-TIMED_SPEF_DIR := build/signoff/$(DESIGN)/parasitics
-TIMED_FIGURES  := build/signoff/$(DESIGN)/report.json
+TIMED_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
+TIMED_FIGURES  := $(SIGNOFF_OUT)/report.json
 TIMED_WINDOWS  := peak scan scan_random
 TIMED_MODES    := $(foreach window,$(TIMED_WINDOWS),$(window)_zero $(window)_timed)
 TIMED_MODELS   := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -757,13 +815,13 @@ $(TIMED_DIR)/%.sdf: $(POWER_DEF) $(TIMED_SPEF_DIR)/%.spef $(FUNC_SDC) scripts/wr
 	@test $(TIMED_SPEF_DIR)/$*.spef -nt $(POWER_DEF) \
 	    || { echo "check_timed_power: FAIL $(TIMED_SPEF_DIR)/$*.spef is older than the layout"; exit 1; }
 	@SDF_CORNER=$* SDF_DEF=$(POWER_DEF) SDF_SPEF=$(TIMED_SPEF_DIR)/$*.spef SDF_FILE=$@.new SDC_FILE=$(FUNC_SDC) \
-	    openroad -threads 4 -no_init -no_splash -exit scripts/write_sdf.tcl > $(TIMED_DIR)/sdf_$*.log 2>&1 \
+	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/write_sdf.tcl > $(TIMED_DIR)/sdf_$*.log 2>&1 \
 	    && grep -q '^write_sdf: $* written' $(TIMED_DIR)/sdf_$*.log \
 	    || { $(call show_failure,write_sdf,$(TIMED_DIR)/sdf_$*.log); echo "check_timed_power: FAIL no SDF at $*"; exit 1; }
 	@mv $@.new $@
 
 $(TIMED_DIR)/%.sim.sdf: $(TIMED_DIR)/%.sdf scripts/sdf_for_sim.py
-	@$(PYTHON_EXE) scripts/sdf_for_sim.py --input $< --output $@.new > $(TIMED_DIR)/sim_sdf_$*.log 2>&1 \
+	@$(PYTHON_EXE) scripts/sdf_for_sim.py --input $< --output $@.new --cell $(SRAM_MASTER) > $(TIMED_DIR)/sim_sdf_$*.log 2>&1 \
 	    || { cat $(TIMED_DIR)/sim_sdf_$*.log; echo "check_timed_power: FAIL the SDF of $* was not fitted"; exit 1; }
 	@mv $@.new $@
 
@@ -785,6 +843,7 @@ timed_bench = start=$$(date +%s); \
                   reset_ns=$$(sed -n 's/^MARK clear_ns //p' $(TIMED_DIR)/marks_workload.log | head -1); \
                   test -n "$$reset_ns" || { echo "check_timed_power: FAIL no clear_ns in the workload run's marks"; verdict=1; }; \
                   $(PYTHON_EXE) scripts/timed_notices.py --report $(5).notices --scope serow_tb.dut --config $(SIGNOFF) \
+                      --prefix "$(INSTANCE_PREFIX)" \
                       --run "$(3) at $(1)" --misses $(5).misses --reset-until-ns "$${reset_ns:-0}" || verdict=1; \
                   if ! grep -q '^BENCH PASS' $(5).log; then \
                       echo "check_timed_power: FAIL the $(3) run at $(1) did not pass the bench:" \
@@ -822,10 +881,10 @@ check-timed-power: timed-sdf
 	@$(call need,check_timed_power,$(POWER_DEF) $(POWER_NETLIST) $(POWER_LIB) $(POWER_SPEF) $(SYNTH_RTL) \
 	    $(BENCH_FILES) $(TIMED_FIGURES) $(SIGNOFF))
 	@mkdir -p $(TIMED_POWER)
-	@printf '%s\n' $(SIM_CELLS) $(SYNTH_RTL) > $(TIMED_DIR)/rtl.f
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(SYNTH_RTL) > $(TIMED_DIR)/rtl.f
 	@sed -e 's,//.*,,' tb/files.f >> $(TIMED_DIR)/rtl.f
 	@printf '%s\n' scripts/power_marks.sv $(TIMED_HOOKS) >> $(TIMED_DIR)/rtl.f
-	@printf '%s\n' $(SIM_CELLS) $(POWER_NETLIST) > $(TIMED_DIR)/bench.f
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(POWER_NETLIST) > $(TIMED_DIR)/bench.f
 	@sed -e 's,//.*,,' tb/files.f >> $(TIMED_DIR)/bench.f
 	@printf '%s\n' $(TIMED_HOOKS) >> $(TIMED_DIR)/bench.f
 	@cp $(TIMED_DIR)/bench.f $(TIMED_POWER)/netlist.f
@@ -876,10 +935,10 @@ check-timed-power: timed-sdf
 	timed="$(call sim_timed,power_dump,$(TIMED_POWER)/netlist.f,power_dump.bench.dut,$(TIMED_DIR)/typ_1p20V_25C.sim.sdf,max,$(TIMED_POWER)/typ.notices) $(BENCH_PERIOD)"; \
 	$(call timed_dump,peak_zero,workload,$$zero_peak,$$peak_cycles,$$zero); \
 	$(call timed_dump,peak_timed,workload,$$typ_peak,$$peak_cycles,$$timed); \
-	$(call timed_dump,scan_zero,workload,$$zero_scan,6144,$$zero); \
-	$(call timed_dump,scan_timed,workload,$$typ_scan,6144,$$timed); \
-	$(call timed_dump,scan_random_zero,random,$$zero_random,6144,$$zero); \
-	$(call timed_dump,scan_random_timed,random,$$typ_random,6144,$$timed)
+	$(call timed_dump,scan_zero,workload,$$zero_scan,$(SCAN_CYCLES),$$zero); \
+	$(call timed_dump,scan_timed,workload,$$typ_scan,$(SCAN_CYCLES),$$timed); \
+	$(call timed_dump,scan_random_zero,random,$$zero_random,$(SCAN_CYCLES),$$zero); \
+	$(call timed_dump,scan_random_timed,random,$$typ_random,$(SCAN_CYCLES),$$timed)
 	@for window in $(TIMED_WINDOWS); do \
 	    $(call sim_timed_complete,$(TIMED_POWER)/$${window}_timed.log) \
 	        || { $(call sim_timed_summary,$(TIMED_POWER)/$${window}_timed.log); \
@@ -891,25 +950,38 @@ check-timed-power: timed-sdf
 	@# the timer's power of every instance for the split by block
 	@POWER_DEF=$(POWER_DEF) POWER_DIR=$(TIMED_POWER) POWER_MODES="$(TIMED_MODES)" POWER_SPEF=$(POWER_SPEF) \
 	    POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) \
-	    openroad -threads 4 -no_init -no_splash -exit scripts/mode_power.tcl > $(TIMED_POWER)/power.log 2>&1; \
+	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/mode_power.tcl > $(TIMED_POWER)/power.log 2>&1; \
 	test $$(grep -c '^check_modes_power: .* in mW: ' $(TIMED_POWER)/power.log) -eq $(words $(TIMED_MODES)) \
 	    || { $(call show_failure,check_modes_power,$(TIMED_POWER)/power.log); echo "check_timed_power: FAIL the windows were not priced"; exit 1; }
 	@WINDOW_DEF=$(POWER_DEF) WINDOW_SPEF=$(POWER_SPEF) WINDOW_MODES="$(TIMED_MODES)" WINDOW_DIR=$(TIMED_POWER) \
 	    POWER_DIR=$(TIMED_POWER) POWER_SCOPE=power_dump/bench/dut SDC_FILE=$(FUNC_SDC) \
-	    openroad -threads 4 -no_init -no_splash -exit scripts/window_power.tcl > $(TIMED_POWER)/instances.log 2>&1 \
+	    openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/window_power.tcl > $(TIMED_POWER)/instances.log 2>&1 \
 	    && test $$(grep -c '^check_window_ir: .* priced, ' $(TIMED_POWER)/instances.log) -eq $(words $(TIMED_MODES)) \
 	    || { $(call show_failure,check_window_ir,$(TIMED_POWER)/instances.log); echo "check_timed_power: FAIL the instances were not priced"; exit 1; }
 
 	@# Transitions and power by block, and each timed window against the
 	@# sign-off command's peak-load figure
 	@for window in $(TIMED_WINDOWS); do \
-	    $(PYTHON_EXE) scripts/timed_blocks.py --netlist $(POWER_NETLIST) --models $(TIMED_MODELS) \
+	    $(PYTHON_EXE) scripts/timed_blocks.py --netlist $(POWER_NETLIST) --models $(TIMED_MODELS) --prefix "$(INSTANCE_PREFIX)" \
 	        --scope power_dump.bench.dut --window $$window --timed $(TIMED_POWER)/$${window}_timed.vcd \
 	        --zero $(TIMED_POWER)/$${window}_zero.vcd --timed-power $(TIMED_POWER)/$${window}_timed.power \
 	        --zero-power $(TIMED_POWER)/$${window}_zero.power --nets $(TIMED_POWER)/$${window}.nets \
 	        > $(TIMED_POWER)/$$window.blocks 2>&1 \
 	        || { cat $(TIMED_POWER)/$$window.blocks; echo "check_timed_power: FAIL the $$window window was not split"; exit 1; }; \
 	    sed 's/^timed_blocks: /check_timed_power: /' $(TIMED_POWER)/$$window.blocks; \
+	done
+	@for case in tests/cases/prefix_*.txt; do \
+	    name=$$(basename $$case .txt); \
+	    if $(PYTHON_EXE) scripts/timed_blocks.py --netlist $(POWER_NETLIST) --models $(TIMED_MODELS) \
+	           --prefix "$(call case_prefix,$$case)" --scope power_dump.bench.dut --window peak \
+	           --timed $(TIMED_POWER)/peak_timed.vcd --zero $(TIMED_POWER)/peak_zero.vcd \
+	           --timed-power $(TIMED_POWER)/peak_timed.power --zero-power $(TIMED_POWER)/peak_zero.power \
+	           > $(TIMED_POWER)/$$name.blocks 2>&1; then \
+	        echo "check_timed_power: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^timed_blocks: FAIL no instance' $(TIMED_POWER)/$$name.blocks \
+	        || { echo "check_timed_power: $$name did not run"; tail -3 $(TIMED_POWER)/$$name.blocks; exit 1; }; \
+	    echo "check_timed_power: $$name rejected: $$(sed -n 's/^timed_blocks: FAIL //p' $(TIMED_POWER)/$$name.blocks)"; \
 	done
 	@grep -h '^check_modes_power: .* in mW: ' $(TIMED_POWER)/power.log | sed 's/^check_modes_power: /check_timed_power: /'
 	@figure=$$($(PYTHON_EXE) -c "import json, sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" $(TIMED_FIGURES)) \
@@ -981,7 +1053,7 @@ TIMED_IR_INPUTS := $(POWER_DEF) $(POWER_LIB) $(SIGNOFF) \
 timed_ir_run = mkdir -p $(3) \
                && WINDOW_DEF=$(POWER_DEF) WINDOW_DIR=$(TIMED_IR_DIR) WINDOW_MODES="$(TIMED_IR_MODES)" VOLTAGE_DIR=$(3) \
                   MACRO_EXTRA_MW=$(MACRO_EXTRA_MW) CHECK_CASE=$(1) \
-                  openroad -threads 4 -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
+                  openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/window_ir.tcl > $(2) 2>&1 \
                && grep -q '^check_window_ir: PASS' $(2)
 
 check-timed-ir:

@@ -27,9 +27,12 @@ module count_preload;
       end
   end
 
+  // Words of the array, 256 or 512 by the macro of the level
+  int words = 2 ** SRAM_1P_behavioral_bm_bist.P_ADDR_WIDTH;
+
   initial begin
     wait (serow_tb.preload_request);
-    for (int word = 0; word < 256; word++)
+    for (int word = 0; word < words; word++)
       SRAM_1P_behavioral_bm_bist.memory[word] = serow_tb.built_word(word);
     serow_tb.preloads_done++;
   end
@@ -41,7 +44,7 @@ module count_preload;
     if (bank < 0 || bank >= BANKS) begin
       serow_tb.fail($sformatf("count_preload: no bank number in %m"));
     end else begin
-      for (int word = 0; word < 256; word++)
+      for (int word = 0; word < words; word++)
         if (SRAM_1P_behavioral_bm_bist.memory[word] !== serow_tb.model_word(bank, word)) begin
           if (differing < 4)
             serow_tb.fail($sformatf("count_preload: bank %0d word %02h holds %016h, the model %016h", bank, word,

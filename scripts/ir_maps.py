@@ -176,7 +176,7 @@ def hot_spots(cells):
 # ------------------------------------------------------------------------------
 #  Picture
 # ------------------------------------------------------------------------------
-def draw(rail, cells, terminals, die, macros, taps, currents, label, output):
+def draw(design, rail, cells, terminals, die, macros, taps, currents, label, output):
     xs = np.array([cell[0] for cell in cells])
     ys = np.array([cell[1] for cell in cells])
     drops = np.array([cell[2] for cell in cells])
@@ -230,7 +230,7 @@ def draw(rail, cells, terminals, die, macros, taps, currents, label, output):
     axes.set_ylim(die[1] - margin, die[3] + margin)
     axes.add_patch(Rectangle((die[0], die[1]), die[2] - die[0], die[3] - die[1], fill=False, edgecolor="black",
                              linewidth=0.8))
-    heading = (f"serow_rue {rail}: static drop at the peak load, worst {worst:.2f} mV "
+    heading = (f"{design} {rail}: static drop at the peak load, worst {worst:.2f} mV "
                f"({100 * worst / (1e3 * SUPPLY):.2f}% of {SUPPLY} V)")
     axes.set_title(heading + (f"\n{label}" if label else ""), fontsize=10)
     axes.set_xlabel("x (um)")
@@ -251,6 +251,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF of the macros")
     parser.add_argument("--label", default="", help="second title line, the run that made the voltages")
     parser.add_argument("--output", required=True, help="folder for the pictures")
+    parser.add_argument("--design", default="serow_rue", help="level named in the titles")
     args = parser.parse_args()
 
     die, macros, taps = read_layout(args.def_file, read_macro_sizes(args.lef))
@@ -259,7 +260,7 @@ def main():
     for rail in RAILS:
         cells, terminals = read_rail(Path(args.ir) / f"{rail}.voltage.csv", rail, macros)
         currents = tap_currents(Path(args.ir) / f"{rail}.current.csv", taps[rail])
-        worst, spots = draw(rail, cells, terminals, die, macros, taps, currents, args.label,
+        worst, spots = draw(args.design, rail, cells, terminals, die, macros, taps, currents, args.label,
                             output / f"ir_{rail}.png")
         print(f"ir_maps: {rail} worst {worst:.2f} mV ({100 * worst / (1e3 * SUPPLY):.2f}%), "
               f"{len(macros)} macros, {len(taps[rail])} taps carrying {sum(currents):.2f} mA: "

@@ -61,13 +61,9 @@ if {$spef ne ""} {
 # ------------------------------------------------------------------------------
 # Each class is a set of endpoints, and some of its startpoints. The pairing
 # class holds the residue loop too, so its worst path may be that loop's.
-# The level's hierarchy prefix, taken from an SRAM instance (u_core. in
-# serow_rue_lr, none in serow_rue)
-set prefix ""
-foreach cell [get_cells -quiet -hierarchical * -filter "ref_name == $::env(SRAM_MASTER)"] {
-  regexp {^(.*)g_bank} [get_full_name $cell] -> prefix
-  break
-}
+# The level's instance prefix from make (u_core. in serow_rue_lr, none in
+# serow_rue). A class that it leaves empty fails below.
+set prefix $::env(INSTANCE_PREFIX)
 set macros     [get_cells -quiet ${prefix}g_bank*u_macro]
 set macro_pins [get_pins -quiet -of_objects $macros]
 proc macro_inputs {pattern} {

@@ -58,26 +58,35 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="the sign-off command's output folder of the design")
     parser.add_argument("--config", required=True, help="sign-off configuration, for the added macro power")
+    parser.add_argument("--prefix", default="", help="instance prefix of the level, such as u_core.")
     args = parser.parse_args()
+    prefix = re.escape(args.prefix)
     folder = Path(args.signoff)
 
-    # Window
+    # Window, as the power check counted it. A run with --only power,ir has no
+    # bench figures, and the rate is then left out.
     try:
-        figures = json.loads("\n".join(read_lines(folder / "report.json")))["figures"]
+        report = json.loads("\n".join(read_lines(folder / "report.json")))
+        figures = report["figures"]
+        notes = report["checks"]["power"]["notes"]
     except (ValueError, KeyError) as error:
         fail(f"cannot read the figures of {folder / 'report.json'}: {error}")
-    wanted = ("bench_power_from_ns", "bench_power_to_ns", "workload_ns", "power_mw", "clock_power_mw",
-              "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "leakage_power_mw",
-              "bench_events_per_kcycle")
+    wanted = ("workload_ns", "power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw",
+              "macro_power_mw", "leakage_power_mw")
     missing = [name for name in wanted if name not in figures]
     if missing:
         fail(f"report.json has no {', '.join(missing)}")
+    window = next((match for match in (re.search(r"activity is counted from (\S+) to (\S+) ns", note)
+                                       for note in notes) if match), None)
+    if not window:
+        fail(f"the power check of {folder / 'report.json'} gives no window")
     rates = read_activity(folder / "activity" / "activity.tcl")
     period_ns = 2e9 / rates[CLOCK_PIN]
     cycles = figures["workload_ns"] / period_ns
-    print(f"peak_figures: window {figures['bench_power_from_ns']:.0f} to {figures['bench_power_to_ns']:.0f} ns, "
-          f"{cycles:.0f} cycles of {period_ns:.3f} ns; the run takes {figures['bench_events_per_kcycle']:.0f} "
-          f"events per 1,000 cycles over its frames")
+    rate = (f"the run takes {figures['bench_events_per_kcycle']:.0f} events per 1,000 cycles over its frames"
+            if "bench_events_per_kcycle" in figures else "the bench check was not run")
+    print(f"peak_figures: window {float(window.group(1)):.0f} to {float(window.group(2)):.0f} ns, "
+          f"{cycles:.0f} cycles of {period_ns:.3f} ns; {rate}")
 
     # Annotation
     pins = re.search(r"^PINS (\d+)", "\n".join(read_lines(folder / "power" / "power.log")), re.M)
@@ -90,9 +99,9 @@ def main():
 
     # Bank datapath against the clock
     for title, pattern in DATAPATH:
-        found = [rate for name, rate in rates.items() if re.fullmatch(pattern, name)]
+        found = [rate for name, rate in rates.items() if re.fullmatch(prefix + pattern, name)]
         if not found:
-            fail(f"no pin of the {title} in the activity")
+            fail(f"no pin of the {title} in the activity ({args.prefix}{pattern})")
         per_cycle = [rate * period_ns * 1e-9 for rate in found]
         moving = [value for value in per_cycle if value > 0]
         mean = sum(per_cycle) / len(per_cycle)
@@ -109,13 +118,17 @@ def main():
     cells = {}
     bank_mw = 0.0
     count_mw = 0.0
+    bank_cells = 0
     for line in read_lines(folder / "power" / "instances.tsv")[1:]:
         fields = line.split("\t")
         cells[fields[1]] = cells.get(fields[1], 0) + 1
-        if fields[1] not in added and re.match(r"g_bank\[\d+\]\.", fields[0]):
+        if fields[1] not in added and re.match(prefix + r"g_bank\[\d+\]\.", fields[0]):
+            bank_cells += 1
             bank_mw += 1e3 * float(fields[-1])
-            if re.match(r"g_bank\[\d+\]\.u_hist_bank\.(rd_data|forward_count)\[", fields[0]):
+            if re.match(prefix + r"g_bank\[\d+\]\.u_hist_bank\.(rd_data|forward_count)\[", fields[0]):
                 count_mw += 1e3 * float(fields[-1])
+    if not bank_cells:
+        fail(f"no instance of a bank ({args.prefix}g_bank[N]) in {folder / 'power' / 'instances.tsv'}")
     added_mw = sum(value * cells.get(name, 0) for name, value in added.items())
     print(f"peak_figures: power {figures['power_mw']:.2f} mW: clock tree {figures['clock_power_mw']:.2f}, "
           f"registers {figures['sequential_power_mw']:.2f}, logic {figures['combinational_power_mw']:.2f}, "

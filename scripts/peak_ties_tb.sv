@@ -10,7 +10,7 @@ module peak_ties_tb;
   import serow_pkg::*;
 
   localparam real CORE_PERIOD = 6.666;
-  localparam int  BINS        = 1024;
+  localparam int  BINS        = `LEVEL_BINS;
   localparam int  BIN_W       = $clog2(BINS);
   localparam int  NBINS_W     = BIN_W + 1;
   localparam int  SIZE        = 512;
@@ -49,7 +49,9 @@ module peak_ties_tb;
   assign nbins  = {NBINS_W'(900), NBINS_W'(1000), NBINS_W'(SIZE)};
   assign thresh = {PERIODS{THRESH_W'(THRESHOLD)}};
 
-  peak_picker dut (
+  peak_picker #(
+    .BINS (BINS)
+  ) dut (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),

@@ -17,15 +17,15 @@ module power_marks;
 
   // Each start is printed once, at the first core edge that shows it
   always @(posedge bench.core_clk) begin
-    if (!clear_seen && bench.dut.u_mbist_ctrl.phase == PHASE_RUN && bench.dut.u_mbist_ctrl.clearing) begin
+    if (!clear_seen && bench.`LEVEL_CORE.u_mbist_ctrl.phase == PHASE_RUN && bench.`LEVEL_CORE.u_mbist_ctrl.clearing) begin
       clear_seen = 1;
       $display("MARK clear_ns %0d", longint'($realtime));
     end
-    if (!bist_seen && bench.dut.u_mbist_ctrl.phase == PHASE_RUN && !bench.dut.u_mbist_ctrl.clearing) begin
+    if (!bist_seen && bench.`LEVEL_CORE.u_mbist_ctrl.phase == PHASE_RUN && !bench.`LEVEL_CORE.u_mbist_ctrl.clearing) begin
       bist_seen = 1;
       $display("MARK bist_ns %0d", longint'($realtime));
     end
-    if (!scan_seen && bench.dut.u_scan_seq.scanning) begin
+    if (!scan_seen && bench.`LEVEL_CORE.u_scan_seq.scanning) begin
       scan_seen = 1;
       $display("MARK scan_ns %0d", longint'($realtime));
     end

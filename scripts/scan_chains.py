@@ -32,15 +32,15 @@ def net_name(text):
     return text[1:] if text.startswith("\\") else text
 
 
-def read_netlist(path):
+def read_netlist(path, top):
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
 
-    module = re.search(r"^module\s+serow_rue\b(.*?)^endmodule", text, re.M | re.S)
+    module = re.search(rf"^module\s+{top}\b(.*?)^endmodule", text, re.M | re.S)
     if not module:
-        fail(f"no module serow_rue in {path}")
+        fail(f"no module {top} in {path}")
 
     drivers = {}
     cells = {}
@@ -88,10 +88,11 @@ def trace(chain, cells, drivers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
+    parser.add_argument("--top", default="serow_rue", help="module of the level")
     parser.add_argument("--package", help="SystemVerilog package of the chain lengths to write")
     args = parser.parse_args()
 
-    cells, drivers = read_netlist(args.netlist)
+    cells, drivers = read_netlist(args.netlist, args.top)
     flops_total = sum(1 for master, _ in cells.values() if master.startswith(FLOP_PREFIX))
 
     lengths = []

@@ -24,7 +24,7 @@ module scan_tb;
   wire         ring_out_first;
   wire  [7:0]  ring_out_data;
 
-  serow_rue dut (
+  `LEVEL_TOP dut (
     .core_clk       (1'b0),
     .core_rst_n     (1'b1),
     .ev_valid       (1'b0),

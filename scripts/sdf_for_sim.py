@@ -13,8 +13,6 @@ import argparse
 import re
 import sys
 
-SRAM_CELL = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 CHECK = re.compile(r"^(\s*\((?:SETUP|HOLD|RECOVERY|REMOVAL|SETUPHOLD|RECREM) .*)$")
 DATA_CONDITION = re.compile(r"\((SETUP|HOLD) \(COND \S+ \(((?:pos|neg)edge [^()]+)\)\) ")
 MASK_CHECK = re.compile(r"\((SETUP|HOLD) \(((?:pos|neg)edge A_(BIST_)?BM\[\d+\])\) \(COND A_(BIST_)?RW_ACCESS ")
@@ -31,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cell", default="RM_IHPSG13_1P_256x64_c2_bm_bist", help="SRAM master of the level")
     arguments = parser.parse_args()
 
     counts = dict.fromkeys(["data_conditions", "mask_conditions", "read_paths", "limits_raised"], 0)
@@ -43,7 +42,7 @@ def main():
                 cell_type = found.group(1)
 
             # SRAM checks and read paths
-            if cell_type == SRAM_CELL:
+            if cell_type == arguments.cell:
                 line, changed = DATA_CONDITION.subn(r"(\1 (\2) ", line)
                 counts["data_conditions"] += changed
                 line, changed = MASK_CHECK.subn(
@@ -65,7 +64,7 @@ def main():
             lines.append(line)
 
     if not counts["read_paths"] or not counts["data_conditions"]:
-        print(f"sdf_for_sim: FAIL no {SRAM_CELL} entries in {arguments.input}")
+        print(f"sdf_for_sim: FAIL no {arguments.cell} entries in {arguments.input}")
         return 1
     with open(arguments.output, "w") as stream:
         stream.writelines(lines)

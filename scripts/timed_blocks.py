@@ -22,17 +22,18 @@ BLOCKS = [
     ("pairing", r"u_pairing\."),
     ("egress", r"u_egress\."),
 ]
-CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_|u_core_clock_mux\.|u_ring_clock_mux\.)")
+CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|macro_clock_)")
+CLOCK_UNITS = r"(u_core_clock_mux|u_ring_clock_mux)\."
 CLOCK_CELLS = re.compile(r"^sg13g2_slgcp")
-FLOW_CELL = re.compile(r"^(rebuffer|hold|load_slew|remap|fanout|input|output|max_cap|clone)\d*$|^_\d+_$")
+FLOW_CELL = r"^(rebuffer|hold|load_slew|remap|fanout|input|output|max_cap|clone)\d*$"
 ORDER = ["bank datapath", "ingress", "filter lanes", "peak pickers", "pairing", "egress", "clock tree", "rest"]
 
 
-def named_block(name, cell):
-    if CLOCK_CELLS.match(cell) or CLOCK_NAMES.match(name):
+def named_block(name, cell, prefix):
+    if CLOCK_CELLS.match(cell) or CLOCK_NAMES.match(name) or re.match(prefix + CLOCK_UNITS, name):
         return "clock tree"
     for block, pattern in BLOCKS:
-        if re.match(pattern, name):
+        if re.match(prefix + pattern, name):
             return block
     return None
 
@@ -75,11 +76,12 @@ def read_netlist(path, outputs):
     return cells, drivers, loads
 
 
-def place_cells(cells, drivers, loads):
+def place_cells(cells, drivers, loads, prefix):
     """Block of every instance. A cell of the layout flow takes the block
     that most of its loads belong to, through further such cells, or else
     that of its driver."""
-    blocks = {name: named_block(name, cell) for name, cell in cells.items()}
+    blocks = {name: named_block(name, cell, prefix) for name, cell in cells.items()}
+    flow_cell = re.compile(FLOW_CELL + "|^" + prefix + r"_\d+_$")
     outputs = collections.defaultdict(list)
     for net, name in drivers.items():
         outputs[name].append(net)
@@ -97,7 +99,7 @@ def place_cells(cells, drivers, loads):
                 seen.add(load)
                 if blocks.get(load):
                     votes[blocks[load]] += 1
-                elif FLOW_CELL.match(load):
+                elif flow_cell.match(load):
                     votes.update(downstream(load, seen))
         return votes
 
@@ -109,7 +111,7 @@ def place_cells(cells, drivers, loads):
             seen.add(driver)
             if blocks.get(driver):
                 return blocks[driver]
-            if FLOW_CELL.match(driver):
+            if flow_cell.match(driver):
                 found = upstream(driver, seen)
                 if found:
                     return found
@@ -117,7 +119,7 @@ def place_cells(cells, drivers, loads):
 
     sys.setrecursionlimit(100000)
     for name in cells:
-        if blocks[name] is None and FLOW_CELL.match(name):
+        if blocks[name] is None and flow_cell.match(name):
             votes = downstream(name, {name})
             if votes:
                 blocks[name] = votes.most_common(1)[0][0]
@@ -212,6 +214,7 @@ def main():
     parser.add_argument("--timed-power", required=True)
     parser.add_argument("--zero-power", required=True)
     parser.add_argument("--nets", help="write the transitions of each net")
+    parser.add_argument("--prefix", default="", help="instance prefix of the level, such as u_core.")
     arguments = parser.parse_args()
 
     outputs = output_pins(arguments.models)
@@ -219,7 +222,12 @@ def main():
     if len(cells) < 1000 or len(drivers) < 1000:
         print(f"timed_blocks: FAIL {arguments.netlist} gave {len(cells)} cells and {len(drivers)} driven nets")
         return 1
-    blocks = place_cells(cells, drivers, loads)
+    prefix = re.escape(arguments.prefix)
+    blocks = place_cells(cells, drivers, loads, prefix)
+    empty = [block for block, pattern in BLOCKS if block not in blocks.values()]
+    if empty:
+        print(f"timed_blocks: FAIL no instance of {', '.join(empty)} under the prefix '{arguments.prefix}'")
+        return 1
 
     def net_block(net):
         driver = drivers.get(net)

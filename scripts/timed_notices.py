@@ -22,7 +22,7 @@ RESET_CHECKS = {"$recovery", "$removal", "$recrem", "$setup", "$hold", "$setupho
 RESET_SYNCHRONIZERS = {"core_rst_n": "u_core_reset_sync", "ring_rst_n": "u_ring_reset_sync"}
 
 
-def exceptions(config):
+def exceptions(config, level_prefix):
     rules = []
     with open(config, "rb") as stream:
         crossings = tomllib.load(stream).get("crossing", [])
@@ -36,7 +36,7 @@ def exceptions(config):
                 unit, line = source.rsplit(".", 1)
                 rules.append((f"{unit}.u_sync_{line}.sync_first*", DATA_CHECKS, f"synchroniser {source}"))
             elif scheme == "reset" and source in RESET_SYNCHRONIZERS:
-                rules.append((f"{RESET_SYNCHRONIZERS[source]}.sync_*", RESET_CHECKS, f"reset {source}"))
+                rules.append((f"{level_prefix}{RESET_SYNCHRONIZERS[source]}.sync_*", RESET_CHECKS, f"reset {source}"))
     return rules
 
 
@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="notices written by the timed run")
     parser.add_argument("--scope", required=True, help="instance of the design in the run")
+    parser.add_argument("--prefix", default="", help="instance prefix of the level, such as u_core.")
     parser.add_argument("--config", required=True, help="sign-off configuration with the crossings")
     parser.add_argument("--run", required=True)
     parser.add_argument("--misses", help="write each check and instance that no crossing explains")
@@ -51,7 +52,7 @@ def main():
                         help="end of the power-up reset, when the clear after the core reset starts")
     arguments = parser.parse_args()
 
-    rules = exceptions(arguments.config)
+    rules = exceptions(arguments.config, arguments.prefix)
     if not rules:
         print(f"timed_notices: FAIL {arguments.config} names no crossing of the functional mode")
         return 1

@@ -28,7 +28,7 @@ module xprop_tb;
   wire  [7:0]  ring_out_data;
   wire  [7:0]  scan_out;
 
-  serow_rue dut (
+  `LEVEL_TOP dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .ev_valid       (1'b0),

@@ -32,7 +32,7 @@ module capture_tb;
   wire  [7:0]  ring_out_data;
   wire  [7:0]  scan_out;
 
-  serow_rue dut (
+  `LEVEL_TOP dut (
     .core_clk       (1'b0),
     .core_rst_n     (core_rst_n),
     .ev_valid       (ev_valid),

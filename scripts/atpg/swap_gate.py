@@ -70,6 +70,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--prefix", default="", help="instance prefix of the level, such as u_core.")
     args = parser.parse_args()
 
     stem = Path(args.case).stem
@@ -89,7 +90,7 @@ def main():
     cells = read_pins(args.liberty)
 
     # Register, with or without the suffix that synthesis gives its flops
-    register = case["register"]
+    register = args.prefix + case["register"]
     found = [name for name in instances if name == register or name.startswith(register + "$")]
     if len(found) != 1:
         fail(f"{stem}: {len(found)} registers named {register} in {args.netlist}")
