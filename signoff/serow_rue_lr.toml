@@ -101,3 +101,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "$power_run"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# The timer weighs each SRAM's access energy by its enables' duty cycles and
+# prices the twelve at 7.18 mW in the workload window at 7.5 ns, where their
+# counted accesses and input transitions give 23.64 mW (make check-modes-power).
+# A twelfth of the difference is added to every macro. Both figures were taken
+# with the three bin counts at 2,048, because word A of the window (bins 1,364
+# to 1,367) lies above the bin counts that reset leaves.
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.37
