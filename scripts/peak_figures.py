@@ -76,8 +76,10 @@ def main():
     missing = [name for name in wanted if name not in figures]
     if missing:
         fail(f"report.json has no {', '.join(missing)}")
-    window = next((match for match in (re.search(r"activity is counted from (\S+) to (\S+) ns", note)
-                                       for note in notes) if match), None)
+    window = next((match.groups() for match in (re.search(r"activity is counted from (\S+) to (\S+) ns", note)
+                                                for note in notes) if match), None)
+    if "bench_power_from_ns" in figures and "bench_power_to_ns" in figures:
+        window = (figures["bench_power_from_ns"], figures["bench_power_to_ns"])
     if not window:
         fail(f"the power check of {folder / 'report.json'} gives no window")
     rates = read_activity(folder / "activity" / "activity.tcl")
@@ -85,7 +87,7 @@ def main():
     cycles = figures["workload_ns"] / period_ns
     rate = (f"the run takes {figures['bench_events_per_kcycle']:.0f} events per 1,000 cycles over its frames"
             if "bench_events_per_kcycle" in figures else "the bench check was not run")
-    print(f"peak_figures: window {float(window.group(1)):.0f} to {float(window.group(2)):.0f} ns, "
+    print(f"peak_figures: window {float(window[0]):.0f} to {float(window[1]):.0f} ns, "
           f"{cycles:.0f} cycles of {period_ns:.3f} ns; {rate}")
 
     # Annotation
