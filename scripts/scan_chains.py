@@ -38,7 +38,7 @@ def read_netlist(path, top):
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
 
-    module = re.search(r"^module\s+" + re.escape(top) + r"\b(.*?)^endmodule", text, re.M | re.S)
+    module = re.search(rf"^module\s+{top}\b(.*?)^endmodule", text, re.M | re.S)
     if not module:
         fail(f"no module {top} in {path}")
 
@@ -88,8 +88,8 @@ def trace(chain, cells, drivers):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
-    parser.add_argument("--package", help="SystemVerilog package of the chain lengths to write")
     parser.add_argument("--top", default="serow_rue", help="module of the level")
+    parser.add_argument("--package", help="SystemVerilog package of the chain lengths to write")
     args = parser.parse_args()
 
     cells, drivers = read_netlist(args.netlist, args.top)
