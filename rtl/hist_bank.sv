@@ -150,10 +150,11 @@ module hist_bank
   assign same_word = wait_valid & write_valid & (wait_bin[BIN_W-1:2] == write_bin[BIN_W-1:2]);
 
   // A stage register is read only while its valid bit is high, so it needs
-  // to load only in the cycle before. The kept count is read only after a
-  // same-word cycle, which has wait_valid high.
+  // to load only in the cycle before. The kept count is read only in the
+  // cycle after a same-word cycle, which has wait_valid high.
   logic read_clk;
   logic write_clk;
+  logic forward_clk;
 
   clock_gate u_read_gate (
     .clk         (clk),
@@ -169,13 +170,28 @@ module hist_bank
     .gated_clk   (write_clk)
   );
 
+  // Kept count gate at 2,048 bins only, since every serow_rue layout with it overflowed global routing
+  if (BINS == 2048) begin : g_forward_gate
+    clock_gate u_forward_gate (
+      .clk         (clk),
+      .enable      (same_word),
+      .test_enable (scan_en),
+      .gated_clk   (forward_clk)
+    );
+  end else begin : g_forward_shared
+    assign forward_clk = write_clk;
+  end
+
   always_ff @(posedge read_clk) begin
     read_bin <= queue_bin[queue_head];
   end
 
   always_ff @(posedge write_clk) begin
-    wait_bin      <= read_bin;
-    write_bin     <= wait_bin;
+    wait_bin  <= read_bin;
+    write_bin <= wait_bin;
+  end
+
+  always_ff @(posedge forward_clk) begin
     forward_count <= new_count;
   end
 

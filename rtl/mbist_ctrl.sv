@@ -86,7 +86,26 @@ module mbist_ctrl
   // Sequencer
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every register but the flags holds while the controller is idle without
+  // a start. The check pipeline is empty by then, because FLUSH and LEAVE
+  // follow the last read. The gate also opens in reset, because a reset held
+  // low from power-up has no falling edge, and simulation then applies it
+  // only at a clock edge.
+  logic state_clk;
+
+  // State gate at 2,048 bins only, since every serow_rue layout with it overflowed global routing
+  if (BINS == 2048) begin : g_state_gate
+    clock_gate u_state_gate (
+      .clk         (clk),
+      .enable      (busy | start | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (state_clk)
+    );
+  end else begin : g_state_ungated
+    assign state_clk = clk;
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase      <= ENTER;
       clearing   <= 1'b1;
@@ -164,7 +183,7 @@ module mbist_ctrl
   logic [CHECK_STAGES-1:0][2:0] check_pair;
   logic [BANKS-1:0]             mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= '0;
     end else begin
@@ -172,7 +191,7 @@ module mbist_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     expect_one <= {expect_one[0], read_value};
     check_pair <= {check_pair[0], pair};
   end
