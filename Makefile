@@ -394,7 +394,7 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-deep-counts check-floorplan prove-scan-addr \
-        check-spares check-peak-ties prove-bank-gating check-timed-power check-timed-ir
+        check-spares check-peak-ties prove-bank-gating prove-mbist-gating check-timed-power check-timed-ir
 
 ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants

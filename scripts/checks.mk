@@ -605,16 +605,18 @@ prove-scan-addr:
 #  Bank datapath clock gates against the ungated bank
 # ------------------------------------------------------------------------------
 # hist_bank is proved against its copy with every datapath register back on the
-# event clock. Outputs and macro pins agree in every cycle from reset, with the
-# macro read data left free.
+# event clock, the kept count included. Outputs and macro pins agree in every
+# cycle from reset, with the macro read data left free. The kept count has a
+# gate of its own at 2,048 bins only, so a case may name the bin counts at which
+# it applies (a line "# Bin counts: 2048"), and runs at both otherwise.
 
 # $(call bank_gating_proof,HIST_BANK_SOURCE,DIR,BINS)
 bank_gating_proof = rm -rf $(2) && mkdir -p $(2) \
                     && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/bank_gating_miter.sv scripts/bank_gating.sby $(2)/ \
                     && cp $(1) $(2)/hist_bank.sv \
                     && sed -f scripts/bank_gating_ungated.sed $(1) > $(2)/hist_bank_ungated.sv \
-                    && grep -q 'posedge \(queue\|read\|write\)_clk' $(1) \
-                    && ! grep -q 'posedge \(queue\|read\|write\)_clk' $(2)/hist_bank_ungated.sv \
+                    && grep -q 'posedge \(queue\|read\|write\|forward\)_clk' $(1) \
+                    && ! grep -q 'posedge \(queue\|read\|write\|forward\)_clk' $(2)/hist_bank_ungated.sv \
                     && (cd $(2) && timeout $(SIM_LIMIT) sby -f bank_gating.sby bins$(3) > sby.log 2>&1; true)
 
 prove-bank-gating:
@@ -630,7 +632,8 @@ prove-bank-gating:
 	    name=$$(basename $$case .sed); \
 	    sed -f $$case rtl/hist_bank.sv > $(PROOF_DIR)/$$name.sv; \
 	    if cmp -s rtl/hist_bank.sv $(PROOF_DIR)/$$name.sv; then echo "prove_bank_gating: $$name changes nothing"; exit 1; fi; \
-	    for bins in $(PROOF_BINS); do \
+	    case_bins=$$(sed -n 's/^# Bin counts: //p' $$case); \
+	    for bins in $${case_bins:-$(PROOF_BINS)}; do \
 	        work=$(PROOF_DIR)/$${name}_$$bins; \
 	        $(call bank_gating_proof,$(PROOF_DIR)/$$name.sv,$$work,$$bins) \
 	            || { echo "prove_bank_gating: $$name did not run at $$bins bins"; exit 1; }; \
@@ -642,6 +645,45 @@ prove-bank-gating:
 	done
 
 .PHONY: prove-bank-gating
+
+# ------------------------------------------------------------------------------
+#  BIST controller clock gate against the ungated controller
+# ------------------------------------------------------------------------------
+# mbist_ctrl is proved against its copy with the state registers back on clk,
+# at 2,048 bins, the one bin count with the gate. Outputs agree in every cycle
+# from reset, with start and the bank read data left free. The clear after
+# reset is longer than the depth, so a fault that shows only after it (a start
+# lost in idle) ends undecided, not refused.
+
+# $(call mbist_gating_proof,MBIST_CTRL_SOURCE,DIR)
+mbist_gating_proof = rm -rf $(2) && mkdir -p $(2) \
+                     && cp rtl/serow_pkg.sv rtl/clock_gate.sv scripts/mbist_gating_miter.sv scripts/mbist_gating.sby $(2)/ \
+                     && cp $(1) $(2)/mbist_ctrl.sv \
+                     && sed -f scripts/mbist_gating_ungated.sed $(1) > $(2)/mbist_ctrl_ungated.sv \
+                     && grep -q 'posedge state_clk' $(1) \
+                     && ! grep -q 'posedge state_clk' $(2)/mbist_ctrl_ungated.sv \
+                     && (cd $(2) && timeout $(SIM_LIMIT) sby -f mbist_gating.sby > sby.log 2>&1; true)
+
+prove-mbist-gating:
+	@$(call need,prove_mbist_gating,rtl/mbist_ctrl.sv scripts/mbist_gating_miter.sv scripts/mbist_gating.sby scripts/mbist_gating_ungated.sed)
+	@$(call mbist_gating_proof,rtl/mbist_ctrl.sv,$(PROOF_DIR)/mbist_gating) \
+	    || { echo "prove_mbist_gating: FAIL the ungated copy could not be made"; exit 1; }
+	@grep -q 'DONE (PASS' $(PROOF_DIR)/mbist_gating/sby.log \
+	    || { tail -8 $(PROOF_DIR)/mbist_gating/sby.log; echo "prove_mbist_gating: FAIL on rtl/mbist_ctrl.sv"; exit 1; }
+	@echo "prove_mbist_gating: PASS at 2048 bins, $$(grep -o 'successful proof.*' $(PROOF_DIR)/mbist_gating/sby.log)"
+	@for case in tests/cases/proof_mbist_gating_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case rtl/mbist_ctrl.sv > $(PROOF_DIR)/$$name.sv; \
+	    if cmp -s rtl/mbist_ctrl.sv $(PROOF_DIR)/$$name.sv; then echo "prove_mbist_gating: $$name changes nothing"; exit 1; fi; \
+	    $(call mbist_gating_proof,$(PROOF_DIR)/$$name.sv,$(PROOF_DIR)/$$name) \
+	        || { echo "prove_mbist_gating: $$name did not run"; exit 1; }; \
+	    if grep -q 'DONE (PASS' $(PROOF_DIR)/$$name/sby.log; then echo "prove_mbist_gating: $$name was accepted"; exit 1; fi; \
+	    grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name/sby.log \
+	        || { echo "prove_mbist_gating: $$name did not run"; tail -5 $(PROOF_DIR)/$$name/sby.log; exit 1; }; \
+	    echo "prove_mbist_gating: $$name rejected: $$(grep -m1 'failed assertion' $(PROOF_DIR)/$$name/sby.log | sed 's/^.*failed assertion //')"; \
+	done
+
+.PHONY: prove-mbist-gating
 
 # ------------------------------------------------------------------------------
 #  Slack at the SRAM pins, for the specification's clock advance section
