@@ -2105,3 +2105,93 @@ and the final layout holds 1,684 fewer standard cells without fillers (754 fewer
 groups reach 49.2 um in both layouts. The change moves every cell, so the slacks compare two placements. With the
 tie cells left free after legalization the same flow gave +0.462 ns of final setup slack (build of commit
 ``ca0c569``).
+
+19. Long-range level
+====================
+
+The level ``serow_rue_lr`` is the slice with histograms of up to 2,048 bins a period, for receivers of longer range.
+It is built from the RTL of ``serow_rue`` by the parameter ``BINS`` (2,048 in place of 1,024), on twelve
+RM_IHPSG13_1P_512x64_c2_bm_bist macros (784.48 x 191.34 um) and an outline of its own, with the core clock at
+133.3 MHz (7.5 ns). Its ports are those of ``serow_rue``, and the Serow-RUE interface, section 11, gives every
+difference that the ports show. This section gives the differences inside the block. Where it is silent, the
+sections above hold for both levels.
+
+19.1 RTL
+--------
+
+Every width that the bin count reaches is derived from ``BINS`` in the module that uses it: the bank address (9
+bits), the photon bin field, the result range (14 bits), the bin-count registers of the ring and of the copies (12
+bits), the scan position and word count, the bin counters of the lanes and peak pickers, the residues of the pairing
+unit (11 bits) and the address of the clear and the March test. The configuration type is declared in the top from
+``BINS`` and passed to the ring node and the crossing as a type parameter. A slot lasts ``BINS`` cycles, so the last
+read of a macropixel, the filter and the pairing keep the cycle budget of section 7, and the latency stays 19
+cycles.
+
+The top module ``serow_rue_lr`` holds ``serow_rue`` with ``BINS = 2048`` as ``u_core``, so every instance of the
+level is named as in ``serow_rue`` behind that prefix. The SRAM wrapper ``sram_bank`` takes its macro from the
+define ``SEROW_SRAM_512X64``, which the level's design file and build give, because a generate block would add a
+level to the path of every macro. Elaboration stops when the words of a bank differ from those of the macro, and
+when ``BINS`` is neither 1,024 nor 2,048 (section 6.1).
+
+Two clock gates exist only at 2,048 bins. ``g_forward_gate.u_forward_gate`` loads the bank's kept count
+(``forward_count``, 16 flip-flops) only in a same-word cycle, and it is read only in the cycle after one.
+``g_state_gate.u_state_gate`` holds the 32 sequencer and check registers of the BIST controller while it is idle
+without a start, and opens in reset, since a reset held low from power-up has no clock edge of its own. Both were
+proved for release 2.0 and left out of ``serow_rue``, whose placement draws overflowed global routing with them
+(section 13.5). At 1,024 bins the registers keep their clocks, and the netlist of ``serow_rue`` is byte for byte that
+of release 3.0, which ``make equivalence-release`` proves equal to the RTL of release 3.0. ``make prove-bank-gating``
+and ``make prove-mbist-gating`` prove both gates at 2,048 bins.
+
+19.2 Size
+---------
+
+Table 40 gives the cells of the first synthesis at 7.5 ns by unit against those of ``serow_rue``. The pairing unit
+grew by the reduction of the start residue and the step against N, 2N and 3N. The total is 1.6% over the planned
+40,000 and half the limit of 80,000. With the two gates the netlist has 40,638 cells, of them 7,499 registers.
+
+.. table:: Table 40. Cells by unit after synthesis
+
+   ===============================  ===========  ===============  ======
+   Unit                             serow_rue    serow_rue_lr     Change
+   ===============================  ===========  ===============  ======
+   Histogram banks (12)             6,825        7,090            +265
+   Filter lanes (2)                 12,155       11,773           -382
+   Peak pickers (2)                 3,852        3,939            +87
+   Pairing unit                     5,454        7,427            +1,973
+   Read path, scan, ingress,        3,997        4,046            +49
+   egress
+   Ring, configuration, BIST        2,163        2,185            +22
+   Top level and wrappers           3,875        4,181            +306
+   Total                            38,321       40,641           +2,320
+   ===============================  ===========  ===============  ======
+
+19.3 Outline and channels
+-------------------------
+
+The floorplan keeps the rules of section 13: two columns of six macros whose pin edges face their channels, the
+spine between them, pins on the same edges, five taps a rail on TopMetal2 (three north, two south), signal routing on
+Metal1 to Metal5. The height is the column stack rather than a ratio: six macros of 191.34 um, two back-to-back gaps
+and two edge gaps of 24 um, and channels A, B and C of 142, 208 and 142 um, 1,736.04 um in all, which 460 rows hold
+(1,738.80 um). The channel heights come from the nets that crossed each channel at the TopMetal1 strap columns in the
+first global route of release 3.0 (channel B of the west column 470, A and C 311 and 322), 2% more for the wider
+fields, and 15% more tracks than nets at the 2.66 tracks an um that the strap columns leave.
+
+At 54% of the core the cells after the scan swap (787,996 um2) and the macros (1,801,229 um2) give a core of 4.795
+mm2, 2,757.60 x 1,738.80 um, a ratio of 1.59 with the long axis west to east, and a die of 2,818.08 x 1,799.28 um
+(5,070,515 um2). The spine is 1,019.7 um wide between the halos. ``flow/levels/serow_rue_lr.tcl`` fixes the outline
+from the first netlist on. ``make DESIGN=serow_rue_lr channel-table`` counts the nets of a global route across each
+channel at the strap columns, and on the first layout every channel keeps 40% to 51% more tracks than nets (Serow-RUE
+runs, record 20, Table 4).
+
+19.4 Timing
+-----------
+
+The 512x64 macro reads in 6.42 to 6.73 ns at the slow corner, 1.27 ns more than the 256x64, with the same setup and
+hold on its inputs. The read capture therefore needs the SRAM clock well ahead of the registers. The SRAM branch is
+aimed 1.0 ns ahead after the clock buffers are sized for slew, and routing takes about 0.1 ns off, so the macros'
+clock leads the registers by 0.88 to 0.97 ns at the slow corner and 0.35 to 0.39 ns at the fast one (layout 4 of
+record 20). The same lead at the fast corner covers the hold of A_DIN and A_BM (0.48 ns there) with little repair,
+so the worst read-modify-write path carries no hold delay cell, where release 3.0's carried 1.40 ns. The advance,
+the input hold and the loop are one budget: on that layout the read capture keeps +0.841 ns, the loop +1.234 ns and
+the input hold +0.117 ns at the fast corner, and the worst path of the block is a BIST enable from the spine into the
+east column (+0.433 ns), which the advance costs.
