@@ -178,6 +178,14 @@ The command's layout and logic groups on layout 4 (``--only placement,macros,gri
    PASS  macros       7 of 7 items passed, 165 s
    figures: die_area_um2=5.0705e+06 core_area_um2=4.7949e+06 cell_area_um2=8.9454e+05 wire_length_um=3.7911e+06
 
+The decks passed on the GDS of layout 4 (``--only drc,lvs --out build/so_lr_decks -j 4``, 25 minutes), with the
+SRAMs as the kit's black boxes and density not checked:
+
+::
+
+   PASS  lvs          10 of 10 items passed, 797 s
+   PASS  drc          3 of 3 items passed, 1475 s
+
 CI's steps for the level pass on the placed layout as well: ``make DESIGN=serow_rue_lr ci-flow`` in both modes,
 ``make DESIGN=serow_rue_lr equivalence EQ_NETLIST=build/serow_rue_lr/3_place.v`` (EQUIVALENT in 17 s with 4
 threads) and ``signoff run signoff/serow_rue_lr.toml --early build/serow_rue_lr/3_place.def`` (lock, sdc,
@@ -194,6 +202,7 @@ merge of the long-range RTL and after each change of the tie, spare and clock-tr
 6. Not run
 ==========
 
-Power, IR drop, DRC, LVS, the testbench on the netlists, the final netlist's equivalence and the design checks
-other than the floorplan, scan and spare checks were not run on these layouts, and the SRAM power figure of the
+Power, IR drop, the testbench on the netlists, the final netlist's equivalence, the sign-off command's other
+function and logic checks, and the design checks other than the floorplan, scan and spare checks were not run on
+these layouts, and the SRAM power figure of the
 configuration is not yet derived for the 512x64 macro. ``make ci`` still builds serow_rue alone.

@@ -64,5 +64,5 @@ Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, mad
 is that of the flow's own placement at the first global route, which ends the stage at 8 tracks.
 
 Run 20 gives the fourth and last layout of its record, the first of the long-range level ``serow_rue_lr`` at 7.5 ns
-that passes the spare check, with its slack from the sign-off command's timing groups, the router's markers and the
-flow's cell area.
+that passes the spare check, with its slack from the sign-off command's timing groups, its DRC count from the kit's
+deck and the flow's cell area.
