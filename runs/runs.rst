@@ -66,8 +66,8 @@ Run 18 is release 2.1, the layout of release 2.0 with the new peak-load run, mad
 is that of the flow's own placement at the first global route, which ends the stage at 8 tracks.
 
 Run 20 gives the fourth and last layout of its record, the first of the long-range level ``serow_rue_lr`` at 7.5 ns
-that passes the spare check, with its slack from the sign-off command's timing groups, the router's markers and the
-flow's cell area. Run 21 built release 2.1
+that passes the spare check, with its slack from the sign-off command's timing groups, its DRC count from the kit's
+deck and the flow's cell area. Run 21 built release 2.1
 again from its commit, ran the sign-off command's power and IR checks alone on it, and placed eight draws of the
 release 3.0 flow, of which draw 8 was routed and given the same two checks. It traced the change of the static drop
 between releases 2.1 and 3.0 and made no timing figures. Run 22 is release 3.0 again, built from a fresh clone of its commit and signed
