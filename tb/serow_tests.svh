@@ -177,8 +177,19 @@
       real       last_ns;
       real       scan_ns;
       bit [31:0] word;
+      serow_config cfg;
       watchdog_cycles = BUILD_EVENTS + 40000;
       power_up();
+
+      // At 2,048 bins word A holds bins 1,364 to 1,367, beyond the bin counts
+      // that reset leaves, so the three counts are raised above it first.
+      if (BINS > 1024) begin
+        cfg = new();
+        cfg.nbins[0] = BINS;
+        cfg.nbins[1] = BINS - 1;
+        cfg.nbins[2] = BINS - 2;
+        configure(cfg);
+      end
       measure_rate = 1;
       start_frame(1);
       index = 0;
