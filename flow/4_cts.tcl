@@ -39,6 +39,11 @@ $root_inst setPlacementStatus PLACED
 detailed_placement
 $root_inst setPlacementStatus FIRM
 
+# Tree levels under the spaced clock rule, where the level settings name them
+if {[info exists cts_ndr]} {
+  lappend cts_options -apply_ndr $cts_ndr
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_options

@@ -64,6 +64,13 @@ set spare_kinds {
 # ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
+# By default the builder puts a spaced rule on the upper levels of the trees
+# and on leaves that end at clock-gate pins. It keeps 0.56 um beside a wire of
+# 0.2 um, so each such wire takes two tracks. Trunks to the banks run along the
+# macro ends beside the mouths, and at the inner corners of banks 1 and 9 they
+# left Metal2 over its capacity. Only the roots keep the rule.
+set cts_ndr              root_only
+
 # The 512-word macro reads in up to 6.73 ns at the slow corner, so its clock
 # must lead the registers by 0.7 ns or more there once routed. Aimed at 0.9 ns
 # before the clock buffers were sized, the branch led by 0.76 to 0.83 ns in one
