@@ -91,8 +91,8 @@ spares to 1,044, 2.00%.
    ==================================  ===========  ===========  ===========  ===========
    SRAM clock advance, slow, ns        0.76-0.83    0.50-0.58    0.84-0.93    0.88-0.97
    SRAM clock advance, fast, ns        0.28-0.35    not timed    0.30-0.39    0.35-0.39
-   Setup slack, ns                     +0.245       +0.420 flow  +0.476       +0.433
-   Hold slack, ns                      +0.123       +0.140 flow  +0.109       +0.117
+   Setup slack, ns                +0.245            +0.420 flow       +0.476            +0.433
+   Hold slack, ns                 +0.123            +0.140 flow       +0.109            +0.117
    SRAM read capture, ns               +0.689                    +0.776       +0.841
    Read-modify-write loop, ns          +1.075                    +1.357       +1.234
    BIST enable into the SRAM, ns       +0.877                    +0.814       +0.433
@@ -191,9 +191,108 @@ netlist and GDS identical to the release 3.0 build (``cmp``, and ``scripts/relea
 merge of the long-range RTL and after each change of the tie, spare and clock-tree stages, whose databases
 (``3_spares.odb``, ``4_cts.odb``) came out identical as well.
 
-6. Not run
+6. Global route after the two clock gates
+==========================================
+
+The kept count gate (``g_forward_gate.u_forward_gate`` in each bank, 16 flip-flops) and the BIST controller gate
+(``u_state_gate``) add 13 gated clock nets, each with a root buffer of its own, and 13 clock-gate pins on the core
+tree. On that netlist (``da17726``) ``make DESIGN=serow_rue_lr grt-seeds`` failed one draw:
+
+::
+
+   grt-seeds: 2    FAIL overflow   3 first,   7 end, short 0 and 0, setup +0.624 ns, hold +0.100 ns, utilization 56.1%
+
+The other draws ended at 0 or 1 track, none beyond the real tracks. ``make DESIGN=serow_rue_lr congestion-nets`` on
+draw 2 put the first route's overflow at the spine ends of two mouths, beside the macro corners that every wire
+between a channel and the spine turns around:
+
+::
+
+   hot spot (1929.6, 381.6) to (1936.8, 388.8): 1 edges, 2 tracks over, channel A of the east column, 5 um from the SW corner of bank 9
+       cells within 20 um: 666 um2 on 922 um2 of rows, 72%
+   hot spot (907.2, 784.8) to (914.4, 792.0): 1 edges, 1 tracks over, spine, 25 um from the NE corner of bank 1
+       cells within 20 um: 1317 um2 on 1684 um2 of rows, 78%
+
+The logic of banks 1 and 4 lies partly in channel B and partly in the spine beside bank 1. Their write and event gates
+stand at the spine edge of the mouth (x = 899.5 um), so the trunks of those gated trees pass the corner of bank 1, and
+at the end of the stage the corner's sources included the root nets of both gates of both banks, a net of the core
+tree and the roots of a read-mux and a filter-lane gate. The tree builder gives a spaced rule to the upper levels of
+the trees and to leaves that end at clock-gate pins rather than registers, 83 nets in draw 2. The rule keeps 0.56 um
+beside a Metal2 or Metal4 wire of 0.2 um, so each such wire takes two of the 0.48 um tracks. One of them
+(``clknet_leaf_17``, to the data gates of banks 6, 7 and 9) crossed the corner of bank 9, whose edge has 5 tracks.
+
+Three changes of the level's settings were tried, each judged by ``make DESIGN=serow_rue_lr grt-seeds`` on all eight
+draws (two at a time with 4 threads each, 5 to 8 minutes):
+
+1. Routability-driven global placement, with the router's layers and capacity adjustments set before it. The
+   placer's own estimate reached 1.01 of its target in its top 1%, so few cells were swollen. Draw 2 overflowed by 10
+   tracks, 7 of them at the corner of bank 1. The change was taken out.
+2. A placement density of 0.55 in place of 0.62 for this level, for the 72 to 78% of the rows beside the corners.
+   Draws 2, 6 and 8 failed. Draw 8 overflowed by 77 of its 83 tracks on 47 edges at the spine end of the east
+   column's channel C, among nets of the peak pickers and their slot gates. The change was taken out.
+3. The spaced rule on the roots of the trees alone (``cts_ndr root_only``). All eight draws pass, with 6 spaced
+   nets in draw 2 against 83.
+
+Table 5 gives the overflow of each draw at the first route and at the end of the stage.
+
+.. table:: Table 5. Global-route overflow in tracks, first and end, with the two clock gates
+
+   ====  ===========  ===========  ===========  ===========
+   Draw  Before       Attempt 1    Attempt 2    Attempt 3
+   ====  ===========  ===========  ===========  ===========
+   own   0, 0         0, 0         0, 0         0, 0
+   2     3, 7         10, 9        10, 9        3, 3
+   3     0, 0         0, 0         0, 0         0, 0
+   4     0, 0         0, 0         0, 0         0, 0
+   5     0, 0         1, 1         0, 1         0, 0
+   6     1, 1         0, 0         9, 12        0, 2
+   7     1, 1         0, 0         0, 0         0, 0
+   8     0, 0         1, 4         83, 72       0, 0
+   ====  ===========  ===========  ===========  ===========
+
+The third change acts on routing alone. Every draw places as before (``3_spares.def`` identical), and the stage lines
+of the clock-tree stage are unchanged in both modes and corners. Table 6 gives the range of each stage's slack over
+the eight draws, at the slow corner unless named.
+
+.. table:: Table 6. Stage slacks over the eight draws, ns
+
+   =============================  ================  ================  ================  ================
+   Figure                         Before            Attempt 1         Attempt 2         Attempt 3
+   =============================  ================  ================  ================  ================
+   Setup at placement             +0.106 to +0.111  +0.105 to +0.113  +0.098 to +0.109  +0.106 to +0.111
+   Setup after the clock tree     +0.375 to +0.781  +0.589 to +0.931  +0.544 to +0.816  +0.375 to +0.781
+   Hold after the clock tree      +0.247 to +0.306  +0.248 to +0.309  +0.246 to +0.306  +0.247 to +0.306
+   Hold after the tree, fast      +0.100            +0.099 to +0.101  +0.100            +0.100
+   Setup at global route          +0.512 to +0.759  +0.486 to +0.962  +0.275 to +0.741  +0.368 to +0.761
+   =============================  ================  ================  ================  ================
+
+At global route the SRAM clock advance of the eight draws spans 0.705 to 1.081 ns at the slow corner with the third
+change, against 0.681 to 1.038 ns before, and the core skew 0.343 to 0.658 ns against 0.419 to 0.767 ns. Draw 2 still
+meets the 3-track limit with no track to spare, at the corner of bank 1 (2 tracks) and over the read mux in the spine
+(1 track). serow_rue sets no rule level, and its clock-tree database (``4_cts.odb``) came out identical to the one
+built before the change.
+
+The flow's own draw was then routed with the third change (``make DESIGN=serow_rue_lr layout``), with no router
+markers or antenna violations after the ECO stage and the SRAM clock 0.836 to 0.964 ns ahead at the slow corner on
+the flow's extraction. The sign-off command's timing groups (``--only slack,clocks,electrical --out
+build/so_route_slack -j 4``) and its routing and antenna groups (``--only routing,antenna --out build/so_route_routing
+-j 4``) passed on it:
+
+::
+
+   PASS  electrical   19 of 19 items passed, 115 s
+   PASS  slack        42 of 42 items passed, 115 s
+   PASS  clocks       13 of 13 items passed, 189 s
+   figures: period_ns=7.5 setup_slack_ns=0.58316 hold_slack_ns=0.12534
+   PASS  antenna      1 of 1 items passed, 44 s
+   PASS  routing      6 of 6 items passed, 166 s
+
+7. Not run
 ==========
 
 Power, IR drop, DRC, LVS, the testbench on the netlists, the final netlist's equivalence and the design checks
 other than the floorplan, scan and spare checks were not run on these layouts, and the SRAM power figure of the
 configuration is not yet derived for the 512x64 macro. ``make ci`` still builds serow_rue alone.
+
+Of the draws of section 6, only the flow's own was routed, and only the five groups named there were run on it.
+serow_rue was built through its clock-tree stage alone after the change.
