@@ -19,6 +19,7 @@ serow_rue_lr.defines     := SEROW_SRAM_512X64
 serow_rue_lr.bins        := 2048
 serow_rue_lr.bench       := SEROW_LONG_RANGE
 serow_rue_lr.prefix      := u_core.
+serow_rue_lr.atpg_checks := 32
 
 SRAM_MASTER   := $($(DESIGN).sram_master)
 DESIGN_JSON   := $($(DESIGN).design_json)

@@ -15,6 +15,10 @@ ATPG_THREADS   ?= 4
 ATPG_MINUTES   ?= 30
 ATPG_SEED      ?= 1
 
+# Patterns whose responses the netlist simulation must reproduce. Eight did not
+# show the swapped gate of atpg_held_window_swapped on serow_rue_lr.
+ATPG_CHECK_PATTERNS ?= $(or $($(DESIGN).atpg_checks),8)
+
 # Name prefix of the spare cells, whose faults a second set of figures leaves out
 ATPG_SPARES    ?= spare_
 
@@ -52,7 +56,7 @@ fault-coverage: tools-present $(ATPG_DIR)/fault_sim
 	    --macro-liberty $(ATPG_MACRO_LIB) --signoff $(SIGNOFF) --model $(ATPG_DIR)/model.txt \
 	    --chains $(ATPG_DIR)/chains.json
 	$(ATPG_DIR)/fault_sim --model $(ATPG_DIR)/model.txt --output $(ATPG_DIR) --threads $(ATPG_THREADS) \
-	    --seed $(ATPG_SEED) --solver-minutes $(ATPG_MINUTES) $(if $(ATPG_SPARES),--spares $(ATPG_SPARES)) \
+	    --seed $(ATPG_SEED) --solver-minutes $(ATPG_MINUTES) --check-patterns $(ATPG_CHECK_PATTERNS) $(if $(ATPG_SPARES),--spares $(ATPG_SPARES)) \
 	    > $(ATPG_DIR)/fault_sim.log 2>&1 \
 	    || { tail -5 $(ATPG_DIR)/fault_sim.log; echo "fault_coverage: FAIL the fault simulator stopped"; exit 1; }
 	@grep -v '^fault_sim:' $(ATPG_DIR)/fault_sim.log
