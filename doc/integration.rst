@@ -507,6 +507,55 @@ Release 1.3, the metal-only ECO of result bit 41 on the spares of release 1.2, i
 signoff`` rebuild it (Serow-RUE runs, record 11). From release 2.0 the bit is part of the RTL (Serow-RUE interface,
 sections 5.1 and 5.2).
 
+12. Long-range level
+====================
+
+The long-range level ``serow_rue_lr`` (Serow-RUE specification, section 19) is a block of its own, with the ports,
+edges, resets, ring chaining, scan and hand-off views of ``serow_rue`` and the differences given here. Its core
+clock is 133.3 MHz, the 400 MHz TDC reference divided by three, with the budgets of section 4 in ns. Its figures
+come from its sign-off run on the development build of commit ``53bf8d9`` (Serow-RUE runs, record 23).
+
+12.1 Outline, pins and taps
+---------------------------
+
+The outline is 2,818.08 x 1,799.28 um (5,070,515 um2), long axis west to east, with the core 30.24 um inside each
+edge, at (30.24, 30.24) to (2,787.84, 1,769.04) um. The pins stand on the same edges and layers as those of
+``serow_rue``: ``ev_*`` on Metal3 on the west edge and ``res_*`` on the east edge at the height of channel B, the
+ring and test ports on Metal2 on the north edge over the spine, ``core_clk`` and ``core_rst_n`` on Metal2 at the
+centre of the south edge. Table 11 gives the supply taps, each a TopMetal2 pin 20 um wide and 40.24 um deep from the
+die edge, in pairs at 1/6, 1/2 and 5/6 of the width on the north edge and 1/4 and 3/4 on the south edge.
+
+.. table:: Table 11. Supply taps of serow_rue_lr
+
+   ======  =====  ===========================  ===========================
+   Edge    Rail   Centre x (um)                Centre y (um)
+   ======  =====  ===========================  ===========================
+   North   VDD    465.24, 1,425.24, 2,325.24   1,779.16
+   North   VSS    495.24, 1,395.24, 2,355.24   1,779.16
+   South   VDD    705.24, 2,085.24             20.12
+   South   VSS    675.24, 2,115.24             20.12
+   ======  =====  ===========================  ===========================
+
+The abstract obstructs the layers as section 8 gives for ``serow_rue``, over its own outline.
+
+12.2 Clock tree
+---------------
+
+The tree is built as in section 3, with the SRAM branch aimed 1.0 ns ahead of the registers (0.88 to 0.97 ns at the
+slow corner once routed). The mean arrival of ``core_clk`` at the registers is 2.442 ns at the slow corner, 1.506
+ns at typical and 0.975 ns at fast, and of ``ring_clk`` 1.656, 1.020 and 0.663 ns, from the sign-off command's
+clocks check. The skew of the core clock's registers is 0.532 ns, and the port registers lie within 0.318 ns of the
+mean. The input budgets of section 4 count from these arrivals, and the die brings the events within 2.7 ns of them.
+
+12.3 Load and drop
+------------------
+
+The sign-off command prices the peak-load window at 7.5 ns at 34.29 mW, of which the SRAMs take 23.62 mW with the
+1.37 mW a macro of the sign-off configuration (Serow-RUE specification, section 19.5). That is 28.57 mA a rail at
+1.2 V, and 457 mA a rail for sixteen slices, 571 mA at 1.25 times the load. The worst drop at the peak load is 3.04
+mV on VDD and 3.32 mV on VSS. At 1.25 times the peak load the block takes 4.16 mV on VSS, 0.35% of the rail and 17%
+of the specification's 24 mV, and the die may use what the chip's total budget leaves after 0.35%.
+
 Appendix A. Pins and obstructions
 =================================
 
