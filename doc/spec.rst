@@ -2195,3 +2195,24 @@ so the worst read-modify-write path carries no hold delay cell, where release 3.
 the input hold and the loop are one budget: on that layout the read capture keeps +0.841 ns, the loop +1.234 ns and
 the input hold +0.117 ns at the fast corner, and the worst path of the block is a BIST enable from the spine into the
 east column (+0.433 ns), which the advance costs.
+
+19.5 Power and IR drop
+----------------------
+
+The peak-load window of ``serow_rue_lr`` is the run ``workload`` at 2,048 bins, with word A at 0x155 and word B at
+0x0AA, so that every address bit toggles, and the three bin counts raised to 2,048, 2,047 and 2,046 before the
+frame, since word A holds bins 1,364 to 1,367, beyond the bin counts that reset leaves. With the reset counts the
+photons of word A were dropped, and the window priced at 18.34 mW against 31.53 mW for ``low_counts`` (``make
+check-modes-power`` on the build of ``4a825c8``).
+
+The 512x64 macro's Liberty charges 68.90 pJ a read and 80.02 pJ a write at the typical corner, at most 2.13 pJ a
+clock edge with A_MEN low, and 0.226 and 0.103 pJ a transition of a data or a mask pin with A_MEN high. Counted over
+the peak-load window at 7.5 ns, with the bin counts at 2,048, the SRAMs draw 23.64 mW, 19.84 mW of it in 9,590
+accesses and 3.81 mW at their inputs, where the timer prices them at 7.18 mW. The sign-off configuration therefore
+adds (23.64 - 7.18) / 12 = 1.37 mW to each macro, as section 15.2 derives the 1.17 mW of ``serow_rue``. The plan's
+estimate of about 31.5 mW counted the access energies alone.
+
+The sign-off command prices the window at 34.29 mW, the SRAMs 23.62 mW of it, and solves the static drop at 3.04 mV
+on VDD and 3.32 mV on VSS (0.28%) with the grid and taps of section 19.3, against the limit of 1.6% (19.2 mV) at the
+peak load. Its frame scans over the runs ``workload`` and ``random`` draw 30.32 and 30.50 mW. The figures come from
+the command's whole run on the development build of ``53bf8d9`` (Serow-RUE runs, record 23).
