@@ -2214,5 +2214,5 @@ estimate of about 31.5 mW counted the access energies alone.
 
 The sign-off command prices the window at 34.29 mW, the SRAMs 23.62 mW of it, and solves the static drop at 3.04 mV
 on VDD and 3.32 mV on VSS (0.28%) with the grid and taps of section 19.3, against the limit of 1.6% (19.2 mV) at the
-peak load. Its frame scans over the runs ``workload`` and ``random`` draw 30.32 and 30.50 mW. The figures come from
-the command's whole run on the development build of ``53bf8d9`` (Serow-RUE runs, record 23).
+peak load. The figures come from the command's whole run on the development build of ``53bf8d9`` (Serow-RUE runs,
+record 23).
