@@ -110,7 +110,7 @@ cycle. These checks of release 3.0 cover the slower grade as well: setup at the 
 which only gain time at a longer period with the same external delays in ns; hold at both corners, which does not
 depend on the period; the one-period bounds of the crossings and asynchronous inputs (6.666 ns against 7.5 ns);
 static IR drop, since at the same activity a cycle the slower clock draws less; and everything that does not depend
-on the clock (equivalence, structure, DRC, LVS, scan, stuck-at faults, four-state reset). The locked testbench
+on the clock (equivalence, structure, DRC, LVS, scan, stuck-at faults, four-state reset). The testbench of release 3.0
 passes all sixteen runs on the RTL of release 3.0 at 7.5 ns as well (commit `a8f955e`, run 19), but these checks
 were not run at 133.3 MHz on this release: the testbench on the netlists, coverage and mutants, the frame-scan,
 clear and BIST windows priced at that clock, and the timed simulation, whose delays against the bench's sample
