@@ -281,10 +281,11 @@ Table 6 lists the clocks. The SDC names each clock after its port.
    test_clk    50 ns     Tester                                      All registers, in scan shift
    ==========  ========  ==========================================  =================================
 
-The core clock of 150 MHz (6.667 ns) is constrained at 6.666 ns. The testbench runs in a simulator that keeps time
-in picoseconds and rounds its half periods up, so at 6.667 ns it would run a 6.668 ns clock while planning its ring
-writes with 6.667 ns, and its ``ready_race`` run fails its own plan. At 6.666 ns the two agree. Releases 1.0 to 2.1
-ran the core clock at 7.5 ns.
+The core clock of 150 MHz (6.667 ns) is constrained at 6.666 ns, 1 ps inside the grade. The simulator keeps time in
+picoseconds and rounds the testbench's half periods up, so a period of 6.667 ns runs as 6.668 ns. The testbench of
+release 3.0 planned its ring writes with the period it was given and failed its own plan in ``ready_race`` at 6.667
+ns, so release 3.0 is signed off at 6.666 ns. The testbench now measures the period that the simulator runs and
+passes at both. Releases 1.0 to 2.1 ran the core clock at 7.5 ns, as the long-range level does (section 19).
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are low, both functional clocks run freely and the
 memory BIST runs at speed. In ``shift``, ``test_mode`` is high and ``scan_en`` is a timed input. In test mode both
