@@ -60,8 +60,8 @@ eco-synth: $(ECO_RESULTS)/synth.v
 # ------------------------------------------------------------------------------
 ECO_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 ECO_LIBS := $(ECO_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            $(ECO_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-ECO_LEFS := $(VIEWS_DIR)/lef/sg13g2_stdcell.lef $(VIEWS_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+            $(ECO_KIT)/sg13g2_sram/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+ECO_LEFS := $(VIEWS_DIR)/lef/sg13g2_stdcell.lef $(VIEWS_DIR)/lef/$(SRAM_MASTER).lef
 
 $(ECO_PATCH)/patch.json: $(BUILD_DIR)/synth.v $(ECO_RESULTS)/synth.v eco/extract.py eco/netlist.py
 	@mkdir -p $(@D)

@@ -6,7 +6,7 @@
 # Its changed cones against the layout's own netlist are mapped onto the spare
 # types and placed on the spares of TRIAL_DEF by the assignment step. Nothing
 # is applied to the layout.
-TRIAL_DIR   := build/trial
+TRIAL_DIR   := $(if $(filter serow_rue,$(DESIGN)),build/trial,build/trial_$(DESIGN))
 TRIAL_SRC   := $(TRIAL_DIR)/src
 TRIAL_BASE  := $(TRIAL_DIR)/base
 TRIAL_PATCH := $(TRIAL_DIR)/patch
@@ -14,29 +14,20 @@ TRIAL_DEF   ?= $(BUILD_DIR)/final.def
 TRIAL_OUT   ?= $(TRIAL_DIR)/assign
 TRIAL_LANES := 0 1
 
-TRIAL_FILES = $$(sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^[[:space:]]*$$/d' -e 's,^,$(TRIAL_SRC)/,' $(TRIAL_SRC)/rtl/files.f | tr '\n' ' ')
+TRIAL_FILES = $$(sed -e 's,//.*,,' -e 's,\#.*,,' -e '/^[[:space:]]*$$/d' -e 's,^,$(TRIAL_SRC)/,' $(TRIAL_SRC)/rtl/files.f | tr '\n' ' ') $(addprefix $(TRIAL_SRC)/,$(LEVEL_RTL))
 
-# Release 1.3 left its patch in its own commit. A checkout without that commit
-# cannot rebuild the trial, so the rule stops there.
-TRIAL_COMMIT := b46e6c3
-TRIAL_RTL_PATCH := $(TRIAL_DIR)/rtl.patch
-
-$(TRIAL_RTL_PATCH):
-	@mkdir -p $(@D)
-	@git cat-file -e $(TRIAL_COMMIT)^{commit} \
-	    || { echo "trial: commit $(TRIAL_COMMIT) of release 1.3 is not in this checkout"; exit 1; }
-	git show $(TRIAL_COMMIT):eco/rtl.patch > $@.part \
-	    || { echo "trial: commit $(TRIAL_COMMIT) has no eco/rtl.patch"; rm -f $@.part; exit 1; }
-	@test -s $@.part || { echo "trial: eco/rtl.patch of $(TRIAL_COMMIT) is empty"; rm -f $@.part; exit 1; }
-	mv $@.part $@
+# Release 1.3 left its patch in its own commit, written against the RTL of
+# that release. eco/trial.patch carries the same change on the RTL of the bin
+# count parameter, on which the old patch no longer applies.
+TRIAL_RTL_PATCH := eco/trial.patch
 
 $(TRIAL_SRC)/reverted.txt: $(TRIAL_RTL_PATCH) $(wildcard rtl/*)
 	rm -rf $(TRIAL_SRC)
 	mkdir -p $(TRIAL_SRC)
 	cp -r rtl $(TRIAL_SRC)/
 	patch -p1 -R --batch --fuzz=0 --no-backup-if-mismatch -d $(TRIAL_SRC) -i $(CURDIR)/$(TRIAL_RTL_PATCH) \
-	    || { echo "trial: the patch of $(TRIAL_COMMIT) does not come off the RTL"; exit 1; }
-	echo $(TRIAL_COMMIT):eco/rtl.patch > $@
+	    || { echo "trial: $(TRIAL_RTL_PATCH) does not come off the RTL"; exit 1; }
+	echo $(TRIAL_RTL_PATCH) > $@
 
 ifneq ($(SYNTH_DIR),$(TRIAL_BASE))
 $(TRIAL_BASE)/synth.v: $(TRIAL_SRC)/reverted.txt FORCE
@@ -90,7 +81,7 @@ spare-trial: $(TRIAL_PATCH)/mapped.v $(TRIAL_DEF) $(TRIAL_SLACK)
 	@for lane in $(TRIAL_LANES); do \
 	    $(PYTHON_EXE) eco/trial.py --patch $(TRIAL_PATCH)/patch.json --mapped $(TRIAL_PATCH)/mapped.v \
 	        --assign $(TRIAL_OUT)/assign.txt --def $(TRIAL_DEF) $(addprefix --lef ,$(ECO_LEFS)) \
-	        --lib $(firstword $(ECO_LIBS)) --lane $$lane || exit 1; \
+	        --lib $(firstword $(ECO_LIBS)) --lane $$lane $(if $(INSTANCE_PREFIX),--prefix $(INSTANCE_PREFIX)) || exit 1; \
 	done
 	@for case in tests/cases/spare_trial_*.sed tests/cases/spare_slack_*.sed; do \
 	    [ -e $$case ] || { echo "trial: no case $$case"; exit 1; }; \

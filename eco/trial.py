@@ -27,6 +27,7 @@ parser.add_argument('--def', dest='def_file', required=True, help='layout the pa
 parser.add_argument('--lef', action='append', required=True, help='LEF of the cells, for their sizes')
 parser.add_argument('--lib', required=True, help='Liberty of the cells, for their output pins')
 parser.add_argument('--lane', type=int, required=True)
+parser.add_argument('--prefix', default='', help='instance prefix of the level, such as u_core.')
 arguments = parser.parse_args()
 
 with open(arguments.patch) as source:
@@ -43,7 +44,7 @@ for path in arguments.lef:
 # ------------------------------------------------------------------------------
 #  The compare: mapped cells fed only by the lane's head tap
 # ------------------------------------------------------------------------------
-head = re.compile(rf'^g_lane\[{arguments.lane}\]\.u_filter_lane\.taps\[\d+\]\$')
+head = re.compile(rf'^{re.escape(arguments.prefix)}g_lane\[{arguments.lane}\]\.u_filter_lane\.taps\[\d+\]\$')
 union = {}
 
 
