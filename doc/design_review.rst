@@ -160,7 +160,7 @@ report.
          and 1,100 and steps 1,048 and 1,148,
          which match nothing, so the frame gives
          an empty word.
-   D2    A 2:1 outline cannot hold two columns of  High      The height follows from the column    channel table,  open
+   D2    A 2:1 outline cannot hold two columns of  High      The height follows from the column    channel table,  closed
          six 512x64 SRAMs with routable channels.            stack, with channels sized from the   grt-seeds
          At 54% the core is about 4.8 mm2, at 2:1            nets that cross them and 15% margin,
          about 1,550 um high, which leaves about             and the width from the core area
@@ -171,7 +171,7 @@ report.
          cycles and the March test 30,720, so the            (interface, section 11).
          BIST bound of 20,000 cycles and the
          bist run's window fail.
-   D4    The peak-load estimate counted only the   Low       The SRAM figure of the sign-off       power, ir,      open
+   D4    The peak-load estimate counted only the   Low       The SRAM figure of the sign-off       power, ir,      closed
          write energy. The 512x64 macro takes                configuration is derived from the     check-modes-
          68.9 pJ a read and 80.0 pJ a write                  512x64 Liberty (specification 19.5).  power, check-
          against 49.6 and 63.4 pJ, 4.8 mW more                                                     window-ir
@@ -180,14 +180,14 @@ report.
          word. Bits 31:26 hold kind, macropixel              bits 39:26 (interface, Table 10).
          and period, so a bin starting at bit 16
          would need bit 26.
-   V1    Instance names gained a level. The        Medium    The level's instance prefix reaches   check-modes-    open
+   V1    Instance names gained a level. The        Medium    The level's instance prefix reaches   check-modes-    closed
          long-range top holds serow_rue as                   every script from make, and a script  power, path-
          u_core, so scripts that match units or              fails where a unit or macro pattern   classes
          the SRAMs from the start of a name (the             matches nothing.
          power windows, the path classes, the
          congestion report) found nothing, and
          every cell fell under one unit.
-   V2    The proofs were elaborated at 1,024 bins  Low       Both miters take the bin count, and   prove-scan-     open
+   V2    The proofs were elaborated at 1,024 bins  Low       Both miters take the bin count, and   prove-scan-     closed
          alone, so the 15-bit scan position and              make runs each proof at 1,024 and     addr, prove-
          9-bit address of the long-range level               2,048 bins with its bad cases.        bank-gating
          and its 11-bit bin were never proved.
