@@ -2217,3 +2217,12 @@ The sign-off command prices the window at 34.29 mW, the SRAMs 23.62 mW of it, an
 on VDD and 3.32 mV on VSS (0.28%) with the grid and taps of section 19.3, against the limit of 1.6% (19.2 mV) at the
 peak load. The figures come from the command's whole run on the development build of ``53bf8d9`` (Serow-RUE runs,
 record 23).
+
+19.6 RTL freeze
+---------------
+
+The RTL of ``serow_rue_lr`` is frozen at commit ``fb630f4``, with the two clock gates of section 19.1, 40,638 cells
+after synthesis and 787,996 um2 of cell area after the scan swap. The outline of section 19.3 (core 2,757.60 x
+1,738.80 um, die 2,818.08 x 1,799.28 um) is fixed from then on in ``flow/levels/serow_rue_lr.tcl``, and the supply
+taps stand where the integration notes, section 12.1, give them. Later RTL changes need a reason from a report, a
+review or a failing test.
