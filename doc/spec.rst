@@ -2221,8 +2221,8 @@ record 23).
 19.6 RTL freeze
 ---------------
 
-The RTL of ``serow_rue_lr`` is frozen at commit ``fb630f4``, with the two clock gates of section 19.1, 40,638 cells
-after synthesis and 787,996 um2 of cell area after the scan swap. The outline of section 19.3 (core 2,757.60 x
+The RTL of ``serow_rue_lr`` is frozen at commit ``fb630f4``, with the two clock gates of section 19.1 and 40,638
+cells after synthesis. The outline of section 19.3 (core 2,757.60 x
 1,738.80 um, die 2,818.08 x 1,799.28 um) is fixed from then on in ``flow/levels/serow_rue_lr.tcl``, and the supply
 taps stand where the integration notes, section 12.1, give them. Later RTL changes need a reason from a report, a
 review or a failing test.
