@@ -443,13 +443,18 @@ DEEP_BENCH   := $(filter-out +%,$(BENCH_FILES))
 DEEP_OWN     := $(filter tb/%,$(DEEP_BENCH))
 DEEP_EDITED  := $(wildcard tb/*.sv tb/*.svh)
 
+# At 2,048 bins the kept count has a gate of its own and loads only in a
+# same-word cycle, which the window, alternating two words in every bank, never
+# has. It is reported but not held to the rule there.
+DEEP_GATED   := $(if $(filter 2048,$(LEVEL_BINS)),--gated forward_count)
+
 # $(call deep_run,DESIGN_FILES,BENCH_FILES,INCLUDE_DIR,STEM,PLUSARGS)
 deep_run = rm -f $(4).vcd $(4).toggles \
            && printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(1) +incdir+$(3) $(2) $(DEEP_HOOKS) > $(4).f \
            && timeout $(SIM_LIMIT) $(call sim_run,window_dump,$(4).f) $(BENCH_PERIOD) +test=workload $(5) +dump_file=$(4).vcd > $(4).log 2>&1; \
            grep -q '^BENCH PASS' $(4).log && grep -q '^count_preload: 12 arrays compared' $(4).log \
            && grep -q '^window_dump: to ' $(4).log \
-           && $(PYTHON_EXE) scripts/count_toggles.py --vcd $(4).vcd --period-ns $(CORE_NS) > $(4).toggles
+           && $(PYTHON_EXE) scripts/count_toggles.py --vcd $(4).vcd --period-ns $(CORE_NS) $(DEEP_GATED) > $(4).toggles
 
 # The run's own lines, then its first errors, else its tail: $(call deep_failure,STEM)
 deep_failure = { grep -h '^FIGURE power\|^count_preload: \|^window_dump: \|^BENCH' $(1).log; \

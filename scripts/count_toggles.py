@@ -115,7 +115,12 @@ def main():
     parser.add_argument("--vcd", required=True)
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--least-per-event", type=float, default=0.5)
+    parser.add_argument("--gated", action="append", default=[],
+                        help="register of a group loaded through a gate of its own, reported but not held to the rule")
     args = parser.parse_args()
+    unknown = [register for register in args.gated if not any(f"({register})" in name for name, _, _ in GROUPS)]
+    if unknown:
+        fail(f"no group of the register {', '.join(unknown)}")
 
     toggles, window_ns = read_dump(args.vcd)
     cycles = window_ns / args.period_ns
@@ -137,6 +142,8 @@ def main():
                   f"{sum(counts)} transitions, {sum(counts) / len(pins) / cycles:.3f} a pin a cycle, "
                   f"{BANKS * sum(counts) / len(pins) / cycles:.2f} a pin an event")
             per_event = BANKS * sum(counts) / len(pins) / cycles
+            if any(f"({register})" in name for register in args.gated):
+                continue
             if toggling < len(pins):
                 static = sorted({bank for (bank, bit), count in zip(pins, counts) if not count})
                 failures.append(f"{name}: {len(pins) - toggling} of {len(pins)} pins of the {part} bits never toggle "
@@ -146,8 +153,9 @@ def main():
                                 f"fewer than {args.least_per_event}")
     if failures:
         fail("; ".join(failures))
+    left_out = f", {', '.join(args.gated)} left out as gated" if args.gated else ""
     print(f"count_toggles: PASS every pin of every count toggles, "
-          f"{args.least_per_event} transitions a pin an event or more")
+          f"{args.least_per_event} transitions a pin an event or more{left_out}")
 
 
 if __name__ == "__main__":
