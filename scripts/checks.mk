@@ -499,7 +499,7 @@ check-deep-counts:
 	    test -n "$$reason" || { $(call deep_failure,$$work/run); echo "check_deep_counts: $$name did not run"; exit 1; }; \
 	    echo "check_deep_counts: $$name rejected: $$(echo "$$reason" | cut -c1-160)"; \
 	done
-	@echo "check_deep_counts: PASS every pin of every count toggles in the workload window, on the RTL and on $(DEEP_NETLIST)"
+	@echo "check_deep_counts: PASS every pin of every count toggles in the workload window, on the RTL and on $(DEEP_NETLIST)$(if $(DEEP_GATED), but the gated kept count)"
 
 .PHONY: check-deep-counts
 
