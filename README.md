@@ -85,6 +85,12 @@ peak-load power, which the sign-off command checks as 1.6% and 1.2% at that powe
 | Peak-load power (workload window) | sets the IR check | 33.10 mW (1.17 mW a macro added) | 34.29 mW (1.37 mW a macro added) | command |
 | Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 3.28 mV (0.27%), VDD 3.06 mV | VSS 3.32 mV (0.28%), VDD 3.04 mV | command |
 | IR drop at every clock-tree cell | <= 1.2% (1.5% at 1.25 times) | VDD 3.06 mV, VSS 3.28 mV (0.27%) of 2,371 cells | VDD 2.43 mV, VSS 2.76 mV (0.23%) of 2,521 cells | check-clock-ir |
+| Static drop at the timed peak load, typical corner | <= 1.6% | VDD 3.16 mV, VSS 3.41 mV (0.28%) at 35.33 mW | VDD 3.15 mV, VSS 3.46 mV (0.29%) at 36.67 mW, 108% of the load without delays | check-timed-ir |
+| Windows against the peak load, priced alike | <= 100% (95% for the frame scans) | low_counts 92%, scans 70% and 70%, clear 74%, BIST 70% | low_counts 93%, scans 68% and 68%, clear 77% | check-modes-power |
+| Drop at the clear and the BIST, two SRAMs busy | <= 1.6% | VSS 3.06 mV in the clear | VDD 2.25 mV in the clear, below the peak | check-window-ir |
+| Every count bit toggling in the peak-load window | every bit of every count | every bit, RTL and netlist | every bit of the macro pins and read data, RTL and netlist; the kept count, gated at 2,048 bins, stays still | check-deep-counts |
+| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained | pass | pass but random at the fast corner: 4 setup notices at `u_core.u_ring_node.ring_out_first` not explained (open) | check-timed-power |
+| Stuck-at fault coverage of the final netlist | test coverage near 94.5% | test coverage 94.78%, 5,669 patterns | test coverage 95.17%, 82.61% in capture, 6,583 patterns | make fault-coverage |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
 | Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000 and 520 | 1,000 and 520 | runs workload, saturate |
 | Cells | ceiling 64,000 (`serow_rue`), 80,000 (`serow_rue_lr`) | 38,309 | 40,626 | command |
@@ -129,7 +135,8 @@ clocks with their trial, local tie cells, and the metal-only ECO method.
 Closed for `serow_rue_lr` on the development build of `53bf8d9` (run 23): the RTL, testbench and model at 2,048
 bins, coverage and mutants, the outline from the column stack and its channel table, eight placement draws within
 the overflow target, timing in both modes at both corners at 133.3 MHz, the sign-off command's whole run (SIGNOFF
-PASS) and the design checks listed in run 23.
+PASS), static IR drop at the peak load, the clock-tree cells, the clear and the BIST and at the timed peak load, the
+mode windows, scan, the four-state reset check, both gate proofs at 2,048 bins and stuck-at fault coverage.
 
 Open, each on its own row of `tb/pending`:
 
@@ -145,6 +152,10 @@ Open, each on its own row of `tb/pending`:
   ends undecided after nine minutes, so the case run fails. The other case is refuted in 32 s.
 - `lr_mutant_draw`: the second mutant draw (`--seed 2`) of `serow_rue_lr` catches 24 of 30, against 26. The
   default draw that the command runs passes.
+- `lr_timed_notices`: the timed run `random` of `serow_rue_lr` at the fast corner gives 4 setup notices at
+  `u_core.u_ring_node.ring_out_first` that `make check-timed-power` does not explain, so that check fails there.
+- `lr_spare_trial_cases`: `make DESIGN=serow_rue_lr spare-trial` maps both lanes onto the spares, but its bad cases
+  name cells of `serow_rue`'s netlist and do not run on the long-range level.
 - `redundant_faults`, `timing_simulation`, `eco_gate_opening`: unchanged from release 3.0.
 
 Closed in this release and off the list: `bench_period` (the testbench plans with the period the simulator runs,
@@ -164,8 +175,8 @@ Weaknesses found on the way, not on that list:
   spaced routing rule on the roots alone, which no check holds to its spacing. The SRAM clock lead moved from 0.50 to
   0.97 ns over the first four layouts, since the branch's delay cells come in coarse steps. The spares stand at the
   2.00% edge. The BIST enables from the spine into the east column are the worst setup paths, which the lead costs.
-- `serow_rue_lr`: with the ring clock exactly 16/3 core periods at 7.5 ns, the timed runs never exercise the
-  synchronizers' metastable windows, so they give no timing notices where `serow_rue` gives 23 to 210.
+- `serow_rue_lr`: the kept count's gate takes it out of the peak-load window, and whether a stimulus with same-word
+  cycles, which load it, draws more than the window was not measured.
 - The static drop depends on the pin placer and on the placement draw at the event port (3.28 to 3.50 mV across the
   draws of release 3.0, 4.78 mV with release 2.1's packed pins), and nothing spreads the `ev_*` pins (run 21).
 - Slack moves by up to 0.3 ns between layouts of one netlist, so no setting was tuned on one layout's figure.
