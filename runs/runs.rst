@@ -42,6 +42,7 @@ folder.
    21   f1d9988  Power and IR, draws    n/a      n/a   n/a     n/a       n/a        n/a
    22   0ae188e  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
    23   53bf8d9  Whole sign-off, PASS   +0.583   0     +0.125  0         0          0.906 mm2
+   24   53bf8d9  Two levels, stopped    +0.583   0     +0.125  0         0          0.906 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -73,4 +74,6 @@ again from its commit, ran the sign-off command's power and IR checks alone on i
 release 3.0 flow, of which draw 8 was routed and given the same two checks. It traced the change of the static drop
 between releases 2.1 and 3.0 and made no timing figures. Run 22 is release 3.0 again, built from a fresh clone of its commit and signed
 off by ``make signoff`` in one piece, with a layout identical to run 19's. Run 23 is the sign-off of ``serow_rue_lr`` on the development
-build, with its overflow from the flow's own global route.
+build, with its overflow from the flow's own global route. Run 24 is a fresh clone of the same commit, whose ``make signoff``
+passed for ``serow_rue`` and was stopped in the design checks of ``serow_rue_lr``, after the sign-off command's
+SIGNOFF PASS on both levels; its figures are those of ``serow_rue_lr``.

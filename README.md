@@ -10,7 +10,7 @@ levels:
 | Level | Bins a period | SRAMs | Core clock | Outline | Release |
 |---|---|---|---|---|---|
 | `serow_rue` | 512 to 1,024 | 12 x RM_IHPSG13_1P_256x64_c2_bm_bist | 150 MHz (133.3 MHz served) | 2,687.52 x 1,375.92 um | 3.0 (`0ae188e`) |
-| `serow_rue_lr` | 512 to 2,048 | 12 x RM_IHPSG13_1P_512x64_c2_bm_bist | 133.3 MHz | 2,818.08 x 1,799.28 um | 4.0, in progress |
+| `serow_rue_lr` | 512 to 2,048 | 12 x RM_IHPSG13_1P_512x64_c2_bm_bist | 133.3 MHz | 2,818.08 x 1,799.28 um | 4.0, not yet signed off |
 
 ![Routed layout of serow_rue](doc/figures/layout.png)
 
@@ -49,9 +49,13 @@ run gave SIGNOFF PASS in 15 minutes, on a layout identical to run 19's. The fall
 to 3.0 is traced in run 21 and the specification, section 14.5: it came from the placement draw and the pin
 placement at the event port, not from the grid.
 
-Release 4.0 is not made yet. `serow_rue_lr` passed the sign-off command's whole run (SIGNOFF PASS, 29 checks, with
-its record written) on the development build of `53bf8d9` (run 23), and the fresh clone of `53bf8d9` that builds and
-signs off both levels by `make signoff` is running (run 24).
+Release 4.0 is not made, and `serow_rue_lr` is not signed off. A fresh clone of `53bf8d9` (run 24), beside the
+locked limits with an empty build folder and HOME, built both levels by `make signoff`: `serow_rue` passed in full
+(SIGNOFF PASS with 30 checks and every design check, on a layout identical to release 3.0), and `serow_rue_lr` gave
+SIGNOFF PASS with 30 checks, `record` among them, before the run was stopped in its design checks. On the identical
+layout of the development build (run 23) two of those checks failed: `check-deep-counts`, whose rule for the gated
+kept count changed after `53bf8d9`, and `check-timed-power`, on four unexplained setup notices at the fast corner.
+The release runs (`--release`) of both levels were not made.
 
 ## Earlier releases
 
@@ -104,7 +108,8 @@ peak-load power, which the sign-off command checks as 1.6% and 1.2% at that powe
 | Control outputs known after reset, four states | none unknown | none unknown | none unknown | check-xprop |
 | DRC and LVS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | command |
 | Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (runs 19 and 22) | SIGNOFF PASS, 29 checks and the record written (run 23) | command |
-| `make signoff` from a fresh clone | status 0 | status 0 in 65 minutes at `0ae188e` (run 22) | see release 4.0 above | run |
+| `make signoff` from a fresh clone | status 0 | status 0 in 65 minutes at `0ae188e` (run 22); its part passed at `53bf8d9` (run 24) | SIGNOFF PASS, 30 checks; stopped in the design checks, two of which fail on that commit (run 24) | run |
+| Hand-off views read back | within 5 ps | read back (release 3.0) | one output arc of the slow view 5.3 ps off (open) | check-handoff |
 
 Run 19 gives the other figures of release 3.0: the clock-gate margins, the timed peak load and its drop, the frame
 scans, the clear and the BIST, the deep counts and the stuck-at fault coverage.
