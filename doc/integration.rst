@@ -184,9 +184,10 @@ arbiter sits close to the block and the packer further away, which its larger bu
 must hold for up to 1.70 ns after the edge at the clock pin, because the clock reaches their port registers about
 2.35 ns after that edge (Table 4). An arbiter whose output registers are clocked at the mean insertion delay of
 Table 4 changes its outputs no earlier than 2.35 ns after the edge at slow and 0.95 ns at fast, which covers that
-hold at both corners (1.70 ns at slow, 0.69 ns at fast). The reserved result bits ``res_data[41:39]`` are tied low
-and have no arc. The scan ports, the resets and ``test_mode`` are not timed in the functional mode, where the SDC
-bounds them instead.
+hold at both corners (1.70 ns at slow, 0.69 ns at fast). Only the reserved result bits are tied low and have no
+arc, ``res_data[40:39]`` on ``serow_rue`` and ``res_data[40]`` on ``serow_rue_lr``. Bit 41 (saturated) and bit 39
+of ``serow_rue_lr`` (range) come from registers and must be connected and timed like the other result bits. The
+scan ports, the resets and ``test_mode`` are not timed in the functional mode, where the SDC bounds them instead.
 
 5. Resets
 =========
@@ -200,8 +201,9 @@ At power-up both resets must be low together, with both clocks running, for at l
 (160 ns). Only this clears the applied copy's valid flag, so that the slice starts on its reset configuration.
 They may be released in either order.
 
-After the core reset is released the slice clears its histograms for 1,536 cycles before ``ev_ready`` rises.
-The arbiter needs no other wait, because it only sends on ``ev_ready``. STATE bit 3, read over the ring, shows when
+After the core reset is released the slice clears its histograms, and ``ev_ready`` rises 1,541 cycles after the
+release takes effect, or no more than 1,566 when the core first loads the applied copy (3,077 and 3,100 on
+``serow_rue_lr``). The arbiter needs no other wait, because it only sends on ``ev_ready``. STATE bit 3, read over the ring, shows when
 the core is ready. A reset of one domain alone leaves the other running (Serow-RUE interface, Table 8).
 
 6. Ring chaining
@@ -405,8 +407,9 @@ x = 2,661.88 um on TopMetal1 or 2,662.24 um on TopMetal2, which leaves at least 
 9. Scan
 =======
 
-Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement, of 901 or 902 flops
-each. ``test_mode`` is static, low in functional mode and high for scan, and ``scan_en`` is low in functional mode.
+Each slice has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, stitched by placement. A chain holds 916 or
+917 flops in ``serow_rue`` and 946 or 947 in ``serow_rue_lr``. ``test_mode`` is static, low in functional mode and
+high for scan, and ``scan_en`` is low in functional mode.
 With ``test_mode`` high both clock trees of the slice run from ``test_clk`` and the SRAMs are disabled. The die may
 join the slices' chains in series or bring them out in parallel. The SRAMs are tested by the memory BIST, which is
 started over the ring (Serow-RUE interface, section 6.4).

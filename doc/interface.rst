@@ -81,6 +81,8 @@ Table 2 gives the fields of ``ev_data``.
    15:0     frame        Frame number (frame start only)
    =======  ===========  ===============================================================
 
+A field marked for one kind is ignored in the other kinds.
+
 3.2 Frames
 ----------
 
@@ -90,7 +92,10 @@ A frame end taken in a frame closes it. The edge at which the frame end is trans
 
 From edge T + 1, ``ev_ready`` is low until the scan has written its last word and the last of the frame's eight
 result words has entered the egress FIFO. The slice is then between frames again. With bin counts below the largest
-(1,024) the results can be complete before the scan has cleared the last words of a bank, so both conditions count. Events that the arbiter offers meanwhile wait at the port.
+(1,024) the results can be complete before the scan has cleared the last words of a bank, so both conditions count.
+Events that the arbiter offers meanwhile wait at the port. When no load or BIST is due, ``ev_ready`` is sampled
+high again from edge A(3) + 26 (section 4.3), with or without result back-pressure. A load due at the frame end
+moves this to A(3) + 28 (section 6.3).
 
 3.3 Malformed events
 --------------------
@@ -248,7 +253,8 @@ return gives an empty word.
 -----------
 
 The ring carries packets of six bytes. ``ring_in_first`` marks byte 0, and ``ring_in_valid`` marks every byte.
-Bytes of a packet may have gaps between them. Table 5 gives the bytes.
+Bytes of a packet may have gaps between them. ``ring_in_first`` and ``ring_in_data`` are ignored while
+``ring_in_valid`` is low. Table 5 gives the bytes.
 
 .. table:: Table 5. Packet bytes
 
@@ -288,23 +294,30 @@ byte has no effect.
 --------------------
 
 The writable registers form the master copy, in the ring domain. Writing 1 to CONTROL bit 0 (apply) copies the
-master copy into the applied copy and starts its transfer to the core, where it replaces the working copy that
-the slice runs on. The core loads the whole copy at once, and only between frames and outside a memory BIST.
-An apply written while a transfer is pending is dropped and counted in DROPS_B[23:16]. STATE bit 0 reads 1
-while a transfer is pending. The core uses the configuration loaded when a frame's scan starts for that frame.
-When a transfer becomes due in the same cycles as a frame start is offered, the frame runs either on the old or
-on the new configuration, never on a mix, and which one is free.
+master copy into the applied copy and starts its transfer to the core, where it replaces the working copy that the
+slice runs on. The core loads the whole copy at once, and only between frames and outside a memory BIST. Between
+frames it loads the copy within two ring cycles after byte 5 of the apply, and ``ev_ready`` is low for two cycles
+around the load. A load that waits for a frame, a BIST or the clear after a core reset takes place as soon as it
+ends. An apply written while a transfer is pending is dropped and counted in DROPS_B[23:16], which saturates at
+255. STATE bit 0 reads 1 while a transfer is pending. It reads 0 again no later than six ring cycles after byte 5,
+or four ring cycles after the load if that is later. The reload after a core reset is a transfer as well (Table 8).
+The core uses the configuration loaded when a frame's scan starts for that frame. When a transfer becomes due in
+the same cycles as a frame start is offered, the frame runs either on the old or on the new configuration, never on
+a mix, and which one is free.
 
 6.4 Memory BIST
 ---------------
 
-Writing 1 to CONTROL bit 1 requests a memory BIST, which crosses to the core on its own request and
-acknowledge. A request written while one is pending is dropped and counted in DROPS_B[31:24]. The core starts
-the BIST only between frames. While it runs, ``ev_ready`` is low. It tests all twelve macros, two at a time,
-ends within 20,000 cycles, leaves every histogram empty, and sets BIST bits 11:0 for the banks that failed and
-bit 16. Its March test alone takes 15,360 cycles (Serow-RUE specification, section 11), so ``ev_ready`` is low for
-at least that long. Both applies and BIST requests are held during a BIST, and BIST requests are not repeated by a
-reset.
+Writing 1 to CONTROL bit 1 requests a memory BIST, which crosses to the core on its own request and acknowledge. A
+request written while one is pending is dropped and counted in DROPS_B[31:24], which also saturates at 255. The
+core starts the BIST only between frames, after a pending load and after the clear that follows a core reset.
+Between frames it starts the BIST within two ring cycles after byte 5 of the request, and STATE[1] reads 0 again no
+later than four ring cycles after the start. While the BIST runs, ``ev_ready`` is low. It tests all twelve macros,
+two at a time, ends within 20,000 cycles, leaves every histogram empty, and sets BIST bits 11:0 for the banks that
+failed and bit 16. A BIST start and a core reset clear bits 11:0 and 16. Bit 17 is 1 only while a BIST runs, and
+stays 0 during the clear after a core reset. Its March test alone takes 15,360 cycles (Serow-RUE specification,
+section 11), so ``ev_ready`` is low for at least that long. Both applies and BIST requests are held during a BIST,
+and BIST requests are not repeated by a reset.
 
 7. Registers
 ============
@@ -343,7 +356,8 @@ Bin counts are supported from 512 to 1,024, the three different. Other values ar
 results of a frame scanned with them are not specified. A frame is counted in FRAMES when its eighth
 result word enters the egress FIFO. FRAMES, DROPS_A, DROPS_B[15:0], BIST and STATE[3] are counted in the core
 and read through a status mirror in the ring domain, which follows the core within 40 ``ring_clk`` cycles.
-STATE[3] is 1 when the core has finished its clear after reset and ``ev_ready`` may rise. DROPS_B[31:16] and
+STATE[3] is 1 when the core has finished its clear after reset and ``ev_ready`` may rise.
+It then stays 1 until the next core reset, during frame scans and BISTs as well. DROPS_B[31:16] and
 STATE[2:0] are held in the ring domain.
 
 8. Resets
@@ -369,30 +383,43 @@ Table 8 gives the outcome of each reset.
                                    core's counters are lost. After the release, the core clears
                                    all twelve banks (1,536 cycles), reloads the working copy from
                                    the applied copy if STATE[2] is set, or keeps the reset values
-                                   if not, and only then raises ev_ready. The slice is then
-                                   between frames. A running BIST ends without result. The ring
-                                   keeps running with all its registers, and a pending apply
-                                   completes after the reset.
+                                   if not, and only then raises ev_ready. The reload is a
+                                   transfer (section 6.3). STATE[0] can read 1 for up to five
+                                   ring cycles after ev_ready rises, and an apply written then is
+                                   dropped and counted. The slice is then between frames. A
+                                   running BIST ends without result. The ring keeps running with
+                                   all its registers, and a pending apply completes after the
+                                   reset.
    ring_rst_n alone                The master copy returns to its reset values, the ring-domain
                                    counters and the status mirror to zero. The applied copy and
-                                   STATE[2] are kept. A pending apply that the core has not yet
-                                   seen is cancelled, one it has seen completes. A pending BIST
-                                   request that the core has not yet taken is cancelled. The core
-                                   keeps running on its working copy until the next apply.
+                                   STATE[2] are kept. The core has seen an apply one ring cycle
+                                   after its byte 5, in a frame as well as between frames, so an
+                                   apply whose byte 5 passes before the reset's second edge
+                                   completes. STATE[0] then stays 1 through the reset until the
+                                   copy is loaded, and an apply written meanwhile is dropped and
+                                   counted. An apply whose byte 5 passes at the second edge is
+                                   cancelled, but the applied copy and STATE[2] take it, and a
+                                   later core reset loads it. A pending BIST request that the
+                                   core has not yet started is cancelled. The core keeps running
+                                   on its working copy until the next apply.
    both (power-up)                 The master and working copies take their reset values and
                                    STATE[2] is cleared, so the core keeps its reset values until
                                    the first apply. The applied copy has no reset.
    ==============================  ===============================================================
 
-A BIST request pending when the core is reset is cancelled. A core reset never repeats a BIST, because the
-BIST request is not part of the applied copy.
+A BIST request that is pending when the core reset takes effect, or that is written while the core is held in
+reset, is either cancelled or runs once after the clear, and which one is free. It never runs twice, and STATE[1]
+and BIST bit 17 show the outcome. A core reset never repeats a BIST, because the BIST request is not part of the
+applied copy.
 
 8.2 First access after a reset
 ------------------------------
 
 The first byte sampled at or after the edge at which the ring reset's release takes effect is taken by the
-node. After a core reset, ``ev_ready`` rises at the end of the clear (no earlier than 1,536 cycles after the
-release takes effect), and the event offered then is taken at the first edge at which ``ev_ready`` is high.
+node. After a core reset, ``ev_ready`` rises at the end of the clear, and the event offered then is taken at the
+first edge at which ``ev_ready`` is high. Counted from the edge at which the release takes effect, ``ev_ready`` is
+first sampled high 1,541 edges later when the core keeps its reset values, and no more than 1,566 edges later when
+it loads the applied copy or a pending apply first. A reload waits while the ring domain is in reset.
 
 9. Test mode
 ============
@@ -460,7 +487,9 @@ figures of Table 10, which replace the ones given in those sections. Its core cl
    Range field of res_data (5.1)               bits 38:26, 0 to 8,191   bits 39:26, 0 to 16,383
    Reserved bits of res_data (5.1)             40:39                    40
    NBINS0 to NBINS2 fields (7)                 [10:0], 512 to 1,024     [11:0], 512 to 2,048
-   Clear after a core reset (8.1, 8.2)         1,536 cycles             3,072 cycles
+   Clear after a core reset (8.1)              1,536 cycles             3,072 cycles
+   First ev_ready after a core reset (8.2)     1,541 edges, at most     3,077 edges, at most 3,100
+                                               1,566 with a load        with a load
    March test of the memory BIST (6.4)         15,360 cycles            30,720 cycles
    End of the memory BIST (6.4)                within 20,000 cycles     within 40,000 cycles
    ==========================================  =======================  ==================================

@@ -540,9 +540,14 @@ Serow-RUE interface, section 8. Table 11 gives what each reset does inside.
    ================  ==============================================================================================
    core_rst_n alone  The working copy takes its reset values. After the release mbist_ctrl clears all banks, and
                      cfg_sync reloads the working copy from the applied copy if the synchronized valid flag is set.
-                     ev_ready rises when both are done. A BIST request in flight is cancelled on both sides.
+                     ev_ready rises when both are done. A BIST request that is pending when the reset takes effect,
+                     or that is written while the core is held in reset, is either cancelled or runs once after the
+                     clear, and which one is free. bist_ack resets high and falls only once the synchronized
+                     request is low, so a request is never taken twice.
    ring_rst_n alone  The master copy takes its reset values. The applied copy and the valid flag are kept. An apply
-                     or BIST request that the core has not yet seen is withdrawn, and one it has seen completes.
+                     that the core has not yet seen is withdrawn, and one it has seen completes, because cfg_ack
+                     stays high until the load. A BIST request is withdrawn unless its BIST has started, since the
+                     core keeps no copy of it.
    Both              The valid flag is cleared as well, so the core runs on its reset values until the first apply.
    ================  ==============================================================================================
 
