@@ -94,7 +94,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # ------------------------------------------------------------------------------
 # The applied copy is held still while its request passes a two-flop synchronizer, so the path is bounded to one core period.
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# The status holding register is held still while its request passes a two-flop synchronizer, so the path is bounded to one core period.
+# The status holding register is held still from its capture until the mirror has loaded it, through a reset of either domain, so the path is bounded to one core period.
 set_max_delay 6.666 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # No hold check from ring_clk to core_clk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

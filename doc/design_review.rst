@@ -22,6 +22,9 @@ RTL was written, by one reviewer reading the plan against the requirements, the 
 of the 512x64 SRAM. Rows V1 to V5 come from the review of the changes that built it, the bin count parameter, the
 long-range top and the reduction of the pairing unit, by another reviewer who had no part in them, working cases at
 1,024 and 2,048 bins, at the supported limits of the bin counts, and through resets, the BIST and apply.
+Rows C1 to C3 come from the review of the crossings under resets (specification, section 9), which worked resets of
+either domain and of both through the status and apply handshakes, edge by edge and in a random run with
+synchronizers that resolve either way, at both core periods and ring periods 0.5% off nominal.
 Sections named in the table are those of the Serow-RUE specification and the Serow-RUE interface. No requirement
 was eased. A row is closed once its run passes; the runs and their figures are in the Serow-RUE verification
 report.
@@ -206,6 +209,22 @@ report.
          subtraction in section 6.1, the old                 section 19; verification report,
          wrapper name and line numbers of the                Table 9.
          surviving mutants.
+   C1    A core reset cleared the status request   Medium    The status request has no reset. A    check-          closed
+         after the ring had seen it. The holding             ring reset holds the acknowledge      handshakes
+         register then loaded at every core edge             low, and the ring loads the mirror
+         of the reset, once 24 ps before the                 only from a request raised after its
+         mirror sampled it, and up to three                  own reset (section 9).
+         requests circulated.
+   C2    A core reset cleared the apply            Low       The apply acknowledge has no reset.   check-          closed
+         acknowledge while the ring's request was            A load lost to a core reset is made   handshakes,
+         still high. The core took the request a             up by the reload after the clear      resets
+         second time, and an apply accepted in               (section 9).
+         between changed the applied copy while a
+         load was pending.
+   C3    With the status request unreset, a ring   Low       None in the design. The power-up      reading         closed
+         reset of one cycle leaves the status                reset of four ring cycles makes the
+         loop unknown in a four-state simulation,            loop known, and section 9 states it.
+         though the hardware recovers.
    ====  ========================================  ========  ====================================  ==============  ======
 
 The budgets that the reviews recomputed and found to close are derived in the Serow-RUE specification: the SRAM

@@ -500,14 +500,15 @@ a hold check.
    ================================  ===============================  =============================================
    Applied copy (ring_clk)           Working copy (core_clk)          Four-phase request and acknowledge. The core
                                                                       loads the whole copy at once, only between
-                                                                      frames and outside a BIST.
+                                                                      frames and outside a BIST. The acknowledge
+                                                                      has no reset.
    Valid flag (ring_clk)             Reload after a core reset        Level through sync_2ff. Set by apply, cleared
                                      (core_clk)                       only while both resets are active.
    BIST request (ring_clk)           mbist_ctrl start (core_clk)      Its own four-phase request and acknowledge,
                                                                       cleared when the core accepts it.
    Status holding (core_clk)         Status mirror (ring_clk)         Four-phase request and acknowledge. Status is
                                                                       captured into the holding register when the
-                                                                      request is raised.
+                                                                      request is raised. The request has no reset.
    core_rst_n                        Ring domain                      sync_2ff, for the valid flag only
    core_rst_n, ring_rst_n            Their own domains                reset_sync, assertion and release on the
                                                                       domain's clock
@@ -524,6 +525,18 @@ keeps it.
 One status round trip takes two synchronizer passes each way, about 2 x (2 ring + 2 core) cycles plus a cycle at
 each end, or about 6 ring cycles. The mirror is therefore at most two round trips behind the core, well inside the
 40 ring cycles of the Serow-RUE interface, section 7.
+
+The core's status request and its apply acknowledge have no reset, so that a core reset never withdraws one that the
+ring has already seen. Through a core reset the status holding register stays still from its capture until the mirror
+has loaded it, and it captures the reset values at the next request. The core takes each apply request once, and a
+load lost to the reset is made up by the reload after the clear. A ring reset clears the status acknowledge and holds
+it low for at least one ring cycle. The core sees it low and raises its request within four core periods, which leaves
+exactly one request in the loop. This needs four core periods and a flop delay inside one ring period (30 ns at 7.5
+ns, against 40 ns). The ring then acknowledges without a load a request that was already raised when it left reset,
+because at power-up such a request can stand over a holding register that was never captured. It loads the mirror from
+the next request, so the mirror follows within about 9 ring cycles of a ring reset. In a four-state simulation the
+status loop becomes known only after a ring reset of at least two ring cycles with the core clock running, which the
+power-up reset of four ring cycles provides (Serow-RUE integration notes, section 5).
 
 10. Resets
 ==========

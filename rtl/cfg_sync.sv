@@ -188,16 +188,29 @@ module cfg_sync
   // ==========================================================================
   // Status mirror, ring side
   // ==========================================================================
+  logic status_armed;
   logic mirror_load;
   logic mirror_clk;
 
-  assign mirror_load = status_request_ring && !status_ack;
+  assign mirror_load = status_request_ring && !status_ack && status_armed;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       status_ack <= 1'b0;
     end else begin
       status_ack <= status_request_ring;
+    end
+  end
+
+  // A request already raised when the ring leaves reset may come from a
+  // holding register that was never captured (the request has no reset), so
+  // it is acknowledged without a load. The mirror loads from the first request
+  // that rises after the ring has seen it low.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      status_armed <= 1'b0;
+    end else if (!status_request_ring) begin
+      status_armed <= 1'b1;
     end
   end
 
@@ -265,7 +278,10 @@ module cfg_sync
   // ==========================================================================
   // The acknowledge rises as soon as the request is seen and stays high until
   // the copy is loaded, so the ring keeps the applied copy still even if the
-  // ring is reset in between.
+  // ring is reset in between. The acknowledge has no reset. A core reset that
+  // dropped it while the request was still high would take that request a
+  // second time, and the ring would reopen the applied copy in between. A load
+  // lost to a core reset is made up by the reload after the clear.
   logic request_seen;
   logic load_pending;
   logic reloaded;
@@ -276,10 +292,8 @@ module cfg_sync
 
   assign request_seen = cfg_request_core && !cfg_ack;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      cfg_ack <= 1'b0;
-    end else if (request_seen) begin
+  always_ff @(posedge core_clk) begin
+    if (request_seen) begin
       cfg_ack <= 1'b1;
     end else if (!cfg_request_core && !load_pending) begin
       cfg_ack <= 1'b0;
@@ -390,7 +404,8 @@ module cfg_sync
 
   // BIST acknowledge
   // The acknowledge resets high, so a request still raised when the core was
-  // reset is acknowledged without a BIST and never runs after the reset.
+  // reset is cancelled once the ring has seen it. A core reset that ends before
+  // the ring samples it leaves the request to run once after the clear.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bist_ack <= 1'b1;
@@ -427,12 +442,12 @@ module cfg_sync
 
   assign status_capture = !status_request && !status_ack_core;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      status_request <= 1'b0;
-    end else begin
-      status_request <= !status_ack_core;
-    end
+  // The request has no reset. A core reset that withdrew a request which the
+  // ring had already seen would reopen the holding register while the mirror
+  // loads it, and would leave a second request circulating. A ring reset holds
+  // the acknowledge low, which brings the loop back to one request.
+  always_ff @(posedge core_clk) begin
+    status_request <= !status_ack_core;
   end
 
   clock_gate u_status_gate (

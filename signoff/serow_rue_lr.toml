@@ -69,7 +69,7 @@ reason = "the applied copy is held still while a transfer is pending, and the wo
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core.u_cfg_sync.status_hold", "u_core.u_cfg_sync.core_ready_hold"]
-reason = "the status holding register is captured before its request rises, and the mirror loads it through a clock gate opened by the synchronized request"
+reason = "the status holding register is captured as its request rises and held until the mirror has loaded it, through a reset of either domain, and the mirror loads it through a clock gate opened by the synchronized request"
 
 # ------------------------------------------------------------------------------
 #  Structure
