@@ -7,6 +7,10 @@
 SIM_THREADS ?= 4
 sim_run      = poppy sim --threads $(SIM_THREADS) -nospecify --top $(1) -f $(2)
 
+# A run whose registers in every instance of one module start drawn from a
+# seed, not X: $(call sim_run_drawn,TOP,FILELIST,MODULE,SEED)
+sim_run_drawn = $(call sim_run,$(1),$(2)) --two-state=random:$(4) --two-state-module $(3)
+
 # Timed run of a netlist: $(call sim_timed,TOP,FILES,SCOPE,SDF,min|max,NOTICES)
 # The timer writes each delay as (min::max) with the typical value empty, and
 # Poppy takes an empty value as no delay, so a run names min or max. Notices

@@ -81,10 +81,13 @@ equivalence: eqcheck
 #  Equivalence with release 3.0
 # ------------------------------------------------------------------------------
 # The netlist of the current RTL at its default parameters against the RTL of
-# the release commit, taken from git into the build folder. RELEASE_PATCH, if
-# given, is applied to that copy first, for the cases that must fail.
-RELEASE_COMMIT ?= 0ae188e
-RELEASE_PATCH  ?=
+# the release commit, taken from git into the build folder. The changes made to
+# serow_rue since the release are applied to that copy first, each as a patch
+# tests/cases/release_changes_*.patch. RELEASE_PATCH, if given, is applied
+# after them, for the cases that must fail.
+RELEASE_COMMIT  ?= 0ae188e
+RELEASE_CHANGES := $(sort $(wildcard tests/cases/release_changes_*.patch))
+RELEASE_PATCH   ?=
 RELEASE_DIR    ?= $(SYNTH_DIR)/release/$(if $(RELEASE_PATCH),$(basename $(notdir $(RELEASE_PATCH))),$(RELEASE_COMMIT))
 RELEASE_EQ_DIR := $(RELEASE_DIR)/eqcheck
 
@@ -93,6 +96,7 @@ equivalence-release: $(SYNTH_NETLIST)
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)/tree $(RELEASE_EQ_DIR)/in
 	git archive $(RELEASE_COMMIT) rtl | tar -x -C $(RELEASE_DIR)/tree
+	$(foreach change,$(RELEASE_CHANGES),patch -s -d $(RELEASE_DIR)/tree -p1 < $(change) &&) true
 	$(if $(RELEASE_PATCH),patch -s -d $(RELEASE_DIR)/tree -p1 < $(RELEASE_PATCH))
 	sed -e 's,//.*,,' -e '/^ *$$/d' -e 's,^,$(RELEASE_DIR)/tree/,' $(RELEASE_DIR)/tree/rtl/files.f > $(RELEASE_DIR)/files.f
 	gatesyn ref --top serow_rue $(addprefix --lib ,$(EQ_LIBS)) --threads $(SYNTH_THREADS) \
