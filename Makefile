@@ -373,9 +373,11 @@ signoff: tools-present layout
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# The RTL of serow_rue is also proved equal to that of release 3.0.
+# The RTL of serow_rue is also proved equal to that of release 3.0 with the
+# changes made since, and the handshakes of the crossings are checked alone.
 ci: tools-present check-tools-present
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-handshakes
 	$(MAKE) ci-layout
 	$(if $(filter serow_rue,$(DESIGN)),$(MAKE) equivalence-release)
 endif
@@ -415,7 +417,7 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-deep-counts check-floorplan prove-scan-addr \
-        check-spares check-peak-ties prove-bank-gating prove-mbist-gating check-timed-power check-timed-ir
+        check-spares check-peak-ties check-handshakes prove-bank-gating prove-mbist-gating check-timed-power check-timed-ir
 
 # The layout part of CI for one level: the flow through placement with its
 # checks, equivalence of the placed netlist, the early sign-off run and the

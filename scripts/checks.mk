@@ -147,6 +147,92 @@ check-peak-ties:
 .PHONY: check-peak-ties
 
 # ------------------------------------------------------------------------------
+#  Apply and status handshakes under resets, unit bench
+# ------------------------------------------------------------------------------
+# cfg_sync runs between its two reset synchronizers while resets of the core,
+# the ring and both are swept across the status and apply handshakes, at the
+# level's core period and a ring clock that drifts against it. The main run
+# starts with a raised status request over a holding register that was never
+# captured. Each drawn run starts with the unit's registers drawn from its seed.
+# A case lists the checks that must reject it, at least one of each line.
+HANDSHAKE_DIR   := $(CHECK_DIR)/handshakes
+HANDSHAKE_CELLS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+HANDSHAKE_RTL   := rtl/serow_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+HANDSHAKE_CORE  := $(shell awk '$$1 == "create_clock" && $$3 == "core_clk" { print $$5 }' $(FUNC_SDC) 2>/dev/null)
+HANDSHAKE_SEEDS := 1 2 3 4 5 6 7 8
+HANDSHAKE_JOBS  := 4
+
+# Each run is single-threaded, and four run at a time
+check-handshakes: SIM_THREADS := 1
+
+# $(call handshake_main,CFG_SYNC_SOURCE,STEM)
+handshake_main = printf '%s\n' $(HANDSHAKE_CELLS) $(HANDSHAKE_RTL) $(1) tb/cfg_sync_tb.sv \
+                     +core_period=$(HANDSHAKE_CORE) > $(2).f \
+                 && timeout $(SIM_LIMIT) $(call sim_run,cfg_sync_tb,$(2).f) > $(2).log 2>&1 \
+                 && grep -q '^check_handshakes: PASS' $(2).log
+
+# A drawn run that fails leaves its log behind the main one
+# $(call handshake_drawn,STEM)
+handshake_drawn = ( count=0; \
+                    for seed in $(HANDSHAKE_SEEDS); do \
+                        timeout $(SIM_LIMIT) $(call sim_run_drawn,cfg_sync_tb,$(1).f,cfg_sync,$$seed) +keep_start \
+                            > $(1).seed$$seed.log 2>&1 & \
+                        count=$$((count + 1)); \
+                        [ $$((count % $(HANDSHAKE_JOBS))) -ne 0 ] || wait; \
+                    done; \
+                    wait; \
+                    for seed in $(HANDSHAKE_SEEDS); do \
+                        grep -q '^check_handshakes: PASS' $(1).seed$$seed.log \
+                        || { echo "check_handshakes: drawn start, seed $$seed:" >> $(1).log; \
+                             cat $(1).seed$$seed.log >> $(1).log; exit 1; }; \
+                    done )
+
+check-handshakes:
+	@$(call need,check_handshakes,$(HANDSHAKE_CELLS) $(HANDSHAKE_RTL) rtl/cfg_sync.sv tb/cfg_sync_tb.sv $(FUNC_SDC))
+	@test -n "$(HANDSHAKE_CORE)" || { echo "check_handshakes: FAIL no core_clk period in $(FUNC_SDC)"; exit 1; }
+	@mkdir -p $(HANDSHAKE_DIR)
+	@if $(call handshake_main,rtl/cfg_sync.sv,$(HANDSHAKE_DIR)/design) && $(call handshake_drawn,$(HANDSHAKE_DIR)/design); then \
+	    grep -h '^check_handshakes: ' $(HANDSHAKE_DIR)/design.log; \
+	    echo "check_handshakes: PASS from drawn registers, seeds $(HANDSHAKE_SEEDS)"; \
+	else \
+	    $(call show_failure,check_handshakes,$(HANDSHAKE_DIR)/design.log); echo "check_handshakes: FAIL on rtl/cfg_sync.sv"; exit 1; \
+	fi
+
+# Bad cases, main runs four at a time
+	@for case in tests/cases/handshake_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    sed -f $$case rtl/cfg_sync.sv > $(HANDSHAKE_DIR)/$$name.sv; \
+	    if cmp -s rtl/cfg_sync.sv $(HANDSHAKE_DIR)/$$name.sv; then echo "check_handshakes: $$name changes nothing"; exit 1; fi; \
+	    rm -f $(HANDSHAKE_DIR)/$$name.passed; \
+	done
+	@count=0; \
+	for case in tests/cases/handshake_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    { $(call handshake_main,$(HANDSHAKE_DIR)/$$name.sv,$(HANDSHAKE_DIR)/$$name) && touch $(HANDSHAKE_DIR)/$$name.passed; } & \
+	    count=$$((count + 1)); \
+	    [ $$((count % $(HANDSHAKE_JOBS))) -ne 0 ] || wait; \
+	done; \
+	wait
+	@for case in tests/cases/handshake_*.sed; do \
+	    name=$$(basename $$case .sed); \
+	    if [ -e $(HANDSHAKE_DIR)/$$name.passed ] && $(call handshake_drawn,$(HANDSHAKE_DIR)/$$name); then \
+	        echo "check_handshakes: $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q '^check_handshakes: FAIL' $(HANDSHAKE_DIR)/$$name.log \
+	        || { echo "check_handshakes: $$name did not run"; tail -5 $(HANDSHAKE_DIR)/$$name.log; exit 1; }; \
+	    failed=$$(grep '^check_handshakes: FAIL by check' $(HANDSHAKE_DIR)/$$name.log | tail -1 | sed 's/^check_handshakes: FAIL //'); \
+	    sed -n 's/^# Rejected by //p' $$case | while read -r group; do \
+	        letters=$$(echo "$$group" | grep -o '([a-z])' | tr -d '()\n'); \
+	        echo " $$failed" | grep -q " [$$letters]:" \
+	            || { echo "check_handshakes: $$name was not rejected by $$group ($$failed)"; exit 1; }; \
+	    done || exit 1; \
+	    echo "check_handshakes: $$name rejected: $$(grep -m1 '^check_handshakes: FAIL' $(HANDSHAKE_DIR)/$$name.log | sed 's/^check_handshakes: FAIL //'); $$failed"; \
+	done
+
+.PHONY: check-handshakes
+
+# ------------------------------------------------------------------------------
 #  IR drop at the clock-tree cells, maps of each rail, peak-load figures
 # ------------------------------------------------------------------------------
 FINAL_DB ?= $(BUILD_DIR)/6_final.odb
