@@ -33,12 +33,38 @@ foreach scene $scenes {
 }
 set digest [layout_digest]
 
+# A sink that the tree reaches only over a macro can see more slew on the
+# routed wire than the tree's estimate gave. Its buffer is sized up once.
+set clock_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set worst  0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+  }
+  set index [expr {$driver eq "" ? -1 : [lsearch -exact $cts_buffers [[$driver getMaster] getName]]}]
+  if {$worst > $eco_clock_slew && $index >= 0 && $index < [llength $cts_buffers] - 1} {
+    lappend clock_drivers [list $driver [lindex $cts_buffers [expr {$index + 1}]]]
+  }
+}
+
 # ------------------------------------------------------------------------------
 #  Setup, hold and slew repair
 # ------------------------------------------------------------------------------
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 remove_fillers
 global_route -start_incremental
+foreach entry $clock_drivers {
+  replace_cell [sta::db_inst_to_sta [lindex $entry 0]] [lindex $entry 1]
+}
+puts "eco: [llength $clock_drivers] clock buffers sized up for the slew of their sinks"
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

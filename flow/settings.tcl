@@ -143,6 +143,7 @@ set cts_cluster_size     8         ;# the Liberty fanout limit binds the tree to
 set cts_cluster_diameter 80.0      ;# a wider cluster left a register 320 um from its leaf buffer
 set cts_max_skew         0.15
 set cts_max_slew         0.15      ;# slow corner; routing adds up to a third, and sign-off allows 0.15 ns at typical
+set eco_clock_slew       0.20      ;# slow corner on the extracted route, about 0.13 ns at typical
 
 # Clock wires are estimated as Metal4, where the trunks are routed. The
 # platform's clock wire has three times Metal4's resistance, which left the

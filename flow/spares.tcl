@@ -385,8 +385,12 @@ foreach centre $centres {
     }
   }
 
-  # Cells side by side in the row of the centre. The detailed placer then
-  # legalizes them with the cells around.
+  # Cells side by side in the row of the centre, the ties in the middle, so
+  # that legalization leaves each within reach of the inputs it holds. The
+  # detailed placer then legalizes them with the cells around.
+  set count [expr {[llength $cells] - [llength $ties]}]
+  set half  [expr {$count / 2}]
+  set cells [concat [lrange $cells 0 [expr {$half - 1}]] $ties [lrange $cells $half [expr {$count - 1}]]]
   set width 0.0
   foreach inst $cells {
     set width [expr {$width + double([[$inst getMaster] getWidth]) / $dbu}]

@@ -189,6 +189,34 @@ proc within_reach {members target} {
   return 1
 }
 
+# A movable cell that global placement left inside a mouth is moved to the
+# free point nearest its pin, since legalization could otherwise take it out
+# by the far end, away from the tie. A load of bank 8 stood 186 um from its
+# tie that way.
+set moved_loads 0
+array set seen_loads {}
+foreach value {1 0} {
+  foreach load $constant_loads($value) {
+    lassign $load iterm x y
+    set inst [$iterm getInst]
+    if {[info exists seen_loads($inst)] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set seen_loads($inst) 1
+    lassign [free_point $x $y] free_x free_y
+    if {[manhattan [list $x $y] [list $free_x $free_y]] > 0} {
+      lassign [$inst getLocation] inst_x inst_y
+      $inst setLocation [expr {$inst_x + round(($free_x - $x) * $dbu)}] [expr {$inst_y + round(($free_y - $y) * $dbu)}]
+      incr moved_loads
+    }
+  }
+}
+foreach value {1 0} {
+  set constant_loads($value) [lmap load $constant_loads($value) {
+    concat [list [lindex $load 0]] [pin_place [lindex $load 0]]
+  }]
+}
+
 # A movable load counts at the free point where legalization will take it. A
 # fixed one, such as an SRAM pin, keeps its place with an allowance for the
 # way out of a mouth, and the end of the mouth that way leads to.
@@ -341,5 +369,5 @@ foreach value {1 0} {
   }
 }
 
-puts [format "ties: %d tie cells and %d buffers or inverters replaced by %d tie-high and %d tie-low cells, %d local ties kept" \
-  $old_ties $old_repeaters $tie_count(1) $tie_count(0) $kept]
+puts [format "ties: %d tie cells and %d buffers or inverters replaced by %d tie-high and %d tie-low cells, %d local ties kept, %d loads moved out of a mouth" \
+  $old_ties $old_repeaters $tie_count(1) $tie_count(0) $kept $moved_loads]

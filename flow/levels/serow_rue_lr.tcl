@@ -39,6 +39,12 @@ set channel_tolerance    3.78
 # that each leaves by.
 set tie_mouth_ends       1
 
+# Loads that global placement left inside a mouth are taken to its ends
+# before the ties are placed, 326 of them on this level, and legalization
+# spread a crowded end by up to 23 um, which left a reset pin of bank 8
+# 52.8 um from its tie. Ties are planned with more room for it.
+set tie_legalization     30.0
+
 # ------------------------------------------------------------------------------
 #  Spare cells
 # ------------------------------------------------------------------------------
