@@ -55,9 +55,10 @@ set spare_top_row        1
 
 # Channel B is 37 um taller than in serow_rue, so the clearance beside its
 # mouth reaches farther across, and a repair buffer at the mouth's spine end
-# lay 159.3 um from the nearest group. The clearance on the spine side is
-# narrowed so that groups stand closer.
-set spare_mouth_clearance {100.0 120.0 60.0} ;# around each channel mouth: spine side, channel side, across
+# lay 159.3 um from the nearest group. A hold buffer at the channel end of the
+# mouth of channel B lay 157.3 um from it in a later layout. The clearance is
+# narrowed on both sides so that groups stand closer.
+set spare_mouth_clearance {100.0 100.0 60.0} ;# around each channel mouth: spine side, channel side, across
 
 # The spine is 51% larger than in serow_rue for 5% more cells, so groups at
 # the same radius took 2.1% of the standard cells. The second kind of group
