@@ -29,3 +29,12 @@ set channel_max          220.0
 #  Clock tree
 # ------------------------------------------------------------------------------
 set macro_clock_advance  0.7       ;# at the tree; routing takes about 0.08 ns off it
+
+# ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+# A repair inverter at the channel end of a mouth of the west
+# column lay 156.3 um from the nearest spare group, over the 155 um of the
+# check, once the cells left inside the mouths were moved to their ends. The
+# clearance on the channel side is narrowed so that groups stand closer.
+set spare_mouth_clearance {120.0 100.0 60.0} ;# around each channel mouth: spine side, channel side, across
