@@ -633,7 +633,7 @@ check-handoff:
 	    name=$$(basename $$case .sh); \
 	    work=$(HANDOFF_CHECK_DIR)/$$name; \
 	    rm -rf $$work && mkdir -p $$work && cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $$work/; \
-	    (cd $$work && sh $(CURDIR)/$$case) || { echo "check_handoff: $$name did not apply"; exit 1; }; \
+	    (cd $$work && DESIGN=$(DESIGN) sh $(CURDIR)/$$case) || { echo "check_handoff: $$name did not apply"; exit 1; }; \
 	    same=0; \
 	    for view in $(HANDOFF_VIEWS); do cmp -s $(HANDOFF_DIR)/$$view $$work/$$view && same=$$((same + 1)); done; \
 	    if [ $$same -eq $(words $(HANDOFF_VIEWS)) ]; then echo "check_handoff: $$name changes nothing"; exit 1; fi; \

@@ -2,6 +2,9 @@
 #  handoff_corners_swapped.sh  Slow and fast Liberty views exchanged
 # ==============================================================================
 
-mv serow_rue_slow.lib swapped.lib
-mv serow_rue_fast.lib serow_rue_slow.lib
-mv swapped.lib serow_rue_fast.lib
+# DESIGN names the level whose views are spoiled.
+: "${DESIGN:?}"
+
+mv "${DESIGN}_slow.lib" swapped.lib
+mv "${DESIGN}_fast.lib" "${DESIGN}_slow.lib"
+mv swapped.lib "${DESIGN}_fast.lib"
