@@ -546,6 +546,13 @@ domain. Assertion and release both take effect on a clock edge, and a port's val
 as the logic behind it. Both clocks run freely during reset. The outcome of each reset at the ports is given in the
 Serow-RUE interface, section 8. Table 11 gives what each reset does inside.
 
+The recovery check bounds the core reset's path to each register by the next edge at that register, which lets
+``ev_ready`` and ``res_valid`` fall after the third edge's sample point. The functional constraints of both levels
+therefore bound the path from the core reset synchronizer to those two registers to 0.8 of the period, measured from
+the ideal clock edge. A layout without the bound brought the reset to ``ev_ready`` 6.27 ns after the edge through a
+chain of buffers that timing repair had put on the reset net, and the timed run at the slow corner saw ``ev_ready``
+unknown at the third edge after power-up.
+
 .. table:: Table 11. Reset actions
 
    ================  ==============================================================================================
@@ -2058,7 +2065,10 @@ are collected through the buffers and inverters that synthesis and the timing-dr
 those cells and the old tie cell are removed. The pins of each value are then grouped from the west. A group takes
 the nearest free pins while each stays within 30 um of the group's tie and the group holds at most eight, the
 Liberty fanout limit, and each group gets a tie cell of its own at its centre. The rest of the 50 um bound is left
-for legalization. A movable pin counts at the place where legalization will take it, out of any blockage.
+for legalization. A cell that global placement left inside a channel mouth is first moved out by the end nearer its
+pin, so that legalization does not take it out by the far end, away from its tie. ``serow_rue_lr`` moves 326 cells
+so, and legalization spreads the crowded ends of its mouths farther, so its groups stay within 20 um of their tie
+(``flow/levels/serow_rue_lr.tcl``).
 
 A tie whose centre falls in a macro halo moves to the nearest edge of the halo, into the channel under the SRAM
 pins. A channel mouth holds no cells (section 13.2), so the tie of SRAM pins under a mouth stands at the end of the

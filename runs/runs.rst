@@ -43,6 +43,7 @@ folder.
    22   0ae188e  Whole sign-off, PASS   +0.175   0     +0.111  5         0          0.868 mm2
    23   53bf8d9  Whole sign-off, PASS   +0.583   0     +0.125  0         0          0.906 mm2
    24   53bf8d9  Two levels, stopped    +0.583   0     +0.125  0         0          0.906 mm2
+   25   401b2cb  Whole sign-off, PASS   +0.109   0     +0.123  8         0          0.865 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -76,4 +77,6 @@ between releases 2.1 and 3.0 and made no timing figures. Run 22 is release 3.0 a
 off by ``make signoff`` in one piece, with a layout identical to run 19's. Run 23 is the sign-off of ``serow_rue_lr`` on the development
 build, with its overflow from the flow's own global route. Run 24 is a fresh clone of the same commit, whose ``make signoff``
 passed for ``serow_rue`` and was stopped in the design checks of ``serow_rue_lr``, after the sign-off command's
-SIGNOFF PASS on both levels; its figures are those of ``serow_rue_lr``.
+SIGNOFF PASS on both levels; its figures are those of ``serow_rue_lr``. Run 25 lays out and signs off both levels again after the mend of the
+crossings, on the development build; its row gives the figures of ``serow_rue``, with the overflow of its flow's own
+global route, and its record those of ``serow_rue_lr`` as well.

@@ -9,37 +9,61 @@ levels:
 
 | Level | Bins a period | SRAMs | Core clock | Outline | Release |
 |---|---|---|---|---|---|
-| `serow_rue` | 512 to 1,024 | 12 x RM_IHPSG13_1P_256x64_c2_bm_bist | 150 MHz (133.3 MHz served) | 2,687.52 x 1,375.92 um | 3.0 (`0ae188e`) |
-| `serow_rue_lr` | 512 to 2,048 | 12 x RM_IHPSG13_1P_512x64_c2_bm_bist | 133.3 MHz | 2,818.08 x 1,799.28 um | 4.0, not yet signed off |
+| `serow_rue` | 512 to 1,024 | 12 x RM_IHPSG13_1P_256x64_c2_bm_bist | 150 MHz (133.3 MHz served) | 2,687.52 x 1,375.92 um | 3.0 (`0ae188e`); this commit adds the mended crossings, signed off by the command in run 25 |
+| `serow_rue_lr` | 512 to 2,048 | 12 x RM_IHPSG13_1P_512x64_c2_bm_bist | 133.3 MHz | 2,818.08 x 1,799.28 um | 4.0, not yet made; signed off by the command in run 25 |
 
 ![Routed layout of serow_rue](doc/figures/layout.png)
 
 ![Routed layout of serow_rue_lr](doc/figures/layout_lr.png)
 
-The pictures show the routed blocks, `serow_rue` of release 3.0 (run 19) above and `serow_rue_lr` of the build of
-`53bf8d9` (run 23) below: two columns of six SRAMs facing their channels, the filter lanes, peak pickers and pairing
+The pictures show the routed blocks of run 25, `serow_rue` above and `serow_rue_lr` below, both built from commit
+`401b2cb`: two columns of six SRAMs facing their channels, the filter lanes, peak pickers and pairing
 unit in the spine, events entering on the west edge and results leaving on the east edge. They are `make layout`'s
 pictures, made small by `scripts/layout_picture.py`.
+
+## Since release 3.0: the crossings under resets
+
+A core reset cleared the status request while the ring had already seen it, and so reopened the status holding
+register while the ring loaded the mirror; in the apply handshake the same pattern let the core take one request
+twice. Both levels now carry the mend (specification, sections 9 and 10; design review, rows C1 to C3):
+
+- RTL (`rtl/cfg_sync.sv`): the status request and the apply acknowledge have no reset, and the ring loads the
+  mirror only from a request raised after its own reset. `make equivalence-release` proves the synthesized netlist
+  of `serow_rue` equal to the RTL of release 3.0 with that change applied
+  (`tests/cases/release_changes_status_handshakes.patch`), and nothing else.
+- Test: `make check-handshakes` sweeps core, ring and joint resets across every phase of both handshakes on
+  `cfg_sync` alone, from X and from eight drawn register states. It fails on the RTL of release 3.0 and passes on
+  both levels; it runs in `make ci` and `make signoff`.
+- Constraints: the core reset's path to the `ev_ready` and `res_valid` registers is bounded to 0.8 of the period,
+  so that both are sampled low from the assertion's third edge (interface, section 8.1). The new layout of
+  `serow_rue_lr` had brought the reset there 6.27 ns after the edge, and its timed run at the slow corner saw
+  `ev_ready` unknown.
+- Flow: clock buffers are sized up at the ECO stage where the extracted route slows a sink's clock; spare tie cells
+  stand in the middle of their group; loads left inside a channel mouth move to its nearer end before their ties
+  are placed; the spare clearance on the channel side of a mouth is 100 um at both levels.
+- Layouts: both levels were laid out again and signed off on the development build (run 25, section "Targets and
+  results"). The layout of `serow_rue` is no longer that of release 3.0.
+
+The metal-only ECO of release 1.3 (`eco/`, result bit 41 on the spares of release 1.2) is not needed by these
+layouts. It stays in the tree, outside the build and CI, and runs at commit `b46e6c3`.
 
 ## Release 4.0, the long-range level
 
 The long-range level `serow_rue_lr` takes histograms of up to 2,048 bins a period for receivers of longer range. It
 is the RTL of `serow_rue` with the parameter `BINS` at 2,048, the 512x64 SRAM and an outline of its own
-(specification, section 19; interface, section 11). `serow_rue` stays as released: at its default parameter the
-synthesized netlist is byte for byte that of release 3.0, `make equivalence-release` proves its RTL equal to that
-of release 3.0, and its layout is unchanged.
+(specification, section 19; interface, section 11). At its default parameter `serow_rue` is release 3.0 with the
+mended crossings above.
 
 - RTL: every width that the bin count reaches follows `BINS`. The pairing unit reduces the start residue and the
   step against N, 2N and 3N, since one subtraction no longer suffices (design review, row D1). Two clock gates,
-  on the bank's kept count and the BIST controller's state, exist only in the long-range level, whose placement
-  draws route with them.
+  on the bank's kept count and the BIST controller's state, exist only in the long-range level.
 - Testbench and model take the bin count of the level. The new test `bin_counts` covers the bin counts of row D1
   with targets at every hypothesis, bins 1,024 to 2,047, ranges up to 16,383, and a count saturated in the last bin
   of a period-0 histogram at both sizes. The testbench now plans with the core period that the simulator runs, so
   it passes at 6.667 ns as well.
 - Layout: the height is the column stack, with channels of 142, 208 and 142 um sized from the nets that cross them,
-  and the width is set by 54% utilization. The SRAM clock leads the registers by 0.88 to 0.97 ns at the slow corner
-  for the slower read of the 512x64 macro, and the read-modify-write loop carries no hold delay cell.
+  and the width is set by 54% utilization. The SRAM clock leads the registers by 0.90 to 0.92 ns at the slow corner
+  (run 25, the flow's figure) for the slower read of the 512x64 macro, and the read-modify-write loop carries no hold delay cell.
 - `make signoff` and `make ci` take both levels, one after the other. `make DESIGN=serow_rue_lr TARGET` builds or
   checks the long-range level alone.
 
@@ -49,13 +73,11 @@ run gave SIGNOFF PASS in 15 minutes, on a layout identical to run 19's. The fall
 to 3.0 is traced in run 21 and the specification, section 14.5: it came from the placement draw and the pin
 placement at the event port, not from the grid.
 
-Release 4.0 is not made, and `serow_rue_lr` is not signed off. A fresh clone of `53bf8d9` (run 24), beside the
-locked limits with an empty build folder and HOME, built both levels by `make signoff`: `serow_rue` passed in full
-(SIGNOFF PASS with 30 checks and every design check, on a layout identical to release 3.0), and `serow_rue_lr` gave
-SIGNOFF PASS with 30 checks, `record` among them, before the run was stopped in its design checks. On the identical
-layout of the development build (run 23) two of those checks failed: `check-deep-counts`, whose rule for the gated
-kept count changed after `53bf8d9`, and `check-timed-power`, on four unexplained setup notices at the fast corner.
-The release runs (`--release`) of both levels were not made.
+Release 4.0 is not made. A fresh clone of `53bf8d9` (run 24) built both levels by `make signoff`, and its
+`serow_rue_lr` part was stopped in the design checks, two of which failed on that commit. After the mend of the
+crossings, run 25 laid out and signed off both levels again on the development build: the command gave SIGNOFF
+PASS with its record for each, and the design checks are listed in "Targets and results". A fresh clone of this
+commit, the release runs (`--release`) and the hand-off views of these layouts were not made.
 
 ## Earlier releases
 
@@ -73,46 +95,47 @@ Each release stays buildable from its commit, and its run record gives its figur
 
 ## Targets and results
 
-The table gives each target against its measured value for `serow_rue` in release 3.0 and for `serow_rue_lr`. The
-figures of `serow_rue` come from run 19 at commit `0ae188e`, made again by run 22 from a fresh clone, and those of
-`serow_rue_lr` from run 23 on the development build of commit `53bf8d9`, unless the last column names another source.
-The IR limits are those of the specification, 2% per rail and 1.5% at every clock-tree cell at 1.25 times the
-peak-load power, which the sign-off command checks as 1.6% and 1.2% at that power.
+The table gives each target against its measured value for both levels in run 25, on the layouts of commit
+`401b2cb` built on the development build, unless the last column names another source. Release 3.0 of `serow_rue`
+has its own figures in run 19 (commit `0ae188e`). The IR limits are those of the specification, 2% per rail and
+1.5% at every clock-tree cell at 1.25 times the peak-load power, which the sign-off command checks as 1.6% and 1.2%
+at that power.
 
-| Target | Limit | `serow_rue`, release 3.0 | `serow_rue_lr` | Source |
+| Target | Limit | `serow_rue` | `serow_rue_lr` | Source |
 |---|---|---|---|---|
 | Core clock | 150 MHz (`serow_rue`), 133.3 MHz (`serow_rue_lr`) | 6.666 ns, 1 ps inside 150 MHz | 7.5 ns | constraints |
-| Setup slack, func, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.175 ns | +0.583 ns | command |
-| Hold slack, func and shift, slow and fast | >= 0 | +0.111 ns | +0.125 ns | command |
-| Setup slack, shift at 20 MHz | >= 0 | +23.267 ns | +23.264 ns | command |
-| SRAM clock lead at the slow corner | 0.7 ns or more (`serow_rue_lr`) | 0.47 to 0.55 ns | 0.88 to 0.97 ns (run 20, layout 4) | flow |
-| Peak-load power (workload window) | sets the IR check | 33.10 mW (1.17 mW a macro added) | 34.29 mW (1.37 mW a macro added) | command |
-| Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 3.28 mV (0.27%), VDD 3.06 mV | VSS 3.32 mV (0.28%), VDD 3.04 mV | command |
-| IR drop at every clock-tree cell | <= 1.2% (1.5% at 1.25 times) | VDD 3.06 mV, VSS 3.28 mV (0.27%) of 2,371 cells | VDD 2.43 mV, VSS 2.76 mV (0.23%) of 2,521 cells | check-clock-ir |
-| Static drop at the timed peak load, typical corner | <= 1.6% | VDD 3.16 mV, VSS 3.41 mV (0.28%) at 35.33 mW | VDD 3.15 mV, VSS 3.46 mV (0.29%) at 36.67 mW, 108% of the load without delays | check-timed-ir |
-| Windows against the peak load, priced alike | <= 100% (95% for the frame scans) | low_counts 92%, scans 70% and 70%, clear 74%, BIST 70% | low_counts 93%, scans 68% and 68%, clear 77% | check-modes-power |
-| Drop at the clear and the BIST, two SRAMs busy | <= 1.6% | VSS 3.06 mV in the clear | VDD 2.25 mV in the clear, below the peak | check-window-ir |
-| Every count bit toggling in the peak-load window | every bit of every count | every bit, RTL and netlist | every bit of the macro pins and read data, RTL and netlist; the kept count, gated at 2,048 bins, stays still | check-deep-counts |
-| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained | pass | pass but random at the fast corner: 4 setup notices at `u_core.u_ring_node.ring_out_first` not explained (open) | check-timed-power |
-| Stuck-at fault coverage of the final netlist | test coverage near 94.5% | test coverage 94.78%, 5,669 patterns | test coverage 95.17%, 82.61% in capture, 6,583 patterns | make fault-coverage |
+| Setup slack, func, slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | >= 0 | +0.109 ns (release 3.0: +0.175 ns) | +0.594 ns | command |
+| Hold slack, func and shift, slow and fast | >= 0 | +0.123 ns | +0.134 ns | command |
+| Setup slack, shift at 20 MHz | >= 0 | +23.391 ns | +23.213 ns | command |
+| Core reset to `ev_ready` and `res_valid` registers | 0.8 of the period | 4.65 and 4.06 ns of 5.333 (layout of `eccc506`) | 3.73 and 4.07 ns of 6.0 (layout of `eccc506`) | flow estimate |
+| SRAM clock lead at the slow corner | 0.7 ns or more (`serow_rue_lr`) | 0.55 to 0.63 ns | 0.90 to 0.92 ns | flow |
+| Peak-load power (workload window) | sets the IR check | 33.31 mW (1.17 mW a macro added) | 34.40 mW (1.37 mW a macro added) | command |
+| Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 6.16 mV (0.51%), VDD 5.11 mV | VSS 5.60 mV (0.47%), VDD 5.18 mV | command |
+| IR drop at every clock-tree cell | <= 1.2% (1.5% at 1.25 times) | VDD 2.53 mV, VSS 2.54 mV (0.21%) of 2,340 cells | VDD 2.38 mV, VSS 2.95 mV (0.25%) of 2,448 cells | check-clock-ir |
+| Static drop at the timed peak load, typical corner | <= 1.6% | not run: check-timed-power fails first (open; release 3.0: VSS 3.41 mV at 35.33 mW) | not run: check-timed-power fails first (open) | check-timed-ir |
+| Windows against the peak load, priced alike | <= 100% (95% for the frame scans) | low_counts 91%, scans 70% and 70%, clear 73%, BIST 69% | low_counts 92%, scans 67% and 67%, clear 77%, BIST 75% | check-modes-power |
+| Drop at the clear and the BIST, two SRAMs busy | <= 1.6% | VDD 2.07 mV, VSS 2.06 mV in the clear, below the peak | VDD 2.25 mV, VSS 2.60 mV in the clear, below the peak | check-window-ir |
+| Every count bit toggling in the peak-load window | every bit of every count | every bit, RTL and netlist | every bit but the kept count, gated at 2,048 bins, which stays still | check-deep-counts |
+| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained, SDF taken whole | fails: one setup notice of the run random at typical, at the ring register `u_ring_node.ring_out_data[5]`, not explained (open) | fails: 8 of 136,985 SDF wires, those to `scan_out`, are not applied (open); run outside the check, every bench passes at all three corners | check-timed-power |
+| Stuck-at fault coverage of the final netlist | test coverage near 94.5% | not run on this layout (release 3.0: 94.78%) | not run on this layout (run 23: 95.17%) | make fault-coverage |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
-| Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000 and 520 | 1,000 and 520 | runs workload, saturate |
-| Cells | ceiling 64,000 (`serow_rue`), 80,000 (`serow_rue_lr`) | 38,309 | 40,626 | command |
+| Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000; the run saturate passes (520 in run 19) | 1,000; the run saturate passes (520 in run 23) | runs workload, saturate |
+| Cells after synthesis | ceiling 64,000 (`serow_rue`), 80,000 (`serow_rue_lr`) | 38,110 | 40,544 | command |
 | Die area | 3,660,000 to 3,735,000 um2 (`serow_rue`) | 3,697,813 um2 | 5,070,515 um2, ratio 1.59 | command |
-| Utilization at placement after scan insertion | 54% | 55.6% | 55.1% | check-floorplan |
-| Global-route overflow, reduced capacity, eight placement draws | at most 3 tracks each | eight draws 0 to 26, two within 3 (open) | eight draws 0 to 3 | make grt-seeds |
-| Spare cells | 1 to 2% of the cells, a group within about 100 um | 875 in 115 groups, 1.74% | 1,044, 2.00% (run 20) | check-spares |
-| Coverage, lines and branches | >= 90% | 99.5% and 98.8% | 99.5% and 98.9% | command |
+| Utilization at placement after scan insertion | 54% | 55.4% | 55.1% | check-floorplan |
+| Global-route overflow, reduced capacity, eight placement draws | at most 3 tracks each | none of eight within 3, 7 to 113 at the end of the stage; this layout 8 (open) | four of eight within 3, 0 to 33; this layout 19 (open) | make grt-seeds at `eccc506`, flow |
+| Spare cells | 1 to 2% of the cells, a group within about 100 um | 852 in 112 groups, 12 of them clock gates, 1.70% | 1,022 in 144 groups, 14 of them clock gates, 1.93% | check-spares |
+| Coverage, lines and branches | >= 90% | 99.5% and 98.9% | 99.5% and 98.9% | command |
 | Mutants caught, all and control | >= 85% and >= 70% | 90% and 85% | 90% and 95% | command |
-| Scan shift through all eight chains | every bit | 2,052 bits, 8 chains of 916 or 917 | 2,051 bits, 8 chains of 946 or 947 | check-scan |
+| Scan shift through all eight chains | every bit | 2,053 bits, 8 chains of 916 or 917 | 2,052 bits, 8 chains of 946 or 947 | check-scan |
 | Control outputs known after reset, four states | none unknown | none unknown | none unknown | check-xprop |
+| Crossings under resets | no mirror load within a core period of a change, one request circulating | passes, least gap 100.069 ns, 1,200 resets a handshake | passes, least gap 97.567 ns, 1,200 resets a handshake | check-handshakes |
 | DRC and LVS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | command |
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks (runs 19 and 22) | SIGNOFF PASS, 29 checks and the record written (run 23) | command |
-| `make signoff` from a fresh clone | status 0 | status 0 in 65 minutes at `0ae188e` (run 22); its part passed at `53bf8d9` (run 24) | SIGNOFF PASS, 30 checks; stopped in the design checks, two of which fail on that commit (run 24) | run |
-| Hand-off views read back | within 5 ps | read back (release 3.0) | one output arc of the slow view 5.3 ps off (open) | check-handoff |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 29 checks and the record written | SIGNOFF PASS, 29 checks and the record written | command |
+| `make signoff` from a fresh clone | status 0 | not run at this commit (status 0 at `0ae188e`, run 22) | not run at this commit | run |
+| Hand-off views read back | within 5 ps | within 5 ps (worst 4.6 ps, `ev_ready` in the slow view), each bad case rejected | within 5 ps, each bad case rejected | check-handoff |
 
-Run 19 gives the other figures of release 3.0: the clock-gate margins, the timed peak load and its drop, the frame
-scans, the clear and the BIST, the deep counts and the stuck-at fault coverage.
+Run 25 gives the other figures and the failures on the way to these layouts.
 
 ## Grades
 
@@ -129,61 +152,72 @@ points change with the period. Release 2.1 remains the signed-off build for 133.
 
 ## Status
 
-Closed for `serow_rue` (release 3.0, signed off again in one piece by run 22): the full-size RTL and its testbench,
-coverage and mutants in CI, the layout to GDS with scan, clock tree, routing and ECO stage, timing in both modes at
-both corners at 150 MHz, static IR drop at a peak load that toggles every count bit and at every other window, the
-glitch share of the peak load and frame scans from timed runs of the final netlist at three corners and the drop at
-the timed peak load, DRC and LVS, the design checks that the command does not make, clock gating of the frame-scan
-and bank datapaths, stuck-at fault coverage, the hand-off views with their read-back, spare cells behind gated
-clocks with their trial, local tie cells, and the metal-only ECO method.
+Closed for `serow_rue` in run 25, at this commit: the full-size RTL with the mended crossings and its testbench,
+coverage and mutants in CI, the proof against release 3.0 with that change, the unit check of the handshakes under
+resets, the layout to GDS with scan, clock tree, routing and ECO stage, timing in both modes at both corners at
+150 MHz, static IR drop at the peak load, DRC and LVS, and the sign-off command's whole run (SIGNOFF PASS with its
+record); the design checks but the timed simulation, and the hand-off views with their read-back. Release 3.0 (`0ae188e`, runs 19 and 22) remains the released build, with its fault coverage,
+hand-off views, spare trial and metal-only ECO method.
 
-Closed for `serow_rue_lr` on the development build of `53bf8d9` (run 23): the RTL, testbench and model at 2,048
-bins, coverage and mutants, the outline from the column stack and its channel table, eight placement draws within
-the overflow target, timing in both modes at both corners at 133.3 MHz, the sign-off command's whole run (SIGNOFF
-PASS), static IR drop at the peak load, the clock-tree cells, the clear and the BIST and at the timed peak load, the
-mode windows, scan, the four-state reset check, both gate proofs at 2,048 bins and stuck-at fault coverage.
+Closed for `serow_rue_lr` in run 25, at this commit: the RTL, testbench and model at 2,048 bins with the mended
+crossings, coverage and mutants, timing in both modes at both corners at 133.3 MHz, the sign-off command's whole run
+(SIGNOFF PASS with its record), static IR drop at the peak load, the clock-tree cells, the clear and the BIST, the
+mode windows, scan, the four-state reset check, the handshakes under resets, the floorplan, tie and spare checks,
+both gate proofs at 2,048 bins, and the hand-off views with their read-back. The outline and channel table are
+those of run 20, and the stuck-at fault coverage is that of run 23's netlist.
 
 Open, each on its own row of `tb/pending`:
 
-- `grt_overflow_draw` (`serow_rue`): the flow's own placement of release 3.0 ends global routing with 8 tracks over
-  the reduced capacity, and eight draws give 0 to 26, two of them within the 3-track target and none beyond the
-  real tracks. Three attempts missed it (run 19).
-- `forward_and_bist_gates` (`serow_rue`): the two extra clock gates stay out of `serow_rue`, whose draws miss the
-  overflow target without them. `serow_rue_lr` carries both.
+- `grt_overflow_draw` (both levels): on the netlists of the mended crossings, eight placement draws give `serow_rue`
+  7 to 113 tracks over the reduced capacity at the end of global routing, none within the 3-track target, and
+  `serow_rue_lr` 0 to 33, four within it; none is short of real tracks, and the layouts of run 25 end at 8 and 19
+  tracks and route with no violation.
+- `forward_and_bist_gates` (`serow_rue`): the two extra clock gates stay out of `serow_rue`. `serow_rue_lr`
+  carries both.
+- `lr_timed_port_wires`: `make DESIGN=serow_rue_lr check-timed-power` fails, since the simulator does not apply the
+  SDF's eight wires to `scan_out` on this layout; the cause was not traced, so `check-timed-ir` does not run either.
+  Outside the check the runs `workload` and `random` pass the bench at all three corners.
+- `timed_scan_notices`: `make check-timed-power` of `serow_rue` fails on one setup notice of the run `random` at
+  typical, at the ring register `u_ring_node.ring_out_data[5]`, whose scan input comes from the core tree through a
+  lockup latch; that the notice is on the scan input is likely but not shown, and `check-timed-ir` does not run.
 - `sram_instance_power` (tool): the sign-off command, version 1.6d, takes only a macro master under `[power]
-  macro_mw`, so it cannot load the two busy SRAMs of the clear and the BIST. Tried again during this release on
-  the build of release 3.0, with the same refusal. `make check-window-ir` stands in.
+  macro_mw`, so it cannot load the two busy SRAMs of the clear and the BIST. `make check-window-ir` stands in.
 - `release_equivalence_case`: one bad case of `make equivalence-release-cases`, an inverter before a drop counter,
   ends undecided after nine minutes, so the case run fails. The other case is refuted in 32 s.
 - `lr_mutant_draw`: the second mutant draw (`--seed 2`) of `serow_rue_lr` catches 24 of 30, against 26. The
   default draw that the command runs passes.
-- `lr_timed_notices`: the timed run `random` of `serow_rue_lr` at the fast corner gives 4 setup notices at
-  `u_core.u_ring_node.ring_out_first` that `make check-timed-power` does not explain, so that check fails there.
 - `lr_spare_trial_cases`: `make DESIGN=serow_rue_lr spare-trial` maps both lanes onto the spares, but its bad cases
   name cells of `serow_rue`'s netlist and do not run on the long-range level.
 - `redundant_faults`, `timing_simulation`, `eco_gate_opening`: unchanged from release 3.0.
 
-Closed in this release and off the list: `bench_period` (the testbench plans with the period the simulator runs,
+Closed at this commit and off the list: `lr_handoff_readback` (the views of `serow_rue_lr` read back within 5 ps;
+the check's bad cases now spoil the views of the level checked). `lr_timed_notices` gives way to the two rows
+above: the four notices at `ring_out_first` no longer appear on the new layout, outside the check.
+
+Closed in release 4.0's work and off the list: `bench_period` (the testbench plans with the period the simulator runs,
 and all runs pass at 6.667 ns) and `saturation_corners` (the run `bin_counts` saturates the last bin of a period-0
 histogram at both sizes).
 
 Weaknesses found on the way, not on that list:
 
-- `serow_rue`: hold delay cells stand on the read-modify-write loop, 1.40 ns on its worst path, since the SRAM clock
-  leads the bank's registers by little at the fast corner. The clock pin of `spare_114_sdfrbpq_1_0` sees 149.88 ps
-  at typical in shift mode against 150 ps. At 150 MHz the timed peak load, 35.33 mW priced alike, lies 7% above the
-  command's 33.10 mW; `make check-timed-ir` solves it at 0.28%.
-- `serow_rue` keeps three latent faults of the flow that `serow_rue_lr` fixes behind level settings, since fixing
-  them would change the released layout: the SRAM branch is aimed before the clock buffers are sized, a tie of pins
-  under a channel mouth can be aimed at the far end, and the spare cover can miss the strip above the top macros.
-- `serow_rue_lr`: draw 2 of the eight placement draws ends exactly at the 3-track limit, and the fix keeps the tree's
-  spaced routing rule on the roots alone, which no check holds to its spacing. The SRAM clock lead moved from 0.50 to
-  0.97 ns over the first four layouts, since the branch's delay cells come in coarse steps. The spares stand at the
-  2.00% edge. The BIST enables from the spine into the east column are the worst setup paths, which the lead costs.
+- `serow_rue`, release 3.0: hold delay cells stand on the read-modify-write loop, 1.40 ns on its worst path, since
+  the SRAM clock leads the bank's registers by little at the fast corner, and at 150 MHz the timed peak load,
+  35.33 mW priced alike, lies 7% above the command's 33.10 mW; `make check-timed-ir` solves it at 0.28% (run 19).
+- `serow_rue` keeps two latent faults of the flow that `serow_rue_lr` fixes behind level settings: the SRAM branch
+  is aimed before the clock buffers are sized, and the spare cover can miss the strip above the top macros. Its
+  layout changed in run 25 only by the mend and the fixes that its checks asked for.
+- `serow_rue_lr`: the tree's spaced routing rule stays on the roots alone, which no check holds to its spacing. The
+  SRAM clock lead moved from 0.50 to 0.97 ns over the first four layouts of run 20, since the branch's delay cells
+  come in coarse steps. Its ties are planned within 20 um of their loads for the crowded mouth ends, which takes
+  1,965 tie cells against 1,473 at 30 um (check-floorplan). The BIST enables from the spine into the east column were the worst
+  setup paths of run 23, which the lead costs.
 - `serow_rue_lr`: the kept count's gate takes it out of the peak-load window, and whether a stimulus with same-word
   cycles, which load it, draws more than the window was not measured.
-- The static drop depends on the pin placer and on the placement draw at the event port (3.28 to 3.50 mV across the
-  draws of release 3.0, 4.78 mV with release 2.1's packed pins), and nothing spreads the `ev_*` pins (run 21).
+- The static drop depends on the pin placer and on the placement draw at the event port: 3.28 to 3.50 mV across the
+  draws of release 3.0, 4.78 mV with release 2.1's packed pins (run 21), and 6.16 mV on `serow_rue` and 5.60 mV on
+  `serow_rue_lr` in run 25, each at an input buffer of the event port; nothing spreads the `ev_*` pins.
+- The bound on the core reset's path to `ev_ready` and `res_valid` serves the testbench's sample point, a quarter
+  nanosecond before the edge; a receiver that takes the ports' full output budget is not covered by it.
 - Slack moves by up to 0.3 ns between layouts of one netlist, so no setting was tuned on one layout's figure.
 
 ## Hand-off views
@@ -206,7 +240,9 @@ do the same for the layout of a metal-only ECO after `make eco-signoff`.
 | `MANIFEST.txt` | Each file with its source, its hash and the commit |
 
 The integration notes (`doc/integration.rst`) give the outline, pins, taps, blockages, clock insertion delay and
-skew, port budgets, resets, ring chaining and the block's share of the die's IR budget. The IR record and its hot
+skew, port budgets, resets, ring chaining and the block's share of the die's IR budget. Their measured figures (insertion
+delay, skew, port timing, drop, spares) are those of release 3.0 and, for `serow_rue_lr`, of run 23;
+the layouts of run 25 were not measured into them, and their own views come from `make handoff`. The IR record and its hot
 spots are in sections 14 and 15 of the specification.
 
 ## Use
