@@ -131,7 +131,10 @@ and the synchronizer of ``status_ack``), and ``random`` gave 134, of which one i
 That register's ``SCD`` comes from the core tree through the lockup latch ``scan_lockup_4_1`` and two inverters,
 and so moves with core-domain data while ``scan_en`` is low; its ``D`` is ring-domain logic. The notice report does
 not name the pin, so it was not shown which one it is (``tb/pending``, ``timed_scan_notices``). The check stopped at
-the typical corner, so the slow and fast corners and the windows were not run by it.
+the typical corner, so the slow and fast corners and the windows were not run by it. Run outside the check on the
+same SDF and judged by ``scripts/timed_notices.py``, ``workload`` and ``random`` passed the bench at the slow and
+fast corners with every notice explained (222 in ``random`` at the slow corner, most at the synchronizer of
+``status_ack``).
 
 
 ``make DESIGN=serow_rue_lr check-timed-power`` failed at the typical corner, since the simulator applied 136,977

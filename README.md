@@ -116,7 +116,7 @@ at that power.
 | Windows against the peak load, priced alike | <= 100% (95% for the frame scans) | low_counts 91%, scans 70% and 70%, clear 73%, BIST 69% | low_counts 92%, scans 67% and 67%, clear 77%, BIST 75% | check-modes-power |
 | Drop at the clear and the BIST, two SRAMs busy | <= 1.6% | VDD 2.07 mV, VSS 2.06 mV in the clear, below the peak | VDD 2.25 mV, VSS 2.60 mV in the clear, below the peak | check-window-ir |
 | Every count bit toggling in the peak-load window | every bit of every count | every bit, RTL and netlist | every bit but the kept count, gated at 2,048 bins, which stays still | check-deep-counts |
-| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained, SDF taken whole | fails: one setup notice of the run random at typical, at the ring register `u_ring_node.ring_out_data[5]`, not explained (open) | fails: 8 of 136,985 SDF wires, those to `scan_out`, are not applied (open); run outside the check, every bench passes at all three corners | check-timed-power |
+| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained, SDF taken whole | fails: one setup notice of the run random at typical, at the ring register `u_ring_node.ring_out_data[5]`, not explained (open); run outside the check, the slow and fast corners pass with every notice explained | fails: 8 of 136,985 SDF wires, those to `scan_out`, are not applied (open); run outside the check, every bench passes at all three corners | check-timed-power |
 | Stuck-at fault coverage of the final netlist | test coverage near 94.5% | not run on this layout (release 3.0: 94.78%) | not run on this layout (run 23: 95.17%) | make fault-coverage |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
 | Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000; the run saturate passes (520 in run 19) | 1,000; the run saturate passes (520 in run 23) | runs workload, saturate |
