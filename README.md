@@ -261,7 +261,7 @@ design, bench, coverage, mutants), the flow through global placement with its ow
 checks, equivalence of the placed netlist with the RTL, the sign-off command's early checks on the placed layout,
 and the floorplan and scan check on the layout with spares (`make DESIGN=LEVEL ci` runs one level). For `serow_rue`
 it also proves the RTL equal to that of release 3.0 (`make equivalence-release`). CI's script passed on a clean
-clone of `164decf` with an empty HOME in 839 s for both levels, while other runs shared the machine.
+clone of `94ff6fa` with an empty HOME in 867 s for both levels, 857 s of them in `make ci`.
 
 Every target builds serow_rue unless `DESIGN` names the long-range level: `make DESIGN=serow_rue_lr layout` builds
 `serow_rue_lr` into `build/serow_rue_lr` with its own constraints, level settings (`flow/levels/`), design file and
