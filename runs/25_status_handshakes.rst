@@ -130,7 +130,10 @@ and the synchronizer of ``status_ack``), and ``random`` gave 134, of which one i
 ``u_ring_node.ring_out_data[5]`` at 179,863.949 ns, the event 5 ps before the ring clock against a 195 ps limit.
 That register's ``SCD`` comes from the core tree through the lockup latch ``scan_lockup_4_1`` and two inverters,
 and so moves with core-domain data while ``scan_en`` is low; its ``D`` is ring-domain logic. The notice report does
-not name the pin, so it was not shown which one it is (``tb/pending``, ``timed_scan_notices``). The check stopped at
+not name the pin. A probe of the register's pins in the same run (a scratch module beside the bench) shows ``SCD``
+changing at 179,863.949 ns, 5 ps before ``CLK`` rises, with ``SCE`` at 0 and ``D`` held at 0, so the notice is on
+the scan input, which the scan mux does not select in this mode. The check has no rule for such a notice
+(``tb/pending``, ``timed_scan_notices``). The check stopped at
 the typical corner, so the slow and fast corners and the windows were not run by it. Run outside the check on the
 same SDF and judged by ``scripts/timed_notices.py``, ``workload`` and ``random`` passed the bench at the slow and
 fast corners with every notice explained (222 in ``random`` at the slow corner, most at the synchronizer of

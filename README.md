@@ -179,7 +179,8 @@ Open, each on its own row of `tb/pending`:
   Outside the check the runs `workload` and `random` pass the bench at all three corners.
 - `timed_scan_notices`: `make check-timed-power` of `serow_rue` fails on one setup notice of the run `random` at
   typical, at the ring register `u_ring_node.ring_out_data[5]`, whose scan input comes from the core tree through a
-  lockup latch; that the notice is on the scan input is likely but not shown, and `check-timed-ir` does not run.
+  lockup latch; a probe of its pins shows the scan input changing 5 ps before the edge with scan enable low, which
+  the check has no rule to explain, and `check-timed-ir` does not run.
 - `sram_instance_power` (tool): the sign-off command, version 1.6d, takes only a macro master under `[power]
   macro_mw`, so it cannot load the two busy SRAMs of the clear and the BIST. `make check-window-ir` stands in.
 - `release_equivalence_case`: one bad case of `make equivalence-release-cases`, an inverter before a drop counter,
