@@ -65,7 +65,7 @@
       "+test=pairing",
       "+test=backpressure,malformed",
       "+test=ring",
-      "+test=resets",
+      "+test=reset_ports,resets",
       "+test=bist",
       "+test=random",
       "+test=ready_race"

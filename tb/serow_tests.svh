@@ -1947,6 +1947,191 @@
     endtask
 
     // ==========================================================================
+    // reset_ports: handshake outputs low at their budget points in each reset
+    // ==========================================================================
+
+    // The time at which each output last went to 0: ev_ready, res_valid and
+    // ring_out_valid
+    real reset_port_zero_ns[3];
+
+    function automatic logic reset_port_level(int port);
+      case (port)
+        0:       return ev_ready;
+        1:       return res_valid;
+        default: return ring_out_valid;
+      endcase
+    endfunction
+
+    task automatic watch_reset_ports();
+      fork
+        forever begin
+          @(ev_ready);
+          if (ev_ready === 1'b0)
+            reset_port_zero_ns[0] = $realtime;
+        end
+        forever begin
+          @(res_valid);
+          if (res_valid === 1'b0)
+            reset_port_zero_ns[1] = $realtime;
+        end
+        forever begin
+          @(ring_out_valid);
+          if (ring_out_valid === 1'b0)
+            reset_port_zero_ns[2] = $realtime;
+        end
+      join_none
+    endtask
+
+    task automatic reset_clock_edge(bit ring);
+      if (ring)
+        @(posedge ring_clk);
+      else
+        @(posedge core_clk);
+    endtask
+
+    // Asserts one domain's reset and holds it for hold edges. A neighbour
+    // samples an output at edge k at t_k + arrival - budget - 0.25 ns, where
+    // t_k is the edge at the clock port, and from the assertion's third edge
+    // until the release takes effect every such sample must be 0.
+    task automatic reset_budgets(bit ring, int hold, real arrival, int ports[$], real budgets[$]);
+      string names[3];
+      string domain;
+      real   period;
+      real   first_ns;
+      int    misses[$];
+      int    order[$];
+      names  = '{"ev_ready", "res_valid", "ring_out_valid"};
+      domain = ring ? "ring" : "core";
+
+      // Within an edge the longest budget comes first
+      foreach (ports[i]) begin
+        int at;
+        at = 0;
+        while (at < order.size() && budgets[order[at]] >= budgets[i])
+          at++;
+        order.insert(at, i);
+      end
+
+      if (ring) begin
+        ring_align();
+        want_ring_rst_n = 1'b0;
+        wait (ring_rst_n === 1'b0);
+      end else begin
+        core_align();
+        want_core_rst_n = 1'b0;
+        wait (core_rst_n === 1'b0);
+      end
+      foreach (ports[i]) begin
+        misses.push_back(0);
+        reset_port_zero_ns[ports[i]] = -1.0;
+        if (reset_port_level(ports[i]) !== 1'b1)
+          fail($sformatf("%s %b, not high, when the %s reset was asserted", names[ports[i]],
+                         reset_port_level(ports[i]), domain));
+      end
+
+      // Edge 1 samples the new level
+      reset_clock_edge(ring);
+      first_ns = $realtime;
+      period   = ring ? RING_PERIOD : core_period_run;
+
+      fork
+        for (int k = 3; k <= hold + 2; k++)
+          foreach (order[j]) begin
+            int i;
+            real point;
+            logic level;
+            i = order[j];
+            point = first_ns + (k - 1) * period + arrival - budgets[i] - 0.25;
+            if (point > $realtime)
+              #(point - $realtime);
+            level = reset_port_level(ports[i]);
+            if (level !== 1'b0) begin
+              if (misses[i] == 0)
+                fail($sformatf("%s %b at its budget point of the %s reset's edge %0d, %0.3f ns after the second edge",
+                               names[ports[i]], level, domain, k, point - first_ns - period));
+              misses[i]++;
+            end
+          end
+        begin
+          repeat (hold - 1)
+            reset_clock_edge(ring);
+          #1;
+          if (ring)
+            want_ring_rst_n = 1'b1;
+          else
+            want_core_rst_n = 1'b1;
+        end
+      join
+
+      // Fall at the pin and the point of edge 3, both from the second edge,
+      // and the points at which the output was not low
+      foreach (ports[i]) begin
+        real point;
+        real fall;
+        point = period + arrival - budgets[i] - 0.25;
+        fall  = reset_port_zero_ns[ports[i]] - first_ns - period;
+        if (reset_port_zero_ns[ports[i]] < first_ns - period) begin
+          fail($sformatf("%s did not fall in the %s reset", names[ports[i]], domain));
+        end else begin
+          step($sformatf("%s falls %0.3f ns after the %s reset's second edge, budget point %0.3f ns: %s",
+                         names[ports[i]], fall, domain, point, (misses[i] == 0) ? "PASS" : "FAIL"));
+          $display("FIGURE reset_fall_%s_ns %0.3f", names[ports[i]], fall);
+        end
+        $display("FIGURE reset_point_%s_ns %0.3f", names[ports[i]], point);
+        $display("FIGURE reset_misses_%s %0d", names[ports[i]], misses[i]);
+        if (misses[i] > 1)
+          fail($sformatf("%s not low at %0d of the %0d budget points of the %s reset", names[ports[i]], misses[i],
+                         hold, domain));
+      end
+    endtask
+
+    task automatic test_reset_ports();
+      serow_config cfg;
+      bit [31:0] words[$];
+      real core_arrival;
+      real ring_arrival;
+      watchdog_cycles = 20000;
+
+      // Mean clock arrival at the registers, 0 at RTL
+      core_arrival = 0.0;
+      ring_arrival = 0.0;
+      void'($value$plusargs("core_arrival_ns=%f", core_arrival));
+      void'($value$plusargs("ring_arrival_ns=%f", ring_arrival));
+      watch_reset_ports();
+      power_up();
+
+      // Results held at the east port, ev_ready high between frames
+      step("Core reset with res_valid held high and ev_ready high between frames");
+      res_mode = 2;
+      want_res_ready = 1'b0;
+      cfg = new();
+      random_traffic(words, cfg, 4, 100);
+      run_frame(1, words);
+
+      // On a timed netlist ev_ready falls after end_frame returns, so the
+      // wait for the port to open starts an edge later
+      core_step(2);
+      wait_ready();
+      core_step(4);
+      reset_budgets(0, 6, core_arrival, {0, 1}, {2.7, 3.4});
+      res_mode = 0;
+      wait_ready(CLEAR_CYCLES + 400);
+
+      // Packets for later slices, back to back through the node
+      step("Ring reset while packets pass through the node");
+      fork
+        for (int p = 0; p < 5; p++)
+          ring_drive({4'd2, 4'h1, REG_TOL, 32'(p)});
+        begin
+          ring_step(8);
+          reset_budgets(1, 6, ring_arrival, {2}, {16.0});
+        end
+      join
+      ring_step(2);
+      check_status("reset_ports");
+    endtask
+
+    // ==========================================================================
     // Test selection
     // ==========================================================================
 
@@ -1991,6 +2176,7 @@
           "random":        test_random();
           "ready_race":    test_ready_race();
           "bin_counts":    test_bin_counts();
+          "reset_ports":   test_reset_ports();
           default:         fail($sformatf("unknown test %s", names[k]));
         endcase
       end
