@@ -46,6 +46,12 @@ read_def $::env(SDF_DEF)
 # ------------------------------------------------------------------------------
 # The port delays count from the routed tree's mean arrival, as at sign-off
 set ::clock_tree_built 1
+
+# The reset arcs of the registers are timed, so that RESET_B to Q carries its
+# delay. Without them the timer writes every such arc as 0.0 ns, and a reset
+# would reach the register outputs with wire delay alone.
+set ::sta_preset_clear_arcs_enabled 1
+
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_spef $::env(SDF_SPEF)
@@ -56,6 +62,12 @@ foreach edge {-early -late} {
   foreach kind {-cell_delay -net_delay} {
     set_timing_derate $edge 1.0 $kind
   }
+}
+
+# Mean clock arrival at the registers with the plain delays, from which the
+# port budgets of a timed run count
+foreach clock {core_clk ring_clk} {
+  puts [format "write_sdf: mean_clock_arrival %s %.4f" $clock [mean_clock_arrival $clock]]
 }
 
 # ------------------------------------------------------------------------------
