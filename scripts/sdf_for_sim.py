@@ -6,7 +6,8 @@
 The SRAM model checks its data, mask and address buses without a condition on
 the data side and its mask on writes alone, and its read data has a second path
 from A_BIST_CLK, which the Liberty view does not time. Negative check limits are
-raised to zero (see tools/README.rst, section 7).
+raised to zero, and wires to the block's output ports that round to no time at
+all are raised to 1 ps (see tools/README.rst, section 7).
 """
 
 import argparse
@@ -18,10 +19,17 @@ DATA_CONDITION = re.compile(r"\((SETUP|HOLD) \(COND \S+ \(((?:pos|neg)edge [^()]
 MASK_CHECK = re.compile(r"\((SETUP|HOLD) \(((?:pos|neg)edge A_(BIST_)?BM\[\d+\])\) \(COND A_(BIST_)?RW_ACCESS ")
 READ_PATH = re.compile(r"^(\s*)\(IOPATH A_CLK (A_DOUT\[\d+\]) (.*)$")
 LIMIT = re.compile(r"\((-?[0-9.]*):(-?[0-9.]*):(-?[0-9.]*)\)")
+PORT_WIRE = re.compile(r"^(\s*\(INTERCONNECT \S+ [^\s/]+ )(.*)$")
+PORT_WIRE_LEAST = 0.0005
 
 
 def raise_negative(match):
     values = [value if not value.startswith("-") else "0.0000" for value in match.groups()]
+    return "(" + ":".join(values) + ")"
+
+
+def raise_short(match):
+    values = [value if not value or float(value) >= PORT_WIRE_LEAST else "0.0010" for value in match.groups()]
     return "(" + ":".join(values) + ")"
 
 
@@ -32,7 +40,7 @@ def main():
     parser.add_argument("--cell", default="RM_IHPSG13_1P_256x64_c2_bm_bist", help="SRAM master of the level")
     arguments = parser.parse_args()
 
-    counts = dict.fromkeys(["data_conditions", "mask_conditions", "read_paths", "limits_raised"], 0)
+    counts = dict.fromkeys(["data_conditions", "mask_conditions", "read_paths", "limits_raised", "port_wires_raised"], 0)
     cell_type = None
     lines = []
     with open(arguments.input) as stream:
@@ -53,6 +61,15 @@ def main():
                     lines.append(line)
                     line = f"{path.group(1)}(IOPATH A_BIST_CLK {path.group(2)} {path.group(3)}\n"
                     counts["read_paths"] += 1
+
+            # Wires to output ports under half a picosecond, which the
+            # simulator drops as no delay and counts as not applied
+            wire = PORT_WIRE.match(line)
+            if wire:
+                raised = wire.group(1) + LIMIT.sub(raise_short, wire.group(2)) + "\n"
+                if raised != line:
+                    counts["port_wires_raised"] += 1
+                line = raised
 
             # Negative limits
             if CHECK.match(line):
