@@ -417,7 +417,8 @@ handoff: tools-present $(HANDOFF_BUILD)/final.gds $(VIEWS_SDC) ir-maps
 	    --sdc $(FUNC_SDC) --sdc $(SHIFT_SDC) --views-sdc $(VIEWS_SDC) --maps $(MAP_DIR) --output $(HANDOFF_DIR)
 
 checks: check-scan check-xprop check-clock-ir ir-maps peak-figures check-modes-power check-window-ir check-deep-counts check-floorplan prove-scan-addr \
-        check-spares check-peak-ties check-handshakes prove-bank-gating prove-mbist-gating check-timed-power check-timed-ir
+        check-spares check-peak-ties check-handshakes prove-bank-gating prove-mbist-gating check-timed-power check-timed-ir \
+        check-reset-ports
 
 # The layout part of CI for one level: the flow through placement with its
 # checks, equivalence of the placed netlist, the early sign-off run and the

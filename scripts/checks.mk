@@ -1230,3 +1230,125 @@ check-timed-ir:
 	exit $$status
 
 .PHONY: check-timed-ir
+
+# ------------------------------------------------------------------------------
+#  Handshake outputs through each reset, timed at their budget points
+# ------------------------------------------------------------------------------
+# The bench's run reset_ports on the routed netlist with the delays of the slow
+# and fast corners, as check-timed-power annotates them. The run samples
+# ev_ready, res_valid and ring_out_valid at their budget points from each
+# reset's third edge on, counted from the mean clock arrival that the SDF's own
+# session measured without derates. Each run must pass the bench, take its SDF
+# whole and print the fall of all three outputs. Each bad case edits the slow
+# corner's SDF and names the output whose budget point it must miss, which the
+# design's own run meets.
+RESET_PORTS_DIR     := $(CHECK_DIR)/reset_ports
+RESET_PORTS_RUNS    := slow_1p08V_125C:max fast_1p32V_m40C:min
+RESET_PORTS_CORNERS := $(foreach run,$(RESET_PORTS_RUNS),$(firstword $(subst :, ,$(run))))
+RESET_PORTS_OUTPUTS := ev_ready res_valid ring_out_valid
+
+# Each output's fall, point and missed points from a run's figures, and the
+# status: 0 when every output passes: $(call reset_ports_figures,LOG)
+reset_ports_figures = awk -v outputs="$(RESET_PORTS_OUTPUTS)" ' \
+                          BEGIN { count = split(outputs, name, " ") } \
+                          $$1 == "FIGURE" && $$3 ~ /^-?[0-9.]+$$/ { figure[$$2] = $$3 } \
+                          END { bad = 0; \
+                                for (k = 1; k <= count; k++) { \
+                                    fall = "reset_fall_" name[k] "_ns"; point = "reset_point_" name[k] "_ns"; \
+                                    misses = "reset_misses_" name[k]; \
+                                    if (!(fall in figure) || !(point in figure) || !(misses in figure)) { \
+                                        printf "%s no figure", name[k]; bad = 1 \
+                                    } else { \
+                                        verdict = (figure[misses] == 0) ? "PASS" : "FAIL"; \
+                                        printf "%s %s at %s ns (point %s", name[k], verdict, figure[fall], figure[point]; \
+                                        if (verdict != "PASS") { printf ", missed %d", figure[misses]; bad = 1 } \
+                                        printf ")" \
+                                    } \
+                                    printf "%s", (k < count) ? ", " : "\n" } \
+                                exit bad }' $(1)
+
+# One timed run of reset_ports, with its verdict line in STEM.verdict:
+# $(call reset_ports_run,LABEL,CORNER,SDF,DELAYS,STEM)
+reset_ports_run = core=$$(sed -n 's/^write_sdf: mean_clock_arrival core_clk //p' $(TIMED_DIR)/sdf_$(2).log); \
+                  ring=$$(sed -n 's/^write_sdf: mean_clock_arrival ring_clk //p' $(TIMED_DIR)/sdf_$(2).log); \
+                  if [ -z "$$core" ] || [ -z "$$ring" ]; then \
+                      echo "check_reset_ports: $(1) FAIL no mean clock arrival in $(TIMED_DIR)/sdf_$(2).log" > $(5).verdict; \
+                  else \
+                      start=$$(date +%s); \
+                      timeout $(SIM_LIMIT) $(call sim_timed,serow_tb,$(RESET_PORTS_DIR)/bench.f,serow_tb.dut,$(3),$(4),$(5).notices) \
+                          $(BENCH_PERIOD) +test=reset_ports +drive_ns=$(TIMED_DRIVE_NS) +core_arrival_ns=$$core \
+                          +ring_arrival_ns=$$ring > $(5).log 2>&1; \
+                      code=$$?; \
+                      run="core_clk at $$core ns, ring_clk at $$ring ns, $$(sed -n 's/^\[\([0-9]*\)\].*/\1/p' $(5).log | tail -1)" \
+                          && run="$$run cycles in $$(( $$(date +%s) - start )) s"; \
+                      figures=$$($(call reset_ports_figures,$(5).log)); figured=$$?; \
+                      if ! $(call sim_timed_complete,$(5).log); then \
+                          echo "check_reset_ports: $(1) FAIL the run did not take all of its SDF:" \
+                               "$$($(call sim_timed_summary,$(5).log) | head -2 | cut -c1-200 | tr '\n' ' ')$$(tail -1 $(5).log | cut -c1-160)"; \
+                      elif ! grep -q '^BENCH \(PASS\|FAIL\)' $(5).log; then \
+                          echo "check_reset_ports: $(1) FAIL the run ended with status $$code and no bench verdict;" \
+                               "$$run; its last line: $$(tail -1 $(5).log | cut -c1-160)"; \
+                      elif ! grep -q '^BENCH PASS' $(5).log || [ $$figured -ne 0 ]; then \
+                          echo "check_reset_ports: $(1) FAIL $$figures; $$(grep -c '^ERROR' $(5).log) errors," \
+                               "the first: $$(grep -m1 '^ERROR' $(5).log | cut -c1-200); $$run"; \
+                      else \
+                          echo "check_reset_ports: $(1) PASS $$figures; $$run"; \
+                      fi > $(5).verdict; \
+                  fi; \
+                  cat $(5).verdict; \
+                  grep -q "^check_reset_ports: $(1) PASS" $(5).verdict
+
+check-reset-ports:
+	@$(call need,check_reset_ports,$(POWER_DEF) $(POWER_NETLIST) $(FUNC_SDC) $(SIM_CELLS) $(BENCH_FILES) \
+	    $(foreach corner,$(RESET_PORTS_CORNERS),$(TIMED_SPEF_DIR)/$(corner).spef))
+	@mkdir -p $(RESET_PORTS_DIR)
+	@$(MAKE) --no-print-directory $(foreach corner,$(RESET_PORTS_CORNERS),$(TIMED_DIR)/$(corner).sim.sdf) \
+	    > $(RESET_PORTS_DIR)/sdf.log 2>&1 \
+	    || { tail -5 $(RESET_PORTS_DIR)/sdf.log; echo "check_reset_ports: FAIL no SDF at the slow or fast corner"; exit 1; }
+	@printf '%s\n' $(SIM_DEFINES) $(SIM_CELLS) $(POWER_NETLIST) > $(RESET_PORTS_DIR)/bench.f
+	@sed -e 's,//.*,,' tb/files.f >> $(RESET_PORTS_DIR)/bench.f
+
+	@# The design at both corners, then each bad case at the slow corner. The
+	@# verdict of the design comes last.
+	@status=0; \
+	for run in $(RESET_PORTS_RUNS); do \
+	    corner=$${run%%:*}; \
+	    ( $(call reset_ports_run,$$corner,$$corner,$(TIMED_DIR)/$$corner.sim.sdf,$${run##*:},$(RESET_PORTS_DIR)/$$corner) ) \
+	        || status=1; \
+	done; \
+	cases=0; \
+	for case in tests/cases/reset_ports_*.py; do \
+	    name=$$(basename $$case .py); \
+	    expect=$$(sed -n 's/^# expect: //p' $$case); \
+	    test -n "$$expect" || { echo "check_reset_ports: FAIL $$name names no output"; exit 1; }; \
+	    $(PYTHON_EXE) $$case --input $(TIMED_DIR)/slow_1p08V_125C.sim.sdf --output $(RESET_PORTS_DIR)/$$name.sdf \
+	        > $(RESET_PORTS_DIR)/$$name.edit 2>&1 \
+	        || { cat $(RESET_PORTS_DIR)/$$name.edit; echo "check_reset_ports: FAIL $$name did not edit the SDF"; exit 1; }; \
+	    if cmp -s $(TIMED_DIR)/slow_1p08V_125C.sim.sdf $(RESET_PORTS_DIR)/$$name.sdf; then \
+	        echo "check_reset_ports: FAIL $$name changes nothing"; exit 1; \
+	    fi; \
+	    if ( $(call reset_ports_run,$$name,slow_1p08V_125C,$(RESET_PORTS_DIR)/$$name.sdf,max,$(RESET_PORTS_DIR)/$$name) ) \
+	           > /dev/null; then \
+	        cat $(RESET_PORTS_DIR)/$$name.verdict; echo "check_reset_ports: FAIL $$name was accepted"; exit 1; \
+	    fi; \
+	    grep -q "^FIGURE reset_misses_$$expect [1-9]" $(RESET_PORTS_DIR)/$$name.log \
+	        && grep -q "^FIGURE reset_fall_$${expect}_ns " $(RESET_PORTS_DIR)/$$name.log \
+	        && $(call sim_timed_complete,$(RESET_PORTS_DIR)/$$name.log) \
+	        || { cat $(RESET_PORTS_DIR)/$$name.verdict; echo "check_reset_ports: FAIL $$name did not fail on $$expect"; exit 1; }; \
+	    grep -q "^FIGURE reset_misses_$$expect 0$$" $(RESET_PORTS_DIR)/slow_1p08V_125C.log \
+	        || { echo "check_reset_ports: FAIL $$name fails on $$expect only as the design does"; exit 1; }; \
+	    echo "check_reset_ports: $$name rejected: $$(head -1 $(RESET_PORTS_DIR)/$$name.edit);" \
+	         "$$(grep -o "$$expect FAIL [^)]*)" $(RESET_PORTS_DIR)/$$name.verdict)"; \
+	    cases=$$((cases + 1)); \
+	done; \
+	test $$cases -gt 0 || { echo "check_reset_ports: FAIL no bad case under tests/cases"; exit 1; }; \
+	figures=$$(for corner in $(RESET_PORTS_CORNERS); do \
+	    sed -n 's/^check_reset_ports: \([^ ]*\) \(PASS\|FAIL\) \([^;]*\);.*/\1: \3;/p' $(RESET_PORTS_DIR)/$$corner.verdict; \
+	done | tr '\n' ' '); \
+	if [ $$status -eq 0 ]; then \
+	    echo "check_reset_ports: PASS $${figures}bad cases rejected: $$cases"; \
+	else \
+	    echo "check_reset_ports: FAIL at the slow or fast corner: $${figures}bad cases rejected: $$cases"; exit 1; \
+	fi
+
+.PHONY: check-reset-ports
