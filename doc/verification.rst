@@ -67,6 +67,10 @@ Verilator on the RTL of release 2.0, 3.1 million of the cycles in the build-up o
    resets          Each domain reset alone in mid-traffic with an access in the first cycle    R9, R10, S2,
                    after it, power-up without an apply, a ring reset one ring cycle after an   S5
                    apply, a core reset during a status read and after a BIST
+   reset_ports     A core reset with ev_ready high between frames and res_valid held high by   R10
+                   the packer, and a ring reset under packets that pass through the node,
+                   each output sampled at its budget point from the third edge on (section
+                   1.5). Run ahead of ``resets`` as ``+test=reset_ports,resets``
    bist            BIST from the ring, during a frame, while one runs, and a reset after it    R7, S5
    random          Random legal configurations and traffic over several frames, each apply,
                    and in one frame a BIST request, loaded first, left pending or written
@@ -362,6 +366,30 @@ All twelve runs pass on both levels, serow_rue at 6.666 ns and serow_rue_lr at 7
 serow_rue in a copy of design.json. The bench check reports about 80 s for all runs together at each level, the
 run ``workload`` 35 to 55 s at 1,024 bins and 38 s at 2,048.
 
+1.5 Port outputs through a reset
+--------------------------------
+
+From a reset's third edge on, the domain's ``ev_ready`` and ``res_valid``, or ``ring_out_valid``, must be sampled
+low by the neighbours (Serow-RUE interface, section 8.1). The run ``reset_ports`` samples each of them where a
+neighbour's capture needs it settled, at t + A - B - 0.25 ns for the edge at time t at the clock port. B is the
+output budget of the integration notes, section 4 (2.7 ns for ``ev_ready``, 3.4 ns for ``res_valid``, 16 ns for
+``ring_out_valid``), 0.25 ns the setup uncertainty, and A the mean clock arrival at the block's registers, given
+as ``+core_arrival_ns`` and ``+ring_arrival_ns`` (0 by default, for the RTL). Each output must be 0, neither 1 nor
+X, at its point of the third edge and of every later edge until the release takes effect, and must be high when
+the reset is asserted.
+
+The run first holds a frame's results at the east port with ``res_ready`` low until ``ev_ready`` opens again,
+then asserts the core reset for six edges. It then sends five packets for later slices back to back through the
+ring node and asserts the ring reset for six ring edges among them. For each output it prints the time of the
+fall at the pin and the point of the third edge, both counted from the ideal second edge, and the number of
+points at which the output was not low (``FIGURE reset_fall_ev_ready_ns``, ``reset_point_ev_ready_ns`` and
+``reset_misses_ev_ready``, and likewise for the others). On the RTL every fall comes at the second edge, 0.000 ns,
+against points of 3.716, 3.016 and 23.750 ns at 6.666 ns (4.550, 3.850 and 23.750 ns at 7.5 ns). The run takes
+11,921 core cycles on ``serow_rue`` and 21,054 on ``serow_rue_lr``, 0.2 s in Verilator. With the arrivals given as
+-4 and -24 ns, which put every point of the third edge before the second, it fails on all three outputs.
+
+``make check-reset-ports`` runs it on the routed netlist with the delays of the slow and fast corners (section 4).
+
 2. Coverage
 ===========
 
@@ -591,6 +619,11 @@ where they differ.
                         accesses and without delays at the command's pricing,   28.43 mW, against 3.10 and 4.29 mV
                         each held to the limits at its own power                without delays. The bad case is
                                                                                 rejected
+   check-reset-ports    The run reset_ports on the final netlist with the       Run 25 layouts, slow corner: the fall
+                        routed delays of the slow and fast corners, each        of res_valid 5.442 ns after the second
+                        output's budget point counted from the mean clock       edge against its point at 5.650 ns on
+                        arrival that the SDF's session measures without         serow_rue, 5.780 against 6.436 ns on
+                        derates (section 4.4)                                   serow_rue_lr. The bad case is rejected
    ===================  ======================================================  ========================================
 
 Two reports of ``make`` stand beside these checks and judge nothing. ``make gating-table`` gives the register groups
@@ -728,6 +761,48 @@ hashes equal to the clone's.
 - spare-trial (a report): runs to its end on this layout with the net of ``u_scan_seq.state[1]`` split through a
   spare buffer and two clock gates opened. Two of its bad cases named the loads of the release 2.1 layout and
   changed nothing on this one, so the trial failed once; they now name the loads of this layout and are rejected.
+
+4.4 Handshake outputs through a reset
+-------------------------------------
+
+``make check-reset-ports`` runs ``reset_ports`` (section 1.5) on the final netlist with the SDF of the slow corner
+(maximum delays) and of the fast corner (minimum delays), which ``make check-timed-power`` also uses, and drives
+the ports 3 ns after each edge as that check does. The mean clock arrivals come from the session that writes each
+SDF, with the derates at 1.0 as in the SDF. Each run must pass the bench, take its SDF whole and print the three
+figures of every output. Its bad case ``reset_ports_late_fall`` finds the cell that drives ``res_valid`` through
+the wire that ends at the port and makes its fall 1 ns later in the slow SDF. The check requires that run to miss
+the point of ``res_valid``, which the design's own run meets.
+
+Two changes of the SDF came with the check. The timer now times the reset arcs of the registers, since it wrote
+every RESET_B to Q arc as 0.0 ns before, and a reset reached the register outputs with wire delay alone (0.403 ns
+on the ``res_valid`` register at the slow corner). The copy for the simulator also raises a wire to an output port
+that is shorter than half a picosecond to 1 ps, because the simulator drops such a wire and its summary then shows
+the SDF taken in part (tools notes, section 7). On ``serow_rue_lr`` these were the eight wires to ``scan_out``, of
+0.3 to 0.4 ps.
+
+Table 10a gives the figures of the layouts of run 25, counted from the ideal second edge of each reset.
+
+.. table:: Table 10a. Fall at the pin against the budget point, in ns
+
+   ================  ===========  ===============  =================  =================  =================
+   Level             Corner       Mean arrival,    ev_ready           res_valid          ring_out_valid
+                                  core and ring    fall, point        fall, point        fall, point
+   ================  ===========  ===============  =================  =================  =================
+   serow_rue         slow         2.634, 1.424     5.008, 6.350       5.442, 5.650       4.959, 25.174
+   serow_rue         fast         1.041, 0.579     1.890, 4.757       2.087, 4.057       1.991, 24.328
+   serow_rue_lr      slow         2.586, 1.312     5.855, 7.136       5.780, 6.436       3.983, 25.062
+   serow_rue_lr      fast         1.028, 0.530     2.262, 5.578       2.244, 4.878       1.597, 24.279
+   ================  ===========  ===============  =================  =================  =================
+
+Every output is low at every point at both levels and corners, and the bad case is rejected with ``res_valid``
+falling at 6.442 ns (``serow_rue``) and 6.780 ns (``serow_rue_lr``). A run takes 5 to 6 s on ``serow_rue`` and 8
+to 10 s on ``serow_rue_lr``, and the whole check 16 to 31 s once the SDF is written.
+
+``res_valid`` of ``serow_rue`` keeps 0.208 ns at the slow corner. With the reset's wire to its register made 0.30 ns
+later in the slow SDF, in a copy outside the check, the output falls at 5.742 ns and the run fails at the third
+edge. The constraints allow that layout: the bound of 5.333 ns on the reset's path to the register counts the
+capture clock's arrival as well, so the timer on sign-off's extraction gives it a required time of 7.460 ns at the
+slow corner against an arrival of 5.097 ns, 2.363 ns of slack.
 
 5. Known misses
 ===============

@@ -108,6 +108,7 @@ at that power.
 | Hold slack, func and shift, slow and fast | >= 0 | +0.123 ns | +0.134 ns | command |
 | Setup slack, shift at 20 MHz | >= 0 | +23.391 ns | +23.213 ns | command |
 | Core reset to `ev_ready` and `res_valid` registers | 0.8 of the period | 4.65 and 4.06 ns of 5.333 (layout of `eccc506`) | 3.73 and 4.07 ns of 6.0 (layout of `eccc506`) | flow estimate |
+| Handshake outputs low at their budget points from a reset's third edge, timed at the slow corner | fall before the point (budgets 2.7, 3.4 and 16 ns) | `ev_ready` 5.008 ns (point 6.350), `res_valid` 5.442 (5.650), `ring_out_valid` 4.959 (25.174) after the second edge; the fast corner passes | `ev_ready` 5.855 (7.136), `res_valid` 5.780 (6.436), `ring_out_valid` 3.983 (25.062); the fast corner passes | check-reset-ports |
 | SRAM clock lead at the slow corner | 0.7 ns or more (`serow_rue_lr`) | 0.55 to 0.63 ns | 0.90 to 0.92 ns | flow |
 | Peak-load power (workload window) | sets the IR check | 33.31 mW (1.17 mW a macro added) | 34.40 mW (1.37 mW a macro added) | command |
 | Static IR drop per rail at peak-load power | <= 1.6% (2% at 1.25 times) | VSS 6.16 mV (0.51%), VDD 5.11 mV | VSS 5.60 mV (0.47%), VDD 5.18 mV | command |
@@ -116,7 +117,7 @@ at that power.
 | Windows against the peak load, priced alike | <= 100% (95% for the frame scans) | low_counts 91%, scans 70% and 70%, clear 73%, BIST 69% | low_counts 92%, scans 67% and 67%, clear 77%, BIST 75% | check-modes-power |
 | Drop at the clear and the BIST, two SRAMs busy | <= 1.6% | VDD 2.07 mV, VSS 2.06 mV in the clear, below the peak | VDD 2.25 mV, VSS 2.60 mV in the clear, below the peak | check-window-ir |
 | Every count bit toggling in the peak-load window | every bit of every count | every bit, RTL and netlist | every bit but the kept count, gated at 2,048 bins, which stays still | check-deep-counts |
-| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained, SDF taken whole | fails: one setup notice of the run random at typical, at the ring register `u_ring_node.ring_out_data[5]`, not explained (open); run outside the check, the slow and fast corners pass with every notice explained | fails: 8 of 136,985 SDF wires, those to `scan_out`, are not applied (open); run outside the check, every bench passes at all three corners | check-timed-power |
+| Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained, SDF taken whole | fails: one setup notice of the run random at typical, at the ring register `u_ring_node.ring_out_data[5]`, not explained (open); run outside the check, the slow and fast corners pass with every notice explained | SDF taken whole since the wires to `scan_out` are raised to 1 ps; typical passes, the check not run to its end again (open); run outside the check in run 25, every bench passed at all three corners | check-timed-power |
 | Stuck-at fault coverage of the final netlist | test coverage near 94.5% | not run on this layout (release 3.0: 94.78%) | not run on this layout (run 23: 95.17%) | make fault-coverage |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
 | Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000; the run saturate passes (520 in run 19) | 1,000; the run saturate passes (520 in run 23) | runs workload, saturate |
@@ -174,9 +175,10 @@ Open, each on its own row of `tb/pending`:
   tracks and route with no violation.
 - `forward_and_bist_gates` (`serow_rue`): the two extra clock gates stay out of `serow_rue`. `serow_rue_lr`
   carries both.
-- `lr_timed_port_wires`: `make DESIGN=serow_rue_lr check-timed-power` fails, since the simulator does not apply the
-  SDF's eight wires to `scan_out` on this layout; the cause was not traced, so `check-timed-ir` does not run either.
-  Outside the check the runs `workload` and `random` pass the bench at all three corners.
+- `lr_timed_port_wires`: the simulator dropped the eight wires to `scan_out` of `serow_rue_lr`, of 0.3 to 0.4 ps,
+  since it drops a wire to an output port that rounds to no tick. The SDF copy now raises such wires to 1 ps, and
+  `make DESIGN=serow_rue_lr check-timed-power` takes the whole SDF at typical and prices its windows, but it was not
+  run to its end again, so its slow and fast runs and `check-timed-ir` stay open.
 - `timed_scan_notices`: `make check-timed-power` of `serow_rue` fails on one setup notice of the run `random` at
   typical, at the ring register `u_ring_node.ring_out_data[5]`, whose scan input comes from the core tree through a
   lockup latch; a probe of its pins shows the scan input changing 5 ps before the edge with scan enable low, which
@@ -217,8 +219,11 @@ Weaknesses found on the way, not on that list:
 - The static drop depends on the pin placer and on the placement draw at the event port: 3.28 to 3.50 mV across the
   draws of release 3.0, 4.78 mV with release 2.1's packed pins (run 21), and 6.16 mV on `serow_rue` and 5.60 mV on
   `serow_rue_lr` in run 25, each at an input buffer of the event port; nothing spreads the `ev_*` pins.
-- The bound on the core reset's path to `ev_ready` and `res_valid` serves the testbench's sample point, a quarter
-  nanosecond before the edge; a receiver that takes the ports' full output budget is not covered by it.
+- The bound on the core reset's path to `ev_ready` and `res_valid` does not hold them to the ports' output budgets,
+  since the timer adds the capture clock's arrival to its 5.333 ns (required 7.460 ns at the `res_valid` register of
+  `serow_rue`, 2.363 ns of slack). `make check-reset-ports` holds both layouts to the budgets in timed runs, and
+  `res_valid` of `serow_rue` meets its point by 0.208 ns at the slow corner. With the reset's wire to that register
+  0.30 ns later, which the bound allows, the check fails.
 - Slack moves by up to 0.3 ns between layouts of one netlist, so no setting was tuned on one layout's figure.
 
 ## Hand-off views
@@ -273,6 +278,7 @@ sign-off configuration.
     make equivalence-release  # serow_rue's synthesized netlist against the RTL of release 3.0
     make check-timed-power  # one of make signoff's checks: timed runs of the final netlist and glitch shares
     make check-timed-ir   # one of make signoff's checks: the drop of both rails at the timed peak load
+    make check-reset-ports  # one of make signoff's checks: handshake outputs at their budget points through each reset
     make handoff          # after make signoff: the views above
     make check-handoff    # the views read back against the routed block
     make fault-coverage   # after make layout: stuck-at coverage and patterns of the final netlist, about 25 minutes
