@@ -298,12 +298,12 @@ master copy into the applied copy and starts its transfer to the core, where it 
 slice runs on. The core loads the whole copy at once, and only between frames and outside a memory BIST. Between
 frames it loads the copy within two ring cycles after byte 5 of the apply, and ``ev_ready`` is low for two cycles
 around the load. A load that waits for a frame, a BIST or the clear after a core reset takes place as soon as it
-ends. An apply written while a transfer is pending is dropped and counted in DROPS_B[23:16], which saturates at
-255. STATE bit 0 reads 1 while a transfer is pending. It reads 0 again no later than six ring cycles after byte 5,
-or four ring cycles after the load if that is later. The reload after a core reset is a transfer as well (Table 8).
-The core uses the configuration loaded when a frame's scan starts for that frame. When a transfer becomes due in
-the same cycles as a frame start is offered, the frame runs either on the old or on the new configuration, never on
-a mix, and which one is free.
+ends. Outside a core reset (Table 8), an apply written while a transfer is pending is dropped and counted in
+DROPS_B[23:16], which saturates at 255. STATE bit 0 reads 1 while a transfer is pending. It reads 0 again no later
+than six ring cycles after byte 5, or four ring cycles after the load if that is later. The reload after a core
+reset is a transfer as well (Table 8). The core uses the configuration loaded when a frame's scan starts for that
+frame. When a transfer becomes due in the same cycles as a frame start is offered, the frame runs either on the
+old or on the new configuration, never on a mix, and which one is free.
 
 6.4 Memory BIST
 ---------------
@@ -383,13 +383,16 @@ Table 8 gives the outcome of each reset.
                                    core's counters are lost. After the release, the core clears
                                    all twelve banks (1,536 cycles), reloads the working copy from
                                    the applied copy if STATE[2] is set, or keeps the reset values
-                                   if not, and only then raises ev_ready. The reload is a
-                                   transfer (section 6.3). STATE[0] can read 1 for up to five
-                                   ring cycles after ev_ready rises, and an apply written then is
-                                   dropped and counted. The slice is then between frames. A
-                                   running BIST ends without result. The ring keeps running with
-                                   all its registers, and a pending apply completes after the
-                                   reset.
+                                   if not, and only then raises ev_ready. The reload is a transfer
+                                   (section 6.3). STATE[0] can read 1 for up to five ring cycles
+                                   after ev_ready rises, and an apply written then is dropped and
+                                   counted. The slice is then between frames. A running BIST ends
+                                   without result. The ring keeps running with all its registers.
+                                   An apply pending at the reset, or written while the core is
+                                   held in reset, can end during the reset without a load, so
+                                   STATE[0] can read 0 and a further apply is taken. The reload
+                                   after the clear loads the applied copy, so the last apply taken
+                                   is in use after the reset.
    ring_rst_n alone                The master copy returns to its reset values, the ring-domain
                                    counters and the status mirror to zero. The applied copy and
                                    STATE[2] are kept. The core has seen an apply one ring cycle
@@ -450,7 +453,8 @@ Table 9 gives the outcome wherever requests meet on one address or resource.
    Malformed event                                   Dropped and counted (Table 3)
    Ring write during a pending apply                 Changes the master copy only; the pending
                                                      transfer carries the copy taken at the apply
-   Second apply during a pending apply               Dropped, counted in DROPS_B[23:16]
+   Second apply during a pending apply               Dropped, counted in DROPS_B[23:16], except
+                                                     around a core reset (Table 8)
    Ring reset during a pending apply                 Table 8: cancelled or completed, never torn
    Apply and frame start at once                     Frame on old or new configuration, order free
    Status read during a core reset                   Returns the last mirrored values; counters read
