@@ -52,9 +52,10 @@ module egress
   logic [POINTER_W:0]             write_pointer;
   logic [POINTER_W:0]             read_pointer;
   logic                           take;
+  logic                           out_valid;
 
   assign fifo_empty = write_pointer == read_pointer;
-  assign take       = !fifo_empty && (!res_valid || res_ready);
+  assign take       = !fifo_empty && (!out_valid || res_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -142,13 +143,17 @@ module egress
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (take) begin
-      res_valid <= 1'b1;
+      out_valid <= 1'b1;
     end else if (res_ready) begin
-      res_valid <= 1'b0;
+      out_valid <= 1'b0;
     end
   end
+
+  // The synchronized reset also gates the pin, so that its fall at a reset is
+  // a clocked path that the output budget times, unlike the register's clear.
+  assign res_valid = out_valid & rst_n;
 
   logic out_clk;
 

@@ -63,12 +63,13 @@ module ingress
 
   logic        port_valid;
   logic [31:0] port_data;
+  logic        port_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= ev_valid & ev_ready;
+      port_valid <= ev_valid & port_ready;
     end
   end
 
@@ -310,22 +311,26 @@ module ingress
   logic opening;
   logic port_held;
 
-  assign closing = ev_valid & ev_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_END) & (state_next == IN_FRAME);
+  assign closing = ev_valid & port_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_END) & (state_next == IN_FRAME);
 
   // The block holds the port only between frames. A load or BIST hold can
   // rise at the edge that takes a frame start, or one cycle before it while
   // ev_ready still shows the open port, and the hold then falls again. The
   // start is therefore seen at the pins as well, so ev_ready stays high.
-  assign opening    = ev_valid & ev_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_START);
+  assign opening    = ev_valid & port_ready & (ev_data[EV_KIND_LSB +: 2] == KIND_FRAME_START);
   assign port_held  = port_block & ~opening & (state_next != IN_FRAME);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ev_ready <= 1'b0;
+      port_ready <= 1'b0;
     end else begin
-      ev_ready <= ~port_held & ~stall & ~closing & (state_next != AWAIT_RESULTS);
+      port_ready <= ~port_held & ~stall & ~closing & (state_next != AWAIT_RESULTS);
     end
   end
+
+  // The synchronized reset also gates the pin, so that its fall at a reset is
+  // a clocked path that the output budget times, unlike the register's clear.
+  assign ev_ready = port_ready & rst_n;
 
   // ==========================================================================
   // Rules

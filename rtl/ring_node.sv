@@ -116,6 +116,7 @@ module ring_node
   // Ring output stage
   // ==========================================================================
   logic [7:0] out_data;
+  logic       out_valid;
 
   always_comb begin
     out_data = ring_in_data;
@@ -130,15 +131,19 @@ module ring_node
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_out_valid <= 1'b0;
+      out_valid      <= 1'b0;
       ring_out_first <= 1'b0;
       ring_out_data  <= 8'd0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      out_valid      <= ring_in_valid;
       ring_out_first <= ring_in_first;
       ring_out_data  <= out_data;
     end
   end
+
+  // The synchronized reset also gates the pin, so that its fall at a reset is
+  // a clocked path that the output budget times, unlike the register's clear.
+  assign ring_out_valid = out_valid & rst_n;
 
   // ==========================================================================
   // Master copy

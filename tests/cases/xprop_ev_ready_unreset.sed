@@ -1,2 +1,2 @@
 # The event port's ready register loses its reset value
-s/^\( *\)ev_ready <= 1'b0;/\1ev_ready <= ev_ready;/
+s/^\( *\)port_ready <= 1'b0;/\1port_ready <= port_ready;/
