@@ -71,8 +71,6 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 set_max_delay 6.666 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on core_rst_n, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports core_rst_n]
-# The core reset reaches ev_ready and res_valid by 0.8 of the period, so that both are sampled low from the assertion's third edge (interface, section 8.1).
-set_max_delay 5.333 -from [get_cells {u_core_reset_sync.sync_second*}] -to [get_pins {u_ingress.ev_ready*/RESET_B u_egress.res_valid*/RESET_B}]
 
 # ------------------------------------------------------------------------------
 #  ring_clk

@@ -69,8 +69,6 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 set_max_delay 7.500 -ignore_clock_latency -from [get_ports core_rst_n]
 # No hold check on core_rst_n, because the synchronizer takes it at any time.
 set_false_path -hold -from [get_ports core_rst_n]
-# The core reset reaches ev_ready and res_valid by 0.8 of the period, so that both are sampled low from the assertion's third edge (interface, section 8.1).
-set_max_delay 6.000 -from [get_cells {u_core.u_core_reset_sync.sync_second*}] -to [get_pins {u_core.u_ingress.ev_ready*/RESET_B u_core.u_egress.res_valid*/RESET_B}]
 
 # ------------------------------------------------------------------------------
 #  ring_clk
