@@ -194,8 +194,10 @@ scan ports, the resets and ``test_mode`` are not timed in the functional mode, w
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each passes a synchronizer on its own clock, so
 it may be asserted and released at any time, but it takes effect only while its clock runs. Assertion and release
-each take effect on the third edge of the domain's clock (Serow-RUE interface, section 8.1). A reset pulse must
-last at least two cycles of its clock.
+each take effect on the third edge of the domain's clock (Serow-RUE interface, section 8.1). From the third edge
+of an assertion, ``ev_ready`` and ``res_valid``, or ``ring_out_valid`` at a ring reset, are low at the pins within
+the output budgets of section 4, because their fall is timed from the synchronizer like any other output path. A
+reset pulse must last at least two cycles of its clock.
 
 At power-up both resets must be low together, with both clocks running, for at least four ``ring_clk`` cycles
 (160 ns). Only this clears the applied copy's valid flag, so that the slice starts on its reset configuration.

@@ -369,8 +369,10 @@ STATE[2:0] are held in the ring domain.
 Each reset input passes a synchronizer in its own domain. Counting the rising edge of the domain's clock that
 first samples the new level as the first, the assertion and the release each take effect at the third edge. From
 the assertion's third edge on, the domain's outputs ``ev_ready`` and ``res_valid``, or ``ring_out_valid``, are
-sampled low, and no transfer is taken until the release has taken effect. Transfers taken at the first two edges
-are lost with the rest of the domain's state. In test mode both synchronizers pass the reset inputs straight through.
+sampled low by a neighbour that takes the full output budget of the port (2.7, 3.4 and 16 ns, Serow-RUE
+integration notes, section 4), and no transfer is taken until the release has taken effect. Transfers taken at the
+first two edges are lost with the rest of the domain's state. In test mode both synchronizers pass the reset
+inputs straight through.
 
 Table 8 gives the outcome of each reset.
 

@@ -546,12 +546,12 @@ domain. Assertion and release both take effect on a clock edge, and a port's val
 as the logic behind it. Both clocks run freely during reset. The outcome of each reset at the ports is given in the
 Serow-RUE interface, section 8. Table 11 gives what each reset does inside.
 
-The recovery check bounds the core reset's path to each register by the next edge at that register, which lets
-``ev_ready`` and ``res_valid`` fall after the third edge's sample point. The functional constraints of both levels
-therefore bound the path from the core reset synchronizer to those two registers to 0.8 of the period, measured from
-the ideal clock edge. A layout without the bound brought the reset to ``ev_ready`` 6.27 ns after the edge through a
-chain of buffers that timing repair had put on the reset net, and the timed run at the slow corner saw ``ev_ready``
-unknown at the third edge after power-up.
+``ev_ready``, ``res_valid`` and ``ring_out_valid`` leave their registers through an AND gate with the domain's
+synchronized reset. The registers' asynchronous clear is bounded only by the recovery check, which allows the
+clear up to the next edge at the register, so the pins fall at a reset through the gate instead. That path starts
+at the synchronizer's second stage and is timed with the port's output delay like any other output path, so the
+three outputs are low at the neighbour's capture of the third edge within the full output budgets (Serow-RUE
+integration notes, section 4). In test mode the gate follows the reset port.
 
 .. table:: Table 11. Reset actions
 
