@@ -1,8 +1,8 @@
 # ==============================================================================
-#  reset_ports_late_fall.py    The fall of res_valid 1 ns late
+#  reset_ports_late_fall.py    The fall of res_valid 3 ns late
 # ==============================================================================
 # expect: res_valid
-"""Add 1 ns to the falling delay of the cell that drives the port res_valid.
+"""Add 3 ns to the falling delay of the cell that drives the port res_valid.
 
 The driver is found through the wire that ends at the port, so the case holds
 for any instance names of a new synthesis.
@@ -13,7 +13,7 @@ import re
 import sys
 
 PORT = "res_valid"
-LATE_NS = 1.0
+LATE_NS = 3.0
 PATH = re.compile(r"\(IOPATH (\S+) (\S+) \(([^()]*)\) \(([^()]*)\)\)")
 
 
