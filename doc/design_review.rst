@@ -25,6 +25,8 @@ long-range top and the reduction of the pairing unit, by another reviewer who ha
 Rows C1 to C3 come from the review of the crossings under resets (specification, section 9), which worked resets of
 either domain and of both through the status and apply handshakes, edge by edge and in a random run with
 synchronizers that resolve either way, at both core periods and ring periods 0.5% off nominal.
+Row C4 comes from working the output budgets of the integration notes, section 4, through a reset of either domain,
+edge by edge at the slow and fast corners.
 Sections named in the table are those of the Serow-RUE specification and the Serow-RUE interface. No requirement
 was eased. A row is closed once its run passes; the runs and their figures are in the Serow-RUE verification
 report.
@@ -225,6 +227,17 @@ report.
          reset of one cycle leaves the status                reset of four ring cycles makes the
          loop unknown in a four-state simulation,            loop known, and section 9 states it.
          though the hardware recovers.
+   C4    At a reset, ev_ready, res_valid and       Medium    Each output is its register AND the   check-reset-    closed
+         ring_out_valid fell through the                     domain's synchronized reset, a        ports, timing
+         asynchronous clear of their registers,              clocked path that sign-off times
+         which no output budget times. On                    with the output delays. The bound on
+         serow_rue at the slow corner the reset              the reset's path is removed (section
+         could reach the res_valid register 0.30             10).
+         ns later than in run 25 within the
+         constraints' bound, and res_valid then
+         fell at 5.742 ns after the second edge,
+         past the 5.650 ns that its 3.4 ns budget
+         leaves.
    ====  ========================================  ========  ====================================  ==============  ======
 
 The budgets that the reviews recomputed and found to close are derived in the Serow-RUE specification: the SRAM

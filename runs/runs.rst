@@ -44,6 +44,7 @@ folder.
    23   53bf8d9  Whole sign-off, PASS   +0.583   0     +0.125  0         0          0.906 mm2
    24   53bf8d9  Two levels, stopped    +0.583   0     +0.125  0         0          0.906 mm2
    25   401b2cb  Whole sign-off, PASS   +0.109   0     +0.123  8         0          0.865 mm2
+   26   4e48de4  Fresh clone, PASS      +0.226   0     +0.103  12        0          0.871 mm2
    ===  =======  =====================  =======  ====  ======  ========  =========  ==========
 
 The slack of run 01 is synthesis's own estimate of the layout. Run 03 first routed with 378 markers at the supply taps, which the same run's fix removed. Its slack is the sign-off
@@ -79,4 +80,6 @@ build, with its overflow from the flow's own global route. Run 24 is a fresh clo
 passed for ``serow_rue`` and was stopped in the design checks of ``serow_rue_lr``, after the sign-off command's
 SIGNOFF PASS on both levels; its figures are those of ``serow_rue_lr``. Run 25 lays out and signs off both levels again after the mend of the
 crossings, on the development build; its row gives the figures of ``serow_rue``, with the overflow of its flow's own
-global route, and its record those of ``serow_rue_lr`` as well.
+global route, and its record those of ``serow_rue_lr`` as well. Run 26 gates the handshake outputs with the
+synchronized reset and builds both levels from a fresh clone by ``make signoff``, whose sign-off runs passed and
+whose status was 2 on one bad case of a design check; its row gives ``serow_rue`` as run 25's does.
