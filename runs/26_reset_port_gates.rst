@@ -181,6 +181,8 @@ late side. The miss is listed as ``handoff_gate_views``, and the check's bad cas
 5. Not run
 ==========
 
-The fault coverage of the new netlists (``make fault-coverage``), the release runs (``--release``), the spare
-trial and ``make grt-seeds`` were not run on these layouts. The sign-off command's power for one SRAM instance was
+The release runs (``--release``), the spare trial and ``make grt-seeds`` were not run on these layouts. ``make
+fault-coverage`` ran afterwards on the build of the clone: test coverage 94.70% with 5,755 patterns on
+``serow_rue`` (release 3.0: 94.78%) and 95.05% with 6,583 patterns on ``serow_rue_lr`` (run 23: 95.17%), both with
+status 0. The sign-off command's power for one SRAM instance was
 tried again on the layout of ``serow_rue`` and refused as before (``sram_instance_power``).

@@ -129,7 +129,7 @@ at that power.
 | Drop at the clear and the BIST, two SRAMs busy | <= 1.6% | VDD 2.23 mV, VSS 2.50 mV in the clear, below the peak | VDD 2.31 mV, VSS 2.65 mV in the clear, below the peak | check-window-ir |
 | Every count bit toggling in the peak-load window | every bit of every count | every bit, RTL and netlist | every bit but the kept count, gated at 2,048 bins, which stays still | check-deep-counts |
 | Timed runs of the final netlist, workload and random, three corners | bench passes, every notice explained, SDF taken whole | passes; the timed peak load draws 107% of the window without delays | passes, the wires to `scan_out` raised to 1 ps; the timed peak load draws 107% | check-timed-power |
-| Stuck-at fault coverage of the final netlist | test coverage near 94.5% | not run on this layout (release 3.0: 94.78%) | not run on this layout (run 23: 95.17%) | make fault-coverage |
+| Stuck-at fault coverage of the final netlist | test coverage near 94.5% | 94.70%, 5,755 patterns (release 3.0: 94.78%) | 95.05%, 6,583 patterns (run 23: 95.17%) | make fault-coverage |
 | Latency, last histogram read to result at the east edge | <= 21 cycles | 19 cycles | 19 cycles | command, bench |
 | Throughput, spread over all banks, and one bank | >= 1,000 and >= 500 events per 1,000 cycles | 1,000; the run saturate passes (520 in run 19) | 1,000; the run saturate passes (520 in run 23) | runs workload, saturate |
 | Cells after synthesis | ceiling 64,000 (`serow_rue`), 80,000 (`serow_rue_lr`) | 38,186 | 40,529 | command |
@@ -179,7 +179,7 @@ coverage and mutants, timing in both modes at both corners at 133.3 MHz, the sig
 PASS with its record), static IR drop at the peak load, the clock-tree cells, the clear and the BIST, the timed
 peak load, the mode windows, scan, the four-state reset check, the handshakes under resets, the outputs through a
 reset, the floorplan, tie and spare checks, and both gate proofs at 2,048 bins. The outline and channel table are
-those of run 20, and the stuck-at fault coverage is that of run 23's netlist.
+those of run 20, and the stuck-at fault coverage of run 26's netlist is 95.05%.
 
 Open, each on its own row of `tb/pending`:
 
@@ -282,7 +282,7 @@ design, bench, coverage, mutants), the flow through global placement with its ow
 checks, equivalence of the placed netlist with the RTL, the sign-off command's early checks on the placed layout,
 and the floorplan and scan check on the layout with spares (`make DESIGN=LEVEL ci` runs one level). For `serow_rue`
 it also proves the RTL equal to that of release 3.0 (`make equivalence-release`). CI's script passed on a clean
-clone of `94ff6fa` with an empty HOME in 867 s for both levels, 857 s of them in `make ci`.
+clone of `03a47a6` with an empty HOME in 889 s for both levels, 878 s of them in `make ci`.
 
 Every target builds serow_rue unless `DESIGN` names the long-range level: `make DESIGN=serow_rue_lr layout` builds
 `serow_rue_lr` into `build/serow_rue_lr` with its own constraints, level settings (`flow/levels/`), design file and
